@@ -1,0 +1,149 @@
+// Channel steering
+
+module gcu_steer #(
+    parameter DEPTH = 12
+) (
+    input          clk,
+    input          reset,
+    input          scan_en,
+    input          row_valid,
+    input  [359:0] row_addr,
+    input  [7:0]   row_lanes,
+    input  [7:0]   row_last,
+    input  [5:0]   row_index,
+    input          row_strided,
+    input  [41:0]  row_next,
+    output         row_take,
+    output [7:0]   arr_valid,
+    output [359:0] arr_addr,
+    output [71:0]  arr_slot,
+    output [7:0]   arr_end,
+    input  [7:0]   arr_credit
+);
+
+    reg  [15:0]  lane_channel;
+    reg  [7:0]   lane_end;
+    reg  [31:0]  lane_hit;
+    reg  [23:0]  lane_offset;
+    reg  [15:0]  channel_share;
+    reg  [2:0]   count;
+    reg  [44:0]  hash_word;
+    reg  [41:0]  end_block;
+    reg  [41:0]  next_block;
+    reg  [1:0]   hash;
+    integer      lane;
+    integer      channel;
+    integer      field;
+    integer      earlier;
+
+    reg          steer_valid;
+    reg  [359:0] steer_addr;
+    reg  [5:0]   steer_index;
+    reg  [7:0]   steer_end;
+    reg  [31:0]  steer_hit;
+    reg  [23:0]  steer_offset;
+    reg  [15:0]  steer_share;
+
+    wire [3:0]   room;
+    wire         steer_move;
+    genvar       chan;
+
+    // Channel of each element, from address bits 7:6 and every field from 15:14 up
+    always @(*) begin
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            hash_word = row_addr[45*lane +: 45];
+            hash = hash_word[4:3];
+            for (field = 0; field < 17; field = field + 1) begin
+                hash = hash ^ hash_word[11 + 2*field +: 2];
+            end
+            lane_channel[2*lane +: 2] = hash;
+        end
+    end
+
+    // Block-end marks: the last element, and a strided element whose successor leaves the block
+    always @(*) begin
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            end_block = row_addr[45*lane + 3 +: 42];
+            if (lane == 7) begin
+                next_block = row_next;
+            end else begin
+                next_block = row_addr[45*(lane+1) + 3 +: 42];
+            end
+            lane_end[lane] = row_last[lane] | (row_strided & (end_block != next_block));
+        end
+    end
+
+    // Place of each element among those of its channel in the row
+    always @(*) begin
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            for (channel = 0; channel < 4; channel = channel + 1) begin
+                lane_hit[8*channel + lane] = row_lanes[lane] & (lane_channel[2*lane +: 2] == channel[1:0]);
+            end
+        end
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            count = 3'd0;
+            for (earlier = 0; earlier < lane; earlier = earlier + 1) begin
+                if (row_lanes[earlier] & (lane_channel[2*earlier +: 2] == lane_channel[2*lane +: 2])) begin
+                    count = count + 3'd1;
+                end
+            end
+            lane_offset[3*lane +: 3] = count;
+        end
+        for (channel = 0; channel < 4; channel = channel + 1) begin
+            channel_share[4*channel +: 4] = 4'd0;
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                channel_share[4*channel +: 4] = channel_share[4*channel +: 4] + {3'd0, lane_hit[8*channel + lane]};
+            end
+        end
+    end
+
+    // Steering register, written into the buffers once every channel has room
+    assign steer_move = steer_valid & (&room);
+    assign row_take = ~steer_valid | (&room);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            steer_valid <= 1'b0;
+        end else if (row_take) begin
+            steer_valid <= row_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (row_take) begin
+            steer_addr <= row_addr;
+            steer_index <= row_index;
+            steer_end <= lane_end;
+            steer_hit <= lane_hit;
+            steer_offset <= lane_offset;
+            steer_share <= channel_share;
+        end
+    end
+
+    // Per-channel buffers
+    generate
+        for (chan = 0; chan < 4; chan = chan + 1) begin : gen_channel
+            gcu_steer_buffer #(
+                .DEPTH (DEPTH)
+            ) u_buffer (
+                .clk        (clk),
+                .reset      (reset),
+                .scan_en    (scan_en),
+                .write      (steer_move),
+                .share      (steer_share[4*chan +: 4]),
+                .hit        (steer_hit[8*chan +: 8]),
+                .offset     (steer_offset),
+                .lane_addr  (steer_addr),
+                .row        (steer_index),
+                .lane_end   (steer_end),
+                .room       (room[chan]),
+                .arr_valid  (arr_valid[2*chan +: 2]),
+                .arr_addr   (arr_addr[90*chan +: 90]),
+                .arr_slot   (arr_slot[18*chan +: 18]),
+                .arr_end    (arr_end[2*chan +: 2]),
+                .arr_credit (arr_credit[2*chan +: 2])
+            );
+        end
+    endgenerate
+
+endmodule

@@ -1,14 +1,15 @@
 // Channel return lane
 
 module chan_ret #(
-    parameter DEPTH = 6
+    parameter DEPTH = 6,
+    parameter LANE = 0
 ) (
     input         clk,
     input         rst_n,
     input         scan_en,
 
     input         in_valid,
-    input  [8:0]  in_slot,
+    input  [8:1]  in_slot,
     input  [63:0] in_data,
     output        room,
 
@@ -20,9 +21,12 @@ module chan_ret #(
     output [63:0] ret_data
 );
 
+    // Slot bit 0 is the lane, so the entries leave it out
+    localparam [0:0] PARITY = LANE;
+
     // Buffer entries
     reg  [DEPTH-1:0]    valid;
-    wire [9*DEPTH-1:0]  slots;
+    wire [8*DEPTH-1:0]  slots;
     wire [64*DEPTH-1:0] data;
     wire [DEPTH-1:0]    free;
     wire [DEPTH-1:0]    lower_free;
@@ -66,7 +70,7 @@ module chan_ret #(
 
     generate
         for (e = 0; e < DEPTH; e = e + 1) begin : g_prefer
-            assign preferred[e] = candidate[e] && (slots[9*e+1 +: 2] == priority_pair);
+            assign preferred[e] = candidate[e] && (slots[8*e +: 2] == priority_pair);
         end
 
         for (e = 1; e < DEPTH; e = e + 1) begin : g_order
@@ -107,7 +111,7 @@ module chan_ret #(
     generate
         for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
             wire        entry_clk;
-            reg  [8:0]  entry_slot;
+            reg  [8:1]  entry_slot;
             reg  [63:0] entry_data;
 
             gcu_icg u_entry_gate (
@@ -122,13 +126,13 @@ module chan_ret #(
                 entry_data <= in_data;
             end
 
-            assign slots[9*e +: 9] = entry_slot;
+            assign slots[8*e +: 8] = entry_slot;
             assign data[64*e +: 64] = entry_data;
         end
     endgenerate
 
     // Presentation registers
-    reg  [8:0]  select_slot;
+    reg  [8:1]  select_slot;
     reg  [63:0] select_data;
     reg         out_valid;
     reg  [8:0]  out_slot;
@@ -137,10 +141,10 @@ module chan_ret #(
     integer     n;
 
     always @(*) begin
-        select_slot = 9'd0;
+        select_slot = 8'd0;
         select_data = 64'd0;
         for (n = 0; n < DEPTH; n = n + 1) begin
-            select_slot = select_slot | (slots[9*n +: 9] & {9{select[n]}});
+            select_slot = select_slot | (slots[8*n +: 8] & {8{select[n]}});
             select_data = select_data | (data[64*n +: 64] & {64{select[n]}});
         end
     end
@@ -157,7 +161,7 @@ module chan_ret #(
         if (!rst_n) begin
             out_slot <= 9'd0;
         end else if (any_candidate) begin
-            out_slot <= select_slot;
+            out_slot <= {select_slot, PARITY};
         end
     end
 

@@ -285,7 +285,7 @@ module chan_rsp #(
             reg              fetch_valid;
             reg  [DEPTH-1:0] fetch_entry;
             reg  [2:0]       fetch_word;
-            reg  [8:0]       fetch_slot;
+            reg  [8:1]       fetch_slot;
             reg  [511:0]     block;
             wire [63:0]      word;
 
@@ -301,7 +301,7 @@ module chan_rsp #(
                 if (move) begin
                     fetch_entry <= current;
                     fetch_word <= element[11:9];
-                    fetch_slot <= element[8:0];
+                    fetch_slot <= element[8:1];
                 end
             end
 
@@ -315,7 +315,8 @@ module chan_rsp #(
             assign word = block[64*fetch_word +: 64];
 
             chan_ret #(
-                .DEPTH (RETURN_DEPTH)
+                .DEPTH (RETURN_DEPTH),
+                .LANE  (lane)
             ) u_return (
                 .clk           (clk),
                 .rst_n         (rst_n),

@@ -1,0 +1,444 @@
+Channel partition
+=================
+
+The channel partition ``gcu_chan`` serves one memory channel of the GCU. It
+takes up to two elements a cycle from the top, merges the elements of one
+64-byte block into one request, sends the requests on the channel, and
+returns the elements of each response to the top on two return lanes. Its
+ports are listed in the table "Partition ports" of the Loire-GCU interface,
+and this page describes what lies behind them.
+
+The partition contains four units and four register-file macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Element queue
+     - ``chan_eq``
+     - Holds arrivals in one 128 x 64 register file per arrival lane and
+       hands the window up to two elements a cycle, in arrival order.
+   * - Merge window
+     - ``chan_window``
+     - Folds the elements of one block into one entry and closes entries.
+   * - Request stage
+     - ``chan_req``
+     - Gives each closed entry a request ID, writes its slot list into the
+       outstanding table and sends the request.
+   * - Response stage
+     - ``chan_rsp``, ``chan_ret``
+     - Buffers responses, reads their slot lists back and splits each block
+       into its elements, which two return lanes present to the top.
+
+The outstanding table is two 64 x 64 register files (``u_table0`` and
+``u_table1``) addressed by request ID. They are instantiated in ``gcu_chan``
+between the request and response stages.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Legal values
+     - Meaning
+   * - ``WINDOW_DEPTH``
+     - 16
+     - 12 to 24
+     - merge-window entries
+   * - ``RSP_DEPTH``
+     - 8
+     - 2 or more
+     - response-buffer entries, equal to the fabric's credits
+
+The other sizes are fixed by the interface or derived below: 128 words per
+queue (the top's arrival credits), 64 request IDs (``req_id`` is 6 bits),
+8 slots per window entry, and 6 return-buffer entries per return lane
+(``RETURN_DEPTH`` in ``chan_rsp``).
+
+Reset and clocking
+------------------
+
+Every flip-flop runs on ``core_clk``. The synchronous reset ``core_rst_n`` is
+registered once more in ``gcu_chan`` and then reaches every unit. Control
+registers (valid bits, pointers, counts, the ID free list) are reset. Data
+registers are not, and their contents are never used without a valid bit.
+
+The internal reset is one cycle behind the pin. The outputs ``req_valid``,
+``rsp_credit``, ``arr_credit``, ``ret_valid`` and ``evt_*`` are low after the
+second rising edge at which ``core_rst_n`` is low. After ``core_rst_n``
+rises, an arrival or a response in the first cycle in which the pin is high
+is ignored, because the port registers are still held in reset. One in the
+following cycle is taken.
+
+Clock gates (``gcu_icg``, with ``scan_en`` on the test enable) gate the
+following registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - Enabled when
+   * - Queue head registers
+     - 1
+     - an element moves into position 0
+   * - Window entry address and slots
+     - ``WINDOW_DEPTH``
+     - an arrival allocates or joins the entry
+   * - Picked entry in the request stage
+     - 1
+     - an entry is picked
+   * - Response-buffer data
+     - ``RSP_DEPTH``
+     - a response is written into the entry
+   * - Response-buffer slot list
+     - ``RSP_DEPTH``
+     - the slot list is written into the entry
+   * - Return-buffer entries
+     - 6 per lane
+     - an element is written into the entry
+   * - Return data register
+     - 1 per lane
+     - an element is presented
+
+The scan outputs are tied low, and the chains are stitched in the layout.
+
+Pipeline
+--------
+
+The table follows one element that arrives in cycle 0 and carries a
+block-end mark, with an empty queue, a free request register and
+``req_ready`` high. Its response arrives in cycle *a*, at the earliest
+one cycle after the transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - What happens
+   * - 0
+     - The element is on ``arr_*`` and is captured in the arrival port
+       register.
+   * - 1
+     - It is written into its lane's queue.
+   * - 2
+     - The queue is read, because the word is now stored and the macro
+       output is free.
+   * - 3
+     - The word is on the macro output and moves into the queue's head
+       registers. ``arr_credit`` is high for the word read in cycle 2.
+   * - 4
+     - The window compares the element with every open entry, allocates an
+       entry and closes it because of the block-end mark.
+   * - 5
+     - The request stage picks the closed entry and takes an ID.
+   * - 6
+     - The row is written into the outstanding table and the request moves
+       into the port register.
+   * - 7
+     - ``req_valid`` is high. The request is transferred.
+   * - *a*
+     - The response is on ``rsp_*`` and is captured in the response port
+       register.
+   * - *a* + 1
+     - The data are written into the response buffer, the table row is read
+       and the ID returns to the free list. ``evt_rsp`` is high.
+   * - *a* + 2
+     - The slot list is written into the response-buffer entry.
+   * - *a* + 3
+     - The return lane of the element's bank takes the element from the
+       entry. The other lane passes the entry.
+   * - *a* + 4
+     - The element's word is selected from the block and written into the
+       return buffer. The response entry is freed.
+   * - *a* + 5
+     - ``rsp_credit`` is high. The return lane selects the element.
+   * - *a* + 6
+     - ``ret_valid`` is high with the element.
+   * - *a* + 7
+     - ``ret_grant`` answers the presentation.
+
+An element that does not close its entry waits in the window until a later
+element closes it, until the entry is full, until the merge reach runs out,
+or until the entry is closed to make room. A block with several elements for
+one lane takes one more cycle per element on that lane, so its entry is freed
+one cycle after its last element moves on.
+
+Element queue
+-------------
+
+Each arrival lane has its own queue, because each lane can deliver an
+element every cycle. A queue word holds address bits 47:3 on bits 44:0,
+the slot on bits 53:45 and the block-end mark on bit 54. The top sends an
+arrival only with one of its 128 credits per lane, so a queue never holds
+more than 128 words. The pointers are 8 bits wide, so a full queue and an
+empty one differ.
+
+A word can be read in the cycle after its write, because the read pointer
+is compared with the write pointer register. A read therefore never meets
+the write of its own address. When the queue has wrapped, the word being
+written lies one address behind the oldest word.
+
+The macro output register is the only buffer between the queue and the
+window. It holds its word until the word moves into the head registers, and
+the queue reads again only in a cycle in which the output is empty or its
+word moves on. The window's back-pressure therefore costs no extra
+registers and no words are lost. One ``arr_credit`` pulse follows each read.
+
+The top sends the elements of the channel alternately on lanes 0 and 1,
+starting on lane 0. The queue keeps the lane whose turn it is and takes the
+element of that lane first. If the lane whose turn it is has no word, the
+queue waits, even if the other lane has one. When both lanes have words,
+both move, the one of the turn lane into position 0 (the older).
+
+Merge window
+------------
+
+Each entry holds a block address (address bits 47:6), up to eight slots of
+12 bits (the word index, address bits 5:3, and the 9-bit reorder slot), a
+thermometer code of the used slots, an age and its state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - free
+     - not valid, no used slots
+   * - open
+     - valid, arrivals can join it
+   * - closed
+     - valid, waiting for the request stage
+
+Every cycle the two arrivals in the head registers are compared with the
+address of every open entry and with each other. An arrival that hits an
+open entry is appended at the entry's first unused slot. An arrival that
+misses allocates a free entry: arrival 0 takes the lowest free entry and
+arrival 1 the highest, so both choices are made at once without an adder.
+A pair is taken only when there are as many free entries as arrivals,
+whether or not they hit. The queue's read enable then depends only on the
+entries' valid bits and not on the compare, which keeps the compare off the
+queue's timing path.
+
+An entry closes at the clock edge at which any of these holds:
+
+* it holds eight slots
+* an arrival with a block-end mark joins or allocates it
+* it has been open for ``cfg_reach`` cycles (0 acts as 1), whatever
+  operation its elements belong to
+* it is the oldest open entry, an arrival is waiting, and fewer than four
+  entries are free or closed (an eviction, counted by ``evt_evict``)
+* ``cfg_merge_off`` is high and an arrival allocates it
+
+The age counts cycles from allocation, so with a reach of *r* an entry
+allocated at the end of cycle *t* can be joined up to cycle *t* + *r* and is
+closed at the end of that cycle. A new ``cfg_reach`` applies to every open
+entry one cycle after it appears on the port. With ``cfg_merge_off`` high no
+compare hits, and each arrival allocates its own entry and closes it at
+once.
+
+Evictions close at most one entry a cycle. The window closes entries before
+it is full because a pair of arrivals needs two free entries, and a freed
+entry reaches the free state only two cycles after it closes. With four
+entries kept free or closed, scattered arrivals keep one allocation a cycle
+going, which the request rate of one a cycle can drain.
+
+An age order is kept as a matrix of "older than" bits between every two
+entries, set when an entry is allocated. The oldest open entry is the one
+evicted, and the oldest closed entry is the one handed to the request stage.
+
+Two arrivals on one block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Arrival 0 is always handled first. The pair compare decides where
+arrival 1 goes when both name the same block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Arrival 0
+     - Arrival 1
+   * - Open entry with 6 or fewer slots
+     - joins it
+     - joins it at the next slot
+   * - Open entry with 7 slots
+     - takes the last slot, and the entry closes
+     - allocates a new entry
+   * - No open entry
+     - allocates a new entry
+     - joins that new entry
+
+No entry ever holds more than eight slots. The window asserts this for
+every entry in every cycle.
+
+An arrival on a closing entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry that closes in a cycle is still open during that cycle. An arrival
+that hits it joins it if it has a free slot, and the entry closes with the
+arrival in it. The request stage takes only entries that were closed before
+the cycle began, so every element that joins an entry is in its request. An
+arrival never joins a closed entry. If an entry of its block is closed and
+no open entry of that block exists, the arrival allocates a new entry, and
+the block is requested again.
+
+Request stage
+-------------
+
+In each cycle the request stage takes the oldest closed entry if an ID is
+free and it has room. Room means that the picked-entry register is empty or
+can move on in the same cycle. The picked entry moves on when the spare
+register is empty. The word mask is formed from the picked entry: slot *k*
+with word index *w* sets mask bits 2\ *w* and 2\ *w* + 1. The request then
+enters the port register, or the spare register when the port register
+holds a request that was not transferred. ``req_ready`` drives only the
+load of these two registers. The fixed valid/ready rule of the port leaves
+no other choice, and this makes ``req_ready`` the second input, beside
+``ret_grant``, that reaches logic before a flip-flop.
+
+IDs come from a 64-bit free list, lowest free ID first. The slot list of
+the request is written into the outstanding table at the ID, in the cycle
+in which the request moves into the port or spare register.
+
+.. list-table:: Outstanding table row (table 0 holds slots 0 to 3, table 1 slots 4 to 7)
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 13\ *k* + 12
+     - slot *k* used
+   * - 13\ *k* + 11 : 13\ *k* + 9
+     - word index of slot *k*
+   * - 13\ *k* + 8 : 13\ *k*
+     - reorder slot of slot *k*
+   * - 63:52
+     - zero
+
+``evt_req`` is high in the cycle after each transfer.
+
+Read after write on the outstanding table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let the row of ID *i* be written at the edge that ends cycle *p*. The
+request is in the port register from cycle *p* + 1 at the earliest, so its
+transfer is in a cycle *T* of at least *p* + 1. The fabric answers in cycle
+*T* + 1 at the earliest, the response port register captures it, and the
+row is read at the edge that ends cycle *T* + 2. The write therefore
+precedes the read by at least three clock edges, even at the fabric's
+shortest round trip of one cycle.
+
+A read and a write of the same address in one cycle cannot occur either.
+The read address is the ID of a response, which is outstanding, and the
+write address is the ID of a request that has not yet been sent, which is
+not. The register-file wrappers assert this.
+
+ID release
+~~~~~~~~~~
+
+An ID returns to the free list at the edge at which its row is read, cycle
+*a* + 1 of the pipeline table, which is the earliest point at which the row
+is certain to have been read. The ID can be picked again in cycle *a* + 2,
+and its new row is written at the end of cycle *a* + 3 at the earliest, two
+edges after the read. The old row has been copied into the response buffer
+by then.
+
+Response stage
+--------------
+
+A response is captured in the response port register and written into the
+response buffer in the next cycle, at the entry after the last one written.
+At the same edge its table row is read, and one cycle later the row is
+written into the same entry as its slot list.
+
+The fabric starts with ``RSP_DEPTH`` credits and each buffer entry stands for
+one, so a response always finds a free entry. The partition asserts this.
+An entry is freed, and ``rsp_credit`` is high one cycle later, once both
+return lanes have moved all of its elements into their return buffers. It is
+not held until the elements are granted.
+
+The splitter has one walker per return lane. Lane 0 takes the elements of
+even banks and lane 1 those of odd banks (the bank is slot bits 2:0). Each
+walker stays on one buffer entry and takes one of its own elements a cycle,
+the lowest slot first, while its return buffer has room. It moves on to the
+next entry in the cycle in which it takes its last element, or at once if
+the entry has none for it. In the next cycle the element's 64-bit word is
+selected from the block and written into the return buffer. Entries are
+freed in the order in which they were written, one a cycle.
+
+A one-element response frees its entry four cycles after it reaches the
+port, and ``rsp_credit`` follows in the fifth. If the fabric registers the
+credit and sends again in the next cycle, a credit goes round in six cycles,
+so eight entries sustain one response a cycle with two to spare. A block of
+eight elements occupies the lanes for four cycles, which matches the two
+elements a cycle that the lanes can return.
+
+Return lanes
+~~~~~~~~~~~~
+
+Each return lane has six buffer entries and a presentation register that
+drives ``ret_valid``, ``ret_slot`` and ``ret_data``. In every cycle the lane
+chooses the element to present in the next cycle from its valid entries,
+leaving out two:
+
+* the element presented in this cycle, whose grant is not yet known
+* the element presented in the previous cycle, if ``ret_grant`` accepts it
+  in this cycle
+
+Among the remaining elements, those whose slot bits 2:1 equal the pair named
+by ``ret_pri`` two cycles before the presentation come first, then the
+lowest entry. An element accepted by ``ret_grant`` leaves the buffer at the
+end of that cycle and is never presented again. A refused element stays
+and can be presented again two cycles after its refused presentation, so an
+element is never presented in two consecutive cycles. ``ret_grant`` reaches
+the choice directly, without a flip-flop, so the grant loop stays two cycles
+long. ``ret_pri`` is registered at the port, which is why it names the pair
+for the presentation two cycles after it is seen.
+
+The lane asks the splitter for an element only if a buffer entry will be
+free for it, counting the element already on its way and not counting
+entries freed in the same cycle. An element written at the end of cycle *c*
+is presented in cycle *c* + 2 at the earliest and leaves at the end of
+cycle *c* + 3. At one element a cycle three entries are in the presentation
+loop, one is being written and one must be free for the next request, so
+five entries sustain one element a cycle. The sixth leaves a choice of
+element while elements are refused.
+
+Storage
+-------
+
+The flip-flop counts below are taken from the RTL at the default
+parameters, before scan insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Main contents
+   * - ``chan_eq``
+     - 261
+     - arrival port registers, head registers, pointers
+   * - ``chan_window``
+     - 2,712
+     - 16 entries of 154 bits, age matrix of 240 bits
+   * - ``chan_req``
+     - 348
+     - picked entry, spare and port registers, ID free list
+   * - ``chan_rsp`` without the return lanes
+     - 5,579
+     - response port register (519 bits), 8 entries of 616 bits
+   * - ``chan_ret``, each of two
+     - 524
+     - 6 entries of 72 bits, presentation register
+   * - ``gcu_chan``
+     - 1
+     - reset register
+
+The response buffer holds about half of the partition's flip-flops, because
+each entry carries a whole 512-bit block until its elements have moved on.

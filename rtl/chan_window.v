@@ -88,6 +88,14 @@ module chan_window #(
     endgenerate
 
     assign pair = valid0 && valid1 && !merge_off && (block0 == block1);
+
+    // At most one open entry per block
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert ((hit0 & (hit0 - 1'b1)) == {DEPTH{1'b0}});
+            assert ((hit1 & (hit1 - 1'b1)) == {DEPTH{1'b0}});
+        end
+    end
     assign any_hit0 = |hit0;
     assign any_hit1 = |hit1;
     assign hit0_seven = |(hit0 & seven);

@@ -305,7 +305,8 @@ register returns zero; both are still marked done.
      - ``EVICT``
      - RO
      - 0
-     - merge-window entries closed to make room
+     - merge-window entries closed early to make room (how early is a
+       choice of the implementation, so only its growth is defined)
 
 The counters are 32 bits wide, count in ``core_clk``, wrap, and are cleared
 by the core reset. A read of a counter returns the value of the last
@@ -313,7 +314,8 @@ snapshot, and is not defined while ``snap_busy`` is 1. A snapshot, and the
 transfer of a ``CFG`` write into the core domain, each take at most 8
 ``ring_clk`` cycles after the last byte of the write packet when neither
 domain is in reset. A ``CFG`` write during traffic loses no element. A new
-``reach`` applies to open entries from the cycle in which it arrives.
+``reach`` applies to open entries within two cycles of its arrival in the
+core domain.
 
 Resets
 ------
@@ -446,8 +448,11 @@ the top.
      - 
      - channel response
 
-Every output is driven from a flip-flop, and every input but ``ret_grant``
-is captured in a flip-flop before any logic.
+Every output is driven from a flip-flop. Every input is captured in a
+flip-flop before any logic, with two exceptions: ``ret_grant``, which keeps
+the grant loop two cycles long, and ``req_ready``, which must decide in the
+transfer cycle whether the request register loads. The partition takes its
+inputs from the second cycle in which ``core_rst_n`` is high.
 
 Arrivals
 ~~~~~~~~

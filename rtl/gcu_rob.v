@@ -30,25 +30,27 @@ module gcu_rob (
     reg  [7:0]    bank_grant;
     reg  [47:0]   write_row;
     reg  [511:0]  write_data;
-    integer       owner;
-    integer       candidate;
-    reg           granted;
+    reg  [15:0]   owner;
+    reg  [3:0]    start;
+    reg  [3:0]    asking;
     integer       bank;
     integer       chan;
-    integer       step;
     integer       row_number;
     wire [1023:0] row_state;
     reg  [15:0]   head_state;
     genvar        row;
 
-    // Pair (n + rotation) belongs to partition n; ret_pri names it two cycles ahead
+    // Pair (n + rotation) belongs to partition n, and ret_pri names it two cycles
+    // ahead. The owner of each pair is kept one-hot beside the rotation.
     always @(posedge clk) begin
         if (reset) begin
             rotation <= 2'd0;
             ret_pri <= {2'd1, 2'd0, 2'd3, 2'd2};
+            owner <= 16'h8421;
         end else begin
             rotation <= rotation + 2'd1;
             ret_pri <= {rotation + 2'd2, rotation + 2'd1, rotation, rotation + 2'd3};
+            owner <= {owner[12], owner[15:13], owner[8], owner[11:9], owner[4], owner[7:5], owner[0], owner[3:1]};
         end
     end
 
@@ -64,16 +66,15 @@ module gcu_rob (
 
     // Priority partition of the pair first, then the others in rotating order
     always @(*) begin
-        grant = 32'd0;
         for (bank = 0; bank < 8; bank = bank + 1) begin
-            owner = (bank/2 + 4 - {30'd0, rotation}) % 4;
-            granted = 1'b0;
-            for (step = 0; step < 4; step = step + 1) begin
-                candidate = (owner + step) % 4;
-                if (request[4*bank + candidate] && !granted) begin
-                    grant[4*bank + candidate] = 1'b1;
-                    granted = 1'b1;
-                end
+            start = owner[4*(bank/2) +: 4];
+            asking = request[4*bank +: 4];
+            for (chan = 0; chan < 4; chan = chan + 1) begin
+                grant[4*bank + chan] = asking[chan]
+                                     & (start[chan]
+                                        | (start[(chan + 3) % 4] & ~asking[(chan + 3) % 4])
+                                        | (start[(chan + 2) % 4] & ~asking[(chan + 2) % 4] & ~asking[(chan + 3) % 4])
+                                        | (start[(chan + 1) % 4] & ~asking[(chan + 1) % 4] & ~asking[(chan + 2) % 4] & ~asking[(chan + 3) % 4]));
             end
         end
     end

@@ -40,9 +40,6 @@ module gcu_steer #(
     reg  [359:0] steer_addr;
     reg  [5:0]   steer_index;
     reg  [7:0]   steer_end;
-    reg  [31:0]  steer_hit;
-    reg  [23:0]  steer_offset;
-    reg  [15:0]  steer_share;
 
     wire [3:0]   room;
     wire         steer_move;
@@ -77,7 +74,7 @@ module gcu_steer #(
     always @(*) begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
             for (channel = 0; channel < 4; channel = channel + 1) begin
-                lane_hit[8*channel + lane] = row_lanes[lane] & (lane_channel[2*lane +: 2] == channel[1:0]);
+                lane_hit[8*channel + lane] = row_valid & row_lanes[lane] & (lane_channel[2*lane +: 2] == channel[1:0]);
             end
         end
         for (lane = 0; lane < 8; lane = lane + 1) begin
@@ -97,7 +94,8 @@ module gcu_steer #(
         end
     end
 
-    // Steering register, written into the buffers once every channel has room
+    // Steering register, written into the buffers once every channel has room.
+    // The buffers keep the row's share and entry positions beside it.
     assign steer_move = steer_valid & (&room);
     assign row_take = ~steer_valid | (&room);
 
@@ -114,9 +112,6 @@ module gcu_steer #(
             steer_addr <= row_addr;
             steer_index <= row_index;
             steer_end <= lane_end;
-            steer_hit <= lane_hit;
-            steer_offset <= lane_offset;
-            steer_share <= channel_share;
         end
     end
 
@@ -129,10 +124,11 @@ module gcu_steer #(
                 .clk        (clk),
                 .reset      (reset),
                 .scan_en    (scan_en),
+                .load       (row_take),
+                .load_share (channel_share[4*chan +: 4]),
+                .load_hit   (lane_hit[8*chan +: 8]),
+                .load_offset(lane_offset),
                 .write      (steer_move),
-                .share      (steer_share[4*chan +: 4]),
-                .hit        (steer_hit[8*chan +: 8]),
-                .offset     (steer_offset),
                 .lane_addr  (steer_addr),
                 .row        (steer_index),
                 .lane_end   (steer_end),

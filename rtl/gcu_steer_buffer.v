@@ -6,10 +6,11 @@ module gcu_steer_buffer #(
     input              clk,
     input              reset,
     input              scan_en,
+    input              load,
+    input      [3:0]   load_share,
+    input      [7:0]   load_hit,
+    input      [23:0]  load_offset,
     input              write,
-    input      [3:0]   share,
-    input      [7:0]   hit,
-    input      [23:0]  offset,
     input      [359:0] lane_addr,
     input      [5:0]   row,
     input      [7:0]   lane_end,
@@ -24,10 +25,9 @@ module gcu_steer_buffer #(
     // An entry holds address bits 47:3, the slot and the block-end mark
     localparam WORD = 55;
     localparam [4:0] DEPTH_COUNT = DEPTH[4:0];
-    localparam [3:0] DEPTH_WRAP = DEPTH[3:0];
 
-    reg  [3:0]            head;
-    reg  [3:0]            tail;
+    reg  [DEPTH-1:0]      head;
+    reg  [DEPTH-1:0]      tail;
     reg  [4:0]            count;
     reg                   turn;
     reg  [7:0]            credit0;
@@ -35,7 +35,9 @@ module gcu_steer_buffer #(
     reg  [1:0]            credit_return;
     wire [WORD*DEPTH-1:0] entries;
     wire [WORD*8-1:0]     lane_word;
-    reg  [31:0]           position;
+    reg  [3:0]            share;
+    reg  [8*DEPTH-1:0]    position;
+    wire [DEPTH-1:0]      write_tail;
     wire [7:0]            credit_turn;
     wire [7:0]            credit_other;
     wire                  send_first;
@@ -43,8 +45,8 @@ module gcu_steer_buffer #(
     wire [1:0]            pops;
     wire                  lane0_send;
     wire                  lane1_send;
-    wire [3:0]            lane0_index;
-    wire [3:0]            lane1_index;
+    wire [DEPTH-1:0]      lane0_select;
+    wire [DEPTH-1:0]      lane1_select;
     reg  [WORD-1:0]       lane0_word;
     reg  [WORD-1:0]       lane1_word;
     integer               lane;
@@ -52,15 +54,26 @@ module gcu_steer_buffer #(
     genvar                element;
     genvar                slot;
 
-    // Step a pointer round the buffer; the sum is always below twice the depth
-    function [3:0] wrap;
-        input [4:0] value;
+    // Pointers are one-hot and step by rotation, to keep the write select shallow
+    function [DEPTH-1:0] rotate;
+        input [DEPTH-1:0] value;
+        input [3:0]       amount;
+        reg   [DEPTH-1:0] result;
         begin
-            if (value >= DEPTH_COUNT) begin
-                wrap = value[3:0] - DEPTH_WRAP;
-            end else begin
-                wrap = value[3:0];
+            result = value;
+            if (amount[0]) begin
+                result = {result[DEPTH-2:0], result[DEPTH-1]};
             end
+            if (amount[1]) begin
+                result = {result[DEPTH-3:0], result[DEPTH-1:DEPTH-2]};
+            end
+            if (amount[2]) begin
+                result = {result[DEPTH-5:0], result[DEPTH-1:DEPTH-4]};
+            end
+            if (amount[3]) begin
+                result = {result[DEPTH-9:0], result[DEPTH-1:DEPTH-8]};
+            end
+            rotate = result;
         end
     endfunction
 
@@ -76,17 +89,26 @@ module gcu_steer_buffer #(
     // Room for the whole share, not counting the pair that leaves in the same cycle
     assign room = ({1'b0, share} <= (DEPTH_COUNT - count));
 
-    always @(*) begin
-        for (lane = 0; lane < 8; lane = lane + 1) begin
-            position[4*lane +: 4] = wrap({1'b0, tail} + {2'b00, offset[3*lane +: 3]});
+    // Entry of each element of the row, one-hot, found as the row is loaded so
+    // that the entry clock enables come straight from flops. The row is written
+    // at the tail that the row ahead of it leaves.
+    assign write_tail = write ? rotate(tail, share) : tail;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            share <= 4'd0;
+            position <= {(8*DEPTH){1'b0}};
+        end else if (load) begin
+            share <= load_share;
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                position[DEPTH*lane +: DEPTH] <= load_hit[lane] ? rotate(write_tail, {1'b0, load_offset[3*lane +: 3]}) : {DEPTH{1'b0}};
+            end
         end
     end
 
     // Entries, each behind its own clock gate
     generate
         for (slot = 0; slot < DEPTH; slot = slot + 1) begin : gen_entry
-            localparam [3:0] INDEX = slot;
-
             reg  [WORD-1:0] data;
             reg  [WORD-1:0] data_in;
             reg             select;
@@ -97,7 +119,7 @@ module gcu_steer_buffer #(
                 data_in = {WORD{1'b0}};
                 select = 1'b0;
                 for (source = 0; source < 8; source = source + 1) begin
-                    if (hit[source] && (position[4*source +: 4] == INDEX)) begin
+                    if (position[DEPTH*source + slot]) begin
                         data_in = data_in | lane_word[WORD*source +: WORD];
                         select = 1'b1;
                     end
@@ -127,17 +149,17 @@ module gcu_steer_buffer #(
     assign pops = {1'b0, send_first} + {1'b0, send_second};
     assign lane0_send = turn ? send_second : send_first;
     assign lane1_send = turn ? send_first : send_second;
-    assign lane0_index = wrap({1'b0, head} + {4'd0, turn});
-    assign lane1_index = wrap({1'b0, head} + {4'd0, ~turn});
+    assign lane0_select = turn ? rotate(head, 4'd1) : head;
+    assign lane1_select = turn ? head : rotate(head, 4'd1);
 
     always @(*) begin
         lane0_word = {WORD{1'b0}};
         lane1_word = {WORD{1'b0}};
         for (entry = 0; entry < DEPTH; entry = entry + 1) begin
-            if (lane0_index == entry[3:0]) begin
+            if (lane0_select[entry]) begin
                 lane0_word = lane0_word | entries[WORD*entry +: WORD];
             end
-            if (lane1_index == entry[3:0]) begin
+            if (lane1_select[entry]) begin
                 lane1_word = lane1_word | entries[WORD*entry +: WORD];
             end
         end
@@ -146,8 +168,8 @@ module gcu_steer_buffer #(
     // Pointers, lane turn and arrival credits
     always @(posedge clk) begin
         if (reset) begin
-            head <= 4'd0;
-            tail <= 4'd0;
+            head <= {{(DEPTH-1){1'b0}}, 1'b1};
+            tail <= {{(DEPTH-1){1'b0}}, 1'b1};
             count <= 5'd0;
             turn <= 1'b0;
             credit0 <= 8'd128;
@@ -155,9 +177,9 @@ module gcu_steer_buffer #(
             credit_return <= 2'b00;
             arr_valid <= 2'b00;
         end else begin
-            head <= wrap({1'b0, head} + {3'd0, pops});
+            head <= rotate(head, {2'd0, pops});
             if (write) begin
-                tail <= wrap({1'b0, tail} + {1'b0, share});
+                tail <= rotate(tail, share);
             end
             count <= count + (write ? {1'b0, share} : 5'd0) - {3'd0, pops};
             turn <= turn ^ (send_first & ~send_second);

@@ -23,26 +23,35 @@ module gcu_steer #(
 
     reg  [15:0]  lane_channel;
     reg  [7:0]   lane_end;
-    reg  [31:0]  lane_hit;
-    reg  [23:0]  lane_offset;
-    reg  [15:0]  channel_share;
-    reg  [2:0]   count;
     reg  [44:0]  hash_word;
     reg  [41:0]  end_block;
     reg  [41:0]  next_block;
     reg  [1:0]   hash;
     integer      lane;
-    integer      channel;
     integer      field;
+
+    reg          hash_valid;
+    reg  [359:0] hash_addr;
+    reg  [7:0]   hash_lanes;
+    reg  [5:0]   hash_index;
+    reg  [7:0]   hash_end;
+    reg  [15:0]  hash_channel;
+    wire         hash_take;
+
+    reg  [31:0]  lane_hit;
+    reg  [23:0]  lane_offset;
+    reg  [15:0]  channel_share;
+    reg  [2:0]   count;
+    integer      channel;
     integer      earlier;
 
     reg          steer_valid;
     reg  [359:0] steer_addr;
     reg  [5:0]   steer_index;
     reg  [7:0]   steer_end;
-
-    wire [3:0]   room;
+    wire         steer_take;
     wire         steer_move;
+    wire [3:0]   room;
     genvar       chan;
 
     // Channel of each element, from address bits 7:6 and every field from 15:14 up
@@ -70,17 +79,39 @@ module gcu_steer #(
         end
     end
 
+    // Hash register
+    assign hash_take = ~hash_valid | steer_take;
+    assign row_take = hash_take;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            hash_valid <= 1'b0;
+        end else if (hash_take) begin
+            hash_valid <= row_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (hash_take) begin
+            hash_addr <= row_addr;
+            hash_lanes <= row_lanes;
+            hash_index <= row_index;
+            hash_end <= lane_end;
+            hash_channel <= lane_channel;
+        end
+    end
+
     // Place of each element among those of its channel in the row
     always @(*) begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
             for (channel = 0; channel < 4; channel = channel + 1) begin
-                lane_hit[8*channel + lane] = row_valid & row_lanes[lane] & (lane_channel[2*lane +: 2] == channel[1:0]);
+                lane_hit[8*channel + lane] = hash_valid & hash_lanes[lane] & (hash_channel[2*lane +: 2] == channel[1:0]);
             end
         end
         for (lane = 0; lane < 8; lane = lane + 1) begin
             count = 3'd0;
             for (earlier = 0; earlier < lane; earlier = earlier + 1) begin
-                if (row_lanes[earlier] & (lane_channel[2*earlier +: 2] == lane_channel[2*lane +: 2])) begin
+                if (hash_lanes[earlier] & (hash_channel[2*earlier +: 2] == hash_channel[2*lane +: 2])) begin
                     count = count + 3'd1;
                 end
             end
@@ -97,21 +128,21 @@ module gcu_steer #(
     // Steering register, written into the buffers once every channel has room.
     // The buffers keep the row's share and entry positions beside it.
     assign steer_move = steer_valid & (&room);
-    assign row_take = ~steer_valid | (&room);
+    assign steer_take = ~steer_valid | (&room);
 
     always @(posedge clk) begin
         if (reset) begin
             steer_valid <= 1'b0;
-        end else if (row_take) begin
-            steer_valid <= row_valid;
+        end else if (steer_take) begin
+            steer_valid <= hash_valid;
         end
     end
 
     always @(posedge clk) begin
-        if (row_take) begin
-            steer_addr <= row_addr;
-            steer_index <= row_index;
-            steer_end <= lane_end;
+        if (steer_take) begin
+            steer_addr <= hash_addr;
+            steer_index <= hash_index;
+            steer_end <= hash_end;
         end
     end
 
@@ -124,7 +155,7 @@ module gcu_steer #(
                 .clk        (clk),
                 .reset      (reset),
                 .scan_en    (scan_en),
-                .load       (row_take),
+                .load       (steer_take),
                 .load_share (channel_share[4*chan +: 4]),
                 .load_hit   (lane_hit[8*chan +: 8]),
                 .load_offset(lane_offset),

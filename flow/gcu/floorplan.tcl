@@ -1,0 +1,178 @@
+# Top-level floorplan
+
+source flow/gcu/setup.tcl
+set start [clock seconds]
+
+# Read the netlist
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [$db getTech]
+
+# Find the partitions and the ROB banks
+set partitions [instances_of $partition]
+set banks [instances_of $bank_macro]
+if {[llength $partitions] != 4} {
+    error "floorplan: expected four $partition, found [llength $partitions]"
+}
+if {[llength $banks] != 8} {
+    error "floorplan: expected eight $bank_macro, found [llength $banks]"
+}
+set partition_master [$db findMaster $partition]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+set bank_master [$db findMaster $bank_macro]
+set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+puts [format "floorplan: partition %.3f x %.3f um, bank %.3f x %.3f um" \
+    $partition_width $partition_height $bank_width $bank_height]
+
+# Add up the top's own cell area as it will be after scan, with a buffer
+# on every port
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L)$} [$master getName] -> drive vt]} {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    incr cells
+}
+set buffer [$db findMaster $port_buffer]
+set ports [llength [$block getBTerms]]
+set buffer_area [expr {$ports * [ord::dbu_to_microns [$buffer getWidth]] * [ord::dbu_to_microns [$buffer getHeight]]}]
+puts [format "floorplan: %d cells of the top, %.1f um2 after scan, %d ports, %.1f um2 of port buffers" \
+    $cells $cell_area $ports $buffer_area]
+
+# Round up to a grid
+proc snap_up {value grid} {
+    expr {ceil($value / $grid - 1e-6) * $grid}
+}
+proc snap_down {value grid} {
+    expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+# Width: four partitions, three channels and two side margins. The pitch of
+# the partitions is kept on the placement grid, so that their pins stay on
+# the top's tracks.
+set core_left $core_margin
+set core_bottom $core_margin
+set first_x [snap_up [expr {$core_left + $side_margin}] $place_grid]
+set partition_pitch [snap_up [expr {$partition_width + $channel_width}] $place_grid]
+set channel [expr {$partition_pitch - $partition_width}]
+if {$channel > $channel_limit} {
+    error "floorplan: channel of $channel um is over $channel_limit um"
+}
+set core_width [expr {2 * ($first_x - $core_left) + 4 * $partition_width + 3 * $channel}]
+set core_right [expr {$core_left + $core_width}]
+set middle [expr {$core_left + $core_width / 2}]
+
+# Height: strip, partitions and band. The band holds the top's cells at its
+# utilization beside the banks and their halos.
+set partition_y [expr {$core_bottom + $strip_height}]
+set band_bottom [expr {$partition_y + $partition_height}]
+set bank_area [expr {8 * ($bank_width + $bank_halo) * ($bank_height + 2 * $bank_halo)}]
+set band_need [expr {(($cell_area + $buffer_area) / $band_utilization + $bank_area) / $core_width}]
+set band_floor [expr {$bank_height + $bank_top_gap + 2 * $bank_halo + $partition_halo + 2 * $row_step}]
+set band_height [snap_up [expr {max($band_need, $band_floor, $band_least)}] $row_step]
+set core_top [snap_up [expr {$band_bottom + $band_height}] $row_step]
+set band_height [expr {$core_top - $band_bottom}]
+set die_width [expr {$core_right + $core_margin}]
+set die_height [expr {$core_top + $core_margin}]
+puts [format "floorplan: band needs %.1f um, is %.2f um; die %.3f x %.3f um, channels %.3f um" \
+    $band_need $band_height $die_width $die_height $channel]
+
+# Make the die, rows and tracks
+initialize_floorplan -site $kit_site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source [file join $kit_platform openRoad make_tracks.tcl]
+
+# Place the partitions in a row, west to east in name order
+set index 0
+foreach inst $partitions {
+    set x [expr {$first_x + $index * $partition_pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0
+    puts [format "floorplan: %s at %.3f %.3f" [$inst getName] $x $partition_y]
+    incr index
+}
+
+# Place the banks in the east half of the band, in pairs back to back with
+# their pins facing outward, banks 2p and 2p+1 in pair p. Their tops keep a
+# gap under the north edge for the port buffers.
+set pair_width [expr {2 * $bank_width}]
+set east_width [expr {$core_right - $middle}]
+set pair_gap [expr {($east_width - 4 * $pair_width) / 5}]
+set bank_y [snap_down [expr {$core_top - $bank_top_gap - $bank_height}] $row_step]
+for {set pair 0} {$pair < 4} {incr pair} {
+    set x [snap_up [expr {$middle + $pair_gap + $pair * ($pair_width + $pair_gap)}] $place_grid]
+    set west [lindex $banks [expr {2 * $pair}]]
+    set east [lindex $banks [expr {2 * $pair + 1}]]
+    place_macro -macro_name [$west getName] -location [list $x $bank_y] -orientation R0
+    place_macro -macro_name [$east getName] -location [list [expr {$x + $bank_width}] $bank_y] -orientation MY
+    puts [format "floorplan: bank pair %d at %.3f %.3f, channels of %.2f um" $pair $x $bank_y $pair_gap]
+}
+
+# Cut the rows under the macros and their halos, and add taps and end caps
+tapcell -distance $tap_distance \
+    -tapcell_master $kit_tap_cell \
+    -endcap_master $kit_tap_cell \
+    -halo_width_x $partition_halo \
+    -halo_width_y $partition_halo
+
+# Place core_clk at the middle of the north edge
+set clock_layer [$tech findLayer $clock_pin_layer]
+set clock_width [ord::dbu_to_microns [$clock_layer getWidth]]
+place_pin -pin_name $clock_port -layer $clock_pin_layer \
+    -location [list $middle $die_height] \
+    -pin_size [list $clock_width [expr {4 * $clock_width}]]
+
+# Place each channel port right under the partition pin that it feeds, on
+# the same layer
+set aligned 0
+set channel_names {}
+foreach port [get_ports $channel_ports] {
+    set name [get_full_name $port]
+    lappend channel_names $name
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] ne $partition_master} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        set layer [$shape getTechLayer]
+        set width [ord::dbu_to_microns [$layer getWidth]]
+        place_pin -pin_name $name -layer [$layer getName] \
+            -location [list $x 0] \
+            -pin_size [list $width [expr {4 * $width}]]
+        incr aligned
+        break
+    }
+}
+puts "floorplan: [llength $channel_names] channel ports, $aligned aligned with partition pins"
+if {$aligned != [llength $channel_names]} {
+    error "floorplan: [expr {[llength $channel_names] - $aligned}] channel ports reach no partition pin"
+}
+
+# Place the other ports by edge
+constrain_pins
+place_pins -hor_layers $side_pin_layers -ver_layers $pin_layers
+
+# Swap in the scan flops
+scan_swap $scan_enable
+
+report_stage 2_floorplan
+save_stage 2_floorplan
+puts "flow: floorplan took [expr {[clock seconds] - $start}] s"

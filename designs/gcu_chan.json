@@ -1,0 +1,78 @@
+{
+  "top": "gcu_chan",
+  "files": [
+    "rtl/macro/fakeregfile_64x64.v",
+    "rtl/macro/fakeregfile_128x64.v",
+    "rtl/gcu_sync.v",
+    "rtl/gcu_icg.v",
+    "rtl/gcu_rf64x64.v",
+    "rtl/gcu_rf128x64.v",
+    "rtl/chan_eq.v",
+    "rtl/chan_window.v",
+    "rtl/chan_req.v",
+    "rtl/chan_ret.v",
+    "rtl/chan_rsp.v",
+    "rtl/gcu_chan.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "gcu_tb",
+    "files": [
+      "rtl/gcu_fifo2.v",
+      "rtl/gcu_reset.v",
+      "rtl/gcu_ingress.v",
+      "rtl/gcu_agen.v",
+      "rtl/gcu_steer_buffer.v",
+      "rtl/gcu_steer.v",
+      "rtl/gcu_rob.v",
+      "rtl/gcu_wb.v",
+      "rtl/gcu_ring_core.v",
+      "rtl/gcu_ring.v",
+      "rtl/gcu.v",
+      "tb/gcu_tb_pkg.sv",
+      "tb/gcu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_chan0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/partition.rst",
+  "model": "tb/gcu_tb_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "mk/flow_chan.mk",
+    "sdc": [
+      "constraints/gcu_chan_func.sdc",
+      "constraints/gcu_chan_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_unit_stride_epc",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

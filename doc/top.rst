@@ -463,8 +463,17 @@ Checks
 Verilator lint with ``-Wall`` passes on the whole design, partitions
 included. A smoke simulation with a fabric model of fixed latency (24
 cycles) and 8 credits per channel ran unit-stride, strided (8 to 72 bytes,
-negative and zero strides) and indexed operations to writeback, checked
-every element and the counters read over the ring, and measured 8.0
-elements a cycle for unit stride and strides 16 and 32 at bases off a
-256-byte boundary. The testbench of the project is the reference for
-function and throughput.
+negative and zero strides) and indexed operations to writeback and checked
+every element, the counters read over the ring and the ring's two-cycle
+forwarding. It measured 8.0 elements a cycle for unit stride and for
+strides 16 and 32 at bases off a 256-byte boundary. A second run applied a
+core reset in mid-traffic, with ``CFG`` changed beforehand, and a ring reset
+alone in mid-traffic. It saw ``op_ready`` return 4 cycles after the core
+reset, the core copy of ``CFG`` restored 3 ``ring_clk`` cycles after it,
+both copies at 0x10 after the ring reset, and every later element correct.
+Both runs also passed in the four-state simulator, starting from unknown
+values, where no control output was unknown once the resets had acted. In
+Verilator they passed from six random start states with assertions off,
+because a merge-window assertion of the partition fires in the first cycle,
+before the reset has reached the partition. The testbench of the project is the reference for function and
+throughput.

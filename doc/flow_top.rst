@@ -7,8 +7,8 @@ partition ``gcu_chan`` (``u_chan0`` to ``u_chan3``), the eight ROB banks
 RVT and LVT cells only, at 800 MHz. The partition is read as a block: its
 abstract gives the layout its size, pins and obstructions, and its timing
 view stands for it in synthesis and timing. This page describes the flow
-from synthesis through global placement, how the outline and the pin plan
-are derived, and how you run it.
+from synthesis through placement and a first clock tree, how the outline
+and the pin plan are derived, and how you run it.
 
 Running the flow
 ----------------
@@ -32,6 +32,8 @@ content of its inputs changes.
    * - ``make place-top``
      - ``4_place.odb``, ``4_place.def`` for the early sign-off run, and the
        picture ``4_place.png``
+   * - ``make cts-top``
+     - ``5_cts.odb``, the trunk, taps and trees (a first build)
 
 The partition views are taken from ``build/gcu_chan/views/`` by default.
 You can point the flow at other views with ``TOP_CHAN_LEF`` and
@@ -263,17 +265,25 @@ ends on a first stage. Chains 0 to 15 belong to the partitions.
 Clock structure
 ---------------
 
-The tree is not built yet. This section is the plan for it.
-
 ``core_clk`` enters at the middle of the north edge. A balanced trunk runs
-down to the bottom of the band and splits twice, as an H, to the four
-partition clock pins at the middle of each partition's north edge. Every
-branch of the trunk has the same length and the same buffers, so the four
-pins see the same insertion. The top's own flops and the ROB banks hang on
-taps taken from the trunk ends next to the partition pins, one tap for each
-quarter of the band, and each tap is delayed to match the partition's
-internal insertion. Most of every clock path is then shared between the two
-levels, and on-chip variation adds little skew between them.
+down to 2.16 um above the partitions' north edges and splits twice, as an
+H, to the four partition clock pins at the middle of each partition's north
+edge. Every branch of the trunk has the same length and the same buffers
+(``BUFx12f_ASAP7_75t_R``), so the four pins see the same insertion. The
+top's own flops and the ROB banks hang on taps taken from the trunk ends
+next to the partition pins, one for each quarter of the band, and its clock
+gates on a second tap beside it, because the trees behind the gates add
+latency that the flops' tree lacks. Most of every clock path is then shared
+between the two levels, and on-chip variation adds little skew between
+them.
+
+``make cts-top`` builds this structure. The trunk is placed by script,
+trees are built under the taps, under the clock gates and on ``ring_clk``,
+and each tap is then delayed by ``BUFx2_ASAP7_75t_R`` cells until the mean
+arrival at its sinks is within 10 ps of the partition pin's arrival plus
+the partition's own insertion, which is read from the
+``max_clock_tree_path`` arc of its timing view. A tap whose sinks are
+already late is reported and left as it is.
 
 .. list-table:: Insertion budget at SS with the 5% late derate
    :header-rows: 1
@@ -289,16 +299,12 @@ levels, and on-chip variation adds little skew between them.
    * - Skew between the levels
      - 40 ps
 
-The banks' clock pins are taken off the tree builder's macro tree and hung
-on the register taps, so that they are clocked with the flops around them.
-``ring_clk`` gets a small tree of its own at the west edge.
-
 In shift mode both clock ports carry ``scan_clk``. No chain crosses the
 domains, but the functional paths between them stay timed in shift, with
 hold checks, because the scan flops' timing arcs do not depend on
 ``scan_en``. The ``ring_clk`` tree must therefore be delayed to about the
 ``core_clk`` insertion at the fast corner, or those paths fail hold in
-shift mode.
+shift mode. This is not done yet.
 
 Results at placement
 --------------------
@@ -341,5 +347,46 @@ crossbar, at +75 ps.
 
 The early sign-off run (constraints, exceptions, endpoints and taps, in
 both modes) passed on this placement with a configuration that adds the
-port entries described under Constraints. Routing, the clock tree, power
-and drop were not run.
+port entries described under Constraints. Routing, power and drop were not
+run.
+
+Clock tree, first build
+-----------------------
+
+The clock tree stage was run once on the placement above. No partition
+view with a clock tree existed, so the partition's timing view was
+rewritten by hand for this run: 265 ps of insertion added to every
+clock-to-output and hold arc and taken from every setup arc, and the clock
+pin given 3 fF. The figures are therefore estimates of the structure, not
+of the design. The tree was timed at SS with the derates, on placement
+parasitics, and no timing repair followed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Arrival at the four partition clock pins
+     - 214.7 to 215.9 ps
+   * - Partition flops (pin plus 265 ps)
+     - about 480 ps
+   * - Top flops, sampled one in twenty
+     - 423 to 550 ps, median 479 ps
+   * - ROB bank clock pins
+     - 475 to 493 ps
+   * - ``ring_clk`` flops
+     - 93 to 111 ps
+   * - Delay cells on the taps
+     - 1 to 5 a tap, 23 in all
+   * - Setup WNS, TNS; hold WNS (func)
+     - -244.3 ps, -1092 ps; -103.4 ps
+   * - Runtime
+     - 10 s
+
+The trunk stays well inside its 300 ps, and the mean of each tap meets the
+partition flops, but the top's own flops still spread over 127 ps, against
+40 ps of skew allowed between the levels. Most of the spread comes from the
+trees behind the 117 clock gates, which are built one by one and differ by
+up to 70 ps among themselves. The setup misses are all on ``ret_grant``
+into ``u_chan0`` and ``u_chan1``, whose grant registers sit in the east
+half of the band, up to 300 um away.

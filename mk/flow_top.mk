@@ -21,12 +21,13 @@ TOP_CHAN_LIB ?= $(BUILD)/gcu_chan/views/gcu_chan_SS.lib
 TOP_COMMON := flow/gcu/setup.tcl flow/gcu/scan.tcl $(wildcard flow/common/*.tcl) $(TOP_SDC) $(BUILD)/lib/kit.tcl $(TOP_CHAN_LEF) $(TOP_CHAN_LIB)
 TOP_ENV := RESULT_DIR=$(TOP) NETLIST=$(TOP)/synth/gcu.v CHAN_LEF=$(TOP_CHAN_LEF) CHAN_LIB=$(TOP_CHAN_LIB)
 
-.PHONY: synth-top floorplan-top pdn-top place-top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top
 
 synth-top: $(TOP)/synth/gcu.v
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.def $(TOP)/4_place.png
+cts-top: $(TOP)/5_cts.odb
 
 # Run a stage with its log and time
 define top_stage
@@ -77,6 +78,13 @@ $(TOP)/place.key: $(TOP)/3_pdn.odb FORCE
 
 $(TOP)/4_place.odb $(TOP)/4_place.def &: $(TOP)/place.key
 	$(call top_stage,4_place,$(TOP_ENV) $(PNR) flow/gcu/place.tcl)
+
+# Clock trunk, taps and trees
+$(TOP)/cts.key: $(TOP)/4_place.odb FORCE
+	$(call content_key,$< flow/gcu/cts.tcl $(TOP_COMMON),$(PNR_VERSION))
+
+$(TOP)/5_cts.odb: $(TOP)/cts.key
+	$(call top_stage,5_cts,$(TOP_ENV) $(PNR) flow/gcu/cts.tcl)
 
 # Layout picture
 $(TOP)/4_place.png: $(TOP)/4_place.def flow/gcu/picture.tcl

@@ -57,6 +57,17 @@ set supply_volts 0.63
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_R
 
+# Clock tree. The trunk runs trunk_rise above the partitions' north edges,
+# and the taps of the top's own sinks stand tap_rise above it.
+set trunk_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set trunk_rise 2.16
+set tap_rise 2.16
+set delay_buffer BUFx2_ASAP7_75t_R
+set delay_limit 40
+set match_tolerance 10.0
+set sample_count 100
+
 # Scan: three core_clk chains and one ring_clk chain of the top's own
 set scan_enable scan_en
 set scan_in scan_in

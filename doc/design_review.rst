@@ -1,0 +1,172 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by working concrete
+cases through it by hand. Each finding below, R1 to R12, is one of "Design
+review of the architecture plan", with its failing case, its severity, how
+this design fixes it and the test or run that shows that it cannot recur. A
+second reading of the plan found two more faults, S1 and S2, which the
+Loire-GCU interface already takes in. Section names refer to the Loire-GCU
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four response entries freed only at grant live 8 to 12 cycles, so a
+       channel takes 0.33 to 0.5 blocks a cycle: scattered gathers reach 2.0
+       elements a cycle (goal 4) and stride 16 about 7.1 (goal 8).
+     - critical
+     - An entry and its credit are freed once its elements have moved into
+       the return buffers. Eight entries, one per fabric credit, cover the
+       seven-cycle credit loop (Response buffer).
+     - ``workload`` with a fabric model that registers credits and
+       responses: ``scattered_epc`` at least 4.0, ``merged_stride_epc`` at
+       least 8.0.
+   * - R2
+     - Issue groups by element index with the full hash send unit stride from
+       base 0x40 to channels 1, 2, 3, 1 (4.0 elements a cycle), and stride 24
+       from base 0 puts six elements on one channel in one cycle (3.6).
+     - critical
+     - The plan's fix, issue by 256-byte region, is superseded. Strided
+       operations issue in element order into a 12-entry steering buffer per
+       channel that takes up to eight elements a cycle, and the hash leaves
+       out bits 13:8, so any four consecutive blocks of a 16 KB region use
+       four channels. The generator stalls only when a buffer lacks room.
+     - ``workload`` at bases off a 256-byte boundary (unit stride at +64,
+       strides 16, 24 and 32 at +8) and with negative strides; ``random``
+       reports the rate of random gathers.
+   * - R3
+     - Indexed issue in groups needs index beats 0 to 3 in one cycle, while
+       ingress holds two beats: deadlock, or 4,096 more flip-flops.
+     - critical
+     - Indexed operations issue in beat order, lane *i* taking element
+       8\ *k* + *i* of beat *k*, one beat a row.
+     - ``workload`` scattered gathers with back-to-back beats; ``random``
+       with gaps in ``idx_valid`` and beats before and after their operation.
+   * - R4
+     - An entry with seven slots hit by both arrivals of one cycle gets nine,
+       so one element is never requested and writeback stops.
+     - critical
+     - The pair compare counts free slots. With one left, arrival 0 takes it
+       and closes the entry, and arrival 1 allocates. An arrival joins a
+       closing entry only with a free slot.
+     - ``review`` clustered gather of nine elements of one block, two a
+       cycle; the window's assertion of at most eight slots, in every run.
+   * - R5
+     - With a fixed fabric latency all four partitions return to the same
+       bank pair, so at stride 32 two of eight presented elements are
+       granted. Blocks that never fill wait for the reach, and a stride-32
+       row lives 65 cycles at a depth of 24, against 64 rows.
+     - high
+     - Rotating bank-pair priority on ``ret_pri``, two cycles ahead, which
+       the lanes present first. The generator marks each block's last
+       element and the window closes on the mark.
+     - ``workload`` merged-stride figure at a fixed fabric latency, with
+       ``REFUSED`` read over the ring and reported.
+   * - R6
+     - A core reset alone breaks the ring toggle handshakes: a stale
+       ``CFG`` write is applied again, or a write made as the acknowledge
+       clears is lost.
+     - high
+     - Each domain synchronizes the other's reset state, a handshake waits
+       while the other side is in reset, and ``CFG`` is sent again after
+       either reset.
+     - ``resets``: each reset alone and both, in mid-traffic, at the
+       minimum lengths, in each cycle of a handshake and from a random start
+       state, with ``CFG`` read back over the ring after each.
+   * - R7
+     - A handshake per event pulse takes about 20 ``core_clk`` cycles, so at
+       one request a cycle at most one event in 20 is counted.
+     - high
+     - The counters count in ``core_clk``, and the ring reads a held
+       snapshot through a handshake.
+     - ``ring``: counters read over the ring after a workload equal the
+       testbench's own counts.
+   * - R8
+     - About 5,500 ``SDFHx1`` take 2,005 of the 3,000 um2 allowed for all
+       cells, so the planned 61 x 122 um core is at 61 to 71% before
+       routing.
+     - high
+     - The core is sized from the synthesized netlist, each flip-flop counted
+       as its scan twin, at 54% (Outlines).
+     - Utilization script at placement and after routing, against 54%.
+   * - R9
+     - Four partitions read as wide 2:1 make a 518 um row, which a 2:1 top
+       can hold only if it is mostly empty.
+     - medium
+     - The partition is kept tall (height twice the width), and the
+       specification states the reading and its reason (Outlines).
+     - Floorplan check script, which reports both aspect ratios.
+   * - R10
+     - Top taps at the trunk root leave about 540 ps of unshared clock path,
+       so derates add 54 ps of skew (144 ps against 100), and the derated
+       insertion is 588 of 595 ps.
+     - medium
+     - Top taps from the trunk ends near the partition pins. Budgets with
+       derates: 300 + 265 = 565 ps of insertion, 40 + 40 = 80 ps of skew
+       (Insertion, Skew).
+     - Insertion and skew script through the hierarchy, at SS with derates,
+       on the routed design.
+   * - R11
+     - ``ret_grant`` captured in a flip-flop at the partition edge makes the
+       grant loop three cycles and lengthens every credit loop.
+     - medium
+     - ``ret_grant`` drives the lane's choice directly. ``req_ready`` is the
+       only other input that does so (Grant loop across the partition edge).
+     - Partition SDC, 450 ps on ``ret_grant`` and 530 ps on ``req_ready``;
+       setup at SS in the partition's sign-off timing.
+   * - R12
+     - Scan ports constrained only in shift, and data ports only in func,
+       leave unconstrained endpoints (``scan_out`` in func, data outputs in
+       shift).
+     - low
+     - Every data port has a delay in both modes, and the resets and clock
+       crossings are bounded by a maximum delay of 1.25 ns.
+     - ``signoff run --early`` at every level in CI (constrained).
+   * - S1
+     - When the two arrival lanes drift, a strided element reaches the window
+       after its block-end mark and opens an entry that no mark closes, so its
+       row never completes.
+     - critical
+     - The top sends a channel's elements alternately on the two lanes and
+       the partition takes them in the same order. Every entry closes at the
+       merge reach, whatever its operation (Closing on age).
+     - ``review`` strided operations with ``req_ready`` held low in bursts, so
+       that queues fill and entries close to make room; ``random``.
+   * - S2
+     - The full XOR hash puts 9 of 32 blocks on one channel in a repeated
+       unit-stride load at base 64 (7.1 elements a cycle) and 69 of 256
+       elements in a stride-24 load at base 8 (7.4).
+     - high
+     - The channel hash leaves out address bits 13:8, which spreads the 256
+       blocks of any 16 KB region evenly (Channel hash).
+     - ``workload`` with repeated unit-stride operations at base 64 and
+       stride 24 at base 8.
+
+Findings of the protocol models
+-------------------------------
+
+The models of the window, table and credit protocol add their findings here,
+one row each, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * -
+     - none recorded yet
+     -
+     -
+     -

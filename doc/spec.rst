@@ -1,0 +1,1027 @@
+Loire-GCU specification
+=======================
+
+The gather-coalescing unit (GCU) turns strided and indexed vector loads into
+64-byte block requests on four memory channels and writes the loaded elements
+back to the vector register file in element order. Each of the eight vector
+cores has one. An element is a naturally aligned 64-bit word, so a block holds
+eight elements and a 512-bit writeback beat carries eight.
+
+You build the GCU as a top level, ``gcu``, that holds four instances
+(``u_chan0`` to ``u_chan3``) of one hardened channel partition, ``gcu_chan``.
+It is implemented on ASAP7 with RVT and LVT cells only, at 800 MHz. What is
+seen at the ports and in the registers is fixed by the Loire-GCU interface,
+which wins wherever this page and the interface differ. The logic behind the
+ports is described in Channel partition and GCU top level. This page gives the
+plan of the design, its floorplan and clocking, and the derivation of every
+main size and margin.
+
+.. list-table:: Main targets
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - ``core_clk``
+     - 800 MHz at SS, 0.63 V, 100 C, 40 ps setup and 8 ps hold uncertainty
+   * - Throughput
+     - 8 elements a cycle for unit and merged strides, 4 for scattered
+       gathers
+   * - Cells
+     - about 20,000 per partition and 17,000 of the top's own (estimates of
+       the requirements), 24 register-file macros
+   * - ``core_clk`` insertion
+     - at most 595 ps from the ``gcu`` clock pin to every flip-flop and macro
+       clock pin, skew at most 100 ps
+   * - Partition utilization
+     - 54%
+   * - Static IR drop
+     - 3% per rail, shared as 2% at the top and 1% in a partition
+   * - Threshold voltages
+     - no SLVT cell at any level
+
+Data flow
+---------
+
+An operation enters on ``op_*``, and the indices of an indexed operation
+follow on ``idx_*``, eight per beat. The address generator issues one row of
+eight element addresses a cycle, in element order, and gives each element a
+reorder slot. Steering hashes each block address to one of four channels and
+writes the element into that channel's steering buffer, which sends up to two
+elements a cycle to the partition's two arrival lanes.
+
+Inside the partition the element queue absorbs bursts, the merge window folds
+the elements of one block into one entry, and the request stage sends each
+closed entry as one request and records its slots in the outstanding table.
+Responses come back on the credited channel. The response stage reads the
+slots back, splits the block into its elements and presents up to two a cycle
+to the top. The reorder buffer (ROB) collects them by slot, and writeback reads
+the head row once its elements are present.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - ``gcu_ingress``
+     - top
+     - Two-entry op queue and two-entry index queue at the north edge.
+   * - ``gcu_agen``
+     - top
+     - One row of eight addresses a cycle, strided or indexed, and the
+       allocation of ROB rows.
+   * - ``gcu_steer``
+     - top
+     - Channel hash, block-end marks, one steering buffer per channel, lane
+       alternation and arrival credits.
+   * - ``gcu_rob``
+     - top
+     - Eight ROB banks, the bank arbiter with its rotating priority, the
+       return crossbar and the arrival bitmap.
+   * - ``gcu_wb``
+     - top
+     - Reads each complete row in order and drives ``wb_*``.
+   * - ``gcu_ring``, ``gcu_ring_core``
+     - top
+     - Register-ring node on ``ring_clk``, the core copy of ``CFG`` and the
+       event counters on ``core_clk``.
+   * - ``chan_eq``
+     - partition
+     - Element queue, one 128 x 64 register file per arrival lane.
+   * - ``chan_window``
+     - partition
+     - Merge window of ``WINDOW_DEPTH`` entries (16, legal 12 to 24).
+   * - ``chan_req``
+     - partition
+     - Request IDs, the outstanding table write and the request port.
+   * - ``chan_rsp``, ``chan_ret``
+     - partition
+     - Response buffer, table read, splitter and the two return lanes.
+
+The macros, SRAM clock gates and synchronizers stand behind the wrappers
+``gcu_rf64x64``, ``gcu_rf128x64``, ``gcu_icg`` and ``gcu_sync``. The kit's
+Verilog for the register files has the wrong ports, so the project has its own
+models of them, with the pins of the LEF and the Liberty.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Word
+   * - ROB banks (top)
+     - ``fakeregfile_64x64``
+     - 8
+     - one element
+   * - Element queue (each partition)
+     - ``fakeregfile_128x64``
+     - 2 x 4
+     - address bits 47:3, slot, block-end mark (55 bits)
+   * - Outstanding table (each partition)
+     - ``fakeregfile_64x64``
+     - 2 x 4
+     - four slots of 13 bits each (52 bits)
+
+That is 24 macros. Their Liberty is a single typical view, so timing derates
+them by 10%, and every figure on this page that rests on their timing is an
+estimate. A read and a write of one address in one cycle has no defined result
+in these models, and the design never does it (see Hazards).
+
+Changes to the architecture plan
+--------------------------------
+
+The interface settles six points differently from the Loire-GCU architecture
+plan. Each is given here with its reason, and the plan's text is superseded
+where it differs.
+
+Channel hash
+~~~~~~~~~~~~
+
+The channel of a block is the XOR of address bits 7:6 with every 2-bit field
+from bits 15:14 upward. Bits 13:8 do not take part.
+
+The plan hashed every 2-bit field from bits 7:6 up. A second reading of the
+plan found that this full hash loads one channel unevenly across a whole
+operation, which no buffer can absorb when the operation repeats:
+
+* A unit-stride load of 256 elements at base 64 covers blocks 1 to 32. The
+  full hash puts 9 of those 32 blocks (72 elements) on one channel, which can
+  take only two elements a cycle, so the stream runs at 2 × 256 / 72 = 7.1
+  elements a cycle.
+* A stride of 24 bytes at base 8 puts 69 of the 256 elements on one channel,
+  which gives 2 × 256 / 69 = 7.4.
+
+Inside a 16 KB region, bits 47:14 are constant, so the channel is address
+bits 7:6 XOR a constant. The 256 blocks of the region therefore fall 64 on
+each channel, and any four consecutive blocks of the region fall on four
+different channels, whatever their alignment to 256 bytes. Both streams above
+then load every channel with exactly 64 elements. Only an operation that
+crosses a 16 KB boundary can load one channel with up to two more blocks.
+Repeating such an operation runs at 8 × 64 / 66 = 7.8 elements a cycle, so
+the workload streams of the testbench stay inside one 16 KB region.
+
+Element-order issue
+~~~~~~~~~~~~~~~~~~~
+
+The generator issues strided operations in element order, one row of eight
+consecutive elements a cycle, exactly as it issues indexed ones. Each channel
+has a steering buffer that takes up to eight elements a cycle.
+
+The plan issued strided operations by aligned 256-byte region, so that the
+four blocks in flight went to four channels under the full hash. With the new
+hash, consecutive blocks already go to different channels, so region issue
+gains nothing. Element order keeps a row in one issue cycle, makes the
+block-end mark a comparison of neighbouring elements, and shares one datapath
+between strided and indexed operations. Its cost is a burst. At unit stride
+all eight elements of a row are one block and go to one channel in one cycle,
+which the steering buffer absorbs (see Steering buffers).
+
+Alternating lane order
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top sends a channel's elements alternately on arrival lanes 0 and 1,
+starting on lane 0 after the core reset, and the partition takes them in the
+same order. The two lanes have separate queues, so without this rule lane 1
+could deliver a block-end mark to the window while an earlier element of the
+same block still waits in lane 0's queue. That element would then open a new
+entry after its block had closed. With the alternation the window sees every
+channel's elements in steering order.
+
+Closing on age
+~~~~~~~~~~~~~~
+
+Every window entry closes once its age reaches the merge reach, whatever the
+operation of its elements. The plan applied the reach to indexed operations
+only, but the arrival ports carry no operation type, so the window cannot
+tell the two apart. A strided element that reaches the window after its
+block's end mark opens an entry that no later end mark will close. Without
+the age rule that element would never be requested, its row would never
+complete and writeback would
+stop. The alternating lane order below keeps a strided element from
+arriving after its block's end mark in normal operation, and the age rule
+makes sure that such an entry still closes if it ever opens. For strided
+operations the rule costs nothing in normal operation, because their entries
+close on the end mark long before the reach.
+
+Request IDs
+~~~~~~~~~~~
+
+A request ID returns to the free list once its outstanding-table row has been
+read, when the response arrives. The plan held it until the last element of
+the block was granted, which tied the ID count to refused grants as well as to
+the fabric. The slot list travels on with the response in the response buffer,
+so the row is no longer needed. The ID limit on the fabric round trip follows
+under Fabric round trip.
+
+Return lanes and bank-pair priority
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Return lane 0 carries the elements of even banks and lane 1 those of odd
+banks. Each bank then has four possible writers, one lane of each partition,
+in place of eight, which halves the arbiter and the crossbar in front of each
+bank on the return path.
+
+The top gives each partition a bank pair on ``ret_pri``, two cycles ahead, and
+the four partitions hold four different pairs in every cycle. A partition
+presents the elements of its pair first. With a fixed fabric latency, four
+partitions often receive blocks in the same cycle, and without the rotation
+they would present to the same banks and refuse each other. The plan sent the
+pair one cycle ahead. The interface makes it two, because ``ret_pri`` is
+captured in a flip-flop at the partition edge before the lane chooses its next
+element.
+
+Other changes
+~~~~~~~~~~~~~
+
+``req_ready`` reaches logic in the partition before a flip-flop, beside
+``ret_grant``. The valid/ready rule of the channel leaves no other choice,
+because the request register must decide in the transfer cycle whether it
+loads. The plan named ``ret_grant`` as the only such input.
+
+.. list-table:: Figures of the plan superseded here
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Now
+     - Reason
+   * - Response buffer
+     - 6 to 8 entries
+     - 8 entries
+     - equal to the fabric's credits (Response buffer)
+   * - Steering buffer
+     - about 8 elements
+     - 12 elements
+     - room check from registered counts (Steering buffers)
+   * - Advance of ``ret_pri``
+     - one cycle
+     - two cycles
+     - registered at the partition edge
+   * - Fabric round trip at 8 elements a cycle
+     - about 40 cycles
+     - 37 cycles
+     - counted on the RTL pipeline (Fabric round trip)
+   * - Top-facing partition pins
+     - about 320
+     - 287
+     - counted from the interface
+   * - Partition flip-flops
+     - about 5,500
+     - about 9,950 before scan
+     - the response buffer holds eight whole blocks (Outlines)
+
+Sizing
+------
+
+Response buffer
+~~~~~~~~~~~~~~~
+
+A response-buffer entry is freed, and its credit returned on ``rsp_credit``,
+once both return lanes have moved its elements into their return buffers. It
+is not held until the elements are granted. The depth must cover the whole
+credit loop, because a credit that is away from the fabric cannot be spent.
+Scattered gathers and stride 32 need one block a cycle per partition, and
+their blocks have at most one element per lane. The table follows one credit
+round the loop for such a block, from the cycle *a* in which its response is
+on ``rsp_*``.
+
+.. list-table:: Credit loop at one block a cycle
+   :header-rows: 1
+
+   * - Cycle
+     - Register that holds the credit's response or the credit
+   * - *a*
+     - the fabric's response register, driving ``rsp_*``
+   * - *a* + 1
+     - the response port register
+   * - *a* + 2 to *a* + 4
+     - the buffer entry, which takes its slot list, hands its element to the
+       lane and is freed at the end of *a* + 4
+   * - *a* + 5
+     - the ``rsp_credit`` flip-flop
+   * - *a* + 6
+     - the fabric's credit register
+   * - *a* + 7
+     - the fabric's response register, with the next response
+
+A credit is therefore spent again seven cycles after it was last spent, and
+one block a cycle keeps seven credits in flight. The fabric holds eight, so
+one is spare, and a fabric with one more register in its loop (a registered
+credit counter, say) still sustains the rate exactly. A ninth register would
+drop it to 8/9 of a block a cycle. The buffer needs one entry per credit,
+because the fabric may send all eight responses while the return lanes are
+stalled, and the response port register cannot stall. The response buffer
+therefore has 8 entries of 512 data bits, which is half of the partition's
+flip-flops.
+
+A block with two or more elements on one lane occupies its entry one cycle
+more per extra element. Such blocks come at most one every two cycles (four
+elements at stride 16) or one every four (eight at unit stride), so the loop
+then has more credits than it needs.
+
+Steering buffers
+~~~~~~~~~~~~~~~~
+
+Unit stride sets the depth. Every row is one block, and the four channels
+receive consecutive rows in turn. One channel thus receives eight elements
+every fourth cycle and sends two a cycle, holding 8, 6, 4 and 2 elements in
+the cycles after the write. The room check compares the row's share with the
+free entries at the start of the cycle and does not count the two elements
+that leave in the same cycle, because that would put the lane credits on the
+generator's stall path. The next write therefore sees 2 entries in use and
+needs 8 + 2 = 10 entries. Two more let a channel miss one cycle of sending,
+for a lane briefly out of credits, without stalling the generator, so the
+buffer has 12 entries.
+
+At stride 24 and base 8, a row spans three blocks and one channel receives 3,
+2, 3 and 0 elements in four consecutive rows. That is 8 elements in four
+cycles, exactly its drain, and the channel never holds more than 4 elements
+after a write, 6 counting the unseen drain. The drift of strides that do not
+divide a block is therefore covered by the unit-stride depth. The buffers
+also absorb the uneven channels of a gather, whose rate is set by one request
+per channel per cycle, not by the buffers.
+
+Fabric round trip
+~~~~~~~~~~~~~~~~~
+
+Let *F* be the number of cycles from the cycle in which a request is
+transferred to the cycle in which its response is on ``rsp_*``. The
+interface allows *F* = 1 at the least. Two resources bound *F* for a given
+rate: the 64 ROB rows and the 64 request IDs of each channel.
+
+A ROB row is taken when the generator issues into it and given back when
+writeback reads it. The table counts one row of unit stride, with every stage
+from the pipeline tables of Channel partition and GCU top level. The row is
+issued at the end of cycle 3 of an operation.
+
+.. list-table:: Life of a unit-stride row
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 3
+     - the row register is loaded and the ROB row is taken
+   * - 4 to 6
+     - hash register, steering register, write into one channel's buffer
+   * - 7 to 10
+     - the buffer loads two elements a cycle into ``arr_*``
+   * - 11
+     - the last pair, with the block-end mark, is on ``arr_*``
+   * - 15
+     - the window closes the entry on the end mark
+   * - 16, 17
+     - the request stage picks the entry and loads the port register
+   * - 18
+     - the request is transferred
+   * - 18 + *F*
+     - the response is on ``rsp_*`` (cycle *a*)
+   * - *a* + 3 to *a* + 6
+     - each lane takes one element a cycle from the entry
+   * - *a* + 6 to *a* + 9
+     - each lane presents one element a cycle
+   * - *a* + 10
+     - the last pair is written into its banks
+   * - *a* + 11
+     - writeback reads the complete row and frees it
+   * - *a* + 12
+     - the generator sees the row free and issues into it again
+
+A row is thus held for *a* + 12 − 3 = 27 + *F* cycles. At 8 elements a cycle
+one row is issued every cycle, so 27 + *F* ≤ 64, which gives *F* ≤ 37. The
+plan counted 24 stages and gave about 40. Merged strides hold a row for less,
+because their blocks close and split sooner: about 21 + *F* at stride 32 and
+23 + *F* at stride 16, with stride 24 in between.
+
+An ID is taken when the request stage picks an entry, two cycles before the
+earliest transfer, and is free to be picked again in cycle *a* + 2. It is out
+for *F* + 4 cycles. At one request a cycle per channel, which scattered gathers
+and stride 32 need, 64 IDs allow *F* + 4 ≤ 64, which gives *F* ≤ 60.
+
+A scattered row is issued every other cycle, so the ROB allows it 128 cycles.
+Its elements wait in the window for the merge reach or until they are closed
+to make room (at most 16 cycles) and need one cycle per lane to split, which
+holds a row for about 37 + *F* cycles plus queueing. The IDs bind first.
+
+.. list-table:: Longest fabric round trip
+   :header-rows: 1
+
+   * - Stream
+     - Rate
+     - ROB limit
+     - ID limit
+     - Longest *F*
+   * - unit stride
+     - 8
+     - 37
+     - none (one request every fourth cycle)
+     - 37
+   * - stride 16
+     - 8
+     - 41
+     - none (one request every other cycle)
+     - 41
+   * - stride 32
+     - 8
+     - 43
+     - 60
+     - 43
+   * - scattered gather
+     - 4
+     - about 90, less queueing
+     - 60
+     - 60
+
+The response credits do not depend on *F*. The testbench fabric answers with
+a fixed latency of 24 cycles, which leaves 13 cycles of margin at 8 elements
+a cycle.
+
+Merge reach
+~~~~~~~~~~~
+
+The merge reach is the age at which an open entry closes. It is the ``reach``
+field of ``CFG`` (6 bits, 0 acting as 1), and its reset value is 16 cycles,
+equal to ``WINDOW_DEPTH``. At the scattered rate of one arrival a cycle per
+partition, every arrival opens an entry, and the window closes its oldest
+entry to make room before it reaches 16 entries. A reach longer than the
+depth therefore merges nothing more under load and only delays lone gathers.
+A shorter one closes the entries of a clustered gather before elements that
+arrive a few cycles apart can join them. When trial synthesis moves
+``WINDOW_DEPTH`` within 12 to 24, the reset value of ``reach`` moves with it.
+
+The reach costs latency on indexed operations only. A strided block closes on
+its end mark, and a stride of 64 bytes or more marks every element. An
+indexed element that shares its block with no other element waits up to the
+reach in the window, 16 cycles or 20 ns, before its request. Under scattered
+load the room rule closes entries a few cycles sooner. Against the 128 cycles
+that the ROB allows a scattered row, 16 cycles are affordable.
+
+Hazards
+-------
+
+Each hazard below has a rule that the RTL keeps and the testbench or an
+assertion checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hazard
+     - Rule
+   * - Merge-window loop
+     - The compare of both arrivals with every open entry and the append,
+       allocate and close that follow form one cycle, because the next
+       arrivals must see the result. The arrivals come from registers, and
+       the queue's read enable depends only on the entries' valid bits, not
+       on the compare. You check this path at the first placement and fix it
+       in the RTL, never with a pipeline stage.
+   * - Two arrivals on one block
+     - With two or more free slots both join. With one free slot, arrival 0
+       (the older) takes it and closes the entry, and arrival 1 allocates a
+       new entry. With no open entry, arrival 0 allocates and arrival 1 joins
+       it. No entry ever holds more than eight slots, which an assertion
+       checks in every cycle.
+   * - Arrival on a closing entry
+     - An entry that closes in a cycle is still open in that cycle, and an
+       arrival that hits it joins it if it has a free slot. The request stage
+       takes only entries closed before the cycle began, so every element that
+       joins is in the request. An arrival never joins a closed entry. It
+       allocates a new one, and the block is requested again.
+   * - Outstanding-table read after write
+     - At the shortest round trip of one cycle, a row written at the end of
+       cycle *p* is read at the end of cycle *p* + 3 at the earliest: the
+       request is transferred in *p* + 1, answered in *p* + 2 and captured in
+       the response port register. A read and a write of one address in one
+       cycle cannot occur, because a read names an outstanding ID and a write
+       an ID not yet sent. The ID returns to the free list at the read, and
+       its next write comes two edges later.
+   * - Element-queue read after write
+     - A word is read no earlier than the cycle after its write, so a read
+       never meets the write of its own address.
+   * - ROB bank read after write
+     - A bitmap bit is set at the edge at which its bank is written, so a row
+       is read at least one cycle after its last write. A row is issued again
+       only after writeback has read it.
+   * - Grant loop
+     - An element presented in cycle *t* is granted or refused by
+       ``ret_grant`` in cycle *t* + 1. ``ret_grant`` drives the lane's choice
+       without a flip-flop, so the loop stays two cycles long. A lane never
+       presents one element in two consecutive cycles, so it can present a new
+       element every cycle.
+   * - Response path
+     - The 512-bit response passes the response port register and the
+       buffer entry, and the element then passes the return buffer, the
+       presentation register, the grant and bank-write registers at the top
+       and the bank. No stage is added to this path or to the return
+       crossbar.
+
+Without contention a block's first element is written into its bank at the
+end of cycle *a* + 7, its eighth cycle counted from the response. That is the
+eight cycles that the requirements allow. The last pair of a full block
+follows three cycles later, because each lane returns one element a cycle.
+The row-life count above includes those cycles.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Mode
+   * - ``core_clk``
+     - 1.25 ns
+     - port ``core_clk``
+     - func
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - port ``ring_clk``
+     - func
+   * - ``scan_clk``
+     - 10 ns
+     - ports ``core_clk`` and ``ring_clk`` (the partition: ``core_clk``)
+     - shift
+
+The chip's clock controller applies the scan clock at both clock pins, in
+phase, so the GCU has no clock multiplexer. Every clock has 40 ps of setup
+and 8 ps of hold uncertainty. The modes are ``func`` (``scan_en`` held at 0)
+and ``shift`` (``scan_en`` held at 1).
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the middle of the north edge. A balanced trunk runs
+down to the bottom of the north band and splits twice, as an H, to the four
+partition clock pins at the middle of each partition's north edge. Every
+branch has the same length and the same buffers. The top's own flip-flops and
+the ROB banks hang on four taps taken from the trunk ends next to the
+partition pins, one for each quarter of the band. Each tap is delayed to match
+the partition's internal insertion. The banks' clock pins hang on these
+register taps, not on a separate macro tree, so that they are clocked with
+the flip-flops around them. ``ring_clk`` has a small tree of its own at the
+west edge.
+
+Most of every ``core_clk`` path is then shared between the levels. The plan
+first took the top's taps at the root, which left about 540 ps of unshared
+path on each side and 54 ps of skew from the derates alone.
+
+Insertion
+~~~~~~~~~
+
+The cap of 595 ps runs from the ``gcu`` clock pin to every flip-flop and macro
+clock pin, at SS with the 5% late derate. It is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Derated budget
+     - Nominal at SS
+   * - Trunk, ``core_clk`` pin to the partition clock pins
+     - 300 ps
+     - 286 ps
+   * - Inside the partition, pin to every flip-flop and macro pin
+     - 265 ps
+     - 252 ps
+   * - Top taps, trunk end to every top flip-flop and bank
+     - matched to the partition, 265 ps
+     - 252 ps
+   * - Total
+     - 565 ps
+     - 538 ps
+
+The 30 ps left under the cap is margin for the difference between the
+partition's timing view, to which the top is balanced, and its final tree.
+
+Skew
+~~~~
+
+Skew is the difference in clock arrival between the launching and capturing
+registers of a path, at SS with the late derate on one and the early derate
+on the other, with the common path credited. The derates act on the
+unshared part of the two clock paths, 5% each way. The budget of 100 ps is
+split 40 ps to the top and 40 ps to the partition, with 20 ps spare.
+
+.. list-table:: Skew budget (estimates, before the tree is built)
+   :header-rows: 1
+
+   * - Part
+     - Top (trunk)
+     - Partition (inside)
+   * - Nominal spread
+     - 15 ps between trunk ends
+     - 15 ps between sinks
+   * - Derates on the unshared path
+     - 0.05 × (216 + 216) = 22 ps
+     - 0.05 × (252 + 252) = 25 ps
+   * - Total
+     - 37 ps of 40
+     - 40 ps of 40
+
+The trunk shares about 70 ps before its first split, so two trunk ends have
+about 216 ps unshared each. The worst pairs are a return register in a west
+partition with a bank-write register in the east half of the band, and a
+steering register in the west half with an east partition. Between a partition and the top
+logic above it, only the partition's part applies. The insertion and skew
+script measures both budgets on the routed design through the hierarchy.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Scheme
+   * - ``core_rst_n``
+     - port
+     - ``core_clk``
+     - reset synchronizer
+   * - ``ring_rst_n``
+     - port
+     - ``ring_clk``
+     - reset synchronizer
+   * - ``CFG`` request and snapshot request
+     - ``ring_clk``
+     - ``core_clk``
+     - toggle through a two-flop synchronizer, data held until acknowledged
+   * - ``CFG`` and snapshot acknowledges
+     - ``core_clk``
+     - ``ring_clk``
+     - toggle through a two-flop synchronizer, snapshot held
+   * - ring reset state
+     - ``ring_clk``
+     - ``core_clk``
+     - two-flop synchronizer
+   * - core reset state
+     - ``core_clk``
+     - ``ring_clk``
+     - two-flop synchronizer
+
+Every path between the clocks ends in a synchronizer or carries held data,
+and is bounded by a maximum delay of 1.25 ns (one ``core_clk`` period)
+without clock latency. The reset ports have the same bound. No clock group
+or false path removes them.
+
+Resets
+~~~~~~
+
+Each reset input may change at any time. It passes through a two-flop
+synchronizer in its own domain and one more flip-flop, whose output is the
+synchronous reset of the domain, so the clock must run while the reset is
+low. Each partition's ``core_rst_n`` pin has its own register at the top, and
+the partition registers it once more, so the partition pin is synchronous to
+``core_clk``. A core reset acts on the top's registers at the fourth edge
+after the input changes and on the partitions' at the fifth, one edge later
+if the synchronizer's first stage misses the change. Interface, Resets, gives
+what each reset clears, what a reset of one domain alone does, and the minimum
+lengths.
+
+The minimum lengths follow from what each reset must reach. Each domain must
+see the other's reset through its reset-state synchronizer, or a reset of one
+domain alone would leave the two copies of ``CFG`` apart. The core reset state
+is high for about 32 ``core_clk`` cycles, 40 ns, which the ring domain samples
+at four ``ring_clk`` edges, so it cannot miss it. The same 32 cycles leave
+every core flip-flop with a reset at least 28 edges in reset. A ring reset of
+four ``ring_clk`` cycles gives every ring flip-flop at least one edge in
+reset, and its 40 ns are 32 ``core_clk`` edges for the core side to sample.
+
+Scan
+~~~~
+
+The GCU has full scan with 20 chains, which never mix clock domains, so no
+lockup latch is needed. No chain ends on the first stage of a synchronizer.
+The flip-flops are swapped for scan flops after the floorplan and stitched by
+location after a first global placement. The register files are not on any
+chain.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+   * - ``4n`` to ``4n + 3``
+     - partition ``u_chanN``, four chains balanced by count
+     - ``core_clk``
+   * - 16 to 18
+     - top, balanced by count
+     - ``core_clk``
+   * - 19
+     - top, every ``ring_clk`` flip-flop
+     - ``ring_clk``
+
+Each clock gate takes ``scan_en`` as its test enable, so every gated register
+shifts.
+
+Floorplan
+---------
+
+Outlines
+~~~~~~~~
+
+The requirements give the partition and the top as about 2:1, with the four
+partitions in a row along the top's south edge. The partition is read as tall
+(height twice the width, which is also how the flow states its aspect). Four
+wide 2:1 partitions would make a row of 8:1 that a 2:1 top could hold only if
+most of it were empty. Four tall ones make a row of about 2:1 that fills the
+width of the top and leaves a band across the north for the top's logic.
+
+The partition core is sized from its cell area at 54% utilization, counting
+the four macros and the taps. The plan's estimate, which the table marks as
+such, gives about 70 x 140 um.
+
+.. list-table:: Partition outline from the plan's estimate
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area
+   * - Scan flip-flops (``SDFHx1``, 0.36 um2)
+     - about 5,500 (estimate)
+     - 2,005 um2
+   * - Other cells (about 0.09 um2 each)
+     - about 14,500 (estimate)
+     - 1,305 um2
+   * - Growth to the routed design (tree, hold buffers, repair, taps)
+     - 28%
+     - 930 um2
+   * - Macros (2 × 8.36 × 33.6 + 2 × 8.36 × 28.0)
+     - 4
+     - 1,030 um2
+   * - Total, over 54%
+     -
+     - 5,270 um2 / 0.54 = 9,760 um2, so 70 x 140 um
+
+The storage of the partition as built is larger than the plan assumed. The
+response buffer alone holds eight 512-bit blocks, and the partition has about
+9,950 flip-flops before scan. The floorplan therefore sizes the core from the
+synthesized netlist, with each flip-flop counted as its scan twin, at 54% and
+an aspect of 2.0, and keeps the die 2.16 um outside it. The top's outline
+then follows from the partition's abstract, as the Top-level flow derives it.
+The cell count against the limits of 40,000 per partition and 34,000 at the
+top is judged at every synthesis.
+
+.. list-table:: Figures from the first synthesis with scan flops
+   :header-rows: 1
+
+   * - Figure
+     - Plan estimate
+     - First synthesis
+   * - Partition cells
+     - 20,000
+     -
+   * - Partition flip-flops
+     - 5,500
+     -
+   * - Partition cell area after scan
+     - 3,310 um2
+     -
+   * - Partition core
+     - 70 x 140 um
+     -
+   * - Top cells of its own
+     - 17,000
+     -
+   * - Top flip-flops
+     - not estimated
+     -
+   * - Top die
+     - 330 x 192 um
+     -
+
+Partition
+~~~~~~~~~
+
+The two element-queue macros stand against the west and east core edges at
+the north corners, and the two outstanding-table macros against the same
+edges at the south corners. The kit's register files have all their pins on
+the west edge on M4, so the western macros are mirrored and every macro faces
+its pins to the middle. A halo of 1.08 um keeps cells off the macro edges and
+leaves room for the hold buffers that the macro inputs need. The logic column
+between the macros runs from the arrival registers and the window in the
+north to the request and response buffer in the south, and the return lanes
+run back north to their pins.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - south, M3 and M5
+     - ``req_*``, ``rsp_*``
+     - 592
+   * - north, M3 and M5
+     - ``arr_*``, ``ret_*``, ``cfg_*``, ``evt_*``, ``core_rst_n``,
+       ``scan_*``
+     - 287
+   * - north, M5, middle of the edge
+     - ``core_clk``
+     - 1
+
+The pins lie between the macros' halos. In the plan's 70 um core that span is
+70 − 2 × (8.36 + 1.08) = 51.1 um, with 1,420 tracks on M3 (0.036 um pitch)
+and 1,065 on M5 (0.048 um). The 592 south pins take 24% of those 2,485 tracks,
+and the 287 north pins 12%, both under a quarter. A wider core lowers both
+shares. The partition routes on M1 to M6 and has its supply pins on its M6
+straps.
+
+Top
+~~~
+
+The four partitions stand in a row along the south edge, ``u_chan0`` in the
+west, about 10 um apart, which keeps every channel between partitions under
+12 um. Under them a strip about 8 um tall holds the port buffers of the
+channel ports, each top pin right under the partition pin that it feeds, on
+the same layer. The top buffering of each channel port is budgeted at 30 ps.
+
+A band about 40 um tall across the north holds the top's logic. The ingress,
+generator and steering stand in the west half under the ``op_*`` and
+``idx_*`` ports. The ROB banks stand in the east half in four mirrored pairs,
+banks 2p and 2p + 1 back to back with their pins facing outward, so that the
+arbiter and crossbar of each bank pair are fed from both sides. Writeback
+stands beside them under the ``wb_*`` ports. The ring node sits at the west end
+of the band beside its ports on the west edge.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - north, middle
+     - ``core_clk``
+   * - north, west half
+     - ``op_*``, ``idx_*``, ``core_rst_n``
+   * - north, east half
+     - ``wb_*``
+   * - north
+     - ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``
+   * - south, under each partition
+     - ``chN_*``
+   * - west
+     - ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_in[19]``,
+       ``scan_out[19]``
+
+The channel pins take the same share of tracks as the partition's south pins.
+On the north edge of a 330 um top, the 613 pins of the west half take 7.6% of
+the 8,020 M3 and M5 tracks of half the edge, and the 521 of the east half
+6.5%.
+
+The top routes signals on M1 to M7. M8 and M9 carry a power mesh only, which
+M7 straps join to the partitions' M6 supply pins and M5 straps to the rows and
+the banks' M4 supply bars. The mesh is fed at points on its M9 straps on a
+40 um grid, which stand for the chip grid.
+
+With the plan's estimates the top is 4 × 70 + 3 × 10 + 2 × 10 = 330 um wide
+and 8 + 140 + 40 + margins = 192 um tall, 1.7:1. The top's own cells,
+17,000 at the partition's 0.21 um2 each with growth, and 1,870 um2 of banks
+then fill about a third of the band and strip. The band's height is set by the banks (28 um) with
+room for writeback and its wiring above them, not by area.
+
+Power and IR drop
+-----------------
+
+Static drop adds up through the levels, so the 3% of each rail is shared as
+2% for the top, from its feed points to the partitions' supply pins and its
+own cells, and 1% inside a partition. The sign-off power analysis runs at the
+typical corner, 0.7 V, where 2% is 14 mV and 1% is 7 mV.
+
+.. list-table:: Power for the drop analysis (logic figures are estimates)
+   :header-rows: 1
+
+   * - Level
+     - Macros
+     - Logic
+     - Total
+     - Current at 0.7 V
+   * - Partition
+     - 2 × 2.0 + 2 × 1.2 = 6.4 mW
+     - about 10 mW
+     - 16.4 mW
+     - 23 mA
+   * - Top, own
+     - 8 × 1.2 = 9.6 mW
+     - about 10 mW
+     - 19.6 mW
+     - 28 mA
+   * - Top with four partitions
+     -
+     -
+     - 85 mW
+     - 122 mA
+
+The logic estimate allows about 1 uW for each flip-flop with its share of the
+clock tree at 800 MHz, before clock gating, which dominates at both levels.
+The workload run's power replaces it.
+
+Inside a partition, 23 mA may drop 7 mV, so the grid from the M6 pins to the
+farthest cell must stay below about 0.3 ohm. The M6 pins span the whole width
+and the top feeds them from above along their length, so the current flows
+down through the strap stack over a few micrometres, not across the
+partition. At the top, 85 mW over the plan's 330 x 192 um is 1.3 W/mm2. The 2%
+at the top is the tighter share, and it depends on the feed points and the
+widths of the M8 and M9 straps.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers. Every data port
+has a budget in both modes, so that no endpoint is unconstrained. A port that
+carries nothing in a mode gets the figure given in Top-level flow,
+Constraints.
+
+.. list-table:: Top ports in func (from the requirements)
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``op_*``, ``idx_*``
+     - 680 ps
+     - 680 ps
+   * - ``wb_*``
+     -
+     - 680 ps
+   * - ``chN_*``
+     - 500 ps
+     - 560 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 5 ns of ``ring_clk``
+     - 5 ns of ``ring_clk``
+   * - ``scan_in``, ``scan_out`` (shift)
+     - 5 ns of ``scan_clk``
+     - 5 ns of ``scan_clk``
+   * - ``core_rst_n``, ``ring_rst_n``
+     - maximum delay of 1.25 ns to the synchronizer
+     -
+
+The partition's first-cut budgets follow from the top. The top's registers
+that drive ``arr_*``, ``ret_pri``, ``ret_grant``, ``cfg_*`` and the partition
+reset stand in the band, and 450 ps allow their wires to reach the farthest
+partition pin. The returns get 700 ps for the wire to the band, the
+arbiter and the crossbar into the bank-write registers. The channel ports
+pass through 30 ps of top buffering on their way to the top pins.
+
+.. list-table:: Partition ports in func (first cut)
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Left inside the partition
+   * - ``arr_*``, ``ret_pri``, ``ret_grant``, ``cfg_*``, ``core_rst_n``
+     - arrive 450 ps after the clock
+     - 760 ps less setup
+   * - ``ret_valid``, ``ret_slot``, ``ret_data``
+     - output delay 700 ps
+     - 510 ps
+   * - ``arr_credit``, ``evt_*``
+     - output delay 450 ps
+     - 760 ps
+   * - ``req_ready``, ``rsp_*`` inputs
+     - arrive 530 ps after the clock
+     - 680 ps less setup
+   * - ``req_*`` outputs, ``rsp_credit``
+     - output delay 590 ps
+     - 620 ps
+   * - ``scan_*`` (func)
+     - 450 ps in and out
+     -
+
+You refine these from the top's placed wire lengths. The partition's
+returns leave from flip-flops at the north edge, so 510 ps is ample for the
+clock-to-output and a short wire.
+
+Grant loop across the partition edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grant loop is two cycles of flip-flop to flip-flop paths that each cross
+the edge once.
+
+* Cycle *t*: the partition's presentation register drives ``ret_*``. At the
+  top the element crosses the band to the arbiter, which grants each bank to
+  one lane, and the crossbar steers it into the bank-write registers. The
+  grant is registered at the same edge. The partition side uses at most
+  510 ps and the top has the 700 ps of the output delay.
+* Cycle *t* + 1: the registered grant drives ``ret_grant``, which arrives at
+  the partition pin 450 ps after the clock. Inside, without a flip-flop, it
+  removes the granted element from the lane's choice of the next element,
+  and the choice is loaded into the presentation register at the end of the
+  cycle. That leaves 1,250 − 450 − 40 = 760 ps, less setup.
+
+``ret_grant`` is the longest of these at the first placement of the top,
+because it crosses from the arbiter in the east half of the band to
+``u_chan0`` in the west. ``req_ready`` is the other unregistered input. It
+arrives 530 ps after the clock and drives only the load enables of the
+request port register and its spare.
+
+Model checking
+--------------
+
+The ordering rules of the window, the outstanding table and the response
+credits are model-checked at the smallest size at which requests collide. The
+models, what they leave out and what they found are described with the
+models themselves, and each counterexample is a testbench case.

@@ -2,12 +2,13 @@ Design review
 =============
 
 The architecture plan was reviewed before any design work by working concrete
-cases through it by hand. Each finding below, R1 to R12, is one of "Design
-review of the architecture plan", with its failing case, its severity, how
+cases through it by hand. Each finding below, R1 to R12, is one of *Design
+review of the architecture plan*, with its failing case, its severity, how
 this design fixes it and the test or run that shows that it cannot recur. A
 second reading of the plan found two more faults, S1 and S2, which the
-Loire-GCU interface already takes in. Section names refer to the Loire-GCU
-specification.
+*Loire-GCU interface* already takes in. Section names in parentheses are
+those of the *Loire-GCU specification*, and the runs named are those of the
+top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +21,8 @@ specification.
      - Covered by
    * - R1
      - Four response entries freed only at grant live 8 to 12 cycles, so a
-       channel takes 0.33 to 0.5 blocks a cycle: scattered gathers reach 2.0
-       elements a cycle (goal 4) and stride 16 about 7.1 (goal 8).
+       channel takes 0.33 to 0.5 blocks a cycle. Scattered gathers then reach
+       2.0 elements a cycle (goal 4) and stride 16 about 7.1 (goal 8).
      - critical
      - An entry and its credit are freed once its elements have moved into
        the return buffers. Eight entries, one per fabric credit, cover the
@@ -40,16 +41,19 @@ specification.
        out bits 13:8, so any four consecutive blocks of a 16 KB region use
        four channels. The generator stalls only when a buffer lacks room.
      - ``workload`` at bases off a 256-byte boundary (unit stride at +64,
-       strides 16, 24 and 32 at +8) and with negative strides; ``random``
-       reports the rate of random gathers.
+       strides 16, 24 and 32 at +8). ``strided`` runs the two failing cases,
+       negative strides and unaligned bases. ``random`` includes gathers of
+       random addresses.
    * - R3
      - Indexed issue in groups needs index beats 0 to 3 in one cycle, while
-       ingress holds two beats: deadlock, or 4,096 more flip-flops.
+       ingress holds two beats. The result is a deadlock, or 4,096 more
+       flip-flops to avoid it.
      - critical
      - Indexed operations issue in beat order, lane *i* taking element
        8\ *k* + *i* of beat *k*, one beat a row.
-     - ``workload`` scattered gathers with back-to-back beats; ``random``
-       with gaps in ``idx_valid`` and beats before and after their operation.
+     - ``indexed`` with back-to-back index beats, gaps in ``idx_valid`` and
+       beats before and after their operation. ``workload`` scattered
+       gathers.
    * - R4
      - An entry with seven slots hit by both arrivals of one cycle gets nine,
        so one element is never requested and writeback stops.
@@ -57,8 +61,9 @@ specification.
      - The pair compare counts free slots. With one left, arrival 0 takes it
        and closes the entry, and arrival 1 allocates. An arrival joins a
        closing entry only with a free slot.
-     - ``review`` clustered gather of nine elements of one block, two a
-       cycle; the window's assertion of at most eight slots, in every run.
+     - ``indexed`` clustered gathers of 9, 16 and 17 elements of one block,
+       two arrivals a cycle. The window asserts at most eight slots in every
+       run.
    * - R5
      - With a fixed fabric latency all four partitions return to the same
        bank pair, so at stride 32 two of eight presented elements are
@@ -68,27 +73,29 @@ specification.
      - Rotating bank-pair priority on ``ret_pri``, two cycles ahead, which
        the lanes present first. The generator marks each block's last
        element and the window closes on the mark.
-     - ``workload`` merged-stride figure at a fixed fabric latency, with
-       ``REFUSED`` read over the ring and reported.
+     - ``workload`` merged-stride figure at a fixed fabric latency of 24
+       cycles, with ``REFUSED`` read over the ring after it.
    * - R6
-     - A core reset alone breaks the ring toggle handshakes: a stale
-       ``CFG`` write is applied again, or a write made as the acknowledge
-       clears is lost.
+     - A core reset alone breaks the ring toggle handshakes. A stale ``CFG``
+       write is applied again, or a write made as the acknowledge clears is
+       lost.
      - high
      - Each domain synchronizes the other's reset state, a handshake waits
        while the other side is in reset, and ``CFG`` is sent again after
        either reset.
-     - ``resets``: each reset alone and both, in mid-traffic, at the
-       minimum lengths, in each cycle of a handshake and from a random start
-       state, with ``CFG`` read back over the ring after each.
+     - ``core_reset`` and ``ring_reset``, each alone in mid-traffic at the
+       minimum length, and both together. ``reset_sweep`` applies either
+       reset or both in each ``ring_clk`` cycle of a ``CFG`` transfer and
+       reads every register back over the ring.
    * - R7
      - A handshake per event pulse takes about 20 ``core_clk`` cycles, so at
        one request a cycle at most one event in 20 is counted.
      - high
      - The counters count in ``core_clk``, and the ring reads a held
        snapshot through a handshake.
-     - ``ring``: counters read over the ring after a workload equal the
-       testbench's own counts.
+     - Each traffic run reads the counters over the ring at its end and
+       compares them with the testbench's own counts. ``ring`` also reads
+       them during traffic.
    * - R8
      - About 5,500 ``SDFHx1`` take 2,005 of the 3,000 um2 allowed for all
        cells, so the planned 61 x 122 um core is at 61 to 71% before
@@ -120,8 +127,8 @@ specification.
      - medium
      - ``ret_grant`` drives the lane's choice directly. ``req_ready`` is the
        only other input that does so (Grant loop across the partition edge).
-     - Partition SDC, 450 ps on ``ret_grant`` and 530 ps on ``req_ready``;
-       setup at SS in the partition's sign-off timing.
+     - Partition SDC, with 450 ps on ``ret_grant`` and 530 ps on
+       ``req_ready``, and setup at SS in the partition's sign-off timing.
    * - R12
      - Scan ports constrained only in shift, and data ports only in func,
        leave unconstrained endpoints (``scan_out`` in func, data outputs in
@@ -138,8 +145,10 @@ specification.
      - The top sends a channel's elements alternately on the two lanes and
        the partition takes them in the same order. Every entry closes at the
        merge reach, whatever its operation (Closing on age).
-     - ``review`` strided operations with ``req_ready`` held low in bursts, so
-       that queues fill and entries close to make room; ``random``.
+     - ``strided`` with heavy backpressure and long random fabric latency,
+       which fill the queues and close entries to make room. ``mixed`` runs
+       stride 24 right behind scattered gathers on the same blocks.
+       ``random``.
    * - S2
      - The full XOR hash puts 9 of 32 blocks on one channel in a repeated
        unit-stride load at base 64 (7.1 elements a cycle) and 69 of 256
@@ -147,8 +156,8 @@ specification.
      - high
      - The channel hash leaves out address bits 13:8, which spreads the 256
        blocks of any 16 KB region evenly (Channel hash).
-     - ``workload`` with repeated unit-stride operations at base 64 and
-       stride 24 at base 8.
+     - ``workload`` with repeated unit-stride operations at base +64 and
+       repeated stride-24 operations at base +8.
 
 Findings of the protocol models
 -------------------------------

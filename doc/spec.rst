@@ -10,9 +10,9 @@ eight elements and a 512-bit writeback beat carries eight.
 You build the GCU as a top level, ``gcu``, that holds four instances
 (``u_chan0`` to ``u_chan3``) of one hardened channel partition, ``gcu_chan``.
 It is implemented on ASAP7 with RVT and LVT cells only, at 800 MHz. What is
-seen at the ports and in the registers is fixed by the Loire-GCU interface,
+seen at the ports and in the registers is fixed by the *Loire-GCU interface*,
 which wins wherever this page and the interface differ. The logic behind the
-ports is described in Channel partition and GCU top level. This page gives the
+ports is described in *Channel partition* and *GCU top level*. This page gives the
 plan of the design, its floorplan and clocking, and the derivation of every
 main size and margin.
 
@@ -98,7 +98,7 @@ the head row once its elements are present.
      - partition
      - Response buffer, table read, splitter and the two return lanes.
 
-The macros, SRAM clock gates and synchronizers stand behind the wrappers
+The macros, clock gates and synchronizers stand behind the wrappers
 ``gcu_rf64x64``, ``gcu_rf128x64``, ``gcu_icg`` and ``gcu_sync``. The kit's
 Verilog for the register files has the wrong ports, so the project has its own
 models of them, with the pins of the LEF and the Liberty.
@@ -131,7 +131,7 @@ in these models, and the design never does it (see Hazards).
 Changes to the architecture plan
 --------------------------------
 
-The interface settles six points differently from the Loire-GCU architecture
+The interface settles six points differently from the *Loire-GCU architecture*
 plan. Each is given here with its reason, and the plan's text is superseded
 where it differs.
 
@@ -157,9 +157,12 @@ bits 7:6 XOR a constant. The 256 blocks of the region therefore fall 64 on
 each channel, and any four consecutive blocks of the region fall on four
 different channels, whatever their alignment to 256 bytes. Both streams above
 then load every channel with exactly 64 elements. Only an operation that
-crosses a 16 KB boundary can load one channel with up to two more blocks.
-Repeating such an operation runs at 8 × 64 / 66 = 7.8 elements a cycle, so
-the workload streams of the testbench stay inside one 16 KB region.
+crosses a 16 KB boundary can load a channel unevenly. A stride of −8 bytes
+from base 8, for example, puts 66 of its 256 elements on one channel, and
+repeating it runs at 8 × 64 / 66 = 7.8 elements a cycle. The repeated streams
+of the workload run therefore stay inside one 16 KB region. Consecutive
+operations that cross a boundary lose a cycle or two once, not on every
+operation.
 
 Element-order issue
 ~~~~~~~~~~~~~~~~~~~
@@ -197,12 +200,12 @@ only, but the arrival ports carry no operation type, so the window cannot
 tell the two apart. A strided element that reaches the window after its
 block's end mark opens an entry that no later end mark will close. Without
 the age rule that element would never be requested, its row would never
-complete and writeback would
-stop. The alternating lane order below keeps a strided element from
-arriving after its block's end mark in normal operation, and the age rule
-makes sure that such an entry still closes if it ever opens. For strided
-operations the rule costs nothing in normal operation, because their entries
-close on the end mark long before the reach.
+complete and writeback would stop. The alternating lane order keeps a
+strided element from arriving after its block's end mark in normal
+operation, and the age rule makes sure that such an entry still closes if it
+ever opens. For strided operations the rule costs nothing in normal
+operation, because their entries close on the end mark long before the
+reach.
 
 Request IDs
 ~~~~~~~~~~~
@@ -348,11 +351,11 @@ Fabric round trip
 Let *F* be the number of cycles from the cycle in which a request is
 transferred to the cycle in which its response is on ``rsp_*``. The
 interface allows *F* = 1 at the least. Two resources bound *F* for a given
-rate: the 64 ROB rows and the 64 request IDs of each channel.
+rate, the 64 ROB rows and the 64 request IDs of each channel.
 
 A ROB row is taken when the generator issues into it and given back when
 writeback reads it. The table counts one row of unit stride, with every stage
-from the pipeline tables of Channel partition and GCU top level. The row is
+from the pipeline tables of *Channel partition* and *GCU top level*. The row is
 issued at the end of cycle 3 of an operation.
 
 .. list-table:: Life of a unit-stride row
@@ -390,8 +393,9 @@ issued at the end of cycle 3 of an operation.
 A row is thus held for *a* + 12 − 3 = 27 + *F* cycles. At 8 elements a cycle
 one row is issued every cycle, so 27 + *F* ≤ 64, which gives *F* ≤ 37. The
 plan counted 24 stages and gave about 40. Merged strides hold a row for less,
-because their blocks close and split sooner: about 21 + *F* at stride 32 and
-23 + *F* at stride 16, with stride 24 in between.
+because their blocks close and split sooner. A stride-32 row is held for
+about 21 + *F* cycles, a stride-16 row for 23 + *F*, and stride 24 lies in
+between.
 
 An ID is taken when the request stage picks an entry, two cycles before the
 earliest transfer, and is free to be picked again in cycle *a* + 2. It is out
@@ -487,10 +491,11 @@ assertion checks.
        joins is in the request. An arrival never joins a closed entry. It
        allocates a new one, and the block is requested again.
    * - Outstanding-table read after write
-     - At the shortest round trip of one cycle, a row written at the end of
-       cycle *p* is read at the end of cycle *p* + 3 at the earliest: the
-       request is transferred in *p* + 1, answered in *p* + 2 and captured in
-       the response port register. A read and a write of one address in one
+     - A row written at the end of cycle *p* is read at the end of cycle
+       *p* + 3 at the earliest, even at the shortest round trip of one
+       cycle, because the request is transferred in *p* + 1 at the earliest,
+       answered in *p* + 2 and captured in the response port register
+       first. A read and a write of one address in one
        cycle cannot occur, because a read names an outstanding ID and a write
        an ID not yet sent. The ID returns to the free list at the read, and
        its next write comes two edges later.
@@ -515,10 +520,11 @@ assertion checks.
        crossbar.
 
 Without contention a block's first element is written into its bank at the
-end of cycle *a* + 7, its eighth cycle counted from the response. That is the
-eight cycles that the requirements allow. The last pair of a full block
-follows three cycles later, because each lane returns one element a cycle.
-The row-life count above includes those cycles.
+end of cycle *a* + 7, the eighth cycle counted from the response, which meets
+the eight cycles that the requirements give for a block response. The last
+pair of a full block follows three cycles later, at the end of *a* + 10,
+because each lane returns one element a cycle. The row-life count above
+includes those cycles.
 
 Clocks, resets and modes
 ------------------------
@@ -622,9 +628,10 @@ split 40 ps to the top and 40 ps to the partition, with 20 ps spare.
 The trunk shares about 70 ps before its first split, so two trunk ends have
 about 216 ps unshared each. The worst pairs are a return register in a west
 partition with a bank-write register in the east half of the band, and a
-steering register in the west half with an east partition. Between a partition and the top
-logic above it, only the partition's part applies. The insertion and skew
-script measures both budgets on the routed design through the hierarchy.
+steering register in the west half with an east partition. Between a
+partition and the top logic above it, only the partition's part applies. The
+insertion and skew script measures both budgets on the routed design through
+the hierarchy.
 
 Crossings
 ~~~~~~~~~
@@ -676,15 +683,15 @@ low. Each partition's ``core_rst_n`` pin has its own register at the top, and
 the partition registers it once more, so the partition pin is synchronous to
 ``core_clk``. A core reset acts on the top's registers at the fourth edge
 after the input changes and on the partitions' at the fifth, one edge later
-if the synchronizer's first stage misses the change. Interface, Resets, gives
-what each reset clears, what a reset of one domain alone does, and the minimum
-lengths.
+if the synchronizer's first stage misses the change. *Loire-GCU interface*,
+section Resets, gives what each reset clears, what a reset of one domain
+alone does, and the minimum lengths.
 
 The minimum lengths follow from what each reset must reach. Each domain must
 see the other's reset through its reset-state synchronizer, or a reset of one
-domain alone would leave the two copies of ``CFG`` apart. The core reset state
-is high for about 32 ``core_clk`` cycles, 40 ns, which the ring domain samples
-at four ``ring_clk`` edges, so it cannot miss it. The same 32 cycles leave
+domain alone would leave the two copies of ``CFG`` apart. A core reset of the
+minimum 32 ``core_clk`` cycles holds the core reset state for 40 ns, which
+the ring domain samples at four ``ring_clk`` edges, so it cannot miss it. The same 32 cycles leave
 every core flip-flop with a reset at least 28 edges in reset. A ring reset of
 four ``ring_clk`` cycles gives every ring flip-flop at least one edge in
 reset, and its 40 ns are 32 ``core_clk`` edges for the core side to sample.
@@ -761,9 +768,9 @@ response buffer alone holds eight 512-bit blocks, and the partition has about
 9,950 flip-flops before scan. The floorplan therefore sizes the core from the
 synthesized netlist, with each flip-flop counted as its scan twin, at 54% and
 an aspect of 2.0, and keeps the die 2.16 um outside it. The top's outline
-then follows from the partition's abstract, as the Top-level flow derives it.
-The cell count against the limits of 40,000 per partition and 34,000 at the
-top is judged at every synthesis.
+then follows from the partition's abstract, as *Top-level flow* derives it.
+Sign-off holds the cell count of each level to its limit, 40,000 for the
+partition and 34,000 for the top's own cells.
 
 .. list-table:: Figures from the first synthesis with scan flops
    :header-rows: 1
@@ -879,8 +886,9 @@ the banks' M4 supply bars. The mesh is fed at points on its M9 straps on a
 With the plan's estimates the top is 4 × 70 + 3 × 10 + 2 × 10 = 330 um wide
 and 8 + 140 + 40 + margins = 192 um tall, 1.7:1. The top's own cells,
 17,000 at the partition's 0.21 um2 each with growth, and 1,870 um2 of banks
-then fill about a third of the band and strip. The band's height is set by the banks (28 um) with
-room for writeback and its wiring above them, not by area.
+then fill about a third of the band and strip. The band's height is set by
+the banks (28 um) with room for writeback and its wiring above them, not by
+area.
 
 Power and IR drop
 -----------------
@@ -931,8 +939,8 @@ Port budgets
 
 Budgets count from the mean clock arrival at the registers. Every data port
 has a budget in both modes, so that no endpoint is unconstrained. A port that
-carries nothing in a mode gets the figure given in Top-level flow,
-Constraints.
+carries nothing in a mode gets the figure given in *Top-level flow*,
+section Constraints.
 
 .. list-table:: Top ports in func (from the requirements)
    :header-rows: 1
@@ -998,25 +1006,34 @@ clock-to-output and a short wire.
 Grant loop across the partition edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grant loop is two cycles of flip-flop to flip-flop paths that each cross
-the edge once.
+The grant loop is two cycles of flip-flop to flip-flop paths, and each
+crosses the partition edge once.
 
-* Cycle *t*: the partition's presentation register drives ``ret_*``. At the
-  top the element crosses the band to the arbiter, which grants each bank to
-  one lane, and the crossbar steers it into the bank-write registers. The
-  grant is registered at the same edge. The partition side uses at most
-  510 ps and the top has the 700 ps of the output delay.
-* Cycle *t* + 1: the registered grant drives ``ret_grant``, which arrives at
-  the partition pin 450 ps after the clock. Inside, without a flip-flop, it
-  removes the granted element from the lane's choice of the next element,
-  and the choice is loaded into the presentation register at the end of the
-  cycle. That leaves 1,250 − 450 − 40 = 760 ps, less setup.
+.. list-table::
+   :header-rows: 1
 
-``ret_grant`` is the longest of these at the first placement of the top,
-because it crosses from the arbiter in the east half of the band to
-``u_chan0`` in the west. ``req_ready`` is the other unregistered input. It
-arrives 530 ps after the clock and drives only the load enables of the
-request port register and its spare.
+   * - Cycle
+     - Path
+     - Budget
+   * - *t*
+     - The partition's presentation register drives ``ret_*``. At the top the
+       element crosses the band to the arbiter, which gives each bank to one
+       lane, and the crossbar steers it into the bank-write registers. The
+       grant is registered at the same edge.
+     - 510 ps in the partition, 700 ps at the top
+   * - *t* + 1
+     - The registered grant drives ``ret_grant``. Inside the partition,
+       without a flip-flop, it removes the granted element from the lane's
+       choice of the next element, which is loaded into the presentation
+       register at the end of the cycle.
+     - 450 ps at the top, 1,250 − 450 − 40 = 760 ps less setup in the
+       partition
+
+At the first placement of the top, the path into ``u_chan0/ret_grant`` has
+the least slack, because it runs from the arbiter in the east half of the
+band to the westmost partition. ``req_ready`` is the other unregistered
+input. It arrives 530 ps after the clock and drives only the load enables of
+the request port register and its spare.
 
 Model checking
 --------------

@@ -86,8 +86,8 @@ Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and may change at any time.
-Each is synchronized inside the GCU in its own domain and acts three to five
-edges later, so its clock must run while it is low. Hold each low for at least
+Each is synchronized inside the GCU in its own domain and takes effect four
+to six edges of its clock later, so that clock must run while it is low. Hold each low for at least
 40 ns, and for at least 32 ``core_clk`` or 4 ``ring_clk`` cycles. The
 interface gives what each reset clears and what a reset of one domain alone
 does. The memory fabric and the vector register file belong to the core reset
@@ -164,9 +164,9 @@ Power
 -----
 
 The GCU has one supply, VDD, and one ground, VSS. Its power mesh runs on M8
-and M9, and you connect the chip grid to its M9 straps from above, at points
-no more than 40 um apart along each strap of each net. The block was
-analysed with such points. The drop inside the block, from those points to
+and M9, and you connect the chip grid to its M9 straps from above. The block
+was analysed with each net fed at points on its M9 straps on a 40 um grid,
+so give each net feeds at least that dense. The drop inside the block, from those points to
 every cell, is at most 3% of the supply, and the drop of the chip grid up to
 the points comes on top of it.
 
@@ -198,6 +198,6 @@ is high. The register files are not on any chain.
      - ``ring_clk``
      - the top's ring-clock flip-flops
 
-The chain lengths are reported by the scan step of each level. The longest
+The scan step of each level reports the chain lengths. The longest
 chain sets the shift time, 10 ns a flip-flop at 100 MHz. In functional mode
 hold ``scan_en`` low. The scan outputs then carry no meaning.

@@ -267,7 +267,7 @@ loads. The plan named ``ret_grant`` as the only such input.
      - counted on the RTL pipeline (Fabric round trip)
    * - Top-facing partition pins
      - about 320
-     - 287
+     - 287, with ``core_clk``
      - counted from the interface
    * - Partition flip-flops
      - about 5,500
@@ -825,17 +825,18 @@ run back north to their pins.
    * - north, M3 and M5
      - ``arr_*``, ``ret_*``, ``cfg_*``, ``evt_*``, ``core_rst_n``,
        ``scan_*``
-     - 287
+     - 286
    * - north, M5, middle of the edge
      - ``core_clk``
      - 1
 
 The pins lie between the macros' halos. In the plan's 70 um core that span is
 70 − 2 × (8.36 + 1.08) = 51.1 um, with 1,420 tracks on M3 (0.036 um pitch)
-and 1,065 on M5 (0.048 um). The 592 south pins take 24% of those 2,485 tracks,
-and the 287 north pins 12%, both under a quarter. A wider core lowers both
-shares. The partition routes on M1 to M6 and has its supply pins on its M6
-straps.
+and 1,065 on M5 (0.048 um). The 592 south pins take 24% of those 2,485
+tracks, and the 286 other north pins 12%, both under a quarter. The first
+floorplan of the partition as built has an 80.4 um core, a span of 61.5 um
+and 2,990 tracks, which lowers the shares to 20% and 10%. The partition
+routes on M1 to M6 and has its supply pins on its M6 straps.
 
 Top
 ~~~

@@ -320,8 +320,11 @@ core domain.
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously to its own
-clock inside the GCU.
+Each reset input is asynchronous to every clock. Inside the GCU it passes
+through a two-flop synchronizer in its own domain and is then distributed as
+a registered synchronous reset, so both its assertion and its release take
+effect a few cycles of its own clock after the input changes. The minimum
+low times below cover that delay.
 
 .. list-table::
    :header-rows: 1

@@ -380,7 +380,8 @@ input changes, in both directions.
      - ``ring_out_valid`` low after edge 4 (5)
    * - reset input rises
      - logic runs from edge 4 (5), ``op_ready`` high after it
-     - bytes registered from edge 4 (5) are taken
+     - bytes registered from edge 4 (5) are forwarded, and a packet whose
+       first byte is registered from edge 5 (6) is taken
    * - minimum low time
      - 32 cycles give every flip-flop with a reset at least 28 edges in
        reset
@@ -391,9 +392,13 @@ While the core domain is in reset, the partitions are in reset too, so
 row state, the ingress queues and the counters are cleared, the core copy
 of ``CFG`` returns to 0x10 and the snapshot registers to zero. A byte that
 arrives at the ring node while the ring domain is in reset is dropped.
-The input register keeps sampling in reset, so the node knows whether the
-first byte after the reset follows a cycle with ``ring_in_valid`` low. A
-byte that does not is forwarded unchanged and not acted on.
+Packet framing starts one cycle after the rest of the ring domain, so that
+a packet is taken only if it starts at least 4 ``ring_clk`` cycles after
+``ring_rst_n`` rises. The input register keeps sampling in reset, so the
+node knows whether the first byte after the reset follows a cycle with
+``ring_in_valid`` low. A byte that does not is forwarded unchanged and not
+acted on, and so is every byte up to the next cycle with ``ring_in_valid``
+low.
 
 Each domain learns from a synchronizer that the other is in reset. The
 rules below keep the two copies of ``CFG`` equal after a reset of either

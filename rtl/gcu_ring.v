@@ -29,6 +29,7 @@ module gcu_ring (
     reg         in_valid;
     reg  [7:0]  in_data;
     reg         in_dropped;
+    reg         reset_tail;
     reg         aligned;
     reg  [2:0]  position;
     reg         serve;
@@ -101,6 +102,7 @@ module gcu_ring (
         in_valid <= ring_in_valid;
         in_data <= ring_in_data;
         in_dropped <= ring_reset;
+        reset_tail <= ring_reset;
     end
 
     assign byte_valid = in_valid & ~in_dropped;
@@ -108,9 +110,10 @@ module gcu_ring (
     assign header_served = (in_data[3:0] == NODE) & ~in_data[6];
     assign write_done = take_byte & (position == 3'd5) & serve & serve_write;
 
-    // Packet position
+    // Packet position. Framing starts one cycle after the reset ends, so that a
+    // packet is taken only if it starts at least 4 cycles after ring_rst_n rises.
     always @(posedge ring_clk) begin
-        if (ring_reset) begin
+        if (ring_reset | reset_tail) begin
             aligned <= 1'b0;
             position <= 3'd0;
             serve <= 1'b0;

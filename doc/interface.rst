@@ -160,7 +160,8 @@ carries elements ``8k`` to ``8k + 7``: element ``8k + j`` on
 ``wb_data[64j + 63 : 64j]`` with ``wb_mask[j]`` set. In the last beat the
 mask has ``vl - 8k`` bits set, from bit 0 upward, and the lanes without a mask
 bit are zero. There is no ready: the register file takes every beat.
-``wb_valid`` is high for exactly one cycle per beat.
+``wb_valid`` is high for exactly one cycle per beat. While ``wb_valid`` is
+low, ``wb_mask`` and ``wb_data`` carry no meaning.
 
 The data of an element is the 64-bit little-endian word that the channel
 returns for its address (see Channels).
@@ -221,8 +222,9 @@ The ring carries packets of six bytes. A packet's bytes arrive on consecutive
 with ``ring_in_valid`` low, or after the last byte of a packet, starts a
 packet. Every byte leaves on ``ring_out_*`` exactly two ``ring_clk`` cycles
 after it arrived, and a cycle without a valid byte leaves as one. A packet
-that is cut short (``ring_in_valid`` low before its sixth byte) is forwarded
-as it came and is not acted on.
+that is cut short (``ring_in_valid`` low before its sixth byte) has no effect
+on any register and takes no snapshot. Its bytes are forwarded, and those
+that left before the cut may already carry the done bit and read data.
 
 .. list-table:: Packet bytes
    :header-rows: 1
@@ -275,7 +277,7 @@ register returns zero; both are still marked done.
      - ``SNAP``
      - WO
      - 
-     - any write takes a snapshot of every counter
+     - any write takes a snapshot of every counter; reads return zero
    * - 0x10
      - ``OPS``
      - RO
@@ -308,8 +310,8 @@ register returns zero; both are still marked done.
      - merge-window entries closed early to make room (how early is a
        choice of the implementation, so only its growth is defined)
 
-The counters are 32 bits wide, count in ``core_clk``, wrap, and are cleared
-by the core reset. A read of a counter returns the value of the last
+The counters and their snapshot are 32 bits wide, count in ``core_clk``,
+wrap, and are cleared by the core reset. A read of a counter returns the value of the last
 snapshot, and is not defined while ``snap_busy`` is 1. A snapshot, and the
 transfer of a ``CFG`` write into the core domain, each take at most 8
 ``ring_clk`` cycles after the last byte of the write packet when neither
@@ -351,8 +353,9 @@ cycles after ``core_rst_n`` rises.
 
 While the ring domain is in reset, ``ring_out_valid`` is low and arriving
 bytes are dropped. The node takes packets from the first byte that follows a
-cycle with ``ring_in_valid`` low, at least 4 ``ring_clk`` cycles after
-``ring_rst_n`` rises. A ring reset alone returns ``CFG`` to its reset value
+cycle with ``ring_in_valid`` low, at least 6 ``ring_clk`` cycles after
+``ring_rst_n`` rises (the synchronizer may take the rising edge one cycle
+late). A ring reset alone returns ``CFG`` to its reset value
 and sends that value to the core domain, while operations keep running and
 no element is lost.
 

@@ -1,0 +1,69 @@
+# Testbench runs
+
+SIM_DIR := $(BUILD)/tb
+SIM_TOP := gcu_tb
+SIM_PERIOD ?= 1.25
+SIM_SEED ?= 1
+SIM_JOBS ?= 2
+SIM_TOOL ?= verilator
+
+# Start state of every flip-flop and memory in Verilator: 0 zeros, 1 ones, 2 random
+SIM_START ?= 2
+VERILATOR ?= verilator
+
+# Sources: the RTL, the kit's clock-gate cell, then the bench
+SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_RTL := $(sort $(wildcard rtl/macro/*.v)) $(sort $(wildcard rtl/*.v))
+SIM_BENCH_FILES := tb/gcu_tb_pkg.sv tb/gcu_tb.sv
+SIM_FILELIST := $(SIM_DIR)/files.f
+
+# Runs and their plusargs; each run also gets +period_ns
+SIM_RUNS := workload strided indexed mixed random random_ratio core_reset ring_reset reset_sweep ring
+SIM_ARGS_workload := +test=workload
+SIM_ARGS_strided := +test=strided +seed=1
+SIM_ARGS_indexed := +test=indexed +seed=1
+SIM_ARGS_mixed := +test=mixed +seed=1
+SIM_ARGS_random := +test=random +seed=1
+SIM_ARGS_random_ratio := +test=random +seed=2 +ring_ns=10.37
+SIM_ARGS_core_reset := +test=core_reset +seed=1
+SIM_ARGS_ring_reset := +test=ring_reset +seed=1
+SIM_ARGS_reset_sweep := +test=reset_sweep +seed=1
+SIM_ARGS_ring := +test=ring +seed=1
+
+SIM_VERILATOR_BIN := $(SIM_DIR)/verilator/V$(SIM_TOP)
+SIM_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module $(SIM_TOP)
+
+.PHONY: sim sim-build $(addprefix sim-,$(SIM_RUNS))
+
+sim: $(addprefix sim-,$(SIM_RUNS))
+	@echo "sim: $(words $(SIM_RUNS)) runs passed with $(SIM_TOOL)"
+
+$(SIM_FILELIST): $(SIM_RTL) $(SIM_BENCH_FILES) mk/sim.mk
+	@mkdir -p $(dir $@)
+	@test -f $(SIM_CELLS) || { echo "sim: clock-gate cell model $(SIM_CELLS) not found"; exit 1; }
+	@printf '%s\n' $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH_FILES) > $@
+
+$(SIM_VERILATOR_BIN): $(SIM_FILELIST)
+	@echo "sim: building the bench with Verilator"
+	$(VERILATOR) $(SIM_VERILATOR_FLAGS) -j $(SIM_JOBS) -Mdir $(SIM_DIR)/verilator -f $(SIM_FILELIST) > $(SIM_DIR)/verilator.log 2>&1 || { tail -20 $(SIM_DIR)/verilator.log; exit 1; }
+
+ifeq ($(SIM_TOOL),verilator)
+sim-build: $(SIM_VERILATOR_BIN)
+sim_command = $(SIM_VERILATOR_BIN) $(SIM_ARGS_$(1)) +verilator+rand+reset+$(SIM_START) +verilator+seed+$(SIM_SEED) +period_ns=$(SIM_PERIOD)
+else
+sim-build: $(SIM_FILELIST)
+	@test -n '$(value SIM_BENCH)' || { echo "sim: SIM_BENCH is not defined by tools/tools.mk"; exit 1; }
+sim_command = $(call SIM_BENCH,$(SIM_FILELIST),$(SIM_TOP),$(SIM_SEED),$(SIM_ARGS_$(1)) +period_ns=$(SIM_PERIOD))
+endif
+
+# A run passes only when its last line is BENCH PASS
+$(addprefix sim-,$(SIM_RUNS)): sim-%: sim-build
+	@mkdir -p $(SIM_DIR)/logs
+	@echo "sim: run $* ($(SIM_ARGS_$*))"
+	@start=$$(date +%s.%N); \
+	$(call sim_command,$*) > $(SIM_DIR)/logs/$*.log 2>&1; \
+	end=$$(date +%s.%N); \
+	grep -E '^(FIGURE|ERROR)' $(SIM_DIR)/logs/$*.log | head -12; \
+	last=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/logs/$*.log | tail -1); \
+	printf 'sim: %s %s in %.1f s\n' '$*' "$${last:-no verdict}" $$(awk "BEGIN{print $$end - $$start}"); \
+	test "$$(grep -v '^- ' $(SIM_DIR)/logs/$*.log | grep -v '^$$' | tail -1)" = "BENCH PASS"

@@ -1,0 +1,2057 @@
+// GCU top-level testbench
+
+`timescale 1ns/1ps
+
+module gcu_tb;
+  import gcu_tb_pkg::*;
+
+  localparam int CORE_SETTLE = 12;
+  localparam int RING_SETTLE = 5;
+  localparam int PROGRESS_LIMIT = 3000;
+  localparam bit [31:0] ID_VALUE = 32'h4743_5501;
+  localparam bit [31:0] CFG_RESET = 32'h0000_0010;
+  localparam bit [31:0] CFG_BITS = 32'h0000_013F;
+  localparam bit [7:0] REG_ID = 8'h00;
+  localparam bit [7:0] REG_CFG = 8'h04;
+  localparam bit [7:0] REG_STATUS = 8'h08;
+  localparam bit [7:0] REG_SNAP = 8'h0C;
+  localparam bit [7:0] REG_OPS = 8'h10;
+  localparam bit [7:0] REG_ELEMS = 8'h14;
+  localparam bit [7:0] REG_REQS = 8'h18;
+  localparam bit [7:0] REG_RSPS = 8'h1C;
+  localparam bit [7:0] REG_REFUSED = 8'h20;
+  localparam bit [7:0] REG_EVICT = 8'h24;
+
+  // Run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real core_period = 1.25;
+  real ring_period = 10.0;
+  real ring_phase = 0.0;
+  int core_reset_length = 32;
+  int ring_reset_length = 4;
+  real run_limit_ns = 200000.0;
+
+  // Clocks, resets and scan
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = 20'd0;
+  wire [19:0] scan_out;
+
+  // Operation, index and writeback ports
+  logic op_valid = 1'b0;
+  wire op_ready;
+  logic [95:0] op_data = 96'd0;
+  logic idx_valid = 1'b0;
+  wire idx_ready;
+  logic [511:0] idx_data = 512'd0;
+  wire wb_valid;
+  wire [7:0] wb_mask;
+  wire [511:0] wb_data;
+
+  // Channel ports
+  logic req_ready [4] = '{default: 1'b0};
+  wire req_valid [4];
+  wire [47:0] req_addr [4];
+  wire [15:0] req_mask [4];
+  wire [5:0] req_id [4];
+  logic rsp_valid [4] = '{default: 1'b0};
+  logic [5:0] rsp_id [4] = '{default: 6'd0};
+  logic [511:0] rsp_data [4] = '{default: 512'd0};
+  wire rsp_credit [4];
+
+  // Ring ports
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_in_data = 8'd0;
+  wire ring_out_valid;
+  wire [7:0] ring_out_data;
+
+  gcu dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .op_valid(op_valid),
+    .op_ready(op_ready),
+    .op_data(op_data),
+    .idx_valid(idx_valid),
+    .idx_ready(idx_ready),
+    .idx_data(idx_data),
+    .wb_valid(wb_valid),
+    .wb_mask(wb_mask),
+    .wb_data(wb_data),
+    .ch0_req_valid(req_valid[0]),
+    .ch0_req_ready(req_ready[0]),
+    .ch0_req_addr(req_addr[0]),
+    .ch0_req_mask(req_mask[0]),
+    .ch0_req_id(req_id[0]),
+    .ch0_rsp_valid(rsp_valid[0]),
+    .ch0_rsp_id(rsp_id[0]),
+    .ch0_rsp_data(rsp_data[0]),
+    .ch0_rsp_credit(rsp_credit[0]),
+    .ch1_req_valid(req_valid[1]),
+    .ch1_req_ready(req_ready[1]),
+    .ch1_req_addr(req_addr[1]),
+    .ch1_req_mask(req_mask[1]),
+    .ch1_req_id(req_id[1]),
+    .ch1_rsp_valid(rsp_valid[1]),
+    .ch1_rsp_id(rsp_id[1]),
+    .ch1_rsp_data(rsp_data[1]),
+    .ch1_rsp_credit(rsp_credit[1]),
+    .ch2_req_valid(req_valid[2]),
+    .ch2_req_ready(req_ready[2]),
+    .ch2_req_addr(req_addr[2]),
+    .ch2_req_mask(req_mask[2]),
+    .ch2_req_id(req_id[2]),
+    .ch2_rsp_valid(rsp_valid[2]),
+    .ch2_rsp_id(rsp_id[2]),
+    .ch2_rsp_data(rsp_data[2]),
+    .ch2_rsp_credit(rsp_credit[2]),
+    .ch3_req_valid(req_valid[3]),
+    .ch3_req_ready(req_ready[3]),
+    .ch3_req_addr(req_addr[3]),
+    .ch3_req_mask(req_mask[3]),
+    .ch3_req_id(req_id[3]),
+    .ch3_rsp_valid(rsp_valid[3]),
+    .ch3_rsp_id(rsp_id[3]),
+    .ch3_rsp_data(rsp_data[3]),
+    .ch3_rsp_credit(rsp_credit[3]),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // Core-side state
+  Rng rng;
+  RefModel model;
+  Fabric fabric [4];
+  Op op_queue [$];
+  Op presented_op = null;
+  bit op_presented = 1'b0;
+  Op beat_owner [$];
+  int beat_number [$];
+  bit beat_presented = 1'b0;
+  longint op_wait_until = 0;
+  longint beat_wait_until = 0;
+  int op_gap_percent = 0;
+  int beat_gap_percent = 0;
+  int beat_lag_percent = 0;
+  bit junk_fields = 1'b0;
+
+  bit core_rst_next = 1'b0;
+  bit op_valid_next = 1'b0;
+  bit [95:0] op_data_next = 96'd0;
+  bit idx_valid_next = 1'b0;
+  bit [511:0] idx_data_next = 512'd0;
+
+  int core_reset_request = 0;
+  int core_reset_left = 0;
+  int core_reset_edges = 0;
+  longint core_live_edges = 0;
+  bit op_ready_seen = 1'b0;
+  realtime core_assert_time = 0.0;
+  realtime core_release_time = 0.0;
+  longint core_release_cycle = 0;
+  longint last_progress_cycle = 0;
+
+  bit [1023:0] outputs_at_fall = '0;
+  bit outputs_sampled = 1'b0;
+  bit [9:0] ring_outputs_at_fall = '0;
+
+  longint wb_elements = 0;
+  longint wb_event_cycle [$];
+  longint wb_event_total [$];
+  bit [31:0] count_history [1024][4];
+
+  // Ring-side state
+  RingPacket ring_queue [$];
+  RingPacket ring_current = null;
+  bit ring_busy = 1'b0;
+  int ring_byte = 0;
+  int ring_low_run = 0;
+  bit ring_need_low = 1'b0;
+  RingPacket drive_packet = null;
+  bit drive_has_packet = 1'b0;
+  int drive_byte = 0;
+  longint ring_edge = 0;
+  bit hist_valid [4] = '{default: 1'b0};
+  bit [7:0] hist_data [4] = '{default: 8'd0};
+  RingPacket hist_packet [4];
+  bit hist_has_packet [4] = '{default: 1'b0};
+  int hist_byte [4] = '{default: 0};
+  bit hist_taken [4] = '{default: 1'b0};
+  bit hist_in_reset [4] = '{default: 1'b0};
+  bit prev_in_valid = 1'b0;
+  bit [31:0] read_collect = 32'd0;
+
+  int ring_reset_left = 0;
+  int ring_reset_edges = 0;
+  longint ring_assert_edge = 0;
+  longint ring_release_edge = 0;
+  int ring_release_serial = 0;
+  realtime ring_release_time = 0.0;
+  bit ring_live = 1'b0;
+  bit ring_checks_on = 1'b0;
+  bit [31:0] cfg_shadow = 32'h10;
+  realtime cfg_write_time = -1.0e9;
+  realtime snap_write_time = -1.0e9;
+  bit cfg_in_reset = 1'b0;
+  bit snap_in_reset = 1'b0;
+  longint snap_cycle = 0;
+  bit [31:0] last_refused = 32'd0;
+  bit [31:0] last_evict = 32'd0;
+  bit background_stop = 1'b0;
+  bit background_running = 1'b0;
+
+  // Figures and run state
+  real unit_stride_epc = 0.0;
+  real merged_stride_epc = 0.0;
+  real scattered_epc = 0.0;
+  bit finished = 1'b0;
+  int error_edges = 0;
+
+  // Progress and the end of a run
+  function automatic void progress(string text);
+    $display("[%0t] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (test_name == "workload") begin
+      $display("FIGURE unit_stride_epc %0.2f", unit_stride_epc);
+      $display("FIGURE merged_stride_epc %0.2f", merged_stride_epc);
+      $display("FIGURE scattered_epc %0.2f", scattered_epc);
+    end
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Clocks
+  task automatic run_core_clock();
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  endtask
+
+  task automatic run_ring_clock();
+    #(ring_phase);
+    forever begin
+      #(ring_period / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  endtask
+
+  // Drivers of the operation and index ports
+  function automatic void drive_ops(bit allowed);
+    if (!op_presented && allowed && op_queue.size() > 0 && core_cycle >= op_wait_until) begin
+      presented_op = op_queue.pop_front();
+      op_presented = 1'b1;
+      op_data_next = presented_op.pack();
+    end
+    op_valid_next = op_presented;
+    if (!op_presented) begin
+      op_data_next = {rng.next(), rng.next()};
+    end
+  endfunction
+
+  function automatic void drive_beats(bit allowed);
+    if (!beat_presented && allowed && beat_owner.size() > 0 && core_cycle >= beat_wait_until) begin
+      Op owner;
+      owner = beat_owner[0];
+      if (!owner.beats_lag || (owner.accepted && core_cycle >= owner.accept_cycle + owner.lag_cycles)) begin
+        beat_presented = 1'b1;
+        idx_data_next = owner.index_beat(beat_number[0], rng);
+      end
+    end
+    idx_valid_next = beat_presented;
+    if (!beat_presented) begin
+      idx_data_next = {8{rng.next()}};
+    end
+  endfunction
+
+  // Core state at the start of a core reset
+  function automatic void clear_core();
+    model.clear();
+    op_queue.delete();
+    op_presented = 1'b0;
+    beat_owner.delete();
+    beat_number.delete();
+    beat_presented = 1'b0;
+    for (int channel = 0; channel < 4; channel++) begin
+      fabric[channel].clear();
+      fabric[channel].single_word = 1'b0;
+    end
+    last_refused = 32'd0;
+    last_evict = 32'd0;
+  endfunction
+
+  // Outputs that must be low in the core reset
+  function automatic void check_core_quiet();
+    if (op_ready !== 1'b0) begin
+      report_error("op_ready is not low in the core reset");
+    end
+    if (idx_ready !== 1'b0) begin
+      report_error("idx_ready is not low in the core reset");
+    end
+    if (wb_valid !== 1'b0) begin
+      report_error("wb_valid is not low in the core reset");
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      if (req_valid[channel] !== 1'b0) begin
+        report_error($sformatf("ch%0d_req_valid is not low in the core reset", channel));
+      end
+      if (rsp_credit[channel] !== 1'b0) begin
+        report_error($sformatf("ch%0d_rsp_credit is not low in the core reset", channel));
+      end
+    end
+  endfunction
+
+  function automatic void check_core_known();
+    bit [11:0] controls;
+    controls = {op_ready, idx_ready, wb_valid, req_valid[0], req_valid[1], req_valid[2], req_valid[3], rsp_credit[0], rsp_credit[1], rsp_credit[2], rsp_credit[3], 1'b0};
+    if ($isunknown(controls)) begin
+      report_error("a control output of the core side is unknown");
+    end
+  endfunction
+
+  // One core_clk edge
+  function automatic void core_edge();
+    core_cycle++;
+
+    // Core reset
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      core_live_edges = 0;
+      if (core_reset_edges == 1) begin
+        clear_core();
+      end
+      if (core_reset_edges > CORE_SETTLE) begin
+        check_core_quiet();
+        if (op_valid && op_ready === 1'b1) begin
+          report_error("an operation was taken in the core reset");
+        end
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        count_history[core_cycle % 1024][slot] = 32'd0;
+      end
+      if (core_reset_left > 0) begin
+        core_reset_left--;
+      end
+      core_rst_next = core_reset_left == 0;
+      drive_ops(core_reset_edges >= CORE_SETTLE);
+      drive_beats(core_reset_edges >= CORE_SETTLE);
+      for (int channel = 0; channel < 4; channel++) begin
+        fabric[channel].req_ready = core_reset_edges >= CORE_SETTLE;
+        fabric[channel].rsp_valid = 1'b0;
+        fabric[channel].rsp_data = {8{rng.next()}};
+      end
+      return;
+    end
+
+    core_live_edges++;
+    core_reset_edges = 0;
+    if (core_live_edges == 1) begin
+      core_release_cycle = core_cycle;
+      op_ready_seen = 1'b0;
+      last_progress_cycle = core_cycle;
+      for (int channel = 0; channel < 4; channel++) begin
+        fabric[channel].start(8);
+      end
+    end
+    check_core_known();
+    if (outputs_sampled && core_outputs() !== outputs_at_fall) begin
+      report_error("a core-side output changed between the falling and the rising edge of core_clk");
+    end
+
+    // op_ready after the reset
+    if (!op_ready_seen) begin
+      if (op_ready === 1'b1) begin
+        op_ready_seen = 1'b1;
+      end else if (core_live_edges >= 9) begin
+        report_error("op_ready did not rise within 8 core_clk cycles of the core reset");
+        op_ready_seen = 1'b1;
+      end
+    end
+
+    // Writeback
+    if (wb_valid === 1'b1) begin
+      model.writeback(wb_mask, wb_data, core_cycle);
+      wb_elements += $countones(wb_mask);
+      wb_event_cycle.push_back(core_cycle);
+      wb_event_total.push_back(wb_elements);
+      last_progress_cycle = core_cycle;
+    end
+
+    // Operation and index transfers
+    if (op_valid && op_ready === 1'b1) begin
+      if (model.pending.size() == 0) begin
+        last_progress_cycle = core_cycle;
+      end
+      model.accept_op(presented_op, core_cycle);
+      op_presented = 1'b0;
+      if (rng.chance(op_gap_percent)) begin
+        op_wait_until = core_cycle + rng.range(1, 8);
+      end
+    end
+    if (idx_valid && idx_ready === 1'b1) begin
+      model.accept_beat(idx_data, core_cycle);
+      void'(beat_owner.pop_front());
+      void'(beat_number.pop_front());
+      beat_presented = 1'b0;
+      if (rng.chance(beat_gap_percent)) begin
+        beat_wait_until = core_cycle + rng.range(1, 6);
+      end
+    end
+
+    // Memory fabric
+    for (int channel = 0; channel < 4; channel++) begin
+      fabric[channel].step(core_cycle, req_valid[channel] === 1'b1, req_addr[channel], req_mask[channel], req_id[channel], rsp_credit[channel] === 1'b1);
+    end
+
+    // Counter history
+    count_history[core_cycle % 1024][0] = model.ops_accepted;
+    count_history[core_cycle % 1024][1] = model.elements_written;
+    count_history[core_cycle % 1024][2] = model.requests;
+    count_history[core_cycle % 1024][3] = model.responses;
+
+    // Progress
+    if (model.pending.size() > 0 && core_cycle - last_progress_cycle > PROGRESS_LIMIT) begin
+      report_error($sformatf("no writeback for %0d cycles with %0d operations in flight", PROGRESS_LIMIT, model.pending.size()));
+      last_progress_cycle = core_cycle;
+    end
+
+    // Next inputs
+    drive_ops(1'b1);
+    drive_beats(1'b1);
+    core_rst_next = 1'b1;
+    if (core_reset_request > 0) begin
+      core_reset_left = core_reset_request;
+      core_reset_request = 0;
+      core_rst_next = 1'b0;
+      op_valid_next = 1'b0;
+      idx_valid_next = 1'b0;
+      for (int channel = 0; channel < 4; channel++) begin
+        fabric[channel].req_ready = 1'b0;
+        fabric[channel].rsp_valid = 1'b0;
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_edge();
+  end
+
+  function automatic bit [1023:0] core_outputs();
+    bit [1023:0] value;
+    value = '0;
+    value[0] = op_ready;
+    value[1] = idx_ready;
+    value[2] = wb_valid;
+    value[10:3] = wb_mask;
+    value[522:11] = wb_data;
+    for (int channel = 0; channel < 4; channel++) begin
+      value[530 + 72 * channel +: 72] = {req_valid[channel], req_addr[channel], req_mask[channel], req_id[channel], rsp_credit[channel]};
+    end
+    return value;
+  endfunction
+
+  always @(negedge core_clk) begin
+    outputs_at_fall = core_outputs();
+    outputs_sampled = core_live_edges > 0;
+    if (core_rst_n && !core_rst_next) begin
+      core_assert_time = $realtime;
+    end
+    if (!core_rst_n && core_rst_next) begin
+      core_release_time = $realtime;
+      cfg_in_reset = 1'b0;
+      snap_in_reset = 1'b0;
+    end
+    core_rst_n = core_rst_next;
+    op_valid = op_valid_next;
+    op_data = op_data_next;
+    idx_valid = idx_valid_next;
+    idx_data = idx_data_next;
+    for (int channel = 0; channel < 4; channel++) begin
+      req_ready[channel] = fabric[channel].req_ready;
+      rsp_valid[channel] = fabric[channel].rsp_valid;
+      rsp_id[channel] = fabric[channel].rsp_id;
+      rsp_data[channel] = fabric[channel].rsp_data;
+    end
+  end
+
+  // Stop soon after the first error
+  always @(posedge core_clk) begin
+    if (error_count > 0) begin
+      error_edges++;
+      if (error_edges >= 32) begin
+        finish_run();
+      end
+    end
+  end
+
+  // Expected STATUS bits, from what the bench knows
+  function automatic void status_expect(output bit [31:0] value, output bit [31:0] mask);
+    real core_low_for;
+    real core_high_for;
+    real ring_high_for;
+    real cfg_age;
+    real snap_age;
+    real reset_remaining;
+    bit settled;
+    value = 32'd0;
+    mask = 32'd0;
+    core_low_for = ($realtime - core_assert_time) / ring_period;
+    core_high_for = ($realtime - core_release_time) / ring_period;
+    ring_high_for = ($realtime - ring_release_time) / ring_period;
+    cfg_age = ($realtime - cfg_write_time) / ring_period;
+    snap_age = ($realtime - snap_write_time) / ring_period;
+    reset_remaining = core_reset_left * core_period / ring_period;
+    settled = core_rst_n && core_high_for >= 24.0 && ring_high_for >= 24.0;
+    if (core_rst_n && core_high_for >= 8.0) begin
+      mask[2] = 1'b1;
+    end
+    if (!core_rst_n && core_low_for >= 6.0 && reset_remaining >= 8.0) begin
+      mask[2] = 1'b1;
+      value[2] = 1'b1;
+    end
+    if (settled && cfg_age >= 9.0) begin
+      mask[0] = 1'b1;
+    end
+    if (!core_rst_n && cfg_in_reset && reset_remaining >= 8.0) begin
+      mask[0] = 1'b1;
+      value[0] = 1'b1;
+    end
+    if (settled && snap_age >= 9.0) begin
+      mask[1] = 1'b1;
+    end
+    if (!core_rst_n && snap_in_reset && reset_remaining >= 8.0) begin
+      mask[1] = 1'b1;
+      value[1] = 1'b1;
+    end
+  endfunction
+
+  // Read expectation of a packet, fixed when its header arrives
+  function automatic void set_read_expectation(RingPacket packet);
+    bit [7:0] register;
+    if (packet.task_expect) begin
+      return;
+    end
+    register = packet.bytes[1];
+    packet.expect_mask = 32'hFFFF_FFFF;
+    case (register)
+      REG_ID: packet.expect_value = ID_VALUE;
+      REG_CFG: packet.expect_value = cfg_shadow;
+      REG_STATUS: status_expect(packet.expect_value, packet.expect_mask);
+      REG_SNAP, REG_OPS, REG_ELEMS, REG_REQS, REG_RSPS, REG_REFUSED, REG_EVICT: packet.expect_mask = 32'd0;
+      default: packet.expect_value = 32'd0;
+    endcase
+  endfunction
+
+  // Effect of a served write, when its last byte arrives
+  function automatic void apply_write(RingPacket packet);
+    if (packet.bytes[1] == REG_CFG) begin
+      cfg_shadow = packet.data_word() & CFG_BITS;
+      cfg_write_time = $realtime;
+      if (!core_rst_n && ($realtime - core_assert_time) / ring_period >= 6.0) begin
+        cfg_in_reset = 1'b1;
+      end
+    end
+    if (packet.bytes[1] == REG_SNAP) begin
+      snap_write_time = $realtime;
+      snap_cycle = core_cycle;
+      if (!core_rst_n && ($realtime - core_assert_time) / ring_period >= 6.0) begin
+        snap_in_reset = 1'b1;
+      end
+    end
+  endfunction
+
+  // Ring input, applied at the falling edge
+  always @(negedge ring_clk) begin
+    ring_outputs_at_fall = {ring_out_valid, ring_out_data, 1'b1};
+    if (ring_reset_left > 0) begin
+      ring_rst_n = 1'b0;
+      ring_reset_left--;
+    end else if (!ring_rst_n) begin
+      ring_rst_n = 1'b1;
+      ring_release_edge = ring_edge + 1;
+      ring_release_serial++;
+      ring_release_time = $realtime;
+    end
+
+    if (!ring_busy && ring_queue.size() > 0) begin
+      RingPacket candidate;
+      bit may_start;
+      candidate = ring_queue[0];
+      may_start = !ring_need_low && ring_low_run >= candidate.gap;
+      if (candidate.after_release >= 0) begin
+        may_start = may_start && ring_rst_n && ring_release_serial >= candidate.release_serial && ring_edge + 1 >= ring_release_edge + candidate.after_release;
+      end
+      if (may_start) begin
+        ring_current = ring_queue.pop_front();
+        ring_busy = 1'b1;
+        ring_byte = 0;
+      end
+    end
+
+    if (ring_busy) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_current.bytes[ring_byte];
+      drive_packet = ring_current;
+      drive_has_packet = 1'b1;
+      drive_byte = ring_byte;
+      ring_byte++;
+      ring_low_run = 0;
+      if (ring_byte == ring_current.length) begin
+        ring_need_low = ring_current.length < 6;
+        ring_busy = 1'b0;
+      end
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'(rng.next());
+      drive_has_packet = 1'b0;
+      drive_byte = 0;
+      ring_low_run++;
+      ring_need_low = 1'b0;
+    end
+  end
+
+  // Ring output check
+  function automatic void ring_edge_check();
+    int slot;
+    int old_slot;
+    bit out_valid;
+    bit [7:0] out_data;
+    bit expect_valid;
+    bit [7:0] expect_data;
+    RingPacket packet;
+    bit has_packet;
+    int position;
+
+    ring_edge++;
+    slot = int'(ring_edge % 4);
+    if (ring_outputs_at_fall[0] && ring_rst_n && ring_checks_on && {ring_out_valid, ring_out_data, 1'b1} !== ring_outputs_at_fall) begin
+      report_error("a ring output changed between the falling and the rising edge of ring_clk");
+    end
+    out_valid = ring_out_valid === 1'b1;
+    out_data = ring_out_data;
+
+    // Ring reset
+    if (!ring_rst_n) begin
+      ring_reset_edges++;
+      if (ring_reset_edges == 1) begin
+        ring_assert_edge = ring_edge;
+        ring_live = 1'b0;
+        cfg_shadow = CFG_RESET;
+        ring_release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+      end
+      if (ring_reset_edges >= RING_SETTLE) begin
+        if (ring_out_valid !== 1'b0) begin
+          report_error("ring_out_valid is not low in the ring reset");
+        end
+      end
+    end else begin
+      ring_reset_edges = 0;
+      ring_checks_on = 1'b1;
+      if (ring_out_valid === 1'bx) begin
+        report_error("ring_out_valid is unknown");
+      end
+    end
+
+    // Record the input of this edge
+    if (ring_rst_n && !ring_live && ring_in_valid && !prev_in_valid && ring_edge >= ring_release_edge + 4) begin
+      ring_live = 1'b1;
+    end
+    hist_valid[slot] = ring_in_valid;
+    hist_data[slot] = ring_in_data;
+    hist_packet[slot] = drive_packet;
+    hist_has_packet[slot] = ring_in_valid && drive_has_packet;
+    hist_byte[slot] = drive_byte;
+    hist_in_reset[slot] = !ring_rst_n;
+    hist_taken[slot] = 1'b0;
+    if (ring_in_valid && drive_has_packet) begin
+      if (drive_byte == 0) begin
+        drive_packet.taken = ring_rst_n && ring_live;
+        drive_packet.first_edge = ring_edge;
+        if (drive_packet.kind == SERVE_READ && drive_packet.taken) begin
+          set_read_expectation(drive_packet);
+        end
+      end
+      if (!ring_rst_n) begin
+        drive_packet.taken = 1'b0;
+      end
+      hist_taken[slot] = drive_packet.taken;
+      if (!hist_taken[slot]) begin
+        drive_packet.aborted = 1'b1;
+      end
+      if (drive_byte == drive_packet.length - 1) begin
+        drive_packet.last_edge = ring_edge;
+        if (hist_taken[slot] && !drive_packet.aborted && drive_packet.kind == SERVE_WRITE) begin
+          apply_write(drive_packet);
+        end
+      end
+    end
+    prev_in_valid = ring_in_valid;
+
+    // Compare the output with the input of two edges before
+    if (ring_edge < 3) begin
+      return;
+    end
+    old_slot = int'((ring_edge - 2) % 4);
+    packet = hist_packet[old_slot];
+    has_packet = hist_has_packet[old_slot];
+    position = hist_byte[old_slot];
+    if (!ring_checks_on || !ring_rst_n) begin
+      if (has_packet && position == packet.length - 1) begin
+        packet.done = 1'b1;
+      end
+      return;
+    end
+
+    expect_valid = hist_valid[old_slot];
+    expect_data = hist_data[old_slot];
+    if (!expect_valid) begin
+      if (out_valid) begin
+        report_error($sformatf("ring byte %02h left two cycles after a cycle without one", out_data));
+      end
+      return;
+    end
+
+    // Bytes not taken by the node: dropped or passed on unchanged
+    if (!hist_taken[old_slot]) begin
+      if (out_valid && out_data != expect_data) begin
+        report_error($sformatf("ring byte %02h, not taken by the node, left as %02h", expect_data, out_data));
+      end
+      if (has_packet && position == packet.length - 1) begin
+        packet.done = 1'b1;
+      end
+      return;
+    end
+
+    if (!out_valid) begin
+      report_error($sformatf("ring byte %0d of a packet (%02h) did not leave two cycles after it arrived", position, expect_data));
+      if (has_packet) begin
+        packet.aborted = 1'b1;
+        if (position == packet.length - 1) begin
+          packet.done = 1'b1;
+        end
+      end
+      return;
+    end
+
+    case (packet.kind)
+      PASS_ON: begin
+        if (out_data != expect_data) begin
+          report_error($sformatf("ring byte %0d of a packet for another node or done: %02h left as %02h", position, expect_data, out_data));
+        end
+      end
+      SERVE_WRITE: begin
+        if (position == 0) begin
+          expect_data = expect_data | 8'h40;
+        end
+        if (out_data != expect_data) begin
+          report_error($sformatf("ring byte %0d of a served write: expected %02h, got %02h", position, expect_data, out_data));
+        end
+      end
+      SERVE_READ: begin
+        if (position == 0) begin
+          expect_data = expect_data | 8'h40;
+        end
+        if (position < 2) begin
+          if (out_data != expect_data) begin
+            report_error($sformatf("ring byte %0d of a served read: expected %02h, got %02h", position, expect_data, out_data));
+          end
+        end else begin
+          read_collect[8 * (position - 2) +: 8] = out_data;
+        end
+        if (position == 5) begin
+          packet.value = read_collect;
+          if (packet.use_range) begin
+            if (read_collect < packet.range_low || read_collect > packet.range_high) begin
+              report_error($sformatf("ring read of register %02h: %0d, expected %0d to %0d", packet.bytes[1], read_collect, packet.range_low, packet.range_high));
+            end
+          end else if ((read_collect & packet.expect_mask) != (packet.expect_value & packet.expect_mask)) begin
+            report_error($sformatf("ring read of register %02h: %08h, expected %08h under mask %08h", packet.bytes[1], read_collect, packet.expect_value, packet.expect_mask));
+          end
+        end
+      end
+      CUT_OWN: begin
+        if (position == 0) begin
+          if (out_data != expect_data && out_data != (expect_data | 8'h40)) begin
+            report_error($sformatf("ring header of a cut-short packet: %02h left as %02h", expect_data, out_data));
+          end
+        end else if (position == 1 || packet.is_write()) begin
+          if (out_data != expect_data) begin
+            report_error($sformatf("ring byte %0d of a cut-short packet: %02h left as %02h", position, expect_data, out_data));
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+    if (position == packet.length - 1) begin
+      packet.done = 1'b1;
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_edge_check();
+  end
+
+  // Waiting
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // Operations
+  task automatic push_op(Op op);
+    if (op.indexed && rng.chance(beat_lag_percent)) begin
+      op.beats_lag = 1'b1;
+      op.lag_cycles = rng.range(0, 12);
+    end
+    op_queue.push_back(op);
+    if (op.indexed) begin
+      for (int beat = 0; beat < op.beats(); beat++) begin
+        beat_owner.push_back(op);
+        beat_number.push_back(beat);
+      end
+    end
+  endtask
+
+  function automatic bit core_idle();
+    if (op_queue.size() > 0 || op_presented || beat_owner.size() > 0 || beat_presented || !model.idle()) begin
+      return 1'b0;
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      if (fabric[channel].outstanding != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic drain();
+    longint start;
+    start = core_cycle;
+    while (!core_idle()) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 60000) begin
+        report_error($sformatf("traffic did not drain: %0d operations in flight", model.pending.size()));
+        finish_run();
+      end
+    end
+    core_cycles(48);
+    if (!core_idle()) begin
+      report_error("traffic started again while draining");
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      if (fabric[channel].credits != 8) begin
+        report_error($sformatf("channel %0d holds %0d response credits after draining, expected 8", channel, fabric[channel].credits));
+      end
+    end
+  endtask
+
+  function automatic void set_fabric(int ready_percent, int latency_min, int latency_max, bit oldest_first);
+    for (int channel = 0; channel < 4; channel++) begin
+      fabric[channel].ready_percent = ready_percent;
+      fabric[channel].latency_min = latency_min;
+      fabric[channel].latency_max = latency_max;
+      fabric[channel].oldest_first = oldest_first;
+    end
+  endfunction
+
+  function automatic void set_drivers(int op_gaps, int beat_gaps, int beat_lag);
+    op_gap_percent = op_gaps;
+    beat_gap_percent = beat_gaps;
+    beat_lag_percent = beat_lag;
+  endfunction
+
+  // Operation builders
+  function automatic Op strided_op(bit [47:0] base, longint stride, int vl);
+    Op op;
+    bit [31:0] stride_field;
+    stride_field = stride[31:0];
+    op = new();
+    op.setup(1'b0, base, stride_field, vl, 0);
+    if (junk_fields) begin
+      op.base[2:0] = 3'(rng.next());
+      op.stride[2:0] = 3'(rng.next());
+      op.scale = int'(rng.below(4));
+      op.reserved = 5'(rng.next());
+    end
+    return op;
+  endfunction
+
+  function automatic Op indexed_op(bit [47:0] base, int scale, int vl);
+    Op op;
+    op = new();
+    op.setup(1'b1, base, 32'(rng.next()), vl, scale);
+    if (junk_fields) begin
+      op.base[2:0] = 3'(rng.next());
+      op.reserved = 5'(rng.next());
+    end
+    return op;
+  endfunction
+
+  // Index that puts an element at an address, for scale 3
+  function automatic bit [63:0] index_to(bit [47:0] base, bit [47:0] target);
+    bit [47:0] offset;
+    offset = target - {base[47:3], 3'b000};
+    return {19'd0, offset[47:3]};
+  endfunction
+
+  // Address in a block of a chosen channel, in region number 'region' past a base
+  function automatic bit [47:0] block_on_channel(bit [47:0] origin, int region, int channel, int word);
+    bit [47:0] region_address;
+    bit [1:0] sub;
+    region_address = {origin[47:8], 8'd0} + 48'(region) * 48'd256 * 48'd67;
+    sub = 2'(channel) ^ channel_of({region_address[47:8], 8'd0});
+    return {region_address[47:8], sub, 3'(word), 3'b000};
+  endfunction
+
+  // Indexed operation with every element in its own block, two per channel in each beat
+  function automatic Op scattered_op(bit [47:0] base, int first_region, int vl);
+    Op op;
+    int order [4];
+    op = indexed_op(base, 3, vl);
+    for (int element = 0; element < vl; element++) begin
+      if (element % 4 == 0) begin
+        for (int position = 0; position < 4; position++) begin
+          order[position] = position;
+        end
+        for (int position = 3; position > 0; position--) begin
+          int other;
+          int keep;
+          other = int'(rng.below(position + 1));
+          keep = order[position];
+          order[position] = order[other];
+          order[other] = keep;
+        end
+      end
+      op.index[element] = index_to(op.base, block_on_channel(base, first_region + element, order[element % 4], int'(rng.below(8))));
+    end
+    return op;
+  endfunction
+
+  // Random operations
+  bit [47:0] base_pool [8];
+
+  function automatic bit [47:0] random_base();
+    int pick;
+    pick = int'(rng.below(10));
+    if (pick < 4) begin
+      return base_pool[rng.below(8)] + 48'(rng.below(64) * 8);
+    end else if (pick == 4) begin
+      return 48'hFFFF_FFFF_FFFF - 48'(rng.below(4096));
+    end else if (pick == 5) begin
+      return 48'(rng.below(4096));
+    end
+    return 48'(rng.next());
+  endfunction
+
+  function automatic int random_length();
+    int pick;
+    pick = int'(rng.below(10));
+    if (pick < 2) begin
+      return rng.range(1, 4);
+    end else if (pick < 3) begin
+      return 256;
+    end else if (pick < 5) begin
+      return rng.range(5, 24);
+    end
+    return rng.range(1, 256);
+  endfunction
+
+  function automatic Op random_strided();
+    longint strides [20] = '{0, 8, 8, 8, 16, 24, 32, 40, 56, 64, 72, 128, 256, 2048, -8, -16, -24, -32, -64, -4096};
+    longint stride;
+    int pick;
+    pick = int'(rng.below(20));
+    if (pick < 3) begin
+      stride = 8 * longint'(rng.range(-4096, 4096));
+    end else if (pick == 3) begin
+      stride = longint'(signed'(32'(rng.next()) & 32'hFFFF_FFF8));
+    end else begin
+      stride = strides[rng.below(20)];
+    end
+    return strided_op(random_base(), stride, random_length());
+  endfunction
+
+  function automatic Op random_indexed();
+    Op op;
+    int vl;
+    int scale;
+    int pattern;
+    bit [63:0] span;
+    vl = random_length();
+    scale = int'(rng.below(4));
+    op = indexed_op(random_base(), scale, vl);
+    pattern = int'(rng.below(6));
+    span = 64'(rng.range(8, 512));
+    for (int element = 0; element < vl; element++) begin
+      case (pattern)
+        0: op.index[element] = rng.next() % span;
+        1: op.index[element] = rng.next();
+        2: op.index[element] = 64'hFFFF_FFFF_FFFF_FFFF - (rng.next() % span);
+        3: op.index[element] = (element > 0 && rng.chance(50)) ? op.index[rng.below(element)] : rng.next() % span;
+        4: op.index[element] = 64'(element) * 64'(rng.range(1, 40));
+        default: op.index[element] = index_to(op.base, block_on_channel(op.base, element, element % 4, int'(rng.below(8)))) >> 0;
+      endcase
+      if (pattern == 5) begin
+        op.scale = 3;
+      end
+    end
+    return op;
+  endfunction
+
+  function automatic Op random_op(int indexed_percent);
+    if (rng.chance(indexed_percent)) begin
+      return random_indexed();
+    end
+    return random_strided();
+  endfunction
+
+  // Ring packets
+  function automatic RingPacket ring_packet(bit write, bit done_bit, bit [1:0] reserved, bit [3:0] node, bit [7:0] register, bit [31:0] data, int count, int gap);
+    RingPacket packet;
+    packet = new();
+    packet.setup(write, done_bit, reserved, node, register, data, count, gap);
+    return packet;
+  endfunction
+
+  function automatic RingPacket make_packet(bit write, bit [7:0] register, bit [31:0] data);
+    return ring_packet(write, 1'b0, 2'(rng.next()), 4'd2, register, data, 6, 0);
+  endfunction
+
+  task automatic ring_send(RingPacket packet);
+    ring_queue.push_back(packet);
+  endtask
+
+  task automatic ring_wait(RingPacket packet);
+    while (!packet.done) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic ring_write(bit [7:0] register, bit [31:0] data);
+    RingPacket packet;
+    packet = make_packet(1'b1, register, data);
+    packet.gap = int'(rng.below(3));
+    ring_send(packet);
+    ring_wait(packet);
+    if (packet.aborted) begin
+      report_error($sformatf("ring write of register %02h was not served", register));
+    end
+  endtask
+
+  task automatic ring_read(bit [7:0] register, output bit [31:0] value);
+    RingPacket packet;
+    packet = make_packet(1'b0, register, 32'(rng.next()));
+    packet.gap = int'(rng.below(3));
+    ring_send(packet);
+    ring_wait(packet);
+    if (packet.aborted) begin
+      report_error($sformatf("ring read of register %02h was not served", register));
+    end
+    value = packet.value;
+  endtask
+
+  task automatic ring_read_range(bit [7:0] register, bit [31:0] low, bit [31:0] high, output bit [31:0] value);
+    RingPacket packet;
+    packet = make_packet(1'b0, register, 32'(rng.next()));
+    packet.task_expect = 1'b1;
+    packet.use_range = 1'b1;
+    packet.range_low = low;
+    packet.range_high = high;
+    ring_send(packet);
+    ring_wait(packet);
+    if (packet.aborted) begin
+      report_error($sformatf("ring read of register %02h was not served", register));
+    end
+    value = packet.value;
+  endtask
+
+  function automatic RingPacket read_packet(bit [7:0] register);
+    return make_packet(1'b0, register, 32'(rng.next()));
+  endfunction
+
+  function automatic RingPacket range_packet(bit [7:0] register, bit [31:0] low, bit [31:0] high);
+    RingPacket packet;
+    packet = read_packet(register);
+    packet.task_expect = 1'b1;
+    packet.use_range = 1'b1;
+    packet.range_low = low;
+    packet.range_high = high;
+    return packet;
+  endfunction
+
+  // Packets back to back, each of which must be served
+  task automatic ring_batch(RingPacket batch [$]);
+    foreach (batch[number]) begin
+      ring_send(batch[number]);
+    end
+    ring_wait(batch[batch.size() - 1]);
+    foreach (batch[number]) begin
+      if (batch[number].aborted) begin
+        report_error($sformatf("ring access to register %02h was not served", batch[number].bytes[1]));
+      end
+    end
+  endtask
+
+  task automatic ring_quiet();
+    while (ring_queue.size() > 0 || ring_busy) begin
+      @(posedge ring_clk);
+    end
+    ring_cycles(3);
+  endtask
+
+  // Snapshot and counter read-back against the bench's own counts
+  task automatic check_counters(string label);
+    bit [31:0] low [4];
+    bit [31:0] high [4];
+    bit [7:0] registers [4] = '{REG_OPS, REG_ELEMS, REG_REQS, REG_RSPS};
+    RingPacket batch [$];
+    longint past;
+    ring_write(REG_SNAP, 32'(rng.next()));
+    past = snap_cycle - 16;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (past <= core_release_cycle + 2) begin
+        low[slot] = 32'd0;
+      end else begin
+        low[slot] = count_history[past % 1024][slot];
+      end
+    end
+    ring_cycles(8);
+    high[0] = model.ops_accepted;
+    high[1] = model.elements_written;
+    high[2] = model.requests;
+    high[3] = model.responses;
+    batch.push_back(read_packet(REG_STATUS));
+    for (int slot = 0; slot < 4; slot++) begin
+      batch.push_back(range_packet(registers[slot], low[slot], high[slot]));
+    end
+    batch.push_back(range_packet(REG_REFUSED, last_refused, 32'hFFFF_FFFF));
+    batch.push_back(range_packet(REG_EVICT, last_evict, 32'hFFFF_FFFF));
+    ring_batch(batch);
+    last_refused = batch[5].value;
+    last_evict = batch[6].value;
+    progress($sformatf("%s: counters ops %0d, elements %0d, requests %0d, responses %0d, refused %0d, evicted %0d", label, high[0], high[1], high[2], high[3], last_refused, last_evict));
+  endtask
+
+  // Every register over the ring
+  task automatic read_all_registers(string label);
+    RingPacket batch [$];
+    batch.push_back(read_packet(REG_ID));
+    batch.push_back(read_packet(REG_CFG));
+    batch.push_back(read_packet(REG_STATUS));
+    batch.push_back(read_packet(REG_SNAP));
+    batch.push_back(read_packet(8'h28));
+    ring_batch(batch);
+    check_counters(label);
+  endtask
+
+  // CFG value with merge_off set, and a phase in which every request must carry one element
+  task automatic merge_off_phase(int count, int indexed_percent);
+    drain();
+    ring_write(REG_CFG, 32'h100 | 32'(rng.below(64)));
+    ring_cycles(9);
+    single_word_phase(count, indexed_percent);
+    ring_write(REG_CFG, 32'(rng.below(64)));
+    ring_cycles(9);
+  endtask
+
+  task automatic single_word_phase(int count, int indexed_percent);
+    longint elements_before;
+    longint requests_before;
+    elements_before = model.elements_registered;
+    requests_before = model.requests;
+    for (int channel = 0; channel < 4; channel++) begin
+      fabric[channel].single_word = 1'b1;
+    end
+    for (int number = 0; number < count; number++) begin
+      push_op(random_op(indexed_percent));
+    end
+    drain();
+    for (int channel = 0; channel < 4; channel++) begin
+      fabric[channel].single_word = 1'b0;
+    end
+    if (model.requests - requests_before != model.elements_registered - elements_before) begin
+      report_error($sformatf("merge_off: %0d requests for %0d elements", model.requests - requests_before, model.elements_registered - elements_before));
+    end
+    progress($sformatf("merge_off: %0d elements, one request each", model.elements_registered - elements_before));
+  endtask
+
+  // Resets
+  task automatic start_core_reset(int length);
+    core_reset_request = length;
+    wait_core_reset();
+  endtask
+
+  task automatic wait_core_reset();
+    while (core_reset_request != 0 || core_reset_edges == 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_core_release();
+    while (!core_rst_n || core_live_edges < 1) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic start_ring_reset(int length);
+    ring_reset_left = length;
+    while (ring_rst_n || ring_reset_edges == 0) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic wait_ring_release();
+    while (!ring_rst_n) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic wait_ring_ready();
+    while (!ring_rst_n || ring_edge < ring_release_edge + 4) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  // Background ring traffic of every kind
+  task automatic ring_background();
+    background_running = 1'b1;
+    while (!background_stop) begin
+      RingPacket packet;
+      packet = random_packet();
+      ring_send(packet);
+      ring_wait(packet);
+    end
+    background_running = 1'b0;
+  endtask
+
+  task automatic stop_background();
+    background_stop = 1'b1;
+    while (background_running) begin
+      @(posedge ring_clk);
+    end
+    background_stop = 1'b0;
+  endtask
+
+  // Sustained stream, rate between 10% and 90% of its elements
+  task automatic stream_rate(string label, Op ops [$], output real rate);
+    longint total;
+    longint low_cycle;
+    longint low_count;
+    longint high_cycle;
+    longint high_count;
+    total = 0;
+    foreach (ops[number]) begin
+      total += ops[number].vl;
+    end
+    drain();
+    wb_event_cycle.delete();
+    wb_event_total.delete();
+    wb_elements = 0;
+    foreach (ops[number]) begin
+      push_op(ops[number]);
+    end
+    drain();
+    low_cycle = -1;
+    high_cycle = -1;
+    low_count = 0;
+    high_count = 0;
+    foreach (wb_event_total[event_number]) begin
+      if (low_cycle < 0 && wb_event_total[event_number] * 10 >= total) begin
+        low_cycle = wb_event_cycle[event_number];
+        low_count = wb_event_total[event_number];
+      end
+      if (high_cycle < 0 && wb_event_total[event_number] * 10 >= total * 9) begin
+        high_cycle = wb_event_cycle[event_number];
+        high_count = wb_event_total[event_number];
+      end
+    end
+    if (low_cycle < 0 || high_cycle <= low_cycle) begin
+      rate = 0.0;
+    end else begin
+      rate = real'(high_count - low_count) / real'(high_cycle - low_cycle);
+    end
+    progress($sformatf("%s: %0d elements, %0.2f elements per cycle", label, total, rate));
+  endtask
+
+  function automatic real lowest(real first, real second);
+    return first < second ? first : second;
+  endfunction
+
+  // Tests
+  task automatic test_workload();
+    Op ops [$];
+    real rate;
+    real consecutive;
+    real repeated;
+    set_fabric(100, 24, 24, 1'b1);
+    set_drivers(0, 0, 0);
+
+    // Unit stride at 64 bytes past a 256-byte boundary
+    ops.delete();
+    for (int number = 0; number < 16; number++) begin
+      ops.push_back(strided_op(48'h0000_0100_0040 + 48'(number) * 48'd2048, 8, 256));
+    end
+    stream_rate("unit stride, consecutive bases", ops, consecutive);
+    ops.delete();
+    for (int number = 0; number < 16; number++) begin
+      ops.push_back(strided_op(48'h0000_0200_0040, 8, 256));
+    end
+    stream_rate("unit stride, repeated base", ops, repeated);
+    unit_stride_epc = lowest(consecutive, repeated);
+
+    // Merged strides at 8 bytes past a 256-byte boundary
+    merged_stride_epc = 1.0e9;
+    for (int stride = 16; stride <= 32; stride += 8) begin
+      ops.delete();
+      for (int number = 0; number < 12; number++) begin
+        ops.push_back(strided_op(48'h0000_0300_0008 + 48'(number) * 48'(256 * stride), stride, 256));
+      end
+      stream_rate($sformatf("stride %0d, consecutive bases", stride), ops, consecutive);
+      ops.delete();
+      for (int number = 0; number < 12; number++) begin
+        ops.push_back(strided_op(48'h0000_0400_0008, stride, 256));
+      end
+      stream_rate($sformatf("stride %0d, repeated base", stride), ops, repeated);
+      merged_stride_epc = lowest(merged_stride_epc, lowest(consecutive, repeated));
+    end
+
+    // Scattered gathers, every element in its own block
+    ops.delete();
+    for (int number = 0; number < 12; number++) begin
+      ops.push_back(scattered_op(48'h0000_5000_0000, 256 * number, 256));
+    end
+    stream_rate("scattered gather, new blocks", ops, consecutive);
+    ops.delete();
+    ops.push_back(scattered_op(48'h0000_6000_0000, 0, 256));
+    for (int number = 1; number < 12; number++) begin
+      Op copy;
+      copy = indexed_op(48'h0000_6000_0000, 3, 256);
+      copy.index = ops[0].index;
+      ops.push_back(copy);
+    end
+    stream_rate("scattered gather, repeated blocks", ops, repeated);
+    scattered_epc = lowest(consecutive, repeated);
+
+    // Counters after the workload
+    drain();
+    check_counters("workload");
+
+    // Rates below half the goal mean a stall, not a tuning miss
+    if (unit_stride_epc < 4.0 || merged_stride_epc < 4.0 || scattered_epc < 2.0) begin
+      report_error("a sustained rate is below half of its goal");
+    end
+  endtask
+
+  task automatic test_strided();
+    set_fabric(60, 1, 40, 1'b0);
+    set_drivers(20, 0, 0);
+    junk_fields = 1'b1;
+
+    // Channel imbalance cases of the region issue
+    progress("unit stride from 0x40, stride 24 from 0");
+    push_op(strided_op(48'h40, 8, 256));
+    push_op(strided_op(48'h0, 24, 256));
+    push_op(strided_op(48'h7_0000_0040, 8, 256));
+
+    // Stride 0 and single elements
+    progress("stride 0, vl 1 and 256");
+    push_op(strided_op(48'h1234_5678_9AB8, 0, 256));
+    push_op(strided_op(48'h1234_5678_9AC0, 0, 9));
+    push_op(strided_op(48'h0000_0000_0000, 0, 1));
+    push_op(strided_op(48'hFFFF_FFFF_FFF8, 8, 1));
+    for (int number = 0; number < 8; number++) begin
+      push_op(strided_op(48'(rng.next()), 8 * longint'(rng.range(-64, 64)), 1));
+    end
+    drain();
+
+    // Negative strides
+    progress("negative strides");
+    push_op(strided_op(48'h0000_0010_0800, -8, 256));
+    push_op(strided_op(48'h0000_0010_4000, -16, 200));
+    push_op(strided_op(48'h0000_0010_8008, -24, 256));
+    push_op(strided_op(48'h0000_0011_0000, -64, 77));
+    push_op(strided_op(48'h0000_0012_0000, -4096, 100));
+    push_op(strided_op(48'h0000_8000_0000, -64'sd2147483648, 16));
+    push_op(strided_op(48'h0000_0000_1000, 64'sd2147483640, 16));
+    drain();
+
+    // Wrap of the 48-bit address
+    progress("48-bit address wrap");
+    push_op(strided_op(48'hFFFF_FFFF_FE18, 8, 256));
+    push_op(strided_op(48'h0000_0000_0018, -8, 100));
+    push_op(strided_op(48'hFFFF_FF00_0000, 64'sd2147483640, 256));
+    push_op(strided_op(48'h0000_0000_0040, -24, 256));
+    push_op(strided_op(48'hFFFF_FFFF_FFC0, 64, 33));
+    drain();
+
+    // Bases off block and region boundaries
+    progress("unaligned bases");
+    for (int offset = 1; offset < 32; offset++) begin
+      longint strides [4] = '{8, 16, 24, 40};
+      push_op(strided_op(48'h0000_0020_0000 + 48'(offset * 8), strides[offset % 4], rng.range(1, 256)));
+    end
+    drain();
+
+    // Shortest fabric latency, no backpressure
+    progress("latency 1, no backpressure");
+    set_fabric(100, 1, 1, 1'b1);
+    for (int number = 0; number < 20; number++) begin
+      push_op(random_strided());
+    end
+    drain();
+
+    // Heavy backpressure, long random latency
+    progress("backpressure and long latency");
+    set_fabric(30, 1, 90, 1'b0);
+    for (int number = 0; number < 30; number++) begin
+      push_op(random_strided());
+    end
+    drain();
+
+    // Random strided traffic
+    progress("random strided operations");
+    set_fabric(75, 1, 40, 1'b0);
+    for (int number = 0; number < 60; number++) begin
+      push_op(random_strided());
+    end
+    drain();
+    check_counters("strided");
+  endtask
+
+  // Gather of elements of one block, after some elements of other blocks of its channel
+  function automatic Op clustered_op(bit [47:0] base, int lead, int count, bit duplicates);
+    Op op;
+    bit [47:0] block;
+    int channel;
+    block = {base[47:6] + 42'd5, 6'd0};
+    channel = channel_of(block);
+    op = indexed_op(base, 3, lead + count);
+    for (int element = 0; element < lead; element++) begin
+      op.index[element] = index_to(op.base, block_on_channel(base, 3 + element, channel, element));
+    end
+    for (int element = 0; element < count; element++) begin
+      int word;
+      word = duplicates ? int'(rng.below(8)) : element % 8;
+      op.index[lead + element] = index_to(op.base, block + 48'(8 * word));
+    end
+    return op;
+  endfunction
+
+  task automatic test_indexed();
+    Op op;
+    set_fabric(70, 1, 40, 1'b0);
+    set_drivers(10, 0, 0);
+    junk_fields = 1'b1;
+
+    // Nine or more elements of one block, two arrivals per cycle
+    progress("clustered gathers of one block");
+    for (int lead = 0; lead < 4; lead++) begin
+      push_op(clustered_op(48'h0000_0030_0000 + 48'(lead * 4096), lead, 9, 1'b0));
+      push_op(clustered_op(48'h0000_0031_0000 + 48'(lead * 4096), lead, 16, 1'b0));
+      push_op(clustered_op(48'h0000_0032_0000 + 48'(lead * 4096), lead, 17, 1'b1));
+      push_op(clustered_op(48'h0000_0033_0000 + 48'(lead * 4096), lead, 9, 1'b1));
+    end
+    drain();
+    set_fabric(100, 24, 24, 1'b1);
+    for (int lead = 0; lead < 4; lead++) begin
+      push_op(clustered_op(48'h0000_0034_0000 + 48'(lead * 4096), lead, 9, 1'b0));
+      push_op(clustered_op(48'h0000_0035_0000 + 48'(lead * 4096), lead, 24, 1'b1));
+    end
+    drain();
+    set_fabric(70, 1, 40, 1'b0);
+
+    // Duplicates and scales
+    progress("duplicate indices and scales");
+    op = indexed_op(48'h0000_0040_0000, 3, 256);
+    for (int element = 0; element < 256; element++) begin
+      op.index[element] = 64'd77;
+    end
+    push_op(op);
+    for (int scale = 0; scale < 4; scale++) begin
+      op = indexed_op(48'h0000_0041_0000 + 48'(scale * 8), scale, 64);
+      for (int element = 0; element < 64; element++) begin
+        op.index[element] = 64'(rng.below(96));
+      end
+      push_op(op);
+    end
+    drain();
+
+    // 64-bit indices and the 48-bit wrap
+    progress("large indices and wrap");
+    op = indexed_op(48'h0000_0000_0100, 3, 40);
+    for (int element = 0; element < 40; element++) begin
+      op.index[element] = 64'hFFFF_FFFF_FFFF_FFFF - 64'(element * 3);
+    end
+    push_op(op);
+    op = indexed_op(48'hFFFF_FFFF_FF00, 0, 40);
+    for (int element = 0; element < 40; element++) begin
+      op.index[element] = 64'(element * 24) + {rng.next() & 64'hFFFF_0000_0000_0000};
+    end
+    push_op(op);
+    drain();
+
+    // Back-to-back index beats, beats ahead of their operation
+    progress("back-to-back index beats");
+    set_drivers(0, 0, 0);
+    for (int number = 0; number < 12; number++) begin
+      push_op(random_indexed());
+    end
+    drain();
+
+    // Gaps in idx_valid
+    progress("gaps in idx_valid");
+    set_drivers(30, 60, 0);
+    for (int number = 0; number < 12; number++) begin
+      push_op(random_indexed());
+    end
+    drain();
+
+    // Beats after their operation
+    progress("index beats after their operation");
+    set_drivers(0, 20, 100);
+    for (int number = 0; number < 12; number++) begin
+      push_op(random_indexed());
+      push_op(random_strided());
+    end
+    drain();
+
+    // Random indexed traffic
+    progress("random indexed operations");
+    set_drivers(10, 20, 40);
+    set_fabric(60, 1, 60, 1'b0);
+    for (int number = 0; number < 40; number++) begin
+      push_op(random_op(80));
+    end
+    drain();
+    check_counters("indexed");
+  endtask
+
+  task automatic test_mixed();
+    bit [31:0] value;
+    set_drivers(0, 0, 0);
+
+    // Stride 24 right behind scattered gathers on the same blocks
+    progress("scattered gathers followed by stride 24");
+    set_fabric(100, 24, 24, 1'b1);
+    for (int number = 0; number < 4; number++) begin
+      push_op(scattered_op(48'h0000_0050_0000, 64 * number, 256));
+      push_op(strided_op(48'h0000_0050_0000 + 48'(number * 6144), 24, 256));
+      push_op(strided_op(48'h0000_0050_0008, 24, 256));
+    end
+    drain();
+    set_fabric(80, 1, 50, 1'b0);
+    for (int number = 0; number < 4; number++) begin
+      push_op(scattered_op(48'h0000_0051_0000, 64 * number, rng.range(16, 256)));
+      push_op(strided_op(48'h0000_0051_0000 + 48'(number * 1024), 24, 256));
+    end
+    drain();
+
+    // Every element requested alone
+    progress("merge_off");
+    junk_fields = 1'b1;
+    merge_off_phase(30, 40);
+
+    // CFG writes while operations run
+    progress("CFG writes during traffic");
+    set_drivers(10, 10, 30);
+    for (int number = 0; number < 60; number++) begin
+      push_op(random_op(40));
+    end
+    while (op_queue.size() > 0) begin
+      ring_write(REG_CFG, 32'(rng.next()));
+      ring_read(REG_CFG, value);
+      ring_cycles(rng.range(0, 6));
+    end
+    check_counters("mixed, during traffic");
+    drain();
+    ring_write(REG_CFG, CFG_RESET);
+    ring_cycles(9);
+    check_counters("mixed, quiet");
+  endtask
+
+  task automatic test_random();
+    Op op;
+    real rate;
+    Op ops [$];
+    set_drivers(15, 25, 30);
+    junk_fields = 1'b1;
+
+    // Random traffic with ring traffic alongside
+    progress("random traffic");
+    fork
+      ring_background();
+    join_none
+    for (int round = 0; round < 6; round++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        fabric[channel].ready_percent = rng.range(20, 100);
+        fabric[channel].latency_min = rng.range(1, 8);
+        fabric[channel].latency_max = fabric[channel].latency_min + rng.range(0, 80);
+        fabric[channel].oldest_first = rng.chance(30);
+      end
+      for (int number = 0; number < 20; number++) begin
+        push_op(random_op(40));
+      end
+      drain();
+    end
+    stop_background();
+    check_counters("random");
+
+    // Gather of random addresses
+    set_fabric(100, 24, 24, 1'b1);
+    set_drivers(0, 0, 0);
+    for (int number = 0; number < 6; number++) begin
+      op = indexed_op(48'(rng.next()), 3, 256);
+      for (int element = 0; element < 256; element++) begin
+        op.index[element] = rng.next();
+      end
+      ops.push_back(op);
+    end
+    stream_rate("gather of random addresses", ops, rate);
+    check_counters("random gather");
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] value;
+    set_drivers(10, 20, 30);
+    junk_fields = 1'b1;
+
+    // Core reset in mid-traffic, with an access in its first cycle
+    for (int round = 0; round < 5; round++) begin
+      int length;
+      length = round < 3 ? core_reset_length : core_reset_length + rng.range(1, 60);
+      progress($sformatf("core reset of %0d cycles in mid-traffic", length));
+      set_fabric(rng.range(40, 100), 1, rng.range(1, 60), rng.chance(50));
+      for (int number = 0; number < 12; number++) begin
+        push_op(random_op(40));
+      end
+      core_cycles(rng.range(20, 400));
+      start_core_reset(length);
+      push_op(rng.chance(50) ? random_indexed() : random_strided());
+      push_op(random_op(50));
+      wait_core_release();
+      drain();
+      check_counters("after core reset");
+    end
+
+    // Long core reset: STATUS, a CFG write and a snapshot while it lasts
+    progress("long core reset with ring accesses");
+    for (int number = 0; number < 10; number++) begin
+      push_op(random_op(40));
+    end
+    core_cycles(100);
+    start_core_reset(600);
+    ring_cycles(8);
+    ring_read(REG_STATUS, value);
+    ring_write(REG_CFG, 32'h100 | 32'(rng.below(64)));
+    ring_write(REG_SNAP, 32'(rng.next()));
+    ring_read(REG_STATUS, value);
+    ring_read(REG_CFG, value);
+    wait_core_release();
+    ring_cycles(26);
+    ring_read(REG_STATUS, value);
+    ring_read_range(REG_OPS, 32'd0, 32'd0, value);
+    ring_read_range(REG_ELEMS, 32'd0, 32'd0, value);
+    ring_read_range(REG_REQS, 32'd0, 32'd0, value);
+    ring_read_range(REG_RSPS, 32'd0, 32'd0, value);
+    ring_read_range(REG_REFUSED, 32'd0, 32'd0, value);
+    ring_read_range(REG_EVICT, 32'd0, 32'd0, value);
+
+    // The CFG written in the reset reaches the core once it ends
+    progress("CFG written during the core reset applies after it");
+    single_word_phase(6, 40);
+
+    // A core reset alone sends CFG again
+    progress("core reset alone keeps merge_off");
+    start_core_reset(core_reset_length);
+    wait_core_release();
+    ring_cycles(17);
+    single_word_phase(6, 40);
+    ring_write(REG_CFG, CFG_RESET);
+    ring_cycles(9);
+
+    // Reset while responses are pending on every channel
+    progress("core reset with every channel busy");
+    set_fabric(100, 30, 60, 1'b0);
+    for (int number = 0; number < 6; number++) begin
+      push_op(scattered_op(48'h0000_0077_0000, 256 * number, 256));
+    end
+    core_cycles(120);
+    start_core_reset(core_reset_length);
+    push_op(strided_op(48'h0000_0078_0040, 8, 256));
+    wait_core_release();
+    drain();
+    read_all_registers("after the last core reset");
+  endtask
+
+  function automatic RingPacket random_packet();
+    RingPacket packet;
+    int pick;
+    pick = int'(rng.below(10));
+    case (pick)
+      0, 1: packet = make_packet(1'b0, REG_CFG, 32'(rng.next()));
+      2: packet = make_packet(1'b0, REG_ID, 32'(rng.next()));
+      3: packet = make_packet(1'b0, REG_STATUS, 32'(rng.next()));
+      4: packet = make_packet(1'b1, REG_CFG, 32'(rng.next()));
+      5: packet = ring_packet(rng.chance(50), 1'b0, 2'(rng.next()), 4'(rng.range(3, 15)), 8'(rng.next()), 32'(rng.next()), 6, 0);
+      6: packet = ring_packet(rng.chance(50), 1'b1, 2'(rng.next()), 4'd2, REG_CFG, 32'(rng.next()), 6, 0);
+      7: packet = ring_packet(rng.chance(50), 1'b0, 2'(rng.next()), 4'd2, REG_CFG, 32'(rng.next()), rng.range(1, 5), 0);
+      8: packet = make_packet(1'b0, 8'(4 * rng.range(10, 63)), 32'(rng.next()));
+      default: packet = ring_packet(rng.chance(50), 1'b0, 2'(rng.next()), 4'(rng.range(0, 1)), REG_CFG, 32'(rng.next()), rng.range(1, 6), 0);
+    endcase
+    packet.gap = rng.chance(50) ? 0 : rng.range(1, 4);
+    return packet;
+  endfunction
+
+  task automatic test_ring_reset();
+    bit [31:0] value;
+    RingPacket first;
+    bit check_first;
+    RingPacket packet;
+    set_drivers(10, 20, 30);
+    set_fabric(70, 1, 40, 1'b0);
+    junk_fields = 1'b1;
+
+    for (int round = 0; round < 4; round++) begin
+      progress($sformatf("ring reset %0d in mid-traffic", round));
+      for (int number = 0; number < 16; number++) begin
+        push_op(random_op(40));
+      end
+      ring_write(REG_CFG, 32'(rng.next()));
+      check_first = 1'b0;
+      if (round == 0 || round == 3) begin
+
+        // Packets arriving before, during and after the reset
+        for (int number = 0; number < 10; number++) begin
+          packet = random_packet();
+          packet.gap = rng.range(0, 1);
+          ring_send(packet);
+        end
+        ring_cycles(rng.range(3, 20));
+        start_ring_reset(round == 3 ? 24 : ring_reset_length);
+        if (round == 3) begin
+          ring_cycles(12);
+          first = make_packet(1'b0, REG_CFG, 32'(rng.next()));
+          first.after_release = 4;
+          first.release_serial = ring_release_serial + 1;
+          check_first = 1'b1;
+          ring_queue.push_front(first);
+        end
+      end else if (round == 1) begin
+
+        // A write starting in the first cycle after the release, which the node must not take
+        ring_quiet();
+        packet = make_packet(1'b1, REG_CFG, 32'h0000_013F);
+        packet.after_release = 0;
+        packet.release_serial = ring_release_serial + 1;
+        ring_send(packet);
+        start_ring_reset(ring_reset_length);
+      end else begin
+
+        // A read in the first cycle at which the node must take packets
+        ring_quiet();
+        first = make_packet(1'b0, REG_CFG, 32'(rng.next()));
+        first.after_release = 4;
+        first.release_serial = ring_release_serial + 1;
+        check_first = 1'b1;
+        ring_send(first);
+        start_ring_reset(ring_reset_length);
+      end
+      wait_ring_release();
+      ring_quiet();
+      if (check_first && first.aborted) begin
+        report_error("the first packet after the ring reset was not served");
+      end
+      ring_read(REG_CFG, value);
+      ring_read(REG_ID, value);
+      drain();
+      check_counters("after ring reset");
+    end
+
+    // Both resets at their minimum length together, in mid-traffic
+    progress("core and ring reset together");
+    for (int number = 0; number < 12; number++) begin
+      push_op(random_op(40));
+    end
+    core_cycles(150);
+    ring_reset_left = ring_reset_length;
+    start_core_reset(core_reset_length);
+    push_op(random_op(40));
+    wait_core_release();
+    wait_ring_release();
+    wait_ring_ready();
+    drain();
+    read_all_registers("after both resets");
+
+    // The handshake works after the ring reset
+    progress("merge_off after the ring reset");
+    merge_off_phase(6, 40);
+  endtask
+
+  // Reset in each ring cycle of a CFG transfer, then every register read back
+  task automatic sweep_point(int kind, int offset);
+    RingPacket packet;
+    bit [31:0] written;
+    drain();
+    ring_quiet();
+    written = 32'h100 | 32'(rng.below(64));
+    packet = make_packet(1'b1, REG_CFG, written);
+    ring_send(packet);
+    while (packet.first_edge == 0 || ring_edge < packet.first_edge + offset) begin
+      @(posedge ring_clk);
+    end
+    if (kind != 1) begin
+      core_reset_request = core_reset_length;
+    end
+    if (kind != 0) begin
+      ring_reset_left = ring_reset_length;
+    end
+    if (kind != 1) begin
+      wait_core_reset();
+    end
+    wait_core_release();
+    wait_ring_release();
+    ring_quiet();
+    wait_ring_ready();
+    ring_cycles(17);
+    read_all_registers($sformatf("reset kind %0d at ring cycle %0d of a CFG write", kind, offset));
+    if (cfg_shadow[8]) begin
+      single_word_phase(2, 30);
+    end else begin
+      ring_write(REG_CFG, 32'h100 | 32'(rng.below(64)));
+      ring_cycles(9);
+      single_word_phase(2, 30);
+    end
+    ring_write(REG_CFG, CFG_RESET);
+    ring_cycles(9);
+  endtask
+
+  task automatic test_reset_sweep();
+    set_fabric(100, 1, 30, 1'b0);
+    set_drivers(0, 0, 0);
+    for (int offset = 0; offset < 14; offset++) begin
+      progress($sformatf("core reset at ring cycle %0d of a CFG write", offset));
+      sweep_point(0, offset);
+    end
+    for (int offset = 0; offset < 14; offset++) begin
+      progress($sformatf("ring reset at ring cycle %0d of a CFG write", offset));
+      sweep_point(1, offset);
+    end
+    for (int offset = 0; offset < 14; offset += 6) begin
+      progress($sformatf("both resets at ring cycle %0d of a CFG write", offset));
+      sweep_point(2, offset);
+    end
+  endtask
+
+  task automatic test_ring();
+    bit [31:0] value;
+    bit [31:0] held [4];
+    RingPacket packet;
+    bit [7:0] read_only [8] = '{REG_ID, REG_STATUS, REG_OPS, REG_ELEMS, REG_REQS, REG_RSPS, REG_REFUSED, REG_EVICT};
+    set_fabric(80, 1, 40, 1'b0);
+    set_drivers(10, 10, 20);
+
+    // Registers
+    progress("register reads and writes");
+    read_all_registers("reset values");
+    ring_write(REG_CFG, 32'hFFFF_FFFF);
+    ring_read(REG_CFG, value);
+    ring_write(REG_CFG, 32'h0000_0000);
+    ring_read(REG_CFG, value);
+    for (int number = 0; number < 8; number++) begin
+      ring_write(read_only[number], 32'hFFFF_FFFF);
+    end
+    for (int number = 0; number < 6; number++) begin
+      ring_write(8'(4 * rng.range(10, 63)), 32'hFFFF_FFFF);
+    end
+    ring_write(8'h05, 32'hFFFF_FFFF);
+    read_all_registers("after writes to read-only and unused addresses");
+    for (int number = 0; number < 8; number++) begin
+      bit [7:0] unused [8] = '{8'h01, 8'h05, 8'h28, 8'h2C, 8'h40, 8'h80, 8'hFC, 8'hFF};
+      ring_read(unused[number], value);
+    end
+
+    // Packets back to back and with gaps
+    progress("packets back to back");
+    for (int number = 0; number < 40; number++) begin
+      packet = make_packet(rng.chance(30), rng.chance(50) ? REG_CFG : REG_ID, 32'(rng.next()));
+      packet.gap = rng.chance(60) ? 0 : rng.range(1, 3);
+      ring_send(packet);
+    end
+    ring_quiet();
+
+    // Packets for other nodes and packets already done
+    progress("packets for other nodes");
+    for (int number = 0; number < 30; number++) begin
+      int node;
+      node = rng.range(0, 15);
+      if (node == 2) begin
+        node = 3;
+      end
+      packet = ring_packet(rng.chance(50), rng.chance(30), 2'(rng.next()), 4'(node), 8'(rng.next()), 32'(rng.next()), 6, rng.range(0, 2));
+      ring_send(packet);
+      packet = ring_packet(rng.chance(50), 1'b1, 2'(rng.next()), 4'd2, rng.chance(50) ? REG_CFG : REG_SNAP, 32'(rng.next()), 6, rng.range(0, 2));
+      ring_send(packet);
+    end
+    ring_quiet();
+    ring_read(REG_CFG, value);
+
+    // Cut-short packets
+    progress("cut-short packets");
+    for (int length = 1; length < 6; length++) begin
+      packet = ring_packet(1'b1, 1'b0, 2'(rng.next()), 4'd2, REG_CFG, 32'h0000_0125, length, 1);
+      ring_send(packet);
+      packet = ring_packet(rng.chance(50), 1'b0, 2'(rng.next()), 4'(rng.range(3, 15)), 8'(rng.next()), 32'(rng.next()), length, 1);
+      ring_send(packet);
+      packet = ring_packet(1'b0, 1'b0, 2'(rng.next()), 4'd2, REG_ID, 32'(rng.next()), length, 1);
+      ring_send(packet);
+      packet = make_packet(1'b0, REG_CFG, 32'(rng.next()));
+      packet.gap = 1;
+      ring_send(packet);
+    end
+    ring_quiet();
+
+    // Snapshot in traffic, and a cut-short snapshot that must not take one
+    progress("snapshots");
+    for (int number = 0; number < 30; number++) begin
+      push_op(random_op(40));
+    end
+    core_cycles(200);
+    check_counters("during traffic");
+    drain();
+    check_counters("quiet");
+    held[0] = model.ops_accepted;
+    held[1] = model.elements_written;
+    held[2] = model.requests;
+    held[3] = model.responses;
+    for (int number = 0; number < 4; number++) begin
+      push_op(random_op(40));
+    end
+    drain();
+    for (int length = 1; length < 6; length++) begin
+      packet = ring_packet(1'b1, 1'b0, 2'd0, 4'd2, REG_SNAP, 32'd0, length, 1);
+      ring_send(packet);
+    end
+    ring_quiet();
+    ring_cycles(9);
+    ring_read_range(REG_OPS, held[0], held[0], value);
+    ring_read_range(REG_ELEMS, held[1], held[1], value);
+    ring_read_range(REG_REQS, held[2], held[2], value);
+    ring_read_range(REG_RSPS, held[3], held[3], value);
+    check_counters("after cut-short snapshots");
+
+    // Random ring traffic while operations run
+    progress("ring traffic during operations");
+    fork
+      ring_background();
+    join_none
+    for (int number = 0; number < 40; number++) begin
+      push_op(random_op(40));
+    end
+    drain();
+    stop_background();
+    check_counters("ring");
+  endtask
+
+  // Run settings from the command line
+  task automatic read_settings();
+    real value;
+    int number;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", number)) begin
+      seed = number;
+    end
+    if ($value$plusargs("period_ns=%f", value)) begin
+      core_period = value;
+    end
+    if ($value$plusargs("ring_ns=%f", value)) begin
+      ring_period = value;
+    end
+    core_reset_length = 32;
+    while (core_reset_length * core_period < 40.0) begin
+      core_reset_length++;
+    end
+    ring_reset_length = 4;
+    while (ring_reset_length * ring_period < 40.0) begin
+      ring_reset_length++;
+    end
+  endtask
+
+  // Watchdog on simulated time
+  task automatic run_watchdog();
+    #(run_limit_ns);
+    report_error($sformatf("watchdog: the run passed %0.0f ns", run_limit_ns));
+    finish_run();
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    read_settings();
+    rng = new(64'(seed) * 64'd1_000_003 + 64'(test_name.len()));
+    model = new();
+    for (int channel = 0; channel < 4; channel++) begin
+      fabric[channel] = new(channel, rng, model);
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      base_pool[slot] = 48'(rng.next());
+    end
+    ring_phase = real'(rng.below(1000)) * ring_period / 1000.0;
+    core_reset_left = core_reset_length;
+    ring_reset_left = ring_reset_length;
+    $display("[%0t] %s: seed %0d, core_clk %0.3f ns, ring_clk %0.3f ns, ring phase %0.3f ns", $realtime, test_name, seed, core_period, ring_period, ring_phase);
+    fork
+      run_core_clock();
+      run_ring_clock();
+      run_watchdog();
+    join_none
+
+    // Both resets together from the start
+    wait_core_release();
+    wait_ring_release();
+    wait_ring_ready();
+    progress("out of reset");
+
+    case (test_name)
+      "workload": test_workload();
+      "strided": test_strided();
+      "indexed": test_indexed();
+      "mixed": test_mixed();
+      "random": test_random();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "reset_sweep": test_reset_sweep();
+      "ring": test_ring();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    ring_quiet();
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,648 @@
+// GCU testbench package
+
+`timescale 1ns/1ps
+
+package gcu_tb_pkg;
+
+  // Error reporting
+  int unsigned error_count = 0;
+  longint core_cycle = 0;
+
+  function automatic void report_error(string text);
+    error_count++;
+    if (error_count <= 20) begin
+      $display("ERROR at core cycle %0d (%0t): %s", core_cycle, $realtime, text);
+    end
+  endfunction
+
+  // Random numbers
+  class Rng;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0) begin
+        state = 64'h1;
+      end
+    endfunction
+
+    function bit [63:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    function int unsigned below(int unsigned limit);
+      bit [63:0] value;
+      if (limit == 0) begin
+        return 0;
+      end
+      value = next();
+      return int'(value[62:0] % limit);
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(below(high - low + 1));
+    endfunction
+
+    function bit chance(int unsigned percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  // Memory contents, a fixed hash of the word address
+  function automatic bit [63:0] memory_word(bit [47:0] address);
+    bit [63:0] x;
+    x = {16'h51E7, address[47:3], 3'b000};
+    x = x ^ (x >> 30);
+    x = x * 64'hBF58_476D_1CE4_E5B9;
+    x = x ^ (x >> 27);
+    x = x * 64'h94D0_49BB_1331_11EB;
+    x = x ^ (x >> 31);
+    return x;
+  endfunction
+
+  // Channel number of an address
+  function automatic bit [1:0] channel_of(bit [47:0] address);
+    bit [1:0] channel;
+    channel = address[7:6];
+    for (int bit_index = 14; bit_index < 48; bit_index += 2) begin
+      channel = channel ^ address[bit_index +: 2];
+    end
+    return channel;
+  endfunction
+
+  // Word key of an element, address bits 47:3
+  typedef bit [44:0] word_key_t;
+
+  function automatic word_key_t key_of(bit [47:0] address);
+    return address[47:3];
+  endfunction
+
+  // Vector memory operation
+  class Op;
+    int unsigned number;
+    bit indexed;
+    bit [47:0] base;
+    bit [31:0] stride;
+    int vl;
+    int scale;
+    bit [4:0] reserved;
+    bit [63:0] index[];
+    bit [47:0] address[];
+    bit known[];
+    longint ready_cycle[];
+    int beats_matched;
+    bit accepted;
+    longint accept_cycle;
+    bit beats_lag;
+    int lag_cycles;
+
+    // Arguments go through setup, because a constructor's narrow arguments are not masked in one simulator.
+    function new();
+    endfunction
+
+    function void setup(bit indexed_op, bit [47:0] base_address, bit [31:0] stride_field, int length, int shift);
+      indexed = indexed_op;
+      base = base_address;
+      stride = stride_field;
+      vl = length;
+      scale = shift;
+      reserved = 0;
+      index = new[length];
+      address = new[length];
+      known = new[length];
+      ready_cycle = new[length];
+      beats_matched = 0;
+      accepted = 0;
+      accept_cycle = 0;
+      beats_lag = 0;
+      lag_cycles = 0;
+      for (int element = 0; element < length; element++) begin
+        index[element] = 0;
+        address[element] = 0;
+        known[element] = 0;
+        ready_cycle[element] = 0;
+      end
+    endfunction
+
+    function int beats();
+      return (vl + 7) / 8;
+    endfunction
+
+    function bit [95:0] pack();
+      bit [95:0] data;
+      bit [7:0] length_m1;
+      length_m1 = 8'(vl - 1);
+      data = 0;
+      data[47:0] = base;
+      data[79:48] = stride;
+      data[87:80] = length_m1;
+      data[89:88] = 2'(scale);
+      data[90] = indexed;
+      data[95:91] = reserved;
+      return data;
+    endfunction
+
+    function bit [47:0] strided_address(int element);
+      bit [47:0] origin;
+      bit [47:0] step;
+      bit [47:0] count;
+      origin = {base[47:3], 3'b000};
+      step = {{16{stride[31]}}, stride[31:3], 3'b000};
+      count = 48'(element);
+      return origin + count * step;
+    endfunction
+
+    function bit [47:0] indexed_address(bit [63:0] index_value);
+      bit [63:0] shifted;
+      bit [47:0] result;
+      shifted = index_value << scale;
+      result = {base[47:3], 3'b000} + shifted[47:0];
+      result[2:0] = 3'b000;
+      return result;
+    endfunction
+
+    // Beat k of the index data; lanes past vl get filler
+    function bit [511:0] index_beat(int beat, Rng rng);
+      bit [511:0] data;
+      for (int lane = 0; lane < 8; lane++) begin
+        int element;
+        element = 8 * beat + lane;
+        if (element < vl) begin
+          data[64 * lane +: 64] = index[element];
+        end else begin
+          data[64 * lane +: 64] = rng.next();
+        end
+      end
+      return data;
+    endfunction
+  endclass
+
+  // Reference model and scoreboard
+  class RefModel;
+    Op pending[$];
+    Op waiting[$];
+    bit [511:0] beat_data[$];
+    longint beat_cycle[$];
+    int head_beat;
+    int unsigned accepted_count[word_key_t];
+    int unsigned requested_count[word_key_t];
+    longint served_after[word_key_t];
+    bit [31:0] ops_accepted;
+    bit [31:0] elements_written;
+    bit [31:0] requests;
+    bit [31:0] responses;
+    longint elements_registered;
+    longint words_requested;
+    int unsigned op_number;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      pending.delete();
+      waiting.delete();
+      beat_data.delete();
+      beat_cycle.delete();
+      head_beat = 0;
+      accepted_count.delete();
+      requested_count.delete();
+      served_after.delete();
+      ops_accepted = 0;
+      elements_written = 0;
+      requests = 0;
+      responses = 0;
+      elements_registered = 0;
+      words_requested = 0;
+      op_number = 0;
+    endfunction
+
+    function bit idle();
+      return pending.size() == 0 && beat_data.size() == 0;
+    endfunction
+
+    function void register_element(Op op, int element, bit [47:0] element_address, longint cycle);
+      word_key_t key;
+      op.address[element] = element_address;
+      op.known[element] = 1;
+      op.ready_cycle[element] = cycle;
+      key = key_of(element_address);
+      if (accepted_count.exists(key)) begin
+        accepted_count[key] = accepted_count[key] + 1;
+      end else begin
+        accepted_count[key] = 1;
+      end
+      elements_registered++;
+    endfunction
+
+    function void accept_op(Op op, longint cycle);
+      op.accepted = 1;
+      op.accept_cycle = cycle;
+      op.number = op_number;
+      op_number++;
+      ops_accepted++;
+      pending.push_back(op);
+      if (op.indexed) begin
+        waiting.push_back(op);
+        match_beats(cycle);
+      end else begin
+        for (int element = 0; element < op.vl; element++) begin
+          register_element(op, element, op.strided_address(element), cycle);
+        end
+      end
+    endfunction
+
+    function void accept_beat(bit [511:0] data, longint cycle);
+      beat_data.push_back(data);
+      beat_cycle.push_back(cycle);
+      match_beats(cycle);
+    endfunction
+
+    function void match_beats(longint cycle);
+      while (waiting.size() > 0 && beat_data.size() > 0) begin
+        Op op;
+        bit [511:0] data;
+        int beat;
+        op = waiting[0];
+        data = beat_data.pop_front();
+        void'(beat_cycle.pop_front());
+        beat = op.beats_matched;
+        for (int lane = 0; lane < 8; lane++) begin
+          int element;
+          element = 8 * beat + lane;
+          if (element < op.vl) begin
+            register_element(op, element, op.indexed_address(data[64 * lane +: 64]), cycle);
+          end
+        end
+        op.beats_matched++;
+        if (op.beats_matched == op.beats()) begin
+          void'(waiting.pop_front());
+        end
+      end
+    endfunction
+
+    // Check one writeback beat against the head operation
+    function void writeback(bit [7:0] mask, bit [511:0] data, longint cycle);
+      Op op;
+      int count;
+      bit [7:0] expected_mask;
+      if (pending.size() == 0) begin
+        report_error($sformatf("writeback beat with no operation in flight (mask %02h)", mask));
+        return;
+      end
+      op = pending[0];
+      count = op.vl - 8 * head_beat;
+      if (count > 8) begin
+        count = 8;
+      end
+      expected_mask = 8'((9'd1 << count) - 1);
+      if (mask !== expected_mask) begin
+        report_error($sformatf("op %0d beat %0d: wb_mask %02h, expected %02h", op.number, head_beat, mask, expected_mask));
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        bit [63:0] got;
+        got = data[64 * lane +: 64];
+        if (lane < count) begin
+          int element;
+          word_key_t key;
+          bit [63:0] expected;
+          element = 8 * head_beat + lane;
+          if (!op.known[element]) begin
+            report_error($sformatf("op %0d element %0d written back before its index was accepted", op.number, element));
+            continue;
+          end
+          expected = memory_word(op.address[element]);
+          if (got !== expected) begin
+            report_error($sformatf("op %0d element %0d (address %012h): data %016h, expected %016h", op.number, element, op.address[element], got, expected));
+          end
+          key = key_of(op.address[element]);
+          if (!served_after.exists(key) || served_after[key] <= op.ready_cycle[element]) begin
+            report_error($sformatf("op %0d element %0d (address %012h) written back before a response that covers it", op.number, element, op.address[element]));
+          end
+        end else if (got !== 64'd0) begin
+          report_error($sformatf("op %0d beat %0d: lane %0d without mask bit is %016h, expected zero", op.number, head_beat, lane, got));
+        end
+      end
+      elements_written = elements_written + 32'(count);
+      head_beat++;
+      if (head_beat == op.beats()) begin
+        void'(pending.pop_front());
+        head_beat = 0;
+      end
+    endfunction
+
+    // Account one transferred request against the elements waiting for it
+    function void request(int channel, bit [47:0] block, bit [15:0] mask);
+      requests++;
+      for (int word = 0; word < 8; word++) begin
+        word_key_t key;
+        if (!mask[2 * word]) begin
+          continue;
+        end
+        key = {block[47:6], 3'(word)};
+        words_requested++;
+        if (!accepted_count.exists(key)) begin
+          report_error($sformatf("channel %0d: request %012h asks for word %0d, where no element was accepted", channel, block, word));
+          continue;
+        end
+        if (!requested_count.exists(key)) begin
+          requested_count[key] = 0;
+        end
+        if (requested_count[key] >= accepted_count[key]) begin
+          report_error($sformatf("channel %0d: request %012h asks for word %0d more often (%0d) than elements were accepted (%0d)", channel, block, word, requested_count[key] + 1, accepted_count[key]));
+        end
+        requested_count[key] = requested_count[key] + 1;
+      end
+    endfunction
+
+    function void response(bit [47:0] block, bit [15:0] mask, longint request_cycle);
+      responses++;
+      for (int word = 0; word < 8; word++) begin
+        word_key_t key;
+        if (!mask[2 * word]) begin
+          continue;
+        end
+        key = {block[47:6], 3'(word)};
+        if (!served_after.exists(key) || served_after[key] < request_cycle) begin
+          served_after[key] = request_cycle;
+        end
+      end
+    endfunction
+  endclass
+
+  // Memory fabric of one channel
+  class Fabric;
+    int channel;
+    Rng rng;
+    RefModel model;
+    int ready_percent;
+    int latency_min;
+    int latency_max;
+    bit oldest_first;
+    bit single_word;
+    bit busy[64];
+    bit sent[64];
+    bit [47:0] block[64];
+    bit [15:0] mask[64];
+    longint request_cycle[64];
+    longint due[64];
+    longint freed_cycle[64];
+    int outstanding;
+    int credits;
+    bit credit_q;
+    bit req_ready;
+    bit rsp_valid;
+    bit [5:0] rsp_id;
+    bit [511:0] rsp_data;
+    bit held;
+    bit [47:0] held_addr;
+    bit [15:0] held_mask;
+    bit [5:0] held_id;
+
+    function new(int channel_number, Rng source, RefModel reference);
+      channel = channel_number;
+      rng = source;
+      model = reference;
+      ready_percent = 100;
+      latency_min = 24;
+      latency_max = 24;
+      oldest_first = 1;
+      single_word = 0;
+      clear();
+      credits = 0;
+    endfunction
+
+    function void clear();
+      for (int id = 0; id < 64; id++) begin
+        busy[id] = 0;
+        sent[id] = 0;
+        block[id] = 0;
+        mask[id] = 0;
+        request_cycle[id] = 0;
+        due[id] = 0;
+        freed_cycle[id] = -1;
+      end
+      outstanding = 0;
+      credit_q = 0;
+      req_ready = 0;
+      rsp_valid = 0;
+      rsp_id = 0;
+      rsp_data = 0;
+      held = 0;
+      held_addr = 0;
+      held_mask = 0;
+      held_id = 0;
+    endfunction
+
+    // Fabric state at the end of the core reset
+    function void start(int initial_credits);
+      clear();
+      credits = initial_credits;
+    endfunction
+
+    function bit [511:0] block_data(bit [47:0] address, bit [15:0] word_mask);
+      bit [511:0] data;
+      for (int word = 0; word < 8; word++) begin
+        bit [63:0] value;
+        value = memory_word(address + 48'(8 * word));
+        // Words outside the mask are inverted, so that a missing mask bit shows in the data.
+        data[64 * word +: 64] = word_mask[2 * word] ? value : ~value;
+      end
+      return data;
+    endfunction
+
+    // One core_clk edge outside the core reset
+    function void step(longint cycle, bit valid, bit [47:0] addr, bit [15:0] word_mask, bit [5:0] id, bit credit);
+      int candidates[$];
+      int pick;
+
+      // Take the response that was presented at this edge
+      if (rsp_valid) begin
+        model.response(block[rsp_id], mask[rsp_id], request_cycle[rsp_id]);
+        busy[rsp_id] = 0;
+        sent[rsp_id] = 0;
+        freed_cycle[rsp_id] = cycle;
+        outstanding--;
+      end
+
+      // Count the credit registered at the last edge
+      if (credit_q) begin
+        credits++;
+        if (credits > 8) begin
+          report_error($sformatf("channel %0d: response credit returned beyond 8", channel));
+        end
+      end
+      credit_q = credit;
+
+      // Hold a request until it is taken
+      if (held) begin
+        if (!valid) begin
+          report_error($sformatf("channel %0d: req_valid fell before req_ready", channel));
+        end else if (addr !== held_addr || word_mask !== held_mask || id !== held_id) begin
+          report_error($sformatf("channel %0d: request changed while waiting (%012h/%04h/%0d to %012h/%04h/%0d)", channel, held_addr, held_mask, held_id, addr, word_mask, id));
+        end
+      end
+
+      // Check and record a transferred request
+      if (valid && req_ready) begin
+        check_request(cycle, addr, word_mask, id);
+        held = 0;
+      end else if (valid) begin
+        held = 1;
+        held_addr = addr;
+        held_mask = word_mask;
+        held_id = id;
+      end else begin
+        held = 0;
+      end
+
+      // Choose the response for the next edge
+      rsp_valid = 0;
+      if (credits > 0) begin
+        for (int slot = 0; slot < 64; slot++) begin
+          if (busy[slot] && !sent[slot] && due[slot] <= cycle + 1) begin
+            candidates.push_back(slot);
+          end
+        end
+      end
+      if (candidates.size() > 0) begin
+        if (oldest_first) begin
+          pick = candidates[0];
+          foreach (candidates[position]) begin
+            if (request_cycle[candidates[position]] < request_cycle[pick]) begin
+              pick = candidates[position];
+            end
+          end
+        end else begin
+          pick = candidates[rng.below(candidates.size())];
+        end
+        sent[pick] = 1;
+        credits--;
+        rsp_valid = 1;
+        rsp_id = 6'(pick);
+        rsp_data = block_data(block[pick], mask[pick]);
+      end else begin
+        rsp_id = 6'(rng.below(64));
+        rsp_data = {8{rng.next()}};
+      end
+
+      // Choose req_ready for the next edge
+      req_ready = rng.chance(ready_percent);
+    endfunction
+
+    function void check_request(longint cycle, bit [47:0] addr, bit [15:0] word_mask, bit [5:0] id);
+      int words;
+      int latency;
+      if (addr[5:0] != 0) begin
+        report_error($sformatf("channel %0d: request address %012h is not block aligned", channel, addr));
+      end
+      if (channel_of(addr) != 2'(channel)) begin
+        report_error($sformatf("channel %0d: request address %012h belongs to channel %0d", channel, addr, channel_of(addr)));
+      end
+      words = 0;
+      for (int word = 0; word < 8; word++) begin
+        if (word_mask[2 * word] != word_mask[2 * word + 1]) begin
+          report_error($sformatf("channel %0d: request mask %04h splits word %0d", channel, word_mask, word));
+        end
+        if (word_mask[2 * word]) begin
+          words++;
+        end
+      end
+      if (words == 0) begin
+        report_error($sformatf("channel %0d: request %012h with an empty mask", channel, addr));
+      end
+      if (single_word && words != 1) begin
+        report_error($sformatf("channel %0d: request %012h mask %04h serves more than one element while merge_off is set", channel, addr, word_mask));
+      end
+      if (busy[id]) begin
+        report_error($sformatf("channel %0d: request ID %0d is already outstanding", channel, id));
+      end else if (freed_cycle[id] == cycle) begin
+        report_error($sformatf("channel %0d: request ID %0d reused in the cycle its response arrived", channel, id));
+      end
+      model.request(channel, {addr[47:6], 6'd0}, word_mask);
+      if (!busy[id]) begin
+        outstanding++;
+      end
+      busy[id] = 1;
+      sent[id] = 0;
+      block[id] = {addr[47:6], 6'd0};
+      mask[id] = word_mask;
+      request_cycle[id] = cycle;
+      latency = rng.range(latency_min, latency_max);
+      due[id] = cycle + latency;
+    endfunction
+  endclass
+
+  // Register-ring packet
+  typedef enum int {PASS_ON, SERVE_WRITE, SERVE_READ, CUT_OWN} packet_kind_t;
+
+  class RingPacket;
+    bit [7:0] bytes[6];
+    int length;
+    int gap;
+    int after_release;
+    int release_serial;
+    packet_kind_t kind;
+    bit task_expect;
+    bit taken;
+    bit [31:0] expect_value;
+    bit [31:0] expect_mask;
+    bit use_range;
+    bit [31:0] range_low;
+    bit [31:0] range_high;
+    bit [31:0] value;
+    bit done;
+    bit aborted;
+    longint first_edge;
+    longint last_edge;
+
+    function new();
+    endfunction
+
+    function void setup(bit write, bit done_bit, bit [1:0] reserved, bit [3:0] node, bit [7:0] register, bit [31:0] data, int count, int gap_cycles);
+      bytes[0] = {write, done_bit, reserved, node};
+      bytes[1] = register;
+      bytes[2] = data[7:0];
+      bytes[3] = data[15:8];
+      bytes[4] = data[23:16];
+      bytes[5] = data[31:24];
+      length = count;
+      gap = gap_cycles;
+      after_release = -1;
+      release_serial = 0;
+      task_expect = 0;
+      if (node != 4'd2 || done_bit) begin
+        kind = PASS_ON;
+      end else if (count < 6) begin
+        kind = CUT_OWN;
+      end else if (write) begin
+        kind = SERVE_WRITE;
+      end else begin
+        kind = SERVE_READ;
+      end
+      taken = 1;
+      expect_value = 0;
+      expect_mask = 0;
+      use_range = 0;
+      range_low = 0;
+      range_high = 0;
+      value = 0;
+      done = 0;
+      aborted = 0;
+      first_edge = 0;
+      last_edge = 0;
+    endfunction
+
+    function bit is_write();
+      return bytes[0][7];
+    endfunction
+
+    function bit [31:0] data_word();
+      return {bytes[5], bytes[4], bytes[3], bytes[2]};
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,24 @@
+# Tool commands
+
+THREADS ?= 8
+
+# Synthesis
+GATESYN ?= gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH = $(GATESYN) $(SYNTH_SCRIPT)
+
+# Layout
+LAYPNR ?= laypnr
+PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+
+# Simulation
+POPPY ?= poppy
+SIM = $(POPPY) sim
+
+# Equivalence
+EQCHECK ?= eqcheck
+EQUIV = $(EQCHECK) --config
+
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
+SYNTH_VERSION = $(GATESYN) --version
+PNR_VERSION = $(LAYPNR) --version

@@ -1,0 +1,31 @@
+# Kit library and content keys
+
+LIB_DIR := $(BUILD)/lib
+
+.PHONY: lib FORCE
+FORCE:
+
+# Rewrite a key file only when the content of its inputs or the output of a
+# version command changes. Stages depend on keys, so make reruns a stage on
+# content and not on dates.
+define content_key
+	@mkdir -p $(dir $@)
+	@{ $(2); sha256sum $(1); } 2>&1 | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key: $@ changed"; fi
+endef
+
+lib: $(LIB_DIR)/kit.tcl
+
+$(LIB_DIR).key: FORCE
+	$(call content_key,scripts/kitlib.tcl,echo $(FLOW_HOME))
+
+$(LIB_DIR)/kit.tcl: $(LIB_DIR).key
+	tclsh scripts/kitlib.tcl $(LIB_DIR)
+
+# The Vt report on a netlist with an SLVT cell, which it must reject
+.PHONY: check-vt-fault
+check-vt-fault:
+	@if tclsh scripts/vt_report.tcl tests/cases/vt_slvt.v; then \
+		echo "vt: the SLVT netlist passed, so the report is broken"; exit 1; \
+	fi
+	@echo "vt: the SLVT netlist was rejected, as it must be"

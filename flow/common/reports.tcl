@@ -1,0 +1,89 @@
+# Stage reports
+
+# Write the timing, size and electrical reports of a stage, and one line of
+# figures for the run table
+proc report_stage {stage} {
+    set folder [file join $::result_dir reports]
+    file mkdir $folder
+    set prefix [file join $folder $stage]
+
+    # Timing
+    set setup_wns [worst_slack -max]
+    set setup_tns [total_negative_slack -max]
+    set hold_wns [worst_slack -min]
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $prefix.setup.rpt
+    report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $prefix.hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
+    report_checks -unconstrained -format end -group_path_count 100 > $prefix.unconstrained.rpt
+
+    # Size
+    set block [ord::get_db_block]
+    set cell_area 0.0
+    set macro_area 0.0
+    set tap_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] eq "CORE_WELLTAP"} {
+            set tap_area [expr {$tap_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+    set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+
+    set channel [open $prefix.summary w]
+    puts $channel [format "stage %s" $stage]
+    puts $channel [format "setup_wns_ps %.1f" $setup_wns]
+    puts $channel [format "setup_tns_ps %.1f" $setup_tns]
+    puts $channel [format "hold_wns_ps %.1f" $hold_wns]
+    puts $channel [format "cells %d" $cells]
+    puts $channel [format "cell_area_um2 %.1f" $cell_area]
+    puts $channel [format "tap_area_um2 %.1f" $tap_area]
+    puts $channel [format "macro_area_um2 %.1f" $macro_area]
+    puts $channel [format "core_area_um2 %.1f" $core_area]
+    puts $channel [format "utilization_pct %.2f" $utilization]
+    close $channel
+    puts [format "flow: %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d cells, utilization %.2f%%" \
+        $stage $setup_wns $setup_tns $hold_wns $cells $utilization]
+}
+
+# Save the database of a stage
+proc save_stage {stage} {
+    write_db [file join $::result_dir $stage.odb]
+    puts "flow: saved $stage.odb"
+}
+
+# Stop on an unconstrained endpoint or a missing clock
+proc check_constraints {} {
+    with_output_to_variable messages {check_setup -verbose}
+    if {[string trim $messages] ne ""} {
+        puts $messages
+        error "flow: the constraints leave paths untimed"
+    }
+    puts "flow: every endpoint is constrained"
+}
+
+# Connect the supply pins of cells added since, and stop on any left open
+proc check_supplies {} {
+    global_connect
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "flow: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "flow: $open supply pins are not connected"
+    }
+    puts "flow: every supply pin is connected"
+}

@@ -1,0 +1,33 @@
+# Channel partition placement
+
+source flow/gcu_chan/setup.tcl
+set start [clock seconds]
+open_stage 3_pdn
+
+# Place once without the pins, then place the pins by their cells
+global_placement -skip_io -density $place_density
+place_pins -hor_layers M4 -ver_layers $pin_layers
+puts "flow: first placement after [expr {[clock seconds] - $start}] s"
+
+# Stitch the scan chains by location
+scan_stitch $scan_in $scan_out $scan_chains $scan_band $sync_first_stage $sync_second_stage
+
+# Buffer the ports, then place again with timing
+buffer_ports -inputs -outputs
+global_placement -timing_driven -density $place_density
+puts "flow: second placement after [expr {[clock seconds] - $start}] s"
+
+# Repair slew, load and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Check and report at the slow corner
+check_supplies
+estimate_parasitics -placement
+check_constraints
+report_stage 4_place
+save_stage 4_place
+write_def [file join $result_dir 4_place.def]
+puts "flow: placement took [expr {[clock seconds] - $start}] s"

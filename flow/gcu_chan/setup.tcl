@@ -1,0 +1,68 @@
+# Channel partition settings
+
+source flow/common/library.tcl
+source flow/common/reports.tcl
+source flow/common/scan.tcl
+
+set design gcu_chan
+set result_dir $::env(RESULT_DIR)
+set sdc_file constraints/gcu_chan_func.sdc
+set timing_corners {SS}
+
+# Floorplan. The core is sized for its utilization after scan, height over
+# width as the aspect. Its edges lie 2.16 um inside the die, and its height is
+# a multiple of 2.16 um, so that rows start on the M2 track pattern (0.27 um)
+# and macros flush with the core edges have their M4 pins on track (0.048 um).
+set core_utilization 0.54
+set core_aspect 2.0
+set core_margin 2.16
+set core_height_step 2.16
+set macro_halo 1.08
+set tap_distance 25
+
+# Macros, west then east, by instance name
+set queue_macro fakeregfile_128x64
+set table_macro fakeregfile_64x64
+
+# Pins. Channel ports face the memory fabric on the south edge, all others
+# face the top on the north edge, both clear of the macros.
+set pin_layers {M3 M5}
+set clock_port core_clk
+set clock_pin_layer M5
+set channel_ports {req_valid req_ready req_addr* req_mask* req_id* rsp_valid rsp_id* rsp_data* rsp_credit}
+
+# Placement
+set place_density 0.62
+
+# Scan
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+set scan_chains 4
+set scan_band 2.16
+set sync_first_stage meta
+set sync_second_stage stable
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Read the constraints. scan_en stays free in the layout, unlike in sign-off,
+# so that its tree is built and the shift paths get hold repair.
+proc read_constraints {} {
+    with_output_to_variable messages {read_sdc $::sdc_file}
+    puts -nonewline $messages
+    if {[regexp -nocase {warning|error} $messages]} {
+        error "flow: $::sdc_file does not read cleanly"
+    }
+    unset_case_analysis [get_ports $::scan_enable]
+    set_kit_wires
+}
+
+# Open the database of an earlier stage
+proc open_stage {stage} {
+    read_kit_liberty $::timing_corners
+    read_db [file join $::result_dir $stage.odb]
+    read_constraints
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}

@@ -50,3 +50,27 @@ report_checks -path_count 20 > $out/paths.txt
 report_estimate -path_count 4 > $out/estimate.txt
 write_netlist $out/$top.v
 puts "synth: wrote $out/$top.v"
+
+# Count cells per unit, variants of one module together
+set channel [open $out/cells.txt]
+set usage [read $channel]
+close $channel
+set units {}
+set areas {}
+set module ""
+foreach line [split $usage \n] {
+    if {[regexp {^=== (.+) ===$} $line -> module]} {
+        set module [regsub {(__[0-9a-f]+|\$\d+)$} $module ""]
+    } elseif {$module ni {"" "design hierarchy"} && [regexp {^\s*(\d+)\s+([0-9.]+) cells$} $line -> count area]} {
+        dict incr units $module $count
+        dict set areas $module [expr {[dict exists $areas $module] ? [dict get $areas $module] + $area : $area}]
+        set module ""
+    }
+}
+set channel [open $out/units.txt w]
+puts $channel [format "%-16s %8s %10s" unit cells area_um2]
+dict for {module count} $units {
+    puts $channel [format "%-16s %8d %10.1f" $module $count [dict get $areas $module]]
+    puts [format "synth: %-16s %8d cells %10.1f um2" $module $count [dict get $areas $module]]
+}
+close $channel

@@ -22,3 +22,4 @@ EQUIV = $(EQCHECK) --config
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
 SYNTH_VERSION = $(GATESYN) --version
 PNR_VERSION = $(LAYPNR) --version
+EQUIV_RUN = tclsh tools/equiv.tcl

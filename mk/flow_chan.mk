@@ -57,7 +57,7 @@ $(CHAN)/3_pdn.odb: $(CHAN)/pdn.key
 $(CHAN)/place.key: $(CHAN)/3_pdn.odb FORCE
 	$(call content_key,$< flow/gcu_chan/place.tcl $(CHAN_COMMON),$(PNR_VERSION))
 
-$(CHAN)/4_place.odb $(CHAN)/4_place.def &: $(CHAN)/place.key
+$(CHAN)/4_place.odb $(CHAN)/4_place.def $(CHAN)/4_place.v &: $(CHAN)/place.key
 	$(call chan_stage,4_place,$(CHAN_ENV) $(PNR) flow/gcu_chan/place.tcl)
 
 # Layout picture
@@ -75,7 +75,7 @@ check-chan-fault: $(CHAN)/4_place.odb
 	@mkdir -p $(CHAN)/fault
 	DATABASE=$(CHAN)/4_place.odb FAULT_DATABASE=$(CHAN)/fault/4_place.odb \
 		$(PNR) tests/cases/gcu_chan_floorplan_fault.tcl > $(CHAN)/logs/check_floorplan_fault.log 2>&1
-	@if $(CHAN_ENV) DESIGN=gcu_chan DATABASE=$(CHAN)/fault/4_place.odb $(PNR) scripts/check_floorplan.tcl \
+	@if $(CHAN_ENV) DESIGN=gcu_chan DATABASE=$(CHAN)/fault/4_place.odb FLOORPLAN=$(CHAN)/2_floorplan.odb $(PNR) scripts/check_floorplan.tcl \
 		>> $(CHAN)/logs/check_floorplan_fault.log 2>&1; then \
 		echo "check: the damaged layout passed, so the check is broken"; exit 1; \
 	fi
@@ -83,6 +83,12 @@ check-chan-fault: $(CHAN)/4_place.odb
 	@echo "check: the damaged layout was rejected, as it must be"
 
 # Threshold-voltage shares of the synthesized and placed partition
+# Equivalence of the placed netlist, scan held off, with the RTL
+.PHONY: equiv-chan
+equiv-chan: $(CHAN)/4_place.v
+	$(call chan_stage,5_equiv,$(EQUIV_RUN) gcu_chan $(CHAN)/synth/files.txt $< $(CHAN)/synth/stages $(CHAN)/equiv $(THREADS) core_clk scan_en scan_out)
+	@grep "^equiv:" $(CHAN)/logs/5_equiv.log
+
 .PHONY: vt-chan
 vt-chan: $(CHAN)/synth/gcu_chan.v $(CHAN)/4_place.def
 	set -o pipefail; tclsh scripts/vt_report.tcl $^ | tee $(CHAN)/reports/vt.txt

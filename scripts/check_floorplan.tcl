@@ -11,6 +11,34 @@ if {![file exists $database]} {
     exit 2
 }
 source flow/$design/setup.tcl
+
+proc microns {value} {
+    ord::dbu_to_microns $value
+}
+
+# Utilization of the core, cells, taps and macros together
+proc utilization {block} {
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set core [$block getCoreArea]
+    expr {100.0 * $used / ([microns [$core dx]] * [microns [$core dy]])}
+}
+
+# The floorplan's own figure, before placement adds cells
+set floorplan [file join [file dirname $database] 2_floorplan.odb]
+if {[info exists env(FLOORPLAN)]} {
+    set floorplan $env(FLOORPLAN)
+}
+if {![file exists $floorplan]} {
+    puts stderr "check: $floorplan does not exist"
+    exit 2
+}
+read_db $floorplan
+set sized [utilization [ord::get_db_block]]
+ord::clear
 read_db $database
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -23,10 +51,6 @@ proc verdict {name ok text} {
         puts "check: $name FAILED: $text"
         incr ::failures
     }
-}
-
-proc microns {value} {
-    ord::dbu_to_microns $value
 }
 
 proc box_text {box} {
@@ -46,21 +70,21 @@ set core_height [microns [$core dy]]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set halo [ord::microns_to_dbu $macro_halo]
 
-# Utilization of the core, cells, taps and macros together
-set used 0.0
+set target [expr {100.0 * $core_utilization}]
 set macros {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock]} {
+    if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
     }
 }
-set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
-set target [expr {100.0 * $core_utilization}]
-verdict utilization [expr {abs($utilization - $target) <= 2.0}] \
-    [format "%.2f%% of %.1f x %.1f um, target %.0f%% within 2 points" $utilization $core_width $core_height $target]
 
+# The floorplan is sized for the target after scan. Port buffers and repairs
+# at placement add about two points, and three are allowed.
+set placed [utilization $block]
+verdict utilization_placed [expr {$placed >= $target - 1.0 && $placed <= $target + 3.0}] \
+    [format "%.2f%% of %.3f x %.3f um, target %.0f%%, at most 3 points over" $placed $core_width $core_height $target]
+verdict utilization_floorplan [expr {abs($sized - $target) <= 0.5}] \
+    [format "%.2f%% in %s, target %.0f%% within half a point" $sized $floorplan $target]
 # Aspect, height over width
 set aspect [expr {$core_height / $core_width}]
 verdict aspect [expr {abs($aspect - $core_aspect) <= 0.05 * $core_aspect}] \

@@ -28,21 +28,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core, taps included: two end caps a row and one tap every
-# tap_distance along it
+# Size the core, taps included: two end caps a row, and taps every
+# tap_distance in alternate rows. The height is rounded up to its step first,
+# and the width then taken for the utilization.
 set tap [$db findMaster $kit_tap_cell]
 set site [$tap getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set tap_area [expr {[ord::dbu_to_microns [$tap getWidth]] * $row_height}]
 set width [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
+set height [expr {$core_aspect * $width}]
 for {set pass 0} {$pass < 5} {incr pass} {
-    set rows [expr {$core_aspect * $width / $row_height}]
-    set taps [expr {$rows * ($width / $tap_distance + 2)}]
-    set width [expr {sqrt(($cell_area + $macro_area + $taps * $tap_area) / $core_utilization / $core_aspect)}]
+    set taps [expr {$height / $row_height * ($width / $tap_distance / 2 + 2)}]
+    set area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
+    set height [expr {ceil(sqrt($area * $core_aspect) / $core_height_step) * $core_height_step}]
+    set width [expr {ceil($area / $height / $site_width) * $site_width}]
 }
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($core_aspect * $width / $core_height_step) * $core_height_step}]
 set die_width [expr {$width + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]
 puts [format "floorplan: cells after scan %.1f um2, macros %.1f um2, core %.3f x %.3f um" \

@@ -17,6 +17,13 @@ foreach file $kit_liberty(SS) {
 foreach file $kit_macro_liberty {
     read_liberty $file
 }
+
+# Hardened blocks of the level, by their timing views
+if {[info exists env(SYNTH_EXTRA_LIBERTY)]} {
+    foreach file $env(SYNTH_EXTRA_LIBERTY) {
+        read_liberty $file
+    }
+}
 read_lef $kit_tech_lef
 read_lef {*}$kit_cell_lef {*}$kit_macro_lef
 set_dont_use $kit_dont_use_synth

@@ -83,6 +83,20 @@ check-chan-fault: $(CHAN)/4_place.odb
 	@echo "check: the damaged layout was rejected, as it must be"
 
 # Threshold-voltage shares of the synthesized and placed partition
+# Views for the top: abstract and one timing view a corner, from the
+# placed partition until a routed one exists
+CHAN_VIEW_SOURCE ?= 4_place
+.PHONY: views-chan
+views-chan: $(CHAN)/views/gcu_chan.lef
+
+$(CHAN)/views.key: $(CHAN)/$(CHAN_VIEW_SOURCE).odb FORCE
+	$(call content_key,$< flow/gcu_chan/views.tcl $(CHAN_COMMON),$(PNR_VERSION); echo $(CHAN_VIEW_SOURCE))
+
+$(CHAN)/views/gcu_chan.lef: $(CHAN)/views.key
+	$(call chan_stage,views_SS,$(CHAN_ENV) CORNER=SS VIEW_SOURCE=$(CHAN_VIEW_SOURCE) $(PNR) flow/gcu_chan/views.tcl)
+	$(call chan_stage,views_TT,$(CHAN_ENV) CORNER=TT VIEW_SOURCE=$(CHAN_VIEW_SOURCE) $(PNR) flow/gcu_chan/views.tcl)
+	$(call chan_stage,views_FF,$(CHAN_ENV) CORNER=FF VIEW_SOURCE=$(CHAN_VIEW_SOURCE) $(PNR) flow/gcu_chan/views.tcl)
+
 # Equivalence of the placed netlist, scan held off, with the RTL
 .PHONY: equiv-chan
 equiv-chan: $(CHAN)/4_place.v

@@ -1,6 +1,7 @@
 # Channel partition port budgets
 
-# Drivers and loads
+# Drivers and loads. The timing views for the top are written without the
+# drivers, which the view would otherwise count into every arc.
 if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }

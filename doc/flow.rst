@@ -157,9 +157,10 @@ and port budgets. Times are in ps and loads in fF, as in the kit's Liberty.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
 5 fF. Cells and nets are derated by 5% early and late, and the register
 files by 10%, because they have only a typical view. Every budget counts
-from the mean clock arrival at the registers, through the sign-off helper
-``at_mean_arrival``, so that it follows the clock tree once the flow has
-built one and sources the file again with ``::clock_tree_built`` set.
+from the mean clock arrival at the registers, through the sign-off
+command's procedure ``at_mean_arrival``, so that it follows the clock tree
+once the flow has built one and sources the file again with
+``::clock_tree_built`` set.
 
 .. list-table:: Port budgets, in both modes
    :header-rows: 1
@@ -249,8 +250,9 @@ taken for 54% and rounded to the 0.054 um site.
    * - Utilization at placement
      - 56.12%
 
-This is larger than the plan's 70 x 140 um, because the netlist has nearly
-twice the flip-flops that the plan assumed.
+This is larger than the 70 x 140 um of the Loire-GCU architecture
+(Floorplan), because the netlist has nearly twice the flip-flops that it
+assumed.
 
 The two element-queue macros stand in the north corners, lane 0 west, and
 the two outstanding-table macros in the south corners, table 0 west. The

@@ -7,6 +7,7 @@ module gcu_tb;
 
   localparam int CORE_SETTLE = 12;
   localparam int RING_SETTLE = 5;
+  localparam int RING_TAKE = 6;
   localparam int PROGRESS_LIMIT = 3000;
   localparam bit [31:0] ID_VALUE = 32'h4743_5501;
   localparam bit [31:0] CFG_RESET = 32'h0000_0010;
@@ -188,6 +189,7 @@ module gcu_tb;
   int hist_byte [4] = '{default: 0};
   bit hist_taken [4] = '{default: 1'b0};
   bit hist_in_reset [4] = '{default: 1'b0};
+  bit hist_early [4] = '{default: 1'b0};
   bit prev_in_valid = 1'b0;
   bit [31:0] read_collect = 32'd0;
 
@@ -559,7 +561,7 @@ module gcu_tb;
       REG_ID: packet.expect_value = ID_VALUE;
       REG_CFG: packet.expect_value = cfg_shadow;
       REG_STATUS: status_expect(packet.expect_value, packet.expect_mask);
-      REG_SNAP, REG_OPS, REG_ELEMS, REG_REQS, REG_RSPS, REG_REFUSED, REG_EVICT: packet.expect_mask = 32'd0;
+      REG_OPS, REG_ELEMS, REG_REQS, REG_RSPS, REG_REFUSED, REG_EVICT: packet.expect_mask = 32'd0;
       default: packet.expect_value = 32'd0;
     endcase
   endfunction
@@ -600,6 +602,11 @@ module gcu_tb;
       bit may_start;
       candidate = ring_queue[0];
       may_start = !ring_need_low && ring_low_run >= candidate.gap;
+
+      // The node may or may not take a packet that starts one cycle before its take point, so none starts there
+      if (ring_rst_n && ring_low_run > 0 && ring_edge + 1 == ring_release_edge + RING_TAKE - 1) begin
+        may_start = 1'b0;
+      end
       if (candidate.after_release >= 0) begin
         may_start = may_start && ring_rst_n && ring_release_serial >= candidate.release_serial && ring_edge + 1 >= ring_release_edge + candidate.after_release;
       end
@@ -675,7 +682,7 @@ module gcu_tb;
     end
 
     // Record the input of this edge
-    if (ring_rst_n && !ring_live && ring_in_valid && !prev_in_valid && ring_edge >= ring_release_edge + 4) begin
+    if (ring_rst_n && !ring_live && ring_in_valid && !prev_in_valid && ring_edge >= ring_release_edge + RING_TAKE) begin
       ring_live = 1'b1;
     end
     hist_valid[slot] = ring_in_valid;
@@ -684,12 +691,13 @@ module gcu_tb;
     hist_has_packet[slot] = ring_in_valid && drive_has_packet;
     hist_byte[slot] = drive_byte;
     hist_in_reset[slot] = !ring_rst_n;
+    hist_early[slot] = !ring_rst_n && ring_reset_edges < RING_SETTLE;
     hist_taken[slot] = 1'b0;
     if (ring_in_valid && drive_has_packet) begin
       if (drive_byte == 0) begin
         drive_packet.taken = ring_rst_n && ring_live;
         drive_packet.first_edge = ring_edge;
-        if (drive_packet.kind == SERVE_READ && drive_packet.taken) begin
+        if ((drive_packet.kind == SERVE_READ || (drive_packet.kind == CUT_OWN && !drive_packet.is_write())) && drive_packet.taken) begin
           set_read_expectation(drive_packet);
         end
       end
@@ -717,7 +725,8 @@ module gcu_tb;
     packet = hist_packet[old_slot];
     has_packet = hist_has_packet[old_slot];
     position = hist_byte[old_slot];
-    if (!ring_checks_on || !ring_rst_n) begin
+    // Bytes that arrive before the ring reset takes effect may still be served
+    if (!ring_checks_on || !ring_rst_n || hist_early[old_slot]) begin
       if (has_packet && position == packet.length - 1) begin
         packet.done = 1'b1;
       end
@@ -800,6 +809,8 @@ module gcu_tb;
           if (out_data != expect_data) begin
             report_error($sformatf("ring byte %0d of a cut-short packet: %02h left as %02h", position, expect_data, out_data));
           end
+        end else if (packet.expect_mask == 32'hFFFF_FFFF && out_data != expect_data && out_data != packet.expect_value[8 * (position - 2) +: 8]) begin
+          report_error($sformatf("ring byte %0d of a cut-short read: %02h left as %02h", position, expect_data, out_data));
         end
       end
       default: begin
@@ -1233,7 +1244,7 @@ module gcu_tb;
   endtask
 
   task automatic wait_ring_ready();
-    while (!ring_rst_n || ring_edge < ring_release_edge + 4) begin
+    while (!ring_rst_n || ring_edge < ring_release_edge + RING_TAKE) begin
       @(posedge ring_clk);
     end
   endtask
@@ -1659,6 +1670,20 @@ module gcu_tb;
       check_counters("after core reset");
     end
 
+    // The core reset clears the snapshot as well as the counters
+    progress("snapshot after a core reset");
+    drain();
+    check_counters("before the core reset");
+    start_core_reset(core_reset_length);
+    wait_core_release();
+    ring_cycles(17);
+    ring_read_range(REG_OPS, 32'd0, 32'd0, value);
+    ring_read_range(REG_ELEMS, 32'd0, 32'd0, value);
+    ring_read_range(REG_REQS, 32'd0, 32'd0, value);
+    ring_read_range(REG_RSPS, 32'd0, 32'd0, value);
+    ring_read_range(REG_REFUSED, 32'd0, 32'd0, value);
+    ring_read_range(REG_EVICT, 32'd0, 32'd0, value);
+
     // Long core reset: STATUS, a CFG write and a snapshot while it lasts
     progress("long core reset with ring accesses");
     for (int number = 0; number < 10; number++) begin
@@ -1737,7 +1762,7 @@ module gcu_tb;
     set_fabric(70, 1, 40, 1'b0);
     junk_fields = 1'b1;
 
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 5; round++) begin
       progress($sformatf("ring reset %0d in mid-traffic", round));
       for (int number = 0; number < 16; number++) begin
         push_op(random_op(40));
@@ -1757,17 +1782,17 @@ module gcu_tb;
         if (round == 3) begin
           ring_cycles(12);
           first = make_packet(1'b0, REG_CFG, 32'(rng.next()));
-          first.after_release = 4;
+          first.after_release = RING_TAKE;
           first.release_serial = ring_release_serial + 1;
           check_first = 1'b1;
           ring_queue.push_front(first);
         end
-      end else if (round == 1) begin
+      end else if (round == 1 || round == 4) begin
 
-        // A write starting in the first cycle after the release, which the node must not take
+        // A write starting in the first cycle after the release, or two cycles before the take point, which the node must not take
         ring_quiet();
         packet = make_packet(1'b1, REG_CFG, 32'h0000_013F);
-        packet.after_release = 0;
+        packet.after_release = round == 1 ? 0 : RING_TAKE - 2;
         packet.release_serial = ring_release_serial + 1;
         ring_send(packet);
         start_ring_reset(ring_reset_length);
@@ -1776,7 +1801,7 @@ module gcu_tb;
         // A read in the first cycle at which the node must take packets
         ring_quiet();
         first = make_packet(1'b0, REG_CFG, 32'(rng.next()));
-        first.after_release = 4;
+        first.after_release = RING_TAKE;
         first.release_serial = ring_release_serial + 1;
         check_first = 1'b1;
         ring_send(first);

@@ -75,8 +75,7 @@
   "flow": {
     "config": "mk/flow_top.mk",
     "sdc": [
-      "constraints/gcu_func.sdc",
-      "constraints/gcu_shift.sdc"
+      "constraints/gcu_func.sdc"
     ]
   },
   "goal": {

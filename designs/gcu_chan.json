@@ -63,8 +63,7 @@
   "flow": {
     "config": "mk/flow_chan.mk",
     "sdc": [
-      "constraints/gcu_chan_func.sdc",
-      "constraints/gcu_chan_shift.sdc"
+      "constraints/gcu_chan_func.sdc"
     ]
   },
   "goal": {

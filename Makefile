@@ -7,5 +7,5 @@ BUILD := build
 .PHONY: all
 all: lib
 
--include tools/tools.mk
+include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))

@@ -15,6 +15,10 @@ PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 POPPY ?= poppy
 SIM = $(POPPY) sim
 
+# A bench run in four states: file list, top module, seed, then plusargs.
+# Cell models run without their specify blocks, so netlists have no delays.
+SIM_BENCH = $(SIM) -nospecify --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2) --seed $(3) $(4)
+
 # Equivalence
 EQCHECK ?= eqcheck
 EQUIV = $(EQCHECK) --config

@@ -60,7 +60,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=strided +seed=1",
+      "+test=indexed +seed=1",
+      "+test=mixed +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +ring_ns=10.37",
+      "+test=core_reset +seed=1",
+      "+test=ring_reset +seed=1",
+      "+test=reset_sweep +seed=1",
+      "+test=ring +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -29,6 +29,8 @@ proc report_stage {stage} {
             set macro_area [expr {$macro_area + $area}]
         } elseif {[$master getType] eq "CORE_WELLTAP"} {
             set tap_area [expr {$tap_area + $area}]
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            continue
         } else {
             set cell_area [expr {$cell_area + $area}]
             incr cells
@@ -52,6 +54,21 @@ proc report_stage {stage} {
     close $channel
     puts [format "flow: %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d cells, utilization %.2f%%" \
         $stage $setup_wns $setup_tns $hold_wns $cells $utilization]
+}
+
+# Add the slack of each corner of the session to a stage's summary
+proc report_corners {stage corners} {
+    set channel [open [file join $::result_dir reports $stage.summary] a]
+    foreach corner $corners {
+        set figures [list [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+        foreach name {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps} value $figures {
+            puts $channel [format "%s_%s %.1f" $name $corner $value]
+        }
+        puts [format "flow: %s at %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+            $stage $corner {*}$figures]
+    }
+    close $channel
 }
 
 # Save the database of a stage

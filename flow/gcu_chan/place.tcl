@@ -34,7 +34,7 @@ write_verilog [file join $result_dir 4_place.v]
 
 # Estimate congestion and wire delays by a global route, which is not saved.
 # A quarter of every layer's tracks is held back, as the kit does.
-set_global_routing_layer_adjustment $signal_layers 0.25
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -verbose -congestion_report_file [file join $result_dir reports 4_place.congestion.rpt]
 estimate_parasitics -global_routing
 puts [format "flow: 4_place after global route: setup WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]

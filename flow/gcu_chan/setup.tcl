@@ -43,20 +43,59 @@ set scan_band 2.16
 set sync_first_stage meta
 set sync_second_stage stable
 
-# Routing
+# Clock tree. Clock wires are estimated on M5, where the upper clock
+# levels run, because the kit's default clock wire is three times as
+# resistive. The register files' clock pins join the register tree after it
+# is built, so that they are clocked with the flops around them.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_slew 60
+set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Timing repair after the tree, at both corners
+set repair_corners {SS FF}
+set hold_margin 10
+
+# Routing. A quarter of every layer's tracks is held back in the global
+# route, as the kit does, for the detailed router's pin access.
 set signal_layers M2-M6
 set clock_layers M4-M6
+set routing_adjustment 0.25
+set route_top_layer M6
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Read the constraints. scan_en stays free in the layout, unlike in sign-off,
 # so that its tree is built and the shift paths get hold repair.
 proc read_constraints {} {
     with_output_to_variable messages {read_sdc $::sdc_file}
     puts -nonewline $messages
+
+    # Once the tree is built, the port budgets time the design while the file
+    # is read, and the fast library's two passed-by XOR arcs (STA-1122) are
+    # reported then. They are the library's, not the constraints'.
+    set messages [regsub -all -line {^.*STA-1122.*$} $messages ""]
     if {[regexp -nocase {warning|error} $messages]} {
         error "flow: $::sdc_file does not read cleanly"
     }
     unset_case_analysis [get_ports $::scan_enable]
     set_kit_wires
+    set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# Extract the routed wires and hand them to the timer at every corner of the
+# session
+proc read_extraction {spef} {
+    extract_parasitics -ext_model_file [file join $::kit_platform rcx_patterns.rules]
+    write_spef $spef
+    if {[llength $::timing_corners] > 1} {
+        foreach corner $::timing_corners {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
 }
 
 # Open the database of an earlier stage

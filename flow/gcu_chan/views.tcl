@@ -8,14 +8,15 @@ source flow/gcu_chan/setup.tcl
 set corner $::env(CORNER)
 set timing_corners [list $corner]
 set sdc_without_drivers 1
-open_stage $::env(VIEW_SOURCE)
-estimate_parasitics -placement
+set ::clock_tree_built 1
+open_stage final/$design
+read_spef [file join $result_dir final ${design}_$corner.spef]
 
 set folder [file join $result_dir views]
 file mkdir $folder
-write_timing_model -library_name gcu_chan_$corner -cell_name gcu_chan [file join $folder gcu_chan_$corner.lib]
-puts "views: wrote gcu_chan_$corner.lib from $::env(VIEW_SOURCE)"
+write_timing_model -library_name ${design}_$corner -cell_name $design [file join $folder ${design}_$corner.lib]
+puts "views: wrote ${design}_$corner.lib from the routed partition"
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers [file join $folder gcu_chan.lef]
-    puts "views: wrote gcu_chan.lef"
+    write_abstract_lef -bloat_occupied_layers [file join $folder $design.lef]
+    puts "views: wrote $design.lef"
 }

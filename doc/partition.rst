@@ -108,6 +108,13 @@ following registers.
 
 The scan outputs are tied low, and the chains are stitched in the layout.
 
+The assertions of the partition are disabled while the internal reset is
+low and until it has been low at one clock edge. Before that edge the state
+is whatever the flip-flops started with, and in the first cycles after a
+random start the reset has not yet passed the top's synchronizer and the
+two reset registers. The flag that records the edge starts at 0 in
+simulation and has no load in the netlist.
+
 Pipeline
 --------
 
@@ -336,7 +343,8 @@ shortest round trip of one cycle.
 A read and a write of the same address in one cycle cannot occur either.
 The read address is the ID of a response, which is outstanding, and the
 write address is the ID of a request that has not yet been sent, which is
-not. The register-file wrappers assert this.
+not. The partition asserts this, and the element queue asserts the same
+for its own reads and writes.
 
 ID release
 ~~~~~~~~~~

@@ -38,6 +38,18 @@ module chan_eq (
         in_end <= arr_end;
     end
 
+    // Check only once a reset has acted, because the state before it is
+    // random. The flag exists for the assertions alone.
+    /* verilator lint_off PROCASSINIT */
+    reg checking = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     // One queue per arrival lane
     reg  [7:0]  write_ptr [0:1];
     reg  [7:0]  read_ptr [0:1];
@@ -66,6 +78,8 @@ module chan_eq (
             // A word becomes readable the cycle after its write, so a read
             // never meets the write of its own address.
             assign filled[lane] = read_ptr[lane] != write_ptr[lane];
+
+            assert property (@(posedge clk) disable iff (!rst_n || !checking) !(read_en[lane] && in_valid[lane] && read_ptr[lane][6:0] == write_ptr[lane][6:0]));
 
             always @(posedge clk) begin
                 if (!rst_n) begin

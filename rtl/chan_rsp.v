@@ -166,12 +166,20 @@ module chan_rsp #(
         end
     endgenerate
 
-    // Response credits are free entries, so a response always finds one
+    // Check only once a reset has acted, because the state before it is
+    // random. The flag exists for the assertion alone.
+    /* verilator lint_off PROCASSINIT */
+    reg checking = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
     always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(in_valid && |(tail & occupied)));
+        if (!rst_n) begin
+            checking <= 1'b1;
         end
     end
+
+    // Response credits are free entries, so a response always finds one
+    assert property (@(posedge clk) disable iff (!rst_n || !checking) !(in_valid && |(tail & occupied)));
 
     reg credit;
 

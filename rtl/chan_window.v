@@ -89,13 +89,22 @@ module chan_window #(
 
     assign pair = valid0 && valid1 && !merge_off && (block0 == block1);
 
-    // At most one open entry per block
+    // Check only once a reset has acted, because the state before it is
+    // random. The flag exists for the assertions alone.
+    /* verilator lint_off PROCASSINIT */
+    reg checking = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
     always @(posedge clk) begin
-        if (rst_n) begin
-            assert ((hit0 & (hit0 - 1'b1)) == {DEPTH{1'b0}});
-            assert ((hit1 & (hit1 - 1'b1)) == {DEPTH{1'b0}});
+        if (!rst_n) begin
+            checking <= 1'b1;
         end
     end
+
+    // At most one open entry per block
+    assert property (@(posedge clk) disable iff (!rst_n || !checking) (hit0 & (hit0 - 1'b1)) == {DEPTH{1'b0}});
+    assert property (@(posedge clk) disable iff (!rst_n || !checking) (hit1 & (hit1 - 1'b1)) == {DEPTH{1'b0}});
+
     assign any_hit0 = |hit0;
     assign any_hit1 = |hit1;
     assign hit0_seven = |(hit0 & seven);
@@ -343,12 +352,8 @@ module chan_window #(
             end
 
             // Never more than eight slots in an entry
-            always @(posedge clk) begin
-                if (rst_n) begin
-                    assert (!((write0 || write1) && used[i][7]));
-                    assert (!(write0 && write1 && used[i][6]));
-                end
-            end
+            assert property (@(posedge clk) disable iff (!rst_n || !checking) !((write0 || write1) && used[i][7]));
+            assert property (@(posedge clk) disable iff (!rst_n || !checking) !(write0 && write1 && used[i][6]));
         end
     endgenerate
 

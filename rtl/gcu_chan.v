@@ -165,6 +165,21 @@ module gcu_chan #(
         .wdata (table_wdata1)
     );
 
+    // Check only once a reset has acted, because the state before it is
+    // random. The flag exists for the assertion alone.
+    /* verilator lint_off PROCASSINIT */
+    reg checking = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
+    // A read never meets the write of its own ID
+    assert property (@(posedge core_clk) disable iff (!rst_n || !checking) !(table_ren && table_wen && table_raddr == table_waddr));
+
     // Response stage and return lanes
     chan_rsp #(
         .DEPTH (RSP_DEPTH)

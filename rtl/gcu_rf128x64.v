@@ -10,6 +10,8 @@ module gcu_rf128x64 (
     input  [63:0] wdata
 );
 
+    // The macro leaves a read and a write of one word in the same cycle
+    // undefined. Its users assert that they never issue them.
     fakeregfile_128x64 u_macro (
         .rclk      (clk),
         .ren_in    (ren),
@@ -21,13 +23,5 @@ module gcu_rf128x64 (
         .wdata_in  (wdata),
         .wmask_in  ({64{1'b1}})
     );
-
-    // A read and a write of one word in the same cycle give no defined
-    // result in the macro, so the users must never issue them.
-    always @(posedge clk) begin
-        if (ren && wen) begin
-            assert (raddr != waddr);
-        end
-    end
 
 endmodule

@@ -67,6 +67,8 @@ Every flip-flop runs on ``core_clk``. The synchronous reset ``core_rst_n`` is
 registered once more in ``gcu_chan`` and then reaches every unit. Control
 registers (valid bits, pointers, counts, the ID free list) are reset. Data
 registers are not, and their contents are never used without a valid bit.
+The ID free list, for example, decodes a released ID only under the
+response's valid bit, so an unknown ID on an idle port leaves it known.
 
 The internal reset is one cycle behind the pin. The outputs ``req_valid``,
 ``rsp_credit``, ``arr_credit``, ``ret_valid`` and ``evt_*`` are low after the

@@ -70,11 +70,21 @@ module chan_req (
     // The port register loads whenever it is empty or its request goes out
     assign port_load = !port_valid || req_ready;
 
+    // Decode the released ID bit by bit under its valid, so that an unknown
+    // ID without a response leaves the free list known
+    wire [63:0] released;
+
+    generate
+        for (k = 0; k < 64; k = k + 1) begin : g_release
+            assign released[k] = release_valid && (release_id == k);
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (!rst_n) begin
             free_ids <= {64{1'b1}};
         end else begin
-            free_ids <= (free_ids & ~(first_free & {64{pick}})) | ({63'd0, release_valid} << release_id);
+            free_ids <= (free_ids & ~(first_free & {64{pick}})) | released;
         end
     end
 

@@ -50,7 +50,9 @@ thread count, as for the flow::
     make checks THREADS=3
 
 Each target writes its logs, reports and summaries to its folder under
-``build/checks/`` and empties it first. A target takes under half a
+``build/checks/`` and empties it first. A step passes only if it ends with
+status 0 and prints its own pass line, so a tool that is missing or prints
+nothing fails the step. A target takes under half a
 minute on three threads, and ``make checks`` about one minute.
 
 By default the checks read the flow's final files. With

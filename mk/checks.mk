@@ -86,11 +86,14 @@ define check_start
 	@mkdir -p $(1)
 endef
 
-# Run one step of a check into its log and keep its exit status: title, log,
-# command. A step's own lines show as it ends.
+# Run one step of a check into its log and keep its status: title, log,
+# command, and the line that a passing step prints. A step that ends with 0
+# but never prints that line has not run, and fails.
 define check_step
 	@echo "check: $(1)"
-	@$(3) > $(2) 2>&1; echo $$? > $(basename $(2)).status; \
+	@$(3) > $(2) 2>&1; status=$$?; \
+	if [ $$status = 0 ] && ! grep -q -E '$(4)' $(2); then echo "check: $(2) has no line '$(4)'"; status=1; fi; \
+	echo $$status > $(basename $(2)).status; \
 	grep -h -E '^(flat|clock|size|scan|four-state|fault): ' $(2) | grep -v '^scan: reading' || tail -n 8 $(2)
 endef
 
@@ -136,10 +139,10 @@ flat_env = TOP=gcu PARTITION=gcu_chan MODE=$(1) CORNER=$(2) OUT=$(3) TOP_NETLIST
 
 flat-timing:
 	$(call check_start,$(CHECKS)/flat_timing)
-	$(call check_step,flat timing func SS,$(CHECKS)/flat_timing/func_SS.log,$(call flat_env,func,SS,$(CHECKS)/flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/flat_timing.tcl)
-	$(call check_step,flat timing func FF,$(CHECKS)/flat_timing/func_FF.log,$(call flat_env,func,FF,$(CHECKS)/flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_FF)) $(PNR) scripts/flat_timing.tcl)
-	$(call check_step,flat timing shift SS,$(CHECKS)/flat_timing/shift_SS.log,$(call flat_env,shift,SS,$(CHECKS)/flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/flat_timing.tcl)
-	$(call check_step,flat timing shift FF,$(CHECKS)/flat_timing/shift_FF.log,$(call flat_env,shift,FF,$(CHECKS)/flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_FF)) $(PNR) scripts/flat_timing.tcl)
+	$(call check_step,flat timing func SS,$(CHECKS)/flat_timing/func_SS.log,$(call flat_env,func,SS,$(CHECKS)/flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/flat_timing.tcl,^flat: .* passed$$)
+	$(call check_step,flat timing func FF,$(CHECKS)/flat_timing/func_FF.log,$(call flat_env,func,FF,$(CHECKS)/flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_FF)) $(PNR) scripts/flat_timing.tcl,^flat: .* passed$$)
+	$(call check_step,flat timing shift SS,$(CHECKS)/flat_timing/shift_SS.log,$(call flat_env,shift,SS,$(CHECKS)/flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/flat_timing.tcl,^flat: .* passed$$)
+	$(call check_step,flat timing shift FF,$(CHECKS)/flat_timing/shift_FF.log,$(call flat_env,shift,FF,$(CHECKS)/flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_FF)) $(PNR) scripts/flat_timing.tcl,^flat: .* passed$$)
 	$(call check_verdict,$(CHECKS)/flat_timing,flat timing)
 
 # A slow path: extra load on the partition net behind ret_grant[0]. The
@@ -149,8 +152,8 @@ flat-timing-fault:
 	$(call check_inputs,$(CHECK_CHAN_SPEF_SS))
 	@tclsh tests/cases/spef_load.tcl $(CHECK_CHAN_SPEF_SS) $(CHECKS)/flat_timing_fault/slow_SS.spef '$(CHECK_SLOW_NET)' $(CHECK_SLOW_PF)
 	@mkdir -p $(CHECKS)/flat_timing_fault/clean $(CHECKS)/flat_timing_fault/slow
-	$(call check_step,flat timing func SS,$(CHECKS)/flat_timing_fault/clean/func_SS.log,$(call flat_env,func,SS,$(CHECKS)/flat_timing_fault/clean,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/flat_timing.tcl)
-	$(call check_step,flat timing func SS with the slow path,$(CHECKS)/flat_timing_fault/slow/func_SS.log,$(call flat_env,func,SS,$(CHECKS)/flat_timing_fault/slow,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECKS)/flat_timing_fault/slow_SS.spef) $(PNR) scripts/flat_timing.tcl)
+	$(call check_step,flat timing func SS,$(CHECKS)/flat_timing_fault/clean/func_SS.log,$(call flat_env,func,SS,$(CHECKS)/flat_timing_fault/clean,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/flat_timing.tcl,^flat: .* passed$$)
+	$(call check_step,flat timing func SS with the slow path,$(CHECKS)/flat_timing_fault/slow/func_SS.log,$(call flat_env,func,SS,$(CHECKS)/flat_timing_fault/slow,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECKS)/flat_timing_fault/slow_SS.spef) $(PNR) scripts/flat_timing.tcl,^flat: .* passed$$)
 	$(call check_rejected,$(CHECKS)/flat_timing_fault/slow,flat timing,FAILED: setup WNS)
 	$(call check_moved,$(CHECKS)/flat_timing_fault/clean/func_SS.summary,$(CHECKS)/flat_timing_fault/slow/func_SS.summary,setup_wns_ps,-100)
 
@@ -159,9 +162,9 @@ clock_env = TOP=gcu PARTITION=gcu_chan CORNER=$(1) OUT=$(2) TOP_NETLIST=$(3) TOP
 
 clock-insertion:
 	$(call check_start,$(CHECKS)/clock_insertion)
-	$(call check_step,clock insertion SS,$(CHECKS)/clock_insertion/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/clock_insertion.tcl)
-	$(call check_step,clock insertion TT,$(CHECKS)/clock_insertion/TT.log,$(call clock_env,TT,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_TT),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_TT)) $(PNR) scripts/clock_insertion.tcl)
-	$(call check_step,clock insertion FF,$(CHECKS)/clock_insertion/FF.log,$(call clock_env,FF,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_FF)) $(PNR) scripts/clock_insertion.tcl)
+	$(call check_step,clock insertion SS,$(CHECKS)/clock_insertion/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
+	$(call check_step,clock insertion TT,$(CHECKS)/clock_insertion/TT.log,$(call clock_env,TT,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_TT),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_TT)) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
+	$(call check_step,clock insertion FF,$(CHECKS)/clock_insertion/FF.log,$(call clock_env,FF,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_FF)) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
 	$(call check_verdict,$(CHECKS)/clock_insertion,clock insertion)
 
 # A late clock branch: extra load on one leaf net of the partition's tree.
@@ -171,8 +174,8 @@ clock-insertion-fault:
 	$(call check_inputs,$(CHECK_CHAN_SPEF_SS))
 	@tclsh tests/cases/spef_load.tcl $(CHECK_CHAN_SPEF_SS) $(CHECKS)/clock_insertion_fault/late_SS.spef '$(CHECK_LATE_NET)' $(CHECK_LATE_PF)
 	@mkdir -p $(CHECKS)/clock_insertion_fault/clean $(CHECKS)/clock_insertion_fault/late
-	$(call check_step,clock insertion SS,$(CHECKS)/clock_insertion_fault/clean/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/clean,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/clock_insertion.tcl)
-	$(call check_step,clock insertion SS with the late branch,$(CHECKS)/clock_insertion_fault/late/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/late,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECKS)/clock_insertion_fault/late_SS.spef) $(PNR) scripts/clock_insertion.tcl)
+	$(call check_step,clock insertion SS,$(CHECKS)/clock_insertion_fault/clean/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/clean,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
+	$(call check_step,clock insertion SS with the late branch,$(CHECKS)/clock_insertion_fault/late/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/late,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECKS)/clock_insertion_fault/late_SS.spef) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
 	$(call check_rejected,$(CHECKS)/clock_insertion_fault/late,clock insertion,SS FAILED: .*skew)
 	$(call check_moved,$(CHECKS)/clock_insertion_fault/clean/SS.summary,$(CHECKS)/clock_insertion_fault/late/SS.summary,skew_ps,50)
 
@@ -181,10 +184,10 @@ size_env = DESIGN=$(1) STAGE=$(2) DEF=$(3) OUT=$(4) TARGET=$(5) EXTRA_LEF=$(6)
 
 utilization:
 	$(call check_start,$(CHECKS)/utilization)
-	$(call check_step,utilization of the placed partition,$(CHECKS)/utilization/gcu_chan_placed.log,$(call size_env,gcu_chan,placed,$(CHECK_CHAN_PLACED_DEF),$(CHECKS)/utilization,54,) $(PNR) scripts/utilization.tcl)
-	$(call check_step,utilization of the routed partition,$(CHECKS)/utilization/gcu_chan_routed.log,$(call size_env,gcu_chan,routed,$(CHECK_CHAN_DEF),$(CHECKS)/utilization,54,) $(PNR) scripts/utilization.tcl)
-	$(call check_step,channels and outline of the placed top,$(CHECKS)/utilization/gcu_placed.log,$(call size_env,gcu,placed,$(CHECK_TOP_PLACED_DEF),$(CHECKS)/utilization,,$(CHECK_CHAN_LEF)) $(PNR) scripts/utilization.tcl)
-	$(call check_step,channels and outline of the routed top,$(CHECKS)/utilization/gcu_routed.log,$(call size_env,gcu,routed,$(CHECK_TOP_DEF),$(CHECKS)/utilization,,$(CHECK_CHAN_LEF)) $(PNR) scripts/utilization.tcl)
+	$(call check_step,utilization of the placed partition,$(CHECKS)/utilization/gcu_chan_placed.log,$(call size_env,gcu_chan,placed,$(CHECK_CHAN_PLACED_DEF),$(CHECKS)/utilization,54,) $(PNR) scripts/utilization.tcl,^size: .* passed$$)
+	$(call check_step,utilization of the routed partition,$(CHECKS)/utilization/gcu_chan_routed.log,$(call size_env,gcu_chan,routed,$(CHECK_CHAN_DEF),$(CHECKS)/utilization,54,) $(PNR) scripts/utilization.tcl,^size: .* passed$$)
+	$(call check_step,channels and outline of the placed top,$(CHECKS)/utilization/gcu_placed.log,$(call size_env,gcu,placed,$(CHECK_TOP_PLACED_DEF),$(CHECKS)/utilization,,$(CHECK_CHAN_LEF)) $(PNR) scripts/utilization.tcl,^size: .* passed$$)
+	$(call check_step,channels and outline of the routed top,$(CHECKS)/utilization/gcu_routed.log,$(call size_env,gcu,routed,$(CHECK_TOP_DEF),$(CHECKS)/utilization,,$(CHECK_CHAN_LEF)) $(PNR) scripts/utilization.tcl,^size: .* passed$$)
 	$(call check_verdict,$(CHECKS)/utilization,utilization)
 
 # A partition with a third of its cells gone, and a top with its last
@@ -198,8 +201,8 @@ utilization-fault:
 	    || { tail -n 5 $(CHECKS)/utilization_fault/widened.plant; exit 1; }
 	@grep -h "^fault:" $(CHECKS)/utilization_fault/*.plant
 	@mkdir -p $(CHECKS)/utilization_fault/thinned $(CHECKS)/utilization_fault/widened
-	$(call check_step,utilization of the thinned partition,$(CHECKS)/utilization_fault/thinned/gcu_chan.log,$(call size_env,gcu_chan,thinned,$(CHECKS)/utilization_fault/thinned.def,$(CHECKS)/utilization_fault/thinned,54,) $(PNR) scripts/utilization.tcl)
-	$(call check_step,channels of the widened top,$(CHECKS)/utilization_fault/widened/gcu.log,$(call size_env,gcu,widened,$(CHECKS)/utilization_fault/widened.def,$(CHECKS)/utilization_fault/widened,,$(CHECK_CHAN_LEF)) $(PNR) scripts/utilization.tcl)
+	$(call check_step,utilization of the thinned partition,$(CHECKS)/utilization_fault/thinned/gcu_chan.log,$(call size_env,gcu_chan,thinned,$(CHECKS)/utilization_fault/thinned.def,$(CHECKS)/utilization_fault/thinned,54,) $(PNR) scripts/utilization.tcl,^size: .* passed$$)
+	$(call check_step,channels of the widened top,$(CHECKS)/utilization_fault/widened/gcu.log,$(call size_env,gcu,widened,$(CHECKS)/utilization_fault/widened.def,$(CHECKS)/utilization_fault/widened,,$(CHECK_CHAN_LEF)) $(PNR) scripts/utilization.tcl,^size: .* passed$$)
 	$(call check_rejected,$(CHECKS)/utilization_fault/thinned,utilization,FAILED: utilization)
 	$(call check_rejected,$(CHECKS)/utilization_fault/widened,channel width,FAILED: channel)
 
@@ -207,9 +210,9 @@ utilization-fault:
 scan_env = TOP=$(1) NETLISTS="$(2)" CHAIN_CLOCKS="$(3)" OUT=$(4)
 
 define scan_shift
-	$(call check_step,scan chains of $(1),$(4)/chains.log,$(call scan_env,$(1),$(2),$(3),$(4)) $(PNR) scripts/scan_shift.tcl)
+	$(call check_step,scan chains of $(1),$(4)/chains.log,$(call scan_env,$(1),$(2),$(3),$(4)) $(PNR) scripts/scan_shift.tcl,^scan: every scan flop lies on one of)
 	@printf '%s\n' $(4)/scan_shift_tb.sv $(CHECK_CELLS) $(2) > $(4)/files.f
-	$(call check_step,scan shift of $(1) in the simulator,$(4)/shift.log,$(call SIM_BENCH,$(4)/files.f,scan_shift_tb,1,))
+	$(call check_step,scan shift of $(1) in the simulator,$(4)/shift.log,$(call SIM_BENCH,$(4)/files.f,scan_shift_tb,1,),^scan: all [0-9]+ chains shift)
 endef
 
 scan-shift-chan: $(CHECK_LVT_MODELS)
@@ -248,7 +251,7 @@ scan-shift-top-fault: $(CHECK_LVT_MODELS)
 # Four-state reset runs on the RTL and on the synthesized netlists
 define four_state
 	@printf '%s\n' $(2) > $(4)/$(3).f
-	$(call check_step,four-state run of $(1) on the $(3),$(4)/$(3).log,$(call SIM_BENCH,$(4)/$(3).f,$(1)_four_state_tb,1,))
+	$(call check_step,four-state run of $(1) on the $(3),$(4)/$(3).log,$(call SIM_BENCH,$(4)/$(3).f,$(1)_four_state_tb,1,),^four-state: passed)
 endef
 
 four-state-chan: $(CHECK_LVT_MODELS)

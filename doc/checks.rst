@@ -52,8 +52,8 @@ thread count, as for the flow::
 Each target writes its logs, reports and summaries to its folder under
 ``build/checks/`` and empties it first. A step passes only if it ends with
 status 0 and prints its own pass line, so a tool that is missing or prints
-nothing fails the step. A target takes under half a
-minute on three threads, and ``make checks`` about one minute.
+nothing fails the step. A target takes under half a minute on three
+threads, and ``make checks`` about one minute.
 
 By default the checks read the flow's final files. With
 ``CHECK_SOURCE=signoff`` they read the netlist, DEF and parasitics that the

@@ -400,6 +400,7 @@ ruleset block: block_t; word: word_t; mark: boolean do
       if op_indexed then
         next_block := 2;
       elsif mark then
+        -- with two blocks the other one
         next_block := 1 - block;
       else
         next_block := block;

@@ -1,11 +1,9 @@
 #!/usr/bin/env bash
 # Model check run
-#
-# Usage: run.sh MODEL.m OUTDIR NAME DEADLOCK [CONSTANT=VALUE ...]
-# Exit status: 0 no error found, 1 error found, 2 the check could not run.
 
 set -u
 
+# Exit 0 when no error is found, 1 on an error, 2 when the check cannot run
 model=$1
 outdir=$2
 name=$3

@@ -1,12 +1,10 @@
 #!/usr/bin/env bash
 # Broken variants of the models
-#
-# Usage: variants.sh LIST OUTDIR
-# Each line of LIST names a variant, its model, the deadlock mode, the
-# constants it changes and the result the check must give: the text of the
-# error that it must report, or "no error".
 
 set -u
+
+# A line of the list names a variant, its model, the deadlock mode, the
+# constants it changes, and the error text it must report or "no error"
 
 list=$1
 outdir=$2

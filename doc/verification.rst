@@ -248,8 +248,10 @@ the simulator gives.
    * - ``mixed``
      - ``+test=mixed +seed=1``
      - Stride 24 right behind scattered gathers on the same blocks, then
-       ``merge_off`` with one request per element, then ``CFG`` writes and
-       read-back during traffic, and the counters during and after traffic.
+       ``merge_off`` with one request per element, then a ``CFG`` write that
+       sets ``merge_off`` 0 to 9 cycles behind one that clears it (the second
+       must reach the core), then ``CFG`` writes and read-back during
+       traffic, and the counters during and after traffic.
      - S1, R7
    * - ``random``
      - ``+test=random +seed=1``
@@ -327,10 +329,12 @@ a rate short of its goal. The figures are printed also when the run fails.
 Results
 -------
 
-Measured on the RTL of this commit with ``make -k sim SIM_START=0`` (Verilator
-5.046, zero start) and with the simulator in four states from its own start,
-one run at a time. The wall times are those of Verilator and include no
-build, which takes about two and a half minutes on two jobs.
+Measured on the RTL of commit 9075663 with Verilator 5.046 (the build that
+``make sim`` makes, from a zero, an all-ones and a random start) and with the
+simulator in four states from its own start, one run at a time. The wall
+times are those of Verilator from a zero start on a loaded machine, 10.5 s
+for all ten runs, and include no build, which takes about two and a half
+minutes on two jobs. The results were the same from all three starts.
 
 .. list-table::
    :header-rows: 1
@@ -341,31 +345,31 @@ build, which takes about two and a half minutes on two jobs.
      - Simulator
    * - ``workload``
      - pass
-     - 0.5
+     - 0.8
      - pass
    * - ``strided``
      - pass
-     - 0.5
+     - 0.9
      - pass
    * - ``indexed``
      - pass
-     - 0.3
+     - 0.5
      - pass
    * - ``mixed``
      - pass
-     - 0.4
+     - 1.2
      - pass
    * - ``random``
      - pass
-     - 0.7
+     - 1.0
      - pass
    * - ``random_ratio``
      - pass
-     - 0.7
+     - 1.2
      - pass
    * - ``core_reset``
      - pass
-     - 0.6
+     - 0.7
      - pass
    * - ``ring_reset``
      - fail
@@ -373,7 +377,7 @@ build, which takes about two and a half minutes on two jobs.
      - fail
    * - ``reset_sweep``
      - pass
-     - 3.1
+     - 3.2
      - pass
    * - ``ring``
      - pass
@@ -405,12 +409,20 @@ byte (the header leaves with the done bit set). In Verilator a packet of the
 mid-traffic burst meets this case at 365 ns. In the simulator the directed
 write two cycles before the take point meets it at 6,255 ns.
 
-From a random or all-ones start (``SIM_START=2`` or 1 in Verilator, and the
-simulator's random two-state start of ``gcu``), every run fails at its first
-``core_clk`` edge on two assertions of the RTL, in ``chan_rsp`` and
-``chan_window``, whose guard is a reset flip-flop that the reset has not yet
-reached. With assertions left out of a Verilator build, all runs pass from
-both starts, ``ring_reset`` aside.
+From the simulator's random two-state start of ``gcu``, every run fails on two
+assertions of the RTL, in ``chan_rsp`` at 0.625 ns and in ``chan_window`` at
+1.875 ns, although each run ends with ``BENCH PASS``. Their enable flag
+relies on its declared initial value, which that start overrides.
+
+The mutant check of sign-off, run on a configuration of the top that lists
+the nine runs other than ``ring_reset``, caught 19 of 20 control mutants and
+22 of 30 drawn over all modules, against bars of 14 and 26. Of the eight
+survivors, four change only which elements merge or how early an entry closes
+(the lowest rate falls by at most 0.44 elements a cycle), one is the clock
+gate's test pin, one is the ``REFUSED`` adder, whose value only has to grow,
+and one changes how long ``cfg_busy`` stays 1, for which the interface sets
+no lower bound. The same runs reach 100% of the RTL's lines and 99.1% of its
+branches.
 
 Not checked
 -----------

@@ -1588,6 +1588,24 @@ module gcu_tb;
     junk_fields = 1'b1;
     merge_off_phase(30, 40);
 
+    // A CFG write that follows another within its transfer must reach the core
+    progress("CFG writes in quick succession");
+    for (int gap = 0; gap < 10; gap++) begin
+      RingPacket first;
+      RingPacket second;
+      drain();
+      first = make_packet(1'b1, REG_CFG, 32'(rng.below(64)));
+      second = make_packet(1'b1, REG_CFG, 32'h100 | 32'(rng.below(64)));
+      second.gap = gap;
+      ring_send(first);
+      ring_send(second);
+      ring_wait(second);
+      ring_cycles(9);
+      single_word_phase(2, 30);
+      ring_write(REG_CFG, 32'(rng.below(64)));
+      ring_cycles(9);
+    end
+
     // CFG writes while operations run
     progress("CFG writes during traffic");
     set_drivers(10, 10, 30);

@@ -162,8 +162,11 @@ top-level testbench.
 Findings of the protocol models
 -------------------------------
 
-The models of the window, table and credit protocol add their findings here,
-one row each, in the same form.
+The two Murphi models of *Loire-GCU protocol models* were run before the
+window, request, response and reorder units were settled. Neither found a
+fault in the interface or the partition as specified. Each row below is a
+rule that a broken variant of a model showed to be necessary, with the
+length of the counterexample that the variant produced.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +177,53 @@ one row each, in the same form.
      - Severity
      - Fix
      - Covered by
-   * -
-     - none recorded yet
-     -
-     -
-     -
+   * - M1
+     - Without the one-free-slot rule, elements 1 and 2 of a block both join
+       an entry that has one slot left, and it overfills (4 cycles).
+     - critical
+     - The older arrival takes the last slot and closes the entry, and the
+       younger one allocates (R4).
+     - ``indexed`` clustered gather of nine elements of one block, two a
+       cycle. The window's eight-slot assertion.
+   * - M2
+     - An element that joins an entry in the cycle the request stage takes
+       it is never requested (4 cycles).
+     - critical
+     - An arrival joins only an open entry, never a closed one.
+     - ``strided`` and ``random`` with stride 0 and one-element operations
+       on one address in consecutive cycles.
+   * - M3
+     - A table row written three cycles after the request register loads is
+       read stale by a response in the next cycle (7 cycles).
+     - high
+     - The row is written when the request register loads, three edges
+       before the earliest read.
+     - ``random`` with a fabric that answers in the cycle after the
+       transfer and reuses IDs back to back.
+   * - M4
+     - An ID freed at the response's arrival, before its table read, lets
+       the next request overwrite the row (10 steps). One handed out again
+       in the cycle it is freed makes a read and a write of one row (7
+       cycles).
+     - high
+     - The ID is freed at the table read and handed out from the next cycle
+       on.
+     - ``random`` with up to 64 requests outstanding per channel. The
+       register files' same-address assertion.
+   * - M5
+     - A response credit returned at the table read, before the elements
+       have left, lets the fabric overfill the buffer (7 cycles).
+     - high
+     - The credit returns once every element of the entry has moved to a
+       return buffer, and the buffer has exactly as many entries as the
+       fabric's eight credits.
+     - The fabric model's credit count in every run, with refused grants
+       that fill the return buffers.
+   * - M6
+     - If only indexed entries close by age and the lanes drift, a strided
+       block's element opens an entry that no mark closes (deadlock in 12
+       cycles).
+     - critical
+     - Every entry closes at the merge reach, and the queue takes the turn
+       lane first (S1).
+     - ``mixed`` and ``strided`` with backpressure.

@@ -162,7 +162,7 @@ top-level testbench.
 Findings of the protocol models
 -------------------------------
 
-The two Murphi models of *Loire-GCU protocol models* were run before the
+The two Murphi models of *Protocol models* were run before the
 window, request, response and reorder units were settled. Neither found a
 fault in the interface or the partition as specified. Each row below is a
 rule that a broken variant of a model showed to be necessary, with the

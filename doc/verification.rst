@@ -16,7 +16,8 @@ Running the bench
 
 ``make sim`` builds the bench with Verilator and runs every run, and
 ``make sim-RUN`` runs one (``make sim-workload``). The logs are in
-``build/tb/logs``. Each run prints its progress as it goes, and its last line
+``build/tb/logs``. With ``make -k sim`` every run is tried even when one
+fails. Each run prints its progress as it goes, and its last line
 is ``BENCH PASS`` or ``BENCH FAIL``. A run stops 32 cycles after its first
 error, so that a failing run is short, and prints at most 20 errors.
 
@@ -414,10 +415,10 @@ assertions of the RTL, in ``chan_rsp`` at 0.625 ns and in ``chan_window`` at
 1.875 ns, although each run ends with ``BENCH PASS``. Their enable flag
 relies on its declared initial value, which that start overrides.
 
-The mutant check of sign-off, run on a configuration of the top that lists
-the nine runs other than ``ring_reset``, caught 19 of 20 control mutants and
+The mutant check of sign-off, run on the same RTL with a configuration of the
+top that lists the nine runs other than ``ring_reset``, caught 19 of 20 control mutants and
 22 of 30 drawn over all modules, against bars of 14 and 26. Of the eight
-survivors, four change only which elements merge or how early an entry closes
+survivors, five change only which elements merge or how early an entry closes
 (the lowest rate falls by at most 0.44 elements a cycle), one is the clock
 gate's test pin, one is the ``REFUSED`` adder, whose value only has to grow,
 and one changes how long ``cfg_busy`` stays 1, for which the interface sets

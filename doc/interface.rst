@@ -352,10 +352,12 @@ are, and the core copy of ``CFG`` is sent again, within 16 ``ring_clk``
 cycles after ``core_rst_n`` rises.
 
 While the ring domain is in reset, ``ring_out_valid`` is low and arriving
-bytes are dropped. The node takes packets from the first byte that follows a
-cycle with ``ring_in_valid`` low, at least 6 ``ring_clk`` cycles after
-``ring_rst_n`` rises (the synchronizer may take the rising edge one cycle
-late). A ring reset alone returns ``CFG`` to its reset value
+bytes are dropped. The ring reset ends 6 ``ring_clk`` cycles after
+``ring_rst_n`` rises. A packet whose first byte arrives in that cycle or
+later, after a cycle with ``ring_in_valid`` low, is served. A packet that
+starts earlier may be dropped, forwarded unchanged or served, because the
+synchronizer can take the rising edge a cycle late and the release point
+lies inside that window, so a sender must not start one there. A ring reset alone returns ``CFG`` to its reset value
 and sends that value to the core domain, while operations keep running and
 no element is lost.
 

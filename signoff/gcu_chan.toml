@@ -141,3 +141,9 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]"]
+reason = "a request names a 64-byte block, so bits 5:0 of its address are zero by the interface"

@@ -55,3 +55,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["ch*_req_addr[0]", "ch*_req_addr[1]", "ch*_req_addr[2]", "ch*_req_addr[3]", "ch*_req_addr[4]", "ch*_req_addr[5]"]
+reason = "a request names a 64-byte block, so bits 5:0 of its address are zero by the interface"

@@ -26,7 +26,7 @@ report_stage 5_cts_tree
 
 # Repair setup, then hold with margin, at both corners
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 puts "flow: repaired after [expr {[clock seconds] - $start}] s"

@@ -57,7 +57,7 @@ Parameters
 
 The other sizes are fixed by the interface or derived below: 128 words per
 queue (the top's arrival credits), 64 request IDs (``req_id`` is 6 bits),
-8 slots per window entry, and 6 return-buffer entries per return lane
+8 slots per window entry, and 8 return-buffer entries per return lane
 (``RETURN_DEPTH`` in ``chan_rsp``).
 
 Reset and clocking
@@ -102,7 +102,7 @@ following registers.
      - ``RSP_DEPTH``
      - the slot list is written into the entry
    * - Return-buffer entries
-     - 6 per lane
+     - 8 per lane
      - an element is written into the entry
    * - Return data register
      - 1 per lane
@@ -391,7 +391,7 @@ elements a cycle that the lanes can return.
 Return lanes
 ~~~~~~~~~~~~
 
-Each return lane has six buffer entries and a presentation register that
+Each return lane has eight buffer entries and a presentation register that
 drives ``ret_valid``, ``ret_slot`` and ``ret_data``. In every cycle the lane
 chooses the element to present in the next cycle from its valid entries,
 leaving out two:
@@ -400,15 +400,61 @@ leaving out two:
 * the element presented in the previous cycle, if ``ret_grant`` accepts it
   in this cycle
 
-Among the remaining elements, those whose slot bits 2:1 equal the pair named
-by ``ret_pri`` two cycles before the presentation come first, then the
-lowest entry. An element accepted by ``ret_grant`` leaves the buffer at the
-end of that cycle and is never presented again. A refused element stays
-and can be presented again two cycles after its refused presentation, so an
-element is never presented in two consecutive cycles. ``ret_grant`` reaches
-the choice directly, without a flip-flop, so the grant loop stays two cycles
-long. ``ret_pri`` is registered at the port, which is why it names the pair
-for the presentation two cycles after it is seen.
+An element accepted by ``ret_grant`` leaves the buffer at the end of that
+cycle and is never presented again. A refused element stays and can be
+presented again two cycles after its refused presentation, so an element is
+never presented in two consecutive cycles. ``ret_grant`` reaches the choice
+directly, without a flip-flop, so the grant loop stays two cycles long. The
+lane forms the choice twice from registers, once with and once without the
+element presented in the previous cycle, and the grant only selects one of
+the two. ``ret_pri`` is registered at the port, which is why it names the
+pair for the presentation two cycles after it is seen.
+
+The remaining elements are ranked by their bank pair (slot bits 2:1)
+against the pair *p* that ``ret_pri`` named for the presentation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rank
+     - Bank pair
+   * - 1
+     - *p*, the priority pair
+   * - 2
+     - *p* xor 3, the mirror pair
+   * - 3
+     - *p* xor 1 and *p* xor 2
+
+The lane presents the oldest element of the best rank that has one. The
+age is kept as a matrix of "older than" bits between the entries, and a
+written entry becomes younger than every other. Age order keeps a refused
+element from being overtaken by newer elements of its pair, which would
+hold the head row of the reorder buffer.
+
+The mirror pair answers the case in which a lane holds nothing in its
+priority pair. At 8 elements a cycle every bank must be written in every
+cycle, so the four partitions must then present four different pairs. The
+top rotates the pairs so that in a cycle with rotation *t*, partition *n*
+holds pair (*n* + *t*) mod 4 (*GCU top level*, section Reorder buffer). A
+stride of 16 bytes at a base 8 bytes past a 256-byte boundary puts four
+consecutive elements in each block, so the even blocks hold banks 0 to 3
+and the odd ones banks 4 to 7. Consecutive blocks go to consecutive
+channels in a 16 KB region, so channels 0 and 2 hold only pairs 0 and 1,
+and channels 1 and 3 only pairs 2 and 3 (or the other way round). In every
+cycle one partition of each group holds its priority pair and the other
+does not. In the cycle with *t* = 2, for example, partitions 0 to 3 hold
+the priority on pairs 2, 3, 0 and 1. Partition 2 presents pair 0 and
+partition 1 presents pair 3. Partition 0 holds only pairs 0 and 1, and the
+only free pair of these is 1. Partition 3 holds only pairs 2 and 3, and the
+only free one is 2. Both are the mirror of their own priority pair
+(2 xor 3 = 1, 1 xor 3 = 2). In general the owner of the mirror pair is an
+odd number of partitions away and lies in the other group, so it holds
+nothing in that pair either, and the two partitions swap onto each other's
+pair. Pair *p* + 2 would meet the priority presentation of the other
+partition of the group. At a stride of 32 bytes every block holds one pair
+and the four channels hold four different pairs, so any order works there,
+and at unit stride and a stride of 24 bytes every lane receives every pair
+once in four cycles and presents its priority pair.
 
 The lane asks the splitter for an element only if a buffer entry will be
 free for it, counting the element already on its way and not counting
@@ -416,8 +462,11 @@ entries freed in the same cycle. An element written at the end of cycle *c*
 is presented in cycle *c* + 2 at the earliest and leaves at the end of
 cycle *c* + 3. At one element a cycle three entries are in the presentation
 loop, one is being written and one must be free for the next request, so
-five entries sustain one element a cycle. The sixth leaves a choice of
-element while elements are refused.
+five entries sustain one element a cycle. When every lane presents its
+priority pair, an element waits until its pair comes round, up to three
+more cycles, which takes three more entries. With six entries the lanes of
+the merged strides fall out of step with the rotation and refuse each
+other.
 
 Storage
 -------
@@ -444,8 +493,8 @@ parameters, before scan insertion.
      - 5,579
      - response port register (519 bits), 8 entries of 616 bits
    * - ``chan_ret``, each of two
-     - 524
-     - 6 entries of 72 bits, presentation register
+     - 702
+     - 8 entries of 72 bits, age matrix of 28 bits, presentation register
    * - ``gcu_chan``
      - 1
      - reset register

@@ -47,41 +47,108 @@ module chan_ret #(
     // Room for one more element beyond the one being written
     assign room = in_valid ? |(free & lower_free) : |free;
 
+    // Age order: older[DEPTH*i+j] is set when entry i holds an older element
+    // than entry j. A written entry becomes younger than every other.
+    wire [DEPTH*DEPTH-1:0] older;
+
+    genvar j;
+    generate
+        for (e = 0; e < DEPTH; e = e + 1) begin : g_age
+            for (j = 0; j < DEPTH; j = j + 1) begin : g_pair
+                if (e == j) begin : g_self
+                    assign older[DEPTH*e+j] = 1'b0;
+                end else if (e < j) begin : g_kept
+                    reg prior;
+
+                    always @(posedge clk) begin
+                        if (write_select[j]) begin
+                            prior <= 1'b1;
+                        end else if (write_select[e]) begin
+                            prior <= 1'b0;
+                        end
+                    end
+
+                    assign older[DEPTH*e+j] = prior;
+                end else begin : g_mirror
+                    assign older[DEPTH*e+j] = !older[DEPTH*j+e];
+                end
+            end
+        end
+    endgenerate
+
     // Presentation state: the element shown now and the one shown last cycle
     reg  [DEPTH-1:0] shown;
     reg  [DEPTH-1:0] shown_last;
     wire [DEPTH-1:0] accepted;
-    wire [DEPTH-1:0] candidate;
-    wire [DEPTH-1:0] preferred;
-    wire [DEPTH-1:0] lower_candidate;
-    wire [DEPTH-1:0] lower_preferred;
+    wire [DEPTH-1:0] waiting;
+    wire [DEPTH-1:0] refused_last;
+    wire [DEPTH-1:0] select_granted;
+    wire [DEPTH-1:0] select_refused;
     wire [DEPTH-1:0] select;
     wire             any_candidate;
-    wire             any_preferred;
 
     // The grant arrives unregistered and answers last cycle's presentation
     assign accepted = shown_last & {DEPTH{grant}};
 
-    // Never show an element two cycles in a row, nor again once accepted
-    assign candidate = valid & ~shown & ~accepted;
+    // Never show an element two cycles in a row, nor again once accepted.
+    // Both choices are formed ahead of the grant, which only picks one.
+    assign waiting = valid & ~shown & ~shown_last;
+    assign refused_last = valid & ~shown & shown_last;
 
-    assign lower_candidate[0] = 1'b0;
-    assign lower_preferred[0] = 1'b0;
+    // Rank the elements: the priority pair first, then its mirror (pair
+    // p xor 3), then the rest. Under the top's rotation the owner of the
+    // mirror pair is an odd number of partitions away, so two partitions
+    // that each hold nothing in their own pair swap onto each other's.
+    wire [DEPTH-1:0] rank [0:2];
 
     generate
-        for (e = 0; e < DEPTH; e = e + 1) begin : g_prefer
-            assign preferred[e] = candidate[e] && (slots[8*e +: 2] == priority_pair);
-        end
+        for (e = 0; e < DEPTH; e = e + 1) begin : g_rank
+            wire [1:0] distance;
 
-        for (e = 1; e < DEPTH; e = e + 1) begin : g_order
-            assign lower_candidate[e] = lower_candidate[e-1] | candidate[e-1];
-            assign lower_preferred[e] = lower_preferred[e-1] | preferred[e-1];
+            assign distance = slots[8*e +: 2] ^ priority_pair;
+            assign rank[0][e] = distance == 2'd0;
+            assign rank[1][e] = distance == 2'd3;
+            assign rank[2][e] = distance == 2'd1 || distance == 2'd2;
         end
     endgenerate
 
-    assign any_candidate = |candidate;
-    assign any_preferred = |preferred;
-    assign select = any_preferred ? (preferred & ~lower_preferred) : (candidate & ~lower_candidate);
+    // Pick in the best rank that has a candidate, and in it the oldest
+    // element, once as if the grant accepts and once as if it refuses
+    wire [DEPTH-1:0] choice [0:1];
+    wire [DEPTH-1:0] pick [0:1];
+
+    assign choice[0] = waiting;
+    assign choice[1] = waiting | refused_last;
+
+    genvar c;
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_case
+            wire [DEPTH-1:0] group;
+            wire [DEPTH-1:0] oldest;
+
+            assign group = |(choice[c] & rank[0]) ? (choice[c] & rank[0]) :
+                           |(choice[c] & rank[1]) ? (choice[c] & rank[1]) :
+                           (choice[c] & rank[2]);
+
+            for (e = 0; e < DEPTH; e = e + 1) begin : g_oldest
+                wire [DEPTH-1:0] older_in_group;
+
+                for (j = 0; j < DEPTH; j = j + 1) begin : g_other
+                    assign older_in_group[j] = group[j] && older[DEPTH*j+e];
+                end
+
+                assign oldest[e] = group[e] && !(|older_in_group);
+            end
+
+            assign pick[c] = oldest;
+        end
+    endgenerate
+
+    assign select_granted = pick[0];
+    assign select_refused = pick[1];
+
+    assign select = grant ? select_granted : select_refused;
+    assign any_candidate = |select;
 
     always @(posedge clk) begin
         if (!rst_n) begin

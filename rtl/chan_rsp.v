@@ -29,9 +29,10 @@ module chan_rsp #(
     output         evt_rsp
 );
 
-    // Return buffer entries per lane: one element written, three in the
-    // presentation and grant loop, and two to choose from under refusals
-    localparam RETURN_DEPTH = 6;
+    // Return buffer entries per lane: three in the presentation and grant
+    // loop, one being written, one free for the next, and three more so
+    // that an element can wait up to three cycles for its priority pair
+    localparam RETURN_DEPTH = 8;
 
     // Response and priority port registers
     reg          in_valid;

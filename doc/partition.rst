@@ -374,8 +374,12 @@ not held until the elements are granted.
 
 The splitter has one walker per return lane. Lane 0 takes the elements of
 even banks and lane 1 those of odd banks (the bank is slot bits 2:0). Each
-walker stays on one buffer entry and takes one of its own elements a cycle,
-the lowest slot first, while its return buffer has room. It moves on to the
+walker stays on one buffer entry and takes one of its own elements a cycle
+while its return buffer has room. It takes first the element whose bank
+pair will hold the priority when the element can first be presented, three
+cycles later, which is the pair that ``ret_pri`` names plus one, and
+otherwise the lowest slot. At unit stride this hands each lane the pairs in
+the order of the rotation. It moves on to the
 next entry in the cycle in which it takes its last element, or at once if
 the entry has none for it. In the next cycle the element's 64-bit word is
 selected from the block and written into the return buffer. Entries are

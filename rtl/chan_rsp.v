@@ -258,7 +258,26 @@ module chan_rsp #(
                 assign lower_mine[k] = lower_mine[k-1] | mine[k-1];
             end
 
-            assign first = mine & ~lower_mine;
+            // Take first the element of the pair that holds the priority when
+            // it can first be presented, three cycles on. The rotation steps
+            // one pair a cycle, and priority_pair names the next cycle's.
+            wire [1:0] timely_pair;
+            wire [7:0] timely;
+            wire [7:0] lower_timely;
+
+            assign timely_pair = priority_pair + 2'd2;
+
+            for (k = 0; k < 8; k = k + 1) begin : g_timely
+                assign timely[k] = mine[k] && (list[13*k+2 -: 2] == timely_pair);
+            end
+
+            assign lower_timely[0] = 1'b0;
+
+            for (k = 1; k < 8; k = k + 1) begin : g_timely_scan
+                assign lower_timely[k] = lower_timely[k-1] | timely[k-1];
+            end
+
+            assign first = (|timely) ? (timely & ~lower_timely) : (mine & ~lower_mine);
 
             always @(*) begin
                 element = 12'd0;

@@ -7,13 +7,25 @@ foreach lef [concat $kit_cell_lef $kit_macro_lef] {
 }
 read_def $::env(DEF)
 
-# Leave the power grid out of the picture, so that cells and macros show
+# Leave the power grid and its pins out of the picture, so that cells and
+# macros show
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
         foreach wire [$net getSWires] {
             odb::dbSWire_destroy $wire
         }
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                odb::dbBPin_destroy $pin
+            }
+        }
     }
 }
-save_image -resolution 0.1 $::env(IMAGE)
+
+# Draw at 0.1 um a pixel unless RESOLUTION asks for another
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE)
 puts "picture: wrote $::env(IMAGE)"

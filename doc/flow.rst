@@ -3,13 +3,13 @@ Channel partition flow
 
 The channel partition ``gcu_chan`` is hardened once and placed four times
 at the top. Its flow takes the RTL through synthesis, floorplan, power grid,
-scan insertion and placement, and leaves a placed database, a DEF for the
-early sign-off run, a netlist for the equivalence check, a picture, and the
-abstract and timing views that the top reads. Clock tree, routing and ECO
-stages will follow in the same folder, ``flow/gcu_chan/``. The figures on
-this page were measured on the RTL with ``WINDOW_DEPTH`` = 16 and
-``RSP_DEPTH`` = 8, and rest on the typical-only register-file views, so the
-timing figures are estimates.
+scan insertion, placement, clock tree, timing repair, global and detailed
+routing and fill, and leaves the routed database, the final DEF, netlist
+and parasitics, the GDS, a picture, and the abstract and timing views that
+the top reads. Every script is in ``flow/gcu_chan/`` and
+``flow/common/``. The figures on this page were measured on the RTL with
+``WINDOW_DEPTH`` = 16 and ``RSP_DEPTH`` = 8, and rest on the typical-only
+register-file views, so the timing figures are estimates.
 
 Running the flow
 ----------------
@@ -38,23 +38,38 @@ constraints, library or tool version), not when a file is merely touched.
    * - ``make equiv-chan``
      - proves ``4_place.v`` equal to the RTL
    * - ``make vt-chan``
-     - ``reports/vt.txt``, the Vt shares of the synthesized and placed
-       partition
+     - ``reports/vt.txt``, the Vt shares of the synthesized, placed and
+       routed partition
+   * - ``make cts-chan``
+     - ``5_cts.odb``: the clock tree, setup and hold repaired at SS and FF
+   * - ``make route-chan``
+     - ``6_groute.odb`` (global route and repair), ``7_route.odb``
+       (detailed route and fill)
+   * - ``make gds-chan``
+     - ``final/gcu_chan.gds``
    * - ``make views-chan``
      - ``views/gcu_chan.lef`` and ``views/gcu_chan_{SS,TT,FF}.lib`` for the
-       top
+       top, from the routed partition
+   * - ``make final-chan``
+     - the placed, routed and final stages with their checks, the GDS, the
+       views, ``final/gcu_chan.{odb,def,v}``,
+       ``final/gcu_chan_{SS,TT,FF}.spef`` and ``8_final.png``
 
-The thread count is 8 unless you set ``THREADS``, and every tool call is
-given it, so that a run repeats exactly::
+``make final-chan`` builds everything from a clean checkout. The thread
+count is 8 unless you set ``THREADS``, and every tool call is given it, so
+that a run repeats exactly::
 
-    make place-chan equiv-chan THREADS=8
+    make final-chan THREADS=6
 
 Each stage writes ``reports/STAGE.summary`` (slack, cells, areas,
 utilization), the worst setup and hold paths, the slew, load and fanout
 violators and ``reports/STAGE.seconds``. The logs are in ``logs/``. The
-early sign-off run reads the DEF::
+early sign-off run reads the placed DEF, and the whole run the final
+files::
 
     signoff run signoff/gcu_chan.toml --early build/gcu_chan/4_place.def
+    signoff run signoff/gcu_chan.toml --only slack,electrical,clocks -j 6 --out build/signoff_chan_timing
+    signoff run signoff/gcu_chan.toml -j 6
 
 The tools that run each step are listed in ``tools/README.rst``.
 
@@ -80,7 +95,8 @@ step reads the library through ``build/lib/kit.tcl`` or ``kit.mk``.
      - the cells of each Vt (212 each)
    * - ``cells/dont_use.txt``
      - ``DFFHQx4`` and ``DFFLQx4``, which have no scan twin, and the kit's
-       ``xp`` and ``x1p`` sizes, whose pins are hard to reach
+       ``xp`` and ``x1p`` sizes, whose pins are hard to reach (hold repair
+       frees the ``HB*xp67`` delay cells for itself)
    * - ``cells/dont_use_synth.txt``
      - the above, and the scan flops, latches and asynchronous flops
 
@@ -111,38 +127,38 @@ can be counted per unit.
      - Flip-flops
      - Area (um2)
    * - ``chan_eq``, with two 128x64 macros
-     - 765
+     - 766
      - 261
-     - 664.8
+     - 664.7
    * - ``chan_window``
-     - 13,768
+     - 13,565
      - 2,712
-     - 1,956.5
+     - 1,953.5
    * - ``chan_req``
-     - 1,312
+     - 1,320
      - 348
-     - 182.5
+     - 183.0
    * - ``chan_rsp``
-     - 12,371
+     - 12,379
      - 5,579
      - 2,485.3
    * - ``chan_ret``, two lanes
-     - 1,859
-     - 1,048
-     - 395.1
+     - 2,898
+     - 1,404
+     - 572.7
    * - ``gcu_chan`` itself, with two 64x64 macros
      - 10
      - 1
      - 459.4
    * - Total
-     - 30,085
-     - 9,949
-     - 6,143.7
+     - 30,938
+     - 10,305
+     - 6,318.6
 
-That is 50% over the estimate of about 20,000 cells, and within the
-specification's ceiling of 40,000. The flip-flops (9,949 against about
+That is 55% over the estimate of about 20,000 cells, and within the
+specification's ceiling of 40,000. The flip-flops (10,305 against about
 5,500 planned) account for most of it. The response buffer alone holds
-eight entries of 512 data bits. The partition also has 48 clock gates.
+eight entries of 512 data bits. The partition also has 52 clock gates.
 
 Constraints
 -----------
@@ -218,17 +234,17 @@ wide outline. The sizes below are those of the measured run.
    * - Item
      - Area (um2)
    * - Standard cells as synthesized
-     - 5,134.6
-   * - Scan flops in place of 9,949 flip-flops (0.0729 um2 more each)
-     - 725.3
+     - 5,288.6
+   * - Scan flops in place of 10,305 flip-flops
+     - 772.2
    * - Four macros (2 x 8.36 x 33.6 and 2 x 8.36 x 28.0 um)
      - 1,030.0
-   * - Taps and end caps (786 and 1,200, 0.029 um2 each)
-     - 57.9
+   * - Taps and end caps (798 and 1,216, 0.029 um2 each)
+     - 58.7
    * - Sum
-     - 6,947.8
+     - 7,149.5
    * - Core at 54%
-     - 12,866
+     - 13,240
 
 The height is rounded up to a multiple of 2.16 um, which is both 8 rows of
 0.27 um and 45 M4 tracks of 0.048 um. The core edges lie 2.16 um inside the
@@ -242,13 +258,15 @@ taken for 54% and rounded to the 0.054 um site.
    * - Figure
      - Value
    * - Core
-     - 79.488 x 162.000 um (12,877 um2), height over width 2.04
+     - 80.730 x 164.160 um (13,253 um2), height over width 2.03
    * - Die
-     - 83.808 x 166.320 um
+     - 85.050 x 168.480 um
    * - Utilization after scan, at the floorplan
      - 53.95%
    * - Utilization at placement
-     - 56.12%
+     - 56.10%
+   * - Utilization after routing, fillers aside
+     - 58.56%
 
 This is larger than the 70 x 140 um of the Loire-GCU architecture
 (Floorplan), because the netlist has nearly twice the flip-flops that it
@@ -289,10 +307,18 @@ Power grid
 ----------
 
 M1 and M2 rails follow the rows. M5 straps (0.12 um wide) and M6 straps
-(0.288 um wide) run every 5.4 um, and M6 carries the partition's supply
+(0.288 um wide) run every 2.7 um, and M6 carries the partition's supply
 pins, which the top reaches from M7. Over each macro the M5 straps connect
 down to the macro's M4 supply bars. The flow stops if any supply pin is
 left unconnected.
+
+The pitch comes from the static drop. The partition's share of the
+3% limit is 1%, and the drop analysis feeds each register file's whole
+current (1.2 mW or 2.0 mW) into one point of its middle supply bar. With
+straps every 5.4 um that point dropped 1.13% on VDD and 1.02% on VSS, and
+the top rows, 4.9 um beyond the last M6 strap, 0.8%. At 2.7 um the worst
+drop is 0.44% on VDD and 0.43% on VSS, at 32.3 mW. The straps take 12% of
+the M5 tracks and 25% of the M6 tracks.
 
 Scan
 ----
@@ -306,7 +332,7 @@ core is cut into four horizontal slabs of equal flop count, one a chain
 from north to south, and each slab is walked along 2.16 um bands that
 alternate in direction. A synchronizer's first stage is always followed by
 its own second stage, so no chain ends on it. The partition has no
-synchronizer. The chains have 2,487, 2,487, 2,488 and 2,487 flops.
+synchronizer. The chains have 2,576, 2,576, 2,577 and 2,576 flops.
 
 Placement
 ---------
@@ -319,6 +345,11 @@ that matches nothing), on an open supply pin and on an illegal placement.
 It then runs a global route that it does not save, which gives congestion
 and slack on routed wire estimates.
 
+The placement density is 0.58. At 0.62 the merge window's entry
+multiplexers (about 3,100 ``AO32x1`` cells) packed to 64% between the queue
+macros, and one M2 gcell edge there went one track over its capacity in the
+global route.
+
 Timing is at the slow corner with the derates and uncertainty above, and
 with ideal clocks, since there is no tree yet.
 
@@ -328,22 +359,178 @@ with ideal clocks, since there is no tree yet.
    * - Figure
      - Value
    * - Setup WNS, TNS at placement
-     - +87.5 ps, 0
+     - +46.0 ps, 0
    * - Setup WNS after the global route
-     - +72.0 ps
+     - +28.6 ps
    * - Hold WNS, ideal clocks
-     - +20.4 ps
+     - +20.9 ps
    * - Global route
-     - no overflow, 28% of the tracks, 353,535 um of wire
+     - no overflow, 365,159 um of wire
    * - Cells, taps and macros aside
-     - 33,213 (872 port buffers, 295 buffers behind tie cells)
-   * - Vt shares of the placed cells
-     - RVT 98.6%, LVT 1.4%, SLVT 0
+     - 34,192 (872 port buffers)
 
-The worst path runs in ``chan_req`` from the free-ID list
-(``free_ids[0]``) through a 24-gate chain to ``formed_id[5]``. The merge
-window's compare-and-allocate loop (``entry_block`` to ``used``) has
-106 ps left, and the paths from ``ret_grant`` 96 ps.
+The worst path runs from the element queue's read register
+(``head_second``) into the slot registers of a window entry.
+
+Clock tree
+----------
+
+The partition's share of the 595 ps insertion cap is 265 ps at SS with the
+5% late derate, and the top's trunk takes 300 ps, which leaves 30 ps in
+hand. Its share of the 100 ps skew is 40 ps. The tree is built on
+``core_clk`` with LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``), a skew
+limit of 30 ps and a slew aim of 60 ps at the registers. Clock wires are
+estimated on M5, where the upper levels run, because the kit's default
+clock wire is about three times as resistive.
+
+The register files' clock pins (``rclk``, ``wclk``) are taken off the clock
+before the tree is built, since the tree builder would otherwise give them
+a tree of their own, clocked apart from the flops that they talk to. After
+the tree each register file gets a ``BUFx12f`` of its own beside its clock
+pins, fed from the net that feeds the nearest leaf of the register tree
+(``flow/common/clock.tcl``). Hung directly on that leaf, the two pins'
+50 fF made the leaf 60 ps late and the spread 87 ps, and a ``BUFx4`` in
+their place was still 45 ps late.
+
+The stage then sources the constraints again with ``::clock_tree_built``
+set, so that the port budgets count from the mean arrival of the built
+tree.
+
+.. list-table:: Clock tree, on extracted wires of the routed partition
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Late insertion, clock pin to flops and register files, with derate
+     - 239 to 267 ps
+     - 172 to 193 ps
+     - 134 to 154 ps
+   * - Spread of the late arrivals
+     - 27.6 ps
+     - 20.9 ps
+     - 19.3 ps
+   * - Register files' late arrival
+     - 240 to 257 ps
+     -
+     -
+
+These figures include the ``BUFx4`` that the constraints put on the clock
+port. Without it, the SS timing view gives the top a longest clock path of
+224 ps at the sharpest clock edge of its table. The tree has 570 buffers.
+
+Timing repair
+-------------
+
+Setup and hold are repaired with the slow and fast corners loaded together,
+after the tree on placed wires and again on global routes. Hold is repaired
+to a margin of 10 ps. Extraction takes 2 to 5 ps of it, and the margin that
+is left covers the 4 to 6 ps by which hold inside a partition reads worse
+in flat timing than alone. The worst hold path at the end is an edge path
+(``rsp_data`` into ``u_rsp/in_data`` at FF, +8.1 ps).
+
+Every input has a minimum delay of 0 from the mean clock arrival, and its
+capture flop is clocked up to 20 ps after the mean, so about 30 ps of delay
+goes onto each input path. Hold repair may use the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``), which the library keeps out of every other
+step for their hard pin access, because they take fewer cells than buffers.
+Freeing them cut the hold cells from about 3,700 to 3,000.
+
+Routing
+-------
+
+Signals route on M2 to M6 and the clock on M4 to M6. The global route holds
+back a quarter of every layer's tracks, as the kit does, and the stage
+stops if any gcell edge is over that capacity. After the repair on global
+routes the changed nets are routed again incrementally. The detailed
+router must leave no marker, or the stage stops and keeps its database as
+``7_route.failed.odb``. ASAP7's technology LEF has no antenna rules, so the
+antenna check runs for the record and finds nothing. Every gap in the rows
+is then filled with ``FILLER`` and ``FILLERxp5`` of both Vts, since an LVT
+cell needs an LVT filler beside it. The database is written before the
+extraction, which drops the router's patches.
+
+.. list-table:: Routed partition
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Global route
+     - no overflow, 31% of the tracks, 372,775 um
+   * - Detailed route
+     - 0 markers, 287,855 um of wire
+   * - Cells, taps and fillers aside
+     - 37,761, 6,672 um2
+   * - Setup WNS at SS, extracted
+     - +118.3 ps
+   * - Hold WNS at FF, extracted
+     - +8.1 ps
+
+Final files and views
+---------------------
+
+The final stage writes ``final/gcu_chan.odb`` and ``final/gcu_chan.def``,
+which sign-off reads, and ``final/gcu_chan.v`` without taps and fillers.
+It then extracts the wires with the kit's rules. ASAP7 has one set of
+rules, so ``gcu_chan_SS.spef``, ``gcu_chan_TT.spef`` and
+``gcu_chan_FF.spef`` are the same file under three names.
+
+``make gds-chan`` merges the final DEF with the kit's RVT and LVT cell
+layouts in KLayout, through the flow's ``util/def2stream.py`` and the
+platform's layer map. The cells stay instances. The technology file is a
+run-time copy in ``final/`` whose LEF paths count from the DEF's folder,
+because from anywhere else the GDS would lose its vias. The register files
+have no layout, so they are allowed to stay empty.
+
+The views are written from the routed database and its parasitics, one
+corner a session, from the constraints without the input drivers. With
+several corners loaded the fast view takes the slow clock-to-output, and a
+driver on the clock port is counted into every arc.
+
+Sign-off
+--------
+
+The whole sign-off run (``signoff run signoff/gcu_chan.toml -j 6``) takes
+about 30 minutes on 6 threads, and the run of slack, electrical and clocks
+alone about 15. Every check of the layout passed on the partition
+described here. Power and ir need the testbench's workload on the final
+netlist, and in that run the workload failed on the RTL itself, so the
+drop below comes from the run before it on the same layout.
+
+.. list-table:: Sign-off figures of the routed partition
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - Setup slack, SS
+     - +122.9 ps
+     - 0
+   * - Hold slack, FF
+     - +8.0 ps
+     - 0
+   * - Mean clock arrival, SS
+     - 232.1 ps
+     -
+   * - Clock skew
+     - 26.9 ps
+     - 40 ps, the partition's share
+   * - Port registers from the mean arrival
+     - 12.9 ps
+     - 62.5 ps
+   * - Clock slew at the registers, TT
+     - 42.2 ps
+     - 60 ps
+   * - Router markers, deck markers
+     - 0, 0
+     - 0
+   * - Static drop, VDD and VSS
+     - 0.44%, 0.43%
+     - 1%, the partition's share
+   * - Cells, buffers and ties aside
+     - 30,887
+     - 40,000 planned
 
 Checks
 ------
@@ -369,6 +556,11 @@ any of these does not hold:
 (``tests/cases/gcu_chan_floorplan_fault.tcl``: a macro turned, a pin moved
 north, a chain cut) and passes only if the check rejects it.
 
+The global route stage fails on an overflowing gcell edge. It was seen to
+fail at a placement density of 0.62, on one M2 edge. The detailed route
+stage fails on any router marker. It was seen to fail with the router cut
+to one pass (1,854 markers).
+
 ``make equiv-chan`` proves the placed netlist equal to the RTL with
 ``scan_en`` held at 0 and the scan outputs left out, since the RTL ties
 them low. It proved the placed partition equal in 7 s, and rejected a copy
@@ -377,8 +569,8 @@ with one AND gate changed to an OR.
 Run time
 --------
 
-On 8 threads the whole partition flow through placement takes about
-20 seconds, far inside the CI budget.
+On 6 threads the whole flow from the RTL to the views takes about
+100 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -386,29 +578,37 @@ On 8 threads the whole partition flow through placement takes about
    * - Stage
      - Seconds
    * - Synthesis
-     - 4
+     - 3
    * - Floorplan and scan swap
-     - 1
+     - 2
    * - Power grid
      - 1
    * - Placement, stitching, repair and global route
-     - 6
-   * - Picture
-     - 2
-   * - Floorplan and scan check
-     - under 1
-   * - Equivalence
+     - 9
+   * - Clock tree and repair
+     - 13
+   * - Global route and repair
+     - 10
+   * - Detailed route and fill
+     - 12
+   * - Final files and extraction
      - 7
+   * - GDS
+     - 8
    * - Views, three corners
-     - 6
+     - 13
+   * - Pictures
+     - 8
+   * - Equivalence of the placed netlist
+     - 7
 
-Not yet done
-------------
+Not done or not checked
+-----------------------
 
-The clock tree, hold repair at the fast corner, routing and the ECO stages
-are not written yet, so no figure here includes clock skew, insertion
-delay or extracted parasitics. The views for the top come from the placed
-partition until a routed one exists. The early sign-off run on
-``4_place.def`` passes its lock, tap, exception and constrained checks, and
-its sdc check waits for the partition's port budgets in
-``signoff/gcu_chan.toml``.
+No ECO stage was needed, since every check of the layout passed, so the
+flow has none. The partition is not signed off. The testbench's runs,
+coverage, mutants, the gate-level runs and with them power and ir failed
+in the last whole run on the RTL and testbench as they stood, and the
+layout must be built and signed off again once they pass. The clock tree
+figures rest on the register files' typical view, and the drop on the
+power that sign-off assumes for them.

@@ -1,0 +1,84 @@
+Channel partition runs
+======================
+
+Each row is one build of the partition with ``make final-chan THREADS=6``
+(``make cts-chan`` for the first three), with the flow's own figures on
+extracted wires where the run was routed. Setup is the worst slack at SS,
+hold at FF, and TNS was 0 in every run. Sign-off figures, where a run had
+one, follow in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - Hold WNS
+     - Overflow
+     - Markers
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - register files on the nearest leaf
+     - clock tree
+     - +115.2 ps
+     - +10.0 ps
+     - not routed
+     - not routed
+     - 36,564
+     - not kept
+     - ``gcu_chan_cts_macro_clocks``
+   * - register files on their own ``BUFx12f``
+     - clock tree
+     - +117.4 ps
+     - +9.9 ps
+     - not routed
+     - not routed
+     - 35,456
+     - 6,398.6
+     - ``gcu_chan_cts_macro_clocks``
+   * - RVT fillers only
+     - detailed route, fill stopped
+     - not reached
+     - not reached
+     - 0
+     - 0
+     - 36,183
+     - 6,455.7
+     - ``gcu_chan_first_route``
+   * - first routed partition, 5.4 um straps
+     - GDS, views
+     - +120.4 ps
+     - +8.3 ps
+     - 0
+     - 0
+     - 36,183
+     - 6,455.7
+     - ``gcu_chan_signoff_1``: setup +137.9 ps, hold +7.9 ps, IR 1.13%
+   * - 2.7 um straps, 10,305 flops, buffers for hold
+     - GDS, views
+     - +109.6 ps
+     - +3.3 ps
+     - not checked
+     - 0
+     - 38,473
+     - not kept
+     - ``gcu_chan_groute_overflow``
+   * - delay cells for hold
+     - GDS, views
+     - +93.3 ps
+     - +5.8 ps
+     - 1 edge
+     - 0
+     - 37,786
+     - 6,698.4
+     - ``gcu_chan_groute_overflow``
+   * - placement density 0.58
+     - GDS, views
+     - +118.3 ps
+     - +8.1 ps
+     - 0
+     - 0
+     - 37,761
+     - 6,671.5
+     - ``gcu_chan_signoff_2``

@@ -1,7 +1,9 @@
 # Top-level clock tree
 
 source flow/gcu/setup.tcl
+source flow/common/clock.tcl
 set start [clock seconds]
+set timing_corners $repair_corners
 open_stage 4_place
 set block [ord::get_db_block]
 
@@ -35,70 +37,55 @@ proc net_loads {net_name} {
     return $loads
 }
 
-# Put a trunk buffer in front of the loads given and return its output net
-proc trunk_buffer {loads x y name} {
+# Put a buffer in front of the loads given and return its output net
+proc clock_buffer {master loads x y name} {
     set pins [lmap load $loads {get_pins [lindex $load 0]}]
-    set inst [insert_buffer -buffer_cell $::trunk_buffer -load_pins $pins \
+    set inst [insert_buffer -buffer_cell $master -load_pins $pins \
         -location [list $x $y] -buffer_name $name -net_name $name]
     set output [[[ord::get_db_block] findInst [get_full_name $inst]] findITerm Y]
-    puts [format "cts: %s at %.2f %.2f drives %d loads" $name $x $y [llength $loads]]
     return [[$output getNet] getName]
 }
+
+# Take the banks' clock pins off the clock until the register tree stands
+set bank_pins [detach_macro_clocks $bank_clock_pins]
 
 # Build the trunk as an H: a root under the clock pin, a center at the
 # bottom of the band, one buffer over each pair of partitions and one over
 # each partition clock pin. Every branch has the same length and buffers.
 set port_net [[[$block findBTerm $clock_port] getNet] getName]
-set root [trunk_buffer [net_loads $port_net] $middle [expr {$core_top - $trunk_rise}] clock_root]
-set center [trunk_buffer [net_loads $root] $middle $trunk_y clock_center]
+set root [clock_buffer $trunk_buffer [net_loads $port_net] $middle [expr {$core_top - $trunk_rise}] clock_root]
+set center [clock_buffer $trunk_buffer [net_loads $root] $middle $trunk_y clock_center]
 set leaves {}
 foreach side {west east} first {0 2} {
     set side_x [expr {([lindex $pin_x $first] + [lindex $pin_x [expr {$first + 1}]]) / 2}]
     set loads [lmap load [net_loads $center] {
         expr {($side eq "west") == ([lindex $load 1] < $middle) ? $load : [continue]}
     }]
-    set half [trunk_buffer $loads $side_x $trunk_y clock_$side]
+    set half [clock_buffer $trunk_buffer $loads $side_x $trunk_y clock_$side]
     foreach index [list $first [expr {$first + 1}]] {
-        set x [lindex $pin_x $index]
         set loads [lmap load [net_loads $half] {
             expr {($index == $first) == ([lindex $load 1] < $side_x) ? $load : [continue]}
         }]
-        lappend leaves [trunk_buffer $loads $x $trunk_y clock_leaf$index]
+        lappend leaves [clock_buffer $trunk_buffer $loads [lindex $pin_x $index] $trunk_y clock_leaf$index]
     }
 }
+puts "cts: trunk of [expr {3 + [llength $leaves]}] buffers to [join $partition_pins {, }]"
 
-# Hang the top's own flops and banks of each quarter on one tap next to the
-# partition pin, and its clock gates on another, so that most of their clock
-# path is shared with the partition's. The gates get a tap of their own
-# because the trees behind them add latency that the flops' tree lacks.
+# Hang the top's own flops and clock gates of each quarter on a tap beside
+# the partition pin, so that most of their clock path is shared with the
+# partition's
 set taps {}
-set tap_pins {}
 foreach leaf $leaves index {0 1 2 3} {
-    set flops {}
-    set gates {}
-    foreach load [net_loads $leaf] {
-        set name [lindex $load 0]
-        if {$name in $partition_pins} {
-            continue
-        }
-        if {[string match ICG* [[[$block findInst [file dirname $name]] getMaster] getName]]} {
-            lappend gates $load
-        } else {
-            lappend flops $load
-        }
-    }
-    set x [lindex $pin_x $index]
-    set y [expr {$trunk_y + $tap_rise}]
-    lappend taps [trunk_buffer $flops [expr {$x - $tap_rise}] $y clock_tap$index]
-    lappend tap_pins [lindex $partition_pins $index]
-    if {[llength $gates]} {
-        lappend taps [trunk_buffer $gates [expr {$x + $tap_rise}] $y clock_gate_tap$index]
-        lappend tap_pins [lindex $partition_pins $index]
-    }
+    set loads [lmap load [net_loads $leaf] {
+        expr {[lindex $load 0] in $partition_pins ? [continue] : $load}
+    }]
+    set x [expr {[lindex $pin_x $index] - $tap_rise}]
+    lappend taps [clock_buffer $trunk_buffer $loads $x [expr {$trunk_y + $tap_rise}] clock_tap$index]
+    puts "cts: tap $index drives [llength $loads] sinks"
 }
 
-# Build the trees under the taps, under the clock gates that hang on them,
-# and the ring_clk tree. The trunk nets are left out, so they stay as built.
+# Build the trees behind the clock gates first. The trees under the taps
+# are built next and balance each gate with the latency behind it.
 set gated {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -108,25 +95,34 @@ foreach inst [$block getInsts] {
         }
     }
 }
+puts "cts: trees behind [llength $gated] clock gates"
+clock_tree_synthesis -clk_nets $gated -buf_list $clock_buffers
+puts "cts: trees under [llength $taps] taps"
+clock_tree_synthesis -clk_nets $taps -buf_list $clock_buffers
 set ring_net [[[$block findBTerm ring_clk] getNet] getName]
-puts "cts: trees on [llength $taps] taps, [llength $gated] gated nets and $ring_net"
-clock_tree_synthesis -clk_nets [concat $taps $gated [list $ring_net]] -buf_list $clock_buffers
+clock_tree_synthesis -clk_nets [list $ring_net] -buf_list $clock_buffers
+
+# Clock the banks from the register tree
+attach_macro_clocks $bank_pins $clock_port $bank_clock_buffer
+detailed_placement
+puts "flow: trees built after [expr {[clock seconds] - $start}] s"
 
 # Time with the built tree
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# The middle of the early and late arrival of the rising clock at a pin
+# The middle of the early and late arrival of the rising clock at a pin, at
+# the slow corner
 proc clock_arrival {pin} {
-    with_output_to_variable text {report_arrival -digits 3 $pin}
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "clock_arrival: no rising core_clk at $pin"
+    with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        error "clock_arrival: no rising clock at $pin"
     }
     expr {($early + $late) / 2}
 }
 
-# The register and bank clock pins that a net reaches through the tree
+# The register and macro clock pins that a net reaches through the tree
 proc tree_sinks {net_name} {
     set block [ord::get_db_block]
     set sinks {}
@@ -165,53 +161,126 @@ proc mean_arrival {pins} {
     expr {$sum / $count}
 }
 
-# Read the partition's own insertion from its timing view
-set channel [open $partition_liberty]
-set view [read $channel]
-close $channel
-if {![regexp {max_clock_tree_path;.*?values\("([-0-9.]+)"\)} $view -> inside]} {
-    error "cts: the partition view gives no insertion of its own"
-}
-puts [format "cts: the partition's own insertion is %.1f ps" $inside]
+# Read the partition's own insertion at the slew that the trunk gives it
+set slew [get_property [get_pins [lindex $partition_pins 0]] slew_max_rise]
+lassign [partition_insertion SS $slew] inside_early inside_late
+set inside [expr {($inside_early + $inside_late) / 2}]
+puts [format "cts: the partition's flops are clocked %.1f to %.1f ps after its pin at a slew of %.1f ps" \
+    $inside_early $inside_late $slew]
 
 # Delay each tap until the top's sinks on it are clocked with the flops of
 # the partition beside it. Each step adds one delay buffer in front of the
-# tap, until the gap is within the tolerance. A tap that is already late
-# stays as it is and is reported.
-foreach tap $taps pin $tap_pins {
-    set sinks [tree_sinks $tap]
-    set driver [[[ord::get_db_block] findNet $tap] getFirstDriverInst]
-    lassign [$driver getLocation] x y
-    set gap [expr {[clock_arrival $pin] + $inside - [mean_arrival $sinks]}]
+# load pins given, and a step that takes the mean arrival further from the
+# target is taken back. A tap that is already late stays as it is and is
+# reported.
+proc delay_to {name pins target sinks} {
+    set location [lindex [[[ord::get_db_block] findInst [file dirname [lindex $pins 0]]] getLocation]]
+    set location [lmap value $location {ord::dbu_to_microns $value}]
+    set gap [expr {$target - [mean_arrival $sinks]}]
     set start_gap $gap
     set steps 0
-    while {$gap > $match_tolerance && $steps < $delay_limit} {
-        insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$driver getName]/A] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name clock_delay -net_name clock_delay
+    while {$gap > 0 && $steps < $::delay_limit} {
+        set buffer [insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pins] \
+            -location $location -buffer_name clock_delay -net_name clock_delay]
         estimate_parasitics -placement
+        set next [expr {$target - [mean_arrival $sinks]}]
+        if {abs($next) >= abs($gap)} {
+            remove_buffers [list $buffer]
+            estimate_parasitics -placement
+            break
+        }
+        set gap $next
         incr steps
-        set gap [expr {[clock_arrival $pin] + $inside - [mean_arrival $sinks]}]
     }
     puts [format "cts: %s, %d sinks, gap %.1f ps before and %.1f ps after %d delay buffers" \
-        [$driver getName] [llength $sinks] $start_gap $gap $steps]
+        $name [llength $sinks] $start_gap $gap $steps]
+}
+set core_sinks {}
+foreach tap $taps pin $partition_pins {
+    set sinks [tree_sinks $tap]
+    lappend core_sinks {*}$sinks
+    set driver [[$block findNet $tap] getFirstDriverInst]
+    delay_to [$driver getName] [list [$driver getName]/A] [expr {[clock_arrival $pin] + $inside}] $sinks
 }
 
-# Keep the trunk and its delays as built
+# Feed each bank's clock buffer from higher up the register tree while that
+# brings the bank closer to the flops. The two clock pins of a bank load a
+# buffer several times more than a leaf of flops does, so a buffer at the
+# leaves' level clocks the bank late. The taps stay out of reach.
+set flop_target [mean_arrival [lsearch -all -inline -glob $core_sinks */CLK]]
+foreach inst [$block getInsts] {
+    if {![string match macro_clock_buffer_* [$inst getName]]} {
+        continue
+    }
+    set input [$inst findITerm A]
+    set pin [lindex [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+        expr {[[[$iterm getInst] getMaster] isBlock] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+    }] 0]
+    set gap [expr {[clock_arrival $pin] - $flop_target}]
+    set start_gap $gap
+    set steps 0
+    while {$gap > $match_tolerance / 2} {
+        set feed [$input getNet]
+        set parent [$feed getFirstDriverInst]
+        if {$parent eq "NULL" || [string match clock_* [$parent getName]] || [$parent findITerm A] eq "NULL"} {
+            break
+        }
+        $input disconnect
+        $input connect [[$parent findITerm A] getNet]
+        estimate_parasitics -placement
+        set next [expr {[clock_arrival $pin] - $flop_target}]
+        if {abs($next) >= abs($gap)} {
+            $input disconnect
+            $input connect $feed
+            estimate_parasitics -placement
+            break
+        }
+        set gap $next
+        incr steps
+    }
+    puts [format "cts: %s %.1f ps from the flops before and %.1f ps after %d steps up the tree" \
+        [$inst getName] $start_gap $gap $steps]
+}
+
+# Delay the ring_clk tree to the core_clk sinks. Shift mode clocks both
+# trees from one scan clock, and the paths between the two domains would
+# otherwise miss hold by the difference.
+set ring_loads [lmap load [net_loads $ring_net] {lindex $load 0}]
+delay_to ring_clk $ring_loads $flop_target [tree_sinks $ring_net]
+
+# Keep the trunk, taps and delays as built
 set trunk_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {(^|/)clock_(root|center|west|east|leaf|tap|gate_tap|delay)} [$inst getName]]} {
+foreach inst [$block getInsts] {
+    if {[regexp {(^|/)(clock_(root|center|west|east|leaf|tap|delay)|macro_clock_buffer)} [$inst getName]]} {
         lappend trunk_cells [$inst getName]
     }
 }
 set_dont_touch [get_cells $trunk_cells]
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
+report_stage 5_cts_tree
+puts "flow: trees matched after [expr {[clock seconds] - $start}] s"
 
-report_clock_latency -include_internal_latency
-report_clock_skew -include_internal_latency
+# Repair setup, then hold with margin, at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+puts "flow: repaired after [expr {[clock seconds] - $start}] s"
+
+# Check and report
+check_supplies
+estimate_parasitics -placement
+check_top_constraints
+set bank_pin_names [lmap iterm $bank_pins {
+    format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+}]
+foreach corner $timing_corners {
+    report_insertion core_clk $corner $bank_pin_names [file join $result_dir reports 5_cts.insertion_$corner.rpt]
+    report_hierarchy_insertion $corner [file join $result_dir reports 5_cts.hierarchy_$corner.rpt]
+}
 report_stage 5_cts
+report_corners 5_cts $timing_corners
 report_checks -path_delay max -group_path_count 40 -format end > [file join $result_dir reports 5_cts.endpoints.rpt]
 save_stage 5_cts
 puts "flow: clock tree took [expr {[clock seconds] - $start}] s"

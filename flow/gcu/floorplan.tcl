@@ -31,9 +31,10 @@ puts [format "floorplan: partition %.3f x %.3f um, bank %.3f x %.3f um" \
     $partition_width $partition_height $bank_width $bank_height]
 
 # Add up the top's own cell area as it will be after scan, with a buffer
-# on every port
+# on every port, and that of the largest steering buffer
 set cell_area 0.0
 set cells 0
+set steer_area {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -42,9 +43,17 @@ foreach inst [$block getInsts] {
     if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L)$} [$master getName] -> drive vt]} {
         set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     }
-    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
     incr cells
+    if {[regexp $steer_buffer_pattern [$inst getName] -> channel]} {
+        dict set steer_area $channel [expr {[dict exists $steer_area $channel] ? [dict get $steer_area $channel] + $area : $area}]
+    }
 }
+if {[dict size $steer_area] != 4} {
+    error "floorplan: expected four steering buffers, found [dict size $steer_area]"
+}
+set steer_most [tcl::mathfunc::max {*}[dict values $steer_area]]
 set buffer [$db findMaster $port_buffer]
 set ports [llength [$block getBTerms]]
 set buffer_area [expr {$ports * [ord::dbu_to_microns [$buffer getWidth]] * [ord::dbu_to_microns [$buffer getHeight]]}]
@@ -75,12 +84,15 @@ set core_right [expr {$core_left + $core_width}]
 set middle [expr {$core_left + $core_width / 2}]
 
 # Height: strip, partitions and band. The band holds the top's cells at its
-# utilization beside the banks and their halos.
+# utilization beside the banks and their halos. Its lower tier holds each
+# steering buffer above its own partition, and the banks stand above it.
 set partition_y [expr {$core_bottom + $strip_height}]
 set band_bottom [expr {$partition_y + $partition_height}]
 set bank_area [expr {8 * ($bank_width + $bank_halo) * ($bank_height + 2 * $bank_halo)}]
 set band_need [expr {(($cell_area + $buffer_area) / $band_utilization + $bank_area) / $core_width}]
-set band_floor [expr {$bank_height + $bank_top_gap + 2 * $bank_halo + $partition_halo + 2 * $row_step}]
+set tier_height [snap_up [expr {$partition_halo + $steer_most / ($partition_pitch * $tier_utilization)}] $row_step]
+set band_floor [expr {$tier_height + $bank_height + $bank_top_gap + 2 * $bank_halo}]
+puts [format "floorplan: largest steering buffer %.1f um2, lower tier %.2f um" $steer_most $tier_height]
 set band_height [snap_up [expr {max($band_need, $band_floor, $band_least)}] $row_step]
 set core_top [snap_up [expr {$band_bottom + $band_height}] $row_step]
 set band_height [expr {$core_top - $band_bottom}]
@@ -104,20 +116,78 @@ foreach inst $partitions {
     incr index
 }
 
-# Place the banks in the east half of the band, in pairs back to back with
-# their pins facing outward, banks 2p and 2p+1 in pair p. Their tops keep a
-# gap under the north edge for the port buffers.
+# Find the middle of the grant loop. Every partition has its return and
+# grant pins together on its north edge, and the loop from those pins
+# through the arbiter and back is shortest for the farthest partition when
+# the arbiter stands halfway between the outermost pins.
+set loop_west ""
+set loop_east ""
+foreach inst $partitions {
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![string match $grant_loop_pins $name]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {$loop_west eq "" || $x < $loop_west} {
+            set loop_west $x
+        }
+        if {$loop_east eq "" || $x > $loop_east} {
+            set loop_east $x
+        }
+    }
+}
+if {$loop_west eq ""} {
+    error "floorplan: the partitions have no pins matching $grant_loop_pins"
+}
+set loop_middle [expr {($loop_west + $loop_east) / 2}]
+puts [format "floorplan: grant loop pins from %.2f to %.2f um, arbiter at %.2f um" \
+    $loop_west $loop_east $loop_middle]
+
+# Place the banks around the arbiter, in pairs back to back with their pins
+# facing outward, banks 2p and 2p+1 in pair p, so that the return crossbar
+# and the grant logic share one place. Their tops keep a gap under the
+# north edge for the port buffers.
 set pair_width [expr {2 * $bank_width}]
-set east_width [expr {$core_right - $middle}]
-set pair_gap [expr {($east_width - 4 * $pair_width) / 5}]
+set banks_width [expr {4 * $pair_width + 3 * $pair_gap}]
+set banks_west [expr {min(max($loop_middle - $banks_width / 2, $core_left + $side_margin), \
+    $core_right - $side_margin - $banks_width)}]
 set bank_y [snap_down [expr {$core_top - $bank_top_gap - $bank_height}] $row_step]
 for {set pair 0} {$pair < 4} {incr pair} {
-    set x [snap_up [expr {$middle + $pair_gap + $pair * ($pair_width + $pair_gap)}] $place_grid]
+    set x [snap_up [expr {$banks_west + $pair * ($pair_width + $pair_gap)}] $place_grid]
     set west [lindex $banks [expr {2 * $pair}]]
     set east [lindex $banks [expr {2 * $pair + 1}]]
     place_macro -macro_name [$west getName] -location [list $x $bank_y] -orientation R0
     place_macro -macro_name [$east getName] -location [list [expr {$x + $bank_width}] $bank_y] -orientation MY
     puts [format "floorplan: bank pair %d at %.3f %.3f, channels of %.2f um" $pair $x $bank_y $pair_gap]
+}
+
+# Take out the rows beside the partitions. The channels between them and
+# the side margins then carry wires only, and the placer can neither spill
+# the band's logic into them nor pull it away from the band.
+set row_count 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[ord::dbu_to_microns [$box yMax]] > $partition_y - $partition_halo \
+        && [ord::dbu_to_microns [$box yMin]] < $band_bottom + $partition_halo} {
+        odb::dbRow_destroy $row
+        incr row_count
+    }
+}
+puts "floorplan: took out $row_count rows beside the partitions"
+
+# Block the same columns for the global placer, which spreads cells over
+# the whole core and would leave the legalizer to move those in the
+# channels to the nearest row far away
+set column_edges [list $core_left]
+foreach inst $partitions {
+    set box [$inst getBBox]
+    lappend column_edges [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+}
+lappend column_edges $core_right
+foreach {west east} $column_edges {
+    create_blockage -region [list $west [expr {$partition_y - $partition_halo}] $east [expr {$band_bottom + $partition_halo}]]
 }
 
 # Cut the rows under the macros and their halos, and add taps and end caps
@@ -127,11 +197,22 @@ tapcell -distance $tap_distance \
     -halo_width_x $partition_halo \
     -halo_width_y $partition_halo
 
-# Place core_clk at the middle of the north edge
+# Place core_clk at the middle of the north edge, on the track nearest to
+# it. A pin's location is its center, so it stands half its length inside
+# the edge.
 set clock_layer [$tech findLayer $clock_pin_layer]
 set clock_width [ord::dbu_to_microns [$clock_layer getWidth]]
+set target [ord::microns_to_dbu $middle]
+set tracks [[$block findTrackGrid $clock_layer] getGridX]
+set clock_x [lindex $tracks 0]
+foreach x $tracks {
+    if {abs($x - $target) < abs($clock_x - $target)} {
+        set clock_x $x
+    }
+}
+set clock_x [ord::dbu_to_microns $clock_x]
 place_pin -pin_name $clock_port -layer $clock_pin_layer \
-    -location [list $middle $die_height] \
+    -location [list $clock_x [expr {$die_height - 2 * $clock_width}]] \
     -pin_size [list $clock_width [expr {4 * $clock_width}]]
 
 # Place each channel port right under the partition pin that it feeds, on
@@ -155,7 +236,7 @@ foreach port [get_ports $channel_ports] {
         set layer [$shape getTechLayer]
         set width [ord::dbu_to_microns [$layer getWidth]]
         place_pin -pin_name $name -layer [$layer getName] \
-            -location [list $x 0] \
+            -location [list $x [expr {2 * $width}]] \
             -pin_size [list $width [expr {4 * $width}]]
         incr aligned
         break
@@ -166,12 +247,55 @@ if {$aligned != [llength $channel_names]} {
     error "floorplan: [expr {[llength $channel_names] - $aligned}] channel ports reach no partition pin"
 }
 
+# Swap in the scan flops
+scan_swap $scan_enable
+
+# Give the units their regions. Each steering buffer stands in the lower
+# tier above the partition that it feeds. Above the tier, the ROB and the
+# writeback surround the banks, and ingress, generator and steering take the
+# east under their ports. The ring node and the small units are left free,
+# which puts them in the west beside the ring ports. A region holds its own
+# unit's cells, and the placer keeps other units out of it.
+proc guide_units {name box patterns {unit ""}} {
+    set block [ord::get_db_block]
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} {
+            continue
+        }
+        set inst_name [$inst getName]
+        foreach pattern $patterns {
+            if {[regexp $pattern $inst_name -> number] && ($unit eq "" || $number == $unit)} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    puts [format "floorplan: region %s from %.1f %.1f to %.1f %.1f holds %d cells" $name {*}$box $count]
+}
+set tier_top [expr {$band_bottom + $tier_height}]
+set index 0
+foreach inst $partitions {
+    set box [$inst getBBox]
+    set west [expr {max([ord::dbu_to_microns [$box xMin]] - $channel / 2, $core_left)}]
+    set east [expr {min([ord::dbu_to_microns [$box xMax]] + $channel / 2, $core_right)}]
+    guide_units steer$index [list $west $band_bottom $east $tier_top] [list $steer_buffer_pattern] $index
+    incr index
+}
+set rob_west [expr {$banks_west - $pair_gap}]
+set rob_east [expr {$banks_west + $banks_width + $pair_gap}]
+guide_units rob [list $rob_west $tier_top $rob_east $core_top] $rob_units
+guide_units front [list $rob_east $tier_top $core_right $core_top] $front_units
+
 # Place the other ports by edge
 constrain_pins
 place_pins -hor_layers $side_pin_layers -ver_layers $pin_layers
-
-# Swap in the scan flops
-scan_swap $scan_enable
 
 report_stage 2_floorplan
 save_stage 2_floorplan

@@ -1,0 +1,45 @@
+# Top-level final files
+
+source flow/gcu/setup.tcl
+source flow/common/clock.tcl
+set start [clock seconds]
+set timing_corners {SS TT FF}
+set ::clock_tree_built 1
+open_stage 7_route
+set folder [file join $result_dir final]
+file mkdir $folder
+
+# Write the layout and netlist before the extraction, which drops the
+# router's patches. Taps and fillers have no logic and stay out of the netlist.
+write_db [file join $folder $design.odb]
+write_def [file join $folder $design.def]
+write_verilog -remove_cells [concat $kit_tap_cell $fill_cells] [file join $folder $design.v]
+puts "flow: wrote $design.odb, $design.def and $design.v"
+
+# Extract the wires. The kit has one set of wire rules, so every corner gets
+# the same parasitics.
+extract_parasitics -ext_model_file [file join $kit_platform rcx_patterns.rules]
+write_spef [file join $folder ${design}_SS.spef]
+foreach corner {TT FF} {
+    file copy -force [file join $folder ${design}_SS.spef] [file join $folder ${design}_$corner.spef]
+}
+foreach corner $timing_corners {
+    read_spef -corner $corner [file join $folder ${design}_$corner.spef]
+}
+puts "flow: wrote the parasitics of SS, TT and FF"
+
+# Report at each corner
+check_top_constraints
+set macro_pins {}
+foreach inst [instances_of $bank_macro] {
+    foreach name $bank_clock_pins {
+        lappend macro_pins "[$inst getName]/$name"
+    }
+}
+foreach corner $timing_corners {
+    report_insertion core_clk $corner $macro_pins [file join $result_dir reports 8_final.insertion_$corner.rpt]
+    report_hierarchy_insertion $corner [file join $result_dir reports 8_final.hierarchy_$corner.rpt]
+}
+report_stage 8_final
+report_corners 8_final $timing_corners
+puts "flow: final files took [expr {[clock seconds] - $start}] s"

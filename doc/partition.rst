@@ -238,11 +238,21 @@ An entry closes at the clock edge at which any of these holds:
 
 * it holds eight slots
 * an arrival with a block-end mark joins or allocates it
+* it holds one slot, no arrival joins it, and an arrival with a block-end
+  mark is taken into another entry
 * it has been open for ``cfg_reach`` cycles (0 acts as 1), whatever
   operation its elements belong to
 * it is the oldest open entry, an arrival is waiting, and fewer than four
   entries are free or closed (an eviction, counted by ``evt_evict``)
 * ``cfg_merge_off`` is high and an arrival allocates it
+
+The third rule keeps the requests of lone elements in arrival order. The
+last element of an indexed operation carries the block-end mark and closes
+its entry at once, while the lone elements before it wait for the merge
+reach or for an eviction. Without the rule it is requested ahead of them,
+and at one request a cycle each of them moves one cycle later, which delays
+a reorder-buffer row by a cycle at every operation of a scattered gather.
+Entries that several elements joined keep their reach.
 
 The age counts cycles from allocation, so with a reach of *r* an entry
 allocated at the end of cycle *t* can be joined up to cycle *t* + *r* and is

@@ -223,6 +223,15 @@ module chan_window #(
     assign pick_used = pick_used_mux;
     assign pick_slots = pick_slots_mux;
 
+    // A block-end mark also closes every other open entry that holds a lone
+    // element, so that the last element of an indexed operation is not
+    // requested ahead of the lone elements before it, which would delay a
+    // row of the reorder buffer by a cycle. Entries that several elements
+    // joined keep their merge reach.
+    wire end_taken;
+
+    assign end_taken = take && ((valid0 && arr_end[0]) || (valid1 && arr_end[1]));
+
     // Entry updates
     wire [DEPTH-1:0] new0;
     wire [DEPTH-1:0] new1;
@@ -259,7 +268,7 @@ module chan_window #(
             assign full = (write0 && write1) ? used[i][5] : ((write0 || write1) && used[i][6]);
             assign ends = (write0 && arr_end[0]) || (write1 && arr_end[1]);
             assign expired = open[i] && (age[i] >= reach_limit);
-            assign close = full || ends || expired || (evict && oldest_open[i]) || (created[i] && merge_off);
+            assign close = full || ends || expired || (evict && oldest_open[i]) || (created[i] && merge_off) || (end_taken && open[i] && !used[i][1] && !write0 && !write1);
 
             always @(posedge clk) begin
                 if (!rst_n) begin

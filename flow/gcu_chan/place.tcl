@@ -12,9 +12,14 @@ puts "flow: first placement after [expr {[clock seconds] - $start}] s"
 # Stitch the scan chains by location
 scan_stitch $scan_in $scan_out $scan_chains $scan_band $sync_first_stage $sync_second_stage
 
-# Buffer the ports, then place again with timing
+# Buffer the ports, then place again with timing and room for the routes.
+# The placer judges congestion against the same held-back capacity as the
+# global route.
 buffer_ports -inputs -outputs
-global_placement -timing_driven -density $place_density
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_routing_target \
+    -density $place_density
 puts "flow: second placement after [expr {[clock seconds] - $start}] s"
 
 # Repair slew, load and fanout, then legalize

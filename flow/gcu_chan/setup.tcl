@@ -31,10 +31,13 @@ set clock_port core_clk
 set clock_pin_layer M5
 set channel_ports {req_valid req_ready req_addr* req_mask* req_id* rsp_valid rsp_id* rsp_data* rsp_credit}
 
-# Placement. At a density of 0.62 the window's entry multiplexers (about
-# 3,100 AO32 cells) packed to 64% between the queue macros, and one M2
-# gcell edge there overflowed in the global route.
+# Placement. The merge window's compare and update logic gathers between
+# the queue macros at about 60% density. Below a density of 0.58 the
+# placement misses timing, and cells there are swelled until the routes
+# use at most 80% of what the global route can hold, because at the
+# placer's default of 100% a few gcell edges there still overflowed.
 set place_density 0.58
+set place_routing_target 0.8
 
 # Scan
 set scan_enable scan_en

@@ -176,7 +176,9 @@ An element that does not close its entry waits in the window until a later
 element closes it, until the entry is full, until the merge reach runs out,
 or until the entry is closed to make room. A block with several elements for
 one lane takes one more cycle per element on that lane, so its entry is freed
-one cycle after its last element moves on.
+one cycle after its last element moves on. In the return buffer an element
+can wait up to three more cycles until its bank pair holds the priority
+(see Return lanes).
 
 Element queue
 -------------
@@ -481,6 +483,61 @@ priority pair, an element waits until its pair comes round, up to three
 more cycles, which takes three more entries. With six entries the lanes of
 the merged strides fall out of step with the rotation and refuse each
 other.
+
+Throughput
+----------
+
+The workload run of the project testbench measures the rates at ``wb_*``
+with a fabric of fixed latency (24 cycles). The table gives the three
+figures on the partition before and after the changes to the return path
+(age order, the mirror pair, eight return-buffer entries, the split order)
+and to the window (lone entries closed by a block-end mark), and the same
+run on a copy of the top whose arbiter grants every presentation and whose
+banks take any number of writes a cycle.
+
+.. list-table:: Elements per cycle in the workload run
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Before
+     - After
+     - Every presentation granted
+   * - ``unit_stride_epc``
+     - 8.0
+     - 6.89
+     - 7.98
+     - 7.98
+   * - ``merged_stride_epc``
+     - 8.0
+     - 5.61
+     - 7.85
+     - 7.92
+   * - ``scattered_epc``
+     - 4.0
+     - 3.99
+     - 4.00
+     - 4.00
+
+With a repeated base every stream reaches 8.0. The streams with consecutive
+bases cross 16 KB boundaries, where the channel hash changes the order in
+which consecutive blocks reach the channels. At each crossing some channels
+receive a block one cycle later than in steady state and their arrival
+lanes are empty for a cycle (partitions 1 and 3 at unit stride). Each
+return lane returns at most one element a cycle and every lane is busy at
+8 elements a cycle, so the lost bank writes are never made up, and the
+reorder buffer's head row completes a cycle later from then on. This costs
+0.02 at unit stride, 0.03 at a stride of 16 bytes and 0.08 at 24 bytes
+even when no presentation is refused, so no arbiter rule reaches 8.0 on
+these streams. The rest of the shortfall at strides of 16 and 24 bytes
+comes from the bank-pair rule. After a crossing a lane can hold two
+elements of one pair and none of another, and an element that waits for
+its pair waits four cycles, so the head row completes up to four cycles
+later.
+
+A stride of 32 bytes reaches 8.0 on both bases, because each row covers one
+aligned 256-byte region, its four blocks always go to four different
+channels and each channel holds one bank pair.
 
 Storage
 -------

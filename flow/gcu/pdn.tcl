@@ -25,7 +25,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # The default via arrays in the stack from M5 to M8 and between M8 and M9
 # break the cut spacing of V6 and V8, so both are given a wider cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# A stack from M5 to M8 is kept to a few rows of cuts, because its M6 pad
+# under the width of an M8 strap cuts every M6 track there, and M6 is the
+# only layer on which signals cross the bank row.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The partitions' supply pins are M6 straps, which M7 straps over each

@@ -63,6 +63,7 @@ set north_scan_ports {scan_en scan_in[*] scan_out[*]}
 set mesh_pitch 20.0
 set mesh_width 1.6
 set feed_pitch 40.0
+set stack_rows 6
 set supply_volts 0.63
 
 # Placement

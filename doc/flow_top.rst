@@ -5,17 +5,18 @@ The top level ``gcu`` holds four instances of the hardened channel
 partition ``gcu_chan`` (``u_chan0`` to ``u_chan3``), the eight ROB banks
 (``fakeregfile_64x64``) and about 40,000 cells of its own. It is built from
 RVT and LVT cells only, at 800 MHz. The partition is read as a block: its
-abstract gives the layout its size, pins and obstructions, and its timing
-view stands for it in synthesis and timing. This page describes the flow
-from synthesis through placement and a first clock tree, how the outline
-and the pin plan are derived, and how you run it.
+abstract gives the layout its size, pins and obstructions, its timing views
+stand for it in synthesis and timing, and its GDS is merged into the top's.
+This page describes the flow from synthesis to the routed database and the
+GDS, how the outline, the band arrangement and the clock structure are
+derived, and how you run it.
 
 Running the flow
 ----------------
 
 The flow is driven by make from the root of the checkout. Each stage writes
 its database, log and reports under ``build/gcu/`` and reruns only when the
-content of its inputs changes.
+content of its inputs changes, the partition's views included.
 
 .. list-table::
    :header-rows: 1
@@ -23,32 +24,56 @@ content of its inputs changes.
    * - Target
      - Result
    * - ``make synth-top``
-     - ``build/gcu/synth/gcu.v``, the synthesized netlist with the partition
-       as a cell of its timing view
+     - ``synth/gcu.v``, the synthesized netlist with the partition as a
+       cell of its timing view
    * - ``make floorplan-top``
-     - ``2_floorplan.odb``: outline, partitions, banks, pins, taps, scan flops
+     - ``2_floorplan.odb``: outline, partitions, banks, unit regions, pins,
+       taps, scan flops
    * - ``make pdn-top``
-     - ``3_pdn.odb`` and the feed points of the supply mesh
+     - ``3_pdn.odb`` and ``feed_points.txt``, the feed points of the mesh
    * - ``make place-top``
      - ``4_place.odb``, ``4_place.def`` for the early sign-off run, and the
        picture ``4_place.png``
    * - ``make cts-top``
-     - ``5_cts.odb``, the trunk, taps and trees (a first build)
+     - ``5_cts.odb``: trunk, taps, trees, setup and hold repaired at SS
+       and FF
+   * - ``make groute-top``
+     - ``6_groute.odb``: global route, repair on routed wires
+   * - ``make route-top``
+     - ``7_route.odb``: detailed route and fill
+   * - ``make gds-top``
+     - ``final/gcu.gds``, merged with the partition's GDS and the kit's
+       cells
+   * - ``make final-top``
+     - all of the above and ``final/gcu.{odb,def,v}``,
+       ``final/gcu_{SS,TT,FF}.spef``, ``final/gcu.png`` and
+       ``signoff/gcu_power.toml``
 
-The partition views are taken from ``build/gcu_chan/views/`` by default.
-You can point the flow at other views with ``TOP_CHAN_LEF`` and
-``TOP_CHAN_LIB`` on the make command line, and pin the thread count with
-``THREADS``::
+``make final-top`` builds from a clean checkout. It calls the partition's
+targets for the views, the final DEF and the GDS that it reads. You can
+point the flow at other views with ``TOP_CHAN_LEF``, ``TOP_CHAN_LIB`` (the
+slow view, with the ``_TT`` and ``_FF`` views beside it) and
+``TOP_CHAN_GDS``, and pin the thread count with ``THREADS``::
 
-    make place-top THREADS=4 TOP_CHAN_LEF=path/gcu_chan.lef TOP_CHAN_LIB=path/gcu_chan_SS.lib
+    make final-top THREADS=4
 
-A missing view stops the flow with a message that names it. The early
-sign-off run reads ``build/gcu/4_place.def``. The tools that run each step
-are listed in ``tools/README.rst``.
+If you work on the top while the partition's files are being rebuilt
+elsewhere, hold them with make's ``-o`` for each view and the GDS, so that
+your run does not rebuild the partition under someone else's sign-off run.
 
-Every stage leaves ``reports/STAGE.summary`` (slack, cell count, area and
-utilization), the worst setup and hold paths, the slew and load violators,
-the unconstrained endpoints, and ``reports/STAGE.seconds``.
+Every stage leaves ``reports/STAGE.summary`` (slack at each corner of the
+session, cell count, area and utilization), the worst setup and hold paths,
+the slew and load violators, the unconstrained endpoints and
+``reports/STAGE.seconds``. The clock stages also leave
+``STAGE.insertion_CORNER.rpt`` (every register and bank clock pin) and
+``STAGE.hierarchy_CORNER.rpt`` (insertion and skew through the hierarchy).
+The tools that run each step are listed in ``tools/README.rst``.
+
+Every stage stops when its result cannot be used: a constraint that leaves
+an endpoint untimed (the inputs that drive nothing aside), a global route
+that overflows on any gcell edge, a detailed route that leaves a router
+marker, a supply pin left open, or a cell without a layout in the GDS
+merge.
 
 Constraints
 -----------
@@ -85,10 +110,10 @@ are derated by 5% early and late, and the ROB banks, which have a typical
 view only, by 10%. Each input is driven by ``BUFx4_ASAP7_75t_R`` and every
 port carries 5 fF. The clocks are ideal until the tree is built. A flow that
 has built it sets ``::clock_tree_built`` to 1 and reads the file again, which
-then propagates the clocks and anchors each budget at the register nearest
-the mean clock arrival.
+then propagates the clocks and anchors each budget at the mean clock
+arrival of the registers.
 
-.. list-table:: Port budgets (-max; every -min is 0)
+.. list-table:: Port budgets (-max, with every -min at 0)
    :header-rows: 1
 
    * - Ports
@@ -124,9 +149,9 @@ The scan ports carry no data in functional mode, and the functional ports
 none in shift mode. They still get a budget, so that no endpoint is left
 unconstrained in either mode. The specification's limits give only the
 functional budgets of the functional ports and the shift budgets of the
-scan ports, so the sign-off configuration must list the others as port
-entries of its own: ``scan_*`` in func with [0, 0.625] ns and ``*`` in shift
-with [0, 5.0] ns, both ways.
+scan ports, so the sign-off configuration lists the others as port entries
+of its own: ``scan_*`` in func with [0, 0.625] ns and ``*`` in shift with
+[0, 5.0] ns, both ways.
 
 The exceptions, each with its reason in the file, are:
 
@@ -140,18 +165,19 @@ The exceptions, each with its reason in the file, are:
 * Bits 5:0 of ``chN_req_addr`` are tied low in the partition, because block
   addresses are 64-byte aligned, so they are set to a constant.
 
-1250 ps is the longest maximum delay that the limits allow.
+1250 ps is the longest maximum delay that the limits allow. The 139 input
+bits that the design ignores (bits 2:0 of the base and the stride, the
+reserved op bits and the index bits above the address) drive nothing, and
+are the only endpoints that the flow's check allows to stay unconstrained.
 
 Floorplan
 ---------
 
-The outline follows the Floorplan section of the Loire-GCU architecture,
-sized again from the real partition and the top's synthesized area. The
-four partitions stand in a row along the south edge, channel pins down,
+The four partitions stand in a row along the south edge, channel pins down,
 above a strip of port buffers. A band across the north holds the top's own
-logic: ingress, address generator and steering under the ``op`` and ``idx``
-ports in the west half, and the ROB banks with the arbiter, crossbar and
-writeback under the ``wb`` ports in the east half.
+logic and the ROB banks. The outline is derived from the partition's
+abstract and from the top's synthesized area, and the band is then made
+tall enough for the wires that cross it.
 
 .. list-table:: Derived sizes
    :header-rows: 1
@@ -160,10 +186,10 @@ writeback under the ``wb`` ports in the east half.
      - Value
      - Derivation
    * - Partition
-     - 84.726 x 166.320 um
+     - 85.104 x 168.480 um
      - from its abstract
    * - Channel between partitions
-     - 10.314 um
+     - 10.368 um
      - 10 um, rounded up so that the partition pitch stays on the 0.432 um
        grid and the partitions' pins on the top's M3 and M5 tracks (limit
        12 um)
@@ -172,28 +198,87 @@ writeback under the ``wb`` ports in the east half.
      - 10 um, rounded up to the same grid
    * - Strip under the partitions
      - 8.64 um
-     - 32 rows of port buffers
-   * - North band
-     - 43.20 um
-     - (6753 um2 of own cells after scan + 364 um2 of port buffers) / 0.50 +
-       2618 um2 of banks with halos, over the core width, rounded up to
-       2.16 um; never less than a bank with its halos and two rows
+     - 32 rows of channel port buffers
+   * - Lower tier of the band
+     - 36.72 um
+     - the largest steering buffer (811 um2 after scan) over the partition
+       pitch (95.472 um) at 25% utilization, plus the 1.08 um row halo,
+       rounded up to 2.16 um
+   * - Band
+     - 71.28 um
+     - lower tier, a bank with its halos (30.16 um) and 4.32 um for the
+       port buffers above the banks. The top's cells alone would need
+       46.1 um at 45%.
    * - Core
-     - 390.582 x 218.160 um
-     - 2 x 10.368 + 4 x 84.726 + 3 x 10.314 wide, 8.64 + 166.32 + 43.20
+     - 392.256 x 248.400 um
+     - 2 x 10.368 + 4 x 85.104 + 3 x 10.368 wide, 8.64 + 168.48 + 71.28
        tall
    * - Die
-     - 394.902 x 222.480 um (1.78:1)
+     - 396.576 x 252.720 um (1.57:1)
      - core with a 2.16 um margin, so that rows start on the M2 track
        pattern
 
-The partitions are placed at y = 10.8 um. The banks sit 4.32 um below the
-north core edge, in four pairs spread evenly over the east half, 25.68 um
-apart. The two banks of a pair stand back to back with their pins facing
-outward (bank 2p in R0 and bank 2p+1 mirrored), so that banks 2p and 2p+1,
-which share a bank pair of the return arbiter, are fed from the logic on
-both sides. Rows are cut 1.08 um around every partition and bank, and taps
-stand every 25 um with an end cap on each row segment.
+The band is taller than its cells need because of the wires that run east
+and west through it. The banks block M1 to M4, so over a bank only M6
+carries horizontal signals, and every cut through the bank row must pass
+the steering bus, the partitions' return data and the bank writes in the
+lower tier or above the banks. About 1,700 nets cross the busiest cut, next
+to the western bank pairs. With the lower tier sized at 50% the band was
+54 um tall and the global route overflowed on over 10,000 gcell edges. The
+run record "Top-level routing congestion" has the steps from there. The
+rows beside the partitions (the channels and side margins) are removed, and
+a placement blockage covers them, so that they carry wires only.
+
+Band arrangement
+~~~~~~~~~~~~~~~~
+
+The requirements fix the ports' edges, not the arrangement inside the band,
+which follows the data flow. The grant loop decides the middle. Each
+partition's return lanes leave from flops, pass the top's arbiter and come
+back as ``ret_grant``, which drives the partition's presentation logic
+without a flop, so the loop closes in two cycles only if the arbiter is
+near every partition. The loop to the farthest partition is shortest with
+the arbiter halfway between the outermost return valid and grant pins of
+the row. The floorplan finds these pins in the partition's abstract, so the
+place follows the partition's pin plan. With the present abstract they
+span 71.7 um to 372.4 um, and the arbiter stands at 222.0 um. The first floorplan put the
+arbiter with the banks in the east half, up to 300 um from ``u_chan0``, and
+``ret_grant`` missed setup by 244 ps once clocks were real.
+
+The banks therefore stand around the arbiter, 4.32 um below the north core
+edge, in four pairs with 20 um channels. The two banks of a pair stand back
+to back with their pins facing outward (bank 2p in R0, bank 2p+1 mirrored),
+so that banks 2p and 2p+1, which share a bank pair of the arbiter, are fed
+from the logic on both sides. The floorplan gives the units regions that
+guide the global placement:
+
+.. list-table:: Unit regions
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Place
+   * - ``steer0`` to ``steer3``
+     - steering buffer N
+     - lower tier, over partition N, so that its arrivals meet the
+       partition's arrival pins
+   * - ``rob``
+     - ``u_rob``, ``u_wb``, the bank wrappers
+     - upper tier, the banks and 20 um on either side
+   * - ``front``
+     - ``u_ingress``, ``u_agen``, the steering core
+     - upper tier, east of the ROB, under the ``op`` and ``idx`` ports
+   * - ``strip``
+     - the channel port buffers
+     - the strip, closed to all other cells
+
+The ring node, the reset distribution and the ring's core side have no
+region and take the west end of the upper tier, beside the ring ports. The
+regions hold their units only for the wire-length placement. They are
+removed before the timing-driven placement, because the legalizer keeps
+every cell outside a group out of the regions, and the repair and clock
+buffers of later stages join no group. The strip stays closed until the
+cells are legal, or the placer spills the band's overflow into it.
 
 .. list-table:: Pin plan
    :header-rows: 1
@@ -203,17 +288,17 @@ stand every 25 um with an end cap on each row segment.
      - Placement
    * - ``core_clk``
      - north
-     - middle of the edge, M5
+     - middle of the edge, on the M5 track nearest to it
    * - ``chN_*``
      - south
      - each right under the partition pin that it feeds, on the same layer
        (M3 or M5)
    * - ``op_*``, ``idx_*``, ``core_rst_n``
      - north
-     - west half, M3 and M5
+     - over the ``front`` region, M3 and M5
    * - ``wb_*``
      - north
-     - east half, over the banks
+     - over the ``rob`` region and west of it
    * - ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``
      - north
      - anywhere on the edge, next to the partitions' scan pins and the ends
@@ -223,8 +308,12 @@ stand every 25 um with an end cap on each row segment.
      - west
      - beside the band, where the ring node sits
 
-The free ports are placed once at the floorplan and again after the first
-global placement, when their cells and chain ends are known.
+A pin's location is its center, so every pin is placed half its length
+inside its edge. The free ports are placed once at the floorplan and again
+after the first global placement, when their cells and chain ends are
+known. Every port has a buffer of its own next to it, kept as it is by the
+later repairs, because sign-off wants a buffer between each switching port
+and the logic.
 
 Power grid
 ----------
@@ -234,33 +323,38 @@ join them to the mesh. The mesh uses M8 and M9 only, 1.6 um straps at a
 20 um pitch, with VSS halfway between the VDD straps. Each partition has
 its supply pins on M6, which M7 straps over the partition (0.544 um,
 10.8 um pitch) join to the mesh. The banks' M4 supply bars are reached by
-the M5 straps over them. Signals route on M2 to M7.
+the M5 straps over them.
 
 The stack from M5 to M8 and the M8 to M9 vias get a wider cut pitch than
 the default (0.078 um and 0.114 um), because the default arrays break the
-V6 and V8 cut spacing. M8 and M9 get the resistance of the extraction rules
+V6 and V8 cut spacing. A stack from M5 to M8 has at most six rows of cuts,
+so that its M6 pad blocks 0.47 um of M6 tracks under each M8 strap instead
+of the strap's full 1.6 um. M6 is the only layer on which signals cross the
+bank row. M8 and M9 get the resistance of the extraction rules
 (8.4e-3 and 8.9e-3), because the kit gives them none.
 
 The top has no supply pins. The chip grid is represented by feed points on
 every other M9 strap of each net, every 40 um along it, which gives each
-net a 40 um grid of points. The power grid stage writes them to
-``build/gcu/feed_points.txt`` (net, layer, x, y in um) for the sign-off
-configuration's power sources, and as ``VDD.vsrc`` and ``VSS.vsrc`` for the
-power grid analysis.
+net a 40 um grid of points (60 a net). The power grid stage writes them to
+``build/gcu/feed_points.txt`` (net, layer, x, y in um), and
+``flow/gcu/power_sources.tcl`` turns that file into
+``signoff/gcu_power.toml``, the ``power.sources`` of the sign-off
+configuration. The static drop limit of the top is 2%.
 
 Scan chains
 -----------
 
 The flops are swapped for scan flops after the floorplan, and the top's own
 chains are stitched by location after a first global placement. The
-``core_clk`` flops form chains 16 to 18 and the ``ring_clk`` flops chain 19.
-A flop belongs to the domain of the clock port that reaches it through
-clock gates, buffers and inverters, and the stitch stops with an error if
-any scan flop is reached by neither clock or by both. Each domain is cut
-into slabs of equal count from west to east, one a chain, and each slab is
-run through in 2.16 um bands of alternating direction. A synchronizer's
-first stage is always followed by its own second stage, so that no chain
-ends on a first stage. Chains 0 to 15 belong to the partitions.
+``core_clk`` flops form chains 16 to 18 (2,977, 2,978 and 2,977 flops) and
+the ``ring_clk`` flops chain 19 (100). A flop belongs to the domain of the
+clock port that reaches it through clock gates, buffers and inverters, and
+the stitch stops with an error if any scan flop is reached by neither clock
+or by both. Each domain is cut into slabs of equal count from west to east,
+one a chain, and each slab is run through in 2.16 um bands of alternating
+direction. A synchronizer's first stage is always followed by its own
+second stage, so that no chain ends on a first stage. Chains 0 to 15
+belong to the partitions.
 
 Clock structure
 ---------------
@@ -268,22 +362,38 @@ Clock structure
 ``core_clk`` enters at the middle of the north edge. A balanced trunk runs
 down to 2.16 um above the partitions' north edges and splits twice, as an
 H, to the four partition clock pins at the middle of each partition's north
-edge. Every branch of the trunk has the same length and the same buffers
-(``BUFx12f_ASAP7_75t_R``), so the four pins see the same insertion. The
-top's own flops and the ROB banks hang on taps taken from the trunk ends
-next to the partition pins, one for each quarter of the band, and its clock
-gates on a second tap beside it, because the trees behind the gates add
-latency that the flops' tree lacks. Most of every clock path is then shared
-between the two levels, and on-chip variation adds little skew between
-them.
+edge. Every branch of the trunk has the same length and the same buffers,
+so the four pins see the same insertion. The top's own flops and banks of
+each quarter hang on a tap beside the partition pin at the trunk's end, so
+that most of every clock path is shared between the two levels and on-chip
+variation adds little skew between them. All clock cells are the
+partition's own tree cells (``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT),
+so that the two levels keep their match from the slow to the fast corner.
 
-``make cts-top`` builds this structure. The trunk is placed by script,
-trees are built under the taps, under the clock gates and on ``ring_clk``,
-and each tap is then delayed by ``BUFx2_ASAP7_75t_R`` cells until the mean
-arrival at its sinks is within 10 ps of the partition pin's arrival plus
-the partition's own insertion, which is read from the
-``max_clock_tree_path`` arc of its timing view. A tap whose sinks are
-already late is reported and left as it is.
+``make cts-top`` builds the structure in this order:
+
+1. The banks' clock pins are taken off the clock, because the tree builder
+   would give them a tree of their own.
+2. The trunk and the four taps are placed by script.
+3. The trees behind the 117 clock gates are built first, then the trees
+   under the taps, which balance each gate with the latency behind it, and
+   the ``ring_clk`` tree.
+4. Each bank gets a buffer beside the nearest leaf of the register tree,
+   fed from the net above that leaf. A bank's two clock pins (25 fF each)
+   load a buffer far more than a leaf of flops, so each bank buffer is then
+   moved up the tree while that brings the bank closer to the flops.
+5. Each tap is delayed by ``BUFx2`` cells until the mean arrival at its
+   sinks meets the partition pin's arrival plus the partition's own
+   insertion, the middle of the ``min_clock_tree_path`` and
+   ``max_clock_tree_path`` arcs of its slow view at the pin's slew. A step
+   that takes the mean further from its target is taken back.
+6. The ``ring_clk`` tree is delayed the same way to the mean of the
+   ``core_clk`` flops, because shift mode clocks both trees from one scan
+   clock and the paths between the domains would otherwise miss hold by
+   the difference (285 ps before the delays).
+7. The trunk, taps, delays and bank buffers are kept as built, the
+   constraints are read again with the tree built, and setup and then hold
+   (10 ps of margin) are repaired at SS and FF in one session.
 
 .. list-table:: Insertion budget at SS with the 5% late derate
    :header-rows: 1
@@ -299,94 +409,116 @@ already late is reported and left as it is.
    * - Skew between the levels
      - 40 ps
 
-In shift mode both clock ports carry ``scan_clk``. No chain crosses the
-domains, but the functional paths between them stay timed in shift, with
-hold checks, because the scan flops' timing arcs do not depend on
-``scan_en``. The ``ring_clk`` tree must therefore be delayed to about the
-``core_clk`` insertion at the fast corner, or those paths fail hold in
-shift mode. This is not done yet.
+Routing
+-------
 
-Results at placement
---------------------
+Signals route on M2 to M7 and clocks on M4 to M7. The global route holds
+back 30% of M2, where the cells' pins are, and 10% of M3 and M5, where the
+partitions' and ports' pins are, and nothing of M4, M6 and M7. With the
+kit's flat 25% the band overflowed even at its present height. The global
+route runs once, the design is repaired on its wires (slew, setup, and
+hold with 10 ps of margin at SS and FF), and the changed nets are routed
+again. The detailed route runs on M2 to M7, and every gap in the rows is
+then filled. The database is saved before extraction, which drops the
+router's patches.
 
-The figures below come from one run of synthesis, floorplan, power grid and
-placement on four threads. ``make synth-top`` hands the partition's timing
-view to synthesis in ``SYNTH_EXTRA_LIBERTY``, which the synthesis script does
-not read yet, so this run read the view through a copy of the script outside
-the checkout. The partition views were written from the placed partition,
-before its clock tree, so the figures are estimates: the partition's
-clock-to-output and setup arcs hold no insertion delay yet, and the top's
-clocks are ideal. Once the views carry the partition's tree, the top must be
-timed with its own tree, or its registers given that insertion as ideal
-latency. Timing is at SS with the derates and uncertainties above.
+Final files
+-----------
 
-.. list-table::
+``make final-top`` writes ``build/gcu/final/``: the database, the DEF, the
+netlist without taps and fillers, one SPEF a corner (the kit has one set of
+extraction rules, so the three are equal), and the GDS. The GDS is merged
+by KLayout (``flow/gcu/gds.py``) from the final DEF with the platform's
+layer map, every LEF given by its full path, the kit's RVT and LVT cell
+layouts and the partition's GDS. A cell drawn by a LEF is emptied and filled
+from those layouts, kit cells first, and the partition's own copies of kit
+cells are skipped, so that every cell keeps the kit's layout once. The
+register files have no layout and stay empty. Any other cell left without a
+layout stops the merge.
+
+Results
+-------
+
+The figures below come from one run of ``make final-top THREADS=4`` on the
+partition's routed views. Timing is at each corner with the derates and
+uncertainties above, on extracted parasitics for the routed stages. The
+ROB banks and the partition's register files have a typical view only, so
+every figure that rests on them is an estimate. The partition is timed by
+its views, not flat.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS SS
+     - Hold WNS SS
+     - Setup WNS FF
+     - Hold WNS FF
+     - Cells
+     - Time
+   * - Placement (ideal clocks, SS only)
+     - -21.9 ps
+     - +35.8 ps
+     -
+     -
+     - 48,998
+     - 31 s
+   * - Clock tree and repair
+     - +54.8 ps
+     - +25.6 ps
+     - +320.8 ps
+     - +10.0 ps
+     - 52,763
+     - 44 s
+   * - Global route and repair
+     - +117.3 ps
+     - +34.2 ps
+     - +329.3 ps
+     - +10.0 ps
+     - 54,937
+     - 15 s
+   * - Detailed route and fill
+     - +122.0 ps
+     - +26.1 ps
+     - +328.9 ps
+     - +6.3 ps
+     - 54,937
+     - 24 s
+
+The placement's one failing endpoint (TNS -21.9 ps) is closed by the repair
+after the clock tree, and every later TNS is 0. At TT the routed design has
++253.0 ps of setup and +11.7 ps of hold slack. The worst hold endpoints at
+FF are the ``ring_clk`` flops behind the ring ports, and the worst
+``core_clk`` ones are scan paths between neighbouring flops (+8.8 ps).
+Synthesis gave 40,046 cells (9,032 registers), and the routed top has
+54,937 cells of 8,207 um2 besides taps and fill. The global route
+overflowed on 1 gcell edge in its first pass and on none after repair, and
+the detailed route left no marker. The GDS merge took 72 s.
+
+.. list-table:: Clock arrival through the hierarchy, routed
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Own cells after synthesis
-     - 40,105 (9,031 flops)
-   * - Cells at placement (port buffers, repair and taps included)
-     - 54,929
-   * - Port buffers
-     - 3,399
-   * - Chains 16, 17, 18, 19
-     - 2,977, 2,978, 2,977 and 99 flops
-   * - Setup WNS, TNS (func)
-     - +71.7 ps, 0 ps
-   * - Hold WNS (func, SS)
-     - +25.1 ps
-   * - Runtime: synthesis, floorplan, power grid, placement
-     - 6 s, 3 s, 2 s, 15 s
+     - SS
+     - FF
+   * - Trunk, ``core_clk`` pin to the partition pins (late)
+     - 151.7 to 154.8 ps
+     - 89.9 to 92.2 ps
+   * - Latest sink (insertion)
+     - 403.7 ps
+     - 245.9 ps
+   * - Spread of the late arrivals over all sinks
+     - 45.1 ps
+     - 35.2 ps
+   * - Latest late to earliest early arrival
+     - 89.8 ps
+     - 61.7 ps
+   * - Mean of the top's flops less mean of the partition's flops
+     - +2.2 ps
+     - -3.8 ps
 
-The worst setup endpoint is ``u_chan0/ret_grant[0]``, the grant that
-drives the partition's return lanes without a flop. Next come the ROB
-bank write data registers (``u_rob/bank_wdata``) behind the return
-crossbar, at +75 ps.
-
-The early sign-off run (constraints, exceptions, endpoints and taps, in
-both modes) passed on this placement with a configuration that adds the
-port entries described under Constraints. Routing, power and drop were not
-run.
-
-Clock tree, first build
------------------------
-
-The clock tree stage was run once on the placement above. No partition
-view with a clock tree existed, so the partition's timing view was
-rewritten by hand for this run: 265 ps of insertion added to every
-clock-to-output and hold arc and taken from every setup arc, and the clock
-pin given 3 fF. The figures are therefore estimates of the structure, not
-of the design. The tree was timed at SS with the derates, on placement
-parasitics, and no timing repair followed it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Arrival at the four partition clock pins
-     - 214.7 to 215.9 ps
-   * - Partition flops (pin plus 265 ps)
-     - about 480 ps
-   * - Top flops, sampled one in twenty
-     - 423 to 550 ps, median 479 ps
-   * - ROB bank clock pins
-     - 475 to 493 ps
-   * - ``ring_clk`` flops
-     - 93 to 111 ps
-   * - Delay cells on the taps
-     - 1 to 5 a tap, 23 in all
-   * - Setup WNS, TNS; hold WNS (func)
-     - -244.3 ps, -1092 ps; -103.4 ps
-   * - Runtime
-     - 10 s
-
-The trunk stays well inside its 300 ps, and the mean of each tap meets the
-partition flops, but the top's own flops still spread over 127 ps, against
-40 ps of skew allowed between the levels. Most of the spread comes from the
-trees behind the 117 clock gates, which are built one by one and differ by
-up to 70 ps among themselves. The setup misses are all on ``ret_grant``
-into ``u_chan0`` and ``u_chan1``, whose grant registers sit in the east
-half of the band, up to 300 um away.
+The partition's flops are taken as its pin's arrival plus the clock tree
+arcs of its view, derated as the constraints derate cell delays, so their
+spread (about 42 ps) is the partition's own. The top's flops lie between
+368.3 and 401.4 ps and the banks between 361.8 and 397.6 ps (late, SS).
+Every sink is well inside the 595 ps cap and the 100 ps of skew.

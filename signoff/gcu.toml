@@ -1,6 +1,6 @@
 # Top-level sign-off
 
-include = "signoff/gcu.limits.toml"
+include = ["signoff/gcu.limits.toml", "signoff/gcu_power.toml"]
 design = "design.json"
 
 [files]

@@ -129,31 +129,31 @@ can be counted per unit.
    * - ``chan_eq``, with two 128x64 macros
      - 766
      - 261
-     - 664.7
+     - 664.5
    * - ``chan_window``
-     - 13,565
+     - 13,558
      - 2,712
-     - 1,953.5
+     - 1,954.6
    * - ``chan_req``
-     - 1,320
+     - 1,309
      - 348
-     - 183.0
+     - 182.4
    * - ``chan_rsp``
-     - 12,379
+     - 12,469
      - 5,579
-     - 2,485.3
+     - 2,495.3
    * - ``chan_ret``, two lanes
-     - 2,898
+     - 2,794
      - 1,404
-     - 572.7
+     - 565.2
    * - ``gcu_chan`` itself, with two 64x64 macros
      - 10
      - 1
      - 459.4
    * - Total
-     - 30,938
+     - 30,906
      - 10,305
-     - 6,318.6
+     - 6,321.4
 
 That is 55% over the estimate of about 20,000 cells, and within the
 specification's ceiling of 40,000. The flip-flops (10,305 against about
@@ -234,7 +234,7 @@ wide outline. The sizes below are those of the measured run.
    * - Item
      - Area (um2)
    * - Standard cells as synthesized
-     - 5,288.6
+     - 5,291.4
    * - Scan flops in place of 10,305 flip-flops
      - 772.2
    * - Four macros (2 x 8.36 x 33.6 and 2 x 8.36 x 28.0 um)
@@ -242,9 +242,9 @@ wide outline. The sizes below are those of the measured run.
    * - Taps and end caps (798 and 1,216, 0.029 um2 each)
      - 58.7
    * - Sum
-     - 7,149.5
+     - 7,152.3
    * - Core at 54%
-     - 13,240
+     - 13,245
 
 The height is rounded up to a multiple of 2.16 um, which is both 8 rows of
 0.27 um and 45 M4 tracks of 0.048 um. The core edges lie 2.16 um inside the
@@ -258,15 +258,15 @@ taken for 54% and rounded to the 0.054 um site.
    * - Figure
      - Value
    * - Core
-     - 80.730 x 164.160 um (13,253 um2), height over width 2.03
+     - 80.784 x 164.160 um (13,262 um2), height over width 2.03
    * - Die
-     - 85.050 x 168.480 um
+     - 85.104 x 168.480 um
    * - Utilization after scan, at the floorplan
-     - 53.95%
+     - 53.93%
    * - Utilization at placement
-     - 56.10%
+     - 56.23%
    * - Utilization after routing, fillers aside
-     - 58.56%
+     - 58.22%
 
 This is larger than the 70 x 140 um of the Loire-GCU architecture
 (Floorplan), because the netlist has nearly twice the flip-flops that it
@@ -345,10 +345,13 @@ that matches nothing), on an open supply pin and on an illegal placement.
 It then runs a global route that it does not save, which gives congestion
 and slack on routed wire estimates.
 
-The placement density is 0.58. At 0.62 the merge window's entry
-multiplexers (about 3,100 ``AO32x1`` cells) packed to 64% between the queue
-macros, and one M2 gcell edge there went one track over its capacity in the
-global route.
+The merge window's compare and update logic gathers between the queue
+macros, and at a placement density of 0.62 it packed to 64% there and
+overflowed one M2 gcell edge in the global route. The placement density is
+0.58, which is as low as placement still meets timing. The second placement
+sees the same held-back capacity as the global route and swells cells where
+the routes would use more than 80% of it. At the placer's default aim of
+100%, a later RTL still left four edges there over capacity.
 
 Timing is at the slow corner with the derates and uncertainty above, and
 with ideal clocks, since there is no tree yet.
@@ -359,18 +362,18 @@ with ideal clocks, since there is no tree yet.
    * - Figure
      - Value
    * - Setup WNS, TNS at placement
-     - +46.0 ps, 0
+     - +105.9 ps, 0
    * - Setup WNS after the global route
-     - +28.6 ps
+     - +92.1 ps
    * - Hold WNS, ideal clocks
-     - +20.9 ps
+     - +16.8 ps
    * - Global route
-     - no overflow, 365,159 um of wire
+     - no overflow, 359,545 um of wire
    * - Cells, taps and macros aside
-     - 34,192 (872 port buffers)
+     - 34,194 (872 port buffers)
 
-The worst path runs from the element queue's read register
-(``head_second``) into the slot registers of a window entry.
+The worst path runs in a return lane of ``chan_rsp``, from the entry that it
+presents (``current``) to the slot that it fetches next.
 
 Clock tree
 ----------
@@ -404,21 +407,21 @@ tree.
      - TT
      - FF
    * - Late insertion, clock pin to flops and register files, with derate
-     - 239 to 267 ps
-     - 172 to 193 ps
-     - 134 to 154 ps
+     - 227 to 253 ps
+     - 169 to 189 ps
+     - 136 to 154 ps
    * - Spread of the late arrivals
-     - 27.6 ps
-     - 20.9 ps
-     - 19.3 ps
+     - 26.0 ps
+     - 19.2 ps
+     - 18.4 ps
    * - Register files' late arrival
-     - 240 to 257 ps
+     - 227 to 242 ps
      -
      -
 
 These figures include the ``BUFx4`` that the constraints put on the clock
 port. Without it, the SS timing view gives the top a longest clock path of
-224 ps at the sharpest clock edge of its table. The tree has 570 buffers.
+234 ps at the sharpest clock edge of its table. The tree has 470 buffers.
 
 Timing repair
 -------------
@@ -427,15 +430,16 @@ Setup and hold are repaired with the slow and fast corners loaded together,
 after the tree on placed wires and again on global routes. Hold is repaired
 to a margin of 10 ps. Extraction takes 2 to 5 ps of it, and the margin that
 is left covers the 4 to 6 ps by which hold inside a partition reads worse
-in flat timing than alone. The worst hold path at the end is an edge path
-(``rsp_data`` into ``u_rsp/in_data`` at FF, +8.1 ps).
+in flat timing than alone. The flow ends with +9.5 ps of hold at FF, on the
+response buffer's write (``u_rsp/in_data`` into ``entry_data``).
 
 Every input has a minimum delay of 0 from the mean clock arrival, and its
 capture flop is clocked up to 20 ps after the mean, so about 30 ps of delay
 goes onto each input path. Hold repair may use the kit's delay cells
 (``HB1xp67`` to ``HB4xp67``), which the library keeps out of every other
 step for their hard pin access, because they take fewer cells than buffers.
-Freeing them cut the hold cells from about 3,700 to 3,000.
+Freeing them cut the hold cells from about 3,700 to 3,000, and the
+partition now has 2,756.
 
 Routing
 -------
@@ -457,15 +461,15 @@ extraction, which drops the router's patches.
    * - Figure
      - Value
    * - Global route
-     - no overflow, 31% of the tracks, 372,775 um
+     - no overflow, 31% of the tracks, 369,755 um, tightest gcell 84%
    * - Detailed route
-     - 0 markers, 287,855 um of wire
+     - 0 markers, 280,885 um of wire
    * - Cells, taps and fillers aside
-     - 37,761, 6,672 um2
+     - 37,271, 6,632 um2
    * - Setup WNS at SS, extracted
-     - +118.3 ps
+     - +103.0 ps
    * - Hold WNS at FF, extracted
-     - +8.1 ps
+     - +9.5 ps
 
 Final files and views
 ---------------------
@@ -492,11 +496,13 @@ Sign-off
 --------
 
 The whole sign-off run (``signoff run signoff/gcu_chan.toml -j 6``) takes
-about 30 minutes on 6 threads, and the run of slack, electrical and clocks
-alone about 15. Every check of the layout passed on the partition
-described here. Power and ir need the testbench's workload on the final
-netlist, and in that run the workload failed on the RTL itself, so the
-drop below comes from the run before it on the same layout.
+about 21 minutes on 6 threads, and the run of slack, electrical and clocks
+alone about 15. On the partition described here every check of the layout
+passed: placement, grid, LVS, electrical, slack, corners, parasitics,
+routing, macros, power, ir, DRC, clocks, sdc, constrained and exceptions.
+The antenna check does not apply, as the kit has no rules. The run failed
+on the testbench's ``core_reset`` run, which failed on the RTL as well as
+on both netlists (bench, coverage, mutants, gatesim).
 
 .. list-table:: Sign-off figures of the routed partition
    :header-rows: 1
@@ -505,22 +511,22 @@ drop below comes from the run before it on the same layout.
      - Value
      - Limit
    * - Setup slack, SS
-     - +122.9 ps
+     - +116.2 ps
      - 0
    * - Hold slack, FF
-     - +8.0 ps
+     - +9.1 ps
      - 0
    * - Mean clock arrival, SS
-     - 232.1 ps
+     - 221.0 ps
      -
    * - Clock skew
-     - 26.9 ps
+     - 22.3 ps
      - 40 ps, the partition's share
    * - Port registers from the mean arrival
-     - 12.9 ps
+     - 12.3 ps
      - 62.5 ps
    * - Clock slew at the registers, TT
-     - 42.2 ps
+     - 41.5 ps
      - 60 ps
    * - Router markers, deck markers
      - 0, 0
@@ -528,8 +534,11 @@ drop below comes from the run before it on the same layout.
    * - Static drop, VDD and VSS
      - 0.44%, 0.43%
      - 1%, the partition's share
+   * - Power, typical corner, workload
+     - 32.1 mW
+     -
    * - Cells, buffers and ties aside
-     - 30,887
+     - 30,855
      - 40,000 planned
 
 Checks
@@ -570,7 +579,7 @@ Run time
 --------
 
 On 6 threads the whole flow from the RTL to the views takes about
-100 seconds.
+70 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -580,23 +589,23 @@ On 6 threads the whole flow from the RTL to the views takes about
    * - Synthesis
      - 3
    * - Floorplan and scan swap
-     - 2
+     - 1
    * - Power grid
      - 1
    * - Placement, stitching, repair and global route
-     - 9
+     - 8
    * - Clock tree and repair
-     - 13
+     - 9
    * - Global route and repair
-     - 10
-   * - Detailed route and fill
-     - 12
-   * - Final files and extraction
      - 7
+   * - Detailed route and fill
+     - 8
+   * - Final files and extraction
+     - 6
    * - GDS
      - 8
    * - Views, three corners
-     - 13
+     - 12
    * - Pictures
      - 8
    * - Equivalence of the placed netlist
@@ -606,9 +615,9 @@ Not done or not checked
 -----------------------
 
 No ECO stage was needed, since every check of the layout passed, so the
-flow has none. The partition is not signed off. The testbench's runs,
-coverage, mutants, the gate-level runs and with them power and ir failed
-in the last whole run on the RTL and testbench as they stood, and the
-layout must be built and signed off again once they pass. The clock tree
-figures rest on the register files' typical view, and the drop on the
-power that sign-off assumes for them.
+flow has none. The partition is not signed off, because the testbench's
+``core_reset`` run fails on the RTL. Once that passes, the layout must be
+built again from the same RTL and the whole sign-off run repeated. The
+timing figures rest on the register files' typical view, and the drop on
+the power that sign-off assumes for them, so both are estimates. Flat
+timing with the top was not run here.

@@ -82,3 +82,21 @@ one, follow in the last column.
      - 37,761
      - 6,671.5
      - ``gcu_chan_signoff_2``
+   * - clean checkout, 4 overflowing edges
+     - global route, stopped
+     - +50.0 ps (clock tree)
+     - +10.0 ps (clock tree)
+     - 4 edges
+     - not routed
+     - 36,225
+     - not kept
+     - ``gcu_chan_routability``
+   * - routes kept to 80% of the capacity
+     - GDS, views
+     - +103.0 ps
+     - +9.5 ps
+     - 0
+     - 0
+     - 37,271
+     - 6,632.3
+     - ``gcu_chan_signoff_3``

@@ -348,7 +348,7 @@ and slack on routed wire estimates.
 The merge window's compare and update logic gathers between the queue
 macros, and at a placement density of 0.62 it packed to 64% there and
 overflowed one M2 gcell edge in the global route. The placement density is
-0.58, which is as low as placement still meets timing. The second placement
+0.58, because at 0.55 placement missed setup by 29 ps. The second placement
 sees the same held-back capacity as the global route and swells cells where
 the routes would use more than 80% of it. At the placer's default aim of
 100%, a later RTL still left four edges there over capacity.

@@ -81,7 +81,7 @@ one, follow in the last column.
      - 0
      - 37,761
      - 6,671.5
-     - ``gcu_chan_signoff_2``
+     - ``gcu_chan_signoff_2``: setup +122.9 ps, hold +8.0 ps, IR 0.44%
    * - clean checkout, 4 overflowing edges
      - global route, stopped
      - +50.0 ps (clock tree)
@@ -99,4 +99,4 @@ one, follow in the last column.
      - 0
      - 37,271
      - 6,632.3
-     - ``gcu_chan_signoff_3``
+     - ``gcu_chan_signoff_3``: setup +116.2 ps, hold +9.1 ps, IR 0.44%

@@ -454,9 +454,11 @@ top rotates the pairs so that in a cycle with rotation *t*, partition *n*
 holds pair (*n* + *t*) mod 4 (*GCU top level*, section Reorder buffer). A
 stride of 16 bytes at a base 8 bytes past a 256-byte boundary puts four
 consecutive elements in each block, so the even blocks hold banks 0 to 3
-and the odd ones banks 4 to 7. Consecutive blocks go to consecutive
-channels in a 16 KB region, so channels 0 and 2 hold only pairs 0 and 1,
-and channels 1 and 3 only pairs 2 and 3 (or the other way round). In every
+and the odd ones banks 4 to 7. In a 16 KB region the channel is address
+bits 7:6 xor a constant, so the even blocks go to two channels of one
+parity and the odd blocks to the other two. Channels 0 and 2 then hold only
+pairs 0 and 1, and channels 1 and 3 only pairs 2 and 3 (or the other way
+round). In every
 cycle one partition of each group holds its priority pair and the other
 does not. In the cycle with *t* = 2, for example, partitions 0 to 3 hold
 the priority on pairs 2, 3, 0 and 1. Partition 2 presents pair 0 and

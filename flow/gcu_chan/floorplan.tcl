@@ -28,26 +28,27 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core, taps included: two end caps a row, and taps every
-# tap_distance in alternate rows. The height is rounded up to its step first,
-# and the width then taken for the utilization.
+# Size the core for the routed cells, taps included: two end caps a row, and
+# taps every tap_distance in alternate rows. The height is rounded up to its
+# step first, and the width then taken for the utilization.
 set tap [$db findMaster $kit_tap_cell]
 set site [$tap getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set tap_area [expr {[ord::dbu_to_microns [$tap getWidth]] * $row_height}]
-set width [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
+set routed_area [expr {$cell_area * $core_cell_growth}]
+set width [expr {sqrt(($routed_area + $macro_area) / $core_utilization / $core_aspect)}]
 set height [expr {$core_aspect * $width}]
 for {set pass 0} {$pass < 5} {incr pass} {
     set taps [expr {$height / $row_height * ($width / $tap_distance / 2 + 2)}]
-    set area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
+    set area [expr {($routed_area + $macro_area + $taps * $tap_area) / $core_utilization}]
     set height [expr {ceil(sqrt($area * $core_aspect) / $core_height_step) * $core_height_step}]
     set width [expr {ceil($area / $height / $site_width) * $site_width}]
 }
 set die_width [expr {$width + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]
-puts [format "floorplan: cells after scan %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $width $height]
+puts [format "floorplan: cells after scan %.1f um2, %.1f um2 routed at %.2f, macros %.1f um2, core %.3f x %.3f um" \
+    $cell_area $routed_area $core_cell_growth $macro_area $width $height]
 
 # Make the die, rows and tracks
 initialize_floorplan -site $kit_site \

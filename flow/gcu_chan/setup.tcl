@@ -9,7 +9,7 @@ set result_dir $::env(RESULT_DIR)
 set sdc_file constraints/gcu_chan_func.sdc
 set timing_corners {SS}
 
-# Floorplan. The core is sized for its utilization after scan, height over
+# Floorplan. The core is sized for its utilization after routing, height over
 # width as the aspect. Its edges lie 2.16 um inside the die, and its height is
 # a multiple of 2.16 um, so that rows start on the M2 track pattern (0.27 um)
 # and macros flush with the core edges have their M4 pins on track (0.048 um).
@@ -19,6 +19,14 @@ set core_margin 2.16
 set core_height_step 2.16
 set macro_halo 1.08
 set tap_distance 25
+
+# Port buffers, the clock tree, hold cells and repair on global routes grow
+# the standard cells from the netlist after scan to the routed partition by
+# 9.4 to 10.2% in the three builds sized without a margin (58.2 to 58.6%
+# routed), and by 8.4% in one sized with 10% (53.2% routed). The core is sized
+# for the cells after scan grown by 9%, which gave 54.0% routed. Taps and
+# macros do not grow.
+set core_cell_growth 1.09
 
 # Macros, west then east, by instance name
 set queue_macro fakeregfile_128x64

@@ -16,12 +16,17 @@ proc microns {value} {
     ord::dbu_to_microns $value
 }
 
-# Utilization of the core, cells, taps and macros together
-proc utilization {block} {
+# Utilization of the core, cells, taps and macros together, with the
+# standard cells grown by a factor
+proc utilization {block {growth 1.0}} {
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+            set area [expr {$area * $growth}]
+        }
+        set used [expr {$used + $area}]
     }
     set core [$block getCoreArea]
     expr {100.0 * $used / ([microns [$core dx]] * [microns [$core dy]])}
@@ -38,6 +43,7 @@ if {![file exists $floorplan]} {
 }
 read_db $floorplan
 set sized [utilization [ord::get_db_block]]
+set grown [utilization [ord::get_db_block] $core_cell_growth]
 ord::clear
 read_db $database
 set block [ord::get_db_block]
@@ -78,13 +84,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The floorplan is sized for the target after scan. Port buffers and repairs
-# at placement add about two points, and three are allowed.
+# The floorplan is sized for the target after routing, with the cells after
+# scan grown by the margin. Placement lies between the two, because port
+# buffers and repair add cells there and the tree, hold cells and repair on
+# global routes add the rest.
 set placed [utilization $block]
-verdict utilization_placed [expr {$placed >= $target - 1.0 && $placed <= $target + 3.0}] \
-    [format "%.2f%% of %.3f x %.3f um, target %.0f%%, at most 3 points over" $placed $core_width $core_height $target]
-verdict utilization_floorplan [expr {abs($sized - $target) <= 0.5}] \
-    [format "%.2f%% in %s, target %.0f%% within half a point" $sized $floorplan $target]
+verdict utilization_floorplan [expr {abs($grown - $target) <= 0.5}] \
+    [format "%.2f%% in %s with the cells grown by %.2f (%.2f%% as it stands), target %.0f%% within half a point" \
+        $grown $floorplan $core_cell_growth $sized $target]
+verdict utilization_placed [expr {$placed >= $sized && $placed <= $target}] \
+    [format "%.2f%% of %.3f x %.3f um, between the floorplan's %.2f%% and the target of %.0f%%" \
+        $placed $core_width $core_height $sized $target]
 # Aspect, height over width
 set aspect [expr {$core_height / $core_width}]
 verdict aspect [expr {abs($aspect - $core_aspect) <= 0.05 * $core_aspect}] \

@@ -4,126 +4,126 @@
 
 [power]
 sources.VDD = [
-    ["M9", 17.160, 22.160],
-    ["M9", 17.160, 62.160],
-    ["M9", 17.160, 102.160],
-    ["M9", 17.160, 142.160],
-    ["M9", 17.160, 182.160],
-    ["M9", 17.160, 222.160],
-    ["M9", 57.160, 22.160],
-    ["M9", 57.160, 62.160],
-    ["M9", 57.160, 102.160],
-    ["M9", 57.160, 142.160],
-    ["M9", 57.160, 182.160],
-    ["M9", 57.160, 222.160],
-    ["M9", 97.160, 22.160],
-    ["M9", 97.160, 62.160],
-    ["M9", 97.160, 102.160],
-    ["M9", 97.160, 142.160],
-    ["M9", 97.160, 182.160],
-    ["M9", 97.160, 222.160],
-    ["M9", 137.160, 22.160],
-    ["M9", 137.160, 62.160],
-    ["M9", 137.160, 102.160],
-    ["M9", 137.160, 142.160],
-    ["M9", 137.160, 182.160],
-    ["M9", 137.160, 222.160],
-    ["M9", 177.160, 22.160],
-    ["M9", 177.160, 62.160],
-    ["M9", 177.160, 102.160],
-    ["M9", 177.160, 142.160],
-    ["M9", 177.160, 182.160],
-    ["M9", 177.160, 222.160],
-    ["M9", 217.160, 22.160],
-    ["M9", 217.160, 62.160],
-    ["M9", 217.160, 102.160],
-    ["M9", 217.160, 142.160],
-    ["M9", 217.160, 182.160],
-    ["M9", 217.160, 222.160],
-    ["M9", 257.160, 22.160],
-    ["M9", 257.160, 62.160],
-    ["M9", 257.160, 102.160],
-    ["M9", 257.160, 142.160],
-    ["M9", 257.160, 182.160],
-    ["M9", 257.160, 222.160],
-    ["M9", 297.160, 22.160],
-    ["M9", 297.160, 62.160],
-    ["M9", 297.160, 102.160],
-    ["M9", 297.160, 142.160],
-    ["M9", 297.160, 182.160],
-    ["M9", 297.160, 222.160],
-    ["M9", 337.160, 22.160],
-    ["M9", 337.160, 62.160],
-    ["M9", 337.160, 102.160],
-    ["M9", 337.160, 142.160],
-    ["M9", 337.160, 182.160],
-    ["M9", 337.160, 222.160],
-    ["M9", 377.160, 22.160],
-    ["M9", 377.160, 62.160],
-    ["M9", 377.160, 102.160],
-    ["M9", 377.160, 142.160],
-    ["M9", 377.160, 182.160],
-    ["M9", 377.160, 222.160],
+    ["M9", 9.660, 230.560],
+    ["M9", 9.660, 190.560],
+    ["M9", 9.660, 150.560],
+    ["M9", 9.660, 110.560],
+    ["M9", 9.660, 70.560],
+    ["M9", 9.660, 30.560],
+    ["M9", 49.660, 230.560],
+    ["M9", 49.660, 190.560],
+    ["M9", 49.660, 150.560],
+    ["M9", 49.660, 110.560],
+    ["M9", 49.660, 70.560],
+    ["M9", 49.660, 30.560],
+    ["M9", 89.660, 230.560],
+    ["M9", 89.660, 190.560],
+    ["M9", 89.660, 150.560],
+    ["M9", 89.660, 110.560],
+    ["M9", 89.660, 70.560],
+    ["M9", 89.660, 30.560],
+    ["M9", 129.660, 230.560],
+    ["M9", 129.660, 190.560],
+    ["M9", 129.660, 150.560],
+    ["M9", 129.660, 110.560],
+    ["M9", 129.660, 70.560],
+    ["M9", 129.660, 30.560],
+    ["M9", 169.660, 230.560],
+    ["M9", 169.660, 190.560],
+    ["M9", 169.660, 150.560],
+    ["M9", 169.660, 110.560],
+    ["M9", 169.660, 70.560],
+    ["M9", 169.660, 30.560],
+    ["M9", 209.660, 230.560],
+    ["M9", 209.660, 190.560],
+    ["M9", 209.660, 150.560],
+    ["M9", 209.660, 110.560],
+    ["M9", 209.660, 70.560],
+    ["M9", 209.660, 30.560],
+    ["M9", 249.660, 230.560],
+    ["M9", 249.660, 190.560],
+    ["M9", 249.660, 150.560],
+    ["M9", 249.660, 110.560],
+    ["M9", 249.660, 70.560],
+    ["M9", 249.660, 30.560],
+    ["M9", 289.660, 230.560],
+    ["M9", 289.660, 190.560],
+    ["M9", 289.660, 150.560],
+    ["M9", 289.660, 110.560],
+    ["M9", 289.660, 70.560],
+    ["M9", 289.660, 30.560],
+    ["M9", 329.660, 230.560],
+    ["M9", 329.660, 190.560],
+    ["M9", 329.660, 150.560],
+    ["M9", 329.660, 110.560],
+    ["M9", 329.660, 70.560],
+    ["M9", 329.660, 30.560],
+    ["M9", 369.660, 230.560],
+    ["M9", 369.660, 190.560],
+    ["M9", 369.660, 150.560],
+    ["M9", 369.660, 110.560],
+    ["M9", 369.660, 70.560],
+    ["M9", 369.660, 30.560],
 ]
 sources.VSS = [
-    ["M9", 7.160, 22.160],
-    ["M9", 7.160, 62.160],
-    ["M9", 7.160, 102.160],
-    ["M9", 7.160, 142.160],
-    ["M9", 7.160, 182.160],
-    ["M9", 7.160, 222.160],
-    ["M9", 47.160, 22.160],
-    ["M9", 47.160, 62.160],
-    ["M9", 47.160, 102.160],
-    ["M9", 47.160, 142.160],
-    ["M9", 47.160, 182.160],
-    ["M9", 47.160, 222.160],
-    ["M9", 87.160, 22.160],
-    ["M9", 87.160, 62.160],
-    ["M9", 87.160, 102.160],
-    ["M9", 87.160, 142.160],
-    ["M9", 87.160, 182.160],
-    ["M9", 87.160, 222.160],
-    ["M9", 127.160, 22.160],
-    ["M9", 127.160, 62.160],
-    ["M9", 127.160, 102.160],
-    ["M9", 127.160, 142.160],
-    ["M9", 127.160, 182.160],
-    ["M9", 127.160, 222.160],
-    ["M9", 167.160, 22.160],
-    ["M9", 167.160, 62.160],
-    ["M9", 167.160, 102.160],
-    ["M9", 167.160, 142.160],
-    ["M9", 167.160, 182.160],
-    ["M9", 167.160, 222.160],
-    ["M9", 207.160, 22.160],
-    ["M9", 207.160, 62.160],
-    ["M9", 207.160, 102.160],
-    ["M9", 207.160, 142.160],
-    ["M9", 207.160, 182.160],
-    ["M9", 207.160, 222.160],
-    ["M9", 247.160, 22.160],
-    ["M9", 247.160, 62.160],
-    ["M9", 247.160, 102.160],
-    ["M9", 247.160, 142.160],
-    ["M9", 247.160, 182.160],
-    ["M9", 247.160, 222.160],
-    ["M9", 287.160, 22.160],
-    ["M9", 287.160, 62.160],
-    ["M9", 287.160, 102.160],
-    ["M9", 287.160, 142.160],
-    ["M9", 287.160, 182.160],
-    ["M9", 287.160, 222.160],
-    ["M9", 327.160, 22.160],
-    ["M9", 327.160, 62.160],
-    ["M9", 327.160, 102.160],
-    ["M9", 327.160, 142.160],
-    ["M9", 327.160, 182.160],
-    ["M9", 327.160, 222.160],
-    ["M9", 367.160, 22.160],
-    ["M9", 367.160, 62.160],
-    ["M9", 367.160, 102.160],
-    ["M9", 367.160, 142.160],
-    ["M9", 367.160, 182.160],
-    ["M9", 367.160, 222.160],
+    ["M9", 4.660, 230.560],
+    ["M9", 4.660, 190.560],
+    ["M9", 4.660, 150.560],
+    ["M9", 4.660, 110.560],
+    ["M9", 4.660, 70.560],
+    ["M9", 4.660, 30.560],
+    ["M9", 44.660, 230.560],
+    ["M9", 44.660, 190.560],
+    ["M9", 44.660, 150.560],
+    ["M9", 44.660, 110.560],
+    ["M9", 44.660, 70.560],
+    ["M9", 44.660, 30.560],
+    ["M9", 84.660, 230.560],
+    ["M9", 84.660, 190.560],
+    ["M9", 84.660, 150.560],
+    ["M9", 84.660, 110.560],
+    ["M9", 84.660, 70.560],
+    ["M9", 84.660, 30.560],
+    ["M9", 124.660, 230.560],
+    ["M9", 124.660, 190.560],
+    ["M9", 124.660, 150.560],
+    ["M9", 124.660, 110.560],
+    ["M9", 124.660, 70.560],
+    ["M9", 124.660, 30.560],
+    ["M9", 164.660, 230.560],
+    ["M9", 164.660, 190.560],
+    ["M9", 164.660, 150.560],
+    ["M9", 164.660, 110.560],
+    ["M9", 164.660, 70.560],
+    ["M9", 164.660, 30.560],
+    ["M9", 204.660, 230.560],
+    ["M9", 204.660, 190.560],
+    ["M9", 204.660, 150.560],
+    ["M9", 204.660, 110.560],
+    ["M9", 204.660, 70.560],
+    ["M9", 204.660, 30.560],
+    ["M9", 244.660, 230.560],
+    ["M9", 244.660, 190.560],
+    ["M9", 244.660, 150.560],
+    ["M9", 244.660, 110.560],
+    ["M9", 244.660, 70.560],
+    ["M9", 244.660, 30.560],
+    ["M9", 284.660, 230.560],
+    ["M9", 284.660, 190.560],
+    ["M9", 284.660, 150.560],
+    ["M9", 284.660, 110.560],
+    ["M9", 284.660, 70.560],
+    ["M9", 284.660, 30.560],
+    ["M9", 324.660, 230.560],
+    ["M9", 324.660, 190.560],
+    ["M9", 324.660, 150.560],
+    ["M9", 324.660, 110.560],
+    ["M9", 324.660, 70.560],
+    ["M9", 324.660, 30.560],
+    ["M9", 364.660, 230.560],
+    ["M9", 364.660, 190.560],
+    ["M9", 364.660, 150.560],
+    ["M9", 364.660, 110.560],
+    ["M9", 364.660, 70.560],
+    ["M9", 364.660, 30.560],
 ]

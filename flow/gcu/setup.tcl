@@ -60,8 +60,10 @@ set west_ports {ring_* scan_in[19] scan_out[19]}
 set north_scan_ports {scan_en scan_in[*] scan_out[*]}
 
 # Power grid
-set mesh_pitch 20.0
+set mesh_pitch 10.0
 set mesh_width 1.6
+set strap_pitch 5.4
+set bank_strap_pitch 1.08
 set feed_pitch 40.0
 set stack_rows 6
 set supply_volts 0.63

@@ -486,5 +486,7 @@ banks. An element presented in cycle ``t`` is accepted or refused by
 later cycle, an accepted one never again, and an element is not presented
 in the cycle after its own presentation. In cycle ``t`` the top's arbiter
 gives each bank to at most one lane. For banks ``2p`` and ``2p + 1`` it
-prefers the partition whose ``ret_pri`` named ``p`` two cycles before; the
-four partitions are named four different pairs in every cycle.
+prefers the partition whose ``ret_pri`` named ``p`` two cycles before. In
+every cycle the four partitions are named four different pairs, and the pair
+named to each partition advances by one (modulo 4) from one cycle to the
+next, so a partition holds each pair once in every four cycles.

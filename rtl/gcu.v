@@ -429,6 +429,25 @@ module gcu (
         .wdata (bank_wdata[511:448])
     );
 
+    // Reorder-bank access check
+    // The banks give no result for a read and a write of one row in one
+    // cycle. The flag holds the check off until the first edge in reset,
+    // because a random start state may show any pattern before it.
+    reg bank_checking = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (core_reset) begin
+            bank_checking <= 1'b1;
+        end
+    end
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank_check
+            assert property (@(posedge core_clk) disable iff (core_reset || !bank_checking) !(bank_ren && bank_wen[bank] && bank_raddr == bank_waddr[6*bank +: 6]));
+        end
+    endgenerate
+
     gcu_wb u_wb (
         .clk           (core_clk),
         .reset         (core_reset),

@@ -320,26 +320,30 @@ Power grid
 
 Rails on M1 and M2 follow the rows, and M5 straps (0.12 um, 5.4 um pitch)
 join them to the mesh. The mesh uses M8 and M9 only, 1.6 um straps at a
-20 um pitch, with VSS halfway between the VDD straps. Each partition has
+10 um pitch, with VSS halfway between the VDD straps. Each partition has
 its supply pins on M6, which M7 straps over the partition (0.544 um,
-10.8 um pitch) join to the mesh. The banks' M4 supply bars are reached by
-the M5 straps over them.
+10.8 um pitch) join to the mesh. The banks' supply pins are M4 bars across
+each bank, which M5 straps every 1.08 um over the bank join to the mesh,
+because a bank draws several times the current of the cells beside it.
 
 The stack from M5 to M8 and the M8 to M9 vias get a wider cut pitch than
 the default (0.078 um and 0.114 um), because the default arrays break the
 V6 and V8 cut spacing. A stack from M5 to M8 has at most six rows of cuts,
 so that its M6 pad blocks 0.47 um of M6 tracks under each M8 strap instead
 of the strap's full 1.6 um. M6 is the only layer on which signals cross the
-bank row. M8 and M9 get the resistance of the extraction rules
-(8.4e-3 and 8.9e-3), because the kit gives them none.
+bank row. M8 and M9 get the resistance of the extraction rules (8.4e-3 and
+8.9e-3), because the kit gives them none.
 
 The top has no supply pins. The chip grid is represented by feed points on
-every other M9 strap of each net, every 40 um along it, which gives each
-net a 40 um grid of points (60 a net). The power grid stage writes them to
-``build/gcu/feed_points.txt`` (net, layer, x, y in um), and
+the M9 straps of each net that stand 40 um apart, every 40 um along them,
+which gives each net a 40 um grid of 60 points. The rows of the grid are
+counted from the north core edge, so that one row crosses the band, which
+draws most of the top's own current. The power grid stage writes the points
+to ``build/gcu/feed_points.txt`` (net, layer, x, y in um), and
 ``flow/gcu/power_sources.tcl`` turns that file into
 ``signoff/gcu_power.toml``, the ``power.sources`` of the sign-off
-configuration. The static drop limit of the top is 2%.
+configuration. The static drop limit of the top is 2%, and the run record
+"Top-level power grid" has the estimates behind the grid.
 
 Scan chains
 -----------
@@ -457,43 +461,43 @@ its views, not flat.
      - Cells
      - Time
    * - Placement (ideal clocks, SS only)
-     - -21.9 ps
+     - -13.1 ps
      - +35.8 ps
      -
      -
-     - 48,998
-     - 31 s
+     - 49,062
+     - 33 s
    * - Clock tree and repair
-     - +54.8 ps
-     - +25.6 ps
-     - +320.8 ps
+     - +67.0 ps
+     - +22.6 ps
+     - +301.1 ps
      - +10.0 ps
-     - 52,763
-     - 44 s
+     - 52,256
+     - 49 s
    * - Global route and repair
-     - +117.3 ps
-     - +34.2 ps
-     - +329.3 ps
-     - +10.0 ps
-     - 54,937
-     - 15 s
+     - +80.1 ps
+     - +29.7 ps
+     - +313.6 ps
+     - +11.7 ps
+     - 57,197
+     - 23 s
    * - Detailed route and fill
-     - +122.0 ps
-     - +26.1 ps
-     - +328.9 ps
-     - +6.3 ps
-     - 54,937
-     - 24 s
+     - +90.3 ps
+     - +26.6 ps
+     - +301.3 ps
+     - +6.1 ps
+     - 57,197
+     - 27 s
 
-The placement's one failing endpoint (TNS -21.9 ps) is closed by the repair
-after the clock tree, and every later TNS is 0. At TT the routed design has
-+253.0 ps of setup and +11.7 ps of hold slack. The worst hold endpoints at
-FF are the ``ring_clk`` flops behind the ring ports, and the worst
-``core_clk`` ones are scan paths between neighbouring flops (+8.8 ps).
-Synthesis gave 40,046 cells (9,032 registers), and the routed top has
-54,937 cells of 8,207 um2 besides taps and fill. The global route
-overflowed on 1 gcell edge in its first pass and on none after repair, and
-the detailed route left no marker. The GDS merge took 72 s.
+The placement's two failing endpoints (TNS -20.5 ps) are closed by the
+repair after the clock tree, and every later TNS is 0. At TT the routed
+design has +229.0 ps of setup and +12.5 ps of hold slack. The worst hold
+endpoints at FF are the ``ring_clk`` flops behind the ring ports, and the
+worst ``core_clk`` ones are scan paths between neighbouring flops
+(+11.9 ps). Synthesis gave 40,046 cells (9,032 registers), and the routed
+top has 57,197 cells of 8,367 um2 besides taps and fill. The global route
+overflowed on 3 gcell edges in its first pass and on none after repair,
+and the detailed route left no marker. The GDS merge took 67 s.
 
 .. list-table:: Clock arrival through the hierarchy, routed
    :header-rows: 1
@@ -502,23 +506,26 @@ the detailed route left no marker. The GDS merge took 72 s.
      - SS
      - FF
    * - Trunk, ``core_clk`` pin to the partition pins (late)
-     - 151.7 to 154.8 ps
-     - 89.9 to 92.2 ps
+     - 189.7 to 195.3 ps
+     - 106.3 to 109.6 ps
    * - Latest sink (insertion)
-     - 403.7 ps
-     - 245.9 ps
+     - 449.3 ps
+     - 263.3 ps
    * - Spread of the late arrivals over all sinks
-     - 45.1 ps
-     - 35.2 ps
+     - 52.6 ps
+     - 31.5 ps
    * - Latest late to earliest early arrival
-     - 89.8 ps
-     - 61.7 ps
+     - 103.7 ps
+     - 63.8 ps
    * - Mean of the top's flops less mean of the partition's flops
-     - +2.2 ps
-     - -3.8 ps
+     - +3.5 ps
+     - -3.6 ps
 
 The partition's flops are taken as its pin's arrival plus the clock tree
 arcs of its view, derated as the constraints derate cell delays, so their
 spread (about 42 ps) is the partition's own. The top's flops lie between
-368.3 and 401.4 ps and the banks between 361.8 and 397.6 ps (late, SS).
-Every sink is well inside the 595 ps cap and the 100 ps of skew.
+403.3 and 449.3 ps and the banks between 407.6 and 424.9 ps (late, SS).
+Every sink is inside the 595 ps cap, and the late arrivals spread over
+52.6 ps of the 100 ps allowed. The latest late arrival less the earliest
+early one (103.7 ps) counts the 5% derates on the whole clock path, the
+shared trunk included, which timing with clock reconvergence does not.

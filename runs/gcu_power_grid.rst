@@ -1,0 +1,83 @@
+Top-level power grid
+====================
+
+The sign-off command judges the static drop at the workload's power, and
+the workload could not be run on the top while these grids were compared.
+Each grid was therefore estimated by the power grid analysis of the layout
+tool, at TT, with every signal switching at a fifth of the clock rate and
+the banks at their own view's power (4.5 mW each at that rate, 36 mW of
+the top's 67 mW). The partitions' own current is left out, because their
+views have no power, and it enters the mesh over the partitions, away from
+the band. The feed points are the 40 um grid of each net on the M9
+straps. The figures are the drop at the cells' and banks' supply pins on
+VDD, against 12.6 mV (2% of 0.63 V).
+
+The first grid, with the mesh at a 20 um pitch and the feed rows counted
+from the south core edge, read 15% at worst::
+
+    Worstcase IR drop: 9.56e-02 V
+    Percentage drop  : 15.17 %
+
+The worst pins were the banks (95 mV), each reached by one or two M5
+straps, and the band's upper half, 28 um above the last row of feed
+points. Each change below was tried at placement on the same netlist, one
+at a time, and the last row is the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Median
+     - 99th percentile
+     - Worst
+     - Global route after repair
+   * - 20 um mesh, stacks from M5 to M8 of six rows, rows from the south
+     - 10.3 mV
+     - 48.3 mV
+     - 93.3 mV
+     - 0 edges
+   * - the same with full stacks
+     - 8.9 mV
+     - 42.0 mV
+     - 79.4 mV
+     - not tried
+   * - M5 straps every 1.08 um over the banks
+     - 9.6 mV
+     - 37.1 mV
+     - 70.9 mV
+     - not tried
+   * - 10 um mesh and the bank straps
+     - 4.6 mV
+     - 14.9 mV
+     - 21.0 mV
+     - not tried
+   * - and the feed rows counted from the north edge
+     - 3.4 mV
+     - 9.5 mV
+     - 16.0 mV
+     - 0 edges
+   * - and M5 straps at 2.7 um in place of 5.4 um
+     - 2.6 mV
+     - 8.4 mV
+     - 14.7 mV
+     - 1 to 3 edges
+   * - routed, 10 um mesh, bank straps, rows from the north edge
+     - 1.9 mV
+     - 10.3 mV
+     - 18.4 mV (2.9%)
+     - 0 edges
+
+A 10 um mesh with feed points 40 um apart took most of the drop, because
+the band draws its current across the whole width of the die between the
+feed rows, and the mesh spreads it. The denser M5 straps gained 1.3 mV more
+but cut M4 tracks at every rail crossing, and the global route overflowed
+again under the bank row, so the flow keeps 5.4 um. Counting the feed rows
+from the north edge puts a row of points across the banks. It is a choice
+of phase for the chip grid, which integration must confirm.
+
+The routed estimate (VSS 20.4 mV, 3.2%) is still above 2% at a few pins in
+the 20 um channels between the bank pairs, near the north edge, where the
+row pieces between the banks reach fewer straps. The estimate rests on the
+flat activity and on the banks' typical view, and is not the sign-off
+figure. The sign-off drop is judged only once the workload runs on the
+top's final netlist with ``signoff/gcu_power.toml`` in the configuration.

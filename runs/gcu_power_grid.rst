@@ -13,12 +13,8 @@ straps. The figures are the drop at the cells' and banks' supply pins on
 VDD, against 12.6 mV (2% of 0.63 V).
 
 The first grid, with the mesh at a 20 um pitch and the feed rows counted
-from the south core edge, read 15% at worst::
-
-    Worstcase IR drop: 9.56e-02 V
-    Percentage drop  : 15.17 %
-
-The worst pins were the banks (95 mV), each reached by one or two M5
+from the south core edge, read 95.6 mV (15.2%) at worst on the routed
+layout, with an average of 8.8 mV. The worst pins were the banks (95 mV), each reached by one or two M5
 straps, and the band's upper half, 28 um above the last row of feed
 points. Each change below was tried at placement on the same netlist, one
 at a time, and the last row is the routed layout.

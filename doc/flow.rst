@@ -223,10 +223,14 @@ get hold repair.
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist at run time, so that cells
-after scan, taps and macros fill 54% of it, with a height of twice the
-width. The tall shape lets four partitions stand in a row under the top's
-wide outline. The sizes below are those of the measured run.
+The core is sized from the synthesized netlist at run time, so that the
+routed partition's cells, taps and macros fill 54% of it, with a height of
+twice the width. The tall shape lets four partitions stand in a row under
+the top's wide outline. Port buffers, the clock tree, hold cells and repair
+on global routes are only added after the floorplan, so the standard cells
+after scan are grown by the margin ``core_cell_growth`` before the core is
+sized. Taps and macros do not grow. The sizes below are those of the
+measured run.
 
 .. list-table:: Core size
    :header-rows: 1
@@ -237,14 +241,56 @@ wide outline. The sizes below are those of the measured run.
      - 5,291.4
    * - Scan flops in place of 10,305 flip-flops
      - 772.2
+   * - Standard cells after scan, grown by 1.09
+     - 6,609.4
    * - Four macros (2 x 8.36 x 33.6 and 2 x 8.36 x 28.0 um)
      - 1,030.0
-   * - Taps and end caps (798 and 1,216, 0.029 um2 each)
-     - 58.7
+   * - Taps and end caps (834 and 1,264, 0.029 um2 each)
+     - 61.2
    * - Sum
-     - 7,152.3
+     - 7,700.6
    * - Core at 54%
-     - 13,245
+     - 14,260
+
+The margin comes from the routed builds of the partition. The cells grew by
+9.4 to 10.2% from the netlist after scan to the routed partition in the
+three builds that were sized without a margin, and by 8.4% in a core sized
+with a margin of 1.10, which routed at 53.2%. A margin of 1.09 routed at
+54.04%. Each point of growth moves the routed figure by about 0.4 points.
+
+.. list-table:: Growth of the standard cells after the floorplan
+   :header-rows: 1
+
+   * - Build
+     - After scan (um2)
+     - Routed (um2)
+     - Growth
+     - Routed utilization
+   * - first routed partition, 5.4 um straps, no margin
+     - 5,859.9
+     - 6,455.7
+     - 1.102
+     - 58.58%
+   * - placement density 0.58, no margin
+     - 6,060.8
+     - 6,671.5
+     - 1.101
+     - 58.56%
+   * - routes kept to 80% of the capacity, no margin
+     - 6,063.6
+     - 6,632.3
+     - 1.094
+     - 58.22%
+   * - margin 1.10
+     - 6,063.6
+     - 6,571.0
+     - 1.084
+     - 53.23%
+   * - margin 1.09
+     - 6,063.6
+     - 6,622.5
+     - 1.092
+     - 54.04%
 
 The height is rounded up to a multiple of 2.16 um, which is both 8 rows of
 0.27 um and 45 M4 tracks of 0.048 um. The core edges lie 2.16 um inside the
@@ -258,15 +304,15 @@ taken for 54% and rounded to the 0.054 um site.
    * - Figure
      - Value
    * - Core
-     - 80.784 x 164.160 um (13,262 um2), height over width 2.03
+     - 83.646 x 170.640 um (14,273 um2), height over width 2.04
    * - Die
-     - 85.104 x 168.480 um
-   * - Utilization after scan, at the floorplan
-     - 53.93%
+     - 87.966 x 174.960 um (15,391 um2)
+   * - Utilization at the floorplan, cells after scan
+     - 50.13% (53.95% with the cells grown by the margin)
    * - Utilization at placement
-     - 56.23%
+     - 52.01%
    * - Utilization after routing, fillers aside
-     - 58.22%
+     - 54.04%
 
 This is larger than the 70 x 140 um of the Loire-GCU architecture
 (Floorplan), because the netlist has nearly twice the flip-flops that it
@@ -362,15 +408,15 @@ with ideal clocks, since there is no tree yet.
    * - Figure
      - Value
    * - Setup WNS, TNS at placement
-     - +105.9 ps, 0
+     - +126.4 ps, 0
    * - Setup WNS after the global route
-     - +92.1 ps
+     - +111.3 ps
    * - Hold WNS, ideal clocks
-     - +16.8 ps
+     - +17.0 ps
    * - Global route
-     - no overflow, 359,545 um of wire
+     - no overflow, 358,779 um of wire, tightest gcell 84%
    * - Cells, taps and macros aside
-     - 34,194 (872 port buffers)
+     - 34,183 (872 port buffers)
 
 The worst path runs in a return lane of ``chan_rsp``, from the entry that it
 presents (``current``) to the slot that it fetches next.
@@ -407,21 +453,22 @@ tree.
      - TT
      - FF
    * - Late insertion, clock pin to flops and register files, with derate
-     - 227 to 253 ps
-     - 169 to 189 ps
-     - 136 to 154 ps
+     - 225 to 251 ps
+     - 163 to 183 ps
+     - 128 to 147 ps
    * - Spread of the late arrivals
-     - 26.0 ps
-     - 19.2 ps
-     - 18.4 ps
+     - 25.7 ps
+     - 20.5 ps
+     - 19.0 ps
    * - Register files' late arrival
-     - 227 to 242 ps
+     - 229 to 242 ps
      -
      -
 
 These figures include the ``BUFx4`` that the constraints put on the clock
 port. Without it, the SS timing view gives the top a longest clock path of
-234 ps at the sharpest clock edge of its table. The tree has 470 buffers.
+207 ps rising and 212 ps falling at the sharpest clock edge of its table.
+The tree has 422 buffers.
 
 Timing repair
 -------------
@@ -430,7 +477,7 @@ Setup and hold are repaired with the slow and fast corners loaded together,
 after the tree on placed wires and again on global routes. Hold is repaired
 to a margin of 10 ps. Extraction takes 2 to 5 ps of it, and the margin that
 is left covers the 4 to 6 ps by which hold inside a partition reads worse
-in flat timing than alone. The flow ends with +9.5 ps of hold at FF, on the
+in flat timing than alone. The flow ends with +8.2 ps of hold at FF, on the
 response buffer's write (``u_rsp/in_data`` into ``entry_data``).
 
 Every input has a minimum delay of 0 from the mean clock arrival, and its
@@ -439,7 +486,7 @@ goes onto each input path. Hold repair may use the kit's delay cells
 (``HB1xp67`` to ``HB4xp67``), which the library keeps out of every other
 step for their hard pin access, because they take fewer cells than buffers.
 Freeing them cut the hold cells from about 3,700 to 3,000, and the
-partition now has 2,756.
+routed partition now has 2,222.
 
 Routing
 -------
@@ -461,15 +508,15 @@ extraction, which drops the router's patches.
    * - Figure
      - Value
    * - Global route
-     - no overflow, 31% of the tracks, 369,755 um, tightest gcell 84%
+     - no overflow, 29% of the tracks, 371,860 um, tightest gcell 86%
    * - Detailed route
-     - 0 markers, 280,885 um of wire
+     - 0 markers, 283,396 um of wire
    * - Cells, taps and fillers aside
-     - 37,271, 6,632 um2
+     - 36,807, 6,622 um2
    * - Setup WNS at SS, extracted
-     - +103.0 ps
+     - +167.2 ps
    * - Hold WNS at FF, extracted
-     - +9.5 ps
+     - +8.2 ps
 
 Final files and views
 ---------------------
@@ -497,12 +544,21 @@ Sign-off
 
 The whole sign-off run (``signoff run signoff/gcu_chan.toml -j 6``) takes
 about 21 minutes on 6 threads, and the run of slack, electrical and clocks
-alone about 15. On the partition described here every check of the layout
-passed: placement, grid, LVS, electrical, slack, corners, parasitics,
+alone about 15. Its last run was made on the partition before the core was
+sized for routing (80.784 x 164.160 um). Every check of the layout passed
+there: placement, grid, LVS, electrical, slack, corners, parasitics,
 routing, macros, power, ir, DRC, clocks, sdc, constrained and exceptions.
-The antenna check does not apply, as the kit has no rules. The run failed
+The antenna check does not apply, as the kit has no rules. That run failed
 on the testbench's ``core_reset`` run, which failed on the RTL as well as
 on both netlists (bench, coverage, mutants, gatesim).
+
+On the partition described here the layout checks alone were run again,
+in 20 minutes::
+
+    signoff run signoff/gcu_chan.toml --only placement,macros,grid,routing,drc,lvs,slack,electrical,clocks,power,ir -j 6 --out build/signoff_chan_layout
+
+All eleven passed. Corners, parasitics, sdc, constrained, exceptions, the
+size check and the testbench checks were not run on it.
 
 .. list-table:: Sign-off figures of the routed partition
    :header-rows: 1
@@ -511,22 +567,22 @@ on both netlists (bench, coverage, mutants, gatesim).
      - Value
      - Limit
    * - Setup slack, SS
-     - +116.2 ps
+     - +177.4 ps
      - 0
    * - Hold slack, FF
-     - +9.1 ps
+     - +7.7 ps
      - 0
    * - Mean clock arrival, SS
-     - 221.0 ps
+     - 217.3 ps
      -
    * - Clock skew
-     - 22.3 ps
+     - 24.8 ps
      - 40 ps, the partition's share
    * - Port registers from the mean arrival
-     - 12.3 ps
+     - 11.7 ps
      - 62.5 ps
    * - Clock slew at the registers, TT
-     - 41.5 ps
+     - 42.5 ps
      - 60 ps
    * - Router markers, deck markers
      - 0, 0
@@ -538,8 +594,13 @@ on both netlists (bench, coverage, mutants, gatesim).
      - 32.1 mW
      -
    * - Cells, buffers and ties aside
-     - 30,855
+     - 30,855 on the previous core, not run here
      - 40,000 planned
+
+The worst setup path runs from ``ret_grant[1]`` into a return lane's slot
+register, and the worst hold path from ``rsp_data[298]`` into the response
+buffer's input register. The deck also left 27,903 markers in 11 rules
+that stock blocks break too, which sign-off does not judge.
 
 Checks
 ------
@@ -548,8 +609,9 @@ Checks
 measures the placed database and reads the flow's settings. It fails if
 any of these does not hold:
 
-* utilization at the floorplan 54% within half a point, and at placement
-  at most three points over (port buffers and repairs add about two)
+* utilization at the floorplan 54% within half a point, with the cells
+  after scan grown by the margin, and at placement between the
+  floorplan's own figure and 54%
 * core height twice the width, within 5%
 * four macros, each flush with its corner, its pins all facing the middle,
   and no row or cell within its 1.08 um halo
@@ -563,7 +625,10 @@ any of these does not hold:
 
 ``make check-chan-fault`` damages a copy of the placed database
 (``tests/cases/gcu_chan_floorplan_fault.tcl``: a macro turned, a pin moved
-north, a chain cut) and passes only if the check rejects it.
+north, a chain cut) and passes only if the check rejects it. The two
+utilization checks were seen to fail once by hand, on a copy of the placed
+partition with every third cell removed (37.24% placed) and with the placed
+database given as the floorplan (56.00% with the cells grown).
 
 The global route stage fails on an overflowing gcell edge. It was seen to
 fail at a placement density of 0.62, on one M2 edge. The detailed route
@@ -572,14 +637,14 @@ to one pass (1,854 markers).
 
 ``make equiv-chan`` proves the placed netlist equal to the RTL with
 ``scan_en`` held at 0 and the scan outputs left out, since the RTL ties
-them low. It proved the placed partition equal in 7 s, and rejected a copy
+them low. It proved the placed partition equal in 8 s, and rejected a copy
 with one AND gate changed to an OR.
 
 Run time
 --------
 
 On 6 threads the whole flow from the RTL to the views takes about
-70 seconds.
+80 seconds, and 70 once the netlist is made.
 
 .. list-table::
    :header-rows: 1
@@ -593,9 +658,9 @@ On 6 threads the whole flow from the RTL to the views takes about
    * - Power grid
      - 1
    * - Placement, stitching, repair and global route
-     - 8
+     - 7
    * - Clock tree and repair
-     - 9
+     - 12
    * - Global route and repair
      - 7
    * - Detailed route and fill
@@ -603,13 +668,13 @@ On 6 threads the whole flow from the RTL to the views takes about
    * - Final files and extraction
      - 6
    * - GDS
-     - 8
+     - 7
    * - Views, three corners
-     - 12
+     - 14
    * - Pictures
      - 8
    * - Equivalence of the placed netlist
-     - 7
+     - 8
 
 Not done or not checked
 -----------------------
@@ -620,4 +685,7 @@ flow has none. The partition is not signed off, because the testbench's
 built again from the same RTL and the whole sign-off run repeated. The
 timing figures rest on the register files' typical view, and the drop on
 the power that sign-off assumes for them, so both are estimates. Flat
-timing with the top was not run here.
+timing with the top was not run here. The partition's abstract is now
+87.966 x 174.960 um, 2.862 um wider and 6.480 um taller than before, and
+the top's outline must be derived from it again. The top's present layouts
+were built on the previous abstract.

@@ -100,3 +100,21 @@ one, follow in the last column.
      - 37,271
      - 6,632.3
      - ``gcu_chan_signoff_3``: setup +116.2 ps, hold +9.1 ps, IR 0.44%
+   * - core sized with a cell growth margin of 1.10
+     - GDS, views
+     - +102.5 ps
+     - +8.8 ps
+     - 0
+     - 0
+     - 36,920
+     - 6,571.0
+     - ``gcu_chan_utilization``: 53.23% routed
+   * - core sized with a cell growth margin of 1.09
+     - GDS, views
+     - +167.2 ps
+     - +8.2 ps
+     - 0
+     - 0
+     - 36,807
+     - 6,622.5
+     - ``gcu_chan_utilization``: 54.04% routed, layout checks only: setup +177.4 ps, hold +7.7 ps, IR 0.44%

@@ -5,10 +5,10 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 4
-CI_STEPS := ci-lock ci-function-top ci-function-chan ci-place-chan ci-floorplan-fault \
+CI_STEPS := ci-lock ci-function ci-place-chan ci-floorplan-fault \
 	ci-vt ci-equiv-chan ci-early-chan ci-synth-top ci-early-top
 
-.PHONY: check $(CI_STEPS)
+.PHONY: check $(CI_STEPS) ci-function-top ci-function-chan
 
 check:
 	@scripts/check.sh $(CI_STEPS)
@@ -17,12 +17,18 @@ check:
 ci-lock:
 	$(SIGNOFF) lock
 
-# Design description and testbench on the RTL of each level
+# Design description, testbench, coverage and mutants on the RTL of each level
+CI_FUNCTION := lock,design,bench,coverage,mutants
+
 ci-function-top:
-	$(SIGNOFF) run signoff/gcu.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/gcu_function
+	$(SIGNOFF) run signoff/gcu.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_function
 
 ci-function-chan:
-	$(SIGNOFF) run signoff/gcu_chan.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/gcu_chan_function
+	$(SIGNOFF) run signoff/gcu_chan.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_chan_function
+
+# Run both levels side by side, since each takes about ten minutes
+ci-function:
+	@$(MAKE) --no-print-directory -j 2 ci-function-top ci-function-chan
 
 # Partition through global placement, with its floorplan and scan check
 ci-place-chan:

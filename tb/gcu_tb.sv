@@ -190,6 +190,7 @@ module gcu_tb;
   bit hist_taken [4] = '{default: 1'b0};
   bit hist_in_reset [4] = '{default: 1'b0};
   bit hist_early [4] = '{default: 1'b0};
+  bit hist_unjudged [4] = '{default: 1'b0};
   bit prev_in_valid = 1'b0;
   bit [31:0] read_collect = 32'd0;
 
@@ -202,13 +203,16 @@ module gcu_tb;
   bit ring_live = 1'b0;
   bit ring_checks_on = 1'b0;
   bit [31:0] cfg_shadow = 32'h10;
-  realtime cfg_write_time = -1.0e9;
-  realtime snap_write_time = -1.0e9;
+  longint cfg_write_edge = -1000000;
+  longint snap_write_edge = -1000000;
+  longint last_write_edge = 0;
   bit cfg_in_reset = 1'b0;
   bit snap_in_reset = 1'b0;
   longint snap_cycle = 0;
   bit [31:0] last_refused = 32'd0;
   bit [31:0] last_evict = 32'd0;
+  int refused_rule = 0;
+  bit [31:0] refused_expect = 32'd0;
   bit background_stop = 1'b0;
   bit background_running = 1'b0;
 
@@ -216,6 +220,12 @@ module gcu_tb;
   real unit_stride_epc = 0.0;
   real merged_stride_epc = 0.0;
   real scattered_epc = 0.0;
+  real unit_consecutive_epc = 0.0;
+  real unit_repeated_epc = 0.0;
+  real merged_consecutive_epc = 1.0e9;
+  real merged_repeated_epc = 1.0e9;
+  real scattered_new_epc = 0.0;
+  real scattered_repeated_epc = 0.0;
   bit finished = 1'b0;
   int error_edges = 0;
 
@@ -233,6 +243,12 @@ module gcu_tb;
       $display("FIGURE unit_stride_epc %0.2f", unit_stride_epc);
       $display("FIGURE merged_stride_epc %0.2f", merged_stride_epc);
       $display("FIGURE scattered_epc %0.2f", scattered_epc);
+      $display("FIGURE unit_stride_consecutive_epc %0.2f", unit_consecutive_epc);
+      $display("FIGURE unit_stride_repeated_epc %0.2f", unit_repeated_epc);
+      $display("FIGURE merged_stride_consecutive_epc %0.2f", merged_consecutive_epc);
+      $display("FIGURE merged_stride_repeated_epc %0.2f", merged_repeated_epc);
+      $display("FIGURE scattered_new_epc %0.2f", scattered_new_epc);
+      $display("FIGURE scattered_repeated_epc %0.2f", scattered_repeated_epc);
     end
     $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0) begin
@@ -513,8 +529,6 @@ module gcu_tb;
     real core_low_for;
     real core_high_for;
     real ring_high_for;
-    real cfg_age;
-    real snap_age;
     real reset_remaining;
     bit settled;
     value = 32'd0;
@@ -522,10 +536,8 @@ module gcu_tb;
     core_low_for = ($realtime - core_assert_time) / ring_period;
     core_high_for = ($realtime - core_release_time) / ring_period;
     ring_high_for = ($realtime - ring_release_time) / ring_period;
-    cfg_age = ($realtime - cfg_write_time) / ring_period;
-    snap_age = ($realtime - snap_write_time) / ring_period;
     reset_remaining = core_reset_left * core_period / ring_period;
-    settled = core_rst_n && core_high_for >= 24.0 && ring_high_for >= 24.0;
+    settled = core_rst_n && core_high_for >= 16.0 && ring_high_for >= 24.0;
     if (core_rst_n && core_high_for >= 8.0) begin
       mask[2] = 1'b1;
     end
@@ -533,14 +545,16 @@ module gcu_tb;
       mask[2] = 1'b1;
       value[2] = 1'b1;
     end
-    if (settled && cfg_age >= 9.0) begin
+
+    // A write is applied, and a snapshot taken, within 8 ring_clk cycles of the last byte
+    if (settled && ring_edge - cfg_write_edge >= 8) begin
       mask[0] = 1'b1;
     end
     if (!core_rst_n && cfg_in_reset && reset_remaining >= 8.0) begin
       mask[0] = 1'b1;
       value[0] = 1'b1;
     end
-    if (settled && snap_age >= 9.0) begin
+    if (settled && ring_edge - snap_write_edge >= 8) begin
       mask[1] = 1'b1;
     end
     if (!core_rst_n && snap_in_reset && reset_remaining >= 8.0) begin
@@ -570,13 +584,13 @@ module gcu_tb;
   function automatic void apply_write(RingPacket packet);
     if (packet.bytes[1] == REG_CFG) begin
       cfg_shadow = packet.data_word() & CFG_BITS;
-      cfg_write_time = $realtime;
+      cfg_write_edge = ring_edge;
       if (!core_rst_n && ($realtime - core_assert_time) / ring_period >= 6.0) begin
         cfg_in_reset = 1'b1;
       end
     end
     if (packet.bytes[1] == REG_SNAP) begin
-      snap_write_time = $realtime;
+      snap_write_edge = ring_edge;
       snap_cycle = core_cycle;
       if (!core_rst_n && ($realtime - core_assert_time) / ring_period >= 6.0) begin
         snap_in_reset = 1'b1;
@@ -603,8 +617,11 @@ module gcu_tb;
       candidate = ring_queue[0];
       may_start = !ring_need_low && ring_low_run >= candidate.gap;
 
-      // The node may or may not take a packet that starts one cycle before its take point, so none starts there
-      if (ring_rst_n && ring_low_run > 0 && ring_edge + 1 == ring_release_edge + RING_TAKE - 1) begin
+      // Start no packet before the ring reset ends: one sent in the reset must end before ring_rst_n rises
+      if (!ring_rst_n && candidate.length > ring_reset_left + 1) begin
+        may_start = 1'b0;
+      end
+      if (ring_rst_n && ring_edge + 1 < ring_release_edge + RING_TAKE) begin
         may_start = 1'b0;
       end
       if (candidate.after_release >= 0) begin
@@ -692,6 +709,7 @@ module gcu_tb;
     hist_byte[slot] = drive_byte;
     hist_in_reset[slot] = !ring_rst_n;
     hist_early[slot] = !ring_rst_n && ring_reset_edges < RING_SETTLE;
+    hist_unjudged[slot] = ring_in_valid && ring_rst_n && ring_edge < ring_release_edge + RING_TAKE;
     hist_taken[slot] = 1'b0;
     if (ring_in_valid && drive_has_packet) begin
       if (drive_byte == 0) begin
@@ -738,6 +756,14 @@ module gcu_tb;
     if (!expect_valid) begin
       if (out_valid) begin
         report_error($sformatf("ring byte %02h left two cycles after a cycle without one", out_data));
+      end
+      return;
+    end
+
+    // Bytes of a packet that started before the ring reset ended may be dropped, passed on or served
+    if (hist_unjudged[old_slot]) begin
+      if (has_packet && position == packet.length - 1) begin
+        packet.done = 1'b1;
       end
       return;
     end
@@ -1073,6 +1099,14 @@ module gcu_tb;
     if (packet.aborted) begin
       report_error($sformatf("ring write of register %02h was not served", register));
     end
+    last_write_edge = packet.last_edge;
+  endtask
+
+  // Wait until the write is applied in the core domain, 8 ring_clk cycles after its last byte
+  task automatic ring_applied();
+    while (ring_edge < last_write_edge + 8) begin
+      @(posedge ring_clk);
+    end
   endtask
 
   task automatic ring_read(bit [7:0] register, output bit [31:0] value);
@@ -1161,7 +1195,13 @@ module gcu_tb;
     for (int slot = 0; slot < 4; slot++) begin
       batch.push_back(range_packet(registers[slot], low[slot], high[slot]));
     end
-    batch.push_back(range_packet(REG_REFUSED, last_refused, 32'hFFFF_FFFF));
+    case (refused_rule)
+      1: batch.push_back(range_packet(REG_REFUSED, last_refused, last_refused));
+      2: batch.push_back(range_packet(REG_REFUSED, last_refused + 32'd1, 32'hFFFF_FFFF));
+      3: batch.push_back(range_packet(REG_REFUSED, refused_expect, refused_expect));
+      default: batch.push_back(range_packet(REG_REFUSED, last_refused, 32'hFFFF_FFFF));
+    endcase
+    refused_rule = 0;
     batch.push_back(range_packet(REG_EVICT, last_evict, 32'hFFFF_FFFF));
     ring_batch(batch);
     last_refused = batch[5].value;
@@ -1185,10 +1225,10 @@ module gcu_tb;
   task automatic merge_off_phase(int count, int indexed_percent);
     drain();
     ring_write(REG_CFG, 32'h100 | 32'(rng.below(64)));
-    ring_cycles(9);
+    ring_applied();
     single_word_phase(count, indexed_percent);
     ring_write(REG_CFG, 32'(rng.below(64)));
-    ring_cycles(9);
+    ring_applied();
   endtask
 
   task automatic single_word_phase(int count, int indexed_percent);
@@ -1269,6 +1309,38 @@ module gcu_tb;
     background_stop = 1'b0;
   endtask
 
+  // Phases whose requests must be exactly those of the merge window's closing rules
+  task automatic exact_begin();
+    drain();
+    model.exact_on = 1'b1;
+    model.exact_reach = cfg_shadow[5:0] == 6'd0 ? 1 : int'(cfg_shadow[5:0]);
+  endtask
+
+  task automatic exact_end(string label);
+    drain();
+    model.exact_finish(label);
+  endtask
+
+  // Make the turn lane of a channel the given one by sending it a lone element
+  task automatic set_turn(int channel, int lane, bit [47:0] origin);
+    if (int'(model.channel_elements[channel] % 2) != lane) begin
+      push_op(strided_op(block_on_channel(origin, 999, channel, 0), 8, 1));
+      drain();
+    end
+  endtask
+
+  task automatic wait_outstanding(int channel, int count, string label);
+    longint start;
+    start = core_cycle;
+    while (fabric[channel].outstanding != count) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 2000) begin
+        report_error($sformatf("%s: channel %0d has %0d requests outstanding, expected %0d", label, channel, fabric[channel].outstanding, count));
+        finish_run();
+      end
+    end
+  endtask
+
   // Sustained stream, rate between 10% and 90% of its elements
   task automatic stream_rate(string label, Op ops [$], output real rate);
     longint total;
@@ -1280,14 +1352,14 @@ module gcu_tb;
     foreach (ops[number]) begin
       total += ops[number].vl;
     end
-    drain();
+    exact_begin();
     wb_event_cycle.delete();
     wb_event_total.delete();
     wb_elements = 0;
     foreach (ops[number]) begin
       push_op(ops[number]);
     end
-    drain();
+    exact_end(label);
     low_cycle = -1;
     high_cycle = -1;
     low_count = 0;
@@ -1335,6 +1407,8 @@ module gcu_tb;
     end
     stream_rate("unit stride, repeated base", ops, repeated);
     unit_stride_epc = lowest(consecutive, repeated);
+    unit_consecutive_epc = consecutive;
+    unit_repeated_epc = repeated;
 
     // Merged strides at 8 bytes past a 256-byte boundary
     merged_stride_epc = 1.0e9;
@@ -1350,6 +1424,8 @@ module gcu_tb;
       end
       stream_rate($sformatf("stride %0d, repeated base", stride), ops, repeated);
       merged_stride_epc = lowest(merged_stride_epc, lowest(consecutive, repeated));
+      merged_consecutive_epc = lowest(merged_consecutive_epc, consecutive);
+      merged_repeated_epc = lowest(merged_repeated_epc, repeated);
     end
 
     // Scattered gathers, every element in its own block
@@ -1368,6 +1444,8 @@ module gcu_tb;
     end
     stream_rate("scattered gather, repeated blocks", ops, repeated);
     scattered_epc = lowest(consecutive, repeated);
+    scattered_new_epc = consecutive;
+    scattered_repeated_epc = repeated;
 
     // Counters after the workload
     drain();
@@ -1401,6 +1479,27 @@ module gcu_tb;
     end
     drain();
 
+    // One-element operations on one address in consecutive cycles, and a marked pair on either turn lane
+    progress("one-element operations on one address, marked pairs against the turn lane");
+    set_fabric(100, 24, 24, 1'b1);
+    set_drivers(0, 0, 0);
+    exact_begin();
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        bit [47:0] address;
+        set_turn(channel, lane, 48'h0000_0024_0000);
+        address = block_on_channel(48'h0000_0024_0000, 1 + lane, channel, 3);
+        push_op(strided_op(address, 8, 1));
+        push_op(strided_op(address, 8, 1));
+        drain();
+        push_op(strided_op(block_on_channel(48'h0000_0024_0000, 3, channel, 6), 8, 2));
+        drain();
+      end
+    end
+    exact_end("one-element operations and marked pairs");
+    set_fabric(60, 1, 40, 1'b0);
+    set_drivers(20, 0, 0);
+
     // Negative strides
     progress("negative strides");
     push_op(strided_op(48'h0000_0010_0800, -8, 256));
@@ -1432,16 +1531,31 @@ module gcu_tb;
     // Shortest fabric latency, no backpressure
     progress("latency 1, no backpressure");
     set_fabric(100, 1, 1, 1'b1);
+    for (int channel = 0; channel < 4; channel++) begin
+      fabric[channel].quick_reuse = 0;
+    end
     for (int number = 0; number < 20; number++) begin
       push_op(random_strided());
     end
     drain();
+    progress($sformatf("latency 1: IDs taken again within 4 cycles of their response %0d, %0d, %0d and %0d times", fabric[0].quick_reuse, fabric[1].quick_reuse, fabric[2].quick_reuse, fabric[3].quick_reuse));
 
     // Heavy backpressure, long random latency
     progress("backpressure and long latency");
     set_fabric(30, 1, 90, 1'b0);
     for (int number = 0; number < 30; number++) begin
       push_op(random_strided());
+    end
+    drain();
+
+    // Stride 24 with every channel's turn on lane 1 and full queues, where a drifting lane would leave an element behind its mark
+    progress("stride 24 with the turn on lane 1 and heavy backpressure");
+    for (int channel = 0; channel < 4; channel++) begin
+      set_turn(channel, 1, 48'h0000_0026_0000);
+    end
+    set_fabric(10, 1, 90, 1'b0);
+    for (int number = 0; number < 8; number++) begin
+      push_op(strided_op(48'h0000_0026_0008 + 48'(number * 6144), 24, number % 2 == 0 ? 256 : 255 - 2 * number));
     end
     drain();
 
@@ -1454,6 +1568,28 @@ module gcu_tb;
     drain();
     check_counters("strided");
   endtask
+
+  // Indexed operation whose elements sit at the given addresses
+  function automatic Op gather_at(bit [47:0] origin, bit [47:0] addresses [$]);
+    Op op;
+    op = indexed_op(origin, 3, addresses.size());
+    foreach (addresses[element]) begin
+      op.index[element] = index_to(op.base, addresses[element]);
+    end
+    return op;
+  endfunction
+
+  // Elements of one block of a channel after 'lead' lone elements of the same channel
+  function automatic Op cluster_on(bit [47:0] origin, int channel, int lead, int count, bit duplicates);
+    bit [47:0] addresses [$];
+    for (int element = 0; element < lead; element++) begin
+      addresses.push_back(block_on_channel(origin, 10 + element, channel, element));
+    end
+    for (int element = 0; element < count; element++) begin
+      addresses.push_back(block_on_channel(origin, 0, channel, duplicates ? int'(rng.below(8)) : element % 8));
+    end
+    return gather_at(origin, addresses);
+  endfunction
 
   // Gather of elements of one block, after some elements of other blocks of its channel
   function automatic Op clustered_op(bit [47:0] base, int lead, int count, bit duplicates);
@@ -1495,6 +1631,158 @@ module gcu_tb;
       push_op(clustered_op(48'h0000_0035_0000 + 48'(lead * 4096), lead, 24, 1'b1));
     end
     drain();
+
+    // Nine elements of one block with the eighth and ninth in one cycle give requests of eight and one
+    progress("clustered gathers against the closing rules, on every channel and turn lane");
+    set_drivers(0, 0, 0);
+    exact_begin();
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int lead = 1; lead < 4; lead += 2) begin
+          set_turn(channel, lane, 48'h0000_0036_0000);
+          push_op(cluster_on(48'h0000_0036_0000 + 48'((8 * channel + 4 * lane + lead) * 65536), channel, lead, 9, 1'b0));
+          drain();
+        end
+        push_op(cluster_on(48'h0000_0037_0000 + 48'((2 * channel + lane) * 65536), channel, lane, 17, 1'b1));
+        drain();
+        push_op(cluster_on(48'h0000_0038_0000 + 48'((2 * channel + lane) * 65536), channel, 2, 24, 1'b1));
+        drain();
+      end
+    end
+    exact_end("clustered gathers");
+
+    // Joins across operations, a mark in one entry beside open ones, and two one-element operations on one address
+    progress("marks and joins in every window position, reach 63");
+    ring_write(REG_CFG, 32'd63);
+    ring_applied();
+    exact_begin();
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int lone = 0; lone < 11; lone++) begin
+        bit [47:0] origin;
+        bit [47:0] addresses [$];
+        Op op;
+        origin = 48'h0000_0039_0000 + 48'((16 * channel + lone) * 65536);
+        for (int element = 0; element < lone; element++) begin
+          addresses.push_back(block_on_channel(origin, 20 + element, channel, element % 8));
+        end
+        for (int word = 0; word < 4; word++) begin
+          addresses.push_back(block_on_channel(origin, 1, channel, word));
+        end
+        addresses.push_back(block_on_channel(origin, 2, channel, 0));
+        op = gather_at(origin, addresses);
+        op.flush_after = 1'b0;
+        push_op(op);
+
+        // Send the one-element operations into an empty steering buffer, so that they reach the window in different cycles
+        while (op_queue.size() > 0 || op_presented || beat_owner.size() > 0) begin
+          @(posedge core_clk);
+        end
+        core_cycles(20);
+
+        // The marked element comes second in a pair, so that it allocates the highest free entry
+        addresses.delete();
+        addresses.push_back(block_on_channel(origin, 5, channel, 1));
+        addresses.push_back(block_on_channel(origin, 3, channel, 2));
+        op = gather_at(origin, addresses);
+        op.flush_after = 1'b0;
+        push_op(op);
+        op = strided_op(block_on_channel(origin, 3, channel, 2), 8, 1);
+        op.flush_after = 1'b0;
+        push_op(op);
+        addresses.delete();
+        for (int word = 4; word < 8; word++) begin
+          addresses.push_back(block_on_channel(origin, 1, channel, word));
+        end
+        push_op(gather_at(origin, addresses));
+        drain();
+      end
+    end
+    exact_end("window positions");
+
+    // A pair puts its second element into the highest free entry, a marked element then joins it alone, and a later element of the
+    // block must allocate again; lone pairs ahead of it move that entry down from the top
+    progress("marks joining the entries of second arrivals, reach 63");
+    exact_begin();
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int fill = 0; fill < 8; fill++) begin
+        bit [47:0] origin;
+        bit [47:0] addresses [$];
+        Op op;
+        origin = 48'h0000_003B_0000 + 48'((8 * channel + fill) * 65536);
+        for (int element = 0; element < 2 * fill; element++) begin
+          addresses.push_back(block_on_channel(origin, 20 + element, channel, element % 8));
+        end
+        addresses.push_back(block_on_channel(origin, 1, channel, 0));
+        addresses.push_back(block_on_channel(origin, 2, channel, 0));
+        addresses.push_back(block_on_channel(origin, 2, channel, 1));
+        op = gather_at(origin, addresses);
+        op.flush_after = 1'b0;
+        push_op(op);
+        while (op_queue.size() > 0 || op_presented || beat_owner.size() > 0) begin
+          @(posedge core_clk);
+        end
+        core_cycles(20);
+        push_op(strided_op(block_on_channel(origin, 2, channel, 2), 8, 1));
+        drain();
+      end
+    end
+    exact_end("marks in the entries of second arrivals");
+
+    // Twelve open entries, then new blocks that force evictions while a younger entry waits for more elements
+    progress("eviction of the oldest open entry");
+    exact_begin();
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int late = 4; late <= 10; late += 3) begin
+        bit [47:0] origin;
+        bit [47:0] addresses [$];
+        origin = 48'h0000_003A_0000 + 48'((4 * channel + late) * 65536);
+        for (int element = 0; element < 12; element++) begin
+          addresses.push_back(block_on_channel(origin, 40 + element, channel, element % 8));
+        end
+        for (int word = 0; word < 4; word++) begin
+          addresses.push_back(block_on_channel(origin, 4, channel, word));
+        end
+        for (int element = 0; element < late; element++) begin
+          addresses.push_back(block_on_channel(origin, 60 + element, channel, element % 8));
+        end
+        for (int word = 4; word < 8; word++) begin
+          addresses.push_back(block_on_channel(origin, 4, channel, word));
+        end
+        push_op(gather_at(origin, addresses));
+        drain();
+      end
+    end
+    exact_end("eviction");
+    ring_write(REG_CFG, CFG_RESET);
+    ring_applied();
+
+    // Every ID outstanding, one answered while closed entries wait: the next request takes the freed ID
+    progress("every request ID outstanding, then one answered");
+    for (int channel = 0; channel < 4; channel++) begin
+      bit [47:0] addresses [$];
+      int freed;
+      drain();
+      for (int element = 0; element < 80; element++) begin
+        addresses.push_back(block_on_channel(48'h0000_003C_0000, 100 + element, channel, int'(rng.below(8))));
+      end
+      fabric[channel].hold = 1'b1;
+      push_op(gather_at(48'h0000_003C_0000, addresses));
+      wait_outstanding(channel, 64, "all IDs out");
+      core_cycles(32);
+      if (fabric[channel].outstanding != 64) begin
+        report_error($sformatf("channel %0d: %0d requests outstanding with 64 IDs out", channel, fabric[channel].outstanding));
+      end
+      fabric[channel].release_count = 1;
+      wait_outstanding(channel, 63, "one ID answered");
+      freed = fabric[channel].last_sent;
+      wait_outstanding(channel, 64, "freed ID taken again");
+      if (fabric[channel].last_request != freed) begin
+        report_error($sformatf("channel %0d: request ID %0d after ID %0d was answered", channel, fabric[channel].last_request, freed));
+      end
+      progress($sformatf("channel %0d: ID %0d answered and given to the next request", channel, freed));
+      fabric[channel].hold = 1'b0;
+      drain();
+    end
     set_fabric(70, 1, 40, 1'b0);
 
     // Duplicates and scales
@@ -1567,6 +1855,49 @@ module gcu_tb;
     bit [31:0] value;
     set_drivers(0, 0, 0);
 
+    // One partition alone has no bank to share, so nothing is refused
+    progress("traffic on channel 0 alone");
+    drain();
+    check_counters("before channel 0 alone");
+    set_fabric(70, 1, 40, 1'b0);
+    for (int number = 0; number < 24; number++) begin
+      if (number % 2 == 0) begin
+        bit [47:0] addresses [$];
+        int length;
+        length = rng.range(1, 64);
+        for (int element = 0; element < length; element++) begin
+          addresses.push_back(block_on_channel(48'h0000_0056_0000, int'(rng.below(12)), 0, int'(rng.below(8))));
+        end
+        push_op(gather_at(48'h0000_0056_0000, addresses));
+      end else begin
+        push_op(strided_op(block_on_channel(48'h0000_0057_0000, 0, 0, int'(rng.below(8))), 256, rng.range(1, 64)));
+      end
+    end
+    drain();
+    refused_rule = 1;
+    check_counters("channel 0 alone");
+
+    // Every partition returns bank-0 elements at once, after its fabric held back its responses
+    progress("bank conflicts: four partitions return to bank 0 together");
+    set_fabric(100, 24, 24, 1'b1);
+    for (int channel = 0; channel < 4; channel++) begin
+      fabric[channel].hold = 1'b1;
+    end
+    for (int number = 0; number < 64; number++) begin
+      push_op(strided_op(block_on_channel(48'h0000_0058_0000, number, number % 4, 0), 8, 1));
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      wait_outstanding(channel, 16, "held responses");
+    end
+    core_cycles(30);
+    for (int channel = 0; channel < 4; channel++) begin
+      fabric[channel].hold = 1'b0;
+    end
+    drain();
+    refused_rule = 2;
+    check_counters("after bank conflicts");
+
+
     // Stride 24 right behind scattered gathers on the same blocks
     progress("scattered gathers followed by stride 24");
     set_fabric(100, 24, 24, 1'b1);
@@ -1600,10 +1931,11 @@ module gcu_tb;
       ring_send(first);
       ring_send(second);
       ring_wait(second);
-      ring_cycles(9);
+      last_write_edge = second.last_edge;
+      ring_applied();
       single_word_phase(2, 30);
       ring_write(REG_CFG, 32'(rng.below(64)));
-      ring_cycles(9);
+      ring_applied();
     end
 
     // CFG writes while operations run
@@ -1620,7 +1952,7 @@ module gcu_tb;
     check_counters("mixed, during traffic");
     drain();
     ring_write(REG_CFG, CFG_RESET);
-    ring_cycles(9);
+    ring_applied();
     check_counters("mixed, quiet");
   endtask
 
@@ -1702,6 +2034,42 @@ module gcu_tb;
     ring_read_range(REG_REFUSED, 32'd0, 32'd0, value);
     ring_read_range(REG_EVICT, 32'd0, 32'd0, value);
 
+    // Partitions that present one bank-0 and one bank-1 element in the same cycle: each round grants one lane per bank and the rest
+    // present again two cycles later, so k partitions are refused k(k-1) times. A core reset before each case gives every partition
+    // the same state, so that their responses reach the lanes in the same cycle.
+    progress("bank conflicts of two to four partitions after a core reset, counted");
+    set_fabric(100, 24, 24, 1'b1);
+    set_drivers(0, 0, 0);
+    for (int subset = 0; subset < 6; subset++) begin
+      int channels [6] = '{3, 12, 9, 7, 14, 15};
+      int partitions;
+      partitions = $countones(channels[subset]);
+      drain();
+      start_core_reset(core_reset_length);
+      wait_core_release();
+      ring_cycles(17);
+      for (int channel = 0; channel < 4; channel++) begin
+        if (channels[subset][channel]) begin
+          fabric[channel].hold = 1'b1;
+          push_op(strided_op(block_on_channel(48'h0000_0079_0000, subset, channel, 0), 8, 2));
+        end
+      end
+      for (int channel = 0; channel < 4; channel++) begin
+        if (channels[subset][channel]) begin
+          wait_outstanding(channel, 1, "held response");
+        end
+      end
+      // Release after the fabric latency has passed, so that every held response leaves at once
+      core_cycles(30 + subset);
+      for (int channel = 0; channel < 4; channel++) begin
+        fabric[channel].hold = 1'b0;
+      end
+      drain();
+      refused_rule = 3;
+      refused_expect = 32'(partitions * (partitions - 1));
+      check_counters($sformatf("%0d partitions on banks 0 and 1", partitions));
+    end
+
     // Long core reset: STATUS, a CFG write and a snapshot while it lasts
     progress("long core reset with ring accesses");
     for (int number = 0; number < 10; number++) begin
@@ -1736,7 +2104,7 @@ module gcu_tb;
     ring_cycles(17);
     single_word_phase(6, 40);
     ring_write(REG_CFG, CFG_RESET);
-    ring_cycles(9);
+    ring_applied();
 
     // Reset while responses are pending on every channel
     progress("core reset with every channel busy");
@@ -1774,7 +2142,6 @@ module gcu_tb;
   task automatic test_ring_reset();
     bit [31:0] value;
     RingPacket first;
-    bit check_first;
     RingPacket packet;
     set_drivers(10, 20, 30);
     set_fabric(70, 1, 40, 1'b0);
@@ -1786,10 +2153,9 @@ module gcu_tb;
         push_op(random_op(40));
       end
       ring_write(REG_CFG, 32'(rng.next()));
-      check_first = 1'b0;
       if (round == 0 || round == 3) begin
 
-        // Packets arriving before, during and after the reset
+        // Packets arriving before, during and after the reset, and a read in its sixth cycle after a 24-cycle reset
         for (int number = 0; number < 10; number++) begin
           packet = random_packet();
           packet.gap = rng.range(0, 1);
@@ -1797,41 +2163,43 @@ module gcu_tb;
         end
         ring_cycles(rng.range(3, 20));
         start_ring_reset(round == 3 ? 24 : ring_reset_length);
-        if (round == 3) begin
-          ring_cycles(12);
-          first = make_packet(1'b0, REG_CFG, 32'(rng.next()));
-          first.after_release = RING_TAKE;
-          first.release_serial = ring_release_serial + 1;
-          check_first = 1'b1;
-          ring_queue.push_front(first);
-        end
-      end else if (round == 1 || round == 4) begin
-
-        // A write starting in the first cycle after the release, or two cycles before the take point, which the node must not take
-        ring_quiet();
-        packet = make_packet(1'b1, REG_CFG, 32'h0000_013F);
-        packet.after_release = round == 1 ? 0 : RING_TAKE - 2;
-        packet.release_serial = ring_release_serial + 1;
-        ring_send(packet);
-        start_ring_reset(ring_reset_length);
-      end else begin
-
-        // A read in the first cycle at which the node must take packets
-        ring_quiet();
+        ring_cycles(round == 3 ? 12 : 1);
         first = make_packet(1'b0, REG_CFG, 32'(rng.next()));
         first.after_release = RING_TAKE;
         first.release_serial = ring_release_serial + 1;
-        check_first = 1'b1;
+        ring_queue.push_front(first);
+      end else begin
+
+        // A CFG write or read whose first byte arrives in the sixth cycle after ring_rst_n rises, which must be served
+        ring_quiet();
+        if (round == 2) begin
+          first = make_packet(1'b0, REG_CFG, 32'(rng.next()));
+        end else begin
+          first = make_packet(1'b1, REG_CFG, 32'h0000_0100 | 32'(rng.below(64)));
+        end
+        first.after_release = RING_TAKE;
+        first.release_serial = ring_release_serial + 1;
         ring_send(first);
         start_ring_reset(ring_reset_length);
       end
       wait_ring_release();
-      ring_quiet();
-      if (check_first && first.aborted) begin
-        report_error("the first packet after the ring reset was not served");
+      ring_wait(first);
+      if (first.aborted || first.first_edge != ring_release_edge + RING_TAKE) begin
+        report_error($sformatf("the packet that starts in the sixth cycle after the ring reset was not served (first byte at %0d cycles)", first.first_edge - ring_release_edge));
       end
+      ring_quiet();
       ring_read(REG_CFG, value);
       ring_read(REG_ID, value);
+      if (first.is_write()) begin
+
+        // The write in the first cycle of the node reaches the core
+        last_write_edge = first.last_edge;
+        ring_applied();
+        drain();
+        single_word_phase(4, 40);
+        ring_write(REG_CFG, CFG_RESET);
+        ring_applied();
+      end
       drain();
       check_counters("after ring reset");
     end
@@ -1887,11 +2255,11 @@ module gcu_tb;
       single_word_phase(2, 30);
     end else begin
       ring_write(REG_CFG, 32'h100 | 32'(rng.below(64)));
-      ring_cycles(9);
+      ring_applied();
       single_word_phase(2, 30);
     end
     ring_write(REG_CFG, CFG_RESET);
-    ring_cycles(9);
+    ring_applied();
   endtask
 
   task automatic test_reset_sweep();
@@ -1938,6 +2306,28 @@ module gcu_tb;
       bit [7:0] unused [8] = '{8'h01, 8'h05, 8'h28, 8'h2C, 8'h40, 8'h80, 8'hFC, 8'hFF};
       ring_read(unused[number], value);
     end
+
+    // STATUS read 8 ring_clk cycles after the last byte of a CFG or SNAP write, with and without traffic
+    progress("STATUS 8 cycles after CFG and SNAP writes");
+    for (int number = 0; number < 8; number++) begin
+      RingPacket batch [$];
+      RingPacket status;
+      if (number >= 4) begin
+        push_op(random_op(40));
+        push_op(random_op(40));
+      end
+      batch.push_back(make_packet(1'b1, number % 2 == 0 ? REG_CFG : REG_SNAP, 32'(rng.next())));
+      status = read_packet(REG_STATUS);
+      status.gap = 7;
+      batch.push_back(status);
+      ring_batch(batch);
+      if (status.expect_mask[number % 2] !== 1'b1) begin
+        report_error("STATUS read 8 cycles after a write was not judged");
+      end
+    end
+    drain();
+    ring_write(REG_CFG, CFG_RESET);
+    ring_applied();
 
     // Packets back to back and with gaps
     progress("packets back to back");

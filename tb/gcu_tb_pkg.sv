@@ -98,6 +98,7 @@ package gcu_tb_pkg;
     longint accept_cycle;
     bit beats_lag;
     int lag_cycles;
+    bit flush_after;
 
     // Arguments go through setup, because a constructor's narrow arguments are not masked in one simulator.
     function new();
@@ -119,6 +120,7 @@ package gcu_tb_pkg;
       accept_cycle = 0;
       beats_lag = 0;
       lag_cycles = 0;
+      flush_after = 1;
       for (int element = 0; element < length; element++) begin
         index[element] = 0;
         address[element] = 0;
@@ -180,6 +182,99 @@ package gcu_tb_pkg;
     endfunction
   endclass
 
+  // Requests of one channel under the closing rules of the merge window
+  class WindowModel;
+    bit [41:0] open_block[$];
+    bit [15:0] open_mask[$];
+    int open_count[$];
+    longint open_cycle[$];
+    bit [41:0] expect_block[$];
+    bit [15:0] expect_mask[$];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      open_block.delete();
+      open_mask.delete();
+      open_count.delete();
+      open_cycle.delete();
+      expect_block.delete();
+      expect_mask.delete();
+    endfunction
+
+    // Join the open entry of the block or allocate one, and close on eight slots or a mark
+    function void add(bit [41:0] block, int word, bit mark, longint cycle);
+      int found;
+      found = -1;
+      for (int position = 0; position < open_block.size(); position++) begin
+        if (found < 0 && open_block[position] == block) begin
+          found = position;
+        end
+      end
+      if (found < 0) begin
+        open_block.push_back(block);
+        open_mask.push_back(16'd0);
+        open_count.push_back(0);
+        open_cycle.push_back(cycle);
+        found = open_block.size() - 1;
+      end
+      open_mask[found] = open_mask[found] | (16'd3 << (2 * word));
+      open_count[found] = open_count[found] + 1;
+      if (open_count[found] == 8 || mark) begin
+        close(found);
+      end
+    endfunction
+
+    function void close(int position);
+      expect_block.push_back(open_block[position]);
+      expect_mask.push_back(open_mask[position]);
+      open_block.delete(position);
+      open_mask.delete(position);
+      open_count.delete(position);
+      open_cycle.delete(position);
+    endfunction
+
+    function void flush();
+      while (open_block.size() > 0) begin
+        close(0);
+      end
+    endfunction
+
+    // Match a request: 1 as expected, 0 no such block, 2 another mask, 3 an entry of several elements closed before the reach.
+    // An open entry may close at any time by age or eviction, but one that several elements joined only once the reach has passed,
+    // because no directed phase fills the window far enough to evict it.
+    function int take(bit [41:0] block, bit [15:0] mask, longint cycle, int reach, output bit [15:0] expected);
+      expected = 16'd0;
+      for (int position = 0; position < expect_block.size(); position++) begin
+        if (expect_block[position] == block) begin
+          expected = expect_mask[position];
+          expect_block.delete(position);
+          expect_mask.delete(position);
+          return expected == mask ? 1 : 2;
+        end
+      end
+      for (int position = 0; position < open_block.size(); position++) begin
+        if (open_block[position] == block) begin
+          expected = open_mask[position];
+          if (expected != mask) begin
+            return 2;
+          end
+          if (open_count[position] > 1 && cycle < open_cycle[position] + reach) begin
+            return 3;
+          end
+          open_block.delete(position);
+          open_mask.delete(position);
+          open_count.delete(position);
+          open_cycle.delete(position);
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+  endclass
+
   // Reference model and scoreboard
   class RefModel;
     Op pending[$];
@@ -197,8 +292,17 @@ package gcu_tb_pkg;
     longint elements_registered;
     longint words_requested;
     int unsigned op_number;
+    int unsigned channel_elements[4];
+    bit exact_on;
+    int exact_reach;
+    Op exact_ops[$];
+    int exact_cursor;
+    WindowModel window[4];
 
     function new();
+      for (int channel = 0; channel < 4; channel++) begin
+        window[channel] = new();
+      end
       clear();
     endfunction
 
@@ -218,6 +322,14 @@ package gcu_tb_pkg;
       elements_registered = 0;
       words_requested = 0;
       op_number = 0;
+      for (int channel = 0; channel < 4; channel++) begin
+        channel_elements[channel] = 0;
+        window[channel].clear();
+      end
+      exact_on = 0;
+      exact_reach = 16;
+      exact_ops.delete();
+      exact_cursor = 0;
     endfunction
 
     function bit idle();
@@ -236,6 +348,7 @@ package gcu_tb_pkg;
         accepted_count[key] = 1;
       end
       elements_registered++;
+      channel_elements[channel_of(element_address)]++;
     endfunction
 
     function void accept_op(Op op, longint cycle);
@@ -245,6 +358,9 @@ package gcu_tb_pkg;
       op_number++;
       ops_accepted++;
       pending.push_back(op);
+      if (exact_on) begin
+        exact_ops.push_back(op);
+      end
       if (op.indexed) begin
         waiting.push_back(op);
         match_beats(cycle);
@@ -252,6 +368,7 @@ package gcu_tb_pkg;
         for (int element = 0; element < op.vl; element++) begin
           register_element(op, element, op.strided_address(element), cycle);
         end
+        exact_advance();
       end
     endfunction
 
@@ -282,6 +399,55 @@ package gcu_tb_pkg;
           void'(waiting.pop_front());
         end
       end
+      exact_advance();
+    endfunction
+
+    // Feed the window models the known elements, operation by operation in acceptance order
+    function void exact_advance();
+      while (exact_ops.size() > 0) begin
+        Op op;
+        op = exact_ops[0];
+        while (exact_cursor < op.vl && op.known[exact_cursor]) begin
+          bit [47:0] element_address;
+          bit mark;
+          element_address = op.address[exact_cursor];
+          mark = exact_cursor == op.vl - 1;
+          if (!op.indexed && !mark && op.address[exact_cursor + 1][47:6] != element_address[47:6]) begin
+            mark = 1;
+          end
+          window[channel_of(element_address)].add(element_address[47:6], int'(element_address[5:3]), mark, op.ready_cycle[exact_cursor]);
+          exact_cursor++;
+        end
+        if (exact_cursor < op.vl) begin
+          return;
+        end
+        if (op.flush_after) begin
+          for (int channel = 0; channel < 4; channel++) begin
+            window[channel].flush();
+          end
+        end
+        void'(exact_ops.pop_front());
+        exact_cursor = 0;
+      end
+    endfunction
+
+    // Requests that the window models expected and did not see
+    function void exact_finish(string label);
+      for (int channel = 0; channel < 4; channel++) begin
+        if (window[channel].open_block.size() > 0) begin
+          report_error($sformatf("%s: channel %0d model still has %0d open entries", label, channel, window[channel].open_block.size()));
+        end
+        if (window[channel].expect_block.size() > 0) begin
+          report_error($sformatf("%s: channel %0d never requested block %012h mask %04h (%0d requests missing)", label, channel, {window[channel].expect_block[0], 6'd0}, window[channel].expect_mask[0], window[channel].expect_block.size()));
+        end
+        window[channel].clear();
+      end
+      if (exact_ops.size() > 0) begin
+        report_error($sformatf("%s: %0d operations not fed to the window models", label, exact_ops.size()));
+      end
+      exact_ops.delete();
+      exact_cursor = 0;
+      exact_on = 0;
     endfunction
 
     // Check one writeback beat against the head operation
@@ -335,8 +501,18 @@ package gcu_tb_pkg;
     endfunction
 
     // Account one transferred request against the elements waiting for it
-    function void request(int channel, bit [47:0] block, bit [15:0] mask);
+    function void request(int channel, bit [47:0] block, bit [15:0] mask, longint cycle);
       requests++;
+      if (exact_on) begin
+        bit [15:0] expected;
+        case (window[channel].take(block[47:6], mask, cycle, exact_reach, expected))
+          0: report_error($sformatf("channel %0d: request %012h mask %04h, where the closing rules give no request of that block", channel, block, mask));
+          2: report_error($sformatf("channel %0d: request %012h mask %04h, where the closing rules give mask %04h", channel, block, mask, expected));
+          3: report_error($sformatf("channel %0d: request %012h mask %04h closes an entry of several elements before the merge reach", channel, block, mask));
+          default: begin
+          end
+        endcase
+      end
       for (int word = 0; word < 8; word++) begin
         word_key_t key;
         if (!mask[2 * word]) begin
@@ -401,6 +577,11 @@ package gcu_tb_pkg;
     bit [47:0] held_addr;
     bit [15:0] held_mask;
     bit [5:0] held_id;
+    bit hold;
+    int release_count;
+    int last_sent;
+    int last_request;
+    int quick_reuse;
 
     function new(int channel_number, Rng source, RefModel reference);
       channel = channel_number;
@@ -435,6 +616,11 @@ package gcu_tb_pkg;
       held_addr = 0;
       held_mask = 0;
       held_id = 0;
+      hold = 0;
+      release_count = 0;
+      last_sent = -1;
+      last_request = -1;
+      quick_reuse = 0;
     endfunction
 
     // Fabric state at the end of the core reset
@@ -499,9 +685,9 @@ package gcu_tb_pkg;
         held = 0;
       end
 
-      // Choose the response for the next edge
+      // Choose the response for the next edge, unless responses are held back
       rsp_valid = 0;
-      if (credits > 0) begin
+      if (credits > 0 && (!hold || release_count > 0)) begin
         for (int slot = 0; slot < 64; slot++) begin
           if (busy[slot] && !sent[slot] && due[slot] <= cycle + 1) begin
             candidates.push_back(slot);
@@ -521,6 +707,10 @@ package gcu_tb_pkg;
         end
         sent[pick] = 1;
         credits--;
+        last_sent = pick;
+        if (hold) begin
+          release_count--;
+        end
         rsp_valid = 1;
         rsp_id = 6'(pick);
         rsp_data = block_data(block[pick], mask[pick]);
@@ -562,7 +752,11 @@ package gcu_tb_pkg;
       end else if (freed_cycle[id] == cycle) begin
         report_error($sformatf("channel %0d: request ID %0d reused in the cycle its response arrived", channel, id));
       end
-      model.request(channel, {addr[47:6], 6'd0}, word_mask);
+      if (freed_cycle[id] >= 0 && cycle - freed_cycle[id] <= 4) begin
+        quick_reuse++;
+      end
+      last_request = id;
+      model.request(channel, {addr[47:6], 6'd0}, word_mask, cycle);
       if (!busy[id]) begin
         outstanding++;
       end

@@ -61,9 +61,10 @@ top-level testbench.
      - The pair compare counts free slots. With one left, arrival 0 takes it
        and closes the entry, and arrival 1 allocates. An arrival joins a
        closing entry only with a free slot.
-     - ``indexed`` clustered gathers of 9, 16 and 17 elements of one block,
-       two arrivals a cycle. The window asserts at most eight slots in every
-       run.
+     - ``indexed`` clustered gathers of 9, 16, 17 and 24 elements of one
+       block, two arrivals a cycle, on every channel and both turn lanes,
+       with each request held to the closing rules. The window asserts at
+       most eight slots in every run.
    * - R5
      - With a fixed fabric latency all four partitions return to the same
        bank pair, so at stride 32 two of eight presented elements are
@@ -74,7 +75,10 @@ top-level testbench.
        the lanes present first. The generator marks each block's last
        element and the window closes on the mark.
      - ``workload`` merged-stride figure at a fixed fabric latency of 24
-       cycles, with ``REFUSED`` read over the ring after it.
+       cycles, with ``REFUSED`` read over the ring after it. ``mixed``
+       returns bank-0 elements of all four partitions at once and requires
+       ``REFUSED`` to grow. ``core_reset`` counts the refusals of two to four
+       partitions on one bank pair exactly.
    * - R6
      - A core reset alone breaks the ring toggle handshakes. A stale ``CFG``
        write is applied again, or a write made as the acknowledge clears is
@@ -84,9 +88,11 @@ top-level testbench.
        while the other side is in reset, and ``CFG`` is sent again after
        either reset.
      - ``core_reset`` and ``ring_reset``, each alone in mid-traffic at the
-       minimum length, and both together. ``reset_sweep`` applies either
-       reset or both in each ``ring_clk`` cycle of a ``CFG`` transfer and
-       reads every register back over the ring.
+       minimum length, and both together. ``ring_reset`` starts a ``CFG``
+       write and a read in the sixth ``ring_clk`` cycle after
+       ``ring_rst_n`` rises. ``reset_sweep`` applies either reset or both in
+       each ``ring_clk`` cycle of a ``CFG`` transfer and reads every register
+       back over the ring.
    * - R7
      - A handshake per event pulse takes about 20 ``core_clk`` cycles, so at
        one request a cycle at most one event in 20 is counted.
@@ -146,9 +152,9 @@ top-level testbench.
        the partition takes them in the same order. Every entry closes at the
        merge reach, whatever its operation (Closing on age).
      - ``strided`` with heavy backpressure and long random fabric latency,
-       which fill the queues and close entries to make room. ``mixed`` runs
-       stride 24 right behind scattered gathers on the same blocks.
-       ``random``.
+       which fill the queues, and stride 24 with every channel's turn on
+       lane 1 and full queues. All must complete. ``mixed`` runs stride 24
+       right behind scattered gathers on the same blocks. ``random``.
    * - S2
      - The full XOR hash puts 9 of 32 blocks on one channel in a repeated
        unit-stride load at base 64 (7.1 elements a cycle) and 69 of 256
@@ -157,7 +163,9 @@ top-level testbench.
      - The channel hash leaves out address bits 13:8, which spreads the 256
        blocks of any 16 KB region evenly (Channel hash).
      - ``workload`` with repeated unit-stride operations at base +64 and
-       repeated stride-24 operations at base +8.
+       repeated stride-24 operations at base +8, whose rates it prints,
+       and the figures ``unit_stride_repeated_epc`` and
+       ``merged_stride_repeated_epc``.
 
 Findings of the protocol models
 -------------------------------
@@ -183,23 +191,28 @@ length of the counterexample that the variant produced.
      - critical
      - The older arrival takes the last slot and closes the entry, and the
        younger one allocates (R4).
-     - ``indexed`` clustered gather of nine elements of one block, two a
-       cycle. The window's eight-slot assertion.
+     - ``indexed`` gathers of nine elements of one block after one or three
+       elements of other blocks, so that the eighth and ninth arrive in one
+       cycle, on every channel and both turn lanes. Two requests, of eight
+       elements and one. The window's eight-slot assertion.
    * - M2
      - An element that joins an entry in the cycle the request stage takes
        it is never requested (4 cycles).
      - critical
      - An arrival joins only an open entry, never a closed one.
-     - ``strided`` and ``random`` with stride 0 and one-element operations
-       on one address in consecutive cycles.
+     - ``strided`` with two one-element operations on one address in
+       consecutive cycles, on every channel and both turn lanes, and
+       ``indexed`` with a marked element and then a one-element operation on
+       its address, beside 0 to 10 open entries. Two requests each.
    * - M3
      - A table row written three cycles after the request register loads is
        read stale by a response in the next cycle (7 cycles).
      - high
      - The row is written when the request register loads, three edges
        before the earliest read.
-     - ``random`` with a fabric that answers in the cycle after the
-       transfer and reuses IDs back to back.
+     - ``strided`` with a fabric that answers in the cycle after the
+       transfer, which prints how often an ID is taken again within four
+       cycles of its response.
    * - M4
      - An ID freed at the response's arrival, before its table read, lets
        the next request overwrite the row (10 steps). One handed out again
@@ -208,8 +221,10 @@ length of the counterexample that the variant produced.
      - high
      - The ID is freed at the table read and handed out from the next cycle
        on.
-     - ``random`` with up to 64 requests outstanding per channel. The
-       register files' same-address assertion.
+     - ``indexed`` holds one channel's responses until all 64 IDs are out
+       and closed entries wait, answers one, and requires the next request
+       to carry the freed ID, on every channel. The register files'
+       same-address assertion.
    * - M5
      - A response credit returned at the table read, before the elements
        have left, lets the fabric overfill the buffer (7 cycles).
@@ -217,8 +232,10 @@ length of the counterexample that the variant produced.
      - The credit returns once every element of the entry has moved to a
        return buffer, and the buffer has exactly as many entries as the
        fabric's eight credits.
-     - The fabric model's credit count in every run, with refused grants
-       that fill the return buffers.
+     - ``mixed`` holds the responses of all four channels and releases them
+       at once, every element on bank 0, so that refused grants fill the
+       return buffers while the fabric sends on every credit. The fabric
+       model's credit count in every run.
    * - M6
      - If only indexed entries close by age and the lanes drift, a strided
        block's element opens an entry that no mark closes (deadlock in 12
@@ -226,4 +243,7 @@ length of the counterexample that the variant produced.
      - critical
      - Every entry closes at the merge reach, and the queue takes the turn
        lane first (S1).
-     - ``mixed`` and ``strided`` with backpressure.
+     - ``strided`` with a marked pair of one block in one cycle, the turn
+       on lane 1 and the marked element on lane 0, and the same with the
+       turn on lane 0. One request with both. ``strided`` also runs stride
+       24 with the turn on lane 1 under heavy backpressure.

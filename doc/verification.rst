@@ -419,7 +419,10 @@ and ``2`` (a zero, an all-ones and a random start), and the simulator ran
 ``make -k sim SIM_TOOL=fourstate THREADS=3`` in four states from its own
 start. Every run passed in all four. The wall times are those of Verilator
 from the zero start, one run at a time, 15.4 s for all ten, without the
-build, which takes about five minutes on three jobs.
+build, which takes about five minutes on three jobs. The same runs, from the
+same three starts and in four states, passed again with the same figures on
+the RTL of commit a2d8e68, which adds a check of the reorder banks. The
+sign-off results below were not repeated on it.
 
 .. list-table::
    :header-rows: 1

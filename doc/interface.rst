@@ -196,9 +196,14 @@ cycles.
 
 One request can serve several elements: up to eight, of one or more
 operations, including several elements at the same address. Elements of one
-block can also be served by more than one request. Which elements merge is
-a matter of timing and is not specified, except that a request never serves
-more than eight elements.
+block can also be served by more than one request. A channel closes the
+entry of a block when it holds eight elements or when the element with the
+block-end mark joins it, and otherwise after ``reach`` cycles, or earlier to
+make room. An element that reaches the channel while an entry of its block
+is open joins it, also in the cycle in which a mark closes it. So in a
+unit-stride stream without backpressure each block of an operation is served
+by exactly one request with a full 16-bit mask. Beyond these rules, which
+elements merge is a matter of timing.
 
 Responses
 ~~~~~~~~~
@@ -315,7 +320,8 @@ wrap, and are cleared by the core reset. A read of a counter returns the value o
 snapshot, and is not defined while ``snap_busy`` is 1. A snapshot, and the
 transfer of a ``CFG`` write into the core domain, each take at most 8
 ``ring_clk`` cycles after the last byte of the write packet when neither
-domain is in reset. A ``CFG`` write during traffic loses no element. A new
+domain is in reset. A read of ``STATUS`` whose first byte directly follows
+the last byte of a ``CFG`` write returns ``cfg_busy`` as 1. A ``CFG`` write during traffic loses no element. A new
 ``reach`` applies to open entries within two cycles of its arrival in the
 core domain.
 
@@ -485,7 +491,8 @@ banks. An element presented in cycle ``t`` is accepted or refused by
 ``ret_grant`` in cycle ``t + 1``. A refused element is presented again in a
 later cycle, an accepted one never again, and an element is not presented
 in the cycle after its own presentation. In cycle ``t`` the top's arbiter
-gives each bank to at most one lane. For banks ``2p`` and ``2p + 1`` it
+gives each bank to at most one lane, and it refuses a presentation only
+when it gives that bank to another partition's lane in the same cycle. For banks ``2p`` and ``2p + 1`` it
 prefers the partition whose ``ret_pri`` named ``p`` two cycles before. In
 every cycle the four partitions are named four different pairs, and the pair
 named to each partition advances by one (modulo 4) from one cycle to the

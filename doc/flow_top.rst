@@ -41,6 +41,9 @@ content of its inputs changes, the partition's views included.
      - ``6_groute.odb``: global route, repair on routed wires
    * - ``make route-top``
      - ``7_route.odb``: detailed route and fill
+   * - ``make eco-top``
+     - ``7_eco.odb``: hold repaired in shift mode on the routed database,
+       rerouted and filled again
    * - ``make gds-top``
      - ``final/gcu.gds``, merged with the partition's GDS and the kit's
        cells
@@ -186,10 +189,10 @@ tall enough for the wires that cross it.
      - Value
      - Derivation
    * - Partition
-     - 85.104 x 168.480 um
+     - 87.966 x 174.960 um
      - from its abstract
    * - Channel between partitions
-     - 10.368 um
+     - 10.098 um
      - 10 um, rounded up so that the partition pitch stays on the 0.432 um
        grid and the partitions' pins on the top's M3 and M5 tracks (limit
        12 um)
@@ -200,21 +203,21 @@ tall enough for the wires that cross it.
      - 8.64 um
      - 32 rows of channel port buffers
    * - Lower tier of the band
-     - 36.72 um
+     - 43.20 um
      - the largest steering buffer (811 um2 after scan) over the partition
-       pitch (95.472 um) at 25% utilization, plus the 1.08 um row halo,
+       pitch (98.064 um) at 20% utilization, plus the 1.08 um row halo,
        rounded up to 2.16 um
    * - Band
-     - 71.28 um
+     - 77.76 um
      - lower tier, a bank with its halos (30.16 um) and 4.32 um for the
        port buffers above the banks. The top's cells alone would need
-       46.1 um at 45%.
+       44.9 um at 45%.
    * - Core
-     - 392.256 x 248.400 um
-     - 2 x 10.368 + 4 x 85.104 + 3 x 10.368 wide, 8.64 + 168.48 + 71.28
+     - 402.894 x 261.360 um
+     - 2 x 10.368 + 4 x 87.966 + 3 x 10.098 wide, 8.64 + 174.96 + 77.76
        tall
    * - Die
-     - 396.576 x 252.720 um (1.57:1)
+     - 407.214 x 265.680 um (1.53:1)
      - core with a 2.16 um margin, so that rows start on the M2 track
        pattern
 
@@ -241,7 +244,7 @@ near every partition. The loop to the farthest partition is shortest with
 the arbiter halfway between the outermost return valid and grant pins of
 the row. The floorplan finds these pins in the partition's abstract, so the
 place follows the partition's pin plan. With the present abstract they
-span 71.7 um to 372.4 um, and the arbiter stands at 222.0 um. The first floorplan put the
+span 82.7 um to 383.1 um, and the arbiter stands at 232.9 um. The first floorplan put the
 arbiter with the banks in the east half, up to 300 um from ``u_chan0``, and
 ``ret_grant`` missed setup by 244 ps once clocks were real.
 
@@ -417,7 +420,7 @@ Routing
 -------
 
 Signals route on M2 to M7 and clocks on M4 to M7. The global route holds
-back 30% of M2, where the cells' pins are, and 10% of M3 and M5, where the
+back 20% of M2, where the cells' pins are, and 10% of M3 and M5, where the
 partitions' and ports' pins are, and nothing of M4, M6 and M7. With the
 kit's flat 25% the band overflowed even at its present height. The global
 route runs once, the design is repaired on its wires (slew, setup, and
@@ -425,6 +428,17 @@ hold with 10 ps of margin at SS and FF), and the changed nets are routed
 again. The detailed route runs on M2 to M7, and every gap in the rows is
 then filled. The database is saved before extraction, which drops the
 router's patches.
+
+The flow repairs the functional mode with ``scan_en`` free, so the shift
+paths are timed there against the functional clocks' mean arrivals. Shift
+mode clocks both trees from one scan clock and anchors every scan port at
+the mean arrival of all its registers, so a few paths that met hold in the
+flow miss it there, the ring chain's scan input first. ``make eco-top``
+therefore reads the routed database with the shift constraints, extracts
+it, takes out the fill, repairs hold with 5 ps of margin at SS, TT and FF,
+legalizes the new cells, routes the touched nets again globally and in
+detail, and fills the rows again. It stops on a router marker. The final
+files are written from its database.
 
 Final files
 -----------

@@ -29,7 +29,7 @@ TOP_FINAL := $(foreach name,gcu.def gcu.odb gcu.v gcu_SS.spef gcu_TT.spef gcu_FF
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
 TOP_GDS_CELLS := $(TOP_KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds
 
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top groute-top route-top gds-top final-top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top groute-top route-top eco-top gds-top final-top
 
 synth-top: $(TOP)/synth/gcu.v
 floorplan-top: $(TOP)/2_floorplan.odb
@@ -38,6 +38,7 @@ place-top: $(TOP)/4_place.def $(TOP)/4_place.png
 cts-top: $(TOP)/5_cts.odb
 groute-top: $(TOP)/6_groute.odb
 route-top: $(TOP)/7_route.odb
+eco-top: $(TOP)/7_eco.odb
 gds-top: $(TOP)/final/gcu.gds
 final-top: $(TOP_FINAL) $(TOP)/final/gcu.gds $(TOP)/final/gcu.png signoff/gcu_power.toml
 
@@ -115,8 +116,15 @@ $(TOP)/route.key: $(TOP)/6_groute.odb FORCE
 $(TOP)/7_route.odb: $(TOP)/route.key
 	$(call top_stage,7_route,$(TOP_ENV) $(PNR) flow/gcu/route.tcl)
 
+# Hold repair in shift mode on the routed database
+$(TOP)/eco.key: $(TOP)/7_route.odb FORCE
+	$(call content_key,$< flow/gcu/eco.tcl $(TOP_COMMON),$(PNR_VERSION))
+
+$(TOP)/7_eco.odb: $(TOP)/eco.key
+	$(call top_stage,7_eco,$(TOP_ENV) $(PNR) flow/gcu/eco.tcl)
+
 # Final layout, netlist and parasitics
-$(TOP)/finish.key: $(TOP)/7_route.odb FORCE
+$(TOP)/finish.key: $(TOP)/7_eco.odb FORCE
 	$(call content_key,$< flow/gcu/finish.tcl $(TOP_COMMON),$(PNR_VERSION))
 
 $(TOP_FINAL) &: $(TOP)/finish.key

@@ -45,7 +45,7 @@ set front_units {^u_ingress/ ^u_agen/ ^u_steer/}
 
 # Steering buffers, one a partition, in the band's lower tier
 set steer_buffer_pattern {^u_steer/gen_channel\\?\[(\d)\\?\]\.u_buffer/}
-set tier_utilization 0.25
+set tier_utilization 0.20
 
 # Pins
 set pin_layers {M3 M5}
@@ -91,9 +91,13 @@ set bank_clock_buffer BUFx12f_ASAP7_75t_L
 # Cell delay derates, early and late, as the constraints set them
 set cell_derates {0.95 1.05}
 
-# Timing repair after the tree, at both corners
+# Timing repair after the tree, at both corners, and the hold ECO on the
+# routed database in shift mode, at every corner
 set repair_corners {SS FF}
 set hold_margin 10
+set shift_sdc_file constraints/gcu_shift.sdc
+set eco_corners {SS TT FF}
+set eco_hold_margin 5
 
 # Scan: three core_clk chains and one ring_clk chain of the top's own
 set scan_enable scan_en
@@ -109,7 +113,7 @@ set sync_second_stage stable
 # the detailed router's pin access, most on M2, where the cells' pins are.
 set signal_layers M2-M7
 set clock_layers M4-M7
-set routing_adjustments {M2 0.3 M3 0.1 M4 0.0 M5 0.1 M6 0.0 M7 0.0}
+set routing_adjustments {M2 0.2 M3 0.1 M4 0.0 M5 0.1 M6 0.0 M7 0.0}
 set route_bottom_layer M2
 set route_top_layer M7
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

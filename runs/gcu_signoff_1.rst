@@ -1,9 +1,8 @@
 Top level: first whole sign-off run
 ===================================
 
-The routed top, built around the partition's routed abstract of 85.05 x
-168.48 um (before the partition core was sized for 54% after routing), went
-through ``signoff run signoff/gcu.toml -j 4`` in 58 minutes, most of it in
+The routed top, built around the partition's final abstract of 87.966 x
+174.960 um, went through ``signoff run signoff/gcu.toml -j 4`` in 58 minutes, most of it in
 the DRC windows (3,451 s) and the clocks group (2,614 s). The verdict was
 SIGNOFF FAIL. Every check of the layout and the testbench passed but slack
 in shift mode::
@@ -56,6 +55,6 @@ Causes and what followed:
   top's layout does not hold (the 128x64 register files stand inside the
   partitions), so power and IR drop could not be computed at the top. This
   stays open in ``signoff/pending``.
-* The levels check failed because the partition's GDS changed after this
-  layout was made; the top must be rebuilt around the partition's final
-  abstract.
+* The levels check failed because no whole run of the partition had yet
+  judged its final GDS; that run (``gcu_chan_signoff_final``) has since
+  passed.

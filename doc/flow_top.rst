@@ -458,9 +458,10 @@ Results
 -------
 
 The figures below come from one run of ``make final-top THREADS=4`` on the
-partition's routed views. Timing is at each corner with the derates and
-uncertainties above, on extracted parasitics for the routed stages. The
-ROB banks and the partition's register files have a typical view only, so
+partition's routed views of 87.966 x 174.960 um. Timing is at each corner
+with the derates and uncertainties above, on extracted parasitics for the
+routed stages, in functional mode but for the ECO's own line. The ROB
+banks and the partition's register files have a typical view only, so
 every figure that rests on them is an estimate. The partition is timed by
 its views, not flat.
 
@@ -475,71 +476,91 @@ its views, not flat.
      - Cells
      - Time
    * - Placement (ideal clocks, SS only)
-     - -13.1 ps
-     - +35.8 ps
+     - +53.1 ps
+     - +34.2 ps
      -
      -
-     - 49,062
-     - 33 s
+     - 49,065
+     - 18 s
    * - Clock tree and repair
-     - +67.0 ps
-     - +22.6 ps
-     - +301.1 ps
+     - +68.2 ps
+     - +31.9 ps
+     - +304.7 ps
      - +10.0 ps
-     - 52,256
-     - 49 s
+     - 52,236
+     - 29 s
    * - Global route and repair
-     - +80.1 ps
-     - +29.7 ps
-     - +313.6 ps
-     - +11.7 ps
-     - 57,197
-     - 23 s
+     - +60.3 ps
+     - +28.8 ps
+     - +317.8 ps
+     - +10.2 ps
+     - 54,986
+     - 14 s
    * - Detailed route and fill
-     - +90.3 ps
-     - +26.6 ps
-     - +301.3 ps
-     - +6.1 ps
-     - 57,197
-     - 27 s
+     - +54.2 ps
+     - +9.8 ps
+     - +308.9 ps
+     - -0.0 ps
+     - 54,986
+     - 16 s
+   * - Hold ECO, shift mode, before and after
+     - 
+     - -31.7, +31.3 ps
+     - 
+     - -15.8, +10.1 ps
+     - 55,204
+     - 13 s
+   * - Final files, functional mode
+     - +54.2 ps
+     - +31.3 ps
+     - +308.9 ps
+     - +10.1 ps
+     - 55,204
+     - 10 s
 
-The placement's two failing endpoints (TNS -20.5 ps) are closed by the
-repair after the clock tree, and every later TNS is 0. At TT the routed
-design has +229.0 ps of setup and +12.5 ps of hold slack. The worst hold
-endpoints at FF are the ``ring_clk`` flops behind the ring ports, and the
-worst ``core_clk`` ones are scan paths between neighbouring flops
-(+11.9 ps). Synthesis gave 40,046 cells (9,032 registers), and the routed
-top has 57,197 cells of 8,367 um2 besides taps and fill. The global route
-overflowed on 3 gcell edges in its first pass and on none after repair,
-and the detailed route left no marker. The GDS merge took 67 s.
+Every TNS is 0 but the shift mode's before the ECO (-163.7 ps at SS). At TT
+the final design has +216.4 ps of setup and +18.9 ps of hold slack. After
+the ECO the worst hold endpoints at FF are scan paths between neighbouring
+flops (+10.1 ps), the ring's are at +18.7 ps and the partitions' inputs at
++20.6 ps. Synthesis gave 40,180 cells (9,032 registers), and the final top
+has 55,204 cells of 8,183 um2 besides taps and fill. The global route
+overflowed on no gcell edge, the detailed routes of the route and ECO
+stages left no marker, and the GDS merge took 69 s.
 
-.. list-table:: Clock arrival through the hierarchy, routed
+.. list-table:: Clock arrival through the hierarchy, final
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - Trunk, ``core_clk`` pin to the partition pins (late)
-     - 189.7 to 195.3 ps
-     - 106.3 to 109.6 ps
+     - 160.1 to 162.0 ps
+     - 95.3 to 96.5 ps
    * - Latest sink (insertion)
-     - 449.3 ps
-     - 263.3 ps
+     - 402.5 ps
+     - 237.4 ps
    * - Spread of the late arrivals over all sinks
-     - 52.6 ps
-     - 31.5 ps
+     - 61.8 ps
+     - 30.7 ps
    * - Latest late to earliest early arrival
-     - 103.7 ps
-     - 63.8 ps
+     - 98.8 ps
+     - 54.2 ps
    * - Mean of the top's flops less mean of the partition's flops
-     - +3.5 ps
-     - -3.6 ps
+     - +9.6 ps
+     - +0.2 ps
 
 The partition's flops are taken as its pin's arrival plus the clock tree
 arcs of its view, derated as the constraints derate cell delays, so their
-spread (about 42 ps) is the partition's own. The top's flops lie between
-403.3 and 449.3 ps and the banks between 407.6 and 424.9 ps (late, SS).
+spread (about 41 ps) is the partition's own. The top's flops lie between
+358.1 and 402.5 ps and the banks between 357.1 and 396.3 ps (late, SS).
 Every sink is inside the 595 ps cap, and the late arrivals spread over
-52.6 ps of the 100 ps allowed. The latest late arrival less the earliest
-early one (103.7 ps) counts the 5% derates on the whole clock path, the
+61.8 ps of the 100 ps allowed. The latest late arrival less the earliest
+early one (98.8 ps) counts the 5% derates on the whole clock path, the
 shared trunk included, which timing with clock reconvergence does not.
+
+The layout tool's own drop estimate of the final top, at TT with every
+signal switching at a fifth of the clock rate and the banks at their
+view's power, reads 21.6 mV (3.4%) on VDD and 20.4 mV (3.2%) on VSS at
+worst, and 13.0 mV at the 99th percentile, above the 2% limit. It is not
+the sign-off figure, which the sign-off command could not yet compute at
+the top (run record "Top-level power grid").

@@ -115,3 +115,50 @@ router marker.
      - 0 The detailed router was not tried on the band of 54 um with
 overflow, and the congestion was not judged by sign-off, which reads only
 the detailed route.
+
+The partition then grew to 87.966 x 174.960 um, which widened the band's
+pitch and, at 25%, shortened its lower tier to 34.56 um. The global route
+overflowed on 4 to 8 edges after repair, under bank pair 2 next to the
+arbiter, and vertically over the banks where the dense bank straps take
+M5. Thinner bank straps or fewer stack rows did not help. A lower tier at
+20% (43.20 um, band 77.76 um) with 20% of M2 held back routes with no
+overflow in either pass, and the dense bank straps stay.
+
+.. list-table:: Global route on the partition of 87.966 x 174.960 um
+   :header-rows: 1
+
+   * - Lower tier share
+     - M2 held back
+     - Bank straps
+     - First pass
+     - After repair
+   * - 25%
+     - 30%
+     - 1.08 um
+     - 7
+     - 4
+   * - 25%
+     - 30%
+     - 2.16 um, stacks of four rows
+     - 2
+     - 8
+   * - 20%
+     - 30%
+     - 2.16 um
+     - 2
+     - 2
+   * - 25%
+     - 20%
+     - 2.16 um
+     - 4
+     - 4
+   * - 20%
+     - 20%
+     - 2.16 um
+     - 0
+     - 0
+   * - 20%
+     - 20%
+     - 1.08 um
+     - 0
+     - 0

@@ -62,6 +62,16 @@ at a time, and the last row is the routed layout.
      - 10.3 mV
      - 18.4 mV (2.9%)
      - 0 edges
+   * - routed, partition of 87.966 x 174.960 um, bank straps at 2.16 um
+     - 2.1 mV
+     - 13.1 mV
+     - 29.7 mV (4.7%)
+     - 0 edges
+   * - routed, the same partition, bank straps at 1.08 um
+     - 2.1 mV
+     - 13.0 mV
+     - 21.6 mV (3.4%)
+     - 0 edges
 
 A 10 um mesh with feed points 40 um apart took most of the drop, because
 the band draws its current across the whole width of the die between the
@@ -71,9 +81,15 @@ again under the bank row, so the flow keeps 5.4 um. Counting the feed rows
 from the north edge puts a row of points across the banks. It is a choice
 of phase for the chip grid, which integration must confirm.
 
-The routed estimate (VSS 20.4 mV, 3.2%) is still above 2% at a few pins in
-the 20 um channels between the bank pairs, near the north edge, where the
-row pieces between the banks reach fewer straps. The estimate rests on the
+With the larger partition the bank straps were first thinned to 2.16 um
+to free M5 over the banks, and the banks' drop rose to 29.7 mV, so the flow
+keeps 1.08 um and routes with no overflow on the taller band instead. The
+final estimate (VDD 21.6 mV, VSS 20.4 mV) is still above 2% at the odd,
+mirrored banks and at a few pins in the 20 um channels between the bank
+pairs, near the north edge, where the row pieces between the banks reach
+fewer straps. The estimate rests on the
 flat activity and on the banks' typical view, and is not the sign-off
-figure. The sign-off drop is judged only once the workload runs on the
-top's final netlist with ``signoff/gcu_power.toml`` in the configuration.
+figure. The sign-off command reads ``signoff/gcu_power.toml`` as its
+sources, but stopped before the drop in both whole runs, because the
+locked limits give a macro power for ``fakeregfile_128x64``, which the
+top's layout does not hold.

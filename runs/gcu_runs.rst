@@ -107,3 +107,19 @@ with ideal clocks, so they compare floorplans, not designs.
      - 0
      - 54,937
      - ``gcu_congestion``, ``gcu_signoff``
+   * - partition of 87.966 x 174.960 um, lower tier at 20%, M2 at 20%
+     - detailed route
+     - +54.2 ps
+     - -0.0 ps
+     - 0
+     - 0
+     - 54,986
+     - ``gcu_congestion``, first whole sign-off in ``gcu_signoff_1``
+   * - hold ECO in shift mode
+     - GDS
+     - +54.2 ps
+     - +10.1 ps
+     - 0
+     - 0 (route and ECO)
+     - 55,204
+     - ``gcu_eco``

@@ -36,9 +36,9 @@ are written from its database, and the earlier stages stay as they were.
      - +10.1 ps
 
 The repair added 218 cells, the detailed route left no marker, and the
-stage took 13 s. The flow's own extraction reads the shift paths more
-pessimistically than sign-off did (-31.7 against -12.2 ps at SS), because
-the flow's extraction differs from sign-off's. In functional mode setup
+stage took 13 s. The figures before the repair are not those that sign-off
+read (-12.2 ps at SS), because the layout that sign-off judged had the bank
+straps at 2.16 um and the flow's extraction is its own. In functional mode setup
 stayed at +54.2 ps at SS and hold rose from -0.0 to +10.1 ps at FF, since
 the ring's paths from its input ports were among those repaired. The
 second whole sign-off run judges the result (run record "Top-level

@@ -772,33 +772,51 @@ then follows from the partition's abstract, as *Top-level flow* derives it.
 Sign-off holds the cell count of each level to its limit, 40,000 for the
 partition and 34,000 for the top's own cells.
 
-.. list-table:: Figures from the first synthesis with scan flops
+.. list-table:: Figures from synthesis and layout
    :header-rows: 1
 
    * - Figure
      - Plan estimate
-     - First synthesis
+     - First synthesis (``WINDOW_DEPTH`` 16)
+     - Frozen RTL, final layout
    * - Partition cells
      - 20,000
-     -
+     - 30,085
+     - 30,902 synthesized, 36,807 placed
    * - Partition flip-flops
      - 5,500
-     -
+     - 9,949
+     - 10,305
    * - Partition cell area after scan
      - 3,310 um2
-     -
+     - 5,860 um2
+     - 6,064 um2, 6,623 um2 routed
    * - Partition core
      - 70 x 140 um
-     -
+     - 79.488 x 162.000 um
+     - 83.646 x 170.640 um (54.04% routed)
    * - Top cells of its own
      - 17,000
-     -
+     - 40,105
+     - 40,168 synthesized, 55,204 placed
    * - Top flip-flops
      - not estimated
-     -
+     - 9,031
+     - 9,032
    * - Top die
      - 330 x 192 um
-     -
+     - 394.902 x 222.480 um
+     - 407.214 x 265.680 um
+
+The first synthesis came from the trial netlist flow at ``WINDOW_DEPTH`` 16,
+and the last column from the partition's signed-off run and the top's run
+on its final layout. The partition is half as large again as estimated and
+the top more than twice, mostly in storage: the response buffers of eight
+512-bit blocks and the four steering buffers that take eight elements a
+cycle (about 22,000 of the top's cells). ``WINDOW_DEPTH`` stays at 16: the
+window is 13,768 of the partition's 30,085 cells, so a depth of 12 would, scaled by proportion,
+bring the partition to about 26,600 cells, still well above the estimate,
+and that trial has not been run.
 
 Partition
 ~~~~~~~~~

@@ -322,8 +322,9 @@ Power grid
 ----------
 
 Rails on M1 and M2 follow the rows, and M5 straps (0.12 um, 5.4 um pitch)
-join them to the mesh. The mesh uses M8 and M9 only, 1.6 um straps at a
-10 um pitch, with VSS halfway between the VDD straps. Each partition has
+join them to the mesh. The mesh uses M8 and M9 only, 2.0 um straps (the
+widest that the layers allow) at a 10 um pitch, with VSS halfway between
+the VDD straps. Each partition has
 its supply pins on M6, which M7 straps over the partition (0.544 um,
 10.8 um pitch) join to the mesh. The banks' supply pins are M4 bars across
 each bank, which M5 straps every 1.08 um over the bank join to the mesh,
@@ -483,49 +484,47 @@ its views, not flat.
      - 49,065
      - 18 s
    * - Clock tree and repair
-     - +68.2 ps
-     - +31.9 ps
+     - +72.4 ps
+     - +32.7 ps
      - +304.7 ps
      - +10.0 ps
-     - 52,236
-     - 29 s
+     - 52,271
+     - 31 s
    * - Global route and repair
-     - +60.3 ps
-     - +28.8 ps
-     - +317.8 ps
-     - +10.2 ps
-     - 54,986
+     - +101.3 ps
+     - +31.2 ps
+     - +332.1 ps
+     - +11.8 ps
+     - 55,005
      - 14 s
    * - Detailed route and fill
-     - +54.2 ps
-     - +9.8 ps
-     - +308.9 ps
-     - -0.0 ps
-     - 54,986
-     - 16 s
+     - +94.0 ps
+     - +11.8 ps
+     - +327.2 ps
+     - +1.4 ps
+     - 55,005
+     - 19 s
    * - Hold ECO, shift mode, before and after
      - 
-     - -31.7, +31.3 ps
+     - -28.1, +32.3 ps
      - 
-     - -15.8, +10.1 ps
-     - 55,204
-     - 13 s
+     - -10.4, +12.0 ps
+     - 55,213
+     - 15 s
    * - Final files, functional mode
-     - +54.2 ps
-     - +31.3 ps
-     - +308.9 ps
-     - +10.1 ps
-     - 55,204
-     - 10 s
+     - +94.0 ps
+     - +32.3 ps
+     - +327.2 ps
+     - +12.0 ps
+     - 55,213
+     - 11 s
 
-Every TNS is 0 but the shift mode's before the ECO (-163.7 ps at SS). At TT
-the final design has +216.4 ps of setup and +18.9 ps of hold slack. After
-the ECO the worst hold endpoints at FF are scan paths between neighbouring
-flops (+10.1 ps), the ring's are at +18.7 ps and the partitions' inputs at
-+20.6 ps. Synthesis gave 40,180 cells (9,032 registers), and the final top
-has 55,204 cells of 8,183 um2 besides taps and fill. The global route
-overflowed on no gcell edge, the detailed routes of the route and ECO
-stages left no marker, and the GDS merge took 69 s.
+Every TNS is 0 but the shift mode's before the ECO (-55.6 ps at SS). At TT
+the final design has +243.5 ps of setup and +20.7 ps of hold slack.
+Synthesis gave 40,180 cells (9,032 registers), and the final top has
+55,213 cells of 8,221 um2 besides taps and fill. The global route
+overflowed on no gcell edge in either pass, the detailed routes of the
+route and ECO stages left no marker, and the GDS merge took 72 s.
 
 .. list-table:: Clock arrival through the hierarchy, final
    :header-rows: 1
@@ -534,33 +533,34 @@ stages left no marker, and the GDS merge took 69 s.
      - SS
      - FF
    * - Trunk, ``core_clk`` pin to the partition pins (late)
-     - 160.1 to 162.0 ps
-     - 95.3 to 96.5 ps
+     - 160.7 to 162.9 ps
+     - 95.6 to 97.1 ps
    * - Latest sink (insertion)
-     - 402.5 ps
-     - 237.4 ps
+     - 403.2 ps
+     - 237.6 ps
    * - Spread of the late arrivals over all sinks
-     - 61.8 ps
-     - 30.7 ps
+     - 61.9 ps
+     - 30.6 ps
    * - Latest late to earliest early arrival
-     - 98.8 ps
-     - 54.2 ps
+     - 99.0 ps
+     - 54.3 ps
    * - Mean of the top's flops less mean of the partition's flops
-     - +9.6 ps
-     - +0.2 ps
+     - +10.2 ps
+     - +0.7 ps
 
 The partition's flops are taken as its pin's arrival plus the clock tree
 arcs of its view, derated as the constraints derate cell delays, so their
 spread (about 41 ps) is the partition's own. The top's flops lie between
-358.1 and 402.5 ps and the banks between 357.1 and 396.3 ps (late, SS).
+360.2 and 403.2 ps and the banks between 358.8 and 398.1 ps (late, SS).
 Every sink is inside the 595 ps cap, and the late arrivals spread over
-61.8 ps of the 100 ps allowed. The latest late arrival less the earliest
-early one (98.8 ps) counts the 5% derates on the whole clock path, the
+61.9 ps of the 100 ps allowed. The latest late arrival less the earliest
+early one (99.0 ps) counts the 5% derates on the whole clock path, the
 shared trunk included, which timing with clock reconvergence does not.
 
-The layout tool's own drop estimate of the final top, at TT with every
-signal switching at a fifth of the clock rate and the banks at their
-view's power, reads 21.6 mV (3.4%) on VDD and 20.4 mV (3.2%) on VSS at
-worst, and 13.0 mV at the 99th percentile, above the 2% limit. It is not
-the sign-off figure, which the sign-off command could not yet compute at
-the top (run record "Top-level power grid").
+The static drop is over its limit. With the configuration's limits the
+sign-off command stops before computing it (a locked macro power names a
+register file that the top does not hold). Run with a scratch copy of the
+limits without that entry, it reads 2.98% on VDD (20.9 mV at 0.70 V, next
+to the banks near the north edge) and under 2% on VSS, at 188.8 mW with
+the partitions at their own runs' power. The run record "Top-level power
+grid" gives the steps and what remains.

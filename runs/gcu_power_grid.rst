@@ -93,3 +93,48 @@ figure. The sign-off command reads ``signoff/gcu_power.toml`` as its
 sources, but stopped before the drop in both whole runs, because the
 locked limits give a macro power for ``fakeregfile_128x64``, which the
 top's layout does not hold.
+
+Sign-off's own drop
+-------------------
+
+The sign-off command stops before the drop at the top, because the locked
+limits give a macro power for ``fakeregfile_128x64``, which stands only
+inside the partitions. To see the figure, the power and drop groups were
+run with a scratch copy of the limits without that one entry and with
+``signoff/gcu_power.toml`` as the sources::
+
+    signoff run SCRATCH/gcu.toml --only power,ir -j 2 --out SCRATCH/out
+
+This is a diagnosis, not a sign-off run. The power was 188.8 mW at TT,
+128.3 mW of it the four partitions at their own runs' 32.08 mW, and 35.6 mW
+the eight banks at their view's 4.45 mW. The supply is 0.70 V at TT, so
+2% is 14.0 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mesh straps
+     - VDD
+     - VSS
+     - Worst pin
+   * - 1.6 um at 10 um
+     - 3.85% (26.9 mV)
+     - 2.18% (15.2 mV)
+     - ``u_bank3`` (219.0, 245.0)
+   * - 2.0 um at 10 um
+     - 2.98% (20.9 mV)
+     - under 2%
+     - a hold buffer at (224.9, 256.8)
+
+The command's map showed the mesh as the main resistance: with M9 at
+0.4 ohm a square, a 1.6 um strap 40 um long between feed points is about
+10 ohm, and each VDD point carries about 4.5 mA. Even the strip under the
+partitions, which draws little, read 11 to 13 mV on VDD. The straps were
+widened to 2.0 um, the widest that M8 and M9 allow, which routes as before.
+A 5 um pitch left 264 router markers, because the stacks from M5 to M8 and
+the M7 vias then crowd the signal layers. VDD reads about twice the drop of
+VSS everywhere, which the grids' geometry does not explain (VSS has one
+column of feed points more, at the east edge), and was not resolved. What
+remains is open: the drop beside the banks near the north edge, where the
+banks' current and the row pieces between the bank pairs share the straps
+between the feed rows.

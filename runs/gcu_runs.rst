@@ -123,3 +123,11 @@ with ideal clocks, so they compare floorplans, not designs.
      - 0 (route and ECO)
      - 55,204
      - ``gcu_eco``
+   * - mesh straps 2.0 um
+     - GDS
+     - +94.0 ps
+     - +12.0 ps
+     - 0
+     - 0 (route and ECO)
+     - 55,213
+     - ``gcu_power_grid``, ``gcu_signoff_final``

@@ -61,7 +61,7 @@ set north_scan_ports {scan_en scan_in[*] scan_out[*]}
 
 # Power grid
 set mesh_pitch 10.0
-set mesh_width 1.6
+set mesh_width 2.0
 set strap_pitch 5.4
 set bank_strap_pitch 1.08
 set feed_pitch 40.0

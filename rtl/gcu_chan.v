@@ -1,7 +1,7 @@
 // Channel partition
 
 module gcu_chan #(
-    parameter WINDOW_DEPTH = 16,
+    parameter WINDOW_DEPTH = 12,
     parameter RSP_DEPTH = 8
 ) (
     input          core_clk,

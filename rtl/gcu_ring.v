@@ -19,7 +19,7 @@ module gcu_ring (
 
     localparam [3:0]  NODE = 4'd2;
     localparam [31:0] IDENT = 32'h47435501;
-    localparam [5:0]  REACH_RESET = 6'd16;
+    localparam [5:0]  REACH_RESET = 6'd12;
 
     wire        rst_n_sync;
     wire        core_reset_sync;

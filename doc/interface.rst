@@ -267,7 +267,7 @@ register returns zero; both are still marked done.
    * - 0x04
      - ``CFG``
      - RW
-     - 0x00000010
+     - 0x0000000C
      - bits 5:0 ``reach``, the merge reach in ``core_clk`` cycles (0 acts
        as 1); bit 8 ``merge_off``, each element is requested alone; other
        bits read as zero

@@ -232,15 +232,16 @@ foreach inst [$block getInsts] {
         if {$enable eq "NULL"} {
             incr unenabled
         } else {
-            # Allow buffers and pairs of inverters of the enable tree
+            # Allow buffers and pairs of inverters of the enable tree. Timing
+            # repair may take a clock inverter (CKINVDC) as a strong inverter.
             set driver $enable
             set inverted 0
             for {set depth 0} {$depth < 32 && $driver ne $enable_net} {incr depth} {
                 set source [$driver getFirstOutput]
-                if {$source eq "NULL" || ![regexp {^(BUF|INV)} [[[$source getInst] getMaster] getName] -> kind]} {
+                if {$source eq "NULL" || ![regexp {^(BUF|INV|CKINVDC)} [[[$source getInst] getMaster] getName] -> kind]} {
                     break
                 }
-                set inverted [expr {$inverted ^ ($kind eq "INV")}]
+                set inverted [expr {$inverted ^ ($kind ne "BUF")}]
                 set driver [[[$source getInst] findITerm A] getNet]
             }
             if {$driver ne $enable_net || $inverted} {

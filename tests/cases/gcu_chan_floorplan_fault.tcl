@@ -1,8 +1,8 @@
 # Damaged channel partition layout
 
 # Turn the western element-queue macro so that its pins face the edge, move a
-# channel pin to the north edge and cut one scan chain. check_floorplan must
-# fail on each.
+# channel pin to the north edge, cut one scan chain and put one flop's scan
+# enable behind a single clock inverter. check_floorplan must fail on each.
 read_db $env(DATABASE)
 set block [ord::get_db_block]
 
@@ -33,6 +33,22 @@ foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         [$inst findITerm SI] disconnect
         puts "fault: cut the scan input of [$inst getName]"
+        break
+    }
+}
+
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set enable [$inst findITerm SE]
+        set source [$enable getNet]
+        set inverter [odb::dbInst_create $block [$db findMaster CKINVDCx20_ASAP7_75t_R] fault_enable_inverter]
+        set inverted [odb::dbNet_create $block fault_enable_inverted]
+        $enable disconnect
+        [$inverter findITerm A] connect $source
+        [$inverter findITerm Y] connect $inverted
+        $enable connect $inverted
+        puts "fault: inverted the scan enable of [$inst getName]"
         break
     }
 }

@@ -82,9 +82,16 @@ $(CHAN)/route.key: $(CHAN)/6_groute.odb FORCE
 $(CHAN)/7_route.odb: $(CHAN)/route.key
 	$(call chan_stage,7_route,$(CHAN_ENV) $(PNR) flow/gcu_chan/route.tcl)
 
+# Hold repair on the routed wires
+$(CHAN)/eco.key: $(CHAN)/7_route.odb FORCE
+	$(call content_key,$< flow/gcu_chan/eco.tcl $(CHAN_COMMON),$(PNR_VERSION))
+
+$(CHAN)/7_eco.odb: $(CHAN)/eco.key
+	$(call chan_stage,7_eco,$(CHAN_ENV) $(PNR) flow/gcu_chan/eco.tcl)
+
 # Final layout, netlist and parasitics
 CHAN_SPEF := $(foreach corner,SS TT FF,$(CHAN)/final/gcu_chan_$(corner).spef)
-$(CHAN)/finish.key: $(CHAN)/7_route.odb FORCE
+$(CHAN)/finish.key: $(CHAN)/7_eco.odb FORCE
 	$(call content_key,$< flow/gcu_chan/finish.tcl $(CHAN_COMMON),$(PNR_VERSION))
 
 $(CHAN)/final/gcu_chan.def $(CHAN)/final/gcu_chan.odb $(CHAN)/final/gcu_chan.v $(CHAN_SPEF) &: $(CHAN)/finish.key
@@ -147,8 +154,9 @@ $(CHAN)/8_final.png: $(CHAN)/final/gcu_chan.def flow/common/picture.tcl
 	$(call chan_stage,8_picture,QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl)
 
 # Every file that sign-off and the top read
-.PHONY: route-chan final-chan
+.PHONY: route-chan eco-chan final-chan
 route-chan: $(CHAN)/7_route.odb
+eco-chan: $(CHAN)/7_eco.odb
 final-chan: $(CHAN)/final/gcu_chan.def $(CHAN)/final/gcu_chan.gds $(CHAN)/views/gcu_chan.lef $(CHAN)/8_final.png check-chan
 
 # Equivalence of the placed netlist, scan held off, with the RTL

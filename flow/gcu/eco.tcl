@@ -26,37 +26,10 @@ foreach corner $timing_corners {
 }
 report_corners 7_eco_before $timing_corners
 
-# Mend the hold misses in the routed database. The fill makes room for the
-# new cells, and every net that a change touches is routed again.
-proc logic_cells {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}} {
-            incr count
-        }
-    }
-    return $count
-}
-set before [logic_cells]
-remove_fillers
-global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-puts "flow: the hold repair added [expr {[logic_cells] - $before}] cells"
-
-# Route in detail and fill again
+# Mend the hold misses in the routed database
+source flow/common/eco.tcl
 set drc_report [file join $result_dir reports 7_eco.drc.rpt]
-detailed_route -output_drc $drc_report -bottom_routing_layer $route_bottom_layer \
-    -top_routing_layer $route_top_layer -verbose 1
-set markers 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-puts "flow: $markers router markers after the repair"
+set markers [repair_hold_routed $eco_hold_margin {} $drc_report $route_bottom_layer $route_top_layer]
 filler_placement $fill_cells
 check_placement -verbose
 check_supplies

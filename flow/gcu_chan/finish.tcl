@@ -5,7 +5,7 @@ source flow/common/clock.tcl
 set start [clock seconds]
 set timing_corners {SS TT FF}
 set ::clock_tree_built 1
-open_stage 7_route
+open_stage 7_eco
 set folder [file join $result_dir final]
 file mkdir $folder
 

@@ -75,6 +75,11 @@ set repair_corners {SS FF}
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# The repair on the routed wires keeps a margin for the top's flat timing,
+# which reads hold inside the partition a few ps worse than the partition
+# alone
+set eco_hold_margin 8
+
 # Routing. A quarter of every layer's tracks is held back in the global
 # route, as the kit does, for the detailed router's pin access.
 set signal_layers M2-M6

@@ -8,7 +8,7 @@ routing and fill, and leaves the routed database, the final DEF, netlist
 and parasitics, the GDS, a picture, and the abstract and timing views that
 the top reads. Every script is in ``flow/gcu_chan/`` and
 ``flow/common/``. The figures on this page were measured on the RTL with
-``WINDOW_DEPTH`` = 16 and ``RSP_DEPTH`` = 8, and rest on the typical-only
+``WINDOW_DEPTH`` = 12 and ``RSP_DEPTH`` = 8, and rest on the typical-only
 register-file views, so the timing figures are estimates.
 
 Running the flow
@@ -119,7 +119,7 @@ check find them. The clock gates of ``gcu_icg`` are kept as instantiated.
 The units (``chan_*``) are built in place with their ports, so that cells
 can be counted per unit.
 
-.. list-table:: Cells at ``WINDOW_DEPTH`` = 16
+.. list-table:: Cells at ``WINDOW_DEPTH`` = 12
    :header-rows: 1
 
    * - Unit
@@ -127,23 +127,23 @@ can be counted per unit.
      - Flip-flops
      - Area (um2)
    * - ``chan_eq``, with two 128x64 macros
-     - 766
+     - 762
      - 261
-     - 664.5
+     - 664.1
    * - ``chan_window``
-     - 13,558
-     - 2,712
-     - 1,954.6
+     - 10,104
+     - 1,988
+     - 1,436.9
    * - ``chan_req``
-     - 1,309
+     - 1,311
      - 348
-     - 182.4
+     - 183.0
    * - ``chan_rsp``
-     - 12,469
+     - 12,470
      - 5,579
-     - 2,495.3
+     - 2,495.8
    * - ``chan_ret``, two lanes
-     - 2,794
+     - 2,795
      - 1,404
      - 565.2
    * - ``gcu_chan`` itself, with two 64x64 macros
@@ -151,14 +151,39 @@ can be counted per unit.
      - 1
      - 459.4
    * - Total
-     - 30,906
-     - 10,305
-     - 6,321.4
+     - 27,452
+     - 9,581
+     - 5,804.4
 
-That is 55% over the estimate of about 20,000 cells, and within the
-specification's ceiling of 40,000. The flip-flops (10,305 against about
+That is 37% over the estimate of about 20,000 cells, and within the
+specification's ceiling of 40,000. The flip-flops (9,581 against about
 5,500 planned) account for most of it. The response buffer alone holds
-eight entries of 512 data bits. The partition also has 52 clock gates.
+eight entries of 512 data bits. The partition also has 48 clock gates.
+
+The window depth was chosen by trial synthesis of the whole partition at
+three depths, with the flow's synthesis step. A smaller window is the only
+parameter that moves the size, and 12, the smallest legal depth, comes
+nearest the estimate.
+
+.. list-table:: Trial synthesis by window depth
+   :header-rows: 1
+
+   * - ``WINDOW_DEPTH``
+     - Partition cells
+     - ``chan_window`` cells
+     - Flip-flops
+   * - 12
+     - 27,452
+     - 10,104
+     - 9,581
+   * - 14
+     - 29,352
+     - 12,044
+     - 9,939
+   * - 16
+     - 30,906
+     - 13,558
+     - 10,305
 
 Constraints
 -----------

@@ -47,7 +47,7 @@ Parameters
      - Legal values
      - Meaning
    * - ``WINDOW_DEPTH``
-     - 16
+     - 12
      - 12 to 24
      - merge-window entries
    * - ``RSP_DEPTH``
@@ -557,8 +557,8 @@ parameters, before scan insertion.
      - 261
      - arrival port registers, head registers, pointers
    * - ``chan_window``
-     - 2,712
-     - 16 entries of 154 bits, age matrix of 240 bits
+     - 1,988
+     - 12 entries of 154 bits, age matrix of 132 bits
    * - ``chan_req``
      - 348
      - picked entry, spare and port registers, ID free list

@@ -90,7 +90,7 @@ the head row once its elements are present.
      - Element queue, one 128 x 64 register file per arrival lane.
    * - ``chan_window``
      - partition
-     - Merge window of ``WINDOW_DEPTH`` entries (16, legal 12 to 24).
+     - Merge window of ``WINDOW_DEPTH`` entries (12, legal 12 to 24).
    * - ``chan_req``
      - partition
      - Request IDs, the outstanding table write and the request port.
@@ -404,7 +404,7 @@ and stride 32 need, 64 IDs allow *F* + 4 ≤ 64, which gives *F* ≤ 60.
 
 A scattered row is issued every other cycle, so the ROB allows it 128 cycles.
 Its elements wait in the window for the merge reach or until they are closed
-to make room (at most 16 cycles) and need one cycle per lane to split, which
+to make room (at most 12 cycles) and need one cycle per lane to split, which
 holds a row for about 37 + *F* cycles plus queueing. The IDs bind first.
 
 .. list-table:: Longest fabric round trip
@@ -444,10 +444,10 @@ Merge reach
 ~~~~~~~~~~~
 
 The merge reach is the age at which an open entry closes. It is the ``reach``
-field of ``CFG`` (6 bits, 0 acting as 1), and its reset value is 16 cycles,
+field of ``CFG`` (6 bits, 0 acting as 1), and its reset value is 12 cycles,
 equal to ``WINDOW_DEPTH``. At the scattered rate of one arrival a cycle per
 partition, every arrival opens an entry, and the window closes its oldest
-entry to make room before it reaches 16 entries. A reach longer than the
+entry to make room before it reaches 12 entries. A reach longer than the
 depth therefore merges nothing more under load and only delays lone gathers.
 A shorter one closes the entries of a clustered gather before elements that
 arrive a few cycles apart can join them. When trial synthesis moves
@@ -456,9 +456,9 @@ arrive a few cycles apart can join them. When trial synthesis moves
 The reach costs latency on indexed operations only. A strided block closes on
 its end mark, and a stride of 64 bytes or more marks every element. An
 indexed element that shares its block with no other element waits up to the
-reach in the window, 16 cycles or 20 ns, before its request. Under scattered
+reach in the window, 12 cycles or 15 ns, before its request. Under scattered
 load the room rule closes entries a few cycles sooner. Against the 128 cycles
-that the ROB allows a scattered row, 16 cycles are affordable.
+that the ROB allows a scattered row, 12 cycles are affordable.
 
 Hazards
 -------

@@ -57,44 +57,91 @@ pdngen
 check_power_grid -net VDD -floorplanning -dont_require_terminals
 check_power_grid -net VSS -floorplanning -dont_require_terminals
 
-# List the feed points that stand for the chip grid: on the M9 straps of
-# each net that stand feed_pitch apart, every feed_pitch along them. The
-# rows are counted from the north core edge, so that one crosses the band,
-# which draws most of the top's own current. Each net also gets a source file
-# for the power grid analysis, with the strap width as the size.
-set tech [[ord::get_db] getTech]
-set mesh_layer [$tech findLayer M9]
+# Collect the mesh straps of each net, without the narrower M8 pieces of the
+# macro grids
 set core [$block getCoreArea]
-set feeds [open [file join $result_dir feed_points.txt] w]
+lassign [lmap edge {xMin yMin xMax yMax} {ord::dbu_to_microns [$core $edge]}] core_left core_bottom core_right core_top
 foreach net_name {VDD VSS} {
-    set straps {}
+    set straps($net_name,M8) {}
+    set straps($net_name,M9) {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box getTechLayer] eq $mesh_layer && ![$box isVia]} {
-                lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            if {[$box isVia] || [[$box getTechLayer] getName] ni {M8 M9}} {
+                continue
+            }
+            set edges [lmap edge {xMin xMax yMin yMax} {ord::dbu_to_microns [$box $edge]}]
+            lassign $edges x0 x1 y0 y1
+            if {abs(min($x1 - $x0, $y1 - $y0) - $mesh_width) < 0.001} {
+                lappend straps($net_name,[[$box getTechLayer] getName]) $edges
             }
         }
     }
-    set straps [lsort -integer -index 0 $straps]
-    set points 0
+}
+
+# Find the bump lattice: the points midway between a VDD and a VSS centre
+# line, on M9 in x and on M8 in y. A pad centred there reaches the centre
+# lines a quarter and three quarters of the mesh pitch away, two of each net.
+proc strap_centre {strap axis} {
+    lassign $strap x0 x1 y0 y1
+    expr {$axis eq "x" ? ($x0 + $x1) / 2.0 : ($y0 + $y1) / 2.0}
+}
+proc snap {value phase step} {
+    expr {$phase + round(($value - $phase) / $step) * $step}
+}
+set lattice_step [expr {$mesh_pitch / 2}]
+foreach {axis layer_name} {x M9 y M8} {
+    set vdd_centre [strap_centre [lindex $straps(VDD,$layer_name) 0] $axis]
+    set vss_centre [strap_centre [lindex $straps(VSS,$layer_name) 0] $axis]
+    set phase($axis) [expr {($vdd_centre + $vss_centre) / 2}]
+}
+
+# List the feed points that stand for the chip grid's bumps, every
+# feed_pitch both ways for each net, with the VSS bumps half a pitch off the
+# VDD bumps in both directions. Each bump stands on the lattice, so that its
+# pad of pad_size spans the centre lines of two M9 and two M8 straps of its
+# own net. The VDD grid is counted from the north-west corner of the core,
+# so that a row crosses the band. The points tile the net's M9 straps under
+# the pad at the strap width, because a single point off the M8 crossings
+# sends its whole current along the thin M9 strap. Each net also gets a
+# source file for the power grid analysis, with the strap width as the size.
+set first_x [snap [expr {$core_left + $feed_pitch / 2}] $phase(x) $lattice_step]
+set first_y [snap [expr {$core_top - $feed_pitch / 2}] $phase(y) $lattice_step]
+set half_pad [expr {$pad_size / 2}]
+set feeds [open [file join $result_dir feed_points.txt] w]
+foreach net_name {VDD VSS} shift [list 0.0 [expr {$feed_pitch / 2}]] {
     set volts [expr {$net_name eq "VDD" ? $supply_volts : 0.0}]
     set sources [open [file join $result_dir $net_name.vsrc] w]
-    set step [expr {round($feed_pitch / $mesh_pitch)}]
-    foreach strap $straps index [lsearch -all $straps *] {
-        if {$index % $step} {
-            continue
-        }
-        lassign $strap x0 x1 y0 y1
-        set x [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]]
-        for {set y [expr {[ord::dbu_to_microns [$core yMax]] - $feed_pitch / 2}]} \
-            {$y > [ord::dbu_to_microns $y0]} {set y [expr {$y - $feed_pitch}]} {
-            puts $feeds [format "%s M9 %.3f %.3f" $net_name $x $y]
-            puts $sources [format "%.3f, %.3f, %.3f, %.2f" $x $y $mesh_width $volts]
-            incr points
+    set bumps 0
+    set points 0
+    set x0 [expr {$first_x + $shift - floor(($first_x + $shift - $core_left) / $feed_pitch) * $feed_pitch}]
+    set y0 [expr {$first_y + $shift - floor(($first_y + $shift - $core_bottom) / $feed_pitch) * $feed_pitch}]
+    for {set bump_x $x0} {$bump_x <= $core_right} {set bump_x [expr {$bump_x + $feed_pitch}]} {
+        for {set bump_y $y0} {$bump_y <= $core_top} {set bump_y [expr {$bump_y + $feed_pitch}]} {
+            set before $points
+            foreach strap $straps($net_name,M9) {
+                lassign $strap strap_left strap_right strap_bottom strap_top
+                set x [strap_centre $strap x]
+                set width [expr {$strap_right - $strap_left}]
+                if {abs($x - $bump_x) > $half_pad} {
+                    continue
+                }
+                for {set y [expr {$bump_y - $half_pad + $width / 2}]} {$y <= $bump_y + $half_pad - $width / 2 + 1e-6} \
+                    {set y [expr {$y + $width}]} {
+                    if {$y - $width / 2 < $strap_bottom - 1e-6 || $y + $width / 2 > $strap_top + 1e-6} {
+                        continue
+                    }
+                    puts $feeds [format "%s M9 %.3f %.3f" $net_name $x $y]
+                    puts $sources [format "%.3f, %.3f, %.3f, %.2f" $x $y $width $volts]
+                    incr points
+                }
+            }
+            if {$points > $before} {
+                incr bumps
+            }
         }
     }
     close $sources
-    puts "pdn: $net_name has [llength $straps] M9 straps and $points feed points"
+    puts "pdn: $net_name has [llength $straps($net_name,M9)] M9 straps, $bumps bumps and $points feed points"
 }
 close $feeds
 

@@ -23,9 +23,10 @@ foreach net {VDD VSS} {
 
 # Write them as the sources of each supply net
 set channel [open $toml_file w]
-puts $channel "# Feed points of the top's M9 mesh, standing for the chip grid on a 40 um"
-puts $channel "# grid of each net. Written by flow/gcu/power_sources.tcl from the power"
-puts $channel "# grid stage's feed_points.txt, so do not edit it by hand."
+puts $channel "# Feed points of the top's M9 mesh: the straps of each net under the pads"
+puts $channel "# of the chip grid's bumps, on a 40 um grid of each net. Written by"
+puts $channel "# flow/gcu/power_sources.tcl from the power grid stage's feed_points.txt,"
+puts $channel "# so do not edit it by hand."
 puts $channel ""
 puts $channel "\[power\]"
 dict for {net list} $points {

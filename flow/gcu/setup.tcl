@@ -65,6 +65,7 @@ set mesh_width 2.0
 set strap_pitch 5.4
 set bank_strap_pitch 1.08
 set feed_pitch 40.0
+set pad_size 16.0
 set stack_rows 6
 set supply_volts 0.63
 

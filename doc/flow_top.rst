@@ -249,7 +249,7 @@ arbiter with the banks in the east half, up to 300 um from ``u_chan0``, and
 ``ret_grant`` missed setup by 244 ps once clocks were real.
 
 The banks therefore stand around the arbiter, 4.32 um below the north core
-edge, in four pairs with 20 um channels. The two banks of a pair stand back
+edge, in four pairs with 28 um channels. The two banks of a pair stand back
 to back with their pins facing outward (bank 2p in R0, bank 2p+1 mirrored),
 so that banks 2p and 2p+1, which share a bank pair of the arbiter, are fed
 from the logic on both sides. The floorplan gives the units regions that
@@ -267,7 +267,7 @@ guide the global placement:
        partition's arrival pins
    * - ``rob``
      - ``u_rob``, ``u_wb``, the bank wrappers
-     - upper tier, the banks and 20 um on either side
+     - upper tier, the banks and 28 um on either side
    * - ``front``
      - ``u_ingress``, ``u_agen``, the steering core
      - upper tier, east of the ROB, under the ``op`` and ``idx`` ports

@@ -36,10 +36,12 @@ set bank_top_gap 4.32
 set tap_distance 25
 
 # ROB banks, in pairs that share a bank pair of the return arbiter, placed
-# around the middle of the grant loop
+# around the middle of the grant loop. The channels between the pairs carry
+# the wires to the banks' pin edges, and at 20 um they overflowed beside the
+# third pair once the partitions narrowed.
 set bank_macro fakeregfile_64x64
 set grant_loop_pins {ret_[vg]*}
-set pair_gap 20.0
+set pair_gap 28.0
 set rob_units {^u_rob/ ^u_wb/ ^u_bank}
 set front_units {^u_ingress/ ^u_agen/ ^u_steer/}
 

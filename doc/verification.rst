@@ -298,13 +298,13 @@ the simulator gives.
      - Clustered gathers of 9, 16, 17 and 24 elements of one block after 0
        to 3 elements of other blocks of the same channel, then the same on
        every channel and turn lane held to the closing rules. At a reach of
-       63, and beside 0 to 10 open entries, a block joined across
-       operations, and a marked element second in a pair followed by a
+       63, a block joined across operations in each of the 12 window
+       entries, and a marked element second in a pair followed by a
        one-element operation on its address. A marked element that joins,
-       alone, the
-       entry of a pair's second element, behind 0 to 7 lone pairs. Twelve
-       open entries and up to ten new blocks that force evictions while a
-       younger block waits. All 64 IDs of each channel outstanding, then one
+       alone, the entry of a pair's second element, in each of the upper six
+       entries. Eight to eleven lone elements, then a block that waits while
+       two to six new blocks force evictions, with ``EVICT`` grown over the
+       phase. All 64 IDs of each channel outstanding, then one
        answered. Duplicate
        indices, every scale, 64-bit indices that wrap, back-to-back index
        beats, gaps in ``idx_valid``, beats after their operation, random

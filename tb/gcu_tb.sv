@@ -10,7 +10,7 @@ module gcu_tb;
   localparam int RING_TAKE = 6;
   localparam int PROGRESS_LIMIT = 3000;
   localparam bit [31:0] ID_VALUE = 32'h4743_5501;
-  localparam bit [31:0] CFG_RESET = 32'h0000_0010;
+  localparam bit [31:0] CFG_RESET = 32'(REACH_RESET);
   localparam bit [31:0] CFG_BITS = 32'h0000_013F;
   localparam bit [7:0] REG_ID = 8'h00;
   localparam bit [7:0] REG_CFG = 8'h04;
@@ -202,7 +202,7 @@ module gcu_tb;
   realtime ring_release_time = 0.0;
   bit ring_live = 1'b0;
   bit ring_checks_on = 1'b0;
-  bit [31:0] cfg_shadow = 32'h10;
+  bit [31:0] cfg_shadow = CFG_RESET;
   longint cfg_write_edge = -1000000;
   longint snap_write_edge = -1000000;
   longint last_write_edge = 0;
@@ -212,6 +212,7 @@ module gcu_tb;
   bit [31:0] last_refused = 32'd0;
   bit [31:0] last_evict = 32'd0;
   int refused_rule = 0;
+  bit evict_grow = 1'b0;
   bit [31:0] refused_expect = 32'd0;
   bit background_stop = 1'b0;
   bit background_running = 1'b0;
@@ -1202,7 +1203,8 @@ module gcu_tb;
       default: batch.push_back(range_packet(REG_REFUSED, last_refused, 32'hFFFF_FFFF));
     endcase
     refused_rule = 0;
-    batch.push_back(range_packet(REG_EVICT, last_evict, 32'hFFFF_FFFF));
+    batch.push_back(range_packet(REG_EVICT, evict_grow ? last_evict + 32'd1 : last_evict, 32'hFFFF_FFFF));
+    evict_grow = 1'b0;
     ring_batch(batch);
     last_refused = batch[5].value;
     last_evict = batch[6].value;
@@ -1651,19 +1653,37 @@ module gcu_tb;
     end
     exact_end("clustered gathers");
 
-    // Joins across operations, a mark in one entry beside open ones, and two one-element operations on one address
+    // Joins across operations, a mark in one entry beside open ones, and two one-element operations on one address. Blocks of two
+    // elements that arrive together move the joined block up from the lowest entry, and lone elements, which alternate between
+    // the lowest and the highest free entry, move it down from the top. No more than WINDOW_DEPTH - WINDOW_SPARE entries are
+    // ever open, so nothing is evicted.
     progress("marks and joins in every window position, reach 63");
     ring_write(REG_CFG, 32'd63);
     ring_applied();
     exact_begin();
     for (int channel = 0; channel < 4; channel++) begin
-      for (int lone = 0; lone < 11; lone++) begin
+      for (int position = 0; position < WINDOW_DEPTH; position++) begin
         bit [47:0] origin;
         bit [47:0] addresses [$];
+        int pairs;
+        int lone;
         Op op;
-        origin = 48'h0000_0039_0000 + 48'((16 * channel + lone) * 65536);
+        origin = 48'h0000_0039_0000 + 48'((WINDOW_DEPTH * channel + position) * 65536);
+
+        // Choose the entries ahead of the joined block
+        if (position < WINDOW_DEPTH - WINDOW_SPARE) begin
+          pairs = position;
+          lone = 0;
+        end else begin
+          pairs = 0;
+          lone = 2 * (WINDOW_DEPTH - 1 - position) + 1;
+        end
+        for (int pair = 0; pair < pairs; pair++) begin
+          addresses.push_back(block_on_channel(origin, 20 + pair, channel, 2 * (pair % 4)));
+          addresses.push_back(block_on_channel(origin, 20 + pair, channel, 2 * (pair % 4) + 1));
+        end
         for (int element = 0; element < lone; element++) begin
-          addresses.push_back(block_on_channel(origin, 20 + element, channel, element % 8));
+          addresses.push_back(block_on_channel(origin, 40 + element, channel, element % 8));
         end
         for (int word = 0; word < 4; word++) begin
           addresses.push_back(block_on_channel(origin, 1, channel, word));
@@ -1679,9 +1699,9 @@ module gcu_tb;
         end
         core_cycles(20);
 
-        // The marked element comes second in a pair, so that it allocates the highest free entry
+        // The marked element comes second in a pair beside a join, so that it allocates the highest free entry
         addresses.delete();
-        addresses.push_back(block_on_channel(origin, 5, channel, 1));
+        addresses.push_back(block_on_channel(origin, 1, channel, 4));
         addresses.push_back(block_on_channel(origin, 3, channel, 2));
         op = gather_at(origin, addresses);
         op.flush_after = 1'b0;
@@ -1690,7 +1710,7 @@ module gcu_tb;
         op.flush_after = 1'b0;
         push_op(op);
         addresses.delete();
-        for (int word = 4; word < 8; word++) begin
+        for (int word = 5; word < 8; word++) begin
           addresses.push_back(block_on_channel(origin, 1, channel, word));
         end
         push_op(gather_at(origin, addresses));
@@ -1700,16 +1720,18 @@ module gcu_tb;
     exact_end("window positions");
 
     // A pair puts its second element into the highest free entry, a marked element then joins it alone, and a later element of the
-    // block must allocate again; lone pairs ahead of it move that entry down from the top
+    // block must allocate again. Lone elements ahead of it, each arriving beside the next element of one block that holds the
+    // lowest entry, move that entry down from the top without an eviction.
     progress("marks joining the entries of second arrivals, reach 63");
     exact_begin();
     for (int channel = 0; channel < 4; channel++) begin
-      for (int fill = 0; fill < 8; fill++) begin
+      for (int fill = 0; fill <= WINDOW_DEPTH - WINDOW_SPARE - 3; fill++) begin
         bit [47:0] origin;
         bit [47:0] addresses [$];
         Op op;
-        origin = 48'h0000_003B_0000 + 48'((8 * channel + fill) * 65536);
-        for (int element = 0; element < 2 * fill; element++) begin
+        origin = 48'h0000_003B_0000 + 48'((WINDOW_DEPTH * channel + fill) * 65536);
+        for (int element = 0; element < fill; element++) begin
+          addresses.push_back(block_on_channel(origin, 10 + element / 8, channel, element % 8));
           addresses.push_back(block_on_channel(origin, 20 + element, channel, element % 8));
         end
         addresses.push_back(block_on_channel(origin, 1, channel, 0));
@@ -1728,31 +1750,39 @@ module gcu_tb;
     end
     exact_end("marks in the entries of second arrivals");
 
-    // Twelve open entries, then new blocks that force evictions while a younger entry waits for more elements
+    // Lone elements up to and past the eviction point, a block of four elements, new blocks that force evictions while it waits,
+    // then its last four. An eviction leaves at least WINDOW_DEPTH - WINDOW_SPARE entries open and only an allocation opens one,
+    // so the waiting block can be evicted only after that many new blocks behind it. The phase stops two blocks short of that,
+    // to leave a margin for closed entries, which hold their place until their request leaves.
     progress("eviction of the oldest open entry");
+    check_counters("before evictions");
     exact_begin();
     for (int channel = 0; channel < 4; channel++) begin
-      for (int late = 4; late <= 10; late += 3) begin
-        bit [47:0] origin;
-        bit [47:0] addresses [$];
-        origin = 48'h0000_003A_0000 + 48'((4 * channel + late) * 65536);
-        for (int element = 0; element < 12; element++) begin
-          addresses.push_back(block_on_channel(origin, 40 + element, channel, element % 8));
+      for (int lead = WINDOW_DEPTH - WINDOW_SPARE; lead < WINDOW_DEPTH; lead++) begin
+        for (int late = 2; late <= WINDOW_DEPTH - WINDOW_SPARE - 2; late += 2) begin
+          bit [47:0] origin;
+          bit [47:0] addresses [$];
+          origin = 48'h0000_003A_0000 + 48'((WINDOW_DEPTH * (WINDOW_DEPTH * channel + lead) + late) * 65536);
+          for (int element = 0; element < lead; element++) begin
+            addresses.push_back(block_on_channel(origin, 40 + element, channel, element % 8));
+          end
+          for (int word = 0; word < 4; word++) begin
+            addresses.push_back(block_on_channel(origin, 4, channel, word));
+          end
+          for (int element = 0; element < late; element++) begin
+            addresses.push_back(block_on_channel(origin, 70 + element, channel, element % 8));
+          end
+          for (int word = 4; word < 8; word++) begin
+            addresses.push_back(block_on_channel(origin, 4, channel, word));
+          end
+          push_op(gather_at(origin, addresses));
+          drain();
         end
-        for (int word = 0; word < 4; word++) begin
-          addresses.push_back(block_on_channel(origin, 4, channel, word));
-        end
-        for (int element = 0; element < late; element++) begin
-          addresses.push_back(block_on_channel(origin, 60 + element, channel, element % 8));
-        end
-        for (int word = 4; word < 8; word++) begin
-          addresses.push_back(block_on_channel(origin, 4, channel, word));
-        end
-        push_op(gather_at(origin, addresses));
-        drain();
       end
     end
     exact_end("eviction");
+    evict_grow = 1'b1;
+    check_counters("after evictions");
     ring_write(REG_CFG, CFG_RESET);
     ring_applied();
 
@@ -2378,6 +2408,15 @@ module gcu_tb;
     check_counters("during traffic");
     drain();
     check_counters("quiet");
+
+    // Read each counter right behind a snapshot write, while snap_busy is still 1, where its value is not defined
+    for (int number = 2; number < 8; number++) begin
+      RingPacket batch [$];
+      batch.push_back(make_packet(1'b1, REG_SNAP, 32'(rng.next())));
+      batch.push_back(read_packet(read_only[number]));
+      ring_batch(batch);
+    end
+    ring_cycles(9);
     held[0] = model.ops_accepted;
     held[1] = model.elements_written;
     held[2] = model.requests;

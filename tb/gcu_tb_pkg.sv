@@ -4,6 +4,13 @@
 
 package gcu_tb_pkg;
 
+  // Merge window of a partition, and the reach that a ring reset sets
+  localparam int WINDOW_DEPTH = 12;
+  localparam int REACH_RESET = 12;
+
+  // Entries that evictions keep free or closed while an arrival waits
+  localparam int WINDOW_SPARE = 4;
+
   // Error reporting
   int unsigned error_count = 0;
   longint core_cycle = 0;
@@ -243,8 +250,9 @@ package gcu_tb_pkg;
     endfunction
 
     // Match a request: 1 as expected, 0 no such block, 2 another mask, 3 an entry of several elements closed before the reach.
-    // An open entry may close at any time by age or eviction, but one that several elements joined only once the reach has passed,
-    // because no directed phase fills the window far enough to evict it.
+    // An open entry of one element may close at any time, by age or eviction. One that several elements joined closes only once
+    // the reach has passed, because the phases held to these rules either stay below the eviction point while it is open or keep
+    // it behind enough older entries of one element that no eviction reaches it.
     function int take(bit [41:0] block, bit [15:0] mask, longint cycle, int reach, output bit [15:0] expected);
       expected = 16'd0;
       for (int position = 0; position < expect_block.size(); position++) begin
@@ -327,7 +335,7 @@ package gcu_tb_pkg;
         window[channel].clear();
       end
       exact_on = 0;
-      exact_reach = 16;
+      exact_reach = REACH_RESET;
       exact_ops.delete();
       exact_cursor = 0;
     endfunction

@@ -36,6 +36,14 @@ partition's signed-off run recorded.
      - 0
      - 36,807, 6,622.5 um2
      - ``gcu_chan_signoff_final``
+   * - ``gcu_chan``, window depth 12, routed hold repair
+     - sign-off, SIGNOFF PASS
+     - +182.0 ps
+     - +10.9 ps
+     - 0
+     - 0
+     - 35,176, 6,144.2 um2
+     - ``gcu_chan_signoff_window12``
    * - ``gcu``, first whole run
      - sign-off
      - +111.7 ps
@@ -53,8 +61,10 @@ partition's signed-off run recorded.
      - 55,204, 8,182.7 um2
      - ``gcu_signoff_2``
 
-The RTL was frozen at commit a2d8e68. The partition's signed-off run and
-both top runs were made on it, the first partition run on earlier RTL. The
+The RTL was frozen at commit a2d8e68 and changed once since, to the window
+depth of 12 (commit aff9391). The partition's runs at depth 16 and the
+first two top runs were made on a2d8e68, the first partition run on
+earlier RTL. The
 area is the standard cells' (fill, taps and macros aside). Timing rests
 on the register files' typical-only views, so it is an estimate in that
 respect.

@@ -118,3 +118,21 @@ one, follow in the last column.
      - 36,807
      - 6,622.5
      - ``gcu_chan_utilization``: 54.04% routed, layout checks only: setup +177.4 ps, hold +7.7 ps, IR 0.44%
+   * - window depth 12, routed, before the routed hold repair
+     - detailed route
+     - +168.4 ps
+     - −2.8 ps
+     - 0
+     - 0
+     - 34,426
+     - 6,101.3
+     - ``gcu_chan_signoff_window12``: hold −3.9 ps at sign-off
+   * - window depth 12, with the routed hold repair
+     - GDS, views
+     - +168.4 ps
+     - +11.7 ps
+     - 0
+     - 0
+     - 35,176
+     - 6,144.2
+     - ``gcu_chan_signoff_window12``: SIGNOFF PASS, setup +182.0 ps, hold +10.9 ps, IR 0.44%

@@ -366,8 +366,10 @@ the simulator gives.
        ``STATUS`` read 8 cycles after ``CFG`` and ``SNAP`` writes, packets
        back to back and with gaps, packets for other nodes and packets
        already done, cut-short packets of 1 to 5 bytes, snapshots during
-       traffic and after it, cut-short ``SNAP`` writes that take no
-       snapshot, and random ring traffic during operations.
+       traffic and after it, each counter read right behind a ``SNAP``
+       write while the snapshot is taken (value not judged), cut-short
+       ``SNAP`` writes that take no snapshot, and random ring traffic
+       during operations.
      - R7
 
 Figures
@@ -513,36 +515,32 @@ gathers of random addresses in ``random`` and ``random_ratio`` run at 3.95
 and 3.94.
 
 The sign-off command ran ``signoff run signoff/gcu.toml --only
-design,bench,coverage,mutants -j 3`` on a checkout of the same RTL with this
-bench, and passed all four checks. Its ``lock`` check passed at both
-levels on the work tree. The runs reach 100% of the RTL's lines
-(801) and 99.7% of its branches (349 of 350, the ``else`` arm at line 124
-of ``gcu_ring.v``). With the default draw, the mutants check caught 27 of 30
-mutants over all modules (bar 26) and 19 of 20 in control logic (bar 14).
-The four survivors are the following.
+lock,design,bench,coverage,mutants -j 3`` on the RTL with the 12-entry
+window (commit c72ade2) and passed all five checks. The runs reach 100% of
+the RTL's lines (805) and 99.7% of its branches (351 of 352, the ``else``
+arm at line 124 of ``gcu_ring.v``). With the default draw, the mutants
+check caught 28 of 30 mutants over all modules and 20 of 20 in control
+logic. The two survivors are the following.
 
 * The test pin of a clock gate held at 1, which shows only in scan shift.
-* A register of the ring node stuck at 0 that ends ``cfg_busy`` early. The
-  interface bounds ``cfg_busy`` from above only, so a bit that drops early
-  cannot be seen.
-* One bit of the window's age order stuck at 0, which can evict an entry
-  of partition 0 that is not the oldest. The eviction phase of ``indexed``
-  did not place a waiting block in that entry.
-* In control logic, ``merge_off`` ignored by the compare of arrival 0. It
-  shows only when ``merge_off`` is set while an entry of the arrival's block
-  is open, and an entry stays open for at most 63 ``core_clk`` cycles, less
-  than the 8 ``ring_clk`` cycles within which a ``CFG`` write may apply.
+* A register of the ring node (``cfg_inflight``) stuck at 0 that ends
+  ``cfg_busy`` early. The interface bounds ``cfg_busy`` from above only, so
+  a bit that drops early cannot be seen.
 
 The same command with ``signoff/gcu_chan.toml`` tests the partition
-through this bench, in all four of its instances. It passed all four
+through this bench, in all four of its instances. It passed all five
 checks, with 100% of the partition's lines (346) and branches (155), and
-caught 26 of 30 mutants (bar 26, one more set aside by the
-command's rule) and 18 of 20 in control logic (bar 14, one proved
-equivalent). Its survivors are the choice of the priority pair in return
-lane 1 (two mutants), which changes only the order of presentations, two
-bits of the window's age order, which change which entry is evicted, the
-compare of arrival 0 in the allocation of entry 15 by arrival 1, and the
-load condition of the request port register.
+caught 27 of 30 mutants and 19 of 20 in control logic. Its survivors are
+the choice of the priority pair in return lane 1 (two mutants, lines 108
+and 129 of ``chan_ret.v``), which changes only the order of presentations,
+``above[0]`` held at 1 in the free-entry scan of ``chan_window.v`` (line
+128), which may be equivalent because arrival 1 allocates only when two
+entries are free (not proved), and the load condition of the request port register
+(``!port_valid`` held at 0, line 71 of ``chan_req.v``). The partition's
+whole sign-off run (``gcu_chan_signoff_window12`` in runs/) gave the same
+figures. The mutants were drawn afresh for the new RTL, so these counts
+are not directly comparable with those at a window depth of 16 (27 of 30
+and 19 of 20 at the top, 26 of 30 and 18 of 20 at the partition).
 
 Not checked
 -----------

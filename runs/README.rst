@@ -7,7 +7,7 @@ a record of every run that decided something, failed ones included:
 ``gcu_chan_runs.rst`` for the partition and ``gcu_runs.rst`` for the top.
 The whole sign-off runs are recorded one by one (``gcu_chan_signoff_*.rst``,
 ``gcu_signoff_*.rst``), and ``signoff.csv`` holds the figures that the
-partition's signed-off run recorded.
+last recorded run of each level wrote.
 
 .. list-table:: The runs that decided the state of each level
    :header-rows: 1
@@ -60,6 +60,14 @@ partition's signed-off run recorded.
      - 0
      - 55,204, 8,182.7 um2
      - ``gcu_signoff_2``
+   * - ``gcu``, window depth 12, whole run
+     - sign-off, SIGNOFF OPEN
+     - +146.7 ps
+     - +12.7 ps (shift, FF: +12.7 ps)
+     - 0
+     - 0
+     - 55,457, 8,225.8 um2
+     - ``gcu_signoff_3``
 
 The RTL was frozen at commit a2d8e68 and changed once since, to the window
 depth of 12 (commit aff9391). The partition's runs at depth 16 and the

@@ -130,4 +130,36 @@ with ideal clocks, so they compare floorplans, not designs.
      - 0
      - 0 (route and ECO)
      - 55,213
-     - ``gcu_power_grid``, ``gcu_signoff_final``
+     - ``gcu_power_grid``
+   * - window depth 12, bank-pair channels of 20 um
+     - global route, stopped
+     - not kept
+     - not kept
+     - 1 (3 in the first pass)
+     - not routed
+     - not kept
+     - ``gcu_signoff_3``
+   * - the same, channels of 24 um (``THREADS=4``, scratch build)
+     - global route
+     - +56.7 ps
+     - +11.0 ps
+     - 0 (1 in the first pass)
+     - not routed
+     - 56,515
+     - ``gcu_signoff_3``
+   * - the same, channels of 28 um (``THREADS=4``, scratch build)
+     - global route
+     - +124.8 ps
+     - +11.4 ps
+     - 0
+     - not routed
+     - 55,137
+     - ``gcu_signoff_3``
+   * - window depth 12, channels of 28 um (``THREADS=8``)
+     - GDS
+     - +119.9 ps
+     - +12.9 ps
+     - 0
+     - 0 (route and ECO)
+     - 55,457
+     - ``gcu_signoff_3``: SIGNOFF OPEN, setup +146.7 ps, hold +12.7 ps

@@ -15,14 +15,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # on M8 and M9 carries power only, VSS halfway between the VDD straps. Its
 # pitch is 10 um, half the pitch that sizing by the partition area alone
 # suggests, because the band draws most of the top's current between feed
-# points 40 um apart.
+# points 40 um apart. M9 runs at half the M8 pitch, because the feed rows are
+# 40 um apart along it and its straps need no stacks through the signal
+# layers. Its width is what the 1 um spacing of wide M9 leaves.
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set top_spacing [expr {$top_strap_pitch / 2 - $top_strap_width}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_spacing -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -71,8 +74,10 @@ foreach net_name {VDD VSS} {
             }
             set edges [lmap edge {xMin xMax yMin yMax} {ord::dbu_to_microns [$box $edge]}]
             lassign $edges x0 x1 y0 y1
-            if {abs(min($x1 - $x0, $y1 - $y0) - $mesh_width) < 0.001} {
-                lappend straps($net_name,[[$box getTechLayer] getName]) $edges
+            set layer_name [[$box getTechLayer] getName]
+            set width [expr {$layer_name eq "M9" ? $top_strap_width : $mesh_width}]
+            if {abs(min($x1 - $x0, $y1 - $y0) - $width) < 0.001} {
+                lappend straps($net_name,$layer_name) $edges
             }
         }
     }
@@ -80,7 +85,8 @@ foreach net_name {VDD VSS} {
 
 # Find the bump lattice: the points midway between a VDD and a VSS centre
 # line, on M9 in x and on M8 in y. A pad centred there reaches the centre
-# lines a quarter and three quarters of the mesh pitch away, two of each net.
+# lines a quarter and three quarters of the strap pitch away, at least two of
+# each net in both directions.
 proc strap_centre {strap axis} {
     lassign $strap x0 x1 y0 y1
     expr {$axis eq "x" ? ($x0 + $x1) / 2.0 : ($y0 + $y1) / 2.0}
@@ -88,8 +94,8 @@ proc strap_centre {strap axis} {
 proc snap {value phase step} {
     expr {$phase + round(($value - $phase) / $step) * $step}
 }
-set lattice_step [expr {$mesh_pitch / 2}]
-foreach {axis layer_name} {x M9 y M8} {
+foreach {axis layer_name pitch} [list x M9 $top_strap_pitch y M8 $mesh_pitch] {
+    set lattice_step($axis) [expr {$pitch / 2}]
     set vdd_centre [strap_centre [lindex $straps(VDD,$layer_name) 0] $axis]
     set vss_centre [strap_centre [lindex $straps(VSS,$layer_name) 0] $axis]
     set phase($axis) [expr {($vdd_centre + $vss_centre) / 2}]
@@ -98,14 +104,14 @@ foreach {axis layer_name} {x M9 y M8} {
 # List the feed points that stand for the chip grid's bumps, every
 # feed_pitch both ways for each net, with the VSS bumps half a pitch off the
 # VDD bumps in both directions. Each bump stands on the lattice, so that its
-# pad of pad_size spans the centre lines of two M9 and two M8 straps of its
-# own net. The VDD grid is counted from the north-west corner of the core,
+# pad of pad_size spans the centre lines of at least two M9 and two M8
+# straps of its own net. The VDD grid is counted from the north-west corner of the core,
 # so that a row crosses the band. The points tile the net's M9 straps under
 # the pad at the strap width, because a single point off the M8 crossings
 # sends its whole current along the thin M9 strap. Each net also gets a
 # source file for the power grid analysis, with the strap width as the size.
-set first_x [snap [expr {$core_left + $feed_pitch / 2}] $phase(x) $lattice_step]
-set first_y [snap [expr {$core_top - $feed_pitch / 2}] $phase(y) $lattice_step]
+set first_x [snap [expr {$core_left + $feed_pitch / 2}] $phase(x) $lattice_step(x)]
+set first_y [snap [expr {$core_top - $feed_pitch / 2}] $phase(y) $lattice_step(y)]
 set half_pad [expr {$pad_size / 2}]
 set feeds [open [file join $result_dir feed_points.txt] w]
 foreach net_name {VDD VSS} shift [list 0.0 [expr {$feed_pitch / 2}]] {

@@ -64,6 +64,8 @@ set north_scan_ports {scan_en scan_in[*] scan_out[*]}
 # Power grid
 set mesh_pitch 10.0
 set mesh_width 2.0
+set top_strap_pitch 5.0
+set top_strap_width 1.5
 set strap_pitch 5.4
 set bank_strap_pitch 1.08
 set feed_pitch 40.0

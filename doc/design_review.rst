@@ -110,7 +110,8 @@ top-level testbench.
      - The core is sized from the synthesized netlist, each flip-flop counted
        as its scan twin, at 54% (Outlines).
      - Utilization script at placement and after routing, against 54%.
-       Run on the final partition: 52.01% placed, 54.04% routed.
+       Run on the final partition (``gcu_chan_signoff_window12``): 52.07%
+       placed, 55.11% routed.
    * - R9
      - Four partitions read as wide 2:1 make a 518 um row, which a 2:1 top
        can hold only if it is mostly empty.
@@ -118,8 +119,8 @@ top-level testbench.
      - The partition is kept tall (height twice the width), and the
        specification states the reading and its reason (Outlines).
      - Floorplan check script, which reports both aspect ratios. Run on
-       the final partition: core 83.646 x 170.640 um, height over width
-       2.04.
+       the final partition (``gcu_chan_signoff_window12``): core 81.000 x
+       162.000 um, height over width 2.00.
    * - R10
      - Top taps at the trunk root leave about 540 ps of unshared clock path,
        so derates add 54 ps of skew (144 ps against 100), and the derated
@@ -129,8 +130,9 @@ top-level testbench.
        derates: 300 + 265 = 565 ps of insertion, 40 + 40 = 80 ps of skew
        (Insertion, Skew).
      - Insertion and skew script through the hierarchy, at SS with derates,
-       on the routed design. Run on the final layouts: 398.9 ps of insertion
-       and 87.1 ps of skew at SS.
+       on the routed design. Run on the final layouts
+       (``gcu_chan_signoff_window12`` in ``gcu_signoff_3``): 419.0 ps of
+       insertion and 86.1 ps of skew at SS.
    * - R11
      - ``ret_grant`` captured in a flip-flop at the partition edge makes the
        grant loop three cycles and lengthens every credit loop.
@@ -139,8 +141,9 @@ top-level testbench.
        only other input that does so (Grant loop across the partition edge).
      - Partition SDC, with 450 ps on ``ret_grant`` and 530 ps on
        ``req_ready``, and setup at SS in the partition's sign-off timing.
-       Run: the signed-off partition's worst setup path at SS starts at
-       ``ret_grant[1]``, with +177.4 ps of slack.
+       Run (``gcu_chan_signoff_window12``): the path from ``ret_grant[1]``
+       has +183.5 ps of setup slack at SS, next to the partition's worst
+       path, +182.0 ps inside a return lane.
    * - R12
      - Scan ports constrained only in shift, and data ports only in func,
        leave unconstrained endpoints (``scan_out`` in func, data outputs in

@@ -4,12 +4,15 @@ Channel partition flow
 The channel partition ``gcu_chan`` is hardened once and placed four times
 at the top. Its flow takes the RTL through synthesis, floorplan, power grid,
 scan insertion, placement, clock tree, timing repair, global and detailed
-routing and fill, and leaves the routed database, the final DEF, netlist
-and parasitics, the GDS, a picture, and the abstract and timing views that
-the top reads. Every script is in ``flow/gcu_chan/`` and
-``flow/common/``. The figures on this page were measured on the RTL with
-``WINDOW_DEPTH`` = 12 and ``RSP_DEPTH`` = 8, and rest on the typical-only
-register-file views, so the timing figures are estimates.
+routing and fill, and a last hold repair on the routed wires. It leaves the
+routed database, the final DEF, netlist and parasitics, the GDS, a picture,
+and the abstract and timing views that the top reads. Every script is in
+``flow/gcu_chan/`` and ``flow/common/``. The figures on this page were
+measured on the RTL with ``WINDOW_DEPTH`` = 12 and ``RSP_DEPTH`` = 8, on the
+layout that was signed off in ``gcu_chan_signoff_window12`` (built with
+``make final-chan THREADS=8``), unless a figure is named as one of an
+earlier build. They rest on the typical-only register-file views, so the
+timing figures are estimates.
 
 Running the flow
 ----------------
@@ -45,6 +48,9 @@ constraints, library or tool version), not when a file is merely touched.
    * - ``make route-chan``
      - ``6_groute.odb`` (global route and repair), ``7_route.odb``
        (detailed route and fill)
+   * - ``make eco-chan``
+     - ``7_eco.odb``: hold repaired on the extracted routed wires, the
+       changed nets routed again
    * - ``make gds-chan``
      - ``final/gcu_chan.gds``
    * - ``make views-chan``
@@ -255,33 +261,44 @@ the top's wide outline. Port buffers, the clock tree, hold cells and repair
 on global routes are only added after the floorplan, so the standard cells
 after scan are grown by the margin ``core_cell_growth`` before the core is
 sized. Taps and macros do not grow. The sizes below are those of the
-measured run.
+12-entry build (``2_floorplan.log``).
 
-.. list-table:: Core size
+.. list-table:: Core size, ``gcu_chan_signoff_window12``
    :header-rows: 1
 
    * - Item
      - Area (um2)
    * - Standard cells as synthesized
-     - 5,291.4
-   * - Scan flops in place of 10,305 flip-flops
-     - 772.2
-   * - Standard cells after scan, grown by 1.09
-     - 6,609.4
+     - 4,795.4
+   * - Scan flops in place of 9,581 flip-flops (0.0729 um2 more each)
+     - 698.4
+   * - Standard cells after scan
+     - 5,493.8
+   * - The same, grown by 1.09
+     - 5,988.3
    * - Four macros (2 x 8.36 x 33.6 and 2 x 8.36 x 28.0 um)
      - 1,030.0
-   * - Taps and end caps (834 and 1,264, 0.029 um2 each)
-     - 61.2
+   * - Taps and end caps (786 and 1,200, 0.029 um2 each)
+     - 57.9
    * - Sum
-     - 7,700.6
+     - 7,076.2
    * - Core at 54%
-     - 14,260
+     - 13,104
 
-The margin comes from the routed builds of the partition. The cells grew by
-9.4 to 10.2% from the netlist after scan to the routed partition in the
-three builds that were sized without a margin, and by 8.4% in a core sized
-with a margin of 1.10, which routed at 53.2%. A margin of 1.09 routed at
-54.04%. Each point of growth moves the routed figure by about 0.4 points.
+The margin comes from the routed builds of the partition at a window depth
+of 16. The cells grew by 9.4 to 10.2% from the netlist after scan to the
+routed partition in the three builds that were sized without a margin, and
+by 8.4% in a core sized with a margin of 1.10, which routed at 53.2%. A
+margin of 1.09 routed at 54.04%. Each point of growth moves the routed
+figure by about 0.4 points.
+
+At a window depth of 12 the same margin routed at 54.79% after the detailed
+route and at 55.11% after the hold repair on the routed wires, because the
+cells grew by 11.8% in all. The 12-entry partition carries 4,469 hold cells
+(about 280 um2, 5% of the cells after scan), 750 of them from the repair on
+the routed wires, against 2,222 in the 16-entry build. Its 55.11% lies
+within the utilization check's three points of 54%, and the margin stays
+at 1.09.
 
 .. list-table:: Growth of the standard cells after the floorplan
    :header-rows: 1
@@ -316,6 +333,18 @@ with a margin of 1.10, which routed at 53.2%. A margin of 1.09 routed at
      - 6,622.5
      - 1.092
      - 54.04%
+   * - margin 1.09, ``WINDOW_DEPTH`` = 12, after the detailed route
+     - 5,493.8
+     - 6,101.3
+     - 1.111
+     - 54.79%
+   * - the same, after the hold repair on the routed wires
+     - 5,493.8
+     - 6,144.2
+     - 1.118
+     - 55.11%
+
+The first five builds had a window depth of 16.
 
 The height is rounded up to a multiple of 2.16 um, which is both 8 rows of
 0.27 um and 45 M4 tracks of 0.048 um. The core edges lie 2.16 um inside the
@@ -323,25 +352,26 @@ die. Rows then start on the M2 track pattern, and the macros, which stand
 flush with the core edges, have their M4 pins on track. The width is then
 taken for 54% and rounded to the 0.054 um site.
 
-.. list-table:: Outline
+.. list-table:: Outline, ``gcu_chan_signoff_window12``
    :header-rows: 1
 
    * - Figure
      - Value
    * - Core
-     - 83.646 x 170.640 um (14,273 um2), height over width 2.04
+     - 81.000 x 162.000 um (13,122 um2), height over width 2.00
    * - Die
-     - 87.966 x 174.960 um (15,391 um2)
+     - 85.320 x 166.320 um (14,190 um2)
    * - Utilization at the floorplan, cells after scan
-     - 50.13% (53.95% with the cells grown by the margin)
+     - 50.16% (53.93% with the cells grown by the margin)
    * - Utilization at placement
-     - 52.01%
+     - 52.07%
    * - Utilization after routing, fillers aside
-     - 54.04%
+     - 54.79%, and 55.11% after the hold repair on the routed wires
 
-This is larger than the 70 x 140 um of the Loire-GCU architecture
-(Floorplan), because the netlist has nearly twice the flip-flops that it
-assumed.
+The 16-entry partition had a core of 83.646 x 170.640 um and a die of
+87.966 x 174.960 um (``gcu_chan_signoff_final``). Both are larger than the
+70 x 140 um of the Loire-GCU architecture (Floorplan), because the netlist
+has about 1.7 times the flip-flops that it assumed.
 
 The two element-queue macros stand in the north corners, lane 0 west, and
 the two outstanding-table macros in the south corners, table 0 west. The
@@ -386,10 +416,12 @@ left unconnected.
 The pitch comes from the static drop. The partition's share of the
 3% limit is 1%, and the drop analysis feeds each register file's whole
 current (1.2 mW or 2.0 mW) into one point of its middle supply bar. With
-straps every 5.4 um that point dropped 1.13% on VDD and 1.02% on VSS, and
-the top rows, 4.9 um beyond the last M6 strap, 0.8%. At 2.7 um the worst
-drop is 0.44% on VDD and 0.43% on VSS, at 32.3 mW. The straps take 12% of
-the M5 tracks and 25% of the M6 tracks.
+straps every 5.4 um that point dropped 1.13% on VDD and 1.02% on VSS in the
+first routed partition (``gcu_chan_signoff_1``), and the top rows, 4.9 um
+beyond the last M6 strap, 0.8%. At 2.7 um the worst drop of the 12-entry
+partition is 0.44% on VDD and 0.43% on VSS, at the supply bar of
+``u_table0``, with 31.8 mW in all (``gcu_chan_signoff_window12``). The
+straps take 12% of the M5 tracks and 25% of the M6 tracks.
 
 Scan
 ----
@@ -403,7 +435,7 @@ core is cut into four horizontal slabs of equal flop count, one a chain
 from north to south, and each slab is walked along 2.16 um bands that
 alternate in direction. A synchronizer's first stage is always followed by
 its own second stage, so no chain ends on it. The partition has no
-synchronizer. The chains have 2,576, 2,576, 2,577 and 2,576 flops.
+synchronizer. The chains have 2,395, 2,395, 2,396 and 2,395 flops.
 
 Placement
 ---------
@@ -417,34 +449,35 @@ It then runs a global route that it does not save, which gives congestion
 and slack on routed wire estimates.
 
 The merge window's compare and update logic gathers between the queue
-macros, and at a placement density of 0.62 it packed to 64% there and
-overflowed one M2 gcell edge in the global route. The placement density is
-0.58, because at 0.55 placement missed setup by 29 ps. The second placement
-sees the same held-back capacity as the global route and swells cells where
-the routes would use more than 80% of it. At the placer's default aim of
-100%, a later RTL still left four edges there over capacity.
+macros. In the 16-entry builds, at a placement density of 0.62, it packed
+to 64% there and overflowed one M2 gcell edge in the global route. The
+placement density is 0.58, because at 0.55 placement missed setup by 29 ps.
+The second placement sees the same held-back capacity as the global route
+and swells cells where the routes would use more than 80% of it. At the
+placer's default aim of 100%, a later RTL still left four edges there over
+capacity.
 
 Timing is at the slow corner with the derates and uncertainty above, and
 with ideal clocks, since there is no tree yet.
 
-.. list-table:: Placed partition
+.. list-table:: Placed partition, ``gcu_chan_signoff_window12``
    :header-rows: 1
 
    * - Figure
      - Value
    * - Setup WNS, TNS at placement
-     - +126.4 ps, 0
+     - +91.7 ps, 0
    * - Setup WNS after the global route
-     - +111.3 ps
+     - +77.8 ps
    * - Hold WNS, ideal clocks
-     - +17.0 ps
+     - +16.9 ps
    * - Global route
-     - no overflow, 358,779 um of wire, tightest gcell 84%
+     - no overflow, 323,430 um of wire, tightest gcell 89%
    * - Cells, taps and macros aside
-     - 34,183 (872 port buffers)
+     - 30,188 (872 port buffers)
 
-The worst path runs in a return lane of ``chan_rsp``, from the entry that it
-presents (``current``) to the slot that it fetches next.
+The worst path runs in ``chan_req``, from the free list of request IDs
+(``free_ids``) to the ID of the request being formed (``formed_id``).
 
 Clock tree
 ----------
@@ -470,7 +503,7 @@ The stage then sources the constraints again with ``::clock_tree_built``
 set, so that the port budgets count from the mean arrival of the built
 tree.
 
-.. list-table:: Clock tree, on extracted wires of the routed partition
+.. list-table:: Clock tree, on extracted wires of the routed partition, ``gcu_chan_signoff_window12``
    :header-rows: 1
 
    * - Figure
@@ -478,40 +511,51 @@ tree.
      - TT
      - FF
    * - Late insertion, clock pin to flops and register files, with derate
-     - 225 to 251 ps
-     - 163 to 183 ps
-     - 128 to 147 ps
+     - 234 to 269 ps
+     - 174 to 204 ps
+     - 141 to 169 ps
    * - Spread of the late arrivals
-     - 25.7 ps
-     - 20.5 ps
-     - 19.0 ps
+     - 34.5 ps
+     - 30.0 ps
+     - 28.0 ps
    * - Register files' late arrival
-     - 229 to 242 ps
+     - 241 to 265 ps
      -
      -
 
-These figures include the ``BUFx4`` that the constraints put on the clock
-port. Without it, the SS timing view gives the top a longest clock path of
-207 ps rising and 212 ps falling at the sharpest clock edge of its table.
-The tree has 422 buffers.
+These figures, from ``8_final.log`` and ``reports/8_final.insertion_SS.rpt``,
+include the ``BUFx4`` that the constraints put on the clock port. Without
+it, the SS timing view gives the top a longest clock path of 249 ps rising
+and 257 ps falling at the sharpest clock edge of its table. The tree has
+395 buffers, and the register files have four more. The 16-entry partition
+had a spread of 25.7 ps at SS.
+
+Through the hierarchy, with this partition in the top of ``gcu_signoff_3``
+(``make checks``), the latest sink at SS lies 264.5 ps after the
+partition's clock pin, within its 265 ps share, and the skew among the
+partition's sinks is 62.5 ps against its 40 ps share. The check reports
+that split but holds only the totals, and these pass with 419.0 ps of
+insertion against 595 ps and 86.1 ps of skew against 100 ps.
 
 Timing repair
 -------------
 
 Setup and hold are repaired with the slow and fast corners loaded together,
 after the tree on placed wires and again on global routes. Hold is repaired
-to a margin of 10 ps. Extraction takes 2 to 5 ps of it, and the margin that
-is left covers the 4 to 6 ps by which hold inside a partition reads worse
-in flat timing than alone. The flow ends with +8.2 ps of hold at FF, on the
-response buffer's write (``u_rsp/in_data`` into ``entry_data``).
+to a margin of 10 ps. In the 16-entry builds extraction took 2 to 5 ps of
+it, and the margin that was left covered the 4 to 6 ps by which hold inside
+a partition read worse in flat timing than alone. At 12 entries the routed
+wires took up to 13 ps from port and chain-head paths, so hold is now
+repaired once more on the routed wires (Hold repair on the routed wires).
 
 Every input has a minimum delay of 0 from the mean clock arrival, and its
 capture flop is clocked up to 20 ps after the mean, so about 30 ps of delay
 goes onto each input path. Hold repair may use the kit's delay cells
 (``HB1xp67`` to ``HB4xp67``), which the library keeps out of every other
 step for their hard pin access, because they take fewer cells than buffers.
-Freeing them cut the hold cells from about 3,700 to 3,000, and the
-routed partition now has 2,222.
+Freeing them cut the hold cells of the 16-entry partition from about
+3,700 to 3,000, and its final build had 2,222. The 12-entry partition has
+4,469, 750 of them from the repair on the routed wires.
 
 Routing
 -------
@@ -527,21 +571,49 @@ is then filled with ``FILLER`` and ``FILLERxp5`` of both Vts, since an LVT
 cell needs an LVT filler beside it. The database is written before the
 extraction, which drops the router's patches.
 
-.. list-table:: Routed partition
+.. list-table:: Routed partition, ``gcu_chan_signoff_window12``
    :header-rows: 1
 
    * - Figure
-     - Value
+     - After the detailed route
+     - After the hold repair on the routed wires
    * - Global route
-     - no overflow, 29% of the tracks, 371,860 um, tightest gcell 86%
+     - no overflow, 28% of the tracks, 333,974 um, tightest gcell 89%
+     -
    * - Detailed route
-     - 0 markers, 283,396 um of wire
+     - 0 markers, 253,914 um of wire
+     - 0 markers, 254,258 um of wire
    * - Cells, taps and fillers aside
-     - 36,807, 6,622 um2
+     - 34,426, 6,101 um2
+     - 35,176, 6,144 um2
    * - Setup WNS at SS, extracted
-     - +167.2 ps
+     - +168.4 ps
+     - +168.4 ps
    * - Hold WNS at FF, extracted
-     - +8.2 ps
+     - −2.8 ps
+     - +11.7 ps
+
+Hold repair on the routed wires
+-------------------------------
+
+The stage ``7_eco`` (``flow/gcu_chan/eco.tcl``, ``make eco-chan``) extracts
+the routed partition, repairs hold at SS and FF with a margin of 8 ps
+(``eco_hold_margin``), places the new cells in the room of the fillers it
+removes, routes the changed nets again and fills the rows once more. The
+delay cells are free for this step as for the earlier repairs. It stops
+and keeps ``7_eco.failed.odb`` if the router leaves a marker. The final
+stage reads its database.
+
+The global route's estimate had left port and chain-head paths up to 13 ps
+short of their routed hold, so the 12-entry partition missed hold at FF by
+2.8 ps after the detailed route, from ``scan_in[2]`` into a chain head of
+the response buffer. The repair added 750 cells, left no router marker and
+took hold at FF from −2.8 ps to +11.7 ps, with setup unchanged at +168.4 ps
+and the utilization up from 54.79% to 55.11%. The 8 ps are kept for the
+top's flat timing, which reads hold inside a partition a few picoseconds
+worse than the partition alone. With this partition in the top of
+``gcu_signoff_3``, flat timing (``make checks``) gives +11.7 ps of hold at
+FF, the same as alone.
 
 Final files and views
 ---------------------
@@ -567,47 +639,45 @@ driver on the clock port is counted into every arc.
 Sign-off
 --------
 
-The whole sign-off run (``signoff run signoff/gcu_chan.toml -j 6``) takes
-about 21 minutes on 6 threads, and the run of slack, electrical and clocks
-alone about 15. Its last run was made on the partition before the core was
-sized for routing (80.784 x 164.160 um). Every check of the layout passed
-there: placement, grid, LVS, electrical, slack, corners, parasitics,
-routing, macros, power, ir, DRC, clocks, sdc, constrained and exceptions.
-The antenna check does not apply, as the kit has no rules. That run failed
-on the testbench's ``core_reset`` run, which failed on the RTL as well as
-on both netlists (bench, coverage, mutants, gatesim).
+You run the whole sign-off on the final files, with the figures recorded::
 
-On the partition described here the layout checks alone were run again,
-in 20 minutes::
+    signoff run signoff/gcu_chan.toml -j 8 --record
 
-    signoff run signoff/gcu_chan.toml --only placement,macros,grid,routing,drc,lvs,slack,electrical,clocks,power,ir -j 6 --out build/signoff_chan_layout
+On the partition described here (``gcu_chan_signoff_window12``) it took
+19 minutes on 8 threads and gave SIGNOFF PASS. All 27 checks that apply
+passed, the testbench, coverage, mutants and gate-level runs included.
+Seven checks do not apply (frozen, antenna, rebuilt, levels, goals, faults
+and record), the antenna check because the kit has no antenna rules. The
+first layout at this depth had failed slack in a run of
+every group but the testbench's, with −3.9 ps of hold at FF from
+``scan_in[2]`` into a chain head of the response buffer, which the hold
+repair on the routed wires then mended. At a window depth of 16 the
+partition had signed off on its larger core (``gcu_chan_signoff_final``),
+after runs that failed on the static drop and on the testbench.
 
-All eleven passed. Corners, parasitics, sdc, constrained, exceptions, the
-size check and the testbench checks were not run on it.
-
-.. list-table:: Sign-off figures of the routed partition
+.. list-table:: Sign-off figures of the routed partition, ``gcu_chan_signoff_window12``
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - Setup slack, SS
-     - +177.4 ps
+     - +182.0 ps
      - 0
    * - Hold slack, FF
-     - +7.7 ps
+     - +10.9 ps
      - 0
    * - Mean clock arrival, SS
-     - 217.3 ps
+     - 224.9 ps
      -
    * - Clock skew
-     - 24.8 ps
+     - 32.9 ps
      - 40 ps, the partition's share
    * - Port registers from the mean arrival
-     - 11.7 ps
+     - 18.3 ps
      - 62.5 ps
    * - Clock slew at the registers, TT
-     - 42.5 ps
+     - 51.7 ps
      - 60 ps
    * - Router markers, deck markers
      - 0, 0
@@ -616,16 +686,22 @@ size check and the testbench checks were not run on it.
      - 0.44%, 0.43%
      - 1%, the partition's share
    * - Power, typical corner, workload
-     - 32.1 mW
+     - 31.8 mW
      -
    * - Cells, buffers and ties aside
-     - 30,855 on the previous core, not run here
+     - 27,401
      - 40,000 planned
+   * - Vt shares of the final DEF (``make vt-chan``)
+     - RVT 97.97%, LVT 2.03%, no SLVT
+     - no SLVT
 
-The worst setup path runs from ``ret_grant[1]`` into a return lane's slot
-register, and the worst hold path from ``rsp_data[298]`` into the response
-buffer's input register. The deck also left 27,903 markers in 11 rules
-that stock blocks break too, which sign-off does not judge.
+The worst setup path at SS runs inside a return lane of ``chan_rsp``, from
+the entry that it presents (``current``) back into the same register. The
+path from ``ret_grant[1]`` into the lane's slot register follows with
++183.5 ps. The worst hold path at FF is a chain link between two entries
+of a return buffer. The deck ran on 36 of the die's 153 windows and left
+25,937 markers in 11 rules that stock blocks break too, which sign-off does
+not judge.
 
 Checks
 ------
@@ -644,13 +720,23 @@ any of these does not hold:
   pins on M3 and M5, ``core_clk`` on M5 within 1 um of the middle, supply
   pins on M6
 * signal and clock routing up to M6
-* no plain flip-flop left, every scan flop on ``scan_en``, four chains from
-  ``scan_in`` to ``scan_out`` through every scan flop, and no chain ending
-  on a synchronizer's first stage
+* no plain flip-flop left, every scan flop on ``scan_en`` through buffers
+  and pairs of inverters, four chains from ``scan_in`` to ``scan_out``
+  through every scan flop, and no chain ending on a synchronizer's first
+  stage
+
+The scan-enable check counts a clock inverter (``CKINVDC*``) as an
+inverter. Timing repair of the 12-entry partition put a
+``CKINVDCx20_ASAP7_75t_R`` into the enable tree of ``u_req``, and the
+check, which followed only ``BUF*`` and ``INV*`` cells, then counted 64
+scan flops as not on ``scan_en``.
 
 ``make check-chan-fault`` damages a copy of the placed database
 (``tests/cases/gcu_chan_floorplan_fault.tcl``: a macro turned, a pin moved
-north, a chain cut) and passes only if the check rejects it. The two
+north, a chain cut, one scan enable behind a single clock inverter) and
+passes only if the check rejects it. On the 12-entry partition the check
+failed six items there, among them the scan enable (one scan flop not on
+``scan_en``). The two
 utilization checks were seen to fail once by hand, on a copy of the placed
 partition with every third cell removed (37.24% placed) and with the placed
 database given as the floorplan (56.00% with the cells grown).
@@ -662,14 +748,18 @@ to one pass (1,854 markers).
 
 ``make equiv-chan`` proves the placed netlist equal to the RTL with
 ``scan_en`` held at 0 and the scan outputs left out, since the RTL ties
-them low. It proved the placed partition equal in 8 s, and rejected a copy
-with one AND gate changed to an OR.
+them low. It proved the 16-entry placed partition equal in 8 s, and
+rejected a copy with one AND gate changed to an OR. It was not run on the
+12-entry placed netlist. For that layout, sign-off's equivalence checks
+proved the final netlist equal to the synthesized netlist and to the RTL
+(9,581 registers, ``scan_en`` held at 0).
 
 Run time
 --------
 
-On 6 threads the whole flow from the RTL to the views takes about
-80 seconds, and 70 once the netlist is made.
+On 8 threads the stages from the RTL to the views of the 12-entry
+partition took 56 seconds by their own timers, and 53 once the netlist was
+made.
 
 .. list-table::
    :header-rows: 1
@@ -681,36 +771,41 @@ On 6 threads the whole flow from the RTL to the views takes about
    * - Floorplan and scan swap
      - 1
    * - Power grid
-     - 1
+     - under 1
    * - Placement, stitching, repair and global route
-     - 7
+     - 5
    * - Clock tree and repair
-     - 12
+     - 8
    * - Global route and repair
-     - 7
+     - 5
    * - Detailed route and fill
-     - 8
+     - 9
+   * - Hold repair on the routed wires
+     - 5
    * - Final files and extraction
-     - 6
+     - 5
    * - GDS
-     - 7
+     - 6
    * - Views, three corners
-     - 14
-   * - Pictures
-     - 8
-   * - Equivalence of the placed netlist
+     - 9
+   * - Picture of the final layout
+     - 4
+   * - Equivalence of the placed netlist (16-entry build, 6 threads)
      - 8
 
 Not done or not checked
 -----------------------
 
-No ECO stage was needed, since every check of the layout passed, so the
-flow has none. The partition is not signed off, because the testbench's
-``core_reset`` run fails on the RTL. Once that passes, the layout must be
-built again from the same RTL and the whole sign-off run repeated. The
-timing figures rest on the register files' typical view, and the drop on
-the power that sign-off assumes for them, so both are estimates. Flat
-timing with the top was not run here. The partition's abstract is now
-87.966 x 174.960 um, 2.862 um wider and 6.480 um taller than before, and
-the top's outline must be derived from it again. The top's present layouts
-were built on the previous abstract.
+The partition is signed off at a window depth of 12
+(``gcu_chan_signoff_window12``). The timing figures rest on the register
+files' typical view, and the drop and power on the power that sign-off
+assumes for them, so they are estimates. The DRC deck ran on 36 of the
+die's 153 windows. The kit has no LVS deck, so sign-off traced the GDS's
+metal and vias to the cells' pins and extracted no device.
+
+The top was built again on this partition's abstract (85.320 x 166.320 um)
+in ``gcu_signoff_3``. Flat timing of both levels (``make checks``) gives
++124.9 ps of setup and +29.8 ps of hold in func at SS, and +11.7 ps of hold
+in func at FF. Through the hierarchy the skew among the partition's sinks,
+62.5 ps at SS, is over its 40 ps share of the budget, while the total of
+86.1 ps is within 100 ps.

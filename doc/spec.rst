@@ -271,7 +271,7 @@ loads. The plan named ``ret_grant`` as the only such input.
      - counted from the interface
    * - Partition flip-flops
      - about 5,500
-     - about 9,950 before scan
+     - 9,581 before scan
      - the response buffer holds eight whole blocks (Outlines)
 
 Sizing
@@ -764,8 +764,8 @@ such, gives about 70 x 140 um.
      - 5,270 um2 / 0.54 = 9,760 um2, so 70 x 140 um
 
 The storage of the partition as built is larger than the plan assumed. The
-response buffer alone holds eight 512-bit blocks, and the partition has about
-9,950 flip-flops before scan. The floorplan therefore sizes the core from the
+response buffer alone holds eight 512-bit blocks, and the partition has
+9,581 flip-flops before scan. The floorplan therefore sizes the core from the
 synthesized netlist, with each flip-flop counted as its scan twin, at 54% and
 an aspect of 2.0, and keeps the die 2.16 um outside it. The top's outline
 then follows from the partition's abstract, as *Top-level flow* derives it.
@@ -778,27 +778,27 @@ partition and 34,000 for the top's own cells.
    * - Figure
      - Plan estimate
      - First synthesis (``WINDOW_DEPTH`` 16)
-     - Frozen RTL, final layout
+     - Final layout (``WINDOW_DEPTH`` 12)
    * - Partition cells
      - 20,000
      - 30,085
-     - 30,902 synthesized, 36,807 placed
+     - 27,448 synthesized, 35,176 placed
    * - Partition flip-flops
      - 5,500
      - 9,949
-     - 10,305
+     - 9,581
    * - Partition cell area after scan
      - 3,310 um2
      - 5,860 um2
-     - 6,064 um2, 6,623 um2 routed
+     - 5,494 um2, 6,144 um2 routed
    * - Partition core
      - 70 x 140 um
      - 79.488 x 162.000 um
-     - 83.646 x 170.640 um (54.04% routed)
+     - 81.000 x 162.000 um (55.11% routed)
    * - Top cells of its own
      - 17,000
      - 40,105
-     - 40,168 synthesized, 55,204 placed
+     - 40,226 synthesized, 55,457 placed
    * - Top flip-flops
      - not estimated
      - 9,031
@@ -806,17 +806,19 @@ partition and 34,000 for the top's own cells.
    * - Top die
      - 330 x 192 um
      - 394.902 x 222.480 um
-     - 407.214 x 265.680 um
+     - 396.792 x 259.200 um
 
-The first synthesis came from the trial netlist flow at ``WINDOW_DEPTH`` 16,
-and the last column from the partition's signed-off run and the top's run
-on its final layout. The partition is half as large again as estimated and
-the top more than twice, mostly in storage: the response buffers of eight
-512-bit blocks and the four steering buffers that take eight elements a
-cycle (about 22,000 of the top's cells). ``WINDOW_DEPTH`` stays at 16: the
-window is 13,768 of the partition's 30,085 cells, so a depth of 12 would, scaled by proportion,
-bring the partition to about 26,600 cells, still well above the estimate,
-and that trial has not been run.
+The first synthesis came from the trial netlist flow at ``WINDOW_DEPTH`` 16.
+The last column comes from the partition's signed-off run at a depth of 12
+(``gcu_chan_signoff_window12``) and the top's run on that partition
+(``gcu_signoff_3``), with the macros left out of the cell counts. Trial
+synthesis of the whole partition with the flow's synthesis step then gave
+27,452 cells at a depth of 12, 29,352 at 14 and 30,906 at 16, the four
+macros counted. ``WINDOW_DEPTH`` was set to 12, the legal depth nearest the
+estimate, and the merge reach's reset value with it. The partition is still
+37% larger than estimated and the top more than twice, mostly in storage:
+the response buffers of eight 512-bit blocks and the four steering buffers
+that take eight elements a cycle (about 22,000 of the top's cells).
 
 Partition
 ~~~~~~~~~

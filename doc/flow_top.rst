@@ -322,9 +322,12 @@ Power grid
 ----------
 
 Rails on M1 and M2 follow the rows, and M5 straps (0.12 um, 5.4 um pitch)
-join them to the mesh. The mesh uses M8 and M9 only, 2.0 um straps (the
-widest that the layers allow) at a 10 um pitch, with VSS halfway between
-the VDD straps. Each partition has
+join them to the mesh. The mesh uses M8 and M9 only, with VSS halfway
+between the VDD straps. M8 has 2.0 um straps (the widest that the layer
+allows) at a 10 um pitch. M9 has 1.5 um straps at a 5 um pitch, the most
+metal that the 1 um spacing of wide M9 leaves, because the pads' current
+runs up to 20 um along M9 to the M8 crossings and M9's vias reach no
+signal layer. Each partition has
 its supply pins on M6, which M7 straps over the partition (0.544 um,
 10.8 um pitch) join to the mesh. The banks' supply pins are M4 bars across
 each bank, which M5 straps every 1.08 um over the bank join to the mesh,
@@ -334,20 +337,30 @@ The stack from M5 to M8 and the M8 to M9 vias get a wider cut pitch than
 the default (0.078 um and 0.114 um), because the default arrays break the
 V6 and V8 cut spacing. A stack from M5 to M8 has at most six rows of cuts,
 so that its M6 pad blocks 0.47 um of M6 tracks under each M8 strap instead
-of the strap's full 1.6 um. M6 is the only layer on which signals cross the
+of the strap's full 2.0 um. M6 is the only layer on which signals cross the
 bank row. M8 and M9 get the resistance of the extraction rules (8.4e-3 and
 8.9e-3), because the kit gives them none.
 
-The top has no supply pins. The chip grid is represented by feed points on
-the M9 straps of each net that stand 40 um apart, every 40 um along them,
-which gives each net a 40 um grid of 60 points. The rows of the grid are
-counted from the north core edge, so that one row crosses the band, which
-draws most of the top's own current. The power grid stage writes the points
-to ``build/gcu/feed_points.txt`` (net, layer, x, y in um), and
-``flow/gcu/power_sources.tcl`` turns that file into
-``signoff/gcu_power.toml``, the ``power.sources`` of the sign-off
+The top has no supply pins. The chip grid feeds it through bumps on a
+40 um grid of each net, and the power grid stage models each bump by its
+pad. The VSS bumps stand 20 um off the VDD bumps in both directions, so
+that no two pads overlap, and every bump is centred midway between a VDD
+and a VSS strap in x and in y. A 16 um pad there spans the centre lines of
+three M9 and two M8 straps of its own net, and the feed points tile those
+M9 straps under the pad every 1.5 um (the strap width). The VDD grid is
+counted from the north-west corner of the core, half a pitch in, so that a
+VDD row (y = 242.16 um) crosses the banks. This gives VDD 1,800 points
+under 60 bumps and VSS 1,923 under 77. The pad size, the stagger and the bumps'
+phase against the mesh are integration assumptions (see the integration
+notes, Power). A single point off the crossings of its net's straps sends
+its whole current along the thin M9 strap, and reads far more drop than the
+pad that it stands for.
+
+The power grid stage writes the points to ``build/gcu/feed_points.txt``
+(net, layer, x, y in um), and ``flow/gcu/power_sources.tcl`` turns that
+file into ``signoff/gcu_power.toml``, the ``power.sources`` of the sign-off
 configuration. The static drop limit of the top is 2%, and the run record
-"Top-level power grid" has the estimates behind the grid.
+"Top-level power grid" has the runs behind the grid and its feed points.
 
 Scan chains
 -----------
@@ -557,10 +570,13 @@ Every sink is inside the 595 ps cap, and the late arrivals spread over
 early one (99.0 ps) counts the 5% derates on the whole clock path, the
 shared trunk included, which timing with clock reconvergence does not.
 
-The static drop is over its limit. With the configuration's limits the
-sign-off command stops before computing it (a locked macro power names a
-register file that the top does not hold). Run with a scratch copy of the
-limits without that entry, it reads 2.98% on VDD (20.9 mV at 0.70 V, next
-to the banks near the north edge) and under 2% on VSS, at 188.8 mW with
-the partitions at their own runs' power. The run record "Top-level power
-grid" gives the steps and what remains.
+With the configuration's limits the sign-off command stops before the
+static drop (a locked macro power names a register file that the top does
+not hold). Run with a scratch copy of the limits without that entry, on a
+top built by this flow with the partition's views of 87.966 x 174.960 um
+(56,605 cells), it reads 1.32% on VDD (9.25 mV at 0.70 V) and 1.27% on VSS
+(8.86 mV), both at bank pins near the north edge, at 188.94 mW with the
+partitions at their own runs' power. This is run ``out_7`` of the run
+record "Top-level power grid", which gives the runs before and after the
+feed points were modelled as pads and M9 was made denser. The top has not
+been measured with the current, smaller partition.

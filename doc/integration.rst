@@ -164,11 +164,41 @@ Power
 -----
 
 The GCU has one supply, VDD, and one ground, VSS. Its power mesh runs on M8
-and M9, and you connect the chip grid to its M9 straps from above. The block
-was analysed with each net fed at points on its M9 straps on a 40 um grid,
-so give each net feeds at least that dense. The drop inside the block, from those points to
-every cell, is at most 3% of the supply, and the drop of the chip grid up to
-the points comes on top of it.
+(2.0 um straps at a 10 um pitch) and M9 (1.5 um straps at a 5 um pitch),
+with the VSS straps halfway between the VDD straps, and you connect the chip
+grid to its M9 straps from above.
+The block was analysed with the chip grid's bumps and their pads as the
+only feeds, under the assumptions below, which you must confirm for your
+chip grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Value in the analysis
+   * - Bump grid
+     - 40 um of each net, the VSS grid 20 um off the VDD grid in x and in y
+   * - Pad
+     - 16 um square, joined to every M9 strap of its net under it
+   * - VDD bump centres (block coordinates)
+     - x = 22.16 + 40i um, y = 242.16 - 40j um
+   * - VSS bump centres
+     - x = 2.16 + 40i um, y = 262.16 - 40j um
+
+Each bump then stands midway between a VDD and a VSS strap in both
+directions, and its pad spans three M9 and two M8 straps of its own net. A
+grid with that stagger keeps this phase wherever its bump centres fall on
+2.16 um plus a multiple of 5 um in block coordinates, in x and in y, but
+only the positions in the table were analysed. With these feeds the drop
+from the pads to the top's own cells and banks read 1.32% on VDD and 1.27%
+on VSS (run ``out_7`` of the run record "Top-level power grid"), within the
+top's 2% share of the 3% budget, and the partitions' own drop (limit 1%)
+comes on top of it. The drop depends on the phase: with both grids shifted
+2.5 um in x and y, a pad spans a single M8 strap of its net, and VSS read
+1.69% (run ``out_8`` of the same record). These runs used an earlier,
+larger partition, and the figures must be measured again on the final
+top. The drop of the chip grid up to
+the pads comes on top as well.
 
 The block draws about 85 mW at 800 MHz, 122 mA at 0.7 V. That figure is an
 estimate, of which 25.6 mW is the register files at the requirements' power

@@ -134,7 +134,163 @@ widened to 2.0 um, the widest that M8 and M9 allow, which routes as before.
 A 5 um pitch left 264 router markers, because the stacks from M5 to M8 and
 the M7 vias then crowd the signal layers. VDD reads about twice the drop of
 VSS everywhere, which the grids' geometry does not explain (VSS has one
-column of feed points more, at the east edge), and was not resolved. What
-remains is open: the drop beside the banks near the north edge, where the
-banks' current and the row pieces between the bank pairs share the straps
-between the feed rows.
+column of feed points more, at the east edge). The next section finds the
+cause in the feed points, and mends it.
+
+Feed points under the bump pads
+-------------------------------
+
+The drop was measured again on a top built by this flow in a build folder
+of its own, from the partition's views of 87.966 x 174.960 um, with the
+same scratch copy of the limits. Each run below is named by its output folder::
+
+    make final-top THREADS=4 BUILD=SCRATCH TOP_CHAN_LEF=... TOP_CHAN_LIB=... TOP_CHAN_GDS=...
+    signoff run SCRATCH/gcu.toml --only power,ir -j 4 --out SCRATCH/out_N
+
+The two nets have the same grid. In ``3_pdn.odb`` VDD has 40 M9 and 26 M8
+straps and VSS 41 and 26, and the via counts differ by a few percent only:
+951 and 892 stacks from M5 to M8, 1,495 and 1,468 vias from M7 to M8, and
+1,040 and 1,076 from M8 to M9. The difference lies in the feed points. Their
+rows stood 20 um below the north core edge (y = 243.52 um, then every
+40 um), which falls on the VSS M8 straps (243.66 to 245.66 um, every
+10 um) but 3 um above and 5 um below the VDD M8 straps. A VSS point
+therefore fed the cuts of an M8 to M9 crossing, while a VDD point fed bare
+M9, and its whole current ran along the 2.0 um strap to the next crossing.
+The command's current file shows this at the VDD point (249.66, 243.52),
+which sends 12.3 mA up the strap and nothing down it (``out_0``)::
+
+    M9,249.6600,242.6600,M9,249.6600,243.4600,3.599e-14
+    M9,249.6600,243.4600,M9,249.6600,244.2600,3.315e-13
+    M9,249.6600,244.2600,M9,249.6600,245.0600,1.225e-02
+
+The 4.7 um of strap up to the crossing are about 1 ohm, which adds 12 mV at
+the busiest points and a share of that at every other, so the average VDD
+drop was 2.6 times that of VSS (5.7 and 2.2 mV). Moving only the VDD points
+onto their own crossings brought VDD level with VSS (``out_3``).
+
+A bump of the chip grid does not feed a point, because its pad lands on
+every M9 strap of its net under it. The power grid stage now places the
+bumps of each net on a 40 um grid, with the VSS grid 20 um off the VDD grid
+in both directions so that no two pads overlap, and centres every bump
+midway between a VDD and a VSS strap in x and in y. A 16 um pad there spans
+the centre lines of two M9 and two M8 straps of its own net, 2.5 and 7.5 um
+away, and the feed points tile those M9 straps under the pad every 2.0 um.
+The VDD grid is still counted from the north-west corner of the core, half
+a pitch in, so VDD rows cross the banks at y = 242.16 um and VSS rows lie
+at 262.16 and 222.16 um. VDD got 960 points under 60 bumps and VSS 1,024
+under 70 (most VSS straps ended 8 um short of the north edge, so only four
+bumps of the VSS row there reached a strap). The metal was unchanged, and
+the rebuilt top's final reports equalled those before (``out_2``).
+
+The bank-pair channels then widened from 20 to 28 um, and on that
+floorplan VSS read 1.85% (``out_5``), above 1.6%, which keeps a fifth of the
+limit as margin. The drop
+now lay in the mesh: a cell beside ``u_bank6`` at the north edge read
+9.7 mV on VSS, with almost no current of its own, and the banks' figures
+followed their distance from the nearest pad of each net. Moving the rows
+10 um south (``out_6``) only traded VSS for VDD. The M9 straps were
+therefore doubled in number: M9 carries the pads' current up to 20 um along the straps to the M8
+crossings, and its vias reach no signal layer, so denser M9 costs no
+tracks. The straps now stand every 5 um for each net, 1.5 um wide, which is
+what the 1 um spacing of wide M9 leaves (50% more metal than 2.0 um at
+10 um), while M8 and its stacks stay as they were. A pad now spans three
+M9 straps of its net, and the points tile them every 1.5 um, 1,800 for VDD
+under 60 bumps and 1,923 for VSS under 77. The vias from M8 to M9 grow from
+1,040 to 2,080 on VDD and from 1,076 to 2,127 on VSS, and the other via
+counts are unchanged.
+
+.. list-table:: Sign-off's drop at TT, 0.70 V (188.56 mW, from ``out_5`` 188.94 mW)
+   :header-rows: 1
+
+   * - Run
+     - Layout and feed points
+     - VDD
+     - VSS
+     - Worst pin
+   * - ``out_0``
+     - 20 um channels, one point a bump (60 and 66)
+     - 2.97% (20.8 mV)
+     - 1.82% (12.8 mV)
+     - ``macro_clock_buffer_3`` (224.91, 257.31), VDD
+   * - ``out_3``
+     - the same, each VDD point moved onto its own M8 crossing
+     - 1.97% (13.8 mV)
+     - 1.82% (12.8 mV)
+     - ``macro_clock_buffer_3`` (224.91, 257.31), VDD
+   * - ``out_2``
+     - 20 um channels, 16 um pads, staggered grids (960 and 1,024)
+     - 1.37% (9.57 mV)
+     - 1.46% (10.2 mV)
+     - ``u_bank1/u_macro`` (182.316, 245.04), VSS
+   * - ``out_4``
+     - the same, both grids shifted 2.5 um in x and y
+     - 1.33% (9.29 mV)
+     - 2.43% (17.0 mV)
+     - ``macro_clock_buffer_3`` (224.91, 257.04), VSS
+   * - ``out_5``
+     - 28 um channels, the same pads (960 and 1,024)
+     - 1.37% (9.59 mV)
+     - 1.85% (12.9 mV)
+     - ``u_bank6/u_macro`` (296.212, 245.04), VSS
+   * - ``out_6``
+     - the same, rows 10 um further south
+     - 1.68% (11.8 mV)
+     - 1.27% (8.92 mV)
+     - ``u_bank2/u_macro`` (206.356, 245.04), VDD
+   * - ``out_7``
+     - 28 um channels, M9 at 5 um, pads (1,800 and 1,923)
+     - 1.32% (9.25 mV)
+     - 1.27% (8.86 mV)
+     - ``u_bank0/u_macro`` (161.86, 245.04), VDD
+   * - ``out_8``
+     - the same, both grids shifted 2.5 um in x and y
+     - 1.31% (9.14 mV)
+     - 1.69% (11.8 mV)
+     - ``u_bank5/u_macro`` (259.644, 245.04), VSS
+
+Run ``out_1``, the new points on the first layout, read the same as
+``out_2``. In ``out_7`` the average drop is 0.77 mV on VDD and 0.73 mV on
+VSS, and both worst pins are bank pins in the row at y = 245 um.
+
+.. list-table:: Final reports of the top before and after, at SS, TT and FF
+   :header-rows: 1
+
+   * - Figure
+     - 20 um channels, M9 at 10 um
+     - 28 um channels, M9 at 10 um
+     - 28 um channels, M9 at 5 um
+   * - Setup WNS
+     - +108.3, +252.9, +334.3 ps
+     - +92.9, +242.2, +324.8 ps
+     - +92.6, +242.3, +326.0 ps
+   * - Hold WNS
+     - +32.1, +20.5, +12.8 ps
+     - +31.7, +19.3, +10.4 ps
+     - +31.7, +19.3, +10.4 ps
+   * - Global route overflow, first pass and after repair
+     - 2 and 0 gcell edges
+     - 0 and 0 gcell edges
+     - 0 and 0 gcell edges
+   * - Router markers after the route and the ECO
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+   * - Cells
+     - 55,624
+     - 56,519
+     - 56,605
+
+The bumps' phase against the mesh matters less with the denser M9. With
+both grids shifted 2.5 um, a pad spans a single M8 strap of its net, and
+with 2.0 um M9 at 10 um VSS read 2.43% (``out_4``), over the limit. With
+M9 at 5 um the same shift reads 1.69% on VSS (``out_8``).
+
+These are diagnoses with the scratch limits, not sign-off runs, because the
+command's ir group still stops at the top on the locked macro power of
+``fakeregfile_128x64``. The pad size, the stagger and the bumps' phase
+against the mesh are integration assumptions, stated in the integration
+notes (Power), which chip integration must confirm. Current
+density was not judged, and the partitions' own drop comes on top of these
+figures. Every run used the partition's views of 87.966 x 174.960 um
+(36,807 cells). The current partition is smaller (85.32 x 166.32 um), and
+the top has not been measured with it.

@@ -285,6 +285,10 @@ both grids shifted 2.5 um, a pad spans a single M8 strap of its net, and
 with 2.0 um M9 at 10 um VSS read 2.43% (``out_4``), over the limit. With
 M9 at 5 um the same shift reads 1.69% on VSS (``out_8``).
 
+The sign-off DRC deck, run alone on the final layout with M9 at 5 um
+(``signoff run ... --only drc``, ``out_drc``, 29 minutes), passed, with no
+marker on M8, V8 or M9 in the 222 of the die's 1,107 windows that it drew.
+
 These are diagnoses with the scratch limits, not sign-off runs, because the
 command's ir group still stops at the top on the locked macro power of
 ``fakeregfile_128x64``. The pad size, the stagger and the bumps' phase
@@ -294,3 +298,16 @@ density was not judged, and the partitions' own drop comes on top of these
 figures. Every run used the partition's views of 87.966 x 174.960 um
 (36,807 cells). The current partition is smaller (85.32 x 166.32 um), and
 the top has not been measured with it.
+
+Final top
+---------
+
+The top was rebuilt at commit 79c3263 (``make final-top THREADS=8``) with
+the 5 um M9 straps, and its feed points written again by their generator.
+The same diagnosis on that layout, with the scratch copy of the limits and
+``--out`` of its own, read 187.8 mW at TT, 1.28% (8.95 mV) on VDD and
+1.40% (9.83 mV) on VSS, with average drops of 0.73 and 1.15 mV. Every
+measured item of both groups passed; each group failed only on the
+pending row (power and ir of the top), under which nothing failed with the
+scratch limits. This is not a sign-off figure: sign-off
+itself still stops at the locked macro power of ``fakeregfile_128x64``.

@@ -68,6 +68,14 @@ last recorded run of each level wrote.
      - 0
      - 55,457, 8,225.8 um2
      - ``gcu_signoff_3``
+   * - ``gcu``, M9 straps at 5 um, whole run
+     - sign-off, SIGNOFF OPEN
+     - +149.8 ps
+     - +12.8 ps (shift, FF: +12.8 ps)
+     - 0
+     - 0
+     - 55,471, 8,241.3 um2
+     - ``gcu_signoff_4``
 
 The RTL was frozen at commit a2d8e68 and changed once since, to the window
 depth of 12 (commit aff9391). The partition's runs at depth 16 and the

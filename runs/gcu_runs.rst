@@ -163,3 +163,11 @@ with ideal clocks, so they compare floorplans, not designs.
      - 0 (route and ECO)
      - 55,457
      - ``gcu_signoff_3``: SIGNOFF OPEN, setup +146.7 ps, hold +12.7 ps
+   * - M9 straps at 5 um and 1.5 um (``THREADS=8``)
+     - GDS
+     - +125.5 ps
+     - +13.4 ps
+     - 0
+     - 0 (route and ECO)
+     - 55,471
+     - ``gcu_power_grid``, ``gcu_signoff_4``: SIGNOFF OPEN, setup +149.8 ps, hold +12.8 ps

@@ -9,18 +9,18 @@ gcu,bench_scattered_repeated_epc,4
 gcu,bench_unit_stride_consecutive_epc,7.98
 gcu,bench_unit_stride_epc,7.98
 gcu,bench_unit_stride_repeated_epc,8
-gcu,cell_area_um2,8225.8
+gcu,cell_area_um2,8241.29
 gcu,core_area_um2,100033
 gcu,die_area_um2,102848
 gcu,excepted_endpoints,98
 gcu,exceptions,12
-gcu,hold_slack_ns,0.012691
+gcu,hold_slack_ns,0.012801
 gcu,max_delays_ns,1.25
 gcu,period_ns,1.25
-gcu,setup_slack_ns,0.146662
+gcu,setup_slack_ns,0.149773
 gcu,synth_cells,40226
 gcu,timed_endpoints,44426
-gcu,wire_length_um,574839
+gcu,wire_length_um,575070
 gcu_chan,bench_cycles,7105
 gcu_chan,bench_merged_stride_consecutive_epc,7.85
 gcu_chan,bench_merged_stride_epc,7.85

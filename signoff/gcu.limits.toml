@@ -90,9 +90,9 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Macro power for the drop analysis
+# Macro power for the drop analysis. The 128x64 register files stand
+# inside the partitions, whose own runs give their power.
 [power]
-macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeregfile_64x64 = 1.2
 
 # Sustained throughput from the workload run
@@ -107,3 +107,9 @@ min = 8.0
 [[goal]]
 figure = "bench_scattered_epc"
 min = 4.0
+
+# Outline at RTL freeze: about 2:1, the partitions in a row with 12 um
+# channels, and the top's band
+[[goal]]
+figure = "die_area_um2"
+max = 110000

@@ -35,3 +35,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeregfile_64x64 = 1.2
+
+# Outline at RTL freeze: 54% utilization at about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 14500

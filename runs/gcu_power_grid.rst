@@ -311,3 +311,23 @@ measured item of both groups passed; each group failed only on the
 pending row (power and ir of the top), under which nothing failed with the
 scratch limits. This is not a sign-off figure: sign-off
 itself still stops at the locked macro power of ``fakeregfile_128x64``.
+
+Locked limits without the 128x64 macro power
+--------------------------------------------
+
+The locked limits now give a macro power for the top's own 64x64 banks
+only, and the partitions count with their own runs. The command's power and
+ir groups were run on the same final top (built at 79c3263) with
+``signoff run signoff/gcu.toml --only power,ir -j 4`` and an ``--out`` of
+their own, at commit 07b21ef:
+
+.. code-block:: text
+
+   total     187.8 mW on the run test=workload, mode func, corner TT
+   drop/VDD  1.2791 % (at most 2), 8.95 mV at u_bank3/u_macro (203.052, 238.56)
+   drop/VSS  1.4037 % (at most 2), 9.83 mV at macro_clock_buffer_4 (233.766, 250.02)
+   note: each gcu_chan counts with the 31.81 mW of its own run
+
+Every measured item passed. Each group failed only on its pending row,
+under which nothing failed, so the rows went. The figures are those of the
+diagnosis above, because the 128x64 entry never reached the top's layout.

@@ -131,30 +131,96 @@ The check takes the largest skew over every pair of sinks, found in one
 pass over the tree. The report also gives the skew without that credit and
 the spread of the late arrivals alone.
 
-.. list-table:: Figures of ``build/checks/clock_insertion/CORNER.rpt``
+.. list-table:: Figures of ``build/checks/clock_insertion/CORNER.rpt`` at SS,
+   ``make clock-insertion THREADS=3`` on the final layouts of commit 4e18a02 (ps)
    :header-rows: 1
 
    * - Figure
-     - Meaning
+     - Sinks
+     - Pairs
+     - SS
      - Budget or limit
    * - insertion
-     - latest arrival at any sink
-     - 595 ps at SS
+     - every sink, 47,304 (9,589 in each partition, 8,948 at the top)
+     - none, the latest late arrival
+     - 420.0
+     - 595
    * - skew
-     - largest skew over all sinks, as above
-     - 100 ps at SS
+     - every sink
+     - every pair, as above
+     - 86.2
+     - 100
    * - pin
-     - arrival at each partition's clock pin
-     - 300 ps
+     - the four partition clock pins
+     - none, the latest late arrival
+     - 155.5
+     - 300
    * - inside
-     - latest sink of a partition less its pin's arrival
-     - 265 ps
-   * - skew of a partition
-     - largest skew among the partition's sinks
-     - 40 ps
+     - the sinks of each partition copy
+     - none, the latest late arrival less its own pin's
+     - 264.5
+     - 265
+   * - skew inside a partition
+     - the sinks of one partition copy
+     - every pair inside that copy, as above, the worst of the four copies
+     - 62.5
+     - 40
    * - skew between the levels
-     - spread of the top's own sinks and the mean sink of each partition
-     - 40 ps
+     - the top's own sinks, and the mean late arrival of each copy
+     - none, the spread of the late arrivals
+     - 38.6
+     - 40
+
+Each figure is taken at one corner from that corner's own session, so
+nothing mixes corners. TT reads 69.9, 49.8 and 30.0 ps for the three skews,
+and FF 63.0, 43.0 and 25.0 ps.
+
+The two shares add to 101.1 ps, above the 86.2 ps of the whole tree, because
+they are not parts of one pair. The 38.6 ps is simply the spread of the
+late arrivals of the top's own sinks, since the four copies' means (395.9 to
+398.8 ps) lie inside it. The 62.5 ps does not come from pairs in different
+copies either. Each copy's row is computed from that copy's sinks alone, and
+all four read 62.5 ps. The worst pair of ``u_chan0`` is a return-lane flop
+(``u_rsp/g_lane[1].u_return/g_entry[2].entry_data[33]``) late against a
+spare-block flop of ``u_req`` early, and their paths part inside the
+partition at ``clkbuf_leaf_0_core_clk/Y``, 89 ps below the copy's pin.
+
+.. list-table:: Worst pair inside ``u_chan0`` at SS (ps)
+   :header-rows: 1
+
+   * - Pin
+     - Late
+     - Early
+     - Midway
+   * - ``u_chan0/core_clk``
+     - 155.4
+     - 136.1
+     - 145.8
+   * - ``clkbuf_leaf_0_core_clk/Y``, where the paths part
+     - 244.6
+     - 213.5
+     - 229.1
+   * - return-lane flop
+     - 419.9
+     - 358.6
+     - 389.2
+   * - spare-block flop
+     - 387.0
+     - 326.2
+     - 356.6
+
+The midway arrivals differ by 32.6 ps. The derates widen the gap of late
+and early from 31.1 ps at the branch to 61.2 and 60.7 ps at the two flops,
+and half of each widening, 15.1 and 14.8 ps, adds to the pair's skew, which
+gives 62.5 ps. The figure is therefore the partition's own tree with the
+derates on the 113 to 175 ps of unshared path in each pair. The
+partition's sign-off (``gcu_chan_signoff_window12``) reads 32.9 ps, because
+it takes the spread of the arrivals midway between early and late over the
+partition's flip-flops, from the partition's clock pin, and no derate enters
+that figure. The whole tree's
+86.2 ps is a pair in different copies (``u_chan1`` against ``u_chan3``),
+whose paths part in the top at ``clock_center9158/Y``, 81.3 ps from the
+clock pin.
 
 The check fails at SS only, on the insertion or the total skew. TT and FF
 are reported. ``ring_clk`` is not measured.

@@ -167,8 +167,9 @@ clock-insertion:
 	$(call check_step,clock insertion FF,$(CHECKS)/clock_insertion/FF.log,$(call clock_env,FF,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_FF)) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
 	$(call check_verdict,$(CHECKS)/clock_insertion,clock insertion)
 
-# A late clock branch: extra load on one leaf net of the partition's tree.
-# The skew must grow by 50 ps over the clean run's and fail.
+# A late clock branch: extra load on one net of the partition's tree. The
+# skew must grow by 50 ps over the clean run's and fail, and the partition
+# tree's own figure must grow by 20 ps.
 clock-insertion-fault:
 	$(call check_start,$(CHECKS)/clock_insertion_fault)
 	$(call check_inputs,$(CHECK_CHAN_SPEF_SS))
@@ -178,6 +179,7 @@ clock-insertion-fault:
 	$(call check_step,clock insertion SS with the late branch,$(CHECKS)/clock_insertion_fault/late/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/late,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECKS)/clock_insertion_fault/late_SS.spef) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
 	$(call check_rejected,$(CHECKS)/clock_insertion_fault/late,clock insertion,SS FAILED: .*skew)
 	$(call check_moved,$(CHECKS)/clock_insertion_fault/clean/SS.summary,$(CHECKS)/clock_insertion_fault/late/SS.summary,skew_ps,50)
+	$(call check_moved,$(CHECKS)/clock_insertion_fault/clean/SS.summary,$(CHECKS)/clock_insertion_fault/late/SS.summary,partition_tree_ps,20)
 
 # Utilization, channels and outlines of both levels, placed and routed
 size_env = DESIGN=$(1) STAGE=$(2) DEF=$(3) OUT=$(4) TARGET=$(5) EXTRA_LEF=$(6)

@@ -125,7 +125,7 @@ foreach node $order {
     dict set early $node [arrival $node min $sense]
 }
 
-# The partition of each sink, or the top
+# The partition copy of each sink, or the top
 set level [dict create]
 foreach sink $sinks {
     set name [get_full_name $sink]
@@ -138,94 +138,150 @@ foreach sink $sinks {
     dict set level $sink $owner
 }
 
-# Largest skew between two sinks of a set: the late arrival at one less the
+# Midway arrival at every sink, the latency that the sign-off timing counts
+set midway [dict create]
+foreach sink $sinks {
+    dict set midway $sink [expr {([dict get $late $sink] + [dict get $early $sink]) / 2.0}]
+}
+
+# The class of a pair of sinks by where they lie
+proc pair_class {first second} {
+    if {$first eq "top" && $second eq "top"} {
+        return top
+    }
+    if {$first eq "top" || $second eq "top"} {
+        return level
+    }
+    if {$first eq $second} {
+        return inside
+    }
+    return across
+}
+set classes {inside across level top}
+
+# Largest skew of each class of pairs: the late arrival at one sink less the
 # early arrival at the other, less the difference of the two on the path that
-# they share, which on-chip variation cannot split
-proc worst_skew {members} {
-    global order parent late early
+# they share, which on-chip variation cannot split. Each sink's arrivals are
+# first lowered by its offset. One pass over the tree keeps, for every owner,
+# the two latest and two earliest sinks below a pin from different children.
+proc worst_skew {offset} {
+    global order parent late early level sinks classes
+    set members [dict create]
+    foreach sink $sinks {
+        dict set members $sink 1
+    }
     set latest [dict create]
     set earliest [dict create]
-    set best -1e9
-    set pair {}
+    foreach class $classes {
+        dict set best $class [list -1e9 {}]
+    }
     foreach node [lreverse $order] {
         if {[dict exists $members $node]} {
-            dict lappend latest $node [list [dict get $late $node] $node]
-            dict lappend earliest $node [list [dict get $early $node] $node]
+            set owner [dict get $level $node]
+            set shift [dict get $offset $node]
+            dict set latest $node $owner [list [list [expr {[dict get $late $node] - $shift}] $node $node]]
+            dict set earliest $node $owner [list [list [expr {[dict get $early $node] - $shift}] $node $node]]
         }
         if {![dict exists $latest $node]} {
             continue
         }
-
-        # Keep the two latest and two earliest, from different children
-        set late_list [lsort -real -decreasing -index 0 [dict get $latest $node]]
-        set early_list [lsort -real -increasing -index 0 [dict get $earliest $node]]
+        set late_by [dict map {owner entries} [dict get $latest $node] {lrange [lsort -real -decreasing -index 0 $entries] 0 1}]
+        set early_by [dict map {owner entries} [dict get $earliest $node] {lrange [lsort -real -increasing -index 0 $entries] 0 1}]
         set credit [expr {[dict get $late $node] - [dict get $early $node]}]
-        foreach high [lrange $late_list 0 1] {
-            foreach low [lrange $early_list 0 1] {
-                if {[lindex $high 2] eq [lindex $low 2] && [lindex $high 2] ne ""} {
-                    continue
-                }
-                set skew [expr {[lindex $high 0] - [lindex $low 0] - $credit}]
-                if {$skew > $best} {
-                    set best $skew
-                    set pair [list [lindex $high 1] [lindex $low 1]]
+
+        # Pair the extremes of every two owners, never two from one child
+        dict for {high_owner highs} $late_by {
+            dict for {low_owner lows} $early_by {
+                set class [pair_class $high_owner $low_owner]
+                foreach high $highs {
+                    foreach low $lows {
+                        if {[lindex $high 2] eq [lindex $low 2]} {
+                            continue
+                        }
+                        set skew [expr {[lindex $high 0] - [lindex $low 0] - $credit}]
+                        if {$skew > [lindex [dict get $best $class] 0]} {
+                            dict set best $class [list $skew [list [lindex $high 1] [lindex $low 1] $node]]
+                        }
+                    }
                 }
             }
         }
 
-        # Hand the extremes up, marked with the child that they came through
+        # Hand each owner's extremes up, marked with the child they came through
         if {[dict exists $parent $node]} {
             set up [dict get $parent $node]
-            dict lappend latest $up [concat [lrange [lindex $late_list 0] 0 1] [list $node]]
-            dict lappend earliest $up [concat [lrange [lindex $early_list 0] 0 1] [list $node]]
+            dict for {owner highs} $late_by {
+                dict update latest $up entries {
+                    dict lappend entries $owner [lreplace [lindex $highs 0] 2 2 $node]
+                }
+            }
+            dict for {owner lows} $early_by {
+                dict update earliest $up entries {
+                    dict lappend entries $owner [lreplace [lindex $lows 0] 2 2 $node]
+                }
+            }
         }
         dict unset latest $node
         dict unset earliest $node
     }
-    return [list $best $pair]
+    return $best
+}
+
+# The worst of all classes
+proc worst_of {best} {
+    set found [list -1e9 {}]
+    dict for {class entry} $best {
+        if {[lindex $entry 0] > [lindex $found 0]} {
+            set found $entry
+        }
+    }
+    return $found
 }
 
 proc pair_text {pair} {
-    lassign $pair high low
-    format "%s late against %s early" [get_full_name $high] [get_full_name $low]
+    lassign $pair high low node
+    if {$high eq ""} {
+        return "no such pair"
+    }
+    format "%s late against %s early, apart from %s" [get_full_name $high] [get_full_name $low] [get_full_name $node]
 }
 
-# Insertion and skew over every sink
+# Insertion over every sink
 set worst_late -1e9
-set least_late 1e9
-set least_early 1e9
 foreach sink $sinks {
     set value [dict get $late $sink]
     if {$value > $worst_late} {
         set worst_late $value
         set latest_sink $sink
     }
-    set least_late [expr {min($least_late, $value)}]
-    set least_early [expr {min($least_early, [dict get $early $sink])}]
 }
-set every [dict create]
-foreach sink $sinks {
-    dict set every $sink 1
-}
-lassign [worst_skew $every] skew skew_pair
 
-# The split: port to each partition clock pin, and inside each partition
+# Skew over every pair, with the derates
+set none [dict create]
+foreach sink $sinks {
+    dict set none $sink 0.0
+}
+set derated [worst_skew $none]
+lassign [worst_of $derated] skew skew_pair
+
+# Each partition copy from its clock pin: insertion, and the spread of the
+# midway arrivals over its sinks, which is its own tree's figure
 set rows {}
 set trunk_worst 0
 set inside_worst 0
-set inside_skew_worst 0
-set means {}
+set tree_worst 0
+set mean [dict create]
 foreach owner [concat [lmap partition $partitions {get_full_name $partition}] top] {
     set pin_late 0.0
     if {$owner ne "top"} {
         set pin_late [get_property [get_pins $owner/$clock_port] arrival_max_rise]
     }
-    set members [dict create]
     set arrivals {}
+    set middles {}
     foreach sink $sinks {
         if {[dict get $level $sink] eq $owner} {
-            dict set members $sink 1
             lappend arrivals [dict get $late $sink]
+            lappend middles [dict get $midway $sink]
         }
     }
     if {![llength $arrivals]} {
@@ -233,39 +289,58 @@ foreach owner [concat [lmap partition $partitions {get_full_name $partition}] to
         exit 1
     }
     set latest [tcl::mathfunc::max {*}$arrivals]
-    set own_skew [lindex [worst_skew $members] 0]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set spread [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
+    dict set mean $owner [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
     lappend rows [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $owner [llength $arrivals] $pin_late $latest \
-        [expr {$latest - $pin_late}] $own_skew $mean]
+        [expr {$latest - $pin_late}] $spread [dict get $mean $owner]]
     if {$owner eq "top"} {
-        set top_arrivals $arrivals
-        set top_skew $own_skew
+        set top_count [llength $arrivals]
+        set top_spread $spread
         continue
     }
-    lappend means $mean
     set trunk_worst [expr {max($trunk_worst, $pin_late)}]
     set inside_worst [expr {max($inside_worst, $latest - $pin_late)}]
-    set inside_skew_worst [expr {max($inside_skew_worst, $own_skew)}]
+    set tree_worst [expr {max($tree_worst, $spread)}]
 }
-set top_count [llength $top_arrivals]
 
-# Between the levels: the top's own sinks against each partition's mean sink
-set level_set [concat $top_arrivals $means]
-set level_skew [expr {[tcl::mathfunc::max {*}$level_set] - [tcl::mathfunc::min {*}$level_set]}]
+# The hierarchy's figure: every pair again, with each partition sink moved to
+# its copy's mean midway arrival, so that what the partition trees spread
+# among their own sinks is left out and every derate stays in
+set deviation [dict create]
+foreach sink $sinks {
+    set owner [dict get $level $sink]
+    set shift 0.0
+    if {$owner ne "top"} {
+        set shift [expr {[dict get $midway $sink] - [dict get $mean $owner]}]
+    }
+    dict set deviation $sink $shift
+}
+set hierarchy [worst_skew $deviation]
+lassign [worst_of $hierarchy] hierarchy_skew hierarchy_pair
 
 # Report
+set titles {inside "inside one partition copy" across "across two copies" level "top against a partition" top "among the top's own sinks"}
 set channel [open $prefix.rpt w]
 puts $channel "Clock $clock_port at $corner, late and early derates of the constraints, ps"
 puts $channel ""
-puts $channel [format "%-8s %6s %8s %8s %8s %8s %8s" level sinks pin latest inside skew mean]
+puts $channel [format "%-8s %6s %8s %8s %8s %8s %8s" level sinks pin latest inside spread midway]
 foreach row $rows {
     puts $channel $row
 }
 puts $channel ""
 puts $channel [format "insertion %.1f at %s" $worst_late [get_full_name $latest_sink]]
 puts $channel [format "skew %.1f, %s" $skew [pair_text $skew_pair]]
-puts $channel [format "skew without the shared-path credit %.1f, late spread %.1f" [expr {$worst_late - $least_early}] [expr {$worst_late - $least_late}]]
-puts $channel [format "skew between the levels %.1f" $level_skew]
+puts $channel [format "partition tree %.1f, the largest spread of midway arrivals in one copy" $tree_worst]
+puts $channel [format "hierarchy %.1f, %s" $hierarchy_skew [pair_text $hierarchy_pair]]
+puts $channel ""
+puts $channel [format "%-28s %8s %8s" "pairs" skew hierarchy]
+foreach class $classes {
+    puts $channel [format "%-28s %8.1f %8.1f" [dict get $titles $class] [lindex [dict get $derated $class] 0] [lindex [dict get $hierarchy $class] 0]]
+}
+puts $channel ""
+foreach class $classes {
+    puts $channel [format "worst skew %s: %s" [dict get $titles $class] [pair_text [lindex [dict get $derated $class] 1]]]
+}
 puts $channel "pins that end the walk without a sink: [llength $dead_ends] [lmap pin [lrange $dead_ends 0 4] {get_full_name $pin}]"
 close $channel
 
@@ -276,20 +351,31 @@ puts $channel [format "insertion_ps %.1f" $worst_late]
 puts $channel [format "skew_ps %.1f" $skew]
 puts $channel [format "trunk_ps %.1f" $trunk_worst]
 puts $channel [format "inside_ps %.1f" $inside_worst]
-puts $channel [format "inside_skew_ps %.1f" $inside_skew_worst]
-puts $channel [format "level_skew_ps %.1f" $level_skew]
+puts $channel [format "partition_tree_ps %.1f" $tree_worst]
+puts $channel [format "hierarchy_skew_ps %.1f" $hierarchy_skew]
+foreach class $classes {
+    puts $channel [format "skew_${class}_ps %.1f" [lindex [dict get $derated $class] 0]]
+}
 close $channel
 
+# Shares of the skew budget, reported against the plan's split
+set tree_share 40
+set hierarchy_share 40
+set share_text {}
+foreach {name value share} [list "the partition tree" $tree_worst $tree_share "the hierarchy" $hierarchy_skew $hierarchy_share] {
+    lappend share_text [format "%s %.1f ps, %s its %d ps share" $name $value [expr {$value > $share ? "over" : "within"}] $share]
+}
+
 puts [format "clock: %s: %d sinks (%d of the top's own), insertion %.1f ps at %s" $corner [llength $sinks] $top_count $worst_late [get_full_name $latest_sink]]
-puts [format "clock: %s: skew %.1f ps, %s" $corner $skew [pair_text $skew_pair]]
+puts [format "clock: %s: skew %.1f ps over every pair of sinks, %s" $corner $skew [pair_text $skew_pair]]
 puts [format "clock: %s: port to partition pins %.1f ps (budget 300), inside a partition %.1f ps (budget 265)" $corner $trunk_worst $inside_worst]
-puts [format "clock: %s: skew inside a partition %.1f ps (budget 40), between the levels %.1f ps (budget 40)" $corner $inside_skew_worst $level_skew]
+puts "clock: $corner: skew shares: [join $share_text {; }]"
 if {[llength $dead_ends]} {
     puts "clock: $corner: [llength $dead_ends] clock pins lead nowhere, such as [get_full_name [lindex $dead_ends 0]]"
 }
 
-# Verdict, against the limits at the slow corner. The budgets of the split
-# are reported only, since the limits bind the total.
+# Verdict, against the limits at the slow corner. The shares are reported
+# only, since the limits bind the whole tree.
 set insertion_limit 595
 set skew_limit 100
 if {$corner ne "SS"} {

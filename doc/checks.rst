@@ -53,7 +53,7 @@ Each target writes its logs, reports and summaries to its folder under
 ``build/checks/`` and empties it first. A step passes only if it ends with
 status 0 and prints its own pass line, so a tool that is missing or prints
 nothing fails the step. A target takes under half a minute on three
-threads, and ``make checks`` about one minute.
+threads, and ``make checks`` about 75 seconds.
 
 By default the checks read the flow's final files. With
 ``CHECK_SOURCE=signoff`` they read the netlist, DEF and parasitics that the
@@ -128,11 +128,36 @@ The skew of two sinks is the late arrival at one less the early arrival at
 the other, less the difference of late and early at the last pin that their
 clock paths share, because on-chip variation cannot split a shared path.
 The check takes the largest skew over every pair of sinks, found in one
-pass over the tree. The report also gives the skew without that credit and
-the spread of the late arrivals alone.
+pass over the tree that keeps, below each pin, the two latest and two
+earliest sinks of every partition copy and of the top.
 
-.. list-table:: Figures of ``build/checks/clock_insertion/CORNER.rpt`` at SS,
-   ``make clock-insertion THREADS=3`` on the final layouts of commit 4e18a02 (ps)
+The 100 ps limit binds that skew over every pair of the whole tree. The
+plan shares the budget as 40 ps for the partition's tree and 40 ps for the
+hierarchy, and two figures attribute it.
+
+* The partition tree's figure is the spread of the midway arrivals (half
+  way between early and late) over the sinks of one copy, the worst of the
+  four copies. This is how the partition's own sign-off counts its skew from
+  its clock pin, so no derate enters it. Sign-off leaves the register files
+  out, and this figure keeps them, which changes nothing on the final layout,
+  where their midway arrivals (220 to 242 ps from the pin) lie inside the
+  flops' (211 to 244 ps).
+* The hierarchy's figure is the skew over every pair again, as above, after
+  each partition sink has been moved by its distance from its copy's mean
+  midway arrival. It therefore leaves out exactly what the partition trees
+  spread among their own sinks and keeps everything else: the top's tree and
+  its own sinks, the difference between the copies' pins and the derates on
+  every unshared path, including the partition tree's part of a pair in two
+  copies.
+
+A pair's skew is its hierarchy part plus the difference of its two sinks'
+distances from their copies' means. That difference stays within the
+partition tree's figure when the copies spread alike, as the four copies do
+here (32.6 ps each), so the whole tree's skew is then at most the sum of
+the two figures.
+
+.. list-table:: Figures of ``make clock-insertion THREADS=3`` at SS, on the
+   final layouts of commit 4e18a02 (ps)
    :header-rows: 1
 
    * - Figure
@@ -141,49 +166,107 @@ the spread of the late arrivals alone.
      - SS
      - Budget or limit
    * - insertion
-     - every sink, 47,304 (9,589 in each partition, 8,948 at the top)
+     - every sink, 47,304 (9,589 in each partition copy, 8,948 at the top)
      - none, the latest late arrival
      - 420.0
      - 595
    * - skew
      - every sink
-     - every pair, as above
+     - every pair, derated, less the shared path
      - 86.2
      - 100
-   * - pin
+   * - port to partition pins
      - the four partition clock pins
      - none, the latest late arrival
      - 155.5
      - 300
-   * - inside
-     - the sinks of each partition copy
+   * - inside a partition
+     - the sinks of each copy
      - none, the latest late arrival less its own pin's
      - 264.5
      - 265
-   * - skew inside a partition
-     - the sinks of one partition copy
-     - every pair inside that copy, as above, the worst of the four copies
+   * - partition tree
+     - the sinks of one copy
+     - none, the spread of the midway arrivals, the worst copy
+     - 32.6
+     - 40
+   * - hierarchy
+     - every sink, each partition sink moved to its copy's mean
+     - every pair, derated, less the shared path
+     - 75.3
+     - 40
+
+The check fails at SS only, on the insertion or the skew of the whole tree.
+The shares are reported against the plan's 40 ps each, as within or over,
+and do not fail the check. TT and FF are reported. ``ring_clk`` is not
+measured.
+
+The report ``build/checks/clock_insertion/CORNER.rpt`` also gives both
+skews by class of pair, with the worst pair of each class and the pin where
+its paths part.
+
+.. list-table:: Skew by class of pair at SS (ps)
+   :header-rows: 1
+
+   * - Pairs
+     - Skew
+     - Hierarchy
+     - Where the worst pair parts
+   * - inside one partition copy
      - 62.5
-     - 40
-   * - skew between the levels
-     - the top's own sinks, and the mean late arrival of each copy
-     - none, the spread of the late arrivals
-     - 38.6
-     - 40
+     - 31.0
+     - ``clkbuf_leaf_0_core_clk/Y`` of the copy, 244.6 ps late
+   * - across two copies
+     - 86.2
+     - 55.1
+     - ``clock_center9158/Y`` at the top, 81.3 ps late
+   * - the top against a partition
+     - 85.9
+     - 66.8
+     - ``clock_center9158/Y``
+   * - among the top's own sinks
+     - 75.3
+     - 75.3
+     - ``clock_center9158/Y``
 
-Each figure is taken at one corner from that corner's own session, so
-nothing mixes corners. TT reads 69.9, 49.8 and 30.0 ps for the three skews,
-and FF 63.0, 43.0 and 25.0 ps.
+.. list-table:: The same figures at TT and FF (ps)
+   :header-rows: 1
 
-The two shares add to 101.1 ps, above the 86.2 ps of the whole tree, because
-they are not parts of one pair. The 38.6 ps is simply the spread of the
-late arrivals of the top's own sinks, since the four copies' means (395.9 to
-398.8 ps) lie inside it. The 62.5 ps does not come from pairs in different
-copies either. Each copy's row is computed from that copy's sinks alone, and
-all four read 62.5 ps. The worst pair of ``u_chan0`` is a return-lane flop
+   * - Corner
+     - Insertion
+     - Skew
+     - Partition tree
+     - Hierarchy
+   * - TT
+     - 316.3
+     - 69.9
+     - 27.4
+     - 56.6
+   * - FF
+     - 260.3
+     - 63.0
+     - 25.6
+     - 48.5
+
+Every figure comes from its own corner's session, so nothing mixes corners.
+
+Figures of the earlier script
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script at commit 4e18a02 printed two shares that did not add up. Its
+62.5 ps "inside a partition" was the derated skew over the pairs inside one
+copy, the first row of the table above. It paired no sinks of two copies:
+each copy's figure came from that copy's sinks alone, and all four read
+62.5 ps. Its 38.6 ps "between the levels" was the spread of the late
+arrivals of the top's own sinks and of the four copies' mean late arrival,
+which lay inside that spread, so it was the top's late spread alone. The
+two added to 101.1 ps against 86.2 ps for the whole tree because they
+belonged to no common pair.
+
+The worst pair inside ``u_chan0`` is a return-lane flop
 (``u_rsp/g_lane[1].u_return/g_entry[2].entry_data[33]``) late against a
-spare-block flop of ``u_req`` early, and their paths part inside the
-partition at ``clkbuf_leaf_0_core_clk/Y``, 89 ps below the copy's pin.
+spare-block flop of ``u_req`` early. Their paths part at
+``clkbuf_leaf_0_core_clk/Y``, 89 ps below the copy's pin.
 
 .. list-table:: Worst pair inside ``u_chan0`` at SS (ps)
    :header-rows: 1
@@ -209,21 +292,15 @@ partition at ``clkbuf_leaf_0_core_clk/Y``, 89 ps below the copy's pin.
      - 326.2
      - 356.6
 
-The midway arrivals differ by 32.6 ps. The derates widen the gap of late
-and early from 31.1 ps at the branch to 61.2 and 60.7 ps at the two flops,
-and half of each widening, 15.1 and 14.8 ps, adds to the pair's skew, which
-gives 62.5 ps. The figure is therefore the partition's own tree with the
-derates on the 113 to 175 ps of unshared path in each pair. The
-partition's sign-off (``gcu_chan_signoff_window12``) reads 32.9 ps, because
-it takes the spread of the arrivals midway between early and late over the
-partition's flip-flops, from the partition's clock pin, and no derate enters
-that figure. The whole tree's
-86.2 ps is a pair in different copies (``u_chan1`` against ``u_chan3``),
-whose paths part in the top at ``clock_center9158/Y``, 81.3 ps from the
-clock pin.
-
-The check fails at SS only, on the insertion or the total skew. TT and FF
-are reported. ``ring_clk`` is not measured.
+The midway arrivals differ by 32.6 ps, the partition tree's figure. The
+derates widen the gap of late and early from 31.1 ps at the branch to
+61.2 and 60.7 ps at the two flops, and half of each widening, 15.1 and
+14.8 ps, adds to the pair's skew, which gives 62.5 ps. The gap to the
+partition's sign-off (32.9 ps in ``gcu_chan_signoff_window12``) is
+therefore the derate on the partition's own 113 to 175 ps of unshared
+path. The remaining 0.3 ps between 32.6 and 32.9 ps comes from the drive at
+the partition's pin, which is the top's tree here and the constraints'
+driving cell in sign-off, and from sign-off's own extraction.
 
 Utilization, channels and outline
 ---------------------------------
@@ -313,7 +390,8 @@ Bad inputs
 with the scripts in ``tests/cases/``, and passes only if each check fails
 with the verdict that the fault must cause. The flat timing and clock
 checks also run on the clean input and must see their figure move by at
-least 100 ps and 50 ps, because the clean input may fail already.
+least 100 ps and 50 ps, because the clean input may fail already. The clock
+check must also see the partition tree's figure grow by 20 ps.
 
 .. list-table::
    :header-rows: 1
@@ -324,22 +402,22 @@ least 100 ps and 50 ps, because the clean input may fail already.
    * - ``flat-timing-fault``
      - 1 pF added to the partition net of ``ret_grant[0]`` in the SS
        parasitics (``spef_load.tcl``)
-     - setup WNS from -9.1 to -7270.9 ps, worst path from ``u_rob`` into
-       ``u_chan2`` through ``ret_grant[4]``
+     - setup WNS from +127.1 to -7482.5 ps, worst path from ``u_rob`` into
+       ``u_chan1`` through ``ret_grant[2]``
    * - ``clock-insertion-fault``
      - 0.5 pF added to ``clknet_leaf_0_core_clk`` of the partition's tree
        (``spef_load.tcl``)
-     - insertion from 604.4 to 843.7 ps, skew from 221.6 to 461.6 ps,
-       inside a partition 594.1 ps
+     - insertion from 420.0 to 718.5 ps, skew from 86.2 to 384.4 ps,
+       partition tree from 32.6 to 60.0 ps
    * - ``utilization-fault``
      - every third standard cell taken out of the placed partition, and
        ``u_chan3`` moved 4 um east in the placed top
        (``utilization_fault.tcl``)
-     - 40.20%, 13.80 points under the target, and a channel of 14.368 um
+     - 37.50%, 16.50 points under the target, and a channel of 14.152 um
    * - ``scan-shift-chan-fault``
-     - the scan input of flop 1,244 of chain 1 left open
+     - the scan input of flop 1,198 of chain 1 left open
        (``scan_chain_cut.tcl``)
-     - the trace stops after 1,244 flops and leaves 1,243 flops on no
+     - the trace stops after 1,198 flops and leaves 1,197 flops on no
        chain, and the bench reads 64 unknown bits out of chain 1
    * - ``scan-shift-top-fault``
      - the same partition netlist in all four copies
@@ -356,18 +434,13 @@ least 100 ps and 50 ps, because the clean input may fail already.
 Results on the current layouts
 ------------------------------
 
-The partition had a routed layout with extracted parasitics when these
-checks were last run. The top had a placement but no clock tree or routing.
-For the checks that need a routed top, its netlist and parasitics were
-taken from an earlier top placement with a first clock tree, with wire
-parasitics estimated from the placement, and linked with the routed
-partition. Those figures describe the clock structure and the paths across
-the partition edges, not a finished top, and they rest on the register
-files' typical view, so they are estimates. The estimated top parasitics
-lack 32 nets with loads, which fails flat timing in every session by
-itself.
+``make checks THREADS=3`` and ``make checks-fault THREADS=3`` ran on the
+flow's final layouts of both levels at commit 4e18a02, with the partition
+of ``gcu_chan_signoff_window12``. Every check passed, and every check rejected its bad
+input. The figures rest on the register files' typical view, so they are
+estimates in that respect.
 
-.. list-table:: Flat timing, routed partition in an estimated top (ps)
+.. list-table:: Flat timing (ps)
    :header-rows: 1
 
    * - Mode, corner
@@ -376,72 +449,31 @@ itself.
      - Into the partitions, setup and hold
      - Out of the partitions, setup and hold
    * - func, SS
-     - -9.1
-     - -133.4
-     - -9.1, +55.4
-     - +91.0, +51.5
+     - +127.1
+     - +36.7
+     - +167.4, +68.8
+     - +127.1, +109.6
    * - func, FF
-     - +298.8
-     - -62.9
-     - +386.2, +20.7
-     - +353.0, +36.0
+     - +333.1
+     - +11.7
+     - +384.1, +24.1
+     - +335.2, +45.5
    * - shift, SS
-     - +1160.8
-     - -332.6
-     - +4360.0, +55.4
-     - +4528.5, +51.5
+     - +1121.3
+     - +36.7
+     - +4442.3, +68.9
+     - +4504.9, +111.1
    * - shift, FF
-     - +1207.4
-     - -194.5
-     - +4635.9, +19.6
-     - +4726.9, +36.0
+     - +1187.2
+     - +11.7
+     - +4696.1, +24.6
+     - +4711.2, +47.9
 
-The setup miss is the grant path from ``u_rob/ret_grant[0]`` into the
-partition's return lane (``u_chan0/u_rsp/g_lane[0].u_return/out_data``),
-which only flat timing sees whole. The functional hold misses lie at the
-top's inputs, such as ``scan_in[16]`` into ``u_ingress``, because the
-estimated top had no hold repair. In shift mode the worst hold path runs
-from ``u_ring/snap_toggle`` into ``u_ring_core/u_sync_snap/meta``, between
-the two clock trees that both carry the scan clock. No path across a
-partition edge misses hold.
-
-.. list-table:: Clock insertion, routed partition in an estimated top (ps)
-   :header-rows: 1
-
-   * - Corner
-     - Insertion
-     - Skew
-     - Partition pin
-     - Inside
-     - Skew of a partition
-     - Between the levels
-   * - SS
-     - 604.4
-     - 221.6
-     - 249.6
-     - 205.8
-     - 48.9
-     - 158.5
-   * - TT
-     - 430.5
-     - 145.1
-     - 187.3
-     - 152.7
-     - 36.0
-     - 99.9
-   * - FF
-     - 331.5
-     - 101.6
-     - 151.9
-     - 123.9
-     - 30.6
-     - 77.9
-
-The latest sink is ``u_wb/wb_data[3]`` in the top, and the worst pair is
-that flop against a flop of ``u_chan1/u_req``. The top's tree, with 167.6 ps
-of skew among the top's sinks at SS, causes both misses. Inside the routed
-partition the tree stays within its 265 ps but spreads 48.9 ps against the
-40 ps budget.
+Every loaded net of the 196,203 instances carried parasitics. The clock
+figures are those of the tables under Clock insertion and skew: insertion
+420.0 ps and skew 86.2 ps at SS, both within their limits, with the
+partition tree at 32.6 ps within its 40 ps share and the hierarchy at
+75.3 ps over its 40 ps share.
 
 .. list-table:: Utilization and outline
    :header-rows: 1
@@ -451,25 +483,25 @@ partition the tree stays within its 265 ps but spreads 48.9 ps against the
      - Utilization
      - Verdict
    * - partition, placed
-     - 83.808 x 166.320
-     - 56.12%, +2.12 points
+     - 85.320 x 166.320
+     - 52.07%, -1.93 points
      - passed
    * - partition, routed
-     - 83.808 x 166.320
-     - 58.58%, +4.58 points
-     - failed
+     - 85.320 x 166.320
+     - 55.11%, +1.11 points
+     - passed
    * - top, placed
-     - 391.392 x 233.280
-     - 73.60%, channels 10.368 um
+     - 396.792 x 259.200
+     - 66.23%, channels 10.152 um
+     - passed
+   * - top, routed
+     - 396.792 x 259.200
+     - 66.96%, channels 10.152 um
      - passed
 
-The routed top's DEF did not exist, so its channels were measured on the
-placed top only.
-
-Scan shift passed on the routed partition netlist, with chains of 2,487,
-2,487, 2,488 and 2,487 flops, and on the estimated top with the routed
-partition, whose chains 16 to 18 have 2,977, 2,978 and 2,977 flops and
-chain 19 has 99. The four-state runs passed on the RTL and the synthesized
-netlists of both levels, over 138 cycles after the first reset in the
-partition and 750 core cycles at the top. They did not run on the routed
-netlists.
+Scan shift passed on the routed partition netlist, with chains of 2,395,
+2,395, 2,396 and 2,395 flops, and on the routed top, whose chains 16 to 18
+have 2,977, 2,978 and 2,977 flops and chain 19 has 100. The four-state runs
+passed on the RTL and the synthesized netlists of both levels, over 138
+cycles after the first reset in the partition and 750 core cycles at the
+top. They did not run on the routed netlists.

@@ -568,9 +568,11 @@ register taps, not on a separate macro tree, so that they are clocked with
 the flip-flops around them. ``ring_clk`` has a small tree of its own at the
 west edge.
 
-Most of every ``core_clk`` path is then shared between the levels. The plan
-first took the top's taps at the root, which left about 540 ps of unshared
-path on each side and 54 ps of skew from the derates alone.
+A top sink and a partition sink under one trunk end then share their path
+down to that end. The plan first took the top's taps at the root, which left
+about 540 ps of unshared path on each side and 54 ps of skew from the
+derates alone. Sinks under different halves of the trunk still share only
+its first 80 ps, as the skew figures show.
 
 Insertion
 ~~~~~~~~~
@@ -603,35 +605,77 @@ partition's timing view, to which the top is balanced, and its final tree.
 Skew
 ~~~~
 
-Skew is the difference in clock arrival between the launching and capturing
-registers of a path, at SS with the late derate on one and the early derate
-on the other, with the common path credited. The derates act on the
-unshared part of the two clock paths, 5% each way. The budget of 100 ps is
-split 40 ps to the top and 40 ps to the partition, with 20 ps spare.
+The skew limit of 100 ps holds for every pair of ``core_clk`` sinks (flip-flop
+clock pins and register-file ``rclk`` and ``wclk`` pins) at SS, through the
+hierarchy. A pair's skew is the late arrival at one sink less the early
+arrival at the other, less the gap of late and early on the path that the
+two share, since on-chip variation cannot split a shared path. Every path
+between two registers is such a pair, so the limit covers every launch and
+capture.
 
-.. list-table:: Skew budget (estimates, before the tree is built)
+The budget is shared as 40 ps for the partition's tree and 40 ps for the
+hierarchy, with 20 ps spare. Each share is held by its own figure.
+
+.. list-table:: Skew figures
    :header-rows: 1
 
-   * - Part
-     - Top (trunk)
-     - Partition (inside)
-   * - Nominal spread
-     - 15 ps between trunk ends
-     - 15 ps between sinks
-   * - Derates on the unshared path
-     - 0.05 × (216 + 216) = 22 ps
-     - 0.05 × (252 + 252) = 25 ps
-   * - Total
-     - 37 ps of 40
-     - 40 ps of 40
+   * - Figure
+     - What it counts
+     - Share or limit
+   * - Whole tree
+     - every pair of sinks, derated as above
+     - 100 ps limit
+   * - Partition tree
+     - the spread of the arrivals midway between early and late over the
+       sinks of one partition copy, the worst copy. No derate enters it, and
+       the partition's own sign-off counts the same spread from its clock
+       pin over its flip-flops.
+     - 40 ps
+   * - Hierarchy
+     - every pair again, derated as above, with each partition sink moved to
+       its copy's mean midway arrival. It counts the top's tree, the top's
+       own sinks, the difference between the partition pins and the derates
+       on every unshared path, the partition tree's part of a pair in two
+       copies included.
+     - 40 ps
 
-The trunk shares about 70 ps before its first split, so two trunk ends have
-about 216 ps unshared each. The worst pairs are a return register in a west
-partition with a bank-write register in the east half of the band, and a
-steering register in the west half with an east partition. Between a
-partition and the top logic above it, only the partition's part applies. The
-insertion and skew script measures both budgets on the routed design through
-the hierarchy.
+A pair's skew is its hierarchy part plus the difference of its two sinks'
+distances from their copies' means. That difference stays within the
+partition tree's figure while the copies spread alike, so the two shares
+then bound the whole tree.
+
+The derates act on the unshared part of two paths. On the kit's clock
+buffers at SS they open late against early by about 14% of a path, not the
+10% of the two 5% derates alone, because the late path also sees the
+slower slews. The trunk splits east and west about 80 ps from the clock
+pin, so two sinks under different halves share little. Below the split each
+keeps about 270 to 330 ps of unshared path (a half of the trunk, its tap
+delays and tap tree, or the partition's tree), and the derates alone add
+48 to 51 ps to the worst such pairs.
+
+.. list-table:: Skew on the final layouts at SS, ``make clock-insertion``
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Share or limit
+   * - Whole tree
+     - 86.2 ps, a return-lane flop of ``u_chan1`` against a request flop of
+       ``u_chan3``
+     - 100 ps, met
+   * - Partition tree
+     - 32.6 ps in place, 32.9 ps in the partition's sign-off
+     - 40 ps, met
+   * - Hierarchy
+     - 75.3 ps, a ROB flop against a steering-buffer flop, both of the top
+     - 40 ps, over by 35.3 ps
+
+The hierarchy's share is missed on the top's own sinks. The worst pair
+differs by 26.9 ps midway, and the derates add 48.4 ps. Pairs
+in two partition copies reach 55.1 ps of it, and the top's sinks against a
+partition's 66.8 ps. The insertion and skew check passes on the whole tree
+and reports the two shares, and the figures rest on the register files'
+typical view, so they are estimates in that respect.
 
 Crossings
 ~~~~~~~~~

@@ -33,6 +33,10 @@ input is missing fails too, and names the file.
      - resets from an unknown state, on the RTL and the synthesized
        netlists
      - no control output unknown after a reset
+   * - ``make unit-cells``
+     - cells of each unit in the synthesized netlists and the final DEFs,
+       with the cells that the layout adds by kind
+     - every cell in a known unit and of a known kind
 
 The limits are those of the Targets and Partition lines of the
 Requirements. The split of insertion and skew between the levels is the
@@ -383,6 +387,22 @@ later while it holds credits, and the partition bench grants every
 presented element. Each bench runs on the RTL, with the kit's model of the
 clock-gate cell, and on the synthesized netlists.
 
+Cells by unit
+-------------
+
+``scripts/unit_cells.py`` reads the synthesized netlist and the final DEF of
+each level. It gives every synthesized cell to the unit instance that it
+lies in (``u_rsp``, ``u_steer`` and so on) and counts its flops and the
+cells whose output nothing reads. In the DEF, a cell with its synthesized
+name counts for its unit, and every other cell is sorted by its name into
+clock tree, hold, repair, port buffers and tie copies, in its unit where
+the name carries one. Taps and fill are counted apart. The report
+``build/checks/unit_cells/unit_cells.rpt`` lists each unit with these
+counts and its largest registers, against the level's estimate. The script
+fails on a cell of no known unit or kind, or a missing file.
+``make unit-cells`` is not part of ``make checks``. Its figures are in
+``gcu_cells_by_unit``.
+
 Bad inputs
 ----------
 
@@ -426,6 +446,9 @@ check must also see the partition tree's figure grow by 20 ps.
      - the flop behind ``req_valid`` fed from its own output
        (``four_state_hold.tcl``)
      - ``req_valid`` unknown from cycle 31, and no element returned
+   * - ``unit-cells-fault``
+     - ``u_eq`` renamed to ``u_pad`` in a copy of the partition's netlist
+     - ``u_pad/g_lane[0].u_queue.u_macro`` belongs to no unit of the level
    * - ``four-state-top-fault``
      - the same partition netlist inside the top
      - ``chN_req_valid`` and each partition's ``req_valid`` unknown from

@@ -446,13 +446,13 @@ check must also see the partition tree's figure grow by 20 ps.
      - the flop behind ``req_valid`` fed from its own output
        (``four_state_hold.tcl``)
      - ``req_valid`` unknown from cycle 31, and no element returned
-   * - ``unit-cells-fault``
-     - ``u_eq`` renamed to ``u_pad`` in a copy of the partition's netlist
-     - ``u_pad/g_lane[0].u_queue.u_macro`` belongs to no unit of the level
    * - ``four-state-top-fault``
      - the same partition netlist inside the top
      - ``chN_req_valid`` and each partition's ``req_valid`` unknown from
        cycle 52
+   * - ``unit-cells-fault``
+     - ``u_eq`` renamed to ``u_pad`` in a copy of the partition's netlist
+     - ``u_pad/g_lane[0].u_queue.u_macro`` belongs to no unit of the level
 
 Results on the current layouts
 ------------------------------

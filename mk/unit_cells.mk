@@ -4,6 +4,9 @@ UNIT_CELLS = python3 scripts/unit_cells.py --chan-netlist $(1) --chan-def $(2) -
 
 .PHONY: unit-cells unit-cells-fault
 
+# Runs with the other own checks
+CHECK_TARGETS += unit-cells
+
 unit-cells:
 	$(call check_start,$(CHECKS)/unit_cells)
 	$(call check_step,cells by unit,$(CHECKS)/unit_cells/unit_cells.log,$(call UNIT_CELLS,$(CHECK_CHAN_SYNTH),$(CHECK_CHAN_DEF),$(CHECK_TOP_SYNTH),$(CHECK_TOP_DEF),$(CHECKS)/unit_cells),^size: cells by unit written to)

@@ -58,3 +58,53 @@ $(VIEWS_TOP)/gcu_func.sdc $(VIEWS_TOP)/gcu.v $(VIEWS_TOP)/gcu_physical.v &: $(VI
 	$(call top_stage,handoff_func,$(TOP_ENV) MODE=func VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
 $(VIEWS_TOP)/gcu_shift.sdc: $(VIEWS_TOP_INPUTS)
 	$(call top_stage,handoff_shift,$(TOP_ENV) MODE=shift VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
+
+# Model check: every port arc of each model against its routed level at
+# the same corner, the partition at SS, TT and FF and the top at SS and FF.
+# The checks take seconds and always run, so that a failure never stands
+# as an old report.
+MODEL_CHECK := $(VIEWS)/check
+MODEL_FAULT := $(MODEL_CHECK)/fault
+MODEL_FAULT_PIN := cfg_merge_off
+
+# Run the check of a level at a corner: level, corner, environment, model
+# and check folder
+define model_check
+	@mkdir -p $(5)
+	@$(3) LEVEL=$(1) CORNER=$(2) SIDE=routed CHECK_DIR=$(5) $(PNR) scripts/check_model.tcl > $(5)/$(1)_$(2).routed.log 2>&1 \
+		|| { tail -n 20 $(5)/$(1)_$(2).routed.log; echo "model: FAILED, the routed $(1) at $(2) could not be timed"; exit 1; }
+	@$(3) LEVEL=$(1) CORNER=$(2) SIDE=model CHECK_DIR=$(5) MODEL=$(4) MODEL_LEF=$(VIEWS)/$(1)/$(1).lef \
+		$(PNR) scripts/check_model.tcl > $(5)/$(1)_$(2).model.log 2>&1; \
+		status=$$?; grep "^model: $(1)\|^model: FAILED\|^model: passed" $(5)/$(1)_$(2).model.log || tail -n 20 $(5)/$(1)_$(2).model.log; \
+		test $$status -eq 0 && grep -q "^model: passed" $(5)/$(1)_$(2).model.log
+endef
+
+MODEL_CHAN_CHECKS := $(foreach corner,SS TT FF,check-model-gcu_chan-$(corner))
+MODEL_TOP_CHECKS := $(foreach corner,SS FF,check-model-gcu-$(corner))
+
+.PHONY: check-models check-model-chan check-model-top check-model-fault $(MODEL_CHAN_CHECKS) $(MODEL_TOP_CHECKS)
+check-models: check-model-chan check-model-top check-model-fault
+check-model-chan: $(MODEL_CHAN_CHECKS)
+check-model-top: $(MODEL_TOP_CHECKS)
+
+$(MODEL_CHAN_CHECKS): check-model-gcu_chan-%: $(VIEWS_CHAN)/gcu_chan.lef $(VIEWS_CHAN)/gcu_chan_%.lib
+	$(call model_check,gcu_chan,$*,$(CHAN_ENV),$(VIEWS_CHAN)/gcu_chan_$*.lib,$(MODEL_CHECK))
+
+$(MODEL_TOP_CHECKS): check-model-gcu-%: $(VIEWS_TOP)/gcu.lef $(VIEWS_TOP)/gcu_%.lib
+	$(call model_check,gcu,$*,$(TOP_ENV) MODEL_SDC=$(TOP)/views/gcu_func.sdc,$(VIEWS_TOP)/gcu_$*.lib,$(MODEL_CHECK))
+
+# The partition's slow model with one setup arc moved by 30 ps, which the
+# check must reject on that pin
+check-model-fault: $(VIEWS_CHAN)/gcu_chan.lef $(VIEWS_CHAN)/gcu_chan_SS.lib
+	@mkdir -p $(MODEL_FAULT)
+	tclsh tests/cases/model_arc_fault.tcl $(VIEWS_CHAN)/gcu_chan_SS.lib $(MODEL_FAULT_PIN) $(MODEL_FAULT)/gcu_chan_SS.lib
+	@if $(MAKE) --no-print-directory model-fault-run; then \
+		echo "model: the damaged model passed, so the check is broken"; exit 1; \
+	fi
+	@grep -q "^model: FAILED $(MODEL_FAULT_PIN) setup_rise" $(MODEL_FAULT)/gcu_chan_SS.model.log \
+		|| { echo "model: the damaged model failed, but not on $(MODEL_FAULT_PIN)"; exit 1; }
+	@echo "model: the damaged model was rejected on $(MODEL_FAULT_PIN), as it must be"
+
+.PHONY: model-fault-run
+model-fault-run:
+	$(call model_check,gcu_chan,SS,$(CHAN_ENV),$(MODEL_FAULT)/gcu_chan_SS.lib,$(MODEL_FAULT))

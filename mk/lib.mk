@@ -22,10 +22,13 @@ $(LIB_DIR).key: FORCE
 $(LIB_DIR)/kit.tcl: $(LIB_DIR).key
 	tclsh scripts/kitlib.tcl $(LIB_DIR)
 
-# The Vt report on a netlist with an SLVT cell, which it must reject
+# The Vt report on a netlist and a layout with an SLVT cell each, which it
+# must reject
 .PHONY: check-vt-fault
 check-vt-fault:
-	@if tclsh scripts/vt_report.tcl tests/cases/vt_slvt.v; then \
-		echo "vt: the SLVT netlist passed, so the report is broken"; exit 1; \
-	fi
-	@echo "vt: the SLVT netlist was rejected, as it must be"
+	@for fault in tests/cases/vt_slvt.v tests/cases/vt_slvt.def; do \
+		if tclsh scripts/vt_report.tcl $$fault; then \
+			echo "vt: $$fault passed, so the report is broken"; exit 1; \
+		fi; \
+		echo "vt: $$fault was rejected, as it must be"; \
+	done

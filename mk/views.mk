@@ -13,12 +13,20 @@ VIEWS_TOP_FILES := $(addprefix $(VIEWS_TOP)/,gcu.gds gcu.lef gcu.v gcu_physical.
 	$(foreach corner,$(VIEW_CORNERS),gcu_$(corner).lib gcu_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),gcu_$(mode).sdc))
 
-.PHONY: views views-chan-handoff views-top-handoff
-views: views-chan-handoff views-top-handoff
+.PHONY: views views-chan-handoff views-top-handoff vt-report
+views: views-chan-handoff views-top-handoff vt-report
 views-chan-handoff: $(VIEWS_CHAN_FILES)
 	@echo "views: $(words $^) files of gcu_chan in $(VIEWS_CHAN)"
 views-top-handoff: $(VIEWS_TOP_FILES)
 	@echo "views: $(words $^) files of gcu in $(VIEWS_TOP)"
+
+# Vt report of both levels from their final layouts, the partition's
+# abstract sizing its instances at the top
+$(VIEWS)/vt_report.txt: $(CHAN)/final/gcu_chan.def $(TOP)/final/gcu.def $(CHAN)/views/gcu_chan.lef scripts/vt_report.tcl $(BUILD)/lib/kit.tcl
+	@mkdir -p $(dir $@)
+	set -o pipefail; tclsh scripts/vt_report.tcl --lef $(CHAN)/views/gcu_chan.lef $(CHAN)/final/gcu_chan.def $(TOP)/final/gcu.def | tee $@.new
+	mv $@.new $@
+vt-report: $(VIEWS)/vt_report.txt
 
 # Partition: the layout, parasitics and the views that the top reads, as
 # the partition flow wrote them

@@ -1,9 +1,28 @@
 #!/usr/bin/env tclsh
 # Threshold-voltage report
 
-if {![llength $argv]} {
-    puts stderr "usage: vt_report.tcl NETLIST.v|LAYOUT.def ..."
+set usage "usage: vt_report.tcl \[--lef FILE.lef\]... NETLIST.v|LAYOUT.def ..."
+set lefs {}
+set files {}
+for {set index 0} {$index < [llength $argv]} {incr index} {
+    set argument [lindex $argv $index]
+    if {$argument eq "--lef"} {
+        incr index
+        lappend lefs [lindex $argv $index]
+    } else {
+        lappend files $argument
+    }
+}
+if {![llength $files]} {
+    puts stderr $usage
     exit 2
+}
+
+# The kit's cell and macro LEF, as the library step lists them, give the
+# cells' sizes, classes and output pins for a DEF
+if {[file exists build/lib/kit.tcl]} {
+    source build/lib/kit.tcl
+    set lefs [concat $kit_cell_lef $kit_macro_lef $lefs]
 }
 
 # The flavour of a kit cell by its name, or the kind of anything else
@@ -17,20 +36,130 @@ proc flavour {cell} {
     return other
 }
 
-# Cells of a DEF, from its COMPONENTS section
-proc def_counts {text} {
-    set counts {}
-    set inside 0
-    foreach line [split $text \n] {
-        if {[regexp {^\s*COMPONENTS\s+\d+} $line]} {
-            set inside 1
-        } elseif {[regexp {^\s*END\s+COMPONENTS} $line]} {
-            set inside 0
-        } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> cell]} {
-            dict incr counts $cell
+# Size, class and output pins of every macro of the LEF files
+proc read_lef_masters {files} {
+    set masters {}
+    foreach file $files {
+        set channel [open $file]
+        set name ""
+        set pin ""
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+                dict set masters $name [dict create area 0.0 class "" outputs {}]
+            } elseif {$name eq ""} {
+                continue
+            } elseif {[regexp {^\s*CLASS\s+([^;]+);} $line -> class] && $pin eq ""} {
+                dict set masters $name class [string trim $class]
+            } elseif {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+                dict set masters $name area [expr {$width * $height}]
+            } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            } elseif {$pin ne "" && [regexp {^\s*DIRECTION\s+OUTPUT} $line]} {
+                dict with masters $name {lappend outputs $pin}
+            } elseif {$pin ne "" && [regexp "^\\s*END\\s+[string map {[ \\[ ] \\]} $pin]\\s*$" $line]} {
+                set pin ""
+            } elseif {[regexp "^\\s*END\\s+$name\\s*$" $line]} {
+                set name ""
+            }
+        }
+        close $channel
+    }
+    return $masters
+}
+
+# The master of an SLVT cell, which has no LEF here, is sized as its RVT twin
+proc master_of {masters cell} {
+    if {[dict exists $masters $cell]} {
+        return [dict get $masters $cell]
+    }
+    set twin [regsub {_ASAP7_75t_SL$} $cell _ASAP7_75t_R]
+    if {[dict exists $masters $twin]} {
+        return [dict get $masters $twin]
+    }
+    error "vt: no LEF for $cell"
+}
+
+# Components and the instances that drive a clock net, from a DEF
+proc read_def {file} {
+    set components {}
+    set drivers {}
+    set section ""
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*(COMPONENTS|NETS)\s+\d+} $line -> section]} {
+            continue
+        }
+        if {[regexp {^\s*END\s+(COMPONENTS|NETS)} $line]} {
+            set section ""
+            continue
+        }
+        if {$section eq "COMPONENTS"} {
+            if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> inst cell]} {
+                dict set components $inst $cell
+            }
+        } elseif {$section eq "NETS"} {
+            if {[regexp {^\s*-\s+\S+(.*)$} $line -> rest]} {
+                set pins {}
+                set open 1
+                set line $rest
+            }
+            if {$open} {
+                set plus [string first + $line]
+                set head [expr {$plus < 0 ? $line : [string range $line 0 $plus-1]}]
+                foreach {match inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $head] {
+                    lappend pins $inst $pin
+                }
+                if {$plus >= 0} {
+                    set open 0
+                    if {[regexp {\+\s*USE\s+CLOCK} $line]} {
+                        lappend drivers $pins
+                    }
+                }
+            }
         }
     }
-    return $counts
+    close $channel
+    return [list $components $drivers]
+}
+
+# Kind of each instance of a DEF. Fill and taps go by their LEF class, the
+# clock tree is every cell that drives a clock net (clock gates included),
+# and the other added cells go by the names that the flow's steps give them.
+proc def_kinds {components clock_nets masters} {
+    set clock {}
+    foreach pins $clock_nets {
+        foreach {inst pin} $pins {
+            if {$inst eq "PIN" || ![dict exists $components $inst]} {
+                continue
+            }
+            set master [master_of $masters [dict get $components $inst]]
+            if {$pin in [dict get $master outputs]} {
+                dict set clock $inst 1
+            }
+        }
+    }
+    set kinds {}
+    dict for {inst cell} $components {
+        set class [dict get [master_of $masters $cell] class]
+        if {[string match "CORE SPACER*" $class]} {
+            set kind fill
+        } elseif {[string match "CORE WELLTAP*" $class] || [string match "ENDCAP*" $class]} {
+            set kind taps
+        } elseif {[string match BLOCK* $class] || [flavour $cell] eq "macro"} {
+            set kind macros
+        } elseif {[dict exists $clock $inst]} {
+            set kind clock
+        } elseif {[string match hold* $inst]} {
+            set kind hold
+        } elseif {[regexp {^(rebuffer|load_slew|split|wire|max_length|max_cap|fanout)} $inst]} {
+            set kind repair
+        } elseif {[regexp {^(input|output)\d} $inst]} {
+            set kind ports
+        } else {
+            set kind logic
+        }
+        dict set kinds $inst $kind
+    }
+    return $kinds
 }
 
 # Cells of a structural Verilog netlist, one instance a line as netlist
@@ -75,23 +204,103 @@ proc flatten {modules name} {
     return $counts
 }
 
-set slvt 0
-foreach file $argv {
+# Table of instances and area by kind and Vt for a DEF. Returns the SLVT
+# count, the cells of no known flavour and the count of all but fill, taps
+# and macros.
+proc def_table {file masters} {
+    lassign [read_def $file] components clock_nets
+    set kinds [def_kinds $components $clock_nets $masters]
+    set table {}
+    set strange {}
+    dict for {inst cell} $components {
+        set kind [dict get $kinds $inst]
+        set vt [expr {$kind eq "macros" ? "RVT" : [flavour $cell]}]
+        if {$vt ni {RVT LVT SLVT}} {
+            lappend strange $cell
+            continue
+        }
+        set area [dict get [master_of $masters $cell] area]
+        set entry [expr {[dict exists $table $kind $vt] ? [dict get $table $kind $vt] : {0 0.0}}]
+        dict set table $kind $vt [list [expr {[lindex $entry 0] + 1}] [expr {[lindex $entry 1] + $area}]]
+    }
+
+    # Print a row a kind, then the cells without fill, taps and macros
+    puts [format "%-16s %9s %11s %9s %11s %9s %11s" kind RVT "RVT um2" LVT "LVT um2" SLVT "SLVT um2"]
+    set rows {logic "logic" ports "port buffers" clock "clock tree" hold "hold buffers" repair "repair buffers" fill "fill" taps "taps, end caps"}
+    set totals {RVT {0 0.0} LVT {0 0.0} SLVT {0 0.0}}
+    set slvt 0
+    foreach {kind label} $rows {
+        set line [format "%-16s" $label]
+        foreach vt {RVT LVT SLVT} {
+            lassign [expr {[dict exists $table $kind $vt] ? [dict get $table $kind $vt] : {0 0.0}}] count area
+            append line [format " %9d %11.1f" $count $area]
+            if {$vt eq "SLVT"} {
+                incr slvt $count
+            }
+            if {$kind ni {fill taps}} {
+                lassign [dict get $totals $vt] all sum
+                dict set totals $vt [list [expr {$all + $count}] [expr {$sum + $area}]]
+            }
+        }
+        puts $line
+    }
+    lassign [expr {[dict exists $table macros RVT] ? [dict get $table macros RVT] : {0 0.0}}] count area
+    puts [format "%-16s %9d %11.1f   (no Vt)" "macros, blocks" $count $area]
+    set cells [tcl::mathop::+ {*}[lmap vt {RVT LVT SLVT} {lindex [dict get $totals $vt] 0}]]
+    set area [tcl::mathop::+ {*}[lmap vt {RVT LVT SLVT} {lindex [dict get $totals $vt] 1}]]
+    set line [format "%-16s" "cells"]
+    set shares [format "%-16s" "share"]
+    foreach vt {RVT LVT SLVT} {
+        lassign [dict get $totals $vt] count sum
+        append line [format " %9d %11.1f" $count $sum]
+        if {$cells} {
+            append shares [format " %8.2f%% %10.2f%%" [expr {100.0 * $count / $cells}] [expr {100.0 * $sum / $area}]]
+        }
+    }
+    puts $line
+    puts $shares
+    return [list $slvt [lsort -unique $strange] $cells]
+}
+
+set failed 0
+set masters {}
+foreach file $files {
     if {![file exists $file]} {
         puts stderr "vt: $file does not exist"
         exit 1
     }
     puts "vt: reading $file"
+    if {[string match *.def $file]} {
+        if {![dict size $masters]} {
+            if {![llength $lefs]} {
+                puts stderr "vt: a DEF needs the cells' LEF, from build/lib/kit.tcl or --lef"
+                exit 1
+            }
+            set masters [read_lef_masters $lefs]
+        }
+        lassign [def_table $file $masters] slvt strange cells
+        if {!$cells} {
+            puts stderr "vt: no kit cells in $file"
+            exit 1
+        }
+        if {$slvt || [llength $strange]} {
+            set text "$slvt SLVT cells"
+            if {[llength $strange]} {
+                append text " and cells of [llength $strange] masters outside RVT and LVT: [lrange $strange 0 9]"
+            }
+            puts "vt: FAILED, $file has $text"
+            incr failed
+        } else {
+            puts "vt: passed, $file has no SLVT cell"
+        }
+        continue
+    }
+
+    # Count a netlist by flavour
     set channel [open $file]
     set text [read $channel]
     close $channel
-    if {[string match *.def $file]} {
-        set counts [def_counts $text]
-    } else {
-        set counts [verilog_counts $text]
-    }
-
-    # Count by flavour
+    set counts [verilog_counts $text]
     set totals [dict create RVT 0 LVT 0 SLVT 0 SRAM 0 macro 0 other 0]
     set named {}
     dict for {cell count} $counts {
@@ -117,9 +326,9 @@ foreach file $argv {
     if {[dict get $totals SLVT] || [dict get $totals SRAM]} {
         set found [concat [expr {[dict exists $named SLVT] ? [dict get $named SLVT] : {}}] [expr {[dict exists $named SRAM] ? [dict get $named SRAM] : {}}]]
         puts "vt: FAILED, $file has [expr {[dict get $totals SLVT] + [dict get $totals SRAM]}] cells outside RVT and LVT: [lrange $found 0 9]"
-        incr slvt
+        incr failed
     } else {
         puts "vt: passed, $file has no SLVT cell"
     }
 }
-exit [expr {$slvt ? 1 : 0}]
+exit [expr {$failed ? 1 : 0}]

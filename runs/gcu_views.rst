@@ -205,6 +205,17 @@ checks' run that the README cites.
      - 167.1
      - 63.0
 
+Scan chains
+-----------
+
+The chain lengths of the final layouts, for the integration notes, are
+those that the placement stage of each level logged when it stitched them
+(``logs/4_place.log`` of the builds above)::
+
+    scan: stitched 4 chains of 2395, 2395, 2396, 2395 flops
+    scan: stitched chains 16, 17, 18 of 2977, 2978, 2977 flops, 4 synchronizers kept in pairs
+    scan: stitched chains 19 of 100 flops, 4 synchronizers kept in pairs
+
 Not run
 -------
 

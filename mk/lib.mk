@@ -23,12 +23,14 @@ $(LIB_DIR)/kit.tcl: $(LIB_DIR).key
 	tclsh scripts/kitlib.tcl $(LIB_DIR)
 
 # The Vt report on a netlist and a layout with an SLVT cell each, which it
-# must reject
+# must reject for that cell and not for another reason
 .PHONY: check-vt-fault
-check-vt-fault:
+check-vt-fault: $(LIB_DIR)/kit.tcl
 	@for fault in tests/cases/vt_slvt.v tests/cases/vt_slvt.def; do \
-		if tclsh scripts/vt_report.tcl $$fault; then \
-			echo "vt: $$fault passed, so the report is broken"; exit 1; \
+		if tclsh scripts/vt_report.tcl $$fault > $(LIB_DIR)/vt_fault.log 2>&1; then \
+			cat $(LIB_DIR)/vt_fault.log; echo "vt: $$fault passed, so the report is broken"; exit 1; \
 		fi; \
+		grep "^vt: FAILED.*SLVT\|^vt: FAILED.*_SL\b" $(LIB_DIR)/vt_fault.log \
+			|| { cat $(LIB_DIR)/vt_fault.log; echo "vt: $$fault failed, but not on its SLVT cell"; exit 1; }; \
 		echo "vt: $$fault was rejected, as it must be"; \
 	done

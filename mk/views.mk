@@ -54,7 +54,7 @@ $(VIEWS_TOP)/gcu.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS_TOP)/gcu_$(corner)
 # Top: abstract and one timing model a corner, each corner in a session of
 # its own, on the partitions' views of the same corner
 VIEWS_TOP_INPUTS := $(TOP_FINAL) flow/gcu/views.tcl $(TOP_COMMON)
-$(VIEWS_TOP)/gcu_SS.lib $(VIEWS_TOP)/gcu.lef &: $(VIEWS_TOP_INPUTS)
+$(VIEWS_TOP)/gcu_SS.lib $(VIEWS_TOP)/gcu.lef $(TOP)/views/gcu_func.sdc &: $(VIEWS_TOP_INPUTS)
 	$(call top_stage,views_SS,$(TOP_ENV) CORNER=SS VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
 $(VIEWS_TOP)/gcu_TT.lib: $(VIEWS_TOP_INPUTS)
 	$(call top_stage,views_TT,$(TOP_ENV) CORNER=TT VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
@@ -98,7 +98,7 @@ check-model-top: $(MODEL_TOP_CHECKS)
 $(MODEL_CHAN_CHECKS): check-model-gcu_chan-%: $(VIEWS_CHAN)/gcu_chan.lef $(VIEWS_CHAN)/gcu_chan_%.lib
 	$(call model_check,gcu_chan,$*,$(CHAN_ENV),$(VIEWS_CHAN)/gcu_chan_$*.lib,$(MODEL_CHECK))
 
-$(MODEL_TOP_CHECKS): check-model-gcu-%: $(VIEWS_TOP)/gcu.lef $(VIEWS_TOP)/gcu_%.lib
+$(MODEL_TOP_CHECKS): check-model-gcu-%: $(VIEWS_TOP)/gcu.lef $(VIEWS_TOP)/gcu_%.lib $(TOP)/views/gcu_func.sdc
 	$(call model_check,gcu,$*,$(TOP_ENV) MODEL_SDC=$(TOP)/views/gcu_func.sdc,$(VIEWS_TOP)/gcu_$*.lib,$(MODEL_CHECK))
 
 # The partition's slow model with one setup arc moved by 30 ps, which the

@@ -364,14 +364,18 @@ rejects it.
      - −0.86 ps
      - −1.11 ps
      - −0.79 ps
+   * - ``gcu``, TT
+     - +4.58 ps
+     - −0.66 ps
+     - −0.76 ps
+     - −0.77 ps
    * - ``gcu``, FF
      - +4.50 ps
      - −0.46 ps
      - −0.62 ps
      - −0.66 ps
 
-A positive figure is a model more optimistic than the routed level. The
-top's TT model was not checked.
+A positive figure is a model more optimistic than the routed level.
 
 The models cannot carry two of the GCU's constraints. The resets are
 bounded by a maximum delay that ignores clock latency, and the models'
@@ -573,8 +577,8 @@ The views were built and checked on the final databases of the partition
 ``make check-models``, ``make vt-report`` and ``make clock-insertion`` were
 run on them, and the hand-off netlists, parasitics and constraints of both
 levels were read back and timed in a session of their own, which gave the
-flow's own final slack. Not run: the top's TT model check, a check of the
-models against the shift mode's constraints, an LVS of the hand-off
+flow's own final slack. Not run: a check of the models against the shift
+mode's constraints, an LVS of the hand-off
 netlists with physical cells against the GDS (sign-off's LVS ran on the
 flow's own files), and any SDF. The timing models, the insertion and the
 slack rest on the register files' typical-only views and are estimates in

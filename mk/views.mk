@@ -68,9 +68,8 @@ $(VIEWS_TOP)/gcu_shift.sdc: $(VIEWS_TOP_INPUTS)
 	$(call top_stage,handoff_shift,$(TOP_ENV) MODE=shift VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
 
 # Model check: every port arc of each model against its routed level at
-# the same corner, the partition at SS, TT and FF and the top at SS and FF.
-# The checks take seconds and always run, so that a failure never stands
-# as an old report.
+# the same corner, SS, TT and FF at both levels. The checks take seconds
+# and always run, so that a failure never stands as an old report.
 MODEL_CHECK := $(VIEWS)/check
 MODEL_FAULT := $(MODEL_CHECK)/fault
 MODEL_FAULT_PIN := cfg_merge_off
@@ -88,7 +87,7 @@ define model_check
 endef
 
 MODEL_CHAN_CHECKS := $(foreach corner,SS TT FF,check-model-gcu_chan-$(corner))
-MODEL_TOP_CHECKS := $(foreach corner,SS FF,check-model-gcu-$(corner))
+MODEL_TOP_CHECKS := $(foreach corner,SS TT FF,check-model-gcu-$(corner))
 
 .PHONY: check-models check-model-chan check-model-top check-model-fault $(MODEL_CHAN_CHECKS) $(MODEL_TOP_CHECKS)
 check-models: check-model-chan check-model-top check-model-fault

@@ -40,6 +40,14 @@ top was built on.
 The kit has one set of wire rules, so the three SPEF files of a level are
 the same file.
 
+To see that the views rebuild from the final databases by the Makefile
+alone, the branch was cloned afresh beside a copy of the build folder (the
+final databases, their stages and content keys, but no hand-off view and
+no top view), and ``make views check-models THREADS=4`` ran there in
+148 s. It reran no stage of either flow, wrote the same files byte for
+byte, and passed the same checks. Only the top's GDS differs, in 900 bytes
+of the dates that the GDS merge writes into the library and cell headers.
+
 Read-back of the hand-off set
 -----------------------------
 
@@ -148,6 +156,12 @@ a model more optimistic than its routed level.
      - −0.86
      - −1.11
      - −0.79
+   * - ``gcu``, TT
+     - 27,184
+     - +4.58
+     - −0.66
+     - −0.76
+     - −0.77
    * - ``gcu``, FF
      - 27,184
      - +4.50
@@ -219,7 +233,7 @@ those that the placement stage of each level logged when it stitched them
 Not run
 -------
 
-The top's TT model was built but not checked. The models were checked with
+The models were checked with
 ``scan_en`` free, as they were written, and not against the shift mode's
 constraints. No LVS compared the netlist with physical cells against the
 GDS (sign-off's LVS ran on the flow's own files), no SDF was written, and

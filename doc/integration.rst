@@ -106,12 +106,14 @@ You can check its output with these commands from the root of the
 checkout::
 
     make lib
-    grep -rlE '_ASAP7_75t_(SL|SRAM)\b' build/lib                # prints nothing
-    zcat -f build/lib/lib/SS/*.lib* | grep -c '^\s*cell\s*('    # 404, 202 of each Vt
-    wc -l build/lib/cells/rvt.txt build/lib/cells/lvt.txt        # 212 cells each
+    zcat -f build/lib/lib/*/* | grep -cE '_ASAP7_75t_(SL|SRAM)\b'   # 0
+    grep -cE '_ASAP7_75t_(SL|SRAM)\b' build/lib/lef/*.lef          # 0 in each file
+    zcat -f build/lib/lib/SS/*.lib* | grep -c '^\s*cell\s*('        # 404, 202 of each Vt
+    wc -l build/lib/cells/rvt.txt build/lib/cells/lvt.txt            # 212 cells each
     for f in build/lib/lib/*/*; do cmp $f $FLOW_HOME/platforms/asap7/lib/NLDM/${f##*/}; done
+    for f in build/lib/lef/*; do cmp $f $FLOW_HOME/platforms/asap7/lef/${f##*/}; done
 
-The last command prints nothing when every copy is unchanged. ``make
+The last two commands print nothing when every copy is unchanged. ``make
 vt-report`` then counts the Vt of every instance of both final layouts,
 and ``make check-vt-fault`` shows that it rejects a netlist and a layout
 with one SLVT cell each. The report found no SLVT cell at either level.

@@ -23,12 +23,9 @@ module gcu_steer #(
 
     reg  [15:0]  lane_channel;
     reg  [7:0]   lane_end;
-    reg  [44:0]  hash_word;
     reg  [41:0]  end_block;
     reg  [41:0]  next_block;
-    reg  [1:0]   hash;
     integer      lane;
-    integer      field;
 
     reg          hash_valid;
     reg  [359:0] hash_addr;
@@ -54,15 +51,10 @@ module gcu_steer #(
     wire [3:0]   room;
     genvar       chan;
 
-    // Channel of each element, from address bits 7:6 and every field from 15:14 up
+    // Channel of each element, address bits 7:6
     always @(*) begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            hash_word = row_addr[45*lane +: 45];
-            hash = hash_word[4:3];
-            for (field = 0; field < 17; field = field + 1) begin
-                hash = hash ^ hash_word[11 + 2*field +: 2];
-            end
-            lane_channel[2*lane +: 2] = hash;
+            lane_channel[2*lane +: 2] = row_addr[45*lane + 3 +: 2];
         end
     end
 

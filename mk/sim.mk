@@ -17,6 +17,9 @@ SIM_RTL := $(sort $(wildcard rtl/macro/*.v)) $(sort $(wildcard rtl/*.v))
 SIM_BENCH_FILES := tb/gcu_tb_pkg.sv tb/gcu_tb.sv
 SIM_FILELIST := $(SIM_DIR)/files.f
 
+# The bench's probes inside the design, for stall counts and traces; sign-off builds the bench without them
+SIM_DEFINES := +define+GCU_TB_PROBES
+
 # Runs and their plusargs; each run also gets +period_ns
 SIM_RUNS := workload strided indexed mixed random random_ratio core_reset ring_reset reset_sweep ring
 SIM_ARGS_workload := +test=workload
@@ -41,7 +44,7 @@ sim: $(addprefix sim-,$(SIM_RUNS))
 $(SIM_FILELIST): $(SIM_RTL) $(SIM_BENCH_FILES) mk/sim.mk
 	@mkdir -p $(dir $@)
 	@test -f $(SIM_CELLS) || { echo "sim: clock-gate cell model $(SIM_CELLS) not found"; exit 1; }
-	@printf '%s\n' $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH_FILES) > $@
+	@printf '%s\n' $(SIM_DEFINES) $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH_FILES) > $@
 
 $(SIM_VERILATOR_BIN): $(SIM_FILELIST)
 	@echo "sim: building the bench with Verilator"

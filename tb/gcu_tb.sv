@@ -32,6 +32,10 @@ module gcu_tb;
   int core_reset_length = 32;
   int ring_reset_length = 4;
   real run_limit_ns = 200000.0;
+  int fabric_latency = 24;
+  string trace_stream = "";
+  longint trace_from = 0;
+  longint trace_cycles = 60;
 
   // Clocks, resets and scan
   logic core_clk = 1'b0;
@@ -167,6 +171,7 @@ module gcu_tb;
   bit [9:0] ring_outputs_at_fall = '0;
 
   longint wb_elements = 0;
+  longint wb_last_cycle = 0;
   longint wb_event_cycle [$];
   longint wb_event_total [$];
   bit [31:0] count_history [1024][4];
@@ -221,12 +226,9 @@ module gcu_tb;
   real unit_stride_epc = 0.0;
   real merged_stride_epc = 0.0;
   real scattered_epc = 0.0;
-  real unit_consecutive_epc = 0.0;
-  real unit_repeated_epc = 0.0;
-  real merged_consecutive_epc = 1.0e9;
-  real merged_repeated_epc = 1.0e9;
-  real scattered_new_epc = 0.0;
-  real scattered_repeated_epc = 0.0;
+  string figure_names [$];
+  real figure_values [$];
+  string figure_prefix = "";
   bit finished = 1'b0;
   int error_edges = 0;
 
@@ -235,23 +237,25 @@ module gcu_tb;
     $display("[%0t] %s: %s", $realtime, test_name, text);
   endfunction
 
+  function automatic void add_figure(string name, real value);
+    figure_names.push_back(name);
+    figure_values.push_back(value);
+  endfunction
+
   function automatic void finish_run();
     if (finished) begin
       return;
     end
     finished = 1'b1;
     if (test_name == "workload") begin
-      $display("FIGURE unit_stride_epc %0.2f", unit_stride_epc);
-      $display("FIGURE merged_stride_epc %0.2f", merged_stride_epc);
-      $display("FIGURE scattered_epc %0.2f", scattered_epc);
-      $display("FIGURE unit_stride_consecutive_epc %0.2f", unit_consecutive_epc);
-      $display("FIGURE unit_stride_repeated_epc %0.2f", unit_repeated_epc);
-      $display("FIGURE merged_stride_consecutive_epc %0.2f", merged_consecutive_epc);
-      $display("FIGURE merged_stride_repeated_epc %0.2f", merged_repeated_epc);
-      $display("FIGURE scattered_new_epc %0.2f", scattered_new_epc);
-      $display("FIGURE scattered_repeated_epc %0.2f", scattered_repeated_epc);
+      $display("FIGURE %sunit_stride_epc %0.2f", figure_prefix, unit_stride_epc);
+      $display("FIGURE %smerged_stride_epc %0.2f", figure_prefix, merged_stride_epc);
+      $display("FIGURE %sscattered_epc %0.2f", figure_prefix, scattered_epc);
+      foreach (figure_names[number]) begin
+        $display("FIGURE %s%s %0.2f", figure_prefix, figure_names[number], figure_values[number]);
+      end
     end
-    $display("FIGURE cycles %0d", core_cycle);
+    $display("FIGURE %scycles %0d", figure_prefix, core_cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -413,6 +417,7 @@ module gcu_tb;
     if (wb_valid === 1'b1) begin
       model.writeback(wb_mask, wb_data, core_cycle);
       wb_elements += $countones(wb_mask);
+      wb_last_cycle = core_cycle;
       wb_event_cycle.push_back(core_cycle);
       wb_event_total.push_back(wb_elements);
       last_progress_cycle = core_cycle;
@@ -522,6 +527,205 @@ module gcu_tb;
       if (error_edges >= 32) begin
         finish_run();
       end
+    end
+  end
+
+  // Probes of the generator, the steering buffers, the windows and the return arbiter, for the stall counts and the trace.
+  // Only the project's own build defines GCU_TB_PROBES. Without it the bench uses the ports alone, as it must on a netlist.
+`ifdef GCU_TB_PROBES
+  localparam bit PROBES = 1'b1;
+  wire probe_gen_valid = dut.u_agen.cur_valid;
+  wire probe_gen_indexed = dut.u_agen.cur_indexed;
+  wire probe_gen_issue = dut.u_agen.issue;
+  wire probe_row_free = dut.u_agen.row_free;
+  wire probe_row_held = dut.u_agen.row_valid & ~dut.u_agen.row_take;
+  wire probe_idx_valid = dut.u_agen.idx_valid;
+  wire [7:0] probe_gen_lanes = dut.u_agen.lanes;
+  wire [359:0] probe_gen_addr = dut.u_agen.lane_addr;
+  wire [3:0] probe_room = dut.u_steer.room;
+  wire [19:0] probe_count = {dut.u_steer.gen_channel[3].u_buffer.count, dut.u_steer.gen_channel[2].u_buffer.count,
+                             dut.u_steer.gen_channel[1].u_buffer.count, dut.u_steer.gen_channel[0].u_buffer.count};
+  wire [7:0] probe_no_credit = {dut.u_steer.gen_channel[3].u_buffer.credit1 == 8'd0, dut.u_steer.gen_channel[3].u_buffer.credit0 == 8'd0,
+                                dut.u_steer.gen_channel[2].u_buffer.credit1 == 8'd0, dut.u_steer.gen_channel[2].u_buffer.credit0 == 8'd0,
+                                dut.u_steer.gen_channel[1].u_buffer.credit1 == 8'd0, dut.u_steer.gen_channel[1].u_buffer.credit0 == 8'd0,
+                                dut.u_steer.gen_channel[0].u_buffer.credit1 == 8'd0, dut.u_steer.gen_channel[0].u_buffer.credit0 == 8'd0};
+  wire [23:0] probe_closed0 = 24'(dut.u_chan0.u_window.closed);
+  wire [23:0] probe_closed1 = 24'(dut.u_chan1.u_window.closed);
+  wire [23:0] probe_closed2 = 24'(dut.u_chan2.u_window.closed);
+  wire [23:0] probe_closed3 = 24'(dut.u_chan3.u_window.closed);
+  wire [7:0] probe_ret_valid = dut.ret_valid;
+  wire [71:0] probe_ret_slot = dut.ret_slot;
+  wire [7:0] probe_grant = dut.u_rob.lane_grant;
+  wire [1:0] probe_rotation = dut.u_rob.rotation;
+`else
+  localparam bit PROBES = 1'b0;
+  wire probe_gen_valid = 1'b0;
+  wire probe_gen_indexed = 1'b0;
+  wire probe_gen_issue = 1'b0;
+  wire probe_row_free = 1'b0;
+  wire probe_row_held = 1'b0;
+  wire probe_idx_valid = 1'b0;
+  wire [7:0] probe_gen_lanes = 8'd0;
+  wire [359:0] probe_gen_addr = 360'd0;
+  wire [3:0] probe_room = 4'd0;
+  wire [19:0] probe_count = 20'd0;
+  wire [7:0] probe_no_credit = 8'd0;
+  wire [23:0] probe_closed0 = 24'd0;
+  wire [23:0] probe_closed1 = 24'd0;
+  wire [23:0] probe_closed2 = 24'd0;
+  wire [23:0] probe_closed3 = 24'd0;
+  wire [7:0] probe_ret_valid = 8'd0;
+  wire [71:0] probe_ret_slot = 72'd0;
+  wire [7:0] probe_grant = 8'd0;
+  wire [1:0] probe_rotation = 2'd0;
+`endif
+
+  // Generator stalls of the current run
+  longint stall_cycles = 0;
+  longint stall_steer = 0;
+  longint stall_credit = 0;
+  longint stall_rob = 0;
+  longint stall_index = 0;
+  longint run_start_cycle = 0;
+  bit trace_armed = 1'b0;
+  bit trace_seen = 1'b0;
+  bit [33:0] issued_region = '0;
+  bit issued_known = 1'b0;
+  bit [23:0] closed_before [4] = '{default: 24'd0};
+
+  function automatic void stall_clear();
+    stall_cycles = 0;
+    stall_steer = 0;
+    stall_credit = 0;
+    stall_rob = 0;
+    stall_index = 0;
+    issued_known = 1'b0;
+  endfunction
+
+  function automatic void stall_report(string name, int count);
+    if (PROBES) begin
+      $display("STALLS %s ops=%0d stalled=%0d steer_full=%0d credit=%0d rob_full=%0d index=%0d", name, count, stall_cycles, stall_steer, stall_credit, stall_rob, stall_index);
+    end
+  endfunction
+
+  // One cycle of the probes: classify a generator stall, find 16 KB crossings and window closes, and print the trace
+  function automatic void probe_edge();
+    bit stalled;
+    bit rob_full;
+    bit steer_held;
+    bit credit_short;
+    bit index_wait;
+    bit crossing;
+    string state;
+    string line;
+    int closes [4];
+    bit [23:0] closed_now [4];
+    int presented [4];
+    int granted [4];
+    longint offset;
+
+    // Stall reasons: no free ROB row, the row register held by a steering buffer without room, an index beat missing
+    stalled = probe_gen_valid === 1'b1 && probe_gen_issue !== 1'b1;
+    rob_full = stalled && probe_row_free !== 1'b1;
+    steer_held = stalled && probe_row_held === 1'b1;
+    index_wait = stalled && probe_gen_indexed === 1'b1 && probe_idx_valid !== 1'b1;
+
+    // A steering stall counts as a credit stall when a channel without room has a lane without arrival credit
+    credit_short = 1'b0;
+    for (int channel = 0; channel < 4; channel++) begin
+      if (probe_room[channel] !== 1'b1 && probe_no_credit[2 * channel +: 2] != 2'b00) begin
+        credit_short = 1'b1;
+      end
+    end
+    if (stalled) begin
+      stall_cycles++;
+      stall_rob += longint'(rob_full);
+      stall_steer += longint'(steer_held && !credit_short);
+      stall_credit += longint'(steer_held && credit_short);
+      stall_index += longint'(index_wait);
+      if (!rob_full && !steer_held && !index_wait) begin
+        report_error("the generator stalls for no reason that the probes show");
+      end
+    end
+
+    // A row that takes its first element from another 16 KB region than the row before
+    crossing = 1'b0;
+    if (probe_gen_issue === 1'b1) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (probe_gen_lanes[lane]) begin
+          bit [44:0] word;
+          word = probe_gen_addr[45 * lane +: 45];
+          if (issued_known && word[44:11] != issued_region) begin
+            crossing = 1'b1;
+          end
+          issued_region = word[44:11];
+          issued_known = 1'b1;
+        end
+      end
+    end
+
+    // Window closes are the entries whose closed bit rises
+    closed_now = '{probe_closed0, probe_closed1, probe_closed2, probe_closed3};
+    for (int channel = 0; channel < 4; channel++) begin
+      closes[channel] = $countones(closed_now[channel] & ~closed_before[channel]);
+      closed_before[channel] = closed_now[channel];
+    end
+
+    if (!trace_armed) begin
+      return;
+    end
+    offset = core_cycle - run_start_cycle;
+    if (crossing) begin
+      $display("CROSSING %s +%0d", trace_stream, offset);
+    end
+    if (offset < trace_from || offset >= trace_from + trace_cycles) begin
+      return;
+    end
+
+    // Presentations and grants per bank pair, and each return lane as its pair with g for granted or r for refused
+    presented = '{default: 0};
+    granted = '{default: 0};
+    line = "";
+    for (int lane = 0; lane < 8; lane++) begin
+      bit [2:0] bank;
+      bank = probe_ret_slot[9 * lane +: 3];
+      if (lane > 0) begin
+        line = {line, ","};
+      end
+      if (probe_ret_valid[lane] === 1'b1) begin
+        presented[bank[2:1]]++;
+        granted[bank[2:1]] += int'(probe_grant[lane] === 1'b1);
+        line = {line, $sformatf("%0d", bank[2:1]), probe_grant[lane] === 1'b1 ? "g" : "r"};
+      end else begin
+        line = {line, "-"};
+      end
+    end
+    if (probe_gen_valid !== 1'b1) begin
+      state = "idle";
+    end else if (!stalled) begin
+      state = "issue";
+    end else begin
+      state = "stall";
+      if (rob_full) begin
+        state = {state, "+rob_full"};
+      end
+      if (steer_held) begin
+        state = {state, credit_short ? "+credit" : "+steer_full"};
+      end
+      if (index_wait) begin
+        state = {state, "+index"};
+      end
+    end
+    $display("TRACE %s +%0d gen=%s cross=%0d steer=%0d,%0d,%0d,%0d close=%0d,%0d,%0d,%0d pres=%0d,%0d,%0d,%0d grant=%0d,%0d,%0d,%0d refuse=%0d,%0d,%0d,%0d rot=%0d ret=%s",
+             trace_stream, offset, state, crossing, probe_count[4:0], probe_count[9:5], probe_count[14:10], probe_count[19:15],
+             closes[0], closes[1], closes[2], closes[3], presented[0], presented[1], presented[2], presented[3],
+             granted[0], granted[1], granted[2], granted[3], presented[0] - granted[0], presented[1] - granted[1],
+             presented[2] - granted[2], presented[3] - granted[3], probe_rotation, line);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (PROBES && core_rst_n === 1'b1) begin
+      probe_edge();
     end
   end
 
@@ -1388,70 +1592,253 @@ module gcu_tb;
     return first < second ? first : second;
   endfunction
 
+  // Throughput streams, each measured between a run of STREAM_OPS operations and one of twice as many
+  localparam int STREAM_OPS = 16;
+
+  typedef enum int {STREAM_STRIDED, STREAM_SCATTERED_NEW, STREAM_SCATTERED_REPEATED} stream_kind_t;
+  typedef enum int {PLACE_ANY, PLACE_CONSECUTIVE, PLACE_INSIDE, PLACE_STRADDLING} stream_place_t;
+  typedef Op op_list_t [$];
+
+  class Stream;
+    string name;
+    stream_kind_t kind;
+    stream_place_t place;
+    bit [47:0] base;
+    longint stride;
+    longint step;
+
+    function new();
+    endfunction
+  endclass
+
+  function automatic Stream make_stream(string name, stream_kind_t kind, stream_place_t place, bit [47:0] base, longint stride, longint step);
+    Stream stream;
+    stream = new();
+    stream.name = name;
+    stream.kind = kind;
+    stream.place = place;
+    stream.base = base;
+    stream.stride = stride;
+    stream.step = step;
+    return stream;
+  endfunction
+
+  function automatic op_list_t stream_ops(Stream stream, int count);
+    op_list_t ops;
+    for (int number = 0; number < count; number++) begin
+      case (stream.kind)
+        STREAM_STRIDED: ops.push_back(strided_op(stream.base + 48'(longint'(number) * stream.step), stream.stride, 256));
+        STREAM_SCATTERED_NEW: ops.push_back(scattered_op(stream.base, 256 * number, 256));
+        default: begin
+          Op copy;
+          if (number == 0) begin
+            copy = scattered_op(stream.base, 0, 256);
+          end else begin
+            copy = indexed_op(stream.base, 3, 256);
+            copy.index = ops[0].index;
+          end
+          ops.push_back(copy);
+        end
+      endcase
+    end
+    return ops;
+  endfunction
+
+  function automatic bit [47:0] element_address(Op op, int element);
+    return op.indexed ? op.indexed_address(op.index[element]) : op.strided_address(element);
+  endfunction
+
+  // What is wrong with where a run's elements fall against the 16 KB regions, or an empty string
+  function automatic string placement_fault(Stream stream, op_list_t ops, bit longer);
+    int crossings;
+    int straddling;
+    bit [33:0] previous;
+    crossings = 0;
+    straddling = 0;
+    previous = 0;
+    foreach (ops[number]) begin
+      bit [47:0] address;
+      bit [33:0] first;
+      bit straddles;
+      address = element_address(ops[number], 0);
+      first = address[47:14];
+      straddles = 1'b0;
+      for (int element = 0; element < ops[number].vl; element++) begin
+        address = element_address(ops[number], element);
+        if ((number > 0 || element > 0) && address[47:14] != previous) begin
+          crossings++;
+        end
+        if (address[47:14] != first) begin
+          straddles = 1'b1;
+        end
+        previous = address[47:14];
+      end
+      straddling += int'(straddles);
+    end
+    case (stream.place)
+      PLACE_CONSECUTIVE: begin
+        if (longer && crossings < 4) begin
+          return $sformatf("its run of %0d operations crosses a 16 KB boundary %0d times, fewer than four", ops.size(), crossings);
+        end
+      end
+      PLACE_INSIDE: begin
+        if (straddling > 0) begin
+          return $sformatf("%0d of its %0d operations cross a 16 KB boundary", straddling, ops.size());
+        end
+      end
+      PLACE_STRADDLING: begin
+        if (straddling < ops.size()) begin
+          return $sformatf("only %0d of its %0d operations straddle a 16 KB boundary", straddling, ops.size());
+        end
+      end
+      default: begin
+      end
+    endcase
+    return "";
+  endfunction
+
+  // Feed the placement check three streams in the wrong place, each of which it must reject
+  function automatic void placement_self_test();
+    Stream wrong;
+    wrong = make_stream("short_consecutive", STREAM_STRIDED, PLACE_CONSECUTIVE, 48'h0000_0100_0040, 8, 2048);
+    if (placement_fault(wrong, stream_ops(wrong, 8), 1'b1) == "") begin
+      report_error("the placement check passed a consecutive run of 8 operations, which crosses one 16 KB boundary");
+    end
+    wrong = make_stream("straddling_inside", STREAM_STRIDED, PLACE_STRADDLING, 48'h0000_0200_0040, 8, 0);
+    if (placement_fault(wrong, stream_ops(wrong, 2), 1'b1) == "") begin
+      report_error("the placement check passed a straddling stream whose operations stay inside one 16 KB region");
+    end
+    wrong = make_stream("inside_straddling", STREAM_STRIDED, PLACE_INSIDE, 48'h0000_0000_3C40, 8, 0);
+    if (placement_fault(wrong, stream_ops(wrong, 2), 1'b1) == "") begin
+      report_error("the placement check passed a stream inside one region whose operations straddle a 16 KB boundary");
+    end
+    progress("the placement check rejects a consecutive run with one crossing, and repeated bases on the wrong side of a boundary");
+  endfunction
+
+  // One run of a stream from an empty pipeline: the elements written back, and the cycles from the first operation taken to the last writeback
+  task automatic timed_run(Stream stream, int count, output longint elements, output longint cycles);
+    op_list_t ops;
+    string fault;
+    longint expected;
+    ops = stream_ops(stream, count);
+    fault = placement_fault(stream, ops, count > STREAM_OPS);
+    if (fault != "") begin
+      report_error($sformatf("%s: %s", stream.name, fault));
+    end
+    expected = 0;
+    foreach (ops[number]) begin
+      expected += ops[number].vl;
+    end
+    exact_begin();
+
+    // Start every run in one phase of the bank-pair rotation, which turns every cycle from the core reset
+    while ((core_cycle - core_release_cycle) % 4 != 0) begin
+      @(posedge core_clk);
+    end
+    wb_elements = 0;
+    stall_clear();
+    run_start_cycle = core_cycle;
+    trace_armed = stream.name == trace_stream && count > STREAM_OPS;
+    foreach (ops[number]) begin
+      push_op(ops[number]);
+    end
+    exact_end(stream.name);
+    if (trace_armed) begin
+      trace_seen = 1'b1;
+    end
+    trace_armed = 1'b0;
+    elements = wb_elements;
+    cycles = wb_last_cycle - ops[0].accept_cycle;
+    if (elements != expected) begin
+      report_error($sformatf("%s: %0d elements written back, expected %0d", stream.name, elements, expected));
+    end
+    stall_report(stream.name, count);
+  endtask
+
+  // Sustained rate: the difference in elements over the difference in cycles, so that a fixed latency cancels
+  task automatic sustained_rate(Stream stream, output real rate);
+    longint short_elements;
+    longint short_cycles;
+    longint long_elements;
+    longint long_cycles;
+    timed_run(stream, STREAM_OPS, short_elements, short_cycles);
+    timed_run(stream, 2 * STREAM_OPS, long_elements, long_cycles);
+    rate = 0.0;
+    if (long_cycles <= short_cycles || long_elements <= short_elements) begin
+      report_error($sformatf("%s: %0d elements in %0d cycles and %0d in %0d give no rate", stream.name, short_elements, short_cycles, long_elements, long_cycles));
+    end else begin
+      rate = real'(long_elements - short_elements) / real'(long_cycles - short_cycles);
+    end
+    progress($sformatf("%s: %0d elements in %0d cycles, %0d in %0d, %0.2f elements per cycle sustained", stream.name, short_elements, short_cycles, long_elements, long_cycles, rate));
+    add_figure({stream.name, "_epc"}, rate);
+  endtask
+
   // Tests
   task automatic test_workload();
-    Op ops [$];
+    Stream streams [$];
     real rate;
-    real consecutive;
-    real repeated;
-    set_fabric(100, 24, 24, 1'b1);
+    real by_place [3];
+    string place_names [3] = '{"consecutive", "repeated", "straddling"};
+    longint large_strides [5] = '{128, 256, 512, 4096, 16384};
+    set_fabric(100, fabric_latency, fabric_latency, 1'b1);
     set_drivers(0, 0, 0);
-
-    // Unit stride at 64 bytes past a 256-byte boundary
-    ops.delete();
-    for (int number = 0; number < 16; number++) begin
-      ops.push_back(strided_op(48'h0000_0100_0040 + 48'(number) * 48'd2048, 8, 256));
+    progress($sformatf("fabric round trip %0d cycles", fabric_latency));
+    if (!PROBES) begin
+      progress("generator stalls are not counted: the bench was built without GCU_TB_PROBES");
     end
-    stream_rate("unit stride, consecutive bases", ops, consecutive);
-    ops.delete();
-    for (int number = 0; number < 16; number++) begin
-      ops.push_back(strided_op(48'h0000_0200_0040, 8, 256));
-    end
-    stream_rate("unit stride, repeated base", ops, repeated);
-    unit_stride_epc = lowest(consecutive, repeated);
-    unit_consecutive_epc = consecutive;
-    unit_repeated_epc = repeated;
+    placement_self_test();
 
-    // Merged strides at 8 bytes past a 256-byte boundary
+    // Unit stride: consecutive bases 64 bytes past a 256-byte boundary, a repeated base inside a 16 KB region and one across a boundary
+    streams.push_back(make_stream("unit_stride_consecutive", STREAM_STRIDED, PLACE_CONSECUTIVE, 48'h0000_0100_0040, 8, 2048));
+    streams.push_back(make_stream("unit_stride_repeated", STREAM_STRIDED, PLACE_INSIDE, 48'h0000_0200_0040, 8, 0));
+    streams.push_back(make_stream("unit_stride_straddling", STREAM_STRIDED, PLACE_STRADDLING, 48'h0000_0000_3C40, 8, 0));
+    unit_stride_epc = 1.0e9;
+    foreach (streams[number]) begin
+      sustained_rate(streams[number], rate);
+      unit_stride_epc = lowest(unit_stride_epc, rate);
+    end
+
+    // Merged strides 8 bytes past a 256-byte boundary, in the same three places
     merged_stride_epc = 1.0e9;
+    for (int place = 0; place < 3; place++) begin
+      by_place[place] = 1.0e9;
+    end
     for (int stride = 16; stride <= 32; stride += 8) begin
-      ops.delete();
-      for (int number = 0; number < 12; number++) begin
-        ops.push_back(strided_op(48'h0000_0300_0008 + 48'(number) * 48'(256 * stride), stride, 256));
+      streams.delete();
+      streams.push_back(make_stream($sformatf("stride_%0d_consecutive", stride), STREAM_STRIDED, PLACE_CONSECUTIVE, 48'h0000_0300_0008, stride, 256 * stride));
+      streams.push_back(make_stream($sformatf("stride_%0d_repeated", stride), STREAM_STRIDED, PLACE_INSIDE, 48'h0000_0400_0008, stride, 0));
+      streams.push_back(make_stream($sformatf("stride_%0d_straddling", stride), STREAM_STRIDED, PLACE_STRADDLING, 48'h0000_0000_3C08, stride, 0));
+      foreach (streams[number]) begin
+        sustained_rate(streams[number], rate);
+        merged_stride_epc = lowest(merged_stride_epc, rate);
+        by_place[number] = lowest(by_place[number], rate);
       end
-      stream_rate($sformatf("stride %0d, consecutive bases", stride), ops, consecutive);
-      ops.delete();
-      for (int number = 0; number < 12; number++) begin
-        ops.push_back(strided_op(48'h0000_0400_0008, stride, 256));
-      end
-      stream_rate($sformatf("stride %0d, repeated base", stride), ops, repeated);
-      merged_stride_epc = lowest(merged_stride_epc, lowest(consecutive, repeated));
-      merged_consecutive_epc = lowest(merged_consecutive_epc, consecutive);
-      merged_repeated_epc = lowest(merged_repeated_epc, repeated);
+    end
+    for (int place = 0; place < 3; place++) begin
+      add_figure({"merged_stride_", place_names[place], "_epc"}, by_place[place]);
     end
 
     // Scattered gathers, every element in its own block
-    ops.delete();
-    for (int number = 0; number < 12; number++) begin
-      ops.push_back(scattered_op(48'h0000_5000_0000, 256 * number, 256));
+    streams.delete();
+    streams.push_back(make_stream("scattered_new", STREAM_SCATTERED_NEW, PLACE_ANY, 48'h0000_5000_0000, 0, 0));
+    streams.push_back(make_stream("scattered_repeated", STREAM_SCATTERED_REPEATED, PLACE_ANY, 48'h0000_6000_0000, 0, 0));
+    scattered_epc = 1.0e9;
+    foreach (streams[number]) begin
+      sustained_rate(streams[number], rate);
+      scattered_epc = lowest(scattered_epc, rate);
     end
-    stream_rate("scattered gather, new blocks", ops, consecutive);
-    ops.delete();
-    ops.push_back(scattered_op(48'h0000_6000_0000, 0, 256));
-    for (int number = 1; number < 12; number++) begin
-      Op copy;
-      copy = indexed_op(48'h0000_6000_0000, 3, 256);
-      copy.index = ops[0].index;
-      ops.push_back(copy);
+
+    // Large strides from a repeated base, which no target covers: only their results are checked
+    foreach (large_strides[number]) begin
+      sustained_rate(make_stream($sformatf("large_stride_%0d", large_strides[number]), STREAM_STRIDED, PLACE_ANY, 48'h0000_0800_0000, large_strides[number], 0), rate);
     end
-    stream_rate("scattered gather, repeated blocks", ops, repeated);
-    scattered_epc = lowest(consecutive, repeated);
-    scattered_new_epc = consecutive;
-    scattered_repeated_epc = repeated;
 
     // Counters after the workload
     drain();
     check_counters("workload");
+    if (trace_stream != "" && !trace_seen) begin
+      report_error($sformatf("+trace=%s names no stream of the workload", trace_stream));
+    end
 
     // Rates below half the goal mean a stall, not a tuning miss
     if (unit_stride_epc < 4.0 || merged_stride_epc < 4.0 || scattered_epc < 2.0) begin
@@ -2464,6 +2851,28 @@ module gcu_tb;
     end
     if ($value$plusargs("ring_ns=%f", value)) begin
       ring_period = value;
+    end
+    if ($value$plusargs("fabric_latency=%d", number)) begin
+      fabric_latency = number;
+    end
+    if (fabric_latency < 1 || fabric_latency > 60) begin
+      report_error($sformatf("+fabric_latency=%0d is outside 1 to 60 cycles", fabric_latency));
+    end
+    if ($value$plusargs("figure_prefix=%s", figure_prefix)) begin
+    end
+    if ($value$plusargs("trace=%s", trace_stream)) begin
+      if (!PROBES) begin
+        report_error("+trace needs the probes, and the bench was built without GCU_TB_PROBES");
+      end
+      if (test_name != "workload") begin
+        report_error($sformatf("+trace follows a stream of the workload, not of the %s run", test_name));
+      end
+    end
+    if ($value$plusargs("trace_from=%d", number)) begin
+      trace_from = number;
+    end
+    if ($value$plusargs("trace_cycles=%d", number)) begin
+      trace_cycles = number;
     end
     core_reset_length = 32;
     while (core_reset_length * core_period < 40.0) begin

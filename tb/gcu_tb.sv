@@ -608,13 +608,51 @@ module gcu_tb;
     end
   endfunction
 
-  // One cycle of the probes: classify a generator stall, find 16 KB crossings and window closes, and print the trace
-  function automatic void probe_edge();
+  // Stall reasons of one cycle: no free ROB row, the row register held by a steering buffer without room, an index beat missing.
+  // A steering stall counts as a credit stall when a channel without room has a lane without arrival credit.
+  typedef struct packed {
     bit stalled;
     bit rob_full;
-    bit steer_held;
-    bit credit_short;
+    bit steer_full;
+    bit credit;
     bit index_wait;
+    bit unexplained;
+  } stall_t;
+
+  function automatic stall_t stall_reasons(bit valid, bit issue, bit row_free, bit row_held, bit indexed, bit idx_ready, bit [3:0] room, bit [7:0] no_credit);
+    stall_t stall;
+    bit starved;
+    starved = 1'b0;
+    for (int channel = 0; channel < 4; channel++) begin
+      if (!room[channel] && no_credit[2 * channel +: 2] != 2'b00) begin
+        starved = 1'b1;
+      end
+    end
+    stall.stalled = valid && !issue;
+    stall.rob_full = stall.stalled && !row_free;
+    stall.steer_full = stall.stalled && row_held && !starved;
+    stall.credit = stall.stalled && row_held && starved;
+    stall.index_wait = stall.stalled && indexed && !idx_ready;
+    stall.unexplained = stall.stalled && !stall.rob_full && !row_held && !stall.index_wait;
+    return stall;
+  endfunction
+
+  // Feed the stall classifier a stall with no reason, and a steering stall on a channel out of credit
+  function automatic void stall_self_test();
+    stall_t stall;
+    stall = stall_reasons(1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 4'hF, 8'h00);
+    if (!stall.unexplained) begin
+      report_error("the stall classifier explained a stall in which the row is free, taken and needs no index beat");
+    end
+    stall = stall_reasons(1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 4'b1011, 8'b0010_0000);
+    if (!stall.credit || stall.steer_full || stall.unexplained) begin
+      report_error("the stall classifier did not count a steering stall on a channel out of arrival credit as a credit stall");
+    end
+  endfunction
+
+  // One cycle of the probes: classify a generator stall, find 16 KB crossings and window closes, and print the trace
+  function automatic void probe_edge();
+    stall_t stall;
     bit crossing;
     string state;
     string line;
@@ -624,26 +662,16 @@ module gcu_tb;
     int granted [4];
     longint offset;
 
-    // Stall reasons: no free ROB row, the row register held by a steering buffer without room, an index beat missing
-    stalled = probe_gen_valid === 1'b1 && probe_gen_issue !== 1'b1;
-    rob_full = stalled && probe_row_free !== 1'b1;
-    steer_held = stalled && probe_row_held === 1'b1;
-    index_wait = stalled && probe_gen_indexed === 1'b1 && probe_idx_valid !== 1'b1;
-
-    // A steering stall counts as a credit stall when a channel without room has a lane without arrival credit
-    credit_short = 1'b0;
-    for (int channel = 0; channel < 4; channel++) begin
-      if (probe_room[channel] !== 1'b1 && probe_no_credit[2 * channel +: 2] != 2'b00) begin
-        credit_short = 1'b1;
-      end
-    end
-    if (stalled) begin
+    // Count the generator's stalls by reason
+    stall = stall_reasons(probe_gen_valid === 1'b1, probe_gen_issue === 1'b1, probe_row_free === 1'b1, probe_row_held === 1'b1,
+                          probe_gen_indexed === 1'b1, probe_idx_valid === 1'b1, probe_room, probe_no_credit);
+    if (stall.stalled) begin
       stall_cycles++;
-      stall_rob += longint'(rob_full);
-      stall_steer += longint'(steer_held && !credit_short);
-      stall_credit += longint'(steer_held && credit_short);
-      stall_index += longint'(index_wait);
-      if (!rob_full && !steer_held && !index_wait) begin
+      stall_rob += longint'(stall.rob_full);
+      stall_steer += longint'(stall.steer_full);
+      stall_credit += longint'(stall.credit);
+      stall_index += longint'(stall.index_wait);
+      if (stall.unexplained) begin
         report_error("the generator stalls for no reason that the probes show");
       end
     end
@@ -702,17 +730,20 @@ module gcu_tb;
     end
     if (probe_gen_valid !== 1'b1) begin
       state = "idle";
-    end else if (!stalled) begin
+    end else if (!stall.stalled) begin
       state = "issue";
     end else begin
       state = "stall";
-      if (rob_full) begin
+      if (stall.rob_full) begin
         state = {state, "+rob_full"};
       end
-      if (steer_held) begin
-        state = {state, credit_short ? "+credit" : "+steer_full"};
+      if (stall.steer_full) begin
+        state = {state, "+steer_full"};
       end
-      if (index_wait) begin
+      if (stall.credit) begin
+        state = {state, "+credit"};
+      end
+      if (stall.index_wait) begin
         state = {state, "+index"};
       end
     end
@@ -1783,7 +1814,9 @@ module gcu_tb;
     set_fabric(100, fabric_latency, fabric_latency, 1'b1);
     set_drivers(0, 0, 0);
     progress($sformatf("fabric round trip %0d cycles", fabric_latency));
-    if (!PROBES) begin
+    if (PROBES) begin
+      stall_self_test();
+    end else begin
       progress("generator stalls are not counted: the bench was built without GCU_TB_PROBES");
     end
     placement_self_test();

@@ -21,8 +21,9 @@ SIM_FILELIST := $(SIM_DIR)/files.f
 SIM_DEFINES := +define+GCU_TB_PROBES
 
 # Runs and their plusargs; each run also gets +period_ns
-SIM_RUNS := workload strided indexed mixed random random_ratio core_reset ring_reset reset_sweep ring
+SIM_RUNS := workload workload_long strided indexed mixed random random_ratio core_reset ring_reset reset_sweep ring
 SIM_ARGS_workload := +test=workload
+SIM_ARGS_workload_long := +test=workload +fabric_latency=37 +figure_prefix=long_
 SIM_ARGS_strided := +test=strided +seed=1
 SIM_ARGS_indexed := +test=indexed +seed=1
 SIM_ARGS_mixed := +test=mixed +seed=1

@@ -70,14 +70,9 @@ package gcu_tb_pkg;
     return x;
   endfunction
 
-  // Channel number of an address
+  // Channel number of an address, the block interleave
   function automatic bit [1:0] channel_of(bit [47:0] address);
-    bit [1:0] channel;
-    channel = address[7:6];
-    for (int bit_index = 14; bit_index < 48; bit_index += 2) begin
-      channel = channel ^ address[bit_index +: 2];
-    end
-    return channel;
+    return address[7:6];
   endfunction
 
   // Word key of an element, address bits 47:3

@@ -329,13 +329,30 @@ Steering buffers
 Unit stride sets the depth. Every row is one block, and the four channels
 receive consecutive rows in turn. One channel thus receives eight elements
 every fourth cycle and sends two a cycle, holding 8, 6, 4 and 2 elements in
-the cycles after the write. The room check compares the row's share with the
-free entries at the start of the cycle and does not count the two elements
-that leave in the same cycle, because that would put the lane credits on the
-generator's stall path. The next write therefore sees 2 entries in use and
-needs 8 + 2 = 10 entries. Two more let a channel miss one cycle of sending,
-for a lane briefly out of credits, without stalling the generator, so the
-buffer has 12 entries.
+the cycles after the write.
+
+The room check compares the row's share with the free entries at the start
+of the cycle in which the row is written, and does not count the two
+elements that leave in that cycle. The check therefore lags the buffer by
+one cycle of drain, and the buffer must hold that lag plus a row. The next
+write sees 2 entries in use and needs 8 + 2 = 10 entries. Two more let a
+channel miss one cycle of sending, for a lane briefly out of credits,
+without stalling the generator, so the buffer has 12 entries. Counting the
+drain would save two entries but would put the lane credits and the send
+choice on the stall path back to the generator. That path runs from the
+lane turn to the credit counters of the buffer and is already the latest in
+the top's synthesis, with 1 ps to spare.
+
+The depth holds only while every channel keeps its place in the four-cycle
+turn. A channel that receives its next row *d* cycles early holds 2\ *d*
+more elements and needs 10 + 2\ *d* entries. Under the folded hash a 16 KB
+boundary could move a channel's place by up to three cycles, and a channel
+could receive two rows one cycle apart, which needs 8 + 8 = 16 entries. The
+generator then stalled for two cycles for every channel at once, which the
+workload run counted at the boundaries of unit stride with consecutive
+bases (2 stalls in 32 operations, 7.97 elements a cycle). With the block
+interleave a boundary moves no channel, and the run counts no stall for
+steering room in any unit-stride or merged-stride stream.
 
 At stride 24 and base 8, a row spans three blocks and one channel receives 3,
 2, 3 and 0 elements in four consecutive rows. That is 8 elements in four

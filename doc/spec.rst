@@ -138,31 +138,58 @@ where it differs.
 Channel hash
 ~~~~~~~~~~~~
 
-The channel of a block is the XOR of address bits 7:6 with every 2-bit field
-from bits 15:14 upward. Bits 13:8 do not take part.
+The channel of a block is address bits 7:6. Consecutive blocks go to the
+four channels in turn, so every contiguous range of blocks is spread evenly,
+whatever its base.
 
-The plan hashed every 2-bit field from bits 7:6 up. A second reading of the
-plan found that this full hash loads one channel unevenly across a whole
-operation, which no buffer can absorb when the operation repeats:
+The plan hashed every 2-bit field from bits 7:6 up. That full hash loads one
+channel unevenly across a whole operation, which no buffer can absorb when
+the operation repeats. A unit-stride load of 256 elements at base 64 covers
+blocks 1 to 32, and the full hash puts 9 of them (72 elements) on one
+channel, which takes only two elements a cycle, so the stream runs at
+2 × 256 / 72 = 7.1 elements a cycle.
 
-* A unit-stride load of 256 elements at base 64 covers blocks 1 to 32. The
-  full hash puts 9 of those 32 blocks (72 elements) on one channel, which can
-  take only two elements a cycle, so the stream runs at 2 × 256 / 72 = 7.1
-  elements a cycle.
-* A stride of 24 bytes at base 8 puts 69 of the 256 elements on one channel,
-  which gives 2 × 256 / 69 = 7.4.
+A first revision left bits 13:8 out of the fold (bits 7:6 XOR every field
+from bits 15:14 up). That balances every range inside one 16 KB region, but
+not an operation that straddles a boundary. The same load at base 0x3C40
+covers blocks 241 to 272 across the boundary at 0x4000, and channel 1 takes
+9 of them. The workload run measured 7.11 elements a cycle for it repeated,
+and 7.11 for stride 24 at base 0x3C08, with 124 generator stalls for
+steering room in 32 operations at 0x3C40. About one base in eight
+straddles a boundary, so the fold was given up for the block interleave.
 
-Inside a 16 KB region, bits 47:14 are constant, so the channel is address
-bits 7:6 XOR a constant. The 256 blocks of the region therefore fall 64 on
-each channel, and any four consecutive blocks of the region fall on four
-different channels, whatever their alignment to 256 bytes. Both streams above
-then load every channel with exactly 64 elements. Only an operation that
-crosses a 16 KB boundary can load a channel unevenly. A stride of −8 bytes
-from base 8, for example, puts 66 of its 256 elements on one channel, and
-repeating it runs at 8 × 64 / 66 = 7.8 elements a cycle. The repeated streams
-of the workload run therefore stay inside one 16 KB region. Consecutive
-operations that cross a boundary lose a cycle or two once, not on every
-operation.
+The block interleave costs the large strides, which have no throughput
+target. A stride of 128 bytes uses two channels, and a power-of-two stride
+of 256 bytes or more puts every element on one channel, which makes one
+request a cycle. The table gives the sustained rates of the workload run
+(24-cycle fabric, repeated base), on the bench of commit 778a14c for the
+folded hash and on commit bc94f2d for the block interleave.
+
+.. list-table:: Large strides, elements a cycle
+   :header-rows: 1
+
+   * - Stride
+     - Folded hash
+     - Block interleave
+   * - 128 bytes
+     - 4.00
+     - 2.00
+   * - 256 bytes
+     - 2.29
+     - 1.00
+   * - 512 bytes
+     - 2.67
+     - 1.00
+   * - 4 KB
+     - 4.00
+     - 1.00
+   * - 16 KB
+     - 4.00
+     - 1.00
+
+At 256 bytes and more, the busy channel's steering buffer fills and its
+arrival credits run out, and the generator stalls for the whole unit while
+the other channels are idle. Such a load runs at the rate of one channel.
 
 Element-order issue
 ~~~~~~~~~~~~~~~~~~~
@@ -172,13 +199,14 @@ consecutive elements a cycle, exactly as it issues indexed ones. Each channel
 has a steering buffer that takes up to eight elements a cycle.
 
 The plan issued strided operations by aligned 256-byte region, so that the
-four blocks in flight went to four channels under the full hash. With the new
-hash, consecutive blocks already go to different channels, so region issue
-gains nothing. Element order keeps a row in one issue cycle, makes the
-block-end mark a comparison of neighbouring elements, and shares one datapath
-between strided and indexed operations. Its cost is a burst. At unit stride
-all eight elements of a row are one block and go to one channel in one cycle,
-which the steering buffer absorbs (see Steering buffers).
+four blocks in flight went to four channels under the full hash. With the
+block interleave, consecutive blocks already go to different channels, so
+region issue gains nothing. Element order keeps a row in one issue cycle,
+makes the block-end mark a comparison of neighbouring elements, and shares
+one datapath between strided and indexed operations. Its cost is a burst.
+At unit stride all eight elements of a row are one block and go to one
+channel in one cycle, which the steering buffer absorbs (see Steering
+buffers).
 
 Alternating lane order
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -24,8 +24,8 @@ main size and margin.
    * - ``core_clk``
      - 800 MHz at SS, 0.63 V, 100 C, 40 ps setup and 8 ps hold uncertainty
    * - Throughput
-     - 8 elements a cycle for unit and merged strides, 4 for scattered
-       gathers
+     - 8 elements a cycle sustained for unit and merged strides, 4 for
+       scattered gathers (Sustained rate)
    * - Cells
      - about 20,000 per partition and 17,000 of the top's own (estimates of
        the requirements), 24 register-file macros
@@ -292,7 +292,8 @@ loads. The plan named ``ret_grant`` as the only such input.
    * - Fabric round trip at 8 elements a cycle
      - about 40 cycles
      - 37 cycles
-     - counted on the RTL pipeline (Fabric round trip)
+     - counted on the RTL pipeline and confirmed by the workload run
+       (Fabric round trip)
    * - Top-facing partition pins
      - about 320
      - 287, with ``core_clk``
@@ -304,6 +305,45 @@ loads. The plan named ``ret_grant`` as the only such input.
 
 Sizing
 ------
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+Every throughput figure on this page is a sustained rate. A stream of one
+pattern is run from an empty pipeline once with *N* operations and once with
+2\ *N* (*N* at least 16), and the rate is the difference in elements written
+back over the difference in cycles between the two runs. A fixed latency
+step, such as the pipeline fill or a lag that a channel takes once and then
+keeps, appears in both runs and cancels. A loss that recurs at every 16 KB
+boundary or at every operation appears *N* more times in the longer run and
+does not cancel. A rate taken between two points of one run, such as 10% and
+90% of its elements, would read a bounded step as a rate loss.
+
+Both runs start in the same phase of the bank-pair rotation, and the longer
+run of a stream with consecutive bases crosses a 16 KB boundary at least
+four times. A goal figure is the lowest sustained rate over every stream of
+its class, with the fabric at 24 cycles.
+
+.. list-table:: Streams of each goal figure
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Streams, each of 256-element operations
+   * - ``unit_stride_epc``
+     - 8.0
+     - stride 8 bytes, with consecutive bases from 64 bytes past a 256-byte
+       boundary, a repeated base inside a 16 KB region, and a repeated base
+       of 0x3C40 that straddles a boundary
+   * - ``merged_stride_epc``
+     - 8.0
+     - strides 16, 24 and 32 bytes, each with consecutive bases from 8 bytes
+       past a 256-byte boundary, a repeated base inside a region, and a
+       repeated base of 0x3C08 that straddles a boundary
+   * - ``scattered_epc``
+     - 4.0
+     - indexed, every element in its own block, the blocks spread evenly
+       over the channels, new blocks and repeated blocks
 
 Response buffer
 ~~~~~~~~~~~~~~~
@@ -436,11 +476,77 @@ issued at the end of cycle 3 of an operation.
      - the generator sees the row free and issues into it again
 
 A row is thus held for *a* + 12 − 3 = 27 + *F* cycles. At 8 elements a cycle
-one row is issued every cycle, so 27 + *F* ≤ 64, which gives *F* ≤ 37. The
-plan counted 24 stages and gave about 40. Merged strides hold a row for less,
-because their blocks close and split sooner. A stride-32 row is held for
-about 21 + *F* cycles, a stride-16 row for 23 + *F*, and stride 24 lies in
-between.
+one row is issued every cycle, so the rows in flight are the cycles that a
+row is held plus the lag of the latest channel behind its place in the turn,
+and they must fit in the 64 rows:
+
+27 + *F* + lag ≤ 64
+
+With the block interleave no channel lags at unit or merged strides
+(Steering buffers), so *F* ≤ 37. Under the folded hash a boundary lag of up
+to three cycles would have left *F* ≤ 34. The plan counted 24 stages and
+gave about 40. Merged strides hold a row for less, because their blocks
+close and split sooner: a stride-32 row for 21 + *F* cycles, stride 24 for
+23 + *F* and stride 16 for 25 + *F*. Past its limit a stream loses one row
+in every (hold + *F*) cycles, and its rate is 8 × 64 / (hold + *F*).
+
+The workload run at each round trip confirms the limits. Each figure is the
+lowest of the stream's consecutive, repeated and straddling bases, which
+read the same at every *F* here. The generator stalls only for ROB rows in
+these runs (15 cycles in 32 unit-stride operations at *F* = 38).
+
+.. list-table:: Sustained elements per cycle against the fabric round trip
+   :header-rows: 1
+
+   * - *F*
+     - Unit stride
+     - Stride 16
+     - Stride 24
+     - Stride 32
+   * - 24 to 37
+     - 8.00
+     - 8.00
+     - 8.00
+     - 8.00
+   * - 38
+     - 7.88
+     - 8.00
+     - 8.00
+     - 8.00
+   * - 39
+     - 7.76
+     - 8.00
+     - 8.00
+     - 8.00
+   * - 40
+     - 7.64
+     - 7.88
+     - 8.00
+     - 8.00
+   * - 41
+     - 7.53
+     - 7.77
+     - 8.00
+     - 8.00
+   * - 42
+     - 7.42
+     - 7.63
+     - 7.88
+     - 8.00
+   * - 43
+     - 7.31
+     - 7.53
+     - 7.76
+     - 8.00
+   * - 44
+     - 7.21
+     - 7.42
+     - 7.64
+     - 7.88
+
+The runs at 24, 36 and 37 cycles read 8.00 on every unit-stride and
+merged-stride stream, and the project's simulation runs the workload at
+both 24 and 37 cycles (``workload`` and ``workload_long``).
 
 An ID is taken when the request stage picks an entry, two cycles before the
 earliest transfer, and is free to be picked again in cycle *a* + 2. It is out
@@ -467,8 +573,13 @@ holds a row for about 37 + *F* cycles plus queueing. The IDs bind first.
      - 37
    * - stride 16
      - 8
-     - 41
+     - 39
      - none (one request every other cycle)
+     - 39
+   * - stride 24
+     - 8
+     - 41
+     - none (three requests every fourth cycle)
      - 41
    * - stride 32
      - 8
@@ -483,7 +594,9 @@ holds a row for about 37 + *F* cycles plus queueing. The IDs bind first.
 
 The response credits do not depend on *F*. The testbench fabric answers with
 a fixed latency of 24 cycles, which leaves 13 cycles of margin at 8 elements
-a cycle.
+a cycle. The scattered gathers read 4.00 at 36 to 43 cycles and at 60, the
+longest round trip that the bench's fabric takes, and 3.99 on repeated
+blocks at 44 cycles.
 
 Merge reach
 ~~~~~~~~~~~

@@ -170,8 +170,8 @@ the row base after the step.
 Steering
 --------
 
-The channel of an element is the XOR of address bits 7:6 with every 2-bit
-field from bits 15:14 to 47:46. In the steering register each channel
+The channel of an element is its address bits 7:6, so consecutive blocks
+go to the four channels in turn. In the steering register each channel
 buffer keeps the one-hot entry of every element of its channel, found from
 its tail pointer and the element's place among the elements of that
 channel in the row. The row is written into all four buffers at once, when
@@ -192,7 +192,9 @@ every buffer has room for its share.
 An entry holds 55 bits: address bits 47:3, the 9-bit slot and the
 block-end mark. Head and tail pointers are one-hot. The room check compares
 the row's share with the free entries at the start of the cycle and does
-not count the elements that leave in the same cycle.
+not count the elements that leave in the same cycle, so the buffer holds
+one cycle of drain beyond the row. Counting the drain would bring the lane
+credits onto the stall path back to the generator.
 
 The depth follows from unit stride, where every row is one whole block and
 consecutive blocks go to the four channels in turn. One channel then
@@ -202,7 +204,9 @@ row it still holds 2, which the room check counts as occupied, so the write
 needs 8 + 2 = 10 entries. The two further entries let a channel miss one
 cycle of sending (a lane without a credit) without stalling the generator.
 A unit stride starting 8 bytes past a block boundary sends a channel one
-element and then seven, which needs 9 entries.
+element and then seven, which needs 9 entries. A 16 KB boundary does not
+change a block's channel, so within a unit-stride operation a channel never
+receives two rows less than four cycles apart.
 
 Each buffer sends its oldest element on the lane whose turn it is and the
 next one on the other lane. The turn flips after a cycle that sends one

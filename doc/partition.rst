@@ -454,13 +454,12 @@ top rotates the pairs so that in a cycle with rotation *t*, partition *n*
 holds pair (*n* + *t*) mod 4 (*GCU top level*, section Reorder buffer). A
 stride of 16 bytes at a base 8 bytes past a 256-byte boundary puts four
 consecutive elements in each block, so the even blocks hold banks 0 to 3
-and the odd ones banks 4 to 7. In a 16 KB region the channel is address
-bits 7:6 xor a constant, so the even blocks go to two channels of one
-parity and the odd blocks to the other two. Channels 0 and 2 then hold only
-pairs 0 and 1, and channels 1 and 3 only pairs 2 and 3 (or the other way
-round). In every
-cycle one partition of each group holds its priority pair and the other
-does not. In the cycle with *t* = 2, for example, partitions 0 to 3 hold
+and the odd ones banks 4 to 7. The channel is address bits 7:6, so the
+even blocks go to channels 0 and 2 and the odd blocks to channels 1 and 3.
+Channels 0 and 2 then hold only pairs 0 and 1, and channels 1 and 3 only
+pairs 2 and 3, at every base of this form and across 16 KB boundaries. In
+every cycle one partition of each group holds its priority pair and the
+other does not. In the cycle with *t* = 2, for example, partitions 0 to 3 hold
 the priority on pairs 2, 3, 0 and 1. Partition 2 presents pair 0 and
 partition 1 presents pair 3. Partition 0 holds only pairs 0 and 1, and the
 only free pair of these is 1. Partition 3 holds only pairs 2 and 3, and the
@@ -489,57 +488,83 @@ other.
 Throughput
 ----------
 
-The workload run of the project testbench measures the rates at ``wb_*``
-with a fabric of fixed latency (24 cycles). The table gives the three
-figures on the partition before and after the changes to the return path
-(age order, the mirror pair, eight return-buffer entries, the split order)
-and to the window (lone entries closed by a block-end mark), and the same
-run on a copy of the top whose arbiter grants every presentation and whose
-banks take any number of writes a cycle.
+The workload run of the project testbench measures sustained rates at
+``wb_*`` with a fabric of fixed latency (24 cycles), as the specification
+defines them (Sustained rate). With the channel at address bits 7:6 every
+unit-stride and merged-stride stream reaches 8.00, whether its bases are
+consecutive, repeated inside a 16 KB region or straddle a boundary, and
+the scattered gathers reach 4.00. The table compares the folded hash of
+the first revision (bench of commit 778a14c) with the block interleave
+(commit bc94f2d).
 
-.. list-table:: Elements per cycle in the workload run
+.. list-table:: Sustained elements per cycle in the workload run
    :header-rows: 1
 
    * - Figure
      - Goal
-     - Before
-     - After
-     - Every presentation granted
+     - Folded hash
+     - Block interleave
    * - ``unit_stride_epc``
      - 8.0
-     - 6.89
-     - 7.98
-     - 7.98
+     - 7.11
+     - 8.00
    * - ``merged_stride_epc``
      - 8.0
-     - 5.61
-     - 7.85
-     - 7.92
+     - 7.11
+     - 8.00
    * - ``scattered_epc``
      - 4.0
-     - 3.99
      - 4.00
      - 4.00
+   * - ``unit_stride_consecutive_epc``
+     -
+     - 7.97
+     - 8.00
+   * - ``stride_16_consecutive_epc``
+     -
+     - 7.98
+     - 8.00
+   * - ``stride_24_consecutive_epc``
+     -
+     - 7.88
+     - 8.00
+   * - ``stride_32_consecutive_epc``
+     -
+     - 8.00
+     - 8.00
 
-With a repeated base every stream reaches 8.0. The streams with consecutive
-bases cross 16 KB boundaries, where the channel hash changes the order in
-which consecutive blocks reach the channels. At each crossing some channels
-receive a block one cycle later than in steady state and their arrival
-lanes are empty for a cycle (partitions 1 and 3 at unit stride). Each
-return lane returns at most one element a cycle and every lane is busy at
-8 elements a cycle, so the lost bank writes are never made up, and the
-reorder buffer's head row completes a cycle later from then on. This costs
-0.02 at unit stride, 0.03 at a stride of 16 bytes and 0.08 at 24 bytes
-even when no presentation is refused, so no arbiter rule reaches 8.0 on
-these streams. The rest of the shortfall at strides of 16 and 24 bytes
-comes from the bank-pair rule. After a crossing a lane can hold two
-elements of one pair and none of another, and an element that waits for
-its pair waits four cycles, so the head row completes up to four cycles
-later.
+The goal figures of the folded hash fall on the straddling streams (see the
+specification, Channel hash). Its consecutive-base losses had two causes.
+At unit stride a boundary could bring two rows to one channel a cycle
+apart, and the generator stalled for steering room (specification,
+Steering buffers). At strides of 16 and 24 bytes the losses came from the
+return arbitration. A 16 KB boundary changed the fold's constant and moved
+the blocks after it, with their bank pairs, onto other partitions. For
+some cycles a return lane then held elements of the old and the new pairs,
+two partitions presented the same pair, and the lanes refused each other.
+Every refused presentation is a bank write lost at 8 elements a cycle, and
+the refused element of the head row waits two to four cycles for its pair.
+The trace is in the run record *Boundary loss at 16 KB crossings*. With the
+block interleave a boundary changes no channel and no lane's pairs, so the
+loss no longer arises and the return path is unchanged.
 
-A stride of 32 bytes reaches 8.0 on both bases, because each row covers one
-aligned 256-byte region, its four blocks always go to four different
+The return path reached these figures through four changes of the first
+pass (age order, the mirror pair, eight return-buffer entries and the split
+order), and the window through closing lone entries on a block-end mark.
+Before them the workload run read 6.89, 5.61 and 3.99 for the three goal
+figures, measured then between 10% and 90% of each stream's elements.
+
+A stride of 32 bytes reaches 8.0 under both hashes, because each row covers
+one aligned 256-byte region, its four blocks always go to four different
 channels and each channel holds one bank pair.
+
+The workload run has no unit-stride stream at a base that is not block
+aligned. There the last element of one operation and the first seven of the
+next share a block and make two requests, and the splitter spends a cycle on
+the lane that has no element of the one-element response. That lane then
+presents nothing for a cycle, which costs one cycle in every operation
+(about 7.76 elements a cycle, on a copy of the bench with such a stream).
+The run record *Boundary loss at 16 KB crossings* lists this as open.
 
 Storage
 -------

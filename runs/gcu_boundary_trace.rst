@@ -1,0 +1,159 @@
+Boundary loss at 16 KB crossings
+================================
+
+The first pass measured strides of 16 and 24 bytes with consecutive bases
+at 7.85 elements a cycle, between 10% and 90% of each stream, and read the
+shortfall as about three cycles lost at every 16 KB boundary. The lag that
+the folded hash gives a channel at a boundary explains at most about one.
+These runs traced the crossings cycle by cycle to find the rest, first under
+the folded hash (address bits 7:6 XOR every field from bits 15:14 up) and
+then under the block interleave (bits 7:6).
+
+Every run is the workload run of the project testbench at a fabric round
+trip of 24 cycles, measured as a sustained rate between 16 and 32
+operations (specification, Sustained rate). The trace prints one line per
+cycle of the longer run, counted from the cycle in which its first
+operation is pushed::
+
+    build/tb/verilator/Vgcu_tb +test=workload +trace=stride_24_consecutive \
+        +trace_from=85 +trace_cycles=60 +verilator+rand+reset+2 \
+        +verilator+seed+1 +period_ns=1.25
+
+The folded-hash trace was made on the bench of commit 778a14c with the RTL
+of the first revision, and the block-interleave trace on the bench of
+commit 5e1f2c6 with the RTL of commit 54ff6af. In each line ``steer`` is the
+steering-buffer occupancy per channel, ``close`` the window closes per
+partition, ``pres``, ``grant`` and ``refuse`` the presentations per bank
+pair, and ``ret`` the return lanes from ``u_chan0`` lane 0 to ``u_chan3``
+lane 1, each with the pair it presents and ``g`` for granted or ``r`` for
+refused.
+
+Folded hash
+-----------
+
+Stride 24 from 0x0300_0008 crosses its first boundary in the row issued at
+cycle 89. Nothing changes at the generator or the steering buffers. The
+generator issues a row every cycle, and no buffer holds more than 5
+elements around this crossing (8 at most over the run, against 12). The
+rows after the crossing reach the return lanes 44 cycles later::
+
+    +131 pres=2,2,2,2 grant=2,2,2,2 refuse=0,0,0,0 rot=1 ret=3g,3g,2g,2g,1g,1g,0g,0g
+    +132 pres=2,2,2,2 grant=2,2,2,2 refuse=0,0,0,0 rot=2 ret=0g,0g,3g,3g,2g,1g,1g,2g
+    +133 pres=1,2,3,2 grant=1,2,2,2 refuse=0,0,1,0 rot=3 ret=1g,0g,2g,1g,2r,2g,3g,3g
+    +134 pres=3,1,1,3 grant=2,1,1,2 refuse=1,0,0,1 rot=0 ret=0g,1g,3g,2g,3r,3g,0r,0g
+    +135 pres=2,3,0,1 grant=2,2,0,1 refuse=0,1,0,0 rot=1 ret=1g,-,-,3g,0g,0g,1r,1g
+    +136 pres=2,1,4,1 grant=2,1,2,1 refuse=0,0,2,0 rot=2 ret=2g,2g,0g,0g,3g,1g,2r,2r
+    +137 pres=0,4,1,3 grant=0,2,1,2 refuse=0,2,0,1 rot=3 ret=3g,3g,1r,1g,1g,2g,1r,3r
+    +138 pres=3,0,3,2 grant=2,0,2,2 refuse=1,0,1,0 rot=0 ret=0g,0g,2r,2g,2g,3g,3g,0r
+    +139 pres=2,3,0,3 grant=2,2,0,2 refuse=0,1,0,1 rot=1 ret=1g,1g,1r,3r,3g,0g,0g,3g
+    +140 pres=2,3,2,1 grant=2,2,2,1 refuse=0,1,0,0 rot=2 ret=2g,2g,3g,0g,0g,1r,1g,1g
+    +141 pres=1,1,3,3 grant=1,1,2,2 refuse=0,0,1,1 rot=3 ret=3g,3g,0g,3r,1g,2r,2g,2g
+    +142 pres=2,3,1,2 grant=2,2,1,2 refuse=0,1,0,0 rot=0 ret=0g,0g,1g,1g,2g,1r,3g,3g
+    +143 pres=2,2,2,2 grant=2,2,2,2 refuse=0,0,0,0 rot=1 ret=1g,1g,2g,2g,3g,3g,0g,0g
+
+Up to cycle 131 every partition presents one bank pair on both lanes, and
+the rotation gives the four partitions four different pairs, so all eight
+banks are written in every cycle. The fold's constant changes at the
+boundary, and the blocks after it go to other channels than the blocks of
+the same place before it. Their bank pairs therefore reach each partition
+in another phase of the rotation. From cycle 132 the return buffers hold
+elements of rows on both sides of the crossing, a partition no longer
+presents one pair on both lanes, and for eleven cycles two partitions often
+present the same pair on the same lane. In cycle 134,
+for example, ``u_chan2`` and ``u_chan1`` both present pair 3 on lane 0 (bank
+6), and ``u_chan3`` and ``u_chan0`` both present pair 0 on lane 0 (bank 0).
+The arbiter grants one of each, and two bank writes are lost. A refused
+element is presented again two cycles later at the earliest, and one of
+the head row can be refused again, so the head row completes two to four
+cycles late.
+
+At 8 elements a cycle every return lane is busy in every cycle, so a lost
+bank write is never made up and the head row's delay reaches writeback.
+Over the longer run the stride-24 stream has 106 refused presentations, in
+clusters that start about 44 cycles after most of its 11 crossings, and 95
+bank-write slots are left unused between cycles 60 and 1000. The
+writeback falls further behind at each such crossing, until the rows in
+flight fill the 64 ROB rows and the generator stalls for 6 cycles. The
+stride-16 stream has 18 refusals within 50 cycles of its first two
+crossings and none at the other five. Its later crossings most likely find
+the return buffers holding enough elements to present around the conflict,
+because the first ones left the writeback a few cycles behind.
+
+The return arbitration is therefore the cause of the strided boundary
+loss. The fold moves each channel's place at a boundary, which also moves
+every partition's bank pairs against the rotation that the mirror-pair rule
+of the return lanes relies on. Unit stride loses at its boundaries for
+another reason. Where the fold brings two rows to one channel a cycle
+apart, the steering buffer needs 16 entries and has 12, and the generator
+stalls for two cycles (2 stalls in 32 operations).
+
+Block interleave
+----------------
+
+With the channel at bits 7:6 a boundary moves no block to another channel.
+The same cycles of the same stream show no refusal, and the lanes keep one
+pair per partition and lane in every cycle::
+
+    +132 pres=2,2,2,2 grant=2,2,2,2 refuse=0,0,0,0 rot=2 ret=0g,1g,2g,3g,3g,2g,1g,0g
+    +133 pres=2,2,2,2 grant=2,2,2,2 refuse=0,0,0,0 rot=3 ret=2g,3g,3g,2g,1g,0g,0g,1g
+    +134 pres=2,2,2,2 grant=2,2,2,2 refuse=0,0,0,0 rot=0 ret=3g,2g,1g,0g,0g,1g,2g,3g
+    +135 pres=2,2,2,2 grant=2,2,2,2 refuse=0,0,0,0 rot=1 ret=1g,0g,0g,1g,2g,3g,3g,2g
+    +136 pres=2,2,2,2 grant=2,2,2,2 refuse=0,0,0,0 rot=2 ret=0g,1g,2g,3g,3g,2g,1g,0g
+
+The stride-24 stream has no refused presentation in the whole longer run.
+The stride-16 stream has 12, 10 of them as the first blocks of the run
+arrive and 2 as the last ones leave, the same start as under the fold, and
+none at its 7 crossings. No loss remains at the boundaries, so the return
+path was left as it is. The generator stalls in none of the unit-stride or
+merged-stride streams.
+
+.. list-table:: Sustained elements per cycle, workload run at 24 cycles
+   :header-rows: 1
+
+   * - Stream
+     - Folded hash (778a14c)
+     - Block interleave (bc94f2d)
+   * - ``unit_stride_consecutive_epc``
+     - 7.97
+     - 8.00
+   * - ``unit_stride_straddling_epc``
+     - 7.11
+     - 8.00
+   * - ``stride_16_consecutive_epc``
+     - 7.98
+     - 8.00
+   * - ``stride_24_consecutive_epc``
+     - 7.88
+     - 8.00
+   * - ``stride_24_straddling_epc``
+     - 7.11
+     - 8.00
+   * - ``stride_32_consecutive_epc``
+     - 8.00
+     - 8.00
+   * - ``unit_stride_epc``
+     - 7.11
+     - 8.00
+   * - ``merged_stride_epc``
+     - 7.11
+     - 8.00
+
+Every other unit-stride and merged-stride stream reads 8.00 under both
+hashes, and the scattered gathers 4.00. The whole simulation on commit
+bc94f2d passed its 11 runs, ``workload_long`` at 37 cycles included.
+
+Open
+----
+
+A unit-stride stream whose base is not block aligned is not in the
+workload run. A copy of the bench with such a stream added (base 8 bytes
+past a block, 256-element operations, consecutive or repeated bases) read
+7.76 elements a cycle under the block interleave and 7.97 under the fold.
+Writeback misses one cycle in every operation. The operation's last
+element and the next operation's first seven share one block, which makes
+two requests for it, and the split of the one-element response takes a
+cycle on the lane that has no element in it. That lane then presents
+nothing for a cycle, and at 8 elements a cycle the cycle is lost. The cause
+lies in the splitter of the partition's response stage, not in the hash.
+Such a stream should be added to the workload run, and a change there
+reopens the partition's sign-off, so it is not made here.

@@ -487,8 +487,9 @@ With the block interleave no channel lags at unit or merged strides
 to three cycles would have left *F* ≤ 34. The plan counted 24 stages and
 gave about 40. Merged strides hold a row for less, because their blocks
 close and split sooner: a stride-32 row for 21 + *F* cycles, stride 24 for
-23 + *F* and stride 16 for 25 + *F*. Past its limit a stream loses one row
-in every (hold + *F*) cycles, and its rate is 8 × 64 / (hold + *F*).
+23 + *F* and stride 16 for 25 + *F*. Past its limit a stream issues 64 rows
+in every hold + *F* cycles, so its rate is 8 × 64 / (hold + *F*), 7.88 for
+unit stride at *F* = 38.
 
 The workload run at each round trip confirms the limits. Each figure is the
 lowest of the stream's consecutive, repeated and straddling bases, which
@@ -503,7 +504,7 @@ these runs (15 cycles in 32 unit-stride operations at *F* = 38).
      - Stride 16
      - Stride 24
      - Stride 32
-   * - 24 to 37
+   * - 24, 36, 37
      - 8.00
      - 8.00
      - 8.00

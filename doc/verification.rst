@@ -2,15 +2,20 @@ Verification
 ============
 
 The top-level testbench ``gcu_tb`` checks the GCU at its ports against the
-*Loire-GCU interface*, and uses nothing of the design's internals. It
-instantiates ``gcu`` once as ``dut``, with no parameter override, drives every
-input from its own models, and checks every output in every cycle in which
-the interface gives it a meaning. The same runs test the channel partition
-where it stands, as ``dut.u_chan0``, so every run sends traffic to channel 0.
-The bench is SystemVerilog in two files, ``tb/gcu_tb.sv`` (the top module,
-drivers, checkers and runs) and ``tb/gcu_tb_pkg.sv`` (the reference model, the
-window model, the fabric model and the ring packet). It runs in Verilator and
-in the simulator.
+*Loire-GCU interface*. It instantiates ``gcu`` once as ``dut``, with no
+parameter override, drives every input from its own models, and checks every
+output in every cycle in which the interface gives it a meaning. The same runs
+test the channel partition where it stands, as ``dut.u_chan0``, so every run
+sends traffic to channel 0. The bench is SystemVerilog in two files,
+``tb/gcu_tb.sv`` (the top module, drivers, checkers and runs) and
+``tb/gcu_tb_pkg.sv`` (the reference model, the window model, the fabric model
+and the ring packet). It runs in Verilator and in the simulator.
+
+Every check uses the ports alone. The generator stall counts and the trace
+also read a few signals inside the design, through probes that are compiled
+only when ``GCU_TB_PROBES`` is defined. ``make sim`` defines it. The sign-off
+command builds the bench without it, as it must to run the same bench on a
+netlist, and the bench then prints no stall counts and refuses ``+trace``.
 
 Running the bench
 -----------------
@@ -66,6 +71,24 @@ error, so that a failing run is short, and prints at most 20 errors.
      - 10.0
      - ``ring_clk`` period; its phase against ``core_clk`` is drawn from the
        seed
+   * - ``+fabric_latency=N``
+     - 24
+     - fixed fabric round trip of the ``workload`` streams in cycles, 1 to 60
+   * - ``+figure_prefix=TEXT``
+     - none
+     - put in front of every figure name of the run, so that the figures of
+       another round trip stay apart from the goals
+   * - ``+trace=STREAM``
+     - none
+     - print a trace line per cycle for the longer run of a ``workload``
+       stream (see Trace)
+   * - ``+trace_from=N``
+     - 0
+     - first traced cycle, counted from the cycle in which the run's
+       operations are queued
+   * - ``+trace_cycles=N``
+     - 60
+     - number of traced cycles
 
 Structure
 ---------
@@ -105,6 +128,11 @@ Structure
      - top module
      - Send packets with set gaps and lengths, and check every byte that
        leaves against the byte that arrived two ``ring_clk`` cycles earlier.
+   * - Probes
+     - top module
+     - Only with ``GCU_TB_PROBES``. Read the generator, the steering buffers,
+       the merge windows and the ROB arbiter for the stall counts and the
+       trace.
 
 The bench changes inputs at the falling edge of their clock and samples
 outputs at the rising edge. The fabric registers its credit input and its
@@ -271,15 +299,24 @@ the simulator gives.
      - Covers
    * - ``workload``
      - ``+test=workload``
-     - Sustained streams at a fixed fabric latency of 24 cycles with no
-       backpressure: unit stride at 64 bytes past a 256-byte boundary,
-       strides 16, 24 and 32 at 8 bytes past one, and scattered gathers with
-       every element in its own block and two per channel in each beat. Each
-       stream runs once with consecutive bases and once with a repeated base,
-       and every request is held to the closing rules, so each block of a
-       unit-stride operation is served by one request with a full mask.
-       Prints the figures, then reads the counters, ``REFUSED`` included.
+     - Sustained streams at a fixed fabric round trip of 24 cycles with no
+       backpressure, each measured as a sustained rate (see Figures): unit
+       stride and strides 16, 24 and 32 with consecutive bases, with a
+       repeated base inside one 16 KB region and with a repeated base across
+       a boundary, scattered gathers of new and of repeated blocks, and
+       strides of 128 bytes to 16 KB. Every request of a stream is held to
+       the closing rules, so each block of a unit-stride operation is served
+       by one request with a full mask. First feeds the placement check and
+       the stall classifier their bad cases. Prints the figures and the
+       stall counts of each stream, then reads the counters, ``REFUSED``
+       included.
      - R1, R2, R5, R7, R11, S2
+   * - ``workload_long``
+     - ``+test=workload +fabric_latency=37 +figure_prefix=long_``
+     - The same streams at a round trip of 37 cycles, the longest at which
+       every unit-stride and merged-stride stream keeps 8.00 with the 64 ROB
+       rows. Its figures carry the prefix ``long_``.
+     - R5
    * - ``strided``
      - ``+test=strided +seed=1``
      - Unit stride from base 0x40 and stride 24 from base 0, stride 0,
@@ -375,12 +412,69 @@ the simulator gives.
 Figures
 -------
 
-The ``workload`` run measures each stream at ``wb_*``, as the elements
-written back between the beat that completes 10% of the stream's elements and
-the beat that completes 90%, divided by the cycles between them. Each of the
-three goal figures is the lowest of its streams, and six more lines give the
-consecutive and repeated streams apart, so that a shortfall can be traced to
-its streams.
+The ``workload`` run measures every stream at ``wb_*`` as a sustained rate.
+A stream runs twice from an empty pipeline, once with *N* = 16 operations of
+256 elements and once with 2\ *N*, and both runs start in the same phase of
+the ROB's bank-pair rotation. A run's cycles count from the cycle in which its
+first operation is taken to the cycle of its last writeback beat. The rate is
+
+.. math::
+
+   \frac{\mathit{elements}(2N) - \mathit{elements}(N)}{\mathit{cycles}(2N) - \mathit{cycles}(N)}
+
+The fill and drain of the pipeline, and a latency step that a 16 KB boundary
+adds once, are the same in both runs and cancel. A loss that recurs in every
+operation or at every boundary grows with the run and stays in the rate. A
+rate taken over one run alone would count a fixed step as a rate loss.
+
+.. list-table:: Streams of the ``workload`` run
+   :header-rows: 1
+
+   * - Stream
+     - Operations
+     - Class
+   * - ``unit_stride_consecutive``
+     - stride 8, bases 0x0100_0040 + 2,048 *n*, so the run of 32 crosses four
+       16 KB boundaries
+     - unit stride
+   * - ``unit_stride_repeated``
+     - stride 8, base 0x0200_0040, inside one region
+     - unit stride
+   * - ``unit_stride_straddling``
+     - stride 8, base 0x3C40, blocks 241 to 272 across the boundary at 0x4000
+     - unit stride
+   * - ``stride_S_consecutive``
+     - stride *S* of 16, 24 and 32, bases 0x0300_0008 + 256 *S n*
+     - merged stride
+   * - ``stride_S_repeated``
+     - stride *S*, base 0x0400_0008, inside one region
+     - merged stride
+   * - ``stride_S_straddling``
+     - stride *S*, base 0x3C08, across the boundary at 0x4000
+     - merged stride
+   * - ``scattered_new``
+     - indexed, every element in its own block and two per channel in each
+       beat, new blocks in every operation
+     - scattered
+   * - ``scattered_repeated``
+     - the same blocks in every operation
+     - scattered
+   * - ``large_stride_S``
+     - stride *S* of 128, 256, 512, 4,096 and 16,384, base 0x0800_0000
+     - none
+
+The bench checks where each run falls before it sends it. The longer run of a
+consecutive-base stream must cross a 16 KB boundary at least four times,
+every operation of a straddling stream must cross one, and no operation of a
+repeated stream inside a region may. A stream that breaks its rule fails the
+run. At its start the run feeds the check three streams in the wrong place,
+and fails if the check passes any of them.
+
+Each stream prints its rate as ``FIGURE STREAM_epc``. Each goal figure is the
+lowest rate over every stream of its class, the straddling streams included,
+and three more lines give the lowest merged-stride rate of each place. The
+large strides have no goal. Their figures are printed, and the run fails there
+only on a wrong result.
 
 .. list-table::
    :header-rows: 1
@@ -389,132 +483,381 @@ its streams.
      - Streams
      - Goal
    * - ``unit_stride_epc``
-     - unit stride, consecutive and repeated bases
+     - the three unit-stride streams
      - at least 8.0
    * - ``merged_stride_epc``
-     - strides 16, 24 and 32, consecutive and repeated bases
+     - the nine streams of strides 16, 24 and 32
      - at least 8.0
    * - ``scattered_epc``
-     - scattered gathers, new and repeated blocks
+     - the two scattered streams
      - at least 4.0
-   * - ``unit_stride_consecutive_epc``, ``unit_stride_repeated_epc``
-     - unit stride, each base pattern alone
-     -
-   * - ``merged_stride_consecutive_epc``, ``merged_stride_repeated_epc``
-     - the lowest of strides 16, 24 and 32, each base pattern alone
-     -
-   * - ``scattered_new_epc``, ``scattered_repeated_epc``
-     - scattered gathers, new and repeated blocks alone
+   * - ``merged_stride_consecutive_epc``, ``merged_stride_repeated_epc``,
+       ``merged_stride_straddling_epc``
+     - the lowest of strides 16, 24 and 32 in each place
      -
 
-The goals are judged by sign-off on the printed figures. The run itself fails
-only when a figure falls below half its goal, which means a stall rather than
-a rate short of its goal. The figures are printed also when the run fails.
+The goals are judged by sign-off on the printed figures of ``workload``. The
+run itself fails only when a goal figure falls below half its goal, which
+means a stall rather than a rate short of its goal. The figures are printed
+also when the run fails. ``workload_long`` prints the same lines with the
+prefix ``long_``, which keeps its figures out of the goals.
 
-Results
--------
+Generator stalls
+----------------
 
-Measured on the RTL of commit 67707ae, which every later commit up to
-cc727d4 leaves unchanged, with the bench of the commit that adds this text.
-Verilator 5.046 ran ``make -k sim SIM_JOBS=3`` with ``SIM_START=0``, ``1``
-and ``2`` (a zero, an all-ones and a random start), and the simulator ran
-``make -k sim SIM_TOOL=fourstate THREADS=3`` in four states from its own
-start. Every run passed in all four. The wall times are those of Verilator
-from the zero start, one run at a time, 15.4 s for all ten, without the
-build, which takes about five minutes on three jobs. The same runs, from the
-same three starts and in four states, passed again with the same figures on
-the RTL of commit a2d8e68, which adds a check of the reorder banks. The
-sign-off results below were not repeated on it.
+For each run of each stream, ``workload`` prints one line of stall counts,
+for example::
+
+   STALLS unit_stride_straddling ops=32 stalled=124 steer_full=124 credit=0 rob_full=0 index=0
+
+``ops`` is the run's operation count, and ``stalled`` counts the cycles in
+which the address generator holds an operation and issues no row. The other
+fields count those cycles by reason.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Verilator
-     - Wall time (s)
-     - Simulator
-   * - ``workload``
-     - pass
-     - 0.6
-     - pass
-   * - ``strided``
-     - pass
-     - 1.1
-     - pass
-   * - ``indexed``
-     - pass
-     - 2.6
-     - pass
-   * - ``mixed``
-     - pass
-     - 1.3
-     - pass
-   * - ``random``
-     - pass
-     - 1.1
-     - pass
-   * - ``random_ratio``
-     - pass
-     - 1.1
-     - pass
-   * - ``core_reset``
-     - pass
-     - 1.0
-     - pass
-   * - ``ring_reset``
-     - pass
-     - 1.0
-     - pass
-   * - ``reset_sweep``
-     - pass
-     - 4.0
-     - pass
-   * - ``ring``
-     - pass
-     - 1.6
-     - pass
+   * - Field
+     - Counted when
+     - Signals
+   * - ``rob_full``
+     - the next ROB row is not free
+     - ``row_free`` of ``gcu_agen``
+   * - ``steer_full``
+     - the row register is held, because the steering register waits for
+       room in a steering buffer, and no channel without room lacks arrival
+       credit
+     - ``row_valid`` and ``row_take`` of ``gcu_agen``, ``room`` of
+       ``gcu_steer``
+   * - ``credit``
+     - the row register is held, and a channel without room has a lane
+       without arrival credit
+     - the same, with ``credit0`` and ``credit1`` of each
+       ``gcu_steer_buffer``
+   * - ``index``
+     - an indexed operation waits for its index beat
+     - ``cur_indexed`` and ``idx_valid`` of ``gcu_agen``
 
-.. list-table:: Figures of the ``workload`` run
+No single signal tells a credit stall, so the bench derives it. A buffer
+without room whose lane has no arrival credit left cannot drain at its full
+rate, so the stall is charged to the credits. A cycle can have no free row
+while the row register is held, and it then counts under two reasons, so the
+reasons can add up to more than ``stalled``. A stall that no reason explains
+fails the run. At its start the run feeds the classifier one such stall and
+one credit stall, and fails if either comes out wrong.
+
+Trace
+-----
+
+``+trace=STREAM`` prints one line per ``core_clk`` cycle of the longer run of
+a ``workload`` stream, from ``+trace_from`` for ``+trace_cycles`` cycles.
+Cycles count from the cycle in which the run's operations are queued. The
+bench also prints ``CROSSING STREAM +N`` for every cycle of that run in which
+the generator issues the first row of a new 16 KB region, which is where a
+trace usually starts. After ``make sim-build``, for example, the command ::
+
+   build/tb/verilator/Vgcu_tb +test=workload +trace=stride_16_consecutive +trace_from=127 +trace_cycles=60 +period_ns=1.25
+
+prints 60 cycles from five cycles before the first crossing of that stream,
+with lines such as::
+
+   TRACE stride_16_consecutive +175 gen=issue cross=0 steer=4,4,2,2 close=0,0,1,1 pres=0,4,2,2 grant=0,2,2,2 refuse=0,2,0,0 rot=1 ret=2g,2g,1g,1g,3g,3g,1r,1r
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``gen``
+     - ``issue``, ``idle``, or ``stall`` followed by its reasons (``+rob_full``,
+       ``+steer_full``, ``+credit``, ``+index``)
+   * - ``cross``
+     - 1 when the row issued in the cycle starts a new 16 KB region
+   * - ``steer``
+     - occupancy of the steering buffers of channels 0 to 3
+   * - ``close``
+     - window entries that close in the cycle, in partitions 0 to 3
+   * - ``pres``, ``grant``, ``refuse``
+     - elements presented to the ROB arbiter in the cycle, granted and
+       refused, per bank pair 0 to 3
+   * - ``rot``
+     - the arbiter's rotation; bank pair (*n* + ``rot``) mod 4 belongs to
+       partition *n*
+   * - ``ret``
+     - each return lane in the order partition 0 lane 0, partition 0 lane 1
+       and so on, as ``-`` when idle, else its bank pair and ``g`` for granted
+       or ``r`` for refused
+
+A trace needs the probes, so a bench built without ``GCU_TB_PROBES`` fails a
+run that asks for one. A ``+trace`` that names no stream of the run fails it
+as well.
+
+Results
+-------
+
+The figures below come from two builds of the bench. The first is the bench
+of commit d88b60c, whose channel hash is the folded one (address bits 7:6
+XOR every 2-bit field from bits 15:14 up), on the RTL of commit 4e18a02. The
+second is the bench of commit 5e1f2c6, whose hash is the block interleave
+(bits 7:6), on the RTL of branch ``rtl-hash`` at commit 54ff6af, merged into
+a scratch branch for the runs. Later commits of that branch up to 8024633
+leave its RTL unchanged. The first bench passes only on RTL with the
+folded hash, and the second only on RTL with the block interleave. Each
+column names the run and its fabric round trip.
+
+.. list-table:: Sustained rates in elements per cycle
    :header-rows: 1
 
    * - Figure
-     - Measured
-     - Goal
+     - Folded, 24
+     - Folded, 37
+     - Interleave, 24
+     - Interleave, 37
    * - ``unit_stride_epc``
-     - 7.98
-     - 8.0
+     - 7.11
+     - 7.11
+     - 8.00
+     - 8.00
    * - ``merged_stride_epc``
-     - 7.85
-     - 8.0
+     - 7.11
+     - 7.19
+     - 8.00
+     - 8.00
    * - ``scattered_epc``
      - 4.00
-     - 4.0
+     - 4.00
+     - 4.00
+     - 4.00
    * - ``unit_stride_consecutive_epc``
-     - 7.98
-     -
+     - 7.97
+     - 7.95
+     - 8.00
+     - 8.00
    * - ``unit_stride_repeated_epc``
      - 8.00
-     -
-   * - ``merged_stride_consecutive_epc``
-     - 7.85
-     -
-   * - ``merged_stride_repeated_epc``
      - 8.00
-     -
+     - 8.00
+     - 8.00
+   * - ``unit_stride_straddling_epc``
+     - 7.11
+     - 7.11
+     - 8.00
+     - 8.00
+   * - ``stride_16_consecutive_epc``
+     - 7.98
+     - 7.91
+     - 8.00
+     - 8.00
+   * - ``stride_16_repeated_epc``
+     - 8.00
+     - 8.00
+     - 8.00
+     - 8.00
+   * - ``stride_16_straddling_epc``
+     - 8.00
+     - 7.53
+     - 8.00
+     - 8.00
+   * - ``stride_24_consecutive_epc``
+     - 7.88
+     - 7.50
+     - 8.00
+     - 8.00
+   * - ``stride_24_repeated_epc``
+     - 8.00
+     - 8.00
+     - 8.00
+     - 8.00
+   * - ``stride_24_straddling_epc``
+     - 7.11
+     - 7.19
+     - 8.00
+     - 8.00
+   * - ``stride_32_consecutive_epc``, ``stride_32_repeated_epc``,
+       ``stride_32_straddling_epc``
+     - 8.00
+     - 8.00
+     - 8.00
+     - 8.00
    * - ``scattered_new_epc``
      - 4.00
-     -
+     - 4.00
+     - 4.00
+     - 4.01
    * - ``scattered_repeated_epc``
      - 4.00
+     - 4.00
+     - 4.00
+     - 4.00
+   * - ``large_stride_128_epc``
+     - 4.00
+     - 4.00
+     - 2.00
+     - 2.00
+   * - ``large_stride_256_epc``
+     - 2.29
+     - 2.29
+     - 1.00
+     - 1.00
+   * - ``large_stride_512_epc``
+     - 2.67
+     - 2.67
+     - 1.00
+     - 1.00
+   * - ``large_stride_4096_epc``
+     - 4.00
+     - 4.00
+     - 1.00
+     - 1.00
+   * - ``large_stride_16384_epc``
+     - 4.00
+     - 4.00
+     - 1.00
+     - 1.00
+
+With the folded hash the straddling streams carry the shortfall. Unit stride
+at 0x3C40 and stride 24 at 0x3C08 read 7.11, because one channel takes 72 of
+an operation's 256 elements, and the generator stalls for steering room (unit
+stride) or for ROB rows (stride 24) in every operation. Stride 16 at 0x3C08
+happens to load every channel evenly. With the block interleave every
+unit-stride and merged-stride stream reads 8.00, and the generator never
+stalls in any of them at 24 or at 37 cycles. The large strides then put
+every element on one channel: stride 128 uses two channels and reaches 2.00,
+and strides of 256 bytes and more reach 1.00, one request a cycle on one
+channel.
+
+.. list-table:: Generator stalls in the runs of 32 operations (stalled, steering room, credits, ROB rows)
+   :header-rows: 1
+
+   * - Stream
+     - Folded, 24
+     - Folded, 37
+     - Interleave, 24
+     - Interleave, 37
+   * - ``unit_stride_consecutive``
+     - 2, 2, 0, 0
+     - 5, 2, 0, 3
+     - 0
+     - 0
+   * - ``unit_stride_straddling``
+     - 124, 124, 0, 0
+     - 124, 124, 0, 0
+     - 0
+     - 0
+   * - ``stride_16_consecutive``
+     - 0
+     - 14, 0, 0, 14
+     - 0
+     - 0
+   * - ``stride_16_straddling``
+     - 0
+     - 63, 0, 0, 63
+     - 0
+     - 0
+   * - ``stride_24_consecutive``
+     - 6, 0, 0, 6
+     - 62, 0, 0, 62
+     - 0
+     - 0
+   * - ``stride_24_repeated``
+     - 0
+     - 15, 0, 0, 15
+     - 0
+     - 0
+   * - ``stride_24_straddling``
+     - 108, 0, 0, 108
+     - 106, 0, 0, 106
+     - 0
+     - 0
+   * - ``scattered_new``, ``scattered_repeated``
+     - 946, 0, 0, 946
+     - 959, 0, 0, 959
+     - 946, 0, 0, 946
+     - 959, 0, 0, 959
+   * - ``large_stride_128``
+     - 973, 458, 0, 569
+     - 984, 517, 0, 523
+     - 2861, 96, 0, 2767
+     - 2874, 89, 0, 2786
+   * - ``large_stride_256``
+     - 2551, 2551, 0, 0
+     - 2551, 2551, 0, 0
+     - 6875, 4013, 2862, 0
+     - 6875, 4013, 2862, 0
+   * - ``large_stride_512``
+     - 2040, 2040, 0, 0
+     - 2040, 2040, 0, 0
+     - 6875, 4013, 2862, 0
+     - 6875, 4013, 2862, 0
+   * - ``large_stride_4096``, ``large_stride_16384``
+     - 942, 0, 0, 942 and 941, 0, 0, 941
+     - 955, 0, 0, 955 and 954, 0, 0, 954
+     - 6875, 4013, 2862, 0
+     - 6875, 4013, 2862, 0
+
+Every other stream has no stall in any column. No stream waited for an index
+beat. The scattered streams stall for ROB rows because the fabric answers one
+block a cycle per channel, so the ROB fills at 4 elements a cycle.
+
+The round trip of ``workload_long`` was found with the second bench in the
+simulator, at 24, 28, 32 and 34 to 44 cycles. Up to 37 cycles every
+unit-stride and merged-stride stream reads 8.00. Beyond it the ROB's 64
+rows run out and the generator stalls for a free row, first at unit stride
+and then at the smaller merged strides. The runs at 24 and 37 cycles gave
+the same figures in Verilator.
+
+.. list-table:: Lowest rates against the fabric round trip, block interleave
+   :header-rows: 1
+
+   * - Round trip (cycles)
+     - ``unit_stride_epc``
+     - ``merged_stride_epc``
+     - Lowest merged stride
+   * - 24 to 37
+     - 8.00
+     - 8.00
      -
+   * - 38
+     - 7.88
+     - 8.00
+     -
+   * - 39
+     - 7.76
+     - 8.00
+     -
+   * - 40
+     - 7.64
+     - 7.88
+     - 16
+   * - 41
+     - 7.53
+     - 7.77
+     - 16
+   * - 42
+     - 7.42
+     - 7.63
+     - 16
+   * - 44
+     - 7.21
+     - 7.42
+     - 16
 
-The shortfalls lie in the streams with consecutive bases, strides 16 and 24
-at 7.85 and unit stride at 7.98, which cross 16 KB boundaries. Every stream
-with a repeated base reaches 8.0, stride 32 reaches 8.0 with both, and the
-gathers of random addresses in ``random`` and ``random_ratio`` run at 3.95
-and 3.94.
+With the folded hash the streams that read 8.00 at 24 cycles keep it up to
+37 cycles as well, and ``unit_stride_repeated`` falls to 7.88 at 38.
 
-The sign-off command ran ``signoff run signoff/gcu.toml --only
+Both benches ran ``make -j 3 -k sim`` in Verilator with ``SIM_START`` 0, 1
+and 2, and ``make -k sim SIM_TOOL=fourstate THREADS=2`` in the simulator. Every run passed in all four,
+and both simulators printed the same figures and stall counts. The wall times
+of the second bench in Verilator from the zero start, one run at a time, are
+7.0 s for ``workload``, 6.5 s for ``workload_long`` and 10.6 s for the other
+nine together, without the build. The sign-off command's bench check
+(``signoff run signoff/gcu.toml --only design,bench``, without the probes) on
+the second bench and its RTL passed with the goal figures at 8.0, 8.0 and 4.0,
+in 7.4 s of simulation for the ten runs of ``design.json``.
+
+The coverage and mutant figures below are those of the bench before the
+sustained-rate streams, and were not repeated with this bench. The sign-off
+command ran ``signoff run signoff/gcu.toml --only
 lock,design,bench,coverage,mutants -j 3`` on the RTL with the 12-entry
 window (commit c72ade2) and passed all five checks. The runs reach 100% of
 the RTL's lines (805) and 99.7% of its branches (351 of 352, the ``else``
@@ -551,8 +894,13 @@ Not checked
 * Which elements merge outside the phases that are held to the closing
   rules, which is a matter of timing.
 * A lower bound on how long ``cfg_busy`` stays 1.
-* The partition's own ports, because the bench does not reach inside the
+* The partition's own ports, because the checks do not reach inside the
   design. They are exercised through the top.
+* Generator stalls in sign-off's build of the bench, which has no probes.
+* Round trips of 25 to 27, 29 to 31 and 33 cycles, which were not run.
+* The start state of a stream's two runs beyond the rotation phase. The lane
+  turns and ROB row pointers are not aligned, so a rate can read 0.01 off
+  (``scattered_new_epc`` reads 4.01 at 37 cycles).
 * Scan shift, which has its own simulation.
 * The simulator's two-state random start, which was not run for these
   results.

@@ -24,8 +24,8 @@ main size and margin.
    * - ``core_clk``
      - 800 MHz at SS, 0.63 V, 100 C, 40 ps setup and 8 ps hold uncertainty
    * - Throughput
-     - 8 elements a cycle for unit and merged strides, 4 for scattered
-       gathers
+     - 8 elements a cycle sustained for unit and merged strides, 4 for
+       scattered gathers (Sustained rate)
    * - Cells
      - about 27,500 synthesized and 35,200 placed per partition, and 40,200
        and 55,500 of the top's own, 196,175 placed in all (see Outlines),
@@ -139,31 +139,58 @@ where it differs.
 Channel hash
 ~~~~~~~~~~~~
 
-The channel of a block is the XOR of address bits 7:6 with every 2-bit field
-from bits 15:14 upward. Bits 13:8 do not take part.
+The channel of a block is address bits 7:6. Consecutive blocks go to the
+four channels in turn, so every contiguous range of blocks is spread evenly,
+whatever its base.
 
-The plan hashed every 2-bit field from bits 7:6 up. A second reading of the
-plan found that this full hash loads one channel unevenly across a whole
-operation, which no buffer can absorb when the operation repeats:
+The plan hashed every 2-bit field from bits 7:6 up. That full hash loads one
+channel unevenly across a whole operation, which no buffer can absorb when
+the operation repeats. A unit-stride load of 256 elements at base 64 covers
+blocks 1 to 32, and the full hash puts 9 of them (72 elements) on one
+channel, which takes only two elements a cycle, so the stream runs at
+2 × 256 / 72 = 7.1 elements a cycle.
 
-* A unit-stride load of 256 elements at base 64 covers blocks 1 to 32. The
-  full hash puts 9 of those 32 blocks (72 elements) on one channel, which can
-  take only two elements a cycle, so the stream runs at 2 × 256 / 72 = 7.1
-  elements a cycle.
-* A stride of 24 bytes at base 8 puts 69 of the 256 elements on one channel,
-  which gives 2 × 256 / 69 = 7.4.
+A first revision left bits 13:8 out of the fold (bits 7:6 XOR every field
+from bits 15:14 up). That balances every range inside one 16 KB region, but
+not an operation that straddles a boundary. The same load at base 0x3C40
+covers blocks 241 to 272 across the boundary at 0x4000, and channel 1 takes
+9 of them. The workload run measured 7.11 elements a cycle for it repeated,
+and 7.11 for stride 24 at base 0x3C08, with 124 generator stalls for
+steering room in 32 operations at 0x3C40. About one base in eight
+straddles a boundary, so the fold was given up for the block interleave.
 
-Inside a 16 KB region, bits 47:14 are constant, so the channel is address
-bits 7:6 XOR a constant. The 256 blocks of the region therefore fall 64 on
-each channel, and any four consecutive blocks of the region fall on four
-different channels, whatever their alignment to 256 bytes. Both streams above
-then load every channel with exactly 64 elements. Only an operation that
-crosses a 16 KB boundary can load a channel unevenly. A stride of −8 bytes
-from base 8, for example, puts 66 of its 256 elements on one channel, and
-repeating it runs at 8 × 64 / 66 = 7.8 elements a cycle. The repeated streams
-of the workload run therefore stay inside one 16 KB region. Consecutive
-operations that cross a boundary lose a cycle or two once, not on every
-operation.
+The block interleave costs the large strides, which have no throughput
+target. A stride of 128 bytes uses two channels, and a power-of-two stride
+of 256 bytes or more puts every element on one channel, which makes one
+request a cycle. The table gives the sustained rates of the workload run
+(24-cycle fabric, repeated base), on the bench of commit 778a14c for the
+folded hash and on commit bc94f2d for the block interleave.
+
+.. list-table:: Large strides, elements a cycle
+   :header-rows: 1
+
+   * - Stride
+     - Folded hash
+     - Block interleave
+   * - 128 bytes
+     - 4.00
+     - 2.00
+   * - 256 bytes
+     - 2.29
+     - 1.00
+   * - 512 bytes
+     - 2.67
+     - 1.00
+   * - 4 KB
+     - 4.00
+     - 1.00
+   * - 16 KB
+     - 4.00
+     - 1.00
+
+At 256 bytes and more, the busy channel's steering buffer fills and its
+arrival credits run out, and the generator stalls for the whole unit while
+the other channels are idle. Such a load runs at the rate of one channel.
 
 Element-order issue
 ~~~~~~~~~~~~~~~~~~~
@@ -173,13 +200,14 @@ consecutive elements a cycle, exactly as it issues indexed ones. Each channel
 has a steering buffer that takes up to eight elements a cycle.
 
 The plan issued strided operations by aligned 256-byte region, so that the
-four blocks in flight went to four channels under the full hash. With the new
-hash, consecutive blocks already go to different channels, so region issue
-gains nothing. Element order keeps a row in one issue cycle, makes the
-block-end mark a comparison of neighbouring elements, and shares one datapath
-between strided and indexed operations. Its cost is a burst. At unit stride
-all eight elements of a row are one block and go to one channel in one cycle,
-which the steering buffer absorbs (see Steering buffers).
+four blocks in flight went to four channels under the full hash. With the
+block interleave, consecutive blocks already go to different channels, so
+region issue gains nothing. Element order keeps a row in one issue cycle,
+makes the block-end mark a comparison of neighbouring elements, and shares
+one datapath between strided and indexed operations. Its cost is a burst.
+At unit stride all eight elements of a row are one block and go to one
+channel in one cycle, which the steering buffer absorbs (see Steering
+buffers).
 
 Alternating lane order
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -265,7 +293,8 @@ loads. The plan named ``ret_grant`` as the only such input.
    * - Fabric round trip at 8 elements a cycle
      - about 40 cycles
      - 37 cycles
-     - counted on the RTL pipeline (Fabric round trip)
+     - counted on the RTL pipeline and confirmed by the workload run
+       (Fabric round trip)
    * - Top-facing partition pins
      - about 320
      - 287, with ``core_clk``
@@ -277,6 +306,45 @@ loads. The plan named ``ret_grant`` as the only such input.
 
 Sizing
 ------
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+Every throughput figure on this page is a sustained rate. A stream of one
+pattern is run from an empty pipeline once with *N* operations and once with
+2\ *N* (*N* at least 16), and the rate is the difference in elements written
+back over the difference in cycles between the two runs. A fixed latency
+step, such as the pipeline fill or a lag that a channel takes once and then
+keeps, appears in both runs and cancels. A loss that recurs at every 16 KB
+boundary or at every operation appears *N* more times in the longer run and
+does not cancel. A rate taken between two points of one run, such as 10% and
+90% of its elements, would read a bounded step as a rate loss.
+
+Both runs start in the same phase of the bank-pair rotation, and the longer
+run of a stream with consecutive bases crosses a 16 KB boundary at least
+four times. A goal figure is the lowest sustained rate over every stream of
+its class, with the fabric at 24 cycles.
+
+.. list-table:: Streams of each goal figure
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Streams, each of 256-element operations
+   * - ``unit_stride_epc``
+     - 8.0
+     - stride 8 bytes, with consecutive bases from 64 bytes past a 256-byte
+       boundary, a repeated base inside a 16 KB region, and a repeated base
+       of 0x3C40 that straddles a boundary
+   * - ``merged_stride_epc``
+     - 8.0
+     - strides 16, 24 and 32 bytes, each with consecutive bases from 8 bytes
+       past a 256-byte boundary, a repeated base inside a region, and a
+       repeated base of 0x3C08 that straddles a boundary
+   * - ``scattered_epc``
+     - 4.0
+     - indexed, every element in its own block, the blocks spread evenly
+       over the channels, new blocks and repeated blocks
 
 Response buffer
 ~~~~~~~~~~~~~~~
@@ -330,13 +398,30 @@ Steering buffers
 Unit stride sets the depth. Every row is one block, and the four channels
 receive consecutive rows in turn. One channel thus receives eight elements
 every fourth cycle and sends two a cycle, holding 8, 6, 4 and 2 elements in
-the cycles after the write. The room check compares the row's share with the
-free entries at the start of the cycle and does not count the two elements
-that leave in the same cycle, because that would put the lane credits on the
-generator's stall path. The next write therefore sees 2 entries in use and
-needs 8 + 2 = 10 entries. Two more let a channel miss one cycle of sending,
-for a lane briefly out of credits, without stalling the generator, so the
-buffer has 12 entries.
+the cycles after the write.
+
+The room check compares the row's share with the free entries at the start
+of the cycle in which the row is written, and does not count the two
+elements that leave in that cycle. The check therefore lags the buffer by
+one cycle of drain, and the buffer must hold that lag plus a row. The next
+write sees 2 entries in use and needs 8 + 2 = 10 entries. Two more let a
+channel miss one cycle of sending, for a lane briefly out of credits,
+without stalling the generator, so the buffer has 12 entries. Counting the
+drain would save two entries but would put the lane credits and the send
+choice on the stall path back to the generator. That path runs from the
+lane turn to the credit counters of the buffer and is already the latest in
+the top's synthesis, with 1 ps to spare.
+
+The depth holds only while every channel keeps its place in the four-cycle
+turn. A channel that receives its next row *d* cycles early holds 2\ *d*
+more elements and needs 10 + 2\ *d* entries. Under the folded hash a 16 KB
+boundary could move a channel's place by up to three cycles, and a channel
+could receive two rows one cycle apart, which needs 8 + 8 = 16 entries. The
+generator then stalled for two cycles for every channel at once, which the
+workload run counted at the boundaries of unit stride with consecutive
+bases (2 stalls in 32 operations, 7.97 elements a cycle). With the block
+interleave a boundary moves no channel, and the run counts no stall for
+steering room in any unit-stride or merged-stride stream.
 
 At stride 24 and base 8, a row spans three blocks and one channel receives 3,
 2, 3 and 0 elements in four consecutive rows. That is 8 elements in four
@@ -392,11 +477,78 @@ issued at the end of cycle 3 of an operation.
      - the generator sees the row free and issues into it again
 
 A row is thus held for *a* + 12 − 3 = 27 + *F* cycles. At 8 elements a cycle
-one row is issued every cycle, so 27 + *F* ≤ 64, which gives *F* ≤ 37. The
-plan counted 24 stages and gave about 40. Merged strides hold a row for less,
-because their blocks close and split sooner. A stride-32 row is held for
-about 21 + *F* cycles, a stride-16 row for 23 + *F*, and stride 24 lies in
-between.
+one row is issued every cycle, so the rows in flight are the cycles that a
+row is held plus the lag of the latest channel behind its place in the turn,
+and they must fit in the 64 rows:
+
+27 + *F* + lag ≤ 64
+
+With the block interleave no channel lags at unit or merged strides
+(Steering buffers), so *F* ≤ 37. Under the folded hash a boundary lag of up
+to three cycles would have left *F* ≤ 34. The plan counted 24 stages and
+gave about 40. Merged strides hold a row for less, because their blocks
+close and split sooner: a stride-32 row for 21 + *F* cycles, stride 24 for
+23 + *F* and stride 16 for 25 + *F*. Past its limit a stream issues 64 rows
+in every hold + *F* cycles, so its rate is 8 × 64 / (hold + *F*), 7.88 for
+unit stride at *F* = 38.
+
+The workload run at each round trip confirms the limits. Each figure is the
+lowest of the stream's consecutive, repeated and straddling bases, which
+read the same at every *F* here. The generator stalls only for ROB rows in
+these runs (15 cycles in 32 unit-stride operations at *F* = 38).
+
+.. list-table:: Sustained elements per cycle against the fabric round trip
+   :header-rows: 1
+
+   * - *F*
+     - Unit stride
+     - Stride 16
+     - Stride 24
+     - Stride 32
+   * - 24, 36, 37
+     - 8.00
+     - 8.00
+     - 8.00
+     - 8.00
+   * - 38
+     - 7.88
+     - 8.00
+     - 8.00
+     - 8.00
+   * - 39
+     - 7.76
+     - 8.00
+     - 8.00
+     - 8.00
+   * - 40
+     - 7.64
+     - 7.88
+     - 8.00
+     - 8.00
+   * - 41
+     - 7.53
+     - 7.77
+     - 8.00
+     - 8.00
+   * - 42
+     - 7.42
+     - 7.63
+     - 7.88
+     - 8.00
+   * - 43
+     - 7.31
+     - 7.53
+     - 7.76
+     - 8.00
+   * - 44
+     - 7.21
+     - 7.42
+     - 7.64
+     - 7.88
+
+The runs at 24, 36 and 37 cycles read 8.00 on every unit-stride and
+merged-stride stream, and the project's simulation runs the workload at
+both 24 and 37 cycles (``workload`` and ``workload_long``).
 
 An ID is taken when the request stage picks an entry, two cycles before the
 earliest transfer, and is free to be picked again in cycle *a* + 2. It is out
@@ -423,8 +575,13 @@ holds a row for about 37 + *F* cycles plus queueing. The IDs bind first.
      - 37
    * - stride 16
      - 8
-     - 41
+     - 39
      - none (one request every other cycle)
+     - 39
+   * - stride 24
+     - 8
+     - 41
+     - none (three requests every fourth cycle)
      - 41
    * - stride 32
      - 8
@@ -439,7 +596,9 @@ holds a row for about 37 + *F* cycles plus queueing. The IDs bind first.
 
 The response credits do not depend on *F*. The testbench fabric answers with
 a fixed latency of 24 cycles, which leaves 13 cycles of margin at 8 elements
-a cycle.
+a cycle. The scattered gathers read 4.00 at 36 to 43 cycles and at 60, the
+longest round trip that the bench's fabric takes, and 3.99 on repeated
+blocks at 44 cycles.
 
 Merge reach
 ~~~~~~~~~~~

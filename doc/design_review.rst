@@ -172,7 +172,8 @@ top-level testbench.
        elements in a stride-24 load at base 8 (7.4).
      - high
      - The channel hash leaves out address bits 13:8, which spreads the 256
-       blocks of any 16 KB region evenly (Channel hash).
+       blocks of any 16 KB region evenly. Superseded by V1: the hash is now
+       the block interleave, address bits 7:6 alone (Channel hash).
      - ``workload`` with repeated unit-stride operations at base +64 and
        repeated stride-24 operations at base +8, whose rates it prints,
        and the figures ``unit_stride_repeated_epc`` and
@@ -258,3 +259,89 @@ length of the counterexample that the variant produced.
        on lane 1 and the marked element on lane 0, and the same with the
        turn on lane 0. One request with both. ``strided`` also runs stride
        24 with the turn on lane 1 under heavy backpressure.
+
+Revision after the first full pass
+----------------------------------
+
+The first full pass built both levels to GDS, and a second review of the
+plan against its results found five more faults, V1 to V5. Each is one of
+the review of the revision in *Design review of the architecture plan*.
+Results are those of the runs named, on the commits of the table of targets
+in the README unless another is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and result
+   * - V1
+     - The folded hash balances a range only inside one 16 KB region. A
+       repeated unit-stride operation of 256 elements at base 0x3C40 covers
+       blocks 241 to 272 and gives one channel 9 of them (72 elements), so
+       it runs at 7.1 elements a cycle.
+     - high
+     - Measured first: the straddling streams read 7.11 on the folded hash
+       (unit stride at 0x3C40, stride 24 at 0x3C08). The hash became the
+       block interleave, address bits 7:6 alone, which balances every
+       contiguous range (Channel hash). Strides of 128 bytes and more, which
+       no target covers, then run at 2.00 (128 bytes) and 1.00 (256 bytes,
+       512 bytes, 4 KB, 16 KB) elements a cycle, as the specification
+       states.
+     - ``workload``: repeated-base unit-stride and merged-stride streams
+       inside one region and straddling a boundary, in the goal figures,
+       and one stream per large stride on FIGURE lines of its own. All
+       straddling streams read 8.00.
+   * - V2
+     - Strides of 16 and 24 bytes with consecutive bases lost more at each
+       16 KB boundary than the hash's lag explains.
+     - high
+     - Traced cycle by cycle: under the folded hash a boundary moved bank
+       pairs onto partitions out of step with the return rotation, two
+       partitions then presented one pair on one lane, and 106 refusals
+       followed in the longer stride-24 run. Under the block interleave a
+       boundary moves nothing, and the same cycles show no refusal, so the
+       return path needed no change.
+     - The bench's cycle trace (``+trace``), with the excerpt and diagnosis
+       in the run record *Boundary loss at 16 KB crossings*. Strides 16 and
+       24 with consecutive bases read 8.00.
+   * - V3
+     - A steering room check that leaves out the drain while a row is on its
+       way, or a ROB too shallow for the round trip, stalls the generator for
+       every channel at once.
+     - medium
+     - The room check lags one cycle of drain (2 elements), and 12 entries
+       hold that lag plus a row of 8 with 2 to spare, so it stays. With the
+       block interleave a channel has no lag behind the ideal schedule, and
+       27 pipeline cycles plus a round trip of at most 37 cycles fit the 64
+       ROB rows (Sustained rate).
+     - STALLS lines for every stream: no unit-stride or merged-stride stream
+       stalls at 24 or at 37 cycles. ``workload_long`` runs the workload at a
+       37-cycle round trip and reads 8.00; at 38 unit stride falls to 7.88.
+   * - V4
+     - A rate taken between 10% and 90% of writebacks reads a bounded
+       latency step as a rate loss.
+     - medium
+     - The stated rate is the difference in elements over the difference in
+       cycles between runs of 16 and 32 operations of one pattern, started
+       at the same phase of the bank-pair rotation (Sustained rate). The
+       goal figures are the lowest over every stream of their class.
+     - ``workload``: every stream's sustained rate on a FIGURE line of its
+       own, and a check that the longer consecutive-base run crosses at
+       least four 16 KB boundaries.
+   * - V5
+     - The hierarchical script read 62.5 ps inside a partition and 38.6 ps
+       between the levels, more than the whole tree's 86.2 ps together.
+     - medium
+     - The 62.5 ps paired sinks of one partition copy only and carried the
+       5% derates on the partition's own unshared tree. The partition's
+       share is now the spread of midway arrivals inside one copy (32.6 ps
+       at SS, sign-off 32.9 ps), the hierarchy's figure counts every pair
+       with each copy at its mean, and the 100 ps stays on every pair of
+       the whole tree (Skew).
+     - ``make clock-insertion``, with each figure's sinks, pairs and corners
+       in the checks guide (run record *Skew shares through the hierarchy*). The hierarchy's
+       figure is over its 40 ps share and stays open in signoff/pending.

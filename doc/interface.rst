@@ -174,13 +174,10 @@ Channels
 --------
 
 Channel N serves the blocks whose channel number is N. The channel number
-of an element address ``a`` is
-
-``a[7:6] ^ a[15:14] ^ a[17:16] ^ ... ^ a[47:46]``
-
-that is the XOR of bits 7:6 with every 2-bit field from bits 15:14 upward.
-Bits 13:8 do not take part, so that the 256 consecutive blocks of a 16 KB
-region are spread exactly evenly over the four channels.
+of an element address ``a`` is ``a[7:6]``, so consecutive 64-byte blocks
+go to channels 0, 1, 2 and 3 in turn and every contiguous range is spread
+evenly over the four channels. A power-of-two stride of 256 bytes or more
+keeps every element on one channel (Channel hash in the specification).
 
 Requests
 ~~~~~~~~

@@ -7,9 +7,8 @@ set timing_corners $repair_corners
 open_stage 4_place
 set block [ord::get_db_block]
 
-# Find the partition clock pins, west to east
+# Find the partition clock pins, west to east, and the middle of the row
 set core [$block getCoreArea]
-set middle [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set partition_pins {}
 set pin_x {}
@@ -22,6 +21,7 @@ foreach inst [instances_of $partition] {
     set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [$box yMax]])}]
 }
 set trunk_y [expr {$band_bottom + $trunk_rise}]
+set middle [expr {[tcl::mathop::+ {*}$pin_x] / 4.0}]
 
 # The loads of a net, each with its x in microns
 proc net_loads {net_name} {

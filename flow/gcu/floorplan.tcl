@@ -68,38 +68,53 @@ proc snap_down {value grid} {
     expr {floor($value / $grid + 1e-6) * $grid}
 }
 
-# Width: four partitions, three channels and two side margins. The pitch of
-# the partitions is kept on the placement grid, so that their pins stay on
-# the top's tracks.
+# Row: four partitions and three channels. The pitch of the partitions is
+# kept on the placement grid, so that their pins stay on the top's tracks.
 set core_left $core_margin
 set core_bottom $core_margin
-set first_x [snap_up [expr {$core_left + $side_margin}] $place_grid]
 set partition_pitch [snap_up [expr {$partition_width + $channel_width}] $place_grid]
 set channel [expr {$partition_pitch - $partition_width}]
 if {$channel > $channel_limit} {
     error "floorplan: channel of $channel um is over $channel_limit um"
 }
-set core_width [expr {2 * ($first_x - $core_left) + 4 * $partition_width + 3 * $channel}]
-set core_right [expr {$core_left + $core_width}]
-set middle [expr {$core_left + $core_width / 2}]
+set row_width [expr {4 * $partition_width + 3 * $channel}]
 
-# Height: strip, partitions and band. The band holds the top's cells at its
-# utilization beside the banks and their halos. Its lower tier holds each
-# steering buffer above its own partition, and the banks stand above it.
+# Height: strip, partitions and band. The band holds the banks with their
+# halos, the gap above them and the lower tier under them.
 set partition_y [expr {$core_bottom + $strip_height}]
 set band_bottom [expr {$partition_y + $partition_height}]
-set bank_area [expr {8 * ($bank_width + $bank_halo) * ($bank_height + 2 * $bank_halo)}]
-set band_need [expr {(($cell_area + $buffer_area) / $band_utilization + $bank_area) / $core_width}]
-set tier_height [snap_up [expr {$partition_halo + $steer_most / ($partition_pitch * $tier_utilization)}] $row_step]
-set band_floor [expr {$tier_height + $bank_height + $bank_top_gap + 2 * $bank_halo}]
-puts [format "floorplan: largest steering buffer %.1f um2, lower tier %.2f um" $steer_most $tier_height]
-set band_height [snap_up [expr {max($band_need, $band_floor, $band_least)}] $row_step]
-set core_top [snap_up [expr {$band_bottom + $band_height}] $row_step]
-set band_height [expr {$core_top - $band_bottom}]
-set die_width [expr {$core_right + $core_margin}]
+set band_height [snap_up [expr {$tier_height + $bank_height + 2 * $bank_halo + $bank_top_gap}] $row_step]
+set core_top [expr {$band_bottom + $band_height}]
 set die_height [expr {$core_top + $core_margin}]
-puts [format "floorplan: band needs %.1f um, is %.2f um; die %.3f x %.3f um, channels %.3f um" \
-    $band_need $band_height $die_width $die_height $channel]
+
+# Width from the aspect. The row stands against the east margin, and the
+# column west of it takes the rest.
+set die_width [snap_down [expr {$die_aspect * $die_height}] $place_grid]
+set core_right [expr {$die_width - $core_margin}]
+set first_x [snap_down [expr {$core_right - $side_margin - $row_width}] $place_grid]
+set column_east [expr {$first_x - $partition_halo}]
+set column_width [expr {$column_east - $core_left}]
+set aspect [expr {$die_width / $die_height}]
+set die_area [expr {$die_width * $die_height}]
+puts [format "floorplan: die %.3f x %.3f um (%.1f um2, %.3f:1), band %.2f um, column %.2f um, channels %.3f um" \
+    $die_width $die_height $die_area $aspect $band_height $column_width $channel]
+lassign $aspect_range aspect_least aspect_most
+if {$aspect < $aspect_least || $aspect > $aspect_most} {
+    error "floorplan: aspect $aspect is outside $aspect_least to $aspect_most"
+}
+if {$die_area > $die_area_limit} {
+    error "floorplan: die of $die_area um2 is over $die_area_limit um2"
+}
+if {$column_width < $column_least} {
+    error "floorplan: column of $column_width um is under $column_least um"
+}
+
+# Room for the top's cells in the band and the column, beside the banks
+set bank_area [expr {8 * ($bank_width + 2 * $bank_halo) * ($bank_height + 2 * $bank_halo)}]
+set free_area [expr {($core_right - $core_left) * $band_height + $column_width * ($band_bottom - $core_bottom) - $bank_area}]
+puts [format "floorplan: band and column hold %.1f um2 beside the banks, %.1f%% taken by the top's cells" \
+    $free_area [expr {100.0 * ($cell_area + $buffer_area) / $free_area}]]
+puts [format "floorplan: largest steering buffer %.1f um2, lower tier %.2f um" $steer_most $tier_height]
 
 # Make the die, rows and tracks
 initialize_floorplan -site $kit_site \
@@ -163,30 +178,38 @@ for {set pair 0} {$pair < 4} {incr pair} {
     puts [format "floorplan: bank pair %d at %.3f %.3f, channels of %.2f um" $pair $x $bank_y $pair_gap]
 }
 
-# Take out the rows beside the partitions. The channels between them and
-# the side margins then carry wires only, and the placer can neither spill
-# the band's logic into them nor pull it away from the band.
+# Take out the rows beside the partitions, but for the column's. The
+# channels between them and the east margin then carry wires only, and the
+# placer can neither spill the band's logic into them nor pull it away from
+# the band.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set column_sites [expr {([ord::microns_to_dbu $column_east] - [ord::microns_to_dbu $core_left]) / $site_width}]
 set row_count 0
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[ord::dbu_to_microns [$box yMax]] > $partition_y - $partition_halo \
         && [ord::dbu_to_microns [$box yMin]] < $band_bottom + $partition_halo} {
+        set name [$row getName]
+        set orient [$row getOrient]
+        lassign [$row getOrigin] x y
         odb::dbRow_destroy $row
+        odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $column_sites $site_width
         incr row_count
     }
 }
-puts "floorplan: took out $row_count rows beside the partitions"
+puts "floorplan: cut $row_count rows beside the partitions to the column"
 
-# Block the same columns for the global placer, which spreads cells over
+# Block the same channels for the global placer, which spreads cells over
 # the whole core and would leave the legalizer to move those in the
 # channels to the nearest row far away
-set column_edges [list $core_left]
+set channel_edges [list $column_east]
 foreach inst $partitions {
     set box [$inst getBBox]
-    lappend column_edges [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+    lappend channel_edges [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
 }
-lappend column_edges $core_right
-foreach {west east} $column_edges {
+lappend channel_edges $core_right
+foreach {west east} $channel_edges {
     create_blockage -region [list $west [expr {$partition_y - $partition_halo}] $east [expr {$band_bottom + $partition_halo}]]
 }
 
@@ -197,12 +220,18 @@ tapcell -distance $tap_distance \
     -halo_width_x $partition_halo \
     -halo_width_y $partition_halo
 
-# Place core_clk at the middle of the north edge, on the track nearest to
-# it. A pin's location is its center, so it stands half its length inside
-# the edge.
+# Place core_clk over the middle of the partitions' clock pins, on the M5
+# track nearest to it, so that the trunk's branches are of equal length. A
+# pin's location is its center, so it stands half its length inside the
+# edge.
+set pin_sum 0.0
+foreach inst $partitions {
+    set box [[$inst findITerm $clock_port] getBBox]
+    set pin_sum [expr {$pin_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+}
+set target [expr {round($pin_sum / 4)}]
 set clock_layer [$tech findLayer $clock_pin_layer]
 set clock_width [ord::dbu_to_microns [$clock_layer getWidth]]
-set target [ord::microns_to_dbu $middle]
 set tracks [[$block findTrackGrid $clock_layer] getGridX]
 set clock_x [lindex $tracks 0]
 foreach x $tracks {
@@ -214,6 +243,7 @@ set clock_x [ord::dbu_to_microns $clock_x]
 place_pin -pin_name $clock_port -layer $clock_pin_layer \
     -location [list $clock_x [expr {$die_height - 2 * $clock_width}]] \
     -pin_size [list $clock_width [expr {4 * $clock_width}]]
+puts [format "floorplan: %s at %.3f um" $clock_port $clock_x]
 
 # Place each channel port right under the partition pin that it feeds, on
 # the same layer
@@ -250,17 +280,20 @@ if {$aligned != [llength $channel_names]} {
 # Swap in the scan flops
 scan_swap $scan_enable
 
-# Give the units their regions. Each steering buffer stands in the lower
-# tier above the partition that it feeds. Above the tier, the ROB and the
-# writeback surround the banks, and ingress, generator and steering take the
-# east under their ports. The ring node and the small units are left free,
-# which puts them in the west beside the ring ports. A region holds its own
-# unit's cells, and the placer keeps other units out of it.
-proc guide_units {name box patterns {unit ""}} {
+# Give the units their regions. The ROB and the writeback surround the
+# banks. Each steering buffer stands over the partition that it feeds, in
+# the lower tier under the banks and in the whole band beside them. The
+# column holds ingress, generator and steering core under their ports, and
+# the ring node with its synchronizers at its south end beside the ring
+# ports. A region holds its own unit's cells, and the placer keeps other
+# units out of it.
+proc guide_units {name boxes patterns {unit ""}} {
     set block [ord::get_db_block]
-    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
     set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    foreach box $boxes {
+        lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+    }
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region $name]
     set count 0
@@ -277,21 +310,43 @@ proc guide_units {name box patterns {unit ""}} {
             }
         }
     }
-    puts [format "floorplan: region %s from %.1f %.1f to %.1f %.1f holds %d cells" $name {*}$box $count]
+    set text [lmap box $boxes {format "(%.1f %.1f) (%.1f %.1f)" {*}$box}]
+    puts "floorplan: region $name [join $text {, }] holds $count cells"
 }
-set tier_top [expr {$band_bottom + $tier_height}]
+set tier_top [expr {$bank_y - $bank_halo}]
+set rob_west [expr {$banks_west - $pair_gap}]
+set rob_east [expr {$banks_west + $banks_width + $pair_gap}]
 set index 0
 foreach inst $partitions {
     set box [$inst getBBox]
-    set west [expr {max([ord::dbu_to_microns [$box xMin]] - $channel / 2, $core_left)}]
+    set west [expr {max([ord::dbu_to_microns [$box xMin]] - $channel / 2, $column_east)}]
     set east [expr {min([ord::dbu_to_microns [$box xMax]] + $channel / 2, $core_right)}]
-    guide_units steer$index [list $west $band_bottom $east $tier_top] [list $steer_buffer_pattern] $index
+    set boxes [list [list $west $band_bottom $east $tier_top]]
+    if {$west < $rob_west} {
+        lappend boxes [list $west $tier_top [expr {min($east, $rob_west)}] $core_top]
+    }
+    if {$east > $rob_east} {
+        lappend boxes [list [expr {max($west, $rob_east)}] $tier_top $east $core_top]
+    }
+    guide_units steer$index $boxes [list $steer_buffer_pattern] $index
     incr index
 }
-set rob_west [expr {$banks_west - $pair_gap}]
-set rob_east [expr {$banks_west + $banks_width + $pair_gap}]
-guide_units rob [list $rob_west $tier_top $rob_east $core_top] $rob_units
-guide_units front [list $rob_east $tier_top $core_right $core_top] $front_units
+guide_units rob [list [list $rob_west $tier_top $rob_east $core_top]] $rob_units
+
+# Size the ring node's share of the column by its cells
+set ring_area 0.0
+foreach inst [$block getInsts] {
+    foreach pattern $ring_units {
+        if {[regexp $pattern [$inst getName]]} {
+            set master [$inst getMaster]
+            set ring_area [expr {$ring_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+            break
+        }
+    }
+}
+set ring_top [snap_up [expr {$core_bottom + $ring_area / ($column_width * $ring_utilization)}] $row_step]
+guide_units ring [list [list $core_left $core_bottom $column_east $ring_top]] $ring_units
+guide_units front [list [list $core_left $ring_top $column_east $core_top]] $front_units
 
 # Place the other ports by edge
 constrain_pins

@@ -17,11 +17,16 @@ set before [llength [[ord::get_db_block] getInsts]]
 buffer_ports -buffer_cell $port_buffer
 puts "flow: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] port buffers"
 
-# Keep the strip under the partitions for the channel port buffers alone
+# Keep the strip under the partitions for the channel port buffers alone.
+# The column west of the partitions stays open to the ring node.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set strip_west [$core xMax]
+foreach inst [instances_of $partition] {
+    set strip_west [expr {min($strip_west, [[$inst getBBox] xMin] - [ord::microns_to_dbu $partition_halo])}]
+}
 set strip [odb::dbRegion_create $block strip]
-odb::dbBox_create $strip [$core xMin] [$core yMin] [$core xMax] \
+odb::dbBox_create $strip $strip_west [$core yMin] [$core xMax] \
     [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$core yMin]] + $strip_height}]]
 $strip setRegionType EXCLUSIVE
 set strip_group [odb::dbGroup_create $strip strip]

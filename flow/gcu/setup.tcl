@@ -17,18 +17,23 @@ set partition gcu_chan
 set partition_lef $::env(CHAN_LEF)
 set partition_liberty $::env(CHAN_LIB)
 
-# Floorplan. The four partitions stand in a row on a strip of port buffers,
-# with the band of the top's own logic and the ROB banks above them. The band
-# is as tall as the top's cells need at band_utilization, and never less than
-# a bank with its halos and a row of port buffers above it.
+# Floorplan. The four partitions stand in a row on a strip of port buffers
+# along the south edge, with a band of the top's own logic and the ROB banks
+# above them and a column of the front and ring logic west of them. The band
+# is a bank with its halos, a gap for the port buffers above it and a lower
+# tier under it. The die is as wide as the aspect makes it, and the column
+# takes whatever width the row of partitions leaves.
 set core_margin 2.16
 set row_step 2.16
 set strip_height 8.64
 set channel_width 10.0
 set channel_limit 12.0
 set side_margin 10.0
-set band_utilization 0.45
-set band_least 40.0
+set die_aspect 2.0
+set aspect_range {1.8 2.2}
+set die_area_limit 110000.0
+set column_least 40.0
+set tier_height 10.80
 set place_grid 0.432
 set partition_halo 1.08
 set bank_halo 1.08
@@ -44,10 +49,11 @@ set grant_loop_pins {ret_[vg]*}
 set pair_gap 28.0
 set rob_units {^u_rob/ ^u_wb/ ^u_bank}
 set front_units {^u_ingress/ ^u_agen/ ^u_steer/}
+set ring_units {^u_ring/ ^u_ring_core/}
+set ring_utilization 0.30
 
-# Steering buffers, one a partition, in the band's lower tier
+# Steering buffers, one a partition, over their own partition
 set steer_buffer_pattern {^u_steer/gen_channel\\?\[(\d)\\?\]\.u_buffer/}
-set tier_utilization 0.20
 
 # Pins
 set pin_layers {M3 M5}
@@ -176,23 +182,19 @@ proc open_stage {stage} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
-# Keep the free ports on their edges: register file ports on the north edge,
-# op and idx over the generator and wb over the banks and westward, and the
-# ring with its scan chain on the west edge beside the ring node. scan_en and the
-# core_clk chains take the north edge, near the partitions' scan pins and
-# the ends of the top's own chains.
+# Keep the free ports on their edges: op, idx and core_rst_n on the north
+# edge over the column and west of the ROB, wb over the ROB and eastward,
+# and the ring with its scan chain on the west edge beside the ring node.
+# scan_en and the core_clk chains take the north edge, near the partitions'
+# scan pins and the ends of the top's own chains.
 proc constrain_pins {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set left [ord::dbu_to_microns [$core xMin]]
     set right [ord::dbu_to_microns [$core xMax]]
-    set top [ord::dbu_to_microns [$core yMax]]
-    set band_bottom 0
-    foreach inst [instances_of $::partition] {
-        set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
-    }
-    set front [lindex [[$block findRegion front] getBoundaries] 0]
     set rob [lindex [[$block findRegion rob] getBoundaries] 0]
+    set ring [lindex [[$block findRegion ring] getBoundaries] 0]
+    set rob_west [ord::dbu_to_microns [$rob xMin]]
     set front_pins [port_names $::front_ports]
     set writeback_pins [port_names $::writeback_ports]
     set west [port_names $::west_ports]
@@ -202,9 +204,9 @@ proc constrain_pins {} {
             lappend north_scan $name
         }
     }
-    set_io_pin_constraint -pin_names $front_pins -region top:[ord::dbu_to_microns [$front xMin]]-$right
-    set_io_pin_constraint -pin_names $writeback_pins -region top:$left-[ord::dbu_to_microns [$rob xMax]]
-    set_io_pin_constraint -pin_names $west -region left:$band_bottom-$top
+    set_io_pin_constraint -pin_names $front_pins -region top:$left-$rob_west
+    set_io_pin_constraint -pin_names $writeback_pins -region top:$rob_west-$right
+    set_io_pin_constraint -pin_names $west -region left:[ord::dbu_to_microns [$ring yMin]]-[ord::dbu_to_microns [$ring yMax]]
     set_io_pin_constraint -pin_names $north_scan -region top:$left-$right
     puts "pins: [llength $front_pins] front, [llength $writeback_pins] writeback, [llength $north_scan] north, [llength $west] west"
 }

@@ -170,8 +170,9 @@ set banks_width [expr {4 * $module_width}]
 set banks_west [expr {min(max($loop_middle - $banks_width / 2, $core_left + $side_margin), \
     $core_right - $side_margin - $banks_width)}]
 set bank_y [snap_down [expr {$core_top - $bank_top_gap - $bank_height}] $row_step]
+set x $banks_west
 for {set pair 0} {$pair < 4} {incr pair} {
-    set x [snap_up [expr {$banks_west + $pair * $module_width}] $place_grid]
+    set x [snap_up $x $place_grid]
     set channel_x [expr {$x + $bank_width}]
     set east_x [snap_up [expr {$channel_x + $pair_gap}] $place_grid]
     set west [lindex $banks [expr {2 * $pair}]]
@@ -180,7 +181,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
     place_macro -macro_name [$east getName] -location [list $east_x $bank_y] -orientation R0
     puts [format "floorplan: bank pair %d at %.3f and %.3f, %.3f, channel of %.2f um" \
         $pair $x $east_x $bank_y [expr {$east_x - $channel_x}]]
+    set x [expr {$east_x + $bank_width}]
 }
+set banks_east $x
 
 # Take out the rows beside the partitions, but for the column's. The
 # channels between them and the east margin then carry wires only, and the
@@ -319,7 +322,7 @@ proc guide_units {name boxes patterns {unit ""}} {
 }
 set tier_top [expr {$bank_y - $bank_halo}]
 set rob_west $banks_west
-set rob_east [expr {$banks_west + $banks_width}]
+set rob_east $banks_east
 set index 0
 foreach inst $partitions {
     set box [$inst getBBox]

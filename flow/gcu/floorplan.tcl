@@ -160,30 +160,23 @@ set loop_middle [expr {($loop_west + $loop_east) / 2}]
 puts [format "floorplan: grant loop pins from %.2f to %.2f um, arbiter at %.2f um" \
     $loop_west $loop_east $loop_middle]
 
-# Place the banks around the arbiter, each pair facing its own channel,
-# banks 2p and 2p+1 in pair p, so that the return crossbar and the write
-# registers of a bank pair of the arbiter share one place. Neighbouring
-# pairs stand back to back. The tops keep a gap under the north edge for the
-# port buffers.
-set module_width [expr {2 * $bank_width + $pair_gap}]
-set banks_width [expr {4 * $module_width}]
+# Place the banks around the arbiter, in pairs back to back with their pins
+# facing outward, banks 2p and 2p+1 in pair p, so that the return crossbar
+# and the grant logic share one place. Their tops keep a gap under the
+# north edge for the port buffers.
+set pair_width [expr {2 * $bank_width}]
+set banks_width [expr {4 * $pair_width + 3 * $pair_gap}]
 set banks_west [expr {min(max($loop_middle - $banks_width / 2, $core_left + $side_margin), \
     $core_right - $side_margin - $banks_width)}]
 set bank_y [snap_down [expr {$core_top - $bank_top_gap - $bank_height}] $row_step]
-set x $banks_west
 for {set pair 0} {$pair < 4} {incr pair} {
-    set x [snap_up $x $place_grid]
-    set channel_x [expr {$x + $bank_width}]
-    set east_x [snap_up [expr {$channel_x + $pair_gap}] $place_grid]
+    set x [snap_up [expr {$banks_west + $pair * ($pair_width + $pair_gap)}] $place_grid]
     set west [lindex $banks [expr {2 * $pair}]]
     set east [lindex $banks [expr {2 * $pair + 1}]]
-    place_macro -macro_name [$west getName] -location [list $x $bank_y] -orientation MY
-    place_macro -macro_name [$east getName] -location [list $east_x $bank_y] -orientation R0
-    puts [format "floorplan: bank pair %d at %.3f and %.3f, %.3f, channel of %.2f um" \
-        $pair $x $east_x $bank_y [expr {$east_x - $channel_x}]]
-    set x [expr {$east_x + $bank_width}]
+    place_macro -macro_name [$west getName] -location [list $x $bank_y] -orientation R0
+    place_macro -macro_name [$east getName] -location [list [expr {$x + $bank_width}] $bank_y] -orientation MY
+    puts [format "floorplan: bank pair %d at %.3f %.3f, channels of %.2f um" $pair $x $bank_y $pair_gap]
 }
-set banks_east $x
 
 # Take out the rows beside the partitions, but for the column's. The
 # channels between them and the east margin then carry wires only, and the
@@ -321,8 +314,8 @@ proc guide_units {name boxes patterns {unit ""}} {
     puts "floorplan: region $name [join $text {, }] holds $count cells"
 }
 set tier_top [expr {$bank_y - $bank_halo}]
-set rob_west $banks_west
-set rob_east $banks_east
+set rob_west [expr {$banks_west - $pair_gap}]
+set rob_east [expr {$banks_west + $banks_width + $pair_gap}]
 set index 0
 foreach inst $partitions {
     set box [$inst getBBox]

@@ -41,9 +41,9 @@ set bank_top_gap 4.32
 set tap_distance 25
 
 # ROB banks, in pairs that share a bank pair of the return arbiter, placed
-# around the middle of the grant loop. Each pair faces a channel of its own,
-# which carries the wires to both banks' pin edges. At 20 um such channels
-# overflowed once the partitions narrowed.
+# around the middle of the grant loop. The channels between the pairs carry
+# the wires to the banks' pin edges, and at 20 um they overflowed beside the
+# third pair once the partitions narrowed.
 set bank_macro fakeregfile_64x64
 set grant_loop_pins {ret_[vg]*}
 set pair_gap 28.0

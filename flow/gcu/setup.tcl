@@ -33,7 +33,7 @@ set die_aspect 2.0
 set aspect_range {1.8 2.2}
 set die_area_limit 110000.0
 set column_least 40.0
-set tier_height 17.28
+set tier_height 19.44
 set place_grid 0.432
 set partition_halo 1.08
 set bank_halo 1.08

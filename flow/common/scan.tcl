@@ -77,65 +77,80 @@ proc scan_net_of {iterm name} {
     return $net
 }
 
-# Stitch the scan flops into chains by location. The flops are taken in
-# horizontal slabs of equal count, one slab a chain, and in each slab along
-# bands that alternate in direction. A synchronizer's first stage is always
-# followed by its own second stage, so that no chain ends on it and it feeds
-# nothing but that stage.
-proc scan_stitch {scan_in scan_out chains band_height first_stage second_stage} {
+# Stitch scan flops into chains by location: every scan flop of the block,
+# or the flops given, into the chains first_chain onward. The flops are cut
+# into slabs of equal count, one slab a chain, from north to south or from
+# west to east, and each slab is run through along horizontal bands that
+# alternate in direction, from north to south. A synchronizer's first stage
+# is always followed by its own second stage, so that no chain ends on it
+# and it feeds nothing but that stage.
+proc scan_stitch {scan_in scan_out chains band_height first_stage second_stage {flops {}} {first_chain 0} {slabs north}} {
     set block [ord::get_db_block]
     set band [ord::microns_to_dbu $band_height]
 
     # Collect the scan flops, pairing synchronizer stages
-    set flops {}
-    foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            set base [regsub {\$.*$} [string map {\\ {}} [$inst getName]] ""]
-            dict set flops $base $inst
+    if {![llength $flops]} {
+        foreach inst [$block getInsts] {
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                lappend flops $inst
+            }
         }
+    }
+    set by_name {}
+    foreach inst $flops {
+        set base [regsub {\$.*$} [string map {\\ {}} [$inst getName]] ""]
+        dict set by_name $base $inst
     }
     set first_pattern "^(.+\[./\])${first_stage}(\\\[\[0-9\]+\\\])?\$"
     set second_pattern "^(.+\[./\])${second_stage}(\\\[\[0-9\]+\\\])?\$"
     set units {}
-    dict for {base inst} $flops {
-        if {[regexp $second_pattern $base -> path bit] && [dict exists $flops $path$first_stage$bit]} {
+    set pairs 0
+    dict for {base inst} $by_name {
+        if {[regexp $second_pattern $base -> path bit] && [dict exists $by_name $path$first_stage$bit]} {
             continue
         }
         set unit [list $inst]
         if {[regexp $first_pattern $base -> path bit]} {
-            if {![dict exists $flops $path$second_stage$bit]} {
-                error "scan_stitch: $base has no second stage"
+            if {![dict exists $by_name $path$second_stage$bit]} {
+                error "scan_stitch: $base has no second stage among the flops"
             }
-            lappend unit [dict get $flops $path$second_stage$bit]
+            lappend unit [dict get $by_name $path$second_stage$bit]
+            incr pairs
         }
         lassign [[lindex $unit 0] getLocation] x y
         lappend units [list $x $y $unit]
     }
-    set total [dict size $flops]
+    set total [dict size $by_name]
     puts "scan: $total scan flops in [llength $units] units"
 
-    # Cut the flops into slabs from north to south, one a chain
-    set units [lsort -integer -decreasing -index 1 $units]
+    # Cut the flops into slabs, one a chain
+    if {$slabs eq "north"} {
+        set units [lsort -integer -decreasing -index 1 $units]
+    } else {
+        set units [lsort -integer -index 0 $units]
+    }
     set per_chain [expr {double($total) / $chains}]
-    set slabs {}
+    set cut {}
     set slab {}
     set count 0
     foreach unit $units {
         lappend slab $unit
         incr count [llength [lindex $unit 2]]
-        if {$count >= $per_chain * ([llength $slabs] + 1) - 0.5 && [llength $slabs] < $chains - 1} {
-            lappend slabs $slab
+        if {$count >= $per_chain * ([llength $cut] + 1) - 0.5 && [llength $cut] < $chains - 1} {
+            lappend cut $slab
             set slab {}
         }
     }
-    lappend slabs $slab
+    lappend cut $slab
 
     # Order each slab along bands of alternating direction
-    set enable_net ""
     set lengths {}
-    for {set chain 0} {$chain < $chains} {incr chain} {
+    set numbers {}
+    for {set index 0} {$index < $chains} {incr index} {
+        set chain [expr {$first_chain + $index}]
+        lappend numbers $chain
         set keyed {}
-        foreach unit [lindex $slabs $chain] {
+        foreach unit [lindex $cut $index] {
             lassign $unit x y
             set row [expr {$y / $band}]
             set along [expr {$row % 2 ? -$x : $x}]
@@ -181,6 +196,6 @@ proc scan_stitch {scan_in scan_out chains band_height first_stage second_stage} 
         }
         lappend lengths $length
     }
-    puts "scan: stitched $chains chains of [join $lengths {, }] flops"
+    puts "scan: stitched chains [join $numbers {, }] of [join $lengths {, }] flops, $pairs synchronizers kept in pairs"
     return $lengths
 }

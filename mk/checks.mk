@@ -206,6 +206,28 @@ utilization-fault:
 	$(call check_rejected,$(CHECKS)/utilization_fault/thinned,utilization,FAILED: utilization)
 	$(call check_rejected,$(CHECKS)/utilization_fault/widened,channel width,FAILED: channel)
 
+# Aspect range of the top's die, width over height, which the utilization
+# steps of the top read by the design's name
+CHECK_TOP_ASPECT := 1.8 2.2
+utilization utilization-fault aspect-fault: export ASPECT_gcu = $(CHECK_TOP_ASPECT)
+
+# A top whose die is raised to the first outline's 1.53:1, from the placed
+# layout, which passes
+.PHONY: aspect-fault
+utilization-fault: aspect-fault
+
+aspect-fault:
+	$(call check_start,$(CHECKS)/aspect_fault)
+	$(call check_inputs,$(CHECK_TOP_PLACED_DEF) $(CHECK_CHAN_LEF))
+	@DEF=$(CHECK_TOP_PLACED_DEF) EXTRA_LEF=$(CHECK_CHAN_LEF) FAULT_DEF=$(CHECKS)/aspect_fault/raised.def $(PNR) tests/cases/aspect_fault.tcl > $(CHECKS)/aspect_fault/raised.plant 2>&1 \
+	    || { tail -n 5 $(CHECKS)/aspect_fault/raised.plant; exit 1; }
+	@grep -h "^fault:" $(CHECKS)/aspect_fault/raised.plant
+	@mkdir -p $(CHECKS)/aspect_fault/clean $(CHECKS)/aspect_fault/raised
+	$(call check_step,aspect of the placed top,$(CHECKS)/aspect_fault/clean/gcu.log,$(call size_env,gcu,placed,$(CHECK_TOP_PLACED_DEF),$(CHECKS)/aspect_fault/clean,,$(CHECK_CHAN_LEF)) $(PNR) scripts/utilization.tcl,^size: .* passed$$)
+	$(call check_step,aspect of the raised top,$(CHECKS)/aspect_fault/raised/gcu.log,$(call size_env,gcu,raised,$(CHECKS)/aspect_fault/raised.def,$(CHECKS)/aspect_fault/raised,,$(CHECK_CHAN_LEF)) $(PNR) scripts/utilization.tcl,^size: .* passed$$)
+	$(call check_verdict,$(CHECKS)/aspect_fault/clean,aspect of the placed top)
+	$(call check_rejected,$(CHECKS)/aspect_fault/raised,aspect,FAILED: .*aspect)
+
 # Scan shift through every chain: trace the chains, write the bench, run it
 scan_env = TOP=$(1) NETLISTS="$(2)" CHAIN_CLOCKS="$(3)" OUT=$(4)
 

@@ -76,6 +76,7 @@ puts $channel "stage $stage"
 puts $channel [format "die_width_um %.3f" $die_width]
 puts $channel [format "die_height_um %.3f" $die_height]
 puts $channel [format "die_area_um2 %.1f" [area $die]]
+puts $channel [format "aspect %.3f" [expr {$die_width / $die_height}]]
 puts $channel [format "core_width_um %.3f" [microns [$core dx]]]
 puts $channel [format "core_height_um %.3f" [microns [$core dy]]]
 puts $channel [format "core_area_um2 %.1f" $core_area]
@@ -118,6 +119,21 @@ for {set index 0} {$index + 1 < [llength $blocks]} {incr index} {
     }
 }
 close $channel
+
+# Aspect of the die, width over height, where the design has a range
+set aspect_name ASPECT_$design
+if {[info exists env($aspect_name)]} {
+    lassign $env($aspect_name) aspect_least aspect_most
+    if {![string is double -strict $aspect_least] || ![string is double -strict $aspect_most]} {
+        puts stderr "size: $aspect_name must be two numbers, not '$env($aspect_name)'"
+        exit 2
+    }
+    set aspect [expr {$die_width / $die_height}]
+    puts [format "size: %s %s: aspect %.3f:1, range %.2f to %.2f" $design $stage $aspect $aspect_least $aspect_most]
+    if {$aspect < $aspect_least || $aspect > $aspect_most} {
+        lappend failures [format "aspect %.3f:1 outside %.2f to %.2f" $aspect $aspect_least $aspect_most]
+    }
+}
 
 # Utilization target of a partition. The core is sized for 54% after scan,
 # and port buffers, repair, the clock tree and hold buffers add to it, so a

@@ -284,9 +284,9 @@ scan_swap $scan_enable
 # banks. Each steering buffer stands over the partition that it feeds, in
 # the lower tier under the banks and in the whole band beside them. The
 # column holds ingress, generator and steering core under their ports, and
-# the ring node with its synchronizers at its south end beside the ring
-# ports. A region holds its own unit's cells, and the placer keeps other
-# units out of it.
+# the ring node with its synchronizers in its south-west corner beside the
+# ring ports. A region holds its own unit's cells, and the placer keeps
+# other units out of it.
 proc guide_units {name boxes patterns {unit ""}} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -344,8 +344,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set ring_top [snap_up [expr {$core_bottom + $ring_area / ($column_width * $ring_utilization)}] $row_step]
-guide_units ring [list [list $core_left $core_bottom $column_east $ring_top]] $ring_units
+set ring_east [snap_up [expr {$core_left + $column_width / 2}] $place_grid]
+set ring_top [snap_up [expr {$core_bottom + $ring_area / (($ring_east - $core_left) * $ring_utilization)}] $row_step]
+guide_units ring [list [list $core_left $core_bottom $ring_east $ring_top]] $ring_units
 guide_units front [list [list $core_left $ring_top $column_east $core_top]] $front_units
 
 # Place the other ports by edge

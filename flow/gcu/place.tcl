@@ -44,6 +44,22 @@ foreach port [get_ports $channel_ports] {
 }
 puts "flow: [llength [$strip_group getInsts]] port buffers in the strip"
 
+# Keep the ring ports' buffers with the ring node
+set ring_group [$block findGroup ring]
+foreach name [port_names $west_ports] {
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getGroup] eq "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+            $ring_group addInst $inst
+        }
+    }
+}
+puts "flow: [llength [$ring_group getInsts]] cells in the ring region"
+
 # Order the free pins by their cells and chain ends
 constrain_pins
 place_pins -hor_layers $side_pin_layers -ver_layers $pin_layers
@@ -56,7 +72,9 @@ puts "flow: second placement took [expr {[clock seconds] - $start}] s"
 # they stand. The legalizer keeps every cell outside a group out of the
 # regions, which would push the repair and clock buffers into whatever room
 # is left over. The strip stays closed until the cells are legal, or the
-# placer spills the band's overflow into it.
+# placer spills the band's overflow into it. The ring region stays too,
+# because the ring node was seen to drift 60 um east of its ports without
+# it, and nothing else needs its room.
 proc free_regions {keep} {
     foreach group [[ord::get_db_block] getGroups] {
         if {[$group getName] in $keep} {
@@ -69,7 +87,7 @@ proc free_regions {keep} {
         }
     }
 }
-free_regions strip
+free_regions {strip ring}
 global_placement -incremental -timing_driven -density $place_density
 puts "flow: third placement took [expr {[clock seconds] - $start}] s"
 

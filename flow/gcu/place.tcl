@@ -17,11 +17,16 @@ set before [llength [[ord::get_db_block] getInsts]]
 buffer_ports -buffer_cell $port_buffer
 puts "flow: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] port buffers"
 
-# Keep the strip under the partitions for the channel port buffers alone
+# Keep the strip under the partitions for the channel port buffers alone.
+# The column west of the partitions stays open to the ring node.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set strip_west [$core xMax]
+foreach inst [instances_of $partition] {
+    set strip_west [expr {min($strip_west, [[$inst getBBox] xMin] - [ord::microns_to_dbu $partition_halo])}]
+}
 set strip [odb::dbRegion_create $block strip]
-odb::dbBox_create $strip [$core xMin] [$core yMin] [$core xMax] \
+odb::dbBox_create $strip $strip_west [$core yMin] [$core xMax] \
     [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$core yMin]] + $strip_height}]]
 $strip setRegionType EXCLUSIVE
 set strip_group [odb::dbGroup_create $strip strip]
@@ -39,6 +44,22 @@ foreach port [get_ports $channel_ports] {
 }
 puts "flow: [llength [$strip_group getInsts]] port buffers in the strip"
 
+# Keep the ring ports' buffers with the ring node
+set ring_group [$block findGroup ring]
+foreach name [port_names $west_ports] {
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getGroup] eq "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+            $ring_group addInst $inst
+        }
+    }
+}
+puts "flow: [llength [$ring_group getInsts]] cells in the ring region"
+
 # Order the free pins by their cells and chain ends
 constrain_pins
 place_pins -hor_layers $side_pin_layers -ver_layers $pin_layers
@@ -51,7 +72,9 @@ puts "flow: second placement took [expr {[clock seconds] - $start}] s"
 # they stand. The legalizer keeps every cell outside a group out of the
 # regions, which would push the repair and clock buffers into whatever room
 # is left over. The strip stays closed until the cells are legal, or the
-# placer spills the band's overflow into it.
+# placer spills the band's overflow into it. The ring region stays too,
+# because the ring node was seen to drift 60 um east of its ports without
+# it, and nothing else needs its room.
 proc free_regions {keep} {
     foreach group [[ord::get_db_block] getGroups] {
         if {[$group getName] in $keep} {
@@ -64,7 +87,7 @@ proc free_regions {keep} {
         }
     }
 }
-free_regions strip
+free_regions {strip ring}
 global_placement -incremental -timing_driven -density $place_density
 puts "flow: third placement took [expr {[clock seconds] - $start}] s"
 

@@ -177,10 +177,18 @@ Floorplan
 ---------
 
 The four partitions stand in a row along the south edge, channel pins down,
-above a strip of port buffers. A band across the north holds the top's own
-logic and the ROB banks. The outline is derived from the partition's
-abstract and from the top's synthesized area, and the band is then made
-tall enough for the wires that cross it.
+above a strip of port buffers. A band across the whole width holds the ROB
+banks and the logic that serves the partitions' north pins. A column west
+of the row holds the logic that has no business above the partitions: the
+ingress queues, the address generator, the steering core and the ring node.
+The requirements ask for a wide top of about 2:1, which the flow reads as
+die width over die height from 1.8 to 2.2, and the die must stay within
+110,000 um2. The row fixes about 372 um of width, and a taller band cannot
+widen the top, so the outline is derived from the height. The band is made
+as tall as its wires need, the die is made twice as wide as it is tall,
+and the column takes the width that the row leaves. The floorplan stops if
+the aspect falls outside 1.8 to 2.2, if the die exceeds 110,000 um2, or if
+the column is narrower than 40 um.
 
 .. list-table:: Derived sizes
    :header-rows: 1
@@ -189,48 +197,59 @@ tall enough for the wires that cross it.
      - Value
      - Derivation
    * - Partition
-     - 87.966 x 174.960 um
+     - 85.320 x 166.320 um
      - from its abstract
    * - Channel between partitions
-     - 10.098 um
-     - 10 um, rounded up so that the partition pitch stays on the 0.432 um
-       grid and the partitions' pins on the top's M3 and M5 tracks (limit
-       12 um)
-   * - Side margin
-     - 10.368 um
-     - 10 um, rounded up to the same grid
+     - 10.152 um
+     - 10 um, rounded up so that the partition pitch (95.472 um) stays on
+       the 0.432 um grid and the partitions' pins on the top's M3 and M5
+       tracks (limit 12 um)
+   * - Row
+     - 371.736 um
+     - 4 x 85.320 + 3 x 10.152
    * - Strip under the partitions
      - 8.64 um
      - 32 rows of channel port buffers
    * - Lower tier of the band
-     - 43.20 um
-     - the largest steering buffer (811 um2 after scan) over the partition
-       pitch (98.064 um) at 20% utilization, plus the 1.08 um row halo,
-       rounded up to 2.16 um
+     - 19.44 um
+     - the horizontal tracks that the nets across the bank row need, found
+       at the global route (see below)
    * - Band
-     - 77.76 um
+     - 54.00 um
      - lower tier, a bank with its halos (30.16 um) and 4.32 um for the
-       port buffers above the banks. The top's cells alone would need
-       44.9 um at 45%.
-   * - Core
-     - 402.894 x 261.360 um
-     - 2 x 10.368 + 4 x 87.966 + 3 x 10.098 wide, 8.64 + 174.96 + 77.76
-       tall
+       port buffers above the banks, rounded up to the 2.16 um row step
+   * - Die height
+     - 233.280 um
+     - 8.64 + 166.32 + 54.00, with a 2.16 um core margin on both sides, so
+       that rows start on the M2 track pattern
+   * - Die width
+     - 466.560 um
+     - twice the height, on the placement grid
+   * - East margin
+     - 10.152 um
+     - at least 10 um between the row and the core edge, with the row's
+       first partition on the placement grid
+   * - Column
+     - 79.272 um
+     - the core width less the row, the east margin and the 1.08 um halo
+       west of ``u_chan0``
    * - Die
-     - 407.214 x 265.680 um (1.53:1)
-     - core with a 2.16 um margin, so that rows start on the M2 track
-       pattern
+     - 466.560 x 233.280 um, 108,839 um2 (2.000:1)
+     - against the goal of 110,000 um2
 
-The band is taller than its cells need because of the wires that run east
-and west through it. The banks block M1 to M4, so over a bank only M6
-carries horizontal signals, and every cut through the bank row must pass
-the steering bus, the partitions' return data and the bank writes in the
-lower tier or above the banks. About 1,700 nets cross the busiest cut, next
-to the western bank pairs. With the lower tier sized at 50% the band was
-54 um tall and the global route overflowed on over 10,000 gcell edges. The
-run record "Top-level routing congestion" has the steps from there. The
-rows beside the partitions (the channels and side margins) are removed, and
-a placement blockage covers them, so that they carry wires only.
+The band's height is set by the wires that run east and west through it,
+not by its cells, which take 19.6% of the band and the column beside the
+banks. The banks block M1 to M4, so over a bank only M6 carries horizontal
+signals, and every cut through the bank row must pass the steering
+broadcast, the partitions' return data and the bank writes in the lower
+tier or above the banks. About 1,770 nets cross the busiest cut, at the
+west edge of the third bank pair. A lower tier of 10.80 um (band 45.36 um)
+overflowed on 622 gcell edges, one of 17.28 um on 4, and 19.44 um routes
+with no overflow (run record "Top-level outline at 2:1"). At 2:1 the next
+row step, a band of 56.16 um, would make the die 110,864 um2, over the
+goal. The rows beside the partitions are cut back to the column's width,
+and a placement blockage covers the channels and the east margin, so that
+they carry wires only.
 
 Band arrangement
 ~~~~~~~~~~~~~~~~
@@ -243,17 +262,21 @@ without a flop, so the loop closes in two cycles only if the arbiter is
 near every partition. The loop to the farthest partition is shortest with
 the arbiter halfway between the outermost return valid and grant pins of
 the row. The floorplan finds these pins in the partition's abstract, so the
-place follows the partition's pin plan. With the present abstract they
-span 82.7 um to 383.1 um, and the arbiter stands at 232.9 um. The first floorplan put the
-arbiter with the banks in the east half, up to 300 um from ``u_chan0``, and
-``ret_grant`` missed setup by 244 ps once clocks were real.
+place follows the partition's pin plan. With the present abstract and
+outline they span 139.62 um to 442.59 um, and the arbiter stands at
+291.11 um. A first floorplan that put the arbiter with the banks at one
+end of the band, up to 300 um from ``u_chan0``, missed setup on
+``ret_grant`` by 244 ps once clocks were real.
 
-The banks therefore stand around the arbiter, 4.32 um below the north core
-edge, in four pairs with 28 um channels. The two banks of a pair stand back
-to back with their pins facing outward (bank 2p in R0, bank 2p+1 mirrored),
-so that banks 2p and 2p+1, which share a bank pair of the arbiter, are fed
-from the logic on both sides. The floorplan gives the units regions that
-guide the global placement:
+The banks therefore stand around the arbiter, at least 4.32 um below the
+north core edge, in four pairs with 28 um channels (x = 216.0 to
+372.6 um). The two
+banks of a pair stand back to back with their pins facing outward (bank 2p
+in R0, bank 2p+1 mirrored), so that banks 2p and 2p+1, which share a bank
+pair of the arbiter, are fed from the logic on both sides. Pairs that each
+faced a channel of their own gathered the ROB's logic between the first
+two pairs and overflowed on 448 gcell edges, so they were not kept. The
+floorplan gives the units regions that guide the global placement:
 
 .. list-table:: Unit regions
    :header-rows: 1
@@ -263,25 +286,32 @@ guide the global placement:
      - Place
    * - ``steer0`` to ``steer3``
      - steering buffer N
-     - lower tier, over partition N, so that its arrivals meet the
-       partition's arrival pins
+     - over partition N, in the lower tier and in the whole band beside
+       the ``rob`` region, so that its arrivals meet the partition's
+       arrival pins
    * - ``rob``
      - ``u_rob``, ``u_wb``, the bank wrappers
-     - upper tier, the banks and 28 um on either side
+     - above the lower tier, the banks and 28 um on either side
    * - ``front``
      - ``u_ingress``, ``u_agen``, the steering core
-     - upper tier, east of the ROB, under the ``op`` and ``idx`` ports
+     - the column above the ``ring`` region, under the ``op`` and ``idx``
+       ports
+   * - ``ring``
+     - ``u_ring``, ``u_ring_core`` and the ring ports' buffers
+     - the south-west corner of the column, half its width and as tall as
+       the units need at 30%, beside the ring ports
    * - ``strip``
      - the channel port buffers
-     - the strip, closed to all other cells
+     - the strip under the partitions, closed to all other cells
 
-The ring node, the reset distribution and the ring's core side have no
-region and take the west end of the upper tier, beside the ring ports. The
-regions hold their units only for the wire-length placement. They are
+The regions hold their units only for the wire-length placement. Most are
 removed before the timing-driven placement, because the legalizer keeps
 every cell outside a group out of the regions, and the repair and clock
-buffers of later stages join no group. The strip stays closed until the
-cells are legal, or the placer spills the band's overflow into it.
+buffers of later stages join no group. The strip stays until the cells are
+legal, or the placer spills the band's overflow into it. The ring region
+stays as long, because without it the ring node drifted to the column's
+east edge, 60 to 80 um from its ports, and nothing else needs its room.
+The reset distribution has no region.
 
 .. list-table:: Pin plan
    :header-rows: 1
@@ -291,17 +321,19 @@ cells are legal, or the placer spills the band's overflow into it.
      - Placement
    * - ``core_clk``
      - north
-     - middle of the edge, on the M5 track nearest to it
+     - over the middle of the partitions' clock pins (x = 268.380 um), on
+       the M5 track nearest to it
    * - ``chN_*``
      - south
      - each right under the partition pin that it feeds, on the same layer
        (M3 or M5)
    * - ``op_*``, ``idx_*``, ``core_rst_n``
      - north
-     - over the ``front`` region, M3 and M5
+     - from the west edge to the ``rob`` region, over the column, M3 and
+       M5
    * - ``wb_*``
      - north
-     - over the ``rob`` region and west of it
+     - from the west end of the ``rob`` region eastward
    * - ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``
      - north
      - anywhere on the edge, next to the partitions' scan pins and the ends
@@ -309,7 +341,7 @@ cells are legal, or the placer spills the band's overflow into it.
    * - ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_in[19]``,
        ``scan_out[19]``
      - west
-     - beside the band, where the ring node sits
+     - along the ``ring`` region, where the ring node sits
 
 A pin's location is its center, so every pin is placed half its length
 inside its edge. The free ports are placed once at the floorplan and again
@@ -380,7 +412,9 @@ belong to the partitions.
 Clock structure
 ---------------
 
-``core_clk`` enters at the middle of the north edge. A balanced trunk runs
+``core_clk`` enters on the north edge over the middle of the partitions'
+clock pins, which is 35 um east of the die's middle because of the column.
+A balanced trunk runs
 down to 2.16 um above the partitions' north edges and splits twice, as an
 H, to the four partition clock pins at the middle of each partition's north
 edge. Every branch of the trunk has the same length and the same buffers,
@@ -471,13 +505,14 @@ layout stops the merge.
 Results
 -------
 
-The figures below come from one run of ``make final-top THREADS=4`` on the
-partition's routed views of 87.966 x 174.960 um. Timing is at each corner
-with the derates and uncertainties above, on extracted parasitics for the
-routed stages, in functional mode but for the ECO's own line. The ROB
-banks and the partition's register files have a typical view only, so
-every figure that rests on them is an estimate. The partition is timed by
-its views, not flat.
+The figures below come from one run of ``make final-top THREADS=8`` at
+commit ``d93d824``, on the partition's routed views of 85.320 x 166.320 um
+and the outline above. Timing is at each corner with the derates and
+uncertainties above, on extracted parasitics for the routed stages, in
+functional mode but for the ECO's own line. The ROB banks and the
+partition's register files have a typical view only, so every figure that
+rests on them is an estimate. The partition is timed by its views, not
+flat.
 
 .. list-table:: Stages
    :header-rows: 1
@@ -490,93 +525,96 @@ its views, not flat.
      - Cells
      - Time
    * - Placement (ideal clocks, SS only)
-     - +53.1 ps
-     - +34.2 ps
+     - +56.1 ps
+     - +35.9 ps
      -
      -
-     - 49,065
-     - 18 s
-   * - Clock tree and repair
-     - +72.4 ps
-     - +32.7 ps
-     - +304.7 ps
-     - +10.0 ps
-     - 52,271
+     - 49,830
      - 31 s
+   * - Clock tree and repair
+     - +83.8 ps
+     - +27.1 ps
+     - +288.4 ps
+     - +10.0 ps
+     - 53,558
+     - 36 s
    * - Global route and repair
-     - +101.3 ps
-     - +31.2 ps
-     - +332.1 ps
-     - +11.8 ps
-     - 55,005
-     - 14 s
+     - +87.6 ps
+     - +34.0 ps
+     - +312.2 ps
+     - +10.1 ps
+     - 59,503
+     - 16 s
    * - Detailed route and fill
-     - +94.0 ps
-     - +11.8 ps
-     - +327.2 ps
-     - +1.4 ps
-     - 55,005
-     - 19 s
+     - +88.0 ps
+     - +28.1 ps
+     - +309.6 ps
+     - +9.7 ps
+     - 59,503
+     - 57 s
    * - Hold ECO, shift mode, before and after
-     - 
-     - -28.1, +32.3 ps
-     - 
-     - -10.4, +12.0 ps
-     - 55,213
-     - 15 s
+     -
+     - +24.1, +34.3 ps
+     -
+     - +3.9, +11.1 ps
+     - 59,945
+     - 14 s
    * - Final files, functional mode
-     - +94.0 ps
-     - +32.3 ps
-     - +327.2 ps
-     - +12.0 ps
-     - 55,213
-     - 11 s
+     - +88.1 ps
+     - +34.3 ps
+     - +309.6 ps
+     - +11.1 ps
+     - 59,945
+     - 9 s
 
-Every TNS is 0 but the shift mode's before the ECO (-55.6 ps at SS). At TT
-the final design has +243.5 ps of setup and +20.7 ps of hold slack.
-Synthesis gave 40,180 cells (9,032 registers), and the final top has
-55,213 cells of 8,221 um2 besides taps and fill. The global route
-overflowed on no gcell edge in either pass, the detailed routes of the
-route and ECO stages left no marker, and the GDS merge took 72 s.
+Every TNS is 0. At TT the final design has +228.8 ps of setup and +21.2 ps
+of hold slack. The final top has 59,945 cells of 8,566 um2 besides taps
+and fill, and its core is 63.6% used, banks and partitions included. The
+global route overflowed on no gcell edge in either pass, the detailed
+routes of the route and ECO stages left no marker, and the GDS merge took
+85 s.
 
-.. list-table:: Clock arrival through the hierarchy, final
+The sign-off command's timing and clock groups (``signoff run
+signoff/gcu.toml --only timing,clocks``) pass on this layout. They read
++112.2 ps of setup and +34.1 ps of hold at SS, +309.8 ps and +10.7 ps at
+FF in functional mode, and +1162.8 ps and +10.7 ps in shift mode, with a
+clock skew of 42.5 ps among the top's own registers and a clock slew of
+28.9 ps.
+
+.. list-table:: Clock arrival through the hierarchy, final, from make clock-insertion
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
-   * - Trunk, ``core_clk`` pin to the partition pins (late)
-     - 160.7 to 162.9 ps
-     - 95.6 to 97.1 ps
+   * - ``core_clk`` port to the partition pins
+     - 199.4 ps
+     - 111.0 ps
    * - Latest sink (insertion)
-     - 403.2 ps
-     - 237.6 ps
-   * - Spread of the late arrivals over all sinks
-     - 61.9 ps
-     - 30.6 ps
-   * - Latest late to earliest early arrival
-     - 99.0 ps
-     - 54.3 ps
-   * - Mean of the top's flops less mean of the partition's flops
-     - +10.2 ps
-     - +0.7 ps
+     - 469.3 ps
+     - 278.4 ps
+   * - Skew, latest late against earliest early arrival
+     - 96.8 ps
+     - 59.9 ps
+   * - Skew inside a partition
+     - 62.5 ps
+     - 43.0 ps
+   * - Skew between the levels
+     - 50.2 ps
+     - 25.0 ps
 
-The partition's flops are taken as its pin's arrival plus the clock tree
-arcs of its view, derated as the constraints derate cell delays, so their
-spread (about 41 ps) is the partition's own. The top's flops lie between
-360.2 and 403.2 ps and the banks between 358.8 and 398.1 ps (late, SS).
-Every sink is inside the 595 ps cap, and the late arrivals spread over
-61.9 ps of the 100 ps allowed. The latest late arrival less the earliest
-early one (99.0 ps) counts the 5% derates on the whole clock path, the
-shared trunk included, which timing with clock reconvergence does not.
+Every sink is inside the 595 ps cap and the skew inside the 100 ps limit,
+but with 3.2 ps to spare at SS, against 13.8 ps on the first pass's outline
+with the same partition (insertion 420.0 ps, skew 86.2 ps). The latest
+sink is a bank write register of the ROB (``u_rob/bank_wdata[494]``), and
+the trunk from the port to the partition pins is 44 ps longer than on the
+first outline. The share between the levels (50.2 ps) is over its 40 ps
+budget, which the check reports and does not bind.
 
-With the configuration's limits the sign-off command stops before the
-static drop (a locked macro power names a register file that the top does
-not hold). Run with a scratch copy of the limits without that entry, on a
-top built by this flow with the partition's views of 87.966 x 174.960 um
-(56,605 cells), it reads 1.32% on VDD (9.25 mV at 0.70 V) and 1.27% on VSS
-(8.86 mV), both at bank pins near the north edge, at 188.94 mW with the
-partitions at their own runs' power. This is run ``out_7`` of the run
-record "Top-level power grid", which gives the runs before and after the
-feed points were modelled as pads and M9 was made denser. The top has not
-been measured with the current, smaller partition.
+The sign-off command's power and drop groups (``signoff run
+signoff/gcu.toml --only power,ir``) pass on the same layout. They read
+188.7 mW, with each partition at the 31.81 mW of its own run, and a static
+drop of 1.23% on VDD (8.62 mV at 0.70 V, at a pin of ``u_bank7``) and 1.72%
+on VSS (12.03 mV, at a pin of ``u_bank2``), against the top's 2%. Both
+groups need the partition's own sign-off report,
+``build/signoff/gcu_chan/report.json``, which ``make signoff-chan`` writes.

@@ -462,6 +462,49 @@ Scan chains 0 to 15 go to the partitions as the interface assigns them.
 The top's own outputs ``scan_out[19:16]`` are tied low in the RTL, and the
 chains of the top are stitched in the layout.
 
+Floorplan
+---------
+
+The top's die is 466.560 x 233.280 um (108,839 um2), twice as wide as it is
+tall. The four partitions stand in a row on the south edge, ``u_chan0`` in
+the west, with 10.152 um channels between them and their channel pins over
+the ``chN_*`` ports. A band 54.00 um tall runs across the whole width above
+the row, and a column 79.27 um wide stands west of the row, from the south
+edge to the band. The units are placed where their data comes and goes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Units
+     - Reason
+   * - Band, middle, around the grant loop's midpoint (x = 291 um)
+     - reorder banks, bank arbiter, return crossbar, writeback
+     - ``ret_grant`` closes its loop through the arbiter in two cycles, so
+       the arbiter stands halfway between the outermost partitions' return
+       pins, and the banks are written from the crossbar beside it
+   * - Band, over each partition
+     - steering buffer of that channel
+     - its arrivals enter the partition's north pins
+   * - Column, north part
+     - ingress, address generator, steering core
+     - the ``op`` and ``idx`` ports stand on the north edge over the
+       column
+   * - Column, south-west corner
+     - ring node, ring core side, their synchronizers
+     - the ring ports stand on the west edge beside it
+   * - Strip under the partitions
+     - buffers of the channel ports
+     - each stands between its port and the partition pin above it
+
+The banks stand in four back-to-back pairs with 28 um channels, banks 2p
+and 2p+1 in pair p, which is the bank pair that the arbiter grants as one.
+``wb_*`` leaves on the north edge from the banks eastward. The height of the
+band is set by the wires that cross the bank row from west to east, above
+all the steering broadcast to the four buffers and the return data to the
+crossbar, not by its cells. How each size is derived, and the runs behind
+it, is described in the top-level flow guide (Floorplan).
+
 Checks
 ------
 

@@ -203,3 +203,6 @@ latest sink is a bank write register of the ROB. The cause of the longer
 trunk was not traced. Nothing else was run on this layout: no whole
 sign-off, no DRC or LVS deck, and no testbench on the routed netlist. The
 partition was not rebuilt.
+
+The picture ``runs/gcu_final.png`` is drawn from the final DEF by
+``flow/gcu/picture.tcl`` with ``RESOLUTION=0.55`` (um a pixel).

@@ -1746,6 +1746,56 @@ module gcu_tb;
     progress("the placement check rejects a consecutive run with one crossing, and repeated bases on the wrong side of a boundary");
   endfunction
 
+  // A window model holding one block whose words 0 to 4 end one operation and words 5 to 7 start the next
+  function automatic WindowModel shared_block_window();
+    WindowModel window;
+    window = new();
+    for (int word = 0; word < 8; word++) begin
+      window.add(42'h123, word, word == 4 || word == 7, 0);
+    end
+    return window;
+  endfunction
+
+  // Feed the window model requests that split a shared block legally and wrongly
+  function automatic void window_self_test();
+    WindowModel window;
+    bit [15:0] expected;
+    int first;
+    int second;
+
+    // Split at the mark
+    window = shared_block_window();
+    first = window.take(42'h123, 16'h03FF, 0, 1, expected);
+    second = window.take(42'h123, 16'hFC00, 0, 1, expected);
+    if (first != 1 || second != 1) begin
+      report_error($sformatf("the window model refused a split at the mark (%0d, %0d)", first, second));
+    end
+
+    // Next element in the closing entry
+    window = shared_block_window();
+    first = window.take(42'h123, 16'h0FFF, 0, 1, expected);
+    second = window.take(42'h123, 16'hF000, 0, 1, expected);
+    if (first != 1 || second != 1) begin
+      report_error($sformatf("the window model refused the element behind the mark in the closing entry (%0d, %0d)", first, second));
+    end
+
+    // Two elements past the mark
+    window = shared_block_window();
+    first = window.take(42'h123, 16'h3FFF, 0, 1, expected);
+    if (first != 2) begin
+      report_error("the window model passed a closing entry that took two elements past its mark");
+    end
+
+    // The shared element in both entries
+    window = shared_block_window();
+    first = window.take(42'h123, 16'h0FFF, 0, 1, expected);
+    second = window.take(42'h123, 16'hFC00, 0, 1, expected);
+    if (first != 1 || second != 2) begin
+      report_error("the window model passed the element behind the mark in both entries");
+    end
+    progress("the window model takes the element behind a mark in either entry, and refuses two past the mark or one in both");
+  endfunction
+
   // One run of a stream from an empty pipeline: the elements written back, and the cycles from the first operation taken to the last writeback
   task automatic timed_run(Stream stream, int count, output longint elements, output longint cycles);
     op_list_t ops;
@@ -1804,6 +1854,18 @@ module gcu_tb;
     add_figure({stream.name, "_epc"}, rate);
   endtask
 
+  function automatic int place_index(stream_place_t place);
+    case (place)
+      PLACE_CONSECUTIVE: return 0;
+      PLACE_INSIDE: return 1;
+      PLACE_STRADDLING: return 2;
+      default: begin
+        report_error($sformatf("a merged-stride stream has no place (%s)", place.name()));
+        return 0;
+      end
+    endcase
+  endfunction
+
   // Tests
   task automatic test_workload();
     Stream streams [$];
@@ -1811,6 +1873,7 @@ module gcu_tb;
     real by_place [3];
     string place_names [3] = '{"consecutive", "repeated", "straddling"};
     longint large_strides [5] = '{128, 256, 512, 4096, 16384};
+    int offsets [2] = '{8, 40};
     set_fabric(100, fabric_latency, fabric_latency, 1'b1);
     set_drivers(0, 0, 0);
     progress($sformatf("fabric round trip %0d cycles", fabric_latency));
@@ -1820,18 +1883,25 @@ module gcu_tb;
       progress("generator stalls are not counted: the bench was built without GCU_TB_PROBES");
     end
     placement_self_test();
+    window_self_test();
 
     // Unit stride: consecutive bases 64 bytes past a 256-byte boundary, a repeated base inside a 16 KB region and one across a boundary
     streams.push_back(make_stream("unit_stride_consecutive", STREAM_STRIDED, PLACE_CONSECUTIVE, 48'h0000_0100_0040, 8, 2048));
     streams.push_back(make_stream("unit_stride_repeated", STREAM_STRIDED, PLACE_INSIDE, 48'h0000_0200_0040, 8, 0));
     streams.push_back(make_stream("unit_stride_straddling", STREAM_STRIDED, PLACE_STRADDLING, 48'h0000_0000_3C40, 8, 0));
+
+    // Unit stride 8 and 40 bytes past a block, consecutive and repeated
+    foreach (offsets[number]) begin
+      streams.push_back(make_stream($sformatf("unit_stride_offset_%0d_consecutive", offsets[number]), STREAM_STRIDED, PLACE_CONSECUTIVE, 48'h0000_0900_0000 + 48'(number) * 48'h0010_0000 + 48'(offsets[number]), 8, 2048));
+      streams.push_back(make_stream($sformatf("unit_stride_offset_%0d_repeated", offsets[number]), STREAM_STRIDED, PLACE_INSIDE, 48'h0000_0A00_0000 + 48'(number) * 48'h0010_0000 + 48'(offsets[number]), 8, 0));
+    end
     unit_stride_epc = 1.0e9;
     foreach (streams[number]) begin
       sustained_rate(streams[number], rate);
       unit_stride_epc = lowest(unit_stride_epc, rate);
     end
 
-    // Merged strides 8 bytes past a 256-byte boundary, in the same three places
+    // Merged strides 8 bytes past a 256-byte boundary in the same three places, and 16 and 24 at 40 bytes past a block
     merged_stride_epc = 1.0e9;
     for (int place = 0; place < 3; place++) begin
       by_place[place] = 1.0e9;
@@ -1841,10 +1911,14 @@ module gcu_tb;
       streams.push_back(make_stream($sformatf("stride_%0d_consecutive", stride), STREAM_STRIDED, PLACE_CONSECUTIVE, 48'h0000_0300_0008, stride, 256 * stride));
       streams.push_back(make_stream($sformatf("stride_%0d_repeated", stride), STREAM_STRIDED, PLACE_INSIDE, 48'h0000_0400_0008, stride, 0));
       streams.push_back(make_stream($sformatf("stride_%0d_straddling", stride), STREAM_STRIDED, PLACE_STRADDLING, 48'h0000_0000_3C08, stride, 0));
+      if (stride != 32) begin
+        streams.push_back(make_stream($sformatf("stride_%0d_offset_40_consecutive", stride), STREAM_STRIDED, PLACE_CONSECUTIVE, 48'h0000_0B00_0028, stride, 256 * stride));
+        streams.push_back(make_stream($sformatf("stride_%0d_offset_40_repeated", stride), STREAM_STRIDED, PLACE_INSIDE, 48'h0000_0C00_0028, stride, 0));
+      end
       foreach (streams[number]) begin
         sustained_rate(streams[number], rate);
         merged_stride_epc = lowest(merged_stride_epc, rate);
-        by_place[number] = lowest(by_place[number], rate);
+        by_place[place_index(streams[number].place)] = lowest(by_place[place_index(streams[number].place)], rate);
       end
     end
     for (int place = 0; place < 3; place++) begin

@@ -190,8 +190,19 @@ package gcu_tb_pkg;
     bit [15:0] open_mask[$];
     int open_count[$];
     longint open_cycle[$];
+    bit [31:0] open_words[$];
+    int open_id[$];
     bit [41:0] expect_block[$];
     bit [15:0] expect_mask[$];
+    bit [31:0] expect_words[$];
+    int expect_id[$];
+    int next_id;
+    bit marked_valid;
+    bit [41:0] marked_block;
+    int marked_id;
+    int share_closed_id[$];
+    int share_next_id[$];
+    int share_word[$];
 
     function new();
       clear();
@@ -202,13 +213,28 @@ package gcu_tb_pkg;
       open_mask.delete();
       open_count.delete();
       open_cycle.delete();
+      open_words.delete();
+      open_id.delete();
       expect_block.delete();
       expect_mask.delete();
+      expect_words.delete();
+      expect_id.delete();
+      next_id = 0;
+      marked_valid = 0;
+      share_closed_id.delete();
+      share_next_id.delete();
+      share_word.delete();
     endfunction
 
     // Join the open entry of the block or allocate one, and close on eight slots or a mark
     function void add(bit [41:0] block, int word, bit mark, longint cycle);
       int found;
+      int shared_id;
+
+      // Note the element right behind a mark on its block, which may share the closing entry
+      shared_id = marked_valid && marked_block == block ? marked_id : -1;
+      marked_valid = 0;
+
       found = -1;
       for (int position = 0; position < open_block.size(); position++) begin
         if (found < 0 && open_block[position] == block) begin
@@ -220,11 +246,25 @@ package gcu_tb_pkg;
         open_mask.push_back(16'd0);
         open_count.push_back(0);
         open_cycle.push_back(cycle);
+        open_words.push_back(32'd0);
+        open_id.push_back(next_id);
+        next_id++;
         found = open_block.size() - 1;
+      end
+      if (shared_id >= 0) begin
+        share_closed_id.push_back(shared_id);
+        share_next_id.push_back(open_id[found]);
+        share_word.push_back(word);
       end
       open_mask[found] = open_mask[found] | (16'd3 << (2 * word));
       open_count[found] = open_count[found] + 1;
+      open_words[found][4 * word +: 4] = open_words[found][4 * word +: 4] + 4'd1;
       if (open_count[found] == 8 || mark) begin
+        if (mark && open_count[found] < 8) begin
+          marked_valid = 1;
+          marked_block = block;
+          marked_id = open_id[found];
+        end
         close(found);
       end
     endfunction
@@ -232,30 +272,104 @@ package gcu_tb_pkg;
     function void close(int position);
       expect_block.push_back(open_block[position]);
       expect_mask.push_back(open_mask[position]);
+      expect_words.push_back(open_words[position]);
+      expect_id.push_back(open_id[position]);
       open_block.delete(position);
       open_mask.delete(position);
       open_count.delete(position);
       open_cycle.delete(position);
+      open_words.delete(position);
+      open_id.delete(position);
     endfunction
 
+    // Keep a pending mark, because the next operation's first element can still join its entry
     function void flush();
       while (open_block.size() > 0) begin
         close(0);
       end
     endfunction
 
+    // Take one element out of the entry that followed a shared mark, closed or open; 0 when that entry is gone or full
+    function bit unshare(int id, int word);
+      for (int position = 0; position < expect_id.size(); position++) begin
+        if (expect_id[position] == id) begin
+          int count;
+          count = 0;
+          for (int slot = 0; slot < 8; slot++) begin
+            count += int'(expect_words[position][4 * slot +: 4]);
+          end
+
+          // Refuse an entry that closed on eight slots, because without the element it would have stayed open
+          if (count == 0 || count == 8) begin
+            return 0;
+          end
+          expect_words[position][4 * word +: 4] = expect_words[position][4 * word +: 4] - 4'd1;
+          if (expect_words[position][4 * word +: 4] == 4'd0) begin
+            expect_mask[position] = expect_mask[position] & ~(16'd3 << (2 * word));
+          end
+          if (expect_words[position] == 32'd0) begin
+            expect_block.delete(position);
+            expect_mask.delete(position);
+            expect_words.delete(position);
+            expect_id.delete(position);
+          end
+          return 1;
+        end
+      end
+      for (int position = 0; position < open_id.size(); position++) begin
+        if (open_id[position] == id) begin
+          open_words[position][4 * word +: 4] = open_words[position][4 * word +: 4] - 4'd1;
+          if (open_words[position][4 * word +: 4] == 4'd0) begin
+            open_mask[position] = open_mask[position] & ~(16'd3 << (2 * word));
+          end
+          open_count[position] = open_count[position] - 1;
+          if (open_count[position] == 0) begin
+            open_block.delete(position);
+            open_mask.delete(position);
+            open_count.delete(position);
+            open_cycle.delete(position);
+            open_words.delete(position);
+            open_id.delete(position);
+          end
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // Match a request: 1 as expected, 0 no such block, 2 another mask, 3 an entry of several elements closed before the reach.
     // An open entry of one element may close at any time, by age or eviction. One that several elements joined closes only once
     // the reach has passed, because the phases held to these rules either stay below the eviction point while it is open or keep
     // it behind enough older entries of one element that no eviction reaches it.
+    // An entry closed by a mark may also hold the next element of its block, which can arrive beside the mark in one window
+    // cycle, and that element is then missing from the entry it opened.
     function int take(bit [41:0] block, bit [15:0] mask, longint cycle, int reach, output bit [15:0] expected);
       expected = 16'd0;
       for (int position = 0; position < expect_block.size(); position++) begin
         if (expect_block[position] == block) begin
+          int id;
+          bit shared;
           expected = expect_mask[position];
+          id = expect_id[position];
           expect_block.delete(position);
           expect_mask.delete(position);
-          return expected == mask ? 1 : 2;
+          expect_words.delete(position);
+          expect_id.delete(position);
+          shared = 0;
+          for (int share = 0; share < share_closed_id.size(); share++) begin
+            if (share_closed_id[share] == id) begin
+              bit [15:0] joined;
+              joined = expected | (16'd3 << (2 * share_word[share]));
+              if (mask != expected && mask == joined && unshare(share_next_id[share], share_word[share])) begin
+                shared = 1;
+              end
+              share_closed_id.delete(share);
+              share_next_id.delete(share);
+              share_word.delete(share);
+              break;
+            end
+          end
+          return mask == expected || shared ? 1 : 2;
         end
       end
       for (int position = 0; position < open_block.size(); position++) begin
@@ -271,6 +385,8 @@ package gcu_tb_pkg;
           open_mask.delete(position);
           open_count.delete(position);
           open_cycle.delete(position);
+          open_words.delete(position);
+          open_id.delete(position);
           return 1;
         end
       end

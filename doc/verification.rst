@@ -266,10 +266,19 @@ these as follows.
   match a closed entry of the model, mask for mask, or an open one. An open
   entry of one element may close at any time, by age or to make room, and
   one of several elements only once the merge reach has passed since its
-  first element was accepted. The directed phases keep a marked element and
-  the next element of its block out of the same window cycle, where the
-  pair would share the closing entry, and keep every entry of several
-  elements younger than enough open ones that no eviction reaches it.
+  first element was accepted. The element right behind a mark on the same
+  block can arrive beside it in one window cycle and then joins the closing
+  entry if it has a free slot, which happens in every operation of a
+  consecutive stream whose operations share a block. The model does not
+  know the window cycles, so it takes that one element either in the
+  closing entry or in the entry it opened, never in both, and refuses a
+  second element past the mark. An entry closed on eight slots never counts
+  as the one that element opened. The directed phases keep a marked element
+  and the next element of its block out of the same window cycle, and keep
+  every entry of several elements younger than enough open ones that no
+  eviction reaches it. The ``workload`` run first feeds the model both
+  legal splits of a shared block and two wrong ones, and fails if it judges
+  any of them wrongly.
 * A presentation is refused only when another partition is given its bank
   (*GCU top level*, Reorder buffer), and a refused element is presented
   again two cycles later (*Channel partition*, Return lanes). ``REFUSED``
@@ -303,10 +312,12 @@ the simulator gives.
        backpressure, each measured as a sustained rate (see Figures): unit
        stride and strides 16, 24 and 32 with consecutive bases, with a
        repeated base inside one 16 KB region and with a repeated base across
-       a boundary, scattered gathers of new and of repeated blocks, and
-       strides of 128 bytes to 16 KB. Every request of a stream is held to
-       the closing rules, so each block of a unit-stride operation is served
-       by one request with a full mask. First feeds the placement check and
+       a boundary, unit stride 8 and 40 bytes past a block and strides 16
+       and 24 at 40 bytes past a block with consecutive and repeated bases,
+       scattered gathers of new and of repeated blocks, and strides of 128
+       bytes to 16 KB. Every request of a stream is held to
+       the closing rules, so each block of a block-aligned unit-stride
+       operation is served by one request with a full mask. First feeds the placement check and
        the stall classifier their bad cases. Prints the figures and the
        stall counts of each stream, then reads the counters, ``REFUSED``
        included.
@@ -314,8 +325,9 @@ the simulator gives.
    * - ``workload_long``
      - ``+test=workload +fabric_latency=37 +figure_prefix=long_``
      - The same streams at a round trip of 37 cycles, the longest at which
-       every unit-stride and merged-stride stream keeps 8.00 with the 64 ROB
-       rows. Its figures carry the prefix ``long_``.
+       every block-aligned unit-stride stream and every merged-stride stream
+       at 8 bytes past a block keeps 8.00 with the 64 ROB rows. Its figures
+       carry the prefix ``long_``.
      - R5
    * - ``strided``
      - ``+test=strided +seed=1``
@@ -443,6 +455,15 @@ rate taken over one run alone would count a fixed step as a rate loss.
    * - ``unit_stride_straddling``
      - stride 8, base 0x3C40, blocks 241 to 272 across the boundary at 0x4000
      - unit stride
+   * - ``unit_stride_offset_F_consecutive``
+     - stride 8, *F* of 8 and 40, bases 0x0900_0000 + *F* and 0x0910_0000 +
+       *F*, each + 2,048 *n*, so that the last block of an operation is the
+       first of the next
+     - unit stride
+   * - ``unit_stride_offset_F_repeated``
+     - stride 8, base 0x0A00_0000 + *F* and 0x0A10_0000 + *F*, inside one
+       region
+     - unit stride
    * - ``stride_S_consecutive``
      - stride *S* of 16, 24 and 32, bases 0x0300_0008 + 256 *S n*
      - merged stride
@@ -451,6 +472,13 @@ rate taken over one run alone would count a fixed step as a rate loss.
      - merged stride
    * - ``stride_S_straddling``
      - stride *S*, base 0x3C08, across the boundary at 0x4000
+     - merged stride
+   * - ``stride_S_offset_40_consecutive``
+     - stride *S* of 16 and 24, bases 0x0B00_0028 + 256 *S n*, so that the
+       last block of an operation is the first of the next
+     - merged stride
+   * - ``stride_S_offset_40_repeated``
+     - stride *S* of 16 and 24, base 0x0C00_0028, inside one region
      - merged stride
    * - ``scattered_new``
      - indexed, every element in its own block and two per channel in each
@@ -462,6 +490,13 @@ rate taken over one run alone would count a fixed step as a rate loss.
    * - ``large_stride_S``
      - stride *S* of 128, 256, 512, 4,096 and 16,384, base 0x0800_0000
      - none
+
+With consecutive bases, an operation that starts off a block ends in the
+block where the next one starts, so that block is asked for twice. Unit
+stride shares a block at both offsets. Stride 16 at 8 bytes past a block
+still puts four elements in every block of an operation, and stride 24 at
+8 bytes ends each operation in the block before the next one's, so these
+two strides share a block only at the offset of 40.
 
 The bench checks where each run falls before it sends it. The longer run of a
 consecutive-base stream must cross a 16 KB boundary at least four times,
@@ -483,17 +518,17 @@ only on a wrong result.
      - Streams
      - Goal
    * - ``unit_stride_epc``
-     - the three unit-stride streams
+     - the seven unit-stride streams
      - at least 8.0
    * - ``merged_stride_epc``
-     - the nine streams of strides 16, 24 and 32
+     - the thirteen streams of strides 16, 24 and 32
      - at least 8.0
    * - ``scattered_epc``
      - the two scattered streams
      - at least 4.0
    * - ``merged_stride_consecutive_epc``, ``merged_stride_repeated_epc``,
        ``merged_stride_straddling_epc``
-     - the lowest of strides 16, 24 and 32 in each place
+     - the lowest merged-stride stream in each place, at either offset
      -
 
 The goals are judged by sign-off on the printed figures of ``workload``. The
@@ -855,6 +890,75 @@ nine together, without the build. The sign-off command's bench check
 the second bench and its RTL passed with the goal figures at 8.0, 8.0 and 4.0,
 in 7.4 s of simulation for the ten runs of ``design.json``.
 
+The bench of commit 09a5d71 adds the streams off a block. On the RTL of
+``main`` at commit 82b4cad, ``make -j 3 -k sim`` passed all 11 runs in
+Verilator from the random start (``SIM_START`` 2). Every stream of the
+second bench reads as in its columns above, and stalls as before, except that
+``scattered_new_epc`` reads 4.00 at 37 cycles. The new streams read as
+follows, with the stalls of their runs of 32 operations, all of them for ROB
+rows.
+
+.. list-table:: Streams off a block, block interleave, RTL of commit 82b4cad
+   :header-rows: 1
+
+   * - Stream
+     - Rate, 24
+     - Rate, 37
+     - Stalls, 24
+     - Stalls, 37
+   * - ``unit_stride_offset_8_consecutive``
+     - 7.76
+     - 7.76
+     - 16
+     - 29
+   * - ``unit_stride_offset_8_repeated``
+     - 7.76
+     - 7.76
+     - 16
+     - 29
+   * - ``unit_stride_offset_40_consecutive``
+     - 8.00
+     - 7.63
+     - 0
+     - 49
+   * - ``unit_stride_offset_40_repeated``
+     - 8.00
+     - 7.74
+     - 0
+     - 36
+   * - ``stride_16_offset_40_consecutive``
+     - 6.53
+     - 6.41
+     - 193
+     - 209
+   * - ``stride_16_offset_40_repeated``
+     - 6.53
+     - 6.41
+     - 193
+     - 209
+   * - ``stride_24_offset_40_consecutive``
+     - 8.00
+     - 8.00
+     - 0
+     - 0
+   * - ``stride_24_offset_40_repeated``
+     - 7.53
+     - 7.53
+     - 41
+     - 57
+
+The goal figures of this run are therefore ``unit_stride_epc`` 7.76 and
+``merged_stride_epc`` 6.53 (7.63 and 6.41 with the prefix ``long_``), with
+``merged_stride_consecutive_epc`` and ``merged_stride_repeated_epc`` at 6.53
+and ``merged_stride_straddling_epc`` at 8.00. ``scattered_epc`` stays at
+4.00. Both strided goals of 8.0 are missed on this RTL. Unit stride 8 bytes
+past a block loses one cycle in every operation, which the record *Boundary
+loss at 16 KB crossings* (section Open) traces to the splitter of the
+partition's response stage. Stride 16 at 40 bytes past a block is the lowest
+stream. It reads the same with consecutive and with repeated bases, so its
+loss comes with every operation and not from the block that two operations
+share. Its cause and that of stride 24 at a repeated base were not traced.
+
 The coverage and mutant figures below are those of the bench before the
 sustained-rate streams, and were not repeated with this bench. The sign-off
 command ran ``signoff run signoff/gcu.toml --only
@@ -900,7 +1004,15 @@ Not checked
 * Round trips of 25 to 27, 29 to 31 and 33 cycles, which were not run.
 * The start state of a stream's two runs beyond the rotation phase. The lane
   turns and ROB row pointers are not aligned, so a rate can read 0.01 off
-  (``scattered_new_epc`` reads 4.01 at 37 cycles).
+  (``scattered_new_epc`` read 4.01 at 37 cycles before the streams off a
+  block were added ahead of it).
+* Streams off a block with a repeated base across a 16 KB boundary, and
+  stride 32 at 40 bytes past a block, whose operations also share a block.
+  Neither is in the ``workload`` run.
+* Whether the element behind a mark joined the closing entry in the cycle of
+  the mark. The window model accepts it in that entry whatever the cycle.
+* The bench with the streams off a block in the simulator, and from the
+  zero and ones starts in Verilator.
 * Scan shift, which has its own simulation.
 * The simulator's two-state random start, which was not run for these
   results.

@@ -72,6 +72,8 @@ module chan_rsp #(
     reg  [DEPTH-1:0] listed;
     reg  [DEPTH-1:0] passed0;
     reg  [DEPTH-1:0] passed1;
+    wire [DEPTH-1:0] absent0;
+    wire [DEPTH-1:0] absent1;
     wire [DEPTH-1:0] write_select;
     wire [DEPTH-1:0] list_select;
     wire [DEPTH-1:0] release_select;
@@ -131,6 +133,23 @@ module chan_rsp #(
     // Entry registers, data and slot list gated apart
     wire [512*DEPTH-1:0] data;
     wire [104*DEPTH-1:0] lists;
+    wire [103:0]         table_row;
+    wire [1:0]           row_absent;
+
+    assign table_row = {table_rdata1, table_rdata0};
+
+    // Mark the lanes that have no element in the row
+    genvar k;
+    genvar slot;
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : g_absent
+            wire [7:0] held;
+            for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
+                assign held[slot] = table_row[13*slot+12] && (table_row[13*slot] == (k != 0));
+            end
+            assign row_absent[k] = !(|held);
+        end
+    endgenerate
 
     genvar e;
     generate
@@ -139,6 +158,7 @@ module chan_rsp #(
             wire         list_clk;
             reg  [511:0] entry_data;
             reg  [103:0] entry_list;
+            reg  [1:0]   entry_absent;
 
             gcu_icg u_data_gate (
                 .clk     (clk),
@@ -159,11 +179,14 @@ module chan_rsp #(
             end
 
             always @(posedge list_clk) begin
-                entry_list <= {table_rdata1, table_rdata0};
+                entry_list <= table_row;
+                entry_absent <= row_absent;
             end
 
             assign data[512*e +: 512] = entry_data;
             assign lists[104*e +: 104] = entry_list;
+            assign absent0[e] = entry_absent[0];
+            assign absent1[e] = entry_absent[1];
         end
     endgenerate
 
@@ -197,9 +220,12 @@ module chan_rsp #(
     // Splitter: each lane walks the entries in order and takes one of its
     // elements a cycle, even banks to lane 0 and odd banks to lane 1
     wire [DEPTH-1:0] passed [0:1];
+    wire [DEPTH-1:0] absent [0:1];
 
     assign passed[0] = passed0;
     assign passed[1] = passed1;
+    assign absent[0] = absent0;
+    assign absent[1] = absent1;
 
     wire [DEPTH-1:0] advance_select [0:1];
 
@@ -225,6 +251,9 @@ module chan_rsp #(
             localparam [0:0] PARITY = lane;
 
             reg  [DEPTH-1:0] current;
+            wire [DEPTH-1:0] following;
+            wire             skip;
+            wire [DEPTH-1:0] work;
             reg  [7:0]       taken;
             reg  [103:0]     list;
             wire             ready;
@@ -234,20 +263,26 @@ module chan_rsp #(
             reg  [11:0]      element;
             wire             room;
             wire             move;
-            wire             advance;
+            wire             finish;
             integer          n;
 
-            // Slot list of the current entry
+            // Pass an entry that holds none of the lane's elements in the same
+            // cycle and work on the next one. A one-element response of a
+            // partial block would otherwise cost the other lane a cycle.
+            assign following = {current[DEPTH-2:0], current[DEPTH-1]};
+            assign skip = |(current & listed & ~passed[lane] & absent[lane]);
+            assign work = skip ? following : current;
+
+            // Slot list of the entry worked on
             always @(*) begin
                 list = 104'd0;
                 for (n = 0; n < DEPTH; n = n + 1) begin
-                    list = list | (lists[104*n +: 104] & {104{current[n]}});
+                    list = list | (lists[104*n +: 104] & {104{work[n]}});
                 end
             end
 
-            assign ready = |(current & listed & ~passed[lane]);
+            assign ready = |(work & listed & ~passed[lane]);
 
-            genvar k;
             for (k = 0; k < 8; k = k + 1) begin : g_slot
                 assign mine[k] = list[13*k+12] && (list[13*k] == PARITY) && !taken[k];
             end
@@ -288,21 +323,23 @@ module chan_rsp #(
 
             // Move one element, and leave the entry with its last one
             assign move = ready && (|mine) && room;
-            assign advance = ready && (!(|mine) || (move && !(|(mine & ~first))));
-            assign advance_select[lane] = current & {DEPTH{advance}};
+            assign finish = ready && (!(|mine) || (move && !(|(mine & ~first))));
+            assign advance_select[lane] = (current & {DEPTH{skip}}) | (work & {DEPTH{finish}});
 
             always @(posedge clk) begin
                 if (!rst_n) begin
                     current <= {{(DEPTH-1){1'b0}}, 1'b1};
-                end else if (advance) begin
-                    current <= {current[DEPTH-2:0], current[DEPTH-1]};
+                end else if (finish) begin
+                    current <= {work[DEPTH-2:0], work[DEPTH-1]};
+                end else if (skip) begin
+                    current <= following;
                 end
             end
 
             always @(posedge clk) begin
                 if (!rst_n) begin
                     taken <= 8'd0;
-                end else if (advance) begin
+                end else if (finish) begin
                     taken <= 8'd0;
                 end else if (move) begin
                     taken <= taken | first;
@@ -327,7 +364,7 @@ module chan_rsp #(
 
             always @(posedge clk) begin
                 if (move) begin
-                    fetch_entry <= current;
+                    fetch_entry <= work;
                     fetch_word <= element[11:9];
                     fetch_slot <= element[8:1];
                 end

@@ -161,7 +161,8 @@ one cycle after the transfer.
      - The slot list is written into the response-buffer entry.
    * - *a* + 3
      - The return lane of the element's bank takes the element from the
-       entry. The other lane passes the entry.
+       entry. The other lane passes the entry in the same cycle and can
+       take from the next entry.
    * - *a* + 4
      - The element's word is selected from the block and written into the
        return buffer. The response entry is freed.
@@ -391,11 +392,19 @@ while its return buffer has room. It takes first the element whose bank
 pair will hold the priority when the element can first be presented, three
 cycles later, which is the pair that ``ret_pri`` names plus one, and
 otherwise the lowest slot. At unit stride this hands each lane the pairs in
-the order of the rotation. It moves on to the
-next entry in the cycle in which it takes its last element, or at once if
-the entry has none for it. In the next cycle the element's 64-bit word is
-selected from the block and written into the return buffer. Entries are
+the order of the rotation. It moves on to the next entry in the cycle in
+which it takes its last element. In the next cycle the element's 64-bit word
+is selected from the block and written into the return buffer. Entries are
 freed in the order in which they were written, one a cycle.
+
+An entry that holds none of a lane's elements costs that lane no cycle. When
+the slot list is written, the entry also records for each lane whether the
+list has an element of it. A walker that stands on an entry with none passes
+it and works on the following entry in the same cycle, if that entry has its
+slot list. The flags come from registers, so the walker's entry select does
+not wait for the compare of a slot list. Without this, the one-element
+response of a partial block leaves the other lane with nothing for a cycle,
+which at 8 elements a cycle is a cycle lost in writeback.
 
 A one-element response frees its entry four cycles after it reaches the
 port, and ``rsp_credit`` follows in the fifth. If the fabric registers the
@@ -558,13 +567,45 @@ A stride of 32 bytes reaches 8.0 under both hashes, because each row covers
 one aligned 256-byte region, its four blocks always go to four different
 channels and each channel holds one bank pair.
 
-The workload run has no unit-stride stream at a base that is not block
-aligned. There the last element of one operation and the first seven of the
-next share a block and make two requests, and the splitter spends a cycle on
-the lane that has no element of the one-element response. That lane then
-presents nothing for a cycle, which costs one cycle in every operation
-(about 7.76 elements a cycle, on a copy of the bench with such a stream).
-The run record *Boundary loss at 16 KB crossings* lists this as open.
+A unit-stride operation whose base is 8 bytes past a block covers 33
+blocks. Its last block holds one element and its first holds seven, so one
+channel receives a one-element response in every operation. Before the
+walker passed such an entry in the same cycle, the lane without an element
+in it spent a cycle there and missed a presentation, which cost one cycle
+in every operation (256/33 = 7.76 elements a cycle). The workload run has
+no such stream, so these figures come from a copy of the bench with two
+added, the workload run at 24 and at 37 cycles, before (RTL of commit
+82b4cad) and after the change (commit a95aaed).
+
+.. list-table:: Sustained elements per cycle, non-aligned unit stride
+   :header-rows: 1
+
+   * - Stream
+     - 24 cycles, before
+     - 24 cycles, after
+     - 37 cycles, before
+     - 37 cycles, after
+   * - consecutive bases from 0x0100_0048
+     - 7.76
+     - 8.00
+     - 7.53
+     - 7.53
+   * - repeated base 0x0200_0048
+     - 7.76
+     - 8.00
+     - 7.53
+     - 7.53
+
+At 37 cycles the generator waits for free ROB rows (60 stalled cycles in
+the 32-operation run). A row that spans two blocks completes only when
+both have returned, and the ROB limit of this stream lies below the 37
+cycles of the aligned one (specification, Fabric round trip). The workload
+run of the project bench on commit a95aaed reads 8.00 on every unit-stride
+and merged-stride stream and 4.00 on both scattered gathers, as before, and
+passed its 11 runs. On the copy of the bench the new-block gather read 3.99
+(1,080 and 2,106 cycles, against 1,081 and 2,105 before). Its one extra
+refused presentation comes in the last ten cycles of the longer run, while
+the ROB drains, and no refusal occurs before that.
 
 Storage
 -------
@@ -588,8 +629,8 @@ parameters, before scan insertion.
      - 348
      - picked entry, spare and port registers, ID free list
    * - ``chan_rsp`` without the return lanes
-     - 5,579
-     - response port register (519 bits), 8 entries of 616 bits
+     - 5,595
+     - response port register (519 bits), 8 entries of 618 bits
    * - ``chan_ret``, each of two
      - 702
      - 8 entries of 72 bits, age matrix of 28 bits, presentation register

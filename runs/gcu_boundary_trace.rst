@@ -149,11 +149,68 @@ A unit-stride stream whose base is not block aligned is not in the
 workload run. A copy of the bench with such a stream added (base 8 bytes
 past a block, 256-element operations, consecutive or repeated bases) read
 7.76 elements a cycle under the block interleave and 7.97 under the fold.
-Writeback misses one cycle in every operation. The operation's last
-element and the next operation's first seven share one block, which makes
-two requests for it, and the split of the one-element response takes a
-cycle on the lane that has no element in it. That lane then presents
-nothing for a cycle, and at 8 elements a cycle the cycle is lost. The cause
-lies in the splitter of the partition's response stage, not in the hash.
-Such a stream should be added to the workload run, and a change there
-reopens the partition's sign-off, so it is not made here.
+Writeback missed one cycle in every operation.
+
+The trace of that copy, with a probe of ``u_chan1``'s splitter added (RTL
+of commit 82b4cad, consecutive bases from 0x0100_0048, cycles +300 to
++339), shows the cause. The lines below are trimmed to the fields shown.
+``cur`` is a lane's entry, ``mine`` its elements in the entry it works on,
+``mv`` a move and ``adv`` or ``fin`` a finished entry. Each
+operation covers 33 blocks, and the first block of every operation and the
+one shared with the next go to channel 1. The shared block makes two
+requests, one with the operation's last element (bank 7) and one with the
+next operation's first seven. In cycle +309 lane 0 stands on the
+one-element entry 7, has no element in it (``mine0=00000000``) and only
+passes it. Three cycles later the lane (the third in ``ret``) presents
+nothing::
+
+    SPLIT +309 listed=11000011 cur0=10000000 mine0=00000000 mv0=0 cur1=00000010 mine1=00000001 mv1=1 adv0=1 adv1=1
+    TRACE +312 pres=2,2,2,1 grant=2,2,2,1 refuse=0,0,0,0 rot=2 ret=2g,2g,-,3g,0g,0g,1g,1g
+
+The fix is in the splitter (commit a95aaed). Each response-buffer entry
+records at its slot-list write which lane has no element in it, and a lane
+on such an entry passes it and takes from the next entry in the same
+cycle. On the same copy of the bench the lane now passes the entry and
+moves an element of the next one in one cycle, and no lane presents
+nothing between +300 and +340::
+
+    SPLIT +302 listed=11000001 cur0=10000000 mine0=01010101 mv0=1 cur1=10000000 mine1=00000001 mv1=1 skip0=1 fin0=0 skip1=0 fin1=1
+
+.. list-table:: Non-aligned unit stride, sustained elements per cycle on the copy of the bench
+   :header-rows: 1
+
+   * - Stream
+     - 82b4cad, 24 cycles
+     - a95aaed, 24 cycles
+     - 82b4cad, 37 cycles
+     - a95aaed, 37 cycles
+   * - consecutive bases
+     - 7.76
+     - 8.00
+     - 7.53
+     - 7.53
+   * - repeated base
+     - 7.76
+     - 8.00
+     - 7.53
+     - 7.53
+
+The whole simulation on commit a95aaed passed its 11 runs, and its
+workload run reads 8.00 on every unit-stride and merged-stride stream and
+4.00 on both scattered gathers at 24 cycles, as before. On the copy of the
+bench the new-block gather read 3.99 after the change (1,080 and 2,106
+cycles against 1,081 and 2,105), from one more refused presentation in the
+last ten cycles of the longer run. That drain effect is not a loss per
+operation, but the figure is below its goal on that copy.
+
+Still open:
+
+* At 37 cycles the non-aligned stream reads 7.53 before and after the
+  change. The generator waits for ROB rows (60 stalled cycles in 32
+  operations), so its ROB limit lies below the 37 cycles of the aligned
+  stream.
+* The non-aligned stream is not yet in the project's workload run.
+* The partition was synthesized and placed with the change (27,543 cells
+  against 27,452 before, setup slack 86.8 ps at placement against 91.7 ps),
+  and its worst path at placement now runs through the walker's new entry
+  select. Its sign-off has not been run again.

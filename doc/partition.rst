@@ -607,6 +607,73 @@ passed its 11 runs. On the copy of the bench the new-block gather read 3.99
 refused presentation comes in the last ten cycles of the longer run, while
 the ROB drains, and no refusal occurs before that.
 
+The bench of commit 09a5d71 adds streams off a block to the workload run.
+With it merged (commit e629795) the whole simulation passed its 11 runs.
+The table compares its figures on the RTL of commit 82b4cad, as that
+bench's own record gives them, with the run on commit e629795.
+
+.. list-table:: Streams off a block in the workload run, bench of commit 09a5d71
+   :header-rows: 1
+
+   * - Stream
+     - 82b4cad, 24
+     - e629795, 24
+     - 82b4cad, 37
+     - e629795, 37
+   * - ``unit_stride_offset_8_consecutive``
+     - 7.76
+     - 8.00
+     - 7.76
+     - 7.83
+   * - ``unit_stride_offset_8_repeated``
+     - 7.76
+     - 8.00
+     - 7.76
+     - 7.83
+   * - ``unit_stride_offset_40_consecutive``
+     - 8.00
+     - 8.00
+     - 7.63
+     - 7.63
+   * - ``unit_stride_offset_40_repeated``
+     - 8.00
+     - 8.00
+     - 7.74
+     - 7.74
+   * - ``stride_16_offset_40_consecutive``
+     - 6.53
+     - 6.53
+     - 6.41
+     - 6.41
+   * - ``stride_16_offset_40_repeated``
+     - 6.53
+     - 6.53
+     - 6.41
+     - 6.41
+   * - ``stride_24_offset_40_consecutive``
+     - 8.00
+     - 8.00
+     - 8.00
+     - 8.00
+   * - ``stride_24_offset_40_repeated``
+     - 7.53
+     - 8.00
+     - 7.53
+     - 8.00
+   * - ``scattered_epc``
+     - 4.00
+     - 3.99
+     - 4.00
+     - 4.00
+
+The change also recovers stride 24 at a repeated base 40 bytes past a
+block. Stride 16 at 40 bytes past a block is unchanged at 6.53, with 193
+cycles of ROB stalls in 32 operations, and keeps ``merged_stride_epc``
+below its goal. Its cause lies elsewhere and was not traced.
+``scattered_repeated_epc`` reads 3.99 (1,080 and 2,106 cycles), below the
+goal of 4.0, and ``scattered_new_epc`` 4.01, which moves with the phase in
+which the stream starts.
+
 Storage
 -------
 

@@ -203,14 +203,82 @@ cycles against 1,081 and 2,105), from one more refused presentation in the
 last ten cycles of the longer run. That drain effect is not a loss per
 operation, but the figure is below its goal on that copy.
 
+The bench of commit 09a5d71 adds streams off a block to the workload run.
+With it merged (commit e629795) the whole simulation passed its 11 runs,
+and its figures compare with those on the RTL of commit 82b4cad as
+follows::
+
+    workload: unit_stride_offset_8_consecutive: 4096 elements in 570 cycles, 8192 in 1082, 8.00 elements per cycle sustained
+    workload: stride_16_offset_40_consecutive: 4096 elements in 668 cycles, 8192 in 1295, 6.53 elements per cycle sustained
+    workload: scattered_repeated: 4096 elements in 1080 cycles, 8192 in 2106, 3.99 elements per cycle sustained
+
+.. list-table:: Streams off a block in the workload run, bench of commit 09a5d71
+   :header-rows: 1
+
+   * - Stream
+     - 82b4cad, 24
+     - e629795, 24
+     - 82b4cad, 37
+     - e629795, 37
+   * - ``unit_stride_offset_8_consecutive``
+     - 7.76
+     - 8.00
+     - 7.76
+     - 7.83
+   * - ``unit_stride_offset_8_repeated``
+     - 7.76
+     - 8.00
+     - 7.76
+     - 7.83
+   * - ``unit_stride_offset_40_consecutive``
+     - 8.00
+     - 8.00
+     - 7.63
+     - 7.63
+   * - ``unit_stride_offset_40_repeated``
+     - 8.00
+     - 8.00
+     - 7.74
+     - 7.74
+   * - ``stride_16_offset_40_consecutive``
+     - 6.53
+     - 6.53
+     - 6.41
+     - 6.41
+   * - ``stride_16_offset_40_repeated``
+     - 6.53
+     - 6.53
+     - 6.41
+     - 6.41
+   * - ``stride_24_offset_40_consecutive``
+     - 8.00
+     - 8.00
+     - 8.00
+     - 8.00
+   * - ``stride_24_offset_40_repeated``
+     - 7.53
+     - 8.00
+     - 7.53
+     - 8.00
+   * - ``scattered_epc``
+     - 4.00
+     - 3.99
+     - 4.00
+     - 4.00
+
 Still open:
 
-* At 37 cycles the non-aligned stream reads 7.53 before and after the
-  change. The generator waits for ROB rows (60 stalled cycles in 32
-  operations), so its ROB limit lies below the 37 cycles of the aligned
-  stream.
-* The non-aligned stream is not yet in the project's workload run.
+* Stride 16 at 40 bytes past a block reads 6.53, with ROB stalls, before
+  and after the change, and holds ``merged_stride_epc`` at 6.53 against
+  its goal of 8.0. Its cause has not been traced.
+* ``scattered_epc`` reads 3.99 at 24 cycles on commit e629795
+  (``scattered_repeated``, 1,080 and 2,106 cycles), below its goal of 4.0.
+* At 37 cycles the streams off a block read 7.63 to 7.83, and the copy's
+  non-aligned stream 7.53 before and after the change. Their generator
+  waits for ROB rows (60 stalled cycles in 32 operations on the copy), so
+  their ROB limit lies below the 37 cycles of the aligned streams.
 * The partition was synthesized and placed with the change (27,543 cells
-  against 27,452 before, setup slack 86.8 ps at placement against 91.7 ps),
+  against 27,452 from the RTL of commit 82b4cad in the same flow and 27,448
+  at the last sign-off, setup slack 86.8 ps at placement against 91.7 ps),
   and its worst path at placement now runs through the walker's new entry
   select. Its sign-off has not been run again.

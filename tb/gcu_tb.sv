@@ -1797,11 +1797,17 @@ module gcu_tb;
   endfunction
 
   // One run of a stream from an empty pipeline: the elements written back, and the cycles from the first operation taken to the last writeback
-  task automatic timed_run(Stream stream, int count, output longint elements, output longint cycles);
+  task automatic timed_run(Stream stream, int count, bit [63:0] draw_state, output longint elements, output longint cycles);
     op_list_t ops;
     string fault;
     longint expected;
+    bit [63:0] resume_state;
+
+    // Draw the operations from the stream's own random state, so that the shorter run's are the first of the longer run's
+    resume_state = rng.state;
+    rng.state = draw_state;
     ops = stream_ops(stream, count);
+    rng.state = resume_state;
     fault = placement_fault(stream, ops, count > STREAM_OPS);
     if (fault != "") begin
       report_error($sformatf("%s: %s", stream.name, fault));
@@ -1842,8 +1848,12 @@ module gcu_tb;
     longint short_cycles;
     longint long_elements;
     longint long_cycles;
-    timed_run(stream, STREAM_OPS, short_elements, short_cycles);
-    timed_run(stream, 2 * STREAM_OPS, long_elements, long_cycles);
+    bit [63:0] draw_state;
+
+    // Give both runs one draw of random indices, because a scattered stream whose two runs end on different index orders drains in a different number of cycles
+    draw_state = rng.next();
+    timed_run(stream, STREAM_OPS, draw_state, short_elements, short_cycles);
+    timed_run(stream, 2 * STREAM_OPS, draw_state, long_elements, long_cycles);
     rate = 0.0;
     if (long_cycles <= short_cycles || long_elements <= short_elements) begin
       report_error($sformatf("%s: %0d elements in %0d cycles and %0d in %0d give no rate", stream.name, short_elements, short_cycles, long_elements, long_cycles));

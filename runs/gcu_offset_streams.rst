@@ -152,10 +152,12 @@ no bank-7 element ready, so it presents pair 0 (bank 1, the mirror) and is
 refused. In cycle 150 the bank-7 element is there but pair 3 now belongs
 to ``u_chan3``. Bank 1 cannot be presented again yet, so the lane presents
 bank 7 and is refused again. Banks 7 and 1 stay unwritten for a cycle each,
-and the rows that hold them leave writeback late. Clusters of 2 to 6
-refusals recur every 30 to 70 cycles between cycles 149 and 352, about one
-for each boundary. Only the one at cycle 149 was read line by line, and
-the others were not matched to their boundaries one by one.
+and the rows that hold them leave writeback late. Seven clusters of 2 to 6
+refusals come before the ROB first fills, starting in cycles 149, 178, 213,
+249, 279, 349 and 367. Each starts in ``u_chan0``, the channel of both
+one-element blocks, with one of its lanes idle or off its priority pair
+(lane 1 in four of them, lane 0 in the other three). Their cycles were not
+matched to their boundaries one by one.
 
 The writeback lag adds up until the 64 ROB rows are full, at cycle 356.
 From then on the generator stalls for 4 cycles in every second operation

@@ -156,7 +156,7 @@ and the rows that hold them leave writeback late. Seven clusters of 2 to 6
 refusals come before the ROB first fills, starting in cycles 149, 178, 213,
 249, 279, 349 and 367. Each starts in ``u_chan0``, the channel of both
 one-element blocks, with one of its lanes idle or off its priority pair
-(lane 1 in four of them, lane 0 in the other three). Their cycles were not
+(lane 1 in four of them, lane 0 in two and both lanes in one). Their cycles were not
 matched to their boundaries one by one.
 
 The writeback lag adds up until the 64 ROB rows are full, at cycle 356.

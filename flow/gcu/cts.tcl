@@ -203,6 +203,50 @@ foreach tap $taps pin $partition_pins {
     delay_to [$driver getName] [list [$driver getName]/A] [expr {[clock_arrival $pin] + $inside}] $sinks
 }
 
+# The buffers of a tree that drive sinks, each with the sinks behind it
+proc tree_leaves {net_name} {
+    set block [ord::get_db_block]
+    set leaves {}
+    set nets [list [$block findNet $net_name]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set driver [$net getFirstDriverInst]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![string match macro_clock_buffer_* [$inst getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                set leaf 1
+            }
+        }
+        if {$leaf && $driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            lappend leaves [list [$driver getName] [tree_sinks [$net getName]]]
+        }
+    }
+    return $leaves
+}
+
+# Delay each leaf of a tap whose sinks are clocked early. A tap's tree
+# spreads over the band and, at the west end, the column, and its leaves
+# part by up to 60 ps, which the mean of the tap alone leaves in place.
+foreach tap $taps pin $partition_pins {
+    set target [expr {[clock_arrival $pin] + $inside}]
+    set delayed 0
+    foreach leaf [tree_leaves $tap] {
+        lassign $leaf name sinks
+        if {[llength $sinks] == 0 || $target - [mean_arrival $sinks] <= $match_tolerance / 2} {
+            continue
+        }
+        delay_to $name [list $name/A] $target $sinks
+        incr delayed
+    }
+    puts "cts: $delayed early leaves of $tap delayed"
+}
+
 # Feed each bank's clock buffer from higher up the register tree while that
 # brings the bank closer to the flops. The two clock pins of a bank load a
 # buffer several times more than a leaf of flops does, so a buffer at the
@@ -256,6 +300,13 @@ foreach inst [$block getInsts] {
     }
 }
 set_dont_touch [get_cells $trunk_cells]
+
+# Keep their nets too, since a slew repair that buffers one half of the
+# trunk clocks two partitions 36 ps after the other two
+set trunk_nets [lmap name $trunk_cells {
+    [[[$block findInst $name] findITerm Y] getNet] getName
+}]
+set_dont_touch [get_nets $trunk_nets]
 detailed_placement
 estimate_parasitics -placement
 report_stage 5_cts_tree

@@ -29,11 +29,11 @@ set strip_height 8.64
 set channel_width 10.0
 set channel_limit 12.0
 set side_margin 10.0
-set die_aspect 1.98
+set die_aspect 1.9
 set aspect_range {1.8 2.2}
 set die_area_limit 110000.0
 set column_least 40.0
-set tier_height 21.60
+set tier_height 23.76
 set place_grid 0.432
 set partition_halo 1.08
 set bank_halo 1.08

@@ -427,7 +427,10 @@ Figures
 The ``workload`` run measures every stream at ``wb_*`` as a sustained rate.
 A stream runs twice from an empty pipeline, once with *N* = 16 operations of
 256 elements and once with 2\ *N*, and both runs start in the same phase of
-the ROB's bank-pair rotation. A run's cycles count from the cycle in which its
+the ROB's bank-pair rotation. The scattered streams draw both runs from one
+random state, so the shorter run's operations are the first *N* of the
+longer run's, and the two runs differ only by the added operations (run
+record *Scattered gather rate after the splitter fix*). A run's cycles count from the cycle in which its
 first operation is taken to the cycle of its last writeback beat. The rate is
 
 .. math::

@@ -1,5 +1,5 @@
-Top-level outline at 2:1
-========================
+Top-level outline
+=================
 
 The first full pass built the top on a die of 396.792 x 259.200 um
 (1.53:1), because the floorplan took the width from the row of partitions
@@ -11,11 +11,15 @@ judged at the global route on the congestion markers, the worst setup and
 hold paths and a placement picture coloured by unit, and each fix below
 answers a cause found in the run before it.
 
-Each run is ``make groute-top`` from a checkout of the commit named, on
+Runs A to E are ``make groute-top`` from a checkout of the commit named, on
 the partition's routed views (85.320 x 166.320 um) and the top's
 synthesized netlist of 40,226 cells, both held with make's ``-o``, so that
 only the floorplan and the stages after it ran. The thread count is given
-with each run. Setup is the worst slack at SS and hold at FF after the
+with each run. Runs E2 to I are ``make groute-top`` or ``make final-top
+THREADS=8`` in the main build folder, on the block-interleave netlist of
+40,115 cells, and from run H on with the partition that carries the
+response splitter change of ``a401375`` (84.456 x 168.480 um, core 80.136 x
+164.160 um, 30,421 cells at placement). Setup is the worst slack at SS and hold at FF after the
 repair on the global routes, unless the row says otherwise. The wire
 length is the first global route's.
 
@@ -70,6 +74,37 @@ placement is legal. The ring node now stands at x = 7 to 37 um, beside its
 ports at y = 2 to 17 um. The first and the repaired global routes overflow
 nowhere, and the worst setup path after repair runs inside the column, from
 the index queue's read pointer to the generator's row address (+87.6 ps).
+
+The block interleave changed the channel hash, and the top's netlist with
+it (``13ee101``). Run E's floorplan on that netlist (run E2) overflowed on 5
+gcell edges in the first global route and on 4 after repair, one track
+each, in the lower tier beside the middle bank pairs, and the router
+stopped. These are the edges where run B had failed, so the lower tier was
+still the limit.
+
+Run F raised the tier to 21.60 um. At 2:1 the band of 56.16 um would have
+made the die 110,864 um2, over the goal, so the aspect was lowered to 1.98
+(die 466.128 x 235.440 um, 109,745 um2, column 78.84 um). The first route
+overflowed on one edge and none after repair, and the final layout met
+timing with no router marker. ``make clock-insertion`` then read 101.9 ps
+of skew at SS, over the 100 ps limit. Run G added a clock step that delays
+the early leaves of each tap, and on F's outline the global route was left
+with 2 overflowing edges after repair, so it stopped. One edge of margin
+had not been enough to absorb a change in the clock tree.
+
+Run H lowered the aspect to 1.90 and raised the tier to 23.76 um (band
+58.32 um), on the new partition, which is 2.16 um taller. The die is
+455.328 x 239.760 um (109,169 um2, 1.899:1), with a column of 71.50 um and
+10.152 um channels. Neither global route overflowed. The final skew was
+111.2 ps, because the slew repair at the global route had buffered the west
+half of the trunk (``load_slew16430`` between ``clock_center`` and
+``clock_west``), so partitions 0 and 1 were clocked 36 ps after 2 and 3.
+The trunk's cells were held, but its nets were not.
+
+Run I (``29ed361`` and ``be8c31d``) holds the trunk's nets as well as its
+cells, and keeps run G's leaf delay step, which delayed 13 leaves of tap 1.
+Neither global route overflows, the final layout has no router marker, and
+``make clock-insertion`` reads 71.9 ps of skew at SS.
 
 .. list-table:: Global route of each outline
    :header-rows: 1
@@ -130,12 +165,61 @@ the index queue's read pointer to the generator's row address (+87.6 ps).
      - +87.6 ps
      - +10.1 ps
      - 767,660 um
+   * - E2, run E on the netlist of ``13ee101``
+     - 2.000:1
+     - 466.560 x 233.280 um, 108,839 um2
+     - 54.00 um
+     - 5, 4 (stopped)
+     - not reached
+     - not reached
+     - not recorded
+   * - F, tier 21.60 um at 1.98:1 (``bc49bba``)
+     - 1.980:1
+     - 466.128 x 235.440 um, 109,745 um2
+     - 56.16 um
+     - 1, 0
+     - +85.7 ps
+     - +10.1 ps
+     - not recorded
+   * - G, F with the leaf delay step
+     - 1.980:1
+     - 466.128 x 235.440 um, 109,745 um2
+     - 56.16 um
+     - 2 after repair (stopped)
+     - not reached
+     - not reached
+     - not recorded
+   * - H, the setup of ``be8c31d``
+     - 1.899:1
+     - 455.328 x 239.760 um, 109,169 um2
+     - 58.32 um
+     - 0, 0
+     - +99.5 ps
+     - +11.5 ps
+     - 741,867 um
+   * - I, ``be8c31d``
+     - 1.899:1
+     - 455.328 x 239.760 um, 109,169 um2
+     - 58.32 um
+     - 0, 0
+     - +118.1 ps
+     - +11.5 ps
+     - 741,867 um
 
-Run E is the chosen outline. The top's cells take 19.6% of the band and
-the column beside the banks, so the column has room for the ingress and
-the generator to spread further. The wire length is 10% above the first
-pass's, because the front logic now stands at the west end and the
+Run E was chosen on the first netlist. The top's cells took 19.6% of the
+band and the column beside the banks, and the wire length was 10% above
+the first pass's, because the front logic stands at the west end and the
 steering broadcast leaves from there.
+
+Run I is the chosen outline. It is the only outline on the block-interleave
+netlist that routed with no overflow in either pass, also after a change in
+the clock tree. Its aspect of 1.899 lies within 1.8 to 2.2, and its die of
+109,169 um2 within the 110,000 um2 goal. The lower aspect costs width, not
+height, so the column narrows from 79.27 um to 71.50 um, which still leaves
+the front logic and the ring node their regions. The figures of run I come
+from the reports of ``make final-top THREADS=8`` at ``be8c31d`` in the main
+build folder (``6_groute.summary``, ``8_final.summary`` and
+``6_groute.log``).
 
 Final layout
 ------------
@@ -151,28 +235,36 @@ power and drop come from the run record "Top-level power grid".
 
    * - Figure
      - First pass, 1.53:1
-     - Outline at 2:1
+     - Run E, 2:1
+     - Run I, 1.90:1
    * - Setup WNS SS, flow
      - +125.5 ps
      - +88.1 ps
+     - +130.7 ps
    * - Hold WNS FF, flow, after the shift-mode ECO
      - +13.4 ps
      - +11.1 ps
+     - +12.0 ps
    * - Cells
      - 55,471
      - 59,945
+     - 57,276
    * - Router markers, route and ECO
+     - 0, 0
      - 0, 0
      - 0, 0
    * - Insertion at SS (make clock-insertion)
      - 420.0 ps
      - 469.3 ps
+     - 383.7 ps
    * - Skew at SS (make clock-insertion)
      - 86.2 ps
      - 96.8 ps
+     - 71.9 ps
    * - Power and drop on VDD and VSS, sign-off
      - 187.8 mW, 1.28%, 1.40% (run record "Top-level power grid")
      - 188.7 mW, 1.23%, 1.72%
+     - not run
 
 On the 2:1 layout the own checks read::
 
@@ -203,6 +295,39 @@ latest sink is a bank write register of the ROB. The cause of the longer
 trunk was not traced. Nothing else was run on this layout: no whole
 sign-off, no DRC or LVS deck, and no testbench on the routed netlist. The
 partition was not rebuilt.
+
+Run I was taken to GDS with ``make final-top THREADS=8`` at ``be8c31d``.
+Its final layout meets setup by +130.7 ps at SS and +269.4 ps at TT, and
+hold by +12.0 ps at FF and +34.5 ps at SS, and no gcell edge overflows in
+either global route. ``make clock-insertion`` at SS reads:
+
+.. list-table:: Clock figures of run I at SS, ``make clock-insertion``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit or share
+   * - Insertion
+     - 383.7 ps
+     - 595 ps
+   * - Skew
+     - 71.9 ps
+     - 100 ps
+   * - Partition tree
+     - 12.1 ps
+     - 40 ps, within
+   * - Hierarchy
+     - 71.9 ps
+     - 40 ps, over
+   * - Port to partition pins
+     - 170.4 ps
+     - 300 ps
+
+``make utilization`` passes, with the aspect at 1.899 within 1.8 to 2.2.
+The hierarchy's share is over its 40 ps, which the check reports and does
+not bind. On run I the sign-off command's groups, ``make flat-timing``,
+the power and drop analysis and the testbench on the routed netlist were
+not run, and the picture below still shows run E.
 
 The picture ``runs/gcu_final.png`` is drawn from the final DEF by
 ``flow/gcu/picture.tcl`` with ``RESOLUTION=0.55`` (um a pixel).

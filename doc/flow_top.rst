@@ -183,10 +183,10 @@ of the row holds the logic that has no business above the partitions: the
 ingress queues, the address generator, the steering core and the ring node.
 The requirements ask for a wide top of about 2:1, which the flow reads as
 die width over die height from 1.8 to 2.2, and the die must stay within
-110,000 um2. The row fixes about 372 um of width, and a taller band cannot
+110,000 um2. The row fixes about 368 um of width, and a taller band cannot
 widen the top, so the outline is derived from the height. The band is made
-as tall as its wires need, the die is made twice as wide as it is tall,
-and the column takes the width that the row leaves. The floorplan stops if
+as tall as its wires need, the die is made 1.90 times as wide as it is
+tall, and the column takes the width that the row leaves. The floorplan stops if
 the aspect falls outside 1.8 to 2.2, if the die exceeds 110,000 um2, or if
 the column is narrower than 40 um.
 
@@ -197,57 +197,65 @@ the column is narrower than 40 um.
      - Value
      - Derivation
    * - Partition
-     - 85.320 x 166.320 um
+     - 84.456 x 168.480 um
      - from its abstract
    * - Channel between partitions
      - 10.152 um
-     - 10 um, rounded up so that the partition pitch (95.472 um) stays on
+     - 10 um, rounded up so that the partition pitch (94.608 um) stays on
        the 0.432 um grid and the partitions' pins on the top's M3 and M5
        tracks (limit 12 um)
    * - Row
-     - 371.736 um
-     - 4 x 85.320 + 3 x 10.152
+     - 368.280 um
+     - 4 x 84.456 + 3 x 10.152
    * - Strip under the partitions
      - 8.64 um
      - 32 rows of channel port buffers
    * - Lower tier of the band
-     - 19.44 um
+     - 23.76 um
      - the horizontal tracks that the nets across the bank row need, found
        at the global route (see below)
    * - Band
-     - 54.00 um
+     - 58.32 um
      - lower tier, a bank with its halos (30.16 um) and 4.32 um for the
        port buffers above the banks, rounded up to the 2.16 um row step
    * - Die height
-     - 233.280 um
-     - 8.64 + 166.32 + 54.00, with a 2.16 um core margin on both sides, so
+     - 239.760 um
+     - 8.64 + 168.48 + 58.32, with a 2.16 um core margin on both sides, so
        that rows start on the M2 track pattern
    * - Die width
-     - 466.560 um
-     - twice the height, on the placement grid
+     - 455.328 um
+     - 1.90 times the height, on the placement grid
    * - East margin
      - 10.152 um
      - at least 10 um between the row and the core edge, with the row's
        first partition on the placement grid
    * - Column
-     - 79.272 um
+     - 71.496 um
      - the core width less the row, the east margin and the 1.08 um halo
        west of ``u_chan0``
    * - Die
-     - 466.560 x 233.280 um, 108,839 um2 (2.000:1)
+     - 455.328 x 239.760 um, 109,169 um2 (1.899:1)
      - against the goal of 110,000 um2
 
 The band's height is set by the wires that run east and west through it,
-not by its cells, which take 19.6% of the band and the column beside the
+not by its cells, which take 19.5% of the band and the column beside the
 banks. The banks block M1 to M4, so over a bank only M6 carries horizontal
 signals, and every cut through the bank row must pass the steering
 broadcast, the partitions' return data and the bank writes in the lower
 tier or above the banks. About 1,770 nets cross the busiest cut, at the
-west edge of the third bank pair. A lower tier of 10.80 um (band 45.36 um)
-overflowed on 622 gcell edges, one of 17.28 um on 4, and 19.44 um routes
-with no overflow (run record "Top-level outline at 2:1"). At 2:1 the next
-row step, a band of 56.16 um, would make the die 110,864 um2, over the
-goal. The rows beside the partitions are cut back to the column's width,
+west edge of the third bank pair. On the first netlist a lower tier of
+10.80 um (band 45.36 um) overflowed on 622 gcell edges, one of 17.28 um on
+4, and 19.44 um routed with no overflow. The block-interleave netlist
+overflowed on 4 edges after repair at 19.44 um, and at 21.60 um it kept a
+single edge of margin, which a change in the clock tree used up. At
+23.76 um neither global route overflows (run record "Top-level outline").
+
+The aspect is chosen for that tier within the die goal. At 2:1 a die
+239.760 um tall would be 479.520 um wide and 114,970 um2, over the goal, so
+the aspect is lowered to 1.90, which keeps 831 um2 in hand. At 1.90 the
+next row step, a tier of 25.92 um, would make the die 459.648 x 241.920 um
+and 111,198 um2, over the goal again. The lower aspect narrows the column,
+not the band, and 71.50 um still holds the front and ring regions. The rows beside the partitions are cut back to the column's width,
 and a placement blockage covers the channels and the east margin, so that
 they carry wires only.
 
@@ -263,14 +271,14 @@ near every partition. The loop to the farthest partition is shortest with
 the arbiter halfway between the outermost return valid and grant pins of
 the row. The floorplan finds these pins in the partition's abstract, so the
 place follows the partition's pin plan. With the present abstract and
-outline they span 139.62 um to 442.59 um, and the arbiter stands at
-291.11 um. A first floorplan that put the arbiter with the banks at one
+outline they span 131.41 um to 431.36 um, and the arbiter stands at
+281.38 um. A first floorplan that put the arbiter with the banks at one
 end of the band, up to 300 um from ``u_chan0``, missed setup on
 ``ret_grant`` by 244 ps once clocks were real.
 
 The banks therefore stand around the arbiter, at least 4.32 um below the
-north core edge, in four pairs with 28 um channels (x = 216.0 to
-372.6 um). The two
+north core edge, in four pairs with 28 um channels, whose west edges
+stand at x = 206.064, 250.992, 295.488 and 340.416 um. The two
 banks of a pair stand back to back with their pins facing outward (bank 2p
 in R0, bank 2p+1 mirrored), so that banks 2p and 2p+1, which share a bank
 pair of the arbiter, are fed from the logic on both sides. Pairs that each
@@ -321,7 +329,7 @@ The reset distribution has no region.
      - Placement
    * - ``core_clk``
      - north
-     - over the middle of the partitions' clock pins (x = 268.380 um), on
+     - over the middle of the partitions' clock pins (x = 258.876 um), on
        the M5 track nearest to it
    * - ``chN_*``
      - south
@@ -413,7 +421,7 @@ Clock structure
 ---------------
 
 ``core_clk`` enters on the north edge over the middle of the partitions'
-clock pins, which is 35 um east of the die's middle because of the column.
+clock pins, which is 31 um east of the die's middle because of the column.
 A balanced trunk runs
 down to 2.16 um above the partitions' north edges and splits twice, as an
 H, to the four partition clock pins at the middle of each partition's north
@@ -442,12 +450,19 @@ so that the two levels keep their match from the slow to the fast corner.
    insertion, the middle of the ``min_clock_tree_path`` and
    ``max_clock_tree_path`` arcs of its slow view at the pin's slew. A step
    that takes the mean further from its target is taken back.
-6. The ``ring_clk`` tree is delayed the same way to the mean of the
+6. Each leaf buffer under a tap whose sinks arrive more than 4 ps before
+   that target is delayed the same way. A tap's tree spreads over the band
+   and, at the west end, over the column, and its leaves part by up to
+   60 ps, which the tap's mean alone leaves in place. On the final layout
+   13 leaves of tap 1 are delayed.
+7. The ``ring_clk`` tree is delayed the same way to the mean of the
    ``core_clk`` flops, because shift mode clocks both trees from one scan
    clock and the paths between the domains would otherwise miss hold by
    the difference (285 ps before the delays).
-7. The trunk, taps, delays and bank buffers are kept as built, the
-   constraints are read again with the tree built, and setup and then hold
+8. The trunk, taps, delays and bank buffers are kept as built, and the
+   trunk's nets too, because a slew repair at the global route once
+   buffered the west half of the trunk and clocked partitions 0 and 1
+   36 ps after 2 and 3. The constraints are read again with the tree built, and setup and then hold
    (10 ps of margin) are repaired at SS and FF in one session.
 
 .. list-table:: Insertion budget at SS with the 5% late derate
@@ -506,13 +521,13 @@ Results
 -------
 
 The figures below come from one run of ``make final-top THREADS=8`` at
-commit ``d93d824``, on the partition's routed views of 85.320 x 166.320 um
-and the outline above. Timing is at each corner with the derates and
-uncertainties above, on extracted parasitics for the routed stages, in
-functional mode but for the ECO's own line. The ROB banks and the
-partition's register files have a typical view only, so every figure that
-rests on them is an estimate. The partition is timed by its views, not
-flat.
+commit ``be8c31d`` (run I of the run record "Top-level outline"), on the
+partition's views of 84.456 x 168.480 um and the outline above. Timing is
+at each corner with the derates and uncertainties above, on extracted
+parasitics for the routed stages, in functional mode but for the ECO's own
+line. The ROB banks and the partition's register files have a typical view
+only, so every figure that rests on them is an estimate. The partition is
+timed by its views, not flat.
 
 .. list-table:: Stages
    :header-rows: 1
@@ -525,96 +540,85 @@ flat.
      - Cells
      - Time
    * - Placement (ideal clocks, SS only)
-     - +56.1 ps
-     - +35.9 ps
+     - +20.9 ps
+     - +36.4 ps
      -
      -
-     - 49,830
-     - 31 s
+     - 49,159
+     - 33 s
    * - Clock tree and repair
-     - +83.8 ps
-     - +27.1 ps
-     - +288.4 ps
+     - +67.7 ps
+     - +29.5 ps
+     - +308.5 ps
      - +10.0 ps
-     - 53,558
-     - 36 s
+     - 52,316
+     - 34 s
    * - Global route and repair
-     - +87.6 ps
-     - +34.0 ps
-     - +312.2 ps
-     - +10.1 ps
-     - 59,503
-     - 16 s
+     - +118.1 ps
+     - +34.5 ps
+     - +326.0 ps
+     - +11.5 ps
+     - 57,081
+     - 15 s
    * - Detailed route and fill
-     - +88.0 ps
-     - +28.1 ps
-     - +309.6 ps
-     - +9.7 ps
-     - 59,503
-     - 57 s
-   * - Hold ECO, shift mode, before and after
+     - +130.7 ps
+     - +34.5 ps
+     - +334.0 ps
+     - +10.9 ps
+     - 57,081
+     - 40 s
+   * - Hold ECO, shift mode, after
      -
-     - +24.1, +34.3 ps
+     - +34.5 ps
      -
-     - +3.9, +11.1 ps
-     - 59,945
-     - 14 s
+     - +12.0 ps
+     - 57,276
+     - 18 s
    * - Final files, functional mode
-     - +88.1 ps
-     - +34.3 ps
-     - +309.6 ps
-     - +11.1 ps
-     - 59,945
-     - 9 s
+     - +130.7 ps
+     - +34.5 ps
+     - +334.0 ps
+     - +12.0 ps
+     - 57,276
+     - 14 s
 
-Every TNS is 0. At TT the final design has +228.8 ps of setup and +21.2 ps
-of hold slack. The final top has 59,945 cells of 8,566 um2 besides taps
-and fill, and its core is 63.6% used, banks and partitions included. The
-global route overflowed on no gcell edge in either pass, the detailed
-routes of the route and ECO stages left no marker, and the GDS merge took
-85 s.
+Every TNS is 0. At TT the final design has +269.4 ps of setup and +20.6 ps
+of hold slack. The final top has 57,276 cells of 8,360 um2 besides taps
+and fill, and its core is 63.4% used, banks and partitions included. The
+global route overflowed on no gcell edge in either pass, and the detailed
+routes of the route and ECO stages left no marker.
 
-The sign-off command's timing and clock groups (``signoff run
-signoff/gcu.toml --only timing,clocks``) pass on this layout. They read
-+112.2 ps of setup and +34.1 ps of hold at SS, +309.8 ps and +10.7 ps at
-FF in functional mode, and +1162.8 ps and +10.7 ps in shift mode, with a
-clock skew of 42.5 ps among the top's own registers and a clock slew of
-28.9 ps.
-
-.. list-table:: Clock arrival through the hierarchy, final, from make clock-insertion
+.. list-table:: Clock arrival through the hierarchy at SS, final, from make clock-insertion
    :header-rows: 1
 
    * - Figure
      - SS
-     - FF
+     - Limit or share
    * - ``core_clk`` port to the partition pins
-     - 199.4 ps
-     - 111.0 ps
+     - 170.4 ps
+     - 300 ps
    * - Latest sink (insertion)
-     - 469.3 ps
-     - 278.4 ps
-   * - Skew, latest late against earliest early arrival
-     - 96.8 ps
-     - 59.9 ps
-   * - Skew inside a partition
-     - 62.5 ps
-     - 43.0 ps
-   * - Skew between the levels
-     - 50.2 ps
-     - 25.0 ps
+     - 383.7 ps
+     - 595 ps
+   * - Skew over every pair of sinks
+     - 71.9 ps
+     - 100 ps
+   * - Partition tree
+     - 12.1 ps
+     - 40 ps
+   * - Hierarchy
+     - 71.9 ps
+     - 40 ps
 
 Every sink is inside the 595 ps cap and the skew inside the 100 ps limit,
-but with 3.2 ps to spare at SS, against 13.8 ps on the first pass's outline
-with the same partition (insertion 420.0 ps, skew 86.2 ps). The latest
-sink is a bank write register of the ROB (``u_rob/bank_wdata[494]``), and
-the trunk from the port to the partition pins is 44 ps longer than on the
-first outline. The share between the levels (50.2 ps) is over its 40 ps
-budget, which the check reports and does not bind.
+with 28.1 ps to spare. The hierarchy's figure is over its 40 ps share,
+which the check reports and does not bind. The checks guide (Clock
+insertion and skew) defines each figure. ``make utilization`` passes on
+this layout, with the aspect at 1.899.
 
-The sign-off command's power and drop groups (``signoff run
-signoff/gcu.toml --only power,ir``) pass on the same layout. They read
-188.7 mW, with each partition at the 31.81 mW of its own run, and a static
-drop of 1.23% on VDD (8.62 mV at 0.70 V, at a pin of ``u_bank7``) and 1.72%
-on VSS (12.03 mV, at a pin of ``u_bank2``), against the top's 2%. Both
-groups need the partition's own sign-off report,
-``build/signoff/gcu_chan/report.json``, which ``make signoff-chan`` writes.
+The sign-off command's groups, ``make flat-timing`` and the power and drop
+analysis were not run on this layout. The last figures of those on the
+top come from the 2:1 outline of run E, in the run record "Top-level
+outline". The power and drop groups need the partition's own sign-off
+report, ``build/signoff/gcu_chan/report.json``, which ``make signoff-chan``
+writes.

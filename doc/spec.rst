@@ -973,6 +973,12 @@ response buffer alone holds eight 512-bit blocks, and the partition has
 synthesized netlist, with each flip-flop counted as its scan twin, at 54% and
 an aspect of 2.0, and keeps the die 2.16 um outside it. The top's outline
 then follows from the partition's abstract, as *Top-level flow* derives it.
+The final partition is 84.456 x 168.480 um (core 80.136 x 164.160 um), with
+30,421 cells at placement. The final top is 455.328 x 239.760 um
+(109,169 um2) at an aspect of 1.90, within the 1.8 to 2.2 that the flow
+reads as about 2:1. The aspect is below 2.0 because the band's lower tier
+must be 23.76 um tall for the nets that cross the bank row, and at 2:1
+that height would take the die to 114,970 um2, over its 110,000 um2 goal.
 Sign-off holds the synthesized cells of each level, buffers and ties aside,
 to 1.5 times its planned count, so to at most 60,000 for the partition
 (planned 40,000) and 51,000 for the top's own cells (planned 34,000).

@@ -469,12 +469,13 @@ chains of the top are stitched in the layout.
 Floorplan
 ---------
 
-The top's die is 466.560 x 233.280 um (108,839 um2), twice as wide as it is
-tall. The four partitions stand in a row on the south edge, ``u_chan0`` in
-the west, with 10.152 um channels between them and their channel pins over
-the ``chN_*`` ports. A band 54.00 um tall runs across the whole width above
-the row, and a column 79.27 um wide stands west of the row, from the south
-edge to the band. The units are placed where their data comes and goes:
+The top's die is 455.328 x 239.760 um (109,169 um2), 1.90 times as wide as
+it is tall. The four partitions stand in a row on the south edge,
+``u_chan0`` in the west, with 10.152 um channels between them and their
+channel pins over the ``chN_*`` ports. A band 58.32 um tall runs across the
+whole width above the row, with a lower tier of 23.76 um under the banks,
+and a column 71.50 um wide stands west of the row, from the south edge to
+the band. The units are placed where their data comes and goes:
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +483,7 @@ edge to the band. The units are placed where their data comes and goes:
    * - Place
      - Units
      - Reason
-   * - Band, middle, around the grant loop's midpoint (x = 291 um)
+   * - Band, middle, around the grant loop's midpoint (x = 281 um)
      - reorder banks, bank arbiter, return crossbar, writeback
      - ``ret_grant`` closes its loop through the arbiter in two cycles, so
        the arbiter stands halfway between the outermost partitions' return
@@ -506,8 +507,10 @@ and 2p+1 in pair p, which is the bank pair that the arbiter grants as one.
 ``wb_*`` leaves on the north edge from the banks eastward. The height of the
 band is set by the wires that cross the bank row from west to east, above
 all the steering broadcast to the four buffers and the return data to the
-crossbar, not by its cells. How each size is derived, and the runs behind
-it, is described in the top-level flow guide (Floorplan).
+crossbar, not by its cells. The aspect is 1.90 rather than 2.0, because at
+2:1 a band tall enough for those wires would take the die over its
+110,000 um2 goal. How each size is derived, and the runs behind it, is
+described in the top-level flow guide (Floorplan).
 
 Checks
 ------

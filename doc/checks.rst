@@ -24,8 +24,9 @@ input is missing fails too, and names the file.
      - 595 ps and 100 ps at SS
    * - ``make utilization``
      - core utilization of the placed and routed partition, channels
-       between the partitions, die outline of both levels
-     - 54%, channels at most 12 um
+       between the partitions, die outline of both levels and the top's
+       aspect (die width over height)
+     - 54%, channels at most 12 um, aspect 1.8 to 2.2
    * - ``make scan-shift-chan``, ``make scan-shift-top``
      - a pattern shifted through every chain of the routed netlists
      - every chain delivers it after exactly its length
@@ -37,6 +38,15 @@ input is missing fails too, and names the file.
      - cells of each unit in the synthesized netlists and the final DEFs,
        with the cells that the layout adds by kind
      - every cell in a known unit and of a known kind
+   * - ``make check-models``
+     - every port arc of each level's timing model against its routed
+       level, at SS, TT and FF, at data and clock slews of 10 and 60 ps
+     - setup and late clock-to-output within 20 ps, hold and early
+       clock-to-output within 5 ps
+   * - ``make vt-report``
+     - cells and area of each threshold voltage, by kind, in the final DEFs
+       of both levels
+     - no SLVT cell
 
 The limits are those of the Targets and Partition lines of the
 Requirements. The split of insertion and skew between the levels is the
@@ -406,7 +416,11 @@ fails on a cell of no known unit or kind, or a missing file.
 Bad inputs
 ----------
 
-``make checks-fault`` plants one fault in a copy of each check's input,
+The last column gives what a recorded run reported, or, for the last three
+rows, the verdict that the target demands, because no run of them is
+recorded on this page. ``aspect-fault`` runs with ``utilization-fault``,
+``check-model-fault`` with ``make check-models``, and ``check-vt-fault`` with
+the continuous integration's Vt step. ``make checks-fault`` plants one fault in a copy of each check's input,
 with the scripts in ``tests/cases/``, and passes only if each check fails
 with the verdict that the fault must cause. The flat timing and clock
 checks also run on the clean input and must see their figure move by at
@@ -453,6 +467,19 @@ check must also see the partition tree's figure grow by 20 ps.
    * - ``unit-cells-fault``
      - ``u_eq`` renamed to ``u_pad`` in a copy of the partition's netlist
      - ``u_pad/g_lane[0].u_queue.u_macro`` belongs to no unit of the level
+   * - ``aspect-fault``
+     - the die of a copy of the placed top raised to the first outline's
+       1.53:1 (``aspect_fault.tcl``)
+     - must fail on ``aspect ... outside 1.80 to 2.20``, while the clean
+       placed top passes
+   * - ``check-model-fault``
+     - one setup arc of ``cfg_merge_off`` moved by 30 ps in a copy of the
+       partition's slow model (``model_arc_fault.tcl``)
+     - must fail on ``cfg_merge_off setup_rise``
+   * - ``check-vt-fault``
+     - a netlist and a DEF with one SLVT cell each (``vt_slvt.v``,
+       ``vt_slvt.def``)
+     - must fail on the SLVT cell of each file
 
 Results on the current layouts
 ------------------------------

@@ -84,3 +84,75 @@ earlier RTL. The
 area is the standard cells' (fill, taps and macros aside). Timing rests
 on the register files' typical-only views, so it is an estimate in that
 respect.
+
+Run records
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Contents
+   * - ``gcu_chan_runs``
+     - The table of the partition's runs, with the stage each reached
+   * - ``gcu_chan_routability``
+     - The partition's placement judged against the global route's capacity
+   * - ``gcu_chan_groute_overflow``
+     - The partition's global route overflow and the hold cells behind it
+   * - ``gcu_chan_first_route``
+     - The partition's first detailed route
+   * - ``gcu_chan_cts_macro_clocks``
+     - The partition's register-file clocks moved onto the register tree
+   * - ``gcu_chan_utilization``
+     - The partition's core sized for its utilization after routing
+   * - ``gcu_chan_signoff_1``
+     - The partition's first whole sign-off run
+   * - ``gcu_chan_signoff_2``
+     - The partition's second whole sign-off run
+   * - ``gcu_chan_signoff_3``
+     - The partition's third whole sign-off run
+   * - ``gcu_chan_signoff_final``
+     - The partition's signed-off run at a window depth of 16
+   * - ``gcu_chan_signoff_window12``
+     - The partition's signed-off run at a window depth of 12
+   * - ``gcu_runs``
+     - The table of the top's runs, with the stage each reached
+   * - ``gcu_band``
+     - The arrangement of the banks and units in the top's band
+   * - ``gcu_congestion``
+     - The top's routing congestion
+   * - ``gcu_clock``
+     - The top's clock tree
+   * - ``gcu_clock_skew``
+     - The skew shares of the partition tree and the hierarchy
+   * - ``gcu_eco``
+     - The top's hold ECO in shift mode on the routed database
+   * - ``gcu_power_grid``
+     - The top's power grid and its feed points
+   * - ``gcu_outline``
+     - The top's outline from 1.53:1 to the chosen 1.90:1, run by run
+   * - ``gcu_signoff_timing``
+     - The timing sign-off of the top's first routed layout
+   * - ``gcu_signoff_1``
+     - The top's first whole sign-off run
+   * - ``gcu_signoff_2``
+     - The top's sign-off run on the shift-mode hold ECO
+   * - ``gcu_signoff_3``
+     - The top's whole sign-off run at a window depth of 12
+   * - ``gcu_signoff_4``
+     - The top's whole sign-off run with the 5 um M9 straps
+   * - ``gcu_cells_by_unit``
+     - The cells of each unit of both levels at a window depth of 12
+   * - ``gcu_views``
+     - The hand-off views of both levels and the timing model check
+   * - ``gcu_vt_report``
+     - The threshold voltages of both levels' final layouts
+   * - ``gcu_boundary_trace``
+     - The rate lost at 16 KB crossings, traced
+   * - ``gcu_offset_streams``
+     - The rate of strides 16 and 24 at 40 bytes past a block
+   * - ``gcu_scattered_rate``
+     - The scattered gather rate after the response splitter fix
+
+``signoff.csv`` holds the sign-off figures, and ``gcu_final.png`` and
+``gcu_chan_final.png`` are the pictures of the layouts that their records name.

@@ -56,7 +56,7 @@ reported but does not fail a check.
 Running the checks
 ------------------
 
-``make checks`` runs all seven targets, carries on past a failure and names
+``make checks`` runs all eight targets, carries on past a failure and names
 the targets that failed at the end. ``make checks-fault`` runs each target
 on a bad input and passes only if every check rejects it. Pin the
 thread count, as for the flow::
@@ -410,7 +410,7 @@ the name carries one. Taps and fill are counted apart. The report
 ``build/checks/unit_cells/unit_cells.rpt`` lists each unit with these
 counts and its largest registers, against the level's estimate. The script
 fails on a cell of no known unit or kind, or a missing file.
-``make unit-cells`` is not part of ``make checks``. Its figures are in
+``make unit-cells`` runs with ``make checks``. Its figures are in
 ``gcu_cells_by_unit``.
 
 Bad inputs

@@ -254,6 +254,119 @@ boundary must cost no lane a cycle. If the splitter's empty-lane cycle is
 the cause, the fix for unit stride at 8 bytes past a block would likely
 remove this loss as well, and this stream should be rerun with it.
 
+Rank orders tried
+~~~~~~~~~~~~~~~~~
+
+Under the rotation the pairs *p* xor 1 and *p* xor 3 belong to the two
+partitions one place away, and *p* xor 2 to the partition two places away.
+At a stride of 16 bytes the two partitions of a group are two places apart
+at both offsets, and the one that lacks its priority pair holds exactly one
+pair that nobody presents. At 8 bytes past a block that pair is the
+mirror and the lane never holds *p* xor 1. At 40 bytes it is *p* xor 1 and
+the lane never holds the mirror. Any order that ranks *p* xor 2 below both
+therefore presents the free pair in both cases. At a stride of 32 bytes a
+lane only ever holds one pair, so the order does not matter there. At unit
+stride and a stride of 24 bytes every lane presents its priority pair in
+steady state, and the order acts only where a lane is out of step, which
+the rotation alone does not decide.
+
+Three orders were simulated as uncommitted changes of the return lane's
+rank on the RTL and bench of commit bd42737, with the workload run at 24
+and 37 cycles (``make -j 3 -k sim``, or the bench binary with the same
+plusargs). Each keeps the priority pair first and *p* xor 2 last.
+
+.. list-table:: Orders below the priority pair
+   :header-rows: 1
+
+   * - Order
+     - Second
+     - Third
+   * - A
+     - *p* xor 3
+     - *p* xor 1
+   * - B
+     - *p* xor 3 and *p* xor 1, oldest first
+     -
+   * - C
+     - *p* xor 1
+     - *p* xor 3
+
+All three bring stride 16 at 40 bytes past a block to 8.00 at both round
+trips, with no ROB stall left (193 stalled cycles in 32 operations before).
+Each also makes at least one other stream slower. The table lists every
+figure of the two runs that changed with any order. The longer run's
+cycles are given in parentheses.
+
+.. list-table:: Workload figures that changed, RTL of commit bd42737 and orders A to C
+   :header-rows: 1
+
+   * - Figure
+     - bd42737
+     - A
+     - B
+     - C
+   * - ``stride_16_offset_40_consecutive_epc``
+     - 6.53 (1,295)
+     - 8.00 (1,076)
+     - 8.00 (1,076)
+     - 8.00 (1,076)
+   * - ``stride_16_offset_40_repeated_epc``
+     - 6.53
+     - 8.00
+     - 8.00
+     - 8.00
+   * - ``scattered_new_epc``
+     - 4.00 (2,105)
+     - 3.99 (2,106)
+     - 3.99 (2,106)
+     - 3.99 (2,106)
+   * - ``long_stride_16_offset_40_consecutive_epc``
+     - 6.41 (1,313)
+     - 8.00 (1,089)
+     - 8.00 (1,089)
+     - 8.00 (1,089)
+   * - ``long_stride_16_offset_40_repeated_epc``
+     - 6.41
+     - 8.00
+     - 8.00
+     - 8.00
+   * - ``long_unit_stride_offset_8_consecutive_epc``
+     - 7.83 (1,112)
+     - 7.83
+     - 7.83
+     - 7.70 (1,129)
+   * - ``long_unit_stride_offset_8_repeated_epc``
+     - 7.83 (1,112)
+     - 7.83
+     - 7.83
+     - 7.70 (1,129)
+   * - ``long_unit_stride_offset_40_consecutive_epc``
+     - 7.63 (1,140)
+     - 7.63
+     - 7.57 (1,145)
+     - 8.00 (1,113)
+   * - ``long_unit_stride_offset_40_repeated_epc``
+     - 7.74 (1,128)
+     - 7.70 (1,132)
+     - 7.70 (1,132)
+     - 7.52 (1,152)
+
+The goal figures follow (``merged_stride_epc`` 8.00 at both round trips
+with every order, ``scattered_epc`` 3.99 at 24 cycles with every order, and
+``long_unit_stride_epc`` 7.63, 7.57 and 7.52). Order A was also run through
+the whole simulation, which passed its 11 runs. Synthesis of the partition
+with order A gave 27,622 cells against 27,543 on commit bd42737, and its
+estimate of the layout met the clock with 0 ps to spare against 4 ps. Its
+latest path now runs from the registered ``ret_pri`` through a lane's rank
+to the enable of the presentation register's clock gate.
+
+No order was taken, because each makes some stream slower. Order A, the
+closest, loses one cycle of ``scattered_new`` at 24 cycles and four of
+``unit_stride_offset_40_repeated`` at 37 cycles. The lanes of those streams
+were not traced, so the cycles in which the new order chose worse are not
+known. The splitter's order was left as it is, since every order already
+reaches 8.00 on stride 16 without it.
+
 Not traced
 ----------
 

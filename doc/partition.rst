@@ -448,7 +448,9 @@ against the pair *p* that ``ret_pri`` named for the presentation.
    * - 2
      - *p* xor 3, the mirror pair
    * - 3
-     - *p* xor 1 and *p* xor 2
+     - *p* xor 1
+   * - 4
+     - *p* xor 2
 
 The lane presents the oldest element of the best rank that has one. The
 age is kept as a matrix of "older than" bits between the entries, and a
@@ -476,8 +478,14 @@ only free one is 2. Both are the mirror of their own priority pair
 (2 xor 3 = 1, 1 xor 3 = 2). In general the owner of the mirror pair is an
 odd number of partitions away and lies in the other group, so it holds
 nothing in that pair either, and the two partitions swap onto each other's
-pair. Pair *p* + 2 would meet the priority presentation of the other
-partition of the group. At a stride of 32 bytes every block holds one pair
+pair. Pair *p* xor 2 would meet the priority presentation of the other
+partition of the group, so it ranks last. At 40 bytes past a block the
+blocks hold banks 6, 7, 0 and 1 or banks 2 to 5, so a lane that lacks its
+priority pair holds *p* xor 1 and *p* xor 2 but not the mirror, and only
+*p* xor 1 is free. With the two ranked alike, the older element won and
+the lane presented *p* xor 2 about half the time, two elements were
+refused, and stride 16 there ran at 6.53 elements a cycle (run record
+*Strides 16 and 24 at 40 bytes past a block*). At a stride of 32 bytes every block holds one pair
 and the four channels hold four different pairs, so any order works there,
 and at unit stride and a stride of 24 bytes every lane receives every pair
 once in four cycles and presents its priority pair.

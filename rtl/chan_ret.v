@@ -96,10 +96,12 @@ module chan_ret #(
     assign refused_last = valid & ~shown & shown_last;
 
     // Rank the elements: the priority pair first, then its mirror (pair
-    // p xor 3), then the rest. Under the top's rotation the owner of the
-    // mirror pair is an odd number of partitions away, so two partitions
-    // that each hold nothing in their own pair swap onto each other's.
-    wire [DEPTH-1:0] rank [0:2];
+    // p xor 3), then pair p xor 1, and pair p xor 2 last. Under the top's
+    // rotation the owner of the mirror pair is an odd number of partitions
+    // away, so two partitions that each hold nothing in their own pair swap
+    // onto each other's. Pair p xor 2 is the priority pair of the partition
+    // two places away, which presents it in the same cycle.
+    wire [DEPTH-1:0] rank [0:3];
 
     generate
         for (e = 0; e < DEPTH; e = e + 1) begin : g_rank
@@ -108,7 +110,8 @@ module chan_ret #(
             assign distance = slots[8*e +: 2] ^ priority_pair;
             assign rank[0][e] = distance == 2'd0;
             assign rank[1][e] = distance == 2'd3;
-            assign rank[2][e] = distance == 2'd1 || distance == 2'd2;
+            assign rank[2][e] = distance == 2'd1;
+            assign rank[3][e] = distance == 2'd2;
         end
     endgenerate
 
@@ -128,7 +131,8 @@ module chan_ret #(
 
             assign group = |(choice[c] & rank[0]) ? (choice[c] & rank[0]) :
                            |(choice[c] & rank[1]) ? (choice[c] & rank[1]) :
-                           (choice[c] & rank[2]);
+                           |(choice[c] & rank[2]) ? (choice[c] & rank[2]) :
+                           (choice[c] & rank[3]);
 
             for (e = 0; e < DEPTH; e = e + 1) begin : g_oldest
                 wire [DEPTH-1:0] older_in_group;

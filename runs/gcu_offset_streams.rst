@@ -360,12 +360,19 @@ estimate of the layout met the clock with 0 ps to spare against 4 ps. Its
 latest path now runs from the registered ``ret_pri`` through a lane's rank
 to the enable of the presentation register's clock gate.
 
-No order was taken, because each makes some stream slower. Order A, the
-closest, loses one cycle of ``scattered_new`` at 24 cycles and four of
-``unit_stride_offset_40_repeated`` at 37 cycles. The lanes of those streams
-were not traced, so the cycles in which the new order chose worse are not
-known. The splitter's order was left as it is, since every order already
-reaches 8.00 on stride 16 without it.
+Order A was taken afterwards (commit of the RTL change in the partition's
+return lane), because it brings the merged-stride goal figure from 6.53 to
+8.00. It costs one cycle in the drain of ``scattered_new``, which then
+reads 3.99 at 24 cycles (4,096 elements over 1,026 cycles against 1,025),
+and four cycles of ``unit_stride_offset_40_repeated`` at 37 cycles, which
+is no goal figure. The trace of the scattered streams before this change
+(run record *Scattered gather rate after the splitter fix*) showed their
+steady state at exactly 4 elements a cycle and the difference in the
+drain. The lanes of those streams were not traced with order A, so the
+cycles in which the new order chose worse are not known, and
+``scattered_epc`` at 3.99 stays open in the list of open items. The
+splitter's order was left as it is, since every order already reaches
+8.00 on stride 16 without it.
 
 Not traced
 ----------
@@ -376,4 +383,5 @@ Not traced
   (``workload_long``).
 * The partition's splitter and window signals at the stride-24 boundary,
   so its cause is likely but not shown.
-* Any change of the rank order, which was not made or simulated.
+* The lanes of ``scattered_new`` and ``unit_stride_offset_40_repeated``
+  under order A.

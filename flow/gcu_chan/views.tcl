@@ -3,38 +3,12 @@
 source flow/gcu_chan/setup.tcl
 
 if {[info exists ::env(MODE)]} {
-    # Write the constraints of one mode as signed off, drivers and case
-    # analysis included, with the port budgets resolved against the routed
-    # clock tree
-    set mode $::env(MODE)
+    # Write the constraints and netlists of one mode
     set handoff $::env(VIEW_DIR)
     file mkdir $handoff
     set ::clock_tree_built 1
     read_kit_liberty SS
-    read_db [file join $result_dir final $design.odb]
-    read_spef [file join $result_dir final ${design}_SS.spef]
-    read_sdc constraints/${design}_$mode.sdc
-    write_sdc -no_timestamp [file join $handoff ${design}_$mode.sdc]
-    puts "views: wrote ${design}_$mode.sdc"
-    if {$mode ne "func"} {
-        exit
-    }
-
-    # Write the netlist without the cells that have no signal pin (fill,
-    # taps and end caps), and the whole netlist with supplies for layout
-    # checks
-    set physical {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            set signals [lmap term [$master getMTerms] {expr {[$term getSigType] in {SIGNAL CLOCK} ? 1 : [continue]}}]
-            if {![llength $signals] && ![$master isBlock]} {
-                lappend physical [$master getName]
-            }
-        }
-    }
-    write_verilog -remove_cells $physical [file join $handoff $design.v]
-    write_verilog -include_pwr_gnd [file join $handoff ${design}_physical.v]
-    puts "views: wrote $design.v without [llength $physical] physical cells, and ${design}_physical.v"
+    write_mode_views $design $result_dir $handoff $::env(MODE)
     exit
 }
 

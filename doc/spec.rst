@@ -335,12 +335,14 @@ its class, with the fabric at 24 cycles.
      - 8.0
      - stride 8 bytes, with consecutive bases from 64 bytes past a 256-byte
        boundary, a repeated base inside a 16 KB region, and a repeated base
-       of 0x3C40 that straddles a boundary
+       of 0x3C40 that straddles a boundary; and consecutive and repeated
+       bases 8 and 40 bytes past a block, whose operations share a block
    * - ``merged_stride_epc``
      - 8.0
      - strides 16, 24 and 32 bytes, each with consecutive bases from 8 bytes
        past a 256-byte boundary, a repeated base inside a region, and a
-       repeated base of 0x3C08 that straddles a boundary
+       repeated base of 0x3C08 that straddles a boundary; and strides 16 and
+       24 bytes with consecutive and repeated bases 40 bytes past a block
    * - ``scattered_epc``
      - 4.0
      - indexed, every element in its own block, the blocks spread evenly
@@ -1143,24 +1145,25 @@ west, about 10 um apart, which keeps every channel between partitions under
 channel ports, each top pin right under the partition pin that it feeds, on
 the same layer. The top buffering of each channel port is budgeted at 30 ps.
 
-A band about 40 um tall across the north holds the top's logic. The ingress,
-generator and steering stand in the west half under the ``op_*`` and
-``idx_*`` ports. The ROB banks stand in the east half in four mirrored pairs,
-banks 2p and 2p + 1 back to back with their pins facing outward, so that the
-arbiter and crossbar of each bank pair are fed from both sides. Writeback
-stands beside them under the ``wb_*`` ports. The ring node sits at the west end
-of the band beside its ports on the west edge.
+A band across the north holds the ROB banks, the arbiter, the return
+crossbar and writeback over the partitions' return pins, and a column west
+of the partitions holds the ingress, the generator and the steering core.
+The ROB banks stand in four mirrored pairs, banks 2p and 2p + 1 back to
+back with their pins facing outward, so that the arbiter and crossbar of
+each bank pair are fed from both sides. The ring node sits in the
+column's south-west corner beside its ports on the west edge. Outlines
+gives the built sizes (a die of 455.328 x 239.760 um, 1.90:1).
 
 .. list-table:: Top pins
    :header-rows: 1
 
    * - Edge
      - Ports
-   * - north, middle
+   * - north, over the partition row's middle
      - ``core_clk``
-   * - north, west half
+   * - north, west, over the column and the first partition
      - ``op_*``, ``idx_*``, ``core_rst_n``
-   * - north, east half
+   * - north, east of them
      - ``wb_*``
    * - north
      - ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``
@@ -1171,16 +1174,16 @@ of the band beside its ports on the west edge.
        ``scan_out[19]``
 
 The channel pins take the same share of tracks as the partition's south pins.
-On the north edge of a 330 um top, the 613 pins of the west half take 7.6% of
-the 8,020 M3 and M5 tracks of half the edge, and the 521 of the east half
-6.5%.
+On the north edge the 613 front pins lie over 176 um and take 7.2% of the
+M3 and M5 tracks there, and the 521 writeback pins over 183 um take 5.9%.
 
 The top routes signals on M1 to M7. M8 and M9 carry a power mesh only, which
 M7 straps join to the partitions' M6 supply pins and M5 straps to the rows and
 the banks' M4 supply bars. The mesh is fed at points on its M9 straps on a
 40 um grid, which stand for the chip grid.
 
-With the plan's estimates the top is 4 × 70 + 3 × 10 + 2 × 10 = 330 um wide
+The plan sized the top from its estimates as follows. The built top is
+larger and wider (Outlines). With the plan's estimates the top is 4 × 70 + 3 × 10 + 2 × 10 = 330 um wide
 and 8 + 140 + 40 + margins = 192 um tall, 1.7:1. The top's own cells,
 17,000 at the partition's 0.21 um2 each with growth, and 1,870 um2 of banks
 then fill about a third of the band and strip. The band's height is set by

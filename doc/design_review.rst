@@ -345,3 +345,18 @@ in the README unless another is given.
      - ``make clock-insertion``, with each figure's sinks, pairs and corners
        in the checks guide (run record *Skew shares through the hierarchy*). The hierarchy's
        figure is over its 40 ps share and stays open in signoff/pending.
+
+The runs for V1 to V4 added streams whose base lies 8 or 40 bytes past a
+block, since the targets hold at every base. They found two more losses,
+both in the partition's return path, and both were fixed at their cause.
+The splitter spent a cycle on the lane that held no element of a
+one-element response, so unit stride 8 bytes past a block ran at 7.76: a
+lane now passes such an entry and takes from the next in the same cycle
+(run record *Boundary loss at 16 KB crossings*, section Open). At 40 bytes
+past a block a lane without its priority pair ranked pair *p* xor 2, which
+its group partner presents by priority, level with the free pair *p* xor 1,
+so stride 16 ran at 6.53: *p* xor 2 now ranks last (run record *Strides 16
+and 24 at 40 bytes past a block*). Every unit-stride and merged-stride
+stream then reads 8.00 at 24 and at 37 cycles. The scattered gathers read
+3.99 after the rank change, one drain cycle short in the longer run, and
+stay open in the list of open items.

@@ -1,45 +1,94 @@
 name,figure,value
-gcu,bench_cycles,7105
-gcu,bench_merged_stride_consecutive_epc,7.85
-gcu,bench_merged_stride_epc,7.85
+gcu,bench_cycles,101025
+gcu,bench_large_stride_128_epc,2
+gcu,bench_large_stride_16384_epc,1
+gcu,bench_large_stride_256_epc,1
+gcu,bench_large_stride_4096_epc,1
+gcu,bench_large_stride_512_epc,1
+gcu,bench_merged_stride_consecutive_epc,8
+gcu,bench_merged_stride_epc,8
 gcu,bench_merged_stride_repeated_epc,8
-gcu,bench_scattered_epc,4
-gcu,bench_scattered_new_epc,4
+gcu,bench_merged_stride_straddling_epc,8
+gcu,bench_scattered_epc,3.99
+gcu,bench_scattered_new_epc,3.99
 gcu,bench_scattered_repeated_epc,4
-gcu,bench_unit_stride_consecutive_epc,7.98
-gcu,bench_unit_stride_epc,7.98
+gcu,bench_stride_16_consecutive_epc,8
+gcu,bench_stride_16_offset_40_consecutive_epc,8
+gcu,bench_stride_16_offset_40_repeated_epc,8
+gcu,bench_stride_16_repeated_epc,8
+gcu,bench_stride_16_straddling_epc,8
+gcu,bench_stride_24_consecutive_epc,8
+gcu,bench_stride_24_offset_40_consecutive_epc,8
+gcu,bench_stride_24_offset_40_repeated_epc,8
+gcu,bench_stride_24_repeated_epc,8
+gcu,bench_stride_24_straddling_epc,8
+gcu,bench_stride_32_consecutive_epc,8
+gcu,bench_stride_32_repeated_epc,8
+gcu,bench_stride_32_straddling_epc,8
+gcu,bench_unit_stride_consecutive_epc,8
+gcu,bench_unit_stride_epc,8
+gcu,bench_unit_stride_offset_40_consecutive_epc,8
+gcu,bench_unit_stride_offset_40_repeated_epc,8
+gcu,bench_unit_stride_offset_8_consecutive_epc,8
+gcu,bench_unit_stride_offset_8_repeated_epc,8
 gcu,bench_unit_stride_repeated_epc,8
-gcu,cell_area_um2,8241.29
-gcu,core_area_um2,100033
-gcu,die_area_um2,102848
+gcu,bench_unit_stride_straddling_epc,8
+gcu,cell_area_um2,8506.69
+gcu,core_area_um2,106185
+gcu,die_area_um2,109169
 gcu,excepted_endpoints,98
 gcu,exceptions,12
-gcu,hold_slack_ns,0.012801
+gcu,hold_slack_ns,0.013126
 gcu,max_delays_ns,1.25
 gcu,period_ns,1.25
-gcu,setup_slack_ns,0.149773
-gcu,synth_cells,40226
+gcu,power_mw,189.475
+gcu,setup_slack_ns,0.111355
+gcu,synth_cells,39860
 gcu,timed_endpoints,44426
-gcu,wire_length_um,575070
-gcu_chan,bench_cycles,7105
-gcu_chan,bench_merged_stride_consecutive_epc,7.85
-gcu_chan,bench_merged_stride_epc,7.85
+gcu,wire_length_um,612267
+gcu_chan,bench_cycles,101025
+gcu_chan,bench_large_stride_128_epc,2
+gcu_chan,bench_large_stride_16384_epc,1
+gcu_chan,bench_large_stride_256_epc,1
+gcu_chan,bench_large_stride_4096_epc,1
+gcu_chan,bench_large_stride_512_epc,1
+gcu_chan,bench_merged_stride_consecutive_epc,8
+gcu_chan,bench_merged_stride_epc,8
 gcu_chan,bench_merged_stride_repeated_epc,8
-gcu_chan,bench_scattered_epc,4
-gcu_chan,bench_scattered_new_epc,4
+gcu_chan,bench_merged_stride_straddling_epc,8
+gcu_chan,bench_scattered_epc,3.99
+gcu_chan,bench_scattered_new_epc,3.99
 gcu_chan,bench_scattered_repeated_epc,4
-gcu_chan,bench_unit_stride_consecutive_epc,7.98
-gcu_chan,bench_unit_stride_epc,7.98
+gcu_chan,bench_stride_16_consecutive_epc,8
+gcu_chan,bench_stride_16_offset_40_consecutive_epc,8
+gcu_chan,bench_stride_16_offset_40_repeated_epc,8
+gcu_chan,bench_stride_16_repeated_epc,8
+gcu_chan,bench_stride_16_straddling_epc,8
+gcu_chan,bench_stride_24_consecutive_epc,8
+gcu_chan,bench_stride_24_offset_40_consecutive_epc,8
+gcu_chan,bench_stride_24_offset_40_repeated_epc,8
+gcu_chan,bench_stride_24_repeated_epc,8
+gcu_chan,bench_stride_24_straddling_epc,8
+gcu_chan,bench_stride_32_consecutive_epc,8
+gcu_chan,bench_stride_32_repeated_epc,8
+gcu_chan,bench_stride_32_straddling_epc,8
+gcu_chan,bench_unit_stride_consecutive_epc,8
+gcu_chan,bench_unit_stride_epc,8
+gcu_chan,bench_unit_stride_offset_40_consecutive_epc,8
+gcu_chan,bench_unit_stride_offset_40_repeated_epc,8
+gcu_chan,bench_unit_stride_offset_8_consecutive_epc,8
+gcu_chan,bench_unit_stride_offset_8_repeated_epc,8
 gcu_chan,bench_unit_stride_repeated_epc,8
-gcu_chan,cell_area_um2,6144.16
-gcu_chan,core_area_um2,13122
-gcu_chan,die_area_um2,14190.4
+gcu_chan,bench_unit_stride_straddling_epc,8
+gcu_chan,cell_area_um2,6064.23
+gcu_chan,core_area_um2,13164
+gcu_chan,die_area_um2,14238.2
 gcu_chan,excepted_endpoints,0
 gcu_chan,exceptions,2
-gcu_chan,hold_slack_ns,0.010865
+gcu_chan,hold_slack_ns,0.011178
 gcu_chan,period_ns,1.25
-gcu_chan,power_mw,31.8092
-gcu_chan,setup_slack_ns,0.181968
-gcu_chan,synth_cells,27448
-gcu_chan,timed_endpoints,39414
-gcu_chan,wire_length_um,254259
+gcu_chan,power_mw,32.6294
+gcu_chan,setup_slack_ns,0.124046
+gcu_chan,synth_cells,27618
+gcu_chan,timed_endpoints,39478
+gcu_chan,wire_length_um,258407

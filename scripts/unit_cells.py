@@ -42,7 +42,7 @@ ADDED = [
     ("clock tree", re.compile(r"^(clkbuf_|clkload|clock_|macro_clock_buffer_)")),
     ("hold", re.compile(r"^hold\d+$")),
     ("repair", re.compile(r"^(rebuffer\d+|load_slew\d+|wire\d+|remap\d+|split\d+|max_length\d+)$")),
-    ("ports", re.compile(r"^(input|output)\d+$")),
+    ("ports", re.compile(r"^(port_)?(input|output)\d+$")),
 ]
 PLACED_CLASSES = ["synthesized", "clock tree", "hold", "repair", "ports", "ties"]
 

@@ -152,7 +152,7 @@ proc def_kinds {components clock_nets masters} {
             set kind hold
         } elseif {[regexp {^(rebuffer|load_slew|split|wire|max_length|max_cap|fanout)} $inst]} {
             set kind repair
-        } elseif {[regexp {^(input|output)\d} $inst]} {
+        } elseif {[regexp {^(port_)?(input|output)\d} $inst]} {
             set kind ports
         } else {
             set kind logic

@@ -162,23 +162,30 @@ clock_env = TOP=gcu PARTITION=gcu_chan CORNER=$(1) OUT=$(2) TOP_NETLIST=$(3) TOP
 
 clock-insertion:
 	$(call check_start,$(CHECKS)/clock_insertion)
-	$(call check_step,clock insertion SS,$(CHECKS)/clock_insertion/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
-	$(call check_step,clock insertion TT,$(CHECKS)/clock_insertion/TT.log,$(call clock_env,TT,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_TT),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_TT)) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
-	$(call check_step,clock insertion FF,$(CHECKS)/clock_insertion/FF.log,$(call clock_env,FF,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_FF)) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
+	$(call check_step,clock insertion SS,$(CHECKS)/clock_insertion/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
+	$(call check_step,clock insertion TT,$(CHECKS)/clock_insertion/TT.log,$(call clock_env,TT,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_TT),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_TT)) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
+	$(call check_step,clock insertion FF,$(CHECKS)/clock_insertion/FF.log,$(call clock_env,FF,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_FF)) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
 	$(call check_verdict,$(CHECKS)/clock_insertion,clock insertion)
 
-# A late clock branch: extra load on one net of the partition's tree. The
-# skew must grow by 50 ps over the clean run's and fail, and the partition
-# tree's own figure must grow by 20 ps.
+# A late clock branch: extra load on one net of the partition's tree, at SS
+# and at FF. The skew of the whole tree must grow by 50 ps over the clean
+# run's and fail at both corners, and the partition tree's own figure must
+# grow by 20 ps. At FF the skew alone can fail the check.
 clock-insertion-fault:
 	$(call check_start,$(CHECKS)/clock_insertion_fault)
-	$(call check_inputs,$(CHECK_CHAN_SPEF_SS))
+	$(call check_inputs,$(CHECK_CHAN_SPEF_SS) $(CHECK_CHAN_SPEF_FF))
 	@tclsh tests/cases/spef_load.tcl $(CHECK_CHAN_SPEF_SS) $(CHECKS)/clock_insertion_fault/late_SS.spef '$(CHECK_LATE_NET)' $(CHECK_LATE_PF)
+	@tclsh tests/cases/spef_load.tcl $(CHECK_CHAN_SPEF_FF) $(CHECKS)/clock_insertion_fault/late_FF.spef '$(CHECK_LATE_NET)' $(CHECK_LATE_PF)
 	@mkdir -p $(CHECKS)/clock_insertion_fault/clean $(CHECKS)/clock_insertion_fault/late
-	$(call check_step,clock insertion SS,$(CHECKS)/clock_insertion_fault/clean/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/clean,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
-	$(call check_step,clock insertion SS with the late branch,$(CHECKS)/clock_insertion_fault/late/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/late,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECKS)/clock_insertion_fault/late_SS.spef) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
-	$(call check_rejected,$(CHECKS)/clock_insertion_fault/late,clock insertion,SS FAILED: .*skew)
+	$(call check_step,clock insertion SS,$(CHECKS)/clock_insertion_fault/clean/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/clean,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
+	$(call check_step,clock insertion FF,$(CHECKS)/clock_insertion_fault/clean/FF.log,$(call clock_env,FF,$(CHECKS)/clock_insertion_fault/clean,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_FF)) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
+	$(call check_verdict,$(CHECKS)/clock_insertion_fault/clean,clock insertion on the clean input)
+	$(call check_step,clock insertion SS with the late branch,$(CHECKS)/clock_insertion_fault/late/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/late,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECKS)/clock_insertion_fault/late_SS.spef) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
+	$(call check_step,clock insertion FF with the late branch,$(CHECKS)/clock_insertion_fault/late/FF.log,$(call clock_env,FF,$(CHECKS)/clock_insertion_fault/late,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECKS)/clock_insertion_fault/late_FF.spef) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
+	$(call check_rejected,$(CHECKS)/clock_insertion_fault/late,clock insertion at SS,SS FAILED: .*skew)
+	$(call check_rejected,$(CHECKS)/clock_insertion_fault/late,clock insertion at FF,FF FAILED: skew)
 	$(call check_moved,$(CHECKS)/clock_insertion_fault/clean/SS.summary,$(CHECKS)/clock_insertion_fault/late/SS.summary,skew_ps,50)
+	$(call check_moved,$(CHECKS)/clock_insertion_fault/clean/FF.summary,$(CHECKS)/clock_insertion_fault/late/FF.summary,skew_ps,50)
 	$(call check_moved,$(CHECKS)/clock_insertion_fault/clean/SS.summary,$(CHECKS)/clock_insertion_fault/late/SS.summary,partition_tree_ps,20)
 
 # Utilization, channels and outlines of both levels, placed and routed

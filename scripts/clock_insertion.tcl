@@ -264,23 +264,32 @@ foreach sink $sinks {
 set derated [worst_skew $none]
 lassign [worst_of $derated] skew skew_pair
 
-# Each partition copy from its clock pin: insertion, and the spread of the
-# midway arrivals over its sinks, which is its own tree's figure
+# Each partition copy from its clock pin: insertion, the spread of the
+# midway arrivals over its sinks, which is its own tree's figure, and the
+# spread without the credit for its common path, the latest late insertion
+# from the pin less the earliest early one
 set rows {}
 set trunk_worst 0
 set inside_worst 0
 set tree_worst 0
+set tree_copy ""
+set uncredited_worst 0
+set uncredited_copy ""
 set mean [dict create]
 foreach owner [concat [lmap partition $partitions {get_full_name $partition}] top] {
     set pin_late 0.0
+    set pin_early 0.0
     if {$owner ne "top"} {
         set pin_late [get_property [get_pins $owner/$clock_port] arrival_max_rise]
+        set pin_early [get_property [get_pins $owner/$clock_port] arrival_min_rise]
     }
     set arrivals {}
+    set earliest {}
     set middles {}
     foreach sink $sinks {
         if {[dict get $level $sink] eq $owner} {
             lappend arrivals [dict get $late $sink]
+            lappend earliest [dict get $early $sink]
             lappend middles [dict get $midway $sink]
         }
     }
@@ -290,9 +299,10 @@ foreach owner [concat [lmap partition $partitions {get_full_name $partition}] to
     }
     set latest [tcl::mathfunc::max {*}$arrivals]
     set spread [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
+    set uncredited [expr {$latest - $pin_late - ([tcl::mathfunc::min {*}$earliest] - $pin_early)}]
     dict set mean $owner [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
-    lappend rows [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $owner [llength $arrivals] $pin_late $latest \
-        [expr {$latest - $pin_late}] $spread [dict get $mean $owner]]
+    lappend rows [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $owner [llength $arrivals] $pin_late $latest \
+        [expr {$latest - $pin_late}] $spread $uncredited [dict get $mean $owner]]
     if {$owner eq "top"} {
         set top_count [llength $arrivals]
         set top_spread $spread
@@ -300,7 +310,14 @@ foreach owner [concat [lmap partition $partitions {get_full_name $partition}] to
     }
     set trunk_worst [expr {max($trunk_worst, $pin_late)}]
     set inside_worst [expr {max($inside_worst, $latest - $pin_late)}]
-    set tree_worst [expr {max($tree_worst, $spread)}]
+    if {$spread > $tree_worst} {
+        set tree_worst $spread
+        set tree_copy $owner
+    }
+    if {$uncredited > $uncredited_worst} {
+        set uncredited_worst $uncredited
+        set uncredited_copy $owner
+    }
 }
 
 # The hierarchy's figure: every pair again, with each partition sink moved to
@@ -320,18 +337,24 @@ lassign [worst_of $hierarchy] hierarchy_skew hierarchy_pair
 
 # Report
 set titles {inside "inside one partition copy" across "across two copies" level "top against a partition" top "among the top's own sinks"}
+set tree_target 40
+set tree_verdict [expr {$tree_worst > $tree_target ? "over" : "within"}]
+set hierarchy_pairs "every pair of sinks, derated, less the shared path, with each partition sink moved to its copy's mean midway arrival"
 set channel [open $prefix.rpt w]
 puts $channel "Clock $clock_port at $corner, late and early derates of the constraints, ps"
 puts $channel ""
-puts $channel [format "%-8s %6s %8s %8s %8s %8s %8s" level sinks pin latest inside spread midway]
+puts $channel [format "%-8s %6s %8s %8s %8s %8s %8s %8s" level sinks pin latest inside spread uncredit midway]
 foreach row $rows {
     puts $channel $row
 }
 puts $channel ""
 puts $channel [format "insertion %.1f at %s" $worst_late [get_full_name $latest_sink]]
-puts $channel [format "skew %.1f, %s" $skew [pair_text $skew_pair]]
-puts $channel [format "partition tree %.1f, the largest spread of midway arrivals in one copy" $tree_worst]
-puts $channel [format "hierarchy %.1f, %s" $hierarchy_skew [pair_text $hierarchy_pair]]
+puts $channel [format "skew %.1f over every pair of sinks, %s" $skew [pair_text $skew_pair]]
+puts $channel [format "partition tree %.1f in %s, the largest spread of midway arrivals in one copy, %s the partition's %d ps target" \
+    $tree_worst $tree_copy $tree_verdict $tree_target]
+puts $channel [format "partition spread without the common-path credit %.1f in %s, late insertion from the pin less early" \
+    $uncredited_worst $uncredited_copy]
+puts $channel [format "hierarchy %.1f over %s, %s" $hierarchy_skew $hierarchy_pairs [pair_text $hierarchy_pair]]
 puts $channel ""
 puts $channel [format "%-28s %8s %8s" "pairs" skew hierarchy]
 foreach class $classes {
@@ -340,6 +363,9 @@ foreach class $classes {
 puts $channel ""
 foreach class $classes {
     puts $channel [format "worst skew %s: %s" [dict get $titles $class] [pair_text [lindex [dict get $derated $class] 1]]]
+}
+foreach class $classes {
+    puts $channel [format "worst hierarchy %s: %s" [dict get $titles $class] [pair_text [lindex [dict get $hierarchy $class] 1]]]
 }
 puts $channel "pins that end the walk without a sink: [llength $dead_ends] [lmap pin [lrange $dead_ends 0 4] {get_full_name $pin}]"
 close $channel
@@ -352,38 +378,29 @@ puts $channel [format "skew_ps %.1f" $skew]
 puts $channel [format "trunk_ps %.1f" $trunk_worst]
 puts $channel [format "inside_ps %.1f" $inside_worst]
 puts $channel [format "partition_tree_ps %.1f" $tree_worst]
+puts $channel [format "partition_uncredited_ps %.1f" $uncredited_worst]
 puts $channel [format "hierarchy_skew_ps %.1f" $hierarchy_skew]
 foreach class $classes {
     puts $channel [format "skew_${class}_ps %.1f" [lindex [dict get $derated $class] 0]]
 }
 close $channel
 
-# Shares of the skew budget, reported against the plan's split
-set tree_share 40
-set hierarchy_share 40
-set share_text {}
-foreach {name value share} [list "the partition tree" $tree_worst $tree_share "the hierarchy" $hierarchy_skew $hierarchy_share] {
-    lappend share_text [format "%s %.1f ps, %s its %d ps share" $name $value [expr {$value > $share ? "over" : "within"}] $share]
-}
-
 puts [format "clock: %s: %d sinks (%d of the top's own), insertion %.1f ps at %s" $corner [llength $sinks] $top_count $worst_late [get_full_name $latest_sink]]
 puts [format "clock: %s: skew %.1f ps over every pair of sinks, %s" $corner $skew [pair_text $skew_pair]]
 puts [format "clock: %s: port to partition pins %.1f ps (budget 300), inside a partition %.1f ps (budget 265)" $corner $trunk_worst $inside_worst]
-puts "clock: $corner: skew shares: [join $share_text {; }]"
+puts [format "clock: %s: partition tree %.1f ps in %s, %s the partition's %d ps target" $corner $tree_worst $tree_copy $tree_verdict $tree_target]
+puts [format "clock: %s: partition spread without the common-path credit %.1f ps in %s, reported only" $corner $uncredited_worst $uncredited_copy]
+puts [format "clock: %s: hierarchy %.1f ps over %s, %s, reported only" $corner $hierarchy_skew $hierarchy_pairs [pair_text $hierarchy_pair]]
 if {[llength $dead_ends]} {
     puts "clock: $corner: [llength $dead_ends] clock pins lead nowhere, such as [get_full_name [lindex $dead_ends 0]]"
 }
 
-# Verdict, against the limits at the slow corner. The shares are reported
-# only, since the limits bind the whole tree.
+# Verdict. The skew limit binds the whole tree at every corner, and the
+# insertion cap holds at SS, where it is specified.
 set insertion_limit 595
 set skew_limit 100
-if {$corner ne "SS"} {
-    puts "clock: $corner reported, the limits apply at SS"
-    exit 0
-}
 set failures {}
-if {$worst_late > $insertion_limit} {
+if {$corner eq "SS" && $worst_late > $insertion_limit} {
     lappend failures [format "insertion %.1f ps over %d" $worst_late $insertion_limit]
 }
 if {$skew > $skew_limit} {
@@ -393,5 +410,9 @@ if {[llength $failures]} {
     puts "clock: $corner FAILED: [join $failures {, }]"
     exit 1
 }
-puts "clock: $corner passed, insertion at most $insertion_limit ps and skew at most $skew_limit ps"
+if {$corner eq "SS"} {
+    puts "clock: $corner passed, insertion at most $insertion_limit ps and skew at most $skew_limit ps"
+} else {
+    puts "clock: $corner passed, skew at most $skew_limit ps, the insertion cap applies at SS"
+}
 exit 0

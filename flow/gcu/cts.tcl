@@ -122,27 +122,43 @@ proc clock_arrival {pin} {
     expr {($early + $late) / 2}
 }
 
-# The register and macro clock pins that a net reaches through the tree
-proc tree_sinks {net_name} {
-    set block [ord::get_db_block]
-    set sinks {}
-    set nets [list [$block findNet $net_name]]
+# Walk a tree down from one net, breadth first, through the cells whose
+# master matches a pattern and whose name does not match skip. Return each
+# net reached with its loads where the walk stops.
+proc tree_walk {net_name through {skip ""}} {
+    set walk {}
+    set nets [list [[ord::get_db_block] findNet $net_name]]
     while {[llength $nets]} {
         set nets [lassign $nets net]
+        set ends {}
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} {
                 continue
             }
             set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock] || [string match SDFH* [$master getName]]} {
-                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-            } elseif {[regexp {^(ICG|BUF|INV)} [$master getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
+            if {![regexp $through [[$inst getMaster] getName]] || [string match $skip [$inst getName]]} {
+                lappend ends $iterm
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
                 }
+            }
+        }
+        lappend walk $net $ends
+    }
+    return $walk
+}
+
+# The register and macro clock pins that a net reaches through the tree
+proc tree_sinks {net_name} {
+    set sinks {}
+    foreach {net ends} [tree_walk $net_name {^(ICG|BUF|INV)}] {
+        foreach iterm $ends {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [string match SDFH* [$master getName]]} {
+                lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             }
         }
     }
@@ -205,25 +221,10 @@ foreach tap $taps pin $partition_pins {
 
 # The buffers of a tree that drive sinks, each with the sinks behind it
 proc tree_leaves {net_name} {
-    set block [ord::get_db_block]
     set leaves {}
-    set nets [list [$block findNet $net_name]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
+    foreach {net ends} [tree_walk $net_name {^(BUF|INV)} macro_clock_buffer_*] {
         set driver [$net getFirstDriverInst]
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![string match macro_clock_buffer_* [$inst getName]]} {
-                lappend nets [[$inst findITerm Y] getNet]
-            } else {
-                set leaf 1
-            }
-        }
-        if {$leaf && $driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        if {[llength $ends] && $driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
             lappend leaves [list [$driver getName] [tree_sinks [$net getName]]]
         }
     }

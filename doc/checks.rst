@@ -49,9 +49,11 @@ input is missing fails too, and names the file.
      - no SLVT cell
 
 The limits are those of the Targets and Partition lines of the
-Requirements. The split of insertion and skew between the levels is the
-Budgets across the hierarchy table of the Loire-GCU architecture, and it is
-reported but does not fail a check.
+Requirements. The split of the insertion between the levels is the Budgets
+across the hierarchy table of the Loire-GCU architecture, and it is
+reported but does not fail a check. The skew is not split between the
+levels. The partition's 40 ps target on its own tree is reported, and the
+100 ps limit fails the check on the whole tree.
 
 Running the checks
 ------------------
@@ -145,81 +147,117 @@ The check takes the largest skew over every pair of sinks, found in one
 pass over the tree that keeps, below each pin, the two latest and two
 earliest sinks of every partition copy and of the top.
 
-The 100 ps limit binds that skew over every pair of the whole tree. The
-plan shares the budget as 40 ps for the partition's tree and 40 ps for the
-hierarchy, and two figures attribute it.
+The 100 ps limit binds that skew over every pair of the whole tree, at
+each of SS, TT and FF. The check fails when the whole tree's skew exceeds
+100 ps at any corner, or when the insertion exceeds 595 ps at SS, where
+the cap is specified. Three more skew figures are reported and do not fail it.
 
 * The partition tree's figure is the spread of the midway arrivals (half
   way between early and late) over the sinks of one copy, the worst of the
   four copies. This is how the partition's own sign-off counts its skew from
   its clock pin, so no derate enters it. Sign-off leaves the register files
-  out, and this figure keeps them, which changes nothing on the final layout,
-  where their midway arrivals (220 to 242 ps from the pin) lie inside the
-  flops' (211 to 244 ps).
-* The hierarchy's figure is the skew over every pair again, as above, after
-  each partition sink has been moved by its distance from its copy's mean
-  midway arrival. It therefore leaves out exactly what the partition trees
-  spread among their own sinks and keeps everything else: the top's tree and
-  its own sinks, the difference between the copies' pins and the derates on
-  every unshared path, including the partition tree's part of a pair in two
-  copies.
+  out, and this figure keeps them. It is reported against the partition's
+  40 ps target, as within or over.
+* The partition's spread without the common-path credit is the latest late
+  arrival less the late arrival at the copy's clock pin, less the earliest
+  early arrival less the early arrival at that pin, the worst copy. The
+  partition tree's figure credits the path that the sinks of one copy
+  share, but a pair of sinks in two copies, or in a copy and at the top,
+  shares none of it. This spread is the partition's part of such a pair,
+  and it adds across copies.
+* The hierarchy's figure is the skew over every pair again, derated and
+  less the shared path, after each partition sink has been moved by its
+  distance from its copy's mean midway arrival. It leaves out what the
+  partition trees spread among their own sinks and keeps the top's tree
+  and its own sinks, the difference between the copies' pins and the
+  derates on every unshared path. The check names its worst pair.
 
-A pair's skew is its hierarchy part plus the difference of its two sinks'
-distances from their copies' means. That difference stays within the
-partition tree's figure when the copies spread alike, as the four copies do
-here (32.6 ps each), so the whole tree's skew is then at most the sum of
-the two figures.
+Neither of the last two has a budget. A partition that meets its 40 ps
+target can still take the whole tree over 100 ps, because the target
+credits a path that pairs between copies do not share. After every change
+to the partition, run ``make clock-insertion`` through the hierarchy again.
 
-.. list-table:: Figures of ``make clock-insertion THREADS=3`` at SS, on the
-   final layouts of commit 4e18a02 (ps)
+.. list-table:: Figures of ``make clock-insertion THREADS=4`` at commit
+   5d1c6bc, on the final layouts of both levels that ``make final-top
+   THREADS=4`` built at commit 02f14e9 (ps)
    :header-rows: 1
 
    * - Figure
      - Sinks
      - Pairs
      - SS
-     - Budget or limit
+     - TT
+     - FF
+     - Limit or target
    * - insertion
-     - every sink, 47,304 (9,589 in each partition copy, 8,948 at the top)
+     - every sink, 47,368 (9,605 in each partition copy, 8,948 at the top)
      - none, the latest late arrival
-     - 420.0
-     - 595
+     - 407.6
+     - 298.7
+     - 240.2
+     - 595 at SS
    * - skew
      - every sink
      - every pair, derated, less the shared path
-     - 86.2
-     - 100
+     - 83.4
+     - 59.1
+     - 49.2
+     - 100 at every corner
    * - port to partition pins
      - the four partition clock pins
      - none, the latest late arrival
-     - 155.5
-     - 300
+     - 180.0
+     - 134.7
+     - 110.4
+     - 300, reported
    * - inside a partition
      - the sinks of each copy
      - none, the latest late arrival less its own pin's
-     - 264.5
-     - 265
+     - 210.9
+     - 155.4
+     - 124.3
+     - 265, reported
    * - partition tree
      - the sinks of one copy
      - none, the spread of the midway arrivals, the worst copy
-     - 32.6
-     - 40
+     - 21.6
+     - 16.6
+     - 15.2
+     - 40, the partition's target
+   * - partition spread without the common-path credit
+     - the sinks of one copy
+     - none, the latest late less the earliest early arrival, both from
+       the copy's pin, the worst copy
+     - 54.0
+     - 39.1
+     - 32.5
+     - none
    * - hierarchy
      - every sink, each partition sink moved to its copy's mean
      - every pair, derated, less the shared path
-     - 75.3
-     - 40
+     - 77.3
+     - 55.0
+     - 45.4
+     - none
 
-The check fails at SS only, on the insertion or the skew of the whole tree.
-The shares are reported against the plan's 40 ps each, as within or over,
-and do not fail the check. TT and FF are reported. ``ring_clk`` is not
-measured.
+At SS the whole tree's worst pair is the write clock of ROB bank 6
+(``u_bank6/u_macro/wclk``) late against a return-lane flop of ``u_chan1``
+(``u_rsp/g_lane[0].u_return/shown_last[5]``) early. Their paths part at
+``clock_center10647/Y``, where the trunk splits east and west, and the
+margin to the limit is 16.6 ps. The hierarchy's worst pair at SS and TT is
+the same bank clock late against a ROB flop (``u_rob/gen_row[61].expected[4]``)
+early, both at the top and parting at the same pin. At TT and FF the whole
+tree's worst pair is a steering-buffer flop
+(``u_steer/gen_channel[0].u_buffer/gen_entry[3].data[18]``) late against a
+flop of ``u_chan3`` early. The uncredited spread is 2.5 times the partition
+tree's figure at SS, because the derates widen late against early along
+the copy's 211 ps of tree below its pin.
 
-The report ``build/checks/clock_insertion/CORNER.rpt`` also gives both
-skews by class of pair, with the worst pair of each class and the pin where
-its paths part.
+The report ``build/checks/clock_insertion/CORNER.rpt`` gives every figure
+above for each copy and for the top, and both skews by class of pair, with
+the worst pair of each class and the pin where its paths part.
 
-.. list-table:: Skew by class of pair at SS (ps)
+.. list-table:: Skew by class of pair at SS, same run (ps)
    :header-rows: 1
 
    * - Pairs
@@ -227,49 +265,31 @@ its paths part.
      - Hierarchy
      - Where the worst pair parts
    * - inside one partition copy
-     - 62.5
-     - 31.0
-     - ``clkbuf_leaf_0_core_clk/Y`` of the copy, 244.6 ps late
+     - 50.1
+     - 30.5
+     - ``clkbuf_0_core_clk/Y`` of the copy
    * - across two copies
-     - 86.2
-     - 55.1
-     - ``clock_center9158/Y`` at the top, 81.3 ps late
+     - 70.0
+     - 50.7
+     - ``clock_center10647/Y`` at the top
    * - the top against a partition
-     - 85.9
-     - 66.8
-     - ``clock_center9158/Y``
+     - 83.4
+     - 71.6
+     - ``clock_center10647/Y``
    * - among the top's own sinks
-     - 75.3
-     - 75.3
-     - ``clock_center9158/Y``
-
-.. list-table:: The same figures at TT and FF (ps)
-   :header-rows: 1
-
-   * - Corner
-     - Insertion
-     - Skew
-     - Partition tree
-     - Hierarchy
-   * - TT
-     - 316.3
-     - 69.9
-     - 27.4
-     - 56.6
-   * - FF
-     - 260.3
-     - 63.0
-     - 25.6
-     - 48.5
+     - 77.3
+     - 77.3
+     - ``clock_center10647/Y``
 
 Every figure comes from its own corner's session, so nothing mixes corners.
+``ring_clk`` is not measured.
 
 Figures of the earlier script
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The script at commit 4e18a02 printed two shares that did not add up. Its
 62.5 ps "inside a partition" was the derated skew over the pairs inside one
-copy, the first row of the table above. It paired no sinks of two copies:
+copy, the class of the first row of the table above. It paired no sinks of two copies:
 each copy's figure came from that copy's sinks alone, and all four read
 62.5 ps. Its 38.6 ps "between the levels" was the spread of the late
 arrivals of the top's own sinks and of the four copies' mean late arrival,
@@ -425,7 +445,8 @@ with the scripts in ``tests/cases/``, and passes only if each check fails
 with the verdict that the fault must cause. The flat timing and clock
 checks also run on the clean input and must see their figure move by at
 least 100 ps and 50 ps, because the clean input may fail already. The clock
-check must also see the partition tree's figure grow by 20 ps.
+check must fail on the whole tree's skew at SS and at FF, and must also see
+the partition tree's figure grow by 20 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -441,8 +462,11 @@ check must also see the partition tree's figure grow by 20 ps.
    * - ``clock-insertion-fault``
      - 0.5 pF added to ``clknet_leaf_0_core_clk`` of the partition's tree
        (``spef_load.tcl``)
-     - insertion from 420.0 to 718.5 ps, skew from 86.2 to 384.4 ps,
-       partition tree from 32.6 to 60.0 ps
+     - in the SS and FF parasitics, with ``make clock-insertion-fault
+       THREADS=4`` at commit 5d1c6bc: at SS insertion from 407.6 to
+       669.8 ps, skew from 83.4 to 348.8 ps and partition tree from 21.6 to
+       288.3 ps, and at FF skew from 49.2 to 167.5 ps, which fails on the
+       skew alone (``clock: FF FAILED: skew 167.5 ps over 100``)
    * - ``utilization-fault``
      - every third standard cell taken out of the placed partition, and
        ``u_chan3`` moved 4 um east in the placed top
@@ -520,10 +544,10 @@ estimates in that respect.
      - +4711.2, +47.9
 
 Every loaded net of the 196,203 instances carried parasitics. The clock
-figures are those of the tables under Clock insertion and skew: insertion
-420.0 ps and skew 86.2 ps at SS, both within their limits, with the
-partition tree at 32.6 ps within its 40 ps share and the hierarchy at
-75.3 ps over its 40 ps share.
+check read insertion 420.0 ps and skew 86.2 ps at SS, both within their
+limits, with the partition tree at 32.6 ps within its 40 ps target. Its
+figures on the later layouts are those of the tables under Clock insertion
+and skew.
 
 .. list-table:: Utilization and outline
    :header-rows: 1

@@ -768,43 +768,48 @@ Skew
 ~~~~
 
 The skew limit of 100 ps holds for every pair of ``core_clk`` sinks (flip-flop
-clock pins and register-file ``rclk`` and ``wclk`` pins) at SS, through the
-hierarchy. A pair's skew is the late arrival at one sink less the early
-arrival at the other, less the gap of late and early on the path that the
-two share, since on-chip variation cannot split a shared path. Every path
-between two registers is such a pair, so the limit covers every launch and
-capture.
+clock pins and register-file ``rclk`` and ``wclk`` pins) through the
+hierarchy, at SS, TT and FF. A pair's skew is the late arrival at one sink
+less the early arrival at the other, less the gap of late and early on the
+path that the two share, since on-chip variation cannot split a shared
+path. Every path between two registers is such a pair, so the limit covers
+every launch and capture. This is the only skew limit, and it is not split
+between the levels.
 
-The budget is shared as 40 ps for the partition's tree and 40 ps for the
-hierarchy, with 20 ps spare. Each share is held by its own figure.
+The partition has a target of its own, 40 ps on its own tree's figure. That
+figure is the spread of the arrivals midway between early and late over the
+sinks of one copy, from its clock pin, the worst copy, and the partition's
+own sign-off counts the same spread over its flip-flops. It credits the
+path that the sinks of one copy share, but a pair in two copies, or in a
+copy and at the top, does not share that path. A partition that meets its
+target can therefore still take the whole tree over 100 ps, and every
+change to the partition must be followed by the whole-tree check through
+the hierarchy (``make clock-insertion``).
 
 .. list-table:: Skew figures
    :header-rows: 1
 
    * - Figure
      - What it counts
-     - Share or limit
+     - Limit or target
    * - Whole tree
-     - every pair of sinks, derated as above
+     - every pair of sinks, derated as above, at every corner
      - 100 ps limit
    * - Partition tree
-     - the spread of the arrivals midway between early and late over the
-       sinks of one partition copy, the worst copy. No derate enters it, and
-       the partition's own sign-off counts the same spread from its clock
-       pin over its flip-flops.
-     - 40 ps
+     - the spread of the midway arrivals over the sinks of one partition
+       copy, the worst copy. No derate enters it.
+     - 40 ps, the partition's target
+   * - Partition spread without the common-path credit
+     - the latest late-derated insertion from the copy's clock pin less the
+       earliest early-derated one, the worst copy. This is the partition's
+       part of a pair in two copies, and it adds across copies.
+     - none, reported
    * - Hierarchy
      - every pair again, derated as above, with each partition sink moved to
        its copy's mean midway arrival. It counts the top's tree, the top's
        own sinks, the difference between the partition pins and the derates
-       on every unshared path, the partition tree's part of a pair in two
-       copies included.
-     - 40 ps
-
-A pair's skew is its hierarchy part plus the difference of its two sinks'
-distances from their copies' means. That difference stays within the
-partition tree's figure while the copies spread alike, so the two shares
-then bound the whole tree.
+       on every unshared path.
+     - none, reported
 
 The derates act on the unshared part of two paths. On the kit's clock
 buffers at SS they open late against early by about 14% of a path, not the
@@ -815,29 +820,43 @@ keeps about 270 to 330 ps of unshared path (a half of the trunk, its tap
 delays and tap tree, or the partition's tree), and the derates alone add
 48 to 51 ps to the worst such pairs.
 
-.. list-table:: Skew on the final layouts at SS, ``make clock-insertion``
+.. list-table:: Skew on the final layouts, ``make clock-insertion THREADS=4``
+   at commit 5d1c6bc on the layouts built at commit 02f14e9
    :header-rows: 1
 
    * - Figure
-     - Measured
-     - Share or limit
+     - SS
+     - TT
+     - FF
+     - Limit or target
    * - Whole tree
-     - 86.2 ps, a return-lane flop of ``u_chan1`` against a request flop of
-       ``u_chan3``
+     - 83.4 ps
+     - 59.1 ps
+     - 49.2 ps
      - 100 ps, met
    * - Partition tree
-     - 32.6 ps in place, 32.9 ps in the partition's sign-off
+     - 21.6 ps
+     - 16.6 ps
+     - 15.2 ps
      - 40 ps, met
+   * - Partition spread without the common-path credit
+     - 54.0 ps
+     - 39.1 ps
+     - 32.5 ps
+     - none
    * - Hierarchy
-     - 75.3 ps, a ROB flop against a steering-buffer flop, both of the top
-     - 40 ps, over by 35.3 ps
+     - 77.3 ps
+     - 55.0 ps
+     - 45.4 ps
+     - none
 
-The hierarchy's share is missed on the top's own sinks. The worst pair
-differs by 26.9 ps midway, and the derates add 48.4 ps. Pairs
-in two partition copies reach 55.1 ps of it, and the top's sinks against a
-partition's 66.8 ps. The insertion and skew check passes on the whole tree
-and reports the two shares, and the figures rest on the register files'
-typical view, so they are estimates in that respect.
+The whole tree's worst pair at SS is the write clock of ROB bank 6 late
+against a return-lane flop of ``u_chan1`` early, and their paths part where
+the trunk splits east and west. Its margin of 16.6 ps must be kept by any
+longer trunk or new outline. The hierarchy's worst pair at SS is the same
+bank clock against a ROB flop. The checks guide (Clock insertion and skew)
+names every pair. The figures rest on the register files' typical view, so
+they are estimates in that respect.
 
 Crossings
 ~~~~~~~~~

@@ -58,6 +58,8 @@ CHECK_SLOW_NET := ret_grant[0]
 CHECK_SLOW_PF := 1.0
 CHECK_LATE_NET := clknet_leaf_0_core_clk
 CHECK_LATE_PF := 0.5
+CHECK_ROOT_NET := clknet_0_core_clk
+CHECK_ROOT_PF := 0.1
 
 .PHONY: checks checks-fault flat-timing clock-insertion utilization scan-shift-chan scan-shift-top four-state-chan four-state-top
 .PHONY: flat-timing-fault clock-insertion-fault utilization-fault scan-shift-chan-fault scan-shift-top-fault four-state-chan-fault four-state-top-fault
@@ -171,12 +173,17 @@ clock-insertion:
 # and at FF. The skew of the whole tree must grow by 50 ps over the clean
 # run's and fail at both corners, and the partition tree's own figure must
 # grow by 20 ps. At FF the skew alone can fail the check.
+#
+# A late partition root: extra load under the partition's clock pin delays
+# every sink of each copy alike. The partition tree stays within its target
+# and the insertion within its cap, while the whole tree's skew must fail.
 clock-insertion-fault:
 	$(call check_start,$(CHECKS)/clock_insertion_fault)
 	$(call check_inputs,$(CHECK_CHAN_SPEF_SS) $(CHECK_CHAN_SPEF_FF))
 	@tclsh tests/cases/spef_load.tcl $(CHECK_CHAN_SPEF_SS) $(CHECKS)/clock_insertion_fault/late_SS.spef '$(CHECK_LATE_NET)' $(CHECK_LATE_PF)
 	@tclsh tests/cases/spef_load.tcl $(CHECK_CHAN_SPEF_FF) $(CHECKS)/clock_insertion_fault/late_FF.spef '$(CHECK_LATE_NET)' $(CHECK_LATE_PF)
-	@mkdir -p $(CHECKS)/clock_insertion_fault/clean $(CHECKS)/clock_insertion_fault/late
+	@tclsh tests/cases/spef_load.tcl $(CHECK_CHAN_SPEF_SS) $(CHECKS)/clock_insertion_fault/root_SS.spef '$(CHECK_ROOT_NET)' $(CHECK_ROOT_PF)
+	@mkdir -p $(CHECKS)/clock_insertion_fault/clean $(CHECKS)/clock_insertion_fault/late $(CHECKS)/clock_insertion_fault/root
 	$(call check_step,clock insertion SS,$(CHECKS)/clock_insertion_fault/clean/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/clean,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
 	$(call check_step,clock insertion FF,$(CHECKS)/clock_insertion_fault/clean/FF.log,$(call clock_env,FF,$(CHECKS)/clock_insertion_fault/clean,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_FF)) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
 	$(call check_verdict,$(CHECKS)/clock_insertion_fault/clean,clock insertion on the clean input)
@@ -187,6 +194,11 @@ clock-insertion-fault:
 	$(call check_moved,$(CHECKS)/clock_insertion_fault/clean/SS.summary,$(CHECKS)/clock_insertion_fault/late/SS.summary,skew_ps,50)
 	$(call check_moved,$(CHECKS)/clock_insertion_fault/clean/FF.summary,$(CHECKS)/clock_insertion_fault/late/FF.summary,skew_ps,50)
 	$(call check_moved,$(CHECKS)/clock_insertion_fault/clean/SS.summary,$(CHECKS)/clock_insertion_fault/late/SS.summary,partition_tree_ps,20)
+	$(call check_step,clock insertion SS with the late partition root,$(CHECKS)/clock_insertion_fault/root/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/root,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECKS)/clock_insertion_fault/root_SS.spef) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
+	$(call check_rejected,$(CHECKS)/clock_insertion_fault/root,clock insertion with the partition in its target,SS FAILED: skew)
+	@grep -q "partition tree .* within the partition's" $(CHECKS)/clock_insertion_fault/root/SS.log \
+	    && echo "check: the partition tree stayed within its target while the whole tree failed" \
+	    || { echo "check: the late partition root took the partition tree over its target, so it shows nothing of the whole tree"; exit 1; }
 
 # Utilization, channels and outlines of both levels, placed and routed
 size_env = DESIGN=$(1) STAGE=$(2) DEF=$(3) OUT=$(4) TARGET=$(5) EXTRA_LEF=$(6)

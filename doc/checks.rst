@@ -446,7 +446,9 @@ with the verdict that the fault must cause. The flat timing and clock
 checks also run on the clean input and must see their figure move by at
 least 100 ps and 50 ps, because the clean input may fail already. The clock
 check must fail on the whole tree's skew at SS and at FF, and must also see
-the partition tree's figure grow by 20 ps at SS.
+the partition tree's figure grow by 20 ps at SS. A second clock fault
+delays every sink of each copy alike, so the partition tree stays within
+its target while the whole tree must fail.
 
 .. list-table::
    :header-rows: 1
@@ -461,12 +463,17 @@ the partition tree's figure grow by 20 ps at SS.
        ``u_chan1`` through ``ret_grant[2]``
    * - ``clock-insertion-fault``
      - 0.5 pF added to ``clknet_leaf_0_core_clk`` of the partition's tree
+       in the SS and FF parasitics, and 0.1 pF to ``clknet_0_core_clk``
+       under the partition's clock pin in the SS parasitics
        (``spef_load.tcl``)
-     - in the SS and FF parasitics, with ``make clock-insertion-fault
-       THREADS=4`` at commit 5d1c6bc: at SS insertion from 407.6 to
-       669.8 ps, skew from 83.4 to 348.8 ps and partition tree from 21.6 to
-       288.3 ps, and at FF skew from 49.2 to 167.5 ps, which fails on the
-       skew alone (``clock: FF FAILED: skew 167.5 ps over 100``)
+     - with ``make clock-insertion-fault THREADS=4`` at commit 2e38c8c: the
+       late branch takes the insertion at SS from 407.6 to 669.8 ps, the
+       skew from 83.4 to 348.8 ps and the partition tree from 21.6 to
+       288.3 ps, and the skew at FF from 49.2 to 167.5 ps, which fails on
+       the skew alone (``clock: FF FAILED: skew 167.5 ps over 100``). The
+       late root leaves the partition tree at 23.1 ps, within its target,
+       and the insertion at 459.3 ps, and fails on the whole tree
+       (``clock: SS FAILED: skew 129.9 ps over 100``).
    * - ``utilization-fault``
      - every third standard cell taken out of the placed partition, and
        ``u_chan3`` moved 4 um east in the placed top

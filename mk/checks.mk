@@ -58,6 +58,8 @@ CHECK_SLOW_NET := ret_grant[0]
 CHECK_SLOW_PF := 1.0
 CHECK_LATE_NET := clknet_leaf_0_core_clk
 CHECK_LATE_PF := 0.5
+CHECK_ROOT_NET := clknet_0_core_clk
+CHECK_ROOT_PF := 0.1
 
 .PHONY: checks checks-fault flat-timing clock-insertion utilization scan-shift-chan scan-shift-top four-state-chan four-state-top
 .PHONY: flat-timing-fault clock-insertion-fault utilization-fault scan-shift-chan-fault scan-shift-top-fault four-state-chan-fault four-state-top-fault
@@ -162,24 +164,41 @@ clock_env = TOP=gcu PARTITION=gcu_chan CORNER=$(1) OUT=$(2) TOP_NETLIST=$(3) TOP
 
 clock-insertion:
 	$(call check_start,$(CHECKS)/clock_insertion)
-	$(call check_step,clock insertion SS,$(CHECKS)/clock_insertion/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
-	$(call check_step,clock insertion TT,$(CHECKS)/clock_insertion/TT.log,$(call clock_env,TT,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_TT),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_TT)) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
-	$(call check_step,clock insertion FF,$(CHECKS)/clock_insertion/FF.log,$(call clock_env,FF,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_FF)) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
+	$(call check_step,clock insertion SS,$(CHECKS)/clock_insertion/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
+	$(call check_step,clock insertion TT,$(CHECKS)/clock_insertion/TT.log,$(call clock_env,TT,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_TT),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_TT)) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
+	$(call check_step,clock insertion FF,$(CHECKS)/clock_insertion/FF.log,$(call clock_env,FF,$(CHECKS)/clock_insertion,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_FF)) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
 	$(call check_verdict,$(CHECKS)/clock_insertion,clock insertion)
 
-# A late clock branch: extra load on one net of the partition's tree. The
-# skew must grow by 50 ps over the clean run's and fail, and the partition
-# tree's own figure must grow by 20 ps.
+# A late clock branch: extra load on one net of the partition's tree, at SS
+# and at FF. The skew of the whole tree must grow by 50 ps over the clean
+# run's and fail at both corners, and the partition tree's own figure must
+# grow by 20 ps. At FF the skew alone can fail the check.
+#
+# A late partition root: extra load under the partition's clock pin delays
+# every sink of each copy alike. The partition tree stays within its target
+# and the insertion within its cap, while the whole tree's skew must fail.
 clock-insertion-fault:
 	$(call check_start,$(CHECKS)/clock_insertion_fault)
-	$(call check_inputs,$(CHECK_CHAN_SPEF_SS))
+	$(call check_inputs,$(CHECK_CHAN_SPEF_SS) $(CHECK_CHAN_SPEF_FF))
 	@tclsh tests/cases/spef_load.tcl $(CHECK_CHAN_SPEF_SS) $(CHECKS)/clock_insertion_fault/late_SS.spef '$(CHECK_LATE_NET)' $(CHECK_LATE_PF)
-	@mkdir -p $(CHECKS)/clock_insertion_fault/clean $(CHECKS)/clock_insertion_fault/late
-	$(call check_step,clock insertion SS,$(CHECKS)/clock_insertion_fault/clean/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/clean,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
-	$(call check_step,clock insertion SS with the late branch,$(CHECKS)/clock_insertion_fault/late/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/late,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECKS)/clock_insertion_fault/late_SS.spef) $(PNR) scripts/clock_insertion.tcl,^clock: .* (passed|reported))
-	$(call check_rejected,$(CHECKS)/clock_insertion_fault/late,clock insertion,SS FAILED: .*skew)
+	@tclsh tests/cases/spef_load.tcl $(CHECK_CHAN_SPEF_FF) $(CHECKS)/clock_insertion_fault/late_FF.spef '$(CHECK_LATE_NET)' $(CHECK_LATE_PF)
+	@tclsh tests/cases/spef_load.tcl $(CHECK_CHAN_SPEF_SS) $(CHECKS)/clock_insertion_fault/root_SS.spef '$(CHECK_ROOT_NET)' $(CHECK_ROOT_PF)
+	@mkdir -p $(CHECKS)/clock_insertion_fault/clean $(CHECKS)/clock_insertion_fault/late $(CHECKS)/clock_insertion_fault/root
+	$(call check_step,clock insertion SS,$(CHECKS)/clock_insertion_fault/clean/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/clean,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_SS)) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
+	$(call check_step,clock insertion FF,$(CHECKS)/clock_insertion_fault/clean/FF.log,$(call clock_env,FF,$(CHECKS)/clock_insertion_fault/clean,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECK_CHAN_SPEF_FF)) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
+	$(call check_verdict,$(CHECKS)/clock_insertion_fault/clean,clock insertion on the clean input)
+	$(call check_step,clock insertion SS with the late branch,$(CHECKS)/clock_insertion_fault/late/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/late,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECKS)/clock_insertion_fault/late_SS.spef) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
+	$(call check_step,clock insertion FF with the late branch,$(CHECKS)/clock_insertion_fault/late/FF.log,$(call clock_env,FF,$(CHECKS)/clock_insertion_fault/late,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_FF),$(CHECK_CHAN_NETLIST),$(CHECKS)/clock_insertion_fault/late_FF.spef) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
+	$(call check_rejected,$(CHECKS)/clock_insertion_fault/late,clock insertion at SS,SS FAILED: .*skew)
+	$(call check_rejected,$(CHECKS)/clock_insertion_fault/late,clock insertion at FF,FF FAILED: skew)
 	$(call check_moved,$(CHECKS)/clock_insertion_fault/clean/SS.summary,$(CHECKS)/clock_insertion_fault/late/SS.summary,skew_ps,50)
+	$(call check_moved,$(CHECKS)/clock_insertion_fault/clean/FF.summary,$(CHECKS)/clock_insertion_fault/late/FF.summary,skew_ps,50)
 	$(call check_moved,$(CHECKS)/clock_insertion_fault/clean/SS.summary,$(CHECKS)/clock_insertion_fault/late/SS.summary,partition_tree_ps,20)
+	$(call check_step,clock insertion SS with the late partition root,$(CHECKS)/clock_insertion_fault/root/SS.log,$(call clock_env,SS,$(CHECKS)/clock_insertion_fault/root,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_SS),$(CHECK_CHAN_NETLIST),$(CHECKS)/clock_insertion_fault/root_SS.spef) $(PNR) scripts/clock_insertion.tcl,^clock: [A-Z]+ passed)
+	$(call check_rejected,$(CHECKS)/clock_insertion_fault/root,clock insertion with the partition in its target,SS FAILED: skew)
+	@grep -q "partition tree .* within the partition's" $(CHECKS)/clock_insertion_fault/root/SS.log \
+	    && echo "check: the partition tree stayed within its target while the whole tree failed" \
+	    || { echo "check: the late partition root took the partition tree over its target, so it shows nothing of the whole tree"; exit 1; }
 
 # Utilization, channels and outlines of both levels, placed and routed
 size_env = DESIGN=$(1) STAGE=$(2) DEF=$(3) OUT=$(4) TARGET=$(5) EXTRA_LEF=$(6)

@@ -484,8 +484,10 @@ Clock tree
 
 The partition's share of the 595 ps insertion cap is 265 ps at SS with the
 5% late derate, and the top's trunk takes 300 ps, which leaves 30 ps in
-hand. Its share of the 100 ps skew is 40 ps. The tree is built on
-``core_clk`` with LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``), a skew
+hand. Its own tree has a skew target of 40 ps, measured from its clock pin,
+while the 100 ps limit binds the whole tree through the hierarchy, so every
+change of the partition reruns that check (``make clock-insertion``). The
+tree is built on ``core_clk`` with LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``), a skew
 limit of 30 ps and a slew aim of 60 ps at the registers. Clock wires are
 estimated on M5, where the upper levels run, because the kit's default
 clock wire is about three times as resistive.
@@ -673,7 +675,7 @@ after runs that failed on the static drop and on the testbench.
      -
    * - Clock skew
      - 32.9 ps
-     - 40 ps, the partition's share
+     - 40 ps, the partition's own target
    * - Port registers from the mean arrival
      - 18.3 ps
      - 62.5 ps
@@ -808,5 +810,5 @@ The top was built again on this partition's abstract (85.320 x 166.320 um)
 in ``gcu_signoff_3``. Flat timing of both levels (``make checks``) gives
 +124.9 ps of setup and +29.8 ps of hold in func at SS, and +11.7 ps of hold
 in func at FF. Through the hierarchy the total skew of 86.1 ps is within
-100 ps. The shares of the partition tree and the hierarchy are those of the
+100 ps. The partition tree's figure and the hierarchy's are defined in the
 checks guide (Clock insertion and skew), with their current figures there.

@@ -197,16 +197,16 @@ the column is narrower than 40 um.
      - Value
      - Derivation
    * - Partition
-     - 84.456 x 168.480 um
+     - 84.510 x 168.480 um
      - from its abstract
    * - Channel between partitions
-     - 10.152 um
+     - 10.098 um
      - 10 um, rounded up so that the partition pitch (94.608 um) stays on
        the 0.432 um grid and the partitions' pins on the top's M3 and M5
        tracks (limit 12 um)
    * - Row
-     - 368.280 um
-     - 4 x 84.456 + 3 x 10.152
+     - 368.334 um
+     - 4 x 84.510 + 3 x 10.098
    * - Strip under the partitions
      - 8.64 um
      - 32 rows of channel port buffers
@@ -226,7 +226,7 @@ the column is narrower than 40 um.
      - 455.328 um
      - 1.90 times the height, on the placement grid
    * - East margin
-     - 10.152 um
+     - 10.098 um
      - at least 10 um between the row and the core edge, with the row's
        first partition on the placement grid
    * - Column

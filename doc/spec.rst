@@ -994,8 +994,8 @@ response buffer alone holds eight 512-bit blocks, and the partition has
 synthesized netlist, with each flip-flop counted as its scan twin, at 54% and
 an aspect of 2.0, and keeps the die 2.16 um outside it. The top's outline
 then follows from the partition's abstract, as *Top-level flow* derives it.
-The final partition is 84.456 x 168.480 um (core 80.136 x 164.160 um), with
-30,421 cells at placement. The final top is 455.328 x 239.760 um
+The final partition is 84.510 x 168.480 um (core 80.190 x 164.160 um), with
+30,551 cells at placement. The final top is 455.328 x 239.760 um
 (109,169 um2) at an aspect of 1.90, within the 1.8 to 2.2 that the flow
 reads as about 2:1. The aspect is below 2.0 because the band's lower tier
 must be 23.76 um tall for the nets that cross the bank row, and at 2:1

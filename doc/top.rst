@@ -471,7 +471,7 @@ Floorplan
 
 The top's die is 455.328 x 239.760 um (109,169 um2), 1.90 times as wide as
 it is tall. The four partitions stand in a row on the south edge,
-``u_chan0`` in the west, with 10.152 um channels between them and their
+``u_chan0`` in the west, with 10.098 um channels between them and their
 channel pins over the ``chN_*`` ports. A band 58.32 um tall runs across the
 whole width above the row, with a lower tier of 23.76 um under the banks,
 and a column 71.50 um wide stands west of the row, from the south edge to

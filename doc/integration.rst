@@ -11,10 +11,231 @@ buffers, hold buffers, ECO cells) may be SLVT either. What the ports do is
 specified in the Loire-GCU interface, and the sizes and budgets are derived
 in the Loire-GCU specification.
 
-Every figure below names the run record under ``runs/`` that it comes from.
+These notes describe the final layouts of both levels. They have the design
+and flow of the whole run at commit 0d42feb (run record "Whole run from a
+clean checkout at commit 0d42feb") and were built again with ``THREADS=8``
+at commit b1bebdc. Their views were built by ``make views check-models
+THREADS=4`` and ``make vt-report`` at commit a506696, which differs from
+b1bebdc only in the Vt report's script. Every figure below names the run or
+command that made it. The clock tree, power, drop and sign-off slack figures
+come from the release whole run, whose run record is
+FIGURE-FROM-RUN(title of the release 1.0 run record).
+
 The register files have a typical timing view only, which both levels
 derate by 10%, so every timing, power and drop figure that passes through a
 register file is an estimate.
+
+Outline and pins
+----------------
+
+The outlines and pins below are read from the abstracts that ``make views``
+wrote (``build/views/LEVEL/LEVEL.lef``), and the partitions' positions from
+the components of the top's final DEF. Pin positions are pin centres, x
+from the west edge and y from the south edge, in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gcu``
+     - ``gcu_chan``
+   * - Outline
+     - 455.328 x 239.760 um (109,169 um2), 1.90:1, wide
+     - 84.510 x 168.480 um (14,238 um2), 1.99:1, tall
+   * - Signal pins
+     - 3,564: 1,174 north, 2,368 south, 22 west
+     - 879: 287 north, 592 south
+   * - Signal pin layers
+     - M3 and M5 on the north and south edges, M4 and M6 on the west edge
+     - M3 and M5
+   * - Supply pins
+     - VDD and VSS, M9 straps 1.5 um wide every 5 um for each net (90 of
+       each). The abstract also lists the mesh below M9 as pin shapes.
+     - VDD and VSS, M6 straps 0.288 um wide every 2.7 um for each net (61
+       of each)
+   * - Obstructions
+     - M1 to M9
+     - M1 to M6
+   * - Signal routing
+     - up to M7, with the power mesh on M8 and M9
+     - up to M6
+
+The block therefore leaves no layer for a wire of yours to cross it. The
+partitions' supply pins are reached from the top's M7.
+
+.. list-table:: ``gcu`` signal pins
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Count
+     - Layers
+     - Position
+   * - ``op_*``
+     - north
+     - 98
+     - M3, M5
+     - x 2.3 to 52.6, among the ``idx_*`` pins
+   * - ``idx_*``
+     - north
+     - 514
+     - M3, M5
+     - x 2.7 to 182.7
+   * - ``core_rst_n``
+     - north
+     - 1
+     - M3
+     - x 174.2
+   * - ``wb_*``
+     - north
+     - 521
+     - M3, M5
+     - x 182.8 to 366.0
+   * - ``core_clk``
+     - north
+     - 1
+     - M5
+     - x 258.9
+   * - ``scan_en``
+     - north
+     - 1
+     - M3
+     - x 408.0
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - north
+     - 19 each
+     - M3, M5
+     - x 2.2 to 370.8 and 2.8 to 411.3, spread along the edge
+   * - ``ch0_req_*``, ``ch0_rsp_*``
+     - south
+     - 72, 520
+     - M3, M5
+     - x 101.4 to 135.8 and 86.3 to 147.6, over ``u_chan0``
+   * - ``ch1_req_*``, ``ch1_rsp_*``
+     - south
+     - 72, 520
+     - M3, M5
+     - x 196.0 to 230.4 and 180.9 to 242.2, over ``u_chan1``
+   * - ``ch2_req_*``, ``ch2_rsp_*``
+     - south
+     - 72, 520
+     - M3, M5
+     - x 290.6 to 325.0 and 275.6 to 336.8, over ``u_chan2``
+   * - ``ch3_req_*``, ``ch3_rsp_*``
+     - south
+     - 72, 520
+     - M3, M5
+     - x 385.2 to 419.6 and 370.2 to 431.4, over ``u_chan3``
+   * - ``ring_in_*``, ``ring_out_*``
+     - west
+     - 9 each
+     - M4, M6
+     - y 24.3 to 29.0
+   * - ``ring_clk``, ``ring_rst_n``
+     - west
+     - 1 each
+     - M4, M6
+     - y 26.5 and 29.6
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - west
+     - 1 each
+     - M4, M6
+     - y 2.3 and 32.4
+
+.. list-table:: ``gcu_chan`` signal pins
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Count
+     - Layers
+     - Position
+   * - ``arr_*``
+     - north
+     - 114
+     - M3, M5
+     - x 11.6 to 72.1
+   * - ``ret_*``
+     - north
+     - 152
+     - M3, M5
+     - x 13.8 to 72.9
+   * - ``evt_*``
+     - north
+     - 3
+     - M3, M5
+     - x 41.2 to 45.2
+   * - ``cfg_*``
+     - north
+     - 7
+     - M3, M5
+     - x 45.0 to 57.8
+   * - ``core_clk``
+     - north
+     - 1
+     - M5
+     - x 42.3
+   * - ``scan_en``
+     - north
+     - 1
+     - M3
+     - x 42.0
+   * - ``core_rst_n``
+     - north
+     - 1
+     - M5
+     - x 47.1
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - north
+     - 4 each
+     - M3, M5
+     - x 12.0 to 12.4 and 52.5 to 52.6
+   * - ``req_*``
+     - south
+     - 72
+     - M3, M5
+     - x 26.6 to 61.1
+   * - ``rsp_*``
+     - south
+     - 520
+     - M3, M5
+     - x 11.6 to 72.9
+
+The four partitions stand in a row along the top's south edge, as drawn
+(orientation ``N``), each under its own channel's pins. The band above them
+holds the top's own logic and the ROB banks, and the column west of the row
+holds the ingress queues, the address generator, the steering core and the
+ring node.
+
+.. list-table:: Partitions in the top's final DEF
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Spans in x (um)
+   * - ``u_chan0``
+     - 74.736, 10.800
+     - 74.736 to 159.246
+   * - ``u_chan1``
+     - 169.344, 10.800
+     - 169.344 to 253.854
+   * - ``u_chan2``
+     - 263.952, 10.800
+     - 263.952 to 348.462
+   * - ``u_chan3``
+     - 358.560, 10.800
+     - 358.560 to 443.070
+
+The partitions stand at a pitch of 94.608 um, so the channels between them
+are 10.098 um wide, as the top's floorplan stage reports (``channels 10.098
+um``), within the 12 um that the specification allows. All four span y =
+10.800 to 179.280 um.
+
+The block holds 196,497 cells without fill, taps and macros (four times
+34,252 in the partitions and 59,489 of the top's own, from ``make
+vt-report``), about twice the early estimate of 97,000 placed cells, so
+reserve the outline above in the chip's floorplan rather than an area
+derived from the estimate.
 
 Hand-off views
 --------------
@@ -22,9 +243,8 @@ Hand-off views
 ``make views`` builds every view of both levels from their final databases
 into ``build/views/gcu_chan/`` and ``build/views/gcu/``, and the Vt report
 into ``build/views/vt_report.txt``. Each view is rebuilt when the final
-database, its parasitics or the scripts that write it change. The run
-record "Hand-off views and the timing model check" lists the files of the
-current build.
+database, its parasitics or the scripts that write it change. Each level
+has the twelve files below, where ``LEVEL`` is ``gcu_chan`` or ``gcu``.
 
 .. list-table::
    :header-rows: 1
@@ -47,12 +267,39 @@ current build.
        checks.
    * - ``LEVEL_SS.spef``, ``_TT``, ``_FF``
      - Parasitics of the routed level. The kit has one set of wire rules,
-       so the three files are the same.
+       so the three files are the same, byte for byte in the current build.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - The constraints of each mode as signed off, drivers, loads and case
        analysis included. The port budgets are written against the clock
        pin of a register inside the netlist (``-reference_pin``), so read
        them with the level's netlist.
+
+.. list-table:: Commands, from the root of the checkout
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make views``
+     - Runs the next three.
+   * - ``make views-chan-handoff``
+     - Copies the partition's layout, abstract, timing models and
+       parasitics as its flow wrote them, and writes its netlists and the
+       constraints of each mode.
+   * - ``make views-top-handoff``
+     - Copies the top's layout and parasitics, writes its abstract and one
+       timing model a corner, each corner in a session of its own, and
+       writes its netlists and the constraints of each mode.
+   * - ``make vt-report``
+     - Counts the Vt of every instance of both final layouts into
+       ``build/views/vt_report.txt``.
+   * - ``make check-models``
+     - Compares every port arc of each timing model with its routed level,
+       at SS, TT and FF at both levels, then runs ``make
+       check-model-fault``. It runs every time and writes its reports into
+       ``build/views/check/``.
+   * - ``make check-model-fault``
+     - Moves one setup arc of the partition's SS model by 30 ps and fails
+       unless the check rejects the model on that pin.
 
 ``gcu.v`` holds the top's own cells flat and the four partitions as
 instances of the cell ``gcu_chan``, which ``gcu_chan.v`` defines, flat. For
@@ -113,64 +360,16 @@ checkout::
     for f in build/lib/lib/*/*; do cmp $f $FLOW_HOME/platforms/asap7/lib/NLDM/${f##*/}; done
     for f in build/lib/lef/*; do cmp $f $FLOW_HOME/platforms/asap7/lef/${f##*/}; done
 
-The last two commands print nothing when every copy is unchanged. ``make
-vt-report`` then counts the Vt of every instance of both final layouts,
-and ``make check-vt-fault`` shows that it rejects a netlist and a layout
-with one SLVT cell each. The report found no SLVT cell at either level.
-RVT is 96.61% of the partition's cells and 92.21% of the top's own, and
-every clock tree cell and clock gate is LVT (run record "Threshold voltages
-of the final layouts").
-
-Outline and pins
-----------------
-
-The figures come from the abstracts of the current build.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - ``gcu``
-     - ``gcu_chan``
-   * - Outline
-     - 396.792 x 259.200 um, 1.53:1
-     - 85.320 x 166.320 um, twice as tall as wide
-   * - Pins
-     - 3,564 signal pins, VDD, VSS
-     - 879 signal pins, VDD, VSS
-   * - South edge
-     - 2,368 ``chN_*`` pins, each channel under its own partition, ``ch0``
-       in the west, on M3 and M5
-     - 592 channel pins (``req_*``, ``rsp_*``) on M3 and M5
-   * - North edge
-     - 1,174 pins on M3 and M5: ``wb_*`` from x = 143.5 to 300.8 um,
-       ``core_clk`` at 198.4 um (M5), ``scan_en`` at 248.4 um, ``op_*``,
-       ``idx_*`` and ``core_rst_n`` from 324.6 to 394.6 um, and
-       ``scan_in[18:0]``, ``scan_out[18:0]`` along the edge
-     - 287 pins on M3 and M5: arrivals, returns, configuration, events,
-       reset, scan, and ``core_clk`` in the middle (M5)
-   * - West edge
-     - 22 pins on M4 and M6: ``ring_*``, ``ring_clk``, ``ring_rst_n``,
-       ``scan_in[19]``, ``scan_out[19]``
-     - none
-   * - Supply pins
-     - M9 straps, 1.5 um wide, every 5 um for each net (78 VDD, 79 VSS)
-     - M6 straps
-   * - Obstructions
-     - M1 to M9
-     - M1 to M6
-
-The block routes signals up to M7 and uses M8 and M9 for its power mesh, so
-no wire of yours can cross it. The partitions route up to M6 and the top
-reaches their supply pins from M7.
-
-A top that reuses the partition places it as drawn (orientation ``N``),
-tall, with its channel pins facing the memory fabric on the south edge and
-its top-facing pins on the north edge. The tall shape lets the four
-partitions stand in a row along the top's south edge, each under its own
-channel's pins, while the north band above them holds the top's own logic
-and ROB banks. In the current top the partitions stand 10.152 um apart,
-within the 12 um that the specification allows between them.
+The last two commands print nothing when every copy is unchanged. They
+were run on the library that the final layouts were built with, and printed
+the counts in the comments and no difference. ``make vt-report`` then
+counts the Vt of every instance of both final layouts, and ``make
+check-vt-fault`` shows that it rejects a netlist and a layout with one SLVT
+cell each. The report found no SLVT cell at either level. RVT is 95.11% of
+the partition's cells and 89.75% of the top's own. Every clock tree cell of
+the top is LVT, and so is every clock tree cell of the partition except four
+clock gates of its response stage ``u_rsp``, which are RVT (run record
+"Threshold voltages of the final layouts").
 
 Clocks
 ------
@@ -202,34 +401,64 @@ neighbours are balanced to that cap rather than to these figures, add the
 difference ahead of the GCU's clock pin, and check it again at FF, where
 the GCU's insertion is not in the same ratio to your tree's.
 
-.. list-table:: ``core_clk`` from the GCU's clock pin, ``make clock-insertion`` (run record "Hand-off views and the timing model check")
+The skew limit of 100 ps binds every pair of sinks of the whole tree, at
+SS, TT and FF, counted as the Own checks describe under "Clock insertion
+and skew": late against early arrival, less the part of the two paths that
+they share. The partition's own tree has a 40 ps target on the spread of its
+sinks. The partition's spread without the credit for its shared path and
+the hierarchy's figure are reported beside them, without a budget.
+
+.. list-table:: ``core_clk`` from the GCU's clock pin, ``make clock-insertion`` in the release whole run
    :header-rows: 1
 
    * - Figure
      - SS
+     - TT
      - FF
-   * - Latest sink
-     - 420.0 ps
-     - 260.3 ps
+   * - Latest sink (cap 595 ps at SS)
+     - FIGURE-FROM-RUN(top insertion SS)
+     - FIGURE-FROM-RUN(top insertion TT)
+     - FIGURE-FROM-RUN(top insertion FF)
    * - Mean arrival, the top's own flops
-     - 394.5 ps
-     - 233.8 ps
+     - FIGURE-FROM-RUN(mean arrival top flops SS)
+     - FIGURE-FROM-RUN(mean arrival top flops TT)
+     - FIGURE-FROM-RUN(mean arrival top flops FF)
    * - Mean arrival, the partitions' flops
-     - 395.9 to 398.8 ps
-     - 242.2 to 244.3 ps
+     - FIGURE-FROM-RUN(mean arrival partition flops SS)
+     - FIGURE-FROM-RUN(mean arrival partition flops TT)
+     - FIGURE-FROM-RUN(mean arrival partition flops FF)
    * - Arrival at the partitions' clock pins
-     - 152.7 to 155.5 ps
-     - 91.2 to 93.2 ps
-   * - Skew, all sinks
-     - 86.2 ps (limit 100)
-     - 63.0 ps
+     - FIGURE-FROM-RUN(arrival at partition pins SS)
+     - FIGURE-FROM-RUN(arrival at partition pins TT)
+     - FIGURE-FROM-RUN(arrival at partition pins FF)
+   * - Skew, every pair of the whole tree (limit 100 ps)
+     - FIGURE-FROM-RUN(whole-tree skew SS)
+     - FIGURE-FROM-RUN(whole-tree skew TT)
+     - FIGURE-FROM-RUN(whole-tree skew FF)
+   * - Partition tree (target 40 ps)
+     - FIGURE-FROM-RUN(partition tree skew SS)
+     - FIGURE-FROM-RUN(partition tree skew TT)
+     - FIGURE-FROM-RUN(partition tree skew FF)
+   * - Partition spread without the shared-path credit
+     - FIGURE-FROM-RUN(uncredited partition spread SS)
+     - FIGURE-FROM-RUN(uncredited partition spread TT)
+     - FIGURE-FROM-RUN(uncredited partition spread FF)
+   * - Hierarchy
+     - FIGURE-FROM-RUN(hierarchy skew SS)
+     - FIGURE-FROM-RUN(hierarchy skew TT)
+     - FIGURE-FROM-RUN(hierarchy skew FF)
 
 For a top that reuses the partition, its insertion from its own
-``core_clk`` pin to its latest sink is 264.5 ps at SS and 167.1 ps at FF in
-the same run, with 62.5 ps and 43.0 ps of skew among its sinks. Its timing
-views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs (at SS, 197.7 and 249.3 ps for a rising clock at zero slew, before
-derates), and the GCU's top balances its own sinks to them.
+``core_clk`` pin to its latest sink is
+FIGURE-FROM-RUN(partition insertion SS) at SS and
+FIGURE-FROM-RUN(partition insertion FF) at FF in the same run.
+Note that the partition's 40 ps target credits the path that its own sinks
+share, so a pair of sinks in two copies, or in a copy and in your top, sees
+the uncredited spread instead. Its timing views carry the tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. In
+``gcu_chan_SS.lib`` of the current build they are 169.7 and 206.0 ps for a
+rising clock at zero slew, before derates, and the GCU's top balances its
+own sinks to them.
 
 Some functional paths between the two clock domains stay timed in shift
 mode, with hold checks, because the scan flip-flops' arcs do not depend on
@@ -255,7 +484,7 @@ more load.
      - Input
      - Output
    * - ``op_*``, ``idx_*``
-     - north, east end
+     - north, west end
      - 680 ps
      - 680 ps
    * - ``wb_*``
@@ -271,7 +500,7 @@ more load.
      - 5 ns of ``ring_clk``
      - 5 ns of ``ring_clk``
    * - ``scan_in``, ``scan_out``
-     - north, west
+     - north, bit 19 west
      - 625 ps
      - 625 ps
 
@@ -281,7 +510,8 @@ are tied low, because block addresses are 64-byte aligned, and have no
 timing arc.
 
 A top that reuses the partition must meet the partition's own budgets,
-which the partition met at sign-off (``gcu_chan_signoff_window12``). They
+which the partition met at its sign-off in the whole run at commit 0d42feb
+(run record "Whole run from a clean checkout at commit 0d42feb"). They
 count from the mean clock arrival at the partition's registers, with the
 same driver and load.
 
@@ -329,16 +559,20 @@ level at the same corner: setup and hold at each input, and the late and
 early clock-to-output at each output, for a rising and a falling edge, at
 port slews of 10 and 60 ps. A setup or late clock-to-output error moves
 your setup slack on every path through the pin, as skew between the levels
-would, so it is held to the 20 ps that the specification's skew budget
-keeps spare between the levels. A hold or early clock-to-output error is
-held to 5 ps, the margin of the top's hold repair on its routed wires,
-below the partition's 8 ps. Both are below the margins that the two levels
-were signed off with (setup +182.0 and +149.8 ps at SS, hold +10.9 and
-+12.8 ps at FF, partition and top). ``make check-model-fault`` moves one
-setup arc of the partition's SS model by 30 ps and shows that the check
-rejects it.
+would, so it is held to 20 ps. A hold or early clock-to-output error is held
+to 5 ps, the margin of the top's hold repair on its routed wires, below the
+partition's 8 ps. Both are below the margins that the two levels were
+signed off with in the release whole run. Their setup slack at SS is
+FIGURE-FROM-RUN(partition setup slack SS) and
+FIGURE-FROM-RUN(top setup slack SS), and their hold slack at FF is
+FIGURE-FROM-RUN(partition hold slack FF) and
+FIGURE-FROM-RUN(top hold slack FF), partition and top.
 
-.. list-table:: Worst disagreement, model against the routed level (run record "Hand-off views and the timing model check")
+The check passed at every corner of both levels, on 6,976 port arcs of the
+partition and 27,184 of the top. Its reports are
+``build/views/check/LEVEL_CORNER.rpt``.
+
+.. list-table:: Worst disagreement, model against the routed level, ``make check-models THREADS=4`` at commit a506696
    :header-rows: 1
 
    * - Level, corner
@@ -347,45 +581,54 @@ rejects it.
      - Clock to output, late
      - Clock to output, early
    * - ``gcu_chan``, SS
-     - +4.91 ps
-     - −1.00 ps
-     - +0.76 ps
-     - −0.85 ps
+     - +4.73 ps
+     - −0.65 ps
+     - +0.98 ps
+     - −1.19 ps
    * - ``gcu_chan``, TT
-     - +4.92 ps
-     - −1.03 ps
-     - −0.39 ps
-     - −0.59 ps
+     - +4.85 ps
+     - −0.74 ps
+     - +0.62 ps
+     - −0.81 ps
    * - ``gcu_chan``, FF
      - +4.93 ps
-     - −0.69 ps
-     - −0.35 ps
-     - −0.40 ps
+     - −0.47 ps
+     - +0.38 ps
+     - −0.53 ps
    * - ``gcu``, SS
-     - +4.66 ps
-     - −0.86 ps
-     - −1.11 ps
-     - −0.79 ps
+     - +4.14 ps
+     - −0.94 ps
+     - −1.10 ps
+     - −0.78 ps
    * - ``gcu``, TT
-     - +4.58 ps
-     - −0.66 ps
-     - −0.76 ps
-     - −0.77 ps
+     - +4.03 ps
+     - −0.93 ps
+     - −0.70 ps
+     - −0.75 ps
    * - ``gcu``, FF
-     - +4.50 ps
-     - −0.46 ps
-     - −0.62 ps
-     - −0.66 ps
+     - +3.77 ps
+     - −0.64 ps
+     - −0.61 ps
+     - −0.67 ps
 
-A positive figure is a model more optimistic than the routed level.
+A positive figure is a model more optimistic than the routed level. The
+partition's worst setup arc is on ``scan_in[3]`` and the top's on
+``op_data[51]`` (``op_data[53]`` at TT).
+
+``make check-model-fault`` moved the 64 entries of the rising setup arc of
+``cfg_merge_off`` in the partition's SS model by 30 ps, and the check
+rejected that model on that pin, in the same run::
+
+    model: FAILED cfg_merge_off setup_rise at 60 ps: model -30.18 ps against the routed level (slack 1210.15, model 1179.97)
+    model: the damaged model was rejected on cfg_merge_off, as it must be
 
 The models cannot carry two of the GCU's constraints. The resets are
 bounded by a maximum delay that ignores clock latency, and the models'
 setup arcs on ``core_rst_n`` and ``ring_rst_n`` already hold the latency
-of their synchronizers' clocks. A bound of that kind set on the model reads
-the resets 331 ps (core) and 361 ps (ring) too early at SS, so do not
-bound them again at the chip: the block's own bound was met at sign-off.
-The resets also have no hold arc, because their hold is not checked.
+of their synchronizers' clocks. A bound of that kind set on the model would
+read the resets too early by that latency, so do not bound them again at
+the chip, because the block's own bound was met at sign-off. The resets
+also have no hold arc, because their hold is not checked.
 
 Power
 -----
@@ -397,9 +640,11 @@ with its supply pins on M6. The top's mesh runs on M8 (2.0 um straps at a
 halfway between the VDD straps, and you connect the chip grid to its M9
 straps from above.
 
-The top's drop was analysed with the chip grid's bumps and their pads as
+The top's drop is analysed with the chip grid's bumps and their pads as
 the only feeds, under the assumptions below, which you must confirm for
-your chip grid.
+your chip grid. The top's power grid stage of the final layout set the
+bumps (its log: 66 VDD and 72 VSS bumps, 1,980 and 1,890 feed points), and
+sign-off reads the same feed points.
 
 .. list-table::
    :header-rows: 1
@@ -411,9 +656,9 @@ your chip grid.
    * - Pad
      - 16 um square, joined to every M9 strap of its net under it
    * - VDD bump centres (block coordinates)
-     - x = 22.16 + 40i um, y = 242.16 - 40j um
+     - x = 22.16 + 40i um, y = 217.16 - 40j um
    * - VSS bump centres
-     - x = 2.16 + 40i um, y = 262.16 - 40j um
+     - x = 2.16 + 40i um, y = 237.16 - 40j um
 
 Each bump then stands midway between a VDD and a VSS strap in both
 directions, and its pad spans three M9 and two M8 straps of its own net. A
@@ -424,38 +669,29 @@ only the positions in the table were analysed.
 The static drop limit of 3% for each rail is shared between the levels,
 because their drops add: 2% for the top and 1% for the partition.
 
-.. list-table:: Power and static drop at the workload run
+.. list-table:: Power and static drop at the workload run, sign-off in the release whole run
    :header-rows: 1
 
    * - Level
-     - Power
+     - Power at TT
      - Drop on VDD and VSS
      - Share of 3%
-     - Run record
    * - ``gcu_chan``
-     - 31.8 mW
-     - 0.44%, 0.43%
+     - FIGURE-FROM-RUN(partition power TT)
+     - FIGURE-FROM-RUN(partition drop VDD), FIGURE-FROM-RUN(partition drop VSS)
      - 1%
-     - ``gcu_chan_signoff_window12``
    * - ``gcu``, the whole block
-     - 187.8 mW at TT
-     - 1.28%, 1.40%
+     - FIGURE-FROM-RUN(top power TT)
+     - FIGURE-FROM-RUN(top drop VDD), FIGURE-FROM-RUN(top drop VSS)
      - 2%
-     - ``gcu_power_grid``, Final top
    * - Both levels added
      -
-     - at most 1.84%
+     - FIGURE-FROM-RUN(drop of both levels added)
      - 3%
-     -
 
-The partition's figures come from its sign-off run. The top's come from a
-diagnosis with a copy of the limits, not from sign-off, which does not yet
-compute the top's power and drop (see the open items). Its power counts
-each partition at its own run's power. The drop depends on the bumps'
-phase: with both grids shifted 2.5 um in x and y, a pad spans a single M8
-strap of its net, and VSS read 1.69% (run ``out_8``, ``gcu_power_grid``, on
-an earlier, larger partition). The drop of the chip grid up to the pads
-comes on top of these figures, and current density was not judged.
+The top's power counts each partition at its own run's power. The drop of
+the chip grid up to the pads comes on top of these figures, and current
+density was not judged.
 
 Scan
 ----
@@ -465,7 +701,7 @@ edge of the scan clock. No chain crosses a clock domain, so no lockup latch
 is needed at either end. Every clock gate passes the clock while ``scan_en``
 is high. The register files are not on any chain.
 
-.. list-table:: Chains of the final layouts (run record "Hand-off views and the timing model check")
+.. list-table:: Chains of the final layouts, traced in the hand-off netlists
    :header-rows: 1
 
    * - Chains
@@ -475,7 +711,7 @@ is high. The register files are not on any chain.
    * - ``4n`` to ``4n + 3``
      - ``core_clk``
      - partition ``u_chanN``
-     - 2,395, 2,395, 2,396, 2,395 flops
+     - 2,399, 2,399, 2,400, 2,399 flops
    * - 16 to 18
      - ``core_clk``
      - the top's own flip-flops
@@ -485,13 +721,17 @@ is high. The register files are not on any chain.
      - the top's ring-clock flip-flops
      - 100 flops
 
-The longest chain sets the shift time, 29.78 us for a load at 100 MHz. In
-shift mode ``scan_en`` and the scan inputs may arrive up to 5 ns after the
-scan clock's rising edge at the mean register, and the scan outputs are
-valid within 5 ns, so change ``scan_en`` only between scan clock edges. The
-enable has a buffer tree of its own in each level, and the timing models
-carry its setup and hold arcs. In functional mode hold ``scan_en`` low. The
-scan outputs then carry no meaning.
+The lengths come from a trace of ``gcu_chan.v`` and ``gcu.v`` of the current
+build from each ``scan_out`` back to its ``scan_in``, through buffers,
+inverters and the partitions' chains. Every scan flop of both netlists lies
+on a chain (9,597 in the partition, 9,032 of the top's own). The longest
+chain sets the shift time, 29.78 us for a load at 100 MHz. In shift mode
+``scan_en`` and the scan inputs may arrive up to 5 ns after the scan clock's
+rising edge at the mean register, and the scan outputs are valid within 5
+ns, so change ``scan_en`` only between scan clock edges. The enable has a
+buffer tree of its own in each level, and the timing models carry its setup
+and hold arcs. In functional mode hold ``scan_en`` low. The scan outputs
+then carry no meaning.
 
 Resets
 ------
@@ -529,8 +769,8 @@ outside the block needs to time it.
 Open items
 ----------
 
-These are the open rows of the sign-off list, with the figures of the runs
-that they name.
+These are the open rows of the sign-off list. Both are being worked, so
+their final state comes from the release whole run.
 
 .. list-table::
    :header-rows: 1
@@ -538,50 +778,51 @@ that they name.
    * - Item
      - Figure
      - What you must do
-   * - Unit-stride throughput
-     - 7.98 elements a cycle against 8.0, on streams whose consecutive
-       bases cross 16 KB boundaries
-     - Plan the core's throughput with 7.98 on such streams. Streams with a
-       repeated base reach 8.00.
-   * - Merged-stride throughput
-     - 7.85 elements a cycle against 8.0, at strides 16 and 24 with
-       consecutive bases
-     - The same, with 7.85.
-   * - The top's power
-     - not computed by sign-off. The diagnosis read 187.8 mW at TT
-       (``gcu_power_grid``)
-     - Budget the block's power with the diagnosis as an estimate, and
-       replace it with the chip's own analysis.
-   * - The top's drop
-     - not computed by sign-off. The diagnosis read 1.28% on VDD and 1.40%
-       on VSS, against 2%
-     - Confirm the bump assumptions under Power, and include the GCU in the
-       chip's drop analysis.
-   * - Cell count
-     - 196,175 placed cells (4 x 35,176 and 55,471), against an estimate of
-       about 97,000
-     - Use the outline above, not the estimate, in the chip's floorplan.
-   * - Top aspect
-     - 396.8 x 259.2 um, 1.53:1 against about 2:1
-     - Reserve that outline in the floorplan.
-   * - Skew split
-     - 62.5 ps inside a partition against a share of 40 ps, 38.6 ps between
-       the levels, 86.2 ps in all within the limit of 100 ps at SS
-     - Nothing beyond balancing to the mean arrival above. The total is
-       met.
+   * - Scattered-gather throughput
+     - 3.99 elements a cycle against 4.0 in the whole run at commit 0d42feb.
+       Final state:
+       FIGURE-FROM-RUN(scattered-gather rate)
+     - Plan the core's throughput on fully scattered gathers with the final
+       figure.
+   * - Skew between the levels
+     - The hierarchy's figure read 77.3 ps at SS in the whole run at commit
+       0d42feb, with the whole tree at 83.4 ps within its 100 ps limit and
+       the partition's tree at 21.6 ps within its 40 ps target. The
+       hierarchy's figure now has no budget of its own. Final state:
+       FIGURE-FROM-RUN(state of the skew item)
+     - Balance your neighbours to the mean arrivals under Clocks. A partition
+       reused in another top must be timed through that top's hierarchy
+       again.
+
+The top's power and drop, its aspect and the unit-stride and merged-stride
+throughput are no longer open. Sign-off computes the top's power and drop,
+the top is 1.90:1, and both throughput goals read 8.00 elements a cycle in
+the whole run at commit 0d42feb.
 
 What was run
 ------------
 
-The views were built and checked on the final databases of the partition
-(``gcu_chan_signoff_window12``, SIGNOFF PASS) and of the top
-(``gcu_signoff_4``, SIGNOFF OPEN on the items above). ``make views``,
-``make check-models``, ``make vt-report`` and ``make clock-insertion`` were
-run on them, and the hand-off netlists, parasitics and constraints of both
-levels were read back and timed in a session of their own, which gave the
-flow's own final slack. Not run: a check of the models against the shift
-mode's constraints, an LVS of the hand-off
-netlists with physical cells against the GDS (sign-off's LVS ran on the
-flow's own files), and any SDF. The timing models, the insertion and the
-slack rest on the register files' typical-only views and are estimates in
-that respect.
+On the final layouts of both levels (``build/gcu_chan/final/gcu_chan.def``,
+``build/gcu/final/gcu.def``), built with ``THREADS=8`` at commit b1bebdc:
+
+- ``make views check-models THREADS=4`` and ``make vt-report`` at commit
+  a506696, which gave the view files, the model check figures, the fault
+  case and the Vt shares above,
+- the checks of ``make lib`` under Kit library, on the library that the
+  layouts were built with, and ``make check-vt-fault`` at commit a506696,
+- a read of the abstracts for the outline and pins, of the top's final DEF
+  and floorplan log for the partitions' positions and channels, of the power
+  grid stage's log for the bumps, and a trace of the hand-off netlists for
+  the scan chains. These reads were made for these notes and are not
+  project commands.
+
+Not run on these layouts for these notes: ``make clock-insertion``, the
+sign-off command, the scan shift and four-state checks, and flat timing of
+the hand-off netlists, parasitics and constraints. Their figures come from
+the release whole run. Not run at all: a check of
+the models against the shift mode's constraints, an LVS of the hand-off
+netlists with physical cells against the GDS (sign-off's LVS runs on the
+flow's own files), and any SDF. ``make views`` also ran the partition's
+synthesis step again, because its content key had changed, and no layout
+step after it. The timing models, the insertion and the slack rest on the
+register files' typical-only views and are estimates in that respect.

@@ -17,9 +17,8 @@ clean checkout at commit 0d42feb") and were built again with ``THREADS=8``
 at commit b1bebdc. Their views were built by ``make views check-models
 THREADS=4`` and ``make vt-report`` at commit a506696, which differs from
 b1bebdc only in the Vt report's script. Every figure below names the run or
-command that made it. The clock tree, power, drop and sign-off slack figures
-come from the release whole run, whose run record is
-FIGURE-FROM-RUN(title of the release 1.0 run record).
+command that made it. The sign-off slack, power and drop figures come from
+the sign-off reports of the whole run at commit 0d42feb.
 
 The register files have a typical timing view only, which both levels
 derate by 10%, so every timing, power and drop figure that passes through a
@@ -408,7 +407,7 @@ they share. The partition's own tree has a 40 ps target on the spread of its
 sinks. The partition's spread without the credit for its shared path and
 the hierarchy's figure are reported beside them, without a budget.
 
-.. list-table:: ``core_clk`` from the GCU's clock pin, ``make clock-insertion`` in the release whole run
+.. list-table:: ``core_clk`` from the GCU's clock pin, ``make clock-insertion THREADS=4`` at commit a3ec5a3 on the final layouts
    :header-rows: 1
 
    * - Figure
@@ -416,42 +415,34 @@ the hierarchy's figure are reported beside them, without a budget.
      - TT
      - FF
    * - Latest sink (cap 595 ps at SS)
-     - FIGURE-FROM-RUN(top insertion SS)
-     - FIGURE-FROM-RUN(top insertion TT)
-     - FIGURE-FROM-RUN(top insertion FF)
-   * - Mean arrival, the top's own flops
-     - FIGURE-FROM-RUN(mean arrival top flops SS)
-     - FIGURE-FROM-RUN(mean arrival top flops TT)
-     - FIGURE-FROM-RUN(mean arrival top flops FF)
-   * - Mean arrival, the partitions' flops
-     - FIGURE-FROM-RUN(mean arrival partition flops SS)
-     - FIGURE-FROM-RUN(mean arrival partition flops TT)
-     - FIGURE-FROM-RUN(mean arrival partition flops FF)
+     - 407.6 ps
+     - 298.7 ps
+     - 240.2 ps
    * - Arrival at the partitions' clock pins
-     - FIGURE-FROM-RUN(arrival at partition pins SS)
-     - FIGURE-FROM-RUN(arrival at partition pins TT)
-     - FIGURE-FROM-RUN(arrival at partition pins FF)
+     - 180.0 ps
+     - 134.7 ps
+     - 110.4 ps
    * - Skew, every pair of the whole tree (limit 100 ps)
-     - FIGURE-FROM-RUN(whole-tree skew SS)
-     - FIGURE-FROM-RUN(whole-tree skew TT)
-     - FIGURE-FROM-RUN(whole-tree skew FF)
+     - 83.4 ps
+     - 59.1 ps
+     - 49.2 ps
    * - Partition tree (target 40 ps)
-     - FIGURE-FROM-RUN(partition tree skew SS)
-     - FIGURE-FROM-RUN(partition tree skew TT)
-     - FIGURE-FROM-RUN(partition tree skew FF)
+     - 21.6 ps
+     - 16.6 ps
+     - 15.2 ps
    * - Partition spread without the shared-path credit
-     - FIGURE-FROM-RUN(uncredited partition spread SS)
-     - FIGURE-FROM-RUN(uncredited partition spread TT)
-     - FIGURE-FROM-RUN(uncredited partition spread FF)
+     - 54.0 ps
+     - 39.1 ps
+     - 32.5 ps
    * - Hierarchy
-     - FIGURE-FROM-RUN(hierarchy skew SS)
-     - FIGURE-FROM-RUN(hierarchy skew TT)
-     - FIGURE-FROM-RUN(hierarchy skew FF)
+     - 77.3 ps
+     - 55.0 ps
+     - 45.4 ps
 
 For a top that reuses the partition, its insertion from its own
 ``core_clk`` pin to its latest sink is
-FIGURE-FROM-RUN(partition insertion SS) at SS and
-FIGURE-FROM-RUN(partition insertion FF) at FF in the same run.
+210.9 ps at SS and
+124.3 ps at FF in the same run.
 Note that the partition's 40 ps target credits the path that its own sinks
 share, so a pair of sinks in two copies, or in a copy and in your top, sees
 the uncredited spread instead. Its timing views carry the tree as
@@ -562,11 +553,9 @@ your setup slack on every path through the pin, as skew between the levels
 would, so it is held to 20 ps. A hold or early clock-to-output error is held
 to 5 ps, the margin of the top's hold repair on its routed wires, below the
 partition's 8 ps. Both are below the margins that the two levels were
-signed off with in the release whole run. Their setup slack at SS is
-FIGURE-FROM-RUN(partition setup slack SS) and
-FIGURE-FROM-RUN(top setup slack SS), and their hold slack at FF is
-FIGURE-FROM-RUN(partition hold slack FF) and
-FIGURE-FROM-RUN(top hold slack FF), partition and top.
+signed off with in the whole run at commit 0d42feb. Their setup slack at SS
+is +124.0 and +111.4 ps, and their hold slack at FF is +11.2 and +13.1 ps,
+partition and top.
 
 The check passed at every corner of both levels, on 6,976 port arcs of the
 partition and 27,184 of the top. Its reports are
@@ -669,7 +658,7 @@ only the positions in the table were analysed.
 The static drop limit of 3% for each rail is shared between the levels,
 because their drops add: 2% for the top and 1% for the partition.
 
-.. list-table:: Power and static drop at the workload run, sign-off in the release whole run
+.. list-table:: Power and static drop at the workload run, sign-off in the whole run at commit 0d42feb
    :header-rows: 1
 
    * - Level
@@ -677,16 +666,16 @@ because their drops add: 2% for the top and 1% for the partition.
      - Drop on VDD and VSS
      - Share of 3%
    * - ``gcu_chan``
-     - FIGURE-FROM-RUN(partition power TT)
-     - FIGURE-FROM-RUN(partition drop VDD), FIGURE-FROM-RUN(partition drop VSS)
+     - 32.6 mW
+     - 0.45%, 0.43%
      - 1%
    * - ``gcu``, the whole block
-     - FIGURE-FROM-RUN(top power TT)
-     - FIGURE-FROM-RUN(top drop VDD), FIGURE-FROM-RUN(top drop VSS)
+     - 189.5 mW
+     - 1.16%, 1.32%
      - 2%
    * - Both levels added
      -
-     - FIGURE-FROM-RUN(drop of both levels added)
+     - 1.61%, 1.75%
      - 3%
 
 The top's power counts each partition at its own run's power. The drop of
@@ -769,8 +758,7 @@ outside the block needs to time it.
 Open items
 ----------
 
-These are the open rows of the sign-off list. Both are being worked, so
-their final state comes from the release whole run.
+This is the open row of the sign-off list.
 
 .. list-table::
    :header-rows: 1
@@ -780,24 +768,14 @@ their final state comes from the release whole run.
      - What you must do
    * - Scattered-gather throughput
      - 3.99 elements a cycle against 4.0 in the whole run at commit 0d42feb.
-       Final state:
-       FIGURE-FROM-RUN(scattered-gather rate)
      - Plan the core's throughput on fully scattered gathers with the final
        figure.
-   * - Skew between the levels
-     - The hierarchy's figure read 77.3 ps at SS in the whole run at commit
-       0d42feb, with the whole tree at 83.4 ps within its 100 ps limit and
-       the partition's tree at 21.6 ps within its 40 ps target. The
-       hierarchy's figure now has no budget of its own. Final state:
-       FIGURE-FROM-RUN(state of the skew item)
-     - Balance your neighbours to the mean arrivals under Clocks. A partition
-       reused in another top must be timed through that top's hierarchy
-       again.
 
-The top's power and drop, its aspect and the unit-stride and merged-stride
-throughput are no longer open. Sign-off computes the top's power and drop,
-the top is 1.90:1, and both throughput goals read 8.00 elements a cycle in
-the whole run at commit 0d42feb.
+The top's power and drop, its aspect, the skew between the levels and the
+unit-stride and merged-stride throughput are no longer open. Sign-off
+computes the top's power and drop, the top is 1.90:1, the skew limit binds
+the whole tree alone, which reads 83.4 ps at SS, and both throughput goals
+read 8.00 elements a cycle in the whole run at commit 0d42feb.
 
 What was run
 ------------
@@ -816,10 +794,12 @@ On the final layouts of both levels (``build/gcu_chan/final/gcu_chan.def``,
   the scan chains. These reads were made for these notes and are not
   project commands.
 
-Not run on these layouts for these notes: ``make clock-insertion``, the
-sign-off command, the scan shift and four-state checks, and flat timing of
-the hand-off netlists, parasitics and constraints. Their figures come from
-the release whole run. Not run at all: a check of
+``make clock-insertion THREADS=4`` ran on the same layouts at commit
+a3ec5a3 and gave the clock figures. Not run on these layouts for these
+notes: the sign-off command, the scan shift and four-state checks, and flat
+timing of the hand-off netlists, parasitics and constraints. The sign-off
+figures come from the whole run at commit 0d42feb, which built the same
+layouts. Not run at all: a check of
 the models against the shift mode's constraints, an LVS of the hand-off
 netlists with physical cells against the GDS (sign-off's LVS runs on the
 flow's own files), and any SDF. ``make views`` also ran the partition's

@@ -1,17 +1,23 @@
 # Landing checks
 #
 # `make check` is the test command of the project: every landing runs it.
+# The function checks of both levels and the flow run side by side, in
+# three lanes of THREADS + 2 * CI_JOBS threads together. Each early check
+# runs in the flow lane, so it takes THREADS as well.
 
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
-CI_JOBS ?= 4
-CI_STEPS := ci-lock ci-function ci-place-chan ci-floorplan-fault \
-	ci-vt ci-equiv-chan ci-early-chan ci-synth-top ci-early-top
+CI_JOBS ?= 5
+CI_LANE_TOP := ci-lock ci-function-top
+CI_LANE_CHAN := ci-function-chan
+CI_LANE_FLOW := ci-place-chan ci-floorplan-fault ci-vt ci-equiv-chan \
+	ci-early-chan ci-synth-top ci-early-top
+CI_STEPS := $(CI_LANE_TOP) $(CI_LANE_CHAN) $(CI_LANE_FLOW)
 
-.PHONY: check $(CI_STEPS) ci-function-top ci-function-chan
+.PHONY: check $(CI_STEPS)
 
 check:
-	@scripts/check.sh $(CI_STEPS)
+	@scripts/check.sh $(CI_LANE_TOP) -- $(CI_LANE_CHAN) -- $(CI_LANE_FLOW)
 
 # Locked limits against their copies
 ci-lock:
@@ -25,10 +31,6 @@ ci-function-top:
 
 ci-function-chan:
 	$(SIGNOFF) run signoff/gcu_chan.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_chan_function
-
-# Run both levels side by side, since each takes about ten minutes
-ci-function:
-	@$(MAKE) --no-print-directory -j 2 ci-function-top ci-function-chan
 
 # Partition through global placement, with its floorplan and scan check
 ci-place-chan:
@@ -49,7 +51,7 @@ ci-equiv-chan:
 # Constraints and taps of the placed partition
 ci-early-chan:
 	$(MAKE) --no-print-directory place-chan
-	$(SIGNOFF) run signoff/gcu_chan.toml --early $(BUILD)/gcu_chan/4_place.def -j $(CI_JOBS) --out $(CI_OUT)/gcu_chan_early
+	$(SIGNOFF) run signoff/gcu_chan.toml --early $(BUILD)/gcu_chan/4_place.def -j $(THREADS) --out $(CI_OUT)/gcu_chan_early
 
 # Top synthesis on the placed partition's views, and its constraints
 ci-synth-top:
@@ -57,4 +59,4 @@ ci-synth-top:
 
 ci-early-top:
 	$(MAKE) --no-print-directory synth-top
-	$(SIGNOFF) run signoff/gcu.toml --early $(BUILD)/gcu/synth/gcu.v -j $(CI_JOBS) --out $(CI_OUT)/gcu_early
+	$(SIGNOFF) run signoff/gcu.toml --early $(BUILD)/gcu/synth/gcu.v -j $(THREADS) --out $(CI_OUT)/gcu_early

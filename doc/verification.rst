@@ -630,6 +630,28 @@ A trace needs the probes, so a bench built without ``GCU_TB_PROBES`` fails a
 run that asks for one. A ``+trace`` that names no stream of the run fails it
 as well.
 
+Landing check
+-------------
+
+CI runs ``make check`` on every landing. It runs the sign-off command's
+lock, design, bench, coverage and mutants checks on the RTL of the top and of
+the partition. Beside them the partition is built through placement with its
+floorplan, scan and equivalence checks, then routed for the Vt check and the
+views from which the top is synthesized, and both levels get the early
+constraint check. These run in three lanes side by side: the function checks
+of each level on ``CI_JOBS`` cores, and the flow in its own order on
+``THREADS``. CI runs ``make check THREADS=4 CI_JOBS=5``, 14 threads in all,
+and you can give other counts. Each step writes ``build/check/STEP.log`` and
+prints its outcome as it ends, and a step that cannot run fails. The run ends
+with the last lines of every failed step and a count of passed and failed
+steps.
+
+From a clean clone of commit 34bd86a with an empty home, ``.ci/run`` took
+13 minutes at a load average of 2 to 10 on the 15-core machine, which other
+runs shared, against 26 minutes at a load average of 3 to 8 for the single
+lane of commit 02f14e9. The function checks set that length, and of these
+the mutants check ends last on both levels.
+
 Results
 -------
 

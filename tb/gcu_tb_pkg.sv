@@ -274,12 +274,25 @@ package gcu_tb_pkg;
       expect_mask.push_back(open_mask[position]);
       expect_words.push_back(open_words[position]);
       expect_id.push_back(open_id[position]);
+      drop_open(position);
+    endfunction
+
+    function void drop_open(int position);
       open_block.delete(position);
       open_mask.delete(position);
       open_count.delete(position);
       open_cycle.delete(position);
       open_words.delete(position);
       open_id.delete(position);
+    endfunction
+
+    // Word counts and mask of an entry with one element of a word taken out
+    function bit [47:0] without_word(bit [31:0] words, bit [15:0] mask, int word);
+      words[4 * word +: 4] = words[4 * word +: 4] - 4'd1;
+      if (words[4 * word +: 4] == 4'd0) begin
+        mask = mask & ~(16'd3 << (2 * word));
+      end
+      return {mask, words};
     endfunction
 
     // Keep a pending mark, because the next operation's first element can still join its entry
@@ -303,10 +316,7 @@ package gcu_tb_pkg;
           if (count == 0 || count == 8) begin
             return 0;
           end
-          expect_words[position][4 * word +: 4] = expect_words[position][4 * word +: 4] - 4'd1;
-          if (expect_words[position][4 * word +: 4] == 4'd0) begin
-            expect_mask[position] = expect_mask[position] & ~(16'd3 << (2 * word));
-          end
+          {expect_mask[position], expect_words[position]} = without_word(expect_words[position], expect_mask[position], word);
           if (expect_words[position] == 32'd0) begin
             expect_block.delete(position);
             expect_mask.delete(position);
@@ -318,18 +328,10 @@ package gcu_tb_pkg;
       end
       for (int position = 0; position < open_id.size(); position++) begin
         if (open_id[position] == id) begin
-          open_words[position][4 * word +: 4] = open_words[position][4 * word +: 4] - 4'd1;
-          if (open_words[position][4 * word +: 4] == 4'd0) begin
-            open_mask[position] = open_mask[position] & ~(16'd3 << (2 * word));
-          end
+          {open_mask[position], open_words[position]} = without_word(open_words[position], open_mask[position], word);
           open_count[position] = open_count[position] - 1;
           if (open_count[position] == 0) begin
-            open_block.delete(position);
-            open_mask.delete(position);
-            open_count.delete(position);
-            open_cycle.delete(position);
-            open_words.delete(position);
-            open_id.delete(position);
+            drop_open(position);
           end
           return 1;
         end

@@ -174,6 +174,7 @@ module gcu_tb;
   longint wb_last_cycle = 0;
   longint wb_event_cycle [$];
   longint wb_event_total [$];
+  longint req_event_cycle [4][$];
   bit [31:0] count_history [1024][4];
 
   // Ring-side state
@@ -222,12 +223,12 @@ module gcu_tb;
   bit background_stop = 1'b0;
   bit background_running = 1'b0;
 
-  // Figures and run state
-  real unit_stride_epc = 0.0;
-  real merged_stride_epc = 0.0;
-  real scattered_epc = 0.0;
+  // Figures and run state, each rate in thousandths of an element a cycle
+  longint unit_stride_epc = 0;
+  longint merged_stride_epc = 0;
+  longint scattered_epc = 0;
   string figure_names [$];
-  real figure_values [$];
+  longint figure_values [$];
   string figure_prefix = "";
   bit finished = 1'b0;
   int error_edges = 0;
@@ -237,7 +238,16 @@ module gcu_tb;
     $display("[%0t] %s: %s", $realtime, test_name, text);
   endfunction
 
-  function automatic void add_figure(string name, real value);
+  // Rates are rounded down at the third decimal from exact counts, so that rounding never lifts a rate to its goal
+  function automatic longint rate_milli(longint elements, longint cycles);
+    return (1000 * elements) / cycles;
+  endfunction
+
+  function automatic string rate_text(longint milli);
+    return $sformatf("%0d.%03d", milli / 1000, milli % 1000);
+  endfunction
+
+  function automatic void add_figure(string name, longint value);
     figure_names.push_back(name);
     figure_values.push_back(value);
   endfunction
@@ -248,11 +258,11 @@ module gcu_tb;
     end
     finished = 1'b1;
     if (test_name == "workload") begin
-      $display("FIGURE %sunit_stride_epc %0.2f", figure_prefix, unit_stride_epc);
-      $display("FIGURE %smerged_stride_epc %0.2f", figure_prefix, merged_stride_epc);
-      $display("FIGURE %sscattered_epc %0.2f", figure_prefix, scattered_epc);
+      $display("FIGURE %sunit_stride_epc %s", figure_prefix, rate_text(unit_stride_epc));
+      $display("FIGURE %smerged_stride_epc %s", figure_prefix, rate_text(merged_stride_epc));
+      $display("FIGURE %sscattered_epc %s", figure_prefix, rate_text(scattered_epc));
       foreach (figure_names[number]) begin
-        $display("FIGURE %s%s %0.2f", figure_prefix, figure_names[number], figure_values[number]);
+        $display("FIGURE %s%s %s", figure_prefix, figure_names[number], rate_text(figure_values[number]));
       end
     end
     $display("FIGURE %scycles %0d", figure_prefix, core_cycle);
@@ -446,6 +456,9 @@ module gcu_tb;
 
     // Memory fabric
     for (int channel = 0; channel < 4; channel++) begin
+      if (req_valid[channel] === 1'b1 && req_ready[channel] === 1'b1) begin
+        req_event_cycle[channel].push_back(core_cycle);
+      end
       fabric[channel].step(core_cycle, req_valid[channel] === 1'b1, req_addr[channel], req_mask[channel], req_id[channel], rsp_credit[channel] === 1'b1);
     end
 
@@ -580,12 +593,8 @@ module gcu_tb;
   wire [1:0] probe_rotation = 2'd0;
 `endif
 
-  // Generator stalls of the current run
-  longint stall_cycles = 0;
-  longint stall_steer = 0;
-  longint stall_credit = 0;
-  longint stall_rob = 0;
-  longint stall_index = 0;
+  // Generator stalls of the current run: all, then steering, credit, ROB and index
+  longint stall_count [5] = '{default: 0};
   longint run_start_cycle = 0;
   bit trace_armed = 1'b0;
   bit trace_seen = 1'b0;
@@ -594,17 +603,13 @@ module gcu_tb;
   bit [23:0] closed_before [4] = '{default: 24'd0};
 
   function automatic void stall_clear();
-    stall_cycles = 0;
-    stall_steer = 0;
-    stall_credit = 0;
-    stall_rob = 0;
-    stall_index = 0;
+    stall_count = '{default: 0};
     issued_known = 1'b0;
   endfunction
 
   function automatic void stall_report(string name, int count);
     if (PROBES) begin
-      $display("STALLS %s ops=%0d stalled=%0d steer_full=%0d credit=%0d rob_full=%0d index=%0d", name, count, stall_cycles, stall_steer, stall_credit, stall_rob, stall_index);
+      $display("STALLS %s ops=%0d stalled=%0d steer_full=%0d credit=%0d rob_full=%0d index=%0d", name, count, stall_count[0], stall_count[1], stall_count[2], stall_count[3], stall_count[4]);
     end
   endfunction
 
@@ -666,11 +671,11 @@ module gcu_tb;
     stall = stall_reasons(probe_gen_valid === 1'b1, probe_gen_issue === 1'b1, probe_row_free === 1'b1, probe_row_held === 1'b1,
                           probe_gen_indexed === 1'b1, probe_idx_valid === 1'b1, probe_room, probe_no_credit);
     if (stall.stalled) begin
-      stall_cycles++;
-      stall_rob += longint'(stall.rob_full);
-      stall_steer += longint'(stall.steer_full);
-      stall_credit += longint'(stall.credit);
-      stall_index += longint'(stall.index_wait);
+      stall_count[0]++;
+      stall_count[1] += longint'(stall.steer_full);
+      stall_count[2] += longint'(stall.credit);
+      stall_count[3] += longint'(stall.rob_full);
+      stall_count[4] += longint'(stall.index_wait);
       if (stall.unexplained) begin
         report_error("the generator stalls for no reason that the probes show");
       end
@@ -747,8 +752,10 @@ module gcu_tb;
         state = {state, "+index"};
       end
     end
-    $display("TRACE %s +%0d gen=%s cross=%0d steer=%0d,%0d,%0d,%0d close=%0d,%0d,%0d,%0d pres=%0d,%0d,%0d,%0d grant=%0d,%0d,%0d,%0d refuse=%0d,%0d,%0d,%0d rot=%0d ret=%s",
+    $display("TRACE %s +%0d gen=%s cross=%0d steer=%0d,%0d,%0d,%0d req=%0d,%0d,%0d,%0d close=%0d,%0d,%0d,%0d pres=%0d,%0d,%0d,%0d grant=%0d,%0d,%0d,%0d refuse=%0d,%0d,%0d,%0d rot=%0d ret=%s",
              trace_stream, offset, state, crossing, probe_count[4:0], probe_count[9:5], probe_count[14:10], probe_count[19:15],
+             req_valid[0] === 1'b1 && req_ready[0] === 1'b1, req_valid[1] === 1'b1 && req_ready[1] === 1'b1,
+             req_valid[2] === 1'b1 && req_ready[2] === 1'b1, req_valid[3] === 1'b1 && req_ready[3] === 1'b1,
              closes[0], closes[1], closes[2], closes[3], presented[0], presented[1], presented[2], presented[3],
              granted[0], granted[1], granted[2], granted[3], presented[0] - granted[0], presented[1] - granted[1],
              presented[2] - granted[2], presented[3] - granted[3], probe_rotation, line);
@@ -1619,12 +1626,15 @@ module gcu_tb;
     progress($sformatf("%s: %0d elements, %0.2f elements per cycle", label, total, rate));
   endtask
 
-  function automatic real lowest(real first, real second);
+  function automatic longint lowest(longint first, longint second);
     return first < second ? first : second;
   endfunction
 
   // Throughput streams, each measured between a run of STREAM_OPS operations and one of twice as many
   localparam int STREAM_OPS = 16;
+  localparam int SCATTERED_DRAWS = 3;
+  localparam longint NO_RATE = 64'd1 << 40;
+  string idle_streams [$];
 
   typedef enum int {STREAM_STRIDED, STREAM_SCATTERED_NEW, STREAM_SCATTERED_REPEATED} stream_kind_t;
   typedef enum int {PLACE_ANY, PLACE_CONSECUTIVE, PLACE_INSIDE, PLACE_STRADDLING} stream_place_t;
@@ -1637,6 +1647,7 @@ module gcu_tb;
     bit [47:0] base;
     longint stride;
     longint step;
+    bit goal;
 
     function new();
     endfunction
@@ -1651,26 +1662,53 @@ module gcu_tb;
     stream.base = base;
     stream.stride = stride;
     stream.step = step;
+    stream.goal = 1'b1;
     return stream;
+  endfunction
+
+  // The operation at a place along a stream; a gather on repeated blocks copies the indices of the first, or draws them without one
+  function automatic Op stream_op(Stream stream, int position, Op first);
+    Op copy;
+    case (stream.kind)
+      STREAM_STRIDED: return strided_op(stream.base + 48'(longint'(position) * stream.step), stream.stride, 256);
+      STREAM_SCATTERED_NEW: return scattered_op(stream.base, 256 * position, 256);
+      default: begin
+        if (first == null) begin
+          return scattered_op(stream.base, 0, 256);
+        end
+        copy = indexed_op(stream.base, 3, 256);
+        copy.index = first.index;
+        return copy;
+      end
+    endcase
   endfunction
 
   function automatic op_list_t stream_ops(Stream stream, int count);
     op_list_t ops;
     for (int number = 0; number < count; number++) begin
-      case (stream.kind)
-        STREAM_STRIDED: ops.push_back(strided_op(stream.base + 48'(longint'(number) * stream.step), stream.stride, 256));
-        STREAM_SCATTERED_NEW: ops.push_back(scattered_op(stream.base, 256 * number, 256));
-        default: begin
-          Op copy;
-          if (number == 0) begin
-            copy = scattered_op(stream.base, 0, 256);
-          end else begin
-            copy = indexed_op(stream.base, 3, 256);
-            copy.index = ops[0].index;
-          end
-          ops.push_back(copy);
-        end
-      endcase
+      ops.push_back(stream_op(stream, number, number == 0 ? null : ops[0]));
+    end
+    return ops;
+  endfunction
+
+  // The longer run: the first half of the shorter run, STREAM_OPS added operations, then the second half again.
+  // Strided bases go on counting, so the last half keeps the channels of the shorter run's without repeating a base.
+  // A gather ends on the shorter run's own operations, drawn again from the same state, and its added operations take blocks past them.
+  function automatic op_list_t longer_ops(Stream stream, bit [63:0] draw_state);
+    op_list_t ends;
+    op_list_t ops;
+    int half;
+    half = STREAM_OPS / 2;
+    rng.state = draw_state;
+    ends = stream_ops(stream, STREAM_OPS);
+    for (int number = 0; number < half; number++) begin
+      ops.push_back(ends[number]);
+    end
+    for (int number = 0; number < STREAM_OPS; number++) begin
+      ops.push_back(stream_op(stream, stream.kind == STREAM_STRIDED ? half + number : STREAM_OPS + number, ends[0]));
+    end
+    for (int number = half; number < STREAM_OPS; number++) begin
+      ops.push_back(stream.kind == STREAM_STRIDED ? stream_op(stream, STREAM_OPS + number, null) : ends[number]);
     end
     return ops;
   endfunction
@@ -1746,6 +1784,102 @@ module gcu_tb;
     progress("the placement check rejects a consecutive run with one crossing, and repeated bases on the wrong side of a boundary");
   endfunction
 
+  // What is wrong with the ends of a longer run against the shorter run, or an empty string
+  function automatic string ends_fault(Stream stream, op_list_t shorter, op_list_t longer);
+    int half;
+    half = STREAM_OPS / 2;
+    if (shorter.size() != STREAM_OPS || longer.size() != 2 * STREAM_OPS) begin
+      return $sformatf("its runs hold %0d and %0d operations, not %0d and %0d", shorter.size(), longer.size(), STREAM_OPS, 2 * STREAM_OPS);
+    end
+    for (int number = 0; number < STREAM_OPS; number++) begin
+      Op short_op;
+      Op long_op;
+      bit moved;
+      short_op = shorter[number];
+      long_op = longer[number < half ? number : number + STREAM_OPS];
+      moved = number >= half && stream.step != 0;
+      if (long_op.vl != short_op.vl || long_op.indexed != short_op.indexed) begin
+        return $sformatf("operation %0d of the shorter run has another length or kind at the end of the longer run", number);
+      end
+      for (int element = 0; element < short_op.vl; element++) begin
+        bit [47:0] short_address;
+        bit [47:0] long_address;
+        short_address = element_address(short_op, element);
+        long_address = element_address(long_op, element);
+        if (moved && channel_of(short_address) != channel_of(long_address)) begin
+          return $sformatf("element %0d of operation %0d falls on channel %0d in the shorter run and on %0d at the end of the longer run",
+                           element, number, channel_of(short_address), channel_of(long_address));
+        end
+        if (!moved && short_address != long_address) begin
+          return $sformatf("element %0d of operation %0d is at 0x%0h in the shorter run and at 0x%0h at the end of the longer run",
+                           element, number, short_address, long_address);
+        end
+      end
+    end
+
+    // Consecutive bases never repeat
+    if (stream.step != 0) begin
+      for (int first = 0; first < longer.size(); first++) begin
+        for (int second = first + 1; second < longer.size(); second++) begin
+          if (longer[first].base == longer[second].base) begin
+            return $sformatf("operations %0d and %0d of the longer run share the base 0x%0h", first, second, longer[first].base);
+          end
+        end
+      end
+    end
+    return "";
+  endfunction
+
+  // Feed the ends check a base moved by one block, a repeated base and another draw of indices, each of which it must reject
+  function automatic void ends_self_test();
+    Stream wrong;
+    op_list_t shorter;
+    op_list_t longer;
+    bit [63:0] resume_state;
+    resume_state = rng.state;
+
+    // End base one block off
+    wrong = make_stream("end_off_channel", STREAM_STRIDED, PLACE_CONSECUTIVE, 48'h0000_0100_0040, 8, 2048);
+    shorter = stream_ops(wrong, STREAM_OPS);
+    longer = longer_ops(wrong, 64'h1);
+    longer[2 * STREAM_OPS - 1] = strided_op(longer[2 * STREAM_OPS - 1].base + 48'd64, 8, 256);
+    if (ends_fault(wrong, shorter, longer) == "") begin
+      report_error("the ends check passed a longer run whose last base is one block off the channels of the shorter run's");
+    end
+
+    // End base repeated
+    longer = longer_ops(wrong, 64'h1);
+    longer[2 * STREAM_OPS - 1] = shorter[STREAM_OPS - 1];
+    if (ends_fault(wrong, shorter, longer) == "") begin
+      report_error("the ends check passed a longer run that repeats a base of consecutive bases");
+    end
+
+    // Gather ends from another draw
+    wrong = make_stream("end_other_draw", STREAM_SCATTERED_NEW, PLACE_ANY, 48'h0000_5000_0000, 0, 0);
+    rng.state = 64'h1;
+    shorter = stream_ops(wrong, STREAM_OPS);
+    longer = longer_ops(wrong, 64'h2);
+    if (ends_fault(wrong, shorter, longer) == "") begin
+      report_error("the ends check passed a gather whose longer run ends on indices of another draw");
+    end
+    rng.state = resume_state;
+    progress("the ends check rejects an end base one block off, a repeated base and gather ends from another draw");
+  endfunction
+
+  // Check the rounding once on a run that lost one cycle in 8,192, which must not read as the goal
+  function automatic void rate_self_test();
+    string text;
+    text = rate_text(rate_milli(32768, 8193));
+    if (text != "3.999") begin
+      report_error($sformatf("32768 elements in 8193 cycles print as %s, not 3.999", text));
+    end
+    text = rate_text(rate_milli(4096, 1024));
+    if (text != "4.000") begin
+      report_error($sformatf("4096 elements in 1024 cycles print as %s, not 4.000", text));
+    end
+    progress($sformatf("32768 elements in 8193 cycles print as %s", rate_text(rate_milli(32768, 8193))));
+  endfunction
+
   // A window model holding one block whose words 0 to 4 end one operation and words 5 to 7 start the next
   function automatic WindowModel shared_block_window();
     WindowModel window;
@@ -1756,65 +1890,117 @@ module gcu_tb;
     return window;
   endfunction
 
-  // Feed the window model requests that split a shared block legally and wrongly
-  function automatic void window_self_test();
+  // Two requests against a fresh shared block, with the result the window model must give each; a zero mask is not sent
+  function automatic void window_case(bit [15:0] first_mask, bit [15:0] second_mask, int first_expected, int second_expected, string fault);
     WindowModel window;
     bit [15:0] expected;
     int first;
     int second;
-
-    // Split at the mark
     window = shared_block_window();
-    first = window.take(42'h123, 16'h03FF, 0, 1, expected);
-    second = window.take(42'h123, 16'hFC00, 0, 1, expected);
-    if (first != 1 || second != 1) begin
-      report_error($sformatf("the window model refused a split at the mark (%0d, %0d)", first, second));
+    first = window.take(42'h123, first_mask, 0, 1, expected);
+    second = second_mask == 16'd0 ? second_expected : window.take(42'h123, second_mask, 0, 1, expected);
+    if (first != first_expected || second != second_expected) begin
+      report_error($sformatf("the window model %s (%0d, %0d)", fault, first, second));
     end
+  endfunction
 
-    // Next element in the closing entry
-    window = shared_block_window();
-    first = window.take(42'h123, 16'h0FFF, 0, 1, expected);
-    second = window.take(42'h123, 16'hF000, 0, 1, expected);
-    if (first != 1 || second != 1) begin
-      report_error($sformatf("the window model refused the element behind the mark in the closing entry (%0d, %0d)", first, second));
-    end
-
-    // Two elements past the mark
-    window = shared_block_window();
-    first = window.take(42'h123, 16'h3FFF, 0, 1, expected);
-    if (first != 2) begin
-      report_error("the window model passed a closing entry that took two elements past its mark");
-    end
-
-    // The shared element in both entries
-    window = shared_block_window();
-    first = window.take(42'h123, 16'h0FFF, 0, 1, expected);
-    second = window.take(42'h123, 16'hFC00, 0, 1, expected);
-    if (first != 1 || second != 2) begin
-      report_error("the window model passed the element behind the mark in both entries");
-    end
+  // Feed the window model requests that split a shared block legally and wrongly
+  function automatic void window_self_test();
+    window_case(16'h03FF, 16'hFC00, 1, 1, "refused a split at the mark");
+    window_case(16'h0FFF, 16'hF000, 1, 1, "refused the element behind the mark in the closing entry");
+    window_case(16'h3FFF, 16'h0000, 2, 0, "passed a closing entry that took two elements past its mark");
+    window_case(16'h0FFF, 16'hFC00, 1, 2, "passed the element behind the mark in both entries");
     progress("the window model takes the element behind a mark in either entry, and refuses two past the mark or one in both");
   endfunction
 
-  // One run of a stream from an empty pipeline: the elements written back, and the cycles from the first operation taken to the last writeback
-  task automatic timed_run(Stream stream, int count, bit [63:0] draw_state, output longint elements, output longint cycles);
-    op_list_t ops;
+  // Cycles without a full writeback, from the first write of an element past 'earlier' to the write of element earlier + added
+  function automatic longint writeback_idle(string name, longint earlier, longint added);
+    int first;
+    int last;
+    longint full;
+    longint previous;
+    first = -1;
+    last = -1;
+    full = 0;
+    previous = 0;
+    foreach (wb_event_total[number]) begin
+      if (first < 0 && wb_event_total[number] > earlier) begin
+        first = number;
+      end
+      if (first >= 0 && last < 0) begin
+        full += longint'(wb_event_total[number] - previous == 8);
+      end
+      if (last < 0 && wb_event_total[number] >= earlier + added) begin
+        last = number;
+      end
+      previous = wb_event_total[number];
+    end
+    if (first < 0 || last < 0) begin
+      report_error($sformatf("%s: the writebacks of the added operations were not found", name));
+      return -1;
+    end
+    return wb_event_cycle[last] - wb_event_cycle[first] + 1 - full;
+  endfunction
+
+  // Block requests of each channel, one a block; every element of a gather has its own block
+  function automatic void block_counts(Op op, ref longint counts [4]);
+    bit [41:0] last_block [4];
+    bit seen [4];
+    seen = '{default: 1'b0};
+    for (int element = 0; element < op.vl; element++) begin
+      bit [47:0] address;
+      int channel;
+      address = element_address(op, element);
+      channel = int'(channel_of(address));
+      if (!seen[channel] || address[47:6] != last_block[channel]) begin
+        counts[channel]++;
+      end
+      seen[channel] = 1'b1;
+      last_block[channel] = address[47:6];
+    end
+  endfunction
+
+  // Cycles in which a channel transfers no request, from its first request of an added operation to its last
+  function automatic longint request_idle(string name, int channel, longint earlier, longint added, longint total);
+    if (req_event_cycle[channel].size() != total || added == 0) begin
+      report_error($sformatf("%s: channel %0d made %0d block requests where the bench expects %0d", name, channel, req_event_cycle[channel].size(), total));
+      return -1;
+    end
+    return req_event_cycle[channel][earlier + added - 1] - req_event_cycle[channel][earlier] + 1 - added;
+  endfunction
+
+  // One run of a stream from an empty pipeline: the elements written back, the cycles from the first operation taken to the last writeback,
+  // and the idle cycles of the resource that sets the rate over 'added' operations from 'first_added'
+  task automatic timed_run(Stream stream, op_list_t ops, int first_added, int added, output longint elements, output longint cycles,
+                           output longint idle_total, output string idle_text);
     string fault;
     longint expected;
-    bit [63:0] resume_state;
+    longint earlier;
+    longint added_elements;
+    longint channel_before [4];
+    longint channel_added [4];
+    longint channel_total [4];
 
-    // Draw the operations from the stream's own random state, so that the shorter run's are the first of the longer run's
-    resume_state = rng.state;
-    rng.state = draw_state;
-    ops = stream_ops(stream, count);
-    rng.state = resume_state;
-    fault = placement_fault(stream, ops, count > STREAM_OPS);
+    fault = placement_fault(stream, ops, added > 0);
     if (fault != "") begin
       report_error($sformatf("%s: %s", stream.name, fault));
     end
     expected = 0;
+    earlier = 0;
+    added_elements = 0;
+    channel_before = '{default: 0};
+    channel_added = '{default: 0};
+    channel_total = '{default: 0};
     foreach (ops[number]) begin
       expected += ops[number].vl;
+      if (number < first_added) begin
+        earlier += ops[number].vl;
+        block_counts(ops[number], channel_before);
+      end else if (number < first_added + added) begin
+        added_elements += ops[number].vl;
+        block_counts(ops[number], channel_added);
+      end
+      block_counts(ops[number], channel_total);
     end
     exact_begin();
 
@@ -1823,9 +2009,14 @@ module gcu_tb;
       @(posedge core_clk);
     end
     wb_elements = 0;
+    wb_event_cycle.delete();
+    wb_event_total.delete();
+    for (int channel = 0; channel < 4; channel++) begin
+      req_event_cycle[channel].delete();
+    end
     stall_clear();
     run_start_cycle = core_cycle;
-    trace_armed = stream.name == trace_stream && count > STREAM_OPS;
+    trace_armed = stream.name == trace_stream && added > 0;
     foreach (ops[number]) begin
       push_op(ops[number]);
     end
@@ -1839,28 +2030,67 @@ module gcu_tb;
     if (elements != expected) begin
       report_error($sformatf("%s: %0d elements written back, expected %0d", stream.name, elements, expected));
     end
-    stall_report(stream.name, count);
+    stall_report(stream.name, ops.size());
+
+    // Idle cycles: the writeback for strided streams, each channel's requests for gathers
+    idle_total = 0;
+    idle_text = "";
+    if (added == 0) begin
+      return;
+    end
+    if (stream.kind == STREAM_STRIDED) begin
+      idle_total = writeback_idle(stream.name, earlier, added_elements);
+      idle_text = $sformatf("%0d idle writeback cycles", idle_total);
+    end else begin
+      longint idle [4];
+      for (int channel = 0; channel < 4; channel++) begin
+        idle[channel] = request_idle(stream.name, channel, channel_before[channel], channel_added[channel], channel_total[channel]);
+        idle_total += idle[channel];
+      end
+      idle_text = $sformatf("%0d,%0d,%0d,%0d idle request cycles on channels 0 to 3", idle[0], idle[1], idle[2], idle[3]);
+    end
   endtask
 
-  // Sustained rate: the difference in elements over the difference in cycles, so that a fixed latency cancels
-  task automatic sustained_rate(Stream stream, output real rate);
+  // Sustained rate: the difference in elements over the difference in cycles, between runs that share their ends, so that a fixed
+  // latency and the drain cancel
+  task automatic sustained_rate(Stream stream, output longint rate);
+    op_list_t shorter;
+    op_list_t longer;
+    string fault;
+    string idle_text;
+    longint idle_total;
     longint short_elements;
     longint short_cycles;
     longint long_elements;
     longint long_cycles;
     bit [63:0] draw_state;
+    bit [63:0] resume_state;
 
-    // Give both runs one draw of random indices, because a scattered stream whose two runs end on different index orders drains in a different number of cycles
+    // Draw both runs from one random state of their own
     draw_state = rng.next();
-    timed_run(stream, STREAM_OPS, draw_state, short_elements, short_cycles);
-    timed_run(stream, 2 * STREAM_OPS, draw_state, long_elements, long_cycles);
-    rate = 0.0;
+    resume_state = rng.state;
+    rng.state = draw_state;
+    shorter = stream_ops(stream, STREAM_OPS);
+    longer = longer_ops(stream, draw_state);
+    rng.state = resume_state;
+    fault = ends_fault(stream, shorter, longer);
+    if (fault != "") begin
+      report_error($sformatf("%s: %s", stream.name, fault));
+    end
+
+    timed_run(stream, shorter, 0, 0, short_elements, short_cycles, idle_total, idle_text);
+    timed_run(stream, longer, STREAM_OPS / 2, STREAM_OPS, long_elements, long_cycles, idle_total, idle_text);
+    rate = 0;
     if (long_cycles <= short_cycles || long_elements <= short_elements) begin
       report_error($sformatf("%s: %0d elements in %0d cycles and %0d in %0d give no rate", stream.name, short_elements, short_cycles, long_elements, long_cycles));
     end else begin
-      rate = real'(long_elements - short_elements) / real'(long_cycles - short_cycles);
+      rate = rate_milli(long_elements - short_elements, long_cycles - short_cycles);
     end
-    progress($sformatf("%s: %0d elements in %0d cycles, %0d in %0d, %0.2f elements per cycle sustained", stream.name, short_elements, short_cycles, long_elements, long_cycles, rate));
+    progress($sformatf("%s: %0d elements in %0d cycles, %0d in %0d, %s elements per cycle sustained, %s", stream.name, short_elements, short_cycles,
+                       long_elements, long_cycles, rate_text(rate), idle_text));
+    if (stream.goal && idle_total != 0) begin
+      idle_streams.push_back(stream.name);
+    end
     add_figure({stream.name, "_epc"}, rate);
   endtask
 
@@ -1879,8 +2109,9 @@ module gcu_tb;
   // Tests
   task automatic test_workload();
     Stream streams [$];
-    real rate;
-    real by_place [3];
+    Stream sparse;
+    longint rate;
+    longint by_place [3];
     string place_names [3] = '{"consecutive", "repeated", "straddling"};
     longint large_strides [5] = '{128, 256, 512, 4096, 16384};
     int offsets [2] = '{8, 40};
@@ -1894,6 +2125,8 @@ module gcu_tb;
     end
     placement_self_test();
     window_self_test();
+    ends_self_test();
+    rate_self_test();
 
     // Unit stride: consecutive bases 64 bytes past a 256-byte boundary, a repeated base inside a 16 KB region and one across a boundary
     streams.push_back(make_stream("unit_stride_consecutive", STREAM_STRIDED, PLACE_CONSECUTIVE, 48'h0000_0100_0040, 8, 2048));
@@ -1905,17 +2138,15 @@ module gcu_tb;
       streams.push_back(make_stream($sformatf("unit_stride_offset_%0d_consecutive", offsets[number]), STREAM_STRIDED, PLACE_CONSECUTIVE, 48'h0000_0900_0000 + 48'(number) * 48'h0010_0000 + 48'(offsets[number]), 8, 2048));
       streams.push_back(make_stream($sformatf("unit_stride_offset_%0d_repeated", offsets[number]), STREAM_STRIDED, PLACE_INSIDE, 48'h0000_0A00_0000 + 48'(number) * 48'h0010_0000 + 48'(offsets[number]), 8, 0));
     end
-    unit_stride_epc = 1.0e9;
+    unit_stride_epc = NO_RATE;
     foreach (streams[number]) begin
       sustained_rate(streams[number], rate);
       unit_stride_epc = lowest(unit_stride_epc, rate);
     end
 
     // Merged strides 8 bytes past a 256-byte boundary in the same three places, and 16 and 24 at 40 bytes past a block
-    merged_stride_epc = 1.0e9;
-    for (int place = 0; place < 3; place++) begin
-      by_place[place] = 1.0e9;
-    end
+    merged_stride_epc = NO_RATE;
+    by_place = '{default: NO_RATE};
     for (int stride = 16; stride <= 32; stride += 8) begin
       streams.delete();
       streams.push_back(make_stream($sformatf("stride_%0d_consecutive", stride), STREAM_STRIDED, PLACE_CONSECUTIVE, 48'h0000_0300_0008, stride, 256 * stride));
@@ -1935,11 +2166,13 @@ module gcu_tb;
       add_figure({"merged_stride_", place_names[place], "_epc"}, by_place[place]);
     end
 
-    // Scattered gathers, every element in its own block
+    // Scattered gathers, every element in its own block, on new and repeated blocks in independent draws of indices
     streams.delete();
-    streams.push_back(make_stream("scattered_new", STREAM_SCATTERED_NEW, PLACE_ANY, 48'h0000_5000_0000, 0, 0));
-    streams.push_back(make_stream("scattered_repeated", STREAM_SCATTERED_REPEATED, PLACE_ANY, 48'h0000_6000_0000, 0, 0));
-    scattered_epc = 1.0e9;
+    for (int draw = 1; draw <= SCATTERED_DRAWS; draw++) begin
+      streams.push_back(make_stream($sformatf("scattered_new_draw%0d", draw), STREAM_SCATTERED_NEW, PLACE_ANY, 48'h0000_5000_0000, 0, 0));
+      streams.push_back(make_stream($sformatf("scattered_repeated_draw%0d", draw), STREAM_SCATTERED_REPEATED, PLACE_ANY, 48'h0000_6000_0000, 0, 0));
+    end
+    scattered_epc = NO_RATE;
     foreach (streams[number]) begin
       sustained_rate(streams[number], rate);
       scattered_epc = lowest(scattered_epc, rate);
@@ -1947,7 +2180,9 @@ module gcu_tb;
 
     // Large strides from a repeated base, which no target covers: only their results are checked
     foreach (large_strides[number]) begin
-      sustained_rate(make_stream($sformatf("large_stride_%0d", large_strides[number]), STREAM_STRIDED, PLACE_ANY, 48'h0000_0800_0000, large_strides[number], 0), rate);
+      sparse = make_stream($sformatf("large_stride_%0d", large_strides[number]), STREAM_STRIDED, PLACE_ANY, 48'h0000_0800_0000, large_strides[number], 0);
+      sparse.goal = 1'b0;
+      sustained_rate(sparse, rate);
     end
 
     // Counters after the workload
@@ -1957,8 +2192,13 @@ module gcu_tb;
       report_error($sformatf("+trace=%s names no stream of the workload", trace_stream));
     end
 
+    // An idle cycle at the goal rate is never made up; the run fails only here, so that every stream's figure is printed
+    foreach (idle_streams[number]) begin
+      report_error($sformatf("%s: idle cycles over the added operations, where the goal rate leaves none", idle_streams[number]));
+    end
+
     // Rates below half the goal mean a stall, not a tuning miss
-    if (unit_stride_epc < 4.0 || merged_stride_epc < 4.0 || scattered_epc < 2.0) begin
+    if (unit_stride_epc < 4000 || merged_stride_epc < 4000 || scattered_epc < 2000) begin
       report_error("a sustained rate is below half of its goal");
     end
   endtask

@@ -320,10 +320,56 @@ boundary or at every operation appears *N* more times in the longer run and
 does not cancel. A rate taken between two points of one run, such as 10% and
 90% of its elements, would read a bounded step as a rate loss.
 
-Both runs start in the same phase of the bank-pair rotation, and the longer
-run of a stream with consecutive bases crosses a 16 KB boundary at least
-four times. A goal figure is the lowest sustained rate over every stream of
-its class, with the fabric at 24 cycles.
+The longer run holds the shorter run's operations at both ends: the first
+*N*/2 operations, then the *N* added operations, then the last *N*/2. The
+drain of a run depends on the operation that ends it. A scattered gather
+drains in 10 to 14 cycles, depending on the index order of its last
+operation, so two runs that end on different operations differ by a few
+cycles in 1,024, about 0.2% of the rate. With shared ends the drain cancels
+too. The ends of a gather are the shorter run's own operations, with the
+same indices. Where operations differ only by base, the bases go on counting
+through the longer run. *N* consecutive bases span a multiple of 256 bytes,
+so every element at the end of the longer run falls on the same channel as
+in the shorter run (address bits 7:6, *Loire-GCU interface*, section
+Channels), and no base is repeated. At *N* = 16 the added operations take
+512 ROB rows, a multiple of the 64 rows and of the four-cycle bank-pair
+rotation, so both joins meet the same row and phase.
+
+Shared ends can hide a loss. A channel that loses request cycles among the
+added operations but does not end the run can make them up in its slack
+during the drain, and the difference between the runs then shows no loss.
+The testbench therefore also counts, over the added operations of the longer
+run, the idle cycles of the resource that sets the class's rate. At the goal
+rate that resource works in every cycle, so an idle cycle is never made up,
+and the count must be zero for every stream of a goal class.
+
+.. list-table:: Idle cycles over the added operations
+   :header-rows: 1
+
+   * - Class
+     - Idle cycle
+     - Counted from
+     - Counted to
+   * - unit stride, merged strides
+     - a cycle without an eight-element write on ``wb_*``
+     - the write that holds the first element of the first added operation
+     - the write that holds the last element of the last added operation
+   * - scattered gathers, for each channel
+     - a cycle in which the channel transfers no block request
+     - the channel's first request for an added operation
+     - the channel's last request for an added operation
+
+Both ends of each window are counted. Both runs start in the same phase of
+the bank-pair rotation, and the longer run of a stream with consecutive bases
+crosses a 16 KB boundary at least four times. The scattered class is run with
+three independent draws of indices for each of its streams. A goal figure is
+the lowest sustained rate over every stream of its class, with the fabric at
+24 cycles.
+
+A rate is rounded down at the third decimal from the exact counts, as
+floor(1000 *e* / *c*) / 1000 for *e* elements in *c* cycles, so that rounding
+never lifts a figure to its goal. At *N* = 128 one lost cycle gives 32,768
+elements in 8,193 cycles, which rounds to 4.000 but is 3.999 rounded down.
 
 .. list-table:: Streams of each goal figure
    :header-rows: 1
@@ -346,7 +392,8 @@ its class, with the fabric at 24 cycles.
    * - ``scattered_epc``
      - 4.0
      - indexed, every element in its own block, the blocks spread evenly
-       over the channels, new blocks and repeated blocks
+       over the channels, new blocks and repeated blocks, each in three
+       draws of indices
 
 Response buffer
 ~~~~~~~~~~~~~~~

@@ -317,8 +317,10 @@ the simulator gives.
        scattered gathers of new and of repeated blocks, and strides of 128
        bytes to 16 KB. Every request of a stream is held to
        the closing rules, so each block of a block-aligned unit-stride
-       operation is served by one request with a full mask. First feeds the placement check and
-       the stall classifier their bad cases. Prints the figures and the
+       operation is served by one request with a full mask. First feeds the placement check,
+       the ends check, the rounding and the stall classifier their bad
+       cases. Fails on an idle cycle over the added operations of a goal
+       class. Prints the figures and the
        stall counts of each stream, then reads the counters, ``REFUSED``
        included.
      - R1, R2, R5, R7, R11, S2
@@ -327,7 +329,9 @@ the simulator gives.
      - The same streams at a round trip of 37 cycles, the longest at which
        every block-aligned unit-stride stream and every merged-stride stream
        at 8 bytes past a block keeps 8.00 with the 64 ROB rows. Its figures
-       carry the prefix ``long_``.
+       carry the prefix ``long_``. It fails at present on the idle
+       writeback cycles of unit stride 8 and 40 bytes past a block (run
+       record *Sustained rate with shared run ends*).
      - R5
    * - ``strided``
      - ``+test=strided +seed=1``
@@ -424,23 +428,17 @@ the simulator gives.
 Figures
 -------
 
-The ``workload`` run measures every stream at ``wb_*`` as a sustained rate.
-A stream runs twice from an empty pipeline, once with *N* = 16 operations of
-256 elements and once with 2\ *N*, and both runs start in the same phase of
-the ROB's bank-pair rotation. The scattered streams draw both runs from one
-random state, so the shorter run's operations are the first *N* of the
-longer run's, and the two runs differ only by the added operations (run
-record *Scattered gather rate after the splitter fix*). A run's cycles count from the cycle in which its
-first operation is taken to the cycle of its last writeback beat. The rate is
-
-.. math::
-
-   \frac{\mathit{elements}(2N) - \mathit{elements}(N)}{\mathit{cycles}(2N) - \mathit{cycles}(N)}
-
-The fill and drain of the pipeline, and a latency step that a 16 KB boundary
-adds once, are the same in both runs and cancel. A loss that recurs in every
-operation or at every boundary grows with the run and stays in the rate. A
-rate taken over one run alone would count a fixed step as a rate loss.
+The ``workload`` run measures every stream at ``wb_*`` as a sustained rate,
+by the method of the specification (*Loire-GCU specification*, section
+Sustained rate), with *N* = 16 operations of 256 elements. Both runs of a
+stream are drawn from one random state of their own, and the longer run's
+ends are drawn again from that state, so a gather ends on the same indices
+in both runs. A run's cycles count from the cycle in which its first
+operation is taken to the cycle of its last writeback beat. The idle cycles
+come from the ports alone: the writes on ``wb_*`` and the request transfers
+(``req_valid`` with ``req_ready``) of each channel. The bench expects one
+request for every block of a gather and fails the run when a channel makes
+another number, since its window could then not be placed.
 
 .. list-table:: Streams of the ``workload`` run
    :header-rows: 1
@@ -483,12 +481,12 @@ rate taken over one run alone would count a fixed step as a rate loss.
    * - ``stride_S_offset_40_repeated``
      - stride *S* of 16 and 24, base 0x0C00_0028, inside one region
      - merged stride
-   * - ``scattered_new``
+   * - ``scattered_new_drawD``
      - indexed, every element in its own block and two per channel in each
-       beat, new blocks in every operation
+       beat, new blocks in every operation, draw *D* of 1 to 3
      - scattered
-   * - ``scattered_repeated``
-     - the same blocks in every operation
+   * - ``scattered_repeated_drawD``
+     - the same blocks in every operation, draw *D* of 1 to 3
      - scattered
    * - ``large_stride_S``
      - stride *S* of 128, 256, 512, 4,096 and 16,384, base 0x0800_0000
@@ -501,6 +499,13 @@ still puts four elements in every block of an operation, and stride 24 at
 8 bytes ends each operation in the block before the next one's, so these
 two strides share a block only at the offset of 40.
 
+The bench checks the ends of each longer run before it sends it. The first
+and last eight operations must put every element where the shorter run's
+first and last eight do, or on the same channel where the stream's bases
+differ, and consecutive bases must not repeat. At its start the run feeds the
+check an end base one block off, a repeated base and the ends of a gather
+from another draw, and fails if the check passes any of them.
+
 The bench checks where each run falls before it sends it. The longer run of a
 consecutive-base stream must cross a 16 KB boundary at least four times,
 every operation of a straddling stream must cross one, and no operation of a
@@ -508,11 +513,18 @@ repeated stream inside a region may. A stream that breaks its rule fails the
 run. At its start the run feeds the check three streams in the wrong place,
 and fails if the check passes any of them.
 
-Each stream prints its rate as ``FIGURE STREAM_epc``. Each goal figure is the
-lowest rate over every stream of its class, the straddling streams included,
-and three more lines give the lowest merged-stride rate of each place. The
-large strides have no goal. Their figures are printed, and the run fails there
-only on a wrong result.
+Each stream prints its rate as ``FIGURE STREAM_epc``, rounded down at the
+third decimal, and a progress line with both runs' counts and its idle
+cycles, for example::
+
+   scattered_new_draw1: 4096 elements in 1080 cycles, 8192 in 2104, 4.000 elements per cycle sustained, 0,0,0,0 idle request cycles on channels 0 to 3
+
+Each goal figure is the lowest rate over every stream of its class, the
+straddling streams and every draw included, and three more lines give the
+lowest merged-stride rate of each place. The large strides have no goal.
+Their figures and idle writeback cycles are printed, and the run fails there
+only on a wrong result. At its start the run checks the rounding on 32,768
+elements in 8,193 cycles, which must print as 3.999.
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +539,7 @@ only on a wrong result.
      - the thirteen streams of strides 16, 24 and 32
      - at least 8.0
    * - ``scattered_epc``
-     - the two scattered streams
+     - the six scattered streams
      - at least 4.0
    * - ``merged_stride_consecutive_epc``, ``merged_stride_repeated_epc``,
        ``merged_stride_straddling_epc``
@@ -535,8 +547,8 @@ only on a wrong result.
      -
 
 The goals are judged by sign-off on the printed figures of ``workload``. The
-run itself fails only when a goal figure falls below half its goal, which
-means a stall rather than a rate short of its goal. The figures are printed
+run itself fails on an idle cycle in a stream of a goal class, and when a
+goal figure falls below half its goal, which means a stall. The figures are printed
 also when the run fails. ``workload_long`` prints the same lines with the
 prefix ``long_``, which keeps its figures out of the goals.
 
@@ -599,7 +611,7 @@ trace usually starts. After ``make sim-build``, for example, the command ::
 prints 60 cycles from five cycles before the first crossing of that stream,
 with lines such as::
 
-   TRACE stride_16_consecutive +175 gen=issue cross=0 steer=4,4,2,2 close=0,0,1,1 pres=0,4,2,2 grant=0,2,2,2 refuse=0,2,0,0 rot=1 ret=2g,2g,1g,1g,3g,3g,1r,1r
+   TRACE stride_16_consecutive +175 gen=issue cross=0 steer=4,4,2,2 req=0,1,0,0 close=0,0,1,1 pres=0,4,2,2 grant=0,2,2,2 refuse=0,2,0,0 rot=1 ret=2g,2g,1g,1g,3g,3g,1r,1r
 
 .. list-table::
    :header-rows: 1
@@ -613,6 +625,8 @@ with lines such as::
      - 1 when the row issued in the cycle starts a new 16 KB region
    * - ``steer``
      - occupancy of the steering buffers of channels 0 to 3
+   * - ``req``
+     - 1 for each of channels 0 to 3 that transfers a request in the cycle
    * - ``close``
      - window entries that close in the cycle, in partitions 0 to 3
    * - ``pres``, ``grant``, ``refuse``

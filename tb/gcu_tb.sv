@@ -663,6 +663,8 @@ module gcu_tb;
     string line;
     int closes [4];
     bit [23:0] closed_now [4];
+    string reasons [4] = '{"+rob_full", "+steer_full", "+credit", "+index"};
+    bit flags [4];
     int presented [4];
     int granted [4];
     longint offset;
@@ -733,23 +735,17 @@ module gcu_tb;
         line = {line, "-"};
       end
     end
+    flags = '{stall.rob_full, stall.steer_full, stall.credit, stall.index_wait};
     if (probe_gen_valid !== 1'b1) begin
       state = "idle";
     end else if (!stall.stalled) begin
       state = "issue";
     end else begin
       state = "stall";
-      if (stall.rob_full) begin
-        state = {state, "+rob_full"};
-      end
-      if (stall.steer_full) begin
-        state = {state, "+steer_full"};
-      end
-      if (stall.credit) begin
-        state = {state, "+credit"};
-      end
-      if (stall.index_wait) begin
-        state = {state, "+index"};
+      foreach (reasons[number]) begin
+        if (flags[number]) begin
+          state = {state, reasons[number]};
+        end
       end
     end
     $display("TRACE %s +%0d gen=%s cross=%0d steer=%0d,%0d,%0d,%0d req=%0d,%0d,%0d,%0d close=%0d,%0d,%0d,%0d pres=%0d,%0d,%0d,%0d grant=%0d,%0d,%0d,%0d refuse=%0d,%0d,%0d,%0d rot=%0d ret=%s",
@@ -2094,6 +2090,16 @@ module gcu_tb;
     add_figure({stream.name, "_epc"}, rate);
   endtask
 
+  // The lowest sustained rate over the streams of a class
+  task automatic class_rate(Stream streams [$], output longint figure);
+    longint rate;
+    figure = NO_RATE;
+    foreach (streams[number]) begin
+      sustained_rate(streams[number], rate);
+      figure = lowest(figure, rate);
+    end
+  endtask
+
   function automatic int place_index(stream_place_t place);
     case (place)
       PLACE_CONSECUTIVE: return 0;
@@ -2138,11 +2144,7 @@ module gcu_tb;
       streams.push_back(make_stream($sformatf("unit_stride_offset_%0d_consecutive", offsets[number]), STREAM_STRIDED, PLACE_CONSECUTIVE, 48'h0000_0900_0000 + 48'(number) * 48'h0010_0000 + 48'(offsets[number]), 8, 2048));
       streams.push_back(make_stream($sformatf("unit_stride_offset_%0d_repeated", offsets[number]), STREAM_STRIDED, PLACE_INSIDE, 48'h0000_0A00_0000 + 48'(number) * 48'h0010_0000 + 48'(offsets[number]), 8, 0));
     end
-    unit_stride_epc = NO_RATE;
-    foreach (streams[number]) begin
-      sustained_rate(streams[number], rate);
-      unit_stride_epc = lowest(unit_stride_epc, rate);
-    end
+    class_rate(streams, unit_stride_epc);
 
     // Merged strides 8 bytes past a 256-byte boundary in the same three places, and 16 and 24 at 40 bytes past a block
     merged_stride_epc = NO_RATE;
@@ -2172,11 +2174,7 @@ module gcu_tb;
       streams.push_back(make_stream($sformatf("scattered_new_draw%0d", draw), STREAM_SCATTERED_NEW, PLACE_ANY, 48'h0000_5000_0000, 0, 0));
       streams.push_back(make_stream($sformatf("scattered_repeated_draw%0d", draw), STREAM_SCATTERED_REPEATED, PLACE_ANY, 48'h0000_6000_0000, 0, 0));
     end
-    scattered_epc = NO_RATE;
-    foreach (streams[number]) begin
-      sustained_rate(streams[number], rate);
-      scattered_epc = lowest(scattered_epc, rate);
-    end
+    class_rate(streams, scattered_epc);
 
     // Large strides from a repeated base, which no target covers: only their results are checked
     foreach (large_strides[number]) begin

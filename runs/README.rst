@@ -153,6 +153,8 @@ Run records
      - The rate of strides 16 and 24 at 40 bytes past a block
    * - ``gcu_scattered_rate``
      - The scattered gather rate after the response splitter fix
+   * - ``gcu_sustained_rate``
+     - The scattered streams traced on the current RTL, and every sustained rate with shared run ends and idle counts
 
 ``signoff.csv`` holds the sign-off figures, and ``gcu_final.png`` and
 ``gcu_chan_final.png`` are the pictures of the layouts that their records name.

@@ -318,9 +318,11 @@ in the README unless another is given.
        block interleave a channel has no lag behind the ideal schedule, and
        27 pipeline cycles plus a round trip of at most 37 cycles fit the 64
        ROB rows (Sustained rate).
-     - STALLS lines for every stream: no unit-stride or merged-stride stream
-       stalls at 24 or at 37 cycles. ``workload_long`` runs the workload at a
-       37-cycle round trip and reads 8.00; at 38 unit stride falls to 7.88.
+     - STALLS lines for every stream: no block-aligned unit-stride stream and
+       no merged-stride stream stalls at 24 or at 37 cycles.
+       ``workload_long`` runs the workload at a 37-cycle round trip. Unit
+       stride 8 and 40 bytes past a block stalls there for ROB rows and
+       reads 7.627 to 7.831, open under W1.
    * - V4
      - A rate taken between 10% and 90% of writebacks reads a bounded
        latency step as a rate loss.
@@ -343,8 +345,8 @@ in the README unless another is given.
        with each copy at its mean, and the 100 ps stays on every pair of
        the whole tree (Skew).
      - ``make clock-insertion``, with each figure's sinks, pairs and corners
-       in the checks guide (run record *Skew shares through the hierarchy*). The hierarchy's
-       figure is over its 40 ps share and stays open in signoff/pending.
+       in the checks guide (run record *Skew shares through the hierarchy*).
+       The share between the levels was later withdrawn as a budget (W2).
 
 The runs for V1 to V4 added streams whose base lies 8 or 40 bytes past a
 block, since the targets hold at every base. They found two more losses,
@@ -357,6 +359,71 @@ past a block a lane without its priority pair ranked pair *p* xor 2, which
 its group partner presents by priority, level with the free pair *p* xor 1,
 so stride 16 ran at 6.53: *p* xor 2 now ranks last (run record *Strides 16
 and 24 at 40 bytes past a block*). Every unit-stride and merged-stride
-stream then reads 8.00 at 24 and at 37 cycles. The scattered gathers read
-3.99 after the rank change, one drain cycle short in the longer run, and
-stay open in the list of open items.
+stream then reads 8.00 at 24 cycles, and every one but unit stride off a
+block at 37 cycles. The scattered gathers read 3.99 after the rank change,
+one drain cycle short in the longer run, until the measurement of W1.
+
+Revision at closure
+-------------------
+
+The whole run at commit 0d42feb signed the partition off and left the top
+open on the scattered-gather rate. A review of the revision that followed
+found three more faults, W1 to W3, each one of the review of the revision at
+closure in *Design review of the architecture plan*. Figures are those of
+the workload runs in the run record *Sustained rate with shared run ends*
+and of ``make clock-insertion`` on the final layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Two runs that share only their start still differ at the drain, and
+       a channel that loses request cycles in the added operations can hide
+       them in its slack at the drain of a run that another channel ends.
+       Scattered gathers then read 4.000 while a long stream settles at
+       3.992.
+     - high
+     - The longer run of each stream holds the shorter run's first and last
+       eight operations at its ends, with the 16 added operations between
+       them, so that both runs drain alike. Over the added operations the
+       bench counts the idle cycles of the resource that sets the rate, the
+       writeback for strided streams and each channel's block requests for
+       gathers, and fails on a nonzero count in a goal class (Sustained
+       rate).
+     - ``workload`` at 24 cycles: every goal stream reads its goal with no
+       idle cycle, and all six scattered streams (three draws) read 4.000,
+       where ``scattered_new`` read 3.99 before. ``workload_long`` at 37
+       cycles fails on the four unit-stride streams 8 and 40 bytes past a
+       block (7.627 to 7.831), which the count shows to be a loss. At 35
+       cycles the count catches a loss of two cycles that the rate hides
+       (8.000). This stays open.
+   * - W2
+     - The partition's own skew credits its common clock path, which pairs
+       in two copies do not share, so a partition within its 40 ps can push
+       the whole tree past 100 ps.
+     - medium
+     - The skew limit binds the whole tree alone, at every corner. The
+       partition keeps 40 ps on its own tree as its target, and the check
+       reports the partition's spread without the credit and the
+       hierarchy's figure, neither with a budget. Every change of the
+       partition reruns the whole-tree check (Skew).
+     - ``make clock-insertion``: whole tree 83.4, 59.1 and 49.2 ps at SS,
+       TT and FF, partition tree 21.6 ps at SS, uncredited spread 54.0 ps.
+       ``make clock-insertion-fault`` adds 0.1 pF on a partition's root
+       net, which keeps its own tree at 23.1 ps and fails the whole tree at
+       129.9 ps.
+   * - W3
+     - Rates printed to three decimals round a loss of one cycle in 8,193
+       up to the goal.
+     - low
+     - FIGURE lines print the rate rounded down at the third decimal, from
+       the exact element and cycle counts.
+     - ``workload`` checks at its start that 32,768 elements in 8,193
+       cycles print as 3.999. A bench that rounded to the nearest value
+       failed that check.

@@ -397,19 +397,23 @@ e917182, one after the other::
      - 28 of 30, 20 of 20
    * - partition (``gcu_chan``)
      - PASS, 13 of 13 items, through the four instances
-     - PASS, nothing uncovered
-     - PASS, nothing uncovered
-     - not finished when this record was written
+     - 100% (351 of 351)
+     - 100% (160 of 160)
+     - 28 of 30, 19 of 20
 
 The top's uncovered branch is the ``else`` arm at line 124 of
 ``gcu_ring.v``, and its two survivors are the ones the verification plan
 describes (a clock gate's test pin held at 1, and ``cfg_inflight`` of the
 ring node stuck at 0).
 
-The partition's bench and coverage checks passed, and its list of uncovered
-lines and branches is empty. Its mutant check was still running when this
-record was committed, so neither its result nor the partition's coverage
-percentages are recorded here.
+The partition's survivors are ``above[0]`` stuck at 1 in the free-entry
+scan of ``chan_window.v`` (line 128), a bit of the rank choice of return
+lane 1 in ``chan_ret.v`` (line 132), and ``!port_valid`` stuck at 0 in the
+load condition of the request port register (line 71 of ``chan_req.v``).
+The verification plan lists the first and the last of these, and a rank
+choice of lane 1 that changes only the order of presentations. Eight
+mutants were set aside by the check's rule for RAM pins and scan mode and
+redrawn. No new test was written for a survivor in this work.
 
 Not run
 -------
@@ -420,6 +424,5 @@ Not run
   the bench of ec09e7e, which measures the same way.
 * The shorter runs were not traced, and the trace at 37 cycles covers only
   ``unit_stride_offset_8_consecutive``.
-* The partition's mutant check, which had not finished.
 * The hold of each ROB row at 37 cycles, which would confirm the cause of
   the loss there.

@@ -570,6 +570,14 @@ module gcu_tb;
   wire [71:0] probe_ret_slot = dut.ret_slot;
   wire [7:0] probe_grant = dut.u_rob.lane_grant;
   wire [1:0] probe_rotation = dut.u_rob.rotation;
+  wire [5:0] probe_issue_row = dut.u_agen.alloc_ptr[5:0];
+  wire [7:0] probe_arr_valid = dut.arr_valid;
+  wire [71:0] probe_arr_slot = dut.arr_slot;
+  wire [359:0] probe_arr_addr = dut.arr_addr;
+  wire [7:0] probe_bank_wen = dut.bank_wen;
+  wire [47:0] probe_bank_waddr = dut.bank_waddr;
+  wire probe_free_valid = dut.free_valid;
+  wire [5:0] probe_free_row = dut.free_row;
 `else
   localparam bit PROBES = 1'b0;
   wire probe_gen_valid = 1'b0;
@@ -591,6 +599,14 @@ module gcu_tb;
   wire [71:0] probe_ret_slot = 72'd0;
   wire [7:0] probe_grant = 8'd0;
   wire [1:0] probe_rotation = 2'd0;
+  wire [5:0] probe_issue_row = 6'd0;
+  wire [7:0] probe_arr_valid = 8'd0;
+  wire [71:0] probe_arr_slot = 72'd0;
+  wire [359:0] probe_arr_addr = 360'd0;
+  wire [7:0] probe_bank_wen = 8'd0;
+  wire [47:0] probe_bank_waddr = 48'd0;
+  wire probe_free_valid = 1'b0;
+  wire [5:0] probe_free_row = 6'd0;
 `endif
 
   // Generator stalls of the current run: all, then steering, credit, ROB and index
@@ -655,6 +671,122 @@ module gcu_tb;
     end
   endfunction
 
+  // Life of each ROB row of the traced stream, in cycles after its issue
+  typedef struct {
+    bit live;
+    longint issue;
+    longint arrived;
+    int blocks;
+    bit [41:0] block [2];
+    int channel [2];
+    longint request [2];
+    longint response [2];
+    longint presented_first;
+    longint presented_last;
+    int refusals;
+    longint written;
+  } row_life_t;
+
+  typedef struct {
+    int row;
+    int block;
+  } row_block_t;
+
+  row_life_t row_life [64];
+  row_block_t id_rows [4][64][$];
+
+  function automatic string row_cycle(longint cycle, longint issue);
+    return cycle < 0 ? "-" : $sformatf("%0d", cycle - issue);
+  endfunction
+
+  // Follow each row from its issue through arrival, request, response, return lanes and bank writes to its free
+  function automatic void row_edge(longint offset);
+    bit [8:0] slot;
+    bit [41:0] block;
+    int row;
+
+    // Issue
+    if (probe_gen_issue === 1'b1) begin
+      row = int'(probe_issue_row);
+      row_life[row] = '{live: 1'b1, issue: offset, arrived: -1, blocks: 0, block: '{default: '0}, channel: '{default: -1},
+                        request: '{default: -1}, response: '{default: -1}, presented_first: -1, presented_last: -1,
+                        refusals: 0, written: -1};
+    end
+
+    // Arrivals into the windows, with the block of each element
+    for (int lane = 0; lane < 8; lane++) begin
+      if (probe_arr_valid[lane] === 1'b1) begin
+        slot = probe_arr_slot[9 * lane +: 9];
+        row = int'(slot[8:3]);
+        block = probe_arr_addr[45 * lane + 3 +: 42];
+        row_life[row].arrived = offset;
+        if (!(row_life[row].blocks > 0 && row_life[row].block[0] == block) &&
+            !(row_life[row].blocks > 1 && row_life[row].block[1] == block) && row_life[row].blocks < 2) begin
+          row_life[row].block[row_life[row].blocks] = block;
+          row_life[row].channel[row_life[row].blocks] = lane / 2;
+          row_life[row].blocks++;
+        end
+      end
+    end
+
+    // Request transfers name the rows whose block they fetch
+    for (int channel = 0; channel < 4; channel++) begin
+      if (req_valid[channel] === 1'b1 && req_ready[channel] === 1'b1) begin
+        block = req_addr[channel][47:6];
+        for (int number = 0; number < 64; number++) begin
+          for (int part = 0; part < row_life[number].blocks; part++) begin
+            if (row_life[number].live && row_life[number].block[part] == block && row_life[number].request[part] < 0) begin
+              row_life[number].request[part] = offset;
+              id_rows[channel][req_id[channel]].push_back('{row: number, block: part});
+            end
+          end
+        end
+      end
+      if (rsp_valid[channel] === 1'b1) begin
+        foreach (id_rows[channel][rsp_id[channel]][entry]) begin
+          row_block_t owner;
+          owner = id_rows[channel][rsp_id[channel]][entry];
+          row_life[owner.row].response[owner.block] = offset;
+        end
+        id_rows[channel][rsp_id[channel]].delete();
+      end
+    end
+
+    // Return lanes and bank writes
+    for (int lane = 0; lane < 8; lane++) begin
+      if (probe_ret_valid[lane] === 1'b1) begin
+        slot = probe_ret_slot[9 * lane +: 9];
+        row = int'(slot[8:3]);
+        if (row_life[row].presented_first < 0) begin
+          row_life[row].presented_first = offset;
+        end
+        row_life[row].presented_last = offset;
+        row_life[row].refusals += int'(probe_grant[lane] !== 1'b1);
+      end
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      if (probe_bank_wen[bank] === 1'b1) begin
+        row_life[int'(probe_bank_waddr[6 * bank +: 6])].written = offset;
+      end
+    end
+
+    // Free, and one line for each row issued inside the trace window
+    if (probe_free_valid === 1'b1) begin
+      row_life_t life;
+      row = int'(probe_free_row);
+      life = row_life[row];
+      row_life[row].live = 1'b0;
+      if (life.live && life.issue >= trace_from && life.issue < trace_from + trace_cycles) begin
+        $display("ROW %s +%0d row=%0d hold=%0d arrived=%s blocks=%0d channel=%0d,%0d request=%s,%s response=%s,%s presented=%s..%s refused=%0d written=%s freed=%0d",
+                 trace_stream, life.issue, row, offset + 1 - life.issue, row_cycle(life.arrived, life.issue), life.blocks,
+                 life.channel[0], life.channel[1], row_cycle(life.request[0], life.issue), row_cycle(life.request[1], life.issue),
+                 row_cycle(life.response[0], life.issue), row_cycle(life.response[1], life.issue),
+                 row_cycle(life.presented_first, life.issue), row_cycle(life.presented_last, life.issue), life.refusals,
+                 row_cycle(life.written, life.issue), offset - life.issue);
+      end
+    end
+  endfunction
+
   // One cycle of the probes: classify a generator stall, find 16 KB crossings and window closes, and print the trace
   function automatic void probe_edge();
     stall_t stall;
@@ -710,6 +842,7 @@ module gcu_tb;
       return;
     end
     offset = core_cycle - run_start_cycle;
+    row_edge(offset);
     if (crossing) begin
       $display("CROSSING %s +%0d", trace_stream, offset);
     end

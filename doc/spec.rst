@@ -292,9 +292,10 @@ loads. The plan named ``ret_grant`` as the only such input.
      - registered at the partition edge
    * - Fabric round trip at 8 elements a cycle
      - about 40 cycles
-     - 37 cycles
-     - counted on the RTL pipeline and confirmed by the workload run
-       (Fabric round trip)
+     - 37 cycles for blocks on their boundary, 33 for unit stride off a
+       block
+     - counted on the RTL pipeline and measured by the workload run
+       (Fabric round trip); unit stride off a block is open at 34 to 37
    * - Top-facing partition pins
      - about 320
      - 287, with ``core_clk``
@@ -533,7 +534,8 @@ and they must fit in the 64 rows:
 27 + *F* + lag ≤ 64
 
 With the block interleave no channel lags at unit or merged strides
-(Steering buffers), so *F* ≤ 37. Under the folded hash a boundary lag of up
+(Steering buffers), so *F* ≤ 37 for rows whose blocks start on the 64-byte
+boundary. Under the folded hash a boundary lag of up
 to three cycles would have left *F* ≤ 34. The plan counted 24 stages and
 gave about 40. Merged strides hold a row for less, because their blocks
 close and split sooner: a stride-32 row for 21 + *F* cycles, stride 24 for
@@ -595,9 +597,27 @@ these runs (15 cycles in 32 unit-stride operations at *F* = 38).
      - 7.64
      - 7.88
 
-The runs at 24, 36 and 37 cycles read 8.00 on every unit-stride and
-merged-stride stream, and the project's simulation runs the workload at
-both 24 and 37 cycles (``workload`` and ``workload_long``).
+The runs at 24, 36 and 37 cycles read 8.00 on every block-aligned
+unit-stride stream and every merged-stride stream, and the project's
+simulation runs the workload at both 24 and 37 cycles (``workload`` and
+``workload_long``).
+
+A unit-stride row whose base lies off a 64-byte block holds elements of two
+blocks, and its last bank write comes *d* cycles after an aligned row's. At
+8 bytes past a block the later block closes only with the next row's
+elements, which costs one request cycle. A return lane presents an element
+only when its bank pair comes round, and the elements of a block that two
+rows share reach the lane out of that order, so an element can wait up to
+four cycles behind younger ones, and the wait stays until a stall or a
+refusal clears it. Writeback frees rows in order, so the latest row sets the
+hold, 27 + *F* + *d*. In the phases that the workload's streams settle into
+*d* ≤ 3, which gives *F* ≤ 34, and stretches with *d* = 4 also occur, which
+give *F* ≤ 33. The workload run at 8 and 40 bytes past a block reads 8.00
+with no idle writeback cycle at 34 cycles, and loses at 35 to 37 (7.627 at
+37 cycles, 40 bytes past a block). The fabric of the goal figures answers
+after 24 cycles. Holding 8.0 off a
+block up to 37 cycles needs three to four cycles less on every row's path,
+or a bounded wait in the return lane, and stays open.
 
 An ID is taken when the request stage picks an entry, two cycles before the
 earliest transfer, and is free to be picked again in cycle *a* + 2. It is out
@@ -622,6 +642,11 @@ holds a row for about 37 + *F* cycles plus queueing. The IDs bind first.
      - 37
      - none (one request every fourth cycle)
      - 37
+   * - unit stride off a block
+     - 8
+     - 33
+     - none
+     - 33
    * - stride 16
      - 8
      - 39
@@ -645,7 +670,7 @@ holds a row for about 37 + *F* cycles plus queueing. The IDs bind first.
 
 The response credits do not depend on *F*. The testbench fabric answers with
 a fixed latency of 24 cycles, which leaves 13 cycles of margin at 8 elements
-a cycle. The scattered gathers read 4.00 at 36 to 43 cycles and at 60, the
+a cycle on a block boundary and 9 off a block. The scattered gathers read 4.00 at 36 to 43 cycles and at 60, the
 longest round trip that the bench's fabric takes, and 3.99 on repeated
 blocks at 44 cycles.
 

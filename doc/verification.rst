@@ -794,8 +794,10 @@ at 0x3C40 and stride 24 at 0x3C08 read 7.11, because one channel takes 72 of
 an operation's 256 elements, and the generator stalls for steering room (unit
 stride) or for ROB rows (stride 24) in every operation. Stride 16 at 0x3C08
 happens to load every channel evenly. With the block interleave every
-unit-stride and merged-stride stream reads 8.00, and the generator never
-stalls in any of them at 24 or at 37 cycles. The large strides then put
+unit-stride and merged-stride stream reads 8.00 at 24 cycles. At 37 cycles
+the generator never stalls in any of them but unit stride 8 and 40 bytes
+past a block, which stalls for ROB rows and reads 7.627 to 7.831 (run
+record *Sustained rate with shared run ends*). The large strides then put
 every element on one channel: stride 128 uses two channels and reaches 2.00,
 and strides of 256 bytes and more reach 1.00, one request a cycle on one
 channel.
@@ -874,8 +876,10 @@ beat. The scattered streams stall for ROB rows because the fabric answers one
 block a cycle per channel, so the ROB fills at 4 elements a cycle.
 
 The round trip of ``workload_long`` was found with the second bench in the
-simulator, at 24, 28, 32 and 34 to 44 cycles. Up to 37 cycles every
-unit-stride and merged-stride stream reads 8.00. Beyond it the ROB's 64
+simulator, at 24, 28, 32 and 34 to 44 cycles, before the streams off a
+block were added. Up to 37 cycles every unit-stride and merged-stride
+stream of that bench reads 8.00. Unit stride off a block holds 8.00 only up
+to 34 cycles (*Loire-GCU specification*, section Fabric round trip). Beyond it the ROB's 64
 rows run out and the generator stalls for a free row, first at unit stride
 and then at the smaller merged strides. The runs at 24 and 37 cycles gave
 the same figures in Verilator.

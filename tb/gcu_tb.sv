@@ -2292,6 +2292,20 @@ module gcu_tb;
     end
     drain();
 
+    // Ready raised only for a request already waiting
+    progress("req_ready only after req_valid");
+    set_fabric(80, 1, 40, 1'b0);
+    for (int channel = 0; channel < 4; channel++) begin
+      fabric[channel].ready_after_valid = 1'b1;
+    end
+    for (int number = 0; number < 12; number++) begin
+      push_op(random_strided());
+    end
+    drain();
+    for (int channel = 0; channel < 4; channel++) begin
+      fabric[channel].ready_after_valid = 1'b0;
+    end
+
     // Stride 24 with every channel's turn on lane 1 and full queues, where a drifting lane would leave an element behind its mark
     progress("stride 24 with the turn on lane 1 and heavy backpressure");
     for (int channel = 0; channel < 4; channel++) begin

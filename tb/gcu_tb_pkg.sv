@@ -676,6 +676,7 @@ package gcu_tb_pkg;
     Rng rng;
     RefModel model;
     int ready_percent;
+    bit ready_after_valid;
     int latency_min;
     int latency_max;
     bit oldest_first;
@@ -709,6 +710,7 @@ package gcu_tb_pkg;
       rng = source;
       model = reference;
       ready_percent = 100;
+      ready_after_valid = 0;
       latency_min = 24;
       latency_max = 24;
       oldest_first = 1;
@@ -840,8 +842,9 @@ package gcu_tb_pkg;
         rsp_data = {8{rng.next()}};
       end
 
-      // Choose req_ready for the next edge
-      req_ready = rng.chance(ready_percent);
+      // Choose req_ready for the next edge. A fabric may hold ready low until it sees a request waiting, so req_valid must
+      // never wait for req_ready.
+      req_ready = rng.chance(ready_percent) && (!ready_after_valid || held);
     endfunction
 
     function void check_request(longint cycle, bit [47:0] addr, bit [15:0] word_mask, bit [5:0] id);

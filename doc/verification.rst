@@ -115,7 +115,8 @@ Structure
        (``memory_word``), so data checks need no storage.
    * - Fabric model (``Fabric``)
      - package
-     - One per channel. Accepts requests with random ``req_ready``, answers
+     - One per channel. Accepts requests with random ``req_ready``, or with
+       ``req_ready`` raised only for a request that already waits, answers
        with a credit after a set or random latency, and checks every request.
        It can hold its responses back and let them go one at a time or all
        at once.
@@ -178,6 +179,10 @@ Checks
        one answered, the next request carries that ID
      - Requests
    * - ``req_valid`` and the request held until ``req_ready``
+     - Requests
+   * - ``req_valid`` raised without waiting for ``req_ready``, so that a
+       fabric which raises ``req_ready`` only for a waiting request still
+       sees every request
      - Requests
    * - No response credit beyond 8, and all 8 back once traffic has drained
      - Responses
@@ -342,7 +347,9 @@ the simulator gives.
        Negative strides down to −2\ :sup:`31`, the 48-bit wrap both ways,
        bases off block and region boundaries, fabric latency 1 (it prints how
        often an ID is taken again within four cycles of its response), heavy
-       backpressure with latencies up to 90 cycles, stride 24 with every
+       backpressure with latencies up to 90 cycles, 12 random strided
+       operations against a fabric that raises ``req_ready`` only for a
+       waiting request, stride 24 with every
        channel's turn on lane 1 and 10% ``req_ready``, random strided
        operations.
      - R2, S1, M2, M3, M6

@@ -1005,35 +1005,78 @@ stream. It reads the same with consecutive and with repeated bases, so its
 loss comes with every operation and not from the block that two operations
 share. Its cause and that of stride 24 at a repeated base were not traced.
 
-The coverage and mutant figures below are those of the bench before the
-sustained-rate streams, and were not repeated with this bench. The sign-off
-command ran ``signoff run signoff/gcu.toml --only
-lock,design,bench,coverage,mutants -j 3`` on the RTL with the 12-entry
-window (commit c72ade2) and passed all five checks. The runs reach 100% of
-the RTL's lines (805) and 99.7% of its branches (351 of 352, the ``else``
-arm at line 124 of ``gcu_ring.v``). With the default draw, the mutants
-check caught 28 of 30 mutants over all modules and 20 of 20 in control
-logic. The two survivors are the following.
+The coverage and mutant figures below are those of the testbench checks of
+sign-off, which were run on commit bc76c44, one level after the other::
+
+    signoff run signoff/gcu_chan.toml --only bench,coverage,mutants -j 4 --out build/so_chan
+    signoff run signoff/gcu.toml --only bench,coverage,mutants -j 4 --out build/so_top
+
+.. list-table:: Testbench checks of sign-off on commit bc76c44
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Lines
+     - Branches
+     - Mutants caught, all and control
+   * - partition (``gcu_chan``), through its four instances
+     - PASS, 13 of 13 items
+     - 100% (351 of 351)
+     - 100% (160 of 160)
+     - 28 of 30, 20 of 20
+   * - top (``gcu``)
+     - PASS, 14 of 14 items
+     - 100% (806 of 806)
+     - 99.72% (356 of 357)
+     - 28 of 30, 20 of 20
+
+The same checks on commit e917182, before the strided run had its phase
+against a fabric that raises ``req_ready`` only for a waiting request,
+caught 28 of 30 and 20 of 20 at the top and 28 of 30 and 19 of 20 at the
+partition (record *Sustained rate with shared run ends*, section
+Sign-off). The mutants are drawn with the default seed.
+
+The top's uncovered branch is the ``else`` arm at line 124 of
+``gcu_ring.v``. Its survivors are the following.
 
 * The test pin of a clock gate held at 1, which shows only in scan shift.
 * A register of the ring node (``cfg_inflight``) stuck at 0 that ends
   ``cfg_busy`` early. The interface bounds ``cfg_busy`` from above only, so
   a bit that drops early cannot be seen.
 
-The same command with ``signoff/gcu_chan.toml`` tests the partition
-through this bench, in all four of its instances. It passed all five
-checks, with 100% of the partition's lines (346) and branches (155), and
-caught 27 of 30 mutants and 19 of 20 in control logic. Its survivors are
-the choice of the priority pair in return lane 1 (two mutants, lines 108
-and 129 of ``chan_ret.v``), which changes only the order of presentations,
-``above[0]`` held at 1 in the free-entry scan of ``chan_window.v`` (line
-128), which may be equivalent because arrival 1 allocates only when two
-entries are free (not proved), and the load condition of the request port register
-(``!port_valid`` held at 0, line 71 of ``chan_req.v``). The partition's
-whole sign-off run (``gcu_chan_signoff_window12`` in runs/) gave the same
-figures. The mutants were drawn afresh for the new RTL, so these counts
-are not directly comparable with those at a window depth of 16 (27 of 30
-and 19 of 20 at the top, 26 of 30 and 18 of 20 at the partition).
+The partition's draw had three survivors on commit e917182. They are
+treated as follows.
+
+* ``!port_valid`` held at 0 in the load condition of the request port
+  register (line 71 of ``chan_req.v``). The port register then loads only
+  while ``req_ready`` is high, so ``req_valid`` waits for ``req_ready``. The
+  ``strided`` run now sends 12 random strided operations to a fabric that
+  raises ``req_ready`` only for a waiting request. With this mutant the run
+  fails with no writeback for 3000 cycles, and without it the run passes.
+* ``above[0]`` held at 1 in the free-entry scan of ``chan_window.v`` (line
+  128). This mutant changes no output. ``above[0]`` feeds only
+  ``free_high[0]``, which places arrival 1 in entry 0 (``new1[0]``).
+  ``new1[0]`` needs ``take`` with ``valid1``, so at least two entries are
+  free, and entry 0 free. Entry 0 is then the lowest free entry, another
+  free entry lies above it, and ``above[0]`` is 1 without the mutant. So
+  ``new1[0]`` is 0 in every state and for every input, with and without the
+  mutant. The mutants check did not prove this within its time limit, so
+  the mutant stays a survivor.
+* Bit 6 of the choice among pairs *p* xor 1 and *p* xor 2 in return lane 1
+  (line 132 of ``chan_ret.v``, ``g_case[1]``, the choice made when last
+  cycle's presentation was not granted). When no waiting element holds the
+  priority pair or its mirror, entry 6 is left out of that choice. The lane
+  then presents another element, or none, in that cycle, and presents the
+  element of entry 6 in a later cycle, once its pair holds the priority or
+  the mirror or the grant is high. The elements and their data are
+  unchanged. Only the order and timing of presentations to the reorder
+  buffer change, which shows at the GCU's ports as writeback timing alone.
+  Entry 6 is written only while entries 0 to 5 are all occupied, so seven
+  elements must wait in lane 1 of partition 0. The bench does not pin
+  writeback timing outside the idle-cycle check of the goal streams, and
+  the ``workload``, ``indexed``, ``mixed`` and ``random`` (seed 1) runs
+  end in the same cycle with and without this mutant. No test catches it
+  yet.
 
 Not checked
 -----------
@@ -1044,6 +1087,8 @@ Not checked
 * Which elements merge outside the phases that are held to the closing
   rules, which is a matter of timing.
 * A lower bound on how long ``cfg_busy`` stays 1.
+* The order and cycle of the return lanes' presentations, beyond the idle
+  writeback cycles of the goal streams.
 * The partition's own ports, because the checks do not reach inside the
   design. They are exercised through the top.
 * Generator stalls in sign-off's build of the bench, which has no probes.

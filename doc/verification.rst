@@ -1060,8 +1060,11 @@ treated as follows.
   free, and entry 0 free. Entry 0 is then the lowest free entry, another
   free entry lies above it, and ``above[0]`` is 1 without the mutant. So
   ``new1[0]`` is 0 in every state and for every input, with and without the
-  mutant. The mutants check did not prove this within its time limit, so
-  the mutant stays a survivor.
+  mutant. A SAT proof in Yosys on the window alone (``DEPTH`` 12, every
+  register a free input) gives ``new1[0]`` as 0 with and without the
+  mutant, and the same query finds a case for ``new1[11]``. That script is
+  not kept in the project. The mutants check did not prove this within its
+  time limit, so the mutant stays a survivor.
 * Bit 6 of the choice among pairs *p* xor 1 and *p* xor 2 in return lane 1
   (line 132 of ``chan_ret.v``, ``g_case[1]``, the choice made when last
   cycle's presentation was not granted). When no waiting element holds the

@@ -885,9 +885,9 @@ block a cycle per channel, so the ROB fills at 4 elements a cycle.
 The round trip of ``workload_long`` was found with the second bench in the
 simulator, at 24, 28, 32 and 34 to 44 cycles, before the streams off a
 block were added. Up to 37 cycles every unit-stride and merged-stride
-stream of that bench reads 8.00. Unit stride off a block holds 8.00 only up
-to 34 cycles (*Loire-GCU specification*, section Fabric round trip). Beyond it the ROB's 64
-rows run out and the generator stalls for a free row, first at unit stride
+stream of that bench reads 8.00. Unit stride off a block holds 8.00 only
+up to 34 cycles (*Loire-GCU specification*, section Fabric round trip).
+Beyond 37 cycles the ROB's 64 rows run out and the generator stalls for a free row, first at unit stride
 and then at the smaller merged strides. The runs at 24 and 37 cycles gave
 the same figures in Verilator.
 
@@ -1008,6 +1008,9 @@ partition's response stage. Stride 16 at 40 bytes past a block is the lowest
 stream. It reads the same with consecutive and with repeated bases, so its
 loss comes with every operation and not from the block that two operations
 share. Its cause and that of stride 24 at a repeated base were not traced.
+Two later changes of the partition's return path removed both losses at 24
+cycles, and the current figures of every stream, at 24 and 37 cycles, are
+those of the run record *Sustained rate with shared run ends*.
 
 The coverage and mutant figures below are those of the testbench checks of
 sign-off, which were run on commit bc76c44, one level after the other::

@@ -1,5 +1,5 @@
 name,figure,value
-gcu,bench_cycles,101025
+gcu,bench_cycles,114561
 gcu,bench_large_stride_128_epc,2
 gcu,bench_large_stride_16384_epc,1
 gcu,bench_large_stride_256_epc,1
@@ -9,9 +9,13 @@ gcu,bench_merged_stride_consecutive_epc,8
 gcu,bench_merged_stride_epc,8
 gcu,bench_merged_stride_repeated_epc,8
 gcu,bench_merged_stride_straddling_epc,8
-gcu,bench_scattered_epc,3.99
-gcu,bench_scattered_new_epc,3.99
-gcu,bench_scattered_repeated_epc,4
+gcu,bench_scattered_epc,4
+gcu,bench_scattered_new_draw1_epc,4
+gcu,bench_scattered_new_draw2_epc,4
+gcu,bench_scattered_new_draw3_epc,4
+gcu,bench_scattered_repeated_draw1_epc,4
+gcu,bench_scattered_repeated_draw2_epc,4
+gcu,bench_scattered_repeated_draw3_epc,4
 gcu,bench_stride_16_consecutive_epc,8
 gcu,bench_stride_16_offset_40_consecutive_epc,8
 gcu,bench_stride_16_offset_40_repeated_epc,8
@@ -41,12 +45,12 @@ gcu,exceptions,12
 gcu,hold_slack_ns,0.013126
 gcu,max_delays_ns,1.25
 gcu,period_ns,1.25
-gcu,power_mw,189.475
+gcu,power_mw,189.887
 gcu,setup_slack_ns,0.111355
 gcu,synth_cells,39860
 gcu,timed_endpoints,44426
 gcu,wire_length_um,612267
-gcu_chan,bench_cycles,101025
+gcu_chan,bench_cycles,114561
 gcu_chan,bench_large_stride_128_epc,2
 gcu_chan,bench_large_stride_16384_epc,1
 gcu_chan,bench_large_stride_256_epc,1
@@ -56,9 +60,13 @@ gcu_chan,bench_merged_stride_consecutive_epc,8
 gcu_chan,bench_merged_stride_epc,8
 gcu_chan,bench_merged_stride_repeated_epc,8
 gcu_chan,bench_merged_stride_straddling_epc,8
-gcu_chan,bench_scattered_epc,3.99
-gcu_chan,bench_scattered_new_epc,3.99
-gcu_chan,bench_scattered_repeated_epc,4
+gcu_chan,bench_scattered_epc,4
+gcu_chan,bench_scattered_new_draw1_epc,4
+gcu_chan,bench_scattered_new_draw2_epc,4
+gcu_chan,bench_scattered_new_draw3_epc,4
+gcu_chan,bench_scattered_repeated_draw1_epc,4
+gcu_chan,bench_scattered_repeated_draw2_epc,4
+gcu_chan,bench_scattered_repeated_draw3_epc,4
 gcu_chan,bench_stride_16_consecutive_epc,8
 gcu_chan,bench_stride_16_offset_40_consecutive_epc,8
 gcu_chan,bench_stride_16_offset_40_repeated_epc,8
@@ -87,7 +95,7 @@ gcu_chan,excepted_endpoints,0
 gcu_chan,exceptions,2
 gcu_chan,hold_slack_ns,0.011178
 gcu_chan,period_ns,1.25
-gcu_chan,power_mw,32.6294
+gcu_chan,power_mw,32.6573
 gcu_chan,setup_slack_ns,0.124046
 gcu_chan,synth_cells,27618
 gcu_chan,timed_endpoints,39478

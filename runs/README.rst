@@ -76,6 +76,22 @@ last recorded run of each level wrote.
      - 0
      - 55,471, 8,241.3 um2
      - ``gcu_signoff_4``
+   * - ``gcu_chan``, whole run from a clean checkout at aa743d9
+     - sign-off, SIGNOFF PASS
+     - +124.0 ps
+     - +11.2 ps
+     - 0
+     - 0
+     - 34,252, 6,064.2 um2
+     - ``release_1_0_run``
+   * - ``gcu``, whole run from a clean checkout at aa743d9
+     - sign-off, SIGNOFF PASS
+     - +111.4 ps
+     - +13.1 ps
+     - 0
+     - 0
+     - 59,489, 8,506.7 um2
+     - ``release_1_0_run``
 
 The RTL was frozen at commit a2d8e68 and changed once since, to the window
 depth of 12 (commit aff9391). The partition's runs at depth 16 and the
@@ -155,6 +171,10 @@ Run records
      - The scattered gather rate after the response splitter fix
    * - ``gcu_sustained_rate``
      - The scattered streams traced on the current RTL, and every sustained rate with shared run ends and idle counts
+   * - ``release_run``
+     - The whole run from a clean checkout at 0d42feb: the partition signed off, the top open on the scattered rate
+   * - ``release_1_0_run``
+     - The whole run from a clean checkout at aa743d9, in which both levels signed off, and the views built on it
 
 ``signoff.csv`` holds the sign-off figures, and ``gcu_final.png`` and
 ``gcu_chan_final.png`` are the pictures of the layouts that their records name.

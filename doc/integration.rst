@@ -11,14 +11,13 @@ buffers, hold buffers, ECO cells) may be SLVT either. What the ports do is
 specified in the Loire-GCU interface, and the sizes and budgets are derived
 in the Loire-GCU specification.
 
-These notes describe the final layouts of both levels. They have the design
-and flow of the whole run at commit 0d42feb (run record "Whole run from a
-clean checkout at commit 0d42feb") and were built again with ``THREADS=8``
-at commit b1bebdc. Their views were built by ``make views check-models
-THREADS=4`` and ``make vt-report`` at commit a506696, which differs from
-b1bebdc only in the Vt report's script. Every figure below names the run or
+These notes describe the final layouts of both levels, built and signed
+off in the whole run from a clean checkout at commit aa743d9 (run record
+"Whole run from a clean checkout at commit aa743d9"), in which both levels
+ended with SIGNOFF PASS. The views were built on that run's layouts by
+``make views check-models THREADS=8``. Every figure below names the run or
 command that made it. The sign-off slack, power and drop figures come from
-the sign-off reports of the whole run at commit 0d42feb.
+that run's sign-off reports.
 
 The register files have a typical timing view only, which both levels
 derate by 10%, so every timing, power and drop figure that passes through a
@@ -407,7 +406,7 @@ they share. The partition's own tree has a 40 ps target on the spread of its
 sinks. The partition's spread without the credit for its shared path and
 the hierarchy's figure are reported beside them, without a budget.
 
-.. list-table:: ``core_clk`` from the GCU's clock pin, ``make clock-insertion THREADS=4`` at commit a3ec5a3 on the final layouts
+.. list-table:: ``core_clk`` from the GCU's clock pin, ``make clock-insertion`` in the whole run at commit aa743d9
    :header-rows: 1
 
    * - Figure
@@ -501,8 +500,8 @@ are tied low, because block addresses are 64-byte aligned, and have no
 timing arc.
 
 A top that reuses the partition must meet the partition's own budgets,
-which the partition met at its sign-off in the whole run at commit 0d42feb
-(run record "Whole run from a clean checkout at commit 0d42feb"). They
+which the partition met at its sign-off in the whole run at commit aa743d9.
+They
 count from the mean clock arrival at the partition's registers, with the
 same driver and load.
 
@@ -553,7 +552,7 @@ your setup slack on every path through the pin, as skew between the levels
 would, so it is held to 20 ps. A hold or early clock-to-output error is held
 to 5 ps, the margin of the top's hold repair on its routed wires, below the
 partition's 8 ps. Both are below the margins that the two levels were
-signed off with in the whole run at commit 0d42feb. Their setup slack at SS
+signed off with in the whole run at commit aa743d9. Their setup slack at SS
 is +124.0 and +111.4 ps, and their hold slack at FF is +11.2 and +13.1 ps,
 partition and top.
 
@@ -561,7 +560,7 @@ The check passed at every corner of both levels, on 6,976 port arcs of the
 partition and 27,184 of the top. Its reports are
 ``build/views/check/LEVEL_CORNER.rpt``.
 
-.. list-table:: Worst disagreement, model against the routed level, ``make check-models THREADS=4`` at commit a506696
+.. list-table:: Worst disagreement, model against the routed level, ``make check-models THREADS=8`` in the whole run at commit aa743d9
    :header-rows: 1
 
    * - Level, corner
@@ -658,7 +657,7 @@ only the positions in the table were analysed.
 The static drop limit of 3% for each rail is shared between the levels,
 because their drops add: 2% for the top and 1% for the partition.
 
-.. list-table:: Power and static drop at the workload run, sign-off in the whole run at commit 0d42feb
+.. list-table:: Power and static drop at the workload run, sign-off in the whole run at commit aa743d9
    :header-rows: 1
 
    * - Level
@@ -666,11 +665,11 @@ because their drops add: 2% for the top and 1% for the partition.
      - Drop on VDD and VSS
      - Share of 3%
    * - ``gcu_chan``
-     - 32.6 mW
+     - 32.7 mW
      - 0.45%, 0.43%
      - 1%
    * - ``gcu``, the whole block
-     - 189.5 mW
+     - 189.9 mW
      - 1.16%, 1.32%
      - 2%
    * - Both levels added
@@ -758,7 +757,7 @@ outside the block needs to time it.
 Open items
 ----------
 
-This is the open row of the sign-off list.
+Two rows of the sign-off list stay open, and one concerns you.
 
 .. list-table::
    :header-rows: 1
@@ -766,43 +765,40 @@ This is the open row of the sign-off list.
    * - Item
      - Figure
      - What you must do
-   * - Scattered-gather throughput
-     - 3.99 elements a cycle against 4.0 in the whole run at commit 0d42feb.
-     - Plan the core's throughput on fully scattered gathers with the final
+   * - Unit stride off a 64-byte block at a long fabric round trip
+     - 8.0 elements a cycle up to a round trip of 34 cycles, 7.627 to 7.831
+       at 37 cycles, the longest that the specification states for blocks
+       on their boundary (run record "Sustained rate with shared run
+       ends"). The specification derives 33 cycles for every phase of the
+       return lanes.
+     - Keep the fabric's round trip at 33 cycles or less where unit-stride
+       loads off a block must run at full rate, or plan for the lower
        figure.
 
-The top's power and drop, its aspect, the skew between the levels and the
-unit-stride and merged-stride throughput are no longer open. Sign-off
-computes the top's power and drop, the top is 1.90:1, the skew limit binds
-the whole tree alone, which reads 83.4 ps at SS, and both throughput goals
-read 8.00 elements a cycle in the whole run at commit 0d42feb.
+The other open row is a surviving mutant of the partition's testbench,
+which changes no port behaviour that you depend on. The top's power and
+drop, its aspect, the skew between the levels and every throughput goal at
+the testbench fabric's 24 cycles are no longer open. Sign-off computes the
+top's power and drop, the top is 1.90:1, the skew limit binds the whole
+tree alone, which reads 83.4 ps at SS, and the goals read 8.000, 8.000 and
+4.000 elements a cycle in the whole run at commit aa743d9.
 
 What was run
 ------------
 
-On the final layouts of both levels (``build/gcu_chan/final/gcu_chan.def``,
-``build/gcu/final/gcu.def``), built with ``THREADS=8`` at commit b1bebdc:
+The whole run at commit aa743d9 built both levels to GDS, signed them off
+and ran the own checks, ``make clock-insertion`` among them, which gave the
+clock figures. On its layouts, ``make views check-models THREADS=8`` gave
+the view files, the model check figures, the fault case and the Vt shares
+above. ``make check-vt-fault`` and the checks of ``make lib`` under Kit
+library ran at commit a506696 on a library with the same content. The
+outline, pins, the partitions' positions, the bumps and the scan chains
+come from a read of the abstracts, the top's final DEF, the floorplan and
+power grid logs and the hand-off netlists of a rebuild of the same
+layouts, made for these notes and not a project command.
 
-- ``make views check-models THREADS=4`` and ``make vt-report`` at commit
-  a506696, which gave the view files, the model check figures, the fault
-  case and the Vt shares above,
-- the checks of ``make lib`` under Kit library, on the library that the
-  layouts were built with, and ``make check-vt-fault`` at commit a506696,
-- a read of the abstracts for the outline and pins, of the top's final DEF
-  and floorplan log for the partitions' positions and channels, of the power
-  grid stage's log for the bumps, and a trace of the hand-off netlists for
-  the scan chains. These reads were made for these notes and are not
-  project commands.
-
-``make clock-insertion THREADS=4`` ran on the same layouts at commit
-a3ec5a3 and gave the clock figures. Not run on these layouts for these
-notes: the sign-off command, the scan shift and four-state checks, and flat
-timing of the hand-off netlists, parasitics and constraints. The sign-off
-figures come from the whole run at commit 0d42feb, which built the same
-layouts. Not run at all: a check of
-the models against the shift mode's constraints, an LVS of the hand-off
-netlists with physical cells against the GDS (sign-off's LVS runs on the
-flow's own files), and any SDF. ``make views`` also ran the partition's
-synthesis step again, because its content key had changed, and no layout
-step after it. The timing models, the insertion and the slack rest on the
-register files' typical-only views and are estimates in that respect.
+Not run at all: a check of the models against the shift mode's
+constraints, an LVS of the hand-off netlists with physical cells against
+the GDS (sign-off's LVS runs on the flow's own files), and any SDF. The
+timing models, the insertion and the slack rest on the register files'
+typical-only views and are estimates in that respect.

@@ -13,7 +13,10 @@ build/gcu_chan/final/gcu_chan.def build/gcu/final/gcu.def`` and writes
 ``build/views/vt_report.txt``. The kit's cell and register-file LEF, as
 ``make lib`` lists them, give each cell's size, class and output pins. The
 same script, run again on the same files from another checkout of commit
-a506696, gave the same report line for line.
+a506696, gave the same report line for line, and ``make views`` in the whole
+run from a clean checkout at commit aa743d9, in which both levels signed
+off, wrote a report equal to it (run record "Whole run from a clean
+checkout at commit aa743d9").
 
 Fill (the kit's spacer class) and taps and end caps (its well-tap class) are
 counted apart from the rest. The clock tree is every cell that drives a net

@@ -134,3 +134,34 @@ release runs of the sign-off command on the final commit judge the bench
 again; their verdicts are in the release note (*Loire-GCU release 1.0*).
 ``make sim-workload_long``, the workload at a 37-cycle round trip, was not
 part of this run and fails on unit stride off a block, which stays open.
+
+Release runs
+------------
+
+At commit 67fd78c, whose sources differ from aa743d9 only in the two
+testbench changes above and two project rows of ``signoff/pending``
+(``workload-long`` and ``mutant-survivor-lane1``), the sign-off command
+ran with ``--release`` on the layouts of this run, the partition and then
+the top, each with its own output folder::
+
+   signoff run signoff/gcu_chan.toml --release -j 12 --out build/release/gcu_chan
+   signoff run signoff/gcu.toml --release -j 12 --out build/release/gcu
+
+They took 1,360 s and 3,605 s.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1219 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       52 of 52 items passed, 0 s
+   SIGNOFF PASS gcu_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       53 of 53 items passed, 0 s
+   SIGNOFF PASS gcu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's mutants check caught 28 of 30 and 20 of 20, with the
+request port's load condition now caught by the strided run's new phase.
+Its survivors are ``above[0]`` in ``chan_window.v``, shown to change no
+output, and the choice of return lane 1 after a refusal, which has no test
+and stays in ``signoff/pending``.

@@ -671,7 +671,10 @@ From a clean clone of commit 34bd86a with an empty home, ``.ci/run`` took
 13 minutes at a load average of 2 to 10 on the 15-core machine, which other
 runs shared, against 26 minutes at a load average of 3 to 8 for the single
 lane of commit 02f14e9. The function checks set that length, and of these
-the mutants check ends last on both levels.
+the mutants check ends last on both levels. On commit ecba30b, whose
+strided run has the phase against a fabric that raises ready late, a clean
+clone with an empty home took 18 minutes on an otherwise idle machine,
+passing 10 of 10 steps, with the two function checks at 1,008 and 1,072 s.
 
 Results
 -------

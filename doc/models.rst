@@ -236,6 +236,22 @@ both runs were all reached.
      - 1,058,682
      - 34.8 s
      - no error
+   * - ``gcu_pipeline``, three elements on return lane 0
+     - 480,436
+     - 1,063,050
+     - 67 s (four threads)
+     - no error
+
+The first two rows are from the runs that settled release 1.0. The third
+checks the walker of release 1.1, which may take from the entry after the
+head while the head still holds an element of its lane (a free choice in the
+model, where the design makes it by the rotation). With the return lanes
+alternating, as in the first run, no stream of four elements lets both
+entries hold an element of one lane. The run with the 1.1 walker and
+alternating lanes gave the same 469,020 states, and the cover "a walker can
+take from the entry after the head" failed as not hit. The constant
+``RETURN_LANE_MAP`` = 1 puts three of the four elements on lane 0, and that
+run reaches the cover 370 times and finds no error.
 
 Most of the time goes into the liveness proof after the search. A larger
 model (five elements in the message model) was tried and takes about three

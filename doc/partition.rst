@@ -390,10 +390,18 @@ even banks and lane 1 those of odd banks (the bank is slot bits 2:0). Each
 walker stays on one buffer entry and takes one of its own elements a cycle
 while its return buffer has room. It takes first the element whose bank
 pair will hold the priority when the element can first be presented, three
-cycles later, which is the pair that ``ret_pri`` names plus one, and
-otherwise the lowest slot. At unit stride this hands each lane the pairs in
-the order of the rotation. It moves on to the next entry in the cycle in
-which it takes its last element. In the next cycle the element's 64-bit word
+cycles later, which is the pair that ``ret_pri`` names plus one. If its
+entry has no such element, it takes that element from the following entry,
+once that entry has its slot list, and otherwise the lowest slot of its own
+entry. At unit stride this hands each lane the pairs in the order of the
+rotation, also where a block is split into two responses at an operation
+boundary. It moves on to the next entry in the cycle in which it takes the
+last element of its own, and passes the following entry in the same cycle if
+every element of that entry's lane has already been taken. It never takes
+from the following entry in a cycle in which it leaves its own, so the record
+of what it took there is carried over whole. Release 1.0 takes from its own
+entry only (see the specification, section Fabric round trip, for what that
+costs off a block). In the next cycle the element's 64-bit word
 is selected from the block and written into the return buffer. Entries are
 freed in the order in which they were written, one a cycle.
 

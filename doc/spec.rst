@@ -292,10 +292,10 @@ loads. The plan named ``ret_grant`` as the only such input.
      - registered at the partition edge
    * - Fabric round trip at 8 elements a cycle
      - about 40 cycles
-     - 37 cycles for blocks on their boundary, 33 for unit stride off a
-       block
+     - 37 cycles, on a block boundary or off it (release 1.1; 33 off a
+       block in release 1.0)
      - counted on the RTL pipeline and measured by the workload run
-       (Fabric round trip); unit stride off a block is open at 34 to 37
+       (Fabric round trip)
    * - Top-facing partition pins
      - about 320
      - 287, with ``core_clk``
@@ -603,21 +603,45 @@ simulation runs the workload at both 24 and 37 cycles (``workload`` and
 ``workload_long``).
 
 A unit-stride row whose base lies off a 64-byte block holds elements of two
-blocks, and its last bank write comes *d* cycles after an aligned row's. At
-8 bytes past a block the later block closes only with the next row's
-elements, which costs one request cycle. A return lane presents an element
-only when its bank pair comes round, and the elements of a block that two
-rows share reach the lane out of that order, so an element can wait up to
-four cycles behind younger ones, and the wait stays until a stall or a
-refusal clears it. Writeback frees rows in order, so the latest row sets the
-hold, 27 + *F* + *d*. In the phases that the workload's streams settle into
-*d* ≤ 3, which gives *F* ≤ 34, and stretches with *d* = 4 also occur, which
-give *F* ≤ 33. The workload run at 8 and 40 bytes past a block reads 8.00
-with no idle writeback cycle at 34 cycles, and loses at 35 to 37 (7.627 at
-37 cycles, 40 bytes past a block). The fabric of the goal figures answers
-after 24 cycles. Holding 8.0 off a
-block up to 37 cycles needs three to four cycles less on every row's path,
-or a bounded wait in the return lane, and stays open.
+blocks on two channels. In release 1.0 its last bank write came *d* cycles
+after an aligned row's, for two causes.
+
+* At 8 bytes past a block the later block holds the row's last element
+  (bank 7) and the next row's first seven. The steering buffer can send the
+  next row's elements only a cycle after the row's own, so the later block's
+  end mark leaves one cycle late and the block is requested at +16 in place
+  of +15. On its own this cause costs a cycle only in the rotation phase in
+  which pair 3 comes last of that block's four turns, and allows *F* = 36 in
+  that phase and 37 in the other three.
+* The splitter's walker takes the elements of one entry, and of the next only
+  when that entry is done. It takes first the element whose pair will hold
+  the priority when it is presented, but when the entry has no such element
+  it takes its lowest slot. That element then reaches the return lane out of
+  turn and waits for its pair, up to three cycles, and the lane, which at 8
+  elements a cycle presents one element in every cycle, keeps the wait as a
+  standing backlog until a generator stall clears it. An off-block stream
+  meets such entries at every operation boundary, where a shared block is
+  split into two requests, and the 1.0 traces showed *d* up to 4 from this
+  cause alone (at 40 bytes past a block, where no request cycle is lost).
+  It allows *F* = 34 in the phases that the workload's streams settle into
+  and 33 in every phase seen.
+
+Writeback frees rows in order, so the latest row sets the hold,
+27 + *F* + *d*, and at *F* = 37 a single late row costs an idle writeback
+cycle.
+
+Release 1.1 removes the second cause. A walker whose entry has no timely
+element takes the timely element of the following entry, if that entry has
+its slot list (*Channel partition*, section Response buffer and splitter).
+Each lane then receives one element of every pair in the order of the
+rotation, at operation boundaries too, and presents its priority pair in
+every cycle with no backlog. The first cause remains, and the generator's
+stalls in the first operations move the issue into a phase in which it
+costs nothing. The workload run at 24 and 37 cycles reads 8.000 with no idle
+writeback cycle for unit stride at every 8-byte offset within a block, for
+every merged stride and for the block-aligned streams, and 4.000 with no idle
+request cycle for the scattered gathers (run record *Return-path ECO of
+release 1.1*).
 
 An ID is taken when the request stage picks an entry, two cycles before the
 earliest transfer, and is free to be picked again in cycle *a* + 2. It is out
@@ -644,9 +668,9 @@ holds a row for about 37 + *F* cycles plus queueing. The IDs bind first.
      - 37
    * - unit stride off a block
      - 8
-     - 33
+     - 37 (33 in release 1.0)
      - none
-     - 33
+     - 37
    * - stride 16
      - 8
      - 39
@@ -670,9 +694,11 @@ holds a row for about 37 + *F* cycles plus queueing. The IDs bind first.
 
 The response credits do not depend on *F*. The testbench fabric answers with
 a fixed latency of 24 cycles, which leaves 13 cycles of margin at 8 elements
-a cycle on a block boundary and 9 off a block. The scattered gathers read 4.00 at 36 to 43 cycles and at 60, the
+a cycle, on a block boundary or off it. The scattered gathers read 4.00 at 36 to 43 cycles and at 60, the
 longest round trip that the bench's fabric takes, and 3.99 on repeated
-blocks at 44 cycles.
+blocks at 44 cycles. The simulation runs the workload at each stream's
+longest round trip (37, 39, 41, 43 and 60 cycles), and release 1.1 reads
+the same figures there as release 1.0 for the stream whose limit it is.
 
 Merge reach
 ~~~~~~~~~~~

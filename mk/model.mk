@@ -17,6 +17,7 @@ model: model-tool
 	@mkdir -p $(MODEL_OUT)
 	@$(MODEL_RUN) model/gcu_messages.m $(MODEL_OUT) gcu_messages stuck
 	@$(MODEL_RUN) model/gcu_pipeline.m $(MODEL_OUT) gcu_pipeline stuttering
+	@$(MODEL_RUN) model/gcu_pipeline.m $(MODEL_OUT) gcu_pipeline_lanes stuttering RETURN_LANE_MAP=1
 
 # Check that every property fails on its broken variant
 model-variants: model-tool

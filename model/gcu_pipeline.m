@@ -24,6 +24,11 @@ const
   LANE_DRIFT: 0;
   NO_AGE_CLOSE: 0;
   WINDOW_RESERVE: 0;
+  WALKER_HEAD_ONLY: 0;
+
+  -- return lanes of the stream: 0 alternates them, 1 puts elements 0 to 2
+  -- on lane 0, so that both response entries can hold lane 0 elements
+  RETURN_LANE_MAP: 0;
 
   STREAMS: (2 * BLOCKS) * (2 * BLOCKS) * (2 * BLOCKS) * (2 * BLOCKS);
   STALL_CHOICES: 1 + LANE_DRIFT;
@@ -137,6 +142,9 @@ var
 
 function lane_of(e: elem_t): lane_t;
 begin
+  if RETURN_LANE_MAP = 1 then
+    return (e = ELEMENTS - 1 ? 1 : 0);
+  endif;
   return e % 2;
 end;
 
@@ -331,13 +339,25 @@ begin
   s.mark := mark;
 end;
 
+-- A walker may take from the entry after the head while the head still
+-- holds an element of its lane and both entries have their slot lists
+function can_take_ahead(st: state_t; l: lane_t): boolean;
+begin
+  return WALKER_HEAD_ONLY = 0 & st.rsp_count > 1
+    & st.ret[l].count < RET_DEPTH
+    & (exists k: pos_t do k < st.rsp[0].row.count & !st.rsp[0].moved[k]
+         & lane_of(st.rsp[0].row.slot[k]) = l endexists)
+    & (exists k: pos_t do k < st.rsp[1].row.count & !st.rsp[1].moved[k]
+         & lane_of(st.rsp[1].row.slot[k]) = l endexists);
+end;
+
 -- One core_clk cycle. The parameters are the inputs of the cycle: how many
 -- elements the top sends, whether req_ready is high, which ID the fabric
 -- answers (IDS for none), ret_grant of both lanes, and whether the lane 0
 -- queue is held back for a cycle (only with LANE_DRIFT).
 
 ruleset send: 0..2; ready: boolean; answer: 0..IDS;
-        grant: 0..3; stall: 0..STALL_CHOICES-1 do
+        grant: 0..3; stall: 0..STALL_CHOICES-1; ahead: 0..3 do
 rule "cycle"
   -- inputs that change nothing are left out
   (ready -> s.req_valid)
@@ -346,6 +366,8 @@ rule "cycle"
        k < s.ret[0].count & s.ret[0].item[k].last endexists)
   & (grant / 2 = 1 -> exists k: ret_t do
        k < s.ret[1].count & s.ret[1].item[k].last endexists)
+  & (ahead % 2 = 1 -> can_take_ahead(s, 0))
+  & (ahead / 2 = 1 -> can_take_ahead(s, 1))
   & (send > 0 -> s.sent < ELEMENTS & s.top_credit[s.send_lane] > 0)
   & (send > 1 -> s.sent + 1 < ELEMENTS & s.top_credit[1 - s.send_lane] > 0)
 ==>
@@ -374,6 +396,7 @@ var
   gone: 0..RET_DEPTH;
   reads: 0..2;
   from: lane_t;
+  from_entry: 0..1;
 begin
   o := s;
 
@@ -652,22 +675,26 @@ begin
     s.fabric_credit := s.fabric_credit + 1;
   endif;
 
-  -- Split the head response into the return lanes
+  -- Split the head response into the return lanes. A walker that still
+  -- has an element in the head entry may take one of the next entry's
+  -- instead, as it does when only that one is timely for the rotation.
   head_done := false;
   if o.rsp_count > 0 then
     for l: lane_t do
+      from_entry := (l = 0 ? ahead % 2 : ahead / 2);
       chosen := RET_DEPTH;
       for k: pos_t do
-        if chosen = RET_DEPTH & k < o.rsp[0].row.count & !o.rsp[0].moved[k]
-           & lane_of(o.rsp[0].row.slot[k]) = l
+        if chosen = RET_DEPTH & k < o.rsp[from_entry].row.count
+           & !o.rsp[from_entry].moved[k]
+           & lane_of(o.rsp[from_entry].row.slot[k]) = l
            & o.ret[l].count < RET_DEPTH then
           chosen := k;
         endif;
       endfor;
       if chosen < RET_DEPTH then
-        s.rsp[0].moved[chosen] := true;
-        s.ret[l].item[o.ret[l].count].elem := o.rsp[0].row.slot[chosen];
-        s.ret[l].item[o.ret[l].count].id := o.rsp[0].id;
+        s.rsp[from_entry].moved[chosen] := true;
+        s.ret[l].item[o.ret[l].count].elem := o.rsp[from_entry].row.slot[chosen];
+        s.ret[l].item[o.ret[l].count].id := o.rsp[from_entry].id;
         s.ret[l].item[o.ret[l].count].now := false;
         s.ret[l].item[o.ret[l].count].last := false;
         s.ret[l].count := o.ret[l].count + 1;
@@ -801,6 +828,10 @@ cover "an arrival finds every entry open and none of its block"
 cover "every ID outstanding"
   NO_AGE_CLOSE = 1
   | forall i: id_t do s.id_state[i] != ID_FREE endforall;
+
+cover "a walker can take from the entry after the head"
+  RETURN_LANE_MAP = 0 | WALKER_HEAD_ONLY = 1
+  | can_take_ahead(s, 0) | can_take_ahead(s, 1);
 
 cover "response buffer full"
   NO_AGE_CLOSE = 1

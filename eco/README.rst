@@ -15,3 +15,9 @@ signed-off databases. The change of release 1.1 stands here as patches, which
        timely for the bank-pair rotation from the following response-buffer
        entry when its own entry has none (*Channel partition*, section
        Response buffer and splitter).
+   * - ``tb.patch``
+     - The workload runs unit stride at every 8-byte offset within a block,
+       and judges idle cycles only for streams whose longest round trip in
+       the specification's table (section Fabric round trip) is at least the
+       run's, so that the runs at 39, 41, 43 and 60 cycles hold each stream
+       at its own limit.

@@ -62,7 +62,7 @@ CHECK_ROOT_NET := clknet_0_core_clk
 CHECK_ROOT_PF := 0.1
 
 .PHONY: checks checks-fault flat-timing clock-insertion utilization scan-shift-chan scan-shift-top four-state-chan four-state-top
-.PHONY: flat-timing-fault clock-insertion-fault utilization-fault scan-shift-chan-fault scan-shift-top-fault four-state-chan-fault four-state-top-fault
+.PHONY: flat-timing-fault clock-insertion-fault utilization-fault scan-shift-chan-fault scan-shift-chan-off-fault scan-shift-top-fault four-state-chan-fault four-state-top-fault
 
 # Run every check, even after one fails, and name those that failed
 CHECK_TARGETS := flat-timing clock-insertion utilization scan-shift-chan scan-shift-top four-state-chan four-state-top
@@ -80,7 +80,7 @@ checks:
 	$(call check_all,$(CHECK_TARGETS),check: every own check passed)
 
 checks-fault:
-	$(call check_all,$(addsuffix -fault,$(CHECK_TARGETS)),check: every own check rejected its bad input)
+	$(call check_all,$(addsuffix -fault,$(CHECK_TARGETS)) scan-shift-chan-off-fault,check: every own check rejected its bad input)
 
 # Start a check's folder afresh
 define check_start
@@ -283,6 +283,19 @@ scan-shift-chan-fault: $(CHECK_LVT_MODELS)
 	$(call plant_chain_cut,$(CHECKS)/scan_shift_chan_fault)
 	$(call scan_shift,gcu_chan,$(CHECKS)/scan_shift_chan_fault/chain_cut.v,$(CHECK_CHAN_CHAINS),$(CHECKS)/scan_shift_chan_fault)
 	$(call check_rejected,$(CHECKS)/scan_shift_chan_fault,scan shift of the partition,^scan: chain 1 FAILED)
+
+# One flop of the partition left off its chain; the ECO's checks name a new flop
+CHECK_OFF_CHAIN_FLOP ?= u_rsp*taken*
+
+scan-shift-chan-off-fault: $(CHECK_LVT_MODELS)
+	$(call check_start,$(CHECKS)/scan_shift_chan_off_fault)
+	$(call check_inputs,$(CHECK_CHAN_NETLIST))
+	@TOP=gcu_chan NETLIST=$(CHECK_CHAN_NETLIST) FAULT_NETLIST=$(CHECKS)/scan_shift_chan_off_fault/off_chain.v FLOP='$(CHECK_OFF_CHAIN_FLOP)' \
+	    $(PNR) tests/cases/scan_flop_off_chain.tcl > $(CHECKS)/scan_shift_chan_off_fault/off_chain.plant 2>&1 \
+	    || { tail -n 5 $(CHECKS)/scan_shift_chan_off_fault/off_chain.plant; exit 1; }
+	@grep -h "^fault:" $(CHECKS)/scan_shift_chan_off_fault/off_chain.plant
+	$(call scan_shift,gcu_chan,$(CHECKS)/scan_shift_chan_off_fault/off_chain.v,$(CHECK_CHAN_CHAINS),$(CHECKS)/scan_shift_chan_off_fault)
+	$(call check_rejected,$(CHECKS)/scan_shift_chan_off_fault,scan shift of the partition,scan flops lie on no chain)
 
 scan-shift-top-fault: $(CHECK_LVT_MODELS)
 	$(call check_start,$(CHECKS)/scan_shift_top_fault)

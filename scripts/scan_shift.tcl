@@ -27,12 +27,16 @@ foreach netlist $env(NETLISTS) {
 link_design $top
 set block [ord::get_db_block]
 set scan_flops {}
+set plain_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
         dict set scan_flops $inst 0
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+        lappend plain_flops [$inst getName]
     }
 }
-puts "scan: $top has [llength [$block getInsts]] cells, [dict size $scan_flops] scan flops"
+puts "scan: $top has [llength [$block getInsts]] cells, [dict size $scan_flops] scan flops, [llength $plain_flops] other flops and latches"
 
 # Walk back from a net through buffers and inverters to a scan flop or an
 # input port, and count the inverters on the way
@@ -118,7 +122,18 @@ dict for {inst seen} $scan_flops {
     }
 }
 if {$outside} {
-    lappend problems "$outside scan flops lie on no chain"
+    set names {}
+    dict for {inst seen} $scan_flops {
+        if {!$seen && [llength $names] < 5} {
+            lappend names [$inst getName]
+        }
+    }
+    lappend problems "$outside scan flops lie on no chain, such as [join $names {, }]"
+}
+
+# A flop without a scan input can lie on no chain
+if {[llength $plain_flops]} {
+    lappend problems "[llength $plain_flops] flops or latches have no scan input and lie on no chain, such as [join [lrange $plain_flops 0 4] {, }]"
 }
 
 # Ports of the bench: every clock its own, scan_en high, resets released,

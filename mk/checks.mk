@@ -46,8 +46,10 @@ CHECK_ICG_MODEL := $(wildcard $(CHECK_KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_*.v)
 
 # RTL of each level, register-file models included
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-CHECK_CHAN_RTL := $(call design_files,designs/gcu_chan.json)
-CHECK_TOP_RTL := $(call design_files,design.json)
+CHECK_CHAN_DESIGN ?= designs/gcu_chan.json
+CHECK_TOP_DESIGN ?= design.json
+CHECK_CHAN_RTL = $(call design_files,$(CHECK_CHAN_DESIGN))
+CHECK_TOP_RTL = $(call design_files,$(CHECK_TOP_DESIGN))
 
 # Clock of each scan chain, in chain order
 CHECK_CHAN_CHAINS := core_clk core_clk core_clk core_clk

@@ -1,0 +1,64 @@
+# Release 1.1 on both levels: the partition's views after its ECO, the top's
+# GDS merged again with it, and the own checks on the ECO'd layouts
+
+ECO_CHAN := $(BUILD)/gcu_chan_eco
+ECO_TOP := $(BUILD)/gcu_eco
+ECO_CHAN_ENV := RESULT_DIR=$(ECO_CHAN) NETLIST=$(ECO_CHAN)/synth/gcu_chan.v
+ECO_CHAN_VIEWS := $(ECO_CHAN)/views/gcu_chan.lef $(foreach corner,SS TT FF,$(ECO_CHAN)/views/gcu_chan_$(corner).lib)
+
+# Run a stage of either level with its log and time: folder, stage, command
+define eco_level_stage
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "flow: $(2) started"
+	@start=$$(date +%s); \
+	$(3) > $(1)/logs/$(2).log 2>&1 || { tail -n 40 $(1)/logs/$(2).log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start ))" > $(1)/reports/$(2).seconds; \
+	echo "flow: $(2) done in $$(cat $(1)/reports/$(2).seconds) s"
+endef
+
+.PHONY: views-chan-eco gds-top-eco final-top-eco checks-eco checks-eco-fault
+
+# Abstract and one timing view a corner of the ECO'd partition, each corner in
+# a session of its own, as for release 1.0
+views-chan-eco: $(ECO_CHAN_VIEWS)
+
+$(ECO_CHAN)/views.key: $(ECO_CHAN)/final/gcu_chan.odb FORCE
+	$(call content_key,$< $(ECO_CHAN)/final/gcu_chan_SS.spef flow/gcu_chan/views.tcl $(CHAN_COMMON),$(PNR_VERSION))
+
+$(ECO_CHAN_VIEWS) &: $(ECO_CHAN)/views.key
+	$(call eco_level_stage,$(ECO_CHAN),views_SS,$(ECO_CHAN_ENV) CORNER=SS $(PNR) flow/gcu_chan/views.tcl)
+	$(call eco_level_stage,$(ECO_CHAN),views_TT,$(ECO_CHAN_ENV) CORNER=TT $(PNR) flow/gcu_chan/views.tcl)
+	$(call eco_level_stage,$(ECO_CHAN),views_FF,$(ECO_CHAN_ENV) CORNER=FF $(PNR) flow/gcu_chan/views.tcl)
+
+# The top's own layout is release 1.0's. Only its GDS takes the new partition.
+gds-top-eco: $(ECO_TOP)/final/gcu.gds
+final-top-eco: $(ECO_TOP)/final/gcu.gds
+
+$(ECO_TOP)/final/gcu.gds: $(TOP)/final/gcu.def $(ECO_CHAN)/final/gcu_chan.gds $(ECO_CHAN)/views/gcu_chan.lef flow/gcu/gds.py $(BUILD)/lib/kit.tcl
+	@mkdir -p $(ECO_TOP)/final
+	$(call eco_level_stage,$(ECO_TOP),9_gds,klayout -zz -rd DESIGN=gcu -rd DEF=$< -rd OUT=$@ \
+		-rd TECH=$(TOP_KIT)/KLayout/asap7.lyt \
+		-rd LEFS="$$(tclsh <<< 'source $(BUILD)/lib/kit.tcl; puts [concat $$kit_tech_lef $$kit_cell_lef $$kit_macro_lef]') $(ECO_CHAN)/views/gcu_chan.lef" \
+		-rd CELLS="$(TOP_GDS_CELLS)" -rd BLOCKS=$(ECO_CHAN)/final/gcu_chan.gds -rd ALLOW_EMPTY='fakeregfile_.*' \
+		-r flow/gcu/gds.py)
+	@grep "^gds:" $(ECO_TOP)/logs/9_gds.log
+
+# The own checks on the layouts as shipped: the ECO'd partition inside the
+# 1.0 top. Placement was not redone, so the placed layouts stay release 1.0's.
+ECO_CHECK_VARS := CHECKS=$(BUILD)/checks_eco \
+	CHECK_CHAN_NETLIST=$(ECO_CHAN)/final/gcu_chan.v CHECK_CHAN_DEF=$(ECO_CHAN)/final/gcu_chan.def \
+	CHECK_CHAN_SPEF_SS=$(ECO_CHAN)/final/gcu_chan_SS.spef CHECK_CHAN_SPEF_TT=$(ECO_CHAN)/final/gcu_chan_TT.spef \
+	CHECK_CHAN_SPEF_FF=$(ECO_CHAN)/final/gcu_chan_FF.spef CHECK_CHAN_SYNTH=$(ECO_CHAN)/synth/gcu_chan.v \
+	CHECK_CHAN_LEF=$(ECO_CHAN)/views/gcu_chan.lef CHECK_CHAN_DESIGN=designs/gcu_chan_eco.json CHECK_TOP_DESIGN=design_eco.json \
+	CHECK_OFF_CHAIN_FLOP='u_rsp*taken_ahead*'
+
+checks-eco:
+	@$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)
+
+checks-eco-fault:
+	@$(MAKE) --no-print-directory checks-fault $(ECO_CHECK_VARS)
+
+# Threshold-voltage shares of the resynthesized and the ECO'd partition
+.PHONY: vt-chan-eco
+vt-chan-eco: $(ECO_CHAN)/synth/gcu_chan.v $(CHAN)/4_place.def $(ECO_CHAN)/final/gcu_chan.def
+	set -o pipefail; tclsh scripts/vt_report.tcl $^ | tee $(ECO_CHAN)/reports/vt.txt

@@ -13,8 +13,10 @@ VERILATOR ?= verilator
 
 # Sources: the RTL, the kit's clock-gate cell, then the bench
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_RTL := $(sort $(wildcard rtl/macro/*.v)) $(sort $(wildcard rtl/*.v))
-SIM_BENCH_FILES := tb/gcu_tb_pkg.sv tb/gcu_tb.sv
+SIM_SOURCE ?= .
+SIM_FROM := $(if $(filter .,$(SIM_SOURCE)),,$(SIM_SOURCE)/)
+SIM_RTL := $(sort $(wildcard $(SIM_FROM)rtl/macro/*.v)) $(sort $(wildcard $(SIM_FROM)rtl/*.v))
+SIM_BENCH_FILES := $(SIM_FROM)tb/gcu_tb_pkg.sv $(SIM_FROM)tb/gcu_tb.sv
 SIM_FILELIST := $(SIM_DIR)/files.f
 
 # The bench's probes inside the design, for stall counts and traces; sign-off builds the bench without them
@@ -33,6 +35,18 @@ SIM_ARGS_core_reset := +test=core_reset +seed=1
 SIM_ARGS_ring_reset := +test=ring_reset +seed=1
 SIM_ARGS_reset_sweep := +test=reset_sweep +seed=1
 SIM_ARGS_ring := +test=ring +seed=1
+
+# Release 1.1 from the patched copies, with the workload also at the longest
+# round trip of stride 16, 24 and 32 and of the scattered gathers
+SIM_ECO_RUNS := $(SIM_RUNS) workload_39 workload_41 workload_43 workload_60
+SIM_ARGS_workload_39 := +test=workload +fabric_latency=39 +figure_prefix=f39_
+SIM_ARGS_workload_41 := +test=workload +fabric_latency=41 +figure_prefix=f41_
+SIM_ARGS_workload_43 := +test=workload +fabric_latency=43 +figure_prefix=f43_
+SIM_ARGS_workload_60 := +test=workload +fabric_latency=60 +figure_prefix=f60_
+
+.PHONY: sim-eco
+sim-eco: eco-src
+	@$(MAKE) --no-print-directory sim SIM_SOURCE=$(BUILD)/eco/src SIM_DIR=$(BUILD)/tb_eco SIM_RUNS="$(SIM_ECO_RUNS)"
 
 SIM_VERILATOR_BIN := $(SIM_DIR)/verilator/V$(SIM_TOP)
 SIM_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module $(SIM_TOP)

@@ -8,8 +8,8 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 5
-CI_LANE_TOP := ci-lock ci-function-top
-CI_LANE_CHAN := ci-function-chan
+CI_LANE_TOP := ci-lock ci-eco-src ci-function-top ci-eco-top
+CI_LANE_CHAN := ci-function-chan ci-eco-chan
 CI_LANE_FLOW := ci-place-chan ci-floorplan-fault ci-vt ci-equiv-chan \
 	ci-early-chan ci-synth-top ci-early-top
 CI_STEPS := $(CI_LANE_TOP) $(CI_LANE_CHAN) $(CI_LANE_FLOW)
@@ -31,6 +31,21 @@ ci-function-top:
 
 ci-function-chan:
 	$(SIGNOFF) run signoff/gcu_chan.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_chan_function
+
+# Release 1.1: the patches apply to copies of the 1.0 sources, and the
+# sign-off configurations of both ECO'd levels pass their function checks on
+# them. The partition's lane reads the copies that the top's lane made first.
+CI_ECO_FUNCTION := lock,design,bench
+
+ci-eco-src:
+	$(MAKE) --no-print-directory eco-src
+
+ci-eco-top:
+	$(SIGNOFF) run signoff/gcu_eco.toml --only $(CI_ECO_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_eco_function
+
+ci-eco-chan:
+	@test -f $(BUILD)/eco/src/rtl/chan_rsp.v || { echo "ci: the patched sources are missing, so the check cannot run"; exit 1; }
+	$(SIGNOFF) run signoff/gcu_chan_eco.toml --only $(CI_ECO_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_chan_eco_function
 
 # Partition through global placement, with its floorplan and scan check
 ci-place-chan:

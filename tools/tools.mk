@@ -10,6 +10,7 @@ SYNTH = $(GATESYN) $(SYNTH_SCRIPT)
 # Layout
 LAYPNR ?= laypnr
 PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+PNR_ECO_HOOK := tools/eco_repair.tcl
 
 # Simulation
 POPPY ?= poppy

@@ -639,6 +639,170 @@ corner a session, from the constraints without the input drivers. With
 several corners loaded the fast view takes the slow clock-to-output, and a
 driver on the clock port is counted into every arc.
 
+Functional ECO
+--------------
+
+A release after 1.0 changes the partition by an ECO on the signed-off
+database, because ``rtl/`` and the 1.0 scripts stay as they are, so that
+``make`` still rebuilds the 1.0 layout. The RTL change is a patch in
+``eco/``. You build the patched partition with::
+
+    make final-chan-eco
+
+``make eco-src`` copies ``rtl/`` and ``tb/`` to ``build/eco/src/`` and
+applies every patch of ``eco/`` in name order, without fuzz, and stops on a
+patch that does not apply cleanly. ``make synth-chan-eco`` synthesizes the
+copy with the 1.0 synthesis script and settings into
+``build/gcu_chan_eco/synth/``. The ECO stage then works on
+``build/gcu_chan/final/gcu_chan.odb`` and writes ``7_eco.odb`` under
+``build/gcu_chan_eco/``. The 1.0 final stage makes the final files from it,
+and the GDS and picture are made as for 1.0. Every stage is keyed on the
+content of its inputs, the patches included.
+
+Finding the changed registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You cannot compare the netlists by gate or net names, because synthesis
+names them afresh, and it restructures even units that the patch leaves
+alone, since their timing context moves. Register names are kept, so
+registers are matched by their RTL name (the instance name without the
+synthesis suffix after ``$``). ``flow/gcu_chan/eco_plan.py`` reads the flat
+connectivity of the 1.0 netlist, the patched netlist and the database and
+gives every net an equivalence class:
+
+* Register outputs, ports and clock-gate or macro outputs are leaves of
+  their own.
+* A gate whose function (its Liberty truth table) and input classes equal
+  those of a gate seen before joins that gate's class, so sizes and Vt do
+  not count. Buffers and delay cells pass their input's class on, and so
+  does an inverter on an inverter.
+* Any other gate is simulated on 3,072 random patterns, a third of them
+  biased towards 1 and a third towards 0, so that wide AND and OR gates
+  still toggle. If its signature and support match a class of the 1.0
+  netlist, z3 is asked to prove the two equal, with the classes that both
+  netlists hold left free. Only a proof joins them.
+
+A register, clock-gate or macro input, or an output port, has changed when
+its input class differs between the two netlists. The database is
+classified the same way against the 1.0 netlist, so every cut into it goes
+to a net proved to carry the class, whatever repair did to its gates. You
+should see the line ``0 endpoints of the 1.0 netlist have none`` in
+``logs/3_plan.log``. On the patch of release 1.1 the compare found 86
+registers with a new next state and 16 new registers, all in ``u_rsp``,
+and took 76 s.
+
+The script stops with an error that names the register if a register of
+the patched netlist has no match by name in the database and is not new,
+or if the database holds a register that the patched netlist lacks. It
+also stops on a new, lost or unmatched clock gate or macro, on a changed
+register clock, and on an output port without a port buffer. It never
+guesses a match.
+
+Steps of the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/gcu_chan/eco_patch.tcl`` keeps the floorplan, the clock tree and the
+pins, and runs these steps in order:
+
+#. It times the 1.0 database on its own parasitics (``eco_before``).
+#. It removes the fillers and starts the incremental global route.
+#. It brings each changed register's cone in from the patched netlist as
+   cells ``eco_N`` and nets ``eco_net_N``, cut at registers, ports and nets
+   of the database that carry a proved class. A buffered net is always
+   taken with its buffers, because the database's driver was sized for the
+   1.0 loads alone. Port buffers stay the only load of their ports.
+#. It removes every logic cell that no longer drives anything, never a
+   clock-tree cell, tap, tie cell, register or fill.
+#. Each new register is made a scan flop (``SDFHx*``) under its RTL name.
+   It is seeded at the mean of its neighbours, clocked from the leaf net of
+   the nearest flop of the same source (the ``core_clk`` port or a clock
+   gate), takes ``scan_en`` from that flop's net and is put into the chain
+   after the nearest scan flop that is not a synchronizer's first stage.
+#. New cells are seeded at the mean of their placed neighbours and relaxed
+   among each other, then legalized with every other cell set ``LOCKED``,
+   and set ``PLACED`` again afterwards.
+#. The wires of every net whose pins changed are removed, and the global
+   route ends incrementally (``eco_placed``).
+#. A repair of slew and load, setup at SS and hold at FF on the global
+   routes follows. Cells that it adds are renamed ``eco_*``, and only the
+   added and resized cells are legalized. Hold is repaired to 0 here,
+   because the global routes read paths that 1.0 left at its 8 ps margin a
+   little short, and a repair to the margin there buffers hundreds of them.
+#. The changed nets are routed in detail, the wires extracted and timed at
+   SS and FF (``eco_round1``). While setup misses at SS, hold at FF is
+   under 8 ps (``eco_hold_margin``) or a router marker remains, a further
+   round repairs on the extracted wires and ends in a detailed route. If a
+   miss remains after two further rounds, the stage stops and keeps
+   ``7_eco.failed.odb``.
+#. The antenna check runs for the record, and the rows are filled last.
+
+Hold is repaired with ``scan_en`` free, as in the 1.0 flow, so the new
+chain links are timed and repaired too. ``reports/modes.txt`` then gives
+setup and hold of both modes, read with their own constraints and
+``scan_en`` held, at SS and FF, before and after the ECO.
+
+The log of the ECO
+~~~~~~~~~~~~~~~~~~
+
+``build/gcu_chan_eco/reports/eco_cells.txt`` counts and lists by name every
+cell added, removed, resized and moved, and every net whose wires differ
+from the 1.0 database. ``plan/changes.txt`` lists the changed and new
+registers, and ``plan/plan.txt`` every edit. ``scripts/eco_except.py``
+writes the ``except`` list of the ``[frozen]`` table in
+``signoff/gcu_chan_eco.toml`` from the log. It lists the new registers
+(clock-tree sinks) and the removed and moved cells, which the kept items
+report. Added logic cells and cells resized in place are only counted in
+a comment, because no kept item reports them and the check fails on a
+name that matches no change. You must run it again whenever the log
+changes.
+
+The release 1.1 patch gave these figures (``eco_before`` and
+``eco_round1``, and ``reports/modes.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - After the ECO
+   * - Setup WNS, func at SS
+     - +96.2 ps
+     - +41.8 ps
+   * - Hold WNS, func at FF
+     - +11.5 ps
+     - +8.3 ps
+   * - Hold WNS, shift at FF
+     - +11.5 ps
+     - +8.3 ps
+   * - Cells, fill and taps aside
+     - 34,252
+     - 35,871
+   * - Utilization
+     - 54.34%
+     - 55.82%
+
+The ECO added 2,037 cells (16 of them registers), removed 418, resized 769
+and moved 474, and 5,394 nets were routed again. The router left no
+marker. The repair's sizing for setup on the new paths accounts for most
+of the resized and moved cells. The stage took 230 s, of which the
+detailed route took 216 s.
+
+You sign off the ECO with its own configuration, which includes the locked
+limits of the partition. Its design description
+(``designs/gcu_chan_eco.json``) points into ``build/eco/src/``,
+``files.synth`` is the patched netlist, and the modes, macros, inserted
+scan, port budgets and allowed constant outputs are those of 1.0::
+
+    signoff run signoff/gcu_chan_eco.toml --only frozen,equiv,placement,routing -j 8 --out build/so_eco_try
+
+On the release 1.1 patch this run passed all four checks in 237 s. Its
+``equiv`` proved 9,613 of 9,613 registers' next states and 225 of 225
+outputs equal to the patched netlist, with ``scan_en`` held at 0. Its
+``frozen`` check counted the log's cells exactly, and 5,470 rerouted nets
+against the log's 5,394, because the log compares each net's wire length,
+shape count and bounding box, which misses a change inside them. The router
+left no violation. The other checks of the configuration were not run.
+
 Sign-off
 --------
 

@@ -1,31 +1,36 @@
 Cells by unit at a window depth of 12
 =====================================
 
-At a window depth of 12 the design stands at 196,175 placed cells
-(4 x 35,176 in the partitions and 55,471 at the top) against the
-requirements' estimate of about 97,000. The architecture's budgets give
-about 20,000 cells for each partition and 17,000 for the top's own logic,
-and no figure for a single unit. This record shows where the cells are.
+In release 1.0 the design stands at 196,497 placed cells (4 x 34,252 in the
+partitions and 59,489 at the top) against the requirements' estimate of
+about 97,000. The estimates are about 20,000 cells for each partition and
+17,000 for the top's own logic, and they give no figure for a single unit.
+This record shows where the cells are.
 
 ``make unit-cells`` ran ``scripts/unit_cells.py`` on the synthesized
 netlists (``build/gcu_chan/synth/gcu_chan.v``, ``build/gcu/synth/gcu.v``)
-and the final DEFs of commit 4e18a02, the same inputs as the partition's
-sign-off ``gcu_chan_signoff_window12`` and the top's ``gcu_signoff_4``. The
-script attributes every synthesized cell to the unit instance it lies in,
-and every placed cell to its unit when the name is the synthesized one.
+and the final DEFs of the whole run from a clean checkout at commit aa743d9
+(run record *Whole run from a clean checkout at commit aa743d9*). Each file has
+the SHA-256 sum that its level's sign-off report of that run records as an
+input, and the DEFs match ``signoff/release_1_0.sha256``.
+The script attributes every synthesized cell to the unit instance it lies
+in, and every placed cell to its unit when the name is the synthesized one.
 Cells that the layout flow adds are counted by kind from their names (clock
 tree, hold, repair, port buffers and tie copies), in their unit where the
-name carries one. It fails on a cell of no known unit or of no known kind::
+name carries one. Macros, taps and fill are counted apart. The script fails
+on a cell of no known unit or of no known kind::
 
-    size: gcu_chan: 27448 synthesized cells, 9581 flops, 4 macros, 0 cells drive nothing
-    size: gcu_chan: 35176 placed cells, 1986 taps, 201999 fill
-    size: gcu: 40226 synthesized cells, 9032 flops, 8 macros, 0 cells drive nothing
-    size: gcu: 55471 placed cells, 3748 taps, 803220 fill
-    size: all levels: 150018 synthesized, 196175 placed, estimate 97000
+    size: gcu_chan: 27618 synthesized cells, 9597 flops, 4 macros, 0 cells drive nothing
+    size: gcu_chan: 34252 placed cells, 2014 taps, 206028 fill
+    size: gcu: 39860 synthesized cells, 9032 flops, 8 macros, 0 cells drive nothing
+    size: gcu: 59489 placed cells, 5262 taps, 1054803 fill
+    size: all levels: 150332 synthesized, 196497 placed, estimate 97000
+    check: cells by unit passed
 
 ``make unit-cells-fault`` renames the element queue in a copy of the
 partition's netlist, and the script rejects it::
 
+    fault: renamed u_eq to u_pad in build/checks/unit_cells_fault/renamed.v
     size: FAILED: gcu_chan: u_pad/g_lane[0].u_queue.u_macro belongs to no unit of the level (prefix u_pad)
     check: cells by unit rejected the bad input, as it must
 
@@ -41,26 +46,26 @@ Partition
      - Placed
      - Added in the unit
    * - ``u_rsp`` (response buffer, splitter, return lanes)
-     - 15,265
-     - 6,983
-     - 15,346
-     - 182 repair, 2 hold
+     - 15,521
+     - 6,999
+     - 15,658
+     - 266 repair, 1 hold
    * - ``u_window`` (merge window)
-     - 10,104
+     - 10,009
      - 1,988
-     - 10,309
-     - 311 repair
+     - 10,277
+     - 404 repair
    * - ``u_req`` (request stage)
-     - 1,311
+     - 1,314
      - 348
-     - 1,287
-     - 21 repair, 3 hold
+     - 1,282
+     - 18 repair, 2 hold
    * - ``u_eq`` (element queue)
-     - 760
+     - 766
      - 261
-     - 1,010
-     - 145 hold, 144 ties, 3 repair
-   * - partition edge (reset flop, ties, buffers)
+     - 994
+     - 144 ties, 139 hold, 1 repair
+   * - partition edge (reset flop, inverter, ties, buffers)
      - 8
      - 1
      - 3
@@ -68,25 +73,26 @@ Partition
    * - added outside the units
      -
      -
-     - 7,221
-     - 4,469 hold, 1,330 repair, 872 port buffers, 399 clock tree, 151 ties
+     - 6,038
+     - 3,041 hold, 1,410 repair, 872 port buffers, 564 clock tree, 151 ties
    * - Total, against about 20,000
-     - 27,448
-     - 9,581
-     - 35,176
-     - 8,032 added, 304 synthesized cells removed by the flow
+     - 27,618
+     - 9,597
+     - 34,252
+     - 7,013 added, 379 synthesized cells removed by the flow
 
-The response stage holds half of the partition's flops. Its eight entries
-of 512 data bits are 4,096 flops, their slot lists 832, the response port
-register 512, and the two return lanes 1,024 (eight entries of 64 bits
-each). The merge window's 12 entries hold 504 bits of block address, 1,152
-of slots and 132 of age order, and each entry compares both arrivals every
-cycle. The plan sized the partition for about 5,500 flops, fewer than the
-response stage alone holds.
+The response stage holds 56% of the partition's synthesized cells and 73%
+of its flops, and with the merge window it makes up 92% of the synthesized
+count. Its three largest registers are the entries' data (4,096 bits), the
+return lanes' entry data (1,024) and the entries' slot lists (832), together
+85% of its flops. The merge window's largest are its entries' slots (1,152
+bits), block addresses (504) and age order (132).
 
-The layout adds 8,032 cells, 29% of the synthesized count. Most are hold
-buffers (4,619) from the hold repairs at global route and on the routed
-wires, and repair buffers (1,847).
+The layout adds 7,013 cells, 25% of the synthesized count, and 6,038 of
+them lie outside every unit. Most are hold buffers (3,183) and repair
+buffers (2,099), followed by port buffers (872), the clock tree (564) and
+ties (295). Nearly all of the element queue's added cells are ties and hold
+buffers.
 
 Top
 ---
@@ -100,51 +106,51 @@ Top
      - Placed
      - Added in the unit
    * - ``u_steer`` (steering and its four buffers)
-     - 22,402
+     - 22,189
      - 4,454
-     - 26,012
-     - 3,290 repair, 436 ties
+     - 27,021
+     - 4,404 repair, 440 ties
    * - ``u_rob`` (reorder buffer control)
-     - 7,017
+     - 6,983
      - 1,634
-     - 7,949
-     - 621 repair, 443 hold
+     - 8,775
+     - 1,148 hold, 644 repair
    * - ``u_agen`` (address generator)
-     - 5,541
+     - 5,462
      - 922
-     - 5,792
-     - 310 repair
+     - 5,709
+     - 247 repair
    * - ``u_wb`` (writeback)
      - 1,638
      - 537
-     - 1,689
-     - 55 repair
+     - 1,741
+     - 105 repair
    * - ``u_ring_core`` (ring registers and counters)
-     - 1,634
+     - 1,621
      - 429
-     - 1,717
-     - 109 repair
+     - 1,719
+     - 98 repair
    * - ``u_ingress`` (op and index queues)
-     - 1,469
+     - 1,476
      - 949
-     - 1,526
-     - 58 repair
+     - 1,551
+     - 75 repair
    * - ``u_ring`` (ring node)
-     - 495
+     - 461
      - 100
-     - 504
-     - 9 repair
+     - 474
+     - 13 repair
    * - ``u_reset`` (reset distribution)
      - 15
      - 7
-     - 28
-     - 13 repair
+     - 42
+     - 27 repair
    * - ``u_bank0`` to ``u_bank7`` (ROB bank wrappers)
      - 8
      - 0
-     - 763
-     - 504 ties, 251 hold
-   * - top edge
+     - 897
+     - 504 ties, 385 hold
+   * - top edge (inverters, tie, buffers)
      - 7
      - 0
      - 2
@@ -152,40 +158,47 @@ Top
    * - added outside the units
      -
      -
-     - 9,489
-     - 3,444 hold, 3,395 port buffers, 1,786 repair, 864 clock tree
+     - 11,558
+     - 5,028 hold, 3,075 port buffers, 2,613 repair, 842 clock tree
    * - Total, against about 17,000
-     - 40,226
+     - 39,860
      - 9,032
-     - 55,471
-     - 15,245 added, 343 synthesized cells removed by the flow
+     - 59,489
+     - 19,648 added, 19 synthesized cells removed by the flow
 
-The steering unit is more than half of the top. Each of its four buffers
-has 12 entries of 55 bits (2,640 flops in all) and takes up to eight
-elements in one cycle, so every entry chooses among eight write positions,
-and the buffers keep 384 bits of write positions and 360 of lane addresses.
-The reorder control holds the 64 x 8 arrival bitmap, the expected mask of
-each row and the registered write data of the eight banks, 512 bits for
-each of the three.
-The generator keeps eight 45-bit row addresses and precomputed stride
-multiples. The layout adds 15,245 cells, 38% of the synthesized count:
-a buffer at nearly every one of the top's ports (about 3,500), hold
-buffers, and repair buffers,
-3,290 of them on the steering buffers' eight-way write fan-out.
+The steering unit holds 56% of the top's synthesized cells and 45% of its
+placed cells. Its largest registers are the entry data of its four buffers
+(2,640 bits), their write positions (384) and their lane addresses (360).
+The reorder control holds the rows' arrival bits, the rows' expected masks
+and the banks' registered write data, 512 bits each. The address generator
+keeps eight 45-bit row addresses (360 bits), and each of the ingress index
+queue's two entries is 384 bits wide.
+
+The layout adds 19,648 cells, 49% of the synthesized count, and 11,558 of
+them lie outside every unit. Repair buffers are the largest group (8,226),
+and 4,404 of them sit in the steering unit. Hold buffers follow (6,561),
+with 1,148 in the reorder control and 385 in the bank wrappers, then port
+buffers (3,075), ties (944) and the clock tree (842). Each bank wrapper has
+a single synthesized cell and 63 ties in the layout.
 
 What every cell does
 --------------------
 
 Every synthesized cell lies in a unit of the RTL, and no cell of either
 netlist drives a net that nothing reads, so no padding was found. The
-largest registers of each unit (in the report) carry the RTL's own names and
-widths. Nothing was cut, because the sign-off runs above prove the
-synthesized netlists equal to the RTL, with 9,581 of 9,581 registers in the
-partition and 9,032 of 9,032 at the top. The synthesized counts stay within
-the locked cells settings, which bind them at 1.5 times the planned count
-(sign-off reads 27,401 against at most 60,000 for the partition, and 40,203
-against at most 51,000 for the top, buffers and ties aside). The top's count
-lies above its planned 34,000, which the settings allow.
+largest registers of each unit (in the report) carry the RTL's register
+names. Nothing was cut, because the sign-off runs of the whole run at
+aa743d9 prove the synthesized netlists equal to the RTL. The next states,
+clocks and resets of 9,597 of 9,597 registers were proved equal in the
+partition and 9,032 of 9,032 at the top, with 225 of 225 and 820 of 820
+outputs. The same runs prove the final netlists equal to the synthesized
+ones on the same registers, so the cells that the layout adds change no
+function.
+
+The size check of those runs reads 27,571 cells for the partition against
+at most 60,000 (40,000 planned), and 39,834 for the top against at most
+51,000 (34,000 planned), buffers and ties aside. The top's count lies above
+its planned size and within the limit of 1.5 times it.
 
 What was not checked
 --------------------
@@ -194,4 +207,10 @@ The script classifies added cells by name, so a cell that the flow adds
 under a synthesized name would count as synthesized. A placed cell that is
 both unnamed by synthesis and of no known kind fails the run, and none
 did. The placed counts of the partition come from one copy's DEF, which all
-four copies share.
+four copies share. Which flow step removed the synthesized cells that are
+missing from the DEFs (379 and 19) was not traced.
+
+The equivalence proofs compare only with ``scan_en`` = 0 and leave the scan
+outputs out, so they say nothing about the scan path. The sign-off figures
+above come from the reports of the run at aa743d9. Those of the release
+runs at commit 67fd78c were not read.

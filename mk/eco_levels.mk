@@ -62,3 +62,16 @@ checks-eco-fault:
 .PHONY: vt-chan-eco
 vt-chan-eco: $(ECO_CHAN)/synth/gcu_chan.v $(CHAN)/4_place.def $(ECO_CHAN)/final/gcu_chan.def
 	set -o pipefail; tclsh scripts/vt_report.tcl $^ | tee $(ECO_CHAN)/reports/vt.txt
+
+# The committed except list of the partition's ECO configuration must be the
+# one that this run's ECO log gives, or the frozen check judges another ECO
+.PHONY: check-eco-except
+check-eco-except: $(ECO_CHAN)/final/gcu_chan.def
+	@python3 scripts/eco_except.py $(ECO_CHAN)/reports/eco_cells.txt > $(ECO_CHAN)/reports/except.toml
+	@sed -n '/^except = \[/,/^\]/p' signoff/gcu_chan_eco.toml > $(ECO_CHAN)/reports/except.committed
+	@if diff -q $(ECO_CHAN)/reports/except.toml $(ECO_CHAN)/reports/except.committed > /dev/null; then \
+	    echo "eco: the committed except list equals this run's ECO log ($$(grep -c '^    \"' $(ECO_CHAN)/reports/except.toml) names)"; \
+	else \
+	    diff $(ECO_CHAN)/reports/except.committed $(ECO_CHAN)/reports/except.toml | head -20; \
+	    echo "eco: the committed except list differs from this run's ECO log"; exit 1; \
+	fi

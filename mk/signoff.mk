@@ -53,7 +53,7 @@ signoff-hashes:
 # Release 1.1: the partition's ECO and views, then its sign-off; the top's GDS
 # with the new partition, then its sign-off
 signoff-chan-eco-layout:
-	$(MAKE) --no-print-directory final-chan-eco views-chan-eco
+	$(MAKE) --no-print-directory final-chan-eco views-chan-eco check-eco-except
 
 signoff-chan-eco:
 	$(SIGNOFF) run signoff/gcu_chan_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

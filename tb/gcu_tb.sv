@@ -2770,6 +2770,164 @@ module gcu_tb;
     check_counters("indexed");
   endtask
 
+  // Two-element operations on banks 0 and 1, each in a block of its own, counts[n] of them on channel n in that order. The
+  // fabrics of those channels hold their responses and let them go together, and the model gets each response in the cycle
+  // in which the fabric sent it.
+  task automatic held_pairs(bit [47:0] origin, int counts [4], ReturnModel returns, output int rows);
+    int block_row [bit [41:0]];
+    drain();
+    wb_event_cycle.delete();
+    wb_event_total.delete();
+    wb_elements = 0;
+    rows = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      fabric[channel].hold = counts[channel] > 0;
+      for (int number = 0; number < counts[channel]; number++) begin
+        bit [47:0] base;
+        base = block_on_channel(origin, rows, channel, 0);
+        block_row[base[47:6]] = rows;
+        void'(returns.add_element(rows, 0));
+        void'(returns.add_element(rows, 1));
+        push_op(strided_op(base, 8, 2));
+        rows++;
+      end
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      if (counts[channel] > 0) begin
+        wait_outstanding(channel, counts[channel], "held pairs");
+      end
+    end
+
+    // Release after the fabric latency has passed, so that every channel starts sending in the same cycle
+    core_cycles(30);
+    for (int channel = 0; channel < 4; channel++) begin
+      fabric[channel].log_cycle.delete();
+      fabric[channel].log_block.delete();
+      fabric[channel].log_on = 1'b1;
+      fabric[channel].hold = 1'b0;
+    end
+    drain();
+    for (int channel = 0; channel < 4; channel++) begin
+      fabric[channel].log_on = 1'b0;
+      foreach (fabric[channel].log_cycle[number]) begin
+        bit [41:0] key;
+        key = fabric[channel].log_block[number][47:6];
+        if (!block_row.exists(key)) begin
+          report_error($sformatf("held pairs: channel %0d answered block %012h, which no operation of the phase names", channel, fabric[channel].log_block[number]));
+          continue;
+        end
+        returns.add_response(fabric[channel].log_cycle[number], channel, 2 * block_row[key], 2 * block_row[key] + 1);
+      end
+    end
+    if (wb_event_cycle.size() != rows) begin
+      report_error($sformatf("held pairs: %0d writeback beats for %0d operations", wb_event_cycle.size(), rows));
+    end
+  endtask
+
+  // Beats of the last phase that differ from the given cycles
+  function automatic int beats_missed(longint expected [$]);
+    int missed;
+    missed = 0;
+    foreach (expected[row]) begin
+      if (row >= wb_event_cycle.size() || wb_event_cycle[row] != expected[row]) begin
+        missed++;
+      end
+    end
+    return missed;
+  endfunction
+
+  // Return lane 1 of partition 0 backed up behind refusals. Channels 0 and 1 each return a string of blocks with one element of
+  // bank 0 and one of bank 1, so both partitions ask for pair 0 on both lanes. Partition 1 wins pair 0 only in the cycles in
+  // which it holds the priority (rotation 3 for pair 0) and partition 0 in the other three, where it owns the pair or comes
+  // first after the owner. Partition 0 is therefore refused once in every four cycles, its lanes fill up from the walker at one
+  // element a cycle, and after a refusal the next choice is made among all its elements of pair 0 in rank 3 (pair p xor 1).
+  // With 24 blocks the lane comes to hold seven elements, and at one such choice the oldest sits in entry 6. The order and
+  // cycle of every grant, the writeback cycle of every row and the REFUSED count follow from the rules of Return lanes and of
+  // the reorder buffer's arbiter, which the return-path model applies cycle by cycle. An element presented in cycle r is
+  // granted at its end, and its row is written back in r + 4, or one cycle after the row before it if that is later.
+  task automatic lane_refusal_phase();
+    ReturnModel calibration;
+    ReturnModel returns;
+    longint expected [$];
+    longint faulty [$];
+    int faulty_refusals;
+    int rows;
+    int phase;
+    int calibration_refusals;
+    int missed;
+    int fault_missed;
+    progress("return lane 1 of partition 0 after refusals");
+    set_fabric(100, 24, 24, 1'b1);
+    set_drivers(0, 0, 0);
+    drain();
+    check_counters("before the lane refusals");
+
+    // Measure the rotation phase. Four partitions present banks 0 and 1 in one cycle, and the rounds two cycles apart grant
+    // the owner of pair 0 and then the partitions two, one and three places after it, so each phase gives other beat cycles.
+    calibration = new();
+    held_pairs(48'h0000_005A_0000, '{1, 1, 1, 1}, calibration, rows);
+    phase = -1;
+    calibration_refusals = 0;
+    for (int candidate = 0; candidate < 4; candidate++) begin
+      if (!calibration.run(candidate, 1'b0)) begin
+        report_error("lane refusals: the return-path model did not grant every element of the phase probe");
+        return;
+      end
+      calibration.writeback_cycles(rows, expected);
+      if (beats_missed(expected) == 0) begin
+        if (phase >= 0) begin
+          report_error("lane refusals: the phase probe fits two rotation phases");
+        end
+        phase = candidate;
+        calibration_refusals = calibration.refusals;
+      end
+    end
+    if (phase < 0) begin
+      report_error($sformatf("lane refusals: the phase probe's %0d beats fit no rotation phase", wb_event_cycle.size()));
+      return;
+    end
+
+    // Back up partition 0 behind partition 1
+    returns = new();
+    held_pairs(48'h0000_005B_0000, '{24, 16, 0, 0}, returns, rows);
+
+    // See that the case can tell: a lane 1 that leaves entry 6 out after a refusal must give other beats or refusals
+    if (!returns.run(phase, 1'b1)) begin
+      report_error("lane refusals: the return-path model did not finish with entry 6 left out");
+      return;
+    end
+    returns.writeback_cycles(rows, faulty);
+    faulty_refusals = returns.refusals;
+    if (!returns.run(phase, 1'b0)) begin
+      report_error("lane refusals: the return-path model did not grant every element");
+      return;
+    end
+    returns.writeback_cycles(rows, expected);
+    fault_missed = 0;
+    foreach (expected[row]) begin
+      if (faulty[row] != expected[row]) begin
+        fault_missed++;
+      end
+    end
+    if (fault_missed == 0 && faulty_refusals == returns.refusals) begin
+      report_error("lane refusals: the case gives the same beats and refusals with entry 6 left out, so it tests nothing");
+    end
+
+    // Check every beat against the model
+    missed = beats_missed(expected);
+    if (missed > 0) begin
+      foreach (expected[row]) begin
+        if (row < wb_event_cycle.size() && wb_event_cycle[row] != expected[row]) begin
+          report_error($sformatf("lane refusals: row %0d written back in cycle %0d, the rules give %0d", row, wb_event_cycle[row] - wb_event_cycle[0], expected[row] - wb_event_cycle[0]));
+        end
+      end
+    end
+    progress($sformatf("lane refusals: rotation phase %0d, lane 1 of partition 0 held up to %0d elements, %0d of %0d beats in the cycles the rules give (%0d differ with entry 6 left out), %0d and %0d refusals", phase, returns.deepest[1], rows - missed, rows, fault_missed, calibration_refusals, returns.refusals));
+    refused_rule = 3;
+    refused_expect = last_refused + 32'(calibration_refusals + returns.refusals);
+    check_counters("after the lane refusals");
+  endtask
+
   task automatic test_mixed();
     bit [31:0] value;
     set_drivers(0, 0, 0);
@@ -2815,6 +2973,9 @@ module gcu_tb;
     drain();
     refused_rule = 2;
     check_counters("after bank conflicts");
+
+    // Return lane 1 backed up behind refusals, in the cycles the rules give
+    lane_refusal_phase();
 
 
     // Stride 24 right behind scattered gathers on the same blocks

@@ -704,6 +704,9 @@ package gcu_tb_pkg;
     int last_sent;
     int last_request;
     int quick_reuse;
+    bit log_on;
+    longint log_cycle[$];
+    bit [47:0] log_block[$];
 
     function new(int channel_number, Rng source, RefModel reference);
       channel = channel_number;
@@ -744,6 +747,9 @@ package gcu_tb_pkg;
       last_sent = -1;
       last_request = -1;
       quick_reuse = 0;
+      log_on = 0;
+      log_cycle.delete();
+      log_block.delete();
     endfunction
 
     // Fabric state at the end of the core reset
@@ -771,6 +777,10 @@ package gcu_tb_pkg;
       // Take the response that was presented at this edge
       if (rsp_valid) begin
         model.response(block[rsp_id], mask[rsp_id], request_cycle[rsp_id]);
+        if (log_on) begin
+          log_cycle.push_back(cycle);
+          log_block.push_back(block[rsp_id]);
+        end
         busy[rsp_id] = 0;
         sent[rsp_id] = 0;
         freed_cycle[rsp_id] = cycle;
@@ -891,6 +901,271 @@ package gcu_tb_pkg;
       request_cycle[id] = cycle;
       latency = rng.range(latency_min, latency_max);
       due[id] = cycle + latency;
+    endfunction
+  endclass
+
+  // Return path of the four partitions, cycle by cycle: the splitter's walkers, the return lanes and the bank arbiter.
+  // Cycle c ends at the bench's edge c. A response captured at edge a is walked in cycle a + 3, written into its return
+  // buffer at the end of a + 4 and presented in a + 6 at the earliest. In a cycle with rotation t, partition n holds pair
+  // (n + t) mod 4, and t is (c + phase) mod 4. Each response may carry at most one element per return lane.
+  localparam int RETURN_DEPTH = 8;
+
+  class ReturnModel;
+    int element_row[$];
+    int element_bank[$];
+    longint response_cycle[$];
+    int response_channel[$];
+    int response_even[$];
+    int response_odd[$];
+    longint grant_cycle[$];
+    int refusals;
+    int deepest[8];
+
+    bit entry_valid [8][RETURN_DEPTH];
+    int entry_element [8][RETURN_DEPTH];
+    longint entry_stamp [8][RETURN_DEPTH];
+    int shown [8];
+    int shown_last [8];
+    bit granted [8];
+    int incoming [8];
+    int walk_position [8];
+    int walk_element [8][$];
+    longint walk_ready [8][$];
+
+    function new();
+    endfunction
+
+    function int add_element(int row, int bank);
+      element_row.push_back(row);
+      element_bank.push_back(bank);
+      return element_row.size() - 1;
+    endfunction
+
+    function void add_response(longint cycle, int channel, int even, int odd);
+      response_cycle.push_back(cycle);
+      response_channel.push_back(channel);
+      response_even.push_back(even);
+      response_odd.push_back(odd);
+    endfunction
+
+    function int rotation(longint cycle, int phase);
+      return int'((cycle + longint'(phase)) % 4);
+    endfunction
+
+    function int free_entries(int lane);
+      int count;
+      count = 0;
+      for (int entry = 0; entry < RETURN_DEPTH; entry++) begin
+        if (!entry_valid[lane][entry]) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Pass an entry without an element of the lane and work on the next in the same cycle; take only with a free entry
+    // beyond the element on its way
+    function int walk(int lane, longint cycle, bit in_flight);
+      int position;
+      int taken;
+      position = walk_position[lane];
+      taken = -1;
+      if (position < walk_element[lane].size() && walk_ready[lane][position] <= cycle && walk_element[lane][position] < 0) begin
+        position++;
+      end
+      if (position < walk_element[lane].size() && walk_ready[lane][position] <= cycle) begin
+        if (walk_element[lane][position] < 0) begin
+          position++;
+        end else if (free_entries(lane) - int'(in_flight) >= 1) begin
+          taken = walk_element[lane][position];
+          position++;
+        end
+      end
+      walk_position[lane] = position;
+      return taken;
+    endfunction
+
+    // Oldest element of the best rank against pair p, leaving out the one shown now and the one shown last cycle if granted.
+    // With drop_six set, lane 1 leaves entry 6 out of ranks 3 and 4 after a cycle without a grant (a faulty lane, for the
+    // self-test of a phase).
+    function int choose(int lane, int pair, bit drop_six);
+      int order [4];
+      order = '{pair, pair ^ 3, pair ^ 1, pair ^ 2};
+      for (int rank = 0; rank < 4; rank++) begin
+        int best;
+        bit found;
+        best = -1;
+        found = 0;
+        for (int entry = 0; entry < RETURN_DEPTH; entry++) begin
+          if (!entry_valid[lane][entry] || entry == shown[lane] || (entry == shown_last[lane] && granted[lane])) begin
+            continue;
+          end
+          if (element_bank[entry_element[lane][entry]] / 2 != order[rank]) begin
+            continue;
+          end
+          found = 1;
+          if (drop_six && lane % 2 == 1 && !granted[lane] && rank >= 2 && entry == 6) begin
+            continue;
+          end
+          if (best < 0 || entry_stamp[lane][entry] < entry_stamp[lane][best]) begin
+            best = entry;
+          end
+        end
+        if (found) begin
+          return best;
+        end
+      end
+      return -1;
+    endfunction
+
+    // Run every response through the return path; 0 if an element is still ungranted 2000 cycles after the first response
+    function bit run(int phase, bit drop_six);
+      longint first;
+      longint stamp;
+      int left;
+      grant_cycle.delete();
+      foreach (element_row[element]) begin
+        grant_cycle.push_back(-1);
+      end
+      refusals = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int entry = 0; entry < RETURN_DEPTH; entry++) begin
+          entry_valid[lane][entry] = 0;
+          entry_element[lane][entry] = -1;
+          entry_stamp[lane][entry] = 0;
+        end
+        shown[lane] = -1;
+        shown_last[lane] = -1;
+        granted[lane] = 0;
+        incoming[lane] = -1;
+        walk_position[lane] = 0;
+        walk_element[lane].delete();
+        walk_ready[lane].delete();
+        deepest[lane] = 0;
+      end
+      if (response_cycle.size() == 0) begin
+        return 0;
+      end
+      first = response_cycle[0];
+      foreach (response_cycle[response]) begin
+        int channel;
+        channel = response_channel[response];
+        walk_element[2 * channel].push_back(response_even[response]);
+        walk_ready[2 * channel].push_back(response_cycle[response] + 3);
+        walk_element[2 * channel + 1].push_back(response_odd[response]);
+        walk_ready[2 * channel + 1].push_back(response_cycle[response] + 3);
+        if (response_cycle[response] < first) begin
+          first = response_cycle[response];
+        end
+      end
+      left = element_row.size();
+      stamp = 0;
+
+      for (longint cycle = first; left > 0; cycle++) begin
+        int writing [8];
+        int taken [8];
+        int selected [8];
+        bit grant_next [8];
+        if (cycle > first + 2000) begin
+          return 0;
+        end
+
+        // Walk the response buffer
+        for (int lane = 0; lane < 8; lane++) begin
+          writing[lane] = incoming[lane];
+          taken[lane] = walk(lane, cycle, writing[lane] >= 0);
+        end
+
+        // Choose next cycle's presentations
+        for (int lane = 0; lane < 8; lane++) begin
+          selected[lane] = choose(lane, (lane / 2 + rotation(cycle + 1, phase)) % 4, drop_six);
+        end
+
+        // Arbitrate this cycle's presentations, bank by bank from the owner of the pair
+        for (int lane = 0; lane < 8; lane++) begin
+          grant_next[lane] = 0;
+        end
+        for (int bank = 0; bank < 8; bank++) begin
+          int owner;
+          int asking;
+          int winner;
+          owner = (bank / 2 - rotation(cycle, phase) + 4) % 4;
+          asking = 0;
+          winner = -1;
+          for (int step = 0; step < 4; step++) begin
+            int lane;
+            lane = 2 * ((owner + step) % 4) + bank % 2;
+            if (shown[lane] >= 0 && element_bank[entry_element[lane][shown[lane]]] == bank) begin
+              asking++;
+              if (winner < 0) begin
+                winner = lane;
+              end
+            end
+          end
+          if (winner >= 0) begin
+            grant_next[winner] = 1;
+            grant_cycle[entry_element[winner][shown[winner]]] = cycle;
+            left--;
+            refusals += asking - 1;
+          end
+        end
+
+        // Clock edge: the granted element leaves, the walked one is written into the lowest entry free before the edge
+        for (int lane = 0; lane < 8; lane++) begin
+          int accepted;
+          int target;
+          int held;
+          accepted = granted[lane] ? shown_last[lane] : -1;
+          target = -1;
+          if (writing[lane] >= 0) begin
+            for (int entry = RETURN_DEPTH - 1; entry >= 0; entry--) begin
+              if (!entry_valid[lane][entry]) begin
+                target = entry;
+              end
+            end
+          end
+          if (accepted >= 0) begin
+            entry_valid[lane][accepted] = 0;
+          end
+          if (target >= 0) begin
+            stamp++;
+            entry_valid[lane][target] = 1;
+            entry_element[lane][target] = writing[lane];
+            entry_stamp[lane][target] = stamp;
+          end
+          held = RETURN_DEPTH - free_entries(lane);
+          if (held > deepest[lane]) begin
+            deepest[lane] = held;
+          end
+          shown_last[lane] = shown[lane];
+          shown[lane] = selected[lane];
+          granted[lane] = grant_next[lane];
+          incoming[lane] = taken[lane];
+        end
+      end
+      return 1;
+    endfunction
+
+    // Writeback cycle of each row: its last grant plus 4, and one cycle after the row before it at the earliest
+    function void writeback_cycles(int rows, output longint beats[$]);
+      longint last [$];
+      beats.delete();
+      for (int row = 0; row < rows; row++) begin
+        last.push_back(-1);
+      end
+      foreach (element_row[element]) begin
+        if (grant_cycle[element] > last[element_row[element]]) begin
+          last[element_row[element]] = grant_cycle[element];
+        end
+      end
+      for (int row = 0; row < rows; row++) begin
+        longint cycle;
+        cycle = last[row] + 4;
+        if (row > 0 && beats[row - 1] + 1 > cycle) begin
+          cycle = beats[row - 1] + 1;
+        end
+        beats.push_back(cycle);
+      end
     endfunction
   endclass
 

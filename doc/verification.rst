@@ -291,6 +291,26 @@ these as follows.
   partitions, each just out of a core reset, receive one response in the
   same cycle with one element on bank 0 and one on bank 1, each round grants
   one lane per bank, so ``REFUSED`` must read *k* (*k* − 1).
+* Where the return path alone decides the timing, every writeback beat must
+  come in the cycle that the rules give. In the ``mixed`` run, channels 0
+  and 1 receive 24 and 16 operations of two elements, one on bank 0 and one
+  on bank 1 in a block of their own, and both fabrics hold the responses and
+  let them go together. Partition 1 wins pair 0 only in the cycles in which
+  it holds the priority, so partition 0 is refused once in every four
+  cycles, and its return lane 1 comes to hold seven elements, the last of
+  them in entry 6. A cycle model in the bench package (``ReturnModel``)
+  applies the rules of *Channel partition* (Response stage, Return lanes)
+  and *GCU top level* (Reorder buffer) to the cycles in which the fabrics
+  sent the responses and gives the grant of every element. A row is
+  written back 4 cycles after the grant of its last element, or one cycle
+  after the row before it if that is later. All 40 beats must come in the
+  model's cycles, and ``REFUSED`` must grow by the model's count. The
+  rotation phase is measured first, from four partitions that present banks
+  0 and 1 in one cycle, where each phase gives other beat cycles and exactly
+  one must fit. The model is also run with a lane 1 that leaves entry 6 out
+  of ranks 3 and 4 after a cycle without a grant, and the run fails unless
+  that gives other beats or another count, so the case cannot pass without
+  reaching that choice.
 * A channel keeps 64 requests outstanding when the fabric holds its
   responses back (*Channel partition*, Request stage). With 64 outstanding
   and one answered, the next request must carry the answered ID, the only
@@ -374,7 +394,9 @@ the simulator gives.
      - ``+test=mixed +seed=1``
      - Traffic on channel 0 alone with ``REFUSED`` unchanged, then 64
        one-element operations on bank 0 whose responses all four fabrics
-       hold and release together, with ``REFUSED`` grown. Stride 24 right
+       hold and release together, with ``REFUSED`` grown. Return lane 1 of
+       partition 0 backed up behind partition 1, with every beat in the
+       cycle of the return-path model and ``REFUSED`` exact. Stride 24 right
        behind scattered gathers on the same blocks, then ``merge_off`` with
        one request per element, then a ``CFG`` write that sets ``merge_off``
        0 to 9 cycles behind one that clears it (the second must reach the
@@ -1085,11 +1107,13 @@ treated as follows.
   unchanged. Only the order and timing of presentations to the reorder
   buffer change, which shows at the GCU's ports as writeback timing alone.
   Entry 6 is written only while entries 0 to 5 are all occupied, so seven
-  elements must wait in lane 1 of partition 0. The bench does not pin
-  writeback timing outside the idle-cycle check of the goal streams, and
-  the ``workload``, ``indexed``, ``mixed`` and ``random`` (seed 1) runs
-  end in the same cycle with and without this mutant. No test catches it
-  yet.
+  elements must wait in lane 1 of partition 0. The ``mixed`` run now backs
+  that lane up and holds every writeback beat to the cycle that the rules
+  give (see Readings of the interface). With this mutant, rows 15 to 17 of
+  that case are written back one cycle late and the run fails, both in a
+  scratch copy of the RTL with the bit cut by hand and in the partition's
+  sign-off mutants check on commit b563255, which reports the mutant caught
+  by ``test=mixed,seed=1``.
 
 Not checked
 -----------
@@ -1101,7 +1125,9 @@ Not checked
   rules, which is a matter of timing.
 * A lower bound on how long ``cfg_busy`` stays 1.
 * The order and cycle of the return lanes' presentations, beyond the idle
-  writeback cycles of the goal streams.
+  writeback cycles of the goal streams and the writeback cycles of the case
+  in the ``mixed`` run that backs up return lane 1. The presentations
+  themselves are seen only through writeback and ``REFUSED``.
 * The partition's own ports, because the checks do not reach inside the
   design. They are exercised through the top.
 * Generator stalls in sign-off's build of the bench, which has no probes.

@@ -1,8 +1,8 @@
 # Release 1.1 on both levels: the partition's views after its ECO, the top's
 # GDS merged again with it, and the own checks on the ECO'd layouts
 
-ECO_CHAN := $(BUILD)/gcu_chan_eco
 ECO_TOP := $(BUILD)/gcu_eco
+ECO_TOP_BASE := $(BUILD)/gcu
 ECO_CHAN_ENV := RESULT_DIR=$(ECO_CHAN) NETLIST=$(ECO_CHAN)/synth/gcu_chan.v
 ECO_CHAN_VIEWS := $(ECO_CHAN)/views/gcu_chan.lef $(foreach corner,SS TT FF,$(ECO_CHAN)/views/gcu_chan_$(corner).lib)
 
@@ -34,7 +34,7 @@ $(ECO_CHAN_VIEWS) &: $(ECO_CHAN)/views.key
 gds-top-eco: $(ECO_TOP)/final/gcu.gds
 final-top-eco: $(ECO_TOP)/final/gcu.gds
 
-$(ECO_TOP)/final/gcu.gds: $(TOP)/final/gcu.def $(ECO_CHAN)/final/gcu_chan.gds $(ECO_CHAN)/views/gcu_chan.lef flow/gcu/gds.py $(BUILD)/lib/kit.tcl
+$(ECO_TOP)/final/gcu.gds: $(ECO_TOP_BASE)/final/gcu.def $(ECO_CHAN)/final/gcu_chan.gds $(ECO_CHAN)/views/gcu_chan.lef flow/gcu/gds.py $(BUILD)/lib/kit.tcl
 	@mkdir -p $(ECO_TOP)/final
 	$(call eco_level_stage,$(ECO_TOP),9_gds,klayout -zz -rd DESIGN=gcu -rd DEF=$< -rd OUT=$@ \
 		-rd TECH=$(TOP_KIT)/KLayout/asap7.lyt \
@@ -60,7 +60,7 @@ checks-eco-fault:
 
 # Threshold-voltage shares of the resynthesized and the ECO'd partition
 .PHONY: vt-chan-eco
-vt-chan-eco: $(ECO_CHAN)/synth/gcu_chan.v $(CHAN)/4_place.def $(ECO_CHAN)/final/gcu_chan.def
+vt-chan-eco: $(ECO_CHAN)/synth/gcu_chan.v $(ECO_BASE)/4_place.def $(ECO_CHAN)/final/gcu_chan.def
 	set -o pipefail; tclsh scripts/vt_report.tcl $^ | tee $(ECO_CHAN)/reports/vt.txt
 
 # The committed except list of the partition's ECO configuration must be the

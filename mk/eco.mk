@@ -16,14 +16,7 @@ eco-chan-patch: $(ECO_CHAN)/final/gcu_chan.def
 final-chan-eco: $(ECO_CHAN)/final/gcu_chan.def $(ECO_CHAN)/final/gcu_chan.gds $(ECO_CHAN)/8_final.png $(ECO_CHAN)/reports/modes.txt
 
 # Run a stage of the ECO with its log and time
-define eco_stage
-	@mkdir -p $(ECO_CHAN)/logs $(ECO_CHAN)/reports
-	@echo "eco: $(1) started"
-	@start=$$(date +%s); \
-	$(2) > $(ECO_CHAN)/logs/$(1).log 2>&1 || { tail -n 40 $(ECO_CHAN)/logs/$(1).log; exit 1; }; \
-	echo "$$(( $$(date +%s) - start ))" > $(ECO_CHAN)/reports/$(1).seconds; \
-	echo "eco: $(1) done in $$(cat $(ECO_CHAN)/reports/$(1).seconds) s"
-endef
+eco_stage = $(call level_stage,$(ECO_CHAN),$(1),$(2),eco)
 
 # Patched sources: a copy of rtl/ and tb/ with every patch applied in name
 # order. A patch that needs fuzz or leaves a reject stops the build.

@@ -21,14 +21,7 @@ place-chan: $(CHAN)/4_place.def $(CHAN)/4_place.png check-chan
 cts-chan: $(CHAN)/5_cts.odb
 
 # Run a stage with its log and time
-define chan_stage
-	@mkdir -p $(CHAN)/logs $(CHAN)/reports
-	@echo "flow: $(1) started"
-	@start=$$(date +%s); \
-	$(2) > $(CHAN)/logs/$(1).log 2>&1 || { tail -n 40 $(CHAN)/logs/$(1).log; exit 1; }; \
-	echo "$$(( $$(date +%s) - start ))" > $(CHAN)/reports/$(1).seconds; \
-	echo "flow: $(1) done in $$(cat $(CHAN)/reports/$(1).seconds) s"
-endef
+chan_stage = $(call level_stage,$(CHAN),$(1),$(2))
 
 # Synthesis
 $(CHAN)/synth.key: FORCE

@@ -43,14 +43,7 @@ gds-top: $(TOP)/final/gcu.gds
 final-top: $(TOP_FINAL) $(TOP)/final/gcu.gds $(TOP)/final/gcu.png signoff/gcu_power.toml
 
 # Run a stage with its log and time
-define top_stage
-	@mkdir -p $(TOP)/logs $(TOP)/reports
-	@echo "flow: $(1) started"
-	@start=$$(date +%s); \
-	$(2) > $(TOP)/logs/$(1).log 2>&1 || { tail -n 40 $(TOP)/logs/$(1).log; exit 1; }; \
-	echo "$$(( $$(date +%s) - start ))" > $(TOP)/reports/$(1).seconds; \
-	echo "flow: $(1) done in $$(cat $(TOP)/reports/$(1).seconds) s"
-endef
+top_stage = $(call level_stage,$(TOP),$(1),$(2))
 
 # Stop plainly when a partition view is missing
 define top_views

@@ -34,3 +34,14 @@ check-vt-fault: $(LIB_DIR)/kit.tcl
 			|| { cat $(LIB_DIR)/vt_fault.log; echo "vt: $$fault failed, but not on its SLVT cell"; exit 1; }; \
 		echo "vt: $$fault was rejected, as it must be"; \
 	done
+
+# Run a stage with its log and time: folder, stage, command, and the word
+# that the progress lines begin with
+define level_stage
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "$(or $(4),flow): $(2) started"
+	@start=$$(date +%s); \
+	$(3) > $(1)/logs/$(2).log 2>&1 || { tail -n 40 $(1)/logs/$(2).log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start ))" > $(1)/reports/$(2).seconds; \
+	echo "$(or $(4),flow): $(2) done in $$(cat $(1)/reports/$(2).seconds) s"
+endef

@@ -43,17 +43,34 @@ SIM_ARGS_workload_39 := +test=workload +fabric_latency=39 +figure_prefix=f39_
 SIM_ARGS_workload_41 := +test=workload +fabric_latency=41 +figure_prefix=f41_
 SIM_ARGS_workload_43 := +test=workload +fabric_latency=43 +figure_prefix=f43_
 SIM_ARGS_workload_60 := +test=workload +fabric_latency=60 +figure_prefix=f60_
+SIM_WORKLOAD_RUNS := workload workload_long workload_39 workload_41 workload_43 workload_60
+SIM_BEFORE := $(BUILD)/eco/before
 
-.PHONY: sim-eco
-sim-eco: eco-src
-	@$(MAKE) --no-print-directory sim SIM_SOURCE=$(BUILD)/eco/src SIM_DIR=$(BUILD)/tb_eco SIM_RUNS="$(SIM_ECO_RUNS)"
+.PHONY: sim sim-1.0 sim-before sim-runs
+sim: eco-src
+	@$(MAKE) --no-print-directory sim-runs SIM_SOURCE=$(BUILD)/eco/src SIM_DIR=$(BUILD)/tb_eco SIM_RUNS="$(SIM_ECO_RUNS)"
+
+sim-1.0:
+	@$(MAKE) --no-print-directory sim-runs
+
+# Release 1.0's RTL under the release 1.1 testbench at every round trip of
+# the workload, for the figures before the ECO. The 1.0 RTL fails some of
+# these runs, so each verdict is printed, and only a run without one fails.
+sim-before: eco-src
+	@rm -rf $(SIM_BEFORE) && mkdir -p $(SIM_BEFORE)
+	@cp -a rtl $(SIM_BEFORE)/ && cp -a $(BUILD)/eco/src/tb $(SIM_BEFORE)/
+	@$(MAKE) --no-print-directory -k sim-runs SIM_SOURCE=$(SIM_BEFORE) SIM_DIR=$(BUILD)/tb_before SIM_RUNS="$(SIM_WORKLOAD_RUNS)" || true
+	@for run in $(SIM_WORKLOAD_RUNS); do \
+	    grep -q '^BENCH \(PASS\|FAIL\)' $(BUILD)/tb_before/logs/$$run.log 2>/dev/null \
+	        || { echo "sim: release 1.0 gave no verdict in $$run"; exit 1; }; \
+	done
 
 SIM_VERILATOR_BIN := $(SIM_DIR)/verilator/V$(SIM_TOP)
 SIM_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module $(SIM_TOP)
 
-.PHONY: sim sim-build $(addprefix sim-,$(SIM_RUNS))
+.PHONY: sim-build $(addprefix sim-,$(SIM_RUNS))
 
-sim: $(addprefix sim-,$(SIM_RUNS))
+sim-runs: $(addprefix sim-,$(SIM_RUNS))
 	@echo "sim: $(words $(SIM_RUNS)) runs passed with $(SIM_TOOL)"
 
 $(SIM_FILELIST): $(SIM_RTL) $(SIM_BENCH_FILES) mk/sim.mk

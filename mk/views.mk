@@ -1,6 +1,14 @@
 # Hand-off views of each level
 
+# The folders and environments of the level layouts. `make views-eco` gives
+# them those of release 1.1.
 VIEWS := $(BUILD)/views
+VIEW_CHAN_DIR := $(CHAN)
+VIEW_CHAN_ENV = $(CHAN_ENV)
+VIEW_TOP_DIR := $(TOP)
+VIEW_TOP_ENV = $(TOP_ENV)
+VIEW_TOP_CHAN_VIEWS = $(TOP_CHAN_VIEWS)
+
 VIEWS_CHAN := $(VIEWS)/gcu_chan
 VIEWS_TOP := $(VIEWS)/gcu
 VIEW_CORNERS := SS TT FF
@@ -22,50 +30,51 @@ views-top-handoff: $(VIEWS_TOP_FILES)
 
 # Vt report of both levels from their final layouts, the partition's
 # abstract sizing its instances at the top
-$(VIEWS)/vt_report.txt: $(CHAN)/final/gcu_chan.def $(TOP)/final/gcu.def $(CHAN)/views/gcu_chan.lef scripts/vt_report.tcl $(BUILD)/lib/kit.tcl
+$(VIEWS)/vt_report.txt: $(VIEW_CHAN_DIR)/final/gcu_chan.def $(VIEW_TOP_DIR)/final/gcu.def $(VIEW_CHAN_DIR)/views/gcu_chan.lef scripts/vt_report.tcl $(BUILD)/lib/kit.tcl
 	@mkdir -p $(dir $@)
-	set -o pipefail; tclsh scripts/vt_report.tcl --lef $(CHAN)/views/gcu_chan.lef $(CHAN)/final/gcu_chan.def $(TOP)/final/gcu.def | tee $@.new
+	set -o pipefail; tclsh scripts/vt_report.tcl --lef $(VIEW_CHAN_DIR)/views/gcu_chan.lef $(VIEW_CHAN_DIR)/final/gcu_chan.def $(VIEW_TOP_DIR)/final/gcu.def | tee $@.new
 	mv $@.new $@
 vt-report: $(VIEWS)/vt_report.txt
 
 # Partition: the layout, parasitics and the views that the top reads, as
 # the partition flow wrote them
-$(VIEWS_CHAN)/gcu_chan.gds: $(CHAN)/final/gcu_chan.gds
-$(VIEWS_CHAN)/gcu_chan.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHAN)/gcu_chan_$(corner).lib): $(VIEWS_CHAN)/%: $(CHAN)/views/%
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHAN)/gcu_chan_$(corner).spef): $(VIEWS_CHAN)/%: $(CHAN)/final/%
+$(VIEWS_CHAN)/gcu_chan.gds: $(VIEW_CHAN_DIR)/final/gcu_chan.gds
+$(VIEWS_CHAN)/gcu_chan.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHAN)/gcu_chan_$(corner).lib): $(VIEWS_CHAN)/%: $(VIEW_CHAN_DIR)/views/%
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHAN)/gcu_chan_$(corner).spef): $(VIEWS_CHAN)/%: $(VIEW_CHAN_DIR)/final/%
 $(VIEWS_CHAN)/gcu_chan.gds $(VIEWS_CHAN)/gcu_chan.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHAN)/gcu_chan_$(corner).lib $(VIEWS_CHAN)/gcu_chan_$(corner).spef):
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 # Partition: constraints of each mode, and the netlists with func
-VIEWS_CHAN_INPUTS := $(CHAN)/final/gcu_chan.odb $(CHAN)/final/gcu_chan_SS.spef flow/gcu_chan/views.tcl $(CHAN_COMMON)
+VIEWS_CHAN_INPUTS := $(VIEW_CHAN_DIR)/final/gcu_chan.odb $(VIEW_CHAN_DIR)/final/gcu_chan_SS.spef flow/gcu_chan/views.tcl $(CHAN_COMMON)
 $(VIEWS_CHAN)/gcu_chan_func.sdc $(VIEWS_CHAN)/gcu_chan.v $(VIEWS_CHAN)/gcu_chan_physical.v &: $(VIEWS_CHAN_INPUTS)
-	$(call chan_stage,handoff_func,$(CHAN_ENV) MODE=func VIEW_DIR=$(VIEWS_CHAN) $(PNR) flow/gcu_chan/views.tcl)
+	$(call level_stage,$(VIEW_CHAN_DIR),handoff_func,$(VIEW_CHAN_ENV) MODE=func VIEW_DIR=$(VIEWS_CHAN) $(PNR) flow/gcu_chan/views.tcl)
 $(VIEWS_CHAN)/gcu_chan_shift.sdc: $(VIEWS_CHAN_INPUTS)
-	$(call chan_stage,handoff_shift,$(CHAN_ENV) MODE=shift VIEW_DIR=$(VIEWS_CHAN) $(PNR) flow/gcu_chan/views.tcl)
+	$(call level_stage,$(VIEW_CHAN_DIR),handoff_shift,$(VIEW_CHAN_ENV) MODE=shift VIEW_DIR=$(VIEWS_CHAN) $(PNR) flow/gcu_chan/views.tcl)
 
 # Top: the GDS with the partitions merged, and the parasitics
-$(VIEWS_TOP)/gcu.gds: $(TOP)/final/gcu.gds
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS_TOP)/gcu_$(corner).spef): $(VIEWS_TOP)/%: $(TOP)/final/%
+$(VIEWS_TOP)/gcu.gds: $(VIEW_TOP_DIR)/final/gcu.gds
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_TOP)/gcu_$(corner).spef): $(VIEWS_TOP)/%: $(VIEW_TOP_DIR)/final/%
 $(VIEWS_TOP)/gcu.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS_TOP)/gcu_$(corner).spef):
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 # Top: abstract and one timing model a corner, each corner in a session of
 # its own, on the partitions' views of the same corner
-VIEWS_TOP_INPUTS := $(TOP_FINAL) flow/gcu/views.tcl $(TOP_COMMON)
-$(VIEWS_TOP)/gcu_SS.lib $(VIEWS_TOP)/gcu.lef $(TOP)/views/gcu_func.sdc &: $(VIEWS_TOP_INPUTS)
-	$(call top_stage,views_SS,$(TOP_ENV) CORNER=SS VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
+VIEWS_TOP_INPUTS := $(foreach name,gcu.odb gcu_SS.spef gcu_TT.spef gcu_FF.spef,$(VIEW_TOP_DIR)/final/$(name)) flow/gcu/views.tcl \
+	$(filter-out $(TOP_CHAN_VIEWS),$(TOP_COMMON)) $(VIEW_TOP_CHAN_VIEWS)
+$(VIEWS_TOP)/gcu_SS.lib $(VIEWS_TOP)/gcu.lef $(VIEW_TOP_DIR)/views/gcu_func.sdc &: $(VIEWS_TOP_INPUTS)
+	$(call level_stage,$(VIEW_TOP_DIR),views_SS,$(VIEW_TOP_ENV) CORNER=SS VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
 $(VIEWS_TOP)/gcu_TT.lib: $(VIEWS_TOP_INPUTS)
-	$(call top_stage,views_TT,$(TOP_ENV) CORNER=TT VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
+	$(call level_stage,$(VIEW_TOP_DIR),views_TT,$(VIEW_TOP_ENV) CORNER=TT VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
 $(VIEWS_TOP)/gcu_FF.lib: $(VIEWS_TOP_INPUTS)
-	$(call top_stage,views_FF,$(TOP_ENV) CORNER=FF VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
+	$(call level_stage,$(VIEW_TOP_DIR),views_FF,$(VIEW_TOP_ENV) CORNER=FF VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
 
 # Top: constraints of each mode, and the netlists with func
 $(VIEWS_TOP)/gcu_func.sdc $(VIEWS_TOP)/gcu.v $(VIEWS_TOP)/gcu_physical.v &: $(VIEWS_TOP_INPUTS)
-	$(call top_stage,handoff_func,$(TOP_ENV) MODE=func VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
+	$(call level_stage,$(VIEW_TOP_DIR),handoff_func,$(VIEW_TOP_ENV) MODE=func VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
 $(VIEWS_TOP)/gcu_shift.sdc: $(VIEWS_TOP_INPUTS)
-	$(call top_stage,handoff_shift,$(TOP_ENV) MODE=shift VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
+	$(call level_stage,$(VIEW_TOP_DIR),handoff_shift,$(VIEW_TOP_ENV) MODE=shift VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
 
 # Model check: every port arc of each model against its routed level at
 # the same corner, SS, TT and FF at both levels. The checks take seconds
@@ -95,10 +104,10 @@ check-model-chan: $(MODEL_CHAN_CHECKS)
 check-model-top: $(MODEL_TOP_CHECKS)
 
 $(MODEL_CHAN_CHECKS): check-model-gcu_chan-%: $(VIEWS_CHAN)/gcu_chan.lef $(VIEWS_CHAN)/gcu_chan_%.lib
-	$(call model_check,gcu_chan,$*,$(CHAN_ENV),$(VIEWS_CHAN)/gcu_chan_$*.lib,$(MODEL_CHECK))
+	$(call model_check,gcu_chan,$*,$(VIEW_CHAN_ENV),$(VIEWS_CHAN)/gcu_chan_$*.lib,$(MODEL_CHECK))
 
-$(MODEL_TOP_CHECKS): check-model-gcu-%: $(VIEWS_TOP)/gcu.lef $(VIEWS_TOP)/gcu_%.lib $(TOP)/views/gcu_func.sdc
-	$(call model_check,gcu,$*,$(TOP_ENV) MODEL_SDC=$(TOP)/views/gcu_func.sdc,$(VIEWS_TOP)/gcu_$*.lib,$(MODEL_CHECK))
+$(MODEL_TOP_CHECKS): check-model-gcu-%: $(VIEWS_TOP)/gcu.lef $(VIEWS_TOP)/gcu_%.lib $(VIEW_TOP_DIR)/views/gcu_func.sdc
+	$(call model_check,gcu,$*,$(VIEW_TOP_ENV) MODEL_SDC=$(VIEW_TOP_DIR)/views/gcu_func.sdc,$(VIEWS_TOP)/gcu_$*.lib,$(MODEL_CHECK))
 
 # The partition's slow model with one setup arc moved by 30 ps, which the
 # check must reject on that pin
@@ -114,4 +123,4 @@ check-model-fault: $(VIEWS_CHAN)/gcu_chan.lef $(VIEWS_CHAN)/gcu_chan_SS.lib
 
 .PHONY: model-fault-run
 model-fault-run:
-	$(call model_check,gcu_chan,SS,$(CHAN_ENV),$(MODEL_FAULT)/gcu_chan_SS.lib,$(MODEL_FAULT))
+	$(call model_check,gcu_chan,SS,$(VIEW_CHAN_ENV),$(MODEL_FAULT)/gcu_chan_SS.lib,$(MODEL_FAULT))

@@ -3,14 +3,15 @@
 # `make signoff` rebuilds release 1.0 of both levels to GDS from the
 # checkout, holds their final layouts to the release run's, applies the ECO
 # of release 1.1, runs the sign-off command on the partition and then on the
-# top as shipped, and runs the project's own checks on those layouts. It runs
-# outside CI. `make signoff-1.0` signs off release 1.0 as it was released.
+# top as shipped, and runs the project's own checks and builds and checks the
+# hand-off views on those layouts. It runs outside CI. `make signoff-1.0`
+# signs off release 1.0 as it was released.
 
 SIGNOFF_JOBS ?= 6
 
 # Each whole run renews its level's row of runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_STEPS := signoff-chan-layout signoff-top-layout signoff-hashes signoff-chan-eco-layout signoff-chan-eco signoff-top-eco-layout signoff-top-eco checks-eco
+SIGNOFF_STEPS := signoff-chan-layout signoff-top-layout signoff-hashes signoff-chan-eco-layout signoff-chan-eco signoff-top-eco-layout signoff-top-eco checks-eco views-eco check-models-eco
 SIGNOFF_STEPS_1_0 := signoff-chan-layout signoff-chan signoff-top-layout signoff-top checks
 
 .PHONY: signoff signoff-1.0 signoff-hashes $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_1_0)

@@ -60,7 +60,8 @@ ECO_CHECK_VARS := CHECKS=$(BUILD)/checks_eco \
 	CHECK_CHAN_SPEF_SS=$(ECO_CHAN)/final/gcu_chan_SS.spef CHECK_CHAN_SPEF_TT=$(ECO_CHAN)/final/gcu_chan_TT.spef \
 	CHECK_CHAN_SPEF_FF=$(ECO_CHAN)/final/gcu_chan_FF.spef CHECK_CHAN_SYNTH=$(ECO_CHAN)/synth/gcu_chan.v \
 	CHECK_CHAN_LEF=$(ECO_CHAN)/views/gcu_chan.lef CHECK_CHAN_DESIGN=designs/gcu_chan_eco.json CHECK_TOP_DESIGN=design_eco.json \
-	CHECK_OFF_CHAIN_FLOP='u_rsp*taken_ahead*'
+	CHECK_OFF_CHAIN_FLOP='u_rsp*taken_ahead*' \
+	CHECK_CHAN_UNIT_ARGS='--chan-base-netlist $(ECO_BASE)/synth/gcu_chan.v --chan-eco-plan $(ECO_CHAN)/plan/plan.txt'
 
 checks-eco:
 	@$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)

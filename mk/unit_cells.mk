@@ -1,6 +1,9 @@
 # Cells per unit of both levels
 
-UNIT_CELLS = python3 scripts/unit_cells.py --chan-netlist $(1) --chan-def $(2) --top-netlist $(3) --top-def $(4) --out $(5)
+# After the partition's ECO, the netlist that it started from and its plan
+# name the cells that the new netlist does not
+CHECK_CHAN_UNIT_ARGS ?=
+UNIT_CELLS = python3 scripts/unit_cells.py --chan-netlist $(1) --chan-def $(2) --top-netlist $(3) --top-def $(4) --out $(5) $(CHECK_CHAN_UNIT_ARGS)
 
 .PHONY: unit-cells unit-cells-fault
 

@@ -45,6 +45,7 @@ ADDED = [
     ("ports", re.compile(r"^(port_)?(input|output)\d+$")),
 ]
 PLACED_CLASSES = ["synthesized", "clock tree", "hold", "repair", "ports", "ties"]
+ECO_CLASS = "ECO"
 
 
 def fail(message):
@@ -80,6 +81,24 @@ def read_netlist(path):
             instances.append((cell, plain(instance), pins))
         modules[name] = (ports, instances, body)
     return modules
+
+
+def read_eco_plan(path):
+    """Cells that a functional ECO added, each with the cell of the new netlist that it stands for"""
+    if not os.path.isfile(path):
+        fail(f"{path} does not exist")
+    sources = {}
+    with open(path) as channel:
+        for line in channel:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "CELL":
+                continue
+            if len(fields) != 4:
+                fail(f"{path}: cannot read the line {line.strip()}")
+            sources[plain(fields[1])] = plain(fields[3])
+    if not sources:
+        fail(f"{path} names no added cell")
+    return sources
 
 
 def module_key(name, modules):
@@ -161,7 +180,7 @@ def read_def(path):
     return components
 
 
-def count_level(level, netlist, def_path):
+def count_level(level, netlist, def_path, base_netlist=None, eco_plan=None):
     print(f"size: {level}: reading {netlist}")
     modules = read_netlist(netlist)
     stop = {PARTITIONS[level]} if level in PARTITIONS else set()
@@ -187,6 +206,19 @@ def count_level(level, netlist, def_path):
     print(f"size: {level}: {sum(synthesized.values())} synthesized cells, {sum(flops.values())} flops, "
           f"{sum(macros.values())} macros, {sum(dangling.values())} cells drive nothing")
 
+    # After a functional ECO the layout keeps the cells of the earlier netlist
+    # under their old names, and names its own cells after the new netlist's
+    kept = {}
+    added = {}
+    if base_netlist:
+        print(f"size: {level}: reading {base_netlist}, the netlist that the ECO started from")
+        for path, cell, module, loose in flatten(read_netlist(base_netlist), level, stop):
+            if path not in names:
+                kept[path] = unit_of(level, path)
+    if eco_plan:
+        print(f"size: {level}: reading {eco_plan}")
+        added = read_eco_plan(eco_plan)
+
     print(f"size: {level}: reading {def_path}")
     placed = collections.defaultdict(collections.Counter)
     physical = collections.Counter()
@@ -207,6 +239,16 @@ def count_level(level, netlist, def_path):
             placed[names[name]]["synthesized"] += 1
             seen.add(name)
             continue
+        if name in kept:
+            placed[kept[name]]["synthesized"] += 1
+            physical["kept"] += 1
+            continue
+        if name in added:
+            placed[unit_of(level, added[name])][ECO_CLASS] += 1
+            continue
+        if added and name.startswith("eco_"):
+            name = name[len("eco_"):]
+            leaf = name.split("/")[-1]
         kind = None
         if master.startswith("TIE"):
             kind = "ties"
@@ -231,21 +273,27 @@ def count_level(level, netlist, def_path):
 def write_table(level, counts, channel):
     units = [unit for unit in list(UNITS[level]) + [OWN, ADDED_ROW]
              if counts["synthesized"][unit] or sum(counts["placed"][unit].values())]
-    header = f"{'unit':<12} {'synth':>7} {'flops':>6} " + " ".join(f"{label:>11}" for label in PLACED_CLASSES) + f" {'placed':>7} {'removed':>7}"
+    classes = PLACED_CLASSES
+    if any(kinds[ECO_CLASS] for kinds in counts["placed"].values()):
+        classes = PLACED_CLASSES + [ECO_CLASS]
+    header = f"{'unit':<12} {'synth':>7} {'flops':>6} " + " ".join(f"{label:>11}" for label in classes) + f" {'placed':>7} {'removed':>7}"
     print(f"{level}: cells of one copy, estimate {ESTIMATE[level]} for the level", file=channel)
     print(header, file=channel)
     totals = collections.Counter()
     for unit in units:
         kinds = counts["placed"][unit]
         placed = sum(kinds.values())
-        row = [counts["synthesized"][unit], counts["flops"][unit]] + [kinds[label] for label in PLACED_CLASSES] + [placed, counts["removed"][unit]]
-        for key, value in zip(["synth", "flops"] + PLACED_CLASSES + ["placed", "removed"], row):
+        row = [counts["synthesized"][unit], counts["flops"][unit]] + [kinds[label] for label in classes] + [placed, counts["removed"][unit]]
+        for key, value in zip(["synth", "flops"] + classes + ["placed", "removed"], row):
             totals[key] += value
         print(f"{unit:<12} {row[0]:>7} {row[1]:>6} " + " ".join(f"{value:>11}" for value in row[2:-2]) + f" {row[-2]:>7} {row[-1]:>7}", file=channel)
-    row = [totals[key] for key in ["synth", "flops"] + PLACED_CLASSES + ["placed", "removed"]]
+    row = [totals[key] for key in ["synth", "flops"] + classes + ["placed", "removed"]]
     print(f"{'total':<12} {row[0]:>7} {row[1]:>6} " + " ".join(f"{value:>11}" for value in row[2:-2]) + f" {row[-2]:>7} {row[-1]:>7}", file=channel)
     print(f"taps {counts['physical']['taps']}, fill {counts['physical']['fill']}, "
           f"cells that drive nothing {sum(counts['dangling'].values())}", file=channel)
+    if counts["physical"]["kept"]:
+        print(f"{counts['physical']['kept']} synthesized cells are placed under the names of the netlist that the ECO "
+              f"started from, and count as removed from the new one", file=channel)
     print("", file=channel)
     print(f"{level}: largest registers of each unit, bits", file=channel)
     for unit in units:
@@ -263,11 +311,14 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--chan-base-netlist", help="after an ECO, the partition's netlist that it started from")
+    parser.add_argument("--chan-eco-plan", help="after an ECO, its plan, which names the cells that it added")
     options = parser.parse_args()
 
     os.makedirs(options.out, exist_ok=True)
     levels = {
-        "gcu_chan": count_level("gcu_chan", options.chan_netlist, options.chan_def),
+        "gcu_chan": count_level("gcu_chan", options.chan_netlist, options.chan_def,
+                                options.chan_base_netlist, options.chan_eco_plan),
         "gcu": count_level("gcu", options.top_netlist, options.top_def),
     }
 

@@ -11,7 +11,7 @@ import sys
 
 REASONS = {
     "added": "Added: the new registers, sinks of the clock tree",
-    "removed": "Removed: gates of the 1.0 cones that drove nothing once the changed registers took their new cones",
+    "removed": "Removed: cells of the 1.0 cones that drove nothing once the changed registers took their new cones, and buffers that the repair of the new paths took out",
     "resized": "Resized by the setup and hold repair of the new paths",
     "moved": "Moved: cells that the repair resized, and neighbours that their legalization shifted in the row",
 }

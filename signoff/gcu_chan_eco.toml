@@ -36,7 +36,7 @@ except = [
     "u_rsp.g_lane[1].taken_ahead[5]$_SDFFE_PP0P_",
     "u_rsp.g_lane[1].taken_ahead[6]$_SDFFE_PP0P_",
     "u_rsp.g_lane[1].taken_ahead[7]$_SDFFE_PP0P_",
-    # Removed: gates of the 1.0 cones that drove nothing once the changed registers took their new cones
+    # Removed: cells of the 1.0 cones that drove nothing once the changed registers took their new cones, and buffers that the repair of the new paths took out
     "rebuffer904",
     "u_rsp._12775_",
     "u_rsp._12780_",

@@ -427,3 +427,115 @@ and of ``make clock-insertion`` on the final layouts.
      - ``workload`` checks at its start that 32,768 elements in 8,193
        cycles print as 3.999. A bench that rounded to the nearest value
        failed that check.
+
+Review of the change after release 1.0
+---------------------------------------
+
+Release 1.1 changes the return path by a functional ECO on the signed-off
+1.0 layouts (*Loire-GCU specification*, section Fabric round trip). Rows X1
+to X5 are those of the review of that change in *Design review of the
+architecture plan*, section "Review of the change after release 1.0". Row X6
+is a fault of the first form of the walker's look-ahead that the change's
+own simulation found, and row X7 the one finding of a fresh review that
+worked the changed rule through cycle by cycle. The ECO's figures are those
+of the run record *Return-path ECO of release 1.1*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - New registers of an ECO that are plain flops, stitched into no chain
+       and clocked from the ``core_clk`` port net ahead of the partition's
+       tree, pass equivalence (``scan_en`` held at 0) and a scan check that
+       walks only the old chains.
+     - high
+     - The 16 new registers (``taken_ahead`` of both lanes) are scan flops,
+       each stitched after the nearest flop of its clock and clocked from
+       the leaf of the existing tree that drives that flop. Shift-mode hold
+       is repaired with func hold. The scan shift check walks every chain
+       with its new length and fails on any flop on no chain (*Own checks*,
+       section Scan shift).
+     - ``make checks-eco`` (scan shift, clock insertion and skew, flat
+       timing on the ECO'd layouts); ``make checks-eco-fault`` plants a new
+       flop off its chain, which the check rejects.
+   * - X2
+     - A frozen table that excepts only new cells fails ``placement`` and
+       ``clock_tree`` on a correct ECO, which also sweeps dead gates,
+       resizes drivers and moves neighbours.
+     - medium
+     - The partition's ECO configuration excepts exactly the cells that the
+       ECO log reports and that a kept item reports: the new registers as
+       clock sinks, the swept gates and the moved cells, each group with its
+       reason. ``make check-eco-except`` fails when the committed list and
+       the run's log differ.
+     - ``frozen`` of the partition's ECO configuration
+   * - X3
+     - Routing, then hold repair, then fill leaves hold buffers unrouted
+       under fill, and ``routing`` and ``lvs`` fail.
+     - medium
+     - The ECO repairs hold at FF in both modes before legalization and the
+       incremental route, runs a further round ending in a detailed route
+       while extracted timing misses, and fills last (*Channel partition
+       flow*, section Functional ECO).
+     - ``routing``, ``lvs`` and ``slack`` of the partition's ECO
+       configuration
+   * - X4
+     - A test of the 1.1 rule fails on the unmutated 1.0 RTL, so it cannot
+       show that mutant 18 of release 1.0 is caught, and the mutants of
+       the patched RTL are a new draw.
+     - medium
+     - The lane-refusal case of the ``mixed`` run is written from the 1.0
+       rule and stands in the 1.0 testbench. Its 1.1 form, with the
+       walker's look-ahead in the return-path model, is part of the
+       testbench patch. The mutants of the patched RTL are drawn afresh
+       and their survivors named (*Verification*, section Results).
+     - ``mutants`` of both configurations of each level
+   * - X5
+     - Runs at 24 and 37 cycles cannot show that no stream's longest round
+       trip got shorter, because a change that adds refusals lengthens the
+       ID life of scattered gathers, whose limit is near 60 cycles.
+     - medium
+     - The simulation runs the workload at 39, 41, 43 and 60 cycles as well,
+       and judges idle cycles for each stream up to its own longest round
+       trip. ``make sim-before`` runs the 1.0 RTL under the same testbench
+       for the figures before the change.
+     - ``make sim`` (``workload_39`` to ``workload_60``), the goals of both
+       ECO configurations at 37 cycles
+   * - X6
+     - A first form of the look-ahead let the walker take from the
+       following entry in the cycle in which it took the last element of
+       its own. The following entry's record of taken elements was then
+       overwritten by the move, and one element was taken twice.
+     - high
+     - The walker takes from the following entry only while its own entry
+       still holds an element of its lane after this cycle, so that the
+       record is carried over whole (*Channel partition*, section Response
+       buffer and splitter).
+     - ``mixed``: the reorder buffer's bank assertion failed at 14,408 ns
+       on the first form and passes on the patch.
+   * - X7
+     - Stride 16 at 16 or 24 bytes past a block read 7.876 elements a cycle
+       with 8 idle writeback cycles at a 39-cycle round trip in a probe run
+       outside the bench, and 8.000 at 38, on the 1.0 and the patched RTL
+       alike. The specification's table gives stride 16 a limit of 39.
+     - low
+     - Not fixed. The workload holds stride 16 at block offsets 0 and 40
+       only, which read 8.000 at 39. The table's row needs those offsets
+       in the workload first.
+     - open in ``signoff/pending`` (``stride16-offset-limit``)
+
+The fresh review also worked unit stride at base offsets 0, 8, 40 and 56
+bytes, strides 16, 24 and 32, scattered gathers, two partitions presenting
+one bank pair in the same cycle, a refusal followed by the lane's next
+choice, a response that arrives while writeback is stalled, and the first
+cycle after ``core_rst_n`` ends, through the changed rule, and found no
+other fault. It checked that a taken flag is never lost or set twice, that
+the following entry is never read before its slot list is written, that
+entries are still freed in order, and that the credit loop and the room
+stall are unchanged. It ran no four-state simulation of the patched RTL.

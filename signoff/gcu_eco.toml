@@ -18,11 +18,10 @@ gds = "build/gcu_chan_eco/final/gcu_chan.gds"
 lib = { slow = "build/gcu_chan_eco/views/gcu_chan_SS.lib", typical = "build/gcu_chan_eco/views/gcu_chan_TT.lib", fast = "build/gcu_chan_eco/views/gcu_chan_FF.lib" }
 report = "build/signoff/gcu_chan_eco/report.json"
 
-# Nothing of the top's own layout changes
-[frozen]
-start = "build/gcu/final/gcu.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the ECO of release 1.1 changes only the partition's inside; the top keeps its 1.0 netlist and layout, and takes the partition's new views and GDS"
+# No frozen table: the ECO changes only the partition's inside, and the top's
+# layout above is the 1.0 final DEF itself, which the sign-off command will
+# not compare with itself. make signoff holds that DEF to the release run's
+# hash before this run.
 
 # Sustained rates at the longest round trip of unit stride, in the bench run
 # at 37 cycles

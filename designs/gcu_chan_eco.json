@@ -50,6 +50,7 @@
     "instance": "dut.u_chan0",
     "plusargs": [
       "+test=workload",
+      "+test=workload +fabric_latency=37 +figure_prefix=long_",
       "+test=strided +seed=1",
       "+test=indexed +seed=1",
       "+test=mixed +seed=1",

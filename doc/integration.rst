@@ -324,6 +324,42 @@ The top's views rely on the partition's views of the same build.
    * - ``gcu.lef``
      - none
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes the inside of the channel partition by a functional ECO
+on its 1.0 layout (run record "Return-path ECO of release 1.1"). Its pins,
+outline, clock tree and placement stay those of release 1.0, and so do the
+top's own netlist and layout. ``make views-eco`` writes the views of release
+1.1 into ``build/views_eco/``, with the same file names, and ``make
+check-models-eco`` checks them as ``make check-models`` checks those of 1.0.
+You swap the files whose content changed and keep the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Swap for the 1.1 file
+     - Keep the 1.0 file
+   * - ``gcu_chan``
+     - ``gcu_chan.gds``, ``gcu_chan.v``, ``gcu_chan_physical.v``, the three
+       timing models and the three parasitics files
+     - ``gcu_chan.lef``, which is the same byte for byte
+   * - ``gcu``
+     - ``gcu.gds``, which merges the new partition, and the three timing
+       models, which time the partitions by their new models
+     - ``gcu.lef``, ``gcu.v``, ``gcu_physical.v`` and the three
+       parasitics files, which are the same byte for byte
+
+The constraints of each mode (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``) hold
+the same budgets in both releases, line for line, but the files that ``make
+views-eco`` wrote name another register as the reference pin of the port
+budgets in the partition's two files and in the top's shift file. Either
+register is a leaf of the same tree, so take the files of the release whose
+netlist you read.
+A floorplan, a pin assignment or a power grid built around release 1.0
+needs no change.
+
 Kit library
 -----------
 

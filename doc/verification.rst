@@ -20,10 +20,16 @@ netlist, and the bench then prints no stall counts and refuses ``+trace``.
 Running the bench
 -----------------
 
-``make sim`` builds the bench with Verilator and runs every run, and
-``make sim-RUN`` runs one (``make sim-workload``). The logs are in
-``build/tb/logs``. With ``make -k sim`` every run is tried even when one
-fails. Each run prints its progress as it goes, and its last line
+``make sim`` builds the bench of release 1.1 with Verilator and runs every
+run. It applies the patches in ``eco/`` to copies of the RTL and the bench
+under ``build/eco/src/`` first, and writes the logs into
+``build/tb_eco/logs``. ``make sim-1.0`` runs the sources of release 1.0 as
+they stand in ``rtl/`` and ``tb/``, with the logs in ``build/tb/logs``, and
+``make sim-RUN`` runs one run of them (``make sim-workload``). ``make
+sim-before`` runs the RTL of release 1.0 under the testbench of release 1.1
+at every round trip of the workload, for the figures before the ECO, and
+prints each run's verdict without stopping at a failure. With ``make -k``
+every run is tried even when one fails. Each run prints its progress as it goes, and its last line
 is ``BENCH PASS`` or ``BENCH FAIL``. A run stops 32 cycles after its first
 error, so that a failing run is short, and prints at most 20 errors.
 
@@ -337,8 +343,9 @@ the simulator gives.
        backpressure, each measured as a sustained rate (see Figures): unit
        stride and strides 16, 24 and 32 with consecutive bases, with a
        repeated base inside one 16 KB region and with a repeated base across
-       a boundary, unit stride 8 and 40 bytes past a block and strides 16
-       and 24 at 40 bytes past a block with consecutive and repeated bases,
+       a boundary, unit stride 8 and 40 bytes past a block (in release 1.1
+       every 8-byte offset from 8 to 56) and strides 16 and 24 at 40 bytes
+       past a block with consecutive and repeated bases,
        scattered gathers of new and of repeated blocks, and strides of 128
        bytes to 16 KB. Every request of a stream is held to
        the closing rules, so each block of a block-aligned unit-stride
@@ -354,10 +361,20 @@ the simulator gives.
      - The same streams at a round trip of 37 cycles, the longest at which
        every block-aligned unit-stride stream and every merged-stride stream
        at 8 bytes past a block keeps 8.00 with the 64 ROB rows. Its figures
-       carry the prefix ``long_``. It fails at present on the idle
-       writeback cycles of unit stride 8 and 40 bytes past a block (run
-       record *Sustained rate with shared run ends*).
+       carry the prefix ``long_``. Release 1.0 fails it on the idle
+       writeback cycles of unit stride off a block (run record *Sustained
+       rate with shared run ends*), and release 1.1 passes it (run record
+       *Return-path ECO of release 1.1*).
      - R5
+   * - ``workload_39``, ``_41``, ``_43``, ``_60``
+     - ``+test=workload +fabric_latency=F +figure_prefix=fF_``
+     - Release 1.1 only. The same streams at 39, 41, 43 and 60 cycles, the
+       longest round trips of stride 16, stride 24, stride 32 and the
+       scattered gathers in the specification's table (section Fabric
+       round trip). Idle cycles are judged only for the streams whose
+       longest round trip is the run's or longer, so each run holds the
+       streams at their own limit.
+     - X5
    * - ``strided``
      - ``+test=strided +seed=1``
      - Unit stride from base 0x40 and stride 24 from base 0, stride 0,
@@ -678,7 +695,10 @@ Landing check
 
 CI runs ``make check`` on every landing. It runs the sign-off command's
 lock, design, bench, coverage and mutants checks on the RTL of the top and of
-the partition. Beside them the partition is built through placement with its
+the partition. It applies the patches of release 1.1 to copies of the
+sources and runs the lock, design and bench checks of both release 1.1
+configurations in the same lanes. The sign-off of the ECO itself stays
+outside CI. Beside them the partition is built through placement with its
 floorplan, scan and equivalence checks, then routed for the Vt check and the
 views from which the top is synthesized, and both levels get the early
 constraint check. These run in three lanes side by side: the function checks
@@ -1115,6 +1135,75 @@ treated as follows.
   sign-off mutants check on commit b563255, which reports the mutant caught
   by ``test=mixed,seed=1``.
 
+Release 1.1
+~~~~~~~~~~~
+
+The testbench of release 1.1 (``eco/tb.patch``) gives the return-path model
+the walker of *Channel partition*, section Response buffer and splitter.
+When its own entry has no element of the pair that will hold the priority,
+the walker takes that element from the following entry once that entry has
+its slot list, and when it leaves its own entry it also passes the
+following one if every element of that entry's lane is taken. After the two
+cases of release 1.0, the lane-refusal phase of the ``mixed`` run adds a
+case in which each channel returns eight operations of two blocks, banks 0
+to 3 and 4 to 7, released together in a cycle of rotation 0. The run holds
+the writeback cycle of all 32 rows and the ``REFUSED`` count to the model,
+and fails if the model with the walker of release 1.0 gives the same beats,
+because the case would then test nothing::
+
+    mixed: look-ahead: 66 elements taken from the following entry, 24 entries passed with it, lanes of partition 0 held up to 5 and 5 elements, 32 of 32 beats in the cycles the rules give, 24 refusals; the walker of release 1.0 gives 32 other beats and 44 refusals
+
+On the 1.0 RTL under the same testbench, built from a scratch copy, none of
+the 32 beats fall in those cycles and the run fails. The mutants of the
+patched RTL were drawn afresh with the default seed, at commit 86f581f:
+
+.. code-block:: text
+
+   signoff run signoff/gcu_chan_eco.toml --only bench,coverage,mutants -j 4 --out build/so_chan_eco
+   signoff run signoff/gcu_eco.toml --only bench,coverage,mutants -j 4 --out build/so_top_eco
+
+.. list-table:: Testbench checks of sign-off on the release 1.1 sources
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Lines
+     - Branches
+     - Mutants caught, all and control
+   * - partition (``gcu_chan``)
+     - PASS, 13 of 13 items
+     - 100% (364 of 364)
+     - 100% (168 of 168)
+     - 29 of 30, 20 of 20
+   * - top (``gcu``)
+     - PASS, 15 of 15 items
+     - 100% (819 of 819)
+     - 99.73% (364 of 365)
+     - 27 of 30, 20 of 20
+
+The partition's one survivor is the one of release 1.0, ``above[0]`` held
+at 1 at line 128 of ``chan_window.v``. The top's survivors are these.
+
+* The test pin of a clock gate held at 1 (``gcu_icg.v`` line 10), which
+  shows only in scan shift, as in release 1.0.
+* ``cfg_inflight`` held at 0 (``gcu_ring.v`` line 134), as in release 1.0.
+* Bit 0 of ``~lower_timely_ahead`` held at 1 in ``first_ahead`` of return
+  lane 0 (``chan_rsp.v`` line 336, the ``$not`` operator), in the logic of
+  the change. Bit 0 of ``lower_timely_ahead`` is tied to 0 at line 328, so
+  the bit is 1 in every cycle without the mutant. An equivalence proof in
+  Yosys of the response stage and the return lanes, clock gates as black
+  boxes, proved all 16,644 cells equal with the mutant, and the same proof
+  with bit 1 held at 1 left two cells unproven. That script is not kept in
+  the project. No test can catch this mutant.
+
+The draw of the partition put seven mutants on the changed lines 349 to
+372 of ``chan_rsp.v``, and the bench caught all seven. The ten runs of the
+partition's bench took 12.2 s together and the eleven of the top's 18.1 s
+in these runs, against 40 s. The partition's bench has had the workload at
+37 cycles as an eleventh run since commit 612c86a, for its goals, and its
+figures come from the whole sign-off run (run record *Return-path ECO of
+release 1.1*).
+
 Not checked
 -----------
 
@@ -1144,5 +1233,9 @@ Not checked
 * The bench with the streams off a block in the simulator, and from the
   zero and ones starts in Verilator.
 * Scan shift, which has its own simulation.
+* In release 1.1, the walker's ``ready_ahead`` with the check that the
+  following entry was not already passed (``~passed``) cut out by hand: a
+  scratch copy with that cut passed every run. Whether any input can show
+  the cut was not worked out.
 * The simulator's two-state random start, which was not run for these
   results.

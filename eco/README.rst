@@ -20,4 +20,7 @@ signed-off databases. The change of release 1.1 stands here as patches, which
        and judges idle cycles only for streams whose longest round trip in
        the specification's table (section Fabric round trip) is at least the
        run's, so that the runs at 39, 41, 43 and 60 cycles hold each stream
-       at its own limit.
+       at its own limit. The return-path model of the ``mixed`` run takes
+       the walker's look-ahead, and its lane-refusal phase adds a case with
+       two bank pairs in each response, in which the look-ahead decides the
+       order (*Verification*, section Results).

@@ -293,12 +293,14 @@ margin of 1.09 routed at 54.04%. Each point of growth moves the routed
 figure by about 0.4 points.
 
 At a window depth of 12 the same margin routed at 54.79% after the detailed
-route and at 55.11% after the hold repair on the routed wires, because the
-cells grew by 11.8% in all. The 12-entry partition carries 4,469 hold cells
-(about 280 um2, 5% of the cells after scan), 750 of them from the repair on
-the routed wires, against 2,222 in the 16-entry build. Its 55.11% lies
-within the utilization check's three points of 54%, and the margin stays
-at 1.09.
+route and at 55.11% after the hold repair on the routed wires in
+``gcu_chan_signoff_window12``, because the cells grew by 11.8% in all. That
+layout carried 4,469 hold cells (about 280 um2, 5% of the cells after scan),
+750 of them from the repair on the routed wires, against 2,222 in the
+16-entry build. The partition of release 1.0 carries 3,183 hold cells,
+3,041 of them outside the units, and routed at 54.34% (run record *Whole
+run from a clean checkout at commit aa743d9*). Both lie within the
+utilization check's three points of 54%, and the margin stays at 1.09.
 
 .. list-table:: Growth of the standard cells after the floorplan
    :header-rows: 1
@@ -557,8 +559,11 @@ goes onto each input path. Hold repair may use the kit's delay cells
 (``HB1xp67`` to ``HB4xp67``), which the library keeps out of every other
 step for their hard pin access, because they take fewer cells than buffers.
 Freeing them cut the hold cells of the 16-entry partition from about
-3,700 to 3,000, and its final build had 2,222. The 12-entry partition has
-4,469, 750 of them from the repair on the routed wires.
+3,700 to 3,000, and its final build had 2,222. The first 12-entry layout
+(``gcu_chan_signoff_window12``) had 4,469, 750 of them from the repair on
+the routed wires. The partition of release 1.0 has 3,183, 3,041 of them
+outside the units (run record *Whole run from a clean checkout at commit
+aa743d9*).
 
 Routing
 -------
@@ -595,6 +600,10 @@ extraction, which drops the router's patches.
    * - Hold WNS at FF, extracted
      - −2.8 ps
      - +11.7 ps
+
+The final partition of release 1.0 has 34,252 cells of 6,064.2 um2, taps and
+fillers aside, and signed off with +124.0 ps of setup at SS and +11.2 ps of
+hold at FF (run record *Whole run from a clean checkout at commit aa743d9*).
 
 Hold repair on the routed wires
 -------------------------------

@@ -27,9 +27,9 @@ main size and margin.
      - 8 elements a cycle sustained for unit and merged strides, 4 for
        scattered gathers (Sustained rate)
    * - Cells
-     - about 27,500 synthesized and 35,200 placed per partition, and 40,200
-       and 55,500 of the top's own, 196,175 placed in all (see Outlines),
-       with 24 register-file macros
+     - 27,618 synthesized and 34,252 placed per partition, and 39,860 and
+       59,489 of the top's own, 196,497 placed in all in the final layouts
+       of release 1.0 (see Outlines), with 24 register-file macros
    * - ``core_clk`` insertion
      - at most 595 ps from the ``gcu`` clock pin to every flip-flop and macro
        clock pin, skew at most 100 ps
@@ -1087,16 +1087,16 @@ such, gives about 70 x 140 um.
      - 5,270 um2 / 0.54 = 9,760 um2, so 70 x 140 um
 
 The storage of the partition as built is larger than the plan assumed. The
-response buffer alone holds eight 512-bit blocks, and the partition has
-9,581 flip-flops before scan. The floorplan therefore sizes the core from the
-synthesized netlist, with each flip-flop counted as its scan twin, at 54% and
-an aspect of 2.0, and keeps the die 2.16 um outside it. The top's outline
-then follows from the partition's abstract, as *Top-level flow* derives it.
-The final partition is 84.510 x 168.480 um (core 80.190 x 164.160 um), with
-30,551 cells at placement. The final top is 455.328 x 239.760 um
-(109,169 um2) at an aspect of 1.90, within the 1.8 to 2.2 that the flow
-reads as about 2:1. The aspect is below 2.0 because the band's lower tier
-must be 23.76 um tall for the nets that cross the bank row, and at 2:1
+response buffer alone holds eight 512-bit blocks, and the partition of
+release 1.0 has 9,597 flip-flops before scan. The floorplan therefore sizes
+the core from the synthesized netlist, with each flip-flop counted as its
+scan twin, at 54% and an aspect of 2.0, and keeps the die 2.16 um outside it.
+The top's outline then follows from the partition's abstract, as *Top-level
+flow* derives it. The final partition is 84.510 x 168.480 um (core 80.190 x
+164.160 um), with 30,551 cells at placement. The final top is 455.328 x
+239.760 um (109,169 um2) at an aspect of 1.90, within the 1.8 to 2.2 that the
+flow reads as about 2:1. The aspect is below 2.0 because the band's lower
+tier must be 23.76 um tall for the nets that cross the bank row, and at 2:1
 that height would take the die to 114,970 um2, over its 110,000 um2 goal.
 Sign-off holds the synthesized cells of each level, buffers and ties aside,
 to 1.5 times its planned count, so to at most 60,000 for the partition
@@ -1108,52 +1108,67 @@ to 1.5 times its planned count, so to at most 60,000 for the partition
    * - Figure
      - Plan estimate
      - First synthesis (``WINDOW_DEPTH`` 16)
-     - Final layout (``WINDOW_DEPTH`` 12)
+     - Release 1.0 (``WINDOW_DEPTH`` 12)
+     - Release 1.1, partition after its ECO
    * - Partition cells
      - 20,000
      - 30,085
-     - 27,448 synthesized, 35,176 placed
+     - 27,618 synthesized, 34,252 placed
+     - 28,856 synthesized, 35,871 placed
    * - Partition flip-flops
      - 5,500
      - 9,949
-     - 9,581
+     - 9,597
+     - 9,613
    * - Partition cell area after scan
      - 3,310 um2
      - 5,860 um2
-     - 5,494 um2, 6,144 um2 routed
+     - 6,064.2 um2 routed
+     - 6,259.6 um2 routed
    * - Partition core
      - 70 x 140 um
      - 79.488 x 162.000 um
-     - 81.000 x 162.000 um (55.11% routed)
+     - 80.190 x 164.160 um (54.34% routed)
+     - 80.190 x 164.160 um (55.82% routed)
    * - Top cells of its own
      - 17,000
      - 40,105
-     - 40,226 synthesized, 55,457 placed
+     - 39,860 synthesized, 59,489 placed
+     - as release 1.0
    * - Top flip-flops
      - not estimated
      - 9,031
      - 9,032
+     - as release 1.0
    * - Top die
      - 330 x 192 um
      - 394.902 x 222.480 um
-     - 396.792 x 259.200 um
+     - 455.328 x 239.760 um
+     - as release 1.0
 
 The first synthesis came from the trial netlist flow at ``WINDOW_DEPTH`` 16.
-The last column comes from the partition's signed-off run at a depth of 12
-(``gcu_chan_signoff_window12``) and the top's run on that partition
-(``gcu_signoff_3``), with the macros left out of the cell counts. Trial
-synthesis of the whole partition with the flow's synthesis step then gave
-27,452 cells at a depth of 12, 29,352 at 14 and 30,906 at 16, the four
+Trial synthesis of the whole partition with the flow's synthesis step then
+gave 27,452 cells at a depth of 12, 29,352 at 14 and 30,906 at 16, the four
 macros counted. ``WINDOW_DEPTH`` was set to 12, the legal depth nearest the
 estimate, and the merge reach's reset value with it.
 
-The planned size is therefore the one in the table below, and the
-requirements' estimate of about 97,000 placed cells does not hold. The
-partition is 37% larger than estimated when synthesized and the top more
-than twice, mostly in storage that the throughput needs. The layout then
-adds 29% to the partition and 38% to the top.
+The release 1.0 column gives the final layouts of the whole run from a clean
+checkout at commit aa743d9, in which both levels signed off (run record
+*Whole run from a clean checkout at commit aa743d9*). The release 1.1 column
+gives the partition after its functional ECO, from its whole sign-off run
+with SIGNOFF PASS (run record *Return-path ECO of release 1.1*). Release 1.1
+keeps the top's own layout of release 1.0. The cell counts leave out the
+macros, taps and fill. The area after scan of the release netlists was not
+read, so the releases give the routed cell area.
 
-.. list-table:: Planned size by unit, ``make unit-cells`` on the final layouts
+The planned size is therefore the one in the table below, and the
+requirements' estimate of about 97,000 placed cells does not hold. In
+release 1.0 the partition is 38% larger than estimated when synthesized and
+the top more than twice, mostly in storage that the throughput needs. The
+layout then adds 25% to the partition's synthesized count and 49% to the
+top's.
+
+.. list-table:: Planned size by unit, ``make unit-cells`` on the final layouts of release 1.0
    :header-rows: 1
 
    * - Unit
@@ -1161,59 +1176,72 @@ adds 29% to the partition and 38% to the top.
      - Placed
      - Main storage
    * - Response stage (``u_rsp``)
-     - 15,265
-     - 15,346
-     - 8 x 512 data bits, slot lists, return lanes (6,983 flops)
+     - 15,521
+     - 15,658
+     - 8 x 512 data bits, slot lists, return lanes (6,999 flops)
    * - Merge window (``u_window``)
-     - 10,104
-     - 10,309
+     - 10,009
+     - 10,277
      - 12 entries of block, slots and age (1,988 flops)
    * - Request stage and element queue
-     - 2,071
-     - 2,297
+     - 2,080
+     - 2,276
      - request register, ID list (609 flops)
    * - Added in the layout outside the units, and 3 edge cells
      - 8
-     - 7,224
-     - hold 4,619, repair 1,847, port buffers 872, clock tree 399, ties 295
+     - 6,041
+     - hold 3,183, repair 2,099, port buffers 872, clock tree 564, ties 295
        (counted with their units above where named so)
    * - One partition, against about 20,000
-     - 27,448
-     - 35,176
-     - 9,581 flops
+     - 27,618
+     - 34,252
+     - 9,597 flops
+   * - One partition of release 1.1, after its ECO
+     - 28,856
+     - 35,871
+     - 9,613 flops, the 16 new ones in ``u_rsp``
    * - Steering (``u_steer``)
-     - 22,402
-     - 26,012
+     - 22,189
+     - 27,021
      - four buffers of 12 x 55 bits, written eight elements a cycle
    * - Reorder control (``u_rob``)
-     - 7,017
-     - 7,949
+     - 6,983
+     - 8,775
      - arrival bitmap, expected masks, bank write data
    * - Address generator (``u_agen``)
-     - 5,541
-     - 5,792
+     - 5,462
+     - 5,709
      - eight row addresses
    * - Other top units
-     - 5,266
-     - 6,229
+     - 5,226
+     - 6,426
      - ingress queues, writeback, ring, reset, bank wrappers, top edge
    * - Added in the layout outside the units
      -
-     - 9,489
-     - hold 4,138, repair 6,251, port buffers 3,395, ties 940, clock tree
-       864 (counted with their units above where named so)
+     - 11,558
+     - hold 6,561, repair 8,226, port buffers 3,075, ties 944, clock tree
+       842 (counted with their units above where named so)
    * - The top's own logic, against about 17,000
-     - 40,226
-     - 55,471
+     - 39,860
+     - 59,489
      - 9,032 flops
    * - All levels, four partitions and the top, against about 97,000
-     - 150,018
-     - 196,175
+     - 150,332
+     - 196,497
+     -
+   * - All levels in release 1.1
+     - 155,284
+     - 202,973
      -
 
 Every synthesized cell lies in a unit of the RTL and none drives a net that
 nothing reads, and sign-off proves both netlists equal to the RTL, so the
-count holds no padding and nothing was cut (``gcu_cells_by_unit``).
+count holds no padding and nothing was cut (run record *Cells by unit at a
+window depth of 12*). Release 1.1 adds 1,238 synthesized and 1,619 placed
+cells to each partition. The response stage takes 1,207 and 1,309 of them,
+and 302 more repair buffers outside the units make up most of the placed
+rest. The count by unit of release 1.1 (``make checks-eco``) also finds no
+cell that drives nothing.
 
 Partition
 ~~~~~~~~~

@@ -457,8 +457,9 @@ of the run record *Return-path ECO of release 1.1*.
      - high
      - The 16 new registers (``taken_ahead`` of both lanes) are scan flops,
        each stitched after the nearest flop of its clock and clocked from
-       the leaf of the existing tree that drives that flop. Shift-mode hold
-       is repaired with func hold. The scan shift check walks every chain
+       the leaf of the existing tree that drives that flop. Hold is
+       repaired with ``scan_en`` left free, so the new chain links are
+       repaired with the functional paths. The scan shift check walks every chain
        with its new length and fails on any flop on no chain (*Own checks*,
        section Scan shift).
      - ``make checks-eco`` (scan shift, clock insertion and skew, flat

@@ -810,7 +810,9 @@ outputs equal to the patched netlist, with ``scan_en`` held at 0. Its
 ``frozen`` check counted the log's cells exactly, and 5,470 rerouted nets
 against the log's 5,394, because the log compares each net's wire length,
 shape count and bounding box, which misses a change inside them. The router
-left no violation. The other checks of the configuration were not run.
+left no violation. The other checks of the configuration were not run in
+that run. The whole run of the configuration at commit d1e0a87 then gave
+SIGNOFF PASS on 29 checks (run record *Return-path ECO of release 1.1*).
 
 Sign-off
 --------

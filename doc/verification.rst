@@ -717,6 +717,11 @@ the mutants check ends last on both levels. On commit ecba30b, whose
 strided run has the phase against a fabric that raises ready late, a clean
 clone with an empty home took 18 minutes on an otherwise idle machine,
 passing 10 of 10 steps, with the two function checks at 1,008 and 1,072 s.
+With the lanes of release 1.1, a clean clone of commit 0c5dc14 with an
+empty home passed 13 of 13 steps in 36 minutes, but at a lower priority on
+a machine that two sign-off runs shared (load average 11 to 15): the
+function checks took 1,290 and 1,385 s and the release 1.1 checks after
+them 753 and 752 s. No run on an idle machine was made with these lanes.
 
 Results
 -------

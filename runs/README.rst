@@ -92,6 +92,22 @@ last recorded run of each level wrote.
      - 0
      - 59,489, 8,506.7 um2
      - ``release_1_0_run``
+   * - ``gcu_chan``, release 1.1, functional ECO on the 1.0 layout
+     - sign-off, SIGNOFF PASS
+     - +64.7 ps
+     - +7.5 ps
+     - 0
+     - 0
+     - 35,871, 6,259.6 um2
+     - ``gcu_return_eco``
+   * - ``gcu``, release 1.1, 1.0 layout with the ECO'd partition
+     - sign-off, SIGNOFF PASS
+     - +111.4 ps
+     - +13.1 ps
+     - 0
+     - 0
+     - 59,489, 8,506.7 um2
+     - ``gcu_return_eco``
 
 The RTL was frozen at commit a2d8e68 and changed once since, to the window
 depth of 12 (commit aff9391). The partition's runs at depth 16 and the
@@ -175,6 +191,10 @@ Run records
      - The whole run from a clean checkout at 0d42feb: the partition signed off, the top open on the scattered rate
    * - ``release_1_0_run``
      - The whole run from a clean checkout at aa743d9, in which both levels signed off, and the views built on it
+   * - ``gcu_return_eco``
+     - Release 1.1: the cause of the rate lost off a block at long round trips, the walker's look-ahead, the functional ECO of the partition and the sign-off of both levels
 
 ``signoff.csv`` holds the sign-off figures, and ``gcu_final.png`` and
 ``gcu_chan_final.png`` are the pictures of the layouts that their records name.
+``gcu_chan_eco_final.png`` is the partition of release 1.1, and the top's
+own layout is the same in both releases.

@@ -82,12 +82,13 @@ below judge the layout of this run.
      - 2,037: 16 scan flops, 1,596 cone cells, the rest repair buffers
      - the 16 flops, which the clock tree reports as new sinks
    * - Removed
-     - 418: 385 swept gates and 33 repair buffers
+     - 418: 385 cells that drove nothing once the changed registers took
+       their new cones, and 33 buffers that the repair took out
      - every one
    * - Resized
      - 769
-     - the 248 that also moved; 521 resized in place are reported by no
-       kept item
+     - none as resized: the 248 that also moved stand among the moved, and
+       the 521 resized in place are reported by no kept item
    * - Moved
      - 474
      - every one
@@ -98,9 +99,9 @@ below judge the layout of this run.
 The committed ``except`` list of ``signoff/gcu_chan_eco.toml`` has 908
 names, the list that ``scripts/eco_except.py`` writes from the log, and
 ``make check-eco-except`` fails when the two differ. The one round of repair
-met timing, so no second round ran. The 16 new flops took the clock leaf
-of the flop that each was chained after, and no new flop hangs on the clock
-port's net.
+met timing, so no second round ran. The 16 new flops were stitched into
+chain 1 after ``u_rsp/listed[1]`` and hang on its clock leaf,
+``clknet_leaf_71_core_clk``. No new flop hangs on the clock port's net.
 
 .. list-table:: Worst slack, flow's extraction, before and after the ECO
    :header-rows: 1

@@ -793,31 +793,24 @@ outside the block needs to time it.
 Open items
 ----------
 
-Two rows of the sign-off list stay open, and one concerns you.
+Release 1.1 holds unit stride off a 64-byte block at 8 elements a cycle up
+to a fabric round trip of 37 cycles, as for aligned bases (run record
+"Return-path ECO of release 1.1"). Release 1.0 holds it only up to 33
+cycles in every rotation phase, so keep the fabric's round trip at 33
+cycles or less where you integrate release 1.0 and such loads must run at
+full rate.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - What you must do
-   * - Unit stride off a 64-byte block at a long fabric round trip
-     - 8.0 elements a cycle up to a round trip of 34 cycles, 7.627 to 7.831
-       at 37 cycles, the longest that the specification states for blocks
-       on their boundary (run record "Sustained rate with shared run
-       ends"). The specification derives 33 cycles for every phase of the
-       return lanes.
-     - Keep the fabric's round trip at 33 cycles or less where unit-stride
-       loads off a block must run at full rate, or plan for the lower
-       figure.
-
-The other open row is a surviving mutant of the partition's testbench,
-which changes no port behaviour that you depend on. The top's power and
+One row of the sign-off list stays open. The specification's table gives
+stride 16 a longest round trip of 39 cycles, and a probe outside the
+testbench read stride 16 at 16 and 24 bytes past a block one cycle lower
+(7.876 elements a cycle at 39 cycles, 8.000 at 38), in both releases. Plan
+for 38 cycles where such loads must run at full rate. The top's power and
 drop, its aspect, the skew between the levels and every throughput goal at
-the testbench fabric's 24 cycles are no longer open. Sign-off computes the
-top's power and drop, the top is 1.90:1, the skew limit binds the whole
-tree alone, which reads 83.4 ps at SS, and the goals read 8.000, 8.000 and
-4.000 elements a cycle in the whole run at commit aa743d9.
+the testbench fabric's 24 cycles are not open. Sign-off computes the top's
+power and drop, the top is 1.90:1, the skew limit binds the whole tree
+alone, which reads 83.4 ps at SS in release 1.0 and 79.0 ps in release
+1.1, and the goals read 8.000, 8.000 and 4.000 elements a cycle at 24 and
+at 37 cycles in release 1.1.
 
 What was run
 ------------

@@ -1,17 +1,158 @@
-Loire-GCU release 1.0
-=====================
+Loire-GCU releases
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one change to the channel partition, made
+as a functional ECO on its signed-off layout: the splitter's walker takes
+the element that is timely for the bank-pair rotation from the following
+response-buffer entry when its own has none (*Channel partition*, section
+Response buffer and splitter). Unit stride off a 64-byte block then holds 8
+elements a cycle up to a fabric round trip of 37 cycles, as aligned bases
+do, where release 1.0 held it up to 33 or 34 (run record "Return-path ECO
+of release 1.1"). No port, pin, clock, memory or constraint changes, and
+no stream's longest round trip in the specification's table got shorter.
+
+The RTL of release 1.0 stays in ``rtl/`` and its testbench in ``tb/``, and
+the change stands as patches in ``eco/``, which ``make`` applies to copies.
+The partition's ECO keeps the 1.0 floorplan, pins, clock tree and
+placement of every cell it did not add, resize or move. The top's netlist
+and layout are those of release 1.0, and its GDS merges the new partition.
+The layouts that the sign-off runs judged come from the 1.0 layouts of the
+whole run at aa743d9, rebuilt with the same final DEF hashes
+(``signoff/release_1_0.sha256``), and the ECO run at commit 60e0973. The
+release runs judged the sources of commit d1309e8 (the top) and b5664ab
+(the partition), which differ only in documents and in the top's row of
+``runs/signoff.csv``, so the RTL, patches, testbench, constraints, scripts
+and configurations of both runs are those of d1309e8.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``gcu_chan`` (``signoff/gcu_chan_eco.toml``)
+     - ``gcu`` (``signoff/gcu_eco.toml``)
+   * - Whole sign-off run with ``--record``
+     - SIGNOFF PASS, 29 checks, at d1e0a87
+     - SIGNOFF PASS, 29 checks, at b5664ab
+   * - ``signoff run ... --release``, on the same layouts
+     - SIGNOFF PASS, 30 checks, at b5664ab (figures within the bars of ``runs/signoff.csv``)
+     - SIGNOFF PASS, 30 checks, at d1309e8 (figures within the bars of ``runs/signoff.csv``)
+
+The partition's configuration holds a ``[frozen]`` table on the 1.0 final
+DEF, which found no change outside the ECO log's cells, and its ``equiv``
+proved the ECO's netlist equal to the resynthesized patched RTL on all
+9,613 registers and 225 outputs. The top's configuration reads the
+partition's new views and GDS and the patched RTL, and its ``levels``
+check reads the partition's PASS on the same GDS and RTL. It has no frozen
+table, because its layout is the 1.0 final DEF itself. Both configurations
+add to the 1.0 goals the rates of the workload at 37 cycles: unit stride,
+merged strides and scattered gathers at 8, 8 and 4 elements a cycle.
+
+.. list-table:: Main figures of release 1.1 against 1.0
+   :header-rows: 1
+
+   * - Figure
+     - ``gcu_chan``, 1.0
+     - ``gcu_chan``, 1.1
+     - ``gcu``, 1.0
+     - ``gcu``, 1.1
+   * - Setup, worst at SS
+     - +124.0 ps
+     - +64.7 ps
+     - +111.4 ps
+     - +111.4 ps
+   * - Hold, worst at FF
+     - +11.2 ps
+     - +7.5 ps
+     - +13.1 ps
+     - +13.1 ps
+   * - Static drop, VDD and VSS
+     - 0.45%, 0.43%
+     - 0.45%, 0.43%
+     - 1.16%, 1.32%
+     - 1.16%, 1.32%
+   * - Power at TT, workload
+     - 32.7 mW
+     - 32.9 mW
+     - 189.9 mW
+     - 191.3 mW
+   * - Synthesized cells
+     - 27,618
+     - 28,856
+     - 39,860
+     - 39,860
+   * - Placed cells
+     - 34,252
+     - 35,871
+     - 59,489
+     - 59,489
+   * - Unit stride off a block at 37 cycles
+     - n/a
+     - n/a
+     - 7.529 to 7.831
+     - 8.000, no idle cycle
+
+Own checks and views
+~~~~~~~~~~~~~~~~~~~~
+
+``make checks-eco`` ran every own check on the layouts as shipped, the
+ECO'd partition inside the 1.0 top, and all passed: flat timing in func
+and shift at SS and FF (worst setup +41.8 ps, worst hold +8.3 ps), clock
+insertion and skew (407.6 ps at SS, whole-tree skew 79.0, 59.2 and 48.5
+ps), utilization, scan shift through every chain of both levels with the
+16 new flops on chain 1 of the partition, the four-state runs of both
+levels on the patched RTL and the netlists, and cells by unit. ``make
+checks-eco-fault`` showed every check failing on its planted fault, the
+new flop left off its chain among them. ``make vt-chan-eco`` found no SLVT
+cell in the ECO'd partition. ``make views-eco check-models-eco`` built the
+hand-off views of release 1.1 and found every model within its tolerances
+(*Loire-GCU integration notes*, section Hand-off views, says which files
+change).
+
+Open items
+~~~~~~~~~~
+
+``stride16-offset-limit`` stands in ``signoff/pending``: a probe outside
+the bench read stride 16 at 16 and 24 bytes past a block at 7.876 elements
+a cycle at 39 cycles, the limit that the specification's table gives stride
+16, on release 1.0 and 1.1 alike, and the workload does not hold those
+offsets yet. ``workload-long`` stays listed as a miss of the 1.0 sources,
+which release 1.1 fixes. No row belongs to a check of the sign-off command.
+
+Not run
+~~~~~~~
+
+``make signoff`` from a clean checkout, which rebuilds release 1.0 and
+applies the ECO before the sign-off runs, was not run for release 1.1. The
+runs above judged the layouts of the build folder, whose 1.0 final DEFs
+equal the release run's, byte for byte. Stride 16 at 16 and 24 bytes past
+a block is not in the workload, and the checks that release 1.0 did not
+run (below) were not run for 1.1 either.
+
+
+Release 1.0
+-----------
 
 Release 1.0 is the GCU as a hard block, ``gcu``, with its four channel
 partitions ``gcu_chan`` and 24 register files, on ASAP7 without SLVT cells
-at 800 MHz. It stands on the commit tagged ``v1.0``. Its layouts were built
-and signed off in the whole run from a clean checkout at commit aa743d9
-(run record "Whole run from a clean checkout at commit aa743d9"). The
-commits between aa743d9 and the tag change the testbench, the documents and
-the list of open items, and no RTL, constraint or layout script, so the
-layouts of that run are those of the release.
+at 800 MHz. Its layouts were built and signed off in the whole run from a
+clean checkout at commit aa743d9 (run record "Whole run from a clean
+checkout at commit aa743d9"), the sign-off command's release runs judged
+the sources of commit 67fd78c, and its release note was written at commit
+ecba30b. The commits between aa743d9 and ecba30b change the testbench, the
+documents and the list of open items, and no RTL, constraint or layout
+script, so the layouts of that run are those of the release. No later
+commit changes ``rtl/``, the constraints or the 1.0 layout scripts, so
+``make`` still rebuilds the 1.0 databases, and ``make signoff-1.0`` signs
+them off as they were released.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +204,7 @@ control logic than at aa743d9, and the top's 28 of 30 and 20 of 20.
      - unit stride 8.000, merged strides 8.000, scattered gathers 4.000
 
 Own checks
-----------
+~~~~~~~~~~
 
 All eight own checks of the checks guide passed in the whole run at
 aa743d9: flat timing across the hierarchy in func and shift at SS and FF
@@ -75,7 +216,7 @@ chain of both levels, the four-state reset runs of both levels, and cells by
 unit.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` builds, from the final databases, each level's GDS, abstract
 LEF, Liberty timing models at SS, TT and FF (one corner a session, from the
@@ -92,7 +233,7 @@ pins, clocks, budgets, power and scan of the block, and how to build the
 kit library with ``make lib``.
 
 Open items
-----------
+~~~~~~~~~~
 
 These rows stand in ``signoff/pending``. Neither belongs to a check of the
 sign-off command.
@@ -121,8 +262,13 @@ sign-off command.
      - It changes only the order and timing of presentations to the ROB,
        which no run checks outside the goal streams' idle count.
 
+Both rows were closed after the release. The ``mixed`` run of the 1.0
+testbench now holds return lane 1's presentations after a refusal to the
+1.0 rule and catches the mutant, and release 1.1 fixes the round trip off a
+block.
+
 What rests on an estimate
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register files have a typical Liberty view only. Both levels derate it
 by 10% at SS and FF, so every setup, hold, insertion and model figure whose
@@ -133,9 +279,9 @@ power counts each partition at its own run's power. The drop of the chip
 grid up to the bumps comes on top of the figures above.
 
 Not run
--------
+~~~~~~~
 
 A check of the timing models against the shift mode's constraints, an LVS
 of the hand-off netlists with physical cells against the GDS, and any SDF.
-The workload at a 37-cycle round trip is run by ``make sim`` and fails as
-listed above.
+The workload at a 37-cycle round trip is run on the 1.0 sources by ``make
+sim-1.0`` and fails as listed above.

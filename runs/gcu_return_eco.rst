@@ -267,6 +267,17 @@ the whole run recorded in ``runs/signoff.csv``::
     setup_slack_ns pass 0.064661, recorded as 0.064661 (within 0.025)
     SIGNOFF PASS gcu_chan_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+``signoff run signoff/gcu_eco.toml -j 10 --release --out
+build/signoff/gcu_eco_release`` at commit d1309e8 did the same for the top,
+whose ``levels`` check read the partition's whole run::
+
+    PASS  levels       1 of 1 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       111 of 111 items passed
+    SIGNOFF PASS gcu_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Between b5664ab and d1309e8 only documents and the top's row of
+``runs/signoff.csv`` changed.
 
 Rates before and after
 ----------------------
@@ -360,7 +371,12 @@ merged strides 7.160 against 7.529. These streams are past their limit of
 Not run
 -------
 
-A four-state simulation of the patched RTL outside the own checks, any
-round trip between 24 and 37 other than those above, stride 16 at 16 and 24
-bytes past a block (an open item, ``stride16-offset-limit``), and a second
-round of the ECO, which the first round made unnecessary.
+``make signoff`` from a clean checkout, which rebuilds release 1.0, holds
+its final DEFs to the release run's hashes and applies the ECO before these
+runs, was not run end to end for release 1.1. Its steps ran one by one on
+the build folder, whose 1.0 final DEFs equal the release run's, byte for
+byte. Also not run: a four-state simulation of the patched RTL outside the
+own checks, round trips between 24 and 37 cycles other than those above,
+stride 16 at 16 and 24 bytes past a block (an open item,
+``stride16-offset-limit``), and a second round of the ECO, which the first
+round made unnecessary.

@@ -17,10 +17,13 @@ signed-off databases. The change of release 1.1 stands here as patches, which
        Response buffer and splitter).
    * - ``tb.patch``
      - The workload runs unit stride at every 8-byte offset within a block,
-       and judges idle cycles only for streams whose longest round trip in
-       the specification's table (section Fabric round trip) is at least the
-       run's, so that the runs at 39, 41, 43 and 60 cycles hold each stream
-       at its own limit. The return-path model of the ``mixed`` run takes
-       the walker's look-ahead, and its lane-refusal phase adds a case with
-       two bank pairs in each response, in which the look-ahead decides the
-       order (*Verification*, section Results).
+       stride 16 at 16 and 24 bytes past one and stride 32 at 32 bytes, and
+       judges idle cycles only for streams whose longest round trip in the
+       specification's table (section Fabric round trip), by stride and
+       base offset, is at least the run's. The runs at 38, 39, 41, 43 and 60
+       cycles so hold each stream at its own limit, and ``+every_offset``
+       adds the merged strides at every 8-byte offset. The return-path
+       model of the ``mixed`` run takes the walker's look-ahead, and its
+       lane-refusal phase adds a case with two bank pairs in each response,
+       in which the look-ahead decides the order (*Verification*, section
+       Results).

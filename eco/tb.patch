@@ -1,6 +1,17 @@
 --- a/tb/gcu_tb.sv
 +++ b/tb/gcu_tb.sv
-@@ -1777,11 +1777,26 @@
+@@ -31,8 +31,9 @@
+   real ring_phase = 0.0;
+   int core_reset_length = 32;
+   int ring_reset_length = 4;
+-  real run_limit_ns = 200000.0;
++  real run_limit_ns = 250000.0;
+   int fabric_latency = 24;
++  bit every_offset = 1'b0;
+   string trace_stream = "";
+   longint trace_from = 0;
+   longint trace_cycles = 60;
+@@ -1777,11 +1778,28 @@
      longint stride;
      longint step;
      bit goal;
@@ -10,16 +21,18 @@
      endfunction
    endclass
  
-+  // Longest fabric round trip at the goal rate, by the specification's table
-+  function automatic int longest_round_trip(stream_kind_t kind, longint stride);
++  // Longest fabric round trip at the goal rate, by the specification's table. Stride 32 from 32 bytes past a block puts its
++  // first and last elements alone in blocks 128 apart, which one channel serves, so that channel takes 33 requests an
++  // operation at one a cycle and no round trip gives the goal rate. Such a stream gets 0 and no goal.
++  function automatic int longest_round_trip(stream_kind_t kind, longint stride, int offset);
 +    if (kind != STREAM_STRIDED) begin
 +      return 60;
 +    end
 +    case (stride)
 +      8: return 37;
-+      16: return 39;
++      16: return offset == 16 || offset == 24 ? 38 : 39;
 +      24: return 41;
-+      32: return 43;
++      32: return offset < 32 ? 43 : 0;
 +      default: return 0;
 +    endcase
 +  endfunction
@@ -27,15 +40,17 @@
    function automatic Stream make_stream(string name, stream_kind_t kind, stream_place_t place, bit [47:0] base, longint stride, longint step);
      Stream stream;
      stream = new();
-@@ -1792,6 +1807,7 @@
+@@ -1791,7 +1809,8 @@
+     stream.base = base;
      stream.stride = stride;
      stream.step = step;
-     stream.goal = 1'b1;
-+    stream.limit = longest_round_trip(kind, stride);
+-    stream.goal = 1'b1;
++    stream.limit = longest_round_trip(kind, stride, int'(base[5:0]));
++    stream.goal = stream.limit > 0;
      return stream;
    endfunction
  
-@@ -2217,7 +2233,9 @@
+@@ -2217,7 +2236,9 @@
      end
      progress($sformatf("%s: %0d elements in %0d cycles, %0d in %0d, %s elements per cycle sustained, %s", stream.name, short_elements, short_cycles,
                         long_elements, long_cycles, rate_text(rate), idle_text));
@@ -46,16 +61,17 @@
        idle_streams.push_back(stream.name);
      end
      add_figure({stream.name, "_epc"}, rate);
-@@ -2253,7 +2271,7 @@
+@@ -2253,7 +2274,8 @@
      longint by_place [3];
      string place_names [3] = '{"consecutive", "repeated", "straddling"};
      longint large_strides [5] = '{128, 256, 512, 4096, 16384};
 -    int offsets [2] = '{8, 40};
++    int merged_offsets [$];
 +    int offsets [7] = '{8, 16, 24, 32, 40, 48, 56};
      set_fabric(100, fabric_latency, fabric_latency, 1'b1);
      set_drivers(0, 0, 0);
      progress($sformatf("fabric round trip %0d cycles", fabric_latency));
-@@ -2272,7 +2290,7 @@
+@@ -2272,14 +2294,15 @@
      streams.push_back(make_stream("unit_stride_repeated", STREAM_STRIDED, PLACE_INSIDE, 48'h0000_0200_0040, 8, 0));
      streams.push_back(make_stream("unit_stride_straddling", STREAM_STRIDED, PLACE_STRADDLING, 48'h0000_0000_3C40, 8, 0));
  
@@ -64,7 +80,48 @@
      foreach (offsets[number]) begin
        streams.push_back(make_stream($sformatf("unit_stride_offset_%0d_consecutive", offsets[number]), STREAM_STRIDED, PLACE_CONSECUTIVE, 48'h0000_0900_0000 + 48'(number) * 48'h0010_0000 + 48'(offsets[number]), 8, 2048));
        streams.push_back(make_stream($sformatf("unit_stride_offset_%0d_repeated", offsets[number]), STREAM_STRIDED, PLACE_INSIDE, 48'h0000_0A00_0000 + 48'(number) * 48'h0010_0000 + 48'(offsets[number]), 8, 0));
-@@ -2770,36 +2788,57 @@
+     end
+     class_rate(streams, unit_stride_epc);
+ 
+-    // Merged strides 8 bytes past a 256-byte boundary in the same three places, and 16 and 24 at 40 bytes past a block
++    // Merged strides 8 bytes past a 256-byte boundary in the same three places, consecutive and repeated at 40 bytes past a
++    // block for strides 16 and 24, at the offsets that shorten stride 16's round trip, and at 32 bytes for stride 32
+     merged_stride_epc = NO_RATE;
+     by_place = '{default: NO_RATE};
+     for (int stride = 16; stride <= 32; stride += 8) begin
+@@ -2287,14 +2310,26 @@
+       streams.push_back(make_stream($sformatf("stride_%0d_consecutive", stride), STREAM_STRIDED, PLACE_CONSECUTIVE, 48'h0000_0300_0008, stride, 256 * stride));
+       streams.push_back(make_stream($sformatf("stride_%0d_repeated", stride), STREAM_STRIDED, PLACE_INSIDE, 48'h0000_0400_0008, stride, 0));
+       streams.push_back(make_stream($sformatf("stride_%0d_straddling", stride), STREAM_STRIDED, PLACE_STRADDLING, 48'h0000_0000_3C08, stride, 0));
+-      if (stride != 32) begin
+-        streams.push_back(make_stream($sformatf("stride_%0d_offset_40_consecutive", stride), STREAM_STRIDED, PLACE_CONSECUTIVE, 48'h0000_0B00_0028, stride, 256 * stride));
+-        streams.push_back(make_stream($sformatf("stride_%0d_offset_40_repeated", stride), STREAM_STRIDED, PLACE_INSIDE, 48'h0000_0C00_0028, stride, 0));
++      case (stride)
++        16: merged_offsets = '{16, 24, 40};
++        24: merged_offsets = '{40};
++        default: merged_offsets = '{32};
++      endcase
++      if (every_offset) begin
++        merged_offsets = '{0, 16, 24, 32, 40, 48, 56};
++      end
++      foreach (merged_offsets[number]) begin
++        streams.push_back(make_stream($sformatf("stride_%0d_offset_%0d_consecutive", stride, merged_offsets[number]), STREAM_STRIDED, PLACE_CONSECUTIVE,
++                                      48'h0000_0B00_0000 + 48'(merged_offsets[number]), stride, 256 * stride));
++        streams.push_back(make_stream($sformatf("stride_%0d_offset_%0d_repeated", stride, merged_offsets[number]), STREAM_STRIDED, PLACE_INSIDE,
++                                      48'h0000_0C00_0000 + 48'(merged_offsets[number]), stride, 0));
+       end
+       foreach (streams[number]) begin
+         sustained_rate(streams[number], rate);
+-        merged_stride_epc = lowest(merged_stride_epc, rate);
+-        by_place[place_index(streams[number].place)] = lowest(by_place[place_index(streams[number].place)], rate);
++        if (streams[number].goal) begin
++          merged_stride_epc = lowest(merged_stride_epc, rate);
++          by_place[place_index(streams[number].place)] = lowest(by_place[place_index(streams[number].place)], rate);
++        end
+       end
+     end
+     for (int place = 0; place < 3; place++) begin
+@@ -2770,36 +2805,57 @@
      check_counters("indexed");
    endtask
  
@@ -134,7 +191,7 @@
      for (int channel = 0; channel < 4; channel++) begin
        fabric[channel].log_cycle.delete();
        fabric[channel].log_block.delete();
-@@ -2811,16 +2850,20 @@
+@@ -2811,16 +2867,20 @@
        fabric[channel].log_on = 1'b0;
        foreach (fabric[channel].log_cycle[number]) begin
          bit [41:0] key;
@@ -159,7 +216,7 @@
      end
    endtask
  
-@@ -2865,7 +2908,7 @@
+@@ -2865,7 +2925,7 @@
      // Measure the rotation phase. Four partitions present banks 0 and 1 in one cycle, and the rounds two cycles apart grant
      // the owner of pair 0 and then the partitions two, one and three places after it, so each phase gives other beat cycles.
      calibration = new();
@@ -168,7 +225,7 @@
      phase = -1;
      calibration_refusals = 0;
      for (int candidate = 0; candidate < 4; candidate++) begin
-@@ -2889,7 +2932,7 @@
+@@ -2889,7 +2949,7 @@
  
      // Back up partition 0 behind partition 1
      returns = new();
@@ -177,7 +234,7 @@
  
      // See that the case can tell: a lane 1 that leaves entry 6 out after a refusal must give other beats or refusals
      if (!returns.run(phase, 1'b1)) begin
-@@ -2926,6 +2969,70 @@
+@@ -2926,6 +2986,70 @@
      refused_rule = 3;
      refused_expect = last_refused + 32'(calibration_refusals + returns.refusals);
      check_counters("after the lane refusals");
@@ -248,6 +305,19 @@
    endtask
  
    task automatic test_mixed();
+@@ -3523,6 +3647,12 @@
+     end
+     if ($value$plusargs("figure_prefix=%s", figure_prefix)) begin
+     end
++
++    // Run the merged strides at every 8-byte offset past a block, which doubles the workload's length
++    if ($test$plusargs("every_offset")) begin
++      every_offset = 1'b1;
++      run_limit_ns = 2.0 * run_limit_ns;
++    end
+     if ($value$plusargs("trace=%s", trace_stream)) begin
+       if (!PROBES) begin
+         report_error("+trace needs the probes, and the bench was built without GCU_TB_PROBES");
 --- a/tb/gcu_tb_pkg.sv
 +++ b/tb/gcu_tb_pkg.sv
 @@ -907,7 +907,7 @@

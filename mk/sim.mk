@@ -37,13 +37,16 @@ SIM_ARGS_reset_sweep := +test=reset_sweep +seed=1
 SIM_ARGS_ring := +test=ring +seed=1
 
 # Release 1.1 from the patched copies, with the workload also at the longest
-# round trip of stride 16, 24 and 32 and of the scattered gathers
-SIM_ECO_RUNS := $(SIM_RUNS) workload_39 workload_41 workload_43 workload_60
-SIM_ARGS_workload_39 := +test=workload +fabric_latency=39 +figure_prefix=f39_
-SIM_ARGS_workload_41 := +test=workload +fabric_latency=41 +figure_prefix=f41_
-SIM_ARGS_workload_43 := +test=workload +fabric_latency=43 +figure_prefix=f43_
+# round trip of stride 16 at 16 and 24 bytes past a block, of the other
+# merged strides and of the scattered gathers. The runs at the merged strides'
+# round trips take them at every 8-byte offset past a block.
+SIM_ECO_RUNS := $(SIM_RUNS) workload_38 workload_39 workload_41 workload_43 workload_60
+SIM_ARGS_workload_38 := +test=workload +fabric_latency=38 +figure_prefix=f38_ +every_offset
+SIM_ARGS_workload_39 := +test=workload +fabric_latency=39 +figure_prefix=f39_ +every_offset
+SIM_ARGS_workload_41 := +test=workload +fabric_latency=41 +figure_prefix=f41_ +every_offset
+SIM_ARGS_workload_43 := +test=workload +fabric_latency=43 +figure_prefix=f43_ +every_offset
 SIM_ARGS_workload_60 := +test=workload +fabric_latency=60 +figure_prefix=f60_
-SIM_WORKLOAD_RUNS := workload workload_long workload_39 workload_41 workload_43 workload_60
+SIM_WORKLOAD_RUNS := workload workload_long workload_38 workload_39 workload_41 workload_43 workload_60
 SIM_BEFORE := $(BUILD)/eco/before
 
 .PHONY: sim sim-1.0 sim-before sim-runs

@@ -502,11 +502,11 @@ of the run record *Return-path ECO of release 1.1*.
        trip got shorter, because a change that adds refusals lengthens the
        ID life of scattered gathers, whose limit is near 60 cycles.
      - medium
-     - The simulation runs the workload at 39, 41, 43 and 60 cycles as well,
-       and judges idle cycles for each stream up to its own longest round
-       trip. ``make sim-before`` runs the 1.0 RTL under the same testbench
+     - The simulation runs the workload at 38, 39, 41, 43 and 60 cycles as
+       well, and judges idle cycles for each stream up to its own longest
+       round trip. ``make sim-before`` runs the 1.0 RTL under the same testbench
        for the figures before the change.
-     - ``make sim`` (``workload_39`` to ``workload_60``), the goals of both
+     - ``make sim`` (``workload_38`` to ``workload_60``), the goals of both
        ECO configurations at 37 cycles
    * - X6
      - A first form of the look-ahead let the walker take from the
@@ -524,12 +524,19 @@ of the run record *Return-path ECO of release 1.1*.
      - Stride 16 at 16 or 24 bytes past a block read 7.876 elements a cycle
        with 8 idle writeback cycles at a 39-cycle round trip in a probe run
        outside the bench, and 8.000 at 38, on the 1.0 and the patched RTL
-       alike. The specification's table gives stride 16 a limit of 39.
+       alike. The specification's table gave stride 16 a limit of 39, from
+       a workload that held stride 16 at 8 and 40 bytes past a block only.
      - low
-     - Not fixed. The workload holds stride 16 at block offsets 0 and 40
-       only, which read 8.000 at 39. The table's row needs those offsets
-       in the workload first.
-     - open in ``signoff/pending`` (``stride16-offset-limit``)
+     - The table gives stride 16 at 16 and 24 bytes past a block a limit of
+       38, and the testbench judges each merged-stride stream at the limit
+       of its stride and base offset. The workload holds stride 16 at 16 and
+       24 bytes, and the runs at 38 to 43 cycles take strides 16, 24 and 32
+       at every 8-byte offset. The same runs show stride 32 from 32 to 56
+       bytes at 7.757 at every round trip, which the table states and
+       ``signoff/pending`` keeps open (``stride32-half-block``).
+     - ``make sim`` (``workload_38`` to ``workload_43``); with the limit
+       of 39 for every offset, ``workload_39`` fails on the idle writeback
+       cycles of the four new stride-16 streams
 
 The fresh review also worked unit stride at base offsets 0, 8, 40 and 56
 bytes, strides 16, 24 and 32, scattered gathers, two partitions presenting

@@ -388,8 +388,10 @@ elements in 8,193 cycles, which rounds to 4.000 but is 3.999 rounded down.
      - 8.0
      - strides 16, 24 and 32 bytes, each with consecutive bases from 8 bytes
        past a 256-byte boundary, a repeated base inside a region, and a
-       repeated base of 0x3C08 that straddles a boundary; and strides 16 and
-       24 bytes with consecutive and repeated bases 40 bytes past a block
+       repeated base of 0x3C08 that straddles a boundary; strides 16 and 24
+       bytes with consecutive and repeated bases 40 bytes past a block; and
+       stride 16 with consecutive and repeated bases 16 and 24 bytes past a
+       block
    * - ``scattered_epc``
      - 4.0
      - indexed, every element in its own block, the blocks spread evenly
@@ -539,14 +541,31 @@ boundary. Under the folded hash a boundary lag of up
 to three cycles would have left *F* ≤ 34. The plan counted 24 stages and
 gave about 40. Merged strides hold a row for less, because their blocks
 close and split sooner: a stride-32 row for 21 + *F* cycles, stride 24 for
-23 + *F* and stride 16 for 25 + *F*. Past its limit a stream issues 64 rows
-in every hold + *F* cycles, so its rate is 8 × 64 / (hold + *F*), 7.88 for
-unit stride at *F* = 38.
+23 + *F* and stride 16 for 25 + *F*. A stride-16 row from 16 or 24 bytes past
+a block is held one cycle longer, 26 + *F*. At those offsets the last
+element of a row lies alone in the row's third block, as that of a
+unit-stride row does at 8 bytes past a block. Past its limit a stream issues 64 rows in every
+hold + *F* cycles, so its rate is 8 × 64 / (hold + *F*), 7.88 for unit stride
+at *F* = 38 and for stride 16 from 16 bytes past a block at *F* = 39.
+
+Stride 32 from 32 to 56 bytes past a block has no such limit, because it
+misses the goal at every round trip that was run, from 12 to 60 cycles. Its
+first and last elements lie alone in blocks 128 apart, which one channel
+serves, so that channel takes 33 requests for each 256-element operation at
+one a cycle, and the rate is 8 × 32 / 33 = 7.76 with or without a shared
+block between operations.
 
 The workload run at each round trip confirms the limits. Each figure is the
 lowest of the stream's consecutive, repeated and straddling bases, which
 read the same at every *F* here. The generator stalls only for ROB rows in
-these runs (15 cycles in 32 unit-stride operations at *F* = 38).
+these runs (15 cycles in 32 unit-stride operations at *F* = 38, and in 32
+stride-16 operations from 16 bytes past a block at *F* = 39). The columns of
+stride 16, 24 and 32 hold bases 8 bytes past a block in release 1.0. Stride
+16 from 16 or 24 bytes past a block has a column of its own, which both
+releases read alike. Past 41 cycles release 1.1 reads stride 24 lower at
+some offsets than the column gives (7.54 at *F* = 42 from a block boundary),
+and release 1.0 reads 7.88 there (run record *Return-path ECO of release
+1.1*, section Merged strides at every offset).
 
 .. list-table:: Sustained elements per cycle against the fabric round trip
    :header-rows: 1
@@ -554,9 +573,11 @@ these runs (15 cycles in 32 unit-stride operations at *F* = 38).
    * - *F*
      - Unit stride
      - Stride 16
+     - Stride 16, 16 or 24 bytes past a block
      - Stride 24
      - Stride 32
    * - 24, 36, 37
+     - 8.00
      - 8.00
      - 8.00
      - 8.00
@@ -566,41 +587,48 @@ these runs (15 cycles in 32 unit-stride operations at *F* = 38).
      - 8.00
      - 8.00
      - 8.00
+     - 8.00
    * - 39
      - 7.76
      - 8.00
+     - 7.88
      - 8.00
      - 8.00
    * - 40
      - 7.64
      - 7.88
+     - 7.76
      - 8.00
      - 8.00
    * - 41
      - 7.53
      - 7.77
+     - 7.64
      - 8.00
      - 8.00
    * - 42
      - 7.42
      - 7.63
+     - 7.53
      - 7.88
      - 8.00
    * - 43
      - 7.31
      - 7.53
+     - 7.42
      - 7.76
      - 8.00
    * - 44
      - 7.21
      - 7.42
+     - 7.31
      - 7.64
      - 7.88
 
 The runs at 24, 36 and 37 cycles read 8.00 on every block-aligned
-unit-stride stream and every merged-stride stream, and the project's
-simulation runs the workload at both 24 and 37 cycles (``workload`` and
-``workload_long``).
+unit-stride stream and every merged-stride stream other than stride 32 from
+32 to 56 bytes past a block, and the project's simulation runs the workload
+at both 24 and 37 cycles (``workload`` and ``workload_long``).
 
 A unit-stride row whose base lies off a 64-byte block holds elements of two
 blocks on two channels. In release 1.0 its last bank write came *d* cycles
@@ -639,9 +667,9 @@ every cycle with no backlog. The first cause remains, and the generator's
 stalls in the first operations move the issue into a phase in which it
 costs nothing. The workload run at 24 and 37 cycles reads 8.000 with no idle
 writeback cycle for unit stride at every 8-byte offset within a block, for
-every merged stride and for the block-aligned streams, and 4.000 with no idle
-request cycle for the scattered gathers (run record *Return-path ECO of
-release 1.1*).
+every merged-stride stream with a goal and for the block-aligned streams, and
+4.000 with no idle request cycle for the scattered gathers (run record
+*Return-path ECO of release 1.1*).
 
 An ID is taken when the request stage picks an entry, two cycles before the
 earliest transfer, and is free to be picked again in cycle *a* + 2. It is out
@@ -671,21 +699,31 @@ holds a row for about 37 + *F* cycles plus queueing. The IDs bind first.
      - 37 (33 in release 1.0)
      - none
      - 37
-   * - stride 16
+   * - stride 16, at 0, 8 or 32 to 56 bytes past a block
      - 8
      - 39
      - none (one request every other cycle)
      - 39
-   * - stride 24
+   * - stride 16, at 16 or 24 bytes past a block
+     - 8
+     - 38
+     - none
+     - 38
+   * - stride 24, at every offset
      - 8
      - 41
      - none (three requests every fourth cycle)
      - 41
-   * - stride 32
+   * - stride 32, at 0 to 24 bytes past a block
      - 8
      - 43
      - 60
      - 43
+   * - stride 32, at 32 to 56 bytes past a block
+     - 7.76 at every *F* run
+     - none
+     - none
+     - none at 8
    * - scattered gather
      - 4
      - about 90, less queueing
@@ -696,9 +734,20 @@ The response credits do not depend on *F*. The testbench fabric answers with
 a fixed latency of 24 cycles, which leaves 13 cycles of margin at 8 elements
 a cycle, on a block boundary or off it. The scattered gathers read 4.00 at 36 to 43 cycles and at 60, the
 longest round trip that the bench's fabric takes, and 3.99 on repeated
-blocks at 44 cycles. The simulation runs the workload at each stream's
-longest round trip (37, 39, 41, 43 and 60 cycles), and release 1.1 reads
-the same figures there as release 1.0 for the stream whose limit it is.
+blocks at 44 cycles.
+
+The simulation runs the workload at each longest round trip of the table
+(``workload_long``, ``workload_38``, ``workload_39``, ``workload_41``,
+``workload_43`` and ``workload_60``). The runs at 38 to 43 cycles take
+strides 16, 24 and 32 at every 8-byte offset past a block, with consecutive
+and repeated bases, and judge each stream up to its own row of the table. In
+both releases every stream reads 8.000 with no idle writeback cycle at its
+longest round trip, and stride 16 from 16 and 24 bytes past a block reads
+7.876 with 8 idle writeback cycles at 39 cycles. Stride 32 from 32 to 56
+bytes reads 7.757 with 15 idle writeback cycles in every run up to 43
+cycles, so it carries no goal and stays an open item
+(``stride32-half-block`` in ``signoff/pending``; run record *Return-path
+ECO of release 1.1*, section Merged strides at every offset).
 
 Merge reach
 ~~~~~~~~~~~

@@ -84,6 +84,11 @@ error, so that a failing run is short, and prints at most 20 errors.
      - none
      - put in front of every figure name of the run, so that the figures of
        another round trip stay apart from the goals
+   * - ``+every_offset``
+     - off
+     - run strides 16, 24 and 32 of ``workload`` at every 8-byte offset past
+       a block, with consecutive and repeated bases; the run's time limit
+       doubles
    * - ``+trace=STREAM``
      - none
      - print a trace line per cycle for the longer run of a ``workload``
@@ -344,8 +349,9 @@ the simulator gives.
        stride and strides 16, 24 and 32 with consecutive bases, with a
        repeated base inside one 16 KB region and with a repeated base across
        a boundary, unit stride 8 and 40 bytes past a block (in release 1.1
-       every 8-byte offset from 8 to 56) and strides 16 and 24 at 40 bytes
-       past a block with consecutive and repeated bases,
+       every 8-byte offset from 8 to 56), strides 16 and 24 at 40 bytes
+       past a block with consecutive and repeated bases (in release 1.1
+       also stride 16 at 16 and 24 bytes and stride 32 at 32 bytes),
        scattered gathers of new and of repeated blocks, and strides of 128
        bytes to 16 KB. Every request of a stream is held to
        the closing rules, so each block of a block-aligned unit-stride
@@ -366,15 +372,18 @@ the simulator gives.
        rate with shared run ends*), and release 1.1 passes it (run record
        *Return-path ECO of release 1.1*).
      - R5
-   * - ``workload_39``, ``_41``, ``_43``, ``_60``
-     - ``+test=workload +fabric_latency=F +figure_prefix=fF_``
-     - Release 1.1 only. The same streams at 39, 41, 43 and 60 cycles, the
-       longest round trips of stride 16, stride 24, stride 32 and the
+   * - ``workload_38``, ``_39``, ``_41``, ``_43``, ``_60``
+     - ``+test=workload +fabric_latency=F +figure_prefix=fF_``, with
+       ``+every_offset`` at 38 to 43
+     - Release 1.1 only. The same streams at 38, 39, 41, 43 and 60 cycles,
+       the longest round trips of stride 16 at 16 and 24 bytes past a
+       block, the other stride-16 streams, stride 24, stride 32 and the
        scattered gathers in the specification's table (section Fabric
-       round trip). Idle cycles are judged only for the streams whose
-       longest round trip is the run's or longer, so each run holds the
-       streams at their own limit.
-     - X5
+       round trip). The runs at 38 to 43 cycles add strides 16, 24 and 32
+       at every 8-byte offset past a block. Idle cycles are judged only for
+       the streams whose longest round trip is the run's or longer, so each
+       run holds the streams at their own limit.
+     - X5, X7
    * - ``strided``
      - ``+test=strided +seed=1``
      - Unit stride from base 0x40 and stride 24 from base 0, stride 0,
@@ -520,13 +529,16 @@ another number, since its window could then not be placed.
    * - ``stride_S_straddling``
      - stride *S*, base 0x3C08, across the boundary at 0x4000
      - merged stride
-   * - ``stride_S_offset_40_consecutive``
-     - stride *S* of 16 and 24, bases 0x0B00_0028 + 256 *S n*, so that the
-       last block of an operation is the first of the next
-     - merged stride
-   * - ``stride_S_offset_40_repeated``
-     - stride *S* of 16 and 24, base 0x0C00_0028, inside one region
-     - merged stride
+   * - ``stride_S_offset_F_consecutive``
+     - stride *S* of 16 and 24 with *F* of 40, stride 16 with *F* of 16 and
+       24, and stride 32 with *F* of 32 (release 1.1), bases 0x0B00_0000 +
+       *F* + 256 *S n*, so that the last block of an operation is the first
+       of the next where *F* is at least *S*
+     - merged stride, but none for stride 32
+   * - ``stride_S_offset_F_repeated``
+     - the same strides and offsets, base 0x0C00_0000 + *F*, inside one
+       region
+     - merged stride, but none for stride 32
    * - ``scattered_new_drawD``
      - indexed, every element in its own block and two per channel in each
        beat, new blocks in every operation, draw *D* of 1 to 3
@@ -540,10 +552,13 @@ another number, since its window could then not be placed.
 
 With consecutive bases, an operation that starts off a block ends in the
 block where the next one starts, so that block is asked for twice. Unit
-stride shares a block at both offsets. Stride 16 at 8 bytes past a block
-still puts four elements in every block of an operation, and stride 24 at
-8 bytes ends each operation in the block before the next one's, so these
-two strides share a block only at the offset of 40.
+stride shares a block at every offset. A merged stride *S* shares one only
+from *S* bytes past a block, because its last element lies *S* bytes short
+of the next operation's base. Stride 16 and 24 at 8 bytes past a block share
+none, and stride 32 shares none below 32 bytes. With ``+every_offset`` the
+``stride_S_offset_F`` streams take every merged stride at *F* of 0 and 16 to
+56, and ``stride_S_consecutive`` and ``stride_S_repeated`` hold the offset
+of 8.
 
 The bench checks the ends of each longer run before it sends it. The first
 and last eight operations must put every element where the shorter run's
@@ -567,7 +582,10 @@ cycles, for example::
 
 Each goal figure is the lowest rate over every stream of its class, the
 straddling streams and every draw included, and three more lines give the
-lowest merged-stride rate of each place. The large strides have no goal.
+lowest merged-stride rate of each place. The large strides have no goal, and
+neither has stride 32 from 32 to 56 bytes past a block, which reads 7.757 at
+every round trip up to 43 cycles (*Loire-GCU specification*, section Fabric
+round trip).
 Their figures and idle writeback cycles are printed, and the run fails there
 only on a wrong result. At its start the run checks the rounding on 32,768
 elements in 8,193 cycles, which must print as 3.999.
@@ -582,7 +600,8 @@ elements in 8,193 cycles, which must print as 3.999.
      - the seven unit-stride streams
      - at least 8.0
    * - ``merged_stride_epc``
-     - the thirteen streams of strides 16, 24 and 32
+     - the seventeen streams of strides 16, 24 and 32 that have a goal (in
+       release 1.1; thirteen in 1.0)
      - at least 8.0
    * - ``scattered_epc``
      - the six scattered streams

@@ -340,19 +340,23 @@ stride at 8, 24, 40, 48 and 56 bytes past a block (7.529 to 7.831).
    :header-rows: 1
 
    * - Round trip
-     - Stream whose limit it is
+     - Streams whose limit it is
      - 1.0
      - 1.1
+   * - 38
+     - stride 16 at 16 and 24 bytes past a block
+     - 8.000, no idle cycle
+     - 8.000, no idle cycle
    * - 39
-     - stride 16
+     - stride 16 at 0, 8 and 32 to 56 bytes
      - 8.000, no idle cycle
      - 8.000, no idle cycle
    * - 41
-     - stride 24
+     - stride 24 at every offset
      - 8.000, no idle cycle
      - 8.000, no idle cycle
    * - 43
-     - stride 32
+     - stride 32 at 0 to 24 bytes
      - 8.000, no idle cycle
      - 8.000, no idle cycle
    * - 60
@@ -360,13 +364,133 @@ stride at 8, 24, 40, 48 and 56 bytes past a block (7.529 to 7.831).
      - 4.000, no idle cycle
      - 4.000, no idle cycle
 
-No stream's limit got shorter, and both releases pass the runs at 39, 41,
-43 and 60. Past a stream's own limit the rates differ, and the 1.1 figures
-are not all higher. Unit stride reads higher in 1.1 at every offset from 39
+The rows at 38 to 43 come from ``make sim`` and ``make sim-before`` at
+commit 4dbf374, whose runs at those round trips take the merged strides at
+every 8-byte offset (section Merged strides at every offset). The row at 60
+comes from the same runs, and the earlier runs of this section read the
+same there. No stream's limit got shorter, and both releases pass the runs
+at 38, 39, 41, 43 and 60. Past a stream's own limit the rates differ, and
+the 1.1 figures are not all higher. Unit stride reads higher in 1.1 at every offset from 39
 cycles on (at 41 cycles 7.529 against 7.111), but stride 24 at 40 bytes
-past a block reads 7.447 and 7.160 at 43 cycles against 7.757, and the
-merged strides 7.160 against 7.529. These streams are past their limit of
-41 cycles there, and no target is set for them.
+past a block reads 7.447 and 7.160 at 43 cycles against 7.757. At commit
+4dbf374 the lowest merged-stride figure at 43 cycles is 6.965 in 1.1
+(stride 24 at 48 bytes, repeated) against 7.420 in 1.0 (stride 16 at 16 and
+24 bytes). These streams are past their limit there, and no target is set
+for them.
+
+Merged strides at every offset
+------------------------------
+
+The specification's table gave stride 16 a longest round trip of 39 cycles
+from the workload's bases 8 and 40 bytes past a block. A scratch copy of the
+release 1.1 testbench (commit c7504cc) took strides 16, 24 and 32 at every
+8-byte offset past a block, with consecutive and repeated bases, judged
+none of them and printed each rate and idle count. It ran at 30 to 44
+cycles on the patched RTL and at 24, 30 and 33 to 44 on the 1.0 RTL, and
+stride 32 alone at 12 and 24 cycles on the patched RTL. Up to each
+stream's limit consecutive and repeated bases read alike at every offset,
+and so did both releases.
+
+.. list-table:: Longest round trip at 8.000 with no idle writeback cycle, probe
+   :header-rows: 1
+
+   * - Stride
+     - Offset past a block
+     - 1.0
+     - 1.1
+     - One cycle past the limit
+   * - 16
+     - 0, 8, 32 to 56
+     - 39
+     - 39
+     - 7.876, 8 idle cycles, both releases
+   * - 16
+     - 16, 24
+     - 38
+     - 38
+     - 7.876, 8 idle cycles
+   * - 24
+     - 0 to 56
+     - 41
+     - 41
+     - 7.406 to 7.876 in 1.0, 7.327 to 7.641 in 1.1
+   * - 32
+     - 0 to 24
+     - 43
+     - 43
+     - 7.876, 7 idle cycles
+   * - 32
+     - 32 to 56
+     - none
+     - none
+     - 7.757 with 15 idle cycles at every round trip run
+
+A stride-16 row from 16 or 24 bytes past a block ends with one element alone
+in its third block. Past 38 cycles the generator stalls only for ROB rows
+(15 cycles in 32 operations at 39), and the rates fit a row hold of
+26 + *F*, one cycle more than at the other offsets. The traces of those
+rows were not read. Stride 32 from 32 bytes or more puts its first and last
+elements alone in blocks 128 apart on one channel, which takes 33 requests
+an operation, and 8 × 32 / 33, 7.757 rounded down, is its rate at any round
+trip. Its generator does not stall at 24 cycles.
+
+The testbench now gives each stream the limit of its stride and base offset
+(commit 8c15505). The workload adds stride 16 at 16 and 24 bytes past a
+block as goal streams and stride 32 at 32 bytes without a goal, and
+``+every_offset`` adds every 8-byte offset, which ``workload_38``,
+``_39``, ``_41`` and ``_43`` use (commit 4dbf374). ``make sim
+SIM_JOBS=2`` passed all 16 runs, and ``make sim-before`` gave the 1.0 RTL
+BENCH PASS at 24, 38, 39, 41, 43 and 60 cycles and BENCH FAIL at 37 on unit
+stride off a block, as at commit d34e913. In both releases all 48 streams of
+the probe read in the committed runs at 38, 39, 41 and 43 cycles exactly
+what the probe read there. ``workload_38`` and ``workload_39`` of ``make
+sim`` print for stride 16 at 16 bytes and stride 32 at 32 bytes::
+
+    workload: stride_16_offset_16_consecutive: 4096 elements in 579 cycles, 8192 in 1091, 8.000 elements per cycle sustained, 0 idle writeback cycles
+    workload: stride_32_offset_32_consecutive: 4096 elements in 590 cycles, 8192 in 1118, 7.757 elements per cycle sustained, 15 idle writeback cycles
+    workload: stride_16_offset_16_consecutive: 4096 elements in 587 cycles, 8192 in 1107, 7.876 elements per cycle sustained, 8 idle writeback cycles
+    workload: stride_16_offset_16_consecutive: idle cycles are not judged past the stream's longest round trip of 38 cycles
+
+The check was seen to fail once on the old limit. A copy of the patched
+testbench of commit 8c15505 whose ``longest_round_trip`` gives stride 16
+39 cycles at every offset failed ``workload_39`` on the patched RTL
+(``make sim-workload_39 SIM_RUNS=workload_39`` with ``SIM_SOURCE`` and
+``SIM_DIR`` set to that copy and a folder of its own)
+on the four new stride-16 streams, and on no other::
+
+    ERROR at core cycle 206865 (258581.8 ns): stride_16_offset_16_consecutive: idle cycles over the added operations, where the goal rate leaves none
+    ERROR at core cycle 206865 (258581.8 ns): stride_16_offset_16_repeated: idle cycles over the added operations, where the goal rate leaves none
+    ERROR at core cycle 206865 (258581.8 ns): stride_16_offset_24_consecutive: idle cycles over the added operations, where the goal rate leaves none
+    ERROR at core cycle 206865 (258581.8 ns): stride_16_offset_24_repeated: idle cycles over the added operations, where the goal rate leaves none
+    4 errors
+    BENCH FAIL
+
+.. list-table:: Workload at 24 cycles, patched RTL
+   :header-rows: 1
+
+   * - Bench
+     - Streams
+     - Cycles
+     - Wall time
+   * - commit c7504cc
+     - 41
+     - 133,033
+     - 12.5 to 15.3 s
+   * - commit 4dbf374
+     - 47
+     - 144,161
+     - 11.6 to 14.1 s
+
+The cycle count is the measure that repeats. The wall times come from four
+runs of the earlier bench and three of the new one in Verilator on a shared
+machine, and they overlap. All but the first of the earlier runs used the
+probe's build, which holds the same workload. The sign-off command runs the
+workload at 24 and 37 cycles, so each of its bench checks takes about 8%
+more simulated time. With ``+every_offset`` the runs at 38 to 43 cycles
+took 18.7 to 22.0 s in ``make sim``, against 16.9 s for the run at 60. The
+workload at 60 cycles now runs 164,961 cycles (206 us), past the former
+watchdog of 200 us, so the watchdog was raised to 250 us, and it doubles
+with ``+every_offset``.
 
 Not run
 -------
@@ -377,6 +501,11 @@ runs, was not run end to end for release 1.1. Its steps ran one by one on
 the build folder, whose 1.0 final DEFs equal the release run's, byte for
 byte. Also not run: a four-state simulation of the patched RTL outside the
 own checks, round trips between 24 and 37 cycles other than those above,
-stride 16 at 16 and 24 bytes past a block (an open item,
-``stride16-offset-limit``), and a second round of the ECO, which the first
-round made unnecessary.
+and a second round of the ECO, which the first round made unnecessary. The
+sign-off command's bench check has not run on the testbench of commit
+4dbf374, whose workload adds six streams. The merged strides at every
+offset stand on committed runs only at 38, 39, 41 and 43 cycles, and at the
+other round trips on the probe. The probe took one 64-byte block in each
+256 bytes (the first channel of the turn) and no straddling base at the new
+offsets. Stride 32 from 32 to 56 bytes past a block stays below the goal at
+every round trip (``stride32-half-block`` in ``signoff/pending``).

@@ -501,9 +501,19 @@ runs, was not run end to end for release 1.1. Its steps ran one by one on
 the build folder, whose 1.0 final DEFs equal the release run's, byte for
 byte. Also not run: a four-state simulation of the patched RTL outside the
 own checks, round trips between 24 and 37 cycles other than those above,
-and a second round of the ECO, which the first round made unnecessary. The
-sign-off command's bench check has not run on the testbench of commit
-4dbf374, whose workload adds six streams. The merged strides at every
+and a second round of the ECO, which the first round made unnecessary. On
+the testbench of commit 4dbf374, whose workload adds six streams, only the
+top's configuration ran the sign-off command's checks, and only ``lock``,
+``design`` and ``bench`` (``signoff run signoff/gcu_eco.toml --only
+lock,design`` and ``--only bench -j 2``, at commit 73b553e). All three
+passed, and the bench read 8 on ``bench_merged_stride_epc`` and
+``bench_long_merged_stride_epc`` and 7.757 on stride 32 at 32 bytes::
+
+    PASS  bench        15 of 15 items passed, 731 s
+
+The partition's configuration and the whole and release runs of both
+levels did not run on it, so ``runs/signoff.csv`` still records the
+testbench of commit d1309e8. The merged strides at every
 offset stand on committed runs only at 38, 39, 41 and 43 cycles, and at the
 other round trips on the probe. The probe took one 64-byte block in each
 256 bytes (the first channel of the turn) and no straddling base at the new

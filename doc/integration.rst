@@ -800,11 +800,16 @@ cycles in every rotation phase, so keep the fabric's round trip at 33
 cycles or less where you integrate release 1.0 and such loads must run at
 full rate.
 
-One row of the sign-off list stays open. The specification's table gives
-stride 16 a longest round trip of 39 cycles, and a probe outside the
-testbench read stride 16 at 16 and 24 bytes past a block one cycle lower
-(7.876 elements a cycle at 39 cycles, 8.000 at 38), in both releases. Plan
-for 38 cycles where such loads must run at full rate. The top's power and
+Stride 16 from 16 or 24 bytes past a block holds 8 elements a cycle up to
+38 cycles, one less than at its other offsets, in both releases
+(specification, section Fabric round trip). Plan for 38 cycles where such
+loads must run at full rate.
+
+One row of the sign-off list stays open against the throughput target.
+Stride 32 from 32 to 56 bytes past a block reads 7.757 elements a cycle at
+every round trip, in both releases, because one channel takes 33 block
+requests for each 256-element operation. Expect that rate for such loads,
+or start them within the first 32 bytes of a block. The top's power and
 drop, its aspect, the skew between the levels and every throughput goal at
 the testbench fabric's 24 cycles are not open. Sign-off computes the top's
 power and drop, the top is 1.90:1, the skew limit binds the whole tree

@@ -1,5 +1,11 @@
 # Top-level sign-off settings of every release
 
+# The constraint audit walks each of the top's 3,400 ports through the timer
+# on one thread, and ran past its 60-minute time-out at the default patience
+# in the release 1.1 run of the sign-off command's version 1.6, having done
+# four fifths of the ports.
+patience = 6
+
 # Modes
 [[mode]]
 name = "func"

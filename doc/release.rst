@@ -117,22 +117,29 @@ change).
 Open items
 ~~~~~~~~~~
 
-``stride16-offset-limit`` stands in ``signoff/pending``: a probe outside
-the bench read stride 16 at 16 and 24 bytes past a block at 7.876 elements
-a cycle at 39 cycles, the limit that the specification's table gives stride
-16, on release 1.0 and 1.1 alike, and the workload does not hold those
-offsets yet. ``workload-long`` stays listed as a miss of the 1.0 sources,
-which release 1.1 fixes. No row belongs to a check of the sign-off command.
+``stride32-half-block`` stands in ``signoff/pending``: stride 32 from 32 to
+56 bytes past a block reads 7.757 elements a cycle at every round trip, in
+release 1.0 and 1.1 alike, because one channel takes 33 block requests for
+each 256-element operation. A probe found it when the merged strides were
+taken at every base offset, and the testbench holds it since commit
+8c15505, which also corrected the specification's table (stride 16 at 16 and 24 bytes past a block holds 38
+cycles, not 39). ``workload-long`` stays listed as a miss of the 1.0
+sources, which release 1.1 fixes.
+
+``make signoff`` from a clean checkout at c7504cc, under version 1.6 of the
+sign-off command, passed the partition and every own check, and failed four
+checks of the top on the time-out of its constraint audit (run record
+*Whole run of release 1.1 from a clean checkout*). Those four checks stand
+open in ``signoff/pending`` as ``gcu_eco:clocks``, ``gcu_eco:sdc``,
+``gcu_eco:constrained`` and ``gcu_eco:exceptions`` until a whole run of the
+top passes with the patience of 6 that its configurations now set.
 
 Not run
 ~~~~~~~
 
-``make signoff`` from a clean checkout, which rebuilds release 1.0 and
-applies the ECO before the sign-off runs, was not run for release 1.1. The
-runs above judged the layouts of the build folder, whose 1.0 final DEFs
-equal the release run's, byte for byte. Stride 16 at 16 and 24 bytes past
-a block is not in the workload, and the checks that release 1.0 did not
-run (below) were not run for 1.1 either.
+The release runs above have not been repeated on the testbench with every
+merged-stride offset, or under version 1.6 of the sign-off command. The
+checks that release 1.0 did not run (below) were not run for 1.1 either.
 
 
 Release 1.0

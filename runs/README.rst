@@ -108,6 +108,22 @@ last recorded run of each level wrote.
      - 0
      - 59,489, 8,506.7 um2
      - ``gcu_return_eco``
+   * - ``gcu_chan``, release 1.1, whole run from a clean checkout at c7504cc
+     - sign-off, SIGNOFF PASS
+     - +64.7 ps
+     - +7.5 ps
+     - 0
+     - 0
+     - 35,871, 6,259.6 um2
+     - ``release_1_1_run``
+   * - ``gcu``, release 1.1, whole run from a clean checkout at c7504cc
+     - sign-off, SIGNOFF FAIL (constraint audit timed out)
+     - +111.4 ps
+     - +13.1 ps
+     - 0
+     - 0
+     - 59,489, 8,506.7 um2
+     - ``release_1_1_run``
 
 The RTL was frozen at commit a2d8e68 and changed once since, to the window
 depth of 12 (commit aff9391). The partition's runs at depth 16 and the
@@ -193,6 +209,8 @@ Run records
      - The whole run from a clean checkout at aa743d9, in which both levels signed off, and the views built on it
    * - ``gcu_return_eco``
      - Release 1.1: the cause of the rate lost off a block at long round trips, the walker's look-ahead, the functional ECO of the partition and the sign-off of both levels
+   * - ``release_1_1_run``
+     - The whole run of release 1.1 from a clean checkout at c7504cc, and the sign-off runs on the testbench with every merged-stride offset
 
 ``signoff.csv`` holds the sign-off figures, and ``gcu_final.png`` and
 ``gcu_chan_final.png`` are the pictures of the layouts that their records name.

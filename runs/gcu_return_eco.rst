@@ -497,9 +497,10 @@ Not run
 
 ``make signoff`` from a clean checkout, which rebuilds release 1.0, holds
 its final DEFs to the release run's hashes and applies the ECO before these
-runs, was not run end to end for release 1.1. Its steps ran one by one on
-the build folder, whose 1.0 final DEFs equal the release run's, byte for
-byte. Also not run: a four-state simulation of the patched RTL outside the
+runs, was not run end to end for the runs above. Their steps ran one by one
+on the build folder, whose 1.0 final DEFs equal the release run's, byte for
+byte. It ran later, at commit c7504cc (run record *Whole run of release 1.1
+from a clean checkout*). Also not run: a four-state simulation of the patched RTL outside the
 own checks, round trips between 24 and 37 cycles other than those above,
 and a second round of the ECO, which the first round made unnecessary. On
 the testbench of commit 4dbf374, whose workload adds six streams, only the

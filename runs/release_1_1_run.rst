@@ -1,0 +1,87 @@
+Whole run of release 1.1 from a clean checkout
+==============================================
+
+The checkout of commit c7504cc, laid anew with ``build/`` linked to an
+empty folder under ``/var/cache``, ran the steps of ``make signoff
+THREADS=8 SIGNOFF_JOBS=10`` in two calls: first the layout steps and the
+hash comparison, then ``make signoff`` itself, whose layout steps then had
+nothing to do. This is the first run of release 1.1 from an empty build
+folder, and it ran under version 1.6 of the sign-off command.
+
+.. code-block:: text
+
+   check: signoff-chan-layout passed in 133 s
+   check: signoff-top-layout passed in 425 s
+   check: signoff-hashes passed in 2 s
+   check: signoff-chan-eco-layout passed in 542 s
+   check: signoff-top-eco-layout passed in 122 s
+
+   check: signoff-chan-eco passed in 3169 s
+   check: signoff-top-eco FAILED in 6630 s
+   check: checks-eco passed in 67 s
+   check: views-eco passed in 94 s
+   check: check-models-eco passed in 55 s
+   9 passed, 1 failed
+
+The 1.0 layouts came out equal to the release run's, byte for byte, and the
+ECO reported the same changes as the run of record (run record *Return-path
+ECO of release 1.1*)::
+
+    build/gcu_chan/final/gcu_chan.def: OK
+    build/gcu/final/gcu.def: OK
+    hash: both 1.0 final DEFs equal the release run's
+    eco: the committed except list equals this run's ECO log (908 names)
+    eco: cells added 2037, removed 418, resized 769, moved 474, nets rerouted 5394
+
+The partition passed with every figure equal to the record, so
+``runs/signoff.csv`` did not change::
+
+    SIGNOFF PASS gcu_chan_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The top passed 25 checks with the figures of the record (setup +111.4 ps at
+SS, hold +13.1 ps at FF, 191.3 mW) and failed the four checks that rest on
+the constraint audit. That audit walks each of the top's 3,398 ports
+through the timer on one thread, and the sign-off command stopped it at its
+time-out of 60 minutes with the second pass at port 2,666::
+
+    ERROR sdc          0 of 1 items passed, 6321 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    SIGNOFF FAIL gcu_eco (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt, faults, record
+
+The audit had run beside the other checks of the run at 10 jobs. The top's
+configurations now set a patience of 6 (``signoff/gcu_common.toml``), which
+doubles that time-out. The own checks passed on the layouts as shipped, with
+the figures of the run of record: flat timing in func and shift at SS and
+FF, clock insertion and skew (79.0, 59.2 and 48.5 ps at SS, TT and FF),
+utilization, scan shift through every chain (chain 1 of the partition with
+2,415 flops), the four-state runs and cells by unit. The views of release
+1.1 built and every model passed its check.
+
+Runs on the testbench with every merged-stride offset
+-----------------------------------------------------
+
+Commit e5adf59 adds the merged strides at every base offset to the
+testbench (run record *Return-path ECO of release 1.1*, section Merged
+strides at every offset) and the patience above. It changes no RTL,
+constraint or layout script, so only the sign-off runs were repeated.
+
+A first attempt ran the whole runs of both levels side by side, the
+partition at 5 jobs and the top at 10, and failed. The top's ``power`` and
+``ir`` checks read the partition's report while the partition's run had
+emptied its folder::
+
+    ERROR power        0 of 1 items passed, 2691 s
+            error run: macro.report: there is no file build/signoff/gcu_chan_eco/report.json
+
+The top's run was stopped after that, and the partition's run, started from
+the same shell, was stopped with it, so neither reached a verdict. Up to
+then the partition had passed 16 checks, ``bench`` among them (14 of 14
+items), and the top 20, ``bench`` (15 of 15), ``coverage`` and ``mutants``
+among them. The top's mutants on the new testbench left the same three
+survivors as the run of record (``gcu_icg.v:10``, ``gcu_ring.v:134`` and
+``chan_rsp.v:336``). The runs are repeated one after the other, the
+partition first.
+
+The repeated runs had not ended when this record was written, so
+``runs/signoff.csv`` still holds the figures of the testbench of commit
+d1309e8, which are the same in every layout figure.

@@ -740,7 +740,12 @@ With the lanes of release 1.1, a clean clone of commit 0c5dc14 with an
 empty home passed 13 of 13 steps in 36 minutes, but at a lower priority on
 a machine that two sign-off runs shared (load average 11 to 15): the
 function checks took 1,290 and 1,385 s and the release 1.1 checks after
-them 753 and 752 s. No run on an idle machine was made with these lanes.
+them 753 and 752 s. With the testbench that takes every merged-stride
+offset, a clean clone of commit e5adf59 with an empty home passed 13 of 13
+steps in 37 minutes, again at a lower priority beside a sign-off run of the
+partition at 14 jobs: the function checks took 1,510 and 1,583 s and the
+release 1.1 checks 627 and 637 s. No run on an idle machine was made with
+these lanes.
 
 Results
 -------

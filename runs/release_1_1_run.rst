@@ -82,6 +82,22 @@ survivors as the run of record (``gcu_icg.v:10``, ``gcu_ring.v:134`` and
 ``chan_rsp.v:336``). The runs are repeated one after the other, the
 partition first.
 
-The repeated runs had not ended when this record was written, so
-``runs/signoff.csv`` still holds the figures of the testbench of commit
-d1309e8, which are the same in every layout figure.
+The partition's whole run at commit e5adf59, at 14 jobs, passed in 40
+minutes and recorded its figures in ``runs/signoff.csv``::
+
+    PASS  bench        14 of 14 items passed, 1067 s
+    PASS  mutants      2 of 2 items passed, 1915 s
+    SIGNOFF PASS gcu_chan_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every layout figure is that of the run of record (setup +64.7 ps at SS, hold
++7.5 ps at FF, 9,613 of 9,613 registers and 225 of 225 outputs proved
+equal). The workload at 24 cycles takes 144,161 cycles in place of 133,033
+and at 37 cycles 145,449 in place of 134,193, and the power of the
+workload moves with it, from 32.88 to 32.90 mW. Stride 32 from 32 bytes
+past a block reads 7.757 there, as a stream without a goal, and every goal
+figure reads 8 or 4. The mutants check caught 29 of 30 and 20 of 20, with
+the same survivor (``chan_window.v:128``, ``above[0]`` stuck at 1).
+
+The top's whole run at e5adf59 started while the partition's run was in
+its last checks, and had not ended when this record was written, so the
+four open rows of the top stay in ``signoff/pending``.

@@ -100,13 +100,13 @@ gcu_chan,setup_slack_ns,0.124046
 gcu_chan,synth_cells,27618
 gcu_chan,timed_endpoints,39478
 gcu_chan,wire_length_um,258407
-gcu_chan_eco,bench_cycles,133033
+gcu_chan_eco,bench_cycles,144161
 gcu_chan_eco,bench_large_stride_128_epc,2
 gcu_chan_eco,bench_large_stride_16384_epc,1
 gcu_chan_eco,bench_large_stride_256_epc,1
 gcu_chan_eco,bench_large_stride_4096_epc,1
 gcu_chan_eco,bench_large_stride_512_epc,1
-gcu_chan_eco,bench_long_cycles,134193
+gcu_chan_eco,bench_long_cycles,145449
 gcu_chan_eco,bench_long_large_stride_128_epc,2
 gcu_chan_eco,bench_long_large_stride_16384_epc,1
 gcu_chan_eco,bench_long_large_stride_256_epc,1
@@ -124,6 +124,10 @@ gcu_chan_eco,bench_long_scattered_repeated_draw1_epc,4
 gcu_chan_eco,bench_long_scattered_repeated_draw2_epc,4
 gcu_chan_eco,bench_long_scattered_repeated_draw3_epc,4
 gcu_chan_eco,bench_long_stride_16_consecutive_epc,8
+gcu_chan_eco,bench_long_stride_16_offset_16_consecutive_epc,8
+gcu_chan_eco,bench_long_stride_16_offset_16_repeated_epc,8
+gcu_chan_eco,bench_long_stride_16_offset_24_consecutive_epc,8
+gcu_chan_eco,bench_long_stride_16_offset_24_repeated_epc,8
 gcu_chan_eco,bench_long_stride_16_offset_40_consecutive_epc,8
 gcu_chan_eco,bench_long_stride_16_offset_40_repeated_epc,8
 gcu_chan_eco,bench_long_stride_16_repeated_epc,8
@@ -134,6 +138,8 @@ gcu_chan_eco,bench_long_stride_24_offset_40_repeated_epc,8
 gcu_chan_eco,bench_long_stride_24_repeated_epc,8
 gcu_chan_eco,bench_long_stride_24_straddling_epc,8
 gcu_chan_eco,bench_long_stride_32_consecutive_epc,8
+gcu_chan_eco,bench_long_stride_32_offset_32_consecutive_epc,7.757
+gcu_chan_eco,bench_long_stride_32_offset_32_repeated_epc,7.757
 gcu_chan_eco,bench_long_stride_32_repeated_epc,8
 gcu_chan_eco,bench_long_stride_32_straddling_epc,8
 gcu_chan_eco,bench_long_unit_stride_consecutive_epc,8
@@ -166,6 +172,10 @@ gcu_chan_eco,bench_scattered_repeated_draw1_epc,4
 gcu_chan_eco,bench_scattered_repeated_draw2_epc,4
 gcu_chan_eco,bench_scattered_repeated_draw3_epc,4
 gcu_chan_eco,bench_stride_16_consecutive_epc,8
+gcu_chan_eco,bench_stride_16_offset_16_consecutive_epc,8
+gcu_chan_eco,bench_stride_16_offset_16_repeated_epc,8
+gcu_chan_eco,bench_stride_16_offset_24_consecutive_epc,8
+gcu_chan_eco,bench_stride_16_offset_24_repeated_epc,8
 gcu_chan_eco,bench_stride_16_offset_40_consecutive_epc,8
 gcu_chan_eco,bench_stride_16_offset_40_repeated_epc,8
 gcu_chan_eco,bench_stride_16_repeated_epc,8
@@ -176,6 +186,8 @@ gcu_chan_eco,bench_stride_24_offset_40_repeated_epc,8
 gcu_chan_eco,bench_stride_24_repeated_epc,8
 gcu_chan_eco,bench_stride_24_straddling_epc,8
 gcu_chan_eco,bench_stride_32_consecutive_epc,8
+gcu_chan_eco,bench_stride_32_offset_32_consecutive_epc,7.757
+gcu_chan_eco,bench_stride_32_offset_32_repeated_epc,7.757
 gcu_chan_eco,bench_stride_32_repeated_epc,8
 gcu_chan_eco,bench_stride_32_straddling_epc,8
 gcu_chan_eco,bench_unit_stride_consecutive_epc,8
@@ -203,7 +215,7 @@ gcu_chan_eco,excepted_endpoints,0
 gcu_chan_eco,exceptions,2
 gcu_chan_eco,hold_slack_ns,0.007513
 gcu_chan_eco,period_ns,1.25
-gcu_chan_eco,power_mw,32.8804
+gcu_chan_eco,power_mw,32.8975
 gcu_chan_eco,setup_slack_ns,0.064661
 gcu_chan_eco,synth_cells,28856
 gcu_chan_eco,timed_endpoints,39542

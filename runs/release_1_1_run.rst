@@ -98,6 +98,12 @@ past a block reads 7.757 there, as a stream without a goal, and every goal
 figure reads 8 or 4. The mutants check caught 29 of 30 and 20 of 20, with
 the same survivor (``chan_window.v:128``, ``above[0]`` stuck at 1).
 
+The partition's ``--release`` run on the same sources, at 6 jobs beside the
+top's run, then passed as well, with every recorded figure within its bars::
+
+    PASS  record       122 of 122 items passed, 0 s
+    SIGNOFF PASS gcu_chan_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The top's whole run at e5adf59 started while the partition's run was in
 its last checks, and had not ended when this record was written, so the
 four open rows of the top stay in ``signoff/pending``.

@@ -129,15 +129,20 @@ sources, which release 1.1 fixes.
 ``make signoff`` from a clean checkout at c7504cc, under version 1.6 of the
 sign-off command, passed the partition and every own check, and failed four
 checks of the top on the time-out of its constraint audit (run record
-*Whole run of release 1.1 from a clean checkout*). Those four checks stand
-open in ``signoff/pending`` as ``gcu_eco:clocks``, ``gcu_eco:sdc``,
-``gcu_eco:constrained`` and ``gcu_eco:exceptions`` until a whole run of the
-top passes with the patience of 6 that its configurations now set.
+*Whole run of release 1.1 from a clean checkout*). With a patience of 6 in
+the top's configurations, the runs at commit e5adf59, on the testbench with
+every merged-stride offset, gave the partition SIGNOFF PASS in its whole
+run (29 checks) and its release run (30 checks). The top's whole run
+passed every item of its 29 checks, the audit's among them, but ended in
+SIGNOFF FAIL on the four rows that ``signoff/pending`` then held for the
+audit's checks, which the command fails once nothing fails under them. The
+rows are removed, and the top's whole and release runs have not been
+repeated since.
 
 Not run
 ~~~~~~~
 
-The release runs above have not been repeated on the testbench with every
+The top's release run has not been repeated on the testbench with every
 merged-stride offset, or under version 1.6 of the sign-off command. The
 checks that release 1.0 did not run (below) were not run for 1.1 either.
 

@@ -124,6 +124,22 @@ last recorded run of each level wrote.
      - 0
      - 59,489, 8,506.7 um2
      - ``release_1_1_run``
+   * - ``gcu_chan``, release 1.1, testbench with every merged-stride offset, at e5adf59
+     - sign-off, SIGNOFF PASS, and PASS with ``--release``
+     - +64.7 ps
+     - +7.5 ps
+     - 0
+     - 0
+     - 35,871, 6,259.6 um2
+     - ``release_1_1_run``
+   * - ``gcu``, release 1.1, testbench with every merged-stride offset, at e5adf59
+     - sign-off, SIGNOFF FAIL (stale pending rows only)
+     - +111.4 ps
+     - +13.1 ps
+     - 0
+     - 0
+     - 59,489, 8,506.7 um2
+     - ``release_1_1_run``
 
 The RTL was frozen at commit a2d8e68 and changed once since, to the window
 depth of 12 (commit aff9391). The partition's runs at depth 16 and the

@@ -104,6 +104,23 @@ top's run, then passed as well, with every recorded figure within its bars::
     PASS  record       122 of 122 items passed, 0 s
     SIGNOFF PASS gcu_chan_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The top's whole run at e5adf59 started while the partition's run was in
-its last checks, and had not ended when this record was written, so the
-four open rows of the top stay in ``signoff/pending``.
+The top's whole run at e5adf59, at 8 jobs, started while the partition's
+run was in its last checks and ended after 117 minutes. Its constraint
+audit ran from the 48th minute for about 60 minutes and finished within the
+patience of 6. Every item of the four checks that rest on it passed, but
+each check failed on the row that ``signoff/pending`` had listed for it
+while no run had finished the audit, since the command fails a row under
+which nothing fails::
+
+    FAIL  clocks       13 of 14 items passed, 6492 s
+            fail pending/*: nothing fails under the pending row gcu_eco:clocks: remove the row
+    SIGNOFF FAIL gcu_eco (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other 25 checks passed, ``levels`` with the partition's PASS of the run
+above and ``goals`` with 8, 8 and 4 elements a cycle at 37 cycles. Setup
+(+111.4 ps at SS) and hold (+13.1 ps at FF) are those of the record, and
+the power of the longer workload is 191.5 mW in place of 191.3 mW. The
+figures in ``runs/signoff.csv`` are those of this run. The four rows are
+removed. No whole run of the top has run since, so its last verdict under
+version 1.6 is this FAIL, and the top's ``--release`` run was not repeated
+on these sources.

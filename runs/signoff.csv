@@ -220,13 +220,13 @@ gcu_chan_eco,setup_slack_ns,0.064661
 gcu_chan_eco,synth_cells,28856
 gcu_chan_eco,timed_endpoints,39542
 gcu_chan_eco,wire_length_um,279720
-gcu_eco,bench_cycles,133033
+gcu_eco,bench_cycles,144161
 gcu_eco,bench_large_stride_128_epc,2
 gcu_eco,bench_large_stride_16384_epc,1
 gcu_eco,bench_large_stride_256_epc,1
 gcu_eco,bench_large_stride_4096_epc,1
 gcu_eco,bench_large_stride_512_epc,1
-gcu_eco,bench_long_cycles,134193
+gcu_eco,bench_long_cycles,145449
 gcu_eco,bench_long_large_stride_128_epc,2
 gcu_eco,bench_long_large_stride_16384_epc,1
 gcu_eco,bench_long_large_stride_256_epc,1
@@ -244,6 +244,10 @@ gcu_eco,bench_long_scattered_repeated_draw1_epc,4
 gcu_eco,bench_long_scattered_repeated_draw2_epc,4
 gcu_eco,bench_long_scattered_repeated_draw3_epc,4
 gcu_eco,bench_long_stride_16_consecutive_epc,8
+gcu_eco,bench_long_stride_16_offset_16_consecutive_epc,8
+gcu_eco,bench_long_stride_16_offset_16_repeated_epc,8
+gcu_eco,bench_long_stride_16_offset_24_consecutive_epc,8
+gcu_eco,bench_long_stride_16_offset_24_repeated_epc,8
 gcu_eco,bench_long_stride_16_offset_40_consecutive_epc,8
 gcu_eco,bench_long_stride_16_offset_40_repeated_epc,8
 gcu_eco,bench_long_stride_16_repeated_epc,8
@@ -254,6 +258,8 @@ gcu_eco,bench_long_stride_24_offset_40_repeated_epc,8
 gcu_eco,bench_long_stride_24_repeated_epc,8
 gcu_eco,bench_long_stride_24_straddling_epc,8
 gcu_eco,bench_long_stride_32_consecutive_epc,8
+gcu_eco,bench_long_stride_32_offset_32_consecutive_epc,7.757
+gcu_eco,bench_long_stride_32_offset_32_repeated_epc,7.757
 gcu_eco,bench_long_stride_32_repeated_epc,8
 gcu_eco,bench_long_stride_32_straddling_epc,8
 gcu_eco,bench_long_unit_stride_consecutive_epc,8
@@ -286,6 +292,10 @@ gcu_eco,bench_scattered_repeated_draw1_epc,4
 gcu_eco,bench_scattered_repeated_draw2_epc,4
 gcu_eco,bench_scattered_repeated_draw3_epc,4
 gcu_eco,bench_stride_16_consecutive_epc,8
+gcu_eco,bench_stride_16_offset_16_consecutive_epc,8
+gcu_eco,bench_stride_16_offset_16_repeated_epc,8
+gcu_eco,bench_stride_16_offset_24_consecutive_epc,8
+gcu_eco,bench_stride_16_offset_24_repeated_epc,8
 gcu_eco,bench_stride_16_offset_40_consecutive_epc,8
 gcu_eco,bench_stride_16_offset_40_repeated_epc,8
 gcu_eco,bench_stride_16_repeated_epc,8
@@ -296,6 +306,8 @@ gcu_eco,bench_stride_24_offset_40_repeated_epc,8
 gcu_eco,bench_stride_24_repeated_epc,8
 gcu_eco,bench_stride_24_straddling_epc,8
 gcu_eco,bench_stride_32_consecutive_epc,8
+gcu_eco,bench_stride_32_offset_32_consecutive_epc,7.757
+gcu_eco,bench_stride_32_offset_32_repeated_epc,7.757
 gcu_eco,bench_stride_32_repeated_epc,8
 gcu_eco,bench_stride_32_straddling_epc,8
 gcu_eco,bench_unit_stride_consecutive_epc,8
@@ -324,7 +336,7 @@ gcu_eco,exceptions,12
 gcu_eco,hold_slack_ns,0.013126
 gcu_eco,max_delays_ns,1.25
 gcu_eco,period_ns,1.25
-gcu_eco,power_mw,191.256
+gcu_eco,power_mw,191.524
 gcu_eco,setup_slack_ns,0.111355
 gcu_eco,synth_cells,39860
 gcu_eco,timed_endpoints,44426

@@ -135,9 +135,11 @@ every merged-stride offset, gave the partition SIGNOFF PASS in its whole
 run (29 checks) and its release run (30 checks). The top's whole run
 passed every item of its 29 checks, the audit's among them, but ended in
 SIGNOFF FAIL on the four rows that ``signoff/pending`` then held for the
-audit's checks, which the command fails once nothing fails under them. The
-rows are removed, and the top's whole and release runs have not been
-repeated since.
+audit's checks, which the command fails once nothing fails under them.
+With the rows removed, the top's whole run at commit aecde99 passed
+(SIGNOFF PASS, 29 checks, in 120 minutes at 14 jobs) with every figure of
+``runs/signoff.csv`` unchanged (run record *Whole run of release 1.1 from
+a clean checkout*, section Runs at commit aecde99).
 
 Not run
 ~~~~~~~

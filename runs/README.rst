@@ -140,6 +140,22 @@ last recorded run of each level wrote.
      - 0
      - 59,489, 8,506.7 um2
      - ``release_1_1_run``
+   * - ``gcu``, release 1.1, whole run at aecde99
+     - sign-off, SIGNOFF PASS
+     - +111.4 ps
+     - +13.1 ps
+     - 0
+     - 0
+     - 59,489, 8,506.7 um2
+     - ``release_1_1_run``
+   * - ``gcu_chan``, release 1.0 configuration under version 1.6, at aecde99
+     - sign-off, SIGNOFF PASS
+     - +124.0 ps
+     - +11.2 ps
+     - 0
+     - 0
+     - 34,252, 6,064.2 um2
+     - ``release_1_1_run``
 
 The RTL was frozen at commit a2d8e68 and changed once since, to the window
 depth of 12 (commit aff9391). The partition's runs at depth 16 and the

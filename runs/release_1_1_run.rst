@@ -121,6 +121,50 @@ above and ``goals`` with 8, 8 and 4 elements a cycle at 37 cycles. Setup
 (+111.4 ps at SS) and hold (+13.1 ps at FF) are those of the record, and
 the power of the longer workload is 191.5 mW in place of 191.3 mW. The
 figures in ``runs/signoff.csv`` are those of this run. The four rows are
-removed. No whole run of the top has run since, so its last verdict under
-version 1.6 is this FAIL, and the top's ``--release`` run was not repeated
-on these sources.
+removed at commit aecde99, and the next section gives the runs there.
+
+Runs at commit aecde99
+----------------------
+
+Commit aecde99 differs from e5adf59 only in documents, run records,
+``runs/signoff.csv`` and ``signoff/pending``, where the four rows of the
+top's constraint audit are gone. The build folder of the runs above was
+kept; ``make signoff-top-eco-layout signoff-chan-eco-layout`` had nothing
+to rebuild, and the partition's report of its whole run at e5adf59
+(SIGNOFF PASS) stood in its folder for the top's ``levels`` check.
+
+``make signoff-top-eco SIGNOFF_JOBS=14`` ran the top's whole run in 120
+minutes, the checks that rest on the constraint audit ending in its 112th
+minute, and passed::
+
+    PASS  bench        15 of 15 items passed, 1602 s
+    PASS  mutants      2 of 2 items passed, 3058 s
+    PASS  exceptions   3 of 3 items passed, 6727 s
+    PASS  clocks       13 of 13 items passed, 6727 s
+    PASS  constrained  19 of 19 items passed, 6728 s
+    PASS  sdc          23 of 23 items passed, 6739 s
+    PASS  routing      6 of 6 items passed, 7179 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS gcu_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal those of the run at e5adf59, so ``runs/signoff.csv`` did
+not change: setup +111.4 ps at SS, hold +13.1 ps at FF, 191.52 mW,
+144,161 and 145,449 cycles for the workload at 24 and 37 cycles, 8, 8 and
+4 elements a cycle for the goals at 37 cycles, and 7.757 for stride 32
+from 32 bytes past a block, which has no goal. The mutants left the three
+survivors of the run of record (``gcu_icg.v:10``, ``gcu_ring.v:134`` and
+``chan_rsp.v:336``).
+
+Beside it, at 6 jobs, the partition's configuration of release 1.0
+(``signoff/gcu_chan.toml``, without ``--record``) ran for the first time
+under version 1.6, on the rebuilt 1.0 layout whose hash equals the
+release run's, and passed in 79 minutes, with all 52 recorded figures of
+release 1.0 within their bars (setup +124.0 ps, hold +11.2 ps)::
+
+    PASS  record       52 of 52 items passed, 0 s
+    SIGNOFF PASS gcu_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutants left the survivor of release 1.0 (``chan_window.v:128``,
+``above[0]`` stuck at 1).
+

@@ -27,6 +27,15 @@ release runs judged the sources of commit d1309e8 (the top) and b5664ab
 ``runs/signoff.csv``, so the RTL, patches, testbench, constraints, scripts
 and configurations of both runs are those of d1309e8.
 
+Under version 1.6 of the sign-off command, on the testbench with every
+merged-stride offset, the release runs judged the sources of commit
+e5adf59 (the partition) and aecde99 (the top). The commits between them
+change only documents, run records, ``runs/signoff.csv`` and
+``signoff/pending``, so the RTL, patches, testbench, constraints, scripts
+and configurations of both runs are those of e5adf59, and the layouts are
+those of the same ECO, rebuilt from a clean checkout at c7504cc with the
+1.0 hashes (run record *Whole run of release 1.1 from a clean checkout*).
+
 Verdicts
 ~~~~~~~~
 
@@ -42,6 +51,12 @@ Verdicts
    * - ``signoff run ... --release``, on the same layouts
      - SIGNOFF PASS, 30 checks, at b5664ab (figures within the bars of ``runs/signoff.csv``)
      - SIGNOFF PASS, 30 checks, at d1309e8 (figures within the bars of ``runs/signoff.csv``)
+   * - Whole run with ``--record``, version 1.6, testbench with every merged-stride offset
+     - SIGNOFF PASS, 29 checks, at e5adf59
+     - SIGNOFF PASS, 29 checks, at aecde99
+   * - ``--release``, version 1.6, on the same layouts
+     - SIGNOFF PASS, 30 checks, at e5adf59 (122 of 122 recorded figures within their bars)
+     - SIGNOFF PASS, 30 checks, at aecde99 (123 of 123 recorded figures within their bars)
 
 The partition's configuration holds a ``[frozen]`` table on the 1.0 final
 DEF, which found no change outside the ECO log's cells, and its ``equiv``
@@ -138,15 +153,22 @@ SIGNOFF FAIL on the four rows that ``signoff/pending`` then held for the
 audit's checks, which the command fails once nothing fails under them.
 With the rows removed, the top's whole run at commit aecde99 passed
 (SIGNOFF PASS, 29 checks, in 120 minutes at 14 jobs) with every figure of
-``runs/signoff.csv`` unchanged (run record *Whole run of release 1.1 from
-a clean checkout*, section Runs at commit aecde99).
+``runs/signoff.csv`` unchanged, and its ``--release`` run on the same
+sources passed (SIGNOFF PASS, 30 checks, 123 of 123 recorded figures
+within their bars). So release 1.1 is signed off on both levels under
+version 1.6 on the sources of commit aecde99: the partition's whole and
+release runs at e5adf59 judged the same partition sources, testbench and
+layout, since the commits between change only documents, run records,
+``runs/signoff.csv`` and ``signoff/pending``. Both configurations of
+release 1.0 passed there too (run record *Whole run of release 1.1 from a
+clean checkout*, section Runs at commit aecde99).
 
 Not run
 ~~~~~~~
 
-The top's release run has not been repeated on the testbench with every
-merged-stride offset, or under version 1.6 of the sign-off command. The
-checks that release 1.0 did not run (below) were not run for 1.1 either.
+The partition's runs under version 1.6 were made at commit e5adf59, not
+repeated at aecde99, for the reason above. The checks that release 1.0 did
+not run (below) were not run for 1.1 either.
 
 
 Release 1.0

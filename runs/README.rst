@@ -141,7 +141,7 @@ last recorded run of each level wrote.
      - 59,489, 8,506.7 um2
      - ``release_1_1_run``
    * - ``gcu``, release 1.1, whole run at aecde99
-     - sign-off, SIGNOFF PASS
+     - sign-off, SIGNOFF PASS, and PASS with ``--release``
      - +111.4 ps
      - +13.1 ps
      - 0
@@ -155,6 +155,14 @@ last recorded run of each level wrote.
      - 0
      - 0
      - 34,252, 6,064.2 um2
+     - ``release_1_1_run``
+   * - ``gcu``, release 1.0 configuration under version 1.6, at aecde99
+     - sign-off, SIGNOFF PASS
+     - +111.4 ps
+     - +13.1 ps
+     - 0
+     - 0
+     - 59,489, 8,506.7 um2
      - ``release_1_1_run``
 
 The RTL was frozen at commit a2d8e68 and changed once since, to the window

@@ -168,3 +168,32 @@ release 1.0 within their bars (setup +124.0 ps, hold +11.2 ps)::
 Its mutants left the survivor of release 1.0 (``chan_window.v:128``,
 ``above[0]`` stuck at 1).
 
+With the whole run passed, the top's ``--release`` run (``signoff run
+signoff/gcu_eco.toml --release --out build/signoff/gcu_eco_release -j 8``)
+judged the same sources in 130 minutes and passed, with every recorded
+figure within its bars::
+
+    PASS  sdc          23 of 23 items passed, 7311 s
+    PASS  routing      6 of 6 items passed, 7793 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       123 of 123 items passed, 0 s
+    SIGNOFF PASS gcu_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Beside it, at 6 jobs, the top's configuration of release 1.0
+(``signoff/gcu.toml``) ran for the first time under version 1.6, on the
+rebuilt 1.0 layout with the release hash and the partition's 1.0 report
+above, and passed in 129 minutes with every recorded figure of release 1.0
+within its bars (setup +111.4 ps at SS, hold +13.1 ps at FF, 189.9 mW)::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       53 of 53 items passed, 0 s
+    SIGNOFF PASS gcu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its mutants left two survivors, ``gcu_icg.v:10`` and ``gcu_ring.v:134``.
+Release 1.1 is thus signed off on both levels on the sources of commit
+aecde99, in whole and release runs under version 1.6 of the sign-off
+command, and both configurations of release 1.0 pass under that version
+as well.
+

@@ -744,8 +744,13 @@ them 753 and 752 s. With the testbench that takes every merged-stride
 offset, a clean clone of commit e5adf59 with an empty home passed 13 of 13
 steps in 37 minutes, again at a lower priority beside a sign-off run of the
 partition at 14 jobs: the function checks took 1,510 and 1,583 s and the
-release 1.1 checks 627 and 637 s. No run on an idle machine was made with
-these lanes.
+release 1.1 checks 627 and 637 s. On an otherwise idle machine, a clean
+clone of commit 44a3307 (the same sources, with newer run records) with an
+empty home passed 13 of 13 steps in 41 minutes (2,448 s): the function
+checks took 1,613 and 1,682 s and the release 1.1 checks 735 and 763 s.
+That is well inside the 180-minute limit but twice the aim of about 20
+minutes; the function checks, whose workload grew with every merged-stride
+offset, set the time, and no change to shorten them has been made.
 
 Results
 -------

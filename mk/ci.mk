@@ -1,51 +1,47 @@
 # Landing checks
 #
 # `make check` is the test command of the project: every landing runs it.
-# The function checks of both levels and the flow run side by side, in
-# three lanes of THREADS + 2 * CI_JOBS threads together. Each early check
-# runs in the flow lane, so it takes THREADS as well.
+# It holds the shipped release, 1.1, to its function checks on both levels
+# and runs the flow through global placement. The locked limits and the
+# patched sources come first. Then the function checks of both levels and
+# the flow run side by side, in three lanes of THREADS + 2 * CI_JOBS threads
+# together. Each early check runs in the flow lane, so it takes THREADS as
+# well. Release 1.0 is frozen and locked, and its function checks run in
+# `make signoff`, not here.
 
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 5
-CI_LANE_TOP := ci-lock ci-eco-src ci-function-top ci-eco-top
-CI_LANE_CHAN := ci-function-chan ci-eco-chan
+CI_FIRST := ci-lock ci-eco-src
+CI_LANE_TOP := ci-function-top
+CI_LANE_CHAN := ci-function-chan
 CI_LANE_FLOW := ci-place-chan ci-floorplan-fault ci-vt ci-equiv-chan \
 	ci-early-chan ci-synth-top ci-early-top
-CI_STEPS := $(CI_LANE_TOP) $(CI_LANE_CHAN) $(CI_LANE_FLOW)
+CI_STEPS := $(CI_FIRST) $(CI_LANE_TOP) $(CI_LANE_CHAN) $(CI_LANE_FLOW)
 
 .PHONY: check $(CI_STEPS)
 
 check:
-	@scripts/check.sh $(CI_LANE_TOP) -- $(CI_LANE_CHAN) -- $(CI_LANE_FLOW)
+	@scripts/check.sh $(CI_FIRST) == $(CI_LANE_TOP) -- $(CI_LANE_CHAN) -- $(CI_LANE_FLOW)
 
 # Locked limits against their copies
 ci-lock:
 	$(SIGNOFF) lock
 
-# Design description, testbench, coverage and mutants on the RTL of each level
-CI_FUNCTION := lock,design,bench,coverage,mutants
-
-ci-function-top:
-	$(SIGNOFF) run signoff/gcu.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_function
-
-ci-function-chan:
-	$(SIGNOFF) run signoff/gcu_chan.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_chan_function
-
-# Release 1.1: the patches apply to copies of the 1.0 sources, and the
-# sign-off configurations of both ECO'd levels pass their function checks on
-# them. The partition's lane reads the copies that the top's lane made first.
-CI_ECO_FUNCTION := lock,design,bench
-
+# Release 1.1 is the 1.0 sources with the patches of eco/ applied to a copy
 ci-eco-src:
 	$(MAKE) --no-print-directory eco-src
 
-ci-eco-top:
-	$(SIGNOFF) run signoff/gcu_eco.toml --only $(CI_ECO_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_eco_function
+# Design description, testbench, coverage and mutants of release 1.1 at
+# each level
+CI_FUNCTION := lock,design,bench,coverage,mutants
 
-ci-eco-chan:
+ci-function-top:
+	$(SIGNOFF) run signoff/gcu_eco.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_eco_function
+
+ci-function-chan:
 	@test -f $(BUILD)/eco/src/rtl/chan_rsp.v || { echo "ci: the patched sources are missing, so the check cannot run"; exit 1; }
-	$(SIGNOFF) run signoff/gcu_chan_eco.toml --only $(CI_ECO_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_chan_eco_function
+	$(SIGNOFF) run signoff/gcu_chan_eco.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_chan_eco_function
 
 # Partition through global placement, with its floorplan and scan check
 ci-place-chan:

@@ -4,17 +4,19 @@
 # checkout, holds their final layouts to the release run's, applies the ECO
 # of release 1.1, runs the sign-off command on the partition and then on the
 # top as shipped, and runs the project's own checks and builds and checks the
-# hand-off views on those layouts. It runs outside CI. `make signoff-1.0`
-# signs off release 1.0 as it was released.
+# hand-off views on those layouts. It also runs the function checks of
+# release 1.0, whose sources and testbench are frozen and locked, since CI
+# runs those of the shipped release alone. It runs outside CI.
+# `make signoff-1.0` signs off release 1.0 as it was released.
 
 SIGNOFF_JOBS ?= 6
 
 # Each whole run renews its level's row of runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_STEPS := signoff-chan-layout signoff-top-layout signoff-hashes signoff-chan-eco-layout signoff-chan-eco signoff-top-eco-layout signoff-top-eco checks-eco views-eco check-models-eco
+SIGNOFF_STEPS := signoff-chan-layout signoff-top-layout signoff-hashes signoff-chan-eco-layout signoff-chan-eco signoff-top-eco-layout signoff-top-eco checks-eco views-eco check-models-eco signoff-function-1.0
 SIGNOFF_STEPS_1_0 := signoff-chan-layout signoff-chan signoff-top-layout signoff-top checks
 
-.PHONY: signoff signoff-1.0 signoff-hashes $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_1_0)
+.PHONY: signoff signoff-1.0 signoff-hashes signoff-function-1.0 $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_1_0)
 
 signoff:
 	@scripts/check.sh $(SIGNOFF_STEPS)
@@ -64,3 +66,10 @@ signoff-top-eco-layout:
 
 signoff-top-eco:
 	$(SIGNOFF) run signoff/gcu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Function checks of release 1.0 on both levels
+FUNCTION_1_0 := lock,design,bench,coverage,mutants
+
+signoff-function-1.0:
+	$(SIGNOFF) run signoff/gcu_chan.toml --only $(FUNCTION_1_0) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gcu_chan_function
+	$(SIGNOFF) run signoff/gcu.toml --only $(FUNCTION_1_0) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gcu_function

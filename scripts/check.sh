@@ -3,9 +3,11 @@
 #
 # The arguments are steps, which run in order. A "--" between them starts
 # another lane of steps, and the lanes run side by side, so two lanes must
-# never build the same file. Every step prints its outcome as it ends, and
-# the run ends with the last lines of each failed step and one summary line.
-# A step that cannot run, or leaves no outcome, counts as failed.
+# never build the same file. A "==" ends a stage: the lanes of the next stage
+# start when every lane before it has ended. Every step prints its outcome
+# as it ends, and the run ends with the last lines of each failed step and
+# one summary line. A step that cannot run, or leaves no outcome, counts as
+# failed.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -13,23 +15,23 @@ cd "$(dirname "$0")/.."
 mkdir -p build/check
 rm -f build/check/*.result
 
-# Split the arguments into lanes
-lanes=()
+# Split the arguments into stages of lanes, one lane per word of a stage
+stages=()
+stage=""
 lane=""
 for argument in "$@"; do
-    if [ "${argument}" = "--" ]; then
-        lanes+=("${lane}")
-        lane=""
-    else
-        lane+=" ${argument}"
-    fi
+    case "${argument}" in
+        --) stage+="${lane}:"; lane="" ;;
+        ==) stages+=("${stage}${lane}"); stage=""; lane="" ;;
+        *) lane+=",${argument}" ;;
+    esac
 done
-lanes+=("${lane}")
+stages+=("${stage}${lane}")
 
 # Run one lane and leave an outcome file for each of its steps
 run_lane() {
     local step log start result seconds
-    for step in $1; do
+    for step in ${1//,/ }; do
         log="build/check/${step}.log"
         echo "check: ${step} started $(date +%H:%M:%S)"
         start=$(date +%s)
@@ -49,14 +51,17 @@ run_lane() {
 lane_groups=()
 steps=()
 trap 'for group in "${lane_groups[@]}"; do kill -TERM -- "-${group}" 2>/dev/null; done; exit 130' INT TERM
-set -m
-for lane in "${lanes[@]}"; do
-    run_lane "${lane}" &
-    lane_groups+=("$!")
-    steps+=(${lane})
+for stage in "${stages[@]}"; do
+    lane_groups=()
+    set -m
+    for lane in ${stage//:/ }; do
+        run_lane "${lane}" &
+        lane_groups+=("$!")
+        steps+=(${lane//,/ })
+    done
+    set +m
+    wait
 done
-set +m
-wait
 
 # Summary in the order the steps were given
 passed=0

@@ -807,8 +807,8 @@ loads must run at full rate.
 
 One row of the sign-off list stays open against the throughput target.
 Stride 32 from 32 to 56 bytes past a block reads 7.757 elements a cycle at
-every round trip, in both releases, because one channel takes 33 block
-requests for each 256-element operation. Expect that rate for such loads,
+every round trip run up to 44 cycles, in both releases, because one channel
+takes 33 block requests for each 256-element operation. Expect that rate for such loads,
 or start them within the first 32 bytes of a block. The top's power and
 drop, its aspect, the skew between the levels and every throughput goal at
 the testbench fabric's 24 cycles are not open. Sign-off computes the top's

@@ -27,15 +27,6 @@ release runs judged the sources of commit d1309e8 (the top) and b5664ab
 ``runs/signoff.csv``, so the RTL, patches, testbench, constraints, scripts
 and configurations of both runs are those of d1309e8.
 
-Under version 1.6 of the sign-off command, on the testbench with every
-merged-stride offset, the release runs judged the sources of commit
-e5adf59 (the partition) and aecde99 (the top). The commits between them
-change only documents, run records, ``runs/signoff.csv`` and
-``signoff/pending``, so the RTL, patches, testbench, constraints, scripts
-and configurations of both runs are those of e5adf59, and the layouts are
-those of the same ECO, rebuilt from a clean checkout at c7504cc with the
-1.0 hashes (run record *Whole run of release 1.1 from a clean checkout*).
-
 Verdicts
 ~~~~~~~~
 
@@ -112,6 +103,43 @@ merged strides and scattered gathers at 8, 8 and 4 elements a cycle.
      - 7.529 to 7.831
      - 8.000, no idle cycle
 
+Runs under version 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran from a clean checkout at commit c7504cc under version
+1.6 of the sign-off command. It rebuilt both 1.0 layouts with the release
+run's final DEF hashes and applied the ECO with the same changes. The
+partition passed again (SIGNOFF PASS, 29 checks), and so did every own
+check, the views and the model checks. The top passed 25 checks with the
+figures of the run of record and failed the four that rest on the
+constraint audit, which the command stopped at its 60-minute time-out. The
+top's configurations now give the command a patience of 6.
+
+Commit e5adf59 adds that patience and the merged strides at every base
+offset to the testbench. On it the partition passed its whole run
+(SIGNOFF PASS, 29 checks) and its ``--release`` run (SIGNOFF PASS, 30
+checks). The top's whole run finished the audit and passed every item of
+all 29 checks, but its verdict was SIGNOFF FAIL. The four rows that
+``signoff/pending`` held for the audit's checks had nothing failing under
+them, and the command fails such a row.
+
+Commit aecde99 removes those rows. The top's whole run there passed
+(SIGNOFF PASS, 29 checks, in 120 minutes at 14 jobs) with setup +111.4 ps
+at SS, hold +13.1 ps at FF and 191.5 mW, and every figure of
+``runs/signoff.csv`` unchanged. Its ``--release`` run then passed too
+(SIGNOFF PASS, 30 checks). Beside these runs, both configurations of
+release 1.0 passed under version 1.6 (SIGNOFF PASS, 29 checks for the
+partition and 30 for the top), with every recorded figure of 1.0 within
+its bars.
+
+The commits between e5adf59 and aecde99 change only documents, run records,
+``runs/signoff.csv`` and ``signoff/pending``. The partition's runs at
+e5adf59 and the top's at aecde99 thus judged the RTL, patches, testbench,
+constraints, scripts and configurations of e5adf59, on the layouts of the
+same ECO rebuilt at c7504cc with the 1.0 hashes. Run record *Whole run of
+release 1.1 from a clean checkout* gives these runs, and its section Runs
+at commit aecde99 the last of them.
+
 Own checks and views
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -132,36 +160,18 @@ change).
 Open items
 ~~~~~~~~~~
 
-``stride32-half-block`` stands in ``signoff/pending``: stride 32 from 32 to
-56 bytes past a block reads 7.757 elements a cycle at every round trip, in
-release 1.0 and 1.1 alike, because one channel takes 33 block requests for
-each 256-element operation. A probe found it when the merged strides were
-taken at every base offset, and the testbench holds it since commit
-8c15505, which also corrected the specification's table (stride 16 at 16 and 24 bytes past a block holds 38
-cycles, not 39). ``workload-long`` stays listed as a miss of the 1.0
-sources, which release 1.1 fixes.
-
-``make signoff`` from a clean checkout at c7504cc, under version 1.6 of the
-sign-off command, passed the partition and every own check, and failed four
-checks of the top on the time-out of its constraint audit (run record
-*Whole run of release 1.1 from a clean checkout*). With a patience of 6 in
-the top's configurations, the runs at commit e5adf59, on the testbench with
-every merged-stride offset, gave the partition SIGNOFF PASS in its whole
-run (29 checks) and its release run (30 checks). The top's whole run
-passed every item of its 29 checks, the audit's among them, but ended in
-SIGNOFF FAIL on the four rows that ``signoff/pending`` then held for the
-audit's checks, which the command fails once nothing fails under them.
-With the rows removed, the top's whole run at commit aecde99 passed
-(SIGNOFF PASS, 29 checks, in 120 minutes at 14 jobs) with every figure of
-``runs/signoff.csv`` unchanged, and its ``--release`` run on the same
-sources passed (SIGNOFF PASS, 30 checks, 123 of 123 recorded figures
-within their bars). So release 1.1 is signed off on both levels under
-version 1.6 on the sources of commit aecde99: the partition's whole and
-release runs at e5adf59 judged the same partition sources, testbench and
-layout, since the commits between change only documents, run records,
-``runs/signoff.csv`` and ``signoff/pending``. Both configurations of
-release 1.0 passed there too (run record *Whole run of release 1.1 from a
-clean checkout*, section Runs at commit aecde99).
+Both levels pass the sign-off command, but the design is not signed off at
+the merged-stride rate target of 8 elements a cycle while
+``stride32-half-block`` stands in ``signoff/pending``. Stride 32 from 32 to
+56 bytes past a block reads 7.757 elements a cycle in release 1.0 and 1.1
+alike, at every round trip run up to 44 cycles, because one channel takes
+33 block requests for each 256-element operation (*Loire-GCU
+specification*, section Fabric round trip). A probe found it when the
+merged strides were taken at every base offset, and the testbench holds it
+since commit 8c15505, which also corrected the specification's table
+(stride 16 at 16 and 24 bytes past a block holds 38 cycles, not 39).
+``workload-long`` stays listed as a miss of the 1.0 sources, which release
+1.1 fixes.
 
 Not run
 ~~~~~~~

@@ -549,11 +549,35 @@ hold + *F* cycles, so its rate is 8 × 64 / (hold + *F*), 7.88 for unit stride
 at *F* = 38 and for stride 16 from 16 bytes past a block at *F* = 39.
 
 Stride 32 from 32 to 56 bytes past a block has no such limit, because it
-misses the goal at every round trip that was run, from 12 to 60 cycles. Its
-first and last elements lie alone in blocks 128 apart, which one channel
-serves, so that channel takes 33 requests for each 256-element operation at
-one a cycle, and the rate is 8 × 32 / 33 = 7.76 with or without a shared
-block between operations.
+misses the goal at every round trip that was run, from 12 to 60 cycles. The
+request rate of the channels bounds it. A 256-element operation at stride 32
+spans 255 × 32 = 8,160 bytes past its first element. From an offset *o* of
+32 to 56 bytes past a block, element 0 lies alone in block 0, because
+element 1 is at *o* + 32 ≥ 64, and element 255 at *o* + 8,160 lies alone in
+block 128, because element 254 is at *o* + 8,128 < 8,192. The operation
+touches 129 blocks, one more than four channels can request in 32 cycles at
+one request a cycle. Under the block interleave blocks 0 and 128 fall on the
+same channel, which takes 33 requests against 32 on each of the other three.
+A repeated operation then needs 33 cycles for its 256 elements, and 256 / 33
+gives 7.757 rounded down.
+
+Consecutive bases lie 256 × 32 = 8,192 bytes apart, so the block 128 of one
+operation is the block 0 of the next, and the two operations share it. The
+last element of an operation carries the block-end mark (*GCU top level*,
+section Address generation), and the window closes the entry on that mark
+(*Channel partition*, section Merge window). The shared block is split into
+two requests at every operation boundary, and its channel still takes 33
+requests for each operation. A merge across the operation boundary would
+join the two halves into one request. That channel would then take 32
+requests for each operation (blocks 4, 8, ..., 128, with block 0 merged into
+the previous operation's block 128), and the request count would allow 8
+elements a cycle on consecutive bases. Repeated bases, whether or not they
+straddle a 16 KB boundary, gain nothing from such a merge, because the last
+block of one operation is not the first block of the next. For them the miss
+holds in any design that makes one request a cycle on each of four channels,
+and the block interleave puts the rate at 7.757. For consecutive bases the
+miss holds only because the design does not merge across an operation
+boundary.
 
 The workload run at each round trip confirms the limits. Each figure is the
 lowest of the stream's consecutive, repeated and straddling bases, which
@@ -720,7 +744,7 @@ holds a row for about 37 + *F* cycles plus queueing. The IDs bind first.
      - 60
      - 43
    * - stride 32, at 32 to 56 bytes past a block
-     - 7.76 at every *F* run
+     - 7.76 up to 44, 6.24 at 60
      - none
      - none
      - none at 8
@@ -745,7 +769,9 @@ both releases every stream reads 8.000 with no idle writeback cycle at its
 longest round trip, and stride 16 from 16 and 24 bytes past a block reads
 7.876 with 8 idle writeback cycles at 39 cycles. Stride 32 from 32 to 56
 bytes reads 7.757 with 15 idle writeback cycles in every run up to 43
-cycles, so it carries no goal and stays an open item
+cycles. At 60 cycles the generator stalls for ROB rows, and ``workload_60``
+reads 6.243 in both releases. The stream carries no goal and stays an open
+item
 (``stride32-half-block`` in ``signoff/pending``; run record *Return-path
 ECO of release 1.1*, section Merged strides at every offset).
 

@@ -431,8 +431,8 @@ in its third block. Past 38 cycles the generator stalls only for ROB rows
 26 + *F*, one cycle more than at the other offsets. The traces of those
 rows were not read. Stride 32 from 32 bytes or more puts its first and last
 elements alone in blocks 128 apart on one channel, which takes 33 requests
-an operation, and 8 × 32 / 33, 7.757 rounded down, is its rate at any round
-trip. Its generator does not stall at 24 cycles.
+an operation, and 8 × 32 / 33, 7.757 rounded down, is its rate at every
+round trip run up to 44 cycles. Its generator does not stall at 24 cycles.
 
 The testbench now gives each stream the limit of its stride and base offset
 (commit 8c15505). The workload adds stride 16 at 16 and 24 bytes past a

@@ -192,8 +192,9 @@ within its bars (setup +111.4 ps at SS, hold +13.1 ps at FF, 189.9 mW)::
     SIGNOFF PASS gcu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Its mutants left two survivors, ``gcu_icg.v:10`` and ``gcu_ring.v:134``.
-Release 1.1 is thus signed off on both levels on the sources of commit
-aecde99, in whole and release runs under version 1.6 of the sign-off
-command, and both configurations of release 1.0 pass under that version
-as well.
+Release 1.1 thus passes the sign-off command on both levels on the sources
+of commit aecde99, in whole and release runs under version 1.6, and both
+configurations of release 1.0 pass under that version as well. The design
+is still not signed off at the merged-stride rate, which
+``stride32-half-block`` in ``signoff/pending`` lists.
 

@@ -11,6 +11,7 @@ SYNTH = $(GATESYN) $(SYNTH_SCRIPT)
 LAYPNR ?= laypnr
 PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 PNR_ECO_HOOK := tools/eco_repair.tcl
+PNR_HOLD_HOOK := tools/hold_repair.tcl
 
 # Simulation
 POPPY ?= poppy

@@ -1148,9 +1148,16 @@ treated as follows.
   ``new1[0]`` is 0 in every state and for every input, with and without the
   mutant. A SAT proof in Yosys on the window alone (``DEPTH`` 12, every
   register a free input) gives ``new1[0]`` as 0 with and without the
-  mutant, and the same query finds a case for ``new1[11]``. That script is
-  not kept in the project. The mutants check did not prove this within its
-  time limit, so the mutant stays a survivor.
+  mutant, and the same query finds a case for ``new1[11]``. ``make proofs``
+  holds ``above[0]`` at 1 in a copy of the source and proves in Yosys that
+  no output of the window changes. Every register output is a free input in
+  that proof, and every next state and clock gate enable is compared as an
+  output. In its run on the sources of commit f66cef6 the miter had 8,135
+  cells (19,628 after mapping to gates) and the proof took 14.2 s. The same
+  proof with ``above[5]`` held at 1 failed in 15.4 s with a counterexample
+  in which five outputs differ, among them the next ``valid`` and the enable
+  of the clock gate of entry 5. The mutants check did not prove this within
+  its time limit, so the mutant stays a survivor.
 * Bit 6 of the choice among pairs *p* xor 1 and *p* xor 2 in return lane 1
   (line 132 of ``chan_ret.v``, ``g_case[1]``, the choice made when last
   cycle's presentation was not granted). When no waiting element holds the
@@ -1227,8 +1234,13 @@ at 1 at line 128 of ``chan_window.v``. The top's survivors are these.
   the bit is 1 in every cycle without the mutant. An equivalence proof in
   Yosys of the response stage and the return lanes, clock gates as black
   boxes, proved all 16,644 cells equal with the mutant, and the same proof
-  with bit 1 held at 1 left two cells unproven. That script is not kept in
-  the project. No test can catch this mutant.
+  with bit 1 held at 1 left two cells unproven. ``make proofs`` holds the
+  bit at 1 in lane 0 of a copy of the patched source and proves in the same
+  way that no output of the response stage with both return lanes changes.
+  In its run on the sources of commit f66cef6 the miter had 3,419 cells
+  (29,848 after mapping to gates) and the proof took 14.0 s. With bit 1
+  held at 1 the proof failed in 15.5 s with a counterexample at the next
+  fetched word of lane 0 (``fetch_word``). No test can catch this mutant.
 
 The draw of the partition put seven mutants on the changed lines 349 to
 372 of ``chan_rsp.v``, and the bench caught all seven. The ten runs of the

@@ -3,26 +3,27 @@
 # `make check` is the test command of the project: every landing runs it.
 # It holds the shipped release, 1.1, to its function checks on both levels
 # and runs the flow through global placement. The locked limits and the
-# patched sources come first. Then the function checks of both levels and
-# the flow run side by side, in three lanes of THREADS + 2 * CI_JOBS threads
-# together. Each early check runs in the flow lane, so it takes THREADS as
-# well. Release 1.0 is frozen and locked, and its function checks run in
-# `make signoff`, not here.
+# patched sources come first. Then five lanes run side by side: the bench
+# and coverage of each level, the mutants of each level, and the flow, in
+# THREADS + 4 * CI_JOBS threads together. The mutants check builds its own
+# copy of the bench, so it needs no other lane, and each level's check
+# starts at once instead of after that level's bench. Each early check runs
+# in the flow lane, so it takes THREADS as well. Release 1.0 is frozen and
+# locked, and its function checks run in `make signoff`, not here.
 
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
-CI_JOBS ?= 5
+CI_JOBS ?= 3
 CI_FIRST := ci-lock ci-eco-src
-CI_LANE_TOP := ci-function-top
-CI_LANE_CHAN := ci-function-chan
 CI_LANE_FLOW := ci-place-chan ci-floorplan-fault ci-vt ci-equiv-chan \
 	ci-early-chan ci-synth-top ci-early-top
-CI_STEPS := $(CI_FIRST) $(CI_LANE_TOP) $(CI_LANE_CHAN) $(CI_LANE_FLOW)
+CI_LANES := ci-function-top -- ci-mutants-top -- ci-function-chan -- ci-mutants-chan -- $(CI_LANE_FLOW)
+CI_STEPS := $(CI_FIRST) $(filter-out --,$(CI_LANES))
 
 .PHONY: check $(CI_STEPS)
 
 check:
-	@scripts/check.sh $(CI_FIRST) == $(CI_LANE_TOP) -- $(CI_LANE_CHAN) -- $(CI_LANE_FLOW)
+	@scripts/check.sh $(CI_FIRST) == $(CI_LANES)
 
 # Locked limits against their copies
 ci-lock:
@@ -32,16 +33,21 @@ ci-lock:
 ci-eco-src:
 	$(MAKE) --no-print-directory eco-src
 
-# Design description, testbench, coverage and mutants of release 1.1 at
-# each level
-CI_FUNCTION := lock,design,bench,coverage,mutants
+# Design description, testbench and coverage, then mutants, of release 1.1
+# at each level
+CI_FUNCTION := lock,design,bench,coverage
 
 ci-function-top:
 	$(SIGNOFF) run signoff/gcu_eco.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_eco_function
 
+ci-mutants-top:
+	$(SIGNOFF) run signoff/gcu_eco.toml --only mutants -j $(CI_JOBS) --out $(CI_OUT)/gcu_eco_mutants
+
 ci-function-chan:
-	@test -f $(BUILD)/eco/src/rtl/chan_rsp.v || { echo "ci: the patched sources are missing, so the check cannot run"; exit 1; }
 	$(SIGNOFF) run signoff/gcu_chan_eco.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_chan_eco_function
+
+ci-mutants-chan:
+	$(SIGNOFF) run signoff/gcu_chan_eco.toml --only mutants -j $(CI_JOBS) --out $(CI_OUT)/gcu_chan_eco_mutants
 
 # Partition through global placement, with its floorplan and scan check
 ci-place-chan:

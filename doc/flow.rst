@@ -814,6 +814,70 @@ left no violation. The other checks of the configuration were not run in
 that run. The whole run of the configuration at commit d1e0a87 then gave
 SIGNOFF PASS on 29 checks (run record *Return-path ECO of release 1.1*).
 
+Release 1.2
+-----------
+
+Release 1.2 builds the patched sources of release 1.1 anew, to recover the
+cells, area and power that the layouts of release 1.1 carry beyond their
+logic (run record *Cells that the layouts of release 1.1 add*). Its files
+stand beside those of releases 1.0 and 1.1, which stay as they are:
+``constraints/release_1_2/``, ``flow/gcu_chan_1_2/``, ``flow/common_1_2/``,
+``mk/flow_chan_1_2.mk``, ``designs/gcu_chan_1_2.json`` and
+``signoff/gcu_chan_1_2.toml``, with the build in ``build/gcu_chan_1_2``.
+``make final-chan-1.2`` builds the partition to GDS and its views.
+
+.. list-table:: Stages of release 1.2
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Change from release 1.0
+   * - Synthesis
+     - ``tools/synth.tcl``
+     - the patched sources, with release 1.0's constraints, whose setup
+       budgets release 1.2 keeps; the netlist is release 1.1's
+   * - Floorplan
+     - ``flow/gcu_chan_1_2/floorplan.tcl``
+     - die, rows, tracks, pins and register files from release 1.0's final
+       layout (``flow/common_1_2/start.tcl``), pins locked
+   * - Power grid to detailed route
+     - release 1.0's scripts
+     - run by ``flow/common_1_2/stage.tcl`` with the settings of
+       ``flow/gcu_chan_1_2/setup.tcl``: the constraints of release 1.2, a
+       hold margin of 8 ps, and hold repair of the ends that miss it only
+   * - Repair on the routed wires
+     - ``flow/gcu_chan_1_2/eco.tcl``
+     - in ``func`` at SS and FF with ``scan_en`` held at 0, LVT recovery
+       first, then hold; again in ``shift`` with ``scan_en`` held at 1
+   * - Final files and views
+     - release 1.0's scripts
+     - as above
+
+The layout tool's hold repair also pads ends that already meet the margin,
+for coupling and variation that sign-off does not count. That padding made
+most of the hold cells of release 1.0's repairs after the global route and
+on the routed wires (732 cells for one end that missed on the routed
+partition), and most of the scan paths' hold cells, whose needed delay at
+FF has a median of −8.5 ps. Release 1.2 keeps every hold repair to the ends
+that miss the margin, through the hook that ``tools/README.rst`` names.
+
+Hold is repaired after the tree on propagated clocks and on the global
+route's estimate with ``scan_en`` free, so that both modes' paths are
+timed, and again on the extracted routed wires in each mode as sign-off
+times it, at SS and FF. Each time the margin is 8 ps. The routed repair
+stays, because the estimate left port and chain-head paths up to 13 ps short
+of their routed hold in release 1.0.
+
+The recovery of RVT cells runs after the detailed route and before the
+routed hold repair. Every LVT cell outside the clock network whose RVT twin
+exists is swapped, the cells with the most setup slack first, and a swap is
+kept only where the worst setup slack through the cell at SS stays at or
+above the level's goal (+64.7 ps) plus 5 ps for the hold repair that
+follows. The twins share footprint and pins, so no wire changes. The
+layout's timing reads setup 23 to 28 ps lower than sign-off at the
+partition (+96.2 ps against +124.0 ps in release 1.0, +41.8 ps against
++64.7 ps in release 1.1), so the test holds sign-off's goal with room.
+
 Sign-off
 --------
 

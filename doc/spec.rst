@@ -1523,6 +1523,94 @@ You refine these from the top's placed wire lengths. The partition's
 returns leave from flip-flops at the north edge, so 510 ps is ample for the
 clock-to-output and a short wire.
 
+Boundary minimums of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 and 1.1 give every port a minimum delay of 0 from the mean
+clock arrival of its registers. Between a partition and the top both ends
+are the design's own, and the top's flat timing shows how early data really
+reaches each partition pin. Release 1.2 raises the minimums of those ports
+to that figure less a margin, so that the partition builds no hold delay
+that the top already gives. Ports that face the outside (memory channel,
+scan, and every port of the top) keep 0, because the requirements give no
+minimum for them.
+
+The figure of an input group is the earliest arrival at any of its pins,
+less the early clock arrival at the partition's reference register, in the
+flat timing of release 1.1 (both netlists, the top's parasitics and each
+copy's at its own path) at FF, over the four copies and both modes. The
+figure of an output group is the late clock arrival at the reference
+register plus the 8 ps of hold uncertainty, less the earliest data that the
+top's capturing registers accept. The figures at SS are larger for every
+group, and both modes give the same figures, so FF in either mode sets them.
+
+The margin is 15 ps. The four copies of release 1.1 differ by up to
+12.2 ps on the tightest group (``arr_addr*``, 38.9 to 51.1 ps), and that
+spread is taken as what a new placement of the top's launching registers
+and their wires can move. The figures also leave out the reconvergence
+credit that the partition's own timing gives toward its reference register
+and the driving cell of about 0.7 ps on every input, which take the rest.
+The margin decides only which level builds the delay if the new top is
+faster than release 1.1's. The partition's timing views carry the hold
+requirement at each pin that the raised minimum leaves, the top's hold
+repair meets it, and flat hold through the hierarchy at SS and FF in both
+modes on every copy proves the pair.
+
+.. list-table:: Boundary minimums of release 1.2
+   :header-rows: 1
+
+   * - Ports
+     - Earliest at FF in release 1.1
+     - Minimum delay
+   * - ``arr_valid*``
+     - 45.2 ps
+     - input 30 ps
+   * - ``arr_addr*``
+     - 38.9 ps
+     - input 23 ps
+   * - ``arr_slot*``
+     - 43.3 ps
+     - input 28 ps
+   * - ``arr_end*``
+     - 44.4 ps
+     - input 29 ps
+   * - ``ret_grant*``
+     - 62.4 ps
+     - input 47 ps
+   * - ``ret_pri*``
+     - 56.2 ps
+     - input 41 ps
+   * - ``cfg_*``
+     - 130.2 ps
+     - input 115 ps
+   * - ``core_rst_n``
+     - 106.5 ps
+     - input 91 ps
+   * - ``ret_valid*``
+     - 54.6 ps
+     - output 39 ps
+   * - ``ret_slot*``
+     - 35.0 ps
+     - output 20 ps
+   * - ``ret_data*``
+     - 38.4 ps
+     - output 23 ps
+   * - ``arr_credit*``
+     - 18.9 ps
+     - output 3 ps
+   * - ``evt_*``
+     - 93.8 ps
+     - output 78 ps
+   * - ``req_*``, ``rsp_*``, ``scan_*``
+     - faces the outside
+     - 0
+
+A positive minimum output delay says that the top's path from the pin to
+its capturing register takes at least that long, so the partition may
+launch that much earlier than the mean clock arrival plus the hold
+uncertainty. ``make added-cells`` measured the figures (run record *Cells
+that the layouts of release 1.1 add*).
+
 Grant loop across the partition edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,27 @@
+# Top-level settings, release 1.2
+
+source flow/gcu/setup.tcl
+source flow/common_1_2/repair.tcl
+
+# Constraints of release 1.2. The top's own ports face the outside and keep
+# the budgets of release 1.0.
+set sdc_file constraints/release_1_2/gcu_func.sdc
+set shift_sdc_file constraints/release_1_2/gcu_shift.sdc
+set mode_sdc_files {
+    func constraints/release_1_2/gcu_func.sdc
+    shift constraints/release_1_2/gcu_shift.sdc
+}
+
+# Hold margin after the tree and after the global route. The routed repair
+# keeps release 1.0's 5 ps.
+set hold_margin 8
+
+# Worst setup slack at SS that the recovery of RVT cells keeps, release
+# 1.1's figure with 5 ps for the routed hold repair that follows it
+set setup_goal 111.4
+set recovery_slack [expr {$setup_goal + 5.0}]
+
+# The steering core joins no region, so that the placer can pull it toward
+# the four steering buffers over their partitions. Held in the west column
+# in release 1.0, its nets to the buffers took 4,404 repair buffers.
+set front_units {^u_ingress/ ^u_agen/}

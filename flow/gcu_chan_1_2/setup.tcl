@@ -1,0 +1,21 @@
+# Channel partition settings, release 1.2
+
+source flow/gcu_chan/setup.tcl
+source flow/common_1_2/repair.tcl
+
+# Constraints of release 1.2: the budgets of release 1.0 with minimum delays
+# on the ports between the partition and the top
+set sdc_file constraints/release_1_2/gcu_chan_func.sdc
+set mode_sdc_files {
+    func constraints/release_1_2/gcu_chan_func.sdc
+    shift constraints/release_1_2/gcu_chan_shift.sdc
+}
+
+# Hold margin after the tree, after the global route and on the routed wires
+set hold_margin 8
+set eco_hold_margin 8
+
+# Worst setup slack at SS that the recovery of RVT cells keeps, release
+# 1.1's figure with 5 ps for the routed hold repair that follows it
+set setup_goal 64.7
+set recovery_slack [expr {$setup_goal + 5.0}]

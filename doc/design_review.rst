@@ -547,3 +547,124 @@ other fault. It checked that a taken flag is never lost or set twice, that
 the following entry is never read before its slot list is written, that
 entries are still freed in order, and that the credit loop and the room
 stall are unchanged. It ran no four-state simulation of the patched RTL.
+
+Review of the plan for release 1.2
+----------------------------------
+
+Release 1.2 builds the patched sources anew to recover cells, area and
+power (*Loire-GCU specification*, section Boundary minimums of release
+1.2; *Channel partition flow*, section Release 1.2). Rows Y1 to Y4 are those
+of the review of that plan in *Design review of the architecture plan*,
+section "Review of the plan for release 1.2". Rows Y5 to Y8 are the
+findings of one fresh reviewer, who read the requirements, the
+specification and the proposed budgets and flow changes, ran nothing, and
+worked six cases through them: the shortest top path into each copy's
+``arr_*`` pins at FF in both modes, a boundary path whose ends sit under
+different branches of the top's tree, scan shift across the boundary, the
+first cycle after each reset ends, an LVT swap on a path that a hold cell
+also serves, and the rebuilds of releases 1.0 and 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - Hold repaired once, after the tree, on placement estimates. An
+       ``arr_*`` path repaired to +8 ps reads about −5 ps routed, and the
+       top's routed shift repair (1,014 cells in release 1.0) would be
+       lost.
+     - high
+     - Hold is repaired after the tree, after the global route and on the
+       extracted routed wires, in ``func`` and then in ``shift`` as
+       sign-off times them, at SS and FF, with margins of 8 ps (5 ps on the
+       top's routed wires). The top's routed repair reads the views of the
+       partition of release 1.2.
+     - ``slack`` of both 1.2 configurations; flat hold through the
+       hierarchy on every copy (``make checks-1.2``)
+   * - Y2
+     - Boundary minimums edited into release 1.0's constraints or settings
+       change the 1.0 rebuild and the 1.1 ECO, and the shared
+       configuration's port entries keep 0.
+     - high
+     - Release 1.2 has its own files (``constraints/release_1_2``,
+       ``flow/*_1_2``, ``mk/*_1_2.mk``, ``designs/*_1_2.json``,
+       ``signoff/*_1_2.toml``) and build folders. Stages that 1.2 does not
+       change run 1.0's scripts unchanged with 1.2's settings.
+     - ``make signoff-1.0`` (hashes) and ``make signoff-1.1`` (except
+       list); ``sdc`` of the 1.2 configurations
+   * - Y3
+     - LVT recovery at a fixed share of the period lets setup fall below
+       release 1.1's, and swapping clock buffers moves insertion.
+     - high
+     - The recovery runs after the detailed route and before the routed
+       hold repair, outside the clock networks, and keeps a swap only where
+       the worst setup slack through the cell stays at the goal plus 5 ps.
+     - ``slack`` and ``goals`` of the 1.2 configurations; clock insertion
+       and skew (``make checks-1.2``)
+   * - Y4
+     - An LVT share goal fails as RVT hold cells go, and a hold goal of
+       +13.1 ps contradicts removing surplus hold delay.
+     - medium
+     - The LVT goal is a count at or below release 1.0's (1,676 a
+       partition, 6,100 at the top); hold must be 0 or more with the 8 ps
+       uncertainty; setup at least release 1.1's.
+     - ``make checks-1.2`` (cell budget); ``slack``
+   * - Y5
+     - Both clock trees are built anew, but the plan named no whole-tree
+       insertion or skew check for release 1.2. The worst pair through
+       the hierarchy had 16.6 ps left under the 100 ps limit, and a
+       partition could meet its own 40 ps target and still take the whole
+       tree over.
+     - medium
+     - ``make checks-1.2`` runs every own check of the earlier releases on
+       the layouts of release 1.2, the clock insertion and skew through the
+       hierarchy at SS, TT and FF among them.
+     - ``make checks-1.2`` (clock insertion)
+   * - Y6
+     - Swaps are kept down to the goal plus 5 ps, and a routed hold fix of
+       about 10 ps at FF costs about 17 ps at SS, so an end at the swap
+       limit can fall below the goal after the routed hold repair.
+     - medium
+     - The sign-off goals of both configurations hold setup at SS to
+       release 1.1's figures. The layout's timing reads setup 23 to 28 ps
+       below sign-off at the partition, and the stage logs give setup
+       before and after each repair.
+     - ``goals`` (``setup_slack_ns``) of both 1.2 configurations
+   * - Y7
+     - Release 1.2 is not tied to the released 1.0 layouts it derives its
+       outlines and pins from, and the top's configuration froze no
+       outline or pins.
+     - medium
+     - Both 1.2 configurations freeze outline, pins and pin order against
+       the 1.0 final DEFs. ``make signoff`` compares the rebuilt 1.0 DEFs
+       with the release hashes before it builds release 1.2 from them.
+       Every 1.2 behaviour sits in 1.2 files; the hold hook is given to 1.2
+       stages alone.
+     - ``frozen`` of both 1.2 configurations; ``signoff-hashes`` in
+       ``make signoff``
+   * - Y8
+     - The margin of the boundary minimums was derived from the spread
+       between copies in one top layout, which a new top can exceed, and
+       the reference was named in several ways.
+     - low
+     - The reference is the register whose clock arrives nearest the mean.
+       The first 1.2 top brought ``core_rst_n`` 45 ps and ``ret_grant*``
+       22 ps earlier than release 1.1's, so the figures now take the
+       earliest over both layouts. Correctness rests on the partition's
+       views and flat hold, not on the margin.
+     - ``make added-cells ANALYSIS_RELEASE=1.2`` (hold cells of each
+       boundary group at both levels); flat hold (``make checks-1.2``)
+
+The reviewer found the six cases sound apart from rows Y6 and Y8: the
+top's repair meets each pin's hold need from the views when the new top is
+faster, no scan chain crosses a level, the partition's reset lags the
+top's by one edge while no element reaches ``arr_*`` before cycle 7, and
+the swap before the hold repair only slows data cells. The reviewer could
+not check what the timing views contain, whether the layout hashes repeat
+at another thread count, or hold at FF into the banks, whose view is
+typical only.

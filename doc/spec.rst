@@ -1537,8 +1537,13 @@ minimum for them.
 
 The figure of an input group is the earliest arrival at any of its pins,
 less the early clock arrival at the partition's reference register, in the
-flat timing of release 1.1 (both netlists, the top's parasitics and each
-copy's at its own path) at FF, over the four copies and both modes. The
+flat timing (both netlists, the top's parasitics and each copy's at its own
+path) at FF, over the four copies, both modes, and the layouts of release
+1.1 and of the first build of release 1.2. The reference register is the
+one whose clock arrives nearest the mean, which the budgets count from.
+The first build of release 1.2 moved the top's reset tree and arbiter, and
+brought two groups in earlier than release 1.1 did: ``core_rst_n`` from
+106.5 to 61.5 ps and ``ret_grant*`` from 62.4 to 40.5 ps. The
 figure of an output group is the late clock arrival at the reference
 register plus the 8 ps of hold uncertainty, less the earliest data that the
 top's capturing registers accept. The figures at SS are larger for every
@@ -1560,7 +1565,7 @@ modes on every copy proves the pair.
    :header-rows: 1
 
    * - Ports
-     - Earliest at FF in release 1.1
+     - Earliest at FF
      - Minimum delay
    * - ``arr_valid*``
      - 45.2 ps
@@ -1575,8 +1580,8 @@ modes on every copy proves the pair.
      - 44.4 ps
      - input 29 ps
    * - ``ret_grant*``
-     - 62.4 ps
-     - input 47 ps
+     - 40.5 ps
+     - input 25 ps
    * - ``ret_pri*``
      - 56.2 ps
      - input 41 ps
@@ -1584,8 +1589,8 @@ modes on every copy proves the pair.
      - 130.2 ps
      - input 115 ps
    * - ``core_rst_n``
-     - 106.5 ps
-     - input 91 ps
+     - 61.5 ps
+     - input 46 ps
    * - ``ret_valid*``
      - 54.6 ps
      - output 39 ps
@@ -1609,7 +1614,8 @@ A positive minimum output delay says that the top's path from the pin to
 its capturing register takes at least that long, so the partition may
 launch that much earlier than the mean clock arrival plus the hold
 uncertainty. ``make added-cells`` measured the figures (run record *Cells
-that the layouts of release 1.1 add*).
+that the layouts of release 1.1 add*, and ``ANALYSIS_RELEASE=1.2`` on release
+1.2).
 
 Grant loop across the partition edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -16,7 +16,7 @@ CHECK_1_2_VARS := CHECKS=$(CHECKS_1_2) \
 # the analysis of release 1.1's cells expects, and the LVT cells of each
 # level against release 1.0's (run record "Cells that the layouts of
 # release 1.1 add")
-CELL_BUDGET_1_2 := 196200
+CELL_BUDGET_1_2 := 194052
 LVT_BUDGET_CHAN := 1676
 LVT_BUDGET_TOP := 6100
 cell_budget = tclsh scripts/cell_budget.tcl $(1) $(CHAN12)/views/gcu_chan.lef $(2) 4 $(CELL_BUDGET_1_2) $(LVT_BUDGET_CHAN) $(LVT_BUDGET_TOP)

@@ -63,7 +63,7 @@ input_ns = [0.029, 0.45]
 
 [[timing.port]]
 name = "ret_grant*"
-input_ns = [0.047, 0.45]
+input_ns = [0.025, 0.45]
 
 [[timing.port]]
 name = "ret_pri*"
@@ -75,7 +75,7 @@ input_ns = [0.115, 0.45]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.091, 0.45]
+input_ns = [0.046, 0.45]
 
 [[timing.port]]
 name = "ret_valid*"

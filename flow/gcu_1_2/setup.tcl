@@ -20,8 +20,3 @@ set hold_margin 8
 # 1.1's figure with 5 ps for the routed hold repair that follows it
 set setup_goal 111.4
 set recovery_slack [expr {$setup_goal + 5.0}]
-
-# The steering core joins no region, so that the placer can pull it toward
-# the four steering buffers over their partitions. Held in the west column
-# in release 1.0, its nets to the buffers took 4,404 repair buffers.
-set front_units {^u_ingress/ ^u_agen/}

@@ -517,6 +517,61 @@ cells are skipped, so that every cell keeps the kit's layout once. The
 register files have no layout and stay empty. Any other cell left without a
 layout stops the merge.
 
+Release 1.2
+-----------
+
+Release 1.2 builds the top anew on the views of the partition of release
+1.2 (*Channel partition flow*, section Release 1.2). The top's RTL is
+unchanged. Its files stand beside those of releases 1.0 and 1.1:
+``constraints/release_1_2/gcu_{func,shift}.sdc``, which read release 1.0's
+and add nothing, since every port of the top faces the outside and keeps
+its budget, ``flow/gcu_1_2/``, ``mk/flow_top_1_2.mk``,
+``designs/gcu_1_2.json`` and ``signoff/gcu_1_2.toml``, with the build in
+``build/gcu_1_2``. ``make final-top-1.2`` builds it to GDS on the
+partition of release 1.2.
+
+.. list-table:: Stages of release 1.2
+   :header-rows: 1
+
+   * - Stage
+     - Change from release 1.0
+   * - Synthesis
+     - the partition's views of release 1.2, release 1.0's constraints
+   * - Floorplan
+     - release 1.0's script, then every pin put where release 1.0's final
+       layout has it and locked (``flow/gcu_1_2/pins.tcl``), so that the
+       placement's pin step keeps them
+   * - Power grid to detailed route
+     - release 1.0's scripts with the settings of ``flow/gcu_1_2/setup.tcl``:
+       a hold margin of 8 ps after the tree and the global route, and hold
+       repair of the ends that miss the margin only
+   * - Repair on the routed wires
+     - ``flow/gcu_1_2/eco.tcl``: in ``func`` at SS, TT and FF with
+       ``scan_en`` held at 0, LVT recovery first, then hold with release
+       1.0's margin of 5 ps; again in ``shift`` with ``scan_en`` held at 1.
+       Release 1.0 repaired the routed wires in ``shift`` alone.
+
+Outline, partition places, bank places, power grid, unit regions and clock
+structure come from release 1.0's scripts, which derive them from the
+partition's abstract and the top's netlist, and both are as in release 1.0.
+The sign-off configuration freezes outline, pins and pin order against
+release 1.0's final DEF.
+
+The recovery of RVT cells keeps a swap only where the worst setup slack at
+SS through the cell stays at release 1.1's +111.4 ps plus 5 ps, in the
+layout's timing. It leaves out the clock networks of ``core_clk`` and
+``ring_clk`` and the cells that the flow marks as not to be touched (the
+trunk and the port buffers).
+
+A first build freed the steering core from the west column's region, so
+that the placer could pull it toward its four buffers over the partitions.
+The core moved into the band above ``u_chan0``, setup at placement rose
+from +2.9 to +46.9 ps, but the buffers on the trees that steering drives
+went from 4,517 to 5,584 and their routed wire from 203.7 to 222.0 mm,
+because the eight addresses now crossed from the column to the core and
+from the core to all four buffers. The steering core stays in the column,
+as in release 1.0.
+
 Results
 -------
 

@@ -360,6 +360,31 @@ netlist you read.
 A floorplan, a pin assignment or a power grid built around release 1.0
 needs no change.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 builds both levels anew from the sources of release 1.1, with
+fewer hold, repair and LVT cells (*Channel partition flow* and *Top-level
+flow*, sections Release 1.2). The function is that of release 1.1. The
+outline, pins, pin order, macro places and power grid of both levels are
+those of release 1.0, and the sign-off configurations hold outline, pins
+and pin order to release 1.0's final DEFs, so a floorplan, pin assignment
+or power grid built around release 1.0 needs no change. Every other view
+of both levels changes: the GDS, the netlists, the timing models, the
+parasitics and the constraint files. The layouts stand in
+``build/gcu_chan_1_2`` and ``build/gcu_1_2``. The hand-off folder of
+release 1.2 was not built in this release's runs, so take the views from
+those layouts.
+
+Every port of ``gcu`` faces the outside of the design, and keeps its
+minimum delay of 0 from the mean clock arrival in release 1.2: the memory
+channels, the vector register file ports, the ring and scan. Inside the
+block, the partition's ports toward the top have raised minimums
+(*Loire-GCU specification*, section Boundary minimums of release 1.2). They
+concern only the partition and the top, which the block's timing models
+already contain, and need nothing from you. The partition's memory-channel
+and scan ports keep 0.
+
 Kit library
 -----------
 

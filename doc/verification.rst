@@ -712,45 +712,43 @@ as well.
 Landing check
 -------------
 
-CI runs ``make check`` on every landing. It runs the sign-off command's
-lock, design, bench, coverage and mutants checks on the RTL of the top and of
-the partition. It applies the patches of release 1.1 to copies of the
-sources and runs the lock, design and bench checks of both release 1.1
-configurations in the same lanes. The sign-off of the ECO itself stays
-outside CI. Beside them the partition is built through placement with its
-floorplan, scan and equivalence checks, then routed for the Vt check and the
-views from which the top is synthesized, and both levels get the early
-constraint check. These run in three lanes side by side: the function checks
-of each level on ``CI_JOBS`` cores, and the flow in its own order on
-``THREADS``. CI runs ``make check THREADS=4 CI_JOBS=5``, 14 threads in all,
-and you can give other counts. Each step writes ``build/check/STEP.log`` and
-prints its outcome as it ends, and a step that cannot run fails. The run ends
-with the last lines of every failed step and a count of passed and failed
-steps.
+CI runs ``make check`` on every landing. It holds the shipped release, 1.1,
+to the sign-off command's lock, design, bench, coverage and mutants checks
+on both levels, on copies of the sources with the patches of ``eco/``
+applied. Beside them the partition of release 1.0, which release 1.1's
+layout starts from, is built through placement with its floorplan, scan and
+equivalence checks, then routed for the Vt check and the views from which
+the top is synthesized, and both levels get the early constraint check.
+Release 1.0's sources and testbench are frozen and locked, so their
+function checks run in ``make signoff`` and not on every landing. The
+sign-off of the layouts of every release stays outside CI as well.
 
-From a clean clone of commit 34bd86a with an empty home, ``.ci/run`` took
-13 minutes at a load average of 2 to 10 on the 15-core machine, which other
-runs shared, against 26 minutes at a load average of 3 to 8 for the single
-lane of commit 02f14e9. The function checks set that length, and of these
-the mutants check ends last on both levels. On commit ecba30b, whose
-strided run has the phase against a fabric that raises ready late, a clean
-clone with an empty home took 18 minutes on an otherwise idle machine,
-passing 10 of 10 steps, with the two function checks at 1,008 and 1,072 s.
-With the lanes of release 1.1, a clean clone of commit 0c5dc14 with an
-empty home passed 13 of 13 steps in 36 minutes, but at a lower priority on
-a machine that two sign-off runs shared (load average 11 to 15): the
-function checks took 1,290 and 1,385 s and the release 1.1 checks after
-them 753 and 752 s. With the testbench that takes every merged-stride
-offset, a clean clone of commit e5adf59 with an empty home passed 13 of 13
-steps in 37 minutes, again at a lower priority beside a sign-off run of the
-partition at 14 jobs: the function checks took 1,510 and 1,583 s and the
-release 1.1 checks 627 and 637 s. On an otherwise idle machine, a clean
-clone of commit 44a3307 (the same sources, with newer run records) with an
-empty home passed 13 of 13 steps in 41 minutes (2,448 s): the function
-checks took 1,613 and 1,682 s and the release 1.1 checks 735 and 763 s.
-That is well inside the 180-minute limit but twice the aim of about 20
-minutes; the function checks, whose workload grew with every merged-stride
-offset, set the time, and no change to shorten them has been made.
+The locked limits and the patched sources come first. Five lanes then run
+side by side: the bench and coverage of each level, the mutants of each
+level, each on ``CI_JOBS`` cores, and the flow in its own order on
+``THREADS``. The mutants check builds its own copy of the bench, so it needs
+no other lane, and each level's mutants start at once instead of after that
+level's bench. CI runs ``make check THREADS=3 CI_JOBS=3``, 15 threads in
+all, and you can give other counts. Each step writes
+``build/check/STEP.log`` and prints its outcome as it ends, and a step that
+cannot run fails. The run ends with the last lines of every failed step and
+a count of passed and failed steps.
+
+On an otherwise idle machine, a clean clone of commit 44a3307 with an empty
+home passed 13 of 13 steps of the earlier lanes in 41 minutes (2,448 s),
+twice the aim of about 20 minutes. Those lanes ran the function checks of
+release 1.0 with mutants and coverage, and those of release 1.1 without,
+and each level's bench build came before its mutants' build. With the shipped
+release alone in three lanes, a clean clone of commit 74eb4c0 with an empty
+home passed 11 of 11 steps in 30 minutes, beside layout runs of release
+1.2 on 2 to 4 threads (load average about 10). With the five lanes, a clean
+clone of commit 8f77bd7 with an empty home passed 13 of 13 steps in 26
+minutes (1,582 s), beside layout runs of release 1.2 on 8 threads, a
+sign-off run on 6 jobs and an analysis on 4 (load average 5 to 13): the
+flow lane took 17 minutes, the mutants 1,296 and 1,316 s and the bench and
+coverage lanes 1,576 and 1,579 s. No clean clone of the five lanes ran on an
+idle machine, so the time without that load was not measured; the bench
+and coverage lanes set it.
 
 Results
 -------

@@ -1,7 +1,7 @@
 # Own checks on the layouts of release 1.2
 
 CHECKS_1_2 := $(BUILD)/checks_1_2
-CHECK_1_2_VARS := CHECKS=$(CHECKS_1_2) \
+CHECK_1_2_VARS = CHECKS=$(CHECKS_1_2) \
 	CHECK_CHAN_NETLIST=$(CHAN12)/final/gcu_chan.v CHECK_CHAN_DEF=$(CHAN12)/final/gcu_chan.def \
 	CHECK_TOP_NETLIST=$(TOP12)/final/gcu.v CHECK_TOP_DEF=$(TOP12)/final/gcu.def \
 	CHECK_CHAN_SPEF_SS=$(CHAN12)/final/gcu_chan_SS.spef CHECK_CHAN_SPEF_TT=$(CHAN12)/final/gcu_chan_TT.spef \

@@ -551,6 +551,19 @@ partition of release 1.2.
        1.0's margin of 5 ps; again in ``shift`` with ``scan_en`` held at 1.
        Release 1.0 repaired the routed wires in ``shift`` alone.
 
+The top's layout timing sees each partition through its views, so the mean
+clock arrival that the port budgets count from is that of the top's own
+registers. The flat timing check takes every register of the block, and in
+shift mode it put the ring inputs of the first 1.2 top up to 14 ps closer to
+their capturing clock than the layout saw: five ends missed hold by up to
+8.8 ps at SS in shift mode (``make checks-1.2``). A last stage on the routed
+database, ``7_eco_flat`` (``flow/gcu_1_2/flat_holds.tcl`` and
+``flow/gcu_1_2/eco_flat.tcl``), therefore links both netlists flat at SS
+and FF in both modes, lists every end under the routed margin of 5 ps, and
+puts delay cells before each such end until the layout's timing shows the
+delay that the flat timing asks for at each corner. On the build of record
+it added 17 cells, one each before 10 ring-domain ends and 7 ingress ends.
+
 Outline, partition places, bank places, power grid, unit regions and clock
 structure come from release 1.0's scripts, which derive them from the
 partition's abstract and the top's netlist, and both are as in release 1.0.

@@ -91,11 +91,31 @@ $(TOP12)/eco_func.key: $(TOP12)/7_route.odb FORCE
 $(TOP12)/7_eco_func.odb: $(TOP12)/eco_func.key
 	$(call top12_stage,7_eco_func,$(TOP12_ENV) MODE=func FROM=7_route TO=7_eco_func $(PNR) flow/gcu_1_2/eco.tcl)
 
-$(TOP12)/eco.key: $(TOP12)/7_eco_func.odb FORCE
+$(TOP12)/eco_shift.key: $(TOP12)/7_eco_func.odb FORCE
 	$(call content_key,$< flow/gcu_1_2/eco.tcl flow/common_1_2/vt.tcl $(TOP12_COMMON),$(PNR_VERSION))
 
+$(TOP12)/7_eco_shift.odb: $(TOP12)/eco_shift.key
+	$(call top12_stage,7_eco_shift,$(TOP12_ENV) MODE=shift FROM=7_eco_func TO=7_eco_shift $(PNR) flow/gcu_1_2/eco.tcl)
+
+# Hold of the ends that the flat timing, partitions included, finds under
+# the routed repair's margin, in both modes at SS and FF
+TOP12_FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+TOP12_FLAT_HOLDS := $(foreach run,$(TOP12_FLAT_RUNS),$(TOP12)/flat/$(run).holds)
+top12_flat = $(call top12_stage,7_flat_$(1)_$(2),MODE=$(1) CORNER=$(2) MARGIN=5 TOP_NETLIST=$(TOP12)/flat/gcu.v \
+	TOP_SPEF=$(TOP12)/reports/7_eco_shift.spef CHAN_NETLIST=$(CHAN12)/final/gcu_chan.v CHAN_SPEF=$(CHAN12)/final/gcu_chan_$(2).spef \
+	OUT=$(TOP12)/flat/$(1)_$(2).holds $(PNR) flow/gcu_1_2/flat_holds.tcl)
+
+$(TOP12)/eco.key: $(TOP12)/7_eco_shift.odb $(CHAN12)/final/gcu_chan.v $(CHAN12)/final/gcu_chan_SS.spef FORCE
+	$(call content_key,$^ flow/gcu_1_2/netlist.tcl flow/gcu_1_2/flat_holds.tcl flow/gcu_1_2/eco_flat.tcl $(TOP12_COMMON),$(PNR_VERSION))
+
 $(TOP12)/7_eco.odb: $(TOP12)/eco.key
-	$(call top12_stage,7_eco_shift,$(TOP12_ENV) MODE=shift FROM=7_eco_func TO=7_eco $(PNR) flow/gcu_1_2/eco.tcl)
+	@mkdir -p $(TOP12)/flat
+	$(call top12_stage,7_flat_netlist,$(TOP12_ENV) FROM=7_eco_shift OUT=$(TOP12)/flat/gcu.v $(PNR) flow/gcu_1_2/netlist.tcl)
+	$(call top12_flat,func,SS)
+	$(call top12_flat,func,FF)
+	$(call top12_flat,shift,SS)
+	$(call top12_flat,shift,FF)
+	$(call top12_stage,7_eco_flat,$(TOP12_ENV) MARGIN=5 HOLDS='$(TOP12_FLAT_HOLDS)' FROM=7_eco_shift TO=7_eco $(PNR) flow/gcu_1_2/eco_flat.tcl)
 
 # Final layout, netlist and parasitics
 $(TOP12)/finish.key: $(TOP12)/7_eco.odb FORCE

@@ -93,7 +93,7 @@ dict for {end corners} $needs {
             error "flow: six delay cells before $end do not give it [dict values $corners] ps"
         }
         insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $end] \
-            -buffer_name flat_hold -net_name flat_hold_net
+            -buffer_name hold -net_name hold_net
         incr added
     }
     puts [format "flow: %s: %d delay cells for %s ps" $end $cells [join [lmap {corner need} $corners {format "%s %.1f" $corner $need}] {, }]]

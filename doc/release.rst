@@ -1,6 +1,100 @@
 Loire-GCU releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 builds both levels anew from the sources of release 1.1, to
+recover the cells, area and power that release 1.1's layouts carry beyond
+their logic (run records *Cells that the layouts of release 1.1 add* and
+*Power and area recovery of release 1.2*). The function, testbench,
+outlines, pins, macro places, power grid and clock structure are those of
+release 1.1. Its files stand beside those of the earlier releases, and
+``make signoff`` now builds and signs off release 1.2, while ``make
+signoff-1.1`` and ``make signoff-1.0`` sign off the earlier releases as
+they were released.
+
+Release 1.2 is not signed off. The layouts were built at commits b5a9087
+(the partition) and 0c6ca29 (the top) in the working checkout, and no run
+of ``make signoff`` from a clean checkout has been made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``gcu_chan`` (``signoff/gcu_chan_1_2.toml``)
+     - ``gcu`` (``signoff/gcu_1_2.toml``)
+   * - Whole run without ``--record``
+     - SIGNOFF FAIL at b5a9087: 28 checks passed, ``goals`` failed on
+       power (32.97 mW against at most 32.89), ``record`` failed for want
+       of a recorded row
+     - running at this landing, on the top of 0c6ca29; every check that had
+       ended had passed (23), and ``levels`` reads the partition's failed
+       first run
+   * - Whole run with ``--record``
+     - SIGNOFF OPEN at b5a9087: 28 checks passed, ``goals`` open on power
+       (``signoff/pending``), 120 figures recorded
+     - not run
+   * - ``--release``
+     - not run
+     - not run
+
+.. list-table:: Main figures, release 1.1 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - ``gcu_chan`` 1.1
+     - ``gcu_chan`` 1.2
+     - ``gcu`` 1.1
+     - ``gcu`` 1.2
+   * - Placed cells, taps and fill aside
+     - 35,871
+     - 33,525
+     - 59,489
+     - 56,112
+   * - Cell area
+     - 6,259.6 um2
+     - 6,140.7 um2
+     - 8,506.7 um2
+     - not yet reported
+   * - LVT cells
+     - 3,323
+     - 997
+     - 6,100
+     - 1,468
+   * - Setup WNS at SS
+     - +64.7 ps
+     - +80.7 ps
+     - +111.4 ps
+     - +119.0 ps (timing report)
+   * - Hold WNS at FF
+     - +7.5 ps
+     - +7.2 ps
+     - +13.1 ps
+     - +0.7 ps (timing report, shift)
+   * - Power at TT, workload
+     - 32.90 mW
+     - 32.97 mW
+     - 191.52 mW
+     - not yet reported
+
+The four partitions and the top place 190,212 cells, 12,761 fewer than
+release 1.1's 202,973. The own checks passed on the layouts of release 1.2
+(``make checks-1.2``): flat timing through the hierarchy on every copy at
+SS and FF in both modes, clock insertion 405.6 ps and whole-tree skew 87.0
+ps at SS, scan shift of every chain, the four-state runs, utilization,
+cells by unit, and the cell budget of 194,052 placed cells in all with at
+most 1,676 LVT cells a partition and 6,100 at the top.
+
+Open items of release 1.2:
+
+* The partition's power misses its goal by 0.08 mW, because its clock
+  tree takes 0.12 mW more than release 1.0's (``signoff/pending``,
+  ``gcu_chan_1_2:goals:power_mw``).
+* The top's steering keeps release 1.1's repair buffers (4,457 against
+  4,517). Two placements of steering were tried and neither is kept.
+* The hand-off views of release 1.2 were not built.
+
 Release 1.1
 -----------
 

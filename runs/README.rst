@@ -164,6 +164,22 @@ last recorded run of each level wrote.
      - 0
      - 59,489, 8,506.7 um2
      - ``release_1_1_run``
+   * - ``gcu_chan``, release 1.2, built anew, whole runs at b5a9087
+     - sign-off, SIGNOFF FAIL, then OPEN with ``--record`` (power goal)
+     - +80.7 ps
+     - +7.2 ps
+     - 0
+     - 0
+     - 33,525, 6,140.7 um2
+     - ``release_1_2_run``
+   * - ``gcu``, release 1.2, built anew on the 1.2 partition, at 0c6ca29
+     - sign-off, running at this landing
+     - +119.0 ps
+     - +0.7 ps (shift)
+     - 0
+     - 0
+     - 56,112, 8,254.5 um2 (layout report)
+     - ``release_1_2_run``
 
 The RTL was frozen at commit a2d8e68 and changed once since, to the window
 depth of 12 (commit aff9391). The partition's runs at depth 16 and the
@@ -251,8 +267,13 @@ Run records
      - Release 1.1: the cause of the rate lost off a block at long round trips, the walker's look-ahead, the functional ECO of the partition and the sign-off of both levels
    * - ``release_1_1_run``
      - The whole run of release 1.1 from a clean checkout at c7504cc, and the sign-off runs on the testbench with every merged-stride offset
+   * - ``release_1_1_cells``
+     - The classes of the cells that release 1.1's layouts add, their causes and fixes, and the recovery they should give
+   * - ``release_1_2_run``
+     - Release 1.2 built anew: cells, LVT, flat timing and own checks, the two steering placements tried, and the sign-off runs
 
 ``signoff.csv`` holds the sign-off figures, and ``gcu_final.png`` and
 ``gcu_chan_final.png`` are the pictures of the layouts that their records name.
 ``gcu_chan_eco_final.png`` is the partition of release 1.1, and the top's
-own layout is the same in both releases.
+own layout is the same in both releases. ``gcu_chan_1_2_final.png`` and ``gcu_1_2_final.png`` are the
+layouts of release 1.2.

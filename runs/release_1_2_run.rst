@@ -233,9 +233,12 @@ has 380 buffers with clusters of up to 50 registers, 307 of them BUFx12f,
 where release 1.0's has 560 with 59 BUFx12f, and it takes 0.12 mW more. A
 second build of the partition with clusters of at most 24 registers under
 BUFx8 (606 buffers, ``build/gcu_chan_1_2_try``, not kept) read 32.985 mW in
-a power-only run, so the cluster size is not the cause. How much of each
-tree lies behind the clock gates, which the workload's activity sets, was
-not measured. The miss stands in ``signoff/pending``.
+a power-only run, so the cluster size alone is not the cause. Both trees
+have the same 48 clock gates, with 8,142 of the 9,613 registers behind
+them. Behind the gates the tree of release 1.2 has 294 buffers, 286 of them
+BUFx12f, where release 1.0's has 477 with 45 BUFx12f, and those branches
+toggle with the workload's activity. The miss stands in
+``signoff/pending``.
 
 The same configuration then ran again with ``--record`` (``--out
 build/signoff/gcu_chan_1_2_record``, about 114 minutes beside the top's run) on

@@ -28,9 +28,9 @@ of ``make signoff`` from a clean checkout has been made.
      - SIGNOFF FAIL at b5a9087: 28 checks passed, ``goals`` failed on
        power (32.97 mW against at most 32.89), ``record`` failed for want
        of a recorded row
-     - running at this landing, on the top of 0c6ca29; every check that had
-       ended had passed (23), and ``levels`` reads the partition's failed
-       first run
+     - SIGNOFF FAIL on the top of 0c6ca29: 29 checks passed, every goal
+       among them; ``levels`` read the partition's failed first run, and
+       ``record`` has no row
    * - Whole run with ``--record``
      - SIGNOFF OPEN at b5a9087: 28 checks passed, ``goals`` open on power
        (``signoff/pending``), 120 figures recorded
@@ -56,7 +56,7 @@ of ``make signoff`` from a clean checkout has been made.
      - 6,259.6 um2
      - 6,140.7 um2
      - 8,506.7 um2
-     - not yet reported
+     - 8,254.5 um2
    * - LVT cells
      - 3,323
      - 997
@@ -66,17 +66,17 @@ of ``make signoff`` from a clean checkout has been made.
      - +64.7 ps
      - +80.7 ps
      - +111.4 ps
-     - +119.0 ps (timing report)
+     - +119.0 ps
    * - Hold WNS at FF
      - +7.5 ps
      - +7.2 ps
      - +13.1 ps
-     - +0.7 ps (timing report, shift)
+     - +0.7 ps (shift)
    * - Power at TT, workload
      - 32.90 mW
      - 32.97 mW
      - 191.52 mW
-     - not yet reported
+     - 191.21 mW
 
 The four partitions and the top place 190,212 cells, 12,761 fewer than
 release 1.1's 202,973. The own checks passed on the layouts of release 1.2

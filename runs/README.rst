@@ -173,12 +173,12 @@ last recorded run of each level wrote.
      - 33,525, 6,140.7 um2
      - ``release_1_2_run``
    * - ``gcu``, release 1.2, built anew on the 1.2 partition, at 0c6ca29
-     - sign-off, running at this landing
+     - sign-off, SIGNOFF FAIL (levels on the partition, record)
      - +119.0 ps
      - +0.7 ps (shift)
      - 0
      - 0
-     - 56,112, 8,254.5 um2 (layout report)
+     - 56,112, 8,254.5 um2
      - ``release_1_2_run``
 
 The RTL was frozen at commit a2d8e68 and changed once since, to the window

@@ -249,21 +249,34 @@ figures into ``runs/signoff.csv``, and ended as expected::
     SIGNOFF OPEN gcu_chan_1_2 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
 
 The top's whole run, ``signoff run signoff/gcu_1_2.toml -j 8`` on the top
-of commit 0c6ca29, was still running when this record was written, in its
-constraint audit. Its ``levels`` check reads the partition's first run
-above, which failed, so the top cannot pass in this run. Every check that
-had ended had passed: lock, size, structure, design, frozen (release 1.0's
-outline, pins and pin order), equiv, crossings, bench, lvs, rtl, coverage,
-placement, gatesim, parasitics, electrical, slack, corners, power, grid,
-mutants, ir, macros and drc. Its timing reports give setup +119.0 ps at SS
-in function mode (release 1.1: +111.4) and hold +4.8 ps at FF in function
-mode and +0.7 ps at FF in shift mode.
+of commit 0c6ca29 and the partition's layout above, without ``--record``,
+took 185 minutes::
+
+    PASS  frozen       3 of 3 items passed, 730 s
+    PASS  slack        36 of 36 items passed, 4085 s
+    PASS  power        4 of 4 items passed, 4662 s
+    PASS  drc          3 of 3 items passed, 7246 s
+    PASS  sdc          23 of 23 items passed, 10047 s
+    PASS  routing      6 of 6 items passed, 10808 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail gcu_chan: build/signoff/gcu_chan_1_2/report.json says FAIL
+    PASS  goals        10 of 10 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL gcu_1_2 (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
+
+Every goal of release 1.2 passed at the top: setup +119.0 ps at SS
+(release 1.1: +111.4), power 191.21 mW (191.52), cell area 8,254.5 um2
+(8,506.7) and the rates at 37 cycles. Hold is +0.7 ps at FF in shift mode
+and +4.8 ps in function mode, clock power 3.30 mW (3.52), static drop
+1.325%, skew at the port registers 52.0 ps. ``levels`` read the partition's
+first run, whose verdict was FAIL, and ``record`` has no row of the top,
+since the run was made without ``--record``. Both stand in
+``signoff/pending``.
 
 Not run
 -------
 
-The top's verdict, power and area figures are not in this record, since its
-run had not ended. No whole run of ``make signoff`` from a clean checkout
+No whole run of ``make signoff`` from a clean checkout
 was made for release 1.2, no ``--release`` run was made on either level, and the hand-off views of release 1.2 (``make views``) were
 not built. The 1.0 and 1.1 targets (``make signoff-1.0``, ``make
 signoff-1.1``) were not run again on this commit; their files did not

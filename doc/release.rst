@@ -89,8 +89,9 @@ most 1,676 LVT cells a partition and 6,100 at the top.
 Open items of release 1.2:
 
 * The partition's power misses its goal by 0.08 mW, because its clock
-  tree takes 0.12 mW more than release 1.0's (``signoff/pending``,
-  ``gcu_chan_1_2:goals:power_mw``).
+  tree takes 0.12 mW more than release 1.0's. Three builds of the tree
+  read 32.97 to 33.04 mW, and the cause was not found
+  (``signoff/pending``, ``gcu_chan_1_2:goals:power_mw``).
 * The top's steering keeps release 1.1's repair buffers (4,457 against
   4,517). Two placements of steering were tried and neither is kept.
 * The hand-off views of release 1.2 were not built.

@@ -203,30 +203,37 @@ branches, and no DRC or router marker. The power goal failed:
      - Release 1.1
      - Release 1.2
      - Clusters of at most 24
+     - No BUFx12f
    * - Clock
      - 1.388
      - 1.507
      - 1.500
+     - 1.530
    * - Combinational
      - 3.115
      - 3.093
      - 3.085
+     - 3.116
    * - Sequential
      - 4.162
      - 4.163
      - 4.193
+     - 4.182
    * - Macros
      - 24.233
+     - 24.207
      - 24.207
      - 24.207
    * - Leakage
      - 0.525
      - 0.524
      - 0.524
+     - 0.524
    * - Total
      - 32.897
      - 32.970
      - 32.985
+     - 33.035
 
 The clock tree, built anew on the new placement by release 1.0's script,
 has 380 buffers with clusters of up to 50 registers, 307 of them BUFx12f,
@@ -237,8 +244,14 @@ a power-only run, so the cluster size alone is not the cause. Both trees
 have the same 48 clock gates, with 8,142 of the 9,613 registers behind
 them. Behind the gates the tree of release 1.2 has 294 buffers, 286 of them
 BUFx12f, where release 1.0's has 477 with 45 BUFx12f, and those branches
-toggle with the workload's activity. The miss stands in
-``signoff/pending``.
+toggle with the workload's activity. A third build with BUFx4 and BUFx8
+alone (810 buffers, none of them BUFx12f behind the gates) read 33.035 mW,
+so the buffer size is not the cause either. Every tree built on release
+1.2's placement takes 0.11 to 0.14 mW more clock power than release 1.0's,
+and the cause was not found. After these three attempts the miss stands in
+``signoff/pending`` with the first build's 32.97 mW, and the release goes
+on from that build. The two trial builds were power-only runs of a scratch
+copy of the configuration, and neither is kept.
 
 The same configuration then ran again with ``--record`` (``--out
 build/signoff/gcu_chan_1_2_record``, about 114 minutes beside the top's run) on

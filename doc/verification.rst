@@ -746,9 +746,12 @@ clone of commit 8f77bd7 with an empty home passed 13 of 13 steps in 26
 minutes (1,582 s), beside layout runs of release 1.2 on 8 threads, a
 sign-off run on 6 jobs and an analysis on 4 (load average 5 to 13): the
 flow lane took 17 minutes, the mutants 1,296 and 1,316 s and the bench and
-coverage lanes 1,576 and 1,579 s. No clean clone of the five lanes ran on an
-idle machine, so the time without that load was not measured; the bench
-and coverage lanes set it.
+coverage lanes 1,576 and 1,579 s. On an otherwise idle machine a clean
+clone of commit cf46ce9 with an empty home passed 13 of 13 steps in 23
+minutes (1,383 s): the flow lane took 16 minutes, the mutants 1,156 and
+1,222 s and the bench and coverage lanes 1,380 s each. That is near the
+aim of 20 minutes, and the bench and coverage of each level, whose builds
+of the testbench take most of it, set the time.
 
 Results
 -------

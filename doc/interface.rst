@@ -164,7 +164,8 @@ bit are zero. There is no ready: the register file takes every beat.
 low, ``wb_mask`` and ``wb_data`` carry no meaning.
 
 The data of an element is the 64-bit little-endian word that the channel
-returns for its address (see Channels).
+returns for its address in the response to the request that served the
+element (see Channels).
 
 Up to 512 elements can be in flight, in rows of eight. An operation starts
 on a new row, so an operation of ``vl`` elements holds ``ceil(vl / 8)`` rows
@@ -198,9 +199,10 @@ entry of a block when it holds eight elements or when the element with the
 block-end mark joins it, and otherwise after ``reach`` cycles, or earlier to
 make room. An element that reaches the channel while an entry of its block
 is open joins it, also in the cycle in which a mark closes it. So in a
-unit-stride stream without backpressure each block of an operation is served
-by exactly one request with a full 16-bit mask. Beyond these rules, which
-elements merge is a matter of timing.
+unit-stride stream without backpressure each block that holds eight elements
+of one operation is served by exactly one request with a full 16-bit mask,
+and a block that two operations share can take two. Beyond these rules,
+which elements merge is a matter of timing.
 
 Responses
 ~~~~~~~~~
@@ -242,9 +244,10 @@ that left before the cut may already carry the done bit and read data.
      - data bits 7:0, 15:8, 23:16, 31:24
 
 The GCU's node number is 2. A packet with node number 2 and the done bit
-clear is served: a write updates the register from the data bytes, a read
-replaces the data bytes with the register's value, and both leave with the
-done bit set. Every other packet leaves unchanged. A write to an address
+clear is served: a write updates the register from the data bytes, which
+it leaves unchanged, and a read replaces the data bytes with the register's
+value. Both leave with the done bit set. Every other packet leaves
+unchanged. A write to an address
 that is not writable changes nothing, and a read of an address with no
 register returns zero; both are still marked done.
 
@@ -340,7 +343,7 @@ low times below cover that delay.
    * - ``core_rst_n``
      - 40 ns and 32 ``core_clk`` cycles
      - every operation, element, request and response in flight, the
-       counters, the core copy of ``CFG``
+       counters, the core copy of ``CFG`` (to its reset value)
    * - ``ring_rst_n``
      - 40 ns and 4 ``ring_clk`` cycles
      - the ring registers (to their reset values), packets in flight on the
@@ -351,18 +354,21 @@ While the core domain is in reset, ``op_ready``, ``idx_ready``,
 fabric and the register file, which belong to the core reset domain, are
 reset with it. ``op_ready`` rises no later than 8 ``core_clk`` cycles after
 ``core_rst_n`` rises. A core reset alone leaves the ring registers as they
-are, and the core copy of ``CFG`` is sent again, within 16 ``ring_clk``
-cycles after ``core_rst_n`` rises.
+are. Within 16 ``ring_clk`` cycles after ``core_rst_n`` rises the core copy
+holds ``CFG`` again, a ``CFG`` or ``SNAP`` write made during the core reset
+has taken effect, and ``cfg_busy`` and ``snap_busy`` read 0.
 
 While the ring domain is in reset, ``ring_out_valid`` is low and arriving
-bytes are dropped. The ring reset ends 6 ``ring_clk`` cycles after
-``ring_rst_n`` rises. A packet whose first byte arrives in that cycle or
-later, after a cycle with ``ring_in_valid`` low, is served. A packet that
-starts earlier may be dropped, forwarded unchanged or served, because the
-synchronizer can take the rising edge a cycle late and the release point
-lies inside that window, so a sender must not start one there. A ring reset alone returns ``CFG`` to its reset value
-and sends that value to the core domain, while operations keep running and
-no element is lost.
+bytes are dropped. The ring reset takes effect at the fifth rising edge of
+``ring_clk`` after ``ring_rst_n`` falls at the latest, and bytes that arrive
+earlier may still be forwarded or served. It ends at the sixth rising edge
+after ``ring_rst_n`` rises, and a packet whose first byte is registered at
+that edge or later, after a cycle with ``ring_in_valid`` low, is served.
+A packet that starts earlier may be dropped, forwarded unchanged or served,
+because the synchronizer can take the rising edge a cycle late and the
+release point lies inside that window, so a sender must not start one there.
+A ring reset alone returns ``CFG`` to its reset value and sends that value
+to the core domain, while operations keep running and no element is lost.
 
 Scan
 ----
@@ -478,7 +484,8 @@ core reset. When both lanes carry an element in one cycle, the one on the
 lane whose turn it was is the older. The partition takes elements in the
 same order. ``arr_end`` marks the last element of a block: the last element
 of an operation, and, in a strided operation, an element whose successor
-lies in another block.
+lies in another block. The partition keeps no state by slot, so a slot may
+arrive again in any cycle after its element was accepted.
 
 Returns
 ~~~~~~~

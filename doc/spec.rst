@@ -395,8 +395,10 @@ elements in 8,193 cycles, which rounds to 4.000 but is 3.999 rounded down.
    * - ``scattered_epc``
      - 4.0
      - indexed, every element in its own block, the blocks spread evenly
-       over the channels, new blocks and repeated blocks, each in three
-       draws of indices
+       over the channels in every row, new blocks and repeated blocks, each
+       in three draws of indices
+
+Other draws of indices are judged by their idle request cycles alone.
 
 Response buffer
 ~~~~~~~~~~~~~~~
@@ -493,8 +495,9 @@ rate, the 64 ROB rows and the 64 request IDs of each channel.
 
 A ROB row is taken when the generator issues into it and given back when
 writeback reads it. The table counts one row of unit stride, with every stage
-from the pipeline tables of *Channel partition* and *GCU top level*. The row is
-issued at the end of cycle 3 of an operation.
+from the pipeline tables of *Channel partition* and *GCU top level*. Cycle 0
+is the cycle in which the operation transfers on ``op_*``, and the row is
+issued at the end of cycle 3.
 
 .. list-table:: Life of a unit-stride row
    :header-rows: 1
@@ -527,6 +530,8 @@ issued at the end of cycle 3 of an operation.
      - writeback reads the complete row and frees it
    * - *a* + 12
      - the generator sees the row free and issues into it again
+   * - *a* + 13
+     - the row's beat is on ``wb_*``
 
 A row is thus held for *a* + 12 − 3 = 27 + *F* cycles. At 8 elements a cycle
 one row is issued every cycle, so the rows in flight are the cycles that a

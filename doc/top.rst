@@ -394,15 +394,16 @@ input changes, in both directions.
 While the core domain is in reset, the partitions are in reset too, so
 ``chN_req_valid`` and ``chN_rsp_credit`` are low. The steering buffers, the
 row state, the ingress queues and the counters are cleared, the core copy
-of ``CFG`` returns to 0x10 and the snapshot registers to zero. A byte that
-arrives at the ring node while the ring domain is in reset is dropped.
-Packet framing starts one cycle after the rest of the ring domain, so that
-a packet is taken only if it starts at least 4 ``ring_clk`` cycles after
-``ring_rst_n`` rises. The input register keeps sampling in reset, so the
-node knows whether the first byte after the reset follows a cycle with
-``ring_in_valid`` low. A byte that does not is forwarded unchanged and not
-acted on, and so is every byte up to the next cycle with ``ring_in_valid``
-low.
+of ``CFG`` returns to 0x0000000C and the snapshot registers to zero. A byte
+that arrives at the ring node while the ring domain is in reset is dropped.
+Packet framing starts one cycle after the rest of the ring domain, so a
+packet whose first byte is registered at the sixth rising edge of
+``ring_clk`` after ``ring_rst_n`` rises, or later, is taken, as *Loire-GCU
+interface*, section Resets, gives. The input register keeps
+sampling in reset, so the node knows whether the first byte after the
+reset follows a cycle with ``ring_in_valid`` low. A byte that does not is
+forwarded unchanged and not acted on, and so is every byte up to the next
+cycle with ``ring_in_valid`` low.
 
 Each domain learns from a synchronizer that the other is in reset. The
 rules below keep the two copies of ``CFG`` equal after a reset of either
@@ -424,8 +425,8 @@ domain alone.
 
 A core reset alone is answered within about 8 ``ring_clk`` cycles after
 ``core_rst_n`` rises, which is inside the 16 cycles that the interface
-allows. A ring reset alone returns ``CFG`` to 0x10 in both domains and
-leaves the core pipeline running.
+allows. A ring reset alone returns ``CFG`` to 0x0000000C in both domains
+and leaves the core pipeline running.
 
 Clock gates and scan
 --------------------
@@ -525,7 +526,8 @@ strides 16 and 32 at bases off a 256-byte boundary. A second run applied a
 core reset in mid-traffic, with ``CFG`` changed beforehand, and a ring reset
 alone in mid-traffic. It saw ``op_ready`` return 4 cycles after the core
 reset, the core copy of ``CFG`` restored 3 ``ring_clk`` cycles after it,
-both copies at 0x10 after the ring reset, and every later element correct.
+both copies at 0x10 after the ring reset (the reset value of that RTL, whose
+window then had 16 entries), and every later element correct.
 Both runs also passed in the four-state simulator, starting from unknown
 values, where no control output was unknown once the resets had acted. In
 Verilator they passed from six random start states with assertions off,

@@ -315,9 +315,10 @@ register returns zero; both are still marked done.
      - merge-window entries closed early to make room (how early is a
        choice of the implementation, so only its growth is defined)
 
-The counters and their snapshot are 32 bits wide, count in ``core_clk``,
-wrap, and are cleared by the core reset. A read of a counter returns the value of the last
-snapshot, and is not defined while ``snap_busy`` is 1. A snapshot, and the
+The counters are 32 bits wide, count in ``core_clk``, wrap, and are
+cleared by the core reset. A read of a counter returns its value at the
+last snapshot, or zero if no snapshot has been taken since the last reset
+of either domain, and is not defined while ``snap_busy`` is 1. A snapshot, and the
 transfer of a ``CFG`` write into the core domain, each take at most 8
 ``ring_clk`` cycles after the last byte of the write packet when neither
 domain is in reset. A read of ``STATUS`` whose first byte directly follows

@@ -792,6 +792,9 @@ depth therefore merges nothing more under load and only delays lone gathers.
 A shorter one closes the entries of a clustered gather before elements that
 arrive a few cycles apart can join them. When trial synthesis moves
 ``WINDOW_DEPTH`` within 12 to 24, the reset value of ``reach`` moves with it.
+Both copies of ``CFG``, in the ring node and in the core domain, take that
+reset value from one ``WINDOW_DEPTH`` constant at the top, which must equal
+the partition's parameter, since the hardened partition takes none.
 
 The reach costs latency on indexed operations only. A strided block closes on
 its end mark, and a stride of 64 bytes or more marks every element. An

@@ -315,8 +315,14 @@ toggle. The core side synchronizes the toggle, takes the held data when the
 toggle differs from its acknowledge flip-flop, and copies the toggle into
 that flip-flop, which the ring synchronizes back. The snapshot uses the
 same scheme. The core side copies all six counters into the snapshot
-registers, and the ring reads those registers only while no snapshot is in
-flight and the core is out of reset.
+registers only when the synchronized request toggle differs from its
+acknowledge and neither domain is in reset. No reset clears the snapshot
+registers, because the ring may be reading them when a core reset starts.
+The ring reads them only while no snapshot is in flight, the core is out of
+reset and a snapshot has been launched since the last reset of either
+domain, and reads zero otherwise. A copy therefore lands at least two
+``ring_clk`` edges before the first read that can see it, since the ring
+waits for the synchronized acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +346,8 @@ flight and the core is out of reset.
    * - ``snapshot``
      - core
      - ring
-     - held data, read while the snapshot handshake is idle
+     - held data, written only while the ring waits for the acknowledge,
+       read while the handshake is idle and the core out of reset
    * - ``ring_reset``
      - ring
      - core
@@ -393,8 +400,10 @@ input changes, in both directions.
 
 While the core domain is in reset, the partitions are in reset too, so
 ``chN_req_valid`` and ``chN_rsp_credit`` are low. The steering buffers, the
-row state, the ingress queues and the counters are cleared, the core copy
-of ``CFG`` returns to 0x0000000C and the snapshot registers to zero. A byte
+row state, the ingress queues and the counters are cleared, and the core
+copy of ``CFG`` returns to 0x0000000C. The snapshot registers keep their
+value, and counter reads return zero until a snapshot requested after the
+reset is acknowledged. A byte
 that arrives at the ring node while the ring domain is in reset is dropped.
 Packet framing starts one cycle after the rest of the ring domain, so a
 packet whose first byte is registered at the sixth rising edge of

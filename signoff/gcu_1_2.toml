@@ -150,7 +150,7 @@ reason = "the configuration is held in the ring domain from the request toggle u
 scheme = "qualified"
 from = ["u_ring_core.snapshot"]
 to = ["u_ring.read_value"]
-reason = "the snapshot is held in the core domain from its acknowledge toggle until the next request, and the ring reads it only once the synchronized acknowledge has arrived"
+reason = "the core domain writes the snapshot only while its synchronized request toggle differs from its acknowledge and neither domain is in reset, and no reset clears it; the ring reads it only while its synchronized acknowledge equals its request toggle, its synchronized core reset is low and a snapshot has been launched since the last reset of either domain, so each write lands at least two ring_clk edges before the first read that can see it"
 
 # Goals of release 1.2: setup slack at SS, power and cell area against
 # release 1.1's sign-off figures (+111.4 ps, 191.52 mW, 8,506.7 um2), and the rates of

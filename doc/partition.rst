@@ -434,9 +434,13 @@ leaving out two:
   in this cycle
 
 An element accepted by ``ret_grant`` leaves the buffer at the end of that
-cycle and is never presented again. A refused element stays and can be
-presented again two cycles after its refused presentation, so an element is
-never presented in two consecutive cycles. ``ret_grant`` reaches the choice
+cycle and is never presented again. A refused element stays, and an element
+is never presented in two consecutive cycles. A refused element can be
+presented again two cycles after its refused presentation only when its
+bank pair holds the priority for that presentation. Otherwise it waits at
+least one more cycle and is ranked with the other waiting elements, because
+a lone element presented every other cycle keeps the parity of its first
+presentation and can miss every turn of its pair. ``ret_grant`` reaches the choice
 directly, without a flip-flop, so the grant loop stays two cycles long. The
 lane forms the choice twice from registers, once with and once without the
 element presented in the previous cycle, and the grant only selects one of

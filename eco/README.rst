@@ -1,9 +1,11 @@
-Release 1.1 changes
-===================
+Changes of releases 1.1 and 1.2
+===============================
 
 Release 1.0's RTL in ``rtl/`` is frozen, so that ``make`` rebuilds its
-signed-off databases. The change of release 1.1 stands here as patches, which
-``make`` applies to copies under ``build/eco/src/``.
+signed-off databases. The changes of later releases stand here as patches,
+which ``make`` applies in order to copies of ``rtl/`` and ``tb/``: those of
+release 1.1 under ``build/eco/src/``, and those of release 1.1 and then
+release 1.2 under ``build/src_1_2/``.
 
 .. list-table::
    :header-rows: 1
@@ -27,3 +29,20 @@ signed-off databases. The change of release 1.1 stands here as patches, which
        lane-refusal phase adds a case with two bank pairs in each response,
        in which the look-ahead decides the order (*Verification*, section
        Results).
+   * - ``rtl_1_2_chan.patch``
+     - Release 1.2. A return lane presents a refused element again two cycles
+       after its refused presentation only in its pair's turn
+       (``chan_ret.v``; *Channel partition*, section Return lanes).
+   * - ``rtl_1_2_top.patch``
+     - Release 1.2. Both copies of ``CFG`` reset to the reach of one
+       ``WINDOW_DEPTH`` constant, and the snapshot is written only on a
+       request that the ring waits for and read as zero until a snapshot
+       after the last reset (``gcu.v``, ``gcu_ring.v``, ``gcu_ring_core.v``;
+       *GCU top level*, section Register ring).
+   * - ``tb_1_2.patch``
+     - Release 1.2. The workload runs every stream in the four phases of the
+       bank-pair rotation and takes each figure as the lowest over them; the
+       tests of the return lane's turn, at the top and on the partition
+       alone (``gcu_chan_ret_tb.sv``), and of the reach after a core reset;
+       the return-path model follows the new refusal rule (*Verification*,
+       section Release 1.2).

@@ -1,20 +1,22 @@
 # Landing checks
 #
 # `make check` is the test command of the project: every landing runs it.
-# It holds the shipped release, 1.1, to its function checks on both levels
-# and runs the flow through global placement. The locked limits and the
-# patched sources come first. Then five lanes run side by side: the bench
+# It holds release 1.2 to its function checks on both levels and runs the
+# flow through global placement. The locked limits and the patched sources
+# come first. Then five lanes run side by side: the bench
 # and coverage of each level, the mutants of each level, and the flow, in
 # THREADS + 4 * CI_JOBS threads together. The mutants check builds its own
 # copy of the bench, so it needs no other lane, and each level's check
 # starts at once instead of after that level's bench. Each early check runs
 # in the flow lane, so it takes THREADS as well. Release 1.0 is frozen and
-# locked, and its function checks run in `make signoff`, not here.
+# locked, and its function checks run in `make signoff`, not here. The flow
+# lane runs release 1.0's partition flow, whose stage scripts release 1.2
+# runs too, since release 1.2 starts from release 1.0's final layouts.
 
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 3
-CI_FIRST := ci-lock ci-eco-src
+CI_FIRST := ci-lock ci-src
 CI_LANE_FLOW := ci-place-chan ci-floorplan-fault ci-vt ci-equiv-chan \
 	ci-early-chan ci-synth-top ci-early-top
 CI_LANES := ci-function-top -- ci-mutants-top -- ci-function-chan -- ci-mutants-chan -- $(CI_LANE_FLOW)
@@ -29,25 +31,25 @@ check:
 ci-lock:
 	$(SIGNOFF) lock
 
-# Release 1.1 is the 1.0 sources with the patches of eco/ applied to a copy
-ci-eco-src:
-	$(MAKE) --no-print-directory eco-src
+# Release 1.2 is the 1.0 sources with its patches of eco/ applied to a copy
+ci-src:
+	$(MAKE) --no-print-directory src-1.2
 
-# Design description, testbench and coverage, then mutants, of release 1.1
+# Design description, testbench and coverage, then mutants, of release 1.2
 # at each level
 CI_FUNCTION := lock,design,bench,coverage
 
 ci-function-top:
-	$(SIGNOFF) run signoff/gcu_eco.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_eco_function
+	$(SIGNOFF) run signoff/gcu_1_2.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_1_2_function
 
 ci-mutants-top:
-	$(SIGNOFF) run signoff/gcu_eco.toml --only mutants -j $(CI_JOBS) --out $(CI_OUT)/gcu_eco_mutants
+	$(SIGNOFF) run signoff/gcu_1_2.toml --only mutants -j $(CI_JOBS) --out $(CI_OUT)/gcu_1_2_mutants
 
 ci-function-chan:
-	$(SIGNOFF) run signoff/gcu_chan_eco.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_chan_eco_function
+	$(SIGNOFF) run signoff/gcu_chan_1_2.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/gcu_chan_1_2_function
 
 ci-mutants-chan:
-	$(SIGNOFF) run signoff/gcu_chan_eco.toml --only mutants -j $(CI_JOBS) --out $(CI_OUT)/gcu_chan_eco_mutants
+	$(SIGNOFF) run signoff/gcu_chan_1_2.toml --only mutants -j $(CI_JOBS) --out $(CI_OUT)/gcu_chan_1_2_mutants
 
 # Partition through global placement, with its floorplan and scan check
 ci-place-chan:

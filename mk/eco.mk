@@ -1,6 +1,6 @@
 # Functional ECO of the channel partition
 
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_PATCHES ?= $(RELEASE_1_1_PATCHES)
 ECO_SRC := $(BUILD)/eco/src
 ECO_CHAN := $(BUILD)/gcu_chan_eco
 ECO_BASE := $(BUILD)/gcu_chan
@@ -18,24 +18,12 @@ final-chan-eco: $(ECO_CHAN)/final/gcu_chan.def $(ECO_CHAN)/final/gcu_chan.gds $(
 # Run a stage of the ECO with its log and time
 eco_stage = $(call level_stage,$(ECO_CHAN),$(1),$(2),eco)
 
-# Patched sources: a copy of rtl/ and tb/ with every patch applied in name
-# order. A patch that needs fuzz or leaves a reject stops the build.
+# Patched sources of release 1.1
 $(ECO_SRC).key: FORCE
 	$(call content_key,$(shell find rtl tb -type f | sort) $(ECO_PATCHES),echo $(ECO_PATCHES))
 
 $(ECO_SRC)/applied.txt: $(ECO_SRC).key
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -a rtl tb $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-		echo "eco: applying $$patch"; \
-		patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch --dry-run < $$patch > /dev/null \
-			|| { echo "eco: $$patch does not apply cleanly"; exit 1; }; \
-		patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep .; then echo "eco: rejects left"; exit 1; fi
-	@printf '%s\n' $(ECO_PATCHES) > $@
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 # Synthesis of the patched partition, with the script and settings of 1.0
 $(ECO_CHAN)/synth.key: $(ECO_SRC)/applied.txt FORCE

@@ -22,14 +22,14 @@ views-chan-1.2: $(CHAN12)/views/gcu_chan.lef
 # Run a stage with its log and time
 chan12_stage = $(call level_stage,$(CHAN12),$(1),$(2))
 
-# Synthesis of the patched sources, with the script and settings of 1.0.
-# Synthesis reads the setup budgets alone, which release 1.2 keeps.
-$(CHAN12)/synth.key: $(ECO_SRC)/applied.txt FORCE
-	$(call content_key,$(ECO_CHAN_RTL) $(SYNTH_SCRIPT) $(CHAN_SDC) $(BUILD)/lib/kit.tcl,$(SYNTH_VERSION))
+# Synthesis of the sources of release 1.2, with the script and settings of
+# 1.0. Synthesis reads the setup budgets alone, which release 1.2 keeps.
+$(CHAN12)/synth.key: $(SRC_1_2)/applied.txt FORCE
+	$(call content_key,$(SRC_1_2_CHAN_RTL) $(SYNTH_SCRIPT) $(CHAN_SDC) $(BUILD)/lib/kit.tcl,$(SYNTH_VERSION))
 
 $(CHAN12)/synth/gcu_chan.v: $(CHAN12)/synth.key $(BUILD)/lib/kit.tcl
 	@mkdir -p $(CHAN12)/synth
-	@printf '%s\n' $(ECO_CHAN_RTL) > $(CHAN12)/synth/files.txt
+	@printf '%s\n' $(SRC_1_2_CHAN_RTL) > $(CHAN12)/synth/files.txt
 	$(call chan12_stage,1_synth,$(SYNTH) gcu_chan $(CHAN12)/synth/files.txt constraints/gcu_chan_func.sdc $(CHAN12)/synth $(THREADS) '$(CHAN_KEPT)')
 
 # Outline, rows, pins and register files of release 1.0's final layout

@@ -29,12 +29,12 @@ top12_stage = $(call level_stage,$(TOP12),$(1),$(2))
 
 # Synthesis with the partition as a cell of its timing view, with release
 # 1.0's script and constraints, whose setup budgets release 1.2 keeps
-$(TOP12)/synth.key: $(TOP12_CHAN_VIEWS) FORCE
-	$(call content_key,$(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) $(BUILD)/lib/kit.tcl $(TOP12_CHAN_LIB),$(SYNTH_VERSION))
+$(TOP12)/synth.key: $(TOP12_CHAN_VIEWS) $(SRC_1_2)/applied.txt FORCE
+	$(call content_key,$(SRC_1_2_TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) $(BUILD)/lib/kit.tcl $(TOP12_CHAN_LIB),$(SYNTH_VERSION))
 
 $(TOP12)/synth/gcu.v: $(TOP12)/synth.key $(BUILD)/lib/kit.tcl
 	@mkdir -p $(TOP12)/synth
-	@printf '%s\n' $(TOP_RTL) > $(TOP12)/synth/files.txt
+	@printf '%s\n' $(SRC_1_2_TOP_RTL) > $(TOP12)/synth/files.txt
 	$(call top12_stage,1_synth,SYNTH_EXTRA_LIBERTY=$(TOP12_CHAN_LIB) $(SYNTH) gcu $(TOP12)/synth/files.txt constraints/gcu_func.sdc $(TOP12)/synth $(THREADS) '$(TOP_KEPT)')
 
 # Pins of release 1.0's final layout

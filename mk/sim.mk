@@ -49,8 +49,26 @@ SIM_ARGS_workload_60 := +test=workload +fabric_latency=60 +figure_prefix=f60_
 SIM_WORKLOAD_RUNS := workload workload_long workload_38 workload_39 workload_41 workload_43 workload_60
 SIM_BEFORE := $(BUILD)/eco/before
 
-.PHONY: sim sim-1.0 sim-before sim-runs
-sim: eco-src
+# Release 1.2 from its patched copies: the runs of release 1.1, whose
+# workload now takes every stream in the four phases of the bank-pair
+# rotation, the tests of the defects that release 1.2 mends, and the
+# partition's return lanes on a bench of their own
+SIM_1_2_RUNS := $(SIM_ECO_RUNS) return_turn reach_reset reach_reset_slow_ring
+SIM_ARGS_return_turn := +test=return_turn
+SIM_ARGS_reach_reset := +test=reach_reset +seed=1
+SIM_ARGS_reach_reset_slow_ring := +test=reach_reset +seed=1 +ring_ns=20
+SIM_ARGS_return_lane :=
+
+.PHONY: sim sim-1.1 sim-lane sim-1.0 sim-before sim-runs
+sim: src-1.2
+	@$(MAKE) --no-print-directory sim-runs SIM_SOURCE=$(SRC_1_2) SIM_DIR=$(BUILD)/tb_1_2 SIM_RUNS="$(SIM_1_2_RUNS)"
+	@$(MAKE) --no-print-directory sim-lane
+
+sim-lane: src-1.2
+	@$(MAKE) --no-print-directory sim-runs SIM_SOURCE=$(SRC_1_2) SIM_DIR=$(BUILD)/tb_lane_1_2 SIM_TOP=gcu_chan_ret_tb \
+		SIM_BENCH_FILES=$(SRC_1_2)/tb/gcu_chan_ret_tb.sv SIM_RUNS=return_lane
+
+sim-1.1: eco-src
 	@$(MAKE) --no-print-directory sim-runs SIM_SOURCE=$(BUILD)/eco/src SIM_DIR=$(BUILD)/tb_eco SIM_RUNS="$(SIM_ECO_RUNS)"
 
 sim-1.0:

@@ -34,6 +34,14 @@ model = ["rtl/macro/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.v"]
 
+# The return lanes of the partition alone, under an arbiter that grants a
+# presentation only in its pair's turn (Channel partition, section Return
+# lanes)
+[[extra_bench]]
+top = "gcu_chan_ret_tb"
+files = ["build/src_1_2/tb/gcu_chan_ret_tb.sv"]
+plusargs = ["+test=return_lane"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -99,14 +99,16 @@ $(TOP12)/7_eco_shift.odb: $(TOP12)/eco_shift.key
 
 # Hold of the ends that the flat timing, partitions included, finds under
 # the routed repair's margin, in both modes at SS and FF
+TOP12_FLAT_MARGIN := 5
+TOP12_SYNC_MARGIN := 15
 TOP12_FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 TOP12_FLAT_HOLDS := $(foreach run,$(TOP12_FLAT_RUNS),$(TOP12)/flat/$(run).holds)
-top12_flat = $(call top12_stage,7_flat_$(1)_$(2),MODE=$(1) CORNER=$(2) MARGIN=5 TOP_NETLIST=$(TOP12)/flat/gcu.v \
+top12_flat = $(call top12_stage,7_flat_$(1)_$(2),MODE=$(1) CORNER=$(2) MARGIN=$(TOP12_FLAT_MARGIN) SYNC_MARGIN=$(TOP12_SYNC_MARGIN) TOP_NETLIST=$(TOP12)/flat/gcu.v \
 	TOP_SPEF=$(TOP12)/reports/7_eco_shift.spef CHAN_NETLIST=$(CHAN12)/final/gcu_chan.v CHAN_SPEF=$(CHAN12)/final/gcu_chan_$(2).spef \
 	OUT=$(TOP12)/flat/$(1)_$(2).holds $(PNR) flow/gcu_1_2/flat_holds.tcl)
 
 $(TOP12)/eco.key: $(TOP12)/7_eco_shift.odb $(CHAN12)/final/gcu_chan.v $(CHAN12)/final/gcu_chan_SS.spef FORCE
-	$(call content_key,$^ flow/gcu_1_2/netlist.tcl flow/gcu_1_2/flat_holds.tcl flow/gcu_1_2/eco_flat.tcl $(TOP12_COMMON),$(PNR_VERSION))
+	$(call content_key,$^ flow/gcu_1_2/netlist.tcl flow/gcu_1_2/flat_holds.tcl flow/gcu_1_2/eco_flat.tcl $(TOP12_COMMON),$(PNR_VERSION); echo margins $(TOP12_FLAT_MARGIN) $(TOP12_SYNC_MARGIN))
 
 $(TOP12)/7_eco.odb: $(TOP12)/eco.key
 	@mkdir -p $(TOP12)/flat
@@ -115,7 +117,7 @@ $(TOP12)/7_eco.odb: $(TOP12)/eco.key
 	$(call top12_flat,func,FF)
 	$(call top12_flat,shift,SS)
 	$(call top12_flat,shift,FF)
-	$(call top12_stage,7_eco_flat,$(TOP12_ENV) MARGIN=5 HOLDS='$(TOP12_FLAT_HOLDS)' FROM=7_eco_shift TO=7_eco $(PNR) flow/gcu_1_2/eco_flat.tcl)
+	$(call top12_stage,7_eco_flat,$(TOP12_ENV) MARGIN=$(TOP12_FLAT_MARGIN) SYNC_MARGIN=$(TOP12_SYNC_MARGIN) HOLDS='$(TOP12_FLAT_HOLDS)' FROM=7_eco_shift TO=7_eco $(PNR) flow/gcu_1_2/eco_flat.tcl)
 
 # Final layout, netlist and parasitics
 $(TOP12)/finish.key: $(TOP12)/7_eco.odb FORCE

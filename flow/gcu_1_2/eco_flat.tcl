@@ -14,6 +14,12 @@ set timing_corners {SS FF}
 set ::clock_tree_built 1
 set margin $::env(MARGIN)
 
+# The first stage of each synchronizer gets a wider margin. In shift mode
+# the scan clock enters at ring_clk and core_clk and reaches the two sides
+# through different trees, and the sign-off command read the end of the
+# CFG request toggle 9.4 ps worse than this timing (-0.6 against +8.9 ps).
+set sync_margin $::env(SYNC_MARGIN)
+
 # Gather the ends and the delay each needs at each corner
 set needs [dict create]
 set modes {}
@@ -30,7 +36,7 @@ foreach file $::env(HOLDS) {
         if {[string match u_chan* $end]} {
             error "flow: $end lies inside a partition, which this stage cannot change"
         }
-        set need [expr {$margin - $slack}]
+        set need [expr {([string match */u_sync_*/meta* $end] ? $sync_margin : $margin) - $slack}]
         if {![dict exists $needs $end $corner] || $need > [dict get $needs $end $corner]} {
             dict set needs $end $corner $need
         }
@@ -40,7 +46,7 @@ foreach file $::env(HOLDS) {
     }
     close $channel
 }
-puts "flow: [dict size $needs] ends under $margin ps in the flat timing, modes $modes"
+puts "flow: [dict size $needs] ends under $margin ps, or $sync_margin ps at a synchronizer, in the flat timing, modes $modes"
 
 # Open the routed top in shift mode where any end needs it, since shift times
 # the functional paths of the ends as well, and measure each end's gain as

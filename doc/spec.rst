@@ -256,7 +256,10 @@ bank on the return path.
 
 The top gives each partition a bank pair on ``ret_pri``, two cycles ahead, and
 the four partitions hold four different pairs in every cycle. A partition
-presents the elements of its pair first. With a fixed fabric latency, four
+presents the elements of its pair first, and presents a refused element
+again two cycles later only in its pair's turn, so that a lone element is
+not held to the parity of its first presentation (*Channel partition*,
+section Return lanes). With a fixed fabric latency, four
 partitions often receive blocks in the same cycle, and without the rotation
 they would present to the same banks and refuse each other. The plan sent the
 pair one cycle ahead. The interface makes it two, because ``ret_pri`` is
@@ -362,10 +365,12 @@ and the count must be zero for every stream of a goal class.
 
 Both ends of each window are counted. Both runs start in the same phase of
 the bank-pair rotation, and the longer run of a stream with consecutive bases
-crosses a 16 KB boundary at least four times. The scattered class is run with
-three independent draws of indices for each of its streams. A goal figure is
-the lowest sustained rate over every stream of its class, with the fabric at
-24 cycles.
+crosses a 16 KB boundary at least four times. Each stream is run in each of
+the four phases, counted from the end of the core reset, so that its first
+block meets the turn of every channel, and its rate is the lowest over the
+four. The scattered class is run with three independent draws of indices
+for each of its streams. A goal figure is the lowest sustained rate over
+every stream of its class, with the fabric at 24 cycles.
 
 A rate is rounded down at the third decimal from the exact counts, as
 floor(1000 *e* / *c*) / 1000 for *e* elements in *c* cycles, so that rounding
@@ -584,80 +589,109 @@ and the block interleave puts the rate at 7.757. For consecutive bases the
 miss holds only because the design does not merge across an operation
 boundary.
 
-The workload run at each round trip confirms the limits. Each figure is the
-lowest of the stream's consecutive, repeated and straddling bases, which
-read the same at every *F* here. The generator stalls only for ROB rows in
-these runs (15 cycles in 32 unit-stride operations at *F* = 38, and in 32
-stride-16 operations from 16 bytes past a block at *F* = 39). The columns of
-stride 16, 24 and 32 hold bases 8 bytes past a block in release 1.0. Stride
-16 from 16 or 24 bytes past a block has a column of its own, which both
-releases read alike. Past 41 cycles release 1.1 reads stride 24 lower at
-some offsets than the column gives (7.54 at *F* = 42 from a block boundary),
-and release 1.0 reads 7.88 there (run record *Return-path ECO of release
-1.1*, section Merged strides at every offset).
+The workload run at each round trip confirms the limits. The bench ran
+release 1.2 at every *F* from 24 to 44 cycles, each stream in the four
+phases of the bank-pair rotation, and each figure below is the lowest rate
+over the streams of its column, their consecutive, repeated and straddling
+bases and the four phases. The column of stride 32 holds the offsets below
+32 bytes. A rate of 8.000 can still hide idle writeback cycles (unit stride
+24 bytes past a block, repeated, has 4 at *F* = 36), which the table of
+longest round trips takes into account.
 
-.. list-table:: Sustained elements per cycle against the fabric round trip
+.. list-table:: Sustained elements per cycle against the fabric round trip, release 1.2
    :header-rows: 1
 
    * - *F*
      - Unit stride
+     - Unit stride off a block
      - Stride 16
      - Stride 16, 16 or 24 bytes past a block
      - Stride 24
      - Stride 32
-   * - 24, 36, 37
-     - 8.00
-     - 8.00
-     - 8.00
-     - 8.00
-     - 8.00
+   * - 24 to 34
+     - 8.000
+     - 8.000
+     - 8.000
+     - 8.000
+     - 8.000
+     - 8.000
+   * - 35
+     - 8.000
+     - 8.000
+     - 8.000
+     - 8.000
+     - 7.529
+     - 8.000
+   * - 36
+     - 8.000
+     - 8.000
+     - 8.000
+     - 8.000
+     - 7.529
+     - 8.000
+   * - 37
+     - 8.000
+     - 7.529
+     - 8.000
+     - 8.000
+     - 7.529
+     - 8.000
    * - 38
-     - 7.88
-     - 8.00
-     - 8.00
-     - 8.00
-     - 8.00
+     - 7.876
+     - 7.529
+     - 8.000
+     - 8.000
+     - 8.000
+     - 8.000
    * - 39
-     - 7.76
-     - 8.00
-     - 7.88
-     - 8.00
-     - 8.00
+     - 7.757
+     - 7.314
+     - 8.000
+     - 7.699
+     - 7.340
+     - 8.000
    * - 40
-     - 7.64
-     - 7.88
-     - 7.76
-     - 8.00
-     - 8.00
+     - 7.641
+     - 7.314
+     - 7.656
+     - 7.713
+     - 8.000
+     - 8.000
    * - 41
-     - 7.53
-     - 7.77
-     - 7.64
-     - 8.00
-     - 8.00
+     - 7.529
+     - 7.111
+     - 7.641
+     - 7.641
+     - 8.000
+     - 8.000
    * - 42
-     - 7.42
-     - 7.63
-     - 7.53
-     - 7.88
-     - 8.00
+     - 7.420
+     - 7.111
+     - 7.613
+     - 7.488
+     - 7.236
+     - 8.000
    * - 43
-     - 7.31
-     - 7.53
-     - 7.42
-     - 7.76
-     - 8.00
+     - 7.314
+     - 6.918
+     - 7.529
+     - 7.327
+     - 7.086
+     - 8.000
    * - 44
-     - 7.21
-     - 7.42
-     - 7.31
-     - 7.64
-     - 7.88
+     - 7.211
+     - 6.918
+     - 7.340
+     - 7.211
+     - 7.062
+     - 7.876
 
-The runs at 24, 36 and 37 cycles read 8.00 on every block-aligned
-unit-stride stream and every merged-stride stream other than stride 32 from
-32 to 56 bytes past a block, and the project's simulation runs the workload
-at both 24 and 37 cycles (``workload`` and ``workload_long``).
+Stride 24 reads 8.000 again at 38, 40 and 41 cycles after its losses at 35
+to 37 and 39. Each of those losses lies at 32, 40 or 56 bytes past a block
+in one phase of the rotation, and their cause has not been traced. The runs at 24 cycles read 8.000
+on every unit-stride and merged-stride stream other than stride 32 from 32
+to 56 bytes past a block, and the project's simulation runs the workload at
+both 24 and 37 cycles (``workload`` and ``workload_long``).
 
 A unit-stride row whose base lies off a 64-byte block holds elements of two
 blocks on two channels. In release 1.0 its last bank write came *d* cycles
@@ -692,13 +726,16 @@ element takes the timely element of the following entry, if that entry has
 its slot list (*Channel partition*, section Response buffer and splitter).
 Each lane then receives one element of every pair in the order of the
 rotation, at operation boundaries too, and presents its priority pair in
-every cycle with no backlog. The first cause remains, and the generator's
-stalls in the first operations move the issue into a phase in which it
-costs nothing. The workload run at 24 and 37 cycles reads 8.000 with no idle
-writeback cycle for unit stride at every 8-byte offset within a block, for
-every merged-stride stream with a goal and for the block-aligned streams, and
-4.000 with no idle request cycle for the scattered gathers (run record
-*Return-path ECO of release 1.1*).
+every cycle with no backlog, in the phase of the rotation that the runs of
+release 1.1 took. In the other three phases unit stride 8 bytes past a
+block still reads 7.529 at 37 cycles, on releases 1.0, 1.1 and 1.2 alike.
+There the return lane of the partition that holds an operation's first
+block receives pair 0 in the cycle before its turn, when the walker's
+entry has no timely element, and presents it out of turn as the mirror
+pair. It is refused and misses its turn, the lane keeps a backlog of four
+to five elements, and every row is held 68 cycles against 64, so the 64
+rows allow 8 × 64 / 68 = 7.529 elements a cycle (run record *Release 1.2:
+five defects mended, and the rates in every rotation phase*).
 
 An ID is taken when the request stage picks an entry, two cycles before the
 earliest transfer, and is free to be picked again in cycle *a* + 2. It is out
@@ -709,6 +746,11 @@ A scattered row is issued every other cycle, so the ROB allows it 128 cycles.
 Its elements wait in the window for the merge reach or until they are closed
 to make room (at most 12 cycles) and need one cycle per lane to split, which
 holds a row for about 37 + *F* cycles plus queueing. The IDs bind first.
+
+The longest *F* of the table below is measured on release 1.2: the largest
+round trip at which the stream, at every round trip from 24 cycles up to
+it and in each of the four phases of the rotation, reads its rate with no
+idle writeback cycle. The ROB limit is the bound of the row hold above.
 
 .. list-table:: Longest fabric round trip
    :header-rows: 1
@@ -723,11 +765,21 @@ holds a row for about 37 + *F* cycles plus queueing. The IDs bind first.
      - 37
      - none (one request every fourth cycle)
      - 37
-   * - unit stride off a block
+   * - unit stride off a block, at 16, 32, 40 or 48 bytes past a block
      - 8
      - 37 (33 in release 1.0)
      - none
      - 37
+   * - unit stride off a block, at 8 or 56 bytes past a block
+     - 8
+     - 37
+     - none
+     - 36
+   * - unit stride off a block, at 24 bytes past a block
+     - 8
+     - 37
+     - none
+     - 35
    * - stride 16, at 0, 8 or 32 to 56 bytes past a block
      - 8
      - 39
@@ -738,11 +790,21 @@ holds a row for about 37 + *F* cycles plus queueing. The IDs bind first.
      - 38
      - none
      - 38
-   * - stride 24, at every offset
+   * - stride 24, at 0 to 24 or 48 bytes past a block
      - 8
      - 41
      - none (three requests every fourth cycle)
      - 41
+   * - stride 24, at 56 bytes past a block
+     - 8
+     - 41
+     - none
+     - 35
+   * - stride 24, at 32 or 40 bytes past a block
+     - 8
+     - 41
+     - none
+     - 34
    * - stride 32, at 0 to 24 bytes past a block
      - 8
      - 43
@@ -765,18 +827,19 @@ a cycle, on a block boundary or off it. The scattered gathers read 4.00 at 36 to
 longest round trip that the bench's fabric takes, and 3.99 on repeated
 blocks at 44 cycles.
 
-The simulation runs the workload at each longest round trip of the table
-(``workload_long``, ``workload_38``, ``workload_39``, ``workload_41``,
-``workload_43`` and ``workload_60``). The runs at 38 to 43 cycles take
-strides 16, 24 and 32 at every 8-byte offset past a block, with consecutive
-and repeated bases, and judge each stream up to its own row of the table. In
-both releases every stream reads 8.000 with no idle writeback cycle at its
-longest round trip, and stride 16 from 16 and 24 bytes past a block reads
-7.876 with 8 idle writeback cycles at 39 cycles. Stride 32 from 32 to 56
-bytes reads 7.757 with 15 idle writeback cycles in every run up to 43
-cycles. At 60 cycles the generator stalls for ROB rows, and ``workload_60``
-reads 6.243 in both releases. The stream carries no goal and stays an open
-item
+The simulation runs the workload at 24 and 37 cycles and at each longest
+round trip of the table that release 1.1 stated (``workload``,
+``workload_long``, ``workload_38``, ``workload_39``, ``workload_41``,
+``workload_43`` and ``workload_60``), every stream in the four phases of the
+rotation. The runs at 38 to 43 cycles take strides 16, 24 and 32 at every
+8-byte offset past a block, with consecutive and repeated bases, and judge
+each stream for idle writeback cycles up to its own row of the table, while
+every goal figure is the lowest rate over all the streams of its class. So
+``workload_long`` reads 7.529 for unit stride and for the merged strides at
+37 cycles, the misses that ``signoff/pending`` lists. Stride 32 from 32 to
+56 bytes reads 7.757 with 15 idle writeback cycles in every run up to 43
+cycles, and ``workload_60`` reads 6.243, since at 60 cycles the generator
+stalls for ROB rows. That stream carries no goal and stays an open item
 (``stride32-half-block`` in ``signoff/pending``; run record *Return-path
 ECO of release 1.1*, section Merged strides at every offset).
 

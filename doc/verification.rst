@@ -20,10 +20,13 @@ netlist, and the bench then prints no stall counts and refuses ``+trace``.
 Running the bench
 -----------------
 
-``make sim`` builds the bench of release 1.1 with Verilator and runs every
-run. It applies the patches in ``eco/`` to copies of the RTL and the bench
-under ``build/eco/src/`` first, and writes the logs into
-``build/tb_eco/logs``. ``make sim-1.0`` runs the sources of release 1.0 as
+``make sim`` builds the bench of release 1.2 with Verilator and runs every
+run. It applies the patches of releases 1.1 and 1.2 in ``eco/`` to copies of
+the RTL and the bench under ``build/src_1_2/`` first, writes the logs into
+``build/tb_1_2/logs``, and then runs the partition's own bench
+(``gcu_chan_ret_tb``, ``make sim-lane``) into ``build/tb_lane_1_2/logs``.
+``make sim-1.1`` runs the bench of release 1.1 on its sources under
+``build/eco/src/``, with the logs in ``build/tb_eco/logs``. ``make sim-1.0`` runs the sources of release 1.0 as
 they stand in ``rtl/`` and ``tb/``, with the logs in ``build/tb/logs``, and
 ``make sim-RUN`` runs one run of them (``make sim-workload``). ``make
 sim-before`` runs the RTL of release 1.0 under the testbench of release 1.1
@@ -1250,6 +1253,72 @@ in these runs, against 40 s. The partition's bench has had the workload at
 37 cycles as an eleventh run since commit 612c86a, for its goals, and its
 figures come from the whole sign-off run (run record *Return-path ECO of
 release 1.1*).
+
+Release 1.2
+~~~~~~~~~~~
+
+The testbench of release 1.2 (``eco/tb_1_2.patch``) runs every workload
+stream in each of the four phases of the bank-pair rotation, counted from
+the end of the core reset, with the same operations in each phase, so that
+the stream's first block meets the turn of every channel. A stream's rate is
+the lowest over the phases and each goal figure the lowest over the streams
+of its class, judged or not, and an idle writeback cycle in any phase fails
+a stream whose longest round trip in the specification's table (section
+Fabric round trip) is at least the run's. ``+phases=N`` (1 to 4, default 4)
+sets the number of phases, and each phase adds the length of a whole
+workload to the run. ``+streams=LIST`` runs only the streams whose names
+start with an entry of the comma-separated list, with the same operations
+as in a full run, and fails if an entry names no stream.
+
+.. list-table:: Runs added in release 1.2
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``return_turn``
+     - One element on channel 0, bank 0, in the oldest row, with 60
+       younger one-element operations on channels 1 to 3 on bank 0, whose
+       responses the fabric releases in one cycle, in each of the four
+       rotations: the oldest row is written back within 15 cycles of its
+       response
+   * - ``return_lane`` (bench ``gcu_chan_ret_tb``)
+     - The partition alone, with one element alone in its block, under an
+       arbiter that refuses every presentation out of the pair's turn, in
+       every rotation phase and pair: the element is presented in its
+       pair's turn within four cycles and granted
+   * - ``reach_reset``, ``reach_reset_slow_ring``
+     - An indexed operation of two elements (indices 0 and 64) in the first
+       cycles after ``op_ready`` rises, after a core reset inside a ring
+       reset and after a core reset alone: element 0 is requested as at
+       reach 12, not 16. At the interface's 100 MHz ring clock the resend of
+       ``CFG`` after a core reset alone lands before the element closes, so
+       the run at a 20 ns ring clock, outside the interface, shows that case
+       too
+
+The return-path model follows the new refusal rule in one function. The
+lane-refusal phase of ``mixed`` is now a case of 16 and 16 operations let go
+in rotation 0, the one case of 96 tried that still tells the rules apart:
+all 32 beats match the model and 17 differ with entry 6 left out. The bank
+conflicts of ``core_reset`` take ``REFUSED`` from the model in place of
+k(k − 1). ``+then=NAME`` runs a second test after the first, so that the
+sign-off list keeps its twelve entries (``mixed`` then ``return_turn``,
+``core_reset`` then ``reach_reset``).
+
+On release 1.1's RTL every added test fails where its defect is:
+``return_turn`` writes the oldest row back 10, 70, 12 and 70 cycles after
+its response in the four rotations, ``return_lane`` never grants the
+element in phases 0 and 2, ``reach_reset`` requests it after 31 cycles
+against 27, and ``workload_long`` and ``workload_41`` fail on unit stride 8
+bytes past a block (7.529 in phases 1 to 3) and stride 24 at 40 and 48
+bytes past (7.772 and 7.515). With ``+phases=1`` the earlier runs give the
+logs of release 1.1's bench. On release 1.2's sources every run of ``make
+sim`` passes, after the table of longest round trips took the values that
+a sweep of every round trip from 24 to 44 cycles measured (60 for the
+scattered gathers). The sign-off list of twelve runs takes 87.5 s in
+Verilator, 75 s of it in the two four-phase workload runs, against the 40 s
+that the sign-off command advises, and no cut was found that keeps every
+judged case. No simulation covers the snapshot's crossing; *GCU top level*,
+section Register ring, gives its argument.
 
 Not checked
 -----------

@@ -41,7 +41,9 @@ release 1.2 under ``build/src_1_2/``.
        *GCU top level*, section Register ring).
    * - ``tb_1_2.patch``
      - Release 1.2. The workload runs every stream in the four phases of the
-       bank-pair rotation and takes each figure as the lowest over them; the
+       bank-pair rotation, takes each figure as the lowest over them, and
+       judges idle cycles against the measured longest round trips of the
+       specification's table; the
        tests of the return lane's turn, at the top and on the partition
        alone (``gcu_chan_ret_tb.sv``), and of the reach after a core reset;
        the return-path model follows the new refusal rule (*Verification*,

@@ -8,15 +8,41 @@
    int unsigned seed = 1;
    real core_period = 1.25;
    real ring_period = 10.0;
-@@ -34,6 +35,7 @@
+@@ -34,7 +35,10 @@
    real run_limit_ns = 250000.0;
    int fabric_latency = 24;
    bit every_offset = 1'b0;
 +  int rotation_phases = 4;
    string trace_stream = "";
++  string chosen_streams [$];
++  bit chosen_seen [$];
    longint trace_from = 0;
    longint trace_cycles = 60;
-@@ -613,6 +615,7 @@
+ 
+@@ -258,13 +262,21 @@
+       return;
+     end
+     finished = 1'b1;
+-    if (test_name == "workload") begin
++    if (test_name == "workload" && chosen_streams.size() == 0) begin
+       $display("FIGURE %sunit_stride_epc %s", figure_prefix, rate_text(unit_stride_epc));
+       $display("FIGURE %smerged_stride_epc %s", figure_prefix, rate_text(merged_stride_epc));
+       $display("FIGURE %sscattered_epc %s", figure_prefix, rate_text(scattered_epc));
+       foreach (figure_names[number]) begin
+         $display("FIGURE %s%s %s", figure_prefix, figure_names[number], rate_text(figure_values[number]));
+       end
++    end else if (test_name == "workload") begin
++      // Print no class figure for a run of chosen streams, since it would not be the lowest over the class
++      progress("no goal figure: +streams runs only some streams of the workload");
++      foreach (figure_names[number]) begin
++        if (figure_values[number] != NO_RATE) begin
++          $display("FIGURE %s%s %s", figure_prefix, figure_names[number], rate_text(figure_values[number]));
++        end
++      end
+     end
+     $display("FIGURE %scycles %0d", figure_prefix, core_cycle);
+     if (error_count == 0) begin
+@@ -613,6 +625,7 @@
    // Generator stalls of the current run: all, then steering, credit, ROB and index
    longint stall_count [5] = '{default: 0};
    longint run_start_cycle = 0;
@@ -24,7 +50,44 @@
    bit trace_armed = 1'b0;
    bit trace_seen = 1'b0;
    bit [33:0] issued_region = '0;
-@@ -2152,8 +2155,8 @@
+@@ -1784,17 +1797,31 @@
+     endfunction
+   endclass
+ 
+-  // Longest fabric round trip at the goal rate, by the specification's table. Stride 32 from 32 bytes past a block puts its
+-  // first and last elements alone in blocks 128 apart, which one channel serves, so that channel takes 33 requests an
+-  // operation at one a cycle and no round trip gives the goal rate. Such a stream gets 0 and no goal.
++  // Longest fabric round trip at the goal rate, by the specification's table, which gives for each stride and offset past a
++  // block the longest round trip up to which the workload reads the goal rate with no idle cycle in all four rotation phases at
++  // every round trip from 24 cycles. Stride 32 from 32 bytes past a block puts its first and last elements alone in blocks 128
++  // apart, which one channel serves, so that channel takes 33 requests an operation at one a cycle and no round trip gives the
++  // goal rate. Such a stream gets 0 and no goal.
+   function automatic int longest_round_trip(stream_kind_t kind, longint stride, int offset);
+     if (kind != STREAM_STRIDED) begin
+       return 60;
+     end
+     case (stride)
+-      8: return 37;
++      8: begin
++        case (offset)
++          8, 56: return 36;
++          24: return 35;
++          default: return 37;
++        endcase
++      end
+       16: return offset == 16 || offset == 24 ? 38 : 39;
+-      24: return 41;
++      24: begin
++        case (offset)
++          32, 40: return 34;
++          56: return 35;
++          default: return 41;
++        endcase
++      end
+       32: return offset < 32 ? 43 : 0;
+       default: return 0;
+     endcase
+@@ -2152,8 +2179,8 @@
      end
      exact_begin();
  
@@ -35,9 +98,23 @@
        @(posedge core_clk);
      end
      wb_elements = 0;
-@@ -2200,46 +2203,64 @@
+@@ -2199,47 +2226,81 @@
+     end
    endtask
  
++  // Streams of +streams, by whole name or by a leading part that ends before an underscore
++  function automatic bit chosen(string name);
++    bit found = chosen_streams.size() == 0;
++    foreach (chosen_streams[number]) begin
++      string entry = chosen_streams[number];
++      if (name == entry || (name.len() > entry.len() && name.substr(0, entry.len() - 1) == entry && name[entry.len()] == "_")) begin
++        chosen_seen[number] = 1'b1;
++        found = 1'b1;
++      end
++    end
++    return found;
++  endfunction
++
    // Sustained rate: the difference in elements over the difference in cycles, between runs that share their ends, so that a fixed
 -  // latency and the drain cancel
 +  // latency and the drain cancel. Both runs start in one phase of the bank-pair rotation, and a stream of the rate tables is run in
@@ -70,8 +147,19 @@
 -    fault = ends_fault(stream, shorter, longer);
 -    if (fault != "") begin
 -      report_error($sformatf("%s: %s", stream.name, fault));
-+    phases = stream.stride <= 32 ? rotation_phases : 1;
 +    rate = NO_RATE;
++    if (!chosen(stream.name)) begin
++      return;
+     end
+-
+-    timed_run(stream, shorter, 0, 0, short_elements, short_cycles, idle_total, idle_text);
+-    timed_run(stream, longer, STREAM_OPS / 2, STREAM_OPS, long_elements, long_cycles, idle_total, idle_text);
+-    rate = 0;
+-    if (long_cycles <= short_cycles || long_elements <= short_elements) begin
+-      report_error($sformatf("%s: %0d elements in %0d cycles and %0d in %0d give no rate", stream.name, short_elements, short_cycles, long_elements, long_cycles));
+-    end else begin
+-      rate = rate_milli(long_elements - short_elements, long_cycles - short_cycles);
++    phases = stream.stride <= 32 ? rotation_phases : 1;
 +    idle_phases = "";
 +    for (int phase = 0; phase < phases; phase++) begin
 +      rng.state = draw_state;
@@ -101,29 +189,21 @@
 +      end
 +      rate = lowest(rate, phase_rate);
      end
--
--    timed_run(stream, shorter, 0, 0, short_elements, short_cycles, idle_total, idle_text);
--    timed_run(stream, longer, STREAM_OPS / 2, STREAM_OPS, long_elements, long_cycles, idle_total, idle_text);
--    rate = 0;
--    if (long_cycles <= short_cycles || long_elements <= short_elements) begin
--      report_error($sformatf("%s: %0d elements in %0d cycles and %0d in %0d give no rate", stream.name, short_elements, short_cycles, long_elements, long_cycles));
--    end else begin
--      rate = rate_milli(long_elements - short_elements, long_cycles - short_cycles);
-+    if (idle_phases != "") begin
-+      idle_streams.push_back($sformatf("%s in rotation phases %s", stream.name, idle_phases));
-     end
 -    progress($sformatf("%s: %0d elements in %0d cycles, %0d in %0d, %s elements per cycle sustained, %s", stream.name, short_elements, short_cycles,
 -                       long_elements, long_cycles, rate_text(rate), idle_text));
 -    if (stream.goal && idle_total != 0 && fabric_latency > stream.limit) begin
 -      progress($sformatf("%s: idle cycles are not judged past the stream's longest round trip of %0d cycles", stream.name, stream.limit));
 -    end else if (stream.goal && idle_total != 0) begin
 -      idle_streams.push_back(stream.name);
++    if (idle_phases != "") begin
++      idle_streams.push_back($sformatf("%s in rotation phases %s", stream.name, idle_phases));
++    end
 +    if (phases > 1) begin
 +      progress($sformatf("%s: %s elements per cycle, the lowest of %0d rotation phases", stream.name, rate_text(rate), phases));
      end
      add_figure({stream.name, "_epc"}, rate);
    endtask
-@@ -2278,7 +2299,7 @@
+@@ -2278,7 +2339,7 @@
      int offsets [7] = '{8, 16, 24, 32, 40, 48, 56};
      set_fabric(100, fabric_latency, fabric_latency, 1'b1);
      set_drivers(0, 0, 0);
@@ -132,7 +212,19 @@
      if (PROBES) begin
        stall_self_test();
      end else begin
-@@ -2896,60 +2917,69 @@
+@@ -2357,6 +2418,11 @@
+     if (trace_stream != "" && !trace_seen) begin
+       report_error($sformatf("+trace=%s names no stream of the workload", trace_stream));
+     end
++    foreach (chosen_streams[number]) begin
++      if (!chosen_seen[number]) begin
++        report_error($sformatf("+streams: %s names no stream of the workload", chosen_streams[number]));
++      end
++    end
+ 
+     // An idle cycle at the goal rate is never made up; the run fails only here, so that every stream's figure is printed
+     foreach (idle_streams[number]) begin
+@@ -2896,60 +2962,69 @@
      return missed;
    endfunction
  
@@ -234,7 +326,7 @@
  
      // See that the case can tell: a lane 1 that leaves entry 6 out after a refusal must give other beats or refusals
      if (!returns.run(phase, 1'b1)) begin
-@@ -3052,6 +3082,136 @@
+@@ -3052,6 +3127,136 @@
      check_counters("after the look-ahead case");
    endtask
  
@@ -371,7 +463,7 @@
    task automatic test_mixed();
      bit [31:0] value;
      set_drivers(0, 0, 0);
-@@ -3203,6 +3363,9 @@
+@@ -3203,6 +3408,9 @@
  
    task automatic test_core_reset();
      bit [31:0] value;
@@ -381,7 +473,7 @@
      set_drivers(10, 20, 30);
      junk_fields = 1'b1;
  
-@@ -3238,39 +3401,54 @@
+@@ -3238,39 +3446,54 @@
      ring_read_range(REG_REFUSED, 32'd0, 32'd0, value);
      ring_read_range(REG_EVICT, 32'd0, 32'd0, value);
  
@@ -454,8 +546,28 @@
        check_counters($sformatf("%0d partitions on banks 0 and 1", partitions));
      end
  
-@@ -3630,6 +3808,8 @@
+@@ -3624,12 +3847,28 @@
+     check_counters("ring");
+   endtask
+ 
++  function automatic void split_list(string list);
++    int start = 0;
++    for (int place = 0; place <= list.len(); place++) begin
++      if (place == list.len() || list[place] == ",") begin
++        if (place > start) begin
++          chosen_streams.push_back(list.substr(start, place - 1));
++          chosen_seen.push_back(1'b0);
++        end
++        start = place + 1;
++      end
++    end
++  endfunction
++
+   // Run settings from the command line
+   task automatic read_settings();
+     real value;
      int number;
++    string list;
      if ($value$plusargs("test=%s", test_name)) begin
      end
 +    if ($value$plusargs("then=%s", then_name)) begin
@@ -463,7 +575,7 @@
      if ($value$plusargs("seed=%d", number)) begin
        seed = number;
      end
-@@ -3648,6 +3828,18 @@
+@@ -3648,6 +3887,18 @@
      if ($value$plusargs("figure_prefix=%s", figure_prefix)) begin
      end
  
@@ -482,7 +594,25 @@
      // Run the merged strides at every 8-byte offset past a block, which doubles the workload's length
      if ($test$plusargs("every_offset")) begin
        every_offset = 1'b1;
-@@ -3684,6 +3876,23 @@
+@@ -3661,6 +3912,17 @@
+         report_error($sformatf("+trace follows a stream of the workload, not of the %s run", test_name));
+       end
+     end
++    // Streams to run, a comma-separated list of names or leading parts of names
++    if ($value$plusargs("streams=%s", list)) begin
++      split_list(list);
++      if (test_name != "workload") begin
++        report_error($sformatf("+streams picks streams of the workload, not of the %s run", test_name));
++      end
++      if (chosen_streams.size() == 0) begin
++        report_error("+streams names no stream");
++      end
++      progress($sformatf("only the streams %s run", list));
++    end
+     if ($value$plusargs("trace_from=%d", number)) begin
+       trace_from = number;
+     end
+@@ -3684,6 +3946,23 @@
      finish_run();
    endtask
  
@@ -506,7 +636,7 @@
    initial begin
      $timeformat(-9, 1, " ns", 0);
      read_settings();
-@@ -3711,18 +3920,15 @@
+@@ -3711,18 +3990,15 @@
      wait_ring_ready();
      progress("out of reset");
  

@@ -1312,9 +1312,11 @@ against 27, and ``workload_long`` and ``workload_41`` fail on unit stride 8
 bytes past a block (7.529 in phases 1 to 3) and stride 24 at 40 and 48
 bytes past (7.772 and 7.515). With ``+phases=1`` the earlier runs give the
 logs of release 1.1's bench. On release 1.2's sources every run of ``make
-sim`` passes, after the table of longest round trips took the values that
-a sweep of every round trip from 24 to 44 cycles measured (60 for the
-scattered gathers). The sign-off list of twelve runs takes 87.5 s in
+sim`` passed in a Verilator build without the probes, as the sign-off
+command builds the bench, after the table of longest round trips took the
+values that a sweep of every round trip from 24 to 44 cycles measured (60
+for the scattered gathers); ``return_lane`` ran before that change, which
+left its bench as it was. ``make sim`` itself, with the probes, was not run. The sign-off list of twelve runs takes 87.5 s in
 Verilator, 75 s of it in the two four-phase workload runs, against the 40 s
 that the sign-off command advises, and no cut was found that keeps every
 judged case. No simulation covers the snapshot's crossing; *GCU top level*,

@@ -107,7 +107,10 @@ Response buffer and splitter). Unit stride off a 64-byte block then holds 8
 elements a cycle up to a fabric round trip of 37 cycles, as aligned bases
 do, where release 1.0 held it up to 33 or 34 (run record "Return-path ECO
 of release 1.1"). No port, pin, clock, memory or constraint changes, and
-no stream's longest round trip in the specification's table got shorter.
+in the one phase of the bank-pair rotation that its runs took, no stream's
+longest round trip in the specification's table got shorter. In all four
+phases its RTL misses stride 24 at 40 and 48 bytes past a block at 41
+cycles, which release 1.0's met (section Release 1.2).
 
 The RTL of release 1.0 stays in ``rtl/`` and its testbench in ``tb/``, and
 the change stands as patches in ``eco/``, which ``make`` applies to copies.

@@ -1,0 +1,200 @@
+Release 1.2: five defects mended, and the rates in every rotation phase
+=======================================================================
+
+Release 1.1 as shipped had five defects: a lone refused element that never
+met its pair's turn at the partition's return lane, rate losses at the
+stated longest round trips of unit stride off a block (37 cycles) and of
+stride 24 (41 cycles), the core copy of ``CFG`` resetting to reach 16, and
+a snapshot cleared under the ring's read at the start of a core reset. Its
+rate runs also took every stream in one relation between its first block's
+channel and the bank-pair rotation, while the documents claimed every base.
+Release 1.2, not yet signed off, takes the mends as patches of its own
+(``eco/rtl_1_2_chan.patch``, ``eco/rtl_1_2_top.patch``,
+``eco/tb_1_2.patch``), and both levels were laid out once more from them.
+
+Rates in four phases
+--------------------
+
+The workload now runs each stream in the four phases of the rotation,
+counted from the core reset, and takes each figure as the lowest over them.
+On release 1.1's RTL, in Verilator, rate and idle writeback cycles by phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, stream
+     - Phase 0
+     - Phase 1
+     - Phase 2
+     - Phase 3
+   * - 37 cycles, unit stride 8 bytes past a block
+     - 8.000, 0
+     - 7.529, 28
+     - 7.529, 28
+     - 7.529, 28
+   * - 39 cycles, stride 24 at 24 to 56 bytes past a block
+     - 8.000, 0
+     - 7.275 to 7.340, 40 to 48
+     - 8.000, 0
+     - 8.000, 0
+   * - 41 cycles, stride 24, 40 bytes past, repeated
+     - 8.000, 0
+     - 8.000, 0
+     - 7.772, 38
+     - 8.000, 0
+   * - 41 cycles, stride 24, 48 bytes past, repeated
+     - 8.000, 0
+     - 8.000, 0
+     - 7.515, 36
+     - 8.000, 0
+
+The earlier runs, all in phase 0, had passed every one of these. The loss at
+39 cycles was not known before, and release 1.0's RTL shows it too.
+
+The return lane
+---------------
+
+A refused element was a candidate again two cycles after its refused
+presentation whatever its pair, so a lone one kept the parity of its first
+presentation and missed every turn in two of the four phases. It is now a
+candidate then only in its pair's turn, and otherwise waits a cycle and is
+ranked with the others. The top's case (one element on channel 0 ahead of
+60 younger ones, all on bank 0) wrote the oldest row back 10, 70, 12 and 70
+cycles after its response in the four rotations before, and 10, 13, 12 and
+15 after (``return_turn``); the partition alone under an arbiter that
+grants only in turn never granted it in phases 0 and 2 before, and within 5
+cycles after (``return_lane``). The same mend took stride 24 at 41 cycles to
+8.000 with no idle cycle in every phase, so the look-ahead's loss there came
+through the same re-presentation.
+
+A lane-only bench outside the project found a case that the mend leaves
+open: with an element of another pair arriving every 4 cycles, a waiting
+refused element can be presented in the cycle before its turn, be refused,
+and so miss the turn, since no element is presented two cycles in a row. 8
+of 272 directed cases waited the whole stream (1,993 cycles). Sixteen other
+rules were simulated. Those that bound every case cost a stream its rate at
+41 cycles: a per-pair count of refusals in the cycle before the turn, the
+best of them, bounded the wait at 9 cycles and mended unit stride 8 bytes
+past a block in two more phases, but read 7.111 with 64 idle cycles on
+stride 24 at 40 bytes past a block with the first block on channel 0, and
+its logic on the lane's pick path left the partition's routed setup slack
+at +42.0 ps in the flow (``build/gcu_chan_p2r``, not kept) against the goal
+of +64.7. The simple rule is kept, and the case stands in
+``signoff/pending`` (``return-lane-wait``).
+
+Unit stride 8 bytes past a block at 37 cycles keeps its loss in three phases
+(7.529). A walker that held back an element of the pair after the timely
+one mended it in all four phases, but cost stride 24 at 40 bytes past a
+block 7.54 to 7.63 at 41 cycles in every phase, so it was not taken.
+
+The top
+-------
+
+Both copies of ``CFG`` now reset to the reach of one ``WINDOW_DEPTH``
+constant (12), and a probe outside the project read the request of a lone
+element 27 cycles after its operation after a core reset inside a ring
+reset, against 31 before (``reach_reset``). The core domain no longer
+clears the snapshot, and the ring reads zero until a snapshot launched
+since the last reset of either domain is acknowledged. A monitor outside the
+project counted 12 changes of the snapshot within 1.25 ns of a ring edge
+that could read it in ``core_reset`` on release 1.1, and none on release
+1.2. The sign-off command's crossings check passed on the rebuilt top.
+
+Layouts
+-------
+
+Both levels were built once more from the patched sources (``make
+final-chan-1.2 final-top-1.2 THREADS=8``) on release 1.0's rebuilt layouts,
+whose final DEFs again had the release hashes (``make signoff-hashes``).
+The whole chain, 1.0 and 1.2, took about 15 minutes on this machine. The
+first sign-off run of the top failed hold on one end in shift mode at FF::
+
+    fail hold/shift/FF: -0.000562 ns (at least 0), u_ring/cfg_toggle$_SDFFE_PP0P_/QN to u_ring_core/u_sync_cfg/meta$_DFF_P_/D; 1 of 21397 endpoints miss
+
+The scan clock enters at ``ring_clk`` and ``core_clk`` and reaches the
+two sides of each synchronizer through different trees, and the flow's flat
+timing read that end at +8.9 ps. The flat hold stage now gives synchronizer
+first stages a margin of 15 ps, which added 2 delay cells at the top.
+
+.. list-table:: Layouts of release 1.2, before and after the mends
+   :header-rows: 1
+
+   * - Figure
+     - ``gcu_chan`` before
+     - ``gcu_chan`` after
+     - ``gcu`` before
+     - ``gcu`` after
+   * - Placed cells, taps and fill aside
+     - 33,525
+     - 33,891
+     - 56,112
+     - 56,277
+   * - LVT cells
+     - 997
+     - 1,206
+     - 1,468
+     - 1,454
+   * - Cell area
+     - 6,140.7 um2
+     - 6,151.2 um2
+     - 8,254.5 um2
+     - see Sign-off
+   * - Setup WNS at SS, sign-off
+     - +80.7 ps
+     - +83.4 ps
+     - +119.0 ps
+     - see Sign-off
+   * - Hold WNS at FF, sign-off
+     - +7.2 ps
+     - +5.5 ps
+     - +0.7 ps (shift)
+     - see Sign-off
+
+The own checks passed on the new layouts (``make checks-1.2 THREADS=3``):
+191,841 placed cells in all against the budget of 194,052; flat timing
+through the hierarchy at SS and FF in both modes, worst hold +5.4 ps;
+insertion 386.2 ps at SS against 595; skew 77.5, 57.1 and 47.8 ps at SS,
+TT and FF against 100; the scan shift of every chain and the four-state
+runs of both levels.
+
+Power
+-----
+
+The partition's power goal (at most 32.89 mW, release 1.1's 32.90 on the
+workload of that release) had missed at 32.97 mW in the first build of
+release 1.2. The clock's share was traced by instance
+(``power/instances.tsv`` of the runs, with each clock buffer placed
+behind a clock gate or not from the netlist). Switching power of the tree
+was the same in both releases (0.889 against 0.892 mW), and the excess was
+internal power of the buffers ahead of the clock gates, which toggle in
+every cycle: 60 BUFx8 where release 1.0's tree had 51 BUFx4, 0.291 against
+0.202 mW. A fourth build with every sink cluster driven by BUFx4 put 968
+buffers into the tree and read 33.108 mW, so it was dropped. The build of
+the mended sources, whose tree came out with 42 BUFx4 and 29 BUFx8 ahead of
+the gates, read 32.791 mW in its recorded run (clock 1.398 mW) on the
+four-phase workload, and 32.882 mW (clock 1.427 mW) in a power-only run of
+a scratch copy of the configuration on the workload of one phase, the
+activity of release 1.1's figure. Both meet the goal, so the row left
+``signoff/pending``.
+
+Sign-off
+--------
+
+The partition's whole run with ``--record`` (``signoff run
+signoff/gcu_chan_1_2.toml -j 12 --record``, 58 minutes) on the sources of
+commit 2e11af1 (later commits change documents only) and the layouts above::
+
+    PASS  bench        15 of 15 items passed, 1529 s
+    PASS  gatesim      24 of 24 items passed, 2506 s
+    PASS  mutants      2 of 2 items passed, 2663 s
+    PASS  power        3 of 3 items passed, 3396 s
+    OPEN  goals        5 of 7 items passed, 0 s
+            fail bench_long_unit_stride_epc: 7.529 (at least 8) [open: ...]
+            fail bench_long_merged_stride_epc: 7.529 (at least 8) [open: ...]
+    SIGNOFF OPEN gcu_chan_1_2 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +83.4 ps at SS, hold +5.5 ps at FF in both modes, power 32.79 mW,
+cell area 6,151.2 um2, clock skew 21.7 ps, static drop 0.445%,
+utilization 55.0%, lines and branches 100%, mutants 96.7% and 100% in
+control logic, no DRC or router marker, and 120 figures written to
+``runs/signoff.csv``. The rates at 24 cycles read 8.000, 8.000 and 4.000.

@@ -561,8 +561,13 @@ database, ``7_eco_flat`` (``flow/gcu_1_2/flat_holds.tcl`` and
 ``flow/gcu_1_2/eco_flat.tcl``), therefore links both netlists flat at SS
 and FF in both modes, lists every end under the routed margin of 5 ps, and
 puts delay cells before each such end until the layout's timing shows the
-delay that the flat timing asks for at each corner. On the build of record
-it added 17 cells, one each before 10 ring-domain ends and 7 ingress ends.
+delay that the flat timing asks for at each corner. The first stage of each
+synchronizer gets 15 ps in place of 5. In shift mode the scan clock enters
+at ``ring_clk`` and ``core_clk`` and reaches the two sides of a
+synchronizer through different trees, and the sign-off command read the
+end of the ``CFG`` request toggle at -0.6 ps where this timing read +8.9.
+On the build of the mended sources the stage added 2 cells, before the
+first stages of the ``CFG`` request and acknowledge synchronizers.
 
 Outline, partition places, bank places, power grid, unit regions and clock
 structure come from release 1.0's scripts, which derive them from the

@@ -363,9 +363,15 @@ needs no change.
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 builds both levels anew from the sources of release 1.1, with
-fewer hold, repair and LVT cells (*Channel partition flow* and *Top-level
-flow*, sections Release 1.2). The function is that of release 1.1. The
+Release 1.2 builds both levels anew from the sources of release 1.1 with
+the mends of *Loire-GCU releases*, section Release 1.2, and with fewer hold,
+repair and LVT cells (*Channel partition flow* and *Top-level flow*,
+sections Release 1.2). The ports and their protocol are those of release
+1.1. What changes at the ports is the reset value of the core copy of
+``CFG`` after a core reset (0x0000000C), a counter read after a reset of
+either domain (zero until the next snapshot), and the order in which a
+partition presents a refused element (*Loire-GCU interface*, section
+Registers; *Channel partition*, section Return lanes). The
 outline, pins, pin order, macro places and power grid of both levels are
 those of release 1.0, and the sign-off configurations hold outline, pins
 and pin order to release 1.0's final DEFs, so a floorplan, pin assignment

@@ -7,10 +7,10 @@
 # sign-off command on it, does the same for the top on the partition's new
 # views, runs the own checks on the layouts of release 1.2, and runs the
 # function checks of release 1.0, whose sources and testbench are frozen and
-# locked, since CI runs those of the shipped release alone. It runs outside
-# CI. `make signoff-1.1` signs off release 1.1 (release 1.0's layouts, the
-# ECO of the partition and the top with its new GDS), and `make signoff-1.0`
-# release 1.0, each as it was released.
+# locked, since CI runs those of release 1.2 alone. It runs outside CI.
+# `make signoff-1.1` signs off release 1.1 (release 1.0's layouts, the ECO of
+# the partition and the top with its new GDS), and `make signoff-1.0`
+# release 1.0, each as it was released; neither runs in `make signoff`.
 
 SIGNOFF_JOBS ?= 6
 

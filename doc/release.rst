@@ -4,19 +4,35 @@ Loire-GCU releases
 Release 1.2
 -----------
 
-Release 1.2 builds both levels anew from the sources of release 1.1, to
-recover the cells, area and power that release 1.1's layouts carry beyond
-their logic (run records *Cells that the layouts of release 1.1 add* and
-*Power and area recovery of release 1.2*). The function, testbench,
-outlines, pins, macro places, power grid and clock structure are those of
-release 1.1. Its files stand beside those of the earlier releases, and
-``make signoff`` now builds and signs off release 1.2, while ``make
-signoff-1.1`` and ``make signoff-1.0`` sign off the earlier releases as
-they were released.
+Release 1.2 is release 1.1's function with five defects mended, built anew
+on both levels with the power and area recovery of the run record *Power
+and area recovery of release 1.2*. Its patches stand in ``eco/`` beside
+release 1.1's, which ``make`` applies first to a copy of the frozen sources
+(``eco/README.rst``).
 
-Release 1.2 is not signed off. The layouts were built at commits b5a9087
-(the partition) and 0c6ca29 (the top) in the working checkout, and no run
-of ``make signoff`` from a clean checkout has been made.
+* A return lane presents a refused element again two cycles later only in
+  its pair's turn, so that a lone element meets its turn (*Channel
+  partition*, section Return lanes). It also brings stride 24 at 40 and 48
+  bytes past a block back to 8 elements a cycle at 41 cycles in every phase
+  of the rotation, where release 1.1 missed in one.
+* Both copies of ``CFG`` reset to 0x0000000C, from one ``WINDOW_DEPTH``
+  constant at the top, where the core copy reset to reach 16.
+* The core domain no longer clears the counter snapshot under the ring's
+  read at the start of a core reset. It writes the snapshot only on a
+  request that the ring waits for, and the ring reads zero until a snapshot
+  after the last reset of either domain (*GCU top level*, section Register
+  ring).
+* The testbench runs every stream in the four phases of the bank-pair
+  rotation and takes each figure as the lowest over them, and the
+  specification's tables give the longest round trips measured that way
+  (*Verification*, section Release 1.2).
+
+Release 1.2 is not signed off. Unit stride 8 bytes past a block reads 7.529
+elements a cycle at 37 cycles in three of the four phases, as in releases
+1.0 and 1.1, and stride 24 at 32, 40 and 56 bytes past a block misses from
+35 or 36 cycles in one phase, so both rate goals at 37 cycles miss on both
+levels. A refused element's wait at the return lane is not bounded in every
+case. ``signoff/pending`` lists these with their figures and causes.
 
 .. list-table::
    :header-rows: 1
@@ -24,20 +40,18 @@ of ``make signoff`` from a clean checkout has been made.
    * - Run
      - ``gcu_chan`` (``signoff/gcu_chan_1_2.toml``)
      - ``gcu`` (``signoff/gcu_1_2.toml``)
-   * - Whole run without ``--record``
-     - SIGNOFF FAIL at b5a9087: 28 checks passed, ``goals`` failed on
-       power (32.97 mW against at most 32.89), ``record`` failed for want
-       of a recorded row
-     - SIGNOFF FAIL on the top of 0c6ca29: 29 checks passed, every goal
-       among them; ``levels`` read the partition's failed first run, and
-       ``record`` has no row
    * - Whole run with ``--record``
-     - SIGNOFF OPEN at b5a9087: 28 checks passed, ``goals`` open on power
-       (``signoff/pending``), 120 figures recorded
-     - not run
+     - SIGNOFF OPEN on the sources of 2e11af1: 28 checks passed, ``goals``
+       open on ``bench_long_unit_stride_epc`` and
+       ``bench_long_merged_stride_epc`` (7.529 each)
+     - running on the sources of c391d11 when this note was written (run record *Release 1.2: five defects mended, and the rates in every rotation phase*)
    * - ``--release``
      - not run
      - not run
+
+The layouts were built in the working checkout, on release 1.0's layouts
+rebuilt with the release hashes, and no run of ``make signoff`` from a
+clean checkout has been made for release 1.2.
 
 .. list-table:: Main figures, release 1.1 against release 1.2
    :header-rows: 1
@@ -49,52 +63,56 @@ of ``make signoff`` from a clean checkout has been made.
      - ``gcu`` 1.2
    * - Placed cells, taps and fill aside
      - 35,871
-     - 33,525
+     - 33,891
      - 59,489
-     - 56,112
+     - 56,277
    * - Cell area
      - 6,259.6 um2
-     - 6,140.7 um2
+     - 6,151.2 um2
      - 8,506.7 um2
-     - 8,254.5 um2
+     - see the run record
    * - LVT cells
      - 3,323
-     - 997
+     - 1,206
      - 6,100
-     - 1,468
+     - 1,454
    * - Setup WNS at SS
      - +64.7 ps
-     - +80.7 ps
+     - +83.4 ps
      - +111.4 ps
-     - +119.0 ps
+     - see the run record
    * - Hold WNS at FF
      - +7.5 ps
-     - +7.2 ps
+     - +5.5 ps
      - +13.1 ps
-     - +0.7 ps (shift)
+     - see the run record
    * - Power at TT, workload
      - 32.90 mW
-     - 32.97 mW
+     - 32.79 mW (four phases; 32.88 on one)
      - 191.52 mW
-     - 191.21 mW
+     - see the run record
 
-The four partitions and the top place 190,212 cells, 12,761 fewer than
+The four partitions and the top place 191,841 cells, 11,132 fewer than
 release 1.1's 202,973. The own checks passed on the layouts of release 1.2
 (``make checks-1.2``): flat timing through the hierarchy on every copy at
-SS and FF in both modes, clock insertion 405.6 ps and whole-tree skew 87.0
+SS and FF in both modes, clock insertion 386.2 ps and whole-tree skew 77.5
 ps at SS, scan shift of every chain, the four-state runs, utilization,
 cells by unit, and the cell budget of 194,052 placed cells in all with at
 most 1,676 LVT cells a partition and 6,100 at the top.
 
 Open items of release 1.2:
 
-* The partition's power misses its goal by 0.08 mW, because its clock
-  tree takes 0.12 mW more than release 1.0's. Three builds of the tree
-  read 32.97 to 33.04 mW, and the cause was not found
-  (``signoff/pending``, ``gcu_chan_1_2:goals:power_mw``).
-* The top's steering keeps release 1.1's repair buffers (4,457 against
-  4,517). Two placements of steering were tried and neither is kept.
-* The hand-off views of release 1.2 were not built.
+* The rate goals at 37 cycles on both levels, 7.529 for unit stride and for
+  the merged strides, and the measured longest round trips that fall short
+  of release 1.1's table (``signoff/pending``).
+* The return lane's wait for a refused element is not bounded in every
+  case (``return-lane-wait``); the rules that bound it cost a stream's rate
+  at 41 cycles.
+* Stride 32 from 32 to 56 bytes past a block, 7.757, as before.
+* The sign-off list of the testbench takes 87.5 s in Verilator against the
+  40 s that the sign-off command advises.
+* The top's steering keeps release 1.1's repair buffers. The hand-off views
+  of release 1.2 were not built.
 
 Release 1.1
 -----------

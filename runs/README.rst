@@ -180,6 +180,22 @@ last recorded run of each level wrote.
      - 0
      - 56,112, 8,254.5 um2
      - ``release_1_2_run``
+   * - ``gcu_chan``, release 1.2 with the mends, whole run with ``--record`` on 2e11af1
+     - sign-off, SIGNOFF OPEN (rate goals at 37 cycles)
+     - +83.4 ps
+     - +5.5 ps
+     - 0
+     - 0
+     - 33,891, 6,151.2 um2
+     - ``release_1_2_mends``
+   * - ``gcu``, release 1.2 with the mends, whole run with ``--record``
+     - sign-off, running at this commit
+     - see record
+     - see record
+     - 0
+     - 0
+     - 56,277
+     - ``release_1_2_mends``
 
 The RTL was frozen at commit a2d8e68 and changed once since, to the window
 depth of 12 (commit aff9391). The partition's runs at depth 16 and the
@@ -271,6 +287,8 @@ Run records
      - The classes of the cells that release 1.1's layouts add, their causes and fixes, and the recovery they should give
    * - ``release_1_2_run``
      - Release 1.2 built anew: cells, LVT, flat timing and own checks, the two steering placements tried, and the sign-off runs
+   * - ``release_1_2_mends``
+     - Release 1.2 with five defects mended: the rates in four rotation phases, the return lane's rule and the rules tried, the top's synchronizer hold, the partition's clock power, and the sign-off runs
 
 ``signoff.csv`` holds the sign-off figures, and ``gcu_final.png`` and
 ``gcu_chan_final.png`` are the pictures of the layouts that their records name.

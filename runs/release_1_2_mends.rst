@@ -198,3 +198,24 @@ cell area 6,151.2 um2, clock skew 21.7 ps, static drop 0.445%,
 utilization 55.0%, lines and branches 100%, mutants 96.7% and 100% in
 control logic, no DRC or router marker, and 120 figures written to
 ``runs/signoff.csv``. The rates at 24 cycles read 8.000, 8.000 and 4.000.
+
+The top's first whole run on the mended sources (``--out
+build/signoff/b_top_whole``, before the measured table and the synchronizer
+margin) passed lock, size, structure, design, crossings, frozen, equiv,
+lvs, placement, rtl, parasitics, electrical and corners. It failed bench
+and coverage on ``workload_long`` (idle cycles at 37 cycles, before the
+table took the measured round trips), slack on the synchronizer end above,
+and power and ir for want of the partition's report, whose run was going
+on beside it. It was stopped there. The top's recorded whole run
+(``signoff run signoff/gcu_1_2.toml -j 14 --record``) on the sources of
+c391d11 with the partition's recorded report started after the partition's
+run ended, and had not ended when this record was written.
+
+Not run
+-------
+
+* ``--release`` on either level, and ``make signoff`` from a clean
+  checkout for release 1.2.
+* The hand-off views of release 1.2.
+* ``make sim`` with the bench's probes: the runs above used a Verilator
+  build without them, as the sign-off command builds the bench.

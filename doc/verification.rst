@@ -715,11 +715,11 @@ as well.
 Landing check
 -------------
 
-CI runs ``make check`` on every landing. It holds the shipped release, 1.1,
-to the sign-off command's lock, design, bench, coverage and mutants checks
-on both levels, on copies of the sources with the patches of ``eco/``
-applied. Beside them the partition of release 1.0, which release 1.1's
-layout starts from, is built through placement with its floorplan, scan and
+CI runs ``make check`` on every landing. It holds release 1.2 to the
+sign-off command's lock, design, bench, coverage and mutants checks on both
+levels, on a copy of the sources with the patches of releases 1.1 and 1.2
+applied. Beside them the partition of release 1.0, whose final layout
+release 1.2 starts from and whose stage scripts it runs, is built through placement with its floorplan, scan and
 equivalence checks, then routed for the Vt check and the views from which
 the top is synthesized, and both levels get the early constraint check.
 Release 1.0's sources and testbench are frozen and locked, so their
@@ -754,7 +754,12 @@ clone of commit cf46ce9 with an empty home passed 13 of 13 steps in 23
 minutes (1,383 s): the flow lane took 16 minutes, the mutants 1,156 and
 1,222 s and the bench and coverage lanes 1,380 s each. That is near the
 aim of 20 minutes, and the bench and coverage of each level, whose builds
-of the testbench take most of it, set the time.
+of the testbench take most of it, set the time. With release 1.2's bench,
+whose workload runs take four phases each, a clean clone of commit b6b61c7
+with an empty home passed 13 of 13 steps in 35 minutes (2,120 s) beside the
+top's sign-off run on 14 jobs (load average about 19): the flow lane took
+17 minutes, the mutants 1,707 and 1,800 s and the bench and coverage lanes
+2,087 and 2,117 s. No run of it on an idle machine was made.
 
 Results
 -------

@@ -44,7 +44,9 @@ case. ``signoff/pending`` lists these with their figures and causes.
      - SIGNOFF OPEN on the sources of 2e11af1: 28 checks passed, ``goals``
        open on ``bench_long_unit_stride_epc`` and
        ``bench_long_merged_stride_epc`` (7.529 each)
-     - running on the sources of c391d11 when this note was written (run record *Release 1.2: five defects mended, and the rates in every rotation phase*)
+     - SIGNOFF FAIL on the sources of c391d11: 28 checks passed, ``goals``
+       failed on setup (+106.4 against +111.4 ps) and power (192.19
+       against 191.5 mW), the rate goals and ``levels`` open
    * - ``--release``
      - not run
      - not run
@@ -70,7 +72,7 @@ clean checkout has been made for release 1.2.
      - 6,259.6 um2
      - 6,151.2 um2
      - 8,506.7 um2
-     - see the run record
+     - 8,274.8 um2
    * - LVT cells
      - 3,323
      - 1,206
@@ -80,17 +82,17 @@ clean checkout has been made for release 1.2.
      - +64.7 ps
      - +83.4 ps
      - +111.4 ps
-     - see the run record
+     - +106.4 ps
    * - Hold WNS at FF
      - +7.5 ps
      - +5.5 ps
      - +13.1 ps
-     - see the run record
+     - +4.8 ps
    * - Power at TT, workload
      - 32.90 mW
      - 32.79 mW (four phases; 32.88 on one)
      - 191.52 mW
-     - see the run record
+     - 192.19 mW
 
 The four partitions and the top place 191,841 cells, 11,132 fewer than
 release 1.1's 202,973. The own checks passed on the layouts of release 1.2
@@ -102,6 +104,10 @@ most 1,676 LVT cells a partition and 6,100 at the top.
 
 Open items of release 1.2:
 
+* The top's setup goal (+106.4 against +111.4 ps, a path of the address
+  generator that came out 5 ps slower in the new build) and power goal
+  (192.19 against 191.5 mW, on the four-phase workload, whose share in the
+  miss was not measured).
 * The rate goals at 37 cycles on both levels, 7.529 for unit stride and for
   the merged strides, and the measured longest round trips that fall short
   of release 1.1's table (``signoff/pending``).

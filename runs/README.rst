@@ -188,13 +188,13 @@ last recorded run of each level wrote.
      - 0
      - 33,891, 6,151.2 um2
      - ``release_1_2_mends``
-   * - ``gcu``, release 1.2 with the mends, whole run with ``--record``
-     - sign-off, running at this commit
-     - see record
-     - see record
+   * - ``gcu``, release 1.2 with the mends, whole run with ``--record`` on c391d11
+     - sign-off, SIGNOFF FAIL (setup and power goals), rate goals and levels open
+     - +106.4 ps
+     - +4.8 ps
      - 0
      - 0
-     - 56,277
+     - 56,277, 8,274.8 um2
      - ``release_1_2_mends``
 
 The RTL was frozen at commit a2d8e68 and changed once since, to the window

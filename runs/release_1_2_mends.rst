@@ -206,10 +206,35 @@ lvs, placement, rtl, parasitics, electrical and corners. It failed bench
 and coverage on ``workload_long`` (idle cycles at 37 cycles, before the
 table took the measured round trips), slack on the synchronizer end above,
 and power and ir for want of the partition's report, whose run was going
-on beside it. It was stopped there. The top's recorded whole run
-(``signoff run signoff/gcu_1_2.toml -j 14 --record``) on the sources of
-c391d11 with the partition's recorded report started after the partition's
-run ended, and had not ended when this record was written.
+on beside it. It was stopped there. The top's recorded whole run (``signoff run signoff/gcu_1_2.toml -j 14
+--record``, 91 minutes) on the sources of c391d11 and the partition's
+recorded report::
+
+    PASS  slack        36 of 36 items passed, 1936 s
+    PASS  bench        16 of 16 items passed, 2126 s
+    PASS  sdc          23 of 23 items passed, 5462 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail gcu_chan: build/signoff/gcu_chan_1_2/report.json says OPEN [open: ...]
+    FAIL  goals        6 of 10 items passed, 0 s
+            fail setup_slack_ns: 0.10645 (at least 0.1114)
+            fail power_mw: 192.19 (at most 191.5)
+            fail bench_long_unit_stride_epc: 7.529 (at least 8) [open: ...]
+            fail bench_long_merged_stride_epc: 7.529 (at least 8) [open: ...]
+    SIGNOFF FAIL gcu_1_2 (not signed off): 28 passed; failed: goals; open: levels; not applicable: antenna, rebuilt, faults, record
+
+Hold is +4.8 ps at FF in both modes, so the synchronizer margin held.
+Setup at SS is +106.4 ps against the goal of +111.4 ps (release 1.1's
+figure; the first build of release 1.2 read +119.0), on a path of the
+address generator (``u_agen/cur_indexed`` to ``u_agen/row_addr[44]``) that
+the mends do not touch, which came out 5 ps slower in the new synthesis and
+placement. Power is 192.19 mW against at most 191.5, with the register
+files at 176.37 mW, on the four-phase workload; release 1.1's figure and
+the first build's 191.21 mW took one phase, and no one-phase measurement of
+the top was made. Cell area 8,274.8 um2, static drop 1.33%, lines 100%,
+branches 99.73%, mutants 90.0% and 100% in control logic, no DRC or
+router marker, and 121 figures written to ``runs/signoff.csv``. Both goal
+misses stand in ``signoff/pending``; no further build fitted in the
+session.
 
 Not run
 -------

@@ -50,6 +50,127 @@ gcu,setup_slack_ns,0.111355
 gcu,synth_cells,39860
 gcu,timed_endpoints,44426
 gcu,wire_length_um,612267
+gcu_1_2,bench_cycles,404129
+gcu_1_2,bench_large_stride_128_epc,2
+gcu_1_2,bench_large_stride_16384_epc,1
+gcu_1_2,bench_large_stride_256_epc,1
+gcu_1_2,bench_large_stride_4096_epc,1
+gcu_1_2,bench_large_stride_512_epc,1
+gcu_1_2,bench_long_cycles,409633
+gcu_1_2,bench_long_large_stride_128_epc,2
+gcu_1_2,bench_long_large_stride_16384_epc,1
+gcu_1_2,bench_long_large_stride_256_epc,1
+gcu_1_2,bench_long_large_stride_4096_epc,1
+gcu_1_2,bench_long_large_stride_512_epc,1
+gcu_1_2,bench_long_merged_stride_consecutive_epc,8
+gcu_1_2,bench_long_merged_stride_epc,7.529
+gcu_1_2,bench_long_merged_stride_repeated_epc,7.529
+gcu_1_2,bench_long_merged_stride_straddling_epc,8
+gcu_1_2,bench_long_scattered_epc,4
+gcu_1_2,bench_long_scattered_new_draw1_epc,4
+gcu_1_2,bench_long_scattered_new_draw2_epc,4
+gcu_1_2,bench_long_scattered_new_draw3_epc,4
+gcu_1_2,bench_long_scattered_repeated_draw1_epc,4
+gcu_1_2,bench_long_scattered_repeated_draw2_epc,4
+gcu_1_2,bench_long_scattered_repeated_draw3_epc,4
+gcu_1_2,bench_long_stride_16_consecutive_epc,8
+gcu_1_2,bench_long_stride_16_offset_16_consecutive_epc,8
+gcu_1_2,bench_long_stride_16_offset_16_repeated_epc,8
+gcu_1_2,bench_long_stride_16_offset_24_consecutive_epc,8
+gcu_1_2,bench_long_stride_16_offset_24_repeated_epc,8
+gcu_1_2,bench_long_stride_16_offset_40_consecutive_epc,8
+gcu_1_2,bench_long_stride_16_offset_40_repeated_epc,8
+gcu_1_2,bench_long_stride_16_repeated_epc,8
+gcu_1_2,bench_long_stride_16_straddling_epc,8
+gcu_1_2,bench_long_stride_24_consecutive_epc,8
+gcu_1_2,bench_long_stride_24_offset_40_consecutive_epc,8
+gcu_1_2,bench_long_stride_24_offset_40_repeated_epc,7.529
+gcu_1_2,bench_long_stride_24_repeated_epc,8
+gcu_1_2,bench_long_stride_24_straddling_epc,8
+gcu_1_2,bench_long_stride_32_consecutive_epc,8
+gcu_1_2,bench_long_stride_32_offset_32_consecutive_epc,7.757
+gcu_1_2,bench_long_stride_32_offset_32_repeated_epc,7.757
+gcu_1_2,bench_long_stride_32_repeated_epc,8
+gcu_1_2,bench_long_stride_32_straddling_epc,8
+gcu_1_2,bench_long_unit_stride_consecutive_epc,8
+gcu_1_2,bench_long_unit_stride_epc,7.529
+gcu_1_2,bench_long_unit_stride_offset_16_consecutive_epc,8
+gcu_1_2,bench_long_unit_stride_offset_16_repeated_epc,8
+gcu_1_2,bench_long_unit_stride_offset_24_consecutive_epc,8
+gcu_1_2,bench_long_unit_stride_offset_24_repeated_epc,8
+gcu_1_2,bench_long_unit_stride_offset_32_consecutive_epc,8
+gcu_1_2,bench_long_unit_stride_offset_32_repeated_epc,8
+gcu_1_2,bench_long_unit_stride_offset_40_consecutive_epc,8
+gcu_1_2,bench_long_unit_stride_offset_40_repeated_epc,8
+gcu_1_2,bench_long_unit_stride_offset_48_consecutive_epc,8
+gcu_1_2,bench_long_unit_stride_offset_48_repeated_epc,8
+gcu_1_2,bench_long_unit_stride_offset_56_consecutive_epc,8
+gcu_1_2,bench_long_unit_stride_offset_56_repeated_epc,7.529
+gcu_1_2,bench_long_unit_stride_offset_8_consecutive_epc,7.529
+gcu_1_2,bench_long_unit_stride_offset_8_repeated_epc,7.529
+gcu_1_2,bench_long_unit_stride_repeated_epc,8
+gcu_1_2,bench_long_unit_stride_straddling_epc,8
+gcu_1_2,bench_merged_stride_consecutive_epc,8
+gcu_1_2,bench_merged_stride_epc,8
+gcu_1_2,bench_merged_stride_repeated_epc,8
+gcu_1_2,bench_merged_stride_straddling_epc,8
+gcu_1_2,bench_scattered_epc,4
+gcu_1_2,bench_scattered_new_draw1_epc,4
+gcu_1_2,bench_scattered_new_draw2_epc,4
+gcu_1_2,bench_scattered_new_draw3_epc,4
+gcu_1_2,bench_scattered_repeated_draw1_epc,4
+gcu_1_2,bench_scattered_repeated_draw2_epc,4
+gcu_1_2,bench_scattered_repeated_draw3_epc,4
+gcu_1_2,bench_stride_16_consecutive_epc,8
+gcu_1_2,bench_stride_16_offset_16_consecutive_epc,8
+gcu_1_2,bench_stride_16_offset_16_repeated_epc,8
+gcu_1_2,bench_stride_16_offset_24_consecutive_epc,8
+gcu_1_2,bench_stride_16_offset_24_repeated_epc,8
+gcu_1_2,bench_stride_16_offset_40_consecutive_epc,8
+gcu_1_2,bench_stride_16_offset_40_repeated_epc,8
+gcu_1_2,bench_stride_16_repeated_epc,8
+gcu_1_2,bench_stride_16_straddling_epc,8
+gcu_1_2,bench_stride_24_consecutive_epc,8
+gcu_1_2,bench_stride_24_offset_40_consecutive_epc,8
+gcu_1_2,bench_stride_24_offset_40_repeated_epc,8
+gcu_1_2,bench_stride_24_repeated_epc,8
+gcu_1_2,bench_stride_24_straddling_epc,8
+gcu_1_2,bench_stride_32_consecutive_epc,8
+gcu_1_2,bench_stride_32_offset_32_consecutive_epc,7.757
+gcu_1_2,bench_stride_32_offset_32_repeated_epc,7.757
+gcu_1_2,bench_stride_32_repeated_epc,8
+gcu_1_2,bench_stride_32_straddling_epc,8
+gcu_1_2,bench_unit_stride_consecutive_epc,8
+gcu_1_2,bench_unit_stride_epc,8
+gcu_1_2,bench_unit_stride_offset_16_consecutive_epc,8
+gcu_1_2,bench_unit_stride_offset_16_repeated_epc,8
+gcu_1_2,bench_unit_stride_offset_24_consecutive_epc,8
+gcu_1_2,bench_unit_stride_offset_24_repeated_epc,8
+gcu_1_2,bench_unit_stride_offset_32_consecutive_epc,8
+gcu_1_2,bench_unit_stride_offset_32_repeated_epc,8
+gcu_1_2,bench_unit_stride_offset_40_consecutive_epc,8
+gcu_1_2,bench_unit_stride_offset_40_repeated_epc,8
+gcu_1_2,bench_unit_stride_offset_48_consecutive_epc,8
+gcu_1_2,bench_unit_stride_offset_48_repeated_epc,8
+gcu_1_2,bench_unit_stride_offset_56_consecutive_epc,8
+gcu_1_2,bench_unit_stride_offset_56_repeated_epc,8
+gcu_1_2,bench_unit_stride_offset_8_consecutive_epc,8
+gcu_1_2,bench_unit_stride_offset_8_repeated_epc,8
+gcu_1_2,bench_unit_stride_repeated_epc,8
+gcu_1_2,bench_unit_stride_straddling_epc,8
+gcu_1_2,cell_area_um2,8274.76
+gcu_1_2,core_area_um2,106185
+gcu_1_2,die_area_um2,109169
+gcu_1_2,excepted_endpoints,98
+gcu_1_2,exceptions,12
+gcu_1_2,hold_slack_ns,0.004816
+gcu_1_2,max_delays_ns,1.25
+gcu_1_2,period_ns,1.25
+gcu_1_2,power_mw,192.185
+gcu_1_2,setup_slack_ns,0.106448
+gcu_1_2,synth_cells,40823
+gcu_1_2,timed_endpoints,44430
+gcu_1_2,wire_length_um,612160
 gcu_chan,bench_cycles,114561
 gcu_chan,bench_large_stride_128_epc,2
 gcu_chan,bench_large_stride_16384_epc,1

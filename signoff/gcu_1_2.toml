@@ -178,3 +178,9 @@ min = 8.0
 [[goal]]
 figure = "bench_long_scattered_epc"
 min = 4.0
+
+# Power on the workload of release 1.1, every stream in one phase of the
+# bank-pair rotation, the workload that the power goal was measured on. The
+# four-phase runs serve the rate goals.
+[power]
+workload = "+test=workload +phases=1"

@@ -3,6 +3,7 @@
 source flow/gcu_1_2/setup.tcl
 source flow/common/eco.tcl
 source flow/common_1_2/vt.tcl
+source flow/gcu_1_2/late_paths.tcl
 set start [clock seconds]
 set mode $::env(MODE)
 set from $::env(FROM)
@@ -28,9 +29,11 @@ foreach corner $timing_corners {
 }
 report_corners ${to}_before $timing_corners
 
-# Swap LVT cells back to RVT where the setup goal allows, before the hold
-# repair. The swapped cells keep their footprint and pins.
+# Give the paths under the setup goal LVT cells, then swap LVT cells back to
+# RVT where the goal allows, before the hold repair. The swapped cells keep
+# their footprint and pins.
 if {$mode eq "func"} {
+    speed_up_late_paths $clock_ports $recovery_slack
     recover_rvt $clock_ports $recovery_slack
 }
 

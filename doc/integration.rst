@@ -377,10 +377,15 @@ those of release 1.0, and the sign-off configurations hold outline, pins
 and pin order to release 1.0's final DEFs, so a floorplan, pin assignment
 or power grid built around release 1.0 needs no change. Every other view
 of both levels changes: the GDS, the netlists, the timing models, the
-parasitics and the constraint files. The layouts stand in
-``build/gcu_chan_1_2`` and ``build/gcu_1_2``. The hand-off folder of
-release 1.2 was not built in this release's runs, so take the views from
-those layouts.
+parasitics and the constraint files. ``make views-1.2`` writes
+the views of release 1.2 into ``build/views_1_2/``, with the same file names
+as release 1.0's, and ``make check-models-1.2`` checks them as ``make
+check-models`` checks those of 1.0. Each mode's constraint file of the
+partition holds the boundary minimums of release 1.2 as well as release
+1.0's budgets, and the top's files hold release 1.0's budgets. On the
+layouts of commit 64123aa both commands ran, and every timing model agreed
+with its routed level at SS, TT and FF within the check's tolerances, the
+partition's on 6,976 port arcs and the top's on 27,184.
 
 Every port of ``gcu`` faces the outside of the design, and keeps its
 minimum delay of 0 from the mean clock arrival in release 1.2: the memory

@@ -8,6 +8,9 @@ VIEW_CHAN_ENV = $(CHAN_ENV)
 VIEW_TOP_DIR := $(TOP)
 VIEW_TOP_ENV = $(TOP_ENV)
 VIEW_TOP_CHAN_VIEWS = $(TOP_CHAN_VIEWS)
+VIEW_CHAN_SCRIPT := flow/gcu_chan/views.tcl
+VIEW_TOP_SCRIPT := flow/gcu/views.tcl
+VIEW_INPUTS :=
 
 VIEWS_CHAN := $(VIEWS)/gcu_chan
 VIEWS_TOP := $(VIEWS)/gcu
@@ -46,11 +49,11 @@ $(VIEWS_CHAN)/gcu_chan.gds $(VIEWS_CHAN)/gcu_chan.lef $(foreach corner,$(VIEW_CO
 	cp $< $@
 
 # Partition: constraints of each mode, and the netlists with func
-VIEWS_CHAN_INPUTS := $(VIEW_CHAN_DIR)/final/gcu_chan.odb $(VIEW_CHAN_DIR)/final/gcu_chan_SS.spef flow/gcu_chan/views.tcl $(CHAN_COMMON)
+VIEWS_CHAN_INPUTS := $(VIEW_CHAN_DIR)/final/gcu_chan.odb $(VIEW_CHAN_DIR)/final/gcu_chan_SS.spef flow/gcu_chan/views.tcl $(CHAN_COMMON) $(VIEW_INPUTS)
 $(VIEWS_CHAN)/gcu_chan_func.sdc $(VIEWS_CHAN)/gcu_chan.v $(VIEWS_CHAN)/gcu_chan_physical.v &: $(VIEWS_CHAN_INPUTS)
-	$(call level_stage,$(VIEW_CHAN_DIR),handoff_func,$(VIEW_CHAN_ENV) MODE=func VIEW_DIR=$(VIEWS_CHAN) $(PNR) flow/gcu_chan/views.tcl)
+	$(call level_stage,$(VIEW_CHAN_DIR),handoff_func,$(VIEW_CHAN_ENV) MODE=func VIEW_DIR=$(VIEWS_CHAN) $(PNR) $(VIEW_CHAN_SCRIPT))
 $(VIEWS_CHAN)/gcu_chan_shift.sdc: $(VIEWS_CHAN_INPUTS)
-	$(call level_stage,$(VIEW_CHAN_DIR),handoff_shift,$(VIEW_CHAN_ENV) MODE=shift VIEW_DIR=$(VIEWS_CHAN) $(PNR) flow/gcu_chan/views.tcl)
+	$(call level_stage,$(VIEW_CHAN_DIR),handoff_shift,$(VIEW_CHAN_ENV) MODE=shift VIEW_DIR=$(VIEWS_CHAN) $(PNR) $(VIEW_CHAN_SCRIPT))
 
 # Top: the GDS with the partitions merged, and the parasitics
 $(VIEWS_TOP)/gcu.gds: $(VIEW_TOP_DIR)/final/gcu.gds
@@ -62,19 +65,19 @@ $(VIEWS_TOP)/gcu.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS_TOP)/gcu_$(corner)
 # Top: abstract and one timing model a corner, each corner in a session of
 # its own, on the partitions' views of the same corner
 VIEWS_TOP_INPUTS := $(foreach name,gcu.odb gcu_SS.spef gcu_TT.spef gcu_FF.spef,$(VIEW_TOP_DIR)/final/$(name)) flow/gcu/views.tcl \
-	$(filter-out $(TOP_CHAN_VIEWS),$(TOP_COMMON)) $(VIEW_TOP_CHAN_VIEWS)
+	$(filter-out $(TOP_CHAN_VIEWS),$(TOP_COMMON)) $(VIEW_TOP_CHAN_VIEWS) $(VIEW_INPUTS)
 $(VIEWS_TOP)/gcu_SS.lib $(VIEWS_TOP)/gcu.lef $(VIEW_TOP_DIR)/views/gcu_func.sdc &: $(VIEWS_TOP_INPUTS)
-	$(call level_stage,$(VIEW_TOP_DIR),views_SS,$(VIEW_TOP_ENV) CORNER=SS VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
+	$(call level_stage,$(VIEW_TOP_DIR),views_SS,$(VIEW_TOP_ENV) CORNER=SS VIEW_DIR=$(VIEWS_TOP) $(PNR) $(VIEW_TOP_SCRIPT))
 $(VIEWS_TOP)/gcu_TT.lib: $(VIEWS_TOP_INPUTS)
-	$(call level_stage,$(VIEW_TOP_DIR),views_TT,$(VIEW_TOP_ENV) CORNER=TT VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
+	$(call level_stage,$(VIEW_TOP_DIR),views_TT,$(VIEW_TOP_ENV) CORNER=TT VIEW_DIR=$(VIEWS_TOP) $(PNR) $(VIEW_TOP_SCRIPT))
 $(VIEWS_TOP)/gcu_FF.lib: $(VIEWS_TOP_INPUTS)
-	$(call level_stage,$(VIEW_TOP_DIR),views_FF,$(VIEW_TOP_ENV) CORNER=FF VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
+	$(call level_stage,$(VIEW_TOP_DIR),views_FF,$(VIEW_TOP_ENV) CORNER=FF VIEW_DIR=$(VIEWS_TOP) $(PNR) $(VIEW_TOP_SCRIPT))
 
 # Top: constraints of each mode, and the netlists with func
 $(VIEWS_TOP)/gcu_func.sdc $(VIEWS_TOP)/gcu.v $(VIEWS_TOP)/gcu_physical.v &: $(VIEWS_TOP_INPUTS)
-	$(call level_stage,$(VIEW_TOP_DIR),handoff_func,$(VIEW_TOP_ENV) MODE=func VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
+	$(call level_stage,$(VIEW_TOP_DIR),handoff_func,$(VIEW_TOP_ENV) MODE=func VIEW_DIR=$(VIEWS_TOP) $(PNR) $(VIEW_TOP_SCRIPT))
 $(VIEWS_TOP)/gcu_shift.sdc: $(VIEWS_TOP_INPUTS)
-	$(call level_stage,$(VIEW_TOP_DIR),handoff_shift,$(VIEW_TOP_ENV) MODE=shift VIEW_DIR=$(VIEWS_TOP) $(PNR) flow/gcu/views.tcl)
+	$(call level_stage,$(VIEW_TOP_DIR),handoff_shift,$(VIEW_TOP_ENV) MODE=shift VIEW_DIR=$(VIEWS_TOP) $(PNR) $(VIEW_TOP_SCRIPT))
 
 # Model check: every port arc of each model against its routed level at
 # the same corner, SS, TT and FF at both levels. The checks take seconds

@@ -1,0 +1,4 @@
+# Top-level views, release 1.2
+
+source flow/gcu_1_2/setup.tcl
+source flow/common_1_2/views.tcl

@@ -547,9 +547,10 @@ partition of release 1.2.
        repair of the ends that miss the margin only
    * - Repair on the routed wires
      - ``flow/gcu_1_2/eco.tcl``: in ``func`` at SS, TT and FF with
-       ``scan_en`` held at 0, LVT recovery first, then hold with release
-       1.0's margin of 5 ps; again in ``shift`` with ``scan_en`` held at 1.
-       Release 1.0 repaired the routed wires in ``shift`` alone.
+       ``scan_en`` held at 0, LVT on the paths under the setup goal, then
+       LVT recovery, then hold with release 1.0's margin of 5 ps; again in
+       ``shift`` with ``scan_en`` held at 1. Release 1.0 repaired the routed
+       wires in ``shift`` alone.
 
 The top's layout timing sees each partition through its views, so the mean
 clock arrival that the port budgets count from is that of the top's own
@@ -577,7 +578,16 @@ release 1.0's final DEF.
 
 The recovery of RVT cells keeps a swap only where the worst setup slack at
 SS through the cell stays at release 1.1's +111.4 ps plus 5 ps, in the
-layout's timing. It leaves out the clock networks of ``core_clk`` and
+layout's timing. Ahead of it, every path under that slack gets LVT twins
+for its RVT logic cells, one path at a time from the latest
+(``flow/gcu_1_2/late_paths.tcl``), because the top's setup repair acts on
+failing paths only and placement leaves a few paths between zero and the
+goal. Flip-flops and clock cells keep their flavor, and a path with no RVT
+cell left is passed over. The twins share footprint and pins, so the wires
+stay as routed. On the build of the mended sources the address generator's
+path from ``cur_indexed`` to ``row_addr[44]`` took 8 LVT cells, and the
+layout's worst setup slack at SS went from +91.7 to +111.2 ps, where the
+path from ``u_chan2`` to ``scan_out[11]`` has no RVT cell left. It leaves out the clock networks of ``core_clk`` and
 ``ring_clk`` and the cells that the flow marks as not to be touched (the
 trunk and the port buffers).
 

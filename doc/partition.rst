@@ -447,6 +447,22 @@ element presented in the previous cycle, and the grant only selects one of
 the two. ``ret_pri`` is registered at the port, which is why it names the
 pair for the presentation two cycles after it is seen.
 
+In turn mode the lane also leaves out a lone element of the pair whose turn
+comes in the cycle after the presentation, and presents it in that turn.
+Lone means that the lane holds no other element of that pair. Presented in
+the cycle before its turn, such an element meets the owner of its pair and
+is refused, and it then misses its own turn as well, because it cannot be
+presented in the next cycle. The lane enters turn mode when a presentation
+in its pair's turn is granted or a presentation in the cycle before its
+pair's turn is refused. It leaves turn mode when a presentation out of its
+pair's turn is granted, and when it holds no element. Out of turn mode the
+partitions present shifted pairs that do not meet, as stride 24 does at 40
+bytes past a block, and the lane presents the element, since a cycle held
+back there leaves the lane one element behind for the rest of the stream.
+Three flip-flops hold the mode and the kind of the last presentation, and
+the mode's next value is formed for both answers of the grant, so the grant
+still selects between two choices only.
+
 The remaining elements are ranked by their bank pair (slot bits 2:1)
 against the pair *p* that ``ret_pri`` named for the presentation.
 

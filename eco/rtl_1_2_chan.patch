@@ -1,15 +1,89 @@
 --- a/rtl/chan_ret.v
 +++ b/rtl/chan_ret.v
-@@ -120,8 +120,11 @@
+@@ -86,6 +86,8 @@
+     wire [DEPTH-1:0] select_refused;
+     wire [DEPTH-1:0] select;
+     wire             any_candidate;
++    reg              out_valid;
++    reg  [8:0]       out_slot;
+ 
+     // The grant arrives unregistered and answers last cycle's presentation
+     assign accepted = shown_last & {DEPTH{grant}};
+@@ -120,8 +122,66 @@
      wire [DEPTH-1:0] choice [0:1];
      wire [DEPTH-1:0] pick [0:1];
  
+-    assign choice[0] = waiting;
+-    assign choice[1] = waiting | refused_last;
++    // Turn mode, set by a grant in the pair's turn or a refusal in the
++    // cycle before it, cleared by a grant out of turn and in an empty lane.
++    // Its next value is formed for either answer of the grant, so that the
++    // grant still only picks one of the two choices.
++    reg              shown_in_turn;
++    reg              shown_early;
++    reg              turn_mode;
++
++    always @(posedge clk) begin
++        if (!rst_n) begin
++            shown_in_turn <= 1'b0;
++            shown_early <= 1'b0;
++        end else begin
++            shown_in_turn <= out_valid && out_slot[2:1] == priority_pair - 2'd1;
++            shown_early <= out_valid && out_slot[2:1] == priority_pair;
++        end
++    end
++
++    always @(posedge clk) begin
++        if (!rst_n || !(|valid)) begin
++            turn_mode <= 1'b0;
++        end else if (grant) begin
++            turn_mode <= shown_in_turn;
++        end else if (shown_early) begin
++            turn_mode <= 1'b1;
++        end
++    end
++
++    // Lone element of the pair whose turn follows the presentation
++    wire [DEPTH-1:0] next_turn;
++    wire [DEPTH-1:0] next_valid;
++    wire [DEPTH-1:0] lower_next;
++    wire             single;
++    wire [DEPTH-1:0] held [0:1];
++
++    assign next_turn = priority_pair[0] ? rank[1] : rank[2];
++    assign next_valid = valid & next_turn;
++    assign lower_next[0] = 1'b0;
++
++    generate
++        for (e = 1; e < DEPTH; e = e + 1) begin : g_next_scan
++            assign lower_next[e] = lower_next[e-1] | next_valid[e-1];
++        end
++    endgenerate
++
++    assign single = |next_valid && !(|(next_valid & lower_next));
++
++    // In turn mode keep a lone element out of the cycle before its pair's
++    // turn. The owner of the pair presents it there, and the refusal would
++    // also cost the element its turn, because no element is shown two cycles
++    // in a row. Out of turn mode the four partitions present shifted pairs
++    // that do not meet, and holding the element back would cost a cycle.
++    assign held[0] = next_turn & {DEPTH{shown_in_turn && single}};
++    assign held[1] = next_turn & {DEPTH{(turn_mode || shown_early) && single}};
++
 +    // Show a refused element again in the next cycle but one only when its
 +    // pair holds the priority then. Otherwise a lone element repeats every
 +    // other cycle, keeps its first parity and can miss every turn.
-     assign choice[0] = waiting;
--    assign choice[1] = waiting | refused_last;
-+    assign choice[1] = waiting | (refused_last & rank[0]);
++    assign choice[0] = waiting & ~held[0];
++    assign choice[1] = (waiting & ~held[1]) | (refused_last & rank[0]);
  
      genvar c;
      generate
+@@ -205,8 +265,6 @@
+     // Presentation registers
+     reg  [8:1]  select_slot;
+     reg  [63:0] select_data;
+-    reg         out_valid;
+-    reg  [8:0]  out_slot;
+     reg  [63:0] out_data;
+     wire        out_clk;
+     integer     n;

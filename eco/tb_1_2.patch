@@ -50,7 +50,7 @@
    bit trace_armed = 1'b0;
    bit trace_seen = 1'b0;
    bit [33:0] issued_region = '0;
-@@ -1784,17 +1797,31 @@
+@@ -1784,9 +1797,11 @@
      endfunction
    endclass
  
@@ -65,29 +65,16 @@
    function automatic int longest_round_trip(stream_kind_t kind, longint stride, int offset);
      if (kind != STREAM_STRIDED) begin
        return 60;
-     end
+@@ -1794,7 +1809,7 @@
      case (stride)
--      8: return 37;
-+      8: begin
-+        case (offset)
-+          8, 56: return 36;
-+          24: return 35;
-+          default: return 37;
-+        endcase
-+      end
+       8: return 37;
        16: return offset == 16 || offset == 24 ? 38 : 39;
 -      24: return 41;
-+      24: begin
-+        case (offset)
-+          32, 40: return 34;
-+          56: return 35;
-+          default: return 41;
-+        endcase
-+      end
++      24: return offset == 48 ? 40 : 41;
        32: return offset < 32 ? 43 : 0;
        default: return 0;
      endcase
-@@ -2152,8 +2179,8 @@
+@@ -2152,8 +2167,8 @@
      end
      exact_begin();
  
@@ -98,7 +85,7 @@
        @(posedge core_clk);
      end
      wb_elements = 0;
-@@ -2199,47 +2226,81 @@
+@@ -2199,47 +2214,81 @@
      end
    endtask
  
@@ -203,7 +190,7 @@
      end
      add_figure({stream.name, "_epc"}, rate);
    endtask
-@@ -2278,7 +2339,7 @@
+@@ -2278,7 +2327,7 @@
      int offsets [7] = '{8, 16, 24, 32, 40, 48, 56};
      set_fabric(100, fabric_latency, fabric_latency, 1'b1);
      set_drivers(0, 0, 0);
@@ -212,7 +199,7 @@
      if (PROBES) begin
        stall_self_test();
      end else begin
-@@ -2357,6 +2418,11 @@
+@@ -2357,6 +2406,11 @@
      if (trace_stream != "" && !trace_seen) begin
        report_error($sformatf("+trace=%s names no stream of the workload", trace_stream));
      end
@@ -224,7 +211,7 @@
  
      // An idle cycle at the goal rate is never made up; the run fails only here, so that every stream's figure is printed
      foreach (idle_streams[number]) begin
-@@ -2896,60 +2962,69 @@
+@@ -2896,60 +2950,69 @@
      return missed;
    endfunction
  
@@ -326,7 +313,7 @@
  
      // See that the case can tell: a lane 1 that leaves entry 6 out after a refusal must give other beats or refusals
      if (!returns.run(phase, 1'b1)) begin
-@@ -3052,6 +3127,136 @@
+@@ -3052,6 +3115,136 @@
      check_counters("after the look-ahead case");
    endtask
  
@@ -463,7 +450,7 @@
    task automatic test_mixed();
      bit [31:0] value;
      set_drivers(0, 0, 0);
-@@ -3203,6 +3408,9 @@
+@@ -3203,6 +3396,9 @@
  
    task automatic test_core_reset();
      bit [31:0] value;
@@ -473,7 +460,7 @@
      set_drivers(10, 20, 30);
      junk_fields = 1'b1;
  
-@@ -3238,39 +3446,54 @@
+@@ -3238,39 +3434,54 @@
      ring_read_range(REG_REFUSED, 32'd0, 32'd0, value);
      ring_read_range(REG_EVICT, 32'd0, 32'd0, value);
  
@@ -546,7 +533,7 @@
        check_counters($sformatf("%0d partitions on banks 0 and 1", partitions));
      end
  
-@@ -3624,12 +3847,28 @@
+@@ -3624,12 +3835,28 @@
      check_counters("ring");
    endtask
  
@@ -575,7 +562,7 @@
      if ($value$plusargs("seed=%d", number)) begin
        seed = number;
      end
-@@ -3648,6 +3887,18 @@
+@@ -3648,6 +3875,18 @@
      if ($value$plusargs("figure_prefix=%s", figure_prefix)) begin
      end
  
@@ -594,7 +581,7 @@
      // Run the merged strides at every 8-byte offset past a block, which doubles the workload's length
      if ($test$plusargs("every_offset")) begin
        every_offset = 1'b1;
-@@ -3661,6 +3912,17 @@
+@@ -3661,6 +3900,17 @@
          report_error($sformatf("+trace follows a stream of the workload, not of the %s run", test_name));
        end
      end
@@ -612,7 +599,7 @@
      if ($value$plusargs("trace_from=%d", number)) begin
        trace_from = number;
      end
-@@ -3684,6 +3946,23 @@
+@@ -3684,6 +3934,23 @@
      finish_run();
    endtask
  
@@ -636,7 +623,7 @@
    initial begin
      $timeformat(-9, 1, " ns", 0);
      read_settings();
-@@ -3711,18 +3990,15 @@
+@@ -3711,18 +3978,15 @@
      wait_ring_ready();
      progress("out of reset");
  
@@ -666,7 +653,17 @@
      finish_run();
 --- a/tb/gcu_tb_pkg.sv
 +++ b/tb/gcu_tb_pkg.sv
-@@ -1047,9 +1047,15 @@
+@@ -932,6 +932,9 @@
+     int shown [8];
+     int shown_last [8];
+     bit granted [8];
++    bit shown_in_turn [8];
++    bit shown_early [8];
++    bit turn_mode [8];
+     int incoming [8];
+     int walk_position [8];
+     int walk_first [8][$];
+@@ -1047,24 +1050,45 @@
        return taken;
      endfunction
  
@@ -680,12 +677,26 @@
 +    endfunction
 +
 +    // Oldest element of the best rank against pair p, leaving out the one shown now and the one shown last cycle unless
-+    // shown_again allows it. With drop_six set, lane 1 leaves entry 6 out of ranks 3 and 4 after a cycle without a grant (a
-+    // faulty lane, for the self-test of a phase).
++    // shown_again allows it. In turn mode, as the last grant or refusal leaves it, the lone element of pair p + 1 is left out
++    // too. With drop_six set, lane 1 leaves entry 6 out of ranks 3 and 4 after a cycle without a grant (a faulty lane, for
++    // the self-test of a phase).
      function int choose(int lane, int pair, bit drop_six);
        int order [4];
++      int next_pair;
++      int mates;
++      bit hold;
        order = '{pair, pair ^ 3, pair ^ 1, pair ^ 2};
-@@ -1059,7 +1065,7 @@
++      next_pair = (pair + 1) % 4;
++      mates = 0;
++      for (int entry = 0; entry < RETURN_DEPTH; entry++) begin
++        if (entry_valid[lane][entry] && element_bank[entry_element[lane][entry]] / 2 == next_pair) begin
++          mates++;
++        end
++      end
++      hold = mates == 1 && (granted[lane] ? shown_in_turn[lane] : (turn_mode[lane] || shown_early[lane]));
+       for (int rank = 0; rank < 4; rank++) begin
+         int best;
+         bit found;
          best = -1;
          found = 0;
          for (int entry = 0; entry < RETURN_DEPTH; entry++) begin
@@ -694,6 +705,42 @@
              continue;
            end
            if (element_bank[entry_element[lane][entry]] / 2 != order[rank]) begin
+             continue;
+           end
++          if (hold && order[rank] == next_pair) begin
++            continue;
++          end
+           found = 1;
+           if (drop_six && lane % 2 == 1 && !granted[lane] && rank >= 2 && entry == 6) begin
+             continue;
+@@ -1101,6 +1125,9 @@
+         shown[lane] = -1;
+         shown_last[lane] = -1;
+         granted[lane] = 0;
++        shown_in_turn[lane] = 0;
++        shown_early[lane] = 0;
++        turn_mode[lane] = 0;
+         incoming[lane] = -1;
+         walk_position[lane] = 0;
+         walk_first[lane].delete();
+@@ -1190,6 +1217,17 @@
+           int accepted;
+           int target;
+           int held;
++          // Enter turn mode on a grant in the pair's turn or a refusal in the cycle before it, leave it on a grant out
++          // of turn or with the lane empty
++          if (free_entries(lane) == RETURN_DEPTH) begin
++            turn_mode[lane] = 0;
++          end else if (granted[lane]) begin
++            turn_mode[lane] = shown_in_turn[lane];
++          end else if (shown_early[lane]) begin
++            turn_mode[lane] = 1;
++          end
++          shown_in_turn[lane] = shown[lane] >= 0 && element_bank[entry_element[lane][shown[lane]]] / 2 == (lane / 2 + rotation(cycle, phase)) % 4;
++          shown_early[lane] = shown[lane] >= 0 && element_bank[entry_element[lane][shown[lane]]] / 2 == (lane / 2 + rotation(cycle + 1, phase)) % 4;
+           accepted = granted[lane] ? shown_last[lane] : -1;
+           target = -1;
+           if (writing[lane] >= 0) begin
 --- /dev/null
 +++ b/tb/gcu_chan_ret_tb.sv
 @@ -0,0 +1,221 @@

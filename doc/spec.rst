@@ -258,7 +258,9 @@ The top gives each partition a bank pair on ``ret_pri``, two cycles ahead, and
 the four partitions hold four different pairs in every cycle. A partition
 presents the elements of its pair first, and presents a refused element
 again two cycles later only in its pair's turn, so that a lone element is
-not held to the parity of its first presentation (*Channel partition*,
+not held to the parity of its first presentation. After a grant in its
+pair's turn it keeps a lone element out of the cycle before that element's
+turn, where the refusal would cost the turn too (*Channel partition*,
 section Return lanes). With a fixed fabric latency, four
 partitions often receive blocks in the same cycle, and without the rotation
 they would present to the same banks and refuse each other. The plan sent the
@@ -594,9 +596,9 @@ release 1.2 at every *F* from 24 to 44 cycles, each stream in the four
 phases of the bank-pair rotation, and each figure below is the lowest rate
 over the streams of its column, their consecutive, repeated and straddling
 bases and the four phases. The column of stride 32 holds the offsets below
-32 bytes. A rate of 8.000 can still hide idle writeback cycles (unit stride
-24 bytes past a block, repeated, has 4 at *F* = 36), which the table of
-longest round trips takes into account.
+32 bytes. A rate of 8.000 can still hide idle writeback cycles, which the
+table of longest round trips takes into account, though no stream of this
+release showed any at 8.000 in these runs.
 
 .. list-table:: Sustained elements per cycle against the fabric round trip, release 1.2
    :header-rows: 1
@@ -608,87 +610,69 @@ longest round trips takes into account.
      - Stride 16, 16 or 24 bytes past a block
      - Stride 24
      - Stride 32
-   * - 24 to 34
+   * - 24 to 37
      - 8.000
      - 8.000
      - 8.000
      - 8.000
      - 8.000
-     - 8.000
-   * - 35
-     - 8.000
-     - 8.000
-     - 8.000
-     - 8.000
-     - 7.529
-     - 8.000
-   * - 36
-     - 8.000
-     - 8.000
-     - 8.000
-     - 8.000
-     - 7.529
-     - 8.000
-   * - 37
-     - 8.000
-     - 7.529
-     - 8.000
-     - 8.000
-     - 7.529
      - 8.000
    * - 38
      - 7.876
-     - 7.529
+     - 7.757
      - 8.000
      - 8.000
      - 8.000
      - 8.000
    * - 39
      - 7.757
-     - 7.314
+     - 7.757
      - 8.000
-     - 7.699
-     - 7.340
+     - 7.876
+     - 8.000
      - 8.000
    * - 40
      - 7.641
-     - 7.314
-     - 7.656
-     - 7.713
+     - 7.529
+     - 7.757
+     - 7.641
      - 8.000
      - 8.000
    * - 41
      - 7.529
      - 7.111
      - 7.641
-     - 7.641
-     - 8.000
+     - 7.529
+     - 7.529
      - 8.000
    * - 42
      - 7.420
      - 7.111
-     - 7.613
-     - 7.488
-     - 7.236
+     - 7.529
+     - 7.529
+     - 7.529
      - 8.000
    * - 43
      - 7.314
-     - 6.918
-     - 7.529
-     - 7.327
-     - 7.086
+     - 7.111
+     - 7.420
+     - 7.420
+     - 7.474
      - 8.000
    * - 44
      - 7.211
-     - 6.918
-     - 7.340
+     - 6.965
+     - 7.314
      - 7.211
-     - 7.062
+     - 7.393
      - 7.876
 
-Stride 24 reads 8.000 again at 38, 40 and 41 cycles after its losses at 35
-to 37 and 39. Each of those losses lies at 32, 40 or 56 bytes past a block
-in one phase of the rotation, and their cause has not been traced. The runs at 24 cycles read 8.000
+Every stream reads its rate with no idle writeback cycle at every round trip
+up to the longest of its row in the next table. Stride 24 at 41 cycles reads
+7.529 on repeated bases 48 bytes past a block in one phase of the rotation,
+the one loss below a stream's row of release 1.1, whose cause lies in the
+return lane's turn mode (*Channel partition*, section Return lanes). The
+runs at 24 cycles read 8.000
 on every unit-stride and merged-stride stream other than stride 32 from 32
 to 56 bytes past a block, and the project's simulation runs the workload at
 both 24 and 37 cycles (``workload`` and ``workload_long``).
@@ -702,8 +686,9 @@ after an aligned row's, for two causes.
   next row's elements only a cycle after the row's own, so the later block's
   end mark leaves one cycle late and the block is requested at +16 in place
   of +15. On its own this cause costs a cycle only in the rotation phase in
-  which pair 3 comes last of that block's four turns, and allows *F* = 36 in
-  that phase and 37 in the other three.
+  which pair 3 comes last of that block's four turns, and allowed *F* = 36
+  in that phase and 37 in the other three on release 1.0. Release 1.2 reads
+  8.000 with no idle cycle at 37 cycles at this offset in every phase.
 * The splitter's walker takes the elements of one entry, and of the next only
   when that entry is done. It takes first the element whose pair will hold
   the priority when it is presented, but when the entry has no such element
@@ -725,17 +710,19 @@ Release 1.1 removes the second cause. A walker whose entry has no timely
 element takes the timely element of the following entry, if that entry has
 its slot list (*Channel partition*, section Response buffer and splitter).
 Each lane then receives one element of every pair in the order of the
-rotation, at operation boundaries too, and presents its priority pair in
-every cycle with no backlog, in the phase of the rotation that the runs of
-release 1.1 took. In the other three phases unit stride 8 bytes past a
-block still reads 7.529 at 37 cycles, on releases 1.0, 1.1 and 1.2 alike.
-There the return lane of the partition that holds an operation's first
-block receives pair 0 in the cycle before its turn, when the walker's
-entry has no timely element, and presents it out of turn as the mirror
-pair. It is refused and misses its turn, the lane keeps a backlog of four
-to five elements, and every row is held 68 cycles against 64, so the 64
-rows allow 8 × 64 / 68 = 7.529 elements a cycle (run record *Release 1.2:
-five defects mended, and the rates in every rotation phase*).
+rotation, at operation boundaries too, in the phase of the rotation that the
+runs of release 1.1 took. In the other three phases the walker of the
+partition that holds an operation's first block still sends pair 0 to lane
+1 in the cycle before its turn, when neither entry has a timely element.
+Releases 1.0 and 1.1 presented it out of turn as the mirror pair, where it
+was refused and missed its turn. The lane then kept a backlog of four to
+five elements and every row was held 68 cycles against 64, so unit stride 8
+bytes past a block read 8 × 64 / 68 = 7.529 elements a cycle at 37 cycles.
+The return lane of release 1.2 keeps that lone element for its turn
+(*Channel partition*, section Return lanes), and unit stride at every
+offset reads 8.000 with no idle writeback cycle at 37 cycles in all four
+phases (run record *Release 1.2: five defects mended, and the rates in
+every rotation phase*, section Turn mode).
 
 An ID is taken when the request stage picks an entry, two cycles before the
 earliest transfer, and is free to be picked again in cycle *a* + 2. It is out
@@ -765,21 +752,16 @@ idle writeback cycle. The ROB limit is the bound of the row hold above.
      - 37
      - none (one request every fourth cycle)
      - 37
-   * - unit stride off a block, at 16, 32, 40 or 48 bytes past a block
+   * - unit stride off a block, at 8 or 24 to 56 bytes past a block
      - 8
      - 37 (33 in release 1.0)
      - none
      - 37
-   * - unit stride off a block, at 8 or 56 bytes past a block
+   * - unit stride off a block, at 16 bytes past a block
      - 8
      - 37
      - none
-     - 36
-   * - unit stride off a block, at 24 bytes past a block
-     - 8
-     - 37
-     - none
-     - 35
+     - 38
    * - stride 16, at 0, 8 or 32 to 56 bytes past a block
      - 8
      - 39
@@ -790,21 +772,16 @@ idle writeback cycle. The ROB limit is the bound of the row hold above.
      - 38
      - none
      - 38
-   * - stride 24, at 0 to 24 or 48 bytes past a block
+   * - stride 24, at 0 to 40 or 56 bytes past a block
      - 8
      - 41
      - none (three requests every fourth cycle)
      - 41
-   * - stride 24, at 56 bytes past a block
+   * - stride 24, at 48 bytes past a block
      - 8
      - 41
      - none
-     - 35
-   * - stride 24, at 32 or 40 bytes past a block
-     - 8
-     - 41
-     - none
-     - 34
+     - 40 (41 on consecutive bases)
    * - stride 32, at 0 to 24 bytes past a block
      - 8
      - 43
@@ -823,9 +800,9 @@ idle writeback cycle. The ROB limit is the bound of the row hold above.
 
 The response credits do not depend on *F*. The testbench fabric answers with
 a fixed latency of 24 cycles, which leaves 13 cycles of margin at 8 elements
-a cycle, on a block boundary or off it. The scattered gathers read 4.00 at 36 to 43 cycles and at 60, the
-longest round trip that the bench's fabric takes, and 3.99 on repeated
-blocks at 44 cycles.
+a cycle, on a block boundary or off it. The scattered gathers read 4.000
+with no idle writeback cycle at every round trip from 24 to 44 cycles and
+at 60, the longest round trip that the bench's fabric takes.
 
 The simulation runs the workload at 24 and 37 cycles and at each longest
 round trip of the table that release 1.1 stated (``workload``,
@@ -835,8 +812,10 @@ rotation. The runs at 38 to 43 cycles take strides 16, 24 and 32 at every
 8-byte offset past a block, with consecutive and repeated bases, and judge
 each stream for idle writeback cycles up to its own row of the table, while
 every goal figure is the lowest rate over all the streams of its class. So
-``workload_long`` reads 7.529 for unit stride and for the merged strides at
-37 cycles, the misses that ``signoff/pending`` lists. Stride 32 from 32 to
+``workload_long`` reads 8.000 for unit stride and for the merged strides at
+37 cycles, and ``workload_41`` reads 7.529 for the merged strides, from
+stride 24 on repeated bases 48 bytes past a block, which ``signoff/pending``
+lists. Stride 32 from 32 to
 56 bytes reads 7.757 with 15 idle writeback cycles in every run up to 43
 cycles, and ``workload_60`` reads 6.243, since at 60 cycles the generator
 stalls for ROB rows. That stream carries no goal and stays an open item

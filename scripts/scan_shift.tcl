@@ -57,7 +57,7 @@ proc scan_source {net} {
         if {[string match SDF* $master]} {
             return [list flop $inst $inverters]
         }
-        if {[string match INV* $master]} {
+        if {[regexp {^(INV|CKINV)} $master]} {
             incr inverters
         } elseif {![regexp {^(BUF|HB)} $master]} {
             return [list logic "[$inst getName] ($master)" $inverters]

@@ -1287,10 +1287,15 @@ as in a full run, and fails if an entry names no stream.
        rotations: the oldest row is written back within 15 cycles of its
        response
    * - ``return_lane`` (bench ``gcu_chan_ret_tb``)
-     - The partition alone, with one element alone in its block, under an
-       arbiter that refuses every presentation out of the pair's turn, in
-       every rotation phase and pair: the element is presented in its
-       pair's turn within four cycles and granted
+     - The partition alone, under an arbiter that refuses every
+       presentation out of the pair's turn, in each rotation phase: a lone
+       element of bank 0 alone in its block, and then the same element
+       among 64 elements of pair 1, 2 or 3 that arrive one every four
+       cycles from an offset of 0 to 3 cycles (52 cases). Every element is
+       presented, never in two cycles in a row nor after its grant, with
+       its slot and data, and granted within five cycles of its first
+       presentation, plus four for each other element of its pair granted
+       meanwhile
    * - ``reach_reset``, ``reach_reset_slow_ring``
      - An indexed operation of two elements (indices 0 and 64) in the first
        cycles after ``op_ready`` rises, after a core reset inside a ring
@@ -1300,7 +1305,8 @@ as in a full run, and fails if an entry names no stream.
        the run at a 20 ns ring clock, outside the interface, shows that case
        too
 
-The return-path model follows the new refusal rule in one function. The
+The return-path model follows the lane's rules for a refused element and
+for turn mode (*Channel partition*, section Return lanes). The
 lane-refusal phase of ``mixed`` is now a case of 16 and 16 operations let go
 in rotation 0, the one case of 96 tried that still tells the rules apart:
 all 32 beats match the model and 17 differ with entry 6 left out. The bank
@@ -1316,12 +1322,23 @@ element in phases 0 and 2, ``reach_reset`` requests it after 31 cycles
 against 27, and ``workload_long`` and ``workload_41`` fail on unit stride 8
 bytes past a block (7.529 in phases 1 to 3) and stride 24 at 40 and 48
 bytes past (7.772 and 7.515). With ``+phases=1`` the earlier runs give the
-logs of release 1.1's bench. On release 1.2's sources every run of ``make
-sim`` passed in a Verilator build without the probes, as the sign-off
-command builds the bench, after the table of longest round trips took the
-values that a sweep of every round trip from 24 to 44 cycles measured (60
-for the scattered gathers); ``return_lane`` ran before that change, which
-left its bench as it was. ``make sim`` itself, with the probes, was not run. The sign-off list of twelve runs takes 87.5 s in
+logs of release 1.1's bench. The lane rule before turn mode fails 5 of the
+48 stream cases of ``return_lane``, all in phase 2: four lone elements wait
+the whole stream (261 cycles) and one 9 cycles. With turn mode every lone
+element is granted within 5 cycles and the worst stream element waits 6,
+behind an older element of its pair. ``mixed`` reads ``REFUSED`` 248 on
+the earlier rule where the model of turn mode expects 246, so the model
+tells the two rules apart. The table of longest round trips holds the
+values that a sweep of every round trip from 24 to 44 cycles and 60
+measured on the lane with turn mode, in a probe build of the bench outside
+the project (run record *Release 1.2: five defects mended, and the rates in
+every rotation phase*, section Turn mode). On the sources of commit 4512fdb
+every run of ``make sim`` passed, the 19 runs of the full bench and
+``return_lane``, in the Verilator build with the probes: ``workload_long``
+reads 8.000, 8.000 and 4.000 for unit stride, the merged strides and the
+scattered gathers, and ``workload_41`` 7.529 for the merged strides, from
+stride 24 on repeated bases 48 bytes past a block, which its row of the
+table leaves unjudged at 41 cycles. The sign-off list of twelve runs takes 87.5 s in
 Verilator, 75 s of it in the two four-phase workload runs, against the 40 s
 that the sign-off command advises, and no cut was found that keeps every
 judged case. No simulation covers the snapshot's crossing; *GCU top level*,

@@ -236,6 +236,148 @@ router marker, and 121 figures written to ``runs/signoff.csv``. Both goal
 misses stand in ``signoff/pending``; no further build fitted in the
 session.
 
+Turn mode
+---------
+
+The mend of the return lane above left two things open: unit stride 8
+bytes past a block read 7.529 at 37 cycles in three of four phases, and a
+refused element could starve among a stream of another pair. Both come from
+one presentation: a lone element shown in the cycle before its pair's turn
+meets the owner of the pair, is refused, and cannot be shown in its turn.
+A probe trace of unit stride 8 bytes past a block, repeated, at 37 cycles
+in phase 1 showed it at every operation boundary: lane 1 of partition 1
+takes two elements in turn and then the entry's last element, of pair 0,
+while the entry ahead has no slot list yet. That element is shown one cycle
+before its turn, refused by partition 2 on its own pair 0, and shown again
+four cycles later, which leaves a backlog of one pair-0 element for the
+whole operation and every row held 4 cycles longer.
+
+A walker that took another element first could not help there, because
+the late element is the entry's last. Holding such an element back in
+every cycle (the rules tried in the earlier round) cost stride 24 at 40
+bytes past a block 7.757 at 41 cycles in every phase. There the trace
+showed a shifted steady state: lane 0 of every partition presents the pair
+two ahead of its own and lane 1 the next pair, all granted, because the four
+partitions are shifted alike, and with 23 + 41 = 64 rows in flight one
+cycle held back at the start leaves the lane one element behind for good.
+Turn mode separates the two regimes: a lane enters it on a grant in its
+pair's turn or a refusal in the cycle before a turn, leaves it on a grant
+out of turn or when empty, and holds the lone element only in turn mode
+(*Channel partition*, section Return lanes; ``eco/rtl_1_2_chan.patch``,
+commit 7f3512a). Twelve rule variants were swept; the table counts the
+cells that miss 8.000 (4.000 scattered) or show an idle writeback cycle,
+over unit stride at every offset from 33 to 37 cycles, stride 24 at every
+offset from 35 to 41, stride 16 at 38 and 39, stride 32 below 32 bytes at
+43 and scattered at 60, in four phases (944 cells).
+
+.. list-table:: Lane rules against the goal streams, probe bench
+   :header-rows: 1
+
+   * - Rule
+     - Cells that miss
+     - Lane-only bench, worst wait
+   * - Release 1.2 before turn mode
+     - 19
+     - 1,993 cycles (8 of 272 cases over 12)
+   * - Hold in every cycle before the turn
+     - 8, all stride 24 at 40 bytes past a block at 41 cycles
+     - 5 cycles
+   * - Walker fallback order
+     - 68
+     - not run
+   * - Turn mode
+     - 1
+     - 7 cycles (none over 12)
+
+The one cell that turn mode misses is stride 24 on repeated bases 48 bytes
+past a block at 41 cycles with the first block on channel 3: 7.529 with 32
+idle writeback cycles, where the earlier rule read 8.000. Lane 0 of
+partition 0 is in turn mode after two grants in turn and holds back a
+waiting element that the earlier rule presented out of turn and had
+granted, since the owner of its pair swaps onto pair 1. Five narrower
+conditions (a fresh entry, a passed-over flag, the only candidate, a longer
+grant history) each lost elsewhere. The row stands in ``signoff/pending``
+(``stride24-48-repeated``).
+
+A second sweep ran every goal stream at every round trip from 24 to 44
+cycles and at 60, in four phases, on the same probe build. Every stream
+reads its rate with no idle writeback cycle up to its row of release 1.1's
+table (unit stride 37, 38 at 16 bytes past a block; stride 16 38 and 39;
+stride 24 41; stride 32 below 32 bytes 43; scattered 60), but stride 24
+48 bytes past a block, whose longest round trip is 40. The specification's
+tables and the testbench's table of longest round trips take these values
+(commits 232fd4a and ad7f375). No stream showed an idle writeback cycle at
+8.000.
+
+The testbench's return-path model takes turn mode as the specification
+states it, and ``mixed`` then passes on the new lane and fails on the
+earlier one (``REFUSED`` 248 against 246). The lane bench gained 48 cases,
+a lone element among a stream of another pair in each phase, pair and
+arrival offset (commit 4512fdb): the new lane grants every lone element
+within 5 cycles of its first presentation and every stream element within
+6, and the earlier rule fails 5 cases, four of which wait the whole stream
+(261 cycles).
+
+Second builds
+-------------
+
+Both levels were laid out a second time in one run each, from the sources
+with turn mode (``make final-chan-1.2 final-top-1.2 THREADS=8``, about 15
+minutes together). The top's routed repair stage now gives the paths under
+its setup goal LVT cells before the RVT recovery (commit 64123aa,
+*Top-level flow*, section Release 1.2). On the first top of the session,
+rebuilt from its routed database on the earlier partition, that step put 8
+LVT cells on the address generator's path and a slack-only sign-off run
+read +113.4 ps, against +106.4 before. On the second top it found no path
+under the goal with an RVT cell left: its worst paths in the layout's
+timing run from the partitions' scan outputs to the top's ports (+84.7 ps),
+and a slack-only sign-off run read +122.1 ps.
+
+The power goals are measured on release 1.1's workload, one rotation phase
+a stream (commit 9297dba). The top of c391d11 read 192.19 mW on the
+four-phase workload and 190.71 mW on the one-phase one in a power-only run
+(partitions at 32.79 mW each). Its macro power of 176.37 mW holds the four
+partitions at their own run's figure (131.16 mW), the eight register files'
+Liberty power (35.61 mW) and the limits' 1.2 mW a register file; the top's
+own cells took 15.81 mW.
+
+.. list-table:: Layouts of release 1.2, before and after turn mode
+   :header-rows: 1
+
+   * - Figure
+     - ``gcu_chan`` before
+     - ``gcu_chan`` after
+     - ``gcu`` before
+     - ``gcu`` after
+   * - Synthesized cells
+     - 29,550
+     - 29,118
+     - 40,823
+     - see Sign-off of the second builds
+   * - Placed cells, taps and fill aside
+     - 33,891
+     - 34,096
+     - 56,277
+     - 54,605
+   * - LVT cells
+     - 1,206
+     - 1,192
+     - 1,451
+     - 1,498
+
+The own checks passed on the second layouts (``make checks-1.2 THREADS=2``
+on commit 4512fdb, after the scan check took clock inverters as path cells
+in commit 092f665): 190,989 placed cells in all against 194,052; flat
+timing at SS and FF in both modes, worst hold +6.3 ps at FF and worst setup
++64.6 ps at SS; insertion 388.6 ps at SS against 595; skew 80.9, 57.7 and
+44.7 ps at SS, TT and FF against 100; every scan chain shifted, 2,404 to
+2,405 flops a chain; the four-state runs. ``make checks-1.2-fault`` saw
+every own check reject its bad input. ``make sim`` passed its 19 runs and
+``return_lane`` with the probes. ``make views-1.2 check-models-1.2 THREADS=2``
+wrote 12 files a level into ``build/views_1_2`` from these layouts, and
+every timing model agreed with its routed level at SS, TT and FF (6,976
+and 27,184 port arcs); the damaged model was rejected.
+
 Not run
 -------
 

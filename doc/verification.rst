@@ -759,7 +759,11 @@ whose workload runs take four phases each, a clean clone of commit b6b61c7
 with an empty home passed 13 of 13 steps in 35 minutes (2,120 s) beside the
 top's sign-off run on 14 jobs (load average about 19): the flow lane took
 17 minutes, the mutants 1,707 and 1,800 s and the bench and coverage lanes
-2,087 and 2,117 s. No run of it on an idle machine was made.
+2,087 and 2,117 s. With turn mode and the lane bench's stream cases, a
+clean clone of commit eafe903 with an empty home passed 13 of 13 steps in
+32 minutes (1,921 s) beside the top's sign-off run on 12 jobs: the mutants
+1,600 and 1,647 s and the bench and coverage lanes 1,867 and 1,919 s. No run
+of it on an idle machine was made.
 
 Results
 -------
@@ -1338,8 +1342,9 @@ every run of ``make sim`` passed, the 19 runs of the full bench and
 reads 8.000, 8.000 and 4.000 for unit stride, the merged strides and the
 scattered gathers, and ``workload_41`` 7.529 for the merged strides, from
 stride 24 on repeated bases 48 bytes past a block, which its row of the
-table leaves unjudged at 41 cycles. The sign-off list of twelve runs takes 87.5 s in
-Verilator, 75 s of it in the two four-phase workload runs, against the 40 s
+table leaves unjudged at 41 cycles. The sign-off list of twelve runs took 87.5 s in
+Verilator in an earlier session, 75 s of it in the two four-phase workload
+runs, and 42 s in the partition's recorded run on 4512fdb, against the 40 s
 that the sign-off command advises, and no cut was found that keeps every
 judged case. No simulation covers the snapshot's crossing; *GCU top level*,
 section Register ring, gives its argument.

@@ -293,5 +293,7 @@ Run records
 ``signoff.csv`` holds the sign-off figures, and ``gcu_final.png`` and
 ``gcu_chan_final.png`` are the pictures of the layouts that their records name.
 ``gcu_chan_eco_final.png`` is the partition of release 1.1, and the top's
-own layout is the same in both releases. ``gcu_chan_1_2_final.png`` and ``gcu_1_2_final.png`` are the
-layouts of release 1.2.
+own layout is the same in both releases. ``gcu_chan_1_2_final.png`` and
+``gcu_1_2_final.png`` are the layouts of release 1.2 with turn mode, the
+flow's pictures of the final DEFs (``make final-chan-1.2 final-top-1.2``)
+scaled down with ImageMagick's ``convert -resize``.

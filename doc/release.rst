@@ -11,10 +11,14 @@ release 1.1's, which ``make`` applies first to a copy of the frozen sources
 (``eco/README.rst``).
 
 * A return lane presents a refused element again two cycles later only in
-  its pair's turn, so that a lone element meets its turn (*Channel
-  partition*, section Return lanes). It also brings stride 24 at 40 and 48
-  bytes past a block back to 8 elements a cycle at 41 cycles in every phase
-  of the rotation, where release 1.1 missed in one.
+  its pair's turn, so that a lone element meets its turn, and in turn mode
+  keeps a lone element out of the cycle before its pair's turn, where the
+  refusal would cost the turn too (*Channel partition*, section Return
+  lanes). Unit stride at every offset reads 8 elements a cycle at 37 cycles
+  in every phase of the rotation, where releases 1.0 and 1.1 read 7.529 in
+  three, stride 24 reads 8 at 41 cycles in every phase but one case, where
+  release 1.1 missed in two, and a refused element is granted within five
+  cycles of its first presentation in every case of the lane bench.
 * Both copies of ``CFG`` reset to 0x0000000C, from one ``WINDOW_DEPTH``
   constant at the top, where the core copy reset to reach 16.
 * The core domain no longer clears the counter snapshot under the ring's
@@ -25,14 +29,14 @@ release 1.1's, which ``make`` applies first to a copy of the frozen sources
 * The testbench runs every stream in the four phases of the bank-pair
   rotation and takes each figure as the lowest over them, and the
   specification's tables give the longest round trips measured that way
-  (*Verification*, section Release 1.2).
+  (*Verification*, section Release 1.2). Power is taken on release 1.1's
+  workload, one phase a stream, the workload of the power goals.
 
-Release 1.2 is not signed off. Unit stride 8 bytes past a block reads 7.529
-elements a cycle at 37 cycles in three of the four phases, as in releases
-1.0 and 1.1, and stride 24 at 32, 40 and 56 bytes past a block misses from
-35 or 36 cycles in one phase, so both rate goals at 37 cycles miss on both
-levels. A refused element's wait at the return lane is not bounded in every
-case. ``signoff/pending`` lists these with their figures and causes.
+Release 1.2 is not signed off. The partition's power goal misses by 0.04
+mW (32.93 against 32.89 mW), so the partition is SIGNOFF OPEN and the top's
+``levels`` check open. Stride 24 on repeated bases 48 bytes past a block
+reads 7.529 at 41 cycles in one phase, one cycle short of release 1.1's
+table. ``signoff/pending`` lists both with their figures and causes.
 
 .. list-table::
    :header-rows: 1
@@ -41,19 +45,19 @@ case. ``signoff/pending`` lists these with their figures and causes.
      - ``gcu_chan`` (``signoff/gcu_chan_1_2.toml``)
      - ``gcu`` (``signoff/gcu_1_2.toml``)
    * - Whole run with ``--record``
-     - SIGNOFF OPEN on the sources of 2e11af1: 28 checks passed, ``goals``
-       open on ``bench_long_unit_stride_epc`` and
-       ``bench_long_merged_stride_epc`` (7.529 each)
-     - SIGNOFF FAIL on the sources of c391d11: 28 checks passed, ``goals``
-       failed on setup (+106.4 against +111.4 ps) and power (192.19
-       against 191.5 mW), the rate goals and ``levels`` open
+     - SIGNOFF OPEN on the sources of 4512fdb: 28 checks passed, ``goals``
+       open on ``power_mw`` (32.93 mW)
+     - SIGNOFF OPEN on the sources of 4512fdb: 29 checks passed, every goal
+       met (setup +122.1 ps, power 191.22 mW, cell area 8,168.0 um2, the
+       rates at 37 cycles 8.000), ``levels`` open on the partition's verdict
    * - ``--release``
-     - not run
-     - not run
+     - not run, since an item is open
+     - not run, since an item is open
 
 The layouts were built in the working checkout, on release 1.0's layouts
 rebuilt with the release hashes, and no run of ``make signoff`` from a
-clean checkout has been made for release 1.2.
+clean checkout has been made for release 1.2. ``make views-1.2`` writes the
+hand-off views (*Loire-GCU integration notes*, section Release 1.2).
 
 .. list-table:: Main figures, release 1.1 against release 1.2
    :header-rows: 1
@@ -65,60 +69,54 @@ clean checkout has been made for release 1.2.
      - ``gcu`` 1.2
    * - Placed cells, taps and fill aside
      - 35,871
-     - 33,891
+     - 34,096
      - 59,489
-     - 56,277
+     - 54,605
    * - Cell area
      - 6,259.6 um2
-     - 6,151.2 um2
+     - 6,169.7 um2
      - 8,506.7 um2
-     - 8,274.8 um2
+     - 8,168.0 um2
    * - LVT cells
      - 3,323
-     - 1,206
+     - 1,192
      - 6,100
-     - 1,454
+     - 1,498
    * - Setup WNS at SS
      - +64.7 ps
-     - +83.4 ps
+     - +74.7 ps
      - +111.4 ps
-     - +106.4 ps
+     - +122.1 ps
    * - Hold WNS at FF
      - +7.5 ps
-     - +5.5 ps
+     - +3.8 ps
      - +13.1 ps
-     - +4.8 ps
-   * - Power at TT, workload
+     - +5.1 ps
+   * - Power at TT, release 1.1's workload
      - 32.90 mW
-     - 32.79 mW (four phases; 32.88 on one)
+     - 32.93 mW
      - 191.52 mW
-     - 192.19 mW
+     - 191.22 mW
 
-The four partitions and the top place 191,841 cells, 11,132 fewer than
+The four partitions and the top place 190,989 cells, 11,984 fewer than
 release 1.1's 202,973. The own checks passed on the layouts of release 1.2
 (``make checks-1.2``): flat timing through the hierarchy on every copy at
-SS and FF in both modes, clock insertion 386.2 ps and whole-tree skew 77.5
+SS and FF in both modes, clock insertion 388.6 ps and whole-tree skew 80.9
 ps at SS, scan shift of every chain, the four-state runs, utilization,
 cells by unit, and the cell budget of 194,052 placed cells in all with at
 most 1,676 LVT cells a partition and 6,100 at the top.
 
 Open items of release 1.2:
 
-* The top's setup goal (+106.4 against +111.4 ps, a path of the address
-  generator that came out 5 ps slower in the new build) and power goal
-  (192.19 against 191.5 mW, on the four-phase workload, whose share in the
-  miss was not measured).
-* The rate goals at 37 cycles on both levels, 7.529 for unit stride and for
-  the merged strides, and the measured longest round trips that fall short
-  of release 1.1's table (``signoff/pending``).
-* The return lane's wait for a refused element is not bounded in every
-  case (``return-lane-wait``); the rules that bound it cost a stream's rate
-  at 41 cycles.
+* The partition's power goal, 32.93 against 32.89 mW, and with it the
+  top's ``levels`` check (``gcu_chan_1_2:goals:power_mw``,
+  ``gcu_1_2:levels``).
+* Stride 24 on repeated bases 48 bytes past a block at 41 cycles, 7.529 in
+  one phase (``stride24-48-repeated``).
 * Stride 32 from 32 to 56 bytes past a block, 7.757, as before.
-* The sign-off list of the testbench takes 87.5 s in Verilator against the
-  40 s that the sign-off command advises.
-* The top's steering keeps release 1.1's repair buffers. The hand-off views
-  of release 1.2 were not built.
+* The sign-off list of the testbench took 42 s in the partition's recorded
+  run against the 40 s that the sign-off command advises.
+* The top's steering keeps release 1.1's repair buffers.
 
 Release 1.1
 -----------

@@ -31,7 +31,8 @@ release 1.2 under ``build/src_1_2/``.
        Results).
    * - ``rtl_1_2_chan.patch``
      - Release 1.2. A return lane presents a refused element again two cycles
-       after its refused presentation only in its pair's turn
+       after its refused presentation only in its pair's turn, and in turn
+       mode keeps a lone element out of the cycle before its pair's turn
        (``chan_ret.v``; *Channel partition*, section Return lanes).
    * - ``rtl_1_2_top.patch``
      - Release 1.2. Both copies of ``CFG`` reset to the reach of one
@@ -45,6 +46,6 @@ release 1.2 under ``build/src_1_2/``.
        judges idle cycles against the measured longest round trips of the
        specification's table; the
        tests of the return lane's turn, at the top and on the partition
-       alone (``gcu_chan_ret_tb.sv``), and of the reach after a core reset;
-       the return-path model follows the new refusal rule (*Verification*,
-       section Release 1.2).
+       alone (``gcu_chan_ret_tb.sv``, with a stream of another pair), and of
+       the reach after a core reset; the return-path model follows the new
+       refusal rule and turn mode (*Verification*, section Release 1.2).

@@ -196,6 +196,22 @@ last recorded run of each level wrote.
      - 0
      - 56,277, 8,274.8 um2
      - ``release_1_2_mends``
+   * - ``gcu_chan``, release 1.2 with turn mode, whole run with ``--record`` on 4512fdb
+     - sign-off, SIGNOFF OPEN (power goal, 32.93 against 32.89 mW)
+     - +74.7 ps
+     - +3.8 ps
+     - 0
+     - 0
+     - 34,096, 6,169.7 um2
+     - ``release_1_2_mends``
+   * - ``gcu``, release 1.2 with turn mode, whole run with ``--record`` on 4512fdb
+     - sign-off, SIGNOFF OPEN (levels), every goal met
+     - +122.1 ps
+     - +5.1 ps
+     - 0
+     - 0
+     - 54,605, 8,168.0 um2
+     - ``release_1_2_mends``
 
 The RTL was frozen at commit a2d8e68 and changed once since, to the window
 depth of 12 (commit aff9391). The partition's runs at depth 16 and the
@@ -288,7 +304,7 @@ Run records
    * - ``release_1_2_run``
      - Release 1.2 built anew: cells, LVT, flat timing and own checks, the two steering placements tried, and the sign-off runs
    * - ``release_1_2_mends``
-     - Release 1.2 with five defects mended: the rates in four rotation phases, the return lane's rule and the rules tried, the top's synchronizer hold, the partition's clock power, and the sign-off runs
+     - Release 1.2 with five defects mended: the rates in four rotation phases, the return lane's rules, turn mode and the rules tried, the top's synchronizer hold and late paths, the power workload, the second builds, and the sign-off runs
 
 ``signoff.csv`` holds the sign-off figures, and ``gcu_final.png`` and
 ``gcu_chan_final.png`` are the pictures of the layouts that their records name.

@@ -353,7 +353,7 @@ own cells took 15.81 mW.
      - 29,550
      - 29,118
      - 40,823
-     - see Sign-off of the second builds
+     - 39,784
    * - Placed cells, taps and fill aside
      - 33,891
      - 34,096
@@ -378,11 +378,60 @@ wrote 12 files a level into ``build/views_1_2`` from these layouts, and
 every timing model agreed with its routed level at SS, TT and FF (6,976
 and 27,184 port arcs); the damaged model was rejected.
 
+Sign-off of the second builds
+-----------------------------
+
+The partition's first whole run on the sources of 4512fdb (``signoff run
+signoff/gcu_chan_1_2.toml -j 10 --record``, 52 minutes) read both rate
+goals at 8.000 and failed ``goals`` on the two pending rows under which
+nothing failed any more, and on power at 32.93 mW. With the rows taken out
+and the power miss listed (commit 960ee6e), the second whole run
+(``-j 14``, 43 minutes) read::
+
+    PASS  slack        36 of 36 items passed, 197 s
+    PASS  bench        15 of 15 items passed, 1415 s
+    PASS  gatesim      24 of 24 items passed, 1706 s
+    PASS  mutants      2 of 2 items passed, 1860 s
+    PASS  power        3 of 3 items passed, 2465 s
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail power_mw: 32.93 (at most 32.89) [open: ...]
+    SIGNOFF OPEN gcu_chan_1_2 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +74.7 ps at SS, hold +3.8 ps at FF, rates 8.000, 8.000 and 4.000 at
+24 and at 37 cycles, cell area 6,169.7 um2, clock skew 17.3 ps, static
+drop 0.445%, utilization 55.1%, lines and branches 100%, mutants 96.7% and
+100% in control logic, no DRC or router marker. The bench list took 42 s.
+Against the build before turn mode, power rose from 32.88 to 32.93 mW:
+clock 1.427 to 1.449 mW and combinational 3.075 to 3.107 mW.
+
+The top's whole run (``signoff run signoff/gcu_1_2.toml -j 12 --record``,
+72 minutes, beside the landing check) on the same sources and the
+partition's recorded report::
+
+    PASS  slack        36 of 36 items passed, 1783 s
+    PASS  bench        16 of 16 items passed, 1610 s
+    PASS  power        4 of 4 items passed, 2944 s
+    PASS  sdc          23 of 23 items passed, 4332 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail gcu_chan: build/signoff/gcu_chan_1_2/report.json says OPEN [open: ...]
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF OPEN gcu_1_2 (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+Every goal of the top is met: setup +122.1 ps at SS against +111.4, power
+191.22 mW against 191.5 on the one-phase workload (the four partitions at
+their 32.93 mW, the register files' Liberty power 35.59 mW and the top's
+cells 14.31 mW), cell area 8,168.0 um2 against 8,506.6, and the rates at 37
+cycles 8.000, 8.000 and 4.000. Hold +5.1 ps at FF, static drop 1.32%,
+clock skew of the top's own registers 43.3 ps, 39,784 synthesized and
+54,605 placed cells, lines 100%, branches 99.74%, mutants 90.0% and 100%
+in control logic, no DRC or router marker. Only ``levels`` stays open, on
+the partition's power goal.
 Not run
 -------
 
-* ``--release`` on either level, and ``make signoff`` from a clean
-  checkout for release 1.2.
-* The hand-off views of release 1.2.
-* ``make sim`` with the bench's probes: the runs above used a Verilator
-  build without them, as the sign-off command builds the bench.
+* ``--release`` on either level, since both carry an open item, and
+  ``make signoff`` from a clean checkout for release 1.2.
+* A third partition build to recover the 0.04 mW of its power goal.
+* The lane bench's stream cases and the sweeps from the simulator other
+  than Verilator, but for one run of the lane bench in it (the same 5
+  failures on the earlier rule, a pass on turn mode).

@@ -50,21 +50,21 @@ gcu,setup_slack_ns,0.111355
 gcu,synth_cells,39860
 gcu,timed_endpoints,44426
 gcu,wire_length_um,612267
-gcu_1_2,bench_cycles,404129
+gcu_1_2,bench_cycles,404065
 gcu_1_2,bench_large_stride_128_epc,2
 gcu_1_2,bench_large_stride_16384_epc,1
 gcu_1_2,bench_large_stride_256_epc,1
 gcu_1_2,bench_large_stride_4096_epc,1
 gcu_1_2,bench_large_stride_512_epc,1
-gcu_1_2,bench_long_cycles,409633
+gcu_1_2,bench_long_cycles,408561
 gcu_1_2,bench_long_large_stride_128_epc,2
 gcu_1_2,bench_long_large_stride_16384_epc,1
 gcu_1_2,bench_long_large_stride_256_epc,1
 gcu_1_2,bench_long_large_stride_4096_epc,1
 gcu_1_2,bench_long_large_stride_512_epc,1
 gcu_1_2,bench_long_merged_stride_consecutive_epc,8
-gcu_1_2,bench_long_merged_stride_epc,7.529
-gcu_1_2,bench_long_merged_stride_repeated_epc,7.529
+gcu_1_2,bench_long_merged_stride_epc,8
+gcu_1_2,bench_long_merged_stride_repeated_epc,8
 gcu_1_2,bench_long_merged_stride_straddling_epc,8
 gcu_1_2,bench_long_scattered_epc,4
 gcu_1_2,bench_long_scattered_new_draw1_epc,4
@@ -84,7 +84,7 @@ gcu_1_2,bench_long_stride_16_repeated_epc,8
 gcu_1_2,bench_long_stride_16_straddling_epc,8
 gcu_1_2,bench_long_stride_24_consecutive_epc,8
 gcu_1_2,bench_long_stride_24_offset_40_consecutive_epc,8
-gcu_1_2,bench_long_stride_24_offset_40_repeated_epc,7.529
+gcu_1_2,bench_long_stride_24_offset_40_repeated_epc,8
 gcu_1_2,bench_long_stride_24_repeated_epc,8
 gcu_1_2,bench_long_stride_24_straddling_epc,8
 gcu_1_2,bench_long_stride_32_consecutive_epc,8
@@ -93,7 +93,7 @@ gcu_1_2,bench_long_stride_32_offset_32_repeated_epc,7.757
 gcu_1_2,bench_long_stride_32_repeated_epc,8
 gcu_1_2,bench_long_stride_32_straddling_epc,8
 gcu_1_2,bench_long_unit_stride_consecutive_epc,8
-gcu_1_2,bench_long_unit_stride_epc,7.529
+gcu_1_2,bench_long_unit_stride_epc,8
 gcu_1_2,bench_long_unit_stride_offset_16_consecutive_epc,8
 gcu_1_2,bench_long_unit_stride_offset_16_repeated_epc,8
 gcu_1_2,bench_long_unit_stride_offset_24_consecutive_epc,8
@@ -105,9 +105,9 @@ gcu_1_2,bench_long_unit_stride_offset_40_repeated_epc,8
 gcu_1_2,bench_long_unit_stride_offset_48_consecutive_epc,8
 gcu_1_2,bench_long_unit_stride_offset_48_repeated_epc,8
 gcu_1_2,bench_long_unit_stride_offset_56_consecutive_epc,8
-gcu_1_2,bench_long_unit_stride_offset_56_repeated_epc,7.529
-gcu_1_2,bench_long_unit_stride_offset_8_consecutive_epc,7.529
-gcu_1_2,bench_long_unit_stride_offset_8_repeated_epc,7.529
+gcu_1_2,bench_long_unit_stride_offset_56_repeated_epc,8
+gcu_1_2,bench_long_unit_stride_offset_8_consecutive_epc,8
+gcu_1_2,bench_long_unit_stride_offset_8_repeated_epc,8
 gcu_1_2,bench_long_unit_stride_repeated_epc,8
 gcu_1_2,bench_long_unit_stride_straddling_epc,8
 gcu_1_2,bench_merged_stride_consecutive_epc,8
@@ -158,19 +158,19 @@ gcu_1_2,bench_unit_stride_offset_8_consecutive_epc,8
 gcu_1_2,bench_unit_stride_offset_8_repeated_epc,8
 gcu_1_2,bench_unit_stride_repeated_epc,8
 gcu_1_2,bench_unit_stride_straddling_epc,8
-gcu_1_2,cell_area_um2,8274.76
+gcu_1_2,cell_area_um2,8168.04
 gcu_1_2,core_area_um2,106185
 gcu_1_2,die_area_um2,109169
 gcu_1_2,excepted_endpoints,98
 gcu_1_2,exceptions,12
-gcu_1_2,hold_slack_ns,0.004816
+gcu_1_2,hold_slack_ns,0.005083
 gcu_1_2,max_delays_ns,1.25
 gcu_1_2,period_ns,1.25
-gcu_1_2,power_mw,192.185
-gcu_1_2,setup_slack_ns,0.106448
-gcu_1_2,synth_cells,40823
+gcu_1_2,power_mw,191.218
+gcu_1_2,setup_slack_ns,0.122142
+gcu_1_2,synth_cells,39784
 gcu_1_2,timed_endpoints,44430
-gcu_1_2,wire_length_um,612160
+gcu_1_2,wire_length_um,614693
 gcu_chan,bench_cycles,114561
 gcu_chan,bench_large_stride_128_epc,2
 gcu_chan,bench_large_stride_16384_epc,1
@@ -221,21 +221,21 @@ gcu_chan,setup_slack_ns,0.124046
 gcu_chan,synth_cells,27618
 gcu_chan,timed_endpoints,39478
 gcu_chan,wire_length_um,258407
-gcu_chan_1_2,bench_cycles,404129
+gcu_chan_1_2,bench_cycles,404065
 gcu_chan_1_2,bench_large_stride_128_epc,2
 gcu_chan_1_2,bench_large_stride_16384_epc,1
 gcu_chan_1_2,bench_large_stride_256_epc,1
 gcu_chan_1_2,bench_large_stride_4096_epc,1
 gcu_chan_1_2,bench_large_stride_512_epc,1
-gcu_chan_1_2,bench_long_cycles,409633
+gcu_chan_1_2,bench_long_cycles,408561
 gcu_chan_1_2,bench_long_large_stride_128_epc,2
 gcu_chan_1_2,bench_long_large_stride_16384_epc,1
 gcu_chan_1_2,bench_long_large_stride_256_epc,1
 gcu_chan_1_2,bench_long_large_stride_4096_epc,1
 gcu_chan_1_2,bench_long_large_stride_512_epc,1
 gcu_chan_1_2,bench_long_merged_stride_consecutive_epc,8
-gcu_chan_1_2,bench_long_merged_stride_epc,7.529
-gcu_chan_1_2,bench_long_merged_stride_repeated_epc,7.529
+gcu_chan_1_2,bench_long_merged_stride_epc,8
+gcu_chan_1_2,bench_long_merged_stride_repeated_epc,8
 gcu_chan_1_2,bench_long_merged_stride_straddling_epc,8
 gcu_chan_1_2,bench_long_scattered_epc,4
 gcu_chan_1_2,bench_long_scattered_new_draw1_epc,4
@@ -255,7 +255,7 @@ gcu_chan_1_2,bench_long_stride_16_repeated_epc,8
 gcu_chan_1_2,bench_long_stride_16_straddling_epc,8
 gcu_chan_1_2,bench_long_stride_24_consecutive_epc,8
 gcu_chan_1_2,bench_long_stride_24_offset_40_consecutive_epc,8
-gcu_chan_1_2,bench_long_stride_24_offset_40_repeated_epc,7.529
+gcu_chan_1_2,bench_long_stride_24_offset_40_repeated_epc,8
 gcu_chan_1_2,bench_long_stride_24_repeated_epc,8
 gcu_chan_1_2,bench_long_stride_24_straddling_epc,8
 gcu_chan_1_2,bench_long_stride_32_consecutive_epc,8
@@ -264,7 +264,7 @@ gcu_chan_1_2,bench_long_stride_32_offset_32_repeated_epc,7.757
 gcu_chan_1_2,bench_long_stride_32_repeated_epc,8
 gcu_chan_1_2,bench_long_stride_32_straddling_epc,8
 gcu_chan_1_2,bench_long_unit_stride_consecutive_epc,8
-gcu_chan_1_2,bench_long_unit_stride_epc,7.529
+gcu_chan_1_2,bench_long_unit_stride_epc,8
 gcu_chan_1_2,bench_long_unit_stride_offset_16_consecutive_epc,8
 gcu_chan_1_2,bench_long_unit_stride_offset_16_repeated_epc,8
 gcu_chan_1_2,bench_long_unit_stride_offset_24_consecutive_epc,8
@@ -276,9 +276,9 @@ gcu_chan_1_2,bench_long_unit_stride_offset_40_repeated_epc,8
 gcu_chan_1_2,bench_long_unit_stride_offset_48_consecutive_epc,8
 gcu_chan_1_2,bench_long_unit_stride_offset_48_repeated_epc,8
 gcu_chan_1_2,bench_long_unit_stride_offset_56_consecutive_epc,8
-gcu_chan_1_2,bench_long_unit_stride_offset_56_repeated_epc,7.529
-gcu_chan_1_2,bench_long_unit_stride_offset_8_consecutive_epc,7.529
-gcu_chan_1_2,bench_long_unit_stride_offset_8_repeated_epc,7.529
+gcu_chan_1_2,bench_long_unit_stride_offset_56_repeated_epc,8
+gcu_chan_1_2,bench_long_unit_stride_offset_8_consecutive_epc,8
+gcu_chan_1_2,bench_long_unit_stride_offset_8_repeated_epc,8
 gcu_chan_1_2,bench_long_unit_stride_repeated_epc,8
 gcu_chan_1_2,bench_long_unit_stride_straddling_epc,8
 gcu_chan_1_2,bench_merged_stride_consecutive_epc,8
@@ -329,18 +329,18 @@ gcu_chan_1_2,bench_unit_stride_offset_8_consecutive_epc,8
 gcu_chan_1_2,bench_unit_stride_offset_8_repeated_epc,8
 gcu_chan_1_2,bench_unit_stride_repeated_epc,8
 gcu_chan_1_2,bench_unit_stride_straddling_epc,8
-gcu_chan_1_2,cell_area_um2,6151.23
+gcu_chan_1_2,cell_area_um2,6169.73
 gcu_chan_1_2,core_area_um2,13164
 gcu_chan_1_2,die_area_um2,14238.2
 gcu_chan_1_2,excepted_endpoints,0
 gcu_chan_1_2,exceptions,2
-gcu_chan_1_2,hold_slack_ns,0.005545
+gcu_chan_1_2,hold_slack_ns,0.003788
 gcu_chan_1_2,period_ns,1.25
-gcu_chan_1_2,power_mw,32.7905
-gcu_chan_1_2,setup_slack_ns,0.083395
-gcu_chan_1_2,synth_cells,29550
-gcu_chan_1_2,timed_endpoints,39542
-gcu_chan_1_2,wire_length_um,266962
+gcu_chan_1_2,power_mw,32.9303
+gcu_chan_1_2,setup_slack_ns,0.074721
+gcu_chan_1_2,synth_cells,29118
+gcu_chan_1_2,timed_endpoints,39566
+gcu_chan_1_2,wire_length_um,265798
 gcu_chan_eco,bench_cycles,144161
 gcu_chan_eco,bench_large_stride_128_epc,2
 gcu_chan_eco,bench_large_stride_16384_epc,1

@@ -829,12 +829,13 @@ outside the block needs to time it.
 Open items
 ----------
 
-Release 1.1 holds unit stride off a 64-byte block at 8 elements a cycle up
-to a fabric round trip of 37 cycles, as for aligned bases (run record
-"Return-path ECO of release 1.1"). Release 1.0 holds it only up to 33
-cycles in every rotation phase, so keep the fabric's round trip at 33
-cycles or less where you integrate release 1.0 and such loads must run at
-full rate.
+Release 1.2 holds every stream at its rate up to its longest fabric round
+trip in the specification's table Longest fabric round trip, in every
+rotation phase. Release 1.1 reads 7.529 elements a cycle for unit stride 8
+bytes past a block at 37 cycles in three of the four phases. Release 1.0
+holds it only up to 33 cycles in every rotation phase, so keep the fabric's
+round trip at 33 cycles or less where you integrate release 1.0 and such
+loads must run at full rate.
 
 Stride 16 from 16 or 24 bytes past a block holds 8 elements a cycle up to
 38 cycles, one less than at its other offsets, in both releases
@@ -851,7 +852,7 @@ the testbench fabric's 24 cycles are not open. Sign-off computes the top's
 power and drop, the top is 1.90:1, the skew limit binds the whole tree
 alone, which reads 83.4 ps at SS in release 1.0 and 79.0 ps in release
 1.1, and the goals read 8.000, 8.000 and 4.000 elements a cycle at 24 and
-at 37 cycles in release 1.1.
+at 37 cycles in release 1.2.
 
 What was run
 ------------

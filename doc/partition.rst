@@ -459,9 +459,16 @@ pair's turn is granted, and when it holds no element. Out of turn mode the
 partitions present shifted pairs that do not meet, as stride 24 does at 40
 bytes past a block, and the lane presents the element, since a cycle held
 back there leaves the lane one element behind for the rest of the stream.
-Three flip-flops hold the mode and the kind of the last presentation, and
-the mode's next value is formed for both answers of the grant, so the grant
-still selects between two choices only.
+
+An element refused in the cycle before its pair's turn is marked, and a
+marked element is left out of that cycle in every later turn of its pair,
+in turn mode or out of it, alone or not, until it is granted. A grant out
+of turn to another element of the lane can end turn mode between two turns
+of the marked element's pair, so the mode alone does not keep it from
+meeting the owner of its pair again. Each lane keeps three flip-flops for
+the mode and the kind of the last presentation and one mark an entry,
+cleared when the entry is written. The next values are formed for both
+answers of the grant, so the grant still selects between two choices only.
 
 The remaining elements are ranked by their bank pair (slot bits 2:1)
 against the pair *p* that ``ret_pri`` named for the presentation.

@@ -260,8 +260,9 @@ presents the elements of its pair first, and presents a refused element
 again two cycles later only in its pair's turn, so that a lone element is
 not held to the parity of its first presentation. After a grant in its
 pair's turn it keeps a lone element out of the cycle before that element's
-turn, where the refusal would cost the turn too (*Channel partition*,
-section Return lanes). With a fixed fabric latency, four
+turn, where the refusal would cost the turn too, and an element once
+refused in that cycle stays out of it until it is granted in its turn
+(*Channel partition*, section Return lanes). With a fixed fabric latency, four
 partitions often receive blocks in the same cycle, and without the rotation
 they would present to the same banks and refuse each other. The plan sent the
 pair one cycle ahead. The interface makes it two, because ``ret_pri`` is

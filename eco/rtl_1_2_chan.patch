@@ -9,7 +9,7 @@
  
      // The grant arrives unregistered and answers last cycle's presentation
      assign accepted = shown_last & {DEPTH{grant}};
-@@ -120,8 +122,66 @@
+@@ -120,8 +122,79 @@
      wire [DEPTH-1:0] choice [0:1];
      wire [DEPTH-1:0] pick [0:1];
  
@@ -62,13 +62,26 @@
 +
 +    assign single = |next_valid && !(|(next_valid & lower_next));
 +
++    // Elements refused in the cycle before their pair's turn
++    reg  [DEPTH-1:0] late;
++
++    always @(posedge clk) begin
++        if (!rst_n) begin
++            late <= {DEPTH{1'b0}};
++        end else begin
++            late <= (late | (shown_last & {DEPTH{!grant && shown_early}})) & ~write_select;
++        end
++    end
++
 +    // In turn mode keep a lone element out of the cycle before its pair's
 +    // turn. The owner of the pair presents it there, and the refusal would
 +    // also cost the element its turn, because no element is shown two cycles
 +    // in a row. Out of turn mode the four partitions present shifted pairs
 +    // that do not meet, and holding the element back would cost a cycle.
-+    assign held[0] = next_turn & {DEPTH{shown_in_turn && single}};
-+    assign held[1] = next_turn & {DEPTH{(turn_mode || shown_early) && single}};
++    // An element once refused in that cycle is kept out of it in any mode,
++    // since a grant out of turn can end the mode before the next turn.
++    assign held[0] = next_turn & ({DEPTH{shown_in_turn && single}} | late);
++    assign held[1] = next_turn & ({DEPTH{(turn_mode || shown_early) && single}} | late);
 +
 +    // Show a refused element again in the next cycle but one only when its
 +    // pair holds the priority then. Otherwise a lone element repeats every
@@ -78,7 +91,7 @@
  
      genvar c;
      generate
-@@ -205,8 +265,6 @@
+@@ -205,8 +278,6 @@
      // Presentation registers
      reg  [8:1]  select_slot;
      reg  [63:0] select_data;

@@ -23,8 +23,9 @@ Running the bench
 ``make sim`` builds the bench of release 1.2 with Verilator and runs every
 run. It applies the patches of releases 1.1 and 1.2 in ``eco/`` to copies of
 the RTL and the bench under ``build/src_1_2/`` first, writes the logs into
-``build/tb_1_2/logs``, and then runs the partition's own bench
-(``gcu_chan_ret_tb``, ``make sim-lane``) into ``build/tb_lane_1_2/logs``.
+``build/tb_1_2/logs``, and then runs the partition's own benches
+(``gcu_chan_ret_tb`` and ``gcu_chan_ret_stream_tb``, ``make sim-lane``) into
+``build/tb_lane_1_2/logs`` and ``build/tb_lane_stream_1_2/logs``.
 ``make sim-1.1`` runs the bench of release 1.1 on its sources under
 ``build/eco/src/``, with the logs in ``build/tb_eco/logs``. ``make sim-1.0`` runs the sources of release 1.0 as
 they stand in ``rtl/`` and ``tb/``, with the logs in ``build/tb/logs``, and
@@ -1300,6 +1301,17 @@ as in a full run, and fails if an entry names no stream.
        its slot and data, and granted within five cycles of its first
        presentation, plus four for each other element of its pair granted
        meanwhile
+   * - ``return_lane_stream`` (bench ``gcu_chan_ret_stream_tb``,
+       ``eco/tb_1_2_lane_stream.patch``)
+     - The partition alone, under an arbiter that grants every
+       presentation in its pair's turn and out of turn refuses pair 0 and
+       grants every other pair, in each rotation phase: 48 elements of pair
+       1, 2 or 3, each alone in its block, one every cycle or every other
+       cycle, and a lone element of bank 0 16 to 19 cycles after the first
+       of them (96 cases). The checks of ``return_lane``, with the same
+       bound on the lone element's wait. The window depth is a parameter of
+       the bench, 24 by default, and a build with ``-GWINDOW_DEPTH=12``
+       runs the design's own
    * - ``reach_reset``, ``reach_reset_slow_ring``
      - An indexed operation of two elements (indices 0 and 64) in the first
        cycles after ``op_ready`` rises, after a core reset inside a ring
@@ -1309,8 +1321,9 @@ as in a full run, and fails if an entry names no stream.
        the run at a 20 ns ring clock, outside the interface, shows that case
        too
 
-The return-path model follows the lane's rules for a refused element and
-for turn mode (*Channel partition*, section Return lanes). The
+The return-path model follows the lane's rules for a refused element, for
+turn mode and for the mark of an element refused in the cycle before its
+pair's turn (*Channel partition*, section Return lanes). The
 lane-refusal phase of ``mixed`` is now a case of 16 and 16 operations let go
 in rotation 0, the one case of 96 tried that still tells the rules apart:
 all 32 beats match the model and 17 differ with entry 6 left out. The bank
@@ -1330,19 +1343,31 @@ logs of release 1.1's bench. The lane rule before turn mode fails 5 of the
 48 stream cases of ``return_lane``, all in phase 2: four lone elements wait
 the whole stream (261 cycles) and one 9 cycles. With turn mode every lone
 element is granted within 5 cycles and the worst stream element waits 6,
-behind an older element of its pair. ``mixed`` reads ``REFUSED`` 248 on
+behind an older element of its pair. ``return_lane_stream`` fails 16 of its
+96 cases on the lane of commit 8f453b5, which has turn mode without the
+mark: the lone element, refused in the cycle before its turn up to 20
+times, waits 41 to 81 cycles while the stream's elements are granted out of
+turn. With the mark every case passes at window depths 24 and 12, the lone
+element within 5 cycles and every stream element at its first
+presentation. Nine damaged copies of the lane or the partition's outputs
+each failed every case; the bench's checks on a second request for a
+block, on the arrival credits and on the allowance for other elements of
+the lone element's pair were never seen to fail. ``mixed`` reads ``REFUSED`` 248 on
 the earlier rule where the model of turn mode expects 246, so the model
 tells the two rules apart. The table of longest round trips holds the
 values that a sweep of every round trip from 24 to 44 cycles and 60
 measured on the lane with turn mode, in a probe build of the bench outside
 the project (run record *Release 1.2: five defects mended, and the rates in
-every rotation phase*, section Turn mode). On the sources of commit 4512fdb
-every run of ``make sim`` passed, the 19 runs of the full bench and
-``return_lane``, in the Verilator build with the probes: ``workload_long``
-reads 8.000, 8.000 and 4.000 for unit stride, the merged strides and the
-scattered gathers, and ``workload_41`` 7.529 for the merged strides, from
-stride 24 on repeated bases 48 bytes past a block, which its row of the
-table leaves unjudged at 41 cycles. The sign-off list of twelve runs took 87.5 s in
+every rotation phase*, section Turn mode), but for stride 24, to which the
+testbench gives 41 cycles at every offset as release 1.1's table did
+(``eco/tb_1_2_stride24.patch``), where the specification's table gives 40
+cycles 48 bytes past a block. ``make -k sim`` on the sources with the mark
+passed 18 of the 19 runs of the full bench and both lane benches, in the
+Verilator build with the probes: ``workload_long`` reads 8.000, 8.000 and
+4.000 for unit stride, the merged strides and the scattered gathers, and
+``workload_41`` fails on stride 24 on repeated bases 48 bytes past a block
+in rotation phase 3 (7.529 with idle writeback cycles), the miss that
+``signoff/pending`` lists as ``stride24-48-repeated``. The sign-off list of twelve runs took 87.5 s in
 Verilator in an earlier session, 75 s of it in the two four-phase workload
 runs, and 42 s in the partition's recorded run on 4512fdb, against the 40 s
 that the sign-off command advises, and no cut was found that keeps every

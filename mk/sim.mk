@@ -58,15 +58,19 @@ SIM_ARGS_return_turn := +test=return_turn
 SIM_ARGS_reach_reset := +test=reach_reset +seed=1
 SIM_ARGS_reach_reset_slow_ring := +test=reach_reset +seed=1 +ring_ns=20
 SIM_ARGS_return_lane :=
+SIM_ARGS_return_lane_stream :=
 
-.PHONY: sim sim-1.1 sim-lane sim-1.0 sim-before sim-runs
-sim: src-1.2
+.PHONY: sim sim-1.2 sim-1.1 sim-lane sim-1.0 sim-before sim-runs
+sim: sim-1.2 sim-lane
+
+sim-1.2: src-1.2
 	@$(MAKE) --no-print-directory sim-runs SIM_SOURCE=$(SRC_1_2) SIM_DIR=$(BUILD)/tb_1_2 SIM_RUNS="$(SIM_1_2_RUNS)"
-	@$(MAKE) --no-print-directory sim-lane
 
 sim-lane: src-1.2
 	@$(MAKE) --no-print-directory sim-runs SIM_SOURCE=$(SRC_1_2) SIM_DIR=$(BUILD)/tb_lane_1_2 SIM_TOP=gcu_chan_ret_tb \
 		SIM_BENCH_FILES=$(SRC_1_2)/tb/gcu_chan_ret_tb.sv SIM_RUNS=return_lane
+	@$(MAKE) --no-print-directory sim-runs SIM_SOURCE=$(SRC_1_2) SIM_DIR=$(BUILD)/tb_lane_stream_1_2 SIM_TOP=gcu_chan_ret_stream_tb \
+		SIM_BENCH_FILES=$(SRC_1_2)/tb/gcu_chan_ret_stream_tb.sv SIM_RUNS=return_lane_stream
 
 sim-1.1: eco-src
 	@$(MAKE) --no-print-directory sim-runs SIM_SOURCE=$(BUILD)/eco/src SIM_DIR=$(BUILD)/tb_eco SIM_RUNS="$(SIM_ECO_RUNS)"

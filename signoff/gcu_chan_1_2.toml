@@ -42,6 +42,14 @@ top = "gcu_chan_ret_tb"
 files = ["build/src_1_2/tb/gcu_chan_ret_tb.sv"]
 plusargs = ["+test=return_lane"]
 
+# A lone element among a stream of another pair, under an arbiter that
+# refuses the lone element's pair out of its turn and grants every other
+# presentation (Channel partition, section Return lanes)
+[[extra_bench]]
+top = "gcu_chan_ret_stream_tb"
+files = ["build/src_1_2/tb/gcu_chan_ret_stream_tb.sv"]
+plusargs = ["+test=return_lane_stream"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

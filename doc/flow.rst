@@ -844,7 +844,8 @@ stand beside those of releases 1.0 and 1.1, which stay as they are:
      - release 1.0's scripts
      - run by ``flow/common_1_2/stage.tcl`` with the settings of
        ``flow/gcu_chan_1_2/setup.tcl``: the constraints of release 1.2, a
-       hold margin of 8 ps, and hold repair of the ends that miss it only
+       hold margin of 8 ps, hold repair of the ends that miss it only, and
+       a slew aim of 75 ps for the clock tree
    * - Repair on the routed wires
      - ``flow/gcu_chan_1_2/eco.tcl``
      - in ``func`` at SS and FF with ``scan_en`` held at 0, LVT recovery
@@ -867,6 +868,14 @@ timed, and again on the extracted routed wires in each mode as sign-off
 times it, at SS and FF. Each time the margin is 8 ps. The routed repair
 stays, because the estimate left port and chain-head paths up to 13 ps short
 of their routed hold in release 1.0.
+
+The tree builder aims at 75 ps of slew at the registers, at SS, against
+release 1.0's 60 ps. Sign-off limits that slew to 60 ps at TT, where the
+tree built to 60 ps read 41.9 ps, and the leaves then take more registers
+each: 342 clock buffers in place of 567 on the same logic, and 0.030 mW
+less clock power on release 1.1's workload (run record *Release 1.2: five
+defects mended, and the rates in every rotation phase*, section
+Refused-element mark).
 
 The recovery of RVT cells runs after the detailed route and before the
 routed hold repair. Every LVT cell outside the clock network whose RVT twin

@@ -543,8 +543,12 @@ partition of release 1.2.
        placement's pin step keeps them
    * - Power grid to detailed route
      - release 1.0's scripts with the settings of ``flow/gcu_1_2/setup.tcl``:
-       a hold margin of 8 ps after the tree and the global route, and hold
-       repair of the ends that miss the margin only
+       a hold margin of 8 ps after the tree and the global route, hold
+       repair of the ends that miss the margin only, and a placement
+       density of 0.58 in place of 0.60, since on the partition with the
+       refused-element mark the global route at 0.60 overflowed by one
+       track on four gcell edges between the reorder buffer and channel 2's
+       steering buffer
    * - Repair on the routed wires
      - ``flow/gcu_1_2/eco.tcl``: in ``func`` at SS, TT and FF with
        ``scan_en`` held at 0, LVT on the paths under the setup goal, then

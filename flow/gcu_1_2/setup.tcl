@@ -20,3 +20,8 @@ set hold_margin 8
 # 1.1's figure with 5 ps for the routed hold repair that follows it
 set setup_goal 111.4
 set recovery_slack [expr {$setup_goal + 5.0}]
+
+# Placement density. With the partition of the refused-element mark, the
+# top's global route at 0.60 overflowed by one track on four gcell edges
+# between the reorder buffer and the steering buffer of channel 2.
+set place_density 0.58

@@ -19,3 +19,9 @@ set eco_hold_margin 8
 # 1.1's figure with 5 ps for the routed hold repair that follows it
 set setup_goal 64.7
 set recovery_slack [expr {$setup_goal + 5.0}]
+
+# Clock slew target of the tree builder, at the slow corner. Sign-off holds
+# the slew at the registers' clock pins to 60 ps at the typical corner, where
+# a tree built to 60 ps here read 41.9 ps, so the leaves can take more
+# registers each.
+set clock_max_slew 75

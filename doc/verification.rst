@@ -1309,9 +1309,7 @@ as in a full run, and fails if an entry names no stream.
        1, 2 or 3, each alone in its block, one every cycle or every other
        cycle, and a lone element of bank 0 16 to 19 cycles after the first
        of them (96 cases). The checks of ``return_lane``, with the same
-       bound on the lone element's wait. The window depth is a parameter of
-       the bench, 24 by default, and a build with ``-GWINDOW_DEPTH=12``
-       runs the design's own
+       bound on the lone element's wait, at the design's window depth
    * - ``reach_reset``, ``reach_reset_slow_ring``
      - An indexed operation of two elements (indices 0 and 64) in the first
        cycles after ``op_ready`` rises, after a core reset inside a ring
@@ -1347,9 +1345,12 @@ behind an older element of its pair. ``return_lane_stream`` fails 16 of its
 96 cases on the lane of commit 8f453b5, which has turn mode without the
 mark: the lone element, refused in the cycle before its turn up to 20
 times, waits 41 to 81 cycles while the stream's elements are granted out of
-turn. With the mark every case passes at window depths 24 and 12, the lone
-element within 5 cycles and every stream element at its first
-presentation. Nine damaged copies of the lane or the partition's outputs
+turn. With the mark every case passes, the lone element within 5 cycles
+and every stream element at its first presentation. A scratch copy of the
+bench that sets the partition's window depth to 24, as the defect's report
+ran it, gave the same failures and passes. The bench instantiates the
+partition without parameters, because the mutant runs take a netlist
+that has none. Nine damaged copies of the lane or the partition's outputs
 each failed every case; the bench's checks on a second request for a
 block, on the arrival credits and on the allowance for other elements of
 the lone element's pair were never seen to fail. ``mixed`` reads ``REFUSED`` 248 on

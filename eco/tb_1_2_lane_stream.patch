@@ -1,13 +1,11 @@
 --- /dev/null
 +++ b/tb/gcu_chan_ret_stream_tb.sv
-@@ -0,0 +1,490 @@
+@@ -0,0 +1,486 @@
 +// Return lane stream testbench
 +
 +`timescale 1ns/1ps
 +
-+module gcu_chan_ret_stream_tb #(
-+  parameter int WINDOW_DEPTH = 24
-+);
++module gcu_chan_ret_stream_tb;
 +  localparam int FABRIC_LATENCY = 24;
 +  localparam int STREAM_LENGTH = 48;
 +  localparam int ELEMENTS = STREAM_LENGTH + 1;
@@ -51,9 +49,7 @@
 +  wire rsp_credit;
 +  wire [3:0] scan_out;
 +
-+  gcu_chan #(
-+    .WINDOW_DEPTH(WINDOW_DEPTH)
-+  ) dut (
++  gcu_chan dut (
 +    .core_clk(core_clk),
 +    .core_rst_n(core_rst_n),
 +    .scan_en(1'b0),
@@ -456,8 +452,8 @@
 +        end
 +      end
 +    end
-+    $display("[%0t] return lane stream: %0d elements of pair 1, 2 or 3 every 1 or 2 cycles and a lone element of bank 0 at offset %0d to %0d, in four rotation phases, window depth %0d, core_clk %0.3f ns",
-+             $realtime, STREAM_LENGTH, FIRST_OFFSET, FIRST_OFFSET + OFFSETS - 1, WINDOW_DEPTH, 2.0 * half_period);
++    $display("[%0t] return lane stream: %0d elements of pair 1, 2 or 3 every 1 or 2 cycles and a lone element of bank 0 at offset %0d to %0d, in four rotation phases, core_clk %0.3f ns",
++             $realtime, STREAM_LENGTH, FIRST_OFFSET, FIRST_OFFSET + OFFSETS - 1, 2.0 * half_period);
 +
 +    // Run every phase, stream pair, gap and offset
 +    for (int case_phase = 0; case_phase < 4; case_phase++) begin

@@ -383,7 +383,7 @@ as release 1.0's, and ``make check-models-1.2`` checks them as ``make
 check-models`` checks those of 1.0. Each mode's constraint file of the
 partition holds the boundary minimums of release 1.2 as well as release
 1.0's budgets, and the top's files hold release 1.0's budgets. On the
-layouts of commit 4512fdb both commands ran, and every timing model agreed
+layouts built from commit 4e29c95 both commands ran, and every timing model agreed
 with its routed level at SS, TT and FF within the check's tolerances, the
 partition's on 6,976 port arcs and the top's on 27,184.
 

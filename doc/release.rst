@@ -13,12 +13,15 @@ release 1.1's, which ``make`` applies first to a copy of the frozen sources
 * A return lane presents a refused element again two cycles later only in
   its pair's turn, so that a lone element meets its turn, and in turn mode
   keeps a lone element out of the cycle before its pair's turn, where the
-  refusal would cost the turn too (*Channel partition*, section Return
+  refusal would cost the turn too. An element once refused in that cycle
+  stays out of it until it is granted (*Channel partition*, section Return
   lanes). Unit stride at every offset reads 8 elements a cycle at 37 cycles
   in every phase of the rotation, where releases 1.0 and 1.1 read 7.529 in
   three, stride 24 reads 8 at 41 cycles in every phase but one case, where
-  release 1.1 missed in two, and a refused element is granted within five
-  cycles of its first presentation in every case of the lane bench.
+  release 1.1 missed in two, and a lone refused element is granted within
+  five cycles of its first presentation in every case of both lane
+  benches, among them a lone element amid another pair's stream that an
+  arbiter refuses out of its turn.
 * Both copies of ``CFG`` reset to 0x0000000C, from one ``WINDOW_DEPTH``
   constant at the top, where the core copy reset to reach 16.
 * The core domain no longer clears the counter snapshot under the ring's
@@ -32,11 +35,14 @@ release 1.1's, which ``make`` applies first to a copy of the frozen sources
   (*Verification*, section Release 1.2). Power is taken on release 1.1's
   workload, one phase a stream, the workload of the power goals.
 
-Release 1.2 is not signed off. The partition's power goal misses by 0.04
-mW (32.93 against 32.89 mW), so the partition is SIGNOFF OPEN and the top's
-``levels`` check open. Stride 24 on repeated bases 48 bytes past a block
+Release 1.2 is not signed off. The partition's power goal misses by 0.14
+mW (33.03 against 32.89 mW), so the partition is SIGNOFF OPEN and the top's
+``levels`` check open, and the top misses its setup goal (+95.6 against
++111.4 ps at SS). Stride 24 on repeated bases 48 bytes past a block
 reads 7.529 at 41 cycles in one phase, one cycle short of release 1.1's
-table. ``signoff/pending`` lists both with their figures and causes.
+table, so ``workload_41``, which judges stride 24 to 41 cycles at every
+offset, fails. ``signoff/pending`` lists both with their figures and
+causes.
 
 .. list-table::
    :header-rows: 1
@@ -45,11 +51,12 @@ table. ``signoff/pending`` lists both with their figures and causes.
      - ``gcu_chan`` (``signoff/gcu_chan_1_2.toml``)
      - ``gcu`` (``signoff/gcu_1_2.toml``)
    * - Whole run with ``--record``
-     - SIGNOFF OPEN on the sources of 4512fdb: 28 checks passed, ``goals``
-       open on ``power_mw`` (32.93 mW)
-     - SIGNOFF OPEN on the sources of 4512fdb: 29 checks passed, every goal
-       met (setup +122.1 ps, power 191.22 mW, cell area 8,168.0 um2, the
-       rates at 37 cycles 8.000), ``levels`` open on the partition's verdict
+     - SIGNOFF OPEN on the sources of 4e29c95: 28 checks passed, ``goals``
+       open on ``power_mw`` (33.03 mW)
+     - SIGNOFF FAIL on the sources of 4e29c95: 26 checks passed, ``goals``
+       failed on setup (+95.6 against +111.4 ps), ``power`` and ``ir``
+       without the partition's report, which a run of their own passed
+       (191.41 mW, drop 1.32%), ``levels`` open on the partition's verdict
    * - ``--release``
      - not run, since an item is open
      - not run, since an item is open
@@ -69,52 +76,55 @@ hand-off views (*Loire-GCU integration notes*, section Release 1.2).
      - ``gcu`` 1.2
    * - Placed cells, taps and fill aside
      - 35,871
-     - 34,096
+     - 34,042
      - 59,489
-     - 54,605
+     - 56,360
    * - Cell area
      - 6,259.6 um2
-     - 6,169.7 um2
+     - 6,180.7 um2
      - 8,506.7 um2
-     - 8,168.0 um2
+     - 8,239.6 um2
    * - LVT cells
      - 3,323
-     - 1,192
+     - 1,110
      - 6,100
-     - 1,498
+     - 1,633
    * - Setup WNS at SS
      - +64.7 ps
-     - +74.7 ps
+     - +81.3 ps
      - +111.4 ps
-     - +122.1 ps
+     - +95.6 ps
    * - Hold WNS at FF
      - +7.5 ps
-     - +3.8 ps
+     - +6.3 ps
      - +13.1 ps
-     - +5.1 ps
+     - +3.5 ps
    * - Power at TT, release 1.1's workload
      - 32.90 mW
-     - 32.93 mW
+     - 33.03 mW
      - 191.52 mW
-     - 191.22 mW
+     - 191.41 mW
 
-The four partitions and the top place 190,989 cells, 11,984 fewer than
+The four partitions and the top place 192,528 cells, 10,445 fewer than
 release 1.1's 202,973. The own checks passed on the layouts of release 1.2
 (``make checks-1.2``): flat timing through the hierarchy on every copy at
-SS and FF in both modes, clock insertion 388.6 ps and whole-tree skew 80.9
+SS and FF in both modes, clock insertion 403.4 ps and whole-tree skew 84.4
 ps at SS, scan shift of every chain, the four-state runs, utilization,
 cells by unit, and the cell budget of 194,052 placed cells in all with at
 most 1,676 LVT cells a partition and 6,100 at the top.
 
 Open items of release 1.2:
 
-* The partition's power goal, 32.93 against 32.89 mW, and with it the
+* The partition's power goal, 33.03 against 32.89 mW, and with it the
   top's ``levels`` check (``gcu_chan_1_2:goals:power_mw``,
   ``gcu_1_2:levels``).
+* The top's setup goal, +95.6 against +111.4 ps at SS, on the input paths
+  from ``chN_req_ready`` into the partitions
+  (``gcu_1_2:goals:setup_slack_ns``).
 * Stride 24 on repeated bases 48 bytes past a block at 41 cycles, 7.529 in
-  one phase (``stride24-48-repeated``).
+  one phase, on which ``workload_41`` fails (``stride24-48-repeated``).
 * Stride 32 from 32 to 56 bytes past a block, 7.757, as before.
-* The sign-off list of the testbench took 42 s in the partition's recorded
+* The sign-off list of the testbench took 47 s in the partition's recorded
   run against the 40 s that the sign-off command advises.
 * The top's steering keeps release 1.1's repair buffers.
 

@@ -212,6 +212,22 @@ last recorded run of each level wrote.
      - 0
      - 54,605, 8,168.0 um2
      - ``release_1_2_mends``
+   * - ``gcu_chan``, release 1.2 with the refused-element mark, whole run with ``--record`` on 4e29c95
+     - sign-off, SIGNOFF OPEN (power goal, 33.03 against 32.89 mW)
+     - +81.3 ps
+     - +6.3 ps
+     - 0
+     - 0
+     - 34,042, 6,180.7 um2
+     - ``release_1_2_mends``
+   * - ``gcu``, release 1.2 with the refused-element mark, whole run with ``--record`` on 4e29c95
+     - sign-off, SIGNOFF FAIL (setup goal; power and ir without the partition's report, passed in a separate run), levels open
+     - +95.6 ps
+     - +3.5 ps
+     - 0
+     - 0
+     - 56,360, 8,239.6 um2
+     - ``release_1_2_mends``
 
 The RTL was frozen at commit a2d8e68 and changed once since, to the window
 depth of 12 (commit aff9391). The partition's runs at depth 16 and the
@@ -304,12 +320,12 @@ Run records
    * - ``release_1_2_run``
      - Release 1.2 built anew: cells, LVT, flat timing and own checks, the two steering placements tried, and the sign-off runs
    * - ``release_1_2_mends``
-     - Release 1.2 with five defects mended: the rates in four rotation phases, the return lane's rules, turn mode and the rules tried, the top's synchronizer hold and late paths, the power workload, the second builds, and the sign-off runs
+     - Release 1.2 with five defects mended: the rates in four rotation phases, the return lane's rules, turn mode and the rules tried, the refused-element mark and the third builds, the top's synchronizer hold and late paths, the power workload, the second builds, and the sign-off runs
 
 ``signoff.csv`` holds the sign-off figures, and ``gcu_final.png`` and
 ``gcu_chan_final.png`` are the pictures of the layouts that their records name.
 ``gcu_chan_eco_final.png`` is the partition of release 1.1, and the top's
 own layout is the same in both releases. ``gcu_chan_1_2_final.png`` and
-``gcu_1_2_final.png`` are the layouts of release 1.2 with turn mode, the
+``gcu_1_2_final.png`` are the layouts of release 1.2 with the refused-element mark, the
 flow's pictures of the final DEFs (``make final-chan-1.2 final-top-1.2``)
 scaled down with ImageMagick's ``convert -resize``.

@@ -426,12 +426,189 @@ clock skew of the top's own registers 43.3 ps, 39,784 synthesized and
 54,605 placed cells, lines 100%, branches 99.74%, mutants 90.0% and 100%
 in control logic, no DRC or router marker. Only ``levels`` stays open, on
 the partition's power goal.
+
+Refused-element mark
+--------------------
+
+Turn mode left a lone refused element starved in one case: a lone element
+of pair 0 among a stream of another pair's elements, under an arbiter that
+refuses pair 0 out of its turn and grants every other presentation. The
+element is refused in the cycle before its turn, which puts the lane in
+turn mode, but the stream element presented out of turn in the next cycle
+is granted and ends the mode, so in the cycle before the next turn the
+lone element is presented again. A new bench of 96 such cases
+(``gcu_chan_ret_stream_tb``, commit 07cf155) failed 16 of them on the lane
+of 8f453b5, with waits of 41 to 81 cycles and up to 20 refusals in the
+cycle before the turn. Each buffer entry now carries a mark, set by such a
+refusal and cleared when the entry is written, and a marked element is left
+out of the cycle before its pair's turn in every mode (commit 4a12a8c). All
+96 cases then pass at window depths 24 and 12, the lone element within 5
+cycles and every stream element at its first presentation, and the
+existing lane bench still passes (``make sim-lane``).
+
+The mark does not change the one cell that turn mode misses, stride 24 on
+repeated bases 48 bytes past a block at 41 cycles in phase 3 (7.529, 32
+idle writeback cycles). The probe bench of the earlier sweeps took 26 lane
+rules over the same 944 cells, each with the mark; the table gives the
+families.
+
+.. list-table:: Lane rules with the mark, probe bench, 944 cells
+   :header-rows: 1
+
+   * - Rule
+     - Cells that miss
+     - Stride 24, 48 bytes, repeated, 41 cycles, phase 3
+   * - Turn mode (the release)
+     - 1
+     - 7.529
+   * - Refusal mode: set by a refusal in the cycle before a turn, cleared
+       by a grant there, for the lane or for each pair, with turn mode's
+       hold for a lone element that is the only candidate
+     - 4 (stride 24 at 40 bytes past a block, 41 cycles, two phases)
+     - 8.000
+   * - The same, refusal mode cleared also by far grants, by an empty lane
+       or after 32 or 64 cycles
+     - 6 to 34
+     - 7.529 to 8.258
+   * - Turn mode's hold only after two grants in turn, or only for the only
+       candidate, in several forms
+     - 4 to 82
+     - 7.529 mostly
+   * - Refusal mode alone
+     - 11 and 12
+     - 8.000
+
+Traces of the rules that mend the cell show why none keeps every stream.
+The rules see only the lane's own history, and in the missed cell and in a
+cell that needs the hold (stride 24, 32 bytes past a block, 39 cycles,
+phase 1) the lane holds the same kind of contents, a lone element of the
+next turn's pair and one of the pair two ahead, after grants in turn. Where a refusal mode mends the cell it stays set for hundreds of
+cycles in the shifted regime of stride 24 at 40 bytes past a block, in
+which the lane makes no presentation before a turn that could clear it,
+and holds an element at the next operation boundary. At 23 + 41 = 64 rows
+in flight one cycle lost there leaves the lane behind for the stream.
+The release keeps turn mode with the mark, and the cell stays open
+(``stride24-48-repeated`` in ``signoff/pending``). The testbench's table
+gives stride 24 41 cycles at every offset again (commit 07cf155), so
+``workload_41`` now fails on that stream; ``make -k sim`` passed the other
+18 runs and both lane benches.
+
+Third builds
+------------
+
+Both levels were laid out once more from these sources (``make
+final-chan-1.2 final-top-1.2 THREADS=8``). The partition's clock tree aims
+at 75 ps of slew at SS in place of 60 ps (commit 93aa477). On the previous
+sources a power-only run read 32.902 mW against 32.930, with 342 clock
+buffers against 567 and clock power 1.420 against 1.449 mW. A ``BUFx4`` at
+the register files' clock pins, tried with it, put their clock 33 ps later
+and the skew through the hierarchy at 112.2 ps at SS, over the 100 ps
+limit, so they keep ``BUFx12f``, as *Channel partition flow* found for
+release 1.0. A spacing rule on every clock net cost 30 ps of setup for
+0.02 mW and was dropped. On the new partition the top's global route at a
+density of 0.60 overflowed by one track on four gcell edges; at 0.58 it
+routed clean.
+
+.. list-table:: Layouts of the third builds
+   :header-rows: 1
+
+   * - Figure
+     - ``gcu_chan``
+     - ``gcu``
+   * - Synthesized cells
+     - 29,255
+     - 40,753
+   * - Placed cells, taps and fill aside
+     - 34,042
+     - 56,360
+   * - Setup, layout timing at SS
+     - +69.7 ps
+     - +98.1 ps
+   * - LVT cells kept by the recovery
+     - 689
+     - 646
+
+``make checks-1.2 THREADS=2`` passed on these layouts: 192,528 placed
+cells in all, flat timing worst hold +5.1 ps (shift, SS) and worst setup
++69.6 ps, insertion 403.4 ps at SS, skew 84.4 ps at SS, every chain
+shifted, the four-state runs; ``make checks-1.2-fault`` saw every check
+reject its bad input. ``make views-1.2 check-models-1.2 THREADS=2`` agreed
+at SS, TT and FF on 6,976 and 27,184 port arcs and rejected the damaged
+model.
+
+Sign-off of the third builds
+----------------------------
+
+The partition's first whole run (``signoff run signoff/gcu_chan_1_2.toml
+-j 8 --record`` on commit 93aa477) errored on ``mutants``: the mutant runs
+build the extra benches on a netlist of ``gcu_chan``, which has no
+parameters, and the stream bench set ``WINDOW_DEPTH``. With the bench at
+the design's depth (commit 4e29c95) the second whole run, 63 minutes beside
+the top's run, read::
+
+    PASS  slack        36 of 36 items passed, 241 s
+    PASS  bench        15 of 15 items passed, 3016 s
+    PASS  power        3 of 3 items passed, 3333 s
+    PASS  mutants      2 of 2 items passed, 3752 s
+    PASS  gatesim      24 of 24 items passed, 3772 s
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail power_mw: 33.033 (at most 32.89) [open: ...]
+    SIGNOFF OPEN gcu_chan_1_2 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +81.3 ps at SS, hold +6.3 ps at FF, cell area 6,180.7 um2, 29,255
+synthesized and 34,042 placed cells, 1,110 LVT cells, clock skew 20.2 ps,
+clock slew 52.6 ps at TT against 60, static drop 0.445%, lines and
+branches 100%, mutants 96.7% and 100% in control logic, rates 8.000, 8.000
+and 4.000 at 24 and at 37 cycles. The bench list took 47 s against the 40
+s advised. Power read 33.033 mW against the second build's 32.930:
+combinational 3.183 against 3.107 mW, sequential 4.196 against 4.167,
+clock 1.446 against 1.449. The tree at 75 ps gave back its 0.03 mW of clock
+power against the second build's tree of 60 ps only on the second build's
+sources; on these the clock read the same, and the combinational and
+sequential power rose with the mark's flip-flops and the terms it adds to
+every entry's choice.
+
+The top's whole run (``signoff run signoff/gcu_1_2.toml -j 7 --record`` on
+the same sources) was started beside the partition's to fit the session.
+The sign-off command empties a run's folder as it starts, so the top found
+no partition report and its ``power`` and ``ir`` checks errored; a run of
+``power``, ``ir`` and ``levels`` alone after the partition's had finished
+(``--out build/signoff/gcu_1_2_power``) read::
+
+    PASS  power        4 of 4 items passed, 1228 s
+    PASS  ir           2 of 2 items passed, 1896 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail gcu_chan: build/signoff/gcu_chan_1_2/report.json says OPEN [open: ...]
+
+with 191.41 mW against the goal of 191.5 and a static drop of 1.32%. The
+whole run read::
+
+    PASS  slack        36 of 36 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  sdc          23 of 23 items passed, 6088 s
+    PASS  routing      6 of 6 items passed, 6223 s
+    FAIL  goals        8 of 10 items passed, 0 s
+            fail setup_slack_ns: 0.095634 (at least 0.1114)
+    SIGNOFF FAIL gcu_1_2 (not signed off): 26 passed; failed: power, ir, goals; open: levels; ...
+
+Setup +95.6 ps at SS misses the goal of +111.4 ps, where the second build
+read +122.1. The worst paths run from ``ch2_req_ready`` and its three
+twins through the top's input buffer into each partition, whose timing
+view takes 329 ps of setup at ``req_ready``, with the input budget counted
+from the mean clock arrival of the top's registers, 394.6 ps at SS on this
+tree. The row ``gcu_1_2:goals:setup_slack_ns`` now lists it. Hold +3.5 ps
+at FF, cell area 8,239.6 um2 against 8,506.6, rates 8.000, 8.000 and 4.000
+at 37 cycles, lines 100%, branches 99.74%, mutants 90.0% and 100% in
+control logic, no DRC or router marker.
+
 Not run
 -------
 
 * ``--release`` on either level, since both carry an open item, and
   ``make signoff`` from a clean checkout for release 1.2.
-* A third partition build to recover the 0.04 mW of its power goal.
+* A fourth build of either level: for the partition's power goal (33.03
+  against 32.89 mW) and for the top's setup goal (+95.6 against +111.4 ps).
+* A whole top run after the partition's, with ``power`` and ``ir`` in it.
 * The lane bench's stream cases and the sweeps from the simulator other
   than Verilator, but for one run of the lane bench in it (the same 5
   failures on the earlier rule, a pass on turn mode).

@@ -158,19 +158,18 @@ gcu_1_2,bench_unit_stride_offset_8_consecutive_epc,8
 gcu_1_2,bench_unit_stride_offset_8_repeated_epc,8
 gcu_1_2,bench_unit_stride_repeated_epc,8
 gcu_1_2,bench_unit_stride_straddling_epc,8
-gcu_1_2,cell_area_um2,8168.04
+gcu_1_2,cell_area_um2,8239.62
 gcu_1_2,core_area_um2,106185
 gcu_1_2,die_area_um2,109169
 gcu_1_2,excepted_endpoints,98
 gcu_1_2,exceptions,12
-gcu_1_2,hold_slack_ns,0.005083
+gcu_1_2,hold_slack_ns,0.003476
 gcu_1_2,max_delays_ns,1.25
 gcu_1_2,period_ns,1.25
-gcu_1_2,power_mw,191.218
-gcu_1_2,setup_slack_ns,0.122142
-gcu_1_2,synth_cells,39784
+gcu_1_2,setup_slack_ns,0.095634
+gcu_1_2,synth_cells,40753
 gcu_1_2,timed_endpoints,44430
-gcu_1_2,wire_length_um,614693
+gcu_1_2,wire_length_um,628842
 gcu_chan,bench_cycles,114561
 gcu_chan,bench_large_stride_128_epc,2
 gcu_chan,bench_large_stride_16384_epc,1
@@ -329,18 +328,18 @@ gcu_chan_1_2,bench_unit_stride_offset_8_consecutive_epc,8
 gcu_chan_1_2,bench_unit_stride_offset_8_repeated_epc,8
 gcu_chan_1_2,bench_unit_stride_repeated_epc,8
 gcu_chan_1_2,bench_unit_stride_straddling_epc,8
-gcu_chan_1_2,cell_area_um2,6169.73
+gcu_chan_1_2,cell_area_um2,6180.71
 gcu_chan_1_2,core_area_um2,13164
 gcu_chan_1_2,die_area_um2,14238.2
 gcu_chan_1_2,excepted_endpoints,0
 gcu_chan_1_2,exceptions,2
-gcu_chan_1_2,hold_slack_ns,0.003788
+gcu_chan_1_2,hold_slack_ns,0.006286
 gcu_chan_1_2,period_ns,1.25
-gcu_chan_1_2,power_mw,32.9303
-gcu_chan_1_2,setup_slack_ns,0.074721
-gcu_chan_1_2,synth_cells,29118
-gcu_chan_1_2,timed_endpoints,39566
-gcu_chan_1_2,wire_length_um,265798
+gcu_chan_1_2,power_mw,33.0334
+gcu_chan_1_2,setup_slack_ns,0.081349
+gcu_chan_1_2,synth_cells,29255
+gcu_chan_1_2,timed_endpoints,39630
+gcu_chan_1_2,wire_length_um,270933
 gcu_chan_eco,bench_cycles,144161
 gcu_chan_eco,bench_large_stride_128_epc,2
 gcu_chan_eco,bench_large_stride_16384_epc,1

@@ -86,13 +86,13 @@ $(TOP12)/7_route.odb: $(TOP12)/route.key
 
 # RVT recovery and hold repair on the routed wires, func then shift
 $(TOP12)/eco_func.key: $(TOP12)/7_route.odb FORCE
-	$(call content_key,$< flow/gcu_1_2/eco.tcl flow/gcu_1_2/late_paths.tcl flow/common_1_2/vt.tcl $(TOP12_COMMON),$(PNR_VERSION))
+	$(call content_key,$< flow/gcu_1_2/eco.tcl flow/common_1_2/late_paths.tcl flow/common_1_2/vt.tcl $(TOP12_COMMON),$(PNR_VERSION))
 
 $(TOP12)/7_eco_func.odb: $(TOP12)/eco_func.key
 	$(call top12_stage,7_eco_func,$(TOP12_ENV) MODE=func FROM=7_route TO=7_eco_func $(PNR) flow/gcu_1_2/eco.tcl)
 
 $(TOP12)/eco_shift.key: $(TOP12)/7_eco_func.odb FORCE
-	$(call content_key,$< flow/gcu_1_2/eco.tcl flow/gcu_1_2/late_paths.tcl flow/common_1_2/vt.tcl $(TOP12_COMMON),$(PNR_VERSION))
+	$(call content_key,$< flow/gcu_1_2/eco.tcl flow/common_1_2/late_paths.tcl flow/common_1_2/vt.tcl $(TOP12_COMMON),$(PNR_VERSION))
 
 $(TOP12)/7_eco_shift.odb: $(TOP12)/eco_shift.key
 	$(call top12_stage,7_eco_shift,$(TOP12_ENV) MODE=shift FROM=7_eco_func TO=7_eco_shift $(PNR) flow/gcu_1_2/eco.tcl)

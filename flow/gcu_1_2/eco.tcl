@@ -3,7 +3,7 @@
 source flow/gcu_1_2/setup.tcl
 source flow/common/eco.tcl
 source flow/common_1_2/vt.tcl
-source flow/gcu_1_2/late_paths.tcl
+source flow/common_1_2/late_paths.tcl
 set start [clock seconds]
 set mode $::env(MODE)
 set from $::env(FROM)
@@ -33,7 +33,7 @@ report_corners ${to}_before $timing_corners
 # RVT where the goal allows, before the hold repair. The swapped cells keep
 # their footprint and pins.
 if {$mode eq "func"} {
-    speed_up_late_paths $clock_ports $recovery_slack
+    speed_up_late_paths $clock_ports $recovery_slack 200
     recover_rvt $clock_ports $recovery_slack
 }
 

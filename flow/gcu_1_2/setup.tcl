@@ -16,10 +16,13 @@ set mode_sdc_files {
 # keeps release 1.0's 5 ps.
 set hold_margin 8
 
-# Worst setup slack at SS that the recovery of RVT cells keeps, release
-# 1.1's figure with 5 ps for the routed hold repair that follows it
+# Worst setup slack at SS that the LVT step reaches and the recovery of RVT
+# cells keeps: release 1.1's figure with 30 ps for sign-off's parasitics.
+# On the top's long nets sign-off reads about 5% more capacitance than the
+# layout's extraction, so the path from u_chan3/evt_rsp, nine buffers long,
+# read +102.4 ps at sign-off against +126.3 ps here (third build).
 set setup_goal 111.4
-set recovery_slack [expr {$setup_goal + 5.0}]
+set recovery_slack [expr {$setup_goal + 30.0}]
 
 # Placement density. With the partition of the refused-element mark, the
 # top's global route at 0.60 overflowed by one track on four gcell edges

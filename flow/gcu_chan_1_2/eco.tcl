@@ -3,6 +3,7 @@
 source flow/gcu_chan_1_2/setup.tcl
 source flow/common/eco.tcl
 source flow/common_1_2/vt.tcl
+source flow/common_1_2/late_paths.tcl
 set start [clock seconds]
 set mode $::env(MODE)
 set from $::env(FROM)
@@ -22,6 +23,14 @@ report_corners ${to}_before $timing_corners
 # footprint and pins, so no wire changes.
 if {$mode eq "func"} {
     recover_rvt $clock_port $recovery_slack
+}
+
+# Give the paths from the ports that the top's timing binds LVT cells up to
+# their own goals, after the recovery, which would swap them back
+if {$mode eq "func"} {
+    dict for {port goal} $port_path_goals {
+        speed_up_late_paths $clock_port $goal 60 [get_ports $port]
+    }
 }
 
 # Repair hold and route the touched nets

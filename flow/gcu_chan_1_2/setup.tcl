@@ -20,6 +20,14 @@ set eco_hold_margin 8
 set setup_goal 64.7
 set recovery_slack [expr {$setup_goal + 5.0}]
 
+# Setup slack at SS that the paths from req_ready keep inside the partition.
+# They end the top's worst setup paths. The top's budget of 500 ps on
+# chN_req_ready, its input buffer and its registers, clocked about 23 ps
+# after the partition's own, bring req_ready to the pin about 34 ps later
+# than the partition's budget of 530 ps assumes, and the view adds 5 ps: at
+# 134.7 ps here, the top read +95.6 ps against its goal of +111.4.
+set port_path_goals {req_ready 175.0}
+
 # Clock slew target of the tree builder, at the slow corner. Sign-off holds
 # the slew at the registers' clock pins to 60 ps at the typical corner, where
 # a tree built to 60 ps here read 41.9 ps, so the leaves can take more

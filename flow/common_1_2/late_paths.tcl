@@ -4,8 +4,9 @@
 # path at a time, until the worst slack reaches the goal. Flip-flops, clock
 # cells and cells not to be touched keep their flavor. A path with no RVT
 # cell left is passed over. The twins share footprint and pins, so the
-# routed wires stay valid.
-proc speed_up_late_paths {clock_ports goal {rounds 60}} {
+# routed wires stay valid. With a list of start points, only the paths from
+# them are taken.
+proc speed_up_late_paths {clock_ports goal {rounds 60} {from {}}} {
     set db [ord::get_db]
     set clock_cells [clock_network_cells $clock_ports]
     set passed {}
@@ -13,7 +14,11 @@ proc speed_up_late_paths {clock_ports goal {rounds 60}} {
     set paths 0
     for {set round 0} {$round < $rounds} {incr round} {
         set late {}
-        foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1 -slack_max $goal] {
+        set start_points {}
+        if {[llength $from]} {
+            set start_points [list -from $from]
+        }
+        foreach path_end [find_timing_paths {*}$start_points -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1 -slack_max $goal] {
             set endpoint [get_full_name [get_property $path_end endpoint]]
             if {$endpoint ni $passed} {
                 set late $path_end
@@ -64,7 +69,8 @@ proc speed_up_late_paths {clock_ports goal {rounds 60}} {
         incr paths
         puts [format "flow: %d RVT cells to LVT on the path to %s at %.1f ps" [llength $cells] $endpoint $slack]
     }
-    puts [format "flow: swapped %d RVT cells to LVT on %d paths, setup WNS %.1f ps against a goal of %.1f ps" \
-        $swapped $paths [worst_slack -max] $goal]
+    set scope [expr {[llength $from] ? " from [get_full_name $from]" : ""}]
+    puts [format "flow: swapped %d RVT cells to LVT on %d paths%s, setup WNS %.1f ps against a goal of %.1f ps" \
+        $swapped $paths $scope [worst_slack -max] $goal]
     return $swapped
 }

@@ -603,7 +603,8 @@ also serves, and the rebuilds of releases 1.0 and 1.1.
      - high
      - The recovery runs after the detailed route and before the routed
        hold repair, outside the clock networks, and keeps a swap only where
-       the worst setup slack through the cell stays at the goal plus 5 ps.
+       the worst setup slack through the cell stays at the goal plus 5 ps
+       at the partition and plus 30 ps at the top.
      - ``slack`` and ``goals`` of the 1.2 configurations; clock insertion
        and skew (``make checks-1.2``)
    * - Y4
@@ -633,7 +634,10 @@ also serves, and the rebuilds of releases 1.0 and 1.1.
      - The sign-off goals of both configurations hold setup at SS to
        release 1.1's figures. The layout's timing reads setup 23 to 28 ps
        below sign-off at the partition, and the stage logs give setup
-       before and after each repair.
+       before and after each repair. The top keeps 30 ps, because on its
+       long nets the layout reads more slack than sign-off (+126.3 ps
+       against +102.4 ps from ``u_chan3/evt_rsp`` on release 1.2's third
+       build).
      - ``goals`` (``setup_slack_ns``) of both 1.2 configurations
    * - Y7
      - Release 1.2 is not tied to the released 1.0 layouts it derives its

@@ -887,6 +887,18 @@ layout's timing reads setup 23 to 28 ps lower than sign-off at the
 partition (+96.2 ps against +124.0 ps in release 1.0, +41.8 ps against
 +64.7 ps in release 1.1), so the test holds sign-off's goal with room.
 
+After the recovery, the paths from ``req_ready`` get LVT twins for their
+RVT logic cells, one path at a time from the latest, until each has 175 ps
+of setup slack at SS (``port_path_goals`` in
+``flow/gcu_chan_1_2/setup.tcl``). These paths end the top's worst setup
+paths. The top's own budget of 500 ps on ``chN_req_ready``, its input
+buffer and its registers, whose clock arrives about 23 ps after the
+partition's own registers', bring ``req_ready`` to the pin about 34 ps
+later than the partition's budget of 530 ps assumes, and the partition's
+timing view adds 5 ps. On release 1.2's fourth build the step changed 8
+cells of the shared fan-out of ``req_ready``, and the worst path from it
+went from +134.2 to +207.7 ps in the layout's timing.
+
 Sign-off
 --------
 

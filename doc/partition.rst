@@ -455,20 +455,25 @@ is refused, and it then misses its own turn as well, because it cannot be
 presented in the next cycle. The lane enters turn mode when a presentation
 in its pair's turn is granted or a presentation in the cycle before its
 pair's turn is refused. It leaves turn mode when a presentation out of its
-pair's turn is granted, and when it holds no element. Out of turn mode the
-partitions present shifted pairs that do not meet, as stride 24 does at 40
-bytes past a block, and the lane presents the element, since a cycle held
-back there leaves the lane one element behind for the rest of the stream.
+pair's turn is granted, and when it has held no element for two cycles in a
+row. At a round trip of 41 cycles stride 24 empties a lane for one cycle
+between operations, and a lane that left turn mode there would present the
+next operation's first lone element in the cycle before its turn. Out of
+turn mode the partitions present shifted pairs that do not meet, as stride
+24 does at 40 bytes past a block, and the lane presents the element, since
+a cycle held back there leaves the lane one element behind for the rest of
+the stream.
 
 An element refused in the cycle before its pair's turn is marked, and a
 marked element is left out of that cycle in every later turn of its pair,
 in turn mode or out of it, alone or not, until it is granted. A grant out
 of turn to another element of the lane can end turn mode between two turns
 of the marked element's pair, so the mode alone does not keep it from
-meeting the owner of its pair again. Each lane keeps three flip-flops for
-the mode and the kind of the last presentation and one mark an entry,
-cleared when the entry is written. The next values are formed for both
-answers of the grant, so the grant still selects between two choices only.
+meeting the owner of its pair again. Each lane keeps four flip-flops for
+the mode, the kind of the last presentation and an empty lane in the last
+cycle, and one mark an entry, cleared when the entry is written. The next
+values are formed for both answers of the grant, so the grant still selects
+between two choices only.
 
 The remaining elements are ranked by their bank pair (slot bits 2:1)
 against the pair *p* that ``ret_pri`` named for the presentation.

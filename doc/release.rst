@@ -17,8 +17,8 @@ release 1.1's, which ``make`` applies first to a copy of the frozen sources
   stays out of it until it is granted (*Channel partition*, section Return
   lanes). Unit stride at every offset reads 8 elements a cycle at 37 cycles
   in every phase of the rotation, where releases 1.0 and 1.1 read 7.529 in
-  three, stride 24 reads 8 at 41 cycles in every phase but one case, where
-  release 1.1 missed in two, and a lone refused element is granted within
+  three, stride 24 reads 8 at 41 cycles at every offset in every phase,
+  where release 1.1 missed in two, and a lone refused element is granted within
   five cycles of its first presentation in every case of both lane
   benches, among them a lone element amid another pair's stream that an
   arbiter refuses out of its turn.
@@ -121,8 +121,6 @@ Open items of release 1.2:
 * The top's setup goal, +95.6 against +111.4 ps at SS, on the input paths
   from ``chN_req_ready`` into the partitions
   (``gcu_1_2:goals:setup_slack_ns``).
-* Stride 24 on repeated bases 48 bytes past a block at 41 cycles, 7.529 in
-  one phase, on which ``workload_41`` fails (``stride24-48-repeated``).
 * Stride 32 from 32 to 56 bytes past a block, 7.757, as before.
 * The sign-off list of the testbench took 47 s in the partition's recorded
   run against the 40 s that the sign-off command advises.

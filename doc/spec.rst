@@ -644,7 +644,7 @@ release showed any at 8.000 in these runs.
      - 7.111
      - 7.641
      - 7.529
-     - 7.529
+     - 8.000
      - 8.000
    * - 42
      - 7.420
@@ -662,21 +662,17 @@ release showed any at 8.000 in these runs.
      - 8.000
    * - 44
      - 7.211
-     - 6.965
+     - 7.111
      - 7.314
      - 7.211
-     - 7.393
+     - 7.111
      - 7.876
 
 Every stream reads its rate with no idle writeback cycle at every round trip
-up to the longest of its row in the next table. Stride 24 at 41 cycles reads
-7.529 on repeated bases 48 bytes past a block in one phase of the rotation,
-the one loss below a stream's row of release 1.1, whose cause lies in the
-return lane's turn mode (*Channel partition*, section Return lanes). The
-runs at 24 cycles read 8.000
-on every unit-stride and merged-stride stream other than stride 32 from 32
-to 56 bytes past a block, and the project's simulation runs the workload at
-both 24 and 37 cycles (``workload`` and ``workload_long``).
+up to the longest of its row in the next table. The runs at 24 cycles read
+8.000 on every unit-stride and merged-stride stream other than stride 32
+from 32 to 56 bytes past a block, and the project's simulation runs the
+workload at both 24 and 37 cycles (``workload`` and ``workload_long``).
 
 A unit-stride row whose base lies off a 64-byte block holds elements of two
 blocks on two channels. In release 1.0 its last bank write came *d* cycles
@@ -773,16 +769,11 @@ idle writeback cycle. The ROB limit is the bound of the row hold above.
      - 38
      - none
      - 38
-   * - stride 24, at 0 to 40 or 56 bytes past a block
+   * - stride 24, at every offset
      - 8
      - 41
      - none (three requests every fourth cycle)
      - 41
-   * - stride 24, at 48 bytes past a block
-     - 8
-     - 41
-     - none
-     - 40 (41 on consecutive bases)
    * - stride 32, at 0 to 24 bytes past a block
      - 8
      - 43
@@ -815,13 +806,14 @@ each stream for idle writeback cycles up to its own row of the table, while
 every goal figure is the lowest rate over all the streams of its class. So
 ``workload_long`` reads 8.000 for unit stride and for the merged strides at
 37 cycles, and ``workload_41`` reads 7.529 for the merged strides, from
-stride 24 on repeated bases 48 bytes past a block, which ``signoff/pending``
-lists. Stride 32 from 32 to
-56 bytes reads 7.757 with 15 idle writeback cycles in every run up to 43
-cycles, and ``workload_60`` reads 6.243, since at 60 cycles the generator
-stalls for ROB rows. That stream carries no goal and stays an open item
-(``stride32-half-block`` in ``signoff/pending``; run record *Return-path
-ECO of release 1.1*, section Merged strides at every offset).
+stride 16 at 16 and 24 bytes past a block, whose longest round trip is 38
+cycles, while every stride-24 stream reads 8.000 with no idle writeback
+cycle there. Stride 32 from 32 to 56 bytes reads 7.757 with 15 idle
+writeback cycles in every run up to 43 cycles, and ``workload_60`` reads
+6.243, since at 60 cycles the generator stalls for ROB rows. That stream
+carries no goal and stays an open item (``stride32-half-block`` in
+``signoff/pending``; run record *Return-path ECO of release 1.1*, section
+Merged strides at every offset).
 
 Merge reach
 ~~~~~~~~~~~

@@ -1355,20 +1355,19 @@ each failed every case; the bench's checks on a second request for a
 block, on the arrival credits and on the allowance for other elements of
 the lone element's pair were never seen to fail. ``mixed`` reads ``REFUSED`` 248 on
 the earlier rule where the model of turn mode expects 246, so the model
-tells the two rules apart. The table of longest round trips holds the
-values that a sweep of every round trip from 24 to 44 cycles and 60
-measured on the lane with turn mode, in a probe build of the bench outside
-the project (run record *Release 1.2: five defects mended, and the rates in
-every rotation phase*, section Turn mode), but for stride 24, to which the
-testbench gives 41 cycles at every offset as release 1.1's table did
-(``eco/tb_1_2_stride24.patch``), where the specification's table gives 40
-cycles 48 bytes past a block. ``make -k sim`` on the sources with the mark
-passed 18 of the 19 runs of the full bench and both lane benches, in the
-Verilator build with the probes: ``workload_long`` reads 8.000, 8.000 and
-4.000 for unit stride, the merged strides and the scattered gathers, and
+tells the two rules apart. The testbench gives stride 24 41 cycles at every
+offset, as release 1.1's table did (``eco/tb_1_2_stride24.patch``). On the
+lane that leaves turn mode in its first empty cycle (commit 67f8ce5),
 ``workload_41`` fails on stride 24 on repeated bases 48 bytes past a block
-in rotation phase 3 (7.529 with idle writeback cycles), the miss that
-``signoff/pending`` lists as ``stride24-48-repeated``. The sign-off list of twelve runs took 87.5 s in
+in rotation phase 3 (7.529 with 32 idle writeback cycles). On the lane that
+leaves it only after two empty cycles, ``make -k sim`` passed all 19 runs
+of the full bench and both lane benches, in the Verilator build with the
+probes: ``workload_long`` reads 8.000, 8.000 and 4.000 for unit stride, the
+merged strides and the scattered gathers, and ``workload_41`` passes. The
+table of longest round trips holds the values that a sweep of every round
+trip from 24 to 44 cycles and 60 measured on that lane, in a probe build of
+the bench outside the project (run record *Release 1.2: five defects
+mended, and the rates in every rotation phase*, section Fifth builds). The sign-off list of twelve runs took 87.5 s in
 Verilator in an earlier session, 75 s of it in the two four-phase workload
 runs, and 42 s in the partition's recorded run on 4512fdb, against the 40 s
 that the sign-off command advises, and no cut was found that keeps every

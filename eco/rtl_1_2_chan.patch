@@ -9,14 +9,15 @@
  
      // The grant arrives unregistered and answers last cycle's presentation
      assign accepted = shown_last & {DEPTH{grant}};
-@@ -120,8 +122,79 @@
+@@ -120,8 +122,94 @@
      wire [DEPTH-1:0] choice [0:1];
      wire [DEPTH-1:0] pick [0:1];
  
 -    assign choice[0] = waiting;
 -    assign choice[1] = waiting | refused_last;
 +    // Turn mode, set by a grant in the pair's turn or a refusal in the
-+    // cycle before it, cleared by a grant out of turn and in an empty lane.
++    // cycle before it, cleared by a grant out of turn and in a lane that
++    // has been empty for two cycles.
 +    // Its next value is formed for either answer of the grant, so that the
 +    // grant still only picks one of the two choices.
 +    reg              shown_in_turn;
@@ -33,8 +34,22 @@
 +        end
 +    end
 +
++    // Remember an empty lane for one cycle
++    reg              was_empty;
++
 +    always @(posedge clk) begin
-+        if (!rst_n || !(|valid)) begin
++        if (!rst_n) begin
++            was_empty <= 1'b0;
++        end else begin
++            was_empty <= !(|valid);
++        end
++    end
++
++    // Leave turn mode only after two empty cycles. At a round trip of 41
++    // cycles stride 24 empties a lane for one cycle between operations, and
++    // leaving turn mode there costs the next operation its rate.
++    always @(posedge clk) begin
++        if (!rst_n || (!(|valid) && was_empty)) begin
 +            turn_mode <= 1'b0;
 +        end else if (grant) begin
 +            turn_mode <= shown_in_turn;
@@ -91,7 +106,7 @@
  
      genvar c;
      generate
-@@ -205,8 +278,6 @@
+@@ -205,8 +293,6 @@
      // Presentation registers
      reg  [8:1]  select_slot;
      reg  [63:0] select_data;

@@ -897,7 +897,8 @@ partition's own registers', bring ``req_ready`` to the pin about 34 ps
 later than the partition's budget of 530 ps assumes, and the partition's
 timing view adds 5 ps. On release 1.2's fourth build the step changed 8
 cells of the shared fan-out of ``req_ready``, and the worst path from it
-went from +134.2 to +207.7 ps in the layout's timing.
+went from +134.2 to +207.7 ps in the layout's timing. On the fifth build
+no path from ``req_ready`` was under 175 ps, and the step changed nothing.
 
 Sign-off
 --------

@@ -584,9 +584,9 @@ The recovery of RVT cells keeps a swap only where the worst setup slack at
 SS through the cell stays at release 1.1's +111.4 ps plus 30 ps, in the
 layout's timing. The 30 ps cover sign-off's parasitics on the top's long
 nets, where sign-off reads about 5% more capacitance than the layout's
-extraction: on the third build the path from ``u_chan3/evt_rsp`` through
-nine buffers to the register ring read +102.4 ps at sign-off and +126.3 ps
-in the layout. Ahead of the recovery, up to 200 paths under that slack get
+extraction: on release 1.2's third build the path from ``u_chan3/evt_rsp``
+through nine buffers to the register ring read +102.4 ps at sign-off and
++126.3 ps in the layout. Ahead of the recovery, up to 200 paths under that slack get
 LVT twins for their RVT logic cells, one path at a time from the latest
 (``flow/common_1_2/late_paths.tcl``), because the top's setup repair acts on
 failing paths only and placement leaves a few paths between zero and the
@@ -594,13 +594,12 @@ goal. Flip-flops and clock cells keep their flavor, and a path with no RVT
 cell left is passed over. The twins share footprint and pins, so the wires
 stay as routed. The step leaves out the clock networks of ``core_clk`` and
 ``ring_clk`` and the cells that the flow marks as not to be touched (the
-trunk and the port buffers). On release 1.2's fourth build it changed one
-cell, on the path to ``scan_out[7]``, and the paths from the partitions'
-``scan_out`` to the top's ``scan_out[7]``, ``[10]`` and ``[11]`` have no RVT
-cell left. The recovery then swapped 5,358 LVT cells to RVT and kept 843.
-In the layout's timing of the final database in ``func`` at SS, the worst
-path to a register reads +141.4 ps and the worst path to an output +124.2
-ps, from ``u_chan1/scan_out[3]``.
+trunk and the port buffers). On release 1.2's fifth build it changed 35
+cells on 5 paths, and the recovery then swapped 4,232 LVT cells to RVT and
+kept 721. In the layout's timing of the final database in ``func`` at SS,
+the worst path reads +131.1 ps, from ``count_ops[0]`` to ``count_ops[31]``
+of the register ring's counters, which has no RVT cell left, and sign-off
+read +134.0 ps, from ``u_chan3/evt_rsp``.
 
 A first build freed the steering core from the west column's region, so
 that the placer could pull it toward its four buffers over the partitions.

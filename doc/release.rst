@@ -35,14 +35,12 @@ release 1.1's, which ``make`` applies first to a copy of the frozen sources
   (*Verification*, section Release 1.2). Power is taken on release 1.1's
   workload, one phase a stream, the workload of the power goals.
 
-Release 1.2 is not signed off. The partition's power goal misses by 0.14
-mW (33.03 against 32.89 mW), so the partition is SIGNOFF OPEN and the top's
-``levels`` check open, and the top misses its setup goal (+95.6 against
-+111.4 ps at SS). Stride 24 on repeated bases 48 bytes past a block
-reads 7.529 at 41 cycles in one phase, one cycle short of release 1.1's
-table, so ``workload_41``, which judges stride 24 to 41 cycles at every
-offset, fails. ``signoff/pending`` lists both with their figures and
-causes.
+Release 1.2 is not signed off. The partition's power goal misses by 0.007
+mW (32.897 against 32.89 mW), so the partition is SIGNOFF OPEN and the
+top's ``levels`` check open. The top met every goal, but its recorded run
+failed on a row of ``signoff/pending`` that no longer failed, the third
+build's setup miss, which is now removed. ``signoff/pending`` lists the
+open items with their figures and causes.
 
 .. list-table::
    :header-rows: 1
@@ -51,12 +49,11 @@ causes.
      - ``gcu_chan`` (``signoff/gcu_chan_1_2.toml``)
      - ``gcu`` (``signoff/gcu_1_2.toml``)
    * - Whole run with ``--record``
-     - SIGNOFF OPEN on the sources of 4e29c95: 28 checks passed, ``goals``
-       open on ``power_mw`` (33.03 mW)
-     - SIGNOFF FAIL on the sources of 4e29c95: 26 checks passed, ``goals``
-       failed on setup (+95.6 against +111.4 ps), ``power`` and ``ir``
-       without the partition's report, which a run of their own passed
-       (191.41 mW, drop 1.32%), ``levels`` open on the partition's verdict
+     - SIGNOFF OPEN on the sources of 80ff9ef: 28 checks passed, ``goals``
+       open on ``power_mw`` (32.897 mW)
+     - SIGNOFF FAIL on the sources of 80ff9ef: 28 checks passed, every goal
+       met, ``goals`` failed on the stale pending row, ``levels`` open on
+       the partition's verdict
    * - ``--release``
      - not run, since an item is open
      - not run, since an item is open
@@ -76,53 +73,50 @@ hand-off views (*Loire-GCU integration notes*, section Release 1.2).
      - ``gcu`` 1.2
    * - Placed cells, taps and fill aside
      - 35,871
-     - 34,042
+     - 33,741
      - 59,489
-     - 56,360
+     - 55,633
    * - Cell area
      - 6,259.6 um2
-     - 6,180.7 um2
+     - 6,156.2 um2
      - 8,506.7 um2
-     - 8,239.6 um2
+     - 8,260.8 um2
    * - LVT cells
      - 3,323
-     - 1,110
+     - 775
      - 6,100
-     - 1,633
+     - 1,782
    * - Setup WNS at SS
      - +64.7 ps
-     - +81.3 ps
+     - +77.6 ps
      - +111.4 ps
-     - +95.6 ps
+     - +134.0 ps
    * - Hold WNS at FF
      - +7.5 ps
-     - +6.3 ps
+     - +3.9 ps
      - +13.1 ps
-     - +3.5 ps
+     - +1.5 ps
    * - Power at TT, release 1.1's workload
      - 32.90 mW
-     - 33.03 mW
+     - 32.897 mW
      - 191.52 mW
-     - 191.41 mW
+     - 191.15 mW
 
-The four partitions and the top place 192,528 cells, 10,445 fewer than
+The four partitions and the top place 190,597 cells, 12,376 fewer than
 release 1.1's 202,973. The own checks passed on the layouts of release 1.2
 (``make checks-1.2``): flat timing through the hierarchy on every copy at
-SS and FF in both modes, clock insertion 403.4 ps and whole-tree skew 84.4
+SS and FF in both modes, clock insertion 400.6 ps and whole-tree skew 88.7
 ps at SS, scan shift of every chain, the four-state runs, utilization,
 cells by unit, and the cell budget of 194,052 placed cells in all with at
 most 1,676 LVT cells a partition and 6,100 at the top.
 
 Open items of release 1.2:
 
-* The partition's power goal, 33.03 against 32.89 mW, and with it the
+* The partition's power goal, 32.897 against 32.89 mW, and with it the
   top's ``levels`` check (``gcu_chan_1_2:goals:power_mw``,
   ``gcu_1_2:levels``).
-* The top's setup goal, +95.6 against +111.4 ps at SS, on the input paths
-  from ``chN_req_ready`` into the partitions
-  (``gcu_1_2:goals:setup_slack_ns``).
 * Stride 32 from 32 to 56 bytes past a block, 7.757, as before.
-* The sign-off list of the testbench took 47 s in the partition's recorded
+* The sign-off list of the testbench took 45 s in the partition's recorded
   run against the 40 s that the sign-off command advises.
 * The top's steering keeps release 1.1's repair buffers.
 

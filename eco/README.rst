@@ -32,10 +32,10 @@ release 1.2 under ``build/src_1_2/``.
    * - ``rtl_1_2_chan.patch``
      - Release 1.2. A return lane presents a refused element again two cycles
        after its refused presentation only in its pair's turn, and in turn
-       mode keeps a lone element out of the cycle before its pair's turn,
-       and keeps an element once refused in that cycle out of it until it
-       is granted (``chan_ret.v``; *Channel partition*, section Return
-       lanes).
+       mode, which a lane leaves after two empty cycles, keeps a lone
+       element out of the cycle before its pair's turn, and keeps an element
+       once refused in that cycle out of it until it is granted
+       (``chan_ret.v``; *Channel partition*, section Return lanes).
    * - ``rtl_1_2_top.patch``
      - Release 1.2. Both copies of ``CFG`` reset to the reach of one
        ``WINDOW_DEPTH`` constant, and the snapshot is written only on a
@@ -50,8 +50,9 @@ release 1.2 under ``build/src_1_2/``.
        tests of the return lane's turn, at the top and on the partition
        alone (``gcu_chan_ret_tb.sv``, with a stream of another pair), and of
        the reach after a core reset; the return-path model follows the new
-       refusal rule, turn mode and the mark of an element refused before
-       its turn (*Verification*, section Release 1.2).
+       refusal rule, turn mode with its exit after two empty cycles and the
+       mark of an element refused before its turn (*Verification*, section
+       Release 1.2).
    * - ``tb_1_2_lane_stream.patch``
      - Release 1.2. The bench ``gcu_chan_ret_stream_tb.sv``: the partition
        alone, a lone element among a stream of another pair that arrives

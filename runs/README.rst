@@ -228,6 +228,38 @@ last recorded run of each level wrote.
      - 0
      - 56,360, 8,239.6 um2
      - ``release_1_2_mends``
+   * - ``gcu_chan``, release 1.2 with LVT on the paths from ``req_ready``, whole run with ``--record`` on 4f973be
+     - sign-off, SIGNOFF OPEN (power goal, 33.03 against 32.89 mW)
+     - +81.3 ps
+     - +6.3 ps
+     - 0
+     - 0
+     - 34,042, 6,180.7 um2
+     - ``release_1_2_mends``
+   * - ``gcu``, release 1.2 with the recovery 30 ps over the goal, ``slack`` alone on 4f973be
+     - sign-off, partial
+     - +139.9 ps
+     - +5.2 ps
+     - 0
+     -
+     - 57,803, 8,389.5 um2
+     - ``release_1_2_mends``
+   * - ``gcu_chan``, release 1.2 with turn mode left after two empty cycles, whole run with ``--record`` on 80ff9ef
+     - sign-off, SIGNOFF OPEN (power goal, 32.897 against 32.89 mW)
+     - +77.6 ps
+     - +3.9 ps
+     - 0
+     - 0
+     - 33,741, 6,156.2 um2
+     - ``release_1_2_mends``
+   * - ``gcu``, release 1.2 with turn mode left after two empty cycles, whole run with ``--record`` on 80ff9ef
+     - sign-off, SIGNOFF FAIL (a stale pending row; every goal met), levels open
+     - +134.0 ps
+     - +1.5 ps
+     - 0
+     - 0
+     - 55,633, 8,260.8 um2
+     - ``release_1_2_mends``
 
 The RTL was frozen at commit a2d8e68 and changed once since, to the window
 depth of 12 (commit aff9391). The partition's runs at depth 16 and the
@@ -326,6 +358,6 @@ Run records
 ``gcu_chan_final.png`` are the pictures of the layouts that their records name.
 ``gcu_chan_eco_final.png`` is the partition of release 1.1, and the top's
 own layout is the same in both releases. ``gcu_chan_1_2_final.png`` and
-``gcu_1_2_final.png`` are the layouts of release 1.2 with the refused-element mark, the
+``gcu_1_2_final.png`` are the layouts of the fifth builds of release 1.2, the
 flow's pictures of the final DEFs (``make final-chan-1.2 final-top-1.2``)
 scaled down with ImageMagick's ``convert -resize``.

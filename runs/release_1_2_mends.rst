@@ -601,14 +601,159 @@ at FF, cell area 8,239.6 um2 against 8,506.6, rates 8.000, 8.000 and 4.000
 at 37 cycles, lines 100%, branches 99.74%, mutants 90.0% and 100% in
 control logic, no DRC or router marker.
 
+Fourth builds
+-------------
+
+The top's setup miss of the third build had two parts. The paths from
+``chN_req_ready`` into the partitions had no RVT cell left at the top, and
+inside the partition the recovery had given the fan-out of ``req_ready``
+RVT cells, since that path had 134.7 ps of slack against the partition's
+own budget. The top's budget of 500 ps, its input buffer and its
+registers, clocked about 23 ps after the partition's own, bring
+``req_ready`` to the pin about 34 ps later than the partition's budget of
+530 ps assumes, and the view adds 5 ps: 134.7 - 39.1 = 95.6. Second, the
+path from ``u_chan3/evt_rsp`` through nine top buffers read +126.3 ps in
+the layout's timing and +102.4 ps at sign-off, whose parasitics hold about
+5% more capacitance on the long nets (11.94 against 11.3 fF on the first
+net of the chain).
+
+Commit 4f973be therefore gives the paths from ``req_ready`` LVT twins after
+the partition's recovery, up to 175 ps of slack, and moves the top's LVT
+step and recovery from the goal plus 5 ps to the goal plus 30 ps, with up
+to 200 paths for the LVT step. The partition, laid out again, kept its
+cells (34,042) and area (6,180.7 um2); the new step changed 8 cells, and
+the worst path from ``req_ready`` went from +134.2 to +207.7 ps.
+Its whole run (``signoff run signoff/gcu_chan_1_2.toml -j 7 --record``)
+read SIGNOFF OPEN with 28 checks passed and power unchanged at 33.033 mW,
+setup +81.3 ps and hold +6.3 ps. The top, laid out anew on its views,
+read +139.85 ps of setup at SS in a run of ``slack`` alone (``--only slack
+--out build/signoff/t_top_slack3``), with 57,803 placed cells and 8,389.5
+um2.
+
+Fifth builds
+------------
+
+The remaining rate miss, stride 24 on repeated bases 48 bytes past a block
+at 41 cycles in rotation phase 3, comes from the lane leaving turn mode in
+the one cycle in which it is empty between two operations, so that it then
+presents the next operation's first lone element in the cycle before its
+turn, where the owner of its pair refuses it. The lane now leaves turn mode
+only after two empty cycles in a row (one flip-flop a lane, commit
+80ff9ef), and the testbench's return-path model follows it. In the probe
+build of the bench::
+
+    rule                           goal cells   misses
+    turn mode, mark (release)      944          1   s24 48 past repeated, F41, phase 3: 7.529/32
+    exit after two empty cycles    944          0
+
+The sweep of every round trip from 24 to 44 cycles and 60 in four phases
+(88 runs, all 79 streams each) gave the specification's tables. The
+release rule, run the same way from 38 to 44 cycles, reproduced every
+figure of the earlier table. The new rule changes three cells of it: stride
+24 reads 8.000 at 41 cycles (7.529 before), and at 44 cycles unit stride
+off a block reads 7.111 (6.965) and stride 24 7.111 (7.393), both beyond
+their longest round trips. Stride 24's longest round trip is 41 at every
+offset again. The stream bench passed 96 of 96 at window depths 12 and 24,
+the lone element within 5 cycles, and ``return_lane`` passed. ``make -k
+sim`` passed 19 of 19 runs of the full bench, ``workload_41`` among them,
+and both lane benches, so ``stride24-48-repeated`` leaves
+``signoff/pending``.
+
+Both levels were laid out again with the flow of the fourth builds (``make
+final-chan-1.2 final-top-1.2 THREADS=8``).
+
+.. list-table:: Layouts of the fifth builds
+   :header-rows: 1
+
+   * - Figure
+     - ``gcu_chan``
+     - ``gcu``
+   * - Placed cells, taps and fill aside
+     - 33,741
+     - 55,633
+   * - LVT cells
+     - 775
+     - 1,782
+   * - Cell area
+     - 6,156.2 um2
+     - 8,260.8 um2
+   * - Setup, layout timing at SS
+     - +65.3 ps
+     - +131.1 ps (``scan_en`` free)
+
+The partition's recovery kept 352 LVT cells outside the clock network, and
+no path from ``req_ready`` was under 175 ps. The top's LVT step changed 35
+cells on 5 paths and its recovery kept 721. ``make checks-1.2 THREADS=2``
+passed: 190,597 placed cells in all, flat timing worst hold +4.8 ps (shift,
+FF), insertion 400.6 ps and skew 88.7 ps at SS, every chain shifted; ``make
+checks-1.2-fault`` saw every check reject its bad input, and ``make
+views-1.2 check-models-1.2`` agreed at SS, TT and FF on 6,976 and 27,184
+port arcs and rejected the damaged model.
+
+Sign-off of the fifth builds
+----------------------------
+
+The partition's whole run (``signoff run signoff/gcu_chan_1_2.toml -j 7
+--record`` on the sources of commit 80ff9ef, 68 minutes) read::
+
+    PASS  slack        36 of 36 items passed, 406 s
+    PASS  bench        15 of 15 items passed, 2431 s
+    PASS  power        3 of 3 items passed, 3131 s
+    PASS  mutants      2 of 2 items passed, 4029 s
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail power_mw: 32.897 (at most 32.89) [open: ...]
+    SIGNOFF OPEN gcu_chan_1_2 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +77.6 ps at SS, hold +3.9 ps, cell area 6,156.2 um2, 29,297
+synthesized and 33,741 placed cells, clock slew 50.1 ps at TT, port
+register skew 17.4 ps, static drop 0.445%, lines and branches 100%,
+mutants 96.7% and 100% in control logic, rates 8.000, 8.000 and 4.000 at 24
+and at 37 cycles; the bench list took 45 s against the 40 s advised. Power
+read 32.897 mW, 0.007 mW over the goal: combinational 3.130, sequential
+4.218, clock 1.341 and the register files 24.208 mW.
+
+On the routed database with sign-off's activity, RVT twins for every LVT
+logic cell outside the clock network would take 0.005 mW off, and for the
+423 cells of the clock network 0.046 mW. A scratch run of the flow's
+routed repair with the clock network swapped lost 19.5 ps of setup in the
+layout's timing (+45.8 against +65.3 ps) and took 644 hold buffers, so it
+was not carried into the flow.
+
+The top's whole run (``signoff run signoff/gcu_1_2.toml -j 7 --record`` on
+the same sources, started after the partition's had finished, 110
+minutes) read::
+
+    PASS  slack        36 of 36 items passed, 3091 s
+    PASS  power        4 of 4 items passed, 3394 s
+    PASS  ir           2 of 2 items passed, 3938 s
+    PASS  sdc          23 of 23 items passed, 6384 s
+    PASS  routing      6 of 6 items passed, 6620 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail gcu_chan: build/signoff/gcu_chan_1_2/report.json says OPEN [open: ...]
+    FAIL  goals        10 of 11 items passed, 0 s
+            fail pending/setup_slack_ns: nothing fails under the pending row gcu_1_2:goals:setup_slack_ns: remove the row
+    SIGNOFF FAIL gcu_1_2 (not signed off): 28 passed; failed: goals; open: levels; ...
+
+Every goal of the top was met: setup +134.0 ps at SS against +111.4, from
+``u_chan3/evt_rsp`` to the register ring, power 191.15 mW against 191.5,
+cell area 8,260.8 um2 against 8,506.6, and rates 8.000, 8.000 and 4.000 at
+24 and at 37 cycles. The run failed only because ``signoff/pending`` still
+listed the setup miss of the third build, which the sign-off command
+refuses once nothing fails under a row. The row is removed, and a second
+whole run of the top on the same layout was started after this record.
+Hold +1.5 ps at FF, from ``u_wb/wb_data[386]`` to a scan input in the
+reorder buffer, static drop 1.32%, clock slew 39.0 ps at TT, 39,848
+synthesized and 55,633 placed cells, lines 100%, branches 99.74%, mutants
+90.0% and 100% in control logic, no DRC or router marker.
+
 Not run
 -------
 
 * ``--release`` on either level, since both carry an open item, and
   ``make signoff`` from a clean checkout for release 1.2.
-* A fourth build of either level: for the partition's power goal (33.03
-  against 32.89 mW) and for the top's setup goal (+95.6 against +111.4 ps).
-* A whole top run after the partition's, with ``power`` and ``ir`` in it.
+* A sixth build of the partition for its power goal (32.897 against 32.89
+  mW), and the top's whole run with the stale row removed, which was still
+  running when this record was written.
 * The lane bench's stream cases and the sweeps from the simulator other
   than Verilator, but for one run of the lane bench in it (the same 5
   failures on the earlier rule, a pass on turn mode).

@@ -78,15 +78,15 @@ $(CHAN12)/route.key: $(CHAN12)/6_groute.odb FORCE
 $(CHAN12)/7_route.odb: $(CHAN12)/route.key
 	$(call chan12_stage,7_route,$(call CHAN12_RUN,route))
 
-# RVT recovery and hold repair on the routed wires, func then shift
+# RVT and power recovery and hold repair on the routed wires, func then shift
 $(CHAN12)/eco_func.key: $(CHAN12)/7_route.odb FORCE
-	$(call content_key,$< flow/gcu_chan_1_2/eco.tcl flow/common_1_2/vt.tcl flow/common_1_2/late_paths.tcl $(CHAN12_COMMON),$(PNR_VERSION))
+	$(call content_key,$< flow/gcu_chan_1_2/eco.tcl flow/common_1_2/vt.tcl flow/common_1_2/late_paths.tcl flow/common_1_2/power.tcl $(CHAN12_COMMON),$(PNR_VERSION))
 
 $(CHAN12)/7_eco_func.odb: $(CHAN12)/eco_func.key
 	$(call chan12_stage,7_eco_func,$(CHAN12_ENV) MODE=func FROM=7_route TO=7_eco_func $(PNR) flow/gcu_chan_1_2/eco.tcl)
 
 $(CHAN12)/eco.key: $(CHAN12)/7_eco_func.odb FORCE
-	$(call content_key,$< flow/gcu_chan_1_2/eco.tcl flow/common_1_2/vt.tcl flow/common_1_2/late_paths.tcl $(CHAN12_COMMON),$(PNR_VERSION))
+	$(call content_key,$< flow/gcu_chan_1_2/eco.tcl flow/common_1_2/vt.tcl flow/common_1_2/late_paths.tcl flow/common_1_2/power.tcl $(CHAN12_COMMON),$(PNR_VERSION))
 
 $(CHAN12)/7_eco.odb: $(CHAN12)/eco.key
 	$(call chan12_stage,7_eco_shift,$(CHAN12_ENV) MODE=shift FROM=7_eco_func TO=7_eco $(PNR) flow/gcu_chan_1_2/eco.tcl)

@@ -4,6 +4,7 @@ source flow/gcu_chan_1_2/setup.tcl
 source flow/common/eco.tcl
 source flow/common_1_2/vt.tcl
 source flow/common_1_2/late_paths.tcl
+source flow/common_1_2/power.tcl
 set start [clock seconds]
 set mode $::env(MODE)
 set from $::env(FROM)
@@ -23,6 +24,30 @@ report_corners ${to}_before $timing_corners
 # footprint and pins, so no wire changes.
 if {$mode eq "func"} {
     recover_rvt $clock_port $recovery_slack
+}
+
+# Give the setup slack above 110 ps at SS to smaller logic cells, outside
+# the clock network and the logic between the ports and the registers. The
+# routed hold repair routes their nets again. On the routed and extracted
+# wires, every path under 80 ps takes its cells' sizes back, and the routed
+# hold repair runs again. Sign-off read every endpoint of the fifth build at
+# least 7.6 ps above the layout's timing (median 14.4 ps), so 80 ps here
+# keeps the recovered paths well above the setup goal. Delay cells stay for
+# the hold repair.
+set power_slack 110.0
+set power_keep_slack 80.0
+if {$mode eq "func"} {
+    set power_drc [file join $result_dir reports ${to}_power.drc.rpt]
+    set route [list repair_hold_routed $eco_hold_margin $hold_cells $power_drc M2 $route_top_layer]
+    set resized [recover_power_sizes $clock_port $power_slack {HB*} [file join $result_dir reports ${to}_power.electrical.rpt]]
+    set markers [{*}$route]
+    if {!$markers} {
+        read_extraction [file join $result_dir reports ${to}_power.spef]
+        set markers [take_back_power_sizes $resized $power_keep_slack [file join $result_dir reports ${to}_power.spef] $route]
+    }
+    if {$markers} {
+        error "flow: the power recovery's detailed route left $markers markers, see $power_drc"
+    }
 }
 
 # Give the paths from the ports that the top's timing binds LVT cells up to

@@ -849,7 +849,8 @@ stand beside those of releases 1.0 and 1.1, which stay as they are:
    * - Repair on the routed wires
      - ``flow/gcu_chan_1_2/eco.tcl``
      - in ``func`` at SS and FF with ``scan_en`` held at 0, LVT recovery
-       first, then hold; again in ``shift`` with ``scan_en`` held at 1
+       first, then power recovery by cell size, then hold; again in
+       ``shift`` with ``scan_en`` held at 1
    * - Final files and views
      - release 1.0's scripts
      - as above
@@ -899,6 +900,28 @@ timing view adds 5 ps. On release 1.2's fourth build the step changed 8
 cells of the shared fan-out of ``req_ready``, and the worst path from it
 went from +134.2 to +207.7 ps in the layout's timing. On the fifth build
 no path from ``req_ready`` was under 175 ps, and the step changed nothing.
+
+The power recovery by cell size (``flow/common_1_2/power.tcl``) follows the
+recovery of RVT cells. It gives the setup slack above 110 ps at SS to
+smaller logic cells: the cells with the most slack first, each to the
+smallest size of its function among the sizes that the layout already uses
+whose worst setup slack through the cell stays at 110 ps or above. The clock
+network, the registers and clock gates, whose clock pins load the built
+tree, the delay cells, and the logic between the ports and the first or last
+registers keep their cells, so the top reads the same port delays through
+the views. A size that drives a pin over its slew or load limit is taken
+back. The smaller cells keep their origins, the legalizer makes room, and
+the routed hold repair routes the changed nets. On the extracted wires, the
+cells made smaller on each path under 80 ps get their sizes back, and the
+routed hold repair runs again, until no such path holds one. The rerouted
+nets cost paths more than the estimate before routing shows: on the fifth
+build one path read −3.1 ps until its 14 cells were taken back. Sign-off
+read every endpoint of the fifth build at least 7.6 ps above the layout's
+timing (median 14.4 ps), so 80 ps keeps the recovered paths well above the
+goal of +64.7 ps. The step answers the partition's power goal, which the
+fifth build missed by 0.007 mW; its figures are in the run record *Release
+1.2: five defects mended, and the rates in every rotation phase*, section
+Sixth build of the partition.
 
 Sign-off
 --------

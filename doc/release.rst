@@ -35,12 +35,13 @@ release 1.1's, which ``make`` applies first to a copy of the frozen sources
   (*Verification*, section Release 1.2). Power is taken on release 1.1's
   workload, one phase a stream, the workload of the power goals.
 
-Release 1.2 is not signed off. The partition's power goal misses by 0.007
-mW (32.897 against 32.89 mW), so the partition is SIGNOFF OPEN and the
-top's ``levels`` check open. The top met every goal, but its recorded run
-failed on a row of ``signoff/pending`` that no longer failed, the third
-build's setup miss, which is now removed. ``signoff/pending`` lists the
-open items with their figures and causes.
+Both levels of release 1.2 are signed off with SIGNOFF PASS on the sources
+of commit 17d7e5d, every goal met. The partition's routed repair gives the
+setup slack above 110 ps to smaller logic cells and takes a size back on
+every path under 80 ps on the new wires (*Design flow*, section Release
+1.2), which brought its power from 32.897 to 32.852 mW against the goal of
+32.89. ``signoff/pending`` lists the project's own open items with their
+figures and causes.
 
 .. list-table::
    :header-rows: 1
@@ -49,14 +50,12 @@ open items with their figures and causes.
      - ``gcu_chan`` (``signoff/gcu_chan_1_2.toml``)
      - ``gcu`` (``signoff/gcu_1_2.toml``)
    * - Whole run with ``--record``
-     - SIGNOFF OPEN on the sources of 80ff9ef: 28 checks passed, ``goals``
-       open on ``power_mw`` (32.897 mW)
-     - SIGNOFF FAIL on the sources of 80ff9ef: 28 checks passed, every goal
-       met, ``goals`` failed on the stale pending row, ``levels`` open on
-       the partition's verdict
+     - SIGNOFF PASS on the sources of 17d7e5d: 29 checks passed
+     - SIGNOFF PASS on the sources of 17d7e5d: 30 checks passed
    * - ``--release``
-     - not run, since an item is open
-     - not run, since an item is open
+     - running when this was written
+     - not run: the top's whole run takes about two hours, and none fitted
+       after its recorded run
 
 The layouts were built in the working checkout, on release 1.0's layouts
 rebuilt with the release hashes, and no run of ``make signoff`` from a
@@ -73,51 +72,49 @@ hand-off views (*Loire-GCU integration notes*, section Release 1.2).
      - ``gcu`` 1.2
    * - Placed cells, taps and fill aside
      - 35,871
-     - 33,741
+     - 33,748
      - 59,489
-     - 55,633
+     - 55,801
    * - Cell area
      - 6,259.6 um2
-     - 6,156.2 um2
+     - 6,131.4 um2
      - 8,506.7 um2
-     - 8,260.8 um2
+     - 8,215.9 um2
    * - LVT cells
      - 3,323
      - 775
      - 6,100
-     - 1,782
+     - 1,876
    * - Setup WNS at SS
      - +64.7 ps
-     - +77.6 ps
+     - +77.1 ps
      - +111.4 ps
-     - +134.0 ps
+     - +149.8 ps
    * - Hold WNS at FF
      - +7.5 ps
-     - +3.9 ps
+     - +3.5 ps
      - +13.1 ps
-     - +1.5 ps
+     - +2.6 ps
    * - Power at TT, release 1.1's workload
      - 32.90 mW
-     - 32.897 mW
+     - 32.852 mW
      - 191.52 mW
-     - 191.15 mW
+     - 190.90 mW
 
-The four partitions and the top place 190,597 cells, 12,376 fewer than
+The four partitions and the top place 190,793 cells, 12,180 fewer than
 release 1.1's 202,973. The own checks passed on the layouts of release 1.2
 (``make checks-1.2``): flat timing through the hierarchy on every copy at
-SS and FF in both modes, clock insertion 400.6 ps and whole-tree skew 88.7
+SS and FF in both modes, clock insertion 381.4 ps and whole-tree skew 89.4
 ps at SS, scan shift of every chain, the four-state runs, utilization,
 cells by unit, and the cell budget of 194,052 placed cells in all with at
 most 1,676 LVT cells a partition and 6,100 at the top.
 
 Open items of release 1.2:
 
-* The partition's power goal, 32.897 against 32.89 mW, and with it the
-  top's ``levels`` check (``gcu_chan_1_2:goals:power_mw``,
-  ``gcu_1_2:levels``).
 * Stride 32 from 32 to 56 bytes past a block, 7.757, as before.
-* The sign-off list of the testbench took 45 s in the partition's recorded
-  run against the 40 s that the sign-off command advises.
+* The sign-off list of the testbench took 50 s in the partition's recorded
+  run of the sixth build (its figure ``rtl_simulation_s``) against the 40 s
+  that the sign-off command advises.
 * The top's steering keeps release 1.1's repair buffers.
 
 Release 1.1

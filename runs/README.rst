@@ -260,7 +260,22 @@ last recorded run of each level wrote.
      - 0
      - 55,633, 8,260.8 um2
      - ``release_1_2_mends``
-
+   * - ``gcu_chan``, release 1.2 with the power recovery by cell size, whole run with ``--record`` on 17d7e5d
+     - sign-off, SIGNOFF PASS (power 32.852 against 32.89 mW)
+     - +77.1 ps
+     - +3.5 ps
+     - 0
+     - 0
+     - 33,748, 6,131.4 um2
+     - ``release_1_2_mends``
+   * - ``gcu``, release 1.2 laid out anew on the partition with the power recovery, whole run with ``--record`` on 17d7e5d
+     - sign-off, SIGNOFF PASS
+     - +149.8 ps
+     - +2.6 ps
+     - 0
+     - 0
+     - 55,801, 8,215.9 um2
+     - ``release_1_2_mends``
 The RTL was frozen at commit a2d8e68 and changed once since, to the window
 depth of 12 (commit aff9391). The partition's runs at depth 16 and the
 first two top runs were made on a2d8e68, the first partition run on
@@ -358,6 +373,6 @@ Run records
 ``gcu_chan_final.png`` are the pictures of the layouts that their records name.
 ``gcu_chan_eco_final.png`` is the partition of release 1.1, and the top's
 own layout is the same in both releases. ``gcu_chan_1_2_final.png`` and
-``gcu_1_2_final.png`` are the layouts of the fifth builds of release 1.2, the
+``gcu_1_2_final.png`` are the layouts of the sixth builds of release 1.2, the
 flow's pictures of the final DEFs (``make final-chan-1.2 final-top-1.2``)
 scaled down with ImageMagick's ``convert -resize``.

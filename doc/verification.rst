@@ -763,8 +763,11 @@ top's sign-off run on 14 jobs (load average about 19): the flow lane took
 2,087 and 2,117 s. With turn mode and the lane bench's stream cases, a
 clean clone of commit eafe903 with an empty home passed 13 of 13 steps in
 32 minutes (1,921 s) beside the top's sign-off run on 12 jobs: the mutants
-1,600 and 1,647 s and the bench and coverage lanes 1,867 and 1,919 s. No run
-of it on an idle machine was made.
+1,600 and 1,647 s and the bench and coverage lanes 1,867 and 1,919 s. With
+the partition's power recovery, a clean clone of commit 17d7e5d with an
+empty home passed 13 of 13 steps in 32 minutes (1,894 s) beside the top's
+sign-off run on 8 jobs: the mutants 1,528 and 1,579 s and the function
+lanes 1,885 and 1,893 s. No run of it on an idle machine was made.
 
 Results
 -------

@@ -53,7 +53,8 @@ figures and causes.
      - SIGNOFF PASS on the sources of 17d7e5d: 29 checks passed
      - SIGNOFF PASS on the sources of 17d7e5d: 30 checks passed
    * - ``--release``
-     - running when this was written
+     - SIGNOFF PASS on the sources of 17d7e5d: 30 checks passed, the
+       record check with 122 figures equal to the recorded run's
      - not run: the top's whole run takes about two hours, and none fitted
        after its recorded run
 

@@ -276,6 +276,14 @@ last recorded run of each level wrote.
      - 0
      - 55,801, 8,215.9 um2
      - ``release_1_2_mends``
+   * - ``gcu_chan``, release 1.2 with the power recovery, ``--release`` on 17d7e5d
+     - sign-off, SIGNOFF PASS with the release bars
+     - +77.1 ps
+     - +3.5 ps
+     - 0
+     - 0
+     - 33,748, 6,131.4 um2
+     - ``release_1_2_mends``
 The RTL was frozen at commit a2d8e68 and changed once since, to the window
 depth of 12 (commit aff9391). The partition's runs at depth 16 and the
 first two top runs were made on a2d8e68, the first partition run on

@@ -866,11 +866,25 @@ and 55,801 placed cells; lines 100%, branches 99.74%, mutants 90.0% and
 100% in control logic; rates 8.000, 8.000 and 4.000 at 24 and at 37
 cycles; no DRC or router marker. Both levels of release 1.2 are signed off.
 
+The partition's run with the release bars (``signoff run
+signoff/gcu_chan_1_2.toml --release -j 5 --out
+build/signoff/gcu_chan_1_2_release``, beside the top's run, 117 minutes)
+read::
+
+    PASS  mutants      2 of 2 items passed, 7022 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       122 of 122 items passed, 0 s
+    SIGNOFF PASS gcu_chan_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its record check found all 122 figures equal to those of the recorded run.
+No run of the top with the release bars was made: it takes about two
+hours, and none fitted after its recorded run.
+
 Not run
 -------
 
-* ``--release`` on either level, since both carry an open item, and
-  ``make signoff`` from a clean checkout for release 1.2.
+* ``--release`` on the top, and ``make signoff`` from a clean checkout for
+  release 1.2.
 * A whole run of the top on the fifth builds with the stale row removed;
   it was stopped unfinished, and the sixth builds replaced it.
 * The lane bench's stream cases and the sweeps from the simulator other

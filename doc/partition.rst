@@ -455,23 +455,33 @@ is refused, and it then misses its own turn as well, because it cannot be
 presented in the next cycle. The lane enters turn mode when a presentation
 in its pair's turn is granted or a presentation in the cycle before its
 pair's turn is refused. It leaves turn mode when a presentation out of its
-pair's turn is granted, and when it has held no element for two cycles in a
-row. At a round trip of 41 cycles stride 24 empties a lane for one cycle
-between operations, and a lane that left turn mode there would present the
-next operation's first lone element in the cycle before its turn. Out of
-turn mode the partitions present shifted pairs that do not meet, as stride
-24 does at 40 bytes past a block, and the lane presents the element, since
-a cycle held back there leaves the lane one element behind for the rest of
-the stream.
+pair's turn is granted, when it has held no element for two cycles in a
+row, and when it holds no element and its last presentation in the cycle
+before its pair's turn was granted. Such a presentation comes last in the
+order of its pair's banks, so its answer tells whether the other
+partitions present that pair. At a round trip of 41 cycles stride 24
+empties a lane for one cycle between operations while the other partitions
+go on presenting, and a lane that left turn mode there would present the
+next operation's first lone element in the cycle before its turn. Beyond
+the longest round trips the generator stalls for reorder-buffer rows; in
+a trace of stride 24 at 44 cycles all eight lanes then pause in the same
+cycle, and a lane that kept turn mode held back an element that no other
+partition presented. Stride 24 at 44 cycles reads 7.111 elements a cycle on
+a lane that keeps turn mode through any single empty cycle and 7.393 on
+this rule. Out of turn mode the partitions
+present shifted pairs that do not meet, as stride 24 does at 40 bytes past
+a block, and the lane presents the element, since a cycle held back there
+leaves the lane one element behind for the rest of the stream.
 
 An element refused in the cycle before its pair's turn is marked, and a
 marked element is left out of that cycle in every later turn of its pair,
 in turn mode or out of it, alone or not, until it is granted. A grant out
 of turn to another element of the lane can end turn mode between two turns
 of the marked element's pair, so the mode alone does not keep it from
-meeting the owner of its pair again. Each lane keeps four flip-flops for
-the mode, the kind of the last presentation and an empty lane in the last
-cycle, and one mark an entry, cleared when the entry is written. The next
+meeting the owner of its pair again. Each lane keeps five flip-flops for
+the mode, the kind of the last presentation, an empty lane in the last
+cycle and the answer to the last presentation in the cycle before a turn,
+and one mark an entry, cleared when the entry is written. The next
 values are formed for both answers of the grant, so the grant still selects
 between two choices only.
 

@@ -665,14 +665,17 @@ release showed any at 8.000 in these runs.
      - 7.111
      - 7.314
      - 7.211
-     - 7.111
+     - 7.393
      - 7.876
 
 Every stream reads its rate with no idle writeback cycle at every round trip
 up to the longest of its row in the next table. The runs at 24 cycles read
 8.000 on every unit-stride and merged-stride stream other than stride 32
 from 32 to 56 bytes past a block, and the project's simulation runs the
-workload at both 24 and 37 cycles (``workload`` and ``workload_long``).
+workload at both 24 and 37 cycles (``workload`` and ``workload_long``). At
+44 cycles it holds every stride-24 stream to 7.393 and every unit-stride
+stream off a block to 7.111 in each phase (``workload_44`` and
+``workload_44_off_block``).
 
 A unit-stride row whose base lies off a 64-byte block holds elements of two
 blocks on two channels. In release 1.0 its last bank write came *d* cycles

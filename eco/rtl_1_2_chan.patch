@@ -9,15 +9,16 @@
  
      // The grant arrives unregistered and answers last cycle's presentation
      assign accepted = shown_last & {DEPTH{grant}};
-@@ -120,8 +122,94 @@
+@@ -120,8 +122,112 @@
      wire [DEPTH-1:0] choice [0:1];
      wire [DEPTH-1:0] pick [0:1];
  
 -    assign choice[0] = waiting;
 -    assign choice[1] = waiting | refused_last;
 +    // Turn mode, set by a grant in the pair's turn or a refusal in the
-+    // cycle before it, cleared by a grant out of turn and in a lane that
-+    // has been empty for two cycles.
++    // cycle before it, cleared by a grant out of turn, in an empty lane
++    // whose last presentation in the cycle before a turn was granted, and
++    // in a lane that has been empty for two cycles.
 +    // Its next value is formed for either answer of the grant, so that the
 +    // grant still only picks one of the two choices.
 +    reg              shown_in_turn;
@@ -45,11 +46,28 @@
 +        end
 +    end
 +
-+    // Leave turn mode only after two empty cycles. At a round trip of 41
-+    // cycles stride 24 empties a lane for one cycle between operations, and
-+    // leaving turn mode there costs the next operation its rate.
++    // Answer to the lane's last presentation in the cycle before its pair's
++    // turn
++    reg              early_granted;
++
 +    always @(posedge clk) begin
-+        if (!rst_n || (!(|valid) && was_empty)) begin
++        if (!rst_n) begin
++            early_granted <= 1'b1;
++        end else if (shown_early) begin
++            early_granted <= grant;
++        end
++    end
++
++    // A presentation in the cycle before its pair's turn comes last for the
++    // pair's banks, so its answer tells whether the other partitions present
++    // that pair. Through a single empty cycle keep turn mode only while that
++    // answer was a refusal. At a round trip of 41 cycles stride 24 empties a
++    // lane for one cycle between operations while the other partitions go
++    // on presenting, and leaving turn mode there costs the next operation
++    // its rate. When the generator stalls, every lane empties in the same
++    // cycle and holding a lone element back there costs a cycle.
++    always @(posedge clk) begin
++        if (!rst_n || (!(|valid) && (was_empty || early_granted))) begin
 +            turn_mode <= 1'b0;
 +        end else if (grant) begin
 +            turn_mode <= shown_in_turn;
@@ -106,7 +124,7 @@
  
      genvar c;
      generate
-@@ -205,8 +293,6 @@
+@@ -205,8 +311,6 @@
      // Presentation registers
      reg  [8:1]  select_slot;
      reg  [63:0] select_data;

@@ -32,8 +32,9 @@ release 1.2 under ``build/src_1_2/``.
    * - ``rtl_1_2_chan.patch``
      - Release 1.2. A return lane presents a refused element again two cycles
        after its refused presentation only in its pair's turn, and in turn
-       mode, which a lane leaves after two empty cycles, keeps a lone
-       element out of the cycle before its pair's turn, and keeps an element
+       mode, which a lane leaves after two empty cycles, or after one when
+       its last presentation in the cycle before a turn was granted, keeps
+       a lone element out of the cycle before its pair's turn, and keeps an element
        once refused in that cycle out of it until it is granted
        (``chan_ret.v``; *Channel partition*, section Return lanes).
    * - ``rtl_1_2_top.patch``
@@ -50,7 +51,7 @@ release 1.2 under ``build/src_1_2/``.
        tests of the return lane's turn, at the top and on the partition
        alone (``gcu_chan_ret_tb.sv``, with a stream of another pair), and of
        the reach after a core reset; the return-path model follows the new
-       refusal rule, turn mode with its exit after two empty cycles and the
+       refusal rule, turn mode with its exits on empty cycles and the
        mark of an element refused before its turn (*Verification*, section
        Release 1.2).
    * - ``tb_1_2_lane_stream.patch``
@@ -63,3 +64,8 @@ release 1.2 under ``build/src_1_2/``.
      - Release 1.2. The testbench's table of longest round trips gives
        stride 24 41 cycles at every offset, as release 1.1's did, so
        ``workload_41`` judges stride 24 48 bytes past a block to 41 cycles.
+   * - ``tb_1_2_rate_floor.patch``
+     - Release 1.2. ``+lowest_epc`` gives the workload a rate that every
+       chosen stream must read in every rotation phase; ``workload_44`` and
+       ``workload_44_off_block`` hold stride 24 and unit stride off a block
+       to the specification's figures at 44 cycles.

@@ -6,7 +6,7 @@
 
 RELEASE_1_1_PATCHES := eco/rtl.patch eco/tb.patch
 RELEASE_1_2_PATCHES := $(RELEASE_1_1_PATCHES) eco/rtl_1_2_chan.patch eco/rtl_1_2_top.patch eco/tb_1_2.patch \
-	eco/tb_1_2_lane_stream.patch eco/tb_1_2_stride24.patch
+	eco/tb_1_2_lane_stream.patch eco/tb_1_2_stride24.patch eco/tb_1_2_rate_floor.patch
 SRC_1_2 := $(BUILD)/src_1_2
 SRC_1_2_CHAN_RTL = $(patsubst rtl/%,$(SRC_1_2)/rtl/%,$(CHAN_RTL))
 SRC_1_2_TOP_RTL = $(patsubst rtl/%,$(SRC_1_2)/rtl/%,$(TOP_RTL))

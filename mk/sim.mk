@@ -53,10 +53,16 @@ SIM_BEFORE := $(BUILD)/eco/before
 # workload now takes every stream in the four phases of the bank-pair
 # rotation, the tests of the defects that release 1.2 mends, and the
 # partition's return lanes on a bench of their own
-SIM_1_2_RUNS := $(SIM_ECO_RUNS) return_turn reach_reset reach_reset_slow_ring
+SIM_1_2_RUNS := $(SIM_ECO_RUNS) return_turn reach_reset reach_reset_slow_ring workload_44 workload_44_off_block
 SIM_ARGS_return_turn := +test=return_turn
 SIM_ARGS_reach_reset := +test=reach_reset +seed=1
 SIM_ARGS_reach_reset_slow_ring := +test=reach_reset +seed=1 +ring_ns=20
+
+# Past every stream's longest round trip: the rates of the specification's
+# table at 44 cycles, which every stream of the two columns must read in each
+# rotation phase
+SIM_ARGS_workload_44 := +test=workload +fabric_latency=44 +figure_prefix=f44_ +every_offset +streams=stride_24 +lowest_epc=7.393
+SIM_ARGS_workload_44_off_block := +test=workload +fabric_latency=44 +figure_prefix=f44_ +streams=unit_stride_offset +lowest_epc=7.111
 SIM_ARGS_return_lane :=
 SIM_ARGS_return_lane_stream :=
 

@@ -26,5 +26,7 @@ set recovery_slack [expr {$setup_goal + 30.0}]
 
 # Placement density. With the partition of the refused-element mark, the
 # top's global route at 0.60 overflowed by one track on four gcell edges
-# between the reorder buffer and the steering buffer of channel 2.
-set place_density 0.58
+# between the reorder buffer and the steering buffer of channel 2. With the
+# partition of the seventh build, 0.58 filled one horizontal gcell edge there
+# to its capacity (25 of 25 tracks), which the router counts as overflow.
+set place_density 0.56

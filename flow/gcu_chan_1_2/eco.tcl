@@ -58,6 +58,15 @@ if {$mode eq "func"} {
     }
 }
 
+# Give the latest paths LVT cells up to the slack that the RVT recovery
+# keeps. The recovery keeps that slack only where a path has it: when the
+# routed partition starts below it, as the seventh build did at +39.6 ps on
+# the request path from free_ids to formed_id, the swaps bring the worst
+# paths up to it, so that sign-off reads the setup goal with room.
+if {$mode eq "func"} {
+    speed_up_late_paths $clock_port $recovery_slack
+}
+
 # Repair hold and route the touched nets
 set drc_report [file join $result_dir reports $to.drc.rpt]
 set markers [repair_hold_routed $eco_hold_margin $hold_cells $drc_report M2 $route_top_layer]

@@ -849,8 +849,9 @@ stand beside those of releases 1.0 and 1.1, which stay as they are:
    * - Repair on the routed wires
      - ``flow/gcu_chan_1_2/eco.tcl``
      - in ``func`` at SS and FF with ``scan_en`` held at 0, LVT recovery
-       first, then power recovery by cell size, then hold; again in
-       ``shift`` with ``scan_en`` held at 1
+       first, then power recovery by cell size, then LVT on the paths
+       under the kept slack, then hold; again in ``shift`` with
+       ``scan_en`` held at 1
    * - Final files and views
      - release 1.0's scripts
      - as above
@@ -922,6 +923,16 @@ goal of +64.7 ps. The step answers the partition's power goal, which the
 fifth build missed by 0.007 mW; its figures are in the run record *Release
 1.2: five defects mended, and the rates in every rotation phase*, section
 Sixth build of the partition.
+
+The recovery of RVT cells keeps +69.7 ps only where a path has it. The
+seventh build's routed partition came to +39.6 ps at SS on the request path
+from ``u_req/free_ids`` to ``formed_id``, 26 logic levels with 21 ps of clock
+skew against it, where the sixth build's had +65 ps. After the power
+recovery, the latest paths therefore get LVT twins for their RVT logic
+cells, one path at a time, until the worst setup slack reaches +69.7 ps
+(``speed_up_late_paths``, as for ``req_ready``). The twins share footprint
+and pins, so no wire changes. On the seventh build the step swapped 188
+cells on 16 paths and brought setup from +39.6 to +69.8 ps.
 
 Sign-off
 --------

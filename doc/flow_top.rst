@@ -548,7 +548,9 @@ partition of release 1.2.
        density of 0.58 in place of 0.60, since on the partition with the
        refused-element mark the global route at 0.60 overflowed by one
        track on four gcell edges between the reorder buffer and channel 2's
-       steering buffer
+       steering buffer; and a soft placement blockage 3 um deep beside
+       each bank's pin edge (``flow/gcu_1_2/bank_edges.tcl``), from 3 um
+       under the bank to 3 um over it, added before the first placement
    * - Repair on the routed wires
      - ``flow/gcu_1_2/eco.tcl``: in ``func`` at SS, TT and FF with
        ``scan_en`` held at 0, LVT on the paths under the setup goal, then
@@ -573,6 +575,19 @@ synchronizer through different trees, and the sign-off command read the
 end of the ``CFG`` request toggle at -0.6 ps where this timing read +8.9.
 On the build of the mended sources the stage added 2 cells, before the
 first stages of the ``CFG`` request and acknowledge synchronizers.
+
+A bank's 210 pins stand on one vertical edge, the west one in R0 and the
+east one in MY, and their wires leave it on horizontal tracks. With the
+partition of the seventh build (run record *Release 1.2: five defects
+mended, and the rates in every rotation phase*, section Seventh builds) the
+global route at 0.58 filled a horizontal gcell edge 5 um under bank 2's pin
+edge to its capacity, 25 of 25 tracks, which the router counts as overflow,
+and at 0.56 the first route overflowed five edges at the corners of the pin
+edges of banks 2 and 3 and the repaired route still one. With the soft
+blockages trial routes ended with no overflow at 0.56, 0.58 and 0.60, and
+1.5 um deep still left one edge at 0.58. A soft blockage keeps the global
+placer out and leaves the legalizer free, so the taps and end caps under it
+stay legal.
 
 Outline, partition places, bank places, power grid, unit regions and clock
 structure come from release 1.0's scripts, which derive them from the

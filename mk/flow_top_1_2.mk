@@ -11,7 +11,7 @@ TOP12_CHAN_LIB := $(CHAN12)/views/gcu_chan_SS.lib
 TOP12_CHAN_GDS := $(CHAN12)/final/gcu_chan.gds
 TOP12_CHAN_VIEWS := $(TOP12_CHAN_LEF) $(foreach corner,SS TT FF,$(CHAN12)/views/gcu_chan_$(corner).lib)
 TOP12_SDC := $(wildcard constraints/release_1_2/gcu_func.sdc constraints/release_1_2/gcu_shift.sdc)
-TOP12_COMMON := $(PNR_HOLD_HOOK) flow/gcu_1_2/setup.tcl flow/common_1_2/repair.tcl flow/common_1_2/stage.tcl flow/gcu/setup.tcl flow/gcu/scan.tcl \
+TOP12_COMMON := $(PNR_HOLD_HOOK) flow/gcu_1_2/setup.tcl flow/gcu_1_2/bank_edges.tcl flow/common_1_2/repair.tcl flow/common_1_2/stage.tcl flow/gcu/setup.tcl flow/gcu/scan.tcl \
 	$(wildcard flow/common/*.tcl) $(TOP12_SDC) $(TOP_SDC) $(BUILD)/lib/kit.tcl $(TOP12_CHAN_VIEWS)
 TOP12_ENV := RESULT_DIR=$(TOP12) NETLIST=$(TOP12)/synth/gcu.v REPAIR_HOOK=$(PNR_HOLD_HOOK) CHAN_LEF=$(TOP12_CHAN_LEF) CHAN_LIB=$(TOP12_CHAN_LIB)
 TOP12_RUN = $(TOP12_ENV) SETUP=flow/gcu_1_2/setup.tcl STAGE_SCRIPT=flow/gcu/$(1).tcl $(PNR) flow/common_1_2/stage.tcl

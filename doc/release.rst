@@ -18,7 +18,8 @@ release 1.1's, which ``make`` applies first to a copy of the frozen sources
   lanes). Unit stride at every offset reads 8 elements a cycle at 37 cycles
   in every phase of the rotation, where releases 1.0 and 1.1 read 7.529 in
   three, stride 24 reads 8 at 41 cycles at every offset in every phase,
-  where release 1.1 missed in two, and a lone refused element is granted within
+  where release 1.1 missed in two, and at least 7.393 at 44 cycles, past
+  its longest round trip, and a lone refused element is granted within
   five cycles of its first presentation in every case of both lane
   benches, among them a lone element amid another pair's stream that an
   arbiter refuses out of its turn.

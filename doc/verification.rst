@@ -1281,7 +1281,10 @@ Fabric round trip) is at least the run's. ``+phases=N`` (1 to 4, default 4)
 sets the number of phases, and each phase adds the length of a whole
 workload to the run. ``+streams=LIST`` runs only the streams whose names
 start with an entry of the comma-separated list, with the same operations
-as in a full run, and fails if an entry names no stream.
+as in a full run, and fails if an entry names no stream. ``+lowest_epc=R``
+(``eco/tb_1_2_rate_floor.patch``) fails the run on any chosen stream that
+reads less than R elements a cycle in any phase, past the stream's longest
+round trip too, where idle cycles are not judged.
 
 .. list-table:: Runs added in release 1.2
    :header-rows: 1
@@ -1313,6 +1316,12 @@ as in a full run, and fails if an entry names no stream.
        cycle, and a lone element of bank 0 16 to 19 cycles after the first
        of them (96 cases). The checks of ``return_lane``, with the same
        bound on the lone element's wait, at the design's window depth
+   * - ``workload_44``, ``workload_44_off_block``
+     - The workload at a round trip of 44 cycles, past every stream's
+       longest: every stride-24 stream at every offset reads at least
+       7.393 elements a cycle, and every unit-stride stream off a block at
+       least 7.111, in each rotation phase, the figures of the
+       specification's table
    * - ``reach_reset``, ``reach_reset_slow_ring``
      - An indexed operation of two elements (indices 0 and 64) in the first
        cycles after ``op_ready`` rises, after a core reset inside a ring
@@ -1366,11 +1375,25 @@ in rotation phase 3 (7.529 with 32 idle writeback cycles). On the lane that
 leaves it only after two empty cycles, ``make -k sim`` passed all 19 runs
 of the full bench and both lane benches, in the Verilator build with the
 probes: ``workload_long`` reads 8.000, 8.000 and 4.000 for unit stride, the
-merged strides and the scattered gathers, and ``workload_41`` passes. The
-table of longest round trips holds the values that a sweep of every round
-trip from 24 to 44 cycles and 60 measured on that lane, in a probe build of
-the bench outside the project (run record *Release 1.2: five defects
-mended, and the rates in every rotation phase*, section Fifth builds). The sign-off list of twelve runs took 87.5 s in
+merged strides and the scattered gathers, and ``workload_41`` passes. That
+lane reads 7.111 for stride 24 at 44 cycles, where the one before it read
+7.393. The lane of commit 90c2381 leaves turn mode in a single empty cycle
+when its last presentation in the cycle before a turn was granted. On it
+``make -k sim`` passed all 21 runs, ``workload_44`` (lowest stride-24
+stream 7.393) and ``workload_44_off_block`` (7.111) among them, and both
+lane benches. In probe builds ``workload_44`` failed on the lane of commit
+80ff9ef (``stride_24_consecutive``, 7.111 in phase 3) and
+``workload_44_off_block`` on that of commit 67f8ce5
+(``unit_stride_offset_8_consecutive``, 6.989 in phase 0). ``mixed`` passed
+with the new return-path model on both the new lane and that of 80ff9ef, so
+no run tells the model's new exit from the earlier one; only the rates of
+``workload_44`` tell the lanes apart. The table of longest round trips
+holds the values that a sweep of every round trip from 24 to 44 cycles and
+60 measured on the lane of 80ff9ef, in a probe build of the bench outside
+the project (run record *Release 1.2: five defects mended, and the rates in
+every rotation phase*, section Fifth builds); the same sweep from 24 to 44
+cycles on the lane of 90c2381 gave every stream the same longest round trip
+(section Seventh builds). The sign-off list of twelve runs took 87.5 s in
 Verilator in an earlier session, 75 s of it in the two four-phase workload
 runs, and 42 s in the partition's recorded run on 4512fdb, against the 40 s
 that the sign-off command advises, and no cut was found that keeps every

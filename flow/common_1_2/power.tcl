@@ -227,3 +227,84 @@ proc take_back_power_sizes {resized keep spef route {rounds 5}} {
     puts [format "flow: %d cells keep a smaller size, setup WNS %.1f ps" [dict size $resized] [worst_slack -max]]
     return $markers
 }
+
+# The leaf buffers of the clock tree, those whose loads are all registers,
+# each take the smallest of the tree's own sizes at which no register they
+# drive gets a slower clock edge than the slowest such register had, nor a
+# later clock than the latest one had, at the corners of the session. The
+# tree's worst slew and its latest arrival so stay as built, and the change
+# only brings the early leaves later. The smaller cells keep their origin
+# and the legalizer makes room; the incremental global route leaves the
+# nets of the changed cells for the detailed route that follows.
+proc recover_clock_leaf_sizes {clock_ports sizes} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach name [dict keys [clock_network_cells $clock_ports]] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $sizes $master] < 0 || [$inst isDoNotTouch]} {
+            continue
+        }
+        set sinks {}
+        set leaf 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set load_master [[$load getInst] getMaster]
+                if {![$load_master isSequential] || [string match ICG* [$load_master getName]]} {
+                    set leaf 0
+                }
+                lappend sinks "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+        }
+        if {$leaf && [llength $sinks]} {
+            lappend leaves [list $name $master $sinks]
+        }
+    }
+    set worst_slew 0.0
+    set latest 0.0
+    foreach leaf $leaves {
+        foreach sink [lindex $leaf 2] {
+            set pin [get_pins $sink]
+            set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+            set latest [expr {max($latest, [get_property $pin arrival_max])}]
+        }
+    }
+    remove_fillers
+    global_route -start_incremental
+    set resized 0
+    foreach leaf $leaves {
+        lassign $leaf name master sinks
+        set kept $master
+        foreach size [lrange $sizes 0 [expr {[lsearch -exact $sizes $master] - 1}]] {
+            replace_cell [get_cells $name] $size
+            set fits 1
+            foreach sink $sinks {
+                set pin [get_pins $sink]
+                if {[get_property $pin slew_max] > $worst_slew || [get_property $pin arrival_max] > $latest} {
+                    set fits 0
+                    break
+                }
+            }
+            if {$fits} {
+                set kept $size
+                break
+            }
+        }
+        if {$kept ne $master} {
+            incr resized
+        }
+        replace_cell [get_cells $name] $kept
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    puts [format "flow: %d of %d clock leaf buffers to a smaller size, their registers within %.1f ps of slew and %.1f ps of arrival, setup WNS %.1f ps" \
+        $resized [llength $leaves] $worst_slew $latest [worst_slack -max]]
+    return $resized
+}

@@ -26,6 +26,11 @@ if {$mode eq "func"} {
     recover_rvt $clock_port $recovery_slack
 }
 
+# Give the clock tree's leaf buffers the smallest size at which none of their
+# registers gets a slower or later clock edge than the tree's slowest and
+# latest. The seventh build's tree came with 221 BUFx12f against the sixth's
+# 164, and 0.089 mW more clock power on the power goal's workload.
+#
 # Give the setup slack above 110 ps at SS to smaller logic cells, outside
 # the clock network and the logic between the ports and the registers. The
 # routed hold repair routes their nets again. On the routed and extracted
@@ -39,6 +44,7 @@ set power_keep_slack 80.0
 if {$mode eq "func"} {
     set power_drc [file join $result_dir reports ${to}_power.drc.rpt]
     set route [list repair_hold_routed $eco_hold_margin $hold_cells $power_drc M2 $route_top_layer]
+    recover_clock_leaf_sizes $clock_port $clock_buffers
     set resized [recover_power_sizes $clock_port $power_slack {HB*} [file join $result_dir reports ${to}_power.electrical.rpt]]
     set markers [{*}$route]
     if {!$markers} {

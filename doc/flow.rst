@@ -849,9 +849,9 @@ stand beside those of releases 1.0 and 1.1, which stay as they are:
    * - Repair on the routed wires
      - ``flow/gcu_chan_1_2/eco.tcl``
      - in ``func`` at SS and FF with ``scan_en`` held at 0, LVT recovery
-       first, then power recovery by cell size, then LVT on the paths
-       under the kept slack, then hold; again in ``shift`` with
-       ``scan_en`` held at 1
+       first, then the clock leaf sizes and the power recovery by cell
+       size, then LVT on the paths under the kept slack, then hold; again
+       in ``shift`` with ``scan_en`` held at 1
    * - Final files and views
      - release 1.0's scripts
      - as above
@@ -933,6 +933,21 @@ cells, one path at a time, until the worst setup slack reaches +69.7 ps
 (``speed_up_late_paths``, as for ``req_ready``). The twins share footprint
 and pins, so no wire changes. On the seventh build the step swapped 188
 cells on 16 paths and brought setup from +39.6 to +69.8 ps.
+
+The clock tree builder sizes its buffers for the placement it meets, and
+the seventh build's tree drove its leaves with 221 BUFx12f where the
+sixth's had 164, for 0.089 mW more clock power on the power goal's
+workload, though its registers saw at most 74.9 ps of slew at SS against
+the aim of 75. Ahead of the power recovery, each clock buffer whose loads
+are all registers therefore takes the smallest of the tree's own sizes at
+which none of its registers gets a slower clock edge than the slowest such
+register had, nor a later one than the latest had
+(``recover_clock_leaf_sizes`` in ``flow/common_1_2/power.tcl``). The tree's
+worst slew and latest arrival so stay as built, and only the early leaves
+come later. The routed hold repair that follows routes the changed nets and
+pads the paths that the later clocks shorten. On the seventh build 40 of
+286 leaves became smaller and the hold repair added 130 cells in place of
+50.
 
 Sign-off
 --------

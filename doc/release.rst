@@ -37,11 +37,16 @@ release 1.1's, which ``make`` applies first to a copy of the frozen sources
   workload, one phase a stream, the workload of the power goals.
 
 Both levels of release 1.2 are signed off with SIGNOFF PASS on the sources
-of commit 17d7e5d, every goal met. The partition's routed repair gives the
-setup slack above 110 ps to smaller logic cells and takes a size back on
-every path under 80 ps on the new wires (*Design flow*, section Release
-1.2), which brought its power from 32.897 to 32.852 mW against the goal of
-32.89. ``signoff/pending`` lists the project's own open items with their
+of commit ada2166, every goal met, built anew for the lane's exit from turn
+mode after a granted pre-turn presentation (commit 90c2381). The
+partition's routed repair gives its clock tree's leaf buffers the smallest
+size that keeps the tree's worst slew and latest arrival, gives the setup
+slack above 110 ps to smaller logic cells and takes a size back on every
+path under 80 ps on the new wires, and then gives the latest paths LVT
+cells up to +69.7 ps (*Channel partition flow*, section Release 1.2); its
+power reads 32.873 mW against the goal of 32.89. The top keeps its
+placement 3 um off the banks' pin edges (*Top-level flow*, section Release
+1.2). ``signoff/pending`` lists the project's own open items with their
 figures and causes.
 
 .. list-table::
@@ -51,11 +56,11 @@ figures and causes.
      - ``gcu_chan`` (``signoff/gcu_chan_1_2.toml``)
      - ``gcu`` (``signoff/gcu_1_2.toml``)
    * - Whole run with ``--record``
-     - SIGNOFF PASS on the sources of 17d7e5d: 29 checks passed
-     - SIGNOFF PASS on the sources of 17d7e5d: 30 checks passed
+     - SIGNOFF PASS on the sources of ada2166: 29 checks passed
+     - SIGNOFF PASS on the sources of ada2166: 30 checks passed
    * - ``--release``
-     - SIGNOFF PASS on the sources of 17d7e5d: 30 checks passed, the
-       record check with 122 figures equal to the recorded run's
+     - not run on ada2166; SIGNOFF PASS on the earlier build of 17d7e5d,
+       30 checks passed
      - not run: the top's whole run takes about two hours, and none fitted
        after its recorded run
 
@@ -74,39 +79,39 @@ hand-off views (*Loire-GCU integration notes*, section Release 1.2).
      - ``gcu`` 1.2
    * - Placed cells, taps and fill aside
      - 35,871
-     - 33,748
+     - 33,395
      - 59,489
-     - 55,801
+     - 54,274
    * - Cell area
      - 6,259.6 um2
-     - 6,131.4 um2
+     - 6,103.5 um2
      - 8,506.7 um2
-     - 8,215.9 um2
+     - 8,094.0 um2
    * - LVT cells
      - 3,323
-     - 775
+     - 1,104
      - 6,100
-     - 1,876
+     - 1,803
    * - Setup WNS at SS
      - +64.7 ps
-     - +77.1 ps
+     - +88.3 ps
      - +111.4 ps
-     - +149.8 ps
+     - +126.3 ps
    * - Hold WNS at FF
      - +7.5 ps
-     - +3.5 ps
+     - +4.1 ps
      - +13.1 ps
      - +2.6 ps
    * - Power at TT, release 1.1's workload
      - 32.90 mW
-     - 32.852 mW
+     - 32.873 mW
      - 191.52 mW
-     - 190.90 mW
+     - 190.56 mW
 
-The four partitions and the top place 190,793 cells, 12,180 fewer than
+The four partitions and the top place 187,854 cells, 15,119 fewer than
 release 1.1's 202,973. The own checks passed on the layouts of release 1.2
 (``make checks-1.2``): flat timing through the hierarchy on every copy at
-SS and FF in both modes, clock insertion 381.4 ps and whole-tree skew 89.4
+SS and FF in both modes, clock insertion 400.8 ps and whole-tree skew 79.5
 ps at SS, scan shift of every chain, the four-state runs, utilization,
 cells by unit, and the cell budget of 194,052 placed cells in all with at
 most 1,676 LVT cells a partition and 6,100 at the top.
@@ -114,9 +119,14 @@ most 1,676 LVT cells a partition and 6,100 at the top.
 Open items of release 1.2:
 
 * Stride 32 from 32 to 56 bytes past a block, 7.757, as before.
-* The sign-off list of the testbench took 50 s in the partition's recorded
-  run of the sixth build (its figure ``rtl_simulation_s``) against the 40 s
-  that the sign-off command advises.
+* The sign-off list of the testbench took 46.2 s in the partition's
+  recorded run of the seventh build (its figure ``rtl_simulation_s``; 50 s
+  in the sixth build's) against the 40 s that the sign-off command advises.
+* The sign-off list runs the workload at 24 and 37 cycles only, so one
+  mutant of the lane's new flip-flop survived the partition's mutants
+  check on ada2166 (93.3%, at least 85% asked); ``workload_44`` of ``make
+  sim`` catches it, and the list does not carry that run yet
+  (*Verification*, section Release 1.2).
 * The top's steering keeps release 1.1's repair buffers.
 
 Release 1.1

@@ -1393,7 +1393,14 @@ holds the values that a sweep of every round trip from 24 to 44 cycles and
 the project (run record *Release 1.2: five defects mended, and the rates in
 every rotation phase*, section Fifth builds); the same sweep from 24 to 44
 cycles on the lane of 90c2381 gave every stream the same longest round trip
-(section Seventh builds). The sign-off list of twelve runs took 87.5 s in
+(section Seventh builds). The partition's sign-off run on commit ada2166
+left one mutant of the new flip-flop alive, ``early_granted`` inverted in
+the empty-lane exit of turn mode: the sign-off list runs the workload at 24
+and 37 cycles, where that rule and the design read alike. ``workload_44``
+fails on it (``stride_24_offset_0_consecutive``, 7.262 in phase 0, in a
+probe build). The sign-off list does not carry a run at 44 cycles yet, so
+the mutant stays a listed weakness of that list until the next sign-off
+run takes one. The sign-off list of twelve runs took 87.5 s in
 Verilator in an earlier session, 75 s of it in the two four-phase workload
 runs, and 42 s in the partition's recorded run on 4512fdb, against the 40 s
 that the sign-off command advises, and no cut was found that keeps every

@@ -284,6 +284,30 @@ last recorded run of each level wrote.
      - 0
      - 33,748, 6,131.4 um2
      - ``release_1_2_mends``
+   * - ``gcu_chan``, release 1.2 with the lane's exit after a granted pre-turn presentation, seventh build, whole run with ``--record`` on ac879cf
+     - sign-off, SIGNOFF FAIL (power 32.904 against 32.89 mW)
+     - +82.9 ps
+     - +1.8 ps
+     - 0
+     - 0
+     - 33,303, 6,101.3 um2
+     - ``release_1_2_mends``
+   * - ``gcu_chan``, seventh build with the clock leaf sizes, whole run with ``--record`` on ada2166
+     - sign-off, SIGNOFF PASS (power 32.873 against 32.89 mW)
+     - +88.3 ps
+     - +4.1 ps
+     - 0
+     - 0
+     - 33,395, 6,103.5 um2
+     - ``release_1_2_mends``
+   * - ``gcu``, release 1.2 laid out anew on the seventh build's partition, whole run with ``--record`` on ada2166
+     - sign-off, SIGNOFF PASS
+     - +126.3 ps
+     - +2.6 ps
+     - 0
+     - 0
+     - 54,274, 8,094.0 um2
+     - ``release_1_2_mends``
 The RTL was frozen at commit a2d8e68 and changed once since, to the window
 depth of 12 (commit aff9391). The partition's runs at depth 16 and the
 first two top runs were made on a2d8e68, the first partition run on
@@ -381,6 +405,6 @@ Run records
 ``gcu_chan_final.png`` are the pictures of the layouts that their records name.
 ``gcu_chan_eco_final.png`` is the partition of release 1.1, and the top's
 own layout is the same in both releases. ``gcu_chan_1_2_final.png`` and
-``gcu_1_2_final.png`` are the layouts of the sixth builds of release 1.2, the
+``gcu_1_2_final.png`` are the layouts of the seventh builds of release 1.2, the
 flow's pictures of the final DEFs (``make final-chan-1.2 final-top-1.2``)
 scaled down with ImageMagick's ``convert -resize``.

@@ -56,7 +56,7 @@ gcu_1_2,bench_large_stride_16384_epc,1
 gcu_1_2,bench_large_stride_256_epc,1
 gcu_1_2,bench_large_stride_4096_epc,1
 gcu_1_2,bench_large_stride_512_epc,1
-gcu_1_2,bench_long_cycles,408537
+gcu_1_2,bench_long_cycles,408561
 gcu_1_2,bench_long_large_stride_128_epc,2
 gcu_1_2,bench_long_large_stride_16384_epc,1
 gcu_1_2,bench_long_large_stride_256_epc,1
@@ -158,19 +158,19 @@ gcu_1_2,bench_unit_stride_offset_8_consecutive_epc,8
 gcu_1_2,bench_unit_stride_offset_8_repeated_epc,8
 gcu_1_2,bench_unit_stride_repeated_epc,8
 gcu_1_2,bench_unit_stride_straddling_epc,8
-gcu_1_2,cell_area_um2,8215.93
+gcu_1_2,cell_area_um2,8094.03
 gcu_1_2,core_area_um2,106185
 gcu_1_2,die_area_um2,109169
 gcu_1_2,excepted_endpoints,98
 gcu_1_2,exceptions,12
-gcu_1_2,hold_slack_ns,0.002568
+gcu_1_2,hold_slack_ns,0.002596
 gcu_1_2,max_delays_ns,1.25
 gcu_1_2,period_ns,1.25
-gcu_1_2,power_mw,190.903
-gcu_1_2,setup_slack_ns,0.14978
-gcu_1_2,synth_cells,39865
+gcu_1_2,power_mw,190.557
+gcu_1_2,setup_slack_ns,0.126281
+gcu_1_2,synth_cells,39858
 gcu_1_2,timed_endpoints,44430
-gcu_1_2,wire_length_um,619989
+gcu_1_2,wire_length_um,632127
 gcu_chan,bench_cycles,114561
 gcu_chan,bench_large_stride_128_epc,2
 gcu_chan,bench_large_stride_16384_epc,1
@@ -227,7 +227,7 @@ gcu_chan_1_2,bench_large_stride_16384_epc,1
 gcu_chan_1_2,bench_large_stride_256_epc,1
 gcu_chan_1_2,bench_large_stride_4096_epc,1
 gcu_chan_1_2,bench_large_stride_512_epc,1
-gcu_chan_1_2,bench_long_cycles,408537
+gcu_chan_1_2,bench_long_cycles,408561
 gcu_chan_1_2,bench_long_large_stride_128_epc,2
 gcu_chan_1_2,bench_long_large_stride_16384_epc,1
 gcu_chan_1_2,bench_long_large_stride_256_epc,1
@@ -329,18 +329,18 @@ gcu_chan_1_2,bench_unit_stride_offset_8_consecutive_epc,8
 gcu_chan_1_2,bench_unit_stride_offset_8_repeated_epc,8
 gcu_chan_1_2,bench_unit_stride_repeated_epc,8
 gcu_chan_1_2,bench_unit_stride_straddling_epc,8
-gcu_chan_1_2,cell_area_um2,6131.43
+gcu_chan_1_2,cell_area_um2,6103.45
 gcu_chan_1_2,core_area_um2,13164
 gcu_chan_1_2,die_area_um2,14238.2
 gcu_chan_1_2,excepted_endpoints,0
 gcu_chan_1_2,exceptions,2
-gcu_chan_1_2,hold_slack_ns,0.003484
+gcu_chan_1_2,hold_slack_ns,0.004062
 gcu_chan_1_2,period_ns,1.25
-gcu_chan_1_2,power_mw,32.8519
-gcu_chan_1_2,setup_slack_ns,0.077119
-gcu_chan_1_2,synth_cells,29297
-gcu_chan_1_2,timed_endpoints,39638
-gcu_chan_1_2,wire_length_um,267546
+gcu_chan_1_2,power_mw,32.873
+gcu_chan_1_2,setup_slack_ns,0.088257
+gcu_chan_1_2,synth_cells,29228
+gcu_chan_1_2,timed_endpoints,39646
+gcu_chan_1_2,wire_length_um,269205
 gcu_chan_eco,bench_cycles,144161
 gcu_chan_eco,bench_large_stride_128_epc,2
 gcu_chan_eco,bench_large_stride_16384_epc,1

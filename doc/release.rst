@@ -122,10 +122,11 @@ Open items of release 1.2:
 * The sign-off list of the testbench took 46.2 s in the partition's
   recorded run of the seventh build (its figure ``rtl_simulation_s``; 50 s
   in the sixth build's) against the 40 s that the sign-off command advises.
-* The sign-off list runs the workload at 24 and 37 cycles only, so one
-  mutant of the lane's new flip-flop survived the partition's mutants
-  check on ada2166 (93.3%, at least 85% asked); ``workload_44`` of ``make
-  sim`` catches it, and the list does not carry that run yet
+* The sign-off lists run the workload at 24 and 37 cycles only, so one
+  mutant of the lane's new flip-flop survived each level's mutants check
+  on ada2166 (93.3% and 90.0%, at least 85% asked; 95% in the top's
+  control logic, at least 70%). ``workload_44`` and ``workload_41`` of
+  ``make sim`` catch them, and the lists do not carry those runs yet
   (*Verification*, section Release 1.2).
 * The top's steering keeps release 1.1's repair buffers.
 

@@ -1398,9 +1398,13 @@ left one mutant of the new flip-flop alive, ``early_granted`` inverted in
 the empty-lane exit of turn mode: the sign-off list runs the workload at 24
 and 37 cycles, where that rule and the design read alike. ``workload_44``
 fails on it (``stride_24_offset_0_consecutive``, 7.262 in phase 0, in a
-probe build). The sign-off list does not carry a run at 44 cycles yet, so
-the mutant stays a listed weakness of that list until the next sign-off
-run takes one. The sign-off list of twelve runs took 87.5 s in
+probe build). The top's run on the same commit left another alive,
+``shown_early`` held at 1 as the enable of ``early_granted``, so that the
+flip-flop takes the answer to every presentation: ``workload_41`` fails on
+it (``stride_24_offset_48_repeated``, idle writeback cycles in phase 3, in
+a probe build), and ``workload_44`` passes. The sign-off list carries
+neither run, so both mutants stay a listed weakness of that list until the
+next sign-off runs take the workload at 41 and 44 cycles. The sign-off list of twelve runs took 87.5 s in
 Verilator in an earlier session, 75 s of it in the two four-phase workload
 runs, and 42 s in the partition's recorded run on 4512fdb, against the 40 s
 that the sign-off command advises, and no cut was found that keeps every
